@@ -85,6 +85,12 @@ is such a counter, which a write of any value clears.
      - DAC transmitter and DAC clock monitor
    * - 0x0900
      - PTP receive buffer
+   * - 0x0A00
+     - transmit MAC, PTP transmit buffer, PHY management
+   * - 0x0B00
+     - trace unit and SDRAM controller
+   * - 0x0C00
+     - CPU control and memory access
 
 System, 0x0000
 ~~~~~~~~~~~~~~
@@ -475,6 +481,50 @@ The DPLL drives ``msg_ratio`` (40), ``msg_step`` (88), ``msg_hold`` (1) and ``ms
 ``sys_clk``. It changes the held fields only after the timebase has returned ``msg_ack_toggle``
 for the previous message. The timebase holds ``cap_time`` (88) and ``cap_k`` (2) in ``res_clk``
 from one capture to the next, and the transmitter flips ``cap_toggle`` in ``dac_clk``.
+
+CPU and register bus (``sys_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The CPU is the second master of the register bus, with the same ``req``, ``we``, ``addr`` (16),
+``wdata``, ``ack`` and ``rdata`` as the USB bridge. It sees the bus at 0x8000_0000 plus the bus
+address, with aligned word accesses only. Its memory of 32 KB starts at address 0 and holds
+instructions and data. The memory image is loaded from ``rtl/cpu/firmware.hex`` at
+configuration and can be rewritten by the host through window 0x0C00 while the core is held.
+
+Trace records (``sys_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The DPLL raises ``trace_valid`` for one cycle after each capture has been processed, with
+``trace_dpll`` (72) held until the next one. The trace unit adds the queue levels and stores
+a 16-byte record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record bits
+     - Field
+   * - 127:112
+     - capture number, counted from the ``sys_clk`` reset, wraps
+   * - 111:110
+     - DPLL mode
+   * - 109
+     - DPLL lock
+   * - 108
+     - ``PTP_LOCKED``
+   * - 107:84
+     - phase error ``e`` in units of 1/16 ns, signed, saturated
+   * - 83:56
+     - ``r - 2^38``, signed, saturated
+   * - 55:0
+     - queue levels in words, port 3 in 55:42 down to port 0 in 13:0
+
+``trace_dpll`` is bits 127:56 of the record.
+
+Trace samples (``res_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trace unit receives every port's ``out_valid`` and ``{I, Q}`` from the resamplers, the same
+signals that reach the transmitter, and records the selected port.
 
 Resamplers to transmitter
 ~~~~~~~~~~~~~~~~~~~~~~~~~

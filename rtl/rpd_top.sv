@@ -57,7 +57,7 @@ module rpd_top
 `endif
 );
 
-  localparam int SLAVES = 11;
+  localparam int SLAVES = 14;
   // slot to rs_slot in the scheduler, then the resampler
   localparam int SCHEDULER_LATENCY = 5;
   localparam int MARK_DELAY = SCHEDULER_LATENCY + resampler_pkg::RES_LATENCY;
@@ -172,6 +172,14 @@ module rpd_top
     .slave_ack   (slave_ack),
     .slave_rdata (slave_rdata)
   );
+
+  // windows 0x0A00 (transmit MAC), 0x0B00 (trace) and 0x0C00 (CPU control) until their units are placed
+  assign slave_ack[11]   = slave_req[11];
+  assign slave_rdata[11] = '0;
+  assign slave_ack[12]   = slave_req[12];
+  assign slave_rdata[12] = '0;
+  assign slave_ack[13]   = slave_req[13];
+  assign slave_rdata[13] = '0;
 
   // system registers
   logic [1:0] dpll_mode;

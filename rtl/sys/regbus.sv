@@ -1,5 +1,5 @@
 module regbus #(
-  parameter int SLAVES = 11
+  parameter int SLAVES = 14
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -27,7 +27,8 @@ module regbus #(
 );
 
   // slave index of a byte address, with window 0x08 split between the DAC clock
-  // monitor (offsets 0x00 to 0x7F) and the DAC transmitter (0x80 to 0xFF)
+  // monitor (offsets 0x00 to 0x7F) and the DAC transmitter (0x80 to 0xFF), so the
+  // windows from 0x0A on take the index after it
   localparam int DAC_TX = 10;
   localparam int NONE   = SLAVES;
 
@@ -36,6 +37,8 @@ module regbus #(
       return DAC_TX;
     else if (address[15:8] < 8'h0A)
       return int'(address[15:8]);
+    else if (int'(address[15:8]) + 1 < SLAVES)
+      return int'(address[15:8]) + 1;
     else
       return NONE;
   endfunction
