@@ -4,6 +4,7 @@ import argparse
 import json
 import os
 import re
+import subprocess
 import sys
 
 RESOURCES = ['TRELLIS_COMB', 'TRELLIS_FF', 'TRELLIS_RAMW', 'DP16KD', 'MULT18X18D', 'EHXPLLL',
@@ -14,10 +15,42 @@ def clock_name(net):
     return re.sub(r'\$glbnet\$', '', net)
 
 
-def summarize(run):
+# nextpnr prints the count of hold violations only when it is above zero, so a log without it
+# counts as zero only if the timing analysis ran on this run and the tool has been seen to
+# report hold on the constructed case of tests/cases/hold with the same binary
+def hold_case(out):
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases', 'hold', 'run.sh')
+    result = subprocess.run([script, out], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    for line in result.stdout.splitlines():
+        print('hold case: ' + line)
+    return result.returncode == 0
+
+
+def report_hold(text, hold_active):
+    if 'Critical path report' not in text and 'Max frequency for clock' not in text:
+        print('  hold: no timing analysis in the log (FAIL)')
+        return False
+    match = re.search(r'^Info: (\d+) Hold/min time violations', text, re.M)
+    violations = int(match.group(1)) if match else 0
+    if violations:
+        print('  hold: %d violations (FAIL)' % violations)
+        for path in re.findall(r'^ERROR: Hold/min time violation for (.*)$', text, re.M)[:10]:
+            print('    ' + path)
+        return False
+    if not hold_active:
+        print('  hold: not shown to be analysed, the hold case did not fire (FAIL)')
+        return False
+    print('  hold: 0 violations')
+    return True
+
+
+def summarize(run, hold_active):
     path = os.path.join(run, 'report.json')
+    log = os.path.join(run, 'nextpnr.log')
     if not os.path.exists(path):
         print('%s: no report, the run did not finish (FAIL)' % run)
+        if os.path.exists(log):
+            report_hold(open(log).read(), hold_active)
         return False
     report = json.load(open(path))
     passed = True
@@ -31,14 +64,17 @@ def summarize(run):
     usage = report.get('utilization', {})
     print('  ' + ', '.join('%s %d/%d' % (kind, usage[kind]['used'], usage[kind]['available'])
                            for kind in RESOURCES if kind in usage))
-    log = os.path.join(run, 'nextpnr.log')
     if os.path.exists(log):
         text = open(log).read()
+        passed &= report_hold(text, hold_active)
         if 'ERROR' in text:
             passed = False
             for line in text.splitlines():
                 if line.startswith('ERROR'):
                     print('  ' + line)
+    else:
+        passed = False
+        print('  no nextpnr.log, hold not analysed')
     if not os.path.exists(os.path.join(run, 'rpd_top.bit')):
         passed = False
         print('  no bitstream')
@@ -47,11 +83,14 @@ def summarize(run):
 
 
 def main():
-    parser = argparse.ArgumentParser(description='clock and resource summary of nextpnr runs')
+    parser = argparse.ArgumentParser(description='clock, hold and resource summary of nextpnr runs')
+    parser.add_argument('--hold-case', help='folder for the hold case run, by default beside the first run')
     parser.add_argument('runs', nargs='+')
     args = parser.parse_args()
-    results = [summarize(run) for run in args.runs]
-    print('%d of %d runs meet every clock' % (sum(results), len(results)))
+    hold_out = args.hold_case or os.path.join(os.path.dirname(os.path.abspath(args.runs[0])), 'hold-case')
+    hold_active = hold_case(hold_out)
+    results = [summarize(run, hold_active) for run in args.runs]
+    print('%d of %d runs meet every clock, hold included' % (sum(results), len(results)))
     return 0 if results and results[0] else 1
 
 

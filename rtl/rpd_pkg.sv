@@ -9,12 +9,7 @@ package rpd_pkg;
   localparam logic [RATIO_W-1:0] RATIO_NOMINAL = 40'h40_0000_0000;
 
   localparam int PORTS          = 4;
-  localparam int TAPS           = 22;
-  localparam int BRANCH_W       = 8;
-  localparam int MU_W           = 8;
-  localparam int COEFF_W        = 18;
   localparam int SAMPLE_W       = 16;
-  localparam int ACC_W          = 40;
 
   localparam int QUEUE_WORDS    = 6656;
   localparam int QUEUE_ADDR_W   = 13;

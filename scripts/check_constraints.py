@@ -34,7 +34,6 @@ def top_ports(path):
     text = path.read_text()
     header = text[text.index("module rpd_top"):]
     header = header[:header.index(");")]
-    header = re.sub(r"`ifdef RPD_REGBUS_BFM.*?`endif", "", header, flags=re.S)
     ports = {}
     for match in re.finditer(r"\b(input|output|inout)\s+(?:logic|wire)?\s*(\[(\d+):(\d+)\])?\s*(\w+)", header):
         direction, _, high, low, name = match.groups()

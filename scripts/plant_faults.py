@@ -7,13 +7,15 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "faults.tsv"
-FIELDS = ["id", "file", "occurrence", "anchor", "operator", "check"]
+# "equivalent" holds the reason why a fault cannot change any output; such a row stays listed
+FIELDS = ["id", "file", "occurrence", "anchor", "operator", "check", "equivalent"]
 
 
 # fault operators, each a (name, pattern, replacement) applied to the first match on the line
@@ -99,7 +101,7 @@ def read_table():
 def write_table(rows):
     with TABLE.open("w", newline="") as handle:
         handle.write("# fault sites drawn by scripts/plant_faults.py draw; rows are only ever added\n")
-        writer = csv.DictWriter(handle, fieldnames=FIELDS, delimiter="\t", lineterminator="\n")
+        writer = csv.DictWriter(handle, fieldnames=FIELDS, delimiter="\t", lineterminator="\n", restval="")
         writer.writeheader()
         writer.writerows(rows)
 
@@ -153,25 +155,31 @@ def run(args):
     if not rows:
         sys.exit("fault table is empty")
     work = Path(args.work).resolve()
-    tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True,
-                             check=True).stdout.split()
+    listing = ["git", "ls-files"] + (["--cached", "--others", "--exclude-standard"] if args.untracked else [])
+    tracked = subprocess.run(listing, cwd=ROOT, capture_output=True, text=True, check=True).stdout.split()
     rows = [row for row in rows if not args.only or row["id"] in args.only]
 
+    # a tracked file deleted in the working tree is left out, as the next commit will leave it
     def copy_tree(tree):
         shutil.rmtree(tree, ignore_errors=True)
         for name in tracked:
+            if not (ROOT / name).exists():
+                continue
             target = tree / name
             target.parent.mkdir(parents=True, exist_ok=True)
             shutil.copy2(ROOT / name, target)
 
+    # the check runs in a session of its own, so that a time-out also stops the simulator below make
     def check(tree, target, log):
         with log.open("w") as handle:
+            process = subprocess.Popen(["make", "-C", str(tree), target, f"BUILD={tree}/build"],
+                                       stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
             try:
-                result = subprocess.run(["make", "-C", str(tree), target, f"BUILD={tree}/build"],
-                                        stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
+                return process.wait(timeout=args.timeout)
             except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
                 return None
-        return result.returncode
 
     # a failure only counts against an unplanted copy that passes the same check
     for target in sorted({row["check"] for row in rows}):
@@ -183,8 +191,9 @@ def run(args):
             print(f"0 passed, {len(rows)} failed")
             return 1
 
-    caught = missed = 0
+    caught = missed = equivalent = 0
     for row in rows:
+        reason = row.get("equivalent") or ""
         tree = work / row["id"]
         copy_tree(tree)
         problem = plant(row, tree)
@@ -197,13 +206,19 @@ def run(args):
         if status is None:
             missed += 1
             print(f"{row['id']}: make {row['check']} timed out, log {log}")
+        elif status != 0 and reason:
+            missed += 1
+            print(f"{row['id']}: caught by make {row['check']}, so it is not equivalent as listed ({reason})")
         elif status != 0:
             caught += 1
             print(f"{row['id']}: caught by make {row['check']} ({row['operator']} in {row['file']})")
+        elif reason:
+            equivalent += 1
+            print(f"{row['id']}: not caught, equivalent ({reason})")
         else:
             missed += 1
             print(f"{row['id']}: MISSED by make {row['check']} ({row['operator']} in {row['file']}), log {log}")
-    print(f"{caught} passed, {missed} failed")
+    print(f"{caught} passed, {missed} failed, {equivalent} equivalent and not caught")
     return 0 if missed == 0 else 1
 
 
@@ -220,6 +235,8 @@ def main():
     run_parser.add_argument("--work", default=str(ROOT / "build" / "faults"))
     run_parser.add_argument("--timeout", type=int, default=1200)
     run_parser.add_argument("--only", nargs="*")
+    # for a run on a working tree whose new files are not yet committed
+    run_parser.add_argument("--untracked", action="store_true", help="copy untracked files as well")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)

@@ -31,6 +31,14 @@ module tb_queue;
   always #(SYS_PERIOD / 2.0) sys_clk = ~sys_clk;
   always #(res_period / 2.0) res_clk = ~res_clk;
 
+  // watchdog, the whole bench takes about 5 ms
+  initial begin
+    #50ms;
+    $display("FAIL %0t: watchdog, the bench did not finish", $time);
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "watchdog");
+  end
+
   logic                    wr_accept;
   logic [13:0]             wr_level_words;
   logic [7:0]              wr_level_descs;

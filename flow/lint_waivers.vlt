@@ -1,0 +1,65 @@
+`verilator_config
+
+// outputs left open by name, because the instance has no use for them
+lint_off -rule PINCONNECTEMPTY -file "*rtl/clock/clock_ctrl.sv" -match "*'clock_os?'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/queue/symbol_queue.sv" -match "*'src_load'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/queue/symbol_queue.sv" -match "*'dst_update'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/rpd_top.sv" -match "*'tod_frac'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/rpd_top.sv" -match "*'obs_*'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/rpd_top.sv" -match "*'aligned'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/trace/trace_unit.sv" -match "*'write_level'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/trace/trace_unit.sv" -match "*'write_ready'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/trace/trace_unit.sv" -match "*'read_level'"
+
+// read only in the SYNTHESIS branch, which lint does not elaborate
+lint_off -rule UNUSEDPARAM -file "*rtl/clock/clock_ctrl.sv" -match "*'USB_CLOCK_ADVANCE'"
+lint_off -rule UNUSEDPARAM -file "*rtl/wrap/rpd_pll.sv" -match "*'USER_FEEDBACK'"
+
+// register windows without a writable field: a write clears counters and carries no data
+lint_off -rule UNUSEDSIGNAL -file "*rtl/queue/symbol_queue.sv" -match "*'reg_wdata'"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/parser/payload_parser.sv" -match "*'reg_wdata'"
+
+// the PTP buffer release is bit 0 of its register
+lint_off -rule UNUSEDSIGNAL -file "*rtl/parser/payload_parser.sv" -match "*'ptp_wdata'*"
+
+// Simulation check only. The commit count it is compared with covers one frame of at most
+// 368 words in 9 bits.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/queue/symbol_queue.sv" -match "*'uncommitted_words'*"
+
+// the grid check compares whole sample periods, so the fraction of the gap is not read
+lint_off -rule UNUSEDSIGNAL -file "*rtl/sched/launch_scheduler.sv" -match "*'gap'*"
+
+// sample time is kept modulo 2^44 samples, which the top seconds bits cannot change
+lint_off -rule UNUSEDSIGNAL -file "*rtl/parser/sample_time_convert.sv" -match "*'seconds'*"
+
+// observation signals, read by the top-level testbench through the hierarchy
+lint_off -rule UNUSEDSIGNAL -file "*rtl/timing/dpll.sv" -match "*'obs_step'"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/timing/dpll.sv" -match "*'obs_path_lost'"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/timing/dpll.sv" -match "*'phase_faults'"
+
+// the B input enable acts only with B_REG set, and every instance leaves it clear
+lint_off -rule UNUSEDSIGNAL -file "*rtl/wrap/rpd_mult18.sv" -match "*'b_enable'"
+
+// the top-level parameter takes the package value as its default and overrides it by design
+lint_off -rule VARHIDDEN -file "*rtl/rpd_top.sv" -match "*'SLOTS_PER_CAPTURE'"
+
+// reset_sync outputs, released in their own clock, also read as "in reset" terms that keep a
+// port from accepting a transfer while the logic behind it is in reset
+lint_off -rule SYNCASYNCNET -file "*rtl/trace/trace_unit.sv" -match "*'rpd_top.u_trace.*_rst'"
+lint_off -rule SYNCASYNCNET -file "*rtl/usb/usb_bridge.sv" -match "*'rpd_top.u_usb_bridge.*_rst'"
+
+// sub-word loads read the low half of the shifted word only
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cpu/cpu_core.sv" -match "*'load_shifted'*"
+
+// the 66-bit product of two 33-bit operands, of which MUL and MULH* take bits 63:0
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cpu/cpu_core.sv" -match "*'product'*"
+
+// the memory is 32 KB of words addressed by bits 14:2; a fetch from outside it halts on the pc
+// in decode, and a misaligned target halts before it is fetched
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cpu/cpu_core.sv" -match "*'fetch_address'*"
+
+// the trace control register holds its fields in bits 24:0
+lint_off -rule UNUSEDSIGNAL -file "*rtl/trace/trace_unit.sv" -match "*'reg_wdata'*"
+
+// the rounding offset enters at the head of the chain, so the bits below the output LSB are dropped
+lint_off -rule UNUSEDSIGNAL -file "*rtl/resampler/resampler.sv" -match "*'total'*"
