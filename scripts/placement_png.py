@@ -21,6 +21,10 @@ UNITS = [
     ('timebase', r'u_timebase', (20, 200, 160)),
     ('DAC transmitter', r'u_dac_tx', (240, 220, 40)),
     ('MAC and parser', r'u_mac_rx|u_rx_bridge|u_parser', (150, 100, 50)),
+    ('transmit MAC', r'u_mac_tx', (210, 160, 110)),
+    ('CPU', r'u_cpu', (250, 250, 250)),
+    ('trace and SDRAM', r'u_trace|u_sdram', (120, 200, 60)),
+    ('USB bridge', r'u_usb_bridge', (240, 120, 200)),
     ('other', r'', (150, 150, 150)),
 ]
 

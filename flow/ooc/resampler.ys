@@ -1,3 +1,3 @@
-read_slang -DSYNTHESIS rtl/resampler/resampler_pkg.sv rtl/wrap/rpd_rom.sv rtl/resampler/resampler_coeff.sv rtl/resampler/resampler_tap.sv rtl/resampler/resampler.sv --top resampler
+read_slang -DSYNTHESIS rtl/resampler/resampler_pkg.sv rtl/wrap/ecp5_cells.sv rtl/wrap/rpd_rom.sv rtl/wrap/rpd_mult18.sv rtl/resampler/resampler_coeff.sv rtl/resampler/resampler_tap.sv rtl/resampler/resampler.sv --top resampler
 synth_ecp5 -top resampler -nowidelut
 stat

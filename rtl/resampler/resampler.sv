@@ -71,8 +71,8 @@ module resampler
   assign clear_pulse[0] = slot_in & clear_in;
 
   // branch and mu chains, each value held for the two cycles of its slot
-  localparam int LAST_BRANCH = TAP_COUNT - 2;
-  localparam int LAST_MU     = TAP_COUNT;
+  localparam int LAST_BRANCH = TAP_COUNT - 1;
+  localparam int LAST_MU     = TAP_COUNT + 1;
 
   logic [7:0] branch [LAST_BRANCH+1];
   logic [7:0] mu     [LAST_MU+1];
@@ -106,9 +106,9 @@ module resampler
       .INDEX(e)
     ) u_coeff (
       .clk(clk),
-      .tap_select(!mark[2*e]),
-      .branch(branch[2*e]),
-      .mu(mu[2*e+2]),
+      .tap_select(!mark[2*e+1]),
+      .branch(branch[2*e+1]),
+      .mu(mu[2*e+3]),
       .coeff(coeff[e])
     );
   end

@@ -46,23 +46,22 @@ module resampler_coeff #(
     for (int i = 0; i < 8; i++)
       partial[i] = mu[i] ? 26'(d) <<< i : '0;
 
-  // three groups of three, then their sum
-  logic signed [26:0] group [3];
-
-  always_ff @(posedge clk) begin
-    group[0] <= 27'(partial[0]) + 27'(partial[1]) + 27'(partial[2]);
-    group[1] <= 27'(partial[3]) + 27'(partial[4]) + 27'(partial[5]);
-    group[2] <= 27'(partial[6]) + 27'(partial[7]) + (27'(h) <<< 8);
-  end
-
+  // Three groups of three and their sum, in the cycle before the tap loads the weight. The
+  // groups are kept because yosys otherwise merges the nine terms into a larger carry-save tree.
+  (* keep *) logic signed [26:0] group [3];
   logic signed [26:0] total;
 
+  assign group[0] = 27'(partial[0]) + 27'(partial[1]) + 27'(partial[2]);
+  assign group[1] = 27'(partial[3]) + 27'(partial[4]) + 27'(partial[5]);
+  assign group[2] = 27'(partial[6]) + 27'(partial[7]) + (27'(h) <<< 8);
   assign total = group[0] + group[1] + group[2];
   assign coeff = total[25:8];
 
 `ifndef SYNTHESIS
   // the pipeline starts with random contents, so the check waits for it to fill from the memory
-  int unsigned age = 0;
+  int unsigned age;
+
+  initial age = 0;
 
   always_ff @(posedge clk)
     if (age < 16)

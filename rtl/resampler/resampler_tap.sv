@@ -34,16 +34,32 @@ module resampler_tap #(
     shift_out <= sample;
 
   // multiplier, I rail in the first cycle of a slot and Q in the second
-  logic signed [15:0] operand;
+  logic signed [17:0] operand;
   logic signed [17:0] weight;
-  logic signed [33:0] product;
+  logic signed [35:0] product;
 
-  always_ff @(posedge clk) begin
-    operand <= load_i ? sample[31:16] : sample[15:0];
+  assign operand = 18'(signed'(load_i ? sample[31:16] : sample[15:0]));
+
+  // The weight is held in fabric because a DSP block shares four CE inputs among its four
+  // multipliers, and one load enable per tap would leave no legal placement for adjacent taps.
+  always_ff @(posedge clk)
     if (load_i)
       weight <= coeff;
-    product <= operand * weight;
-  end
+
+  // operand and product registers sit in the hard multiplier
+  rpd_mult18 #(
+    .A_REG(1'b1),
+    .B_REG(1'b0),
+    .PIPELINE_REG(1'b0),
+    .OUTPUT_REG(1'b1)
+  ) u_mult (
+    .clk(clk),
+    .a_enable(1'b1),
+    .b_enable(1'b1),
+    .a(operand),
+    .b(weight),
+    .p(product)
+  );
 
   // partial sum
   always_ff @(posedge clk)

@@ -4,7 +4,7 @@ MODEL_BUILD ?= $(ROOT)/build/model/cmake
 JOBS ?= 3
 
 PACKAGE = $(ROOT)/rtl/resampler/resampler_pkg.sv
-RTL = $(ROOT)/rtl/wrap/rpd_rom.sv $(PACKAGE) \
+RTL = $(ROOT)/rtl/wrap/rpd_rom.sv $(ROOT)/rtl/wrap/rpd_mult18.sv $(PACKAGE) \
       $(filter-out $(PACKAGE),$(wildcard $(ROOT)/rtl/resampler/*.sv)) \
       resampler_harness.sv
 

@@ -12,7 +12,7 @@ every control net ends in one tap or one coefficient memory.
 | `resampler_pkg.sv` | `resampler_pkg` | pipeline lengths and `RES_LATENCY` |
 | `resampler.sv` | `resampler` | input register, control chains, 11 memories, 22 taps, rounding |
 | `resampler_coeff.sv` | `resampler_coeff` | one 512 x 36 coefficient memory and its interpolator |
-| `resampler_tap.sv` | `resampler_tap` | delay line stage, hard multiplier, partial sum |
+| `resampler_tap.sv` | `resampler_tap` | delay line stage, weight, hard multiplier, partial sum |
 
 ## Ports
 
@@ -37,12 +37,11 @@ second, so one slot occupies each stage for exactly two cycles.
 | End of cycle | Step |
 |---|---|
 | 0 | input register |
-| 1 + 2e, 2 + 2e | memory `e` reads tap `2e`, then tap `2e+1` |
-| 2 + 2e, 3 + 2e | `h` and `d` registered in fabric, because the block RAM output is slow |
-| 3 + 2e, 4 + 2e | three partial sums of `h * 256 + d * mu` |
+| 2 + 2e, 3 + 2e | memory `e` reads tap `2e`, then tap `2e+1` |
+| 3 + 2e, 4 + 2e | `h` and `d` registered in fabric, because the block RAM output is slow |
 | 3 + k | tap `k` shifts or clears its delay line stage |
-| 4 + k | tap `k` loads the coefficient and the I sample into its multiplier |
-| 5 + k | I product, and the Q sample loaded |
+| 4 + k | tap `k` loads its weight `h + d * mu / 256` and the I sample into the multiplier |
+| 5 + k | I product in the multiplier's output register, and the Q sample loaded |
 | 6 + k | I partial sum of tap `k`, the Q partial sum one cycle later |
 | 28, 29 | I, then Q, rounded and saturated into `out_i`, `out_q` |
 
@@ -51,6 +50,12 @@ second, so one slot occupies each stage for exactly two cycles.
 The accumulator starts at 2^15, which performs the rounding of the specification without an
 extra adder. A delay line stage copies its predecessor one cycle after the predecessor has
 shifted, so each stage keeps a one-cycle copy of its old value (`shift_out`) for the next tap.
+
+The operand and product registers of each tap are the A input and output registers of its
+MULT18X18D, reached through `rpd_mult18`. The weight is held in fabric with the load enable of
+its tap, because the four multipliers of a DSP block share four CE inputs and four adjacent
+taps would need five. The interpolation `h * 256 + d * mu` is summed without a register in
+the cycle in which the tap loads it.
 
 ## Resets and special cases
 
@@ -64,6 +69,6 @@ assertion.
 
 ## Resources
 
-One port uses 11 DP16KD, 22 MULT18X18D and about 5,300 LUT sites, of which the 11
-interpolators take about 3,800. The out-of-context runs, with their timing and the comparison
-with the architecture estimate, are recorded in `runs/resampler-ooc`.
+One port uses 11 DP16KD, 22 MULT18X18D, about 5,300 LUT sites and 3,600 flip-flops, of which
+the 11 interpolators take about 3,800 LUT sites. The out-of-context runs, with their timing and
+the comparison with the architecture estimate, are recorded in `runs/resampler-ooc`.

@@ -104,6 +104,61 @@ block RAM output and both multiplier operands and the product, and started the a
 the rounding constant, so the path through each stage is one register to one adder or one
 multiplier.
 
+## Registers moved into the multipliers
+
+The single-port runs closed at more than twice their constraint, so the fabric pipeline was cut
+back to what the timing needs, to lower the slice count of the full device. These runs were
+made on commit a5f2aba with `rtl/resampler/`, `rtl/wrap/rpd_mult18.sv`,
+`rtl/wrap/ecp5_cells.sv` and `flow/ooc/` as changed in the working tree, with the same tools
+and commands as above.
+
+Every tap held its operand (16 bits), weight (18) and product (34) in fabric flip-flops, and
+each coefficient memory registered its three group sums (81 bits) before the final sum. The
+taps now reach the MULT18X18D through `rpd_mult18`, whose A input register takes the operand
+and whose output register takes the product. The weight stays in fabric, because a DSP block
+(the four MULT18X18D at columns x, x+1, x+4 and x+5 of a DSP row) shares its four CE inputs,
+and four adjacent taps with a load enable each need five distinct enables, the constant
+included. The first version, with the weight in the B input register, placed out of context
+only because the placer spread the taps. Pinned in tap order it failed:
+
+    ERROR: DSP block containing MULT18X18D 'g_tap[3].u_tap.u_mult.u_mult' has more than four distinct CE signals.
+
+The group registers were removed, and each memory now reads one cycle later (branch and tap
+select from stage 2e+1 of the control chains, `mu` from stage 2e+3), so the coefficient is
+summed in the cycle in which the tap loads it and `RES_LATENCY` stays 30. `make
+unit-resampler` compares 190,949 outputs bit for bit with the model, 12 of 12 cases pass, and
+its bench checks every `out_valid` at exactly `RES_LATENCY` cycles after its slot.
+
+| Netlist | Seed | Placer | FF | LUT sites | Fmax (MHz) | Time (s) |
+|---|---|---|---|---|---|---|
+| run 3 above, JSON 3482a6c1 | 1 | heap | 5,533 | 5,336 | 158.38 | 101 |
+| | 1 | static | | | 154.13 | 96 |
+| operand, weight and product in the MULT18X18D, JSON bfbde176 | 1 | heap | 4,046 | 5,344 | 167.87 | 92 |
+| | 2 | heap | | | 172.29 | 99 |
+| | 1 | static | | | 182.85 | 86 |
+| weight in the B register, group registers removed | 1 | heap | 3,204 | 5,326 | 109.81 | 117 |
+| | 2 | heap | | | 108.45 | 138 |
+| | 1 | static | | | 112.35 | 120 |
+| final: weight in fabric, group registers removed, JSON f61e03db | 1 | heap | 3,600 | 5,324 | 126.77 | 147 |
+| | 2 | heap | | | 125.20 | 128 |
+| | 1 | static | | | 127.15 | 131 |
+
+The final version uses 1,933 fewer flip-flops per port and closes at 1.87 times the
+constraint. Its worst path runs from the `mu` chain through the partial products, the group
+sums and the final sum into a tap's weight register (heap, seed 1):
+
+    clk-to-q  0.40  0.40 Source mu[7]_TRELLIS_FF_Q_5.Q
+     routing  0.72  7.89 Net coeff[157] (60,8) -> (60,9)
+       setup  0.00  7.89 Source g_tap[4].u_tap.weight_TRELLIS_FF_Q_12.M
+    2.80 ns logic, 5.09 ns routing
+
+nextpnr-ecp5 has no timing model for a multiplier with only its A input registered. It warns
+that it times such a cell "as though neither input were registered", which charges the path
+into the A register with the whole multiplier delay, so the figures above are pessimistic for
+that path and exact for the others. Removing the `h` and `d` registers instead of the group
+registers would have saved 36 flip-flops per memory instead of 81 and put the block RAM's
+4.26 ns clock-to-output in front of the adders.
+
 ## Not checked
 
 nextpnr-ecp5 reports no hold analysis, so hold was not checked. The runs are out of context,
