@@ -116,10 +116,13 @@ row. All are fixed in the architecture or the specification except S4, which sta
        At a multiple of 20 ppm the dither gives the two phases, and at an odd multiple of
        10 ppm the drift itself gives the same two.
      - low
-     - Open. The 5 ns is carried in the launch budget. The proposed improvement is to latch the
-       capture in ``tx_clk`` (8 ns), where 10 ns dither steps give four phases 2 ns apart and a
-       bias of 1 ns at most.
-     - run ``model-loop``, case R7, which measured +5.47 ns at 40 ppm
+     - The capture is latched in ``tx_clk`` (8 ns), and its 1588 time is that of the catching
+       edge, found from the ``tx_clk`` phase in the common 40 ns period of ``sys_clk`` and
+       ``tx_clk``. Dither steps of 10 ns give four latch phases 2 ns apart and a bias of 1 ns at
+       most.
+     - run ``model-loop``, cases R7 standing and between (residual bias +5.46 ns before and
+       +1.46 ns after at 40 ppm, +0.60 ns and +0.52 ns at 30 ppm), DPLL bench (capture time at
+       every capture, two ``tx_clk`` alignments), capture time check in every top-level test
    * - S5
      - An off-grid burst is launched while the previous burst's tail is still in the delay line,
        and the new fraction moves that tail.

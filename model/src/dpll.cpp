@@ -25,6 +25,33 @@ const char* mode_name(DpllMode mode) {
   return "?";
 }
 
+u128 DpllTrace::bits() const {
+  return u128(number) << 56 | u128(uint8_t(mode) & 3) << 54 | u128(locked) << 53 | u128(ptp_locked) << 52 |
+         u128(uint32_t(error) & 0xFFFFFF) << 28 | u128(uint32_t(ratio) & 0xFFFFFFF);
+}
+
+int32_t trace_error(int64_t error) {
+  i128 sixteenths = (i128(error) * 5) >> 31;
+  return int32_t(sixteenths > 0x7FFFFF ? 0x7FFFFF : sixteenths < -0x800000 ? -0x800000 : sixteenths);
+}
+
+int32_t trace_ratio(uint64_t ratio) {
+  int64_t offset = int64_t(ratio) - int64_t(kRatioNominal);
+  return int32_t(clamp(offset, -0x8000000, 0x7FFFFFF));
+}
+
+PtpTime capture_edge_time(const PtpTime& read, uint32_t distance_ns) {
+  PtpTime edge;
+  edge.sec = read.sec;
+  edge.ns = read.ns;
+  if (edge.ns < distance_ns) {
+    edge.ns += kNsPerSecond;
+    edge.sec = (edge.sec - 1) & ((uint64_t(1) << 48) - 1);
+  }
+  edge.ns -= distance_ns;
+  return edge;
+}
+
 uint64_t frequency_gain(uint32_t slots_per_capture) {
   u128 denominator = u128(kAcquireCaptures) * slots_per_capture;
   return uint64_t(((u128(1) << 41) + denominator) / (2 * denominator));
@@ -79,6 +106,11 @@ void Dpll::enter_acquire() {
   clear_lock();
 }
 
+void Dpll::capture_path_lost() {
+  if (mode_ == DpllMode::acquire)
+    acquire_state_ = AcquireState::wait;
+}
+
 std::optional<DpllMessage> Dpll::step_reported() {
   switch (mode_) {
     case DpllMode::acquire:
@@ -104,6 +136,18 @@ DpllMessage Dpll::capture(const DpllCapture& input) {
   captures_++;
   i128 error = phase_error(input.latch, input.time, input.k, registers_.latency_ns, registers_.cal_ns);
   last_error_ = int64_t(error);
+  DpllMessage result = process(input, error);
+
+  trace_.number = uint16_t(captures_ - 1);
+  trace_.mode = mode_;
+  trace_.locked = locked_;
+  trace_.ptp_locked = input.ptp_locked;
+  trace_.error = trace_error(last_error_);
+  trace_.ratio = trace_ratio(ratio_);
+  return result;
+}
+
+DpllMessage Dpll::process(const DpllCapture& input, i128 error) {
   if (mode_ == DpllMode::acquire)
     return run_acquire(input, error);
   return run_locked_modes(input, error);

@@ -29,7 +29,7 @@ constexpr uint64_t kEpochSeconds = 1700000000;
 
 // model assumptions of the loop, not of the design
 constexpr int kPipelineDacCycles = 93;
-constexpr int kCalNs = 30;
+constexpr int kCalNs = 4;
 constexpr int kDpllComputeCycles = 64;
 constexpr Real kTimebaseSyncDelay = 40e-9L;
 constexpr int kAckSlots = 4;
@@ -280,7 +280,7 @@ class Loop : public FirmwarePlatform {
   void send(const DpllMessage& message, Real time, bool measured = false);
   void schedule_capture();
   void capture(uint64_t slot, uint64_t generation);
-  void latch(int64_t edge, SampleTime time, uint8_t k, uint64_t generation);
+  void latch(int64_t edge, uint32_t distance_ns, SampleTime time, uint8_t k, uint64_t generation);
   void follow_average(DpllMode before, bool loading, const DpllMessage& message);
   void restart_timebase();
 
@@ -636,19 +636,25 @@ void Loop::capture(uint64_t slot, uint64_t generation) {
   }
   held_at_capture_.push_back(timebase_.hold());
 
-  // capture toggle after k dac_clk cycles, two flops, latch
+  // Capture toggle after k dac_clk cycles, caught at the next tx_clk edge. Five tx_clk edges
+  // fall in two sys_clk cycles, one of them on every even sys_clk edge. Two tx_clk flops later
+  // the event is toggled to sys_clk, which reads the 1588 time at its second edge after that and
+  // subtracts the distance back to the catching edge.
   Real flip = dac_.time_of(Real(dac_base_ + int64_t(4 * slot) + kPipelineDacCycles + k));
-  int64_t edge = edge_at_or_before(flip) + 2;
-  at(oscillator_.time_of(Real(edge)), [this, edge, time, k, generation]() { latch(edge, time, k, generation); });
+  int64_t tx_edge = int64_t(std::floor(oscillator_.phase(flip) * 5 / 2)) + 1;
+  int64_t edge = (2 * (tx_edge + 2)) / 5 + 2;
+  uint32_t distance_ns = uint32_t(20 * edge - 8 * tx_edge);
+  at(oscillator_.time_of(Real(edge)),
+     [this, edge, distance_ns, time, k, generation]() { latch(edge, distance_ns, time, k, generation); });
   schedule_capture();
 }
 
-void Loop::latch(int64_t edge, SampleTime time, uint8_t k, uint64_t generation) {
+void Loop::latch(int64_t edge, uint32_t distance_ns, SampleTime time, uint8_t k, uint64_t generation) {
   if (generation != generation_)
     return;
   clock_to_edge(edge);
   DpllCapture input;
-  input.latch = clock_.now();
+  input.latch = capture_edge_time(clock_.now(), distance_ns);
   input.time = time;
   input.k = k;
   input.ptp_valid = control_ & 1;

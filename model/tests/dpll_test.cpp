@@ -285,6 +285,75 @@ int main() {
     check(is(dpll.capture(with_error(9)), r, 9, true), "and loads phase at its first capture");
   }
 
+  // lost capture path
+  {
+    Dpll dpll;
+    dpll.capture(with_error(12345));
+    dpll.capture(with_error(0));
+    for (int i = 0; i < 10; i++)
+      dpll.capture(with_error(0));
+    dpll.capture_path_lost();
+    check(dpll.acquire_state() == Dpll::AcquireState::wait && dpll.phase_loads() == 1,
+          "a lost capture path restarts the acquire measurement");
+    check(is(dpll.capture(with_error(55)), R, 55, true), "acquire loads again after a lost capture path");
+    Dpll tracking = acquired(0);
+    uint64_t r = tracking.ratio();
+    tracking.capture_path_lost();
+    check(tracking.mode() == DpllMode::track && tracking.load_state() == Dpll::LoadState::none &&
+              is(tracking.capture(with_error(0)), r, 0, false),
+          "a lost capture path leaves track alone");
+  }
+
+  // 1588 time of the catching tx_clk edge
+  {
+    PtpTime read;
+    read.sec = 7;
+    read.ns = 100;
+    read.frac = 0x80000000u;
+    PtpTime edge = capture_edge_time(read, 44);
+    check(edge.sec == 7 && edge.ns == 56 && edge.frac == 0, "edge time 44 ns before the read, fraction dropped");
+    read.ns = 40;
+    edge = capture_edge_time(read, 56);
+    check(edge.sec == 6 && edge.ns == 999999984, "edge time borrows a second");
+    read.sec = 0;
+    edge = capture_edge_time(read, 56);
+    check(edge.sec == (uint64_t(1) << 48) - 1 && edge.ns == 999999984, "edge time wraps the 48-bit seconds");
+  }
+
+  // trace record
+  {
+    check(trace_error(429496729) == 0 && trace_error(429496730) == 1 && trace_error(int64_t(1) << 31) == 5 &&
+              trace_error(-1) == -1,
+          "trace error is e x 5 / 2^31 rounded down");
+    check(trace_error(int64_t(1) << 40) == 2560, "one sample of error is 2,560 sixteenths of a ns");
+    check(trace_error(int64_t(0x7FFFFF) << 31) == 0x7FFFFF && trace_error(int64_t(0x800000) << 31) == 0x7FFFFF &&
+              trace_error(-(int64_t(0x800001) << 31)) == -0x800000,
+          "trace error saturates at 24 bits");
+    check(trace_ratio(R + 27487791) == 27487791 && trace_ratio(R - 27487791) == -27487791,
+          "trace ratio at +-100 ppm");
+    check(trace_ratio(R + 0x8000000) == 0x7FFFFFF && trace_ratio(0) == -0x8000000,
+          "trace ratio saturates at 28 bits");
+
+    Dpll dpll;
+    dpll.capture(with_error(3 * kSample, true, false));
+    DpllTrace first = dpll.trace();
+    check(first.number == 0 && first.mode == DpllMode::acquire && !first.ptp_locked && first.error == 7680,
+          "first record is number 0 with its error and PTP_LOCKED");
+    check(first.bits() == ((u128(0) << 56) | (u128(0) << 54) | (u128(7680) << 28) | u128(0)),
+          "record bits of the first capture");
+    Dpll tracked = acquired(0);
+    tracked.capture(with_error(-kSample));
+    DpllTrace record = tracked.trace();
+    u128 expected = u128(67) << 56 | u128(1) << 54 | u128(1) << 52 | u128(uint32_t(-2560) & 0xFFFFFF) << 28 |
+                    u128(uint32_t(trace_ratio(tracked.ratio())) & 0xFFFFFFF);
+    check(record.number == 67 && record.mode == DpllMode::track && record.ptp_locked && record.bits() == expected,
+          "record of a track capture, mode in 55:54 and PTP_LOCKED in 52");
+    check(tracked.ratio() < R && record.ratio < 0, "ratio field is signed");
+    for (int i = 0; i < 65536; i++)
+      tracked.capture(with_error(0));
+    check(tracked.trace().number == 67, "capture number wraps at 2^16");
+  }
+
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }

@@ -4,8 +4,8 @@ module dpll #(
   parameter longint KF = ((64'd1 << 40) + 64'(32 * SLOTS_PER_CAPTURE)) / 64'(64 * SLOTS_PER_CAPTURE),
   // gearbox start of a sample to its first bit time at the pins
   parameter int     TX_PIN_DELAY_NS = 20,
-  // mean toggle-to-latch delay, 10 ns to the first flop and 20 ns to the second
-  parameter int     CAPTURE_SYNC_NS = 30,
+  // mean wait from the capture toggle to the tx_clk edge that catches it
+  parameter int     CAPTURE_SYNC_NS = 4,
   parameter int     CAL_NS_RESET = CAPTURE_SYNC_NS - TX_PIN_DELAY_NS
 ) (
   input  logic            clk,
@@ -25,6 +25,8 @@ module dpll #(
   input  logic            ptp_locked,
   input  logic            res_running,
 
+  input  logic            tx_clk,
+  input  logic            rst_tx,
   input  logic            cap_toggle,
   input  rpd_pkg::stime_t cap_time,
   input  logic [1:0]      cap_k,
@@ -37,7 +39,10 @@ module dpll #(
 
   output logic [1:0]      mode,
   output logic            locked,
-  output logic [31:0]     early_limit
+  output logic [31:0]     early_limit,
+
+  output logic            trace_valid,
+  output logic [71:0]     trace_dpll
 );
 
   import rpd_pkg::*;
@@ -109,30 +114,53 @@ module dpll #(
         endcase
     end
 
-  // capture toggle from dac_clk, latch of the 1588 time
-  (* async_reg = "true" *) logic [1:0] cap_sync;
+  // capture toggle from dac_clk, caught in tx_clk and timed in 1588 time
   (* async_reg = "true" *) logic [1:0] ack_sync;
-  logic        cap_seen;
   logic        cap_event;
   logic        cap_pending;
   logic        cap_busy;
   logic [47:0] latch_sec;
   logic [29:0] latch_ns;
   logic        message_pending;
+  logic        capture;
+  logic [47:0] capture_sec;
+  logic [29:0] capture_ns;
+  logic        tx_running;
+  logic [15:0] phase_faults;
 
-  assign cap_event       = cap_sync[1] != cap_seen && res_running;
+  capture_latch u_capture (
+    .tx_clk       (tx_clk),
+    .rst_tx       (rst_tx),
+    .cap_toggle   (cap_toggle),
+    .clk          (clk),
+    .rst          (rst),
+    .tod_sec      (tod_sec),
+    .tod_ns       (tod_ns),
+    .capture      (capture),
+    .capture_sec  (capture_sec),
+    .capture_ns   (capture_ns),
+    .tx_running   (tx_running),
+    .phase_faults (phase_faults)
+  );
+
+  assign cap_event       = capture && res_running;
   assign message_pending = msg_toggle != ack_sync[1];
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      cap_sync <= 2'b00;
-      cap_seen <= 1'b0;
+    if (rst)
       ack_sync <= 2'b00;
-    end else begin
-      cap_sync <= {cap_sync[0], cap_toggle};
-      cap_seen <= cap_sync[1];
+    else
       ack_sync <= {ack_sync[0], msg_ack_toggle};
-    end
+
+  // an interrupted capture path restarts a running acquire, whose measurement counts captures
+  logic tx_running_before;
+  logic path_lost;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      tx_running_before <= 1'b0;
+    else
+      tx_running_before <= tx_running;
 
   // arithmetic units
   logic               mul_start, mul_busy;
@@ -286,15 +314,19 @@ module dpll #(
 
   assign cap_busy = cap_pending || (state != IDLE && state != SEND);
 
-  // observation strobes for the latch, the sampling of the mode inputs and a step taken
+  // observation strobes for the latch, the sampling of the mode inputs, a step taken and
+  // an interrupted capture path taken
   logic obs_capture;
   logic obs_dispatch;
   logic obs_step;
+  logic obs_path_lost;
 
-  assign obs_capture  = cap_event && !cap_busy;
-  assign obs_dispatch = res_running && state == DISPATCH;
-  assign obs_step     = res_running && state == IDLE && !cap_pending && !(mode == RECOVER && locked) &&
-                        step_flag && !lock_busy;
+  assign obs_capture   = cap_event && !cap_busy;
+  assign obs_dispatch  = res_running && state == DISPATCH;
+  assign obs_step      = res_running && state == IDLE && !cap_pending && !(mode == RECOVER && locked) &&
+                         step_flag && !lock_busy;
+  assign obs_path_lost = res_running && state == IDLE && !cap_pending && !(mode == RECOVER && locked) &&
+                         !(step_flag && !lock_busy) && path_lost;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -305,8 +337,8 @@ module dpll #(
       cap_pending <= 1'b0;
     end else if (cap_event && !cap_busy) begin
       cap_pending <= 1'b1;
-      latch_sec   <= tod_sec;
-      latch_ns    <= tod_ns;
+      latch_sec   <= capture_sec;
+      latch_ns    <= capture_ns;
     end else if (state == IDLE && cap_pending) begin
       cap_pending <= 1'b0;
     end
@@ -319,6 +351,7 @@ module dpll #(
       load_state    <= LOAD_NONE;
       acquire_count <= '0;
       step_flag     <= 1'b0;
+      path_lost     <= 1'b0;
       latch_time    <= '0;
       latch_k       <= '0;
       accumulator   <= '0;
@@ -354,6 +387,8 @@ module dpll #(
 
       if (tod_step)
         step_flag <= 1'b1;
+      if (tx_running_before && !tx_running)
+        path_lost <= 1'b1;
 
       if (write && reg_addr == 8'h28)
         phase_loads <= '0;
@@ -367,6 +402,7 @@ module dpll #(
         acquire_state <= ACQ_WAIT;
         load_state    <= LOAD_NONE;
         step_flag     <= 1'b0;
+        path_lost     <= 1'b0;
         msg_toggle    <= 1'b0;
         msg_hold      <= 1'b1;
         lock_clear    <= 1'b1;
@@ -393,6 +429,11 @@ module dpll #(
                 end
                 default: ;
               endcase
+            end else if (path_lost) begin
+              if (!(tx_running_before && !tx_running))
+                path_lost <= 1'b0;
+              if (mode == ACQUIRE)
+                acquire_state <= ACQ_WAIT;
             end
 
           // phase error
@@ -640,6 +681,56 @@ module dpll #(
       end else begin
         good_blocks <= '0;
         locked      <= 1'b0;
+      end
+    end
+
+  // trace record, once each capture has its message sent and its lock decision made
+  logic               trace_pending;
+  logic               trace_ptp_locked;
+  logic [15:0]        dispatch_count;
+  logic [15:0]        trace_number;
+  logic               trace_ready;
+  logic signed [66:0] error_sixteenths;
+  logic signed [35:0] error_trace;
+  logic signed [40:0] ratio_offset;
+  logic        [23:0] error_field;
+  logic        [27:0] ratio_field;
+
+  assign trace_ready = res_running && state == IDLE && trace_pending && !cap_pending && !lock_busy &&
+                       !(mode == RECOVER && locked);
+
+  // e in 1/16 ns is e x 5 / 2^31, rounded down
+  assign error_sixteenths = (67'(error_low) <<< 2) + 67'(error_low);
+  assign error_trace      = 36'(error_sixteenths >>> 31);
+  assign error_field      = error_trace > 36'sh7F_FFFF ? 24'h7F_FFFF :
+                            error_trace < -36'sh80_0000 ? 24'h80_0000 : error_trace[23:0];
+  assign ratio_offset     = $signed({1'b0, ratio}) - $signed(41'(RATIO_NOMINAL));
+  assign ratio_field      = ratio_offset > 41'sh7FF_FFFF ? 28'h7FF_FFFF :
+                            ratio_offset < -41'sh800_0000 ? 28'h800_0000 : ratio_offset[27:0];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      trace_pending    <= 1'b0;
+      trace_ptp_locked <= 1'b0;
+      dispatch_count   <= '0;
+      trace_number     <= '0;
+      trace_valid      <= 1'b0;
+      trace_dpll       <= '0;
+    end else begin
+      trace_valid <= 1'b0;
+      if (!res_running) begin
+        trace_pending <= 1'b0;
+      end else if (state == CAP_READ) begin
+        trace_pending <= 1'b1;
+      end else if (trace_ready) begin
+        trace_pending <= 1'b0;
+        trace_valid   <= 1'b1;
+        trace_dpll    <= {trace_number, mode, locked, trace_ptp_locked, error_field, ratio_field};
+      end
+      if (obs_dispatch) begin
+        trace_ptp_locked <= ptp_locked;
+        trace_number     <= dispatch_count;
+        dispatch_count   <= dispatch_count + 16'd1;
       end
     end
 

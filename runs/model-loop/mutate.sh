@@ -77,7 +77,7 @@ mutant acquire-track model/src/dpll.cpp 's/mode_ = input.ptp_locked ? DpllMode::
   "./loop --short --r2" "FAIL acquire completes into holdover"
 mutant never-lock model/include/rpd/dpll.h 's/constexpr int64_t kLockBlockLimit = int64_t(1) << 42;/constexpr int64_t kLockBlockLimit = int64_t(1) << 30;/' \
   "./loop --short --r7-between" "FAIL DPLL lock within 60 s"
-mutant calibration model/src/loop.cpp 's/constexpr int kCalNs = 30;/constexpr int kCalNs = 80;/' \
+mutant calibration model/src/loop.cpp 's/constexpr int kCalNs = 4;/constexpr int kCalNs = 54;/' \
   "./loop --short --r7-standing" "FAIL launch error under 40 ns"
 mutant phase-check model/src/loop.cpp 's/stream_phase_ += SampleTime(u128(ratio)) + step;/stream_phase_ += SampleTime(u128(ratio) + (stream_slots == 1000)) + step;/' \
   "./loop --short --r3" "FAIL port phase equals"
@@ -113,9 +113,9 @@ mutant stream-held model/include/rpd/dpll.h 's/kPhaseLoadLimit = i128(25) << (kT
   "./loop --short --r3" "FAIL stream ran its whole length"
 mutant stream-loads model/include/rpd/dpll.h 's/kPhaseLoadLimit = i128(25) << (kTimeFracBits - 2);/kPhaseLoadLimit = i128(25) << (kTimeFracBits - 10);/' \
   "./loop --short --r3" "FAIL no phase load during the stream"
-mutant stream-launch model/src/loop.cpp 's/constexpr int kCalNs = 30;/constexpr int kCalNs = 80;/' \
+mutant stream-launch model/src/loop.cpp 's/constexpr int kCalNs = 4;/constexpr int kCalNs = 54;/' \
   "./loop --short --r3" "FAIL launch error under 40 ns during the stream"
-mutant relock-launch model/src/loop.cpp 's/constexpr int kCalNs = 30;/constexpr int kCalNs = 80;/' \
+mutant relock-launch model/src/loop.cpp 's/constexpr int kCalNs = 4;/constexpr int kCalNs = 54;/' \
   "./loop --lock" "FAIL launch error under 40 ns after relock"
 mutant r1-relock model/include/rpd/dpll.h 's/constexpr int64_t kLockBlockLimit = int64_t(1) << 42;/constexpr int64_t kLockBlockLimit = int64_t(1) << 30;/' \
   "./loop --short --r1" "FAIL lock again within 60 s of the return"
@@ -225,6 +225,24 @@ unit_mutant hold-refit firmware/src/servo.c '/    case SERVO_HOLDING:/,/return S
 unit_mutant refit-bound firmware/src/servo.c 's/magnitude(fitted) > SERVO_LOCK_FILTERED_NS)/magnitude(fitted) > SERVO_LOCK_THRESHOLD_NS)/' servo_lock_test "after holding, a fitted offset of 11 ns is stepped"
 unit_mutant refit-equal firmware/src/servo.c 's/magnitude(fitted) > SERVO_LOCK_FILTERED_NS)/magnitude(fitted) >= SERVO_LOCK_FILTERED_NS)/' servo_lock_test "and one of 10 ns is not"
 unit_mutant refit-no-step firmware/src/servo.c 's/      if (!servo->ever_set || magnitude(fitted) > SERVO_LOCK_FILTERED_NS)/      if (!servo->ever_set)/' loop_firmware_test "a large offset is stepped at the end of the window"
+
+# capture latched in tx_clk and the trace record
+unit_mutant edge-no-borrow model/src/dpll.cpp 's/    edge.sec = (edge.sec - 1) \& ((uint64_t(1) << 48) - 1);/    edge.sec = edge.sec \& ((uint64_t(1) << 48) - 1);/' dpll_test "edge time borrows a second"
+unit_mutant edge-no-wrap model/src/dpll.cpp 's/    edge.sec = (edge.sec - 1) \& ((uint64_t(1) << 48) - 1);/    edge.sec = edge.sec - 1;/' dpll_test "edge time wraps the 48-bit seconds"
+unit_mutant edge-fraction model/src/dpll.cpp 's/  edge.ns = read.ns;/  edge.ns = read.ns;\n  edge.frac = read.frac;/' dpll_test "edge time 44 ns before the read, fraction dropped"
+unit_mutant path-ignored model/src/dpll.cpp '/^void Dpll::capture_path_lost() {/,/^}/s/    acquire_state_ = AcquireState::wait;/    acquire_state_ = acquire_state_;/' dpll_test "a lost capture path restarts the acquire measurement"
+unit_mutant path-reacquires model/src/dpll.cpp '/^void Dpll::capture_path_lost() {/,/^}/s/  if (mode_ == DpllMode::acquire)/  enter_acquire();\n  if (mode_ == DpllMode::acquire)/' dpll_test "a lost capture path leaves track alone"
+unit_mutant trace-shift model/src/dpll.cpp 's/  i128 sixteenths = (i128(error) \* 5) >> 31;/  i128 sixteenths = (i128(error) * 5) >> 30;/' dpll_test "trace error is e x 5 / 2^31 rounded down"
+unit_mutant trace-error-width model/src/dpll.cpp 's/sixteenths > 0x7FFFFF ? 0x7FFFFF/sixteenths > 0xFFFFFF ? 0xFFFFFF/' dpll_test "trace error saturates at 24 bits"
+unit_mutant trace-ratio-width model/src/dpll.cpp 's/  return int32_t(clamp(offset, -0x8000000, 0x7FFFFFF));/  return int32_t(clamp(offset, -0x8000000, 0xFFFFFFF));/' dpll_test "trace ratio saturates at 28 bits"
+unit_mutant trace-ratio-unsigned model/src/dpll.cpp 's/  return int32_t(clamp(offset, -0x8000000, 0x7FFFFFF));/  return int32_t(clamp(offset, 0, 0x7FFFFFF));/' dpll_test "ratio field is signed"
+unit_mutant trace-ratio-scale model/src/dpll.cpp 's/  int64_t offset = int64_t(ratio) - int64_t(kRatioNominal);/  int64_t offset = (int64_t(ratio) - int64_t(kRatioNominal)) \/ 2;/' dpll_test "trace ratio at +-100 ppm"
+unit_mutant trace-sample model/src/dpll.cpp 's/  i128 sixteenths = (i128(error) \* 5) >> 31;/  i128 sixteenths = ((i128(error) * 5) >> 31) - (error >> 40);/' dpll_test "one sample of error is 2,560 sixteenths of a ns"
+unit_mutant trace-number model/src/dpll.cpp 's/  trace_.number = uint16_t(captures_ - 1);/  trace_.number = uint16_t(captures_);/' dpll_test "first record is number 0"
+unit_mutant trace-ptp model/src/dpll.cpp 's/  trace_.ptp_locked = input.ptp_locked;/  trace_.ptp_locked = input.ptp_valid;/' dpll_test "first record is number 0"
+unit_mutant trace-mode-bits model/src/dpll.cpp 's/u128(uint8_t(mode) \& 3) << 54/u128(uint8_t(mode) \& 3) << 53/' dpll_test "record of a track capture"
+unit_mutant trace-first-bits model/src/dpll.cpp 's/u128(uint32_t(error) \& 0xFFFFFF) << 28/u128(uint32_t(error) \& 0xFFFFFF) << 27/' dpll_test "record bits of the first capture"
+unit_mutant trace-saturate model/src/dpll.cpp 's/  trace_.number = uint16_t(captures_ - 1);/  trace_.number = uint16_t(captures_ - 1 < 0xFFFF ? captures_ - 1 : 0xFFFF);/' dpll_test "capture number wraps at 2^16"
 
 echo "$caught caught, $missed missed"
 sort -u "$work/unit_failures" > "$work/unit_failures.sorted"

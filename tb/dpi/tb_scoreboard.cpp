@@ -794,8 +794,9 @@ class Scoreboard {
           break;
         }
     std::printf("\n");
-    std::printf("checked: %llu DPLL captures, %llu DPLL messages equal to the model\n",
-                (unsigned long long)dpll_captures_, (unsigned long long)dpll_compared_);
+    std::printf("checked: %llu DPLL captures, %llu DPLL messages and %llu trace records equal to the model\n",
+                (unsigned long long)dpll_captures_, (unsigned long long)dpll_compared_,
+                (unsigned long long)dpll_records_checked_);
     if (!latencies_.empty()) {
       double low = 1e30, high = -1e30;
       for (const auto& l : latencies_) {
@@ -812,6 +813,7 @@ class Scoreboard {
   void dpll_reset() {
     dpll_ = std::make_unique<Dpll>(uint32_t(config_.slots_per_capture));
     dpll_expected_.clear();
+    dpll_records_.clear();
     dpll_last_ = DpllMessage{};
   }
 
@@ -841,6 +843,26 @@ class Scoreboard {
     input.ptp_valid = valid;
     input.ptp_locked = locked;
     dpll_expected_.push_back(dpll_->capture(input));
+    dpll_records_.push_back(dpll_->trace());
+  }
+
+  void dpll_path_lost() {
+    if (!dpll_)
+      dpll_reset();
+    dpll_->capture_path_lost();
+  }
+
+  // trace record of each capture against the model's
+  void dpll_trace(u128 record) {
+    if (dpll_records_.empty()) {
+      error("DPLL trace record %s with no capture", hex(record, 18).c_str());
+      return;
+    }
+    if (dpll_records_.front().bits() != record)
+      error("DPLL trace record %s, model %s", hex(record, 18).c_str(), hex(dpll_records_.front().bits(), 18).c_str());
+    else
+      ++dpll_records_checked_;
+    dpll_records_.pop_front();
   }
 
   void dpll_step() {
@@ -855,6 +877,7 @@ class Scoreboard {
       dpll_reset();
     dpll_->enter_acquire();
     dpll_expected_.clear();
+    dpll_records_.clear();
     dpll_last_.step = SampleTime();
     dpll_last_.hold = true;
   }
@@ -925,9 +948,10 @@ class Scoreboard {
 
   std::unique_ptr<Dpll> dpll_;
   std::deque<DpllMessage> dpll_expected_;
+  std::deque<DpllTrace> dpll_records_;
   DpllMessage dpll_last_;
   std::vector<RatioMark> ratio_log_;
-  uint64_t dpll_captures_ = 0, dpll_compared_ = 0;
+  uint64_t dpll_captures_ = 0, dpll_compared_ = 0, dpll_records_checked_ = 0;
   double capture_slot_ns_ = 0.0;
 
   struct Latency {
@@ -1121,6 +1145,14 @@ void tb_dpll_capture(double ns, long long latch_sec, int latch_ns, const svBitVe
   registers.step_limit = uint32_t(step_limit);
   sb().dpll_capture(ns, latch, SampleTime(vec_to_u128(cap_time, kTimeBits)), cap_k, valid != 0, locked != 0,
                     registers, rtl_mode, rtl_locked != 0);
+}
+void tb_dpll_path_lost(double ns) {
+  sb().set_now(ns);
+  sb().dpll_path_lost();
+}
+void tb_dpll_trace(double ns, const svBitVecVal* record) {
+  sb().set_now(ns);
+  sb().dpll_trace(vec_to_u128(record, 72));
 }
 void tb_dpll_step(double ns) {
   sb().set_now(ns);

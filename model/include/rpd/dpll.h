@@ -31,6 +31,29 @@ struct DpllCapture {
   bool ptp_locked = false;
 };
 
+// trace record of one capture, trace_dpll[71:0]
+struct DpllTrace {
+  uint16_t number = 0;        // captures since the sys_clk reset, from 0, wrapping
+  DpllMode mode = DpllMode::acquire;
+  bool locked = false;
+  bool ptp_locked = false;
+  int32_t error = 0;          // e in 1/16 ns, 24 bits signed, saturated
+  int32_t ratio = 0;          // r - 2^38, 28 bits signed, saturated
+
+  u128 bits() const;
+  bool operator==(const DpllTrace& other) const { return bits() == other.bits(); }
+  bool operator!=(const DpllTrace& other) const { return !(*this == other); }
+};
+
+// e x 5 / 2^31 rounded down, saturated to 24 bits
+int32_t trace_error(int64_t error);
+// r - 2^38 saturated to 28 bits
+int32_t trace_ratio(uint64_t ratio);
+
+// 1588 time of the tx_clk edge that caught the capture toggle: the time read in sys_clk less
+// the distance back to that edge, with the fraction of a nanosecond dropped
+PtpTime capture_edge_time(const PtpTime& read, uint32_t distance_ns);
+
 // round(2^40 / (64 * slots per capture)), 687195 for 25,000 slots
 uint64_t frequency_gain(uint32_t slots_per_capture);
 
@@ -63,6 +86,9 @@ class Dpll {
   std::optional<DpllMessage> step_reported();
   // DAC clock return and resets of res_clk or dac_clk; the ratio is kept
   void enter_acquire();
+  // the tx_clk side of the capture path was reset or lost its phase, so a capture may be
+  // missing; a running acquire starts again
+  void capture_path_lost();
 
   DpllRegisters& registers() { return registers_; }
   const DpllRegisters& registers() const { return registers_; }
@@ -76,6 +102,8 @@ class Dpll {
   int64_t last_error() const { return last_error_; }
   uint64_t phase_loads() const { return phase_loads_; }
   uint64_t captures() const { return captures_; }
+  // record of the last capture
+  const DpllTrace& trace() const { return trace_; }
   uint64_t frequency_gain() const { return frequency_gain_; }
   AcquireState acquire_state() const { return acquire_state_; }
   LoadState load_state() const { return load_state_; }
@@ -85,6 +113,7 @@ class Dpll {
  private:
   DpllMessage message(SampleTime step, bool hold);
   DpllMessage phase_load(i128 error);
+  DpllMessage process(const DpllCapture& input, i128 error);
   DpllMessage run_acquire(const DpllCapture& input, i128 error);
   DpllMessage run_locked_modes(const DpllCapture& input, i128 error);
   void filter(int64_t error);
@@ -115,6 +144,7 @@ class Dpll {
   int64_t last_error_ = 0;
   uint64_t phase_loads_ = 0;
   uint64_t captures_ = 0;
+  DpllTrace trace_;
 };
 
 }  // namespace rpd

@@ -1,21 +1,28 @@
 ROOT  ?= $(abspath ../../..)
 BUILD ?= $(ROOT)/build/timing-rtl/dpll
+JOBS  ?= 3
 
 SOURCES = $(ROOT)/rtl/rpd_pkg.sv \
           $(ROOT)/rtl/timing/ptp_clock.sv \
           $(ROOT)/rtl/timing/dpll_mul.sv \
           $(ROOT)/rtl/timing/dpll_div.sv \
+          $(ROOT)/rtl/sys/reset_sync.sv \
+          $(ROOT)/rtl/timing/capture_latch.sv \
           $(ROOT)/rtl/timing/dpll.sv \
           $(ROOT)/rtl/timing/dac_timebase.sv \
           tb_dpll.sv
 
+# second run with tx_clk 3.5 ns later, so that no tx_clk edge meets a sys_clk edge
 test: $(BUILD)/Vtb_dpll
 	$(BUILD)/Vtb_dpll | tee $(BUILD)/test.log
 	grep -q " 0 failed" $(BUILD)/test.log
+	$(BUILD)/Vtb_dpll +tx_skew=3.5 > $(BUILD)/test_skew.log
+	grep -E "FAIL|passed" $(BUILD)/test_skew.log
+	grep -q " 0 failed" $(BUILD)/test_skew.log
 
 $(BUILD)/Vtb_dpll: $(SOURCES)
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY --top-module tb_dpll \
+	verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY --top-module tb_dpll \
 	  -Mdir $(BUILD)/obj $(SOURCES) -o $(BUILD)/Vtb_dpll
 
 .PHONY: test

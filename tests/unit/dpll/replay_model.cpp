@@ -32,6 +32,8 @@ int main(int argc, char** argv) {
   std::string line;
   std::deque<DpllMessage> pending;
   int messages = 0, mismatches = 0, unexpected = 0, captures = 0, average_mismatches = 0;
+  int records = 0, record_mismatches = 0;
+  std::deque<DpllTrace> records_due;
   int line_number = 0;
 
   auto expect = [&](const DpllMessage& message) { pending.push_back(message); };
@@ -64,10 +66,33 @@ int main(int argc, char** argv) {
       capture.ptp_valid = valid != 0;
       capture.ptp_locked = locked != 0;
       expect(dpll.capture(capture));
+      records_due.push_back(dpll.trace());
       captures++;
     } else if (kind == "S") {
       if (auto message = dpll.step_reported())
         expect(*message);
+    } else if (kind == "L") {
+      dpll.capture_path_lost();
+    } else if (kind == "T") {
+      std::string hex;
+      fields >> hex;
+      records++;
+      u128 seen = 0;
+      for (char digit : hex)
+        seen = seen << 4 | u128(std::stoi(std::string(1, digit), nullptr, 16));
+      if (records_due.empty()) {
+        record_mismatches++;
+        std::cout << "line " << line_number << ": RTL trace record with no capture\n";
+        continue;
+      }
+      if (records_due.front().bits() != seen) {
+        record_mismatches++;
+        if (record_mismatches <= 5)
+          std::cout << "line " << line_number << ": RTL trace record " << hex << " differs from the model's, number "
+                    << records_due.front().number << " error " << records_due.front().error << " ratio "
+                    << records_due.front().ratio << "\n";
+      }
+      records_due.pop_front();
     } else if (kind == "A") {
       unexpected += int(pending.size());
       pending.clear();
@@ -75,6 +100,7 @@ int main(int argc, char** argv) {
     } else if (kind == "R") {
       unexpected += int(pending.size());
       pending.clear();
+      records_due.clear();
       dpll = Dpll(slots_per_capture);
     } else if (kind == "M") {
       uint64_t ratio, step_high, step_low, hold;
@@ -102,9 +128,12 @@ int main(int argc, char** argv) {
   }
 
   unexpected += int(pending.size());
+  record_mismatches += int(records_due.size());
   std::cout << captures << " captures, " << messages << " messages, " << mismatches << " differ, "
-            << unexpected << " unmatched, " << average_mismatches << " averages differ\n";
-  bool pass = captures > 0 && messages > 0 && mismatches == 0 && unexpected == 0 && average_mismatches == 0;
+            << unexpected << " unmatched, " << average_mismatches << " averages differ, " << records
+            << " trace records, " << record_mismatches << " differ or missing\n";
+  bool pass = captures > 0 && messages > 0 && mismatches == 0 && unexpected == 0 && average_mismatches == 0 &&
+              records > 0 && record_mismatches == 0;
   std::cout << (pass ? 1 : 0) << " passed, " << (pass ? 0 : 1) << " failed\n";
   return pass ? 0 : 1;
 }

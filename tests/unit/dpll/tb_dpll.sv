@@ -27,13 +27,30 @@ module tb_dpll;
   // clocks and resets
   logic sys_clk = 1'b0;
   logic res_clk = 1'b0;
+  logic tx_clk = 1'b0;
   logic rst_sys = 1'b1;
   logic rst_res = 1'b1;
+  logic rst_tx = 1'b1;
   logic res_running;
   logic [2:0] running_sync;
 
   always #(SYS_PERIOD / 2.0) sys_clk = ~sys_clk;
   always #(RES_PERIOD / 2.0) res_clk = ~res_clk;
+
+  // tx_clk rises on every second sys_clk edge as from one PLL, or later by +tx_skew= ns
+  real tx_skew = 0.0;
+
+  initial begin
+    if ($value$plusargs("tx_skew=%f", tx_skew))
+      $display("tx_clk skew %0.3f ns", tx_skew);
+    #(2.0 + tx_skew);
+    forever begin
+      tx_clk = 1'b1;
+      #4.0;
+      tx_clk = 1'b0;
+      #4.0;
+    end
+  end
 
   always_ff @(posedge sys_clk or posedge rst_res)
     if (rst_res)
@@ -125,6 +142,8 @@ module tb_dpll;
     .ptp_valid      (ptp_valid),
     .ptp_locked     (ptp_locked),
     .res_running    (res_running),
+    .tx_clk         (tx_clk),
+    .rst_tx         (rst_tx),
     .cap_toggle     (cap_toggle),
     .cap_time       (cap_time),
     .cap_k          (cap_k),
@@ -135,8 +154,13 @@ module tb_dpll;
     .msg_ack_toggle (ack_to_dpll),
     .mode           (mode),
     .locked         (locked),
-    .early_limit    (early_limit)
+    .early_limit    (early_limit),
+    .trace_valid    (trace_valid),
+    .trace_dpll     (trace_dpll)
   );
+
+  logic        trace_valid;
+  logic [71:0] trace_dpll;
 
   logic        slot, tb_hold, tx_mark;
   stime_t      tb_time;
@@ -356,6 +380,7 @@ module tb_dpll;
     ref_good_blocks = 0;
     ref_locked      = 0;
     if (!keep_ratio) begin
+      ref_trace_number = 0;
       ref_ratio       = RATIO_NOMINAL;
       ref_integral    = 64'(RATIO_NOMINAL);
       ref_average_sum = {RATIO_NOMINAL, 12'd0};
@@ -481,6 +506,39 @@ module tb_dpll;
     end
   endtask
 
+  task automatic ref_path_lost();
+    if (ref_mode == 2'd0)
+      ref_acquire = 0;
+  endtask
+
+  // trace record of the capture just taken by the reference
+  typedef logic [71:0] record_t;
+
+  record_t expected_traces[$];
+  int      ref_trace_number;
+
+  function automatic record_t ref_record(input logic ptp_lock);
+    wide_t       error, sixteenths, offset;
+    logic [23:0] error_field;
+    logic [27:0] ratio_field;
+    error      = wide_t'(signed'(ref_last_error));
+    sixteenths = (error * 5) >>> 31;
+    if (sixteenths > wide_t'(24'h7F_FFFF))
+      error_field = 24'h7F_FFFF;
+    else if (sixteenths < -(wide_t'(1) <<< 23))
+      error_field = 24'h80_0000;
+    else
+      error_field = sixteenths[23:0];
+    offset = wide_t'(ref_ratio) - wide_t'(RATIO_NOMINAL);
+    if (offset > wide_t'(28'h7FF_FFFF))
+      ratio_field = 28'h7FF_FFFF;
+    else if (offset < -(wide_t'(1) <<< 27))
+      ratio_field = 28'h800_0000;
+    else
+      ratio_field = offset[27:0];
+    return {16'(ref_trace_number), ref_mode, ref_locked, ptp_lock, error_field, ratio_field};
+  endfunction
+
   task automatic ref_step();
     case (ref_mode)
       2'd0: ref_acquire = 0;
@@ -528,27 +586,121 @@ module tb_dpll;
       ref_capture(phase_error(u_dpll.latch_sec, u_dpll.latch_ns, u_dpll.latch_time, u_dpll.latch_k,
                               u_dpll.latency_ns, u_dpll.cal_ns),
                   ptp_valid, ptp_locked, u_dpll.kp, u_dpll.ki, u_dpll.step_limit);
+      expected_traces.push_back(ref_record(ptp_locked));
+      ref_trace_number++;
+      messages_at_dispatch = messages_seen;
       captures_seen++;
     end
 
-  // the time latched by the DPLL is the 1588 time of its latch cycle, and T_cap is the
-  // timebase's held capture
-  int latch_errors = 0;
+  // trace records against the reference, each after its capture's message and held until
+  // the next one
+  int      traces_seen = 0;
+  int      trace_errors = 0;
+  int      trace_order_errors = 0;
+  int      trace_hold_errors = 0;
+  int      messages_at_dispatch = 0;
+  record_t trace_last = '0;
+  logic    trace_valid_before = 1'b0;
+
+  always @(posedge sys_clk)
+    if (rst_sys) begin
+      trace_last         = '0;
+      trace_valid_before = 1'b0;
+    end else begin
+      if (trace_valid) begin
+        traces_seen++;
+        if (trace_valid_before)
+          trace_hold_errors++;
+        if (messages_seen <= messages_at_dispatch)
+          trace_order_errors++;
+        if (trace != 0)
+          $fdisplay(trace, "T %018h", trace_dpll);
+        if (expected_traces.size() == 0) begin
+          trace_errors++;
+          $display("FAIL %0t: trace record %h with no capture", $time, trace_dpll);
+        end else begin
+          record_t want;
+          want = expected_traces.pop_front();
+          if (want != trace_dpll) begin
+            trace_errors++;
+            if (trace_errors <= 5)
+              $display("FAIL %0t: trace record %h, expected %h", $time, trace_dpll, want);
+          end
+        end
+        trace_last = trace_dpll;
+      end else if (trace_dpll != trace_last) begin
+        trace_hold_errors++;
+      end
+      trace_valid_before = trace_valid;
+    end
+
+  // The time latched by the DPLL is the 1588 time of the tx_clk edge that caught the toggle,
+  // that is the 1588 time of the sys_clk edge before the latch less the simulated time back to
+  // that tx_clk edge. With tx_clk skewed the difference must be one constant.
+  int      latch_errors = 0;
+  int      latch_checks = 0;
+  realtime catch_time = 0;
+  realtime sys_edge_time = 0;
+  real     latch_offset;
+  real     first_offset = 0.0;
+  int      distances[int];
+
+  always @(posedge tx_clk)
+    if (!rst_tx && cap_toggle != u_dpll.u_capture.toggle_sync[0])
+      catch_time = $realtime;
 
   always @(posedge sys_clk)
     if (!rst_sys && u_dpll.obs_capture) begin
+      longint      read_minus_latch;
+      real         distance;
+      logic [47:0] edge_sec;
+      logic [29:0] edge_ns;
+      distance         = (sys_edge_time - catch_time) / 1.0ns;
+      edge_sec         = u_dpll.capture_sec;
+      edge_ns          = u_dpll.capture_ns;
+      read_minus_latch = (longint'(tod_sec_before) - longint'(edge_sec)) * 64'sd1_000_000_000 +
+                         longint'(tod_ns_before) - longint'(edge_ns);
       #1;
-      if (u_dpll.latch_sec != tod_sec_before || u_dpll.latch_ns != tod_ns_before)
+      latch_offset = real'(read_minus_latch) - distance;
+      if (latch_checks == 0)
+        first_offset = latch_offset;
+      if (u_dpll.latch_sec != edge_sec || u_dpll.latch_ns != edge_ns ||
+          (tx_skew == 0.0 ? latch_offset != 0.0 : latch_offset - first_offset > 0.001 ||
+                                                   latch_offset - first_offset < -0.001))
         latch_errors++;
+      latch_checks++;
+      distances[int'(distance)]++;
     end
 
   logic [47:0] tod_sec_before;
   logic [29:0] tod_ns_before;
 
+  always @(posedge sys_clk)
+    sys_edge_time <= $realtime;
+
   always @(negedge sys_clk) begin
     tod_sec_before <= tod_sec;
     tod_ns_before  <= tod_ns;
   end
+
+  bit phase_fault_seen = 0;
+
+  always @(posedge tx_clk)
+    if (!rst_tx && u_dpll.u_capture.phase_faults != 0)
+      phase_fault_seen = 1;
+
+  // markers against captures taken, for the lost captures of a tx_clk reset
+  int marks_seen = 0;
+
+  always @(posedge res_clk)
+    if (!rst_res && tx_mark)
+      marks_seen++;
+
+  always @(posedge sys_clk)
+    if (!rst_sys && u_dpll.obs_path_lost) begin
+      ref_path_lost();
+      if (trace != 0) $fdisplay(trace, "L");
+    end
 
   always @(posedge sys_clk)
     if (!rst_sys && u_dpll.obs_step) begin
@@ -617,14 +769,22 @@ module tb_dpll;
   longint entry_error;
   longint gap;
   logic [31:0] loads_before;
+  int lost_before;
   bit reached;
 
   initial begin
     ref_reset(0);
     #(100.0);
     rst_sys = 1'b0;
-    #(60.0);
+    #(30.0);
+    rst_tx = 1'b0;
+    #(30.0);
     rst_res = 1'b0;
+    fork
+      wait (u_dpll.u_capture.known);
+      #(1us);
+    join_any
+    check(u_dpll.u_capture.known, "the tx_clk phase is found within 1 us of the tx_clk reset");
 
     // acquire waits for PTP_VALID
     wait_captures(5);
@@ -666,6 +826,28 @@ module tb_dpll;
     end
     check(locked && lock_captures >= 1023, "track reports lock after 16 good blocks");
     $display("lock after %0d captures in track", lock_captures);
+
+    // tx_clk reset between captures loses none, and one on a toggle in flight loses that one
+    wait_captures(1);
+    repeat (SLOTS / 2) @(posedge sys_clk);
+    lost_before = marks_seen - captures_seen;
+    rst_tx = 1'b1;
+    repeat (5) @(posedge sys_clk);
+    rst_tx = 1'b0;
+    wait_captures(3);
+    repeat (SLOTS / 2) @(posedge sys_clk);
+    check(marks_seen - captures_seen == lost_before && mode == 2'd1 && locked,
+          "a tx_clk reset between captures loses none and leaves track and lock");
+    @(cap_toggle);
+    #(3.0);
+    rst_tx = 1'b1;
+    #(100.0);
+    rst_tx = 1'b0;
+    wait_captures(3);
+    repeat (SLOTS / 2) @(posedge sys_clk);
+    check(marks_seen - captures_seen == lost_before + 1 && mode == 2'd1 && !msg_hold,
+          $sformatf("a tx_clk reset on a toggle in flight loses that capture only (%0d lost)",
+                    marks_seen - captures_seen - lost_before));
 
     // firmware step: hold at once, load at the next capture, release after
     wait_captures(10);
@@ -836,8 +1018,31 @@ module tb_dpll;
     read_dpll(8'h28, value);
     check(value == 32'(ref_phase_loads), "PHASE_LOADS counts every load");
 
+    // tx_clk reset during the acquire measurement after a timebase reset
+    loads_before = u_dpll.phase_loads;
+    rst_res = 1'b1;
+    repeat (10) @(posedge sys_clk);
+    ref_reset(1);
+    if (trace != 0) $fdisplay(trace, "A");
+    expected.delete();
+    rst_res = 1'b0;
+    wait_captures(10);
+    repeat (SLOTS / 2) @(posedge sys_clk);
+    check(mode == 2'd0 && u_dpll.phase_loads == loads_before + 1, "acquire measures after a timebase reset");
+    rst_tx = 1'b1;
+    repeat (5) @(posedge sys_clk);
+    rst_tx = 1'b0;
+    wait_captures(2);
+    check(mode == 2'd0 && u_dpll.phase_loads == loads_before + 2,
+          "a tx_clk reset during the measurement starts acquire again with a phase load");
+    wait_mode(2'd2, 80, reached);
+    check(reached && u_dpll.phase_loads == loads_before + 3, "and acquire completes after it");
+    wait_captures(1);
+    repeat (SLOTS / 2) @(posedge sys_clk);
+
     // sys_clk reset, which resets every domain, then acquire into holdover
     rst_sys    = 1'b1;
+    rst_tx     = 1'b1;
     rst_res    = 1'b1;
     ptp_valid  = 1'b0;
     ptp_locked = 1'b0;
@@ -846,7 +1051,9 @@ module tb_dpll;
     if (trace != 0) $fdisplay(trace, "R");
     expected.delete();
     rst_sys = 1'b0;
-    #(60.0);
+    #(30.0);
+    rst_tx = 1'b0;
+    #(30.0);
     rst_res = 1'b0;
     write_ptp(8'h04, 32'd1700000100);
     write_ptp(8'h08, 32'd0);
@@ -859,10 +1066,21 @@ module tb_dpll;
     wait_captures(4);
     repeat (SLOTS / 2) @(posedge sys_clk);
 
+    check(latch_checks > 100 && latch_errors == 0,
+          $sformatf("the DPLL latches the 1588 time of the tx_clk edge that caught the toggle (%0d checked, %0d wrong)",
+                    latch_checks, latch_errors));
+    foreach (distances[distance])
+      $display("tx_clk edge %0d ns before the 1588 time read: %0d captures", distance, distances[distance]);
+    check(distances.num() == 5, $sformatf("all five tx_clk phases catch a toggle (%0d seen)", distances.num()));
+    check(!phase_fault_seen && u_dpll.u_capture.known, "the tx_clk phase is found and never contradicted");
+    check(traces_seen > 100 && trace_errors == 0 && expected_traces.size() == 0,
+          $sformatf("every trace record matches the reference (%0d records, %0d wrong, %0d missing)",
+                    traces_seen, trace_errors, expected_traces.size()));
+    check(trace_order_errors == 0, "every trace record follows its capture's message");
+    check(trace_hold_errors == 0, "trace_valid lasts one cycle and the record is held between");
     check(message_errors == 0, $sformatf("every message matches the reference (%0d messages, %0d wrong)",
                                          messages_seen, message_errors));
     check(expected.size() == 0, "no expected message left unsent");
-    check(latch_errors == 0, $sformatf("the DPLL latches the 1588 time of the capture cycle (%0d wrong)", latch_errors));
     check(state_errors == 0, $sformatf("mode and lock match the reference at every capture (%0d wrong)", state_errors));
     check(average_errors == 0,
           $sformatf("the long-term average matches the reference at every capture (%0d wrong)", average_errors));

@@ -1,6 +1,6 @@
 # Closed-loop runs of the timing model
 
-The loop simulation (`model/src/loop.cpp`, driven by `model/tools/loop.cpp`) closes the timing path around the bit-exact models. A grandmaster with perfect time sends Announce, Sync and Follow_Up over a network with delay variation. The PTP slave firmware, built from `firmware/src` for the host, disciplines the bit-exact 1588 clock, which counts the edges of a free-running oscillator. The bit-exact timebase counts slots of a free-running DAC clock, its captures are latched on the `sys_clk` grid and the bit-exact DPLL answers every capture with a message that is applied to the timebase a few slots later. The loop is event driven, so that an hour of simulated time takes seconds, except for the run-on stream of case R3, which is checked slot by slot.
+The loop simulation (`model/src/loop.cpp`, driven by `model/tools/loop.cpp`) closes the timing path around the bit-exact models. A grandmaster with perfect time sends Announce, Sync and Follow_Up over a network with delay variation. The PTP slave firmware, built from `firmware/src` for the host, disciplines the bit-exact 1588 clock, which counts the edges of a free-running oscillator. The bit-exact timebase counts slots of a free-running DAC clock, its captures are latched on the `tx_clk` grid and the bit-exact DPLL answers every capture with a message that is applied to the timebase a few slots later. The loop is event driven, so that an hour of simulated time takes seconds, except for the run-on stream of case R3, which is checked slot by slot.
 
 ## Commands
 
@@ -25,7 +25,7 @@ The figures under Results were obtained on commit 23ea378, whose model and firmw
 | Timestamps | 1588 clock at the first `sys_clk` edge after the SFD, less the mean 10 ns of that quantization |
 | Oscillator | 50 MHz `sys_clk`, +20 ppm, case drift as listed |
 | DAC clock | 100 MHz, +50 ppm unless listed, case drift as listed; one slot is 4 cycles |
-| Capture | first bit time of the marked sample 93 `dac_clk` cycles after its slot, toggle `k` cycles later, 1588 time latched at the second `sys_clk` edge after the toggle; `CAL_NS` = 30, the mean of that crossing |
+| Capture | first bit time of the marked sample 93 `dac_clk` cycles after its slot, toggle `k` cycles later, caught at the next `tx_clk` edge (five in two `sys_clk` cycles, one on every even `sys_clk` edge), 1588 time read at the second `sys_clk` edge after the event toggle, two `tx_clk` cycles later, less the distance back to the catching edge; `CAL_NS` = 4, the mean wait for that edge |
 | Messages | applied at the first slot starting 64 `sys_clk` cycles plus 40 ns after the latch, at least 4 slots after the previous message |
 | DAC clock loss | declared 1 us after the last edge, `res_clk` and `dac_clk` domains released 100 us after the clock returns, at a new phase |
 | Firmware | register accesses and transmission take no time; the Delay_Req leaves at the Follow_Up's arrival |
@@ -154,7 +154,7 @@ Acquire that completes into holdover after a track update now keeps `A`. In R2 t
 
 ### Other weaknesses
 
-At a standing latch phase (R7) the dither's two phases leave a constant bias, +5.5 ns here, which stays in the launch budget.
+At a standing latch phase (R7) the dither's two phases leave a constant bias, +5.5 ns here, which stays in the launch budget. The capture is now latched in `tx_clk`, which cuts it to +1.46 ns (Capture latched in `tx_clk`, below).
 
 The launch budget in the Budgets document (Launch error after lock) still describes the PI servo, with 16 ns for its tracking of the oscillator drift. The drift term removes that term, while the faster gains raise the standard deviation of the 1588 clock error in R7 from 3.8 to 5.0 ns.
 
@@ -181,3 +181,35 @@ near 30 s, as the full case does with its outage from 70 s. With that, `loop --s
 passes every check: PTP sync 29.175 s, DPLL lock 1.090 s later, worst launch error 21.85 ns
 after lock and 17.49 ns after relock, 31.95 s after the grandmaster returns. `ctest` passes 13
 of 13. This was run on the tree of the commit that records it.
+
+## Capture latched in `tx_clk` (second-review case S4)
+
+With the capture latched in `sys_clk`, the toggle waits 0 to 20 ns for its `sys_clk` edge, and the dither moves it in steps of 10 ns, which are half of that grid. At a DAC offset that keeps the latch phase still, the four dither values fall on only two latch phases, and the mean wait can sit up to 5 ns from the 10 ns assumed in `CAL_NS`. Case R7 standing, 40 ppm from the oscillator, showed +5.46 ns of residual capture bias.
+
+The toggle is now caught in `tx_clk`, whose edges repeat with those of `sys_clk` every 40 ns, and its 1588 time is that of the catching edge, as the specification describes (Capture). The loop places the `tx_clk` edges on a grid of 8 ns with one on every even `sys_clk` edge, catches the toggle at the first edge after its flip, flips the event toggle two `tx_clk` cycles later, reads the 1588 clock at the second `sys_clk` edge after that, and subtracts the distance back to that edge with `capture_edge_time()` of the model, as the RTL does. `CAL_NS` of the loop is now 4 ns, the mean wait for a `tx_clk` edge. Dither steps of 10 ns are 2 ns modulo 8 ns, so the four values of `k` now give four latch phases, and the bias of a standing phase is at most 1 ns, plus 0.5 ns on average from the fraction of a nanosecond that the capture drops.
+
+Both columns were built from the same copy of `firmware/` (that of a5f2aba) and run as one `loop --CASE` command each. The before column is the model of a5f2aba, the after column that model with the changes to `model/src/dpll.cpp`, `model/include/rpd/dpll.h` and `model/src/loop.cpp` that go with this record.
+
+    before  residual capture bias (launch error less 1588 clock error) +5.46 ns, rms 5.55 ns
+    after   residual capture bias (launch error less 1588 clock error) +1.46 ns, rms 1.53 ns
+
+| Case | Figure | Before | After |
+|---|---|---|---|
+| R7 standing, 40 ppm from the oscillator | residual capture bias from 10 s after lock | +5.46 ns, rms 5.55 ns | +1.46 ns, rms 1.53 ns |
+| | launch error after lock, mean and worst | +9.96 ns, 24.72 ns | +5.96 ns, 19.70 ns |
+| R7 between, 30 ppm from the oscillator | residual capture bias from 10 s after lock | +0.60 ns, rms 3.18 ns | +0.52 ns, rms 0.92 ns |
+| | launch error after lock, mean and worst | +5.03 ns, 23.09 ns | +5.03 ns, 19.06 ns |
+| lock, 150 s | DPLL lock after PTP lock | 1.090 s | 1.090 s |
+| | launch error after lock, worst; after relock, worst | 22.43 ns; 10.36 ns | 19.81 ns; 9.33 ns |
+| R1, 3,690 s | launch error after lock, worst; after relock, worst | 11.54 ns; 19.61 ns | 9.90 ns; 18.53 ns |
+| R2, 60 s | launch error in holdover before the drop; after the relaunch | +4.9 to +42.3 ns; +4.8 to +52.3 ns | +2.9 to +205.4 ns; +2.7 to +285.9 ns |
+| holdover, 330 s | launch error in the first and the last second of holdover | +44.8 ns, -13,324 ns | +54.5 ns, -12,491 ns |
+| R3, 3,621 s | launch error during the stream, mean, rms and worst | +5.37 ns, 7.50 ns, 27.27 ns | +5.37 ns, 7.40 ns, 24.03 ns |
+
+Every case passes all of its checks in both columns. At 40 ppm the standing phase of the toggle lies 1.944 ns after a `tx_clk` edge for `k` = 0, so the waits for the four values of `k` are 6.056, 4.056, 2.056 and 0.056 ns, their mean is 3.056 ns and the bias 4 - 3.056 = +0.944 ns, which with the dropped fraction gives the +1.46 ns measured. That phase lies 0.06 ns from the worst case of this latch. The same phase on the `sys_clk` grid gave waits of 10.056 and 0.056 ns and +4.94 ns, and +5.46 ns measured. At 30 ppm the latch phase advances by 6 ns modulo 8 ns per capture, which visits the same four phases as the dither, so the bias is again that of one standing offset, here close to the centre.
+
+R2 enters holdover 6.7 s after acquire ends in track, so `ravg` still carries about a fifth of the ratio that acquire measured over 64 captures. That measurement differs between the two columns because every capture is quantized differently, and the drift in holdover rose from about 9 to about 13 ns/s. R2 has no bar on the holdover launch error, and holdover after a long track, as in R1 and in the holdover case, is unchanged within the spread of these runs.
+
+`mutate.sh` has 16 new rows for the checks of `dpll_test` on the capture edge time, the lost capture path and the trace record, and the three rows that move `CAL_NS` by 50 ns follow it from 30 to 4. The new rows were run on their own against the changed model and each was caught. Two rows of the first draft were equivalent and were replaced before this record: one added a carry that the shift by 31 discards, and one widened the record's number field, which the capture count had already cut to 16 bits. The three moved rows and the rest of the table were not run again.
+
+Not run here: the loop with a different start phase of the DAC clock, so only two standing offsets were measured, and the worst case of 1 ns comes from the arithmetic above. The loop does not model the `tx_clk` reset, the phase search or a phase fault, which the DPLL bench covers.
