@@ -3,6 +3,7 @@ CC = $(CROSS)gcc
 NM = $(CROSS)nm
 SIZE = $(CROSS)size
 BUILD ?= ../build/timing-model/firmware
+IMAGE = ../rtl/cpu/firmware.hex
 
 CFLAGS = -march=rv32im -mabi=ilp32 -Os -ffreestanding -fno-builtin -nostdlib \
          -Wall -Wextra -Werror -std=c99 -Isrc -ffunction-sections -fdata-sections
@@ -10,11 +11,7 @@ CFLAGS = -march=rv32im -mabi=ilp32 -Os -ffreestanding -fno-builtin -nostdlib \
 SOURCES = src/ptp_msg.c src/servo.c src/ptp_slave.c src/hal_rv32.c src/main.c src/string.c
 OBJECTS = $(patsubst src/%.c,$(BUILD)/%.o,$(SOURCES)) $(BUILD)/start.o
 
-# the frame driver for the PTP receive buffer is linked in when it exists
-FRAME_DRIVER = hal_frame_receive hal_frame_send
-LINKER_SYMBOLS = __bss_start __bss_end __stack_top
-
-.PHONY: all check image clean
+.PHONY: all check image image-check clean
 
 all: check
 
@@ -27,25 +24,25 @@ $(BUILD)/start.o: src/start.S | $(BUILD)
 $(BUILD):
 	mkdir -p $@
 
-$(BUILD)/firmware.o: $(OBJECTS)
-	$(CC) -march=rv32im -mabi=ilp32 -nostdlib -Wl,-r -Wl,--gc-sections -Wl,-e,_start \
-	  -o $@ $(OBJECTS) -lgcc
-
-# every symbol left undefined must belong to the frame driver or the linker script
-check: $(BUILD)/firmware.o
-	$(SIZE) $<
-	@undefined="$$($(NM) -u $< | awk '{print $$2}' | sort | tr '\n' ' ')"; \
-	expected="$$(echo $(FRAME_DRIVER) $(LINKER_SYMBOLS) | tr ' ' '\n' | sort | tr '\n' ' ')"; \
-	echo "undefined: $$undefined"; \
-	if [ "$$undefined" != "$$expected" ]; then echo "FAIL: unexpected undefined symbols"; exit 1; fi; \
-	echo "PASS: rv32im object builds"
-
-# the image links once the frame driver exists; until then it stops at its two symbols
-image: $(BUILD)/firmware.elf
-
+# link.ld fails the link when the image and the stack reserve pass 32 KB, or when it has .data
 $(BUILD)/firmware.elf: $(OBJECTS) link.ld
-	$(CC) -march=rv32im -mabi=ilp32 -nostdlib -T link.ld -Wl,--gc-sections -o $@ $(OBJECTS) -lgcc
-	$(SIZE) $@
+	$(CC) -march=rv32im -mabi=ilp32 -nostdlib -T link.ld -Wl,--gc-sections -Wl,--no-warn-rwx-segments -o $@ $(OBJECTS) -lgcc
+
+check: $(BUILD)/firmware.elf
+	$(SIZE) $<
+	@end=$$($(NM) $< | awk '$$3 == "__bss_end" {print $$1}'); \
+	stack=$$($(NM) $< | awk '$$3 == "STACK_BYTES" {print $$1}'); \
+	if [ -z "$$end" ] || [ -z "$$stack" ]; then echo "FAIL: __bss_end or STACK_BYTES missing"; exit 1; fi; \
+	echo "image and stack reserve: $$((0x$$end + 0x$$stack)) of 32768 bytes"; \
+	echo "PASS: rv32im image links"
+
+image: $(BUILD)/firmware.elf
+	python3 elf2hex.py $< $(IMAGE)
+
+image-check: $(BUILD)/firmware.elf
+	python3 elf2hex.py $< $(BUILD)/firmware.hex
+	diff -q $(IMAGE) $(BUILD)/firmware.hex
+	@echo "PASS: $(IMAGE) matches its generator"
 
 clean:
 	rm -rf $(BUILD)

@@ -6,6 +6,8 @@ MEMORY
   ram (rwx) : ORIGIN = 0x00000000, LENGTH = 32K
 }
 
+STACK_BYTES = 4K;
+
 SECTIONS
 {
   .text : { *(.text.start) *(.text .text.*) } > ram
@@ -19,3 +21,7 @@ SECTIONS
   } > ram
   __stack_top = ORIGIN(ram) + LENGTH(ram);
 }
+
+/* the memory is not reloaded at reset, so a restart would see written data from the last run */
+ASSERT(SIZEOF(.data) == 0, "initialized writable data in the image")
+ASSERT(__bss_end + STACK_BYTES <= __stack_top, "image and stack exceed the 32 KB memory")

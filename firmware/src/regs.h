@@ -21,4 +21,22 @@
 #define TOD_CTRL_SNAPSHOT   (1u << 1)
 #define TOD_CTRL_STEP       (1u << 2)
 
+#define REG_PTP_STATUS      0x0900u
+#define REG_PTP_LENGTH      0x0904u
+#define REG_PTP_TS_SEC_HI   0x0908u
+#define REG_PTP_RELEASE     0x0914u
+#define REG_PTP_DATA        0x0940u
+
+#define PTP_STATUS_AVAILABLE (1u << 0)
+
+#define REG_TX_STATUS       0x0A00u
+#define REG_TX_LENGTH       0x0A04u
+#define REG_TX_START        0x0A08u
+#define REG_TX_TS_SEC_HI    0x0A0Cu
+#define REG_TX_REJECTS      0x0A28u
+#define REG_TX_DATA         0x0A40u
+
+#define TX_STATUS_BUSY      (1u << 0)
+#define TX_STATUS_TIMESTAMP (1u << 1)
+
 #endif

@@ -8,7 +8,8 @@ The firmware is an IEEE 1588-2008 ordinary clock in the slave state, using the e
 | `src/ptp_slave.c`, `src/ptp_slave.h` | master selection, message exchange, loss detection, `CONTROL` |
 | `src/servo.c`, `src/servo.h` | frequency estimate, PI servo, step decisions, lock |
 | `src/hal.h`, `src/regs.h` | hardware access layer and register bus addresses |
-| `src/hal_rv32.c`, `src/main.c`, `src/start.S`, `src/string.c`, `link.ld` | core build only |
+| `src/hal_rv32.c`, `src/main.c`, `src/start.S`, `src/string.c`, `link.ld` | core build only: register access, cycle counter, frame driver, start-up |
+| `elf2hex.py` | memory image generator |
 
 ## Operation
 
@@ -58,12 +59,22 @@ The master is lost when no Announce arrives for 3 s or no Sync for 1 s. `PTP_VAL
 |---|---|
 | `hal_read32`, `hal_write32` | register bus at 0x8000_0000 plus the bus address |
 | `hal_millis` | `cycle` and `cycleh` CSRs at 50 MHz |
-| `hal_frame_receive`, `hal_frame_send` | not written |
+| `hal_frame_receive` | PTP receive buffer, window 0x0900 |
+| `hal_frame_send` | transmit MAC, window 0x0A00 |
 
-The cycle counter is read with raw `csrrs` encodings because `-march=rv32im` does not enable Zicntr, so the core must implement `cycle` and `cycleh`. The base address of the register bus is an assumption of this build, since the core's memory map is not yet specified.
+The cycle counter is read with raw `csrrs` encodings because `-march=rv32im` does not enable Zicntr.
+
+`hal_frame_receive` returns 0 when no frame is held. Otherwise it copies the oldest frame and its receive timestamp, releases it and returns its length. A frame longer than 192 bytes or than the caller's buffer is released unread and gives -1. `hal_frame_send` waits until the transmitter is idle, writes the frame into `TX_DATA`, sets `TX_LENGTH`, writes `TX_START` and waits for the timestamp of that frame. Both waits end after 1 ms, and the send then returns -1 without a timestamp, which is what happens when a reset of the `tx_clk` domain cuts the frame. The slave then takes no delay measurement from that exchange. Both timestamps are referred to the pins by the hardware and are used as read.
+
+The main loop polls the receive buffer, hands every frame to the slave and runs the slave's timeouts on `hal_millis`. Handling one Sync and its Follow_Up, including the Delay_Req, takes about 9,700 `sys_clk` cycles (0.2 ms) on the core.
 
 ## Building
 
     make -C firmware
 
-compiles every source with `riscv64-unknown-elf-gcc -march=rv32im -mabi=ilp32 -Os -ffreestanding` into one relocatable object in `build/timing-model/firmware/` and fails unless the only undefined symbols are the two frame functions and the linker script's symbols. No ELF image is linked yet, because the PTP receive buffer (window 0x0900) and a transmit path are not in the interface reference, so the frame driver cannot be written. `make -C firmware image` links `firmware.elf` with `link.ld` (32 KB at address 0) and fails on exactly those two symbols until the driver exists. The host build is part of the model (`model/src/servo.cpp`).
+compiles every source with `riscv64-unknown-elf-gcc -march=rv32im -mabi=ilp32 -Os -ffreestanding`, links `firmware.elf` with `link.ld` in `build/timing-model/firmware/` and prints its size. The link fails when the image with a stack reserve of 4 KB exceeds the 32 KB memory, and when the image contains initialized writable data, because the memory is not reloaded at a reset and such data would keep the values of the last run.
+
+    make -C firmware image
+    make -C firmware image-check
+
+`image` writes the memory image `rtl/cpu/firmware.hex` with `elf2hex.py`: 8,192 words, one per line, for `$readmemh`, with unused words zero. `image-check` rebuilds it in the build folder and fails unless it equals the committed file. The committed image is built with the Debian package of `riscv64-unknown-elf-gcc` 14.2. The host build is part of the model (`model/src/servo.cpp`).
