@@ -1,6 +1,9 @@
 module payload_parser
   import rpd_pkg::*;
-(
+#(
+  // mean delay from the first byte after the SFD at RXD to the latched 1588 time, 0 for the raw latch
+  parameter int RX_STAMP_LATENCY_NS = 0
+) (
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          res_running,
@@ -58,9 +61,12 @@ module payload_parser
   localparam int          HEADER_WORDS = 8;
   localparam int          PTP_WORDS    = 48;
 
-  // receive timestamp per frame tag
+  // receive timestamp per frame tag, referred back to the pins
+  localparam logic [30:0] RX_LATENCY = 31'(RX_STAMP_LATENCY_NS);
+
   logic [2:0]  sfd_sync;
   logic [77:0] stamp [4];
+  logic [30:0] stamp_ns;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -68,9 +74,12 @@ module payload_parser
     else
       sfd_sync <= {sfd_sync[1:0], sfd_toggle};
 
+  assign stamp_ns = {1'b0, tod_ns} - RX_LATENCY;
+
   always_ff @(posedge clk)
     if (sfd_sync[2] != sfd_sync[1])
-      stamp[sfd_tag] <= {tod_sec, tod_ns};
+      stamp[sfd_tag] <= {tod_sec - 48'(stamp_ns[30]),
+                         stamp_ns[30] ? stamp_ns[29:0] + 30'd1_000_000_000 : stamp_ns[29:0]};
 
   // frame state
   logic        in_frame;

@@ -1,4 +1,4 @@
-# Receive MAC and speed bridge
+# Ethernet MAC and speed bridges
 
 `rgmii_rx` decodes RGMII at 1 Gb/s in `rx_clk` from the outputs of the input registers, which
 the top level places in the I/O cells. The PHY adds the receive delay. A byte is
@@ -10,6 +10,13 @@ RAM of 512 x 36 with Gray-coded pointers.
 |---|---|---|
 | `rgmii_rx.sv` | `rgmii_rx` | preamble and SFD detection, CRC-32 check, four-byte FCS hold-back, SFD toggle |
 | `rx_bridge.sv` | `rx_bridge` | word packing, frame markers, EBR FIFO, two-entry output buffer |
+| `mac_tx.sv` | `mac_tx` | window 0x0A00, PTP transmit buffer, transmit timestamp latch and correction, PHY reset, MDIO registers |
+| `tx_bridge.sv` | `tx_bridge` | `sys_clk` to `tx_clk` frame FIFO with a Gray-coded write pointer, cleared on both sides by either reset |
+| `rgmii_tx.sv` | `rgmii_tx` | preamble, SFD, pad to 60 bytes, FCS, inter-frame gap, ODDRX1F outputs, TXC from `tx_clk90`, SFD and frame-end toggles |
+| `mdio_master.sv` | `mdio_master` | clause 22 read and write, MDC at `sys_clk` / 24 (2.08 MHz) |
+
+The transmit side and both timestamps are specified in the specification (Transmit MAC and
+timestamps) and the window in the interface reference.
 
 ## Receive
 
@@ -48,7 +55,9 @@ minimum frame time (672 ns), far longer than the synchronizer.
 | pin to latched time | 44 to 64 ns, mean 54 ns, uniform over one `sys_clk` period |
 
 The 1588 time latched is the value the clock register takes at the second `sys_clk` edge
-after the toggle. The unit testbench measures 36 to 56 ns from the I/O register outputs.
+after the toggle. The parser subtracts `RX_STAMP_LATENCY_NS` (51 ns at the top level, 0 in the
+unit bench) from it, so the stored timestamp refers to the first byte after the SFD at the
+RXD pins. The unit testbench measures 36 to 56 ns from the I/O register outputs.
 
 ## Bridge
 
@@ -84,13 +93,18 @@ CRC error in the parser and the next frame starts clean.
 
 ## Results
 
-| Unit, out of context | LUT | FF | EBR | `rx_clk` | `sys_clk` |
-|---|---|---|---|---|---|
-| `rgmii_rx`, `rx_bridge` and `payload_parser` together | 2,181 | 1,360 | 2 | 186 MHz | 91 MHz |
+| Unit, out of context | LUT | FF | EBR | Clocks (seed 1, seed 2) |
+|---|---|---|---|---|
+| `rgmii_rx`, `rx_bridge` and `payload_parser` together | 2,181 | 1,360 | 2 | `rx_clk` 186, 204 MHz; `sys_clk` 91, 92 MHz |
+| `mac_tx` (`flow/ooc/mac_tx.sh`, static placer) | 978 | 652 | 2 | `tx_clk` 195.1, 197.0 MHz; `sys_clk` 146.5, 154.5 MHz |
 
 The figures come from `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --85k --package CABGA554
 --speed 8 --out-of-context --placer static` with `rx_clk` constrained to 125 MHz and `sys_clk`
 to 67 MHz, seed 1 (seed 2 gave 204 and 92 MHz). The estimate for the MAC, timestamps and
-bridge is 2,500 LUTs and 4 EBR.
+bridge is 2,500 LUTs and 4 EBR, against about 3,160 LUTs and 4 EBR for both sides. The
+transmit side was timed with `tx_clk` at 167 MHz and `sys_clk` at 67 MHz; out of context the
+ODDRX1F cells are replaced by fabric flops (`flow/ooc/mac_tx_oddr.sv`), because nextpnr does not
+place them without their pins. The heap placer gave 183.5 and 182.4 MHz for `tx_clk` on the
+same seeds.
 
-The unit testbench is `tests/unit/ingress` (`make` there), described in the parser notes.
+The receive side is tested by `tests/unit/ingress` (`make` there), described in the parser notes, and the transmit side by `tests/unit/mac_tx`.
