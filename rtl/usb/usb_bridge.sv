@@ -23,7 +23,14 @@ module usb_bridge
   output logic [15:0] bus_addr,
   output logic [31:0] bus_wdata,
   input  logic        bus_ack,
-  input  logic [31:0] bus_rdata
+  input  logic [31:0] bus_rdata,
+
+  input  logic        readout_ready,
+  output logic        readout_start,
+  output logic [29:0] readout_count,
+  input  logic        readout_valid,
+  input  logic [15:0] readout_data,
+  output logic        readout_pop
 );
 
   // either reset clears both ends of both crossings
@@ -63,7 +70,13 @@ module usb_bridge
     .command_ready (port_command_ready),
     .answer_valid  (port_answer_valid),
     .answer        (port_answer),
-    .answer_pop    (port_answer_pop)
+    .answer_pop    (port_answer_pop),
+    .readout_ready (readout_ready),
+    .readout_start (readout_start),
+    .readout_count (readout_count),
+    .readout_valid (readout_valid),
+    .readout_data  (readout_data),
+    .readout_pop   (readout_pop)
   );
 
   // crossings

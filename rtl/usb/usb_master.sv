@@ -54,7 +54,7 @@ module usb_master
             bus_we    <= command.kind == KIND_WRITE;
             bus_addr  <= command.address;
             bus_wdata <= command.data;
-            answer    <= '{command.kind, 32'd0};
+            answer    <= '{command.kind, command.kind == KIND_TRACE_READ ? command.data : 32'd0};
             if (command.kind == KIND_WRITE || command.kind == KIND_READ) begin
               bus_req <= 1'b1;
               state   <= BUS;

@@ -12,12 +12,16 @@ package usb_pkg;
   localparam logic [7:0] STATUS_NOT_AVAILABLE = 8'h02;
 
   // kind of a command or answer on its way through the crossings
-  typedef enum logic [1:0] {
-    KIND_WRITE       = 2'd0,
-    KIND_READ        = 2'd1,
-    KIND_UNKNOWN     = 2'd2,
-    KIND_UNAVAILABLE = 2'd3
+  typedef enum logic [2:0] {
+    KIND_WRITE       = 3'd0,
+    KIND_READ        = 3'd1,
+    KIND_UNKNOWN     = 3'd2,
+    KIND_UNAVAILABLE = 3'd3,
+    KIND_TRACE_READ  = 3'd4
   } kind_t;
+
+  // the trace status command reads STATUS of the trace unit
+  localparam logic [15:0] TRACE_STATUS_ADDRESS = 16'h0B08;
 
   typedef struct packed {
     kind_t       kind;

@@ -21,7 +21,14 @@ module usb_port
 
   input  logic       answer_valid,
   input  answer_t    answer,
-  output logic       answer_pop
+  output logic       answer_pop,
+
+  input  logic        readout_ready,
+  output logic        readout_start,
+  output logic [29:0] readout_count,
+  input  logic        readout_valid,
+  input  logic [15:0] readout_data,
+  output logic        readout_pop
 );
 
   localparam int SKID_DEPTH = 8;
@@ -74,17 +81,42 @@ module usb_port
     endcase
   endfunction
 
-  logic [2:0] answer_index;
+  logic [2:0] answer_index, index_after;
   logic       answer_last;
   logic [7:0] answer_byte;
 
-  assign answer_last = answer.kind != KIND_READ || answer_index == 3'd4;
+  // a trace read answer is its status (index 0), its data (1) and a final status (2)
+  logic        trace_answer, trace_data, trace_started, trace_lost, trace_available;
+  logic [29:0] trace_units;
+  logic [1:0]  trace_byte;
+  logic [7:0]  trace_data_byte;
+
+  assign trace_answer    = answer.kind == KIND_TRACE_READ;
+  assign trace_data      = trace_answer && answer_index == 3'd1;
+  assign trace_available = trace_lost || readout_valid;
+  assign trace_data_byte = trace_lost    ? 8'h00 :
+                           trace_byte[0] ? readout_data[7:0] : readout_data[15:8];
+
+  assign answer_last = trace_answer ? answer_index == 3'd2 : answer.kind != KIND_READ || answer_index == 3'd4;
+
+  always_comb begin
+    index_after = answer_index + 3'd1;
+    if (trace_answer)
+      if (answer_index == 3'd0)
+        index_after = trace_units == '0 ? 3'd2 : 3'd1;
+      else if (trace_byte == 2'd3 && trace_units == 30'd1)
+        index_after = 3'd2;
+      else
+        index_after = 3'd1;
+  end
 
   always_comb
     case (answer_index)
       3'd0:    answer_byte = answer.kind == KIND_UNKNOWN     ? STATUS_UNKNOWN :
                              answer.kind == KIND_UNAVAILABLE ? STATUS_NOT_AVAILABLE : STATUS_DONE;
-      default: answer_byte = data_byte(answer.data, answer_index);
+      default: answer_byte = !trace_answer        ? data_byte(answer.data, answer_index) :
+                             answer_index == 3'd1 ? trace_data_byte :
+                             trace_lost           ? STATUS_NOT_AVAILABLE : STATUS_DONE;
     endcase
 
   assign answer_pop = byte_sent && answer_last;
@@ -93,7 +125,38 @@ module usb_port
     if (rst)
       answer_index <= '0;
     else if (byte_sent)
-      answer_index <= answer_last ? 3'd0 : answer_index + 3'd1;
+      answer_index <= answer_last ? 3'd0 : index_after;
+
+  // trace data are asked for when the answer reaches the head, so every earlier
+  // command has been carried out
+  assign readout_start = answer_valid && trace_answer && !trace_started;
+  assign readout_count = answer.data[31:2];
+  assign readout_pop   = byte_sent && trace_data && trace_byte[0] && !trace_lost && readout_valid;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      trace_started <= 1'b0;
+      trace_lost    <= 1'b0;
+      trace_units   <= '0;
+      trace_byte    <= '0;
+    end else begin
+      if (readout_start) begin
+        trace_started <= 1'b1;
+        trace_lost    <= !readout_ready;
+        trace_units   <= answer.data[31:2];
+        trace_byte    <= '0;
+      end else if (trace_started && answer_index != 3'd2 && !readout_ready)
+        trace_lost <= 1'b1;
+
+      if (byte_sent && trace_data) begin
+        trace_byte <= trace_byte + 2'd1;
+        if (trace_byte == 2'd3)
+          trace_units <= trace_units - 30'd1;
+      end
+
+      if (answer_pop)
+        trace_started <= 1'b0;
+    end
 
   // receive skid, sized for the bytes already committed by RD# when it rises
   logic [7:0]                    skid [SKID_DEPTH];
@@ -129,7 +192,7 @@ module usb_port
   logic [7:0] shown, shown_next;
   logic       answer_waiting;
 
-  assign answer_waiting = answer_valid && !txe_n_in;
+  assign answer_waiting = answer_valid && !txe_n_in && (!trace_data || trace_available);
 
   always_comb begin
     pin_next   = pin_state;
@@ -156,8 +219,9 @@ module usb_port
       default:
         if (writing && txe_n_in)
           pin_next = IDLE;
-        else if (byte_sent && answer_last)
-          // next answer reaches the RAM output register one cycle after the pop
+        else if (byte_sent && (answer_last || trace_answer))
+          // next answer reaches the RAM output register one cycle after the pop, and
+          // each trace byte is chosen a cycle after the last one was taken
           pin_next = WRITE_CHECK;
         else if (byte_sent || answer_waiting) begin
           pin_next   = WRITE_STROBE;
@@ -253,13 +317,14 @@ module usb_port
                 parse_state <= OPERAND;
               end
               COMMAND_TRACE_READ: begin
-                kind        <= KIND_UNAVAILABLE;
+                kind        <= readout_ready ? KIND_TRACE_READ : KIND_UNAVAILABLE;
                 remaining   <= 3'd4;
                 parse_state <= OPERAND;
               end
               COMMAND_TRACE_STATUS: begin
                 command_valid <= 1'b1;
-                command       <= '{KIND_UNAVAILABLE, 16'd0, 32'd0};
+                command       <= readout_ready ? '{KIND_READ, TRACE_STATUS_ADDRESS, 32'd0}
+                                               : '{KIND_UNAVAILABLE, 16'd0, 32'd0};
               end
               default: begin
                 command_valid <= 1'b1;
@@ -277,6 +342,7 @@ module usb_port
               case (kind)
                 KIND_WRITE: command <= '{KIND_WRITE, shifted[47:32], shifted[31:0]};
                 KIND_READ:  command <= '{KIND_READ, shifted[15:0], 32'd0};
+                KIND_TRACE_READ: command <= '{KIND_TRACE_READ, 16'd0, shifted[31:0]};
                 default:    command <= '{kind, 16'd0, 32'd0};
               endcase
             end

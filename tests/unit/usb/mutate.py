@@ -19,7 +19,7 @@ MUTANTS = {
                      'assign write_ready = write_running;', 'back_pressure'),
     'usb_reset_alone': ('usb_bridge.sv', '.async_reset (rst_usb | rst_sys),', '.async_reset (rst_usb),',
                         'reset_transfer'),
-    'sys_reset_alone': ('usb_bridge.sv', '.async_reset (rst_sys | rst_usb),', '.async_reset (rst_sys),', 'register_file'),
+    'sys_reset_alone': ('usb_bridge.sv', '.async_reset (rst_sys | rst_usb),', '.async_reset (rst_sys),', 'access'),
     'stale_answer': ('usb_master.sv', "      if (crossing_rst)\n        discard <= 1'b1;",
                      "      if (1'b0)\n        discard <= 1'b1;", 'answer'),
     'request_dropped': ('usb_master.sv', '          if (bus_ack) begin\n            bus_req <= 1\'b0;',
@@ -42,6 +42,10 @@ MUTANTS = {
                        'answer.kind == KIND_UNKNOWN     ? STATUS_DONE', 'answer'),
     'answer_repeated': ('usb_port.sv', 'assign answer_pop = byte_sent && answer_last;', "assign answer_pop = 1'b0;",
                         'watchdog'),
+    'trace_units_bytes': ('usb_port.sv', 'assign readout_count = answer.data[31:2];',
+                          'assign readout_count = answer.data[29:0];', 'answer'),
+    'trace_lost_ignored': ('usb_port.sv', "      end else if (trace_started && answer_index != 3'd2 && !readout_ready)\n"
+                           "        trace_lost <= 1'b1;", "      end", 'trace_read'),
 }
 
 
@@ -53,7 +57,7 @@ def checks_reported(log):
 
 
 CHECKS = ('answer', 'access', 'bus_protocol', 'register_file', 'gray', 'contention', 'pin_sequence',
-          'reset_transfer', 'back_pressure', 'receive_buffer', 'watchdog', 'assertion')
+          'reset_transfer', 'back_pressure', 'receive_buffer', 'watchdog', 'assertion', 'trace_read', 'readout')
 
 
 def main():

@@ -54,6 +54,9 @@ module tb_usb;
   logic        bus_req, bus_we, bus_ack = 1'b0;
   logic [15:0] bus_addr;
   logic [31:0] bus_wdata, bus_rdata = '0;
+  logic        readout_ready = 1'b1, readout_start, readout_valid = 1'b0, readout_pop;
+  logic [29:0] readout_count;
+  logic [15:0] readout_data = '0;
 
   usb_bridge dut (
     .usb_clk      (usb_clk),
@@ -72,8 +75,14 @@ module tb_usb;
     .bus_we       (bus_we),
     .bus_addr     (bus_addr),
     .bus_wdata    (bus_wdata),
-    .bus_ack      (bus_ack),
-    .bus_rdata    (bus_rdata)
+    .bus_ack       (bus_ack),
+    .bus_rdata     (bus_rdata),
+    .readout_ready (readout_ready),
+    .readout_start (readout_start),
+    .readout_count (readout_count),
+    .readout_valid (readout_valid),
+    .readout_data  (readout_data),
+    .readout_pop   (readout_pop)
   );
 
   // pins as the bridge chip sees them
@@ -192,12 +201,59 @@ module tb_usb;
 
         if (seen.we)
           memory[seen.addr] = seen.data;
+        if (seen.we && seen.addr == READ_ADDRESS)
+          readout_pointer = longint'(seen.data[24:2]) << 2;
         bus_rdata <= seen.we ? 32'h0 : (memory.exists(seen.addr) ? memory[seen.addr] : 32'h0);
         bus_ack   <= 1'b1;
         @(posedge sys_clk);
         bus_ack   <= 1'b0;
       end
     end
+  end
+
+  // trace unit on the readout port: READ_ADDRESS taken from the bus, words of a known pattern
+  // handed out with random gaps, exactly two per unit of readout_count
+  localparam logic [15:0] READ_ADDRESS = 16'h0B20;
+  localparam logic [15:0] TRACE_STATUS = 16'h0B08;
+
+  function automatic logic [15:0] trace_word(input longint byte_address);
+    longint word = (byte_address >> 1) & 64'hff_ffff;
+    return 16'(word * 40503 + 17);
+  endfunction
+
+  function automatic byte unsigned trace_byte(input longint byte_address);
+    logic [15:0] word = trace_word(byte_address);
+    return byte_address[0] ? word[7:0] : word[15:8];
+  endfunction
+
+  longint readout_pointer = 0;
+  longint readout_left = 0;
+  int     readout_starts = 0;
+  int     readout_gap_percent = 30;
+
+  always @(posedge usb_clk) begin
+    if (readout_valid && readout_pop) begin
+      readout_valid <= 1'b0;
+      readout_pointer += 2;
+      readout_left--;
+    end
+    check(!(readout_pop && !readout_valid), "readout", "readout_pop without readout_valid");
+    if (readout_start) begin
+      check(readout_ready, "readout", "readout_start while readout_ready is low");
+      check(readout_left == 0, "readout", "readout_start before every word of the last read was taken");
+      if (readout_ready) begin
+        readout_left = 2 * longint'(readout_count);
+        readout_starts++;
+      end
+    end
+    // the unit clears its readout side at a reset of the bridge's clock
+    if (!readout_ready || dut.usb_rst)
+      readout_left = 0;
+    if (readout_left > 0 && (!readout_valid || readout_pop) && $urandom_range(99) >= readout_gap_percent) begin
+      readout_valid <= 1'b1;
+      readout_data  <= trace_word(readout_pointer);
+    end else if (readout_valid && readout_pop || readout_left == 0)
+      readout_valid <= 1'b0;
   end
 
   // Gray pointers move by one bit per clock
@@ -273,15 +329,10 @@ module tb_usb;
     end else if (choice < 90) begin
       send_read(addr);
     end else if (choice < 93) begin
-      host_out.push_back(COMMAND_TRACE_STATUS);
-      expected_answer.push_back(STATUS_NOT_AVAILABLE);
-      command_bytes.push_back(1);
+      send_trace_status();
     end else if (choice < 96) begin
-      host_out.push_back(COMMAND_TRACE_READ);
-      for (int i = 0; i < 4; i++)
-        host_out.push_back(8'($urandom));
-      expected_answer.push_back(STATUS_NOT_AVAILABLE);
-      command_bytes.push_back(5);
+      send_trace_read($urandom_range(3) == 0 ? 0 : $urandom_range(64), $urandom_range(1) == 0 || need_address);
+      trace_outstanding = 1'b1;
     end else begin
       byte unsigned code;
       do
@@ -305,6 +356,95 @@ module tb_usb;
     command_bytes.push_back(3);
   endtask
 
+  // trace commands, answered as not available while readout_ready is low
+  longint reference_pointer = 0;
+  bit     need_address = 1'b1;
+  bit     trace_outstanding = 1'b0;
+
+  task automatic send_trace_status();
+    logic [31:0] data = reference_read(TRACE_STATUS);
+    host_out.push_back(COMMAND_TRACE_STATUS);
+    command_bytes.push_back(1);
+    if (!readout_ready) begin
+      expected_answer.push_back(STATUS_NOT_AVAILABLE);
+      return;
+    end
+    expected_access.push_back('{1'b0, TRACE_STATUS, 32'h0});
+    expected_answer.push_back(STATUS_DONE);
+    for (int i = 3; i >= 0; i--)
+      expected_answer.push_back(data[8*i +: 8]);
+  endtask
+
+  // READ_ADDRESS must not be written while a trace read is in progress, because the bridge goes on
+  // with later commands while it waits for trace data
+  task automatic send_trace_read(input int count, input bit set_address);
+    if (set_address && !trace_outstanding) begin
+      logic [31:0] address = {7'd0, 23'($urandom), 2'b00};
+      host_out.push_back(COMMAND_WRITE);
+      host_out.push_back(READ_ADDRESS[15:8]);
+      host_out.push_back(READ_ADDRESS[7:0]);
+      for (int i = 3; i >= 0; i--)
+        host_out.push_back(address[8*i +: 8]);
+      reference[READ_ADDRESS] = address;
+      expected_access.push_back('{1'b1, READ_ADDRESS, address});
+      expected_answer.push_back(STATUS_DONE);
+      command_bytes.push_back(7);
+      reference_pointer = longint'(address);
+      need_address = 1'b0;
+    end
+    host_out.push_back(COMMAND_TRACE_READ);
+    for (int i = 3; i >= 0; i--)
+      host_out.push_back(8'(count >> (8 * i)));
+    command_bytes.push_back(5);
+    if (!readout_ready) begin
+      expected_answer.push_back(STATUS_NOT_AVAILABLE);
+      return;
+    end
+    expected_answer.push_back(STATUS_DONE);
+    for (int i = 0; i < count / 4 * 4; i++)
+      expected_answer.push_back(trace_byte(reference_pointer + i));
+    expected_answer.push_back(STATUS_DONE);
+    reference_pointer += count / 4 * 4;
+  endtask
+
+  // the trace unit becomes unavailable in the middle of a read: the bytes already read, then zeros
+  // and the final status 0x02
+  task automatic trace_lost_case();
+    int boundary = 0;
+    int nonzero = 0;
+    int starts;
+    toggle_percent = 0;
+    rx_starve      = 1'b0;
+    tx_full        = 1'b0;
+    starts = readout_starts;
+    send_trace_read(400, 1'b1);
+    wait (readout_starts > starts && readout_left < 150);
+    readout_ready = 1'b0;
+    #3000;
+    readout_ready = 1'b1;
+    wait_quiet(20000.0);
+    // the answer of the READ_ADDRESS write, the status byte, 400 bytes and the final status
+    check(host_in.size() == 403, "trace_read",
+          $sformatf("trace read cut by readout_ready: %0d answer bytes, expected 403", host_in.size()));
+    if (host_in.size() == 403) begin
+      check(host_in[0] == STATUS_DONE && host_in[1] == STATUS_DONE, "trace_read", "status of the cut trace read");
+      while (boundary < 400 && host_in[2 + boundary] == expected_answer[2 + boundary])
+        boundary++;
+      for (int i = boundary; i < 400; i++)
+        nonzero += host_in[2 + i] != 0;
+      check(boundary > 0 && boundary < 400 && nonzero == 0, "trace_read",
+            $sformatf("trace read cut after %0d bytes, %0d bytes after it not zero", boundary, nonzero));
+      check(host_in[402] == STATUS_NOT_AVAILABLE, "trace_read",
+            $sformatf("final status %02x after readout_ready fell", host_in[402]));
+      $display("trace read cut by readout_ready: %0d of 400 bytes read before the zeros", boundary);
+    end
+    host_in.delete();
+    expected_answer.delete();
+    expected_access.delete();
+    command_bytes.delete();
+    need_address = 1'b1;
+  endtask
+
   // wait until the answers stop for a while
   task automatic wait_quiet(input real quiet_ns);
     int  seen = -1;
@@ -324,8 +464,11 @@ module tb_usb;
     check(host_in.size() == expected_answer.size(), "answer",
           $sformatf("%s: %0d answer bytes, expected %0d", what, host_in.size(), expected_answer.size()));
     foreach (expected_answer[i])
-      if (i < host_in.size() && host_in[i] != expected_answer[i])
+      if (i < host_in.size() && host_in[i] != expected_answer[i]) begin
+        if (errors < 4)
+          $display("  answer byte %0d: %02x, expected %02x", i, host_in[i], expected_answer[i]);
         errors++;
+      end
     check(errors == 0, "answer", $sformatf("%s: %0d answer bytes differ", what, errors));
     check(expected_access.size() == 0, "access",
           $sformatf("%s: %0d accesses missing", what, expected_access.size()));
@@ -333,6 +476,7 @@ module tb_usb;
     expected_answer.delete();
     command_bytes.delete();
     expected_access.delete();
+    trace_outstanding = 1'b0;
   endtask
 
   task automatic run_batch(input int count, input string what);
@@ -444,6 +588,7 @@ module tb_usb;
     expected_access.delete();
     command_bytes.delete();
     slave_latency_max = 3;
+    need_address = 1'b1;
 
     read_back({what, ", read back"});
   endtask
@@ -504,6 +649,12 @@ module tb_usb;
     send_read(pool[0]);
     wait_quiet(20000.0);
     compare_answers("partial command");
+
+    // trace commands while the trace unit is not ready, then one cut by it
+    readout_ready = 1'b0;
+    run_batch(60, "trace unit not ready");
+    readout_ready = 1'b1;
+    trace_lost_case();
 
     reset_case(1'b1, 1'b0, "usb_clk reset in a command");
     reset_case(1'b1, 1'b1, "usb_clk reset at a bus access");

@@ -1,0 +1,408 @@
+  localparam int DEFAULT_SPLIT = 30720;
+
+  logic [31:0] value;
+  logic [31:0] pointer;
+  logic [29:0] first, last, started;
+  longint      ring_start = longint'(DEFAULT_SPLIT) * 1024;
+  int          record_from;
+  longint      lost_before, lost_after;
+
+  // records from the next trace_valid on, with the ring restarted
+  task automatic records_start();
+    records_on = 1'b0;
+    repeat (2) @(posedge sys_clk);
+    reg_write(CONTROL, 32'h0);
+    reg_write(CONTROL, 32'h1);
+    record_from = records_sent.size();
+    records_on = 1'b1;
+  endtask
+
+  task automatic records_stop();
+    records_on = 1'b0;
+    repeat (20) @(posedge sys_clk);
+    reg_write(CONTROL, 32'h0);
+  endtask
+
+  task automatic ring_check(input string what);
+    logic [31:0] record_pointer, lost;
+    int          stored;
+    reg_read(RECORD_POINTER, record_pointer);
+    reg_read(LOST_RECORDS, lost);
+    stored = int'((longint'(record_pointer) - ring_start) / 16);
+    check(stored > 0 && stored <= records_sent.size() - record_from, "records",
+          $sformatf("%s: RECORD_POINTER %08x for %0d records sent", what, record_pointer, records_sent.size() - record_from));
+    check(lost == 0, "records", $sformatf("%s: LOST_RECORDS %0d", what, lost));
+    if (stored > 0 && stored <= records_sent.size() - record_from)
+      check_records(ring_start, record_from, stored, what);
+  endtask
+
+  // normal operation
+
+  task automatic case_capture_and_records();
+    real efficiency;
+    longint count;
+    records_start();
+    efficiency_mark();
+    capture(2, 200.0, pointer, started);
+    efficiency = efficiency_since();
+    count = longint'(pointer) / 4;
+    reg_read(LOST_SAMPLES, value);
+    check(value == 0, "samples", $sformatf("LOST_SAMPLES %0d at 25 MS/s", value));
+    check(count > 4900 && count < 5100, "samples", $sformatf("%0d samples stored in 200 us at 25 MS/s", count));
+    check_samples(2, count, 0, "capture of port 2", first, last);
+    check(first >= started && first < started + 100, "samples",
+          $sformatf("first sample %0d, the capture began at %0d", first, started));
+    $display("capture of port 2: %0d samples, %0d to %0d, bus efficiency %0.2f %%", count, first, last,
+             100.0 * efficiency);
+    check(efficiency >= 0.70, "efficiency", $sformatf("SDRAM efficiency %0.2f %% at 25 MS/s", 100.0 * efficiency));
+    reg_read(STATUS, value);
+    check(value[RECORDING] && !value[CAPTURE] && !value[FULL] && !value[INTERRUPTED], "status",
+          $sformatf("STATUS %02x after a stopped capture with records on", value));
+    ring_check("records beside a capture");
+
+    // both areas through the readout port, the ring while it runs
+    readout_check(0, 256, "first page of samples");
+    readout_check(4000, 300, "samples across a page boundary");
+    readout_check(ring_start, 40, "record ring while it runs");
+  endtask
+
+  // the trace falls behind: twice the sample rate of one port, with a readout beside it
+  task automatic case_behind();
+    logic [31:0] status;
+    longint      count;
+    longint      beats, cycles;
+    int          received;
+    real         throughput;
+    reg_read(LOST_SAMPLES, value);
+    lost_before = longint'(value);
+    sample_period = plant == "no_overload" ? 2 : 1;
+    beats = memory.write_beats + memory.read_beats;
+    cycles = memory.cycle;
+    fork
+      capture(1, 300.0, pointer, started);
+      begin
+        #(20 * 1000);
+        readout(ring_start, 2048, 300.0, received);
+      end
+    join
+    throughput = real'(memory.write_beats + memory.read_beats - beats) / real'(memory.cycle - cycles);
+    sample_period = 2;
+    reg_read(LOST_SAMPLES, value);
+    lost_after = longint'(value);
+    count = longint'(pointer) / 4;
+    $display("falling behind: %0d samples stored, %0d lost, bus carrying data %0.2f %% of the cycles", count,
+             lost_after - lost_before, 100.0 * throughput);
+    check(lost_after > lost_before, "behind", "no sample counted lost at twice the sample rate");
+    check_samples(1, count, lost_after - lost_before, "capture falling behind", first, last);
+    check(throughput >= 0.70, "efficiency", $sformatf("bus carried data in %0.2f %% of the cycles while saturated",
+                                                      100.0 * throughput));
+  endtask
+
+  // the sample area fills, and a SPLIT of 0 ends a capture at once
+  task automatic case_full();
+    logic [127:0] beyond;
+    records_stop();
+    reg_write(SPLIT, plant == "split_three" ? 32'd3 : 32'd2);
+    beyond = record_at(2048);
+    reg_write(CONTROL, 32'h30);
+    reg_write(COMMAND, 32'h1);
+    #(40 * 1000);
+    reg_read(STATUS, value);
+    check(value[FULL] && !value[CAPTURE], "full", $sformatf("STATUS %02x after the sample area filled", value));
+    reg_read(SAMPLE_POINTER, pointer);
+    check(pointer == 2048, "full", $sformatf("SAMPLE_POINTER %0d after a capture into 2,048 bytes", pointer));
+    check_samples(3, 512, 0, "full sample area", first, last);
+    check(record_at(2048) === beyond, "full", "a full capture wrote past the sample area");
+
+    reg_write(SPLIT, 32'd0);
+    reg_write(COMMAND, 32'h1);
+    #(5 * 1000);
+    reg_read(STATUS, value);
+    reg_read(SAMPLE_POINTER, pointer);
+    check(value[FULL] && !value[CAPTURE] && pointer == 0, "full",
+          $sformatf("STATUS %02x and SAMPLE_POINTER %0d after a capture with SPLIT 0", value, pointer));
+
+    // the ring wraps when SPLIT leaves it one page
+    reg_write(SPLIT, 32'd32767);
+    ring_start = 64'd32767 * 1024;
+    record_period = 100;
+    records_start();
+    #(75 * 2 * 1000);
+    records_on = 1'b0;
+    #(5 * 1000);
+    reg_read(STATUS, value);
+    reg_read(RECORD_POINTER, pointer);
+    begin
+      int sent = records_sent.size() - record_from;
+      longint expected = ring_start + 16 * ((sent) % 64);
+      check(value[WRAPPED] && longint'(pointer) == expected, "records",
+            $sformatf("%0d records into a ring of 64: STATUS %02x, RECORD_POINTER %08x, expected %08x", sent, value,
+                      pointer, expected));
+      for (int i = 0; i < 64; i++) begin
+        int index = sent - 64 + i;
+        int slot = (sent - 64 + i) % 64;
+        check(record_at(ring_start + 16 * slot) === records_sent[record_from + index], "records",
+              $sformatf("record %0d of the wrapped ring", index));
+      end
+    end
+    records_stop();
+    record_period = 500;
+    reg_write(SPLIT, DEFAULT_SPLIT);
+    ring_start = longint'(DEFAULT_SPLIT) * 1024;
+  endtask
+
+  // resets of one domain in mid-traffic, each with an access in the first cycle after it
+
+  task automatic case_reset_usb();
+    int received;
+    records_start();
+    reg_write(CONTROL, 32'h01);
+    reg_write(COMMAND, 32'h1);
+    started = sample_next[0];
+    readout_words.delete();
+    fork
+      readout(0, 4096, 200.0, received);
+      begin
+        wait (readout_words.size() > 1500);
+        rst_usb = plant != "skip_resets";
+        repeat (20) @(posedge usb_clk);
+        check(!readout_ready, "reset_usb", "readout_ready during the usb_clk reset");
+        rst_usb <= 1'b0;
+        @(posedge usb_clk);
+        // first cycle after the reset: a start, which readout_ready low must refuse
+        check(!readout_ready, "reset_usb", "readout_ready in the first cycle after the usb_clk reset");
+        readout_start <= 1'b1;
+        readout_count <= 30'd4;
+        @(posedge usb_clk);
+        readout_start <= 1'b0;
+      end
+    join
+    received = readout_words.size();
+    #(5 * 1000);
+    check(readout_words.size() == received, "reset_usb", "a start in the first cycle after the reset delivered words");
+    check(received < 8192, "reset_usb", "the read cut by the reset delivered every word");
+    readout_check(1000, 64, "readout after the usb_clk reset");
+    reg_write(COMMAND, 32'h2);
+    wait_status(CAPTURE, 1'b0, 100.0, "capture ends after STOP");
+    reg_read(SAMPLE_POINTER, pointer);
+    check_samples(0, longint'(pointer) / 4, 0, "capture across a usb_clk reset", first, last);
+    ring_check("records across a usb_clk reset");
+  endtask
+
+  task automatic case_reset_res();
+    logic [29:0] at_reset;
+    logic [29:0] after_reset;
+    reg_write(CONTROL, 32'h11);
+    reg_write(COMMAND, 32'h1);
+    #(50 * 1000);
+    at_reset = sample_next[1];
+    rst_res = plant != "skip_resets";
+    repeat (30) @(posedge res_clk);
+    // a valid sample in the first cycle after the reset
+    sample_phase = sample_period - 1;
+    rst_res <= 1'b0;
+    @(posedge res_clk);
+    after_reset = sample_next[1];
+    #(5 * 1000);
+    reg_read(STATUS, value);
+    check(!value[CAPTURE] && value[INTERRUPTED] && value[READY], "reset_res",
+          $sformatf("STATUS %02x after a res_clk reset in a capture", value));
+    reg_read(LOST_SAMPLES, value);
+    check(value == 0, "reset_res", $sformatf("LOST_SAMPLES %0d after a res_clk reset", value));
+    reg_read(SAMPLE_POINTER, pointer);
+    check_samples(1, longint'(pointer) / 4, 0, "capture cut by a res_clk reset", first, last);
+    check(last < at_reset, "reset_res", $sformatf("sample %0d stored, the reset came at %0d", last, at_reset));
+    check(sample_at(pointer) !== {2'd1, after_reset}, "reset_res", "the sample of the first cycle after the reset was stored");
+    ring_check("records across a res_clk reset");
+    capture(1, 20.0, pointer, started);
+    reg_read(STATUS, value);
+    check(!value[INTERRUPTED], "reset_res", "INTERRUPTED not cleared by START");
+    check_samples(1, longint'(pointer) / 4, 0, "capture after a res_clk reset", first, last);
+  endtask
+
+  task automatic case_reset_sdram();
+    int received;
+    logic [31:0] control, split, read_address;
+    reg_read(CONTROL, control);
+    reg_read(SPLIT, split);
+    reg_write(COMMAND, 32'h1);
+    readout_words.delete();
+    fork
+      readout(32'h100, 4096, 100.0, received);
+      begin
+        wait (readout_words.size() > 1000);
+        reg_read(STATUS, value);
+        check(value[CAPTURE], "reset_sdram", $sformatf("STATUS %02x before the sdram_clk reset, capture expected", value));
+        rst_sdram = plant != "skip_resets";
+        repeat (10) @(posedge sys_clk);
+        reg_read(STATUS, value);
+        check(value == 0, "reset_sdram", $sformatf("STATUS %02x in the sdram_clk reset", value));
+        rst_sdram <= 1'b0;
+        @(posedge sdram_clk);
+        @(posedge sys_clk);
+        reg_read(STATUS, value);
+        check(!value[READY], "reset_sdram", $sformatf("STATUS %02x in the first cycle after the sdram_clk reset", value));
+      end
+    join
+    check(readout_words.size() < 8192, "reset_sdram", "the read cut by the reset delivered every word");
+    wait_status(READY, 1'b1, 400.0, "READY after the sdram_clk reset");
+    check(memory.initializations == 2, "reset_sdram",
+          $sformatf("%0d initializations of the SDRAM after the sdram_clk reset", memory.initializations));
+    reg_read(STATUS, value);
+    check(value[INTERRUPTED] && !value[CAPTURE], "reset_sdram", $sformatf("STATUS %02x after the reset", value));
+    reg_read(LOST_SAMPLES, value);
+    check(value == 0, "reset_sdram", $sformatf("LOST_SAMPLES %0d after the reset", value));
+    reg_read(LOST_RECORDS, value);
+    check(value > 0, "reset_sdram", "no record counted lost while the SDRAM was initialized");
+    reg_write(LOST_RECORDS, 32'h0);
+    reg_read(CONTROL, value);
+    check(value == control, "reset_sdram", $sformatf("CONTROL %08x after the reset, %08x before", value, control));
+    reg_read(SPLIT, value);
+    check(value == split, "reset_sdram", $sformatf("SPLIT %08x after the reset, %08x before", value, split));
+    reg_read(READ_ADDRESS, read_address);
+    check(read_address == 32'h100, "reset_sdram", $sformatf("READ_ADDRESS %08x after the reset", read_address));
+
+    // the ring restarted at its first record, holding the records sent since READY
+    #(60 * 1000);
+    reg_read(RECORD_POINTER, pointer);
+    begin
+      int stored = int'((longint'(pointer) - ring_start) / 16);
+      int from = records_sent.size() - stored;
+      check(stored > 0 && stored < 10, "reset_sdram", $sformatf("%0d records in the ring 60 us after READY", stored));
+      if (stored > 0 && stored < 10)
+        check_records(ring_start, from, stored, "records after the sdram_clk reset");
+    end
+    capture(2, 20.0, pointer, started);
+    check_samples(2, longint'(pointer) / 4, 0, "capture after an sdram_clk reset", first, last);
+  endtask
+
+  // the sys_clk reset takes every domain with it, as the reset controller does
+  task automatic case_reset_sys();
+    bit acked_in_reset = 1'b0;
+    reg_write(SPLIT, 32'd100);
+    reg_write(CONTROL, 32'h21);
+    reg_write(COMMAND, 32'h1);
+    #(20 * 1000);
+    rst_sys = plant != "skip_resets";
+    rst_sdram = rst_sys;
+    rst_res = rst_sys;
+    rst_usb = rst_sys;
+    @(posedge sys_clk);
+    reg_req  <= 1'b1;
+    reg_we   <= 1'b0;
+    reg_addr <= SPLIT;
+    repeat (10) begin
+      @(posedge sys_clk);
+      acked_in_reset |= reg_ack;
+    end
+    rst_sys <= 1'b0;
+    do
+      @(posedge sys_clk);
+    while (!reg_ack);
+    value = reg_rdata;
+    reg_req <= 1'b0;
+    check(!acked_in_reset, "reset_sys", "access acknowledged in the sys_clk reset");
+    check(value == DEFAULT_SPLIT, "reset_sys", $sformatf("SPLIT %0d in the first access after the reset", value));
+    repeat (3) @(posedge sdram_clk);
+    rst_sdram = 1'b0;
+    repeat (3) @(posedge res_clk);
+    rst_res = 1'b0;
+    repeat (3) @(posedge usb_clk);
+    rst_usb = 1'b0;
+    reg_read(CONTROL, value);
+    check(value == 0, "reset_sys", $sformatf("CONTROL %08x after the sys_clk reset", value));
+    wait_status(READY, 1'b1, 400.0, "READY after the sys_clk reset");
+    reg_read(STATUS, value);
+    check(value == 32'h1, "reset_sys", $sformatf("STATUS %02x after the sys_clk reset", value));
+    check(memory.initializations == 3, "reset_sys", $sformatf("%0d initializations", memory.initializations));
+    capture(3, 20.0, pointer, started);
+    check_samples(3, longint'(pointer) / 4, 0, "capture after a sys_clk reset", first, last);
+  endtask
+
+  // the whole sample area at 25 MS/s with records every 1 ms and the ring read out beside it
+  task automatic case_full_length();
+    realtime start;
+    longint  count;
+    int      reads = 0;
+    int      received;
+    real     efficiency;
+    bit      done = 1'b0;
+    record_period = 50000;
+    records_start();
+    reg_write(CONTROL, 32'h21);
+    efficiency_mark();
+    start = $realtime;
+    reg_write(COMMAND, 32'h1);
+    fork
+      begin
+        do begin
+          #(1000 * 1000);
+          reg_read(STATUS, value);
+        end while (value[CAPTURE]);
+        done = 1'b1;
+      end
+      while (!done) begin
+        readout(ring_start, 4096, 2000.0, received);
+        reads++;
+      end
+    join
+    efficiency = efficiency_since();
+    reg_read(SAMPLE_POINTER, pointer);
+    reg_read(STATUS, value);
+    count = longint'(pointer) / 4;
+    $display("full length: %0.1f ms to fill the sample area, %0d samples, %0d ring readouts, efficiency %0.2f %%",
+             ($realtime - start) / 1.0e6, count, reads, 100.0 * efficiency);
+    check(value[FULL] && pointer == DEFAULT_SPLIT * 1024, "full_length",
+          $sformatf("STATUS %02x, SAMPLE_POINTER %0d at the end", value, pointer));
+    reg_read(LOST_SAMPLES, value);
+    check(value == 0, "full_length", $sformatf("LOST_SAMPLES %0d", value));
+    check_samples(2, count, 0, "full sample area", first, last);
+    records_on = 1'b0;
+    #(20 * 1000);
+    ring_check("records of the full-length capture");
+    check(efficiency >= 0.70, "efficiency", $sformatf("SDRAM efficiency %0.2f %%", 100.0 * efficiency));
+  endtask
+
+  real watchdog_ms = 20.0;
+
+  initial begin
+    if ($test$plusargs("full"))
+      watchdog_ms = 600.0;
+    #(watchdog_ms * 1.0e6);
+    check(1'b0, "watchdog", $sformatf("the test did not finish in %0.0f ms", watchdog_ms));
+    finish();
+  end
+
+  initial begin
+    repeat (5) @(posedge sys_clk);
+    rst_sys = 1'b0;
+    repeat (3) @(posedge sdram_clk);
+    rst_sdram = 1'b0;
+    repeat (3) @(posedge res_clk);
+    rst_res = 1'b0;
+    repeat (3) @(posedge usb_clk);
+    rst_usb = 1'b0;
+
+    // reset values
+    reg_read(CONTROL, value);
+    check(value == 0, "register", $sformatf("CONTROL %08x after reset", value));
+    reg_read(SPLIT, value);
+    check(value == DEFAULT_SPLIT, "register", $sformatf("SPLIT %0d after reset", value));
+    reg_read(STATUS, value);
+    check(value == 0, "register", $sformatf("STATUS %02x before the SDRAM is initialized", value));
+    wait_status(READY, 1'b1, 400.0, "READY after power-up");
+    check(memory.initializations == 1, "init", "SDRAM not initialized once");
+
+    if ($test$plusargs("full"))
+      case_full_length();
+    else begin
+      case_capture_and_records();
+      case_behind();
+      case_full();
+      case_reset_usb();
+      case_reset_res();
+      case_reset_sdram();
+      case_reset_sys();
+    end
+    finish();
+  end

@@ -24,6 +24,8 @@ are specified in the interface reference (USB command protocol).
 | `usb_d_enable` | `usb_clk` | output enable of `usb_d`, high while the FPGA drives it |
 | `bus_req`, `bus_we`, `bus_addr`, `bus_wdata` | `sys_clk` | to the `usb_*` master port of `regbus` |
 | `bus_ack`, `bus_rdata` | `sys_clk` | from the same port |
+| `readout_ready`, `readout_valid`, `readout_data` | `usb_clk` | from the trace unit's readout port |
+| `readout_start`, `readout_count`, `readout_pop` | `usb_clk` | to the same port |
 
 The pin ports must reach the pads without logic in between, because the pin registers carry
 `syn_useioff` and nextpnr stops with an error when one of them cannot go into its I/O cell.
@@ -32,8 +34,8 @@ The pin ports must reach the pads without logic in between, because the pin regi
 
 | Value | Direction | Method |
 |---|---|---|
-| commands, 50 bits | `usb_clk` to `sys_clk` | 16-entry FIFO, Gray pointers through two flops |
-| answers, 34 bits | `sys_clk` to `usb_clk` | 16-entry FIFO, Gray pointers through two flops |
+| commands, 51 bits | `usb_clk` to `sys_clk` | 16-entry FIFO, Gray pointers through two flops |
+| answers, 35 bits | `sys_clk` to `usb_clk` | 16-entry FIFO, Gray pointers through two flops |
 | reset of either side | both ways | `reset_sync`, set asynchronously, released in the receiving clock |
 
 The FIFO RAM is written in one clock and read in the other. An entry is written at least two
@@ -51,8 +53,9 @@ source period (16.7 ns from `usb_clk`, 20 ns from `sys_clk`).
 The figures come from `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --85k --package CABGA554 --speed
 8 --out-of-context --placer static`, with `usb_clk` constrained to 80 MHz and `sys_clk` to 67 MHz.
 The LUT count is nextpnr's `TRELLIS_COMB` and includes the RAM. The estimate for the bridge and
-the register bus together is 1,500 LUTs and 4 EBR, and the EBR are for the trace readout FIFO,
-which is not built. Placed on its own pins, every pin register except the data enable went into
+the register bus together is 1,500 LUTs and 4 EBR. The trace readout FIFO is built in the trace
+unit. These runs were made before the trace commands were added and have not been repeated.
+Placed on its own pins, every pin register except the data enable went into
 an I/O cell (13 SIOLOGIC).
 
 ## Verification

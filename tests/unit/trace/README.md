@@ -1,0 +1,55 @@
+# Trace unit bench
+
+`tb_trace.sv` runs `trace_unit` with the SDRAM model of `tb/sdram_model.sv` on its pins, a sample
+source on all four ports, a record source on `trace_valid`, a register master on window 0x0B00 and
+a reader on the readout port. The cases are in `tb_trace_cases.svh`. The clocks are `sys_clk`
+50 MHz, `res_clk` 50 MHz +37 ppm, `sdram_clk` 100 MHz and `usb_clk` 60 MHz, and each domain has its
+own reset.
+
+Every port's sample counts up, with the port number in bits 31:30, so the stored samples show the
+port, the order and every gap. Records carry random DPLL fields and queue levels and are given
+every 10 us (every 1 ms in the full-length run). The memory is read back through the model, and
+through the readout port, whose words are compared with the model.
+
+| Command | Runs |
+|---|---|
+| `make -C tests/unit/trace BUILD=dir` | the model check, then the bench |
+| `make -C tests/unit/trace test` | the bench, about 1.9 ms of simulated time |
+| `make -C tests/unit/trace model-check` | the SDRAM model on legal traffic, then once for each of its 25 rules with one violation, which must stop it with that rule's message |
+| `make -C tests/unit/trace full` | the whole sample area at 25 MS/s (0.315 s) with records every 1 ms and the ring read out beside it |
+
+## Cases
+
+| Case | Checks |
+|---|---|
+| capture and records | 200 us of port 2 at 25 MS/s: every sample in order and none lost, `LOST_SAMPLES` 0, records equal to those given, `STATUS`; both areas read through the readout port, the ring while it runs; SDRAM efficiency against 70 % |
+| falling behind | port 1 at twice its rate (a sample every `res_clk` cycle) with a readout beside it: samples are counted lost, the capture goes on, the gaps in the stored run equal the count; the share of cycles carrying data against 70 % |
+| memory full | `SPLIT` 2: the capture ends full at 2,048 bytes without writing past the area; `SPLIT` 0 ends it at once; `SPLIT` 32767 leaves a ring of 64 records, which wraps and keeps the newest 64 |
+| `usb_clk` reset | mid-read: `readout_ready` low in reset and in the first cycle after it, a start in that cycle is refused, the cut read delivers no more words, the next read is exact, capture and records go on |
+| `res_clk` reset | mid-capture, with a valid sample in the first cycle after it: the capture ends interrupted, `LOST_SAMPLES` 0, nothing stored from the reset on, records go on, a new capture works |
+| `sdram_clk` reset | mid-capture and mid-read: the window reads `STATUS` 0 in reset and not ready in the first cycle after it, the SDRAM is initialized again, the capture ends interrupted, records are counted lost until `READY`, the registers keep their values, the ring restarts with the records given since |
+| `sys_clk` reset | with the other three, as the reset controller gives it: a request held through the reset is acknowledged only after it, registers return to their reset values, the SDRAM is initialized a third time |
+
+The model stops the run at the first violation of its timing, initialization or refresh rules.
+Efficiency is the model's count of data cycles over data and overhead cycles (see the testbench
+README, SDRAM model). Twice the sample rate of one port is outside the interface reference, which
+gives one sample every second cycle. It is used because a full FIFO cannot otherwise be reached
+with the SDRAM running.
+
+## Results
+
+Run on the trace RTL of 16:54 UTC, Verilator 5.046.
+
+| Run | Result |
+|---|---|
+| `make test` | 106,748 checks passed, 0 failed, 1.9 ms simulated in 1 s |
+| `make full` | sample area full after 315.2 ms, 7,864,320 samples in order with none lost, `LOST_RECORDS` 0 and every stored record equal to the one given (one per ms), 944 ring readouts beside the capture, efficiency 97.55 %, 18,932,451 checks passed, 0 failed, 236 s of wall time |
+| `make model-check` | legal traffic read back exactly, 25 of 25 violations stopped the model with their message |
+| efficiency, capture at 25 MS/s | 96.27 % (model's count over the 200 us capture with records) |
+| share of cycles carrying data, trace falling behind | 95.99 % (210 samples lost and counted) |
+
+Each group of checks of the bench was seen to fail: the readout compare, the `usb_clk` reset case
+and `INTERRUPTED` on an `sdram_clk` reset failed on the RTL of 16:40, which read every word one
+cycle late, let a cut burst reach the next read and lost `INTERRUPTED`, and `+plant=` gives
+`skip_sample` (samples), `record_value` (records), `idle_as_overhead` (efficiency), `no_overload`
+(falling behind), `split_three` (memory full) and `skip_resets` (every reset case).
