@@ -8,17 +8,21 @@ export TMPDIR ?= /tmp
 
 RTL_FILES = $(shell scripts/rtl_files.sh)
 
-.PHONY: test full coeff-check refmodel refmodel-test firmware lint unit-resampler unit-tests \
+.PHONY: test full coeff-check image-check refmodel refmodel-test firmware lint unit-resampler unit-tests \
         tb-ci constraints synth pack faults pnr pnr-seeds model tb-full accuracy loop coverage \
-        netlist-smoke icarus clean
+        netlist-smoke icarus unit-trace-full clean
 
-test: coeff-check refmodel-test firmware lint constraints unit-tests tb-ci pack faults
+test: coeff-check image-check refmodel-test firmware lint constraints unit-tests tb-ci pack faults
 	@echo "make test: every check passed"
 
 # coefficient images match their generator
 coeff-check:
 	python3 scripts/gen_coeff.py --out $(BUILD)/coeff-check
 	diff -r --exclude='*.png' rtl/coeff $(BUILD)/coeff-check
+
+# firmware memory image matches its generator
+image-check:
+	$(MAKE) -C firmware image-check BUILD=$(abspath $(BUILD))/firmware
 
 # bit-exact model
 refmodel:
@@ -33,20 +37,23 @@ firmware:
 
 lint:
 	mkdir -p $(BUILD)
-	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  --top-module rpd_top -DRPD_REGBUS_BFM $(RTL_FILES) 2>&1 | tee $(BUILD)/lint.log
-	@! grep -q '%Error' $(BUILD)/lint.log
+	python3 scripts/check_lint.py --log $(BUILD)/lint.log $(RTL_FILES)
 
 unit-resampler: refmodel
 	$(MAKE) -C tests/unit/resampler BUILD=$(abspath $(BUILD))/unit-resampler \
 	  MODEL_BUILD=$(abspath $(BUILD))/refmodel
 
-UNIT_BENCHES = dpll dac_monitor reset_ctrl sys queue sched ingress ingress_xcheck crossings usb
+UNIT_BENCHES = dpll dac_monitor reset_ctrl sys queue sched ingress ingress_xcheck crossings usb \
+               cpu mac_tx trace
 
 unit-%:
 	$(MAKE) -C tests/unit/$* BUILD=$(abspath $(BUILD))/unit-$*
 
 unit-tests: unit-resampler $(addprefix unit-,$(UNIT_BENCHES))
+
+# the trace unit until its sample area is full, outside CI
+unit-trace-full:
+	$(MAKE) -C tests/unit/trace full BUILD=$(abspath $(BUILD))/unit-trace
 
 tb-ci: refmodel
 	$(MAKE) -C tb ci BUILD=$(abspath $(BUILD))/tb MODEL_BUILD=$(abspath $(BUILD))/refmodel \
@@ -68,7 +75,7 @@ faults:
 	python3 scripts/plant_faults.py run --work $(abspath $(BUILD))/faults
 
 # full-size runs, outside CI
-full: accuracy loop model tb-full coverage netlist-smoke icarus pnr-seeds
+full: accuracy loop model tb-full unit-trace-full coverage netlist-smoke icarus pnr-seeds
 	@echo "make full: done, see runs/"
 
 pnr: synth
@@ -94,9 +101,8 @@ tb-full: refmodel
 coverage: refmodel
 	$(MAKE) -C tb coverage BUILD=$(abspath $(BUILD))/tb MODEL_BUILD=$(abspath $(BUILD))/refmodel
 
-netlist-smoke: synth
-	$(MAKE) -C tb netlist BUILD=$(abspath $(BUILD))/tb MODEL_BUILD=$(abspath $(BUILD))/refmodel \
-	  NETLIST=$(abspath $(BUILD))/synth/rpd_top.json
+netlist-smoke: refmodel
+	$(MAKE) -C tb netlist BUILD=$(abspath $(BUILD))/tb MODEL_BUILD=$(abspath $(BUILD))/refmodel JOBS=$(JOBS)
 
 icarus:
 	$(MAKE) -C tb icarus BUILD=$(abspath $(BUILD))/tb

@@ -96,6 +96,54 @@ error lies between 5 and 15 ns, against a calibrated mean of 10 ns, so the bias 
 It shrinks once the instant sweeps the whole 20 ns period within the averaging time of the
 loop (about 0.1 s), that is, more than about 0.2 ppm away from such an offset.
 
+Timestamp crossings
+-------------------
+
+The PTP slave's receive and transmit timestamps (``t2`` and ``t3``) both reach the 1588 clock
+through a toggle, two ``sys_clk`` flops and a latch, and the mean latency from the reference
+point at the pins is subtracted (specification, Transmit MAC and timestamps). The error left in
+one timestamp is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Transmit (ns)
+     - Receive (ns)
+     - Source
+   * - latch quantization, one ``sys_clk`` period
+     - -8 to +8 in five equally frequent phases
+     - -10 to +10, uniform
+     - derived
+   * - a toggle edge that coincides with a ``sys_clk`` edge taken at the earlier edge
+     - -12 instead of +8, one phase in five
+     - inside the uniform term
+     - derived
+   * - routed delay of the toggle to the first synchronizer flop, skew of the clock nets
+     - ±2
+     - ±2
+     - assumed, routed value at release
+   * - variation of the output delay taken as 4.0 ns in ``TX_STAMP_LATENCY_NS``
+     - ±1
+     -
+     - assumed
+   * - variation of the RXC insertion (3.0 ns) and the PHY receive delay (2.0 ns) taken in
+       ``RX_STAMP_LATENCY_NS``
+     -
+     - ±1
+     - assumed
+   * - bound
+     - -15 to +11
+     - -13 to +13
+     -
+
+Both constants are whole nanoseconds and exact for the assumed figures, so rounding adds nothing.
+The transmit quantization averages to zero over any five frames only if the coinciding phase is
+taken at the later edge. Which edge takes it depends on the routed delays of the build, so the
+transmit timestamp can carry a mean bias of up to -4 ns, which enters the clock offset at half,
+2 ns. The launch error budget above does not list this term yet. The receive timestamp has no
+such bias from the crossing itself, because ``rx_clk`` is unrelated to ``sys_clk``.
+
 Lock time
 ---------
 
@@ -199,40 +247,71 @@ The rate test accepts -9.9 % to +10.3 % of the nominal rate, so a clock between 
 boundary is fuzzy by that much in any case. A PLL B unlock resets the DAC domains at once and
 does not wait for the monitor.
 
-SDRAM bandwidth
----------------
+SDRAM timing
+------------
 
 The trace writes one port's resampler output, 25 MS/s of 32 bits, which is 100 MB/s or half the
-raw 200 MB/s of a 16-bit SDRAM at 100 MHz. The controller writes full pages with bank
-interleave. The part is assumed to be a 256 Mb x16 SDR SDRAM with four banks of 8,192 rows of
-512 columns, tRP and tRCD of 20 ns, tRFC of 70 ns and 8,192 refreshes per 64 ms.
+raw 200 MB/s of a 16-bit SDRAM at 100 MHz. The part is assumed to be a common 256 Mb x16 SDR
+SDRAM of a 143 MHz grade, with four banks of 8,192 rows of 512 columns. The controller counts
+every parameter in whole ``sdram_clk`` cycles of 10 ns, rounded up.
 
 .. list-table::
    :header-rows: 1
 
-   * - Overhead
-     - Arithmetic
-     - Share of the bus
-   * - refresh every 7.8 us
-     - burst stop, precharge all (2 cycles), refresh (7), activate (2), restart (1), that is
-       12 of 780 cycles
-     - 1.5 %
-   * - page change every 512 words
-     - with the next bank activated during the current burst, 2 command cycles per 512
-     - 0.4 %
-   * - page change without interleave
-     - tRP + tRCD + 1 cycle, 5 per 512
-     - 1.0 %
-   * - DPLL records, 16 bytes per millisecond
-     - one excursion to the record ring, about 18 cycles per 100,000
-     - 0.02 %
+   * - Parameter
+     - Part
+     - Cycles used
+     - Source
+   * - tRCD, activate to read or write
+     - 20 ns
+     - 2
+     - assumed
+   * - tRP, precharge to activate or refresh
+     - 20 ns
+     - 2
+     - assumed
+   * - tRAS, activate to precharge, minimum
+     - 42 ns
+     - 5
+     - assumed
+   * - tRC, activate to activate in one bank
+     - 63 ns
+     - 7
+     - assumed
+   * - tRRD, activate to activate in another bank
+     - 14 ns
+     - 2
+     - assumed
+   * - tWR, last write word to precharge
+     - 14 ns
+     - 2
+     - assumed
+   * - tRFC, refresh to any command
+     - 66 ns
+     - 7
+     - assumed
+   * - tMRD, mode register to any command
+     - 2 cycles
+     - 2
+     - assumed
+   * - CAS latency at 100 MHz
+     - 3
+     - 3
+     - assumed
+   * - tREFI, 8,192 refreshes per 64 ms
+     - 7.8 us
+     - 750
+     - assumed
+   * - power-up wait before the first command
+     - 100 us
+     - 20,000
+     - assumed
 
-The write efficiency is about 97 %, so 100 MB/s needs about 52 % of the bus. The requirement's
-70 % (140 MB/s) is a conservative figure and leaves 40 MB/s of margin. The longest stall of the write
-stream is a refresh followed by a page change and a record, about 40 cycles (0.4 us), in which 10
-samples arrive. A ``res_clk`` to ``sdram_clk`` FIFO of one EBR, 512 samples or 20 us, is therefore
-ample and never fills while the SDRAM is running. Sample readout takes place only after the
-capture has stopped, and record readout adds 16 kB/s.
+The controller's own spacing meets tRC and tRRD without a counter of its own: every burst holds
+its row for at least tRAS, and the next activate follows the precharge by at least one cycle, or
+by tRP in the same bank. The efficiency that follows from these figures, 98.1 % for sample
+writes against the requirement's 70 %, is derived in the specification (Trace and SDRAM, SDRAM
+bandwidth), together with the depth of the sample FIFO.
 
 I/O timing
 ----------
@@ -280,6 +359,54 @@ and the PHY centres the data on it.
 The hold side is the tighter one. Without an input delay on the data, a clock insertion of about
 3 ns (assumed) would put the capture edge after the data change, so the input delay is
 required, and its value comes from the routed clock insertion.
+
+RGMII transmit, 1 Gb/s
+~~~~~~~~~~~~~~~~~~~~~~
+
+TXD and TX_CTL leave through ODDRX1F on ``tx_clk``, and TXC through ODDRX1F on ``tx_clk90``, so
+TXC rises 2 ns after each data change and the clock is centred in the 4 ns bit at the pins. The
+PHY's own transmit delay must therefore be off. The PHY figures are assumed from the receive
+timing of RGMII version 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Setup side (ns)
+     - Hold side (ns)
+     - Source
+   * - half bit time at 1 Gb/s
+     - 2.0
+     - 2.0
+     - specification
+   * - output skew between TXC and the data pins of bank 6
+     - -0.2
+     - -0.2
+     - assumed
+   * - PLL A phase error between CLKOS and CLKOS2, jitter
+     - -0.1
+     - -0.1
+     - assumed
+   * - DDR duty cycle distortion
+     - -0.2
+     - -0.2
+     - assumed
+   * - board skew between TXC and TXD
+     - -0.1
+     - -0.1
+     - assumed
+   * - PHY setup and hold at TXC
+     - -1.0
+     - -1.0
+     - assumed
+   * - margin
+     - 0.4
+     - 0.4
+     -
+
+Both sides have the same margin because the clock is centred. The data and the forwarded clock
+come from the same kind of output register, so the routed delays of the two clock nets to bank 6
+enter only through their difference, which is part of the output skew term.
 
 DAC LVDS, 400 Mb/s
 ~~~~~~~~~~~~~~~~~~
@@ -332,9 +459,9 @@ SDRAM, 100 MHz
 ~~~~~~~~~~~~~~
 
 Every SDRAM signal is registered in its I/O cell on ``sdram_clk``, and the SDRAM clock is
-forwarded inverted, so commands and write data are sampled half a period after they leave. Read
-data are captured two ``sdram_clk`` edges after the SDRAM edge that launched them. The part is
-assumed to be a 143 MHz grade run at 100 MHz with CAS latency 3.
+forwarded inverted, so commands and write data are sampled half a period after they leave. A read
+word is captured at the first ``sdram_clk`` edge after the SDRAM edge at which it is valid. The
+part is assumed to be a 143 MHz grade run at 100 MHz with CAS latency 3.
 
 .. list-table::
    :header-rows: 1
@@ -364,6 +491,20 @@ skew is at most 2.0 ns. The setup margin is 5.0 - 2.0 - 1.5 = 1.5 ns and the hol
 the FPGA's edge at the latest. Data are valid at the FPGA pins from 10.0 + 5.4 + 0.5 = 15.9 ns
 to, at the earliest, 5.0 + 2.5 + 0.5 + 10.0 + 2.7 + 0.5 = 21.2 ns, and are captured at 20 ns.
 The read setup margin is 20 - 15.9 - 0.5 = 3.6 ns and the hold margin 21.2 - 20 - 0.5 = 0.7 ns.
+
+A read command in the output registers from edge ``t`` therefore puts its first word into the
+input registers at edge ``t + 4``, that is CL plus one. A simulation model with no pin delays
+must change its output to the word that is valid at ``sdram_ck`` edge ``k`` between 5 and 15 ns
+after edge ``k - 1`` (tAC and tOH of 7 ns are used), so that the controller sees each word at the
+edge that the budget gives.
+
+The output enable of ``sdram_dq`` stays in the fabric, because the tristate buffer takes it
+through an inverter. It rises one cycle before the first word of a write burst and falls one
+cycle after the precharge, and a read's data reach the pins no sooner than three cycles later,
+so its routed delay has a whole cycle of margin. After a read burst the next write drives the
+bus no sooner than six cycles after the precharge, when the SDRAM has released it. The read hold
+margin of 0.7 ns is the thinnest of this budget and rests on the assumed minimum clock to output
+delays, which only the routed design and the data sheet can confirm.
 
 USB 245 synchronous FIFO, 60 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -428,7 +569,7 @@ paths, which have room, to the hold paths.
 Not yet derived
 ---------------
 
-The RGMII transmit budget is not derived, because the transmit MAC is not built. The routed
-delays that the four I/O budgets need have not been read. The first placed design, run
+The routed delays that the five I/O budgets and the timestamp crossings need have not been
+read. The first placed design, run
 ``pnr-a``, has no USB bridge and no PLL C, and its report does not give the clock insertion or
 the pin-to-register delays of the I/O cells.

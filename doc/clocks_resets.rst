@@ -153,12 +153,17 @@ the two flops that its request passes through.
    * - ``sys_clk``
      - ``tx_clk``
      - transmit frames
-     - FIFO with Gray pointers
+     - FIFO with a Gray-coded write pointer, the read side returns the frame-end toggle
      - skew 20 ns
    * - ``tx_clk``
      - ``sys_clk``
      - transmit timestamp event
      - toggle, two flops
+     - 20 ns
+   * - ``tx_clk``
+     - ``sys_clk``
+     - frame-end toggle
+     - two flops
      - 20 ns
    * - ``sys_clk``
      - ``res_clk``
@@ -193,13 +198,33 @@ the two flops that its request passes through.
    * - ``res_clk``
      - ``sys_clk``
      - ``cap_time`` and ``cap_k``
-     - held for a whole capture interval, read after ``cap_toggle``
+     - held for a whole capture interval, read after the capture event
      - 20 ns
    * - ``dac_clk``
-     - ``sys_clk``
+     - ``tx_clk``
      - ``cap_toggle``
-     - two flops, latches the 1588 time
+     - two flops, the edge of the first one times the capture
+     - 8 ns
+   * - ``tx_clk``
+     - ``sys_clk``
+     - capture event toggle
+     - two flops, the 1588 time is read in the cycle after
      - 20 ns
+   * - ``tx_clk``
+     - ``sys_clk``
+     - phase of the catching edge and reference parity
+     - held for a whole capture interval, read after the capture event
+     - 20 ns
+   * - ``tx_clk``
+     - ``sys_clk``
+     - capture phase known
+     - two flops
+     - 20 ns
+   * - ``sys_clk``
+     - ``tx_clk``
+     - ``sys_clk`` parity of the capture latch
+     - one sample per ``tx_clk`` cycle at the fixed phase of the common 40 ns period
+     - arrival 0.5 to 3.5 ns after the ``sys_clk`` edge
    * - ``res_clk``
      - ``dac_clk``
      - samples, marker and ``k``
@@ -223,8 +248,39 @@ the two flops that its request passes through.
    * - ``sys_clk``
      - ``sdram_clk``
      - DPLL records and queue levels, control
-     - FIFO with Gray pointers, held registers
+     - held record with toggle and acknowledge, toggles and ``RECORD_ENABLE`` through two flops,
+       held ``SPLIT`` and ``READ_ADDRESS``
+     - 10 ns
+   * - ``sdram_clk``
+     - ``sys_clk``
+     - trace status copies, record acknowledge
+     - toggle and acknowledge loop, two flops
+     - 20 ns
+   * - ``sdram_clk``
+     - ``res_clk``
+     - capture tag
+     - two flops
+     - 20 ns
+   * - ``sys_clk``
+     - ``res_clk``
+     - traced port (``PORT``)
+     - held value
+     - 20 ns
+   * - ``res_clk``
+     - ``sys_clk``
+     - ``LOST_SAMPLES``
+     - Gray-coded counter
      - skew 20 ns
+   * - ``usb_clk``
+     - ``sdram_clk``
+     - readout request
+     - toggle with held count
+     - 10 ns
+   * - ``sdram_clk``
+     - ``usb_clk``
+     - SDRAM initialized flag
+     - two flops
+     - 16.7 ns
    * - ``usb_clk``
      - ``sys_clk``
      - commands
@@ -251,6 +307,17 @@ PLL, so after the read phase is found it does not drift, and an entry that reach
 register within 30 ns (the 40 ns distance less a 10 ns ``dac_clk`` period of allowance) is
 always read stable. The gearbox gets the ``res_clk`` phase at the boundary in this way, and the
 choice of phase never depends on a sample taken at a coincident edge.
+
+The parity sample of the capture latch is the second fixed-phase crossing. ``sys_clk`` and
+``tx_clk`` come from one VCO, and one ``sys_clk`` edge in two falls on a ``tx_clk`` edge while the
+other lies 4 ns from the ``tx_clk`` edges on either side. The latch finds the phase of ``tx_clk``
+from the run of three equal samples that begins 4 ns after the second kind of edge, as the
+specification describes (Capture). The sample must therefore reach its flop, with the skew of the
+two clock trees included, after the hold time of the coincident edge and before the setup time of
+the edge 4 ns later, which is the window of 0.5 to 3.5 ns in the table. A fixed arrival outside it
+moves every capture time by 4 ns, which the calibration takes up, and a drifting one shows as
+phase faults. nextpnr reports neither the skew nor the hold time, so the bound is checked from the
+routed delay of that one net and the clock tree delays of the two flops.
 
 The run ``pnr-a`` reports the worst routed path of each pair of clocks, and every pair that
 exists in that netlist is inside its bound:
@@ -290,7 +357,8 @@ exists in that netlist is inside its bound:
 That report keeps only the worst path of each pair, so the delay of each crossing path and the
 skew within the Gray-coded bus of the receive FIFO were not read, and the bound of 8 ns on that
 skew is not yet checked. The crossings of ``tx_clk``, ``sdram_clk`` and ``usb_clk`` do not exist
-in that netlist, because the units behind them are not built. The run also lists paths from
+in that netlist, because the units behind them are not built. The capture crossings through
+``tx_clk`` came later and have not been routed, so none of their bounds has been read yet. The run also lists paths from
 ``sys_clk`` into ``rx_clk`` (3.57 ns), ``dac_clk`` (1.35 ns) and ``dac_ref_clk`` (3.88 ns). No
 data crosses in those directions in the table above, so they are expected to be resets and clears
 that end at asynchronous set or reset inputs, but the report does not name the paths, so this was

@@ -5,7 +5,7 @@ The architecture was reviewed from the requirements and the plan alone, by worki
 through it and recomputing its budgets. Findings R1 to R9 come from the first review of the
 architecture. Cases S1 to S5 come from a second review of the specification, after the queue,
 reset and launch rules were written. Every finding below was shown with the failing case in its
-row. All are fixed in the architecture or the specification except S4, which stays open.
+row. All are fixed in the architecture or the specification.
 
 .. list-table::
    :header-rows: 1

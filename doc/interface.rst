@@ -66,6 +66,17 @@ read as zero and ignore writes. A counter saturates at its maximum and clears wh
 In the tables, RO is read-only, RW is read and write, WO is write-only, and RC
 is such a counter, which a write of any value clears.
 
+The bus has two masters, the USB bridge and the CPU, and carries one access at a time. When both
+request in the same cycle the bridge is granted first and the CPU's access follows as soon as the
+bridge's has been acknowledged, so two writes to one register leave the CPU's value, and a read
+that meets a write to the same register returns the value before the write if the read is the
+bridge's and after it if the read is the CPU's. An access is never split or retried, and a
+master's request is never granted twice. A sequence of accesses is not atomic against the other
+master, so a read-modify-write of a shared register (for example ``CONTROL`` while the firmware
+runs) can lose the other master's update. The host holds the CPU (``CPU_CONTROL``) before it
+writes registers that the firmware owns: ``CONTROL`` and the 1588 clock's step and rate
+registers.
+
 .. list-table::
    :header-rows: 1
 
@@ -326,8 +337,8 @@ frame, or one that finds both places taken, is counted in ``PTP_DROPS``.
      - RO
      - 48 words of the oldest frame, byte 0 in bits 31:24
 
-The receive timestamp is the 1588 time latched 44 to 64 ns after the SFD passes the pins
-(mean 54 ns, uniform over one ``sys_clk`` period).
+The receive timestamp is the 1588 time at which the first byte after the SFD began at the
+pins, by the calibration given in the specification (Transmit MAC and timestamps).
 
 DAC transmitter and clock monitor, 0x0800
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -411,6 +422,231 @@ Ports, 0x0400 + 0x100 p
      -
 
 Counters in ``res_clk`` reach the bus as held copies, refreshed at least every 2 us.
+
+Transmit MAC and PHY management, 0x0A00
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmit buffer holds one frame from the destination address to the end of the payload,
+14 to 192 bytes. The MAC adds the preamble and SFD, pads the frame with zero bytes to 60 bytes,
+appends the FCS and leaves at least 12 bytes of inter-frame gap before the next preamble. One
+frame is in flight at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``TX_STATUS``
+     - RO
+     - 0x4
+     - 0 busy, 1 timestamp valid, 2 transmitter in reset
+   * - 0x04
+     - ``TX_LENGTH``
+     - RW
+     - 0
+     - 7:0 frame bytes without FCS
+   * - 0x08
+     - ``TX_START``
+     - WO
+     -
+     - 0 writing 1 sends the buffer
+   * - 0x0C
+     - ``TX_TS_SEC_HI``
+     - RO
+     - 0
+     - 15:0 transmit timestamp, seconds 47:32
+   * - 0x10
+     - ``TX_TS_SEC_LO``
+     - RO
+     - 0
+     - seconds 31:0
+   * - 0x14
+     - ``TX_TS_NS``
+     - RO
+     - 0
+     - 29:0 nanoseconds
+   * - 0x18
+     - ``TX_FRAMES``
+     - RC
+     - 0
+     - frames sent to the end of their FCS
+   * - 0x1C
+     - ``PHY_CONTROL``
+     - RW
+     - 0x100
+     - 0 ``PHY_RESET`` holds ``phy_rst_n`` low, 8 ``phy_rst_n`` is low (RO), 9 ``phy_int_n`` is
+       low (RO)
+   * - 0x20
+     - ``MDIO_COMMAND``
+     - RW
+     - 0
+     - 15:0 write data, 20:16 register, 25:21 PHY address, 26 read
+   * - 0x24
+     - ``MDIO_STATUS``
+     - RO
+     - 0
+     - 15:0 read data, 16 busy, 17 rejected
+   * - 0x28
+     - ``TX_REJECTS``
+     - RC
+     - 0
+     - ``TX_START`` writes that were not accepted
+   * - 0x40 to 0xFC
+     - ``TX_DATA``
+     - WO
+     -
+     - 48 words of the frame, byte 0 in bits 31:24
+
+A write of 1 to ``TX_START`` is accepted when the unit is not busy, the transmitter is not in
+reset and ``TX_LENGTH`` is between 14 and 192. It sets busy, clears the timestamp valid bit and
+sends the first ``TX_LENGTH`` bytes of ``TX_DATA``. A write of 1 that is not accepted changes
+nothing else and is counted in ``TX_REJECTS``. Writing 0 has no effect. Busy reads as 1 from the
+acknowledge of the accepted ``TX_START`` until two or three ``sys_clk`` cycles after the last FCS
+byte has left the output registers. ``TX_FRAMES`` is incremented and busy cleared in the same
+cycle. While busy is set, writes to ``TX_LENGTH`` and ``TX_DATA`` are ignored, so the buffer
+cannot change under a frame in flight. ``TX_DATA`` reads as zero, and ``TX_LENGTH`` keeps bits
+7:0 of a write. The preamble starts at the pins between 0.15 and 1.2 us after the acknowledge of
+the accepted ``TX_START``.
+
+The timestamp is valid before busy clears and stays until the next accepted ``TX_START`` or a
+reset of ``tx_clk``. It is
+the 1588 time at which the first byte after the SFD began at the pins, by the calibration given
+in the specification (Transmit MAC and timestamps). The receive timestamp of the PTP receive
+buffer refers to the same point of a received frame.
+
+``phy_rst_n`` is low while ``sys_clk`` is in reset and for a further 500,000 cycles (10 ms), and
+while ``PHY_RESET`` is set. ``PHY_CONTROL`` bit 8 reads the pin, and bit 9 reads ``phy_int_n``
+through two flops.
+
+A write of ``MDIO_COMMAND`` starts a clause 22 transaction (a read when bit 26 is set) unless
+``MDIO_STATUS`` shows busy or ``phy_rst_n`` is low. Such a write is stored but starts nothing and
+sets the rejected bit, which the next accepted command clears. MDC is ``sys_clk`` divided by 24
+(2.08 MHz) and stays low while idle. The station drives MDIO from the falling edge of MDC, and
+a read takes MDIO through two flops at each rising edge. A transaction sends 32 bits of
+preamble, then ``01``, the operation (``10`` read, ``01`` write), the PHY address, the register
+address, the turnaround and 16 data bits, MSB first, and lasts 64 MDC periods (30.72 us). On a
+write the turnaround is ``10``. On a read the station releases MDIO from the turnaround to the
+end and ignores the turnaround bits. Busy clears at the end of the transaction, and a read
+places its data in ``MDIO_STATUS`` in the same cycle.
+
+CPU control and memory access, 0x0C00
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``CPU_CONTROL``
+     - RW
+     - 0
+     - 0 ``HOLD``, the core is held in reset while it is set and starts at address 0 when it
+       is cleared
+   * - 0x04
+     - ``CPU_STATUS``
+     - RO
+     - 0x1
+     - 0 running, 1 halted, 7:4 halt cause
+   * - 0x08
+     - ``CPU_PC``
+     - RO
+     - 0
+     - address of the instruction being executed, or of the one that halted
+   * - 0x0C
+     - ``MEM_ADDR``
+     - RW
+     - 0
+     - 14:2 word address into the memory, 1:0 read as zero
+   * - 0x10
+     - ``MEM_DATA``
+     - RW
+     -
+     - the memory word at ``MEM_ADDR``, while ``HOLD`` is set
+
+``CPU_STATUS`` reads 0 while ``HOLD`` is set, 0x1 while the core runs and ``(cause << 4) | 0x2``
+once it has halted (the causes are listed in the specification's section on the control
+processor). Every read or write of ``MEM_DATA`` while ``HOLD`` is set accesses the word at
+``MEM_ADDR`` and then adds 4 to ``MEM_ADDR``, wrapping from 0x7FFC to 0. While ``HOLD`` is clear
+``MEM_DATA`` reads as zero, ignores writes and leaves ``MEM_ADDR`` unchanged. ``MEM_ADDR`` keeps
+bits 14:2 of a write and ignores the others. A read of ``MEM_DATA`` is acknowledged two cycles
+after its request, every other access in the cycle after it. The window never waits for the
+core, so the core can read and write it through the bus.
+
+Trace unit, 0x0B00
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``CONTROL``
+     - RW
+     - 0
+     - 0 ``RECORD_ENABLE``, 5:4 ``PORT``, the port of the next sample capture
+   * - 0x04
+     - ``COMMAND``
+     - WO
+     -
+     - 0 ``START``, 1 ``STOP``. ``START`` wins when both are written.
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - 0
+     - 0 ``READY``, 1 ``CAPTURE``, 2 ``FULL``, 3 ``INTERRUPTED``, 4 ``WRAPPED``, 5 ``RECORDING``
+   * - 0x0C
+     - ``SPLIT``
+     - RW
+     - 30720
+     - 14:0 first 1 KB page of the record ring
+   * - 0x10
+     - ``SAMPLE_POINTER``
+     - RO
+     - 0
+     - 25:0 byte address after the last sample written
+   * - 0x14
+     - ``RECORD_POINTER``
+     - RO
+     - 0
+     - 24:0 byte address of the next record slot
+   * - 0x18
+     - ``LOST_SAMPLES``
+     - RO
+     - 0
+     - samples dropped at a full FIFO, saturating, cleared only by a reset of ``res_clk`` or
+       ``sdram_clk``
+   * - 0x1C
+     - ``LOST_RECORDS``
+     - RC
+     - 0
+     -
+   * - 0x20
+     - ``READ_ADDRESS``
+     - RW
+     - 0
+     - 24:2 byte address of the next trace read, bits 1:0 read as zero
+
+``READY`` is set while the SDRAM is initialized and neither ``sdram_clk`` nor the unit's side of
+it is in reset. ``CAPTURE`` is set from ``START`` until the capture has ended, ``RECORDING``
+while the controller writes records. ``STATUS``, ``SAMPLE_POINTER`` and ``RECORD_POINTER`` are
+held copies of ``sdram_clk`` state, refreshed at least every 300 ns, and read as zero while the
+``sdram_clk`` side is in reset. A write of ``READ_ADDRESS`` sets the readout pointer, which each
+trace read then advances. The register keeps the value written and does not follow the pointer.
+A write that clears ``LOST_RECORDS`` in the cycle in which a record is lost wins, and that record
+is not counted. The memory layout, the ends of a capture and the effect of each reset are in the specification
+(Trace and SDRAM).
 
 Unit boundaries
 ---------------
@@ -526,6 +762,48 @@ Trace samples (``res_clk``)
 The trace unit receives every port's ``out_valid`` and ``{I, Q}`` from the resamplers, the same
 signals that reach the transmitter, and records the selected port.
 
+Trace readout (``usb_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The USB bridge reads the trace unit through this port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``readout_ready``
+     - 1
+     - to the bridge
+     - the SDRAM is initialized and neither side of the readout crossing is in reset
+   * - ``readout_start``
+     - 1
+     - to the trace unit
+     - one cycle, starts a read at the readout pointer
+   * - ``readout_count``
+     - 30
+     - to the trace unit
+     - length of the read in units of 4 bytes, valid with ``readout_start``
+   * - ``readout_valid``
+     - 1
+     - to the bridge
+     - ``readout_data`` holds the next word
+   * - ``readout_data``
+     - 16
+     - to the bridge
+     - the next word, its first byte in 15:8
+   * - ``readout_pop``
+     - 1
+     - to the trace unit
+     - takes the word, only while ``readout_valid`` is high
+
+``readout_start`` is ignored while ``readout_ready`` is low. The trace unit delivers exactly
+2 x ``readout_count`` words for each start unless ``readout_ready`` falls, and the bridge starts
+the next read only after it has taken every word of the last. When ``readout_ready`` falls, the
+words not yet delivered never come.
+
 Resamplers to transmitter
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -568,6 +846,9 @@ unrelated clocks, and checks every decision it takes over.
    * - ``u_parser``
      - ``payload_parser``
      -
+   * - ``u_mac_tx``
+     - ``mac_tx``
+     -
    * - ``g_port[p].u_queue``
      - ``symbol_queue``
      -
@@ -595,4 +876,10 @@ unrelated clocks, and checks every decision it takes over.
      - ``dac_lost``
    * - ``u_regbus``
      - ``regbus``
+     -
+   * - ``u_trace``
+     - ``trace_unit``
+     -
+   * - ``u_cpu``
+     - ``rpd_cpu``
      -

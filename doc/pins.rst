@@ -112,6 +112,11 @@ Board
 SDRAM
 ~~~~~
 
+Every SDRAM output and the ``sdram_dq`` inputs are registered in their I/O cells on
+``sdram_clk``, and ``sdram_ck`` leaves through an ODDRX1F as the inverse of ``sdram_clk``. Only the
+output enable of ``sdram_dq`` is driven from the fabric. The timing is derived in Budgets (SDRAM,
+100 MHz).
+
 .. list-table::
    :header-rows: 1
 

@@ -31,7 +31,7 @@ Clocks
    * - ``tx_clk``
      - PLL A
      - 125 MHz
-     - RGMII transmit
+     - RGMII transmit, capture latch
    * - ``tx_clk90``
      - PLL A, 90 degrees
      - 125 MHz
@@ -68,9 +68,10 @@ Clocks
 ``sys_clk``, ``tx_clk``, ``tx_clk90`` and ``sdram_clk`` come from one VCO, and so do ``eclk``,
 ``dac_clk`` and ``res_clk``. Their edges keep a fixed relation, but nextpnr does not time paths
 between two PLL outputs, so data passes between any two of these clocks only through the
-crossings of the clock and reset plan, as between unrelated clocks. The one exception is the
-sample crossing from ``res_clk`` to ``dac_clk``, which relies on the fixed phase, and the gearing
-between ``dac_clk`` and ``eclk`` inside the ODDRX2F.
+crossings of the clock and reset plan, as between unrelated clocks. The exceptions are the
+sample crossing from ``res_clk`` to ``dac_clk`` and the ``sys_clk`` parity sample of the capture
+latch in ``tx_clk`` (Capture), which rely on the fixed phase, and the gearing between ``dac_clk``
+and ``eclk`` inside the ODDRX2F.
 
 PLL settings
 ~~~~~~~~~~~~
@@ -147,6 +148,14 @@ Units and datapath widths
    * - Receive bridge (``rx_bridge``)
      - ``rx_clk``, ``sys_clk``
      - EBR FIFO with Gray pointers, bytes in, 32-bit words out
+   * - RGMII transmit (``rgmii_tx``) and transmit bridge (``tx_bridge``)
+     - ``sys_clk``, ``tx_clk``
+     - FIFO of 64 words of 32 bits with a Gray-coded write pointer, bytes out, CRC-32, SFD and
+       end toggles
+   * - Transmit MAC (``mac_tx``)
+     - ``sys_clk``
+     - frame buffer of 64 words of 32 bits, timestamp of 48-bit seconds and 30-bit
+       nanoseconds, clause 22 MDIO master
    * - Payload parser (``payload_parser``)
      - ``sys_clk``
      - 32-bit words, 9-bit sample count, launch time converted to 88-bit sample time
@@ -169,7 +178,7 @@ Units and datapath widths
      - ``sys_clk``
      - 48-bit seconds, 30-bit nanoseconds, 32-bit fraction, 32-bit signed ``RATE_ADJ``
    * - DPLL (``dpll``)
-     - ``sys_clk``
+     - ``sys_clk``, ``tx_clk``
      - ``e`` modulo 2^88 read as 64-bit signed, 32-bit ``es``, 40-bit ``r``, ``ri`` and ``ravg``
    * - DAC transmitter (``dac_tx``)
      - ``res_clk``, ``dac_clk``, ``eclk``
@@ -617,11 +626,12 @@ Every 25,000 slots the timebase marks that slot's sample, holds
 ``lfsr = (lfsr >> 1) | ((lfsr[0] ^ lfsr[2] ^ lfsr[3] ^ lfsr[5]) << 15)``, ``k`` its two low bits
 after the advance). The marker travels with
 the sample to ``dac_clk``. When the marked sample's first bit time starts, the transmitter waits
-``k`` ``dac_clk`` cycles and flips a toggle, which crosses to ``sys_clk`` through two flops and
-latches the 1588 time ``t_latch``. ``T_cap`` and ``k`` stay stable for the whole millisecond and
-are read in ``sys_clk`` after the toggle. The slots are counted by a capture counter that runs
-modulo 25,000 from the ``res_clk`` reset, with slot 0 a capture. The interval must not follow
-``slot_count``, which wraps every 2^32 slots (172 s) at a count that 25,000 does not divide.
+``k`` ``dac_clk`` cycles and flips a toggle. The toggle crosses to ``tx_clk`` through two flops,
+and ``t_latch`` is the 1588 time of the ``tx_clk`` edge at which the first of them took the new
+level. ``T_cap`` and ``k`` stay stable for the whole millisecond and are read in ``sys_clk``
+after the toggle. The slots are counted by a capture counter that runs modulo 25,000 from the
+``res_clk`` reset, with slot 0 a capture. The interval must not follow ``slot_count``, which
+wraps every 2^32 slots (172 s) at a count that 25,000 does not divide.
 
 The phase error is, in sample time::
 
@@ -631,7 +641,122 @@ where ``S()`` is the conversion above applied to a nanosecond count, ``k/16`` is
 ``LATENCY_NS`` is the launch-to-pin latency (default 4,000 ns) and ``CAL_NS`` is the fixed delay
 from the first bit time of the marked sample at the pins to ``t_latch`` less the dither, in the
 mean. With ``e`` at zero, the first sample of a burst tagged ``L`` leaves the pins at 1588 time
-``L + LATENCY_NS``.
+``L + LATENCY_NS``. The toggle flips at the gearbox load, 20 ns before the first bit time at the
+pins (``TX_PIN_DELAY_NS``), and waits 4 ns on average for the next ``tx_clk`` edge
+(``CAPTURE_SYNC_NS``), so ``CAL_NS`` resets to 4 - 20 = -16 ns.
+
+Capture latch
+"""""""""""""
+
+The 1588 clock stays in ``sys_clk``. ``sys_clk`` and ``tx_clk`` come from the same VCO of PLL A,
+and two ``sys_clk`` cycles are exactly five ``tx_clk`` cycles, so their edges repeat every 40 ns.
+Of the two ``sys_clk`` edges in that period, one falls on a ``tx_clk`` edge and the other lies
+4 ns from the ``tx_clk`` edges on either side. The capture latch (``capture_latch``) finds the
+phase of ``tx_clk`` within the period and converts the time read in ``sys_clk`` back to the
+catching edge:
+
+1. ``sys_clk`` toggles a parity bit every cycle. ``tx_clk`` samples it and keeps the last five
+   samples, which form one run of two and one run of three. The sample on the coincident edge
+   sees the parity before that edge, so the run of three begins at the ``tx_clk`` edge 4 ns
+   after the ``sys_clk`` edge that lies between two ``tx_clk`` edges. That edge is phase 0, and
+   the parity value of the run is the reference parity.
+2. The phase is known when two runs of three have started five cycles apart with the same
+   parity. From then on a run of three must begin exactly every five cycles. A missed or
+   misplaced run is a phase fault (``phase_faults``), which clears the phase until it is found
+   again.
+3. When the toggle is seen at the second flop, ``tx_clk`` flips an event toggle and holds the
+   phase ``p`` of the catching edge and the reference parity with it. A toggle seen while the
+   phase is not known is dropped.
+4. The event toggle crosses to ``sys_clk`` through two flops. In the cycle after it is seen,
+   the DPLL reads the 1588 time of the previous ``sys_clk`` edge, whose parity it knows. The
+   catching edge lies 36 to 56 ns before that edge, so the phase and whether the parity equals
+   the reference give the distance exactly, and ``t_latch`` is the time read less the distance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase ``p`` of the catching edge
+     - Distance, parity equal to the reference
+     - Distance, parity different
+   * - 0
+     - 36 ns
+     - 56 ns
+   * - 1
+     - 28 ns
+     - 48 ns
+   * - 2
+     - 60 ns
+     - 40 ns
+   * - 3
+     - 52 ns
+     - 32 ns
+   * - 4
+     - 44 ns
+     - 64 ns
+
+Every entry is the one value from 26 to 66 ns that is congruent modulo 40 ns to -4 - 8 ``p`` ns
+with the parity equal, or to 16 - 8 ``p`` ns with the parity different. The window is 10 ns
+wider than the range of 36 to 56 ns on either side, so a change of the ``sys_clk`` edge that sees the event toggle, including the
+one on the coincident edge, cannot give a wrong distance. ``t_latch`` keeps whole nanoseconds and
+borrows a second when the time read is below the distance.
+
+The phase is found from a sample that crosses between two PLL outputs, which nextpnr does not
+time. It is correct while the parity bit reaches its ``tx_clk`` flop between 0.5 and 3.5 ns
+after the ``sys_clk`` edge, with the skew of the two clock trees included, which is the bound of
+that path in the clock and reset plan. Below it the coincident sample can see the new parity,
+which makes the other run three long. An arrival outside the bound that stays fixed moves every
+``t_latch`` by the same 4 ns, which ``CAL_NS`` absorbs. One that changes from period to period is
+seen as phase faults.
+The DPLL bench checks ``t_latch`` against the simulated time of the catching edge at every
+capture, with the clocks aligned as the PLL aligns them and with ``tx_clk`` 3.5 ns later, and the
+top-level testbench checks it in every test.
+
+Quantization
+""""""""""""
+
+The catching edge follows the toggle by 0 to 8 ns. The dither moves the toggle in steps of
+10 ns, which are 2 ns modulo 8 ns, so at any standing phase of the DAC clock against the
+oscillator the four values of ``k`` give four latch phases 2 ns apart. Their mean wait lies
+within 1 ns of the 4 ns in ``CAL_NS``. The phase stands still when the DAC clock is a multiple
+of 8 ppm from the oscillator (8 ns per capture), and moves slowly near one. With the capture
+latched in ``sys_clk`` the same dither gave two phases 10 ns apart, and the bias reached 5 ns
+near every multiple of 10 ppm. Dropping the fraction of a nanosecond of the 1588 time adds
+0.5 ns to the launch error on average.
+
+The run ``model-loop`` measures the residual capture bias, the launch error less the error of
+the 1588 clock, from 10 s after lock over 110 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - DAC clock from the oscillator
+     - Latched in ``sys_clk``, ``CAL_NS`` 30
+     - Latched in ``tx_clk``, ``CAL_NS`` 4
+   * - 40 ppm (case R7 standing)
+     - +5.46 ns, rms 5.55 ns
+     - +1.46 ns, rms 1.53 ns
+   * - 30 ppm (case R7 between)
+     - +0.60 ns, rms 3.18 ns
+     - +0.52 ns, rms 0.92 ns
+
+``CAL_NS`` is 4 in the loop model because its first bit time and its toggle coincide. At
+40 ppm the standing phase of that run lies 0.06 ns from the worst case, which with the 0.5 ns of
+the dropped fraction gives the +1.46 ns. At 30 ppm the latch phase advances by 30 ns per capture,
+which is 6 ns modulo 8 ns, so it steps through the same four phases as the dither, and the bias is
+again set by one standing offset.
+
+Reset of tx_clk
+"""""""""""""""
+
+A reset of ``tx_clk`` alone clears the ``tx_clk`` side of the latch at once and the ``sys_clk``
+side with it, through a flop set by the reset and released by two ``sys_clk`` flops. A capture
+whose toggle or event toggle is in flight is lost, and the next one is taken normally once the
+phase has been found again, about 20 ``tx_clk`` cycles after the reset ends. The toggle level
+seen first after the reset is taken as the reference, so the reset itself never makes a
+capture. The DPLL sees the capture path stop, and if acquire is measuring it starts again with
+a phase load, because its frequency measurement assumes 64 consecutive captures. In track,
+holdover and recover the lost capture only means one update fewer. A phase fault has the same
+effect as a reset.
 
 Filter
 ~~~~~~
@@ -699,6 +824,275 @@ Lock is judged on blocks of 64 captures. A block is good when the magnitude of t
 errors is below ``2^42`` (a mean below 10 ns), and the DPLL reports lock after 16 good blocks in a row (1.024 s). One bad block
 clears it. Recover becomes track when lock is reported.
 
+Control processor
+-----------------
+
+The control processor (``rpd_cpu``) is an RV32IM core on ``sys_clk`` that runs the PTP slave
+firmware. It is little-endian, runs in machine mode only, takes no interrupts and has no trap
+handler, so every exception halts it. It executes one instruction at a time from a 32 KB memory
+that holds instructions and data, and it is the second master of the register bus.
+
+Memory map
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Contents
+     - Accesses
+   * - 0x0000_0000 to 0x0000_7FFF
+     - memory, 8,192 words in 16 EBR
+     - fetch, loads and stores of every width, naturally aligned
+   * - 0x8000_0000 to 0x8000_FFFF
+     - register bus, bus address in bits 15:0
+     - aligned word loads and stores only
+   * - every other address
+     - unmapped
+     - none
+
+The memory is loaded from ``rtl/cpu/firmware.hex`` at configuration and keeps its contents
+through every reset. Only the firmware's start-up code clears ``.bss``, so the firmware image
+must not contain initialized writable data, and its build fails if it does. The host can
+rewrite the memory through window 0x0C00 while the core is held.
+
+Instructions
+~~~~~~~~~~~~
+
+Every instruction of RV32I and the M extension is implemented. ``FENCE`` is executed as a
+no-op. ``FENCE.I``, ``MRET``, ``WFI`` and every other encoding outside RV32IM are illegal. The
+only CSRs are the read-only counters below, read with ``CSRRS`` or ``CSRRC`` with ``rs1`` = x0 or
+with ``CSRRSI`` or ``CSRRCI`` with a zero immediate. Any other CSR number, and any CSR
+instruction that would write (``CSRRW``, ``CSRRWI``, or a set or clear with a non-zero source
+field), is an illegal instruction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CSR
+     - Name
+     - Contents
+   * - 0xC00, 0xC80
+     - ``cycle``, ``cycleh``
+     - ``sys_clk`` cycles since the core last left reset or ``HOLD``, 64 bits
+   * - 0xC02, 0xC82
+     - ``instret``, ``instreth``
+     - instructions completed since the same instant, 64 bits
+
+Both counters stop when the core halts. An instruction that halts the core is not counted.
+
+The core has no pipeline. Each instruction is read from memory in one cycle and executed in
+the next, and the address of the next instruction goes to the memory in that second cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Cycles
+   * - ALU, ``LUI``, ``AUIPC``, jumps, branches taken or not, CSR reads, ``FENCE``
+     - 2
+   * - loads and stores to memory
+     - 3
+   * - ``MUL``, ``MULH``, ``MULHSU``, ``MULHU``
+     - 3
+   * - ``DIV``, ``DIVU``, ``REM``, ``REMU``
+     - 35
+   * - loads and stores to the register bus
+     - 6 when the bus is free and the slave acknowledges in the cycle after its request
+
+The multiplier is built from four 18 x 18 hard multipliers that form the partial products of
+the 33-bit signed operands in one cycle, and their sum is taken in the next. The divider
+produces one quotient bit per cycle.
+
+Exceptions
+~~~~~~~~~~
+
+An exception stops the core. It fetches nothing more and makes no further bus request, and
+``CPU_STATUS`` shows the cause. No register or memory location is written by the instruction
+that halts. Only a reset or ``HOLD`` restarts the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Event
+     - ``CPU_PC``
+   * - 0
+     - taken branch or jump to an address that is not a multiple of 4
+     - the branch or jump
+   * - 1
+     - fetch from outside the memory
+     - the address fetched
+   * - 2
+     - illegal instruction
+     - the instruction
+   * - 3
+     - ``EBREAK``
+     - the instruction
+   * - 4
+     - load address not a multiple of its width
+     - the instruction
+   * - 5
+     - load from an unmapped address, or a byte or halfword load from the register bus
+     - the instruction
+   * - 6
+     - store address not a multiple of its width
+     - the instruction
+   * - 7
+     - store to an unmapped address, or a byte or halfword store to the register bus
+     - the instruction
+   * - 11
+     - ``ECALL``
+     - the instruction
+
+A misaligned access is reported as cause 4 or 6 even when its address is also unmapped.
+Cause 1 covers a jump to an address above the memory and a sequential fetch past its end.
+
+Host control
+~~~~~~~~~~~~
+
+The core leaves reset with ``rst_sys`` and starts at address 0. ``HOLD`` in ``CPU_CONTROL`` holds
+it in reset: while it is set the core fetches nothing, its bus request is withdrawn, its
+program counter, counters and halt cause are cleared, and the host owns the memory through
+``MEM_ADDR`` and ``MEM_DATA``. When ``HOLD`` is cleared the core starts at address 0 again. The
+register file is not cleared by a reset or by ``HOLD``.
+
+The core reaches its own window 0x0C00 through the register bus like any other slave. The
+window answers without waiting for the core, so such an access completes. When the core
+itself sets ``HOLD``, the window sets it in the cycle of its acknowledge and the core is reset
+at the end of that cycle. The bus acknowledge of that write arrives while the core is held,
+and it is ignored.
+
+Transmit MAC and timestamps
+---------------------------
+
+The CPU writes a frame into ``TX_DATA``, a RAM of 64 words in ``sys_clk``, and starts it with
+``TX_START``. The accepted start copies a length word and the frame's words into a FIFO of 64
+words of 32 bits, whose write pointer crosses to ``tx_clk`` in Gray code through two flops. The
+transmitter (``rgmii_tx``) starts a frame only when all of its words are in the FIFO, so it never
+runs dry in mid-frame. One frame is in flight at a time, so the read pointer does not cross back.
+The transmitter returns a toggle at the end of the frame instead, which clears busy.
+
+The transmitter sends one byte per ``tx_clk`` cycle: seven bytes of 0x55, the SFD 0xD5, the
+frame, zero bytes up to 60 bytes, the FCS (CRC-32, least significant byte first), and then
+keeps TX_EN low for at least 12 cycles. Each byte leaves through ODDRX1F cells, bits 3:0 in the
+high half of ``tx_clk`` and bits 7:4 in the low half. TX_CTL carries TX_EN in both halves, so
+TX_ER is never signalled. TXC leaves through an ODDRX1F on ``tx_clk90`` with constant inputs, so
+its rising edge comes 2 ns after each data change, in the middle of the 4 ns bit.
+
+The start of every frame is delayed by 0 to 4 further ``tx_clk`` cycles, a count that advances by
+one per frame modulo 5. ``tx_clk`` and ``sys_clk`` come from one VCO and their edges repeat every
+40 ns. Without the delay, a frame would start at a fixed distance from the ``sys_clk`` edge that
+completed its copy, which reaches only two of the five phases of ``tx_clk`` against ``sys_clk``,
+and the transmit timestamp would carry a bias of up to 8 ns. With it, the five phases are equally
+frequent over any five frames.
+
+Timestamp reference point
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both timestamps give the 1588 time at which the first byte after the SFD begins at the RGMII data
+pins (TXD or RXD), which is the message timestamp point of IEEE 1588-2008, section 7.3.4. Each
+event crosses to ``sys_clk`` as a toggle through two flops and latches the value that the 1588
+clock takes at the second ``sys_clk`` edge after the toggle, the same convention as the DAC
+capture. The mean latency from the reference point to that edge is a design constant, which is
+subtracted from the latched time with a borrow from the seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transmit term
+     - Delay (ns)
+     - Source
+   * - toggle at the ``tx_clk`` edge at which the output registers take the SFD, to the second
+       ``sys_clk`` edge after it, over the five phases
+     - 24 to 40, mean 32
+     - derived
+   * - less the first byte after the SFD, taken by the output registers one cycle later and
+       presented in the high half of that cycle, as the output register wrapper models ODDRX1F
+     - -8
+     - derived
+   * - less ODDRX1F clock to pad, LVCMOS25 (the insertion delays of ``tx_clk`` at the I/O cells
+       and of ``sys_clk`` at the synchronizer are taken as equal)
+     - -4.0
+     - assumed
+   * - ``TX_STAMP_LATENCY_NS`` in ``mac_tx``
+     - 20
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Receive term
+     - Delay (ns)
+     - Source
+   * - toggle to the second ``sys_clk`` edge after it, uniform because ``rx_clk`` is unrelated
+     - 20 to 40, mean 30
+     - derived
+   * - ``rx_clk`` edge at which the input registers take the low nibble of the first byte after
+       the SFD, to the toggle: register outputs, byte register, toggle (``rgmii_rx``)
+     - 16
+     - derived
+   * - RXC at the pin to ``rx_clk`` at the input registers, with the data input delay matched
+     - 3.0
+     - assumed
+   * - RXD change before RXC at the pins, delay added by the PHY
+     - 2.0
+     - assumed
+   * - ``RX_STAMP_LATENCY_NS`` in ``payload_parser``
+     - 51
+     -
+
+The receive constant is a parameter of ``payload_parser`` that the top level sets to 51. Its
+default of 0 leaves the latched time uncorrected, which is what the ingress unit bench checks.
+
+Each crossing leaves the following error against the reference point. A toggle whose edge
+meets a ``sys_clk`` edge can be taken at either edge. For the receive toggle this spreads the
+error over one period, and for the transmit toggle it affects the one phase out of five in which a
+``tx_clk`` edge coincides with a ``sys_clk`` edge. The bound adds the routed delay of the toggle,
+the skew of the clock nets and the variation of the assumed terms, which are derived in the
+budgets (Timestamp crossings).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timestamp
+     - Quantization
+     - Bound
+   * - transmit
+     - -8, -4, 0, +4, +8 ns, equally frequent, and -12 ns instead of +8 ns if the coinciding phase
+       is taken at the earlier edge
+     - -15 to +11 ns
+   * - receive
+     - uniform from -10 to +10 ns
+     - -13 to +13 ns
+
+The simulation models of the I/O cells and clock nets have no delay, so the assumed terms do
+not appear there. Against the ``tx_clk`` edge at which the output registers present the first
+byte after the SFD, a transmit timestamp in simulation lies -4, 0, +4, +8 or +12 ns away (mean
++4 ns), when a rising edge of ``tx_clk`` coincides with one of ``sys_clk`` every 40 ns as PLL A
+makes them. Against the ``rx_clk`` edge at which the input registers take the low nibble of that
+byte, a receive timestamp lies between -15 and +5 ns (mean -5 ns).
+
+Resets of the transmit MAC
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of ``tx_clk`` alone (``SOFT_RESET`` bit 2) resets the output registers of TXD and TX_CTL at
+once, so a frame in flight is cut without its FCS and the peer discards it. TXC keeps running.
+Both sides of the FIFO and both toggles are cleared. Busy and the timestamp valid bit clear,
+``TX_FRAMES`` is not incremented, and the frame is not sent again. A frame whose end has not
+reached ``sys_clk`` when the reset starts is treated as cut, even if its last byte has left. The
+rotation count restarts at 0. ``TX_STATUS`` bit 2 reads 1 from the start of the reset until two
+``sys_clk`` cycles after the reset of ``tx_clk`` ends, and a ``TX_START`` in that time is rejected
+and counted. A ``TX_START`` accepted in the first cycle in which bit 2 reads 0 is sent normally.
+``TX_LENGTH``, ``TX_DATA``, the timestamp registers, the counters, the PHY reset and the MDIO
+master are in ``sys_clk`` and keep their state.
+
+A reset of ``sys_clk`` resets the whole unit, and the reset controller resets ``tx_clk`` with it.
+``phy_rst_n`` goes low at once and rises at the 500,000th ``sys_clk`` edge after the reset ends
+(10 ms, parameter ``PHY_RESET_CYCLES`` of ``mac_tx``). An MDIO transaction in progress is cut,
+and MDIO is released. Should ``rst_sys`` reach the unit without ``rst_tx``, the transmitter sees it
+through the clear of the FIFO and drops TX_EN within three ``tx_clk`` cycles.
+
 Resets and DAC clock loss
 -------------------------
 
@@ -725,8 +1119,10 @@ Domain resets
        counters take their reset values.
    * - ``tx_clk``
      - ``SOFT_RESET`` bit 2, ``sys_clk`` reset
-     - A frame being sent is cut and the peer discards it. Its transmit timestamp is not
-       delivered, and the PTP slave repeats the exchange.
+     - A frame being sent is cut without its FCS and the peer discards it. Its transmit
+       timestamp is not delivered, and the PTP slave repeats the exchange (Resets of the
+       transmit MAC). The capture in flight is lost, and a running acquire starts again
+       (Capture).
    * - ``sdram_clk``
      - ``SOFT_RESET`` bit 3, ``sys_clk`` reset
      - The trace stops, both sides of its FIFOs are cleared, the SDRAM is initialized again and
@@ -857,3 +1253,245 @@ and 850 Mb/s corresponds to bursts of 224 samples on average. The external figur
 framing allowance. The other figures of the requirement (140 MB/s against 100 MB/s, 0.3 s of
 samples, half an hour of records) agree with the arithmetic. The sample capture and the record
 ring share the 32 MB, so the last two figures hold when one of them has the whole memory.
+
+Trace and SDRAM
+---------------
+
+The trace unit records two streams into a 16-bit SDR SDRAM of 32 MB: the output of one selected
+resampler port, 25 MS/s of 32-bit samples, and one 16-byte DPLL record per millisecond. The
+memory is read back over the USB bridge. The controller runs on ``sdram_clk`` at 100 MHz. Samples
+reach it from ``res_clk`` through an EBR FIFO with Gray pointers, records from ``sys_clk`` through
+a held register with a toggle handshake, and readout data leave it towards ``usb_clk`` through a
+second EBR FIFO with Gray pointers. The registers are described in the interface reference
+(Trace unit, 0x0B00) and the two USB trace commands under USB command protocol.
+
+Memory layout
+~~~~~~~~~~~~~
+
+The SDRAM is addressed here in 16-bit words, 2^24 of them. A word address is split as row
+(23:11), bank (10:9) and column (8:0), so consecutive 1 KB pages fall in consecutive banks. Byte
+addresses, as seen in the registers and by the host, are twice the word address, and the byte at
+an even address is the high byte of its word. Every value is therefore stored big-endian.
+
+``SPLIT`` divides the memory at a page boundary into the sample area and the record ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Byte addresses
+     - Default size
+     - Holds
+   * - samples
+     - 0 to ``SPLIT`` x 1024 - 1
+     - 30 MB (``SPLIT`` = 30720)
+     - 7,864,320 samples, 0.315 s
+   * - record ring
+     - ``SPLIT`` x 1024 to 2^25 - 1
+     - 2 MB
+     - 131,072 records, 131 s
+
+A sample takes 4 bytes, I in the first two and Q in the last two. A record takes 16 bytes, record
+bits 127:120 first. With ``SPLIT`` at 0 the ring takes the whole memory, 2,097,152 records or 35
+minutes, and a sample capture ends full at once. The largest ``SPLIT``, 32767, leaves one page of
+64 records for the ring. ``SPLIT`` must be written only while the sample capture is stopped and
+``RECORD_ENABLE`` is 0, because the controller takes its own copy of it when a capture starts and
+when the ring starts.
+
+Sample capture
+~~~~~~~~~~~~~~
+
+A write of ``START`` starts a capture of the port in ``CONTROL.PORT`` at byte address 0. The
+``res_clk`` side takes the port number when it sees the capture begin, registers the port's
+``sample_valid`` and ``sample_data`` and writes every valid sample into the sample FIFO (512
+entries, one EBR). The controller writes the FIFO's contents into the sample area in bursts of
+256 samples, one page each. ``SAMPLE_POINTER`` gives the byte address after the last sample
+handed to the SDRAM.
+
+A capture ends in one of three ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - End
+     - Cause
+     - Samples kept
+     - ``STATUS``
+   * - stop
+     - a write of ``STOP``
+     - every sample that reached the FIFO before the ``res_clk`` side saw the stop, written in
+       shorter bursts as needed
+     - ``CAPTURE`` clears
+   * - full
+     - ``SAMPLE_POINTER`` reaches the end of the sample area
+     - the whole area, samples still in the FIFO are discarded
+     - ``CAPTURE`` clears, ``FULL`` sets
+   * - interrupted
+     - a reset of ``res_clk`` or ``sdram_clk``
+     - the samples written before the reset
+     - ``CAPTURE`` clears, ``INTERRUPTED`` sets
+
+The stop completes when the sample FIFO has stayed empty for 16 ``sdram_clk`` cycles after it.
+A ``START`` during a capture restarts it at byte address 0. Every sample entry carries a tag of
+the capture that wrote it, and the controller discards entries with another tag, so samples left
+in the FIFO by an earlier capture never reach a new one. ``START`` and ``STOP`` written while
+``READY`` is 0 have no effect. ``FULL`` and ``INTERRUPTED`` clear at the next ``START``.
+
+When the FIFO is full at a valid sample of the selected port, the sample is dropped and counted in
+``LOST_SAMPLES``, and the capture goes on, so a gap in the stored samples shows as a rise of that
+count. With the SDRAM running this does not happen (see SDRAM bandwidth below). The count is kept
+in ``res_clk`` as a Gray-coded counter and read through two ``sys_clk`` flops. It saturates at
+2^32 - 1, is not cleared by a write and is cleared only by a reset of ``res_clk`` or
+``sdram_clk``, so the host reads it before and after a capture.
+
+The sample capture must be stopped before the sample area is read back. A read of the sample area
+during a capture is carried out and returns the memory's contents at the time of each burst.
+
+Record ring
+~~~~~~~~~~~
+
+When the DPLL raises ``trace_valid`` with ``RECORD_ENABLE`` set, the unit forms the record of
+the interface reference (Trace records) from ``trace_dpll`` and ``queue_level``, both taken in
+that cycle, and hands it to ``sdram_clk`` in a held register. The controller copies it within a
+few cycles and writes it as one burst of eight words at ``RECORD_POINTER``. The pointer then
+moves on by 16 bytes and, past the end of the memory, returns to the first record of the ring and
+sets ``WRAPPED``. The ring is never full, and the oldest record is overwritten.
+
+The ring starts at its first record, with ``WRAPPED`` cleared, whenever ``RECORD_ENABLE`` changes
+from 0 to 1, and after a reset of ``sdram_clk`` if it is set. Clearing ``RECORD_ENABLE`` stops the ring with its pointer kept. A record is counted
+in ``LOST_RECORDS`` instead of being stored when ``READY`` is 0, or when the previous record has
+not yet been taken by the controller, which needs a stall of 1 ms and does not happen with the
+SDRAM running.
+
+The ring can be read while it runs. The newest record lies just below ``RECORD_POINTER``. A
+record that the host reads while the controller writes the same slot may mix the two records, so
+the host should read records that are at least a few slots behind the pointer, and must not read
+further back than the ring's size minus the records written during its read.
+
+Readout
+~~~~~~~
+
+The trace read command of the USB bridge reads the SDRAM from the readout pointer, which a write
+of ``READ_ADDRESS`` sets and each trace read advances by its length. The pointer wraps from the
+end of the memory to byte address 0, whatever ``SPLIT`` is. Data cross to ``usb_clk`` through a
+FIFO of 1,024 words (one EBR). The controller reads in bursts of up to 256 words, never across a
+page and never more than the FIFO has room for, so the FIFO never overflows, and the bridge
+sends one byte every three ``usb_clk`` cycles (20 MB/s). Reading all 32 MB takes 1.7 s.
+
+``READ_ADDRESS`` must not be written while a trace read is in progress. A register write that the
+host sends before a trace read is answered before the trace read starts, so it has reached the
+controller first.
+
+SDRAM controller
+~~~~~~~~~~~~~~~~
+
+The controller runs the part with a full-page burst length, sequential bursts and CAS latency 3
+(mode register 0x037). After a reset it holds ``sdram_cke`` low, then drives it high with the
+clock running, waits 200 us (20,000 cycles) with NOP commands, precharges all banks, gives two
+auto refreshes and loads the mode register. ``READY`` sets tMRD after that.
+
+Every access is one burst within one page, opened by an activate and closed by a precharge, so all
+banks are idle between bursts. A write burst drives its first word with the write command and
+masks every cycle after its last word with DQM until the precharge, which ends the full-page
+burst tWR after the last word. A read burst of ``L`` words is ended by a precharge ``L`` cycles
+after its read command, so that exactly ``L`` words come out. The next activate may follow the
+precharge after one cycle if it goes to another bank and after tRP if it goes to the same bank.
+After a read it waits four cycles in any case, so that the read data have left the bus before a
+write drives it. The next request is registered before the controller sees it and is made only
+after two idle cycles, which costs one cycle between two pages of samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Priority
+     - Burst
+   * - refresh, every 750 cycles (7.5 us)
+     - 1
+     - auto refresh, tRP after the last precharge
+   * - record
+     - 2
+     - 8 words
+   * - samples, when the FIFO holds a page's worth, or any during a stop
+     - 3
+     - up to 256 samples, never across a page
+   * - readout
+     - 4
+     - up to 256 words, never across a page
+
+A refresh falls due every 750 cycles and is given at the end of the burst in progress, which is at
+most 520 cycles long, so 8,192 refreshes are given within 61.5 ms, inside the 64 ms of the part.
+The cycle counts of the timing parameters are in Budgets (SDRAM, 100 MHz).
+
+SDRAM bandwidth
+~~~~~~~~~~~~~~~
+
+A page of samples is written in 517 cycles: activate, tRCD of 2 cycles, 512 words, tWR of 2
+cycles to the precharge and two cycles to the next activate, which goes to the next bank. A
+refresh between two pages adds 7 cycles (tRP before it and tRFC after it, less the two cycles
+saved). In simulation with a backlog of samples, the activate of a page of samples followed the
+last one after 517 cycles, after 524 with a refresh between, and two 256-word reads were 262
+cycles apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - sample write efficiency
+     - 512 / (517 + 517 x 7 / 750)
+     - 98.1 %
+   * - sample write rate the controller can take
+     - 0.981 x 200 MB/s
+     - 196 MB/s
+   * - bus time for 100 MB/s of samples
+     - 517 cycles per 1,024 cycles of samples, plus refresh
+     - 51.4 %
+   * - records
+     - 12 cycles per 100,000
+     - 0.01 %
+   * - read efficiency, 256-word bursts
+     - 256 / (2 + 256 + 4)
+     - 97.7 %
+   * - readout capacity beside a running capture
+     - 0.486 x 0.977 x 200 MB/s
+     - 95 MB/s
+
+The requirement asks for 140 MB/s, 70 % of the raw 200 MB/s, against the 100 MB/s of samples.
+The controller reaches 196 MB/s for sample writes, so the requirement's figure is met with 56
+MB/s to spare. The USB bridge limits readout to 20 MB/s.
+
+The sample FIFO starts a burst at 256 samples. The longest wait before that burst can start is a
+readout burst just begun (262 cycles), a refresh (9) and a record (12), 283 cycles in which 71
+more samples arrive. The FIFO then holds at most about 330 of its 512 samples, and 182 samples
+(7.3 us) of margin remain. After the burst it holds about 200.
+
+Resets
+~~~~~~
+
+A reset of one domain clears both sides of every crossing that the domain has with the trace
+unit, and no port of the unit takes a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect in the trace unit
+   * - ``sdram_clk`` alone (``SOFT_RESET`` bit 3)
+     - The controller initializes the SDRAM again (200 us), and its contents are lost. A capture
+       ends as interrupted. The ring restarts at its first record, and records are counted lost
+       until ``READY`` sets. The sample FIFO, the readout FIFO
+       and the readout pointer are cleared. A trace read in progress is finished by the bridge
+       with zeros and a final status of 0x02. ``LOST_SAMPLES`` clears. The registers of window
+       0x0B00 keep their values, and the window answers every access.
+   * - ``res_clk`` alone (DAC clock loss, PLL B unlock, ``SOFT_RESET`` bit 1)
+     - Both sides of the sample FIFO are cleared, a capture ends as interrupted, and
+       ``LOST_SAMPLES`` clears. Records, readout and the SDRAM contents are not affected.
+   * - ``usb_clk`` alone (``SOFT_RESET`` bit 4, PLL C unlock)
+     - Both sides of the readout FIFO and the readout request are cleared, and a read burst on
+       the SDRAM runs to its end with its data discarded. The readout pointer stays after the
+       last burst read, so the host writes ``READ_ADDRESS`` again before it repeats the read.
+       Capture and records are not affected.
+   * - ``sys_clk``
+     - Every domain is reset with it, and the unit starts as after power-up.

@@ -29,11 +29,11 @@ Commands
    * - 0x10
      - trace status
      - none
-     - status
+     - status, data (4)
    * - 0x11
      - trace read
      - byte count (4)
-     - status
+     - status, trace data, final status
    * - any other
      - unknown
      - none
@@ -49,13 +49,44 @@ Commands
    * - 0x01
      - unknown command byte, which is taken as a command of one byte
    * - 0x02
-     - not available, because the trace unit is not built
+     - not available, because the SDRAM is not ready or the trace unit is in reset
 
 The address is the 16-bit byte address of the register bus. The bus acknowledges every address,
 so an unused address reads as zero and ignores a write, as described under "Register bus", and
 no status reports it. A write is answered only after its acknowledgement, so a received answer
-means that the register has been written. The trace commands are read in full and answered with
-0x02 in their place in the order. Only a read answer carries data.
+means that the register has been written.
+
+Trace commands
+~~~~~~~~~~~~~~
+
+Both trace commands are answered in their place in the order. When the bridge parses one while
+the trace unit's ``readout_ready`` is low, its answer is the single status byte 0x02, and the byte
+count of a trace read is ignored.
+
+The trace status command is carried out as a register read of ``STATUS`` in the trace unit's
+window (address 0x0B08). Its answer is 0x00 followed by the four bytes of that register.
+
+The trace read command reads from the trace unit's readout pointer, which a register write of
+``READ_ADDRESS`` (0x0B20) sets. Bits 1:0 of the byte count are ignored, so ``N`` is the count
+rounded down to a multiple of 4. The answer is the status byte 0x00, then exactly ``N`` bytes of
+the SDRAM in address order, then a final status byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final status
+     - Meaning
+   * - 0x00
+     - every byte was read from the SDRAM
+   * - 0x02
+     - the trace unit became unavailable during the read, and every byte from that point on was
+       sent as 0x00
+
+An ``N`` of zero gives the two status bytes alone. The bridge asks the trace unit for the data
+when the answer's first byte is due, so every command sent before the trace read, a write of
+``READ_ADDRESS`` included, has been carried out by then. Trace data leave at one byte every three
+``usb_clk`` cycles, 20 MB/s. While the bridge waits for trace data it goes on reading commands
+from the chip. Only read, trace status and trace read answers carry data.
 
 The bridge is the first of the two masters of the register bus, so its request is granted
 before the CPU's when both arrive in the same cycle. It makes one access at a time and holds
@@ -137,7 +168,9 @@ Crossings
 
 Commands cross from ``usb_clk`` to ``sys_clk``, and answers back, through two FIFOs of 16
 entries with Gray-coded pointers in distributed RAM. A command entry holds its kind, address and
-data (50 bits), an answer entry its kind and data (34 bits). A handshake with held values would
+data (51 bits), an answer entry its kind and data (35 bits). A trace read takes this path too,
+with its byte count as data and no bus access, so that its answer keeps its place. Trace data
+come from the trace unit's own readout FIFO in ``usb_clk``. A handshake with held values would
 carry one command per round trip of about 150 ns and leave the bus idle in between. The FIFOs
 let the host keep commands outstanding, and each pointer moves by one entry at a time, so its
 Gray code changes in one bit.
@@ -196,7 +229,10 @@ The testbench in ``tests/unit/usb`` runs the bridge against a model of the bridg
 assumed output delays, a host with a reference register file, and a register file on the bus,
 with ``sys_clk`` at 50 MHz and CLKOUT at 60 MHz and ±400 ppm. ``make -C tests/unit/usb test``
 runs it. ``make -C tests/unit/usb mutants`` plants bugs in copies of the bridge and checks that
-the named check of the testbench reports each one.
+the named check of the testbench reports each one. The testbench leaves the trace readout port
+unconnected, so it checks the trace commands only in their 0x02 form. The answers that carry
+trace data are checked by the top-level test ``t_trace_capture``, which reads both trace areas
+through the bridge.
 
 .. list-table::
    :header-rows: 1

@@ -45,16 +45,6 @@ module rpd_top
   output logic [7:0]  dac_d,
   output logic        dac_frame,
   output logic        dac_clk_out
-
-`ifdef RPD_REGBUS_BFM
-  ,
-  input  logic        bfm_req,
-  input  logic        bfm_we,
-  input  logic [15:0] bfm_addr,
-  input  logic [31:0] bfm_wdata,
-  output logic        bfm_ack,
-  output logic [31:0] bfm_rdata
-`endif
 );
 
   localparam int SLAVES = 14;
@@ -135,20 +125,16 @@ module rpd_top
   logic [15:0] cpu_addr;
   logic [31:0] cpu_wdata, cpu_rdata;
 
-  // The testbench master takes the port of the CPU, which is not built yet.
-`ifdef RPD_REGBUS_BFM
-  assign cpu_req   = bfm_req;
-  assign cpu_we    = bfm_we;
-  assign cpu_addr  = bfm_addr;
-  assign cpu_wdata = bfm_wdata;
-  assign bfm_ack   = cpu_ack;
-  assign bfm_rdata = cpu_rdata;
-`else
-  assign cpu_req   = 1'b0;
-  assign cpu_we    = 1'b0;
-  assign cpu_addr  = '0;
-  assign cpu_wdata = '0;
-`endif
+  logic        core_req, core_we, core_ack;
+  logic [15:0] core_addr;
+  logic [31:0] core_wdata, core_rdata;
+
+  assign cpu_req    = core_req;
+  assign cpu_we     = core_we;
+  assign cpu_addr   = core_addr;
+  assign cpu_wdata  = core_wdata;
+  assign core_ack   = cpu_ack;
+  assign core_rdata = cpu_rdata;
 
   regbus #(.SLAVES(SLAVES)) u_regbus (
     .clk         (sys_clk),
@@ -173,13 +159,23 @@ module rpd_top
     .slave_rdata (slave_rdata)
   );
 
-  // windows 0x0A00 (transmit MAC), 0x0B00 (trace) and 0x0C00 (CPU control) until their units are placed
-  assign slave_ack[11]   = slave_req[11];
-  assign slave_rdata[11] = '0;
-  assign slave_ack[12]   = slave_req[12];
-  assign slave_rdata[12] = '0;
-  assign slave_ack[13]   = slave_req[13];
-  assign slave_rdata[13] = '0;
+  // control processor
+  rpd_cpu u_cpu (
+    .clk       (sys_clk),
+    .rst       (rst_sys),
+    .bus_req   (core_req),
+    .bus_we    (core_we),
+    .bus_addr  (core_addr),
+    .bus_wdata (core_wdata),
+    .bus_ack   (core_ack),
+    .bus_rdata (core_rdata),
+    .reg_req   (slave_req[13]),
+    .reg_we    (slave_we),
+    .reg_addr  (slave_addr),
+    .reg_wdata (slave_wdata),
+    .reg_ack   (slave_ack[13]),
+    .reg_rdata (slave_rdata[13])
+  );
 
   // system registers
   logic [1:0] dpll_mode;
@@ -234,6 +230,8 @@ module rpd_top
   stime_t      msg_step;
   logic        msg_toggle, msg_ack_toggle;
   logic [31:0] early_limit;
+  logic        trace_valid;
+  logic [71:0] trace_dpll;
 
   dpll #(
     .SLOTS_PER_CAPTURE (SLOTS_PER_CAPTURE),
@@ -253,6 +251,8 @@ module rpd_top
     .ptp_valid      (ptp_valid),
     .ptp_locked     (ptp_locked),
     .res_running    (res_running),
+    .tx_clk         (tx_clk),
+    .rst_tx         (rst_tx),
     .cap_toggle     (cap_toggle),
     .cap_time       (cap_time),
     .cap_k          (cap_k),
@@ -263,7 +263,9 @@ module rpd_top
     .msg_ack_toggle (msg_ack_toggle),
     .mode           (dpll_mode),
     .locked         (dpll_locked),
-    .early_limit    (early_limit)
+    .early_limit    (early_limit),
+    .trace_valid    (trace_valid),
+    .trace_dpll     (trace_dpll)
   );
 
   logic        slot;
@@ -371,7 +373,7 @@ module rpd_top
   logic [8:0]             q_count;
   logic [15:0]            q_sequence;
 
-  payload_parser u_parser (
+  payload_parser #(.RX_STAMP_LATENCY_NS(51)) u_parser (
     .clk           (sys_clk),
     .rst           (rst_sys),
     .res_running   (res_running),
@@ -556,11 +558,39 @@ module rpd_top
     .dac_lost  (dac_lost)
   );
 
-  // units not built yet, pins held idle
+  // trace and SDRAM
   logic [15:0] sdram_dq_out;
   logic        sdram_dq_enable;
+  logic        readout_ready, readout_start, readout_valid, readout_pop;
+  logic [29:0] readout_count;
+  logic [15:0] readout_data;
 
-  sdram_stub u_sdram (
+  trace_unit u_trace (
+    .sys_clk         (sys_clk),
+    .rst_sys         (rst_sys),
+    .res_clk         (res_clk),
+    .rst_res         (rst_res),
+    .sdram_clk       (sdram_clk),
+    .rst_sdram       (rst_sdram),
+    .usb_clk         (usb_clk),
+    .rst_usb         (rst_usb),
+    .sample_valid    (out_valid),
+    .sample_data     (tx_sample),
+    .trace_valid     (trace_valid),
+    .trace_dpll      (trace_dpll),
+    .queue_level     (q_level_words),
+    .reg_req         (slave_req[12]),
+    .reg_we          (slave_we),
+    .reg_addr        (slave_addr),
+    .reg_wdata       (slave_wdata),
+    .reg_ack         (slave_ack[12]),
+    .reg_rdata       (slave_rdata[12]),
+    .readout_ready   (readout_ready),
+    .readout_start   (readout_start),
+    .readout_count   (readout_count),
+    .readout_valid   (readout_valid),
+    .readout_data    (readout_data),
+    .readout_pop     (readout_pop),
     .sdram_ck        (sdram_ck),
     .sdram_cke       (sdram_cke),
     .sdram_cs_n      (sdram_cs_n),
@@ -571,7 +601,8 @@ module rpd_top
     .sdram_a         (sdram_a),
     .sdram_dqm       (sdram_dqm),
     .sdram_dq_out    (sdram_dq_out),
-    .sdram_dq_enable (sdram_dq_enable)
+    .sdram_dq_enable (sdram_dq_enable),
+    .sdram_dq_in     (sdram_dq)
   );
 
   assign sdram_dq = sdram_dq_enable ? sdram_dq_out : 'z;
@@ -596,31 +627,49 @@ module rpd_top
     .bus_we       (usb_we),
     .bus_addr     (usb_addr),
     .bus_wdata    (usb_wdata),
-    .bus_ack      (usb_ack),
-    .bus_rdata    (usb_rdata)
+    .bus_ack       (usb_ack),
+    .bus_rdata     (usb_rdata),
+    .readout_ready (readout_ready),
+    .readout_start (readout_start),
+    .readout_count (readout_count),
+    .readout_valid (readout_valid),
+    .readout_data  (readout_data),
+    .readout_pop   (readout_pop)
   );
 
   assign usb_d = usb_d_enable ? usb_d_out : 'z;
 
   logic mdio_out, mdio_enable;
 
-  mac_tx_stub u_mac_tx (
-    .clk         (sys_clk),
-    .rst         (rst_sys),
+  mac_tx u_mac_tx (
+    .sys_clk     (sys_clk),
+    .rst_sys     (rst_sys),
+    .tx_clk      (tx_clk),
+    .rst_tx      (rst_tx),
+    .tx_clk90    (tx_clk90),
+    .tod_sec     (tod_sec),
+    .tod_ns      (tod_ns),
+    .reg_req     (slave_req[11]),
+    .reg_we      (slave_we),
+    .reg_addr    (slave_addr),
+    .reg_wdata   (slave_wdata),
+    .reg_ack     (slave_ack[11]),
+    .reg_rdata   (slave_rdata[11]),
     .txc         (txc),
     .txd         (txd),
     .tx_ctl      (tx_ctl),
     .mdc         (mdc),
     .mdio_out    (mdio_out),
     .mdio_enable (mdio_enable),
-    .phy_rst_n   (phy_rst_n)
+    .mdio_in     (mdio),
+    .phy_rst_n   (phy_rst_n),
+    .phy_int_n   (phy_int_n)
   );
 
   assign mdio = mdio_enable ? mdio_out : 1'bz;
 
   // inputs of units not built
   logic unused_inputs;
-  assign unused_inputs = ^{sdram_dq, mdio, phy_int_n, tx_clk90, sdram_clk, rst_tx, rst_sdram,
-                           eclk_ready, phy_clk_present, tb_slot_count, tx_clk};
+  assign unused_inputs = ^{eclk_ready, phy_clk_present, tb_slot_count};
 
 endmodule

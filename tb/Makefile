@@ -7,12 +7,12 @@ TIMEOUT     ?= 900
 export TMPDIR ?= /tmp
 
 RTL_FILES  = $(addprefix $(ROOT)/,$(shell $(ROOT)/scripts/rtl_files.sh))
-TB_FILES   = tb_clock.sv rgmii_phy.sv dac_card.sv rpd_tb.sv
+TB_FILES   = tb_clock.sv rgmii_phy.sv rgmii_tx_monitor.sv ptp_grandmaster.sv dac_card.sv usb_host.sv sdram_model.sv rpd_tb.sv
 TB_HEADERS = $(wildcard *.svh)
 DPI_FILES  = dpi/tb_scoreboard.cpp
 MODEL_LIB  = $(MODEL_BUILD)/librpdmodel.a
 
-VERILATOR_FLAGS = --binary --timing --assert -j $(JOBS) --top-module rpd_tb -DRPD_REGBUS_BFM \
+VERILATOR_FLAGS = --binary --timing --assert -j $(JOBS) --top-module rpd_tb \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
   --timescale 1ns/1fs -I$(ROOT)/tb -I$(ROOT)/rtl \
   -CFLAGS "-std=c++17 -O1 -I$(ROOT)/model/include -I$(ROOT)/tb/dpi" \
@@ -22,7 +22,7 @@ CI_LIST   = $(ROOT)/tests/cases/ci.list
 FULL_LIST = $(ROOT)/tests/cases/full.list
 KNOWN_LIST = $(ROOT)/tests/cases/known_misses.list
 
-.PHONY: ci full coverage icarus netlist model build-ci build-full build-coverage clean
+.PHONY: ci full coverage icarus netlist model build-ci build-full build-coverage clean trace-full
 
 # model library, brought up to date on every run; the simulators relink when it changes
 model:
@@ -79,14 +79,22 @@ coverage:
 	  --jobs $(TEST_JOBS) --timeout $(TIMEOUT) --coverage
 	python3 coverage_summary.py --logs $(BUILD)/coverage/logs --out $(BUILD)/coverage --root $(ROOT)
 
+# the whole sample area of the trace at 100 MB/s, 0.33 s of simulated time, outside CI
+trace-full:
+	-$(MAKE) --no-print-directory build-ci
+	python3 run_tests.py --binary $(BUILD)/ci/Vrpd_tb --list $(FULL_LIST) --logs $(BUILD)/ci/logs \
+	  --jobs 1 --timeout 14400 --only t_trace_full
+
 icarus:
 	mkdir -p $(BUILD)/icarus
 	$(MAKE) -C icarus BUILD=$(BUILD)/icarus ROOT=$(ROOT)
 
-# synthesizes its own netlist, with the clock and I/O wrappers kept as black boxes
+# synthesizes its own netlist with the defines of the testbench, the wrappers of cells that
+# yosys cannot simulate kept as black boxes
 netlist: model
 	mkdir -p $(BUILD)/netlist
-	$(MAKE) -C netlist BUILD=$(BUILD)/netlist ROOT=$(ROOT) MODEL_LIB=$(MODEL_LIB) JOBS=$(JOBS)
+	$(MAKE) -C netlist BUILD=$(BUILD)/netlist ROOT=$(ROOT) MODEL_LIB=$(MODEL_LIB) JOBS=$(JOBS) \
+	  TB_DEFINES="$(filter -D%,$(VERILATOR_FLAGS))" TB_FILES="$(TB_FILES)"
 
 clean:
 	rm -rf $(BUILD)/ci $(BUILD)/full $(BUILD)/coverage $(BUILD)/icarus $(BUILD)/netlist

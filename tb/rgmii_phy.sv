@@ -9,6 +9,7 @@ module rgmii_phy (
 );
 
   typedef struct packed {
+    logic        mark;
     logic        last;
     logic        er;
     logic        dv;
@@ -21,6 +22,10 @@ module rgmii_phy (
   longint unsigned sent_frames = 0;
   realtime last_end_ns = 0.0;
   event frame_end;
+
+  // times at which marked bytes began at RXD, oldest first
+  realtime mark_times[$];
+  event marked;
 
   real edge_ns;
   symbol_t current;
@@ -46,6 +51,10 @@ module rgmii_phy (
         current = symbols.size() != 0 ? symbols.pop_front() : '0;
         rxd = current.data[3:0];
         rx_ctl = current.dv;
+        if (current.mark) begin
+          mark_times.push_back($realtime);
+          ->marked;
+        end
       end else begin
         rxd = current.data[7:4];
         rx_ctl = current.dv ^ current.er;
@@ -62,15 +71,16 @@ module rgmii_phy (
     end
   end
 
-  // preamble, SFD, the frame and the gap; rx_error_at and cut_at index frame bytes (-1 none)
+  // preamble, SFD, the frame and the gap; rx_error_at and cut_at index frame bytes (-1 none), and
+  // mark_first records when the first byte after the SFD begins at RXD
   task automatic push_frame(input byte unsigned frame[], input int ifg = 12,
-                            input int rx_error_at = -1, input int cut_at = -1);
+                            input int rx_error_at = -1, input int cut_at = -1, input bit mark_first = 1'b0);
     int length = cut_at >= 0 && cut_at < frame.size() ? cut_at : frame.size();
     for (int i = 0; i < 7; i++)
-      symbols.push_back('{1'b0, 1'b0, 1'b1, 8'h55});
-    symbols.push_back('{1'b0, 1'b0, 1'b1, 8'hd5});
+      symbols.push_back('{1'b0, 1'b0, 1'b0, 1'b1, 8'h55});
+    symbols.push_back('{1'b0, 1'b0, 1'b0, 1'b1, 8'hd5});
     for (int i = 0; i < length; i++)
-      symbols.push_back('{i == length - 1, i == rx_error_at, 1'b1, frame[i]});
+      symbols.push_back('{mark_first && i == 0, i == length - 1, i == rx_error_at, 1'b1, frame[i]});
     for (int i = 0; i < ifg; i++)
       symbols.push_back('0);
   endtask

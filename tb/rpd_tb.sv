@@ -109,14 +109,6 @@ module rpd_tb #(
   rgmii_phy u_phy (.rx_clk(rx_clk), .rxd(rxd), .rx_ctl(rx_ctl));
   dac_card u_card (.dac_d(dac_d), .dac_frame(dac_frame), .dac_clk_out(dac_clk_out));
 
-  // register bus master
-  logic        bfm_req = 1'b0;
-  logic        bfm_we = 1'b0;
-  logic [15:0] bfm_addr = '0;
-  logic [31:0] bfm_wdata = '0;
-  logic        bfm_ack;
-  logic [31:0] bfm_rdata;
-
   logic board_rst_n = 1'b0;
 
   `include "rpd_tb_dut.svh"
@@ -142,7 +134,9 @@ module rpd_tb #(
     tb_note($realtime, text);
   endtask
 
+  // the scoreboard prints only its first 40 errors, so the testbench's own are echoed here
   task automatic fail(input string text);
+    $display("check failed [%12.3f ns] %s", $realtime, text);
     tb_error($sformatf("[%12.3f ns] %s", $realtime, text));
   endtask
 
@@ -154,6 +148,8 @@ module rpd_tb #(
   `include "rpd_tb_observe.svh"
   `include "rpd_tb_tasks.svh"
   `include "rpd_tb_tests.svh"
+  `include "rpd_tb_tests_trace.svh"
+  `include "rpd_tb_tests_ptp.svh"
 
   string test_name;
   string planted_fault;
@@ -203,6 +199,8 @@ module rpd_tb #(
              netlist_differ);
     check(netlist_compared > 100000, "too few netlist samples compared");
 `endif
+    if (u_host.errors != 0)
+      fail($sformatf("%0d errors of the USB pins or protocol, the first: %s", u_host.errors, u_host.first_error));
     errors = tb_finish();
     if (errors == 0)
       $display("PASS %s", test);

@@ -1,11 +1,11 @@
-  // board side of the pins that have no model here
+  // board side of the pins
   wire        sdram_ck, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
   wire [1:0]  sdram_ba;
   wire [12:0] sdram_a;
   wire [1:0]  sdram_dqm;
   tri  [15:0] sdram_dq;
   tri  [7:0]  usb_d;
-  wire        usb_rd_n, usb_wr_n, usb_oe_n;
+  wire        usb_rd_n, usb_wr_n, usb_oe_n, usb_rxf_n, usb_txe_n;
   wire        txc, tx_ctl, mdc, phy_rst_n;
   wire [3:0]  txd;
   tri1        mdio;
@@ -27,8 +27,8 @@
     .sdram_dq    (sdram_dq),
     .usb_clkout  (usb_clkout),
     .usb_d       (usb_d),
-    .usb_rxf_n   (1'b1),
-    .usb_txe_n   (1'b1),
+    .usb_rxf_n   (usb_rxf_n),
+    .usb_txe_n   (usb_txe_n),
     .usb_rd_n    (usb_rd_n),
     .usb_wr_n    (usb_wr_n),
     .usb_oe_n    (usb_oe_n),
@@ -45,13 +45,38 @@
     .dac_ref_clk (dac_ref_clk),
     .dac_d       (dac_d),
     .dac_frame   (dac_frame),
-    .dac_clk_out (dac_clk_out),
-    .bfm_req     (bfm_req),
-    .bfm_we      (bfm_we),
-    .bfm_addr    (bfm_addr),
-    .bfm_wdata   (bfm_wdata),
-    .bfm_ack     (bfm_ack),
-    .bfm_rdata   (bfm_rdata)
+    .dac_clk_out (dac_clk_out)
+  );
+
+  // read data 7 ns after the clock edge, the delay that Budgets (SDRAM, 100 MHz) gives a model without pin delays
+  sdram_model #(
+    .T_AC (7.0),
+    .T_OH (7.0)
+  ) u_sdram (
+    .ck               (sdram_ck),
+    .cke              (sdram_cke),
+    .cs_n             (sdram_cs_n),
+    .ras_n            (sdram_ras_n),
+    .cas_n            (sdram_cas_n),
+    .we_n             (sdram_we_n),
+    .ba               (sdram_ba),
+    .a                (sdram_a),
+    .dqm              (sdram_dqm),
+    .dq               (sdram_dq),
+    .controller_drive (dut.sdram_dq_enable),
+    .controller_reset (dut.u_resets.rst_sdram)
+  );
+
+  usb_host u_host (
+    .usb_clkout   (usb_clkout),
+    .usb_d        (usb_d),
+    .usb_rxf_n    (usb_rxf_n),
+    .usb_txe_n    (usb_txe_n),
+    .usb_rd_n     (usb_rd_n),
+    .usb_wr_n     (usb_wr_n),
+    .usb_oe_n     (usb_oe_n),
+    .fpga_drive   (dut.usb_d_enable),
+    .bridge_reset (dut.u_usb_bridge.usb_rst)
   );
 
 `ifdef RPD_NETLIST
@@ -68,8 +93,6 @@
   tri1        nl_mdio;
   wire [7:0]  nl_dac_d;
   wire        nl_dac_frame, nl_dac_clk_out;
-  wire        nl_bfm_ack;
-  wire [31:0] nl_bfm_rdata;
 
   rpd_top_netlist netlist (
     .osc_clk     (osc_clk),
@@ -86,8 +109,8 @@
     .sdram_dq    (nl_sdram_dq),
     .usb_clkout  (usb_clkout),
     .usb_d       (nl_usb_d),
-    .usb_rxf_n   (1'b1),
-    .usb_txe_n   (1'b1),
+    .usb_rxf_n   (usb_rxf_n),
+    .usb_txe_n   (usb_txe_n),
     .usb_rd_n    (nl_usb_rd_n),
     .usb_wr_n    (nl_usb_wr_n),
     .usb_oe_n    (nl_usb_oe_n),
@@ -104,14 +127,11 @@
     .dac_ref_clk (dac_ref_clk),
     .dac_d       (nl_dac_d),
     .dac_frame   (nl_dac_frame),
-    .dac_clk_out (nl_dac_clk_out),
-    .bfm_req     (bfm_req),
-    .bfm_we      (bfm_we),
-    .bfm_addr    (bfm_addr),
-    .bfm_wdata   (bfm_wdata),
-    .bfm_ack     (nl_bfm_ack),
-    .bfm_rdata   (nl_bfm_rdata)
+    .dac_clk_out (nl_dac_clk_out)
   );
+
+  // the chip drives the netlist's data pins as it drives the RTL's
+  assign nl_usb_d = u_host.chip_drive ? u_host.chip_data : 8'hzz;
 
   longint unsigned netlist_compared = 0;
   longint unsigned netlist_differ = 0;
@@ -133,11 +153,49 @@
                    netlist.\u_clocks.dac_locked ));
   end
 
-  always @(dac_clk_out)
-    if (board_rst_n)
-      netlist_compare("DAC pins", 64'({dac_d, dac_frame, dac_clk_out}), 64'({nl_dac_d, nl_dac_frame, nl_dac_clk_out}));
+  // the SDRAM answers the netlist's reads as it answers the RTL's
+  assign nl_sdram_dq = u_sdram.dq_drive ? u_sdram.dq_value : 16'hzzzz;
 
-  always @(posedge sys_clk)
-    if (board_rst_n && (bfm_ack || nl_bfm_ack))
-      netlist_compare("register bus", {31'd0, bfm_ack, bfm_rdata}, {31'd0, nl_bfm_ack, nl_bfm_rdata});
+  // Both designs switch their pins at the same instants, in an order between the two that the
+  // simulator leaves open, so every group is compared 0.3 ns after any of its pins changes.
+  wire [63:0] rtl_dac = 64'({dac_d, dac_frame, dac_clk_out});
+  wire [63:0] netlist_dac = 64'({nl_dac_d, nl_dac_frame, nl_dac_clk_out});
+  wire [63:0] rtl_usb = 64'({usb_rd_n, usb_wr_n, usb_oe_n, dut.usb_d_enable, dut.usb_d_enable ? usb_d : 8'h00});
+  wire [63:0] netlist_usb = 64'({nl_usb_rd_n, nl_usb_wr_n, nl_usb_oe_n, netlist.usb_d_enable,
+                                 netlist.usb_d_enable ? nl_usb_d : 8'h00});
+  wire [63:0] rtl_sdram = 64'({sdram_ck, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba,
+                               sdram_a, sdram_dqm, dut.sdram_dq_enable, dut.sdram_dq_enable ? sdram_dq : 16'h0000});
+  wire [63:0] netlist_sdram = 64'({nl_sdram_ck, nl_sdram_cke, nl_sdram_cs_n, nl_sdram_ras_n, nl_sdram_cas_n,
+                                   nl_sdram_we_n, nl_sdram_ba, nl_sdram_a, nl_sdram_dqm, netlist.sdram_dq_enable,
+                                   netlist.sdram_dq_enable ? nl_sdram_dq : 16'h0000});
+  wire [63:0] rtl_phy = 64'({txc, txd, tx_ctl, mdc, mdio, phy_rst_n});
+  wire [63:0] netlist_phy = 64'({nl_txc, nl_txd, nl_tx_ctl, nl_mdc, nl_mdio, nl_phy_rst_n});
+
+  always begin
+    @(rtl_dac or netlist_dac);
+    #0.3;
+    if (board_rst_n)
+      netlist_compare("DAC pins", rtl_dac, netlist_dac);
+  end
+
+  always begin
+    @(rtl_usb or netlist_usb);
+    #0.3;
+    if (board_rst_n)
+      netlist_compare("USB pins", rtl_usb, netlist_usb);
+  end
+
+  always begin
+    @(rtl_sdram or netlist_sdram);
+    #0.3;
+    if (board_rst_n)
+      netlist_compare("SDRAM pins", rtl_sdram, netlist_sdram);
+  end
+
+  always begin
+    @(rtl_phy or netlist_phy);
+    #0.3;
+    if (board_rst_n)
+      netlist_compare("PHY pins", rtl_phy, netlist_phy);
+  end
 `endif

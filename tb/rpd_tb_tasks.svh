@@ -1,26 +1,48 @@
-  // register bus master
+  // register access through the USB host at the bridge pins
 
-  int unsigned bus_timeout_cycles = 2000;
+  localparam logic [15:0] REG_CPU_CONTROL = 16'h0c00;
+
+  // One process makes every access, so that the host's command code is built once
+  // rather than at each of the many call sites.
+  bit          access_pending = 1'b0;
+  bit          access_done = 1'b0;
+  bit          access_write;
+  logic [15:0] access_addr;
+  logic [31:0] access_wdata;
+  logic [31:0] access_rdata;
+  bit          access_acked;
+
+  initial forever begin
+    wait (access_pending && !access_done);
+    access_rdata = '0;
+    if (access_write)
+      u_host.register_write(access_addr, access_wdata, access_acked);
+    else
+      u_host.register_read(access_addr, access_rdata, access_acked);
+    access_done = 1'b1;
+  end
 
   task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit acked);
-    int cycles = 0;
-    @(posedge sys_clk);
-    bfm_req   <= 1'b1;
-    bfm_we    <= write;
-    bfm_addr  <= addr;
-    bfm_wdata <= wdata;
-    acked = 1'b0;
-    do begin
-      @(posedge sys_clk);
-      cycles++;
-    end while (bfm_ack !== 1'b1 && cycles < bus_timeout_cycles);
-    acked = bfm_ack === 1'b1;
-    rdata = bfm_rdata;
-    bfm_req <= 1'b0;
-    bfm_we  <= 1'b0;
+    while (access_pending)
+      @(posedge usb_clkout);
+    access_write   = write;
+    access_addr    = addr;
+    access_wdata   = wdata;
+    access_done    = 1'b0;
+    access_pending = 1'b1;
+    wait (access_done);
+    rdata = access_rdata;
+    acked = access_acked;
+    access_pending = 1'b0;
     if (!acked)
-      fail($sformatf("register %s at %04x: no ack in %0d cycles", write ? "write" : "read", addr, cycles));
+      fail($sformatf("register %s at %04x: no answer in %0.1f us", write ? "write" : "read", addr,
+                     u_host.timeout_ns / 1000.0));
+  endtask
+
+  // the firmware owns CONTROL and the 1588 clock, so the CPU is held while the testbench plays the PTP slave
+  task automatic hold_cpu();
+    reg_write(REG_CPU_CONTROL, 32'h1);
   endtask
 
   task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
@@ -204,6 +226,7 @@
     wait_sys_running();
     reg_read(REG_ID, id);
     check(id == 32'h52504431, $sformatf("ID reads %08x", id));
+    hold_cpu();
     wait_status(STATUS_RUNNING, 1'b1, 200.0, "res_clk and dac_clk domains running");
     ptp_set_time();
     ptp_report(1'b1, 1'b1);

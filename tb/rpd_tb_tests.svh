@@ -11,9 +11,8 @@
       "t_reset_sys":          t_reset_sys();
       "t_reset_res_soft":     t_reset_res(1'b0);
       "t_reset_res_pllb":     t_reset_res(1'b1);
-      "t_reset_tx":           t_reset_other(2, "tx_clk");
-      "t_reset_sdram":        t_reset_other(3, "sdram_clk");
-      "t_reset_usb":          t_reset_other(4, "usb_clk");
+      "t_reset_tx":           t_reset_tx();
+      "t_reset_usb":          t_reset_usb();
       "t_dac_loss":           t_dac_loss();
       "t_r1_boot_step":       t_r1_boot_step();
       "t_r1_holdover_step":   t_r1_holdover_step();
@@ -27,7 +26,15 @@
       "t_holdover_drift":     t_holdover_drift();
       "t_grid_gap":           t_grid_gap();
       "t_registers":          t_registers();
-      default:                fail($sformatf("unknown test %s", name));
+      "t_ptp_timestamps":     t_ptp_timestamps();
+      "t_ptp_exchange":       t_ptp_exchange();
+      "t_ptp_lock":           t_ptp_lock();
+      default: begin
+        bit found;
+        run_trace_test(name, found);
+        if (!found)
+          fail($sformatf("unknown test %s", name));
+      end
     endcase
   endtask
 
@@ -196,45 +203,51 @@
   // board reset: sys_clk, tx_clk and sdram_clk, and through them everything else
   task automatic t_reset_sys();
     bit acked_in_reset = 1'b0;
+    int bridge_accesses = 0;
     logic [31:0] id;
     bit acked;
     bring_up(-61.0);
-    note("checks: board reset mid-traffic, no register access acknowledged in reset, an access held");
-    note("        into the first cycle after it, relaunch after PTP returns");
+    note("checks: board reset mid-traffic, no register access acknowledged in reset, a read sent in reset");
+    note("        is dropped by the bridge without an answer, relaunch after PTP returns");
     check_latency_on();
     start_streams(gm_ns() + 150 * US);
     fork
-      run_streams(4'hf, gm_ns() + 200 * US + acquire_ns() + 500 * US, 150 * US);
+      run_streams(4'hf, gm_ns() + 200 * US + acquire_ns() + 1700 * US, 150 * US);
       begin
+        byte unsigned command[$];
         #(200 * US);
         latency_off();
         tb_blackout_begin($realtime, 4000.0, 2000.0);
         board_rst_n = 1'b0;
         wait (dut.u_resets.rst_sys === 1'b1);
+        u_host.read_command(REG_ID, command);
+        u_host.send(command);
         fork
-          begin
-            // request raised in reset and held until acknowledged
+          while (dut.u_resets.rst_sys !== 1'b0) begin
             @(posedge sys_clk);
-            bfm_req <= 1'b1;
-            bfm_we <= 1'b0;
-            bfm_addr <= REG_ID;
-            while (dut.u_resets.rst_sys !== 1'b0) begin
-              @(posedge sys_clk);
-              if (bfm_ack === 1'b1)
-                acked_in_reset = 1'b1;
-            end
-            do @(posedge sys_clk); while (bfm_ack !== 1'b1);
-            id = bfm_rdata;
-            bfm_req <= 1'b0;
+            if (dut.usb_ack === 1'b1 || dut.cpu_ack === 1'b1)
+              acked_in_reset = 1'b1;
           end
           begin
             #500;
             board_rst_n = 1'b1;
           end
         join
-        end_blackout_when_running();
+        // the read sent in reset must never reach the bus, so no access may come before the next one
+        fork
+          end_blackout_when_running();
+          while (!u_host.ready) begin
+            @(posedge sys_clk);
+            if (dut.usb_ack === 1'b1)
+              bridge_accesses++;
+          end
+        join
         check(!acked_in_reset, "register access acknowledged while sys_clk was in reset");
-        check(id == 32'h52504431, $sformatf("ID read across the reset returned %08x", id));
+        check(bridge_accesses == 0, $sformatf("%0d bridge accesses from a command sent in reset", bridge_accesses));
+        check(u_host.from_device.size() == 0, "a command sent in reset was answered");
+        reg_read(REG_ID, id);
+        check(id == 32'h52504431, $sformatf("ID read after the reset returned %08x", id));
+        hold_cpu();
         wait_status(STATUS_RUNNING, 1'b1, 300.0, "res_clk and dac_clk domains after the board reset");
         ptp_set_time();
         ptp_report(1'b1, 1'b1);
@@ -288,43 +301,286 @@
     note($sformatf("launch to pin on port 0: %0.3f ns before, %0.3f ns after", latency_before, tb_last_latency(0)));
   endtask
 
-  // domains whose units are not in the design yet: the data path must not notice the reset
-  task automatic t_reset_other(input int bit_index, input string domain);
-    longint loads_before, loads_after;
-    logic [31:0] value;
+  // tx_clk reset alone, placed inside a frame by the distance between two commands of one USB
+  // transfer; the frame is cut and not sent again, starts during the reset are rejected, the first
+  // start after it is sent normally and the data path runs on bit for bit
+  task automatic t_reset_tx();
+    longint loads_before, loads_after, frames_before, frames_after, rejects_before, rejects_after, offset, stamp;
+    logic [31:0] status, value;
+    byte unsigned payload[$];
+    byte unsigned expected[$];
+    int fillers = 12;
+    int starts = 6;
+    bit cut = 1'b0;
     bring_up(-11.0);
-    note($sformatf("checks: %s reset alone mid-traffic leaves the data path running bit for bit,", domain));
-    note("        a register access in the first cycle after it");
+    u_tx_monitor.quiet = 1'b0;
+    note("checks: tx_clk reset alone inside a frame cuts it without its FCS and TXC runs on, busy and the");
+    note("        timestamp clear, TX_FRAMES skips it and it is not resent, starts during the reset are");
+    note("        rejected and counted, the next start is sent with its timestamp, the data path runs on");
     check_latency_on();
+    for (int b = 0; b < 192; b++)
+      payload.push_back(8'($urandom));
+    u_tx_monitor.expected_frame(payload, expected);
+    if (planted_fault == "tx_payload")
+      expected[100] ^= 8'h01;
     start_streams(gm_ns() + 150 * US);
     fork
-      run_streams(4'hf, gm_ns() + 500 * US, 150 * US);
+      run_streams(4'hf, gm_ns() + 700 * US, 150 * US);
       begin
-        #(200 * US);
+        #(150 * US);
         read_counter(REG_PHASE_LOADS, loads_before);
-        reg_write(REG_SOFT_RESET, 32'(1) << bit_index);
-        wait_domain_reset(bit_index);
-        reg_read(REG_ID, value);
-        check(value == 32'h52504431, $sformatf("ID read after the %s reset returned %08x", domain, value));
+        for (int w = 0; w < 48; w++)
+          reg_write(REG_TX_DATA + 16'(4 * w), {payload[4 * w], payload[4 * w + 1], payload[4 * w + 2], payload[4 * w + 3]});
+        reg_write(REG_TX_LENGTH, 32'd192);
+        watch_tx_reset = 1'b1;
+        for (int attempt = 0; attempt < 8 && !cut; attempt++) begin
+          byte unsigned command[$], part[$], answer[$];
+          bit done;
+          int index = u_tx_monitor.frame_count;
+          int polls = 0;
+          tx_reset_in_frame = 1'b0;
+          tx_reset_in_preamble = 1'b0;
+          read_counter(REG_TX_FRAMES, frames_before);
+          read_counter(REG_TX_REJECTS, rejects_before);
+          u_host.write_command(REG_TX_START, 32'h1, command);
+          repeat (fillers) begin
+            u_host.read_command(REG_ID, part);
+            command = {command, part};
+          end
+          u_host.write_command(REG_SOFT_RESET, 32'h4, part);
+          command = {command, part};
+          repeat (starts) begin
+            u_host.write_command(REG_TX_START, 32'h1, part);
+            command = {command, part};
+          end
+          u_host.raw_command(command, 2 + 5 * fillers + starts, answer, done);
+          check(done, "no answer to the command string with the tx_clk reset");
+          do begin
+            reg_read(REG_TX_STATUS, status);
+            polls++;
+          end while (status[0] && polls < 50);
+          #(20000.0);
+          if (!tx_reset_in_frame) begin
+            // the reset fell before the frame, in its preamble or after it: move it
+            if (tx_reset_in_preamble)
+              fillers += 1;
+            else if (tx_reset_frames == index)
+              fillers += 4;
+            else
+              fillers -= 3;
+            note($sformatf("tx_clk reset outside the frame data, %0d filler reads next", fillers));
+            continue;
+          end
+          cut = 1'b1;
+          note($sformatf("tx_clk reset inside the frame after %0d filler reads", fillers));
+          check(u_tx_monitor.frame_count == index + 2,
+                $sformatf("%0d frames at the pins, the cut one and the one started after the reset expected",
+                          u_tx_monitor.frame_count - index));
+          if (u_tx_monitor.frame_count >= index + 2) begin
+            check(!u_tx_monitor.frames[index].fcs_ok && u_tx_monitor.frames[index].data.size() < 196,
+                  $sformatf("the cut frame has %0d bytes and a good FCS %0d", u_tx_monitor.frames[index].data.size(),
+                            u_tx_monitor.frames[index].fcs_ok));
+            check(u_tx_monitor.frames[index + 1].data == expected, "the frame started after the reset differs");
+            read_time(REG_TX_TS_SEC_HI, stamp);
+            ptp_offset(offset);
+            check(stamp - gm_ns_at(u_tx_monitor.frames[index + 1].start_ns) - offset >= -5 &&
+                  stamp - gm_ns_at(u_tx_monitor.frames[index + 1].start_ns) - offset <= 13,
+                  $sformatf("timestamp of the frame after the reset %0d ns from TXD",
+                            stamp - gm_ns_at(u_tx_monitor.frames[index + 1].start_ns) - offset));
+          end
+          check(status[1:0] == 2'b10, $sformatf("TX_STATUS %08x after the frame that followed the reset", status));
+          read_counter(REG_TX_FRAMES, frames_after);
+          read_counter(REG_TX_REJECTS, rejects_after);
+          check(frames_after == frames_before + 1,
+                $sformatf("TX_FRAMES rose by %0d for a cut frame and a good one", frames_after - frames_before));
+          check(rejects_after == rejects_before + starts - 1,
+                $sformatf("TX_REJECTS rose by %0d for %0d starts, one accepted", rejects_after - rejects_before, starts));
+        end
+        watch_tx_reset = 1'b0;
+        check(cut, "no attempt placed the tx_clk reset inside a frame");
+        check(tx_resets > 0, "no tx_clk reset seen");
         read_counter(REG_PHASE_LOADS, loads_after);
-        check(loads_after == loads_before, $sformatf("phase load after a %s reset", domain));
+        check(loads_after == loads_before, "phase load after a tx_clk reset");
       end
     join
     drain(150 * US);
     check_counters();
     require_compared(10000);
-    check(hold_rises == 0, $sformatf("ports were held by a %s reset", domain));
-    fail($sformatf("no unit on %s is in the design, so no transfer behind it could be made after the reset",
-                   domain));
+    check(hold_rises == 0, "ports were held by a tx_clk reset");
+    check(u_tx_monitor.errors == 0, $sformatf("%0d errors at the RGMII transmit pins", u_tx_monitor.errors));
+    check(u_tx_monitor.txc_checked > 50000, "TXC not seen running through the test");
   endtask
 
-  task automatic wait_domain_reset(input int bit_index);
-    case (bit_index)
-      2: begin wait (dut.u_resets.rst_tx === 1'b1); wait (dut.u_resets.rst_tx === 1'b0); end
-      3: begin wait (dut.u_resets.rst_sdram === 1'b1); wait (dut.u_resets.rst_sdram === 1'b0); end
-      4: begin wait (dut.u_resets.rst_usb === 1'b1); wait (dut.u_resets.rst_usb === 1'b0); end
-      default: ;
-    endcase
+  // reset of the usb_clk domain alone in mid-command
+  typedef struct {
+    bit          we;
+    logic [15:0] addr;
+    logic [31:0] data;
+  } bus_access_t;
+
+  bus_access_t bridge_log[$];
+  longint      bridge_ack_ns = 0;
+
+  always @(posedge sys_clk)
+    if (dut.usb_ack === 1'b1) begin
+      bridge_log.push_back('{dut.usb_we, dut.usb_addr, dut.usb_wdata});
+      bridge_ack_ns = gm_ns();
+    end
+
+  localparam logic [15:0] REG_STEP_SEC_SCRATCH = 16'h0114;
+  localparam logic [15:0] REG_STEP_NS_SCRATCH  = 16'h0118;
+  localparam logic [31:0] FLUSH_MARKER         = 32'h5a5a_0001;
+
+  // STEP_SEC and STEP_NS act only on TOD_STEP, so they serve as scratch registers here
+  task automatic usb_reset_case(input bit by_pll, input string what);
+    bus_access_t  batch[$];
+    bit           answered[$];
+    byte unsigned expected[$];
+    int           answer_end[$];
+    int           command_end[$];
+    logic [31:0]  value[2];
+    logic [31:0]  saved[2];
+    int           reset_index = by_pll ? -1 : 5;
+    int           start_bytes;
+    int           cut = 0;
+    int           complete = 0;
+    int           matched = 0;
+    int           executed;
+    longint       reset_at_byte;
+
+    reg_read(REG_STEP_SEC_SCRATCH, value[0]);
+    reg_read(REG_STEP_NS_SCRATCH, value[1]);
+    saved = value;
+    bridge_log.delete();
+    check(u_host.from_device.size() == 0 && u_host.to_device.size() == 0, "USB host not idle before the batch");
+
+    // the batch, sent in one write
+    start_bytes = int'(u_host.bytes_read);
+    for (int i = 0; i < 40; i++) begin
+      byte unsigned bytes[$];
+      int which = $urandom_range(1);
+      logic [15:0] addr = which == 0 ? REG_STEP_SEC_SCRATCH : REG_STEP_NS_SCRATCH;
+      if (i == reset_index) begin
+        u_host.write_command(REG_SOFT_RESET, 32'h10, bytes);
+        batch.push_back('{1'b1, REG_SOFT_RESET, 32'h10});
+      end else if ($urandom_range(1) == 0) begin
+        logic [31:0] data = $urandom_range(999999999);
+        u_host.write_command(addr, data, bytes);
+        batch.push_back('{1'b1, addr, data});
+        value[which] = data;
+        expected.push_back(8'h00);
+      end else begin
+        u_host.read_command(addr, bytes);
+        batch.push_back('{1'b0, addr, 32'd0});
+        expected.push_back(8'h00);
+        for (int b = 3; b >= 0; b--)
+          expected.push_back(value[which][8*b +: 8]);
+      end
+      answer_end.push_back(expected.size());
+      command_end.push_back((i == 0 ? 0 : command_end[i - 1]) + bytes.size());
+      u_host.send(bytes);
+    end
+
+    // the reset, cut into a command
+    if (by_pll) begin
+      cut = 40 + $urandom_range(60);
+      foreach (command_end[i])
+        if (command_end[i] == cut)
+          cut++;
+      wait (u_host.bytes_read >= longint'(start_bytes + cut));
+      #2;
+      force dut.u_clocks.usb_locked = 1'b0;
+      #1000;
+      release dut.u_clocks.usb_locked;
+    end
+    wait (dut.u_resets.rst_usb === 1'b1);
+    reset_at_byte = u_host.bytes_read - longint'(start_bytes);
+    check(dut.u_resets.rst_sys !== 1'b1 && dut.u_resets.rst_res !== 1'b1, $sformatf("%s reset another domain", what));
+    u_host.to_device.delete();
+
+    // a write in the first usb_clk cycle after the reset, which the flush must drop
+    wait (dut.u_resets.rst_usb === 1'b0);
+    @(posedge usb_clkout);
+    begin
+      byte unsigned bytes[$];
+      u_host.write_command(REG_STEP_SEC_SCRATCH, FLUSH_MARKER, bytes);
+      u_host.send(bytes);
+    end
+    while (!u_host.ready)
+      @(posedge usb_clkout);
+
+    // answers and accesses are prefixes of the batch's
+    while (matched < u_host.from_device.size() && matched < expected.size()
+           && u_host.from_device[matched] == expected[matched])
+      matched++;
+    check(matched == u_host.from_device.size(),
+          $sformatf("%s: %0d answer bytes, only %0d match the commands sent", what, u_host.from_device.size(), matched));
+    for (int i = 0; i < batch.size(); i++) begin
+      if (i != reset_index && answer_end[i] > matched)
+        break;
+      complete = i + 1;
+    end
+    executed = bridge_log.size();
+    check(executed <= batch.size(), $sformatf("%s: %0d bridge accesses for %0d commands", what, executed, batch.size()));
+    foreach (bridge_log[i])
+      if (i < batch.size())
+        check(bridge_log[i].we == batch[i].we && bridge_log[i].addr == batch[i].addr
+              && (!batch[i].we || bridge_log[i].data == batch[i].data),
+              $sformatf("%s: bridge access %0d is %0d %04x %08x, command %0d %04x %08x", what, i, bridge_log[i].we,
+                        bridge_log[i].addr, bridge_log[i].data, batch[i].we, batch[i].addr, batch[i].data));
+    check(complete <= executed, $sformatf("%s: %0d commands answered, %0d carried out", what, complete, executed));
+    if (!by_pll)
+      check(executed > reset_index, $sformatf("%s: SOFT_RESET not carried out", what));
+    else
+      check(reset_at_byte > longint'(command_end[0]) && reset_at_byte < longint'(command_end[39]),
+            $sformatf("%s: reset after byte %0d, outside the batch", what, reset_at_byte));
+    note($sformatf("%s: reset after %0d of %0d command bytes, %0d commands carried out, %0d answered, %0d answer bytes",
+                   what, reset_at_byte, command_end[39], executed, complete, u_host.from_device.size()));
+    u_host.from_device.delete();
+
+    // the host sends again what was not answered
+    for (int i = complete; i < batch.size(); i++) begin
+      logic [31:0] data;
+      if (i == reset_index)
+        continue;
+      if (batch[i].we)
+        reg_write(batch[i].addr, batch[i].data);
+      else
+        reg_read(batch[i].addr, data);
+    end
+    reg_read(REG_STEP_SEC_SCRATCH, saved[0]);
+    reg_read(REG_STEP_NS_SCRATCH, saved[1]);
+    check(saved[0] == value[0] && saved[1] == value[1],
+          $sformatf("%s: STEP_SEC %08x and STEP_NS %08x after the resend, expected %08x and %08x", what, saved[0],
+                    saved[1], value[0], value[1]));
+    foreach (bridge_log[i])
+      check(!(bridge_log[i].we && bridge_log[i].data == FLUSH_MARKER),
+            $sformatf("%s: the write sent in the first cycle after the reset reached the bus", what));
+  endtask
+
+  task automatic t_reset_usb();
+    longint loads_before, loads_after;
+    bring_up(-11.0);
+    note("checks: usb_clk reset alone mid-command, by SOFT_RESET and by a PLL C unlock; accesses and answers");
+    note("        are prefixes of the commands sent, a write in the first cycle after the reset is dropped by");
+    note("        the flush, the resent commands are answered, the data path runs on bit for bit");
+    check_latency_on();
+    start_streams(gm_ns() + 150 * US);
+    fork
+      run_streams(4'hf, gm_ns() + 3000 * US, 150 * US);
+      begin
+        #(150 * US);
+        read_counter(REG_PHASE_LOADS, loads_before);
+        usb_reset_case(1'b0, "usb_clk reset by SOFT_RESET");
+        usb_reset_case(1'b1, "usb_clk reset by a PLL C unlock");
+        read_counter(REG_PHASE_LOADS, loads_after);
+        check(loads_after == loads_before, "phase load after a usb_clk reset");
+      end
+    join
+    drain(150 * US);
+    check_counters();
+    require_compared(10000);
+    check(hold_rises == 0, "ports were held by a usb_clk reset");
   endtask
 
   // DAC clock loss and return, once on each CLKDIVF parity
@@ -403,6 +659,7 @@
     set_board_clocks(-47.0);
     board_reset();
     wait_sys_running();
+    hold_cpu();
     wait_status(STATUS_RUNNING, 1'b1, 200.0, "res_clk and dac_clk domains running");
     reg_write(REG_RATE_ADJ, rate_adjust_for(osc_ppm));
     ptp_offset(offset);
@@ -723,6 +980,7 @@
     set_board_clocks(19.0);
     board_reset();
     wait_sys_running();
+    hold_cpu();
     expect_register(REG_ID, 32'h52504431, "ID");
     expect_register(REG_CONTROL, 32'd0, "CONTROL");
     check_read_write(REG_CONTROL, 32'h0000_0003, "CONTROL");
@@ -738,16 +996,18 @@
     reg_write(REG_STEP_SEC, 32'd0);
     reg_write(REG_STEP_NS, 32'd0);
     ptp_set_time();
-    reg_write(REG_TOD_CTRL, 32'h2);
     begin
       logic [31:0] high, low, ns;
-      longint snapshot;
+      longint snapshot, acked_at;
+      // a read of TOD_SEC_HI takes the snapshot again, in the cycle of its bus access
+      reg_write(REG_TOD_CTRL, 32'h2);
       reg_read(REG_TOD_SEC_HI, high);
+      acked_at = bridge_ack_ns;
       reg_read(REG_TOD_SEC_LO, low);
       reg_read(REG_TOD_NS, ns);
       snapshot = longint'({high[15:0], low}) * 64'd1000000000 + longint'(ns);
-      offset = gm_ns() - snapshot;
-      check(offset > 0 && offset < 2000, $sformatf("1588 snapshot %0d ns behind the grandmaster", offset));
+      check(snapshot - acked_at > -100 && snapshot - acked_at < 100,
+            $sformatf("1588 snapshot %0d ns from the acknowledge of the TOD_SEC_HI read", snapshot - acked_at));
     end
 
     // DPLL

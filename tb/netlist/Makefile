@@ -9,7 +9,7 @@ export TMPDIR ?= /tmp
 # defines and sources of the top-level testbench, passed down by tb/Makefile so that the
 # netlist is synthesized with the ports that the testbench connects
 TB_DEFINES ?=
-TB_FILES   ?= tb_clock.sv rgmii_phy.sv dac_card.sv usb_host.sv sdram_model.sv rpd_tb.sv
+TB_FILES   ?= tb_clock.sv rgmii_phy.sv rgmii_tx_monitor.sv ptp_grandmaster.sv dac_card.sv usb_host.sv sdram_model.sv rpd_tb.sv
 
 # the netlist and the RTL beside it must run at one capture interval
 SLOTS_PER_CAPTURE = 1000

@@ -13,6 +13,7 @@ requires everything else to match exactly.
 | `make ci` | the set in `tests/cases/ci.list`, capture interval 1,000 slots |
 | `make t_smoke` | one test of that set, by name |
 | `make full` | the set in `tests/cases/full.list`, capture interval 25,000 slots |
+| `make trace-full` | `t_trace_full` alone at the CI capture interval, about 0.33 s of simulated time |
 | `make coverage` | the CI set with line coverage, then a summary per RTL file against 90 % |
 | `make icarus` | four-state check of every top-level output after reset under Icarus |
 | `make netlist` | `t_smoke` with the synthesized netlist beside the RTL |
@@ -40,11 +41,13 @@ and acquire takes about 2.7 ms of simulated time. The test output says when the 
 | Head end | frames from the model's frame builder, queued ahead of their launch time; bursts of a stream continue each other exactly |
 | DAC card | samples the data and frame pairs on both edges of the forwarded clock, one sample per frame bit, checks the sample period (40 ns within 300 ppm) and hands the 16 bit times to the scoreboard |
 | DAC clock | 100 MHz at the offset of each test, with drift, and can be stopped |
-| USB bridge | 60 MHz at +21 ppm with no traffic |
-| Register master | the `bfm_*` ports of `RPD_REGBUS_BFM` in `sys_clk` |
+| USB bridge chip | `usb_host.sv`: CLKOUT at 60 MHz +21 ppm, synchronous 245 FIFO mode, outputs changing 1.0 to 7.15 ns after CLKOUT at random, `usb_d` driven 9.5 ns after `usb_oe_n` falls, the FPGA's outputs seen 4.8 ns after their edge; the host's data pause for 1 to 8 cycles and TXE# goes high for 1 to 48 cycles at random |
+| Register master | the host behind the bridge chip: every register access is a command of the USB command protocol |
+| SDRAM | `sdram_model.sv`: 256 Mb x16 SDR SDRAM, read data 7 ns after the clock edge, every command checked against its timing |
 | Grandmaster | simulation time plus 1,700,000,000 s |
 
-Until the CPU exists the testbench plays the PTP slave. It sets `RATE_ADJ` for the oscillator
+The testbench plays the PTP slave. It first holds the CPU by writing 1 to `CPU_CONTROL`, because the
+firmware owns `CONTROL` and the 1588 clock. It sets `RATE_ADJ` for the oscillator
 offset, loads the 1588 clock with `TOD_SET`, measures the offset at a `sys_clk` edge, removes it with
 `TOD_STEP` and then sets `PTP_VALID` and `PTP_LOCKED`. The value of the 1588 clock in the cycle after
 a `sys_clk` edge is taken as the time of that edge.
@@ -97,9 +100,13 @@ end; this is exact unless two such frames of one port end within the commit late
 | `t_smoke` | acquire, then four streams of full frames 150 us ahead |
 | `t_frames` | short and full frames, padding, bad FCS, `RX_ER`, frames cut by `RX_CTL`, every format error, other EtherTypes and PTP frames, back to back with the minimum gap |
 | `t_reset_rx` | `SOFT_RESET` of `rx_clk` mid-frame, a frame starting in the first cycle after it |
-| `t_reset_sys` | board reset mid-traffic, a register read held through the reset |
+| `t_reset_sys` | board reset mid-traffic, no access acknowledged in reset, a read sent during the reset dropped by the bridge without an answer |
 | `t_reset_res_soft`, `t_reset_res_pllb` | `res_clk` and `dac_clk` reset by `SOFT_RESET` and by a 2 us PLL B unlock, a register read in the first cycle after it |
-| `t_reset_tx`, `t_reset_sdram`, `t_reset_usb` | reset of one domain alone mid-traffic; fail while the unit behind the domain is a stub |
+| `t_reset_tx` | reset of `tx_clk` alone mid-traffic |
+| `t_reset_sdram` | `SOFT_RESET` of `sdram_clk` in a capture with records on; 16 reads of the trace window sent back to back around the reset, the SDRAM initialized again, the capture interrupted, the ring restarted with the records given since |
+| `t_reset_usb` | `usb_clk` reset by `SOFT_RESET` and by a 1 us PLL C unlock while a batch of 40 commands streams in; accesses and answers are prefixes of the batch, a write sent in the first cycle after the reset is dropped by the flush, the host sends the rest again |
+| `t_trace_capture` | 600 us capture of port 2 with records on: stored samples are one unbroken run of the port's resampler output, records equal the DPLL's, both areas read back with the trace read command, SDRAM efficiency |
+| `t_trace_full` | as `t_trace_capture`, until the sample area is full (0.315 s at 100 MB/s), with the ring read through the bridge every 20 us; in `full.list` and `make trace-full` |
 | `t_dac_loss` | DAC clock stopped for 5 us twice, with CLKDIVF starting on each parity |
 | `t_r1_boot_step` | 1588 clock stepped from zero by the whole offset, then by 3 us in track and back |
 | `t_r1_holdover_step` | 1588 clock 3.6 ms off while tracking, holdover, then stepped back and locked |
@@ -113,6 +120,55 @@ end; this is exact unless two such frames of one port end within the commit late
 | `t_holdover_drift` | holdover while the DAC clock drifts by 2,000 ppm/s |
 | `t_grid_gap` | off-grid bursts 10 and 30 sample periods after the previous one, and one at 22.5 |
 | `t_registers` | identity, reset values, read and write of every RW register, counters cleared by a write, 1588 snapshot, unused addresses |
+
+## USB host
+
+The register tasks hand each access to one process, which sends it as a command through the
+bridge chip model and waits for its answer, up to 100 us. After every reset of the bridge the host
+sends nothing until CLKOUT has run 65,536 + 32 cycles with the chip's receive FIFO empty, the flush
+of the command protocol. The host takes the reset from the design (`u_usb_bridge.usb_rst`) rather
+than from the 10 ms answer timeout of the protocol, which would add tens of milliseconds to every
+test. Each power-up therefore adds about 1.1 ms before the first register access.
+
+| Check of the host | Rule |
+|---|---|
+| read strobe | `usb_rd_n` low only with `usb_oe_n` low at this edge and the one before |
+| contention | `usb_d` never driven by the FPGA and the chip at once |
+| write strobe | `usb_wr_n` low only while the FPGA drives `usb_d` |
+| reset | no byte read or written while the bridge is in reset |
+| answers | status 0x00 for every write and read, no answer bytes without a command, a trace answer of its stated length |
+
+A register access through the bridge takes 0.5 to 2 us, so a test can no longer place an access in
+an exact `sys_clk` cycle. The reset tests that ask for an access in the first cycle after a reset
+send it in the first `usb_clk` cycle after the reset, or send a row of reads back to back across the
+reset (`t_reset_sdram`).
+
+## SDRAM model
+
+`sdram_model.sv` stores data by page and stops the simulation with `ERROR` and `$error` at the
+first violation of the figures below, which are assumed for a 256 Mb x16 part of a 143 MHz grade
+and match Budgets (SDRAM timing). Times are counted in whole clocks of 10 ns, rounded up.
+
+| Rule | Figure |
+|---|---|
+| tRCD, tRP | 20 ns |
+| tRC | 63 ns |
+| tRAS | 42 ns to 120 us |
+| tWR | 14 ns |
+| tRRD | 14 ns |
+| tRFC | 66 ns |
+| tMRD | 2 clocks |
+| mode register | CAS latency 2 or 3, burst length 1 to 8 or full page, reserved bits zero, no auto precharge on a full-page burst |
+| clock period | at least 7.0 ns at CAS latency 3 and 7.5 ns at 2 |
+| initialization | 100 us of NOP with the clock running, PRECHARGE ALL, two refreshes and the mode register before any ACTIVE; after a reset of the controller the same sequence without the wait, and the contents are lost |
+| refresh | every row within 64 ms (8,192 refreshes), and no more than 8 refreshes owed against 7.8125 us each |
+| data bus | no write beat without the controller driving DQ, no controller drive during read data |
+
+Read data follow the CAS latency of the mode register: a word read at edge `n` is clocked out by
+edge `n + CL - 1` and valid 7 ns after it until 7 ns after edge `n + CL`. The model counts each
+cycle after initialization as data (an unmasked beat), overhead (a command, a masked beat, or a
+cycle inside tRCD, tRP, tRFC, tWR or the CAS latency) or idle, and the efficiency is data over data
+plus overhead. `+sdram_commands` prints every command.
 
 ## Faults of the testbench itself
 
@@ -129,6 +185,11 @@ fail.
 | `counter` | counters |
 | `capture` | timebase capture |
 | `register` | register map (`t_registers`) |
+
+`+usb_fault=name` spoils what the bridge chip model sees, so that each check of the USB host can
+be seen to fail: `oe_late` (read strobe), `slow_release` (contention), `drive_unseen` (write strobe)
+and `reset_unseen` (reset). The SDRAM model's rules are each broken once by
+`make -C tests/unit/trace model-check`.
 
 ## Netlist and Icarus
 
