@@ -195,7 +195,10 @@ module sdram_ctrl #(
         next_enable = write_burst;
         next_dqm    = 2'b00;
         if (count == '0) begin
-          command  = write_burst ? CMD_WRITE : CMD_READ;
+          if (write_burst)
+            command = CMD_WRITE;
+          else
+            command = CMD_READ;
           next_ba  = bank;
           next_a   = {4'b0000, column};
           next_dqm = write_burst && !write_valid ? 2'b11 : 2'b00;
@@ -291,8 +294,10 @@ module sdram_ctrl #(
           end
 
         OPEN:
-          if (count == '0)
-            state <= words_left == '0 ? CLOSE : ACCESS;
+          if (count == '0 && words_left == '0)
+            state <= CLOSE;
+          else if (count == '0)
+            state <= ACCESS;
 
         ACCESS: begin
           words_left <= words_left - 1'b1;

@@ -122,8 +122,10 @@ module trace_fifo #(
     end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge read_clk) disable iff (read_rst) !(read_pop && !read_valid))
-    else $error("trace_fifo: pop while empty");
+  always_ff @(posedge read_clk)
+    if (!read_rst)
+      assert (!(read_pop && !read_valid))
+        else $error("trace_fifo: pop while empty");
 `endif
 
 endmodule

@@ -207,7 +207,10 @@ module usb_port
           pin_next = READ_START;
 
       READ_START:
-        pin_next = !rxf_n_in && room && !answer_waiting ? READ : IDLE;
+        if (!rxf_n_in && room && !answer_waiting)
+          pin_next = READ;
+        else
+          pin_next = IDLE;
 
       READ:
         if (rxf_n_in || !room || answer_waiting)
@@ -249,11 +252,11 @@ module usb_port
       shown        <= shown_next;
       reading      <= pin_state == READ;
       writing      <= pin_state == WRITE_STROBE;
-      oe_n         <= !(pin_next inside {READ_START, READ});
+      oe_n         <= !(pin_next == READ_START || pin_next == READ);
       rd_n         <= pin_next != READ;
       wr_n         <= pin_next != WRITE_STROBE;
       data_out     <= shown_next;
-      data_enable  <= pin_next inside {WRITE_STROBE, WRITE_CHECK};
+      data_enable  <= pin_next == WRITE_STROBE || pin_next == WRITE_CHECK;
     end
 
   // host pause detector
@@ -317,14 +320,19 @@ module usb_port
                 parse_state <= OPERAND;
               end
               COMMAND_TRACE_READ: begin
-                kind        <= readout_ready ? KIND_TRACE_READ : KIND_UNAVAILABLE;
+                if (readout_ready)
+                  kind <= KIND_TRACE_READ;
+                else
+                  kind <= KIND_UNAVAILABLE;
                 remaining   <= 3'd4;
                 parse_state <= OPERAND;
               end
               COMMAND_TRACE_STATUS: begin
                 command_valid <= 1'b1;
-                command       <= readout_ready ? '{KIND_READ, TRACE_STATUS_ADDRESS, 32'd0}
-                                               : '{KIND_UNAVAILABLE, 16'd0, 32'd0};
+                if (readout_ready)
+                  command <= '{KIND_READ, TRACE_STATUS_ADDRESS, 32'd0};
+                else
+                  command <= '{KIND_UNAVAILABLE, 16'd0, 32'd0};
               end
               default: begin
                 command_valid <= 1'b1;
@@ -352,12 +360,13 @@ module usb_port
     end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (rst)
-                   !(byte_received && skid_count == ($clog2(SKID_DEPTH) + 1)'(SKID_DEPTH) && !skid_pop))
-    else $error("usb_port: receive skid overflow");
-
-  assert property (@(posedge clk) disable iff (rst) !(data_enable && !oe_n))
-    else $error("usb_port: data driven while OE# is low");
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (!(byte_received && skid_count == ($clog2(SKID_DEPTH) + 1)'(SKID_DEPTH) && !skid_pop))
+        else $error("usb_port: receive skid overflow");
+      assert (!(data_enable && !oe_n))
+        else $error("usb_port: data driven while OE# is low");
+    end
 `endif
 
 endmodule
