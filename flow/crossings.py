@@ -31,7 +31,7 @@ def ns(picoseconds):
 
 
 def read_rules(path):
-    rules = {'synchronizer': [], 'reset_synchronizer': [], 'window': [], 'period': [], 'clock': []}
+    rules = {'synchronizer': [], 'reset_synchronizer': [], 'window': [], 'period': [], 'clock': [], 'limit': []}
     if not path:
         return rules
     with open(path) as stream:
@@ -54,6 +54,11 @@ def read_rules(path):
                         raise ValueError('a window ends in T (destination periods) or ns')
                     source = re.compile(fields[3]) if len(fields) > 3 else None
                     rules['window'].append((re.compile(fields[1]), window, source, text))
+                elif kind == 'limit':
+                    if not fields[2].endswith('ns'):
+                        raise ValueError('a limit is given in ns')
+                    source = re.compile(fields[3]) if len(fields) > 3 else None
+                    rules['limit'].append((re.compile(fields[1]), float(fields[2][:-2]), source, text))
                 elif kind == 'period':
                     rules['period'].append((re.compile(fields[1]), float(fields[2])))
                 elif kind == 'clock':
@@ -506,6 +511,14 @@ def classify(design, paths):
             row['note'] = 'single register without synchronizer name or capture window'
         if named_sync and row['klass'] == 'held':
             row['note'] += ', named as a synchronizer'
+        # a limit tightens the bound of its paths and counts the clock tree skew of the pair
+        for pattern, value, source_pattern, text in rules['limit']:
+            if any(pattern.search(name) for name in names) and \
+                    (source_pattern is None or any(source_pattern.search(name) for name in source_names)):
+                row['limit'] = value
+                row['bound'] = value if row['bound'] is None else min(row['bound'], value)
+                row['note'] = (row['note'] + ', ' if row['note'] else '') + 'limit %g ns with clock skew' % value
+                break
         if period is None and row['klass'] in ('synchronizer', 'reset synchronizer'):
             row['note'] = 'no period known for the destination clock'
         if not path['timed'] and not path.get('control'):
@@ -548,6 +561,9 @@ def classify(design, paths):
 
     for row in rows:
         delay = ns(row['delay'])
+        if row.get('limit') is not None:
+            delay = ns(row['source_clock_delay'] + row['delay'] - row['destination_clock_delay'])
+            row['note'] += ', arrival %.3f ns' % delay
         if row['klass'] == 'unclassified':
             row['status'] = 'unclassified'
         elif row['bound'] is None:

@@ -128,6 +128,39 @@ A reloaded design is timed a little pessimistically. nextpnr splits each CCU2C i
 
 The worst path of a pair moves by several nanoseconds between runs, mostly on the long reset routes (`rst_sys` to the `dac_ref_clk` reset synchronizer, the queue reset into `res_rst_seen`), while the data crossings stay under 5 ns. An own run of `synth-d` with the committed seed and `--post-route`, with the same arguments as `pnr-d-1`, did not converge and was stopped after 58 router2 iterations with 3,880 overused wires, still rising, 75 minutes after its start. The top-level run `pnr-d-1` with the same arguments followed the same course.
 
+## Release run, every unit
+
+`flow/crossings.py reload` on seed 1 of `runs/pnr-release` (netlist of commit ec132a1, routed on
+the committed seed) found 4,864 crossing paths: 4,862 within their bounds, none failing or
+unclassified, and the two clock controls without a bound (the CLKDIVF reset, 1.236 ns, and the
+ECLKSYNCB stop, 1.382 ns, both from `res_clk`). `summary.md` is the table that the script wrote
+for this run. Before the rules below were added, the same run left 588 paths open, all of them
+held values of the capture latch and the trace unit.
+
+The rules gained two things for the new units:
+
+- Window rules for the held values of the capture latch (read in `sys_clk` one cycle after the
+  event toggle has passed two flops) and of the trace unit (held records, control values, status
+  copies and the readout request), each with one destination period.
+- A `limit` rule, which tightens the bound of the paths it names and compares the arrival, that
+  is the path delay plus the source clock network delay less the destination clock network delay
+  as the router gives them, because the routed delay of these toggles enters the time they give.
+
+| Path | Limit (ns) | Arrival (ns) | Reason |
+|---|---|---|---|
+| `u_dpll.u_capture.event_toggle` to `event_sync[0]` | 10 | 1.383 | distance table of the capture latch (Capture) |
+| `u_dpll.u_capture.sys_parity` to `parity_sync[0]` | 3.5 | 0.914 | upper end of the 0.5 to 3.5 ns arrival window |
+| SFD and frame-end toggles of `rgmii_tx` into `mac_tx` | 4 | 1.546, 1.280 | transmit timestamp term of 24 to 40 ns |
+| `sfd_toggle` to `u_parser.sfd_sync[0]` | 2 | 0.943 | the receive budget's allowance |
+
+The limit rule was seen to fail once: with the receive limit set to 0.5 ns, `analyze` on the
+same graph and SDF reported 1 fail and exited with status 1. The clock network delays that the
+router gives for two global clocks came out equal at both ends of every limited path, so the
+arrival equals the path delay. nextpnr models no skew between the trees of two PLL outputs or
+between a PLL output and the `rx_clk` pin's global, so that skew is not in these figures. The
+lower end of the parity window (0.5 ns) is a minimum delay and is not checked, as no minimum
+delay is.
+
 ## Self-test
 
 `tests/unit/crossings/selftest.py` synthesizes `tests/cases/crossings/crossing_case.sv` twice and routes it on the LFE5U-85F in CABGA554 with `clk_a` at 100 MHz and `clk_b` at 62.5 MHz. The design holds a request and acknowledge pair, a 4-bit Gray counter, an unnamed two-flop synchronizer, an 8-bit held value and a 16-bit sum of it taken through a carry chain, a reset synchronizer released from the other clock, and a DCCA enabled from the other clock. The variant with faults adds a chain of 160 logic levels in front of a synchronizer (24 ns against 16 ns), a held bus with one bit behind that chain (skew 22 ns against 10 ns), a control bit read by two flops without a synchronizer, a flop reset from the other clock, and a synchronizer whose first stage is read by a second flop.
@@ -142,6 +175,7 @@ The test checks the class and status of every bus against `tests/cases/crossings
 - Metastability resolution time and MTBF of the synchronizers.
 - Paths from input pins and PLL lock outputs into reset synchronizers (`board_rst_n`, `~plla_locked`, `~pllb_locked`), which have no launch register.
 - Crossings through LUT RAM, whose contents are not a timing node in nextpnr. In this netlist every one of the 500 LUT RAM cells is read, within two cells of logic, only by flops of its write clock.
-- The windows of held values come from rules that name source files, so any new crossing between registers of `queue_crossing.sv`, of `dpll.sv` and `dac_timebase.sv`, or of `dac_tx.sv` that is not a synchronizer takes the window of the existing one without review.
+- The windows of held values come from rules that name source files, so any new crossing between registers of `queue_crossing.sv`, of `dpll.sv`, `capture_latch.sv` and `dac_timebase.sv`, of `dac_tx.sv`, or of the trace unit that is not a synchronizer takes the window of the existing one without review.
+- Skew between the clock trees of two PLL outputs, which the limits would need and nextpnr does not model.
 - Instance names of registers without names, which makes the skew of those groups an upper bound.
 - The phase of the ping-pong read against the write, which rests on `res_clk` and `dac_clk` coming from one PLL and is not visible in the routed delays.

@@ -1,0 +1,77 @@
+# Full device with every unit
+
+This run places and routes the design with every unit built: the CPU with its memory, the
+transmit MAC, the trace unit with its SDRAM controller, and the USB bridge in place of the
+register BFM. It is the release criterion's run: `make pnr-seeds`, which synthesizes the design
+and runs `flow/pnr.sh` (static placer, `flow/floorplan.py` as pre-place hook, router2 on one
+thread) on the committed seed 1 and on seeds 2, 3 and 4 side by side.
+
+The netlist was synthesized by `make synth` from the RTL of commit ec132a1 (JSON sha256
+9c4e1804604ccfca...), the same netlist as the working-tree run at the end of `runs/pnr-route`.
+Commit d8f532e later rewrote three RTL files (`usb_port.sv`, `trace_fifo.sv`, `sdram_ctrl.sv`)
+in constructs that Icarus elaborates, without changing behaviour; the design was not routed
+again after it. Tools were Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1 and ecppack.
+Every run used `--85k --package CABGA554 --speed 8 --lpf constr/rpd_top.lpf` and none used an
+allow-fail or allow-unconstrained option.
+
+## Result
+
+    4 of 4 runs meet every clock, hold included
+
+| Seed | Slices | Router2 iterations | Router2 time (s) | Run time (s) | `res_clk` | `sys_clk` | `dac_clk` | `tx_clk` | `sdram_clk` | `usb_clk` | `rx_clk` | `dac_ref_clk` | Hold |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1, committed | 29,331 (70.1 %) | 57 | 279 | 1,052 | 71.27 | 55.03 | 206.40 | 159.67 | 113.03 | 92.79 | 194.59 | 658.33 | 0 violations |
+| 2 | 29,461 (70.4 %) | 303 | 597 | 1,345 | 76.56 | 54.04 | 161.58 | 164.26 | 104.12 | 88.14 | 181.49 | 703.23 | 0 violations |
+| 3 | 29,191 (69.8 %) | 54 | 252 | 1,126 | 80.51 | 58.05 | 193.91 | 153.73 | 107.57 | 85.34 | 177.71 | 649.77 | 0 violations |
+| 4 | 29,416 (70.3 %) | 70 | 287 | 1,121 | 75.52 | 54.82 | 162.50 | 164.50 | 108.83 | 86.16 | 186.01 | 641.03 | 0 violations |
+
+Frequencies are in MHz. Targets are 50.01 (`res_clk`), 50.00 (`sys_clk`), 100.02 (`dac_clk`),
+125.00 (`tx_clk`), 100.00 (`sdram_clk`), 60.00 (`usb_clk`), 125.00 (`rx_clk`) and 100.01 MHz
+(`dac_ref_clk`); the DAC clock is constrained at +100 ppm. Run times run from the end of
+synthesis (4.5 minutes) to the end of each nextpnr process, on a machine shared with other
+jobs. Hold comes from `flow/summarize_pnr.py`, whose constructed hold case fired first
+(`runs/hold`); what nextpnr's hold analysis covers is stated there. Every bitstream packed
+(1,331,729 bytes on seed 1, not committed).
+
+Seeds 2 and 4 stood at one overused wire, and seed 3 at four, for several dozen router2
+iterations before overuse reached zero (seed 2 from about iteration 110 to 303). The earlier
+working-tree run of this netlist on seed 2 was stopped at iteration 183 in that state
+(`runs/pnr-route`), so a stopped run of this kind is not evidence that the seed does not route.
+
+| Resource | Used | Device | Estimate |
+|---|---|---|---|
+| slices | 29,191 to 29,461 | 41,820 | |
+| LUT (TRELLIS_COMB) | 47,381 | 83,640 | 47,200 plus 4,000 to 6,000 for the fabric interpolators |
+| flip-flops | 27,778 | 83,640 | |
+| distributed RAM (TRELLIS_RAMW) | 265 | 10,455 | |
+| EBR (DP16KD) | 126 | 208 | 146 |
+| multipliers (MULT18X18D) | 93 | 156 | 100 |
+| PLLs | 3 | 4 | 3 |
+| I/O cells | 82 | 365 | |
+
+## Margins
+
+`sys_clk` has the least margin, 8 to 16 % over the four seeds. Its worst path on seed 1 runs
+from the CPU's instruction register through the branch compare and the next-address multiplexer
+to the address pins of the CPU memory, across the die:
+
+    Info:      logic  0.18  14.58 Source u_cpu.u_memory.addr_LUT4_Z_5.F
+    Info:    routing  3.39  17.97 Net u_cpu.u_memory.addr[10] (101,38) -> (111,70)
+    Info: 4.55 ns logic, 13.63 ns routing
+
+This is the path the CPU's out-of-context run named as its limit (68.9 to 72.6 MHz there).
+A register on the memory address, at the cost of one cycle per instruction, would remove it.
+`res_clk` keeps 42 to 61 % and is limited by the broadcast of the timebase controls to the four
+schedulers, as in `runs/pnr-route`.
+
+`placement.png` shows seed 1, drawn by `scripts/placement_png.py`, in the colours of the earlier
+records (resamplers 0 to 3 red, orange, magenta and dark red, queues blue, schedulers green,
+DPLL violet, 1588 clock light blue, timebase teal, DAC transmitter yellow, MAC and parser brown,
+transmit MAC tan, CPU white, trace unit and SDRAM controller light green, USB bridge pink, the
+rest grey). The trace unit sits at the top right, below the SDRAM pins, and the CPU on the right
+edge above the fourth resampler.
+
+## Not checked here
+
+No I/O budget has been recomputed from these routed delays. The clock crossings of seed 1 are
+checked in `runs/crossings`; seeds 2 to 4 were not checked for crossings.
