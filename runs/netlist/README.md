@@ -107,14 +107,28 @@ swapped (76,774 outputs differ), the output register of the multiplier bypassed,
 bits not skipped in the 2-bit layout (5,393 differ). The cell check of the netlist fails on the
 netlist of the earlier flow, in which `rpd_clock_div` was a black box without a primitive.
 
+## Netlist with every unit
+
+`make netlist-smoke` was run on the RTL of commit ec132a1, with the CPU, the transmit MAC, the
+trace unit and the USB host model at the pins, the comparison block of the private run above in
+`tb/rpd_tb_dut.svh`, and the capture check of the top-level testbench fixed. It took 28 minutes
+(synthesis, 15 minutes of compilation with three jobs, 510 s of simulation).
+
+    checked: 174046 cell outputs against the RTL, 162183 non-zero, 0 differ
+    PASS cells
+    checked: 4280892 netlist pin and bus samples against the RTL, 0 differ
+    checked: 111211 pin samples received, 16305 compared bit for bit (0 differ), 1 alignments
+    checked: 44 launch-to-pin latencies, 3999.911 to 4000.420 ns
+    PASS t_smoke                 510.5 s  passed
+
+| | Before | After |
+|---|---|---|
+| register access on the netlist | never acknowledged | every access through the USB pins answered |
+| netlist pins against the RTL | 250,469 of 1,386,351 samples differ | 0 of 4,280,892 differ (DAC, USB, SDRAM and PHY pins) |
+| `t_smoke` on the netlist | fails | passes |
+
 ## Open points
 
-- `t_smoke` does not pass, because the RTL fails it on its own (the 112 capture errors above).
-- In the committed comparison only the DAC and USB pins are compared, and the SDRAM model drives
-  the RTL's data pins only, so the netlist's trace unit reads an undriven bus. Both comparisons
-  are triggered at instants at which both designs change their pins (`dac_clk_out` and
-  `usb_clkout`), which leaves the order between them to the simulator. The block of the private
-  run above removes all three weaknesses.
 - The DP16KD model follows the INITVAL layout and bit positions that the yosys memory mapping
   assumes. The model check shows that the model and the mapping agree with the RTL, but a
   convention shared by both that differs from the silicon would not be seen.
