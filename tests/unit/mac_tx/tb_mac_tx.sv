@@ -706,7 +706,19 @@ module tb_mac_tx;
     repeat (4) @(posedge sys_clk);
     rst_tx <= 1'b0;
     check_phy_reset_hold("after a sys_clk reset");
+    // no frame-end event may follow the clear of the transmit side
+    expect_register(TX_FRAMES, 32'd0, "TX_FRAMES after the sys_clk reset, before any frame");
     frames_checked = u_monitor.frame_count;
+  endtask
+
+  // sys_clk reset alone, so the transmit side is cleared through the bridge and not reset
+  task automatic reset_sys_alone();
+    rst_sys = 1'b1;
+    repeat (8) @(posedge sys_clk);
+    rst_sys <= 1'b0;
+    repeat (100) @(posedge sys_clk);
+    expect_register(TX_FRAMES, 32'd0, "TX_FRAMES after a sys_clk reset alone");
+    expect_register(TX_STATUS, 32'd0, "TX_STATUS after a sys_clk reset alone");
   endtask
 
   initial begin
@@ -726,6 +738,7 @@ module tb_mac_tx;
     reset_tx_status();
     mdio_tests();
     reset_sys();
+    reset_sys_alone();
     fill_buffer(70);
     send_frame(70, "frame after the sys_clk reset");
 

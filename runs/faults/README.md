@@ -108,3 +108,31 @@ The queue bench now fails itself after 50 ms of simulated time (the whole bench 
 | Fault | Before | After |
 |---|---|---|
 | F09 | missed, time-out | caught, watchdog |
+
+## Draw for the CPU, the transmit MAC and the trace unit
+
+Rows F10 to F15 were drawn with seeds 21, 22 and 23, two per unit, and committed before any run
+in commit dc9f38f. The run was made on the tree of that commit:
+
+    scripts/plant_faults.py run --work build/faults-new --only F10 F11 F12 F13 F14 F15
+
+    F10: caught by make unit-cpu (or_to_and in rtl/cpu/cpu_core.sv)
+    F11: caught by make unit-cpu (invert_if in rtl/cpu/cpu_core.sv)
+    F12: caught by make unit-mac_tx (bit_flip in rtl/mac/mac_tx.sv)
+    F13: MISSED by make unit-mac_tx (const_bump in rtl/mac/mac_tx.sv)
+    F14: caught by make unit-trace (bit_flip in rtl/trace/trace_unit.sv)
+    F15: caught by make unit-trace (ne_to_eq in rtl/trace/trace_unit.sv)
+
+F13 widens the transmit buffer RAM to 33 bits. Its data ports stay 32 bits wide, so every write
+is zero-extended and every read drops the top bit, and no check can see it. It was marked
+equivalent with that reason, and seed 24 drew F16 for the same unit, committed before its run.
+F16 sets the frame-end flag of `rgmii_tx` when the transmit side is cleared, which sends one
+frame-end event with no frame. The clear comes from a `sys_clk` reset seen through the bridge, and
+the bench reset `sys_clk` only together with `tx_clk`, whose own reset overrides the clear, so F16
+was missed. The bench now also resets `sys_clk` alone and reads `TX_FRAMES` and `TX_STATUS` 100
+cycles later, and F16 is caught.
+
+| Fault | Before | After |
+|---|---|---|
+| F13 | missed | equivalent, stays listed |
+| F16 | missed | caught, `sys_clk` reset alone in the bench |
