@@ -112,7 +112,8 @@ The queue bench now fails itself after 50 ms of simulated time (the whole bench 
 ## Draw for the CPU, the transmit MAC and the trace unit
 
 Rows F10 to F15 were drawn with seeds 21, 22 and 23, two per unit, and committed before any run
-in commit dc9f38f. The run was made on the tree of that commit:
+in commit dc9f38f. The run was started right after that commit, on the tracked files of the working
+tree:
 
     scripts/plant_faults.py run --work build/faults-new --only F10 F11 F12 F13 F14 F15
 
