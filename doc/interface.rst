@@ -187,6 +187,15 @@ System, 0x0000
 
 ``TOD_SET`` and ``TOD_STEP`` are reported to the DPLL as a step of the 1588 clock.
 
+The snapshot and the values for ``TOD_SET`` share the three time registers, and both masters of
+the bus reach them. A read of ``TOD_SEC_HI`` by one master between another master's writes of the
+time and its ``TOD_SET`` overwrites the staged time with the running time, so the set loads the
+snapshot instead. Two masters that each snapshot and read the three registers can also pair words
+of two snapshots, which is up to one second wrong across a second boundary. The firmware owns the
+1588 clock, so the host reads the time only with the CPU held (``CPU_CONTROL``), or accepts that
+its reads may disturb a set or step in progress. Separate staging registers would remove the
+conflict and are not built.
+
 DPLL, 0x0200
 ~~~~~~~~~~~~
 
@@ -645,8 +654,10 @@ held copies of ``sdram_clk`` state, refreshed at least every 300 ns, and read as
 ``sdram_clk`` side is in reset. A write of ``READ_ADDRESS`` sets the readout pointer, which each
 trace read then advances. The register keeps the value written and does not follow the pointer.
 A write that clears ``LOST_RECORDS`` in the cycle in which a record is lost wins, and that record
-is not counted. The memory layout, the ends of a capture and the effect of each reset are in the specification
-(Trace and SDRAM).
+is not counted. A ``START`` during a capture restarts it, and ``SAMPLE_POINTER`` then counts only
+samples of the new capture, none of which was taken before the ``START`` or from another port.
+The memory layout, the ends and restarts of a capture and the effect of each reset are in the
+specification (Trace and SDRAM).
 
 Unit boundaries
 ---------------

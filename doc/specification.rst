@@ -1211,6 +1211,12 @@ clock in holdover, so the ports return in holdover too. The launch-to-pin latenc
 realign is the same ``LATENCY_NS`` for both CLKDIVF parities, because the capture is taken at the
 ``dac_clk`` frame.
 
+The CLKDIVF reset and the ECLKSYNCB stop are driven from ``res_clk`` flops, and their routed
+delays are not bounded (1.2 ns and 1.4 ns on the release route). Their timing against ``eclk``
+only decides at which ``eclk`` edge the divider starts, that is the CLKDIVF parity, and no other
+state depends on it. ``t_dac_loss`` forces each parity in turn and checks that the latency stays
+within the launch budget and that the slot-to-pin delay moves by one ``eclk`` cycle between them.
+
 Rates and storage
 -----------------
 
@@ -1332,10 +1338,7 @@ A capture ends in one of three ways:
      - ``CAPTURE`` clears, ``INTERRUPTED`` sets
 
 The stop completes when the sample FIFO has stayed empty for 16 ``sdram_clk`` cycles after it.
-A ``START`` during a capture restarts it at byte address 0. Every sample entry carries a tag of
-the capture that wrote it, and the controller discards entries with another tag, so samples left
-in the FIFO by an earlier capture never reach a new one. ``START`` and ``STOP`` written while
-``READY`` is 0 have no effect. ``FULL`` and ``INTERRUPTED`` clear at the next ``START``.
+``START`` and ``STOP`` written while ``READY`` is 0 have no effect.
 
 When the FIFO is full at a valid sample of the selected port, the sample is dropped and counted in
 ``LOST_SAMPLES``, and the capture goes on, so a gap in the stored samples shows as a rise of that
@@ -1346,6 +1349,33 @@ in ``res_clk`` as a Gray-coded counter and read through two ``sys_clk`` flops. I
 
 The sample capture must be stopped before the sample area is read back. A read of the sample area
 during a capture is carried out and returns the memory's contents at the time of each burst.
+
+Start and restart
+~~~~~~~~~~~~~~~~~
+
+Every sample entry carries the tag of the capture that wrote it. Captures use tags 1 and 2 in
+turn, and tag 0 stops the ``res_clk`` side, which takes ``CONTROL.PORT`` while it sees tag 0. A
+``START`` sets ``CAPTURE``, clears ``FULL`` and ``INTERRUPTED``, sets ``SAMPLE_POINTER`` to 0 and
+holds the tag at 0. While the tag is 0 the controller drops every entry that reaches the head of
+the FIFO, and a sample burst already on the SDRAM is masked from the ``START`` on, so its
+remaining words are neither written nor counted. The new tag is issued when the FIFO has stayed
+empty for 16 ``sdram_clk`` cycles with no sample burst running. A ``START`` during a capture and
+a ``START`` after one has ended are handled alike.
+
+The new capture therefore holds, from byte address 0 and in order, exactly the samples of the
+new port that reach the FIFO after the ``res_clk`` side has seen the new tag, and
+``SAMPLE_POINTER`` counts only these. No sample of an earlier capture is stored or counted,
+however many ``START`` writes follow one another, because a tag is issued only once no entry
+with the other tag is left. Tag 0 lasts at least 16 ``sdram_clk`` cycles, which is eight
+``res_clk`` periods, so a ``PORT`` written before the ``START`` is always taken.
+
+Samples that arrive between the ``START`` and the new tag are not recorded and are not counted
+in ``LOST_SAMPLES``. From a stopped capture this gap is about 25 cycles (0.25 us). During a
+capture it is at most a masked burst (517 cycles), the drop of up to 330 entries at one per
+cycle and the 16 quiet cycles, about 8.7 us or 220 samples. A ``START`` written during the gap
+starts it again. A ``STOP`` written during the gap ends the capture with ``SAMPLE_POINTER`` at 0.
+Words of a masked burst keep the contents that the SDRAM held before, and the new capture
+overwrites them when it reaches that page.
 
 Record ring
 ~~~~~~~~~~~

@@ -62,6 +62,9 @@ module trace_scheduler (
   // sample capture
   // A capture tag of 0 stops the res_clk side. Captures use tags 1 and 2 in turn and
   // always pass through 0, so the tag changes in one bit at a time across the crossing.
+  // A start holds the tag at 0 until the FIFO has stayed empty for QUIET_CYCLES with no
+  // sample burst running, so that res_clk sees the 0 and takes PORT, and no entry of the
+  // tag about to be reused is left.
   logic [1:0]  accept_tag, last_tag;
   logic        draining, restart;
   logic [4:0]  quiet;
@@ -206,7 +209,7 @@ module trace_scheduler (
       end
       SOURCE_SAMPLE: begin
         write_data  = word_half ? sample_entry[15:0] : sample_entry[31:16];
-        write_valid = sample_valid && sample_entry[33:32] == burst_tag && !burst_dry;
+        write_valid = sample_valid && sample_entry[33:32] == burst_tag && burst_tag == accept_tag && !burst_dry;
       end
       default: ;
     endcase
@@ -247,7 +250,8 @@ module trace_scheduler (
       end
     end else if (write_take) begin
       // once a burst of samples runs dry it masks the rest, so that stored samples
-      // stay contiguous with the sample count
+      // stay contiguous with the sample count. A start clears accept_tag, which runs
+      // the burst in progress dry, so none of its remaining entries is counted.
       if (!write_valid)
         burst_dry <= 1'b1;
       word_half  <= !word_half;
@@ -276,10 +280,10 @@ module trace_scheduler (
         area_left    <= area_left - 1'b1;
       end
 
-      if (draining)
+      if (draining || restart)
         quiet <= sample_level == '0 && source != SOURCE_SAMPLE ? quiet + 5'(quiet != 5'(QUIET_CYCLES)) : '0;
 
-      if (restart) begin
+      if (restart && quiet == 5'(QUIET_CYCLES)) begin
         restart     <= 1'b0;
         capture_tag <= last_tag == 2'd1 ? 2'd2 : 2'd1;
         accept_tag  <= last_tag == 2'd1 ? 2'd2 : 2'd1;
@@ -290,6 +294,7 @@ module trace_scheduler (
         capture_tag  <= '0;
         accept_tag   <= '0;
         restart      <= 1'b1;
+        quiet        <= '0;
         capturing    <= 1'b1;
         draining     <= 1'b0;
         full         <= 1'b0;

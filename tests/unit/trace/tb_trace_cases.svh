@@ -151,6 +151,114 @@
     ring_start = longint'(DEFAULT_SPLIT) * 1024;
   endtask
 
+  // restarts of a running capture
+
+  task automatic wait_pointer(input longint bytes, input real timeout_us, input string what);
+    realtime start = $realtime;
+    do begin
+      reg_read(SAMPLE_POINTER, pointer);
+      if (longint'(pointer) < bytes)
+        #500;
+    end while (longint'(pointer) < bytes && $realtime - start < timeout_us * 1000.0);
+    check(longint'(pointer) >= bytes, "restart", $sformatf("%s: SAMPLE_POINTER %0d after %0.0f us", what, pointer,
+                                                           timeout_us));
+    #(1000);
+  endtask
+
+  // the first samples of a restarted capture: its own port, in order, none from before the START
+  task automatic restart_check(input int port, input logic [29:0] restarted, input longint count, input string name,
+                               input string what, output bit port_wrong, output logic [29:0] head);
+    int          wrong_port = 0;
+    int          breaks = 0;
+    logic [31:0] value, previous;
+    for (longint i = 0; i < count; i++) begin
+      value = sample_at(4 * i);
+      if (value[31:30] != 2'(port))
+        wrong_port++;
+      if (i == 0)
+        head = value[29:0];
+      else if (value[29:0] != previous[29:0] + 1'b1)
+        breaks++;
+      previous = value;
+    end
+    port_wrong = wrong_port != 0;
+    check(wrong_port == 0, name, $sformatf("%s: %0d of the first %0d samples are of another port", what, wrong_port,
+                                           count));
+    check(head >= restarted && head < restarted + 400 && breaks == 0, name,
+          $sformatf("%s: first sample %0d with the START at %0d, %0d breaks in the first %0d", what, head, restarted,
+                    breaks, count));
+  endtask
+
+  // a START while a burst of samples is on the SDRAM
+  task automatic case_restart_burst();
+    logic [29:0] restarted, head;
+    bit          port_wrong;
+    reg_write(CONTROL, 32'h10);
+    reg_write(COMMAND, 32'h1);
+    #(25 * 1000);
+    wait (dut.u_scheduler.source != 2'd2);
+    wait (dut.u_scheduler.source == 2'd2);
+    #(1000);
+    restarted = sample_next[1];
+    reg_write(COMMAND, 32'h1);
+    check(dut.u_scheduler.source == 2'd2, "restart", "the START did not fall in a burst of samples");
+    #(2 * 1000);
+    wait_pointer(2048, 60.0, "restart in a burst");
+    restart_check(1, restarted, 512, "restart_burst", "restart in a burst", port_wrong, head);
+    $display("restart in a burst: first sample %0d after the START", longint'(head) - longint'(restarted));
+    reg_write(COMMAND, 32'h2);
+    wait_status(CAPTURE, 1'b0, 100.0, "capture ends after STOP");
+    reg_read(SAMPLE_POINTER, pointer);
+    restart_check(1, restarted, longint'(pointer) / 4, "restart_burst", "capture restarted in a burst, after STOP",
+                  port_wrong, head);
+  endtask
+
+  // Each restart changes PORT. res_clk drifts against sdram_clk by 20 ns in 540 us, so 32
+  // restarts about 18 us apart meet every phase of the two clocks.
+  task automatic case_restart_port();
+    int          port = 0;
+    int          missed = 0;
+    bit          port_wrong;
+    logic [29:0] head;
+    reg_write(CONTROL, 32'h00);
+    reg_write(COMMAND, 32'h1);
+    #(5 * 1000);
+    for (int i = 0; i < 32; i++) begin
+      logic [29:0] restarted;
+      port = (port + 1) % PORTS;
+      reg_write(CONTROL, 32'(port) << 4);
+      restarted = sample_next[port];
+      reg_write(COMMAND, 32'h1);
+      #(2 * 1000);
+      wait_pointer(1024, 60.0, $sformatf("restart %0d", i));
+      restart_check(port, restarted, 256, "restart_port", $sformatf("restart %0d onto port %0d", i, port), port_wrong,
+                    head);
+      missed += int'(port_wrong);
+    end
+    $display("restarts with a new PORT: %0d of 32 recorded another port", missed);
+    reg_write(COMMAND, 32'h2);
+    wait_status(CAPTURE, 1'b0, 100.0, "capture ends after STOP");
+  endtask
+
+  // three STARTs while the FIFO still holds about 200 samples of the first capture
+  task automatic case_restart_alias();
+    logic [29:0] restarted, head;
+    bit          port_wrong;
+    reg_write(CONTROL, 32'h00);
+    reg_write(COMMAND, 32'h1);
+    wait (dut.fifo_sample_level >= 10'd200);
+    check(dut.u_scheduler.source != 2'd2, "restart", "a burst of samples began before the second START");
+    reg_write(COMMAND, 32'h1);
+    restarted = sample_next[0];
+    reg_write(COMMAND, 32'h1);
+    #(2 * 1000);
+    wait_pointer(1024, 60.0, "third START");
+    restart_check(0, restarted, 256, "restart_alias", "three STARTs within the FIFO's drain time", port_wrong, head);
+    $display("three STARTs: first sample %0d after the last START", longint'(head) - longint'(restarted));
+    reg_write(COMMAND, 32'h2);
+    wait_status(CAPTURE, 1'b0, 100.0, "capture ends after STOP");
+  endtask
+
   // resets of one domain in mid-traffic, each with an access in the first cycle after it
 
   task automatic case_reset_usb();
@@ -263,7 +371,9 @@
     check(read_address == 32'h100, "reset_sdram", $sformatf("READ_ADDRESS %08x after the reset", read_address));
 
     // the ring restarted at its first record, holding the records sent since READY
+    // The pointer is read halfway between two records, when none is on its way to the SDRAM.
     #(60 * 1000);
+    wait (record_phase == record_period / 2);
     reg_read(RECORD_POINTER, pointer);
     begin
       int stored = int'((longint'(pointer) - ring_start) / 16);
@@ -399,6 +509,9 @@
       case_capture_and_records();
       case_behind();
       case_full();
+      case_restart_burst();
+      case_restart_port();
+      case_restart_alias();
       case_reset_usb();
       case_reset_res();
       case_reset_sdram();

@@ -14,7 +14,7 @@ through the readout port, whose words are compared with the model.
 | Command | Runs |
 |---|---|
 | `make -C tests/unit/trace BUILD=dir` | the model check, then the bench |
-| `make -C tests/unit/trace test` | the bench, about 1.9 ms of simulated time |
+| `make -C tests/unit/trace test` | the bench, about 2.4 ms of simulated time |
 | `make -C tests/unit/trace model-check` | the SDRAM model on legal traffic, then once for each of its 25 rules with one violation, which must stop it with that rule's message |
 | `make -C tests/unit/trace full` | the whole sample area at 25 MS/s (0.315 s) with records every 1 ms and the ring read out beside it |
 
@@ -25,10 +25,17 @@ through the readout port, whose words are compared with the model.
 | capture and records | 200 us of port 2 at 25 MS/s: every sample in order and none lost, `LOST_SAMPLES` 0, records equal to those given, `STATUS`; both areas read through the readout port, the ring while it runs; SDRAM efficiency against 70 % |
 | falling behind | port 1 at twice its rate (a sample every `res_clk` cycle) with a readout beside it: samples are counted lost, the capture goes on, the gaps in the stored run equal the count; the share of cycles carrying data against 70 % |
 | memory full | `SPLIT` 2: the capture ends full at 2,048 bytes without writing past the area; `SPLIT` 0 ends it at once; `SPLIT` 32767 leaves a ring of 64 records, which wraps and keeps the newest 64 |
+| restart in a burst | a `START` 1 us into a 256-sample burst of port 1, with about 200 of its samples still to write: every sample up to `SAMPLE_POINTER` is of port 1, in order, and taken after the `START`, checked on the first two pages and again after `STOP` |
+| restart onto another port | 32 restarts of a running capture, each with a new `PORT`, about 18 us apart: the first page of each new capture is of the new port, in order, and taken after its `START` |
+| three `START` writes | three writes within 0.4 us while the FIFO holds 200 samples of the first capture: the first page of the last capture is taken after its `START` |
 | `usb_clk` reset | mid-read: `readout_ready` low in reset and in the first cycle after it, a start in that cycle is refused, the cut read delivers no more words, the next read is exact, capture and records go on |
 | `res_clk` reset | mid-capture, with a valid sample in the first cycle after it: the capture ends interrupted, `LOST_SAMPLES` 0, nothing stored from the reset on, records go on, a new capture works |
 | `sdram_clk` reset | mid-capture and mid-read: the window reads `STATUS` 0 in reset and not ready in the first cycle after it, the SDRAM is initialized again, the capture ends interrupted, records are counted lost until `READY`, the registers keep their values, the ring restarts with the records given since |
 | `sys_clk` reset | with the other three, as the reset controller gives it: a request held through the reset is acknowledged only after it, registers return to their reset values, the SDRAM is initialized a third time |
+
+The restart cases place the `START` by watching the scheduler's burst source and the sample
+FIFO's fill level. `res_clk` moves by 20 ns against `sdram_clk` in 540 us, so the 32 restarts
+with a new `PORT`, which take about 600 us, meet every phase of the two clocks.
 
 The model stops the run at the first violation of its timing, initialization or refresh rules.
 Efficiency is the model's count of data cycles over data and overhead cycles (see the testbench
@@ -38,15 +45,30 @@ with the SDRAM running.
 
 ## Results
 
-Run on the trace RTL of 16:54 UTC, Verilator 5.046.
+Run on the trace RTL of 19:06 UTC, Verilator 5.046.
 
 | Run | Result |
 |---|---|
-| `make test` | 106,748 checks passed, 0 failed, 1.9 ms simulated in 1 s |
-| `make full` | sample area full after 315.2 ms, 7,864,320 samples in order with none lost, `LOST_RECORDS` 0 and every stored record equal to the one given (one per ms), 944 ring readouts beside the capture, efficiency 97.55 %, 18,932,451 checks passed, 0 failed, 236 s of wall time |
+| `make test` | 153,560 checks passed, 0 failed, 2.4 ms simulated in 1.6 s |
+| `make full` | sample area full after 315.1 ms, 7,864,320 samples in order with none lost, `LOST_RECORDS` 0 and every stored record equal to the one given (one per ms), 944 ring readouts beside the capture, efficiency 97.55 %, 18,924,287 checks passed, 0 failed, 211 s of wall time |
 | `make model-check` | legal traffic read back exactly, 25 of 25 violations stopped the model with their message |
-| efficiency, capture at 25 MS/s | 96.27 % (model's count over the 200 us capture with records) |
-| share of cycles carrying data, trace falling behind | 95.99 % (210 samples lost and counted) |
+| efficiency, capture at 25 MS/s | 96.31 % (model's count over the 200 us capture with records) |
+| share of cycles carrying data, trace falling behind | 95.94 % (210 samples lost and counted) |
+
+The restart cases were also run on the RTL before the restart hold. That RTL held the tag at 0
+for one `sdram_clk` cycle, let the rest of a running burst count as samples of the new capture
+and issued a tag while entries with it could still be in the FIFO. Each case failed there and
+passes now.
+
+| Case | RTL before the restart hold | Present RTL |
+|---|---|---|
+| restart in a burst | first stored sample 795 samples before the `START`, one break in the first 512 | first stored sample 166 samples after the `START`, in order |
+| restart onto another port | 13 of 32 restarts recorded the previous port | 0 of 32 |
+| three `START` writes | first stored sample 195 samples before the last `START`, one break in the first 256 | first stored sample 56 samples after the last `START`, in order |
+
+The records check after the `sdram_clk` reset reads `RECORD_POINTER` halfway between two records.
+Read at any time, it would take a record still on its way to the SDRAM as stored, and it failed
+that way on one run.
 
 Each group of checks of the bench was seen to fail: the readout compare, the `usb_clk` reset case
 and `INTERRUPTED` on an `sdram_clk` reset failed on the RTL of 16:40, which read every word one
