@@ -217,6 +217,9 @@
         byte unsigned command[$];
         #(200 * US);
         latency_off();
+        // the reset falls in the last bit time of a sample, whose clock edge reaches the card after it
+        @(posedge dac_frame);
+        #38.5;
         tb_blackout_begin($realtime, 4000.0, 2000.0);
         board_rst_n = 1'b0;
         wait (dut.u_resets.rst_sys === 1'b1);

@@ -185,8 +185,9 @@
       // the record ring read through the bridge while the capture runs
       begin
         #(150 * US);
-        // only records at least four slots behind the pointer, because a slot being written may mix two records
-        while (!capture_done) begin
+        // only records at least four slots behind the pointer, because a slot being written may mix two records;
+        // the reads end 40 us before a timed STOP, which would otherwise wait behind one on the bridge
+        while (!capture_done && (full || $realtime < started + real'(duration_ns) - 40000.0)) begin
           logic [31:0] record_pointer;
           longint      behind;
           reg_read(REG_TRACE_RECORD_POINTER, record_pointer);

@@ -381,6 +381,7 @@ class Scoreboard {
     expected_.clear();
     aligned_ = false;
     pin_buffer_.clear();
+    res_reset_ns_ = ns;
     for (int p = 0; p < kPorts; ++p) {
       ports_[p]->reset();
       committed_[p].clear();
@@ -629,6 +630,10 @@ class Scoreboard {
     if (!deframe_slot(bits, samples))
       error("pins: frame pair is not one bit time high per sample");
     if (!aligned_) {
+      // The forwarded clock lags its data by half a bit time, so a sample that left before a
+      // res_clk reset can complete at the card just after it. It belongs to no slot since the reset.
+      if (ns < res_reset_ns_)
+        return;
       bool zero = std::all_of(samples.begin(), samples.end(), [](const IQ& s) { return s == IQ{}; });
       if (zero && pin_buffer_.empty())
         return;
@@ -1011,6 +1016,7 @@ class Scoreboard {
   std::deque<Expected> expected_;
   std::vector<std::pair<double, DacSlot>> pin_buffer_;
   bool aligned_ = false;
+  double res_reset_ns_ = -1.0;
   double pipeline_ns_ = 0.0;
   std::vector<double> alignment_delays_;
   std::vector<Latency> latencies_;
