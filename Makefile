@@ -49,7 +49,11 @@ UNIT_BENCHES = dpll dac_monitor reset_ctrl sys queue sched ingress ingress_xchec
 unit-%:
 	$(MAKE) -C tests/unit/$* BUILD=$(abspath $(BUILD))/unit-$*
 
-unit-tests: unit-resampler $(addprefix unit-,$(UNIT_BENCHES))
+# each bench builds with three compiler jobs, so a third of JOBS run side by side
+BENCH_JOBS = $(shell echo $$(( $(JOBS) / 3 > 0 ? $(JOBS) / 3 : 1 )))
+
+unit-tests:
+	$(MAKE) -j $(BENCH_JOBS) --output-sync=target unit-resampler $(addprefix unit-,$(UNIT_BENCHES))
 
 # the trace unit until its sample area is full, outside CI
 unit-trace-full:
@@ -72,7 +76,7 @@ pack: synth
 	  --json $(BUILD)/synth/rpd_top.json --pack-only -l $(BUILD)/synth/pack.log
 
 faults:
-	python3 scripts/plant_faults.py run --work $(abspath $(BUILD))/faults
+	python3 scripts/plant_faults.py run --work $(abspath $(BUILD))/faults --jobs $(BENCH_JOBS)
 
 # full-size runs, outside CI
 full: accuracy loop model tb-full unit-trace-full coverage netlist-smoke icarus pnr-seeds

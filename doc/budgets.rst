@@ -25,10 +25,16 @@ a port starts at the exact fraction ``d`` and not at the next slot.
        exchange, averaged by the servo over about 100 exchanges
      - 1
      - servo bandwidth assumed
-   * - PTP timestamp quantization, bias
+   * - PTP timestamp quantization, bias of ``t2``
      - the latch phase of the sync arrivals can stand still against the grandmaster's sync
        interval and leave 10 ns in ``t2``, of which the offset takes half
      - 5
+     - derived
+   * - PTP timestamp quantization, bias of ``t3``
+     - a frame start whose ``tx_clk`` edge meets a ``sys_clk`` edge is caught one ``sys_clk``
+       cycle later, which leaves a mean of -4 ns in ``t3`` (Timestamp crossings), of which the
+       offset takes half
+     - 2
      - derived
    * - PTP servo tracking of oscillator drift
      - the servo's drift term removes the standing error of a ramp, and lock is reported only
@@ -40,13 +46,15 @@ a port starts at the exact fraction ``d`` and not at the next slot.
      - 2
      - assumed
    * - capture quantization, random part
-     - 5.8 ns rms per capture, averaged over about 64 captures by the PI filter, 3 sigma
-     - 2
+     - 2.3 ns rms per capture on the 8 ns ``tx_clk`` grid, averaged over about 64 captures by
+       the PI filter, 3 sigma
+     - 0.9
      - derived
    * - capture quantization, residual bias
-     - two latch phases 10 ns apart near offsets that are multiples of 10 ppm
-     - 5
-     - derived
+     - four latch phases 2 ns apart near offsets where the capture instant stands still, 1 ns
+       at most, plus 0.5 ns from the dropped fraction of a nanosecond
+     - 1.5
+     - derived, +1.46 ns measured at 40 ppm in ``model-loop``
    * - calibration of ``CAL_NS`` and the LVDS output delay over temperature and voltage
      -
      - 2
@@ -69,10 +77,10 @@ a port starts at the exact fraction ``d`` and not at the next slot.
      - derived
    * - sum of peaks
      -
-     - 28.0
+     - 25.4
      -
 
-The margin is 12 ns against 40 ns. The largest term is the 1588 clock's own error at the time
+The margin is 14.6 ns against 40 ns. The largest term is the 1588 clock's own error at the time
 the PTP slave reports lock. The servo's lock test bounds the filtered offset by 10 ns and loses
 lock above 30 ns, and its drift term follows an oscillator ramp, so this term no longer grows
 with the drift rate as a plain PI servo's would. The DPLL's own loop is almost 90 times faster
@@ -80,21 +88,24 @@ than the servo and makes its drift term negligible.
 
 The run ``model-loop`` measured a worst launch error after lock of 22.43 ns with both clocks
 drifting by 0.5 ppb/s, 10.36 ns after relock, and 24.72 ns and 23.09 ns at fixed offsets, all
-below this budget. The DPLL's share of the launch error, the launch error less the 1588 clock's
+below this budget, with the ``sys_clk`` latch. With the ``tx_clk`` latch the same cases gave
+19.81 ns after lock, 9.90 ns in R1 and 24.03 ns in R3. The DPLL's share of the launch error, the launch error less the 1588 clock's
 own error, stayed between -10.0 and +9.1 ns in every locked capture of that run.
 
-The two bias terms come from a 20 ns latch whose phase can stand still. Latching both the
-timestamps and the capture in the 125 MHz clocks would cut them to 2 ns and 1 ns. The transmit
-timestamp ``t3`` has no such bias, because ``tx_clk`` and ``sys_clk`` come from one VCO and a
-frame's start falls on any of their five relative phases.
+The bias of ``t2`` comes from a 20 ns latch whose phase can stand still, and latching the
+receive timestamp in a 125 MHz clock would cut it to 2 ns. The bias of ``t3`` comes from the
+coincident edge of ``tx_clk`` and ``sys_clk``, and the capture latch's method (the 1588 time of
+the catching ``tx_clk`` edge) would remove it; neither change is built.
 
-The DAC capture's residual bias appears where the capture interval, 1 ms, moves the capture
-instant by a whole multiple of 10 ns against ``sys_clk``. At a multiple of 20 ppm the instant
-stands still and the dither alone gives two phases. At an odd multiple of 10 ppm the instant
-alternates between the same two phases, with or without dither. In both cases the mean latch
-error lies between 5 and 15 ns, against a calibrated mean of 10 ns, so the bias is at most 5 ns.
-It shrinks once the instant sweeps the whole 20 ns period within the averaging time of the
-loop (about 0.1 s), that is, more than about 0.2 ppm away from such an offset.
+The DAC capture is latched in ``tx_clk``. Its residual bias appears where the capture interval,
+1 ms, moves the capture instant by a whole multiple of 8 ns against ``tx_clk``, so that the
+instant stands still and the dither of whole 10 ns steps gives four phases 2 ns apart. The mean
+wait for the catching edge then lies between 3 and 5 ns against the calibrated 4 ns, so the bias
+is at most 1 ns. The run ``model-loop`` measured +1.46 ns at 40 ppm (+5.46 ns with the earlier
+``sys_clk`` latch) and +0.52 ns at 30 ppm.
+
+The sum was recomputed for the ``tx_clk`` latch. The runs named measure the launch error
+itself, not the terms one by one.
 
 Timestamp crossings
 -------------------

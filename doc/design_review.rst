@@ -4,8 +4,11 @@ Design review
 The architecture was reviewed from the requirements and the plan alone, by working concrete cases
 through it and recomputing its budgets. Findings R1 to R9 come from the first review of the
 architecture. Cases S1 to S5 come from a second review of the specification, after the queue,
-reset and launch rules were written. Every finding below was shown with the failing case in its
-row. All are fixed in the architecture or the specification.
+reset and launch rules were written. Cases T1 to T8 come from a third review of the parts added
+later: the capture latch in ``tx_clk``, the timestamps at the pins, the trace unit and the control
+processor. Every finding below was shown with the failing case in its row. R1 to R9 and S1 to S5
+are fixed in the architecture or the specification. T1 to T8 are fixed or left open as each row
+says.
 
 .. list-table::
    :header-rows: 1
@@ -130,6 +133,75 @@ row. All are fixed in the architecture or the specification.
      - An off-grid burst must start at least 22 sample periods after the previous one ends.
        A launch that breaks this is counted in ``GRID_VIOLATIONS``.
      - ``t_grid_gap``
+   * - T1
+     - The capture event toggle reaches ``sys_clk`` b ns after its ``tx_clk`` edge. The distance
+       table holds one value per residue modulo 40 ns between 26 and 66 ns, so for b above 12 ns
+       at phase 1 (above 16 ns at phase 3) the true distance of 68 or 72 ns is read as 28 or
+       32 ns and the capture is 40 ns late. One dither value in four hits phase 1, a mean bias
+       of +10 ns, inside the clock plan's old bound of 20 ns.
+     - medium
+     - The toggle's bound is 10 ns in the clock plan, and the crossing check limits the routed
+       arrival to it.
+     - run ``crossings`` (1.383 ns on the release route)
+   * - T2
+     - The transmit timestamp's 24 to 40 ns term holds only while the SFD toggle arrives less than
+       4 ns after its ``tx_clk`` edge; at 12 ns the mean moves by 12 ns. The receive toggle's
+       routed delay adds directly to ``t2`` (10 ns of delay, inside the old 20 ns bound, moves the
+       offset by 5 ns).
+     - medium
+     - Bounds of 4 ns (transmit) and 2 ns (receive) in the clock plan, checked by the crossing
+       check as limits. Taking ``t3`` with the capture latch's method would remove the transmit
+       condition and is not built.
+     - run ``crossings`` (1.546 ns and 0.943 ns on the release route)
+   * - T3
+     - A START during a running capture lets the rest of a sample burst already on the SDRAM count
+       towards the new capture, so the new capture's first m samples are old ones and its first
+       burst lands at byte 4m. About half of all restarts are hit, m about 128 on average.
+     - medium
+     - A burst already on the SDRAM at a START is masked from then on, neither written nor
+       counted, and the new capture's tag is issued only after the FIFO has been empty for 16
+       cycles, so its first sample is stored at byte 0 (Trace and SDRAM, Start and restart).
+     - ``case_restart_burst`` of the trace unit bench (fails before the fix)
+   * - T4
+     - A START with a changed ``PORT`` is missed about half the time, because the capture tag is 0
+       for one ``sdram_clk`` cycle (10 ns) at a restart and the ``res_clk`` side takes ``PORT`` only
+       while it sees tag 0 through two flops on a 20 ns clock.
+     - medium
+     - The capture tag stays 0 for at least 16 ``sdram_clk`` cycles at every START, so the
+       ``res_clk`` side always sees it and takes ``PORT``.
+     - ``case_restart_port`` (13 of 32 restarts took the old port before the fix, 0 after)
+   * - T5
+     - The two capture tags alternate, so three STARTs within the FIFO's drain time (about
+       3.3 us) let entries of the first capture carry the third capture's tag and be stored as
+       its first samples.
+     - low
+     - The same hold, because a tag is issued only when no entry of the earlier capture is
+       left in the FIFO.
+     - ``case_restart_alias`` (fails before the fix)
+   * - T6
+     - The snapshot of the 1588 clock and the values for ``TOD_SET`` share three registers. A host
+       read of ``TOD_SEC_HI`` between the firmware's writes of a new time and its ``TOD_SET``
+       replaces the staged time with the running one, so a step of +3 s is lost and still
+       reported to the DPLL as a step.
+     - medium
+     - The interface reference states the outcome and that the host reads the 1588 clock with the
+       CPU held. Separate staging registers are not built.
+     - ``doc/interface.rst`` (1588 clock), no test
+   * - T7
+     - The frame-start rotation that should make the five ``tx_clk`` phases of a transmit
+       timestamp equally frequent adds ``i`` modulo 5 to a base phase of 1 or 3 that depends on the
+       ``sys_clk`` parity of the copy, so five frames can give phases 1, 4, 3, 1, 0 and a mean that
+       is not zero.
+     - low
+     - None. The mean error stays within the transmit bound of -4 to +12 ns; taking ``t3`` with the
+       capture latch's method (T2) would make the rotation unnecessary.
+     - ``t_ptp_timestamps`` (mean +3.75 ns over 12 frames)
+   * - T8
+     - The launch-error budget still carried the ``sys_clk`` capture latch (5.8 ns rms, 5 ns bias)
+       and no ``t3`` bias.
+     - low
+     - Recomputed for the ``tx_clk`` latch with the ``t3`` bias, 25.4 ns against 40 ns.
+     - ``doc/budgets.rst`` (Launch error after lock), run ``model-loop``
 
 Three figures of the plan were corrected without a fault: the nearest-branch error is about
 -53 dB at 2 MHz rather than -47 dB and still misses -60 dB, the parser has 1.6 times the line rate

@@ -2,6 +2,7 @@
 """Planted faults: draw fault sites into tests/faults.tsv, then show that the checks catch each."""
 
 import argparse
+from concurrent.futures import ThreadPoolExecutor
 import csv
 import os
 import random
@@ -182,27 +183,39 @@ def run(args):
                 return None
 
     # a failure only counts against an unplanted copy that passes the same check
-    for target in sorted({row["check"] for row in rows}):
+    def baseline(target):
         tree = work / f"baseline-{target}"
         copy_tree(tree)
         log = work / f"baseline-{target}.log"
-        if check(tree, target, log) != 0:
+        return target, log, check(tree, target, log)
+
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(baseline, sorted({row["check"] for row in rows})))
+    for target, log, status in results:
+        if status != 0:
             print(f"baseline: make {target} fails or times out without a fault, log {log}")
             print(f"0 passed, {len(rows)} failed")
             return 1
 
-    caught = missed = equivalent = 0
-    for row in rows:
-        reason = row.get("equivalent") or ""
+    def planted(row):
         tree = work / row["id"]
         copy_tree(tree)
         problem = plant(row, tree)
         if problem:
+            return problem, None
+        return None, check(tree, row["check"], work / f"{row['id']}.log")
+
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(planted, rows))
+
+    caught = missed = equivalent = 0
+    for row, (problem, status) in zip(rows, outcomes):
+        reason = row.get("equivalent") or ""
+        log = work / f"{row['id']}.log"
+        if problem:
             print(f"{row['id']}: cannot plant ({problem})")
             missed += 1
             continue
-        log = work / f"{row['id']}.log"
-        status = check(tree, row["check"], log)
         if status is None:
             missed += 1
             print(f"{row['id']}: make {row['check']} timed out, log {log}")
@@ -234,6 +247,7 @@ def main():
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--work", default=str(ROOT / "build" / "faults"))
     run_parser.add_argument("--timeout", type=int, default=1200)
+    run_parser.add_argument("--jobs", type=int, default=1, help="checks run side by side")
     run_parser.add_argument("--only", nargs="*")
     # for a run on a working tree whose new files are not yet committed
     run_parser.add_argument("--untracked", action="store_true", help="copy untracked files as well")
