@@ -75,8 +75,11 @@ pack: synth
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constr/rpd_top.lpf \
 	  --json $(BUILD)/synth/rpd_top.json --pack-only -l $(BUILD)/synth/pack.log
 
+# a planted-fault check spends most of its time in one simulator thread, so half of JOBS run side by side
+FAULT_JOBS = $(shell echo $$(( $(JOBS) / 2 > 0 ? $(JOBS) / 2 : 1 )))
+
 faults:
-	python3 scripts/plant_faults.py run --work $(abspath $(BUILD))/faults --jobs $(BENCH_JOBS)
+	python3 scripts/plant_faults.py run --work $(abspath $(BUILD))/faults --jobs $(FAULT_JOBS)
 
 # full-size runs, outside CI
 full: accuracy loop model tb-full unit-trace-full coverage netlist-smoke icarus pnr-seeds

@@ -1212,7 +1212,7 @@ realign is the same ``LATENCY_NS`` for both CLKDIVF parities, because the captur
 ``dac_clk`` frame.
 
 The CLKDIVF reset and the ECLKSYNCB stop are driven from ``res_clk`` flops, and their routed
-delays are not bounded (1.2 ns and 1.4 ns on the release route). Their timing against ``eclk``
+delays are not bounded (1.1 to 1.5 ns on the release routes). Their timing against ``eclk``
 only decides at which ``eclk`` edge the divider starts, that is the CLKDIVF parity, and no other
 state depends on it. ``t_dac_loss`` forces each parity in turn and checks that the latency stays
 within the launch budget and that the slot-to-pin delay moves by one ``eclk`` cycle between them.

@@ -5,7 +5,10 @@ RTL and prototyped on an LFE5U-85F-8 in CABGA554. It receives four streams of co
 over Gigabit Ethernet, holds each in a 1 ms pending symbol queue, resamples each port from
 6.25 MS/s in the IEEE 1588 timebase to 25 MS/s in the timebase of the free-running DAC clock, and
 launches every burst at the 1588 time in its tag on eight LVDS pairs. A DPLL steers one ratio for
-all four resamplers so that the two timebases agree.
+all four resamplers so that the two timebases agree. An RV32IM core written for the project runs
+the PTP slave over the RGMII MAC, with timestamps referred to the pins, a trace unit records DPLL
+state and one port's samples into SDR SDRAM, and a USB FIFO bridge carries register access and
+trace readout.
 
 | Path | Contents |
 |---|---|
@@ -24,11 +27,12 @@ all four resamplers so that the two timebases agree.
 
     make test
 
-This is what CI runs (`.ci/run` installs the packages first). It checks that the ROM images match
-their generator, builds and tests the model, cross-compiles the firmware, lints the RTL, checks
-the pin constraints against the pin plan, runs every unit bench and the top-level CI tests
-(capture interval shortened to 1,000 slots), synthesizes the whole design and packs it for the
-device, and shows that each planted fault of `tests/faults.tsv` is caught.
+This is what CI runs (`.ci/run` installs the packages first). It checks that the ROM images and
+the firmware memory image match their generators, builds and tests the model, cross-compiles the
+firmware, lints the RTL against the waivers of `flow/lint_waivers.vlt`, checks the pin
+constraints against the pin plan, runs every unit bench and the top-level CI tests (capture
+interval shortened to 1,000 slots), synthesizes the whole design and packs it for the device,
+and shows that each planted fault of `tests/faults.tsv` is caught.
 
 Full-size runs are outside CI:
 
@@ -40,6 +44,7 @@ Full-size runs are outside CI:
 | `make tb-full` | top-level tests at the design capture interval of 25,000 slots |
 | `make coverage` | line coverage of the RTL by the top-level tests |
 | `make netlist-smoke` | the smoke test on the synthesized netlist |
+| `make unit-trace-full` | the trace unit bench until the 30 MB sample area is full |
 | `make icarus` | four-state run, no unknown control output after reset |
 | `make pnr-seeds` | place and route on the committed seed and three others, side by side |
 | `make model` | the Murphi model of the queue commit and release protocol |
@@ -48,89 +53,106 @@ Full-size runs are outside CI:
 
 ## Status
 
-Figures below come from commit e25a2e0 (design) and the runs named beside them; each run's record under
-`runs/` names the tree it was made on.
+Figures below come from the runs named beside them, and each run's record under `runs/` names
+the tree it was made on. The design has every unit since commit ec132a1. The release route and
+its crossing check were made on commit 422616c and repeat the earlier run on ec132a1; the netlist
+smoke test was made on ec132a1, and the CI set on 422616c.
 
 | Target | Bar | Result | Run |
 |---|---|---|---|
 | resampler accuracy, tones to 2.4 MHz, multitone, noise, -100 to +100 ppm | -60 dB in every case | met, worst -70.5 dB (55 of 55 cases, 61 with ratio sweeps) | `runs/model-accuracy` |
 | nearest of 256 branches without interpolation | shown to miss -60 dB | -52.9 dB at 2 MHz | `runs/model-accuracy` |
-| DPLL lock from a 50 ppm offset after PTP sync | 60 s | met, 1.09 s after PTP lock, 30 s after the first Sync | `runs/model-loop` |
-| launch error after lock | under 40 ns | met in the model loop, worst 22.4 ns, 10.4 ns after relock | `runs/model-loop` |
+| DPLL lock from a 50 ppm offset after PTP sync | 60 s | met in the model loop, 1.09 s after PTP lock, 30 s after the first Sync | `runs/model-loop` |
+| launch error after lock | under 40 ns | met in the model loop, worst 19.8 ns with the `tx_clk` capture latch | `runs/model-loop` |
+| residual capture bias (second-review case S4) | inside the launch budget | +1.46 ns at 40 ppm (was +5.46 ns), +0.52 ns at 30 ppm, model loop; +0.30 ns at the top level at a standing phase of the CI interval | `runs/model-loop`, `runs/tb` |
 | holdover on PTP loss | no ratio step | met, every change within `STEP_LIMIT` | `runs/model-loop` |
 | R1, R2, R3 (one hour), R7 in the model | their bars | met | `runs/model-loop` |
-| launch-to-pin latency at the pins, top level | 4,000 ns within 40 ns, the same after realigns | met, 3,988 to 4,023 ns | `runs/tb` |
-| top-level CI tests | all pass | 19 of 22, three known misses below | `runs/tb` |
-| RTL line coverage by the top-level tests | 90 % | 91.5 % on the tree of about 13:00, not repeated | `runs/tb` |
-| four-state run after reset | no unknown control output | met | `runs/tb` |
-| netlist smoke test | passes | not met | `runs/tb` |
-| resampler out of context | 67 MHz | met, 154 to 167 MHz one port, 104 to 140 MHz four ports | `runs/resampler-ooc` |
-| every clock on the committed seed and one of three others | met, hold too | not shown: seed 2 meets every clock, the committed seed 1 and seeds 3 and 4 had not finished routing; hold is not checked | `runs/pnr-final` |
-| clock crossings bounded in the routed delays | every crossing | 4,150 of 4,152 in bound on seed 2, 2 clock controls without a bound | `runs/pnr-final`, `runs/crossings` |
+| launch-to-pin latency at the pins, top level | 4,000 ns within 40 ns, the same after realigns | met, 3,995.6 to 4,008.1 ns in the CI set | `runs/tb` |
+| top-level CI tests | all pass | 25 of 26, `t_ptp_lock` a known miss below | `runs/tb` |
+| PTP exchange through the CPU at the top level | Sync, Follow_Up, Delay_Req, Delay_Resp | met, 11 of 11 exchanges; PTP and DPLL lock not reached in simulation | `runs/tb` |
+| timestamps at the RGMII pins, top level | inside the specification's bounds | met, receive -9.0 ns and transmit +3.75 ns mean, 12 of 12 each | `runs/tb` |
+| trace capture at 25 MS/s | 100 MB/s for 0.3 s, no record lost, 70 % efficiency | met in the unit bench, 315.2 ms, 7,864,320 samples in order, 97.6 % | `tests/unit/trace` (`make unit-trace-full`) |
+| RTL line coverage by the top-level tests | 90 % | met, 90.9 % (3,139 of 3,455 lines, partly covered lines counted as misses) with every unit | `runs/tb` |
+| four-state run after reset | no unknown control output | met on commit d8f532e | `runs/tb` |
+| netlist smoke test | passes | met on the design with every unit, `t_smoke` passes and 0 of 4,280,892 pin samples differ from the RTL | `runs/netlist` |
+| units out of context, a third above their clocks | resampler 67, CPU 67, MAC 167 and 67, trace 133 MHz | met: resampler 125 to 127, CPU 68.9 to 72.6, MAC `tx_clk` 195 and `sys_clk` 146, trace `sdram_clk` 138 to 145 MHz | `runs/resampler-ooc`, `rtl/cpu`, `rtl/mac/README.md`, `rtl/trace/README.md` |
+| every clock on the committed seed and one of three others | met, hold too | met on 422616c: seeds 1 and 3 meet every clock with hold clean (seed 1 `sys_clk` 55.4, `res_clk` 79.4, `sdram_clk` 105.7 MHz); seed 2 misses `sys_clk` at 49.99 and seed 4 `sdram_clk` at 96.9 MHz. On ec132a1 all four seeds met | `runs/pnr-release` |
+| clock crossings bounded in the routed delays | every crossing | 4,862 of 4,864 in bound on seed 1, none failing, timestamp and capture toggles within their tighter limits; the CLKDIVF reset and ECLKSYNCB stop have no bound, and the specification shows why their timing cannot matter (`t_dac_loss` forces both parities) | `runs/crossings` |
 | queue commit and release protocol | no violation | met, 781,768 states | `make model`, `doc/specification.rst` |
-| planted faults | every fault caught | 3 of 3 | `runs/faults` |
+| planted faults | every fault caught | F01 to F16: 13 caught, F07, F08 and F13 equivalent and listed | `runs/faults` |
+| lint | every warning fixed or waived with its reason | met, 0 warnings outside `flow/lint_waivers.vlt` | `make lint` |
 
 ## Known issues
 
 Missed targets, failing tests, unbuilt parts and weaknesses, each with its reason.
 
-1. **Not built: the RISC-V core.** The PTP slave firmware exists, runs in the loop model and
-   cross-compiles for rv32im, but no core runs it. Until it exists, PTP lock, loss and 1588
-   steps are driven through the `CONTROL` and 1588 clock registers by the testbench, as the
-   firmware will drive them. The firmware also lacks its frame driver (`hal_frame_receive`,
-   `hal_frame_send`), because there is no transmit path.
-2. **Not built: the RGMII transmit MAC.** Its pins are held idle, so no PTP frame can be sent and
-   `t_reset_tx` stays a known miss.
-3. **Not built: the trace unit and SDRAM controller.** The SDRAM pins are held idle, the trace
-   commands of the USB bridge answer "not available", and `t_reset_sdram` stays a known miss.
-4. **`t_reset_usb` fails.** The USB bridge is built and its own bench resets each side in
-   mid-command, but the top-level testbench has no USB host at the pins. In simulation the
-   register bus is reached through the `bfm_*` ports under `RPD_REGBUS_BFM`, which take the
-   CPU's master port.
-5. **The netlist smoke test fails.** The synthesized netlist never acknowledges a register
-   access (its first read of `ID` returns nothing at 10.2 us where the RTL returns 0x52504431).
-   Its capture interval now matches the RTL's, which removes one cause of differing samples, but
-   the bus fault remains and its cause was not found. The clock, DDR and
-   delay wrappers are black boxes in that simulation, because yosys has no models for them.
-6. **Hold is not checked.** nextpnr-ecp5 reports no hold analysis, so the release requirement of
-   hold on every clock cannot be shown with the tools here.
-7. **I/O budgets are drafts.** `doc/budgets.rst` gives every external interface's budget with its
-   assumed figures marked, but none uses routed pin delays yet. The USB budget (R4) and the PLL C
-   phase offset need the routed pin-to-PLL delay, which could not be read (`USB_CLOCK_ADVANCE` is
-   0).
-8. **Residual capture bias (second-review case S4) is open.** The capture is latched in
-   `sys_clk` and dithered in whole `dac_clk` cycles, which gives two latch phases. At DAC offsets
-   near multiples of 10 ppm from the oscillator a bias of up to about 5 ns remains (+5.47 ns at
-   40 ppm in `runs/model-loop`), inside the 40 ns launch budget. Latching in `tx_clk` would cut it
-   to about 1 ns and is not built.
-9. **Two crossing paths have no bound.** The CLKDIVF reset and the ECLKSYNCB stop, both from
-   `res_clk`, are reported with their routed delays (0.82 ns and 0.53 ns) but not checked,
-   because the realign relies on the DPLL's capture at the `dac_clk` frame rather than on a
-   deterministic CLKDIVF start.
+1. **PTP and DPLL lock are not reached at the top level.** `t_ptp_exchange` runs the whole
+   message exchange through the CPU and its firmware, but the servo measures frequency for 4 s
+   and then needs 12 samples of 8 exchanges, about 18 s of simulated time, and the top-level
+   simulation runs at about 70 us of simulated time per second. `t_ptp_lock` stays a listed miss.
+   DPLL lock and the change from recover to track are checked by the DPLL unit bench, its replay
+   against the model and the model loop only.
+2. **Timestamp conditions rest on routed delays.** The transmit timestamp holds its -4 to +12 ns
+   bound only while the SFD toggle reaches `sys_clk` within 4 ns of its `tx_clk` edge, the receive
+   timestamp takes the toggle's routed delay as error, and the capture latch needs its event
+   toggle within 10 ns and its parity sample between 0.5 and 3.5 ns. The crossing check limits the
+   arrivals on the release route (0.9 to 1.6 ns), but nextpnr models no skew between the clock
+   trees of two PLL outputs, and the 0.5 ns minimum is not checked. Taking the transmit timestamp
+   with the capture latch's method would remove its condition and is not built.
+3. **Hold is checked only inside each clock.** nextpnr-ecp5's hold analysis runs for flip-flop
+   paths within a clock and fired on a constructed case, but it reports nothing for crossings,
+   EBR, multiplier and I/O cell paths, and it applies the delay of a fabric-derived clock with
+   the wrong sign, which this design does not use (`runs/hold`).
+4. **I/O budgets have no routed delays.** `doc/budgets.rst` gives every external interface's
+   budget with its assumed figures marked, but none has been recomputed from the release route.
+   The USB budget and the PLL C phase offset need the routed pin-to-PLL delay
+   (`USB_CLOCK_ADVANCE` is 0), and the SDRAM read hold margin is 0.7 ns on assumed figures.
+5. **The 1588 clock registers are shared by both bus masters.** A host read of `TOD_SEC_HI`
+   between the firmware's writes of a new time and its `TOD_SET` replaces the staged time, and
+   two masters' snapshots can be paired. The interface reference tells the host to read the clock
+   with the CPU held; separate staging registers are not built (review case T6).
+6. **Trace unit out of context.** The trace unit reaches 132.5, 138.3 and 140.1 MHz for
+   `sdram_clk` on seeds 1 to 3 against the 133 MHz that a third above 100 MHz asks, limited by the
+   formation of the readout burst length. The full device meets `sdram_clk` at 104 to 113 MHz.
+7. **Two of four release seeds miss a clock.** On commit 422616c seed 2 misses `sys_clk` at
+   49.99 MHz and seed 4 misses `sdram_clk` at 96.88 MHz, while the committed seed and seed 3 meet
+   every clock (the criterion needs one of the three others). The limits are broadcast nets across
+   the die: the register bus's address to every window, and the trace unit's synchronized readout
+   reset. Elsewhere `sys_clk` is limited by the CPU's path from its instruction register to the
+   memory address (11 to 16 % margin). A register stage per destination on the broadcasts, and on
+   the memory address, would widen the margins and was not made.
+8. **Full-length top-level runs are partial.** At the design capture interval of 25,000 slots only
+   t_smoke, t_holdover and t_dac_loss were run, before the CPU, MAC and trace units. The trace
+   unit's full-length run (0.315 s until the sample area is full) was made in its unit bench;
+   `t_trace_full` at the top level was stopped at 81 ms of 334 ms. The residual capture bias at
+   40 ppm was measured in the model loop, not at the top level.
+9. **Coverage is thin in places.** The CI set covers 90.9 % of the RTL's lines, but
+    `mdio_master.sv` only 36.6 % (no top-level test uses MDIO), `rpd_cpu.sv` 54.8 % (the host
+    memory window) and `queue_crossing.sv` 77.5 %. The coverage run was made on the working tree
+    of 19:15 UTC with a partial change to `trace_scheduler.sv`, under which `t_trace_capture`
+    failed as well; it was not repeated on the final tree.
 10. **Size against the estimates.** LUT and EBR counts are estimates and were neither padded nor
-    cut. The fabric interpolators take about 3,800 LUTs per port against 1,000 to 1,500, one
-    queue and scheduler 2,807 LUTs and 15 EBR against 1,800 and 14 (the descriptor ring takes two
-    EBR so that a descriptor is read within one slot), and the 1588 clock with the DPLL about
+    cut. The design takes 47,381 LUTs against about 52,000 with the fabric interpolators, 126 EBR
+    against 146 (the trace unit uses 2 against 12) and 93 multipliers against 100. The CPU takes
+    2,921 LUTs against 2,500, the two sides of the MAC about 3,160 against 2,500, a queue and
+    scheduler 2,807 LUTs and 15 EBR against 1,800 and 14, and the 1588 clock with the DPLL about
     4,700 LUTs and one multiplier against 3,000 and eight.
-11. **Top-level coverage of the DPLL.** The CI set never reaches DPLL lock or the change from
-    recover to track. Those are checked by the DPLL unit bench, its replay against the model and
-    the model loop only. The PTP receive buffer's contents are not checked at top level.
-12. **Full-length top-level runs are partial.** At the design capture interval of 25,000 slots
-    only t_smoke, t_holdover and t_dac_loss were run (all pass).
-13. **Unexplained offsets.** The model loop's 1588 clock stands 4.6 ns behind the grandmaster on
-    average without drift, and the measured launch-to-pin latency sits about 10 ns from the
-    calibrated value in some runs. Both are inside the budget and not isolated.
-14. **The DAC clock monitor's rate window is quantized.** It accepts 0.901 to 1.103 of the nominal
+11. **Unexplained offsets.** The model loop's 1588 clock stands 4.6 ns behind the grandmaster on
+    average without drift. It is inside the budget and not isolated.
+12. **The DAC clock monitor's rate window is quantized.** It accepts 0.901 to 1.103 of the nominal
     rate for certain and declares a loss for certain beyond 0.895 and 1.113, so a clock between
     10.0 % and 10.3 % fast may not be declared lost. Loss of the clock is detected within 1.1 us.
-15. **The Murphi queue model is cut down.** It runs with two descriptors (three take 313 s, past
+13. **The Murphi queue model is cut down.** It runs with two descriptors (three take 313 s, past
     the five-minute limit) and leaves out data values, parity, the launch-time rules and the
     head buffer.
-16. **The release place and route is not shown.** With every built unit the design routes on
-    seed 2 with the static placer and router1 and meets every clock (`res_clk` 87.3 MHz against
-    50.01, `sys_clk` 79.9 against 50), but the committed seed had not finished routing when the
-    record was written. The static placer packs the design next to the DAC bank and places
-    multipliers far from their ports, which congests the routing. Three attempts are recorded in
-    `runs/pnr-final`: a lower placement density with the heap placer (no effect), router1 instead
-    of router2 (seed 2 routes), and a floorplan that gives each port its own band of columns
-    (`flow/floorplan.py`), which neither placer legalised within 25 minutes.
+14. **Transmit timestamp phases are not exactly balanced.** The frame-start rotation adds a count
+    to a base phase that depends on the `sys_clk` parity of the buffer copy, so the five phases are
+    not equally frequent over any five frames (review case T7). The mean stays inside the bound.
+15. **Register-slave handshake repeated.** Every unit repeats the same register-slave handshake,
+    which one shared module could serve.
+16. **Top-level checks not seen to fail.** The `t_reset_usb` prefix and marker checks, the
+    `t_reset_sdram` checks, and the PTP buffer-contents, sequence and port-identity checks of the
+    top level were not shown failing on a bad input; the matching unit-level checks were.
+17. **Not built: the per-port sub-sample delay trim.** The later change of the requirements, a
+    delay trim on each port's phase accumulator closed again on the same pins and clocks, has not
+    been started.

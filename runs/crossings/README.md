@@ -133,9 +133,10 @@ The worst path of a pair moves by several nanoseconds between runs, mostly on th
 `flow/crossings.py reload` on seed 1 of `runs/pnr-release` (netlist of commit ec132a1, routed on
 the committed seed) found 4,864 crossing paths: 4,862 within their bounds, none failing or
 unclassified, and the two clock controls without a bound (the CLKDIVF reset, 1.236 ns, and the
-ECLKSYNCB stop, 1.382 ns, both from `res_clk`). `summary.md` is the table that the script wrote
-for this run. Before the rules below were added, the same run left 588 paths open, all of them
-held values of the capture latch and the trace unit.
+ECLKSYNCB stop, 1.382 ns, both from `res_clk`). Before the rules below were added, the same run
+left 588 paths open, all of them held values of the capture latch and the trace unit. The same
+check on seed 1 of the run on commit 422616c gave the same counts, 4,862 of 4,864 in bound and
+the two clock controls open; `summary.md` is the table that the script wrote for that run.
 
 The rules gained two things for the new units:
 
@@ -146,12 +147,12 @@ The rules gained two things for the new units:
   is the path delay plus the source clock network delay less the destination clock network delay
   as the router gives them, because the routed delay of these toggles enters the time they give.
 
-| Path | Limit (ns) | Arrival (ns) | Reason |
-|---|---|---|---|
-| `u_dpll.u_capture.event_toggle` to `event_sync[0]` | 10 | 1.383 | distance table of the capture latch (Capture) |
-| `u_dpll.u_capture.sys_parity` to `parity_sync[0]` | 3.5 | 0.914 | upper end of the 0.5 to 3.5 ns arrival window |
-| SFD and frame-end toggles of `rgmii_tx` into `mac_tx` | 4 | 1.546, 1.280 | transmit timestamp term of 24 to 40 ns |
-| `sfd_toggle` to `u_parser.sfd_sync[0]` | 2 | 0.943 | the receive budget's allowance |
+| Path | Limit (ns) | Arrival, ec132a1 (ns) | Arrival, 422616c (ns) | Reason |
+|---|---|---|---|---|
+| `u_dpll.u_capture.event_toggle` to `event_sync[0]` | 10 | 1.383 | 1.262 | distance table of the capture latch (Capture) |
+| `u_dpll.u_capture.sys_parity` to `parity_sync[0]` | 3.5 | 0.914 | 1.166 | upper end of the 0.5 to 3.5 ns arrival window |
+| SFD and frame-end toggles of `rgmii_tx` into `mac_tx` | 4 | 1.546, 1.280 | 1.479, 1.543 | transmit timestamp term of 24 to 40 ns |
+| `sfd_toggle` to `u_parser.sfd_sync[0]` | 2 | 0.943 | 0.941 | the receive budget's allowance |
 
 The limit rule was seen to fail once: with the receive limit set to 0.5 ns, `analyze` on the
 same graph and SDF reported 1 fail and exited with status 1. The clock network delays that the

@@ -1,20 +1,50 @@
 # Full device with every unit
 
-This run places and routes the design with every unit built: the CPU with its memory, the
+These runs place and route the design with every unit built: the CPU with its memory, the
 transmit MAC, the trace unit with its SDRAM controller, and the USB bridge in place of the
-register BFM. It is the release criterion's run: `make pnr-seeds`, which synthesizes the design
-and runs `flow/pnr.sh` (static placer, `flow/floorplan.py` as pre-place hook, router2 on one
-thread) on the committed seed 1 and on seeds 2, 3 and 4 side by side.
+register BFM. They are the release criterion's runs: `make pnr-seeds`, which synthesizes the
+design and runs `flow/pnr.sh` (static placer, `flow/floorplan.py` as pre-place hook, router2 on
+one thread) on the committed seed 1 and on seeds 2, 3 and 4 side by side. Tools were Yosys 0.69
+with `read_slang`, nextpnr-ecp5 0.11.1 and ecppack. Every run used `--85k --package CABGA554
+--speed 8 --lpf constr/rpd_top.lpf` and none used an allow-fail or allow-unconstrained option.
 
-The netlist was synthesized by `make synth` from the RTL of commit ec132a1 (JSON sha256
-9c4e1804604ccfca...), the same netlist as the working-tree run at the end of `runs/pnr-route`.
-Commit d8f532e later rewrote three RTL files (`usb_port.sv`, `trace_fifo.sv`, `sdram_ctrl.sv`)
-in constructs that Icarus elaborates, without changing behaviour; the design was not routed
-again after it. Tools were Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1 and ecppack.
-Every run used `--85k --package CABGA554 --speed 8 --lpf constr/rpd_top.lpf` and none used an
-allow-fail or allow-unconstrained option.
+## Result on commit 422616c
 
-## Result
+The netlist was synthesized by `make synth` from the RTL of commit 422616c (JSON sha256
+3ff0a60e0ea164ec...), which holds the trace unit's restart fix of d84bcea and the Icarus rewrite
+of d8f532e on top of the first run's RTL below.
+
+    2 of 4 runs meet every clock, hold included
+
+| Seed | Slices | Router2 iterations | Router2 time (s) | Run time (s) | `res_clk` | `sys_clk` | `dac_clk` | `tx_clk` | `sdram_clk` | `usb_clk` | `rx_clk` | `dac_ref_clk` | Hold | Result |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1, committed | 29,295 (70.1 %) | 76 | 270 | 1,192 | 79.39 | 55.39 | 143.91 | 128.52 | 105.72 | 80.13 | 182.68 | 707.21 | 0 violations | pass |
+| 2 | not written | 63 | 269 | 1,101 | 81.85 | **49.99** | 185.19 | 150.56 | 104.06 | 80.03 | 161.68 | 711.24 | 0 violations | fail |
+| 3 | 29,260 (70.0 %) | 65 | 244 | 1,212 | 67.84 | 56.60 | 191.24 | 132.96 | 104.35 | 77.20 | 169.06 | 618.81 | 0 violations | pass |
+| 4 | not written | 71 | 272 | 1,105 | 75.90 | 51.26 | 213.77 | 159.11 | **96.88** | 105.85 | 165.84 | 700.28 | 0 violations | fail |
+
+The committed seed and seed 3 meet every clock with hold clean, so the release criterion (the
+committed seed and one of three others, all four reported) is met. Seed 2 misses `sys_clk` by
+0.01 MHz and seed 4 misses `sdram_clk` by 3.1 MHz; nextpnr stops with an error on both, so they
+wrote no routed design, slice count or bitstream. Both limits are broadcast nets across the die:
+
+    seed 2, sys_clk:   Source u_regbus.slave_addr_TRELLIS_FF_Q.Q
+                       Net slave_addr[2] (100,45) -> (41,47)
+                       1.24 ns logic, 18.76 ns routing
+    seed 4, sdram_clk: Source u_trace.u_readout_reset.rst_TRELLIS_FF_Q.Q
+                       2.21 ns logic, 8.11 ns routing
+
+The register bus's address, data and request go from one flop to every unit's window, and the
+trace unit's synchronized reset is read as a term in its readout logic. A register stage per
+destination on these broadcasts, as on the `res_clk` ones named in `runs/pnr-route`, is the fix;
+it was not made in this set. Run times run from the end of synthesis (4.7 minutes) to the end of
+each nextpnr process, with a CI rehearsal running on the same machine. Every bitstream of a
+passing seed packed (1,332,582 bytes on seed 1, not committed).
+
+## First run, commit ec132a1
+
+The netlist was synthesized from the RTL of commit ec132a1 (JSON sha256 9c4e1804604ccfca...),
+the same netlist as the working-tree run at the end of `runs/pnr-route`.
 
     4 of 4 runs meet every clock, hold included
 
@@ -51,7 +81,8 @@ working-tree run of this netlist on seed 2 was stopped at iteration 183 in that 
 
 ## Margins
 
-`sys_clk` has the least margin, 8 to 16 % over the four seeds. Its worst path on seed 1 runs
+`sys_clk` has the least margin: 8 to 16 % over the four seeds of the first run, and 11 and 13 %
+on the two passing seeds of the run on 422616c. Its worst path on seed 1 of the first run runs
 from the CPU's instruction register through the branch compare and the next-address multiplexer
 to the address pins of the CPU memory, across the die:
 
@@ -64,7 +95,7 @@ A register on the memory address, at the cost of one cycle per instruction, woul
 `res_clk` keeps 42 to 61 % and is limited by the broadcast of the timebase controls to the four
 schedulers, as in `runs/pnr-route`.
 
-`placement.png` shows seed 1, drawn by `scripts/placement_png.py`, in the colours of the earlier
+`placement.png` shows seed 1 of the run on 422616c, drawn by `scripts/placement_png.py`, in the colours of the earlier
 records (resamplers 0 to 3 red, orange, magenta and dark red, queues blue, schedulers green,
 DPLL violet, 1588 clock light blue, timebase teal, DAC transmitter yellow, MAC and parser brown,
 transmit MAC tan, CPU white, trace unit and SDRAM controller light green, USB bridge pink, the

@@ -4,7 +4,55 @@ The top-level testbench (`tb/`) compares every port's samples at the LVDS pins a
 message with the bit-exact model. The CI set runs at a capture interval of 1,000 slots, the
 full-length set at the design's 25,000.
 
-## CI set
+## CI set with every unit
+
+Run by `make test JOBS=12` in a fresh clone of commit 422616c with an empty HOME, as CI runs it
+(12 tests in parallel, 12 minutes of the 25-minute `make test` for the build and the tests). The
+register bus is reached through the USB host model at the bridge pins, the CPU runs its firmware
+unless a test holds it, and the SDRAM model answers the trace unit. An earlier run on commit
+ec132a1 gave the same results except that `t_reset_sys` failed, which the last paragraph of this
+section explains.
+
+| Test | Result | Note |
+|---|---|---|
+| t_smoke, t_frames, t_reset_rx | pass | |
+| t_reset_sys | pass | board reset placed in the last bit time of a sample |
+| t_reset_res_soft, t_reset_res_pllb | pass | |
+| t_reset_tx | pass | `tx_clk` reset inside a frame: frame cut, counters, rejected starts, next frame and its timestamp |
+| t_reset_sdram | pass | `sdram_clk` reset during a capture: re-initialization, capture ends as interrupted, ring restarts |
+| t_reset_usb | pass | `usb_clk` reset by `SOFT_RESET` inside a command batch and by a PLL C unlock inside a command |
+| t_dac_loss | pass | both CLKDIVF parities |
+| t_r1_boot_step, t_r1_holdover_step, t_r2_loss_in_holdover, t_r5_full_lead, t_r6_pointer_race | pass | |
+| t_holdover, t_ppm, t_pllb_glitch, t_early_burst, t_holdover_drift, t_grid_gap, t_registers | pass | |
+| t_trace_capture | pass | 600 us capture of port 2, record ring read through the bridge while it runs, 96.8 % SDRAM efficiency |
+| t_ptp_timestamps | pass | 12 receive timestamps within -15 to +5 ns (mean -9.0 ns), 12 transmit within -4 to +12 ns (mean +3.75 ns) of the grandmaster's pin times |
+| t_ptp_exchange | pass | 11 of 11 Sync and Follow_Up answered by the firmware with Delay_Req, each at most 153.8 us after the Follow_Up |
+| t_ptp_lock | known miss | PTP lock needs about 18 s of simulated time (4 s frequency window, 12 samples of 8 exchanges), far beyond a CI run |
+
+    25 passed, 1 failed
+
+`t_ptp_lock` is the one failure, listed in `tests/cases/known_misses.list`, and the runner
+accepts it as such. The launch-to-pin latency lay between 3,995.6 and 4,008.1 ns against 4,000 ns and the 40 ns
+limit. t_r1_boot_step also records one launch at 996.8 ns during its 3 us step of the 1588 clock,
+while its latency check is off. The capture latch's quantization bias, measured by the testbench
+at every capture as the mean wait per dither value less 4 ns, was -0.165 ns in t_smoke at the
+CI's 25 ppm and +0.30 ns with the DAC clock at the oscillator's frequency, where the latch phase
+stands still at the CI interval. At the design interval 40 ppm is such a standing phase, which was
+not run at the top level.
+
+On ec132a1 `t_reset_sys` failed with "0 slots of the model match the first 8 non-zero pin
+samples" 1 us after the relaunch. The forwarded DAC clock trails its data by 1.25 ns, so a
+sample sent just before the board reset completed at the card after the scoreboard had cleared
+its state, and the alignment then looked for a slot of the model for it. The design sent zeros
+from the reset on, which a trace of every resampler output and pin sample showed. The scoreboard
+now ignores samples that started before the latest `res_clk` reset, and the test places its reset
+in the last bit time of a sample, where it failed on the unchanged scoreboard with the trees of
+a5f2aba and e012fd5 as well.
+
+The four-state run (`make icarus`) passes on commit d8f532e: no unknown value on any output or
+bidirectional pin in 2,499 `osc_clk` cycles after reset.
+
+## Earlier CI set, before the CPU, MAC and trace units
 
 Run by `make test` on commit e25a2e0 (with only documentation uncommitted), 6 tests in
 parallel, about 3 minutes of wall time.
@@ -52,17 +100,20 @@ end instead of as they were read.
 
 ## Other runs
 
-These were run on the working tree of about 13:00, before the commits above, and were not
-repeated on the committed tree.
+Each row names its tree. The rows of the tree before the CPU, MAC and trace units were run on
+the working tree of an earlier session and not repeated.
 
 | Run | Result |
 |---|---|
-| line coverage, CI set (`make coverage`) | 91.5 % of RTL lines (1,734 of 1,896), partly covered lines counted as misses; lowest `rpd_iddr.sv` 53 %, `regbus.sv` 83 %, `rx_bridge.sv` 85 %, `dac_monitor.sv` 86 % |
+| line coverage, CI set (`make coverage`), working tree of commit d8f532e with a partial trace restart change | 90.9 % of RTL lines (3,139 of 3,455); lowest `mdio_master.sv` 36.6 %, `rpd_iddr.sv` 53.3 %, `rpd_cpu.sv` 54.8 % |
+| line coverage, CI set, tree before the CPU, MAC and trace units | 91.5 % of RTL lines (1,734 of 1,896), partly covered lines counted as misses; lowest `rpd_iddr.sv` 53 %, `regbus.sv` 83 %, `rx_bridge.sv` 85 %, `dac_monitor.sv` 86 % |
 | full length, 25,000 slots | t_smoke (707 s), t_holdover (1,108 s) and t_dac_loss (2,587 s) pass; the other tests were not run at full length |
-| Icarus four-state run (`make icarus`) | no X or Z on any top-level output 2,499 `osc_clk` cycles after reset; `+plant_x` makes it fail |
-| netlist smoke test (`make netlist-smoke`) | fails: the synthesized netlist never acknowledges a register access, and 250,469 of 1,386,351 compared samples differ; the cause was not found |
+| Icarus four-state run (`make icarus`), tree before the CPU, MAC and trace units | no X or Z on any top-level output 2,499 `osc_clk` cycles after reset; `+plant_x` makes it fail |
+| Icarus four-state run, commit d8f532e | passes, every output and bidirectional pin |
+| netlist smoke test (`make netlist-smoke`), tree before the CPU, MAC and trace units | failed: the synthesized netlist never acknowledged a register access |
+| netlist smoke test, commit ec132a1 | passes, 0 of 4,280,892 netlist pin samples differ (`runs/netlist`) |
 
 Every check of the testbench was seen to fail once through `+tb_fault=` (pin bit, timebase,
-DPLL message, lost frame, latency, counter, capture and register). The DPLL lock and the change
-from recover to track are never reached at top level in the CI set, and the PTP receive buffer's
-contents are not checked.
+DPLL message, lost frame, latency, counter, capture and register), and the USB host's checks
+through `+usb_fault=`. The DPLL lock and the change from recover to track are never reached at
+top level in the CI set. The PTP receive buffer's contents are checked by `t_ptp_timestamps`.
