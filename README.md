@@ -75,7 +75,7 @@ smoke test was made on ec132a1, and the CI set on 422616c.
 | RTL line coverage by the top-level tests | 90 % | met, 90.9 % (3,139 of 3,455 lines, partly covered lines counted as misses) with every unit | `runs/tb` |
 | four-state run after reset | no unknown control output | met on commit d8f532e | `runs/tb` |
 | netlist smoke test | passes | met on the design with every unit, `t_smoke` passes and 0 of 4,280,892 pin samples differ from the RTL | `runs/netlist` |
-| units out of context, a third above their clocks | resampler 67, CPU 67, MAC 167 and 67, trace 133 MHz | met: resampler 125 to 127, CPU 68.9 to 72.6, MAC `tx_clk` 195 and `sys_clk` 146, trace `sdram_clk` 138 to 145 MHz | `runs/resampler-ooc`, `rtl/cpu`, `rtl/mac/README.md`, `rtl/trace/README.md` |
+| units out of context, a third above their clocks | resampler 67, CPU 67, MAC 167 and 67, trace 133 MHz | met except one trace seed: resampler 125 to 127, CPU 68.9 to 72.6, MAC `tx_clk` 195 and `sys_clk` 146, trace `sdram_clk` 132.5, 138.3 and 140.1 MHz on seeds 1 to 3 | `runs/resampler-ooc`, `rtl/cpu`, `rtl/mac/README.md`, `rtl/trace/README.md` |
 | every clock on the committed seed and one of three others | met, hold too | met on 422616c: seeds 1 and 3 meet every clock with hold clean (seed 1 `sys_clk` 55.4, `res_clk` 79.4, `sdram_clk` 105.7 MHz); seed 2 misses `sys_clk` at 49.99 and seed 4 `sdram_clk` at 96.9 MHz. On ec132a1 all four seeds met | `runs/pnr-release` |
 | clock crossings bounded in the routed delays | every crossing | 4,862 of 4,864 in bound on seed 1, none failing, timestamp and capture toggles within their tighter limits; the CLKDIVF reset and ECLKSYNCB stop have no bound, and the specification shows why their timing cannot matter (`t_dac_loss` forces both parities) | `runs/crossings` |
 | queue commit and release protocol | no violation | met, 781,768 states | `make model`, `doc/specification.rst` |
