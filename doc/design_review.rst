@@ -142,7 +142,7 @@ says.
      - medium
      - The toggle's bound is 10 ns in the clock plan, and the crossing check limits the routed
        arrival to it.
-     - run ``crossings`` (1.383 ns on the release route)
+     - run ``crossings`` (1.26 and 1.38 ns on the two release routes)
    * - T2
      - The transmit timestamp's 24 to 40 ns term holds only while the SFD toggle arrives less than
        4 ns after its ``tx_clk`` edge; at 12 ns the mean moves by 12 ns. The receive toggle's
@@ -152,7 +152,7 @@ says.
      - Bounds of 4 ns (transmit) and 2 ns (receive) in the clock plan, checked by the crossing
        check as limits. Taking ``t3`` with the capture latch's method would remove the transmit
        condition and is not built.
-     - run ``crossings`` (1.546 ns and 0.943 ns on the release route)
+     - run ``crossings`` (at most 1.55 ns and 0.94 ns on the release routes)
    * - T3
      - A START during a running capture lets the rest of a sample burst already on the SDRAM count
        towards the new capture, so the new capture's first m samples are old ones and its first
