@@ -72,7 +72,7 @@ smoke test was made on ec132a1, and the CI set on 422616c.
 | PTP exchange through the CPU at the top level | Sync, Follow_Up, Delay_Req, Delay_Resp | met, 11 of 11 exchanges; PTP and DPLL lock not reached in simulation | `runs/tb` |
 | timestamps at the RGMII pins, top level | inside the specification's bounds | met, receive -9.0 ns and transmit +3.75 ns mean, 12 of 12 each | `runs/tb` |
 | trace capture at 25 MS/s | 100 MB/s for 0.3 s, no record lost, 70 % efficiency | met in the unit bench, 315.2 ms, 7,864,320 samples in order, 97.6 % | `tests/unit/trace` (`make unit-trace-full`) |
-| RTL line coverage by the top-level tests | 90 % | met, 90.9 % (3,139 of 3,455 lines, partly covered lines counted as misses) with every unit | `runs/tb` |
+| RTL line coverage by the top-level tests | 90 % | met, 90.9 % (3,139 of 3,455 lines, partly covered lines counted as misses) on the RTL of da41be4 | `runs/tb` |
 | four-state run after reset | no unknown control output | met on commit d8f532e | `runs/tb` |
 | netlist smoke test | passes | met on the design with every unit, `t_smoke` passes and 0 of 4,280,892 pin samples differ from the RTL | `runs/netlist` |
 | units out of context, a third above their clocks | resampler 67, CPU 67, MAC 167 and 67, trace 133 MHz | met except one trace seed: resampler 125 to 127, CPU 68.9 to 72.6, MAC `tx_clk` 195 and `sys_clk` 146, trace `sdram_clk` 132.5, 138.3 and 140.1 MHz on seeds 1 to 3 | `runs/resampler-ooc`, `rtl/cpu`, `rtl/mac/README.md`, `rtl/trace/README.md` |
@@ -127,10 +127,8 @@ Missed targets, failing tests, unbuilt parts and weaknesses, each with its reaso
    `t_trace_full` at the top level was stopped at 81 ms of 334 ms. The residual capture bias at
    40 ppm was measured in the model loop, not at the top level.
 9. **Coverage is thin in places.** The CI set covers 90.9 % of the RTL's lines, but
-    `mdio_master.sv` only 36.6 % (no top-level test uses MDIO), `rpd_cpu.sv` 54.8 % (the host
-    memory window) and `queue_crossing.sv` 77.5 %. The coverage run was made on the working tree
-    of 19:15 UTC with a partial change to `trace_scheduler.sv`, under which `t_trace_capture`
-    failed as well; it was not repeated on the final tree.
+   `mdio_master.sv` only 36.6 % (no top-level test uses MDIO), `rpd_cpu.sv` 54.8 % (the host
+   memory window) and `queue_crossing.sv` 77.5 %.
 10. **Size against the estimates.** LUT and EBR counts are estimates and were neither padded nor
     cut. The design takes 47,381 LUTs against about 52,000 with the fabric interpolators, 126 EBR
     against 146 (the trace unit uses 2 against 12) and 93 multipliers against 100. The CPU takes

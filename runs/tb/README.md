@@ -105,7 +105,7 @@ the working tree of an earlier session and not repeated.
 
 | Run | Result |
 |---|---|
-| line coverage, CI set (`make coverage`), working tree of commit d8f532e with a partial trace restart change | 90.9 % of RTL lines (3,139 of 3,455); lowest `mdio_master.sv` 36.6 %, `rpd_iddr.sv` 53.3 %, `rpd_cpu.sv` 54.8 % |
+| line coverage, CI set (`make coverage`), RTL of commit da41be4 (the working tree also held edits of the PTP lock test and the firmware headers) | 90.9 % of RTL lines (3,139 of 3,455), 25 of 26 tests passing with `t_ptp_lock` failing as listed; lowest `mdio_master.sv` 36.6 %, `rpd_iddr.sv` 53.3 %, `rpd_cpu.sv` 54.8 %; the same figures on the working tree of d8f532e, where `t_trace_capture` also failed |
 | line coverage, CI set, tree before the CPU, MAC and trace units | 91.5 % of RTL lines (1,734 of 1,896), partly covered lines counted as misses; lowest `rpd_iddr.sv` 53 %, `regbus.sv` 83 %, `rx_bridge.sv` 85 %, `dac_monitor.sv` 86 % |
 | full length, 25,000 slots | t_smoke (707 s), t_holdover (1,108 s) and t_dac_loss (2,587 s) pass; the other tests were not run at full length |
 | Icarus four-state run (`make icarus`), tree before the CPU, MAC and trace units | no X or Z on any top-level output 2,499 `osc_clk` cycles after reset; `+plant_x` makes it fail |
