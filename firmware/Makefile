@@ -11,7 +11,7 @@ CFLAGS = -march=rv32im -mabi=ilp32 -Os -ffreestanding -fno-builtin -nostdlib \
 SOURCES = src/ptp_msg.c src/servo.c src/ptp_slave.c src/hal_rv32.c src/main.c src/string.c
 OBJECTS = $(patsubst src/%.c,$(BUILD)/%.o,$(SOURCES)) $(BUILD)/start.o
 
-.PHONY: all check image image-check clean
+.PHONY: all check image image-check lock-test-image clean
 
 all: check
 
@@ -43,6 +43,16 @@ image-check: $(BUILD)/firmware.elf
 	python3 elf2hex.py $< $(BUILD)/firmware.hex
 	diff -q $(IMAGE) $(BUILD)/firmware.hex
 	@echo "PASS: $(IMAGE) matches its generator"
+
+# time constants 1,000 times shorter for the top-level lock test, one sample of 2 exchanges every
+# 1 ms; the image stays in BUILD, which must not hold objects of the default build
+LOCK_TEST_DEFINES = -DSERVO_FREQUENCY_WINDOW_MS=4 -DSERVO_FIT_UNIT_NS=1000 \
+  -DSERVO_KP_Q16=1857727000LL -DSERVO_KI_Q16=292733000LL -DSERVO_KD_Q16=14411000LL \
+  -DPTP_EXCHANGES_PER_SAMPLE=2 -DPTP_SYNC_TIMEOUT_MS=3u -DPTP_ANNOUNCE_TIMEOUT_MS=12u
+
+lock-test-image: CFLAGS += $(LOCK_TEST_DEFINES)
+lock-test-image: $(BUILD)/firmware.elf
+	python3 elf2hex.py $< $(BUILD)/firmware.hex
 
 clean:
 	rm -rf $(BUILD)

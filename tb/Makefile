@@ -22,7 +22,8 @@ CI_LIST   = $(ROOT)/tests/cases/ci.list
 FULL_LIST = $(ROOT)/tests/cases/full.list
 KNOWN_LIST = $(ROOT)/tests/cases/known_misses.list
 
-.PHONY: ci full coverage icarus netlist model build-ci build-full build-coverage clean trace-full
+.PHONY: ci full coverage icarus netlist model build-ci build-full build-coverage clean trace-full \
+  ptp-lock build-ptp-lock
 
 # model library, brought up to date on every run; the simulators relink when it changes
 model:
@@ -85,6 +86,27 @@ trace-full:
 	python3 run_tests.py --binary $(BUILD)/ci/Vrpd_tb --list $(FULL_LIST) --logs $(BUILD)/ci/logs \
 	  --jobs 1 --timeout 14400 --only t_trace_full
 
+# t_ptp_lock with the firmware's time constants 1,000 times shorter and a grandmaster sending
+# 2,000 Sync messages a second, at the CI capture interval; the CPU reads its image at start-up,
+# so the simulator does not depend on it
+PTP_LOCK_LIST = $(ROOT)/tests/cases/ptp_lock.list
+
+$(BUILD)/ptp-lock/Vrpd_tb: $(TB_FILES) $(TB_HEADERS) $(DPI_FILES) $(RTL_FILES) $(MODEL_LIB)
+	mkdir -p $(BUILD)/ptp-lock
+	verilator $(VERILATOR_FLAGS) -GSLOTS_PER_CAPTURE=1000 +define+RPD_PTP_SCALED \
+	  '+define+RPD_FIRMWARE_IMAGE="$(BUILD)/ptp-lock/firmware/firmware.hex"' --Mdir $(BUILD)/ptp-lock/obj \
+	  -o ../Vrpd_tb $(RTL_FILES) $(TB_FILES) $(abspath $(DPI_FILES)) > $(BUILD)/ptp-lock/build.log 2>&1 \
+	  || { tail -30 $(BUILD)/ptp-lock/build.log; rm -f $@; }
+
+build-ptp-lock: model
+	$(MAKE) --no-print-directory -C $(ROOT)/firmware lock-test-image BUILD=$(BUILD)/ptp-lock/firmware
+	$(MAKE) --no-print-directory $(BUILD)/ptp-lock/Vrpd_tb
+
+ptp-lock:
+	$(MAKE) --no-print-directory build-ptp-lock
+	python3 run_tests.py --binary $(BUILD)/ptp-lock/Vrpd_tb --list $(PTP_LOCK_LIST) --logs $(BUILD)/ptp-lock/logs \
+	  --jobs 1 --timeout 3600
+
 icarus:
 	mkdir -p $(BUILD)/icarus
 	$(MAKE) -C icarus BUILD=$(BUILD)/icarus ROOT=$(ROOT)
@@ -97,4 +119,4 @@ netlist: model
 	  TB_DEFINES="$(filter -D%,$(VERILATOR_FLAGS))" TB_FILES="$(TB_FILES)"
 
 clean:
-	rm -rf $(BUILD)/ci $(BUILD)/full $(BUILD)/coverage $(BUILD)/icarus $(BUILD)/netlist
+	rm -rf $(BUILD)/ci $(BUILD)/full $(BUILD)/coverage $(BUILD)/icarus $(BUILD)/netlist $(BUILD)/ptp-lock

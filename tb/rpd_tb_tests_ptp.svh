@@ -203,18 +203,25 @@
     wait_sys_running();
     reg_read(REG_ID, id);
     u_tx_monitor.quiet = 1'b0;
+`ifdef RPD_PTP_SCALED
+    // firmware time constants 1,000 times shorter: 8 Sync messages a second become 2,000
+    note("firmware and grandmaster scaled: one servo sample of 2 exchanges every 1 ms, 4 ms frequency window");
+    u_grandmaster.announce_interval_ns = 4.0e6;
+    start_grandmaster(398000.0);
+`else
     start_grandmaster(125.0e6);
+`endif
     start = $realtime;
 
     while (dut.ptp_locked !== 1'b1 && $realtime < deadline)
       #(10000.0);
     if (dut.ptp_locked !== 1'b1) begin
       check_exchange(1);
-      fail($sformatf("PTP_LOCKED not set %0.1f ms after the grandmaster started: the servo measures frequency for 4 s and then needs 12 samples of 8 exchanges",
+      fail($sformatf("PTP_LOCKED not set %0.1f ms after the grandmaster started: the servo measures frequency for 4 samples and then needs 12 more",
                      ($realtime - start) / 1.0e6));
       return;
     end
-    note($sformatf("PTP locked %0.3f s after the grandmaster started", ($realtime - start) / 1.0e9));
+    note($sformatf("PTP locked %0.3f ms after the grandmaster started", ($realtime - start) / 1.0e6));
     check_ptp_offset(40);
 
     while (!(dut.u_dpll.locked === 1'b1 && int'(dut.u_dpll.mode) == DPLL_TRACK) && $realtime < deadline)
@@ -223,22 +230,30 @@
       fail("DPLL not locked in track after PTP lock");
       return;
     end
-    note($sformatf("DPLL locked %0.3f s after the grandmaster started", ($realtime - start) / 1.0e9));
+    note($sformatf("DPLL locked %0.3f ms after the grandmaster started", ($realtime - start) / 1.0e6));
 
-    // the firmware loses the master after 1 s without Sync
+    // the firmware loses the master after PTP_SYNC_TIMEOUT_MS without Sync
     u_grandmaster.running = 1'b0;
     while (int'(dut.u_dpll.mode) != DPLL_HOLDOVER && $realtime < deadline)
       #(10000.0);
     check(int'(dut.u_dpll.mode) == DPLL_HOLDOVER, "DPLL not in holdover after the grandmaster fell silent");
+    note($sformatf("DPLL in holdover %0.3f ms after the grandmaster started", ($realtime - start) / 1.0e6));
+`ifdef RPD_PTP_SCALED
+    #(2.0e6);
+`else
     #(0.2e9);
+`endif
     u_grandmaster.running = 1'b1;
     while (int'(dut.u_dpll.mode) != DPLL_RECOVER && $realtime < deadline)
       #(10000.0);
     check(int'(dut.u_dpll.mode) == DPLL_RECOVER, "DPLL not in recover after the grandmaster returned");
+    note($sformatf("PTP locked again and DPLL in recover %0.3f ms after the grandmaster started",
+                   ($realtime - start) / 1.0e6));
     while (!(int'(dut.u_dpll.mode) == DPLL_TRACK && dut.u_dpll.locked === 1'b1) && $realtime < deadline)
       #(10000.0);
     check(int'(dut.u_dpll.mode) == DPLL_TRACK && dut.u_dpll.locked === 1'b1,
           "DPLL not back in track with lock after recover");
+    note($sformatf("DPLL back in track with lock %0.3f ms after the grandmaster started", ($realtime - start) / 1.0e6));
     require_no_ratio_step(start, "PTP loss and return");
     check_exchange(10);
     ptp_offset(offset);

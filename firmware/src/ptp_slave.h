@@ -11,10 +11,16 @@
 extern "C" {
 #endif
 
+#ifndef PTP_ANNOUNCE_TIMEOUT_MS
 #define PTP_ANNOUNCE_TIMEOUT_MS 3000u
+#endif
+#ifndef PTP_SYNC_TIMEOUT_MS
 #define PTP_SYNC_TIMEOUT_MS     1000u
+#endif
 #define PTP_FRAME_BYTES         128
+#ifndef PTP_EXCHANGES_PER_SAMPLE
 #define PTP_EXCHANGES_PER_SAMPLE 8
+#endif
 
 enum ptp_port_state { PTP_LISTENING, PTP_UNCALIBRATED, PTP_SLAVE };
 

@@ -3,12 +3,20 @@
 /* Gains for one sample a second. They place a pair of poles at 0.18 rad/s with a damping of
    0.7 and a real pole at 0.08 s^-1. The third, drift term removes the steady error that a
    frequency ramp of the oscillator leaves in a PI loop (16 ns at 0.5 ppb/s). */
+#ifndef SERVO_KP_Q16
 #define SERVO_KP_Q16  1857727LL       /* 0.33 ppb per ns */
+#endif
+#ifndef SERVO_KI_Q16
 #define SERVO_KI_Q16  292733LL        /* 0.052 ppb per ns per sample */
+#endif
+#ifndef SERVO_KD_Q16
 #define SERVO_KD_Q16  14411LL         /* 0.00256 ppb per ns per sample squared */
+#endif
 
-/* 20 ns * 2^32 / 10^6: RATE_ADJ units for a drift of 1 ns per ms */
+/* 20 ns * 2^32 / 10^6: RATE_ADJ units for a drift of 1 ns per ms, and per fit unit */
 #define SERVO_UNITS_PER_NS_PER_MS 85899LL
+#define SERVO_UNITS_PER_NS_PER_UNIT (SERVO_UNITS_PER_NS_PER_MS * (1000000 / SERVO_FIT_UNIT_NS))
+#define SERVO_WINDOW_UNITS (SERVO_FREQUENCY_WINDOW_MS * (1000000 / SERVO_FIT_UNIT_NS))
 
 static int64_t magnitude(int64_t value) { return value < 0 ? -value : value; }
 
@@ -50,7 +58,7 @@ static void restart_lock(struct servo *servo) {
 /* returns 1 when the window is complete and the rate has been set from its slope, with
    the fitted offset at now_ns */
 static int fit(struct servo *servo, int64_t offset, int64_t local_ns, int64_t now_ns, int64_t *fitted) {
-  int64_t t = (local_ns - servo->window_time) / 1000000;
+  int64_t t = (local_ns - servo->window_time) / SERVO_FIT_UNIT_NS;
   int64_t o = offset - servo->window_offset;
   int64_t n;
   int64_t numerator;
@@ -62,7 +70,7 @@ static int fit(struct servo *servo, int64_t offset, int64_t local_ns, int64_t no
   servo->sum_o += o;
   servo->sum_tt += t * t;
   servo->sum_to += t * o;
-  if (t < SERVO_FREQUENCY_WINDOW_MS)
+  if (t < SERVO_WINDOW_UNITS)
     return 0;
 
   n = servo->count;
@@ -71,8 +79,8 @@ static int fit(struct servo *servo, int64_t offset, int64_t local_ns, int64_t no
   if (denominator <= 0)
     return 0;
   /* the offset grows by the clock's own error at the present rate */
-  drift_units = numerator / 16 * SERVO_UNITS_PER_NS_PER_MS / (denominator / 16);
-  t = (now_ns - servo->window_time) / 1000000;
+  drift_units = numerator / 16 * SERVO_UNITS_PER_NS_PER_UNIT / (denominator / 16);
+  t = (now_ns - servo->window_time) / SERVO_FIT_UNIT_NS;
   *fitted = servo->window_offset +
             (servo->sum_o * denominator + (t * n - servo->sum_t) * numerator) / (n * denominator);
   servo->integral_q16 = (drift_units - servo->rate) * 65536;

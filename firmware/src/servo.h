@@ -10,7 +10,13 @@ extern "C" {
 /* RATE_ADJ units are 2^-32 ns per 20 ns cycle, about 85.9 per ppb */
 #define SERVO_RATE_LIMIT          42949673      /* 500 ppm */
 #define SERVO_STEP_THRESHOLD_NS   10000
+#ifndef SERVO_FREQUENCY_WINDOW_MS
 #define SERVO_FREQUENCY_WINDOW_MS 4000
+#endif
+/* time unit of the frequency fit, 1 ms */
+#ifndef SERVO_FIT_UNIT_NS
+#define SERVO_FIT_UNIT_NS         1000000
+#endif
 #define SERVO_LOCK_THRESHOLD_NS   100
 #define SERVO_FILTER_SAMPLES      8
 #define SERVO_LOCK_FILTERED_NS    10

@@ -14,6 +14,7 @@ requires everything else to match exactly.
 | `make t_smoke` | one test of that set, by name |
 | `make full` | the set in `tests/cases/full.list`, capture interval 25,000 slots |
 | `make trace-full` | `t_trace_full` alone at the CI capture interval, about 0.33 s of simulated time |
+| `make ptp-lock` | `t_ptp_lock` alone at the CI capture interval with the scaled firmware of the section below |
 | `make coverage` | the CI set with line coverage, then a summary per RTL file against 90 % |
 | `make icarus` | four-state check of every top-level output after reset under Icarus |
 | `make netlist` | `t_smoke` with the synthesized netlist beside the RTL |
@@ -45,8 +46,10 @@ and acquire takes about 2.7 ms of simulated time. The test output says when the 
 | Register master | the host behind the bridge chip: every register access is a command of the USB command protocol |
 | SDRAM | `sdram_model.sv`: 256 Mb x16 SDR SDRAM, read data 7 ns after the clock edge, every command checked against its timing |
 | Grandmaster | simulation time plus 1,700,000,000 s |
+| PTP grandmaster | `ptp_grandmaster.sv` on the PHY model: two-step Sync and Follow_Up, Announce, Delay_Resp to every Delay_Req, with a configurable link delay, asymmetry and time offset; used by the PTP tests |
+| RGMII transmit monitor | `rgmii_tx_monitor.sv`: decodes the design's transmit pins and checks preamble, SFD, padding, FCS and gap |
 
-The testbench plays the PTP slave. It first holds the CPU by writing 1 to `CPU_CONTROL`, because the
+Except in the PTP tests, the testbench plays the PTP slave. It first holds the CPU by writing 1 to `CPU_CONTROL`, because the
 firmware owns `CONTROL` and the 1588 clock. It sets `RATE_ADJ` for the oscillator
 offset, loads the 1588 clock with `TOD_SET`, measures the offset at a `sys_clk` edge, removes it with
 `TOD_STEP` and then sets `PTP_VALID` and `PTP_LOCKED`. The value of the 1588 clock in the cycle after
@@ -100,9 +103,9 @@ end; this is exact unless two such frames of one port end within the commit late
 | `t_smoke` | acquire, then four streams of full frames 150 us ahead |
 | `t_frames` | short and full frames, padding, bad FCS, `RX_ER`, frames cut by `RX_CTL`, every format error, other EtherTypes and PTP frames, back to back with the minimum gap |
 | `t_reset_rx` | `SOFT_RESET` of `rx_clk` mid-frame, a frame starting in the first cycle after it |
-| `t_reset_sys` | board reset mid-traffic, no access acknowledged in reset, a read sent during the reset dropped by the bridge without an answer |
+| `t_reset_sys` | board reset mid-traffic in the last bit time of a sample, no access acknowledged in reset, a read sent during the reset dropped by the bridge without an answer |
 | `t_reset_res_soft`, `t_reset_res_pllb` | `res_clk` and `dac_clk` reset by `SOFT_RESET` and by a 2 us PLL B unlock, a register read in the first cycle after it |
-| `t_reset_tx` | reset of `tx_clk` alone mid-traffic |
+| `t_reset_tx` | `tx_clk` reset inside a frame: frame cut, counters, rejected starts, the next frame and its timestamp |
 | `t_reset_sdram` | `SOFT_RESET` of `sdram_clk` in a capture with records on; 16 reads of the trace window sent back to back around the reset, the SDRAM initialized again, the capture interrupted, the ring restarted with the records given since |
 | `t_reset_usb` | `usb_clk` reset by `SOFT_RESET` and by a 1 us PLL C unlock while a batch of 40 commands streams in; accesses and answers are prefixes of the batch, a write sent in the first cycle after the reset is dropped by the flush, the host sends the rest again |
 | `t_trace_capture` | 600 us capture of port 2 with records on: stored samples are one unbroken run of the port's resampler output, records equal the DPLL's, both areas read back with the trace read command, SDRAM efficiency |
@@ -120,6 +123,64 @@ end; this is exact unless two such frames of one port end within the commit late
 | `t_holdover_drift` | holdover while the DAC clock drifts by 2,000 ppm/s |
 | `t_grid_gap` | off-grid bursts 10 and 30 sample periods after the previous one, and one at 22.5 |
 | `t_registers` | identity, reset values, read and write of every RW register, counters cleared by a write, 1588 snapshot, unused addresses |
+| `t_ptp_timestamps` | receive and transmit timestamps against the grandmaster's times at the pins, the PTP receive buffer's contents |
+| `t_ptp_exchange` | Sync, Follow_Up, Delay_Req and Delay_Resp between the grandmaster and the firmware on the CPU |
+| `t_ptp_lock` | the exchange until PTP lock, DPLL lock, holdover while the grandmaster is silent, recover and track; a listed miss, because lock takes about 18 s of simulated time, and run scaled by `make ptp-lock` |
+
+## Scaled PTP lock run
+
+`t_ptp_lock` needs the servo's frequency window of 4 s and 12 samples of 8 exchanges at 8 Sync
+messages a second, about 18 s before PTP lock, and then a holdover and a second lock. At about
+70 us of simulated time per second of wall time that is days. `make ptp-lock` therefore runs it
+with the firmware's time constants 1,000 times shorter, so that one servo sample takes 1 ms
+instead of 1 s. The firmware image of that run is built by `make -C firmware lock-test-image` into
+`$(BUILD)/ptp-lock/firmware/` and is never committed. The simulator reads it through
+`+define+RPD_FIRMWARE_IMAGE`, and `+define+RPD_PTP_SCALED` sets the grandmaster's rates and the
+length of its silence in the test. The committed `rtl/cpu/firmware.hex`, the CI set and the model
+keep the default values.
+
+| Quantity | Firmware define or testbench setting | Default | Scaled run |
+|---|---|---|---|
+| Sync interval of the grandmaster | `start_grandmaster` | 125 ms | 0.5 ms |
+| Announce interval of the grandmaster | `announce_interval_ns` | 10 ms | 4 ms |
+| Exchanges per servo sample | `PTP_EXCHANGES_PER_SAMPLE` | 8 | 2 |
+| Servo sample period | (follows from the two above) | 1 s | 1 ms |
+| Frequency window | `SERVO_FREQUENCY_WINDOW_MS` | 4,000 ms | 4 ms |
+| Time unit of the frequency fit | `SERVO_FIT_UNIT_NS` | 1 ms | 1 us |
+| Servo gains | `SERVO_KP_Q16`, `SERVO_KI_Q16`, `SERVO_KD_Q16` | 0.33 ppb/ns, 0.052, 0.00256 | 1,000 times larger |
+| Loss of the master without Sync | `PTP_SYNC_TIMEOUT_MS` | 1,000 ms | 3 ms |
+| Loss of the master without Announce | `PTP_ANNOUNCE_TIMEOUT_MS` | 3,000 ms | 12 ms |
+| Silence of the grandmaster in holdover | `t_ptp_lock` | 200 ms | 2 ms |
+
+The gains are in `RATE_ADJ` units per ns of offset per sample, so gains 1,000 times larger with
+samples 1,000 times closer give the same loop in samples: the same poles, the same settling in
+samples and the same response in ns to a timestamp error. The fit counts time in us instead of ms,
+because a 4 ms window in whole ms would truncate each sample's time by up to a quarter of the
+sample period. The lock rule (12 samples, every sample below 100 ns, every mean of 8 below 10 ns,
+slope below 2 ns per sample), the unlock rule, the step threshold, the rate limit, the 1588 clock
+and the DPLL are not scaled. The DPLL still needs 16 good blocks of 64 captures, 41 ms at the CI
+capture interval, once in track and once in recover.
+
+Two things differ from the design. A sample is the best of 2 exchanges instead of 8, which
+matters only where queueing varies the delay, and the testbench's link has none. With 8 exchanges
+each PTP lock would take about 70 ms of simulated time instead of 18 ms, and the run about 240 ms
+instead of 140 ms. The servo also changes the rate every 1 ms, faster than the DPLL's loop time
+constant of 64 captures (2.56 ms at the CI interval), whereas in the design it changes the rate
+once a second against 64 ms. The DPLL therefore tracks a 1588 clock whose steering lies inside its
+own bandwidth, which is a harder case for its lock test than the design's.
+
+In the one run made so far (seed 26, limit 170 ms, 2,197 s of wall time at 77 us/s), the firmware
+reached PTP lock 21.9 ms after the grandmaster started, and the DPLL went from acquire to track
+2.7 ms later. The DPLL had not reported lock when the test stopped at 169.6 ms, after 144 ms in
+track against the 41 ms that 16 good blocks take, so the holdover, recover and the return to
+track were never reached. All 4,237 DPLL messages, captures and trace records equalled the
+model's. The cause was not isolated. A likely one, estimated and not measured, is the rate of the
+servo's steering: 4 ns of timestamp error at the proportional gain move the rate by 1.3 ppm each
+millisecond, about the 1.25 ppm per ms that `STEP_LIMIT` lets the DPLL follow. A second run kept 8 exchanges a sample
+(one sample every 4 ms, frequency window 16 ms, gains 250 times larger, given to the firmware
+target as `LOCK_TEST_DEFINES` on the command line). It reached PTP lock 92.0 ms after the
+grandmaster started and track 3.8 ms later, and was stopped for lack of time about 15 ms into
+track, before the earliest DPLL lock, so it shows nothing about the DPLL. `t_ptp_lock` therefore stays a listed miss.
 
 ## USB host
 
