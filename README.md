@@ -69,7 +69,7 @@ smoke test was made on ec132a1, and the CI set on 422616c.
 | R1, R2, R3 (one hour), R7 in the model | their bars | met | `runs/model-loop` |
 | launch-to-pin latency at the pins, top level | 4,000 ns within 40 ns, the same after realigns | met, 3,995.6 to 4,008.1 ns in the CI set | `runs/tb` |
 | top-level CI tests | all pass | 25 of 26, `t_ptp_lock` a known miss below | `runs/tb` |
-| PTP exchange through the CPU at the top level | Sync, Follow_Up, Delay_Req, Delay_Resp | met, 11 of 11 exchanges; PTP and DPLL lock not reached in simulation | `runs/tb` |
+| PTP exchange through the CPU at the top level | Sync, Follow_Up, Delay_Req, Delay_Resp, then PTP lock, DPLL lock, recover to track | exchange met, 11 of 11; PTP lock and DPLL track reached only in the scaled run, DPLL lock not reached | `runs/tb`, `tb/README.md` |
 | timestamps at the RGMII pins, top level | inside the specification's bounds | met, receive -9.0 ns and transmit +3.75 ns mean, 12 of 12 each | `runs/tb` |
 | trace capture at 25 MS/s | 100 MB/s for 0.3 s, no record lost, 70 % efficiency | met in the unit bench, 315.2 ms, 7,864,320 samples in order, 97.6 % | `tests/unit/trace` (`make unit-trace-full`) |
 | RTL line coverage by the top-level tests | 90 % | met, 90.9 % (3,139 of 3,455 lines, partly covered lines counted as misses) on the RTL of da41be4 | `runs/tb` |
@@ -86,12 +86,17 @@ smoke test was made on ec132a1, and the CI set on 422616c.
 
 Missed targets, failing tests, unbuilt parts and weaknesses, each with its reason.
 
-1. **PTP and DPLL lock are not reached at the top level.** `t_ptp_exchange` runs the whole
-   message exchange through the CPU and its firmware, but the servo measures frequency for 4 s
-   and then needs 12 samples of 8 exchanges, about 18 s of simulated time, and the top-level
-   simulation runs at about 70 us of simulated time per second. `t_ptp_lock` stays a listed miss.
-   DPLL lock and the change from recover to track are checked by the DPLL unit bench, its replay
-   against the model and the model loop only.
+1. **DPLL lock is not reached at the top level.** `t_ptp_exchange` runs the whole message
+   exchange through the CPU and its firmware, but with the design's time constants the servo
+   measures frequency for 4 s and then needs 12 samples of 8 exchanges, about 18 s of simulated
+   time, and the top-level simulation runs at about 70 us of simulated time per second, so
+   `t_ptp_lock` stays a listed miss in CI. The scaled run of `make -C tb ptp-lock` (firmware time
+   constants 1,000 times shorter, 2 exchanges per sample) reaches PTP lock 21.9 ms after the
+   grandmaster starts and DPLL track 2.7 ms later, with every DPLL message and capture equal to
+   the model, but the DPLL did not lock in 144 ms of track (170 ms simulated in 37 minutes). The
+   cause is not isolated; the scaled servo steers every 1 ms, faster than the DPLL's loop time
+   constant at the CI interval. DPLL lock and the change from recover to track are shown by the
+   DPLL unit bench, its replay against the model and the model loop.
 2. **Timestamp conditions rest on routed delays.** The transmit timestamp holds its -4 to +12 ns
    bound only while the SFD toggle reaches `sys_clk` within 4 ns of its `tx_clk` edge, the receive
    timestamp takes the toggle's routed delay as error, and the capture latch needs its event
