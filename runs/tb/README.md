@@ -52,6 +52,24 @@ a5f2aba and e012fd5 as well.
 The four-state run (`make icarus`) passes on commit d8f532e: no unknown value on any output or
 bidirectional pin in 2,499 `osc_clk` cycles after reset.
 
+## Scaled PTP lock run
+
+`make -C tb ptp-lock` on the tree of commit bd40875 (the scaled configuration is described in
+`tb/README.md`), seed 26, limit 170 ms of simulated time, 2,197 s of wall time (77 us/s):
+
+| Step | Result |
+|---|---|
+| PTP lock through the CPU and its firmware | 21.9 ms after the grandmaster started, 1588 clock within 40 ns of the grandmaster |
+| DPLL acquire to track | 2.7 ms after PTP lock |
+| DPLL lock | not reached in 144 ms of track, against 41 ms for 16 good blocks at best |
+| model comparison | 4,237 DPLL messages, captures and trace records equal to the model |
+
+The run ends with "DPLL not locked in track after PTP lock" and fails. The cause was not isolated.
+The scaled servo steers every 1 ms, faster than the DPLL's loop time constant at the CI capture
+interval (2.56 ms), where the design's servo steers once a second against 64 ms; this is an
+estimate, not a measurement. A second run with 8 exchanges per sample reached PTP lock at 92.0 ms
+and track at 95.7 ms and was stopped 15 ms into track, before the earliest possible lock.
+
 ## Earlier CI set, before the CPU, MAC and trace units
 
 Run by `make test` on commit e25a2e0 (with only documentation uncommitted), 6 tests in
