@@ -27,7 +27,8 @@ trace readout.
 
     make test
 
-This is what CI runs (`.ci/run` installs the packages first). It checks that the ROM images and
+This is what CI runs (`.ci/run` installs the packages first). It took 21 minutes 41 seconds in a
+fresh clone with 15 jobs (`runs/tb`). It checks that the ROM images and
 the firmware memory image match their generators, builds and tests the model, cross-compiles the
 firmware, lints the RTL against the waivers of `flow/lint_waivers.vlt`, checks the pin
 constraints against the pin plan, runs every unit bench and the top-level CI tests (capture
