@@ -130,7 +130,9 @@ Missed targets, failing tests, unbuilt parts and weaknesses, each with its reaso
 8. **Full-length top-level runs are partial.** At the design capture interval of 25,000 slots only
    t_smoke, t_holdover and t_dac_loss were run, before the CPU, MAC and trace units. The trace
    unit's full-length run (0.315 s until the sample area is full) was made in its unit bench;
-   `t_trace_full` at the top level was stopped at 81 ms of 334 ms. The residual capture bias at
+   `t_trace_full` at the top level was stopped at 81 ms of 334 ms. `t_ptp_lock` in `full.list`
+   needs about 45 s of simulated time at the design's constants and will run into the runner's
+   4-hour limit, so `make tb-full` fails on it until a faster lock is shown. The residual capture bias at
    40 ppm was measured in the model loop, not at the top level.
 9. **Coverage is thin in places.** The CI set covers 90.9 % of the RTL's lines, but
    `mdio_master.sv` only 36.6 % (no top-level test uses MDIO), `rpd_cpu.sv` 54.8 % (the host
