@@ -1,5 +1,5 @@
-// Out of context no port reaches an I/O cell and nextpnr refuses ODDRX1F, so the forwarded
-// SDRAM clock goes through two fabric flops here instead.
+// Out of context no port reaches an I/O cell and nextpnr refuses ODDRX1F, so both data inputs
+// go through fabric flops on the rising edge here instead, as they do in the I/O cell.
 module rpd_oddr (
   input  logic clk,
   input  logic reset,

@@ -103,7 +103,7 @@ The figures come from `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --85k --package 
 to 67 MHz, seed 1 (seed 2 gave 204 and 92 MHz). The estimate for the MAC, timestamps and
 bridge is 2,500 LUTs and 4 EBR, against about 3,160 LUTs and 4 EBR for both sides. The
 transmit side was timed with `tx_clk` at 167 MHz and `sys_clk` at 67 MHz; out of context the
-ODDRX1F cells are replaced by fabric flops (`flow/ooc/mac_tx_oddr.sv`), because nextpnr does not
+ODDRX1F cells are replaced by fabric flops (`flow/ooc/rpd_oddr_fabric.sv`), because nextpnr does not
 place them without their pins. The heap placer gave 183.5 and 182.4 MHz for `tx_clk` on the
 same seeds.
 

@@ -49,7 +49,7 @@ The figures come from `flow/ooc/trace.sh OUTDIR SEED`, which runs `synth_ecp5 -n
 to 133 MHz, `sys_clk` and `res_clk` to 67 MHz and `usb_clk` to 80 MHz. The cell counts are from
 yosys (`stat`), and the same netlist gives 1,772 `TRELLIS_COMB` after packing. Out of context no
 port reaches an I/O cell, so the 54 pin registers are counted as fabric flops, and the forwarded
-clock uses the fabric stand-in of `flow/ooc/trace_oddr.sv`. The estimate for the unit is 3,500
+clock uses the fabric stand-in of `flow/ooc/rpd_oddr_fabric.sv`. The estimate for the unit is 3,500
 LUTs and 12 EBR. Two EBR are used, because the record path needs no FIFO and the readout FIFO
 fits one block.
 
