@@ -450,10 +450,13 @@ def classify(design, paths):
                          for pattern in rules['synchronizer'] for name in names)
         named_reset = any(pattern.search(name) for pattern in rules['reset_synchronizer']
                           for name in names + [destination_src])
+        def rule_matches(pattern, source_pattern):
+            return any(pattern.search(name) for name in names) and \
+                (source_pattern is None or any(source_pattern.search(name) for name in source_names))
+
         window = None
         for pattern, value, source_pattern, text in rules['window']:
-            if any(pattern.search(name) for name in names) and \
-                    (source_pattern is None or any(source_pattern.search(name) for name in source_names)):
+            if rule_matches(pattern, source_pattern):
                 window = value
                 break
 
@@ -513,8 +516,7 @@ def classify(design, paths):
             row['note'] += ', named as a synchronizer'
         # a limit tightens the bound of its paths and counts the clock tree skew of the pair
         for pattern, value, source_pattern, text in rules['limit']:
-            if any(pattern.search(name) for name in names) and \
-                    (source_pattern is None or any(source_pattern.search(name) for name in source_names)):
+            if rule_matches(pattern, source_pattern):
                 row['limit'] = value
                 row['bound'] = value if row['bound'] is None else min(row['bound'], value)
                 row['note'] = (row['note'] + ', ' if row['note'] else '') + 'limit %g ns with clock skew' % value
