@@ -45,10 +45,9 @@ image-check: $(BUILD)/firmware.elf
 	@echo "PASS: $(IMAGE) matches its generator"
 
 # time constants 1,000 times shorter for the top-level lock test, one sample of 2 exchanges every
-# 1 ms; the image stays in BUILD, which must not hold objects of the default build
-LOCK_TEST_DEFINES = -DSERVO_FREQUENCY_WINDOW_MS=4 -DSERVO_FIT_UNIT_NS=1000 \
-  -DSERVO_KP_Q16=1857727000LL -DSERVO_KI_Q16=292733000LL -DSERVO_KD_Q16=14411000LL \
-  -DPTP_EXCHANGES_PER_SAMPLE=2 -DPTP_SYNC_TIMEOUT_MS=3u -DPTP_ANNOUNCE_TIMEOUT_MS=12u
+# 1 ms, also read by the model's loop_scaled; the image stays in BUILD, which must not hold
+# objects of the default build
+LOCK_TEST_DEFINES = $(shell cat lock_test.defs)
 
 lock-test-image: CFLAGS += $(LOCK_TEST_DEFINES)
 lock-test-image: $(BUILD)/firmware.elf

@@ -30,6 +30,15 @@ foreach(source ${RPD_TOOLS})
   target_compile_definitions(${name} PRIVATE RPD_ROOT="${RPD_ROOT}")
 endforeach()
 
+# closed loop with the firmware's lock-test constants, as in the top-level scaled run
+file(STRINGS "${RPD_ROOT}/firmware/lock_test.defs" LOCK_TEST_DEFINES)
+add_library(rpdmodel_scaled STATIC ${RPD_SOURCES})
+target_include_directories(rpdmodel_scaled PUBLIC "${CMAKE_CURRENT_SOURCE_DIR}/include")
+target_compile_definitions(rpdmodel_scaled PRIVATE RPD_ROOT="${RPD_ROOT}")
+target_compile_options(rpdmodel_scaled PRIVATE ${LOCK_TEST_DEFINES})
+add_executable(loop_scaled "${CMAKE_CURRENT_SOURCE_DIR}/tools/loop.cpp")
+target_link_libraries(loop_scaled PRIVATE rpdmodel_scaled)
+
 # unit tests
 enable_testing()
 file(GLOB RPD_TESTS CONFIGURE_DEPENDS "${CMAKE_CURRENT_SOURCE_DIR}/tests/*.cpp")
@@ -41,6 +50,9 @@ foreach(source ${RPD_TESTS})
   add_test(NAME ${name} COMMAND ${name})
   set_tests_properties(${name} PROPERTIES TIMEOUT 120)
 endforeach()
+
+add_test(NAME loop_ptp_lock_scaled COMMAND loop_scaled --ptp-lock-scaled)
+set_tests_properties(loop_ptp_lock_scaled PROPERTIES TIMEOUT 120)
 
 # short accuracy run
 if(TARGET accuracy)

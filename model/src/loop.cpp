@@ -36,9 +36,18 @@ constexpr int kAckSlots = 4;
 constexpr Real kLossDetectDelay = 1e-6L;
 constexpr Real kDacRestartDelay = 100e-6L;
 constexpr Real kNetworkDelay = 2e-6L;
-constexpr Real kSyncInterval = 0.125L;
-constexpr Real kAnnounceInterval = 1.0L;
-constexpr Real kPollInterval = 0.01L;
+// the firmware's lock-test build shortens its time constants by PTP_LOCK_TEST, and the
+// grandmaster of the loop follows it
+#ifdef PTP_LOCK_TEST
+constexpr Real kTimeScale = PTP_LOCK_TEST;
+#else
+constexpr Real kTimeScale = 1;
+#endif
+constexpr Real kSyncInterval = 0.125L / kTimeScale;
+constexpr Real kAnnounceInterval = 1.0L / kTimeScale;
+constexpr Real kPollInterval = 0.01L / kTimeScale;
+constexpr Real kAnnounceStart = 0.05L / kTimeScale;
+constexpr Real kSyncStart = 0.3L / kTimeScale;
 constexpr Real kFollowUpDelay = 20e-6L;
 constexpr Real kResponseDelay = 20e-6L;
 
@@ -160,6 +169,7 @@ struct Scenario {
   Real delay_mean = 50e-9L;   // exponential, each direction
   uint32_t seed = 1;
   uint32_t slots_per_capture = kSlotsPerCapture;
+  DpllRegisters dpll_registers;
 
   Real outage_start = -1;
   Real outage_end = -1;
@@ -199,7 +209,7 @@ class Loop : public FirmwarePlatform {
         oscillator_(50e6L, scenario.osc_offset, scenario.osc_slope, scenario.osc_wander, scenario.osc_period),
         dac_(100e6L, scenario.dac_offset, scenario.dac_slope, scenario.dac_wander, scenario.dac_period),
         timebase_(scenario.slots_per_capture),
-        dpll_(scenario.slots_per_capture),
+        dpll_(scenario.slots_per_capture, scenario.dpll_registers),
         random_(scenario.seed),
         firmware_(*this, {{0x02, 0x52, 0x50, 0x44, 0x00, 0x01}}, 0) {
     dpll_.registers().cal_ns = kCalNs;
@@ -733,8 +743,8 @@ void Loop::restart_timebase() {
 }
 
 void Loop::run() {
-  at(0.05L, [this]() { master_announce(); });
-  at(0.3L, [this]() { master_sync(); });
+  at(kAnnounceStart, [this]() { master_announce(); });
+  at(kSyncStart, [this]() { master_sync(); });
   std::function<void()> poll = [this, &poll]() {
     firmware_.poll();
     at(now_ + kPollInterval, poll);
@@ -899,11 +909,29 @@ int run_case(const std::string& name, bool short_run, bool verbose, bool trace, 
   Scenario s;
   s.name = name;
   Verdict verdict;
-  const Real lock_limit = 60;
+  const Real lock_limit = 60 / kTimeScale;
   const Real launch_limit = 40;
-  const uint64_t step_limit = DpllRegisters().step_limit;
+  uint64_t step_limit = DpllRegisters().step_limit;
 
-  if (name == "lock") {
+  if ((kTimeScale != 1) != (name == "ptp-lock-scaled")) {
+    std::fprintf(stderr, "case %s needs the %s firmware build\n", name.c_str(), kTimeScale != 1 ? "default" : "lock-test");
+    return -1;
+  }
+
+  if (name == "ptp-lock-scaled") {
+    // the top-level run of make -C tb ptp-lock: firmware scaled by PTP_LOCK_TEST, capture
+    // interval of the CI testbench, and KP, KI and STEP_LIMIT scaled with that interval as KF is
+    const uint32_t gain_scale = kSlotsPerCapture / 1000;
+    s.slots_per_capture = 1000;
+    s.dpll_registers.kp *= gain_scale;
+    s.dpll_registers.ki *= gain_scale;
+    s.dpll_registers.step_limit *= gain_scale;
+    step_limit = s.dpll_registers.step_limit;
+    s.delay_mean = 0;
+    s.duration = 0.3L;
+    s.outage_start = 0.1L;
+    s.outage_end = 0.105L;
+  } else if (name == "lock") {
     // the short outage starts after the first lock, which the ramp puts near 30 s
     s.duration = short_run ? 100 : 150;
     s.osc_slope = 0.5e-9L;
@@ -955,7 +983,7 @@ int run_case(const std::string& name, bool short_run, bool verbose, bool trace, 
     return -1;
   }
 
-  std::printf("case %s%s: %.0Lf s, oscillator %+.2Lf ppm, DAC %+.4Lf ppm, delay 2 us + exponential mean %.0Lf ns\n",
+  std::printf("case %s%s: %.4Lg s, oscillator %+.2Lf ppm, DAC %+.4Lf ppm, delay 2 us + exponential mean %.0Lf ns\n",
               name.c_str(), short_run ? " (short)" : "", s.duration, s.osc_offset * 1e6L, s.dac_offset * 1e6L,
               s.delay_mean * 1e9L);
   Loop loop(s);
@@ -979,13 +1007,14 @@ int run_case(const std::string& name, bool short_run, bool verbose, bool trace, 
 
   bool locked_in_time = sync >= 0 && lock >= 0 && lock - sync <= lock_limit;
   if (name != "r2" && name != "holdover" && name != "r1") {
-    verdict.check(locked_in_time, "DPLL lock within 60 s of PTP sync", format("%.3Lf s", lock - sync));
+    verdict.check(locked_in_time, kTimeScale == 1 ? "DPLL lock within 60 s of PTP sync" : "DPLL lock within 60 ms of PTP sync",
+                  format("%.3Lf s", lock - sync));
   }
   verdict.check(loop.max_ratio_change <= step_limit, "ratio change per update within STEP_LIMIT",
                 format("%llu of %llu LSB", (unsigned long long)loop.max_ratio_change, (unsigned long long)step_limit));
 
   Real end_locked = s.outage_start >= 0 ? s.outage_start : s.duration;
-  if (name == "lock") {
+  if (name == "lock" || name == "ptp-lock-scaled") {
     Statistics first = launch_while_locked(loop, end_locked);
     print_launch("locked, before PTP loss", first);
     verdict.check(first.count > 0 && first.worst() < launch_limit, "launch error under 40 ns after lock",
@@ -998,6 +1027,13 @@ int run_case(const std::string& name, bool short_run, bool verbose, bool trace, 
                     Real(transition.error) / Real(uint64_t(1) << kTimeFracBits) * 160);
     std::printf("  phase loads after PTP returns %llu\n",
                 (unsigned long long)phase_loads_between(loop, s.outage_end, s.duration));
+    bool holdover_seen = false, recover_seen = false;
+    for (const auto& transition : loop.transitions) {
+      holdover_seen |= transition.from == DpllMode::track && transition.to == DpllMode::holdover;
+      recover_seen |= transition.from == DpllMode::holdover && transition.to == DpllMode::recover;
+    }
+    verdict.check(holdover_seen && recover_seen, "holdover while the grandmaster is silent, then recover",
+                  format("holdover %d, recover %d", holdover_seen, recover_seen));
     verdict.check(loop.dpll().mode() == DpllMode::track, "recover returns to track", mode_name(loop.dpll().mode()));
     Real relock = lock_after(loop, s.outage_end);
     verdict.check(relock >= 0, "lock again after PTP returns", format("%.3Lf s after return", relock - s.outage_end));
