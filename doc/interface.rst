@@ -66,6 +66,9 @@ read as zero and ignore writes. A counter saturates at its maximum and clears wh
 In the tables, RO is read-only, RW is read and write, WO is write-only, and RC
 is such a counter, which a write of any value clears.
 
+Every window receives its own registered copy of ``req``, ``we``, the offset, ``wdata`` and
+``master``, which is 1 for an access of the CPU and 0 for one of the USB bridge.
+
 The bus has two masters, the USB bridge and the CPU, and carries one access at a time. When both
 request in the same cycle the bridge is granted first and the CPU's access follows as soon as the
 bridge's has been acknowledged, so two writes to one register leave the CPU's value, and a read
@@ -187,14 +190,11 @@ System, 0x0000
 
 ``TOD_SET`` and ``TOD_STEP`` are reported to the DPLL as a step of the 1588 clock.
 
-The snapshot and the values for ``TOD_SET`` share the three time registers, and both masters of
-the bus reach them. A read of ``TOD_SEC_HI`` by one master between another master's writes of the
-time and its ``TOD_SET`` overwrites the staged time with the running time, so the set loads the
-snapshot instead. Two masters that each snapshot and read the three registers can also pair words
-of two snapshots, which is up to one second wrong across a second boundary. The firmware owns the
-1588 clock, so the host reads the time only with the CPU held (``CPU_CONTROL``), or accepts that
-its reads may disturb a set or step in progress. Separate staging registers would remove the
-conflict and are not built.
+Each master of the bus has its own copy of ``TOD_SEC_HI``, ``TOD_SEC_LO``, ``TOD_NS``,
+``STEP_SEC`` and ``STEP_NS``. A write or a read reaches the copy of the master that made it, and a
+``TOD_SET``, ``SNAPSHOT`` or ``TOD_STEP`` uses the copy of the master that wrote ``TOD_CTRL``, so
+a host read of the time never disturbs a set or step of the firmware, and the words of one
+snapshot always belong together. ``RATE_ADJ`` is shared, and the last write wins.
 
 DPLL, 0x0200
 ~~~~~~~~~~~~
