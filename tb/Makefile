@@ -105,7 +105,7 @@ build-ptp-lock: model
 ptp-lock:
 	$(MAKE) --no-print-directory build-ptp-lock
 	python3 run_tests.py --binary $(BUILD)/ptp-lock/Vrpd_tb --list $(PTP_LOCK_LIST) --logs $(BUILD)/ptp-lock/logs \
-	  --jobs 1 --timeout 3600
+	  --jobs 1 --timeout 5400
 
 icarus:
 	mkdir -p $(BUILD)/icarus

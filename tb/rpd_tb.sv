@@ -71,6 +71,9 @@ module rpd_tb #(
   localparam logic [15:0] REG_STEP_SEC    = 16'h0114;
   localparam logic [15:0] REG_STEP_NS     = 16'h0118;
   localparam logic [15:0] REG_LATENCY_NS  = 16'h0200;
+  localparam logic [15:0] REG_KP          = 16'h0208;
+  localparam logic [15:0] REG_KI          = 16'h020c;
+  localparam logic [15:0] REG_STEP_LIMIT  = 16'h0210;
   localparam logic [15:0] REG_RATIO_LO    = 16'h0218;
   localparam logic [15:0] REG_RATIO_HI    = 16'h021c;
   localparam logic [15:0] REG_PHASE_LOADS = 16'h0228;

@@ -89,10 +89,10 @@
                     measured, minimum));
   endtask
 
-  task automatic require_no_ratio_step(input real since_ns, input string what);
+  task automatic require_no_ratio_step(input real since_ns, input string what, input longint limit = STEP_LIMIT);
     longint largest = tb_max_ratio_step(since_ns);
-    check(largest <= STEP_LIMIT,
-          $sformatf("%s: ratio changed by %0d LSB in one message (limit %0d)", what, largest, STEP_LIMIT));
+    check(largest <= limit,
+          $sformatf("%s: ratio changed by %0d LSB in one message (limit %0d)", what, largest, limit));
     note($sformatf("%s: largest ratio change per message %0d LSB", what, largest));
   endtask
 

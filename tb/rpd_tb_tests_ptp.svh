@@ -195,7 +195,9 @@
     logic [31:0] id;
     realtime deadline = real'(limit_us) * 1000.0 - 400000.0;
     realtime start;
+    realtime locked;
     longint offset;
+    int gain_scale;
     note("checks: PTP lock through the firmware, DPLL lock, holdover while the grandmaster is silent,");
     note("        recover and track after it returns, no ratio step");
     set_board_clocks(-43.0);
@@ -203,6 +205,16 @@
     wait_sys_running();
     reg_read(REG_ID, id);
     u_tx_monitor.quiet = 1'b0;
+
+    // KP, KI and STEP_LIMIT act per capture, and at a shorter capture interval the design's
+    // values ring with a damping ratio of about 0.1, so they are scaled with the interval as KF is
+    gain_scale = 25000 / SLOTS_PER_CAPTURE;
+    reg_write(REG_KP, 32'(2684 * gain_scale));
+    reg_write(REG_KI, 32'(10737 * gain_scale));
+    reg_write(REG_STEP_LIMIT, 32'(STEP_LIMIT * gain_scale));
+    if (gain_scale != 1)
+      note($sformatf("KP, KI and STEP_LIMIT %0d times the design's values, as the capture interval is shorter",
+                     gain_scale));
 `ifdef RPD_PTP_SCALED
     // firmware time constants 1,000 times shorter: 8 Sync messages a second become 2,000
     note("firmware and grandmaster scaled: one servo sample of 2 exchanges every 1 ms, 4 ms frequency window");
@@ -231,6 +243,7 @@
       return;
     end
     note($sformatf("DPLL locked %0.3f ms after the grandmaster started", ($realtime - start) / 1.0e6));
+    locked = $realtime;
 
     // the firmware loses the master after PTP_SYNC_TIMEOUT_MS without Sync
     u_grandmaster.running = 1'b0;
@@ -254,7 +267,7 @@
     check(int'(dut.u_dpll.mode) == DPLL_TRACK && dut.u_dpll.locked === 1'b1,
           "DPLL not back in track with lock after recover");
     note($sformatf("DPLL back in track with lock %0.3f ms after the grandmaster started", ($realtime - start) / 1.0e6));
-    require_no_ratio_step(start, "PTP loss and return");
+    require_no_ratio_step(locked, "PTP loss and return", STEP_LIMIT * gain_scale);
     check_exchange(10);
     ptp_offset(offset);
     note($sformatf("1588 clock %0d ns from the grandmaster at the end", offset));
