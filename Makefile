@@ -10,9 +10,9 @@ RTL_FILES = $(shell scripts/rtl_files.sh)
 
 .PHONY: test full coeff-check image-check refmodel refmodel-test firmware lint unit-resampler unit-tests \
         tb-ci constraints synth pack faults pnr pnr-seeds model tb-full accuracy loop coverage \
-        netlist-smoke icarus unit-trace-full clean
+        netlist-smoke icarus unit-trace-full io-budget io-budget-selftest clean
 
-test: coeff-check image-check refmodel-test firmware lint constraints unit-tests tb-ci pack faults
+test: coeff-check image-check refmodel-test firmware lint constraints unit-tests io-budget-selftest tb-ci pack faults
 	@echo "make test: every check passed"
 
 # coefficient images match their generator
@@ -92,6 +92,23 @@ pnr-seeds: synth
 	for seed in $(SEEDS); do flow/pnr.sh $(BUILD)/synth/rpd_top.json $(BUILD)/pnr-$$seed $$seed & done; wait
 	python3 flow/summarize_pnr.py $(foreach seed,$(SEEDS),$(BUILD)/pnr-$(seed)) > $(BUILD)/pnr-summary.txt
 	cat $(BUILD)/pnr-summary.txt
+	$(MAKE) io-budget
+
+# I/O budgets from each seed's routed delays, one nextpnr reload per seed
+io-budget:
+	pids=""; for seed in $(SEEDS); do \
+	  python3 flow/io_budget.py reload --routed $(BUILD)/pnr-$$seed/routed.json --lpf constr/rpd_top.lpf \
+	    --config $(BUILD)/pnr-$$seed/rpd_top.config --work $(BUILD)/pnr-$$seed/io-budget \
+	    --out $(BUILD)/pnr-$$seed/io_budget.txt \
+	    > $(BUILD)/pnr-$$seed/io_budget.log 2>&1 & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(SEEDS); do echo "seed $$seed:"; grep 'io_budget: ' $(BUILD)/pnr-$$seed/io_budget.log || true; done; \
+	exit $$status
+
+# the budget check on a reduced copy of a routed design, with its planted faults
+io-budget-selftest:
+	mkdir -p $(BUILD)/io-budget-selftest
+	python3 flow/io_budget.py selftest --case tests/cases/io_budget --work $(abspath $(BUILD))/io-budget-selftest
 
 model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi

@@ -2,8 +2,9 @@ Budgets
 =======
 
 Each budget below is derived term by term from the specification. Figures that come from a
-part's data sheet, the board or the routed design are not known yet, and every such figure is
-marked as assumed. Where a run has measured a figure, the run is named.
+part's data sheet or the board are not known yet, and every such figure is marked as assumed. The
+I/O budgets take their routed terms from the release route of commit 422616c, seed 1, and mark
+them as routed. Where a run has measured a figure, the run is named.
 
 Launch error after lock
 -----------------------
@@ -328,16 +329,74 @@ I/O timing
 ----------
 
 nextpnr does not time paths to and from the pins against the external parts, so each interface
-is budgeted here. The FPGA figures marked as assumed are to be replaced by the ECP5 data sheet's
-figures for the speed grade and by the routed delays at release.
+is budgeted here. ``flow/io_budget.py`` follows every pin of the constraint file to its first or
+last register, and each of those registers' clocks back to a PLL or a pin, in the routed design and
+its SDF. It prints a table per interface with the budgets of this section and fails when a margin
+is negative, a pin or path is missing, a register is not where its budget puts it, a net on these
+paths has no route, a PLL has no CLKFB connection in the text configuration, or a line that it
+needs cannot be read. ``make io-budget`` runs it on every seed after ``make pnr-seeds`` and writes
+``pnr-N/io_budget.txt``. The routed figures below are
+from commit 422616c, seed 1.
+
+The ECP5 timing model of nextpnr holds only part of what these budgets need. It gives the I/O
+buffers no delay, and the I/O registers no clock to output towards the pad and no setup or hold
+from it. It gives a fixed 0.05 ns from a pad to its I/O logic and 0.10 ns back, 0.25 ns from a
+clock pin to its DCCA or PLL, 0.15 ns from a PLL output to its DCCA, and no delay from a DCCA to
+any sink of its global net. The routed design therefore fixes the structure of every interface,
+the delay settings and PLL phases written into it, and the fabric routes. The buffer, I/O
+register and clock tree terms stay assumed until the ECP5 data sheet's figures for the -8 grade
+replace them, and the fixed pad connections, which are part of those figures, are not added to
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Registers in the routed design
+     - Clock
+     - Routed figures, seed 1
+   * - RGMII receive
+     - IDDRX1F in the I/O cell, no input delay
+     - ``rx_clk`` from PCLKT6_0 on the primary clock net
+     - RXC pad to the registers 0.25 ns, data pads 0.05 ns
+   * - RGMII transmit
+     - ODDRX1F in the I/O cell
+     - ``tx_clk``, TXC on ``tx_clk90``
+     - TXC 2.00 ns after the data from the PLL A phases, skew 0
+   * - MDIO and MDC
+     - fabric flops, MDIO input through two flops
+     - ``sys_clk``
+     - MDC 1.61 to 1.92 ns, MDIO out 1.33 to 1.59 ns and in 3.49 to 3.84 ns
+   * - DAC LVDS
+     - ODDRX2F in the I/O cell
+     - ``eclk`` and ``dac_clk``
+     - clock output delay 50 taps, data and frame 0 taps, skew 0
+   * - SDRAM
+     - output and input registers in the I/O cell, output enable in the fabric
+     - ``sdram_clk``
+     - output enable 3.73 ns after the data registers' clock, skew 0
+   * - USB bridge
+     - output and input registers in the I/O cell, output enable in the fabric
+     - ``usb_clk`` from PLL C
+     - CLKOUT to PLL C 1.42 to 1.52 ns on general routing, output enable 5.78 ns, feedback net
+       not routed
+   * - PHY reset and interrupt, board reset
+     - fabric flops, the interrupt through two flops
+     - ``sys_clk``
+     - 1.78 to 2.12 ns, 3.69 to 4.07 ns and 2.32 to 2.80 ns
+
+Skew is the routed difference between the clock and pad paths of the pins of one interface. It is
+zero wherever every register of the interface sits in an I/O cell, because nextpnr models both
+paths by the fixed figures above, so the output skew terms below stay assumed.
 
 RGMII receive, 1 Gb/s
 ~~~~~~~~~~~~~~~~~~~~~
 
 The PHY adds the receive clock delay itself, so RXD and RX_CTL are centred on both edges of
 RXC. ``rx_clk`` enters on a PCLK pin and reaches the IDDRX1F registers through a primary clock
-net, whose insertion delay is matched by an input delay on the data pins. Each bit lasts 4 ns,
-and the PHY centres the data on it.
+net. Each bit lasts 4 ns, and the PHY centres the data on it. The clock insertion beyond the
+routed 0.25 ns is not in the timing model and is taken as 3 ns, and an input delay on the data
+must match it.
 
 .. list-table::
    :header-rows: 1
@@ -354,30 +413,44 @@ and the PHY centres the data on it.
      - -0.1
      - -0.1
      - assumed
-   * - clock insertion less data input delay, residual after matching
+   * - RXC pad to the registers less data pad to the registers (0.25 - 0.05)
+     - 0.2
+     - -0.2
+     - routed
+   * - primary clock tree insertion beyond the routed part
+     - 3.0
+     - -3.0
+     - assumed
+   * - data input delay, 0 taps
+     - 0
+     - 0
+     - routed
+   * - variation of the insertion against the input delay
      - -0.3
      - -0.3
-     - assumed, routed value at release
+     - assumed
    * - IDDRX1F setup and hold
      - -0.3
      - -0.6
      - assumed
    * - margin
-     - 0.5
-     - 0.2
+     - 3.7
+     - -3.0
      -
 
-The hold side is the tighter one. Without an input delay on the data, a clock insertion of about
-3 ns (assumed) would put the capture edge after the data change, so the input delay is
-required, and its value comes from the routed clock insertion.
+The hold side fails by 3.0 ns, because the routed design has no input delay on RXD and RX_CTL, so
+the capture edge falls after the next data change. An input delay of 127 taps on all five pins,
+the largest that DELAYG takes at about 25 ps a tap, gives 0.53 ns of setup and 0.18 ns of hold
+margin, and 134 taps would balance the two sides. The tap count rests on the assumed insertion,
+which the data sheet must confirm.
 
 RGMII transmit, 1 Gb/s
 ~~~~~~~~~~~~~~~~~~~~~~
 
-TXD and TX_CTL leave through ODDRX1F on ``tx_clk``, and TXC through ODDRX1F on ``tx_clk90``, so
-TXC rises 2 ns after each data change and the clock is centred in the 4 ns bit at the pins. The
-PHY's own transmit delay must therefore be off. The PHY figures are assumed from the receive
-timing of RGMII version 2.0.
+TXD and TX_CTL leave through ODDRX1F on ``tx_clk``, and TXC through ODDRX1F on ``tx_clk90``. The
+routed PLL A settings put CLKOS2 one VCO cycle (2 ns) after CLKOS, so TXC rises 2 ns after each
+data change and the clock is centred in the 4 ns bit at the pins. The PHY's own transmit delay
+must therefore be off. The PHY figures are assumed from the receive timing of RGMII version 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -386,10 +459,14 @@ timing of RGMII version 2.0.
      - Setup side (ns)
      - Hold side (ns)
      - Source
-   * - half bit time at 1 Gb/s
+   * - TXC after the data change, and the next change after TXC
      - 2.0
      - 2.0
-     - specification
+     - routed
+   * - routed skew between TXC and the data pins
+     - 0
+     - 0
+     - routed
    * - output skew between TXC and the data pins of bank 6
      - -0.2
      - -0.2
@@ -416,15 +493,48 @@ timing of RGMII version 2.0.
      -
 
 Both sides have the same margin because the clock is centred. The data and the forwarded clock
-come from the same kind of output register, so the routed delays of the two clock nets to bank 6
-enter only through their difference, which is part of the output skew term.
+come from the same kind of output register on two global nets of PLL A, and nextpnr gives both
+nets the same delay, so the whole skew between them stays in the assumed output skew term.
+
+MDIO and MDC
+~~~~~~~~~~~~
+
+MDC is ``sys_clk`` divided by 24 (480 ns), and MDC and MDIO leave from fabric flops. MDIO
+changes at the falling edge of MDC, so it is valid for 240 ns on each side of the rising edge.
+A read bit is taken at the ``sys_clk`` edge that raises MDC, from the second of two flops, so the
+pin is sampled 40 ns before that edge. The PHY figures are those of IEEE 802.3, clause 22 (MDIO
+timing relationship to MDC): 10 ns setup and hold, and 0 to 300 ns from MDC to its MDIO output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Arithmetic
+     - Margin (ns)
+   * - write setup
+     - 240 - 0.04 (routed MDIO late against MDC early) - 1.0 (buffers, assumed) - 10
+     - 229.0
+   * - write hold
+     - 240 - 0.66 (routed MDC late against MDIO early) - 1.0 (buffers, assumed) - 10
+     - 228.3
+   * - read setup
+     - 440 - 2.47 (routed MDC launch) - 3.84 (routed MDIO input) + 0.15 (routed clock of the
+       first flop) - 6.0 (buffers and board, assumed) - 300 - 0.5
+     - 127.3
+   * - read hold
+     - 40 + 2.09 (routed MDC launch) + 3.49 (routed MDIO input) - 0.15 - 0 - 0.5
+     - 44.9
+
+PHY reset is static, and the PHY interrupt and the board reset pass a synchronizer, so they have
+no budget beyond their routed paths.
 
 DAC LVDS, 400 Mb/s
 ~~~~~~~~~~~~~~~~~~
 
 Data and frame leave through ODDRX2F on ``eclk``, and the forwarded 200 MHz clock leaves through
-the same kind of register, delayed by 50 output delay taps (half a bit time) so that its edges
-fall in the middle of each bit.
+the same kind of register. The routed design delays the clock by 50 output delay taps and the data
+by none, half a bit time at about 25 ps a tap, so that the clock edges fall in the middle of each
+bit.
 
 .. list-table::
    :header-rows: 1
@@ -433,10 +543,14 @@ fall in the middle of each bit.
      - Setup side (ns)
      - Hold side (ns)
      - Source
-   * - half bit time at 400 Mb/s
+   * - clock output delay after the data change, and the next change after it
      - 1.25
      - 1.25
-     - specification
+     - routed, 50 taps
+   * - routed skew between the clock and the data pins
+     - 0
+     - 0
+     - routed
    * - output skew between pairs of bank 3
      - -0.2
      - -0.2
@@ -462,9 +576,11 @@ fall in the middle of each bit.
      - 0.35
      -
 
-Both sides have the same margin because the clock is centred. The samples cross from
-``res_clk`` to ``dac_clk`` inside the FPGA through the ping-pong register, read 40 to 50 ns after
-each write in an 80 ns window, and that path is bounded in the clock and reset plan.
+Both sides have the same margin because the clock is centred. The DAC clock input reaches PLL B
+through its DCCA in 0.25 ns, and nothing has to cancel it, because the outputs are
+source-synchronous to the forwarded clock. The samples cross from ``res_clk`` to ``dac_clk``
+inside the FPGA through the ping-pong register, read 40 to 50 ns after each write in an 80 ns
+window, and that path is bounded in the clock and reset plan.
 
 SDRAM, 100 MHz
 ~~~~~~~~~~~~~~
@@ -472,7 +588,9 @@ SDRAM, 100 MHz
 Every SDRAM signal is registered in its I/O cell on ``sdram_clk``, and the SDRAM clock is
 forwarded inverted, so commands and write data are sampled half a period after they leave. A read
 word is captured at the first ``sdram_clk`` edge after the SDRAM edge at which it is valid. The
-part is assumed to be a 143 MHz grade run at 100 MHz with CAS latency 3.
+part is assumed to be a 143 MHz grade run at 100 MHz with CAS latency 3. In the routed design
+every SDRAM pin has its registers in its I/O cell on one global net, and the clocks of the
+``sdram_ck`` register and of the read data registers differ by 0 ns in it.
 
 .. list-table::
    :header-rows: 1
@@ -495,6 +613,12 @@ part is assumed to be a 143 MHz grade run at 100 MHz with CAS latency 3.
    * - FPGA input setup and hold
      - 0.5, 0.5
      - assumed
+   * - clock of the read data registers less clock of the ``sdram_ck`` register
+     - 0
+     - routed
+   * - ``sdram_clk`` edge to the tristate control of ``sdram_dq``, clock, clock to Q and route
+     - 3.73
+     - routed
 
 For writes and commands, data and clock leave through the same kind of register, so their
 skew is at most 2.0 ns. The setup margin is 5.0 - 2.0 - 1.5 = 1.5 ns and the hold margin
@@ -511,19 +635,25 @@ edge that the budget gives.
 
 The output enable of ``sdram_dq`` stays in the fabric, because the tristate buffer takes it
 through an inverter. It rises one cycle before the first word of a write burst and falls one
-cycle after the precharge, and a read's data reach the pins no sooner than three cycles later,
-so its routed delay has a whole cycle of margin. After a read burst the next write drives the
-bus no sooner than six cycles after the precharge, when the SDRAM has released it. The read hold
-margin of 0.7 ns is the thinnest of this budget and rests on the assumed minimum clock to output
-delays, which only the routed design and the data sheet can confirm.
+cycle after the precharge, and a read's data reach the pins no sooner than three cycles later.
+Its routed 3.73 ns, with the buffer's enable taken as the longest clock to output, leaves
+10 + 2.5 - 3.73 - 4.5 = 4.3 ns before the first word of a burst reaches the pins. After a read
+burst the next write drives the bus no sooner than six cycles after the precharge, when the SDRAM
+has released it.
+
+The read hold margin of 0.7 ns is the thinnest of this budget, and the routed design does not
+change it. Its terms are the minimum clock to output of the I/O registers, the FPGA input hold and
+the skew of one global net across bank 1, and the timing model holds none of them, so the margin
+rests on the assumed figures until the data sheet gives them.
 
 USB 245 synchronous FIFO, 60 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bridge drives CLKOUT, which reaches PLL C through fabric because bank 4 has no clock pin.
-PLL C advances ``usb_clk`` by the routed pin-to-PLL delay, so at the I/O registers ``usb_clk``
-coincides with CLKOUT at the pin, up to the part of that delay that varies with temperature and
-voltage.
+PLL C feeds back CLKOP through its own DCCA, so that the feedback path matches the ``usb_clk``
+tree, and ``usb_clk`` leads CLKOP by ``USB_CLOCK_ADVANCE`` eighths of the 600 MHz VCO cycle
+(0.208 ns each). The advance cancels the clock's input buffer and its route to the PLL, and it is
+set to balance the two hold paths below.
 
 .. list-table::
    :header-rows: 1
@@ -540,47 +670,118 @@ voltage.
    * - bridge input setup before CLKOUT, hold after it
      - 8.0, 0
      - assumed
-   * - pin-to-PLL fabric delay, variation not cancelled by PLL C
-     - ±1.3 (±20 % of 5 to 8)
-     - assumed, routed value at release
-   * - PLL C phase step
-     - 0.21
-     - specification
-   * - FPGA input path, setup and hold of the input register
-     - 1.0, 0.5, 0.5
+   * - input buffer of CLKOUT and of each data pin
+     - 1.0
+     - assumed
+   * - CLKOUT pin to the PLL C input
+     - 1.417 to 1.520
+     - routed
+   * - ``usb_clk`` path to the I/O registers less the feedback path to CLKFB (0.15 - 0.15)
+     - 0
+     - routed
+   * - variation not cancelled by PLL C, ±20 % of buffer and route
+     - ±0.50
+     - assumed
+   * - setup and hold of the input register
+     - 0.5, 0.5
      - assumed
    * - FPGA clock to output of an I/O register, minimum and maximum, with board
      - 2.3, 4.8
      - assumed
+   * - clock edge to the tristate control of ``usb_d``, clock to Q and route
+     - 5.78
+     - routed
+
+``usb_clk`` reaches the I/O registers 1.0 + 1.417 - 0.50 = 1.92 ns to 1.0 + 1.520 + 0.50 =
+3.02 ns after CLKOUT at the pin, less the advance. The routed design has an advance of 0, and
+``USB_CLOCK_ADVANCE`` of 14 steps (2.917 ns) gives the largest least setup or hold margin, with
+``usb_clk`` at the registers from -1.00 to +0.11 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Arithmetic
-     - Margin (ns)
+     - Arithmetic, advance 14
+     - Margin, advance 14 (ns)
+     - Margin, advance 0 (ns)
    * - input setup
-     - 16.67 - 7.15 - 1.0 - 0.5 - 1.3
-     - 6.7
+     - 16.67 - 1.00 - 7.15 - 1.0 - 0.5
+     - 7.01
+     - 9.93
    * - input hold
-     - 1.0 + 1.0 - 0.5 - 1.3
-     - 0.2
+     - 1.0 + 1.0 - 0.11 - 0.5
+     - 1.39
+     - -1.52
    * - output setup
-     - 16.67 - 4.8 - 8.0 - 1.3
-     - 2.6
+     - 16.67 - 0.11 - 4.8 - 8.0
+     - 3.76
+     - 0.84
    * - output hold
-     - 2.3 - 0 - 1.3
-     - 1.0
+     - -1.00 + 2.3 - 0
+     - 1.30
+     - 4.21
+   * - output enable
+     - 16.67 - 0.11 - 5.78 - 4.8 - 8.0
+     - -2.02
+     - -4.93
 
-This is the tightest of the I/O budgets. Input hold is the limiting path, and it depends on the
-uncancelled part of the fabric delay, which only the routed design and the ECP5 data sheet's
-derating can give. Retarding ``usb_clk`` by one or two phase steps moves margin from the setup
-paths, which have room, to the hold paths.
+This is the tightest of the I/O budgets. With the advance at 0, input hold fails by 1.52 ns,
+and 14 steps balance the two hold paths. The output enable of ``usb_d`` fails with either
+advance. It rises at the edge that lowers ``usb_wr_n``, so the first byte of a write leaves one
+period, less the bridge's setup, for the route to the tristate control and the buffer's enable,
+which is taken as the longest clock to output. The routed 5.78 ns comes mostly from the distance
+between the enable register and bank 4, and it lies between 3.07 and 6.41 ns on the four seeds
+below. Raising the enable one cycle ahead of the first strobe, as the SDRAM controller does, adds
+a period to this path.
 
-Not yet derived
----------------
+The routed design also leaves the feedback net ``u_clocks.usb_feedback`` from the DCCA to CLKFB
+without a route, and its text configuration has no CLKFB connection in the tile of PLL C, while
+the tiles of PLL A and PLL B connect their internal feedback. PLL C would run without feedback
+from that bitstream, so this budget holds only once the feedback is routed.
 
-The routed delays that the five I/O budgets and the timestamp crossings need have not been
-read. The first placed design, run
-``pnr-a``, has no USB bridge and no PLL C, and its report does not give the clock insertion or
-the pin-to-register delays of the I/O cells.
+The constraints do not fix the CLKOUT route, so ``make io-budget`` derives the advance again on
+every seed of a release. On commit 422616c the four seeds give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - CLKOUT to PLL C (ns)
+     - Best advance
+     - Least setup or hold margin at advance 14 (ns)
+     - Output enable route (ns)
+     - Output enable margin at advance 14 (ns)
+   * - 1
+     - 1.417 to 1.520
+     - 14
+     - 1.30
+     - 5.78
+     - -2.02
+   * - 2
+     - 1.310 to 1.443
+     - 13
+     - 1.21
+     - 6.41
+     - -2.56
+   * - 3
+     - 1.417 to 1.520
+     - 14
+     - 1.30
+     - 3.07
+     - 0.69
+   * - 4
+     - 1.417 to 1.520
+     - 14
+     - 1.30
+     - 5.46
+     - -1.70
+
+Not derived from the routed design
+----------------------------------
+
+The following terms of the I/O budgets are not in nextpnr's timing model and stay assumed: the
+input and output buffer delays, the clock to output, setup and hold of the I/O registers, the
+insertion and skew of the global and primary clock nets, the PLL phase error and jitter, the
+output delay tap variation, and every board and part figure. The routed delays of the timestamp
+crossings come from the crossing check of the release route (Timestamp crossings, and the clock
+and reset plan).

@@ -27,6 +27,14 @@ set from the routed delay once the bridge is placed. The simulation model ignore
 it has no route delay to cancel. nextpnr cannot derive the output frequency under user feedback,
 so the constraints must then give `usb_clk` its frequency by net.
 
+`flow/io_budget.py` derives the advance from each routed design (`make io-budget`). It places
+`usb_clk` at the I/O registers at CLKOUT on the pin plus the clock's input buffer (1.0 ns,
+assumed), the routed pin-to-PLL route and the routed `usb_clk` path less the feedback path, less
+the advance, and prints the advance that gives the USB budget its largest least margin
+(Budgets, USB 245 synchronous FIFO). On the release route of commit 422616c the route takes 1.42
+to 1.52 ns and the advance is 14 (2.917 ns) on seeds 1, 3 and 4, and 1.31 to 1.44 ns and 13 on
+seed 2. The constraints do not fix that route, so the advance is checked again on every route.
+
 `res_clk` reaches the design through `rpd_clock_div`, which stands for the silicon's divide by
 two of the DAC clock and passes the phase-locked PLL output here.
 
