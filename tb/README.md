@@ -125,7 +125,7 @@ end; this is exact unless two such frames of one port end within the commit late
 | `t_registers` | identity, reset values, read and write of every RW register, counters cleared by a write, 1588 snapshot, unused addresses |
 | `t_ptp_timestamps` | receive and transmit timestamps against the grandmaster's times at the pins, the PTP receive buffer's contents |
 | `t_ptp_exchange` | Sync, Follow_Up, Delay_Req and Delay_Resp between the grandmaster and the firmware on the CPU |
-| `t_ptp_lock` | the exchange until PTP lock, DPLL lock, holdover while the grandmaster is silent, recover and track; a listed miss, because lock takes about 18 s of simulated time, and run scaled by `make ptp-lock` |
+| `t_ptp_lock` | the exchange until PTP lock, DPLL lock, holdover while the grandmaster is silent, recover and track; a listed miss in the CI set, because lock takes about 18 s of simulated time, and passing when run scaled by `make ptp-lock` |
 
 ## Scaled PTP lock run
 
@@ -151,36 +151,37 @@ keep the default values.
 | Loss of the master without Sync | `PTP_SYNC_TIMEOUT_MS` | 1,000 ms | 3 ms |
 | Loss of the master without Announce | `PTP_ANNOUNCE_TIMEOUT_MS` | 3,000 ms | 12 ms |
 | Silence of the grandmaster in holdover | `t_ptp_lock` | 200 ms | 2 ms |
+| DPLL `KP`, `KI`, `STEP_LIMIT` at 1,000 slots per capture | `t_ptp_lock` | 2,684, 10,737, 13,744 | 25 times larger |
 
 The gains are in `RATE_ADJ` units per ns of offset per sample, so gains 1,000 times larger with
 samples 1,000 times closer give the same loop in samples: the same poles, the same settling in
 samples and the same response in ns to a timestamp error. The fit counts time in us instead of ms,
 because a 4 ms window in whole ms would truncate each sample's time by up to a quarter of the
 sample period. The lock rule (12 samples, every sample below 100 ns, every mean of 8 below 10 ns,
-slope below 2 ns per sample), the unlock rule, the step threshold, the rate limit, the 1588 clock
-and the DPLL are not scaled. The DPLL still needs 16 good blocks of 64 captures, 41 ms at the CI
-capture interval, once in track and once in recover.
+slope below 2 ns per sample), the unlock rule, the step threshold, the rate limit and the 1588
+clock are not scaled.
+
+The DPLL runs at the CI capture interval of 1,000 slots, 25 times shorter than the design's.
+`KF` is scaled with the interval by the design itself, but `KP`, `KI` and `STEP_LIMIT` act per
+capture, and `KI` at the design's value would act 25 times as often each second and leave the
+loop ringing with a damping ratio of about 0.1. `t_ptp_lock` therefore writes all three
+multiplied by 25,000 / `SLOTS_PER_CAPTURE` before the grandmaster starts, which keeps the
+design's loop in captures: a time constant of 64 captures (2.56 ms) and 16 good blocks of 64
+captures (41 ms) for lock, once in track and once in recover. The ratio-step check uses the
+scaled `STEP_LIMIT`. The model's `loop_scaled --ptp-lock-scaled` (in `make test`) runs the same
+configuration.
 
 Two things differ from the design. A sample is the best of 2 exchanges instead of 8, which
-matters only where queueing varies the delay, and the testbench's link has none. With 8 exchanges
-each PTP lock would take about 70 ms of simulated time instead of 18 ms, and the run about 240 ms
-instead of 140 ms. The servo also changes the rate every 1 ms, faster than the DPLL's loop time
-constant of 64 captures (2.56 ms at the CI interval), whereas in the design it changes the rate
-once a second against 64 ms. The DPLL therefore tracks a 1588 clock whose steering lies inside its
-own bandwidth, which is a harder case for its lock test than the design's.
+matters only where queueing varies the delay, and the testbench's link has none. The servo also
+changes the rate every 1 ms, about half the DPLL's time constant, whereas in the design it
+changes the rate once a second against 64 ms.
 
-In the one run made so far (seed 26, limit 170 ms, 2,197 s of wall time at 77 us/s), the firmware
-reached PTP lock 21.9 ms after the grandmaster started, and the DPLL went from acquire to track
-2.7 ms later. The DPLL had not reported lock when the test stopped at 169.6 ms, after 144 ms in
-track against the 41 ms that 16 good blocks take, so the holdover, recover and the return to
-track were never reached. All 4,237 DPLL messages, captures and trace records equalled the
-model's. The cause was not isolated. A likely one, estimated and not measured, is the rate of the
-servo's steering: 4 ns of timestamp error at the proportional gain move the rate by 1.3 ppm each
-millisecond, about the 1.25 ppm per ms that `STEP_LIMIT` lets the DPLL follow. A second run kept 8 exchanges a sample
-(one sample every 4 ms, frequency window 16 ms, gains 250 times larger, given to the firmware
-target as `LOCK_TEST_DEFINES` on the command line). It reached PTP lock 92.0 ms after the
-grandmaster started and track 3.8 ms later, and was stopped for lack of time about 15 ms into
-track, before the earliest DPLL lock, so it shows nothing about the DPLL. `t_ptp_lock` therefore stays a listed miss.
+On commit 3df91f4 (seed 26, 139 ms of simulated time, 2,119 s of wall time) the firmware reached
+PTP lock 21.95 ms after the grandmaster started and the DPLL locked at 65.58 ms. The DPLL entered
+holdover 1.9 ms after the grandmaster fell silent, recover when PTP locked again at 88.90 ms, and
+track with lock at 137.50 ms. No ratio change after the first lock exceeded the scaled
+`STEP_LIMIT`, and every DPLL message, capture and trace record equalled the model's
+(`runs/tb`).
 
 ## USB host
 

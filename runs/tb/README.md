@@ -56,21 +56,50 @@ bidirectional pin in 2,499 `osc_clk` cycles after reset.
 
 ## Scaled PTP lock run
 
-`make -C tb ptp-lock` on the tree of commit bd40875 (the scaled configuration is described in
-`tb/README.md`), seed 26, limit 170 ms of simulated time, 2,197 s of wall time (77 us/s):
+`make -C tb ptp-lock` (the scaled configuration is described in `tb/README.md`), seed 26, at the
+CI capture interval of 1,000 slots. The first run was made on the tree of commit bd40875 and
+never reached DPLL lock. The run on commit 3df91f4 passed: 139 ms of simulated time in 2,119 s
+of wall time (66 us/s, with other jobs on the machine).
 
-| Step | Result |
-|---|---|
-| PTP lock through the CPU and its firmware | 21.9 ms after the grandmaster started, 1588 clock within 40 ns of the grandmaster |
-| DPLL acquire to track | 2.7 ms after PTP lock |
-| DPLL lock | not reached in 144 ms of track, against 41 ms for 16 good blocks at best |
-| model comparison | 4,237 DPLL messages, captures and trace records equal to the model |
+| Step | bd40875 | 3df91f4 |
+|---|---|---|
+| PTP lock through the CPU and its firmware | 21.9 ms after the grandmaster started | 21.95 ms |
+| DPLL acquire to track | 2.7 ms after PTP lock | the same |
+| DPLL lock | not reached in 144 ms of track | 65.58 ms, 40.9 ms after track |
+| holdover after the grandmaster falls silent | not reached | 68.94 ms |
+| PTP lock again, DPLL recover | not reached | 88.90 ms |
+| recover to track with lock | not reached | 137.50 ms, 48.6 ms after recover |
+| largest ratio change per message from the first lock | | 343,600 LSB, equal to the scaled `STEP_LIMIT` |
+| 1588 clock against the grandmaster at the end | | -2 ns |
+| model comparison | 4,237 DPLL messages, captures and trace records equal | 3,463 equal |
 
-The run ends with "DPLL not locked in track after PTP lock" and fails. The cause was not isolated.
-The scaled servo steers every 1 ms, faster than the DPLL's loop time constant at the CI capture
-interval (2.56 ms), where the design's servo steers once a second against 64 ms; this is an
-estimate, not a measurement. A second run with 8 exchanges per sample reached PTP lock at 92.0 ms
-and track at 95.7 ms and was stopped 15 ms into track, before the earliest possible lock.
+The cause was the DPLL's gains at the CI interval. `KP`, `KI` and `STEP_LIMIT` act per capture,
+while the testbench scaled only `KF` with the capture interval. The proportional gain is a ratio
+per ns of error and gives the same 64 ms time constant at any interval, but `KI` is added once
+per capture, so at 25 times as many captures per second the integral gain is 25 times larger.
+For the loop `s^2 + kp s + ki` that moves the natural frequency from 15.6 to 78 rad/s and the
+damping ratio from 0.5 to 0.1. The earlier statement that the loop time constant is 64
+captures (2.56 ms) at the CI interval was wrong. A copy of the model loop with the scaled
+firmware and the CI interval showed the ringing directly:
+
+    trace 0.045 s  track  e +28.84 ns  r -49.2500 ppm
+    trace 0.082 s  track  e -23.16 ns  r -50.3783 ppm
+    trace 0.120 s  track  e +18.76 ns  r -49.8297 ppm
+    trace 0.171 s  track  e -13.34 ns  r -50.3339 ppm
+
+A period of about 80 ms and a decay to 0.75 of the amplitude per half period, against 16
+blocks of 2.56 ms that must each average below 10 ns. `t_ptp_lock` now writes `KP`, `KI` and
+`STEP_LIMIT` scaled by 25,000 / `SLOTS_PER_CAPTURE` before the grandmaster starts, which keeps
+the design's loop in captures, as `KF` already was. The model's `loop_scaled --ptp-lock-scaled`
+runs the same configuration in 0.04 s in `make test`. With the design's gains it misses its lock
+limit (lock 90 ms after PTP sync), and with the scaled gains it locks 41 ms after track, the
+shortest time 16 good blocks allow.
+
+A run with the scaled gains but the old check (working tree before 3df91f4) failed only on its ratio-step check, which counted from the
+grandmaster's start and so included the acquire's measured ratio (10,952,166 LSB). The check now
+counts from the first lock, as the other holdover tests count from the release. The other CI
+tests still run the DPLL with the design's gains at the CI interval, where the loop rings as
+described; they reach their checks because their 1588 clock is set directly and barely moves.
 
 ## Earlier CI set, before the CPU, MAC and trace units
 
