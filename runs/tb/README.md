@@ -54,6 +54,25 @@ a5f2aba and e012fd5 as well.
 The four-state run (`make icarus`) passes on commit d8f532e: no unknown value on any output or
 bidirectional pin in 2,499 `osc_clk` cycles after reset.
 
+## Trace capture at full length, top level
+
+`make -C tb trace-full` on the RTL of commit f6a535d (the testbench held only added register
+names), seed 24, 334 ms of simulated time in 4,927 s of wall time. It passed.
+
+| Quantity | Result |
+|---|---|
+| capture of port 2 at 25 MS/s | 314.9 ms until the 30 MB sample area was full |
+| samples stored | 7,864,320 from the port's output 14 on, 0 differ from the pins |
+| DPLL records stored | 8,252 in the ring, 0 differ |
+| ring reads through the USB bridge during the capture | 9,649, 128 bytes each, 0 differ |
+| SDRAM efficiency during the capture | 96.85 % (model count over the run 96.74 %), against 70 % |
+| refresh | 44,512 refreshes, longest gap 11.67 us |
+| DAC samples compared bit for bit | 8,253,318, 0 differ |
+| launches and latency | 22,420 launches, 3,993.6 to 4,003.0 ns |
+
+This is the top-level counterpart of `make unit-trace-full` (315.2 ms, 97.6 %). The earlier
+top-level attempt was stopped at 81 ms.
+
 ## Scaled PTP lock run
 
 `make -C tb ptp-lock` (the scaled configuration is described in `tb/README.md`), seed 26, at the
@@ -157,6 +176,7 @@ the working tree of an earlier session and not repeated.
 | line coverage, CI set (`make coverage`), RTL of commit da41be4 (the working tree also held edits of the PTP lock test and the firmware headers) | 90.9 % of RTL lines (3,139 of 3,455), 25 of 26 tests passing with `t_ptp_lock` failing as listed; lowest `mdio_master.sv` 36.6 %, `rpd_iddr.sv` 53.3 %, `rpd_cpu.sv` 54.8 %; the same figures on the working tree of d8f532e, where `t_trace_capture` also failed |
 | line coverage, CI set, tree before the CPU, MAC and trace units | 91.5 % of RTL lines (1,734 of 1,896), partly covered lines counted as misses; lowest `rpd_iddr.sv` 53 %, `regbus.sv` 83 %, `rx_bridge.sv` 85 %, `dac_monitor.sv` 86 % |
 | full length, 25,000 slots | t_smoke (707 s), t_holdover (1,108 s) and t_dac_loss (2,587 s) pass; the other tests were not run at full length |
+| `t_trace_full`, CI interval, RTL of f6a535d | passes, 314.9 ms of capture, 96.85 % SDRAM efficiency (section above) |
 | Icarus four-state run (`make icarus`), tree before the CPU, MAC and trace units | no X or Z on any top-level output 2,499 `osc_clk` cycles after reset; `+plant_x` makes it fail |
 | Icarus four-state run, commit d8f532e | passes, every output and bidirectional pin |
 | netlist smoke test (`make netlist-smoke`), tree before the CPU, MAC and trace units | failed: the synthesized netlist never acknowledged a register access |
