@@ -10,9 +10,9 @@ RTL_FILES = $(shell scripts/rtl_files.sh)
 
 .PHONY: test full coeff-check image-check refmodel refmodel-test firmware lint unit-resampler unit-tests \
         tb-ci constraints synth pack faults pnr pnr-seeds model tb-full accuracy loop coverage \
-        netlist-smoke icarus unit-trace-full io-budget io-budget-selftest clean
+        netlist-smoke icarus unit-trace-full io-budget io-budget-selftest route-check-selftest clean
 
-test: coeff-check image-check refmodel-test firmware lint constraints unit-tests io-budget-selftest tb-ci pack faults
+test: coeff-check image-check refmodel-test firmware lint constraints unit-tests io-budget-selftest route-check-selftest tb-ci pack faults
 	@echo "make test: every check passed"
 
 # coefficient images match their generator
@@ -104,6 +104,15 @@ io-budget:
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for seed in $(SEEDS); do echo "seed $$seed:"; grep 'io_budget: ' $(BUILD)/pnr-$$seed/io_budget.log || true; done; \
 	exit $$status
+
+# the unrouted-net check on constructed designs: one routed, three that must fail
+route-check-selftest:
+	python3 tests/cases/route_check/make_cases.py $(BUILD)/route-check-selftest
+	python3 flow/route_check.py $(BUILD)/route-check-selftest/routed.json
+	for case in unrouted_clock unrouted_data not_routed; do \
+	  if python3 flow/route_check.py $(BUILD)/route-check-selftest/$$case.json; then \
+	    echo "route check passed $$case (FAIL)"; exit 1; fi; done
+	@echo "route-check-selftest: PASS"
 
 # the budget check on a reduced copy of a routed design, with its planted faults
 io-budget-selftest:

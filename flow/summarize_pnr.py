@@ -7,6 +7,9 @@ import re
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import route_check  # noqa: E402
+
 RESOURCES = ['TRELLIS_COMB', 'TRELLIS_FF', 'TRELLIS_RAMW', 'DP16KD', 'MULT18X18D', 'EHXPLLL',
              'TRELLIS_IO', 'IOLOGIC', 'DCCA', 'CLKDIVF', 'ECLKSYNCB']
 
@@ -44,6 +47,20 @@ def report_hold(text, hold_active):
     return True
 
 
+def report_routes(path):
+    try:
+        with open(path) as handle:
+            checked, unrouted = route_check.unrouted_nets(json.load(handle))
+    except (OSError, ValueError) as error:
+        print('  routes: %s (FAIL)' % error)
+        return False
+    for net, count, _ in unrouted:
+        print('  routes: %s to %d loads has no route (FAIL)' % (net, count))
+    if not unrouted:
+        print('  routes: every one of %d driven nets with loads is routed' % checked)
+    return not unrouted
+
+
 def summarize(run, hold_active):
     path = os.path.join(run, 'report.json')
     log = os.path.join(run, 'nextpnr.log')
@@ -75,6 +92,7 @@ def summarize(run, hold_active):
     else:
         passed = False
         print('  no nextpnr.log, hold not analysed')
+    passed &= report_routes(os.path.join(run, 'routed.json'))
     if not os.path.exists(os.path.join(run, 'rpd_top.bit')):
         passed = False
         print('  no bitstream')
@@ -90,7 +108,7 @@ def main():
     hold_out = args.hold_case or os.path.join(os.path.dirname(os.path.abspath(args.runs[0])), 'hold-case')
     hold_active = hold_case(hold_out)
     results = [summarize(run, hold_active) for run in args.runs]
-    print('%d of %d runs meet every clock, hold included' % (sum(results), len(results)))
+    print('%d of %d runs meet every clock, hold included, with every net routed' % (sum(results), len(results)))
     return 0 if results and results[0] else 1
 
 
