@@ -184,9 +184,15 @@ says.
        replaces the staged time with the running one, so a step of +3 s is lost and still
        reported to the DPLL as a step.
      - medium
-     - The interface reference states the outcome and that the host reads the 1588 clock with the
-       CPU held. Separate staging registers are not built.
-     - ``doc/interface.rst`` (1588 clock), no test
+     - Each bus master has its own copy of ``TOD_SEC_HI``, ``TOD_SEC_LO``, ``TOD_NS``,
+       ``STEP_SEC`` and ``STEP_NS``, selected by the master bit that the register bus sends with
+       every access. A snapshot fills only the copy of the master that takes it, and ``TOD_SET``
+       and ``TOD_STEP`` load from the copy of the master that writes ``TOD_CTRL``. ``RATE_ADJ``
+       stays shared.
+     - ``case_t6_host_read``, ``case_interleaved_snapshots``, ``case_bus_t6`` and
+       ``case_bus_snapshots`` of the 1588 clock unit bench (each fails with one shared copy),
+       with ``case_write_own_copy``, ``case_set_per_master``, ``case_step_per_master``,
+       ``case_snapshot_ctrl``, ``case_snapshot_read`` and ``case_rate_shared``
    * - T7
      - The frame-start rotation that should make the five ``tx_clk`` phases of a transmit
        timestamp equally frequent adds ``i`` modulo 5 to a base phase of 1 or 3 that depends on the

@@ -77,8 +77,7 @@ bridge's and after it if the read is the CPU's. An access is never split or retr
 master's request is never granted twice. A sequence of accesses is not atomic against the other
 master, so a read-modify-write of a shared register (for example ``CONTROL`` while the firmware
 runs) can lose the other master's update. The host holds the CPU (``CPU_CONTROL``) before it
-writes registers that the firmware owns: ``CONTROL`` and the 1588 clock's step and rate
-registers.
+writes registers that the firmware owns: ``CONTROL`` and the 1588 clock's ``RATE_ADJ``.
 
 .. list-table::
    :header-rows: 1

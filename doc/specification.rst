@@ -617,6 +617,19 @@ has been synchronized, to the timebase and to all four ports together::
 A phase step of zero leaves the timebase on its course. ``slot_count``, a 32-bit count of slots
 since the ``res_clk`` reset, identifies each slot for the testbench.
 
+1588 clock
+~~~~~~~~~~
+
+The 1588 clock (``ptp_clock``) runs in ``sys_clk`` and adds 20 ns plus ``RATE_ADJ`` x 2^-32 ns in
+every cycle. Its registers are given in the interface reference (1588 clock, 0x0100), together
+with the rules by which each master of the register bus owns a copy of the staging registers. The
+RTL selects the copy with the master bit that the bus sends with every access.
+
+The bit-exact model keeps one set of staging registers. The firmware is its only master in the
+loop simulation, and the top-level testbench drives the DPLL model with the 1588 time latched in
+the RTL and with the RTL's step reports, so no comparison with the model depends on the copies.
+The rules for two masters are checked in the unit bench of the 1588 clock.
+
 Capture
 ~~~~~~~
 

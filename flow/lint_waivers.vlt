@@ -40,6 +40,9 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/timing/dpll.sv" -match "*'phase_faults'"
 // the B input enable acts only with B_REG set, and every instance leaves it clear
 lint_off -rule UNUSEDSIGNAL -file "*rtl/wrap/rpd_mult18.sv" -match "*'b_enable'"
 
+// every window gets the master bit of its own accesses, and only the 1588 clock reads it
+lint_off -rule UNUSEDSIGNAL -file "*rtl/rpd_top.sv" -match "*'slave_master'*"
+
 // the top-level parameter takes the package value as its default and overrides it by design
 lint_off -rule VARHIDDEN -file "*rtl/rpd_top.sv" -match "*'SLOTS_PER_CAPTURE'"
 
@@ -57,6 +60,10 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/cpu/cpu_core.sv" -match "*'product'*"
 // the memory is 32 KB of words addressed by bits 14:2; a fetch from outside it halts on the pc
 // in decode, and a misaligned target halts before it is fetched
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cpu/cpu_core.sv" -match "*'fetch_address'*"
+
+// the fetch sums in decode are formed from bit 0 so that the word address takes the carry
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cpu/cpu_core.sv" -match "*'decode_branch'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cpu/cpu_core.sv" -match "*'decode_other'*"
 
 // the trace control register holds its fields in bits 24:0
 lint_off -rule UNUSEDSIGNAL -file "*rtl/trace/trace_unit.sv" -match "*'reg_wdata'*"

@@ -115,9 +115,10 @@ module rpd_top
   logic [15:0]             usb_addr;
   logic [31:0]             usb_wdata, usb_rdata;
   logic [SLAVES-1:0]       slave_req;
-  logic                    slave_we;
-  logic [7:0]              slave_addr;
-  logic [31:0]             slave_wdata;
+  logic [SLAVES-1:0]       slave_we;
+  logic [SLAVES-1:0][7:0]  slave_addr;
+  logic [SLAVES-1:0][31:0] slave_wdata;
+  logic [SLAVES-1:0]       slave_master;
   logic [SLAVES-1:0]       slave_ack;
   logic [SLAVES-1:0][31:0] slave_rdata;
 
@@ -137,26 +138,27 @@ module rpd_top
   assign core_rdata = cpu_rdata;
 
   regbus #(.SLAVES(SLAVES)) u_regbus (
-    .clk         (sys_clk),
-    .rst         (rst_sys),
-    .usb_req     (usb_req),
-    .usb_we      (usb_we),
-    .usb_addr    (usb_addr),
-    .usb_wdata   (usb_wdata),
-    .usb_ack     (usb_ack),
-    .usb_rdata   (usb_rdata),
-    .cpu_req     (cpu_req),
-    .cpu_we      (cpu_we),
-    .cpu_addr    (cpu_addr),
-    .cpu_wdata   (cpu_wdata),
-    .cpu_ack     (cpu_ack),
-    .cpu_rdata   (cpu_rdata),
-    .slave_req   (slave_req),
-    .slave_we    (slave_we),
-    .slave_addr  (slave_addr),
-    .slave_wdata (slave_wdata),
-    .slave_ack   (slave_ack),
-    .slave_rdata (slave_rdata)
+    .clk          (sys_clk),
+    .rst          (rst_sys),
+    .usb_req      (usb_req),
+    .usb_we       (usb_we),
+    .usb_addr     (usb_addr),
+    .usb_wdata    (usb_wdata),
+    .usb_ack      (usb_ack),
+    .usb_rdata    (usb_rdata),
+    .cpu_req      (cpu_req),
+    .cpu_we       (cpu_we),
+    .cpu_addr     (cpu_addr),
+    .cpu_wdata    (cpu_wdata),
+    .cpu_ack      (cpu_ack),
+    .cpu_rdata    (cpu_rdata),
+    .slave_req    (slave_req),
+    .slave_we     (slave_we),
+    .slave_addr   (slave_addr),
+    .slave_wdata  (slave_wdata),
+    .slave_master (slave_master),
+    .slave_ack    (slave_ack),
+    .slave_rdata  (slave_rdata)
   );
 
   // control processor
@@ -170,9 +172,9 @@ module rpd_top
     .bus_ack   (core_ack),
     .bus_rdata (core_rdata),
     .reg_req   (slave_req[13]),
-    .reg_we    (slave_we),
-    .reg_addr  (slave_addr),
-    .reg_wdata (slave_wdata),
+    .reg_we    (slave_we[13]),
+    .reg_addr  (slave_addr[13]),
+    .reg_wdata (slave_wdata[13]),
     .reg_ack   (slave_ack[13]),
     .reg_rdata (slave_rdata[13])
   );
@@ -187,9 +189,9 @@ module rpd_top
     .clk         (sys_clk),
     .rst         (rst_sys),
     .reg_req     (slave_req[0]),
-    .reg_we      (slave_we),
-    .reg_addr    (slave_addr),
-    .reg_wdata   (slave_wdata),
+    .reg_we      (slave_we[0]),
+    .reg_addr    (slave_addr[0]),
+    .reg_wdata   (slave_wdata[0]),
     .reg_ack     (slave_ack[0]),
     .reg_rdata   (slave_rdata[0]),
     .dpll_mode   (dpll_mode),
@@ -208,18 +210,19 @@ module rpd_top
   logic        tod_step;
 
   ptp_clock u_ptp_clock (
-    .clk       (sys_clk),
-    .rst       (rst_sys),
-    .reg_req   (slave_req[1]),
-    .reg_we    (slave_we),
-    .reg_addr  (slave_addr),
-    .reg_wdata (slave_wdata),
-    .reg_ack   (slave_ack[1]),
-    .reg_rdata (slave_rdata[1]),
-    .tod_sec   (tod_sec),
-    .tod_ns    (tod_ns),
-    .tod_frac  (),
-    .tod_step  (tod_step)
+    .clk        (sys_clk),
+    .rst        (rst_sys),
+    .reg_req    (slave_req[1]),
+    .reg_master (slave_master[1]),
+    .reg_we     (slave_we[1]),
+    .reg_addr   (slave_addr[1]),
+    .reg_wdata  (slave_wdata[1]),
+    .reg_ack    (slave_ack[1]),
+    .reg_rdata  (slave_rdata[1]),
+    .tod_sec    (tod_sec),
+    .tod_ns     (tod_ns),
+    .tod_frac   (),
+    .tod_step   (tod_step)
   );
 
   // DPLL and timebase
@@ -240,9 +243,9 @@ module rpd_top
     .clk            (sys_clk),
     .rst            (rst_sys),
     .reg_req        (slave_req[2]),
-    .reg_we         (slave_we),
-    .reg_addr       (slave_addr),
-    .reg_wdata      (slave_wdata),
+    .reg_we         (slave_we[2]),
+    .reg_addr       (slave_addr[2]),
+    .reg_wdata      (slave_wdata[2]),
     .reg_ack        (slave_ack[2]),
     .reg_rdata      (slave_rdata[2]),
     .tod_sec        (tod_sec),
@@ -302,20 +305,40 @@ module rpd_top
   logic [3:0] rxd_rise, rxd_fall;
   logic       rx_ctl_rise, rx_ctl_fall;
 
+  // the data are delayed to match the insertion of the rx_clk tree
+  localparam int RX_INPUT_TAPS = 127;
+
+  logic [3:0] rxd_delayed;
+  logic       rx_ctl_delayed;
+
   for (genvar i = 0; i < 4; i++) begin : g_rxd
+    rpd_input_delay #(
+      .TAPS (RX_INPUT_TAPS)
+    ) u_delay (
+      .a (rxd[i]),
+      .z (rxd_delayed[i])
+    );
+
     rpd_iddr u_iddr (
       .clk    (rx_clk),
       .reset  (1'b0),
-      .d      (rxd[i]),
+      .d      (rxd_delayed[i]),
       .q_rise (rxd_rise[i]),
       .q_fall (rxd_fall[i])
     );
   end
 
+  rpd_input_delay #(
+    .TAPS (RX_INPUT_TAPS)
+  ) u_rx_ctl_delay (
+    .a (rx_ctl),
+    .z (rx_ctl_delayed)
+  );
+
   rpd_iddr u_rx_ctl_iddr (
     .clk    (rx_clk),
     .reset  (1'b0),
-    .d      (rx_ctl),
+    .d      (rx_ctl_delayed),
     .q_rise (rx_ctl_rise),
     .q_fall (rx_ctl_fall)
   );
@@ -399,15 +422,15 @@ module rpd_top
     .q_sequence    (q_sequence),
     .q_full_drop   (q_full_drop),
     .reg_req       (slave_req[3]),
-    .reg_we        (slave_we),
-    .reg_addr      (slave_addr),
-    .reg_wdata     (slave_wdata),
+    .reg_we        (slave_we[3]),
+    .reg_addr      (slave_addr[3]),
+    .reg_wdata     (slave_wdata[3]),
     .reg_ack       (slave_ack[3]),
     .reg_rdata     (slave_rdata[3]),
     .ptp_req       (slave_req[9]),
-    .ptp_we        (slave_we),
-    .ptp_addr      (slave_addr),
-    .ptp_wdata     (slave_wdata),
+    .ptp_we        (slave_we[9]),
+    .ptp_addr      (slave_addr[9]),
+    .ptp_wdata     (slave_wdata[9]),
     .ptp_ack       (slave_ack[9]),
     .ptp_rdata     (slave_rdata[9])
   );
@@ -445,9 +468,9 @@ module rpd_top
       .wr_full_drop    (q_full_drop[p]),
       .early_limit     (early_limit),
       .reg_req         (slave_req[4+p]),
-      .reg_we          (slave_we),
-      .reg_addr        (slave_addr),
-      .reg_wdata       (slave_wdata),
+      .reg_we          (slave_we[4+p]),
+      .reg_addr        (slave_addr[4+p]),
+      .reg_wdata       (slave_wdata[4+p]),
       .reg_ack         (slave_ack[4+p]),
       .reg_rdata       (slave_rdata[4+p]),
       .res_clk         (res_clk),
@@ -534,9 +557,9 @@ module rpd_top
     .rst         (rst_sys),
     .dac_running (res_running),
     .reg_req     (slave_req[10]),
-    .reg_we      (slave_we),
-    .reg_addr    (slave_addr),
-    .reg_wdata   (slave_wdata),
+    .reg_we      (slave_we[10]),
+    .reg_addr    (slave_addr[10]),
+    .reg_wdata   (slave_wdata[10]),
     .reg_ack     (slave_ack[10]),
     .reg_rdata   (slave_rdata[10]),
     .dac_d       (dac_d),
@@ -550,9 +573,9 @@ module rpd_top
     .clk       (sys_clk),
     .rst       (rst_sys),
     .reg_req   (slave_req[8]),
-    .reg_we    (slave_we),
-    .reg_addr  (slave_addr),
-    .reg_wdata (slave_wdata),
+    .reg_we    (slave_we[8]),
+    .reg_addr  (slave_addr[8]),
+    .reg_wdata (slave_wdata[8]),
     .reg_ack   (slave_ack[8]),
     .reg_rdata (slave_rdata[8]),
     .dac_lost  (dac_lost)
@@ -580,9 +603,9 @@ module rpd_top
     .trace_dpll      (trace_dpll),
     .queue_level     (q_level_words),
     .reg_req         (slave_req[12]),
-    .reg_we          (slave_we),
-    .reg_addr        (slave_addr),
-    .reg_wdata       (slave_wdata),
+    .reg_we          (slave_we[12]),
+    .reg_addr        (slave_addr[12]),
+    .reg_wdata       (slave_wdata[12]),
     .reg_ack         (slave_ack[12]),
     .reg_rdata       (slave_rdata[12]),
     .readout_ready   (readout_ready),
@@ -650,9 +673,9 @@ module rpd_top
     .tod_sec     (tod_sec),
     .tod_ns      (tod_ns),
     .reg_req     (slave_req[11]),
-    .reg_we      (slave_we),
-    .reg_addr    (slave_addr),
-    .reg_wdata   (slave_wdata),
+    .reg_we      (slave_we[11]),
+    .reg_addr    (slave_addr[11]),
+    .reg_wdata   (slave_wdata[11]),
     .reg_ack     (slave_ack[11]),
     .reg_rdata   (slave_rdata[11]),
     .txc         (txc),

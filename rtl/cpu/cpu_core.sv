@@ -151,15 +151,16 @@ module cpu_core (
   logic        taken;
   logic [31:0] pc_next, target, address;
 
-  always_comb
-    case (funct3)
-      3'b000:  taken = equal;
-      3'b001:  taken = !equal;
-      3'b100:  taken = less_signed;
-      3'b101:  taken = !less_signed;
-      3'b110:  taken = less_unsigned;
-      default: taken = !less_unsigned;
-    endcase
+  // The branch compare has its own comparator on rs1 and rs2, and the kind of compare is
+  // decoded from the instruction word in decode, so that only the compare lies between the
+  // operand registers and the memory address.
+  logic compare_equal, compare_invert, compare_signed;
+  logic branch_equal, branch_less;
+
+  assign branch_equal = rs1_value == rs2_value;
+  assign branch_less  = {compare_signed ^ rs1_value[31], rs1_value[30:0]} <
+                        {compare_signed ^ rs2_value[31], rs2_value[30:0]};
+  assign taken        = compare_invert ^ (compare_equal ? branch_equal : branch_less);
 
   assign pc_next = pc + 32'd4;
 
@@ -285,9 +286,55 @@ module cpu_core (
     endcase
   end
 
-  // sequencer
-  logic [31:0] fetch_address;
+  // next fetch formed in decode
+  // Both fetch addresses that execute can present are added in decode, from the instruction
+  // word and the register file values that execute will see, and execute only chooses.
+  logic [31:0] decode_word;
+  logic [14:0] decode_rs1;
+  logic [14:0] decode_imm_i, decode_imm_s, decode_imm_b, decode_imm_j;
+  logic [14:0] decode_branch, decode_other;
+  logic [12:0] fetch_branch, fetch_other;
+  logic        branch_execute;
 
+  assign decode_word  = mem_rdata;
+  assign decode_rs1   = decode_word[19:15] == 5'd0 ? 15'd0 : registers[decode_word[19:15]][14:0];
+  assign decode_imm_i = {{3{decode_word[31]}}, decode_word[31:20]};
+  assign decode_imm_s = {{3{decode_word[31]}}, decode_word[31:25], decode_word[11:7]};
+  assign decode_imm_b = {{3{decode_word[31]}}, decode_word[7], decode_word[30:25], decode_word[11:8], 1'b0};
+  assign decode_imm_j = {decode_word[14:12], decode_word[20], decode_word[30:21], 1'b0};
+
+  assign decode_branch = pc[14:0] + decode_imm_b;
+
+  always_comb
+    case (decode_word[6:0])
+      OP_JAL:   decode_other = pc[14:0] + decode_imm_j;
+      OP_JALR:  decode_other = decode_rs1 + decode_imm_i;
+      OP_LOAD:  decode_other = decode_rs1 + decode_imm_i;
+      OP_STORE: decode_other = decode_rs1 + decode_imm_s;
+      default:  decode_other = pc[14:0] + 15'd4;
+    endcase
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fetch_branch   <= '0;
+      fetch_other    <= '0;
+      compare_equal  <= 1'b0;
+      compare_invert <= 1'b0;
+      compare_signed <= 1'b0;
+      branch_execute <= 1'b0;
+    end else begin
+      branch_execute <= 1'b0;
+      if (state == DECODE) begin
+        fetch_branch   <= decode_branch[14:2];
+        fetch_other    <= decode_other[14:2];
+        compare_equal  <= decode_word[14:13] == 2'b00;
+        compare_invert <= decode_word[12] || decode_word[14:13] == 2'b01;
+        compare_signed <= decode_word[14:13] == 2'b10;
+        branch_execute <= !hold && pc[31:15] == 17'd0 && decode_word[6:0] == OP_BRANCH;
+      end
+    end
+
+  // sequencer
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state            <= FETCH;
@@ -434,11 +481,37 @@ module cpu_core (
     end
 
   // memory port: the next instruction is fetched in the cycle that completes the present one
+  logic [12:0] fetch_default;
+
+  always_comb
+    case (state)
+      EXECUTE:                     fetch_default = fetch_other;
+      LOAD, MULTIPLY, DIVIDE, BUS: fetch_default = pc_next[14:2];
+      default:                     fetch_default = pc[14:2];
+    endcase
+
+  assign mem_addr = branch_execute && taken ? fetch_branch : fetch_default;
+
+`ifndef SYNTHESIS
+  // the address chosen in execute against the same choice made from the execute values
+  logic [31:0] fetch_address;
+  logic        reference_taken;
+
+  always_comb
+    case (funct3)
+      3'b000:  reference_taken = equal;
+      3'b001:  reference_taken = !equal;
+      3'b100:  reference_taken = less_signed;
+      3'b101:  reference_taken = !less_signed;
+      3'b110:  reference_taken = less_unsigned;
+      default: reference_taken = !less_unsigned;
+    endcase
+
   always_comb begin
     fetch_address = pc;
     case (state)
       EXECUTE:
-        if ((opcode == OP_JAL || opcode == OP_JALR || (opcode == OP_BRANCH && taken)))
+        if ((opcode == OP_JAL || opcode == OP_JALR || (opcode == OP_BRANCH && reference_taken)))
           fetch_address = target;
         else if (opcode == OP_LOAD || opcode == OP_STORE)
           fetch_address = address;
@@ -451,7 +524,12 @@ module cpu_core (
     endcase
   end
 
-  assign mem_addr  = fetch_address[14:2];
+  always_ff @(posedge clk)
+    assert (mem_addr == fetch_address[14:2])
+      else $error("cpu_core: fetch at %04x, %04x due in state %0d", {mem_addr, 2'b00},
+                  fetch_address[14:0], state);
+`endif
+
   assign mem_write = state == EXECUTE && opcode == OP_STORE && legal && !misaligned && is_memory ? byte_mask : 4'b0000;
   assign mem_wdata = rs2_value << {address[1:0], 3'b000};
 

@@ -19,9 +19,10 @@ module regbus #(
   output logic [31:0]             cpu_rdata,
 
   output logic [SLAVES-1:0]       slave_req,
-  output logic                    slave_we,
-  output logic [7:0]              slave_addr,
-  output logic [31:0]             slave_wdata,
+  output logic [SLAVES-1:0]       slave_we,
+  output logic [SLAVES-1:0][7:0]  slave_addr,
+  output logic [SLAVES-1:0][31:0] slave_wdata,
+  output logic [SLAVES-1:0]       slave_master,
   input  logic [SLAVES-1:0]       slave_ack,
   input  logic [SLAVES-1:0][31:0] slave_rdata
 );
@@ -45,39 +46,68 @@ module regbus #(
 
   typedef enum logic [1:0] {IDLE, BUSY, DONE} state_t;
 
-  state_t          state;
-  logic            grant_cpu;
-  logic [3:0]      target;
-  logic [31:0]     rdata;
+  state_t      state;
+  logic        grant_cpu;
+  logic        write;
+  logic [3:0]  target;
+  logic [31:0] rdata;
 
-  // fixed priority: the USB bridge is granted before the CPU
+  // granted request, fixed priority: the USB bridge is granted before the CPU
+  logic        start;
+  logic        granted_we;
+  logic [15:0] granted_addr;
+  logic [31:0] granted_wdata;
+  logic [SLAVES-1:0] hit;
+
+  assign start         = state == IDLE && (usb_req || cpu_req);
+  assign granted_we    = usb_req ? usb_we : cpu_we;
+  assign granted_addr  = usb_req ? usb_addr : cpu_addr;
+  assign granted_wdata = usb_req ? usb_wdata : cpu_wdata;
+
+  always_comb
+    for (int index = 0; index < SLAVES; index++)
+      hit[index] = slave_of(granted_addr[15:7]) == index;
+
+  // every window has its own copy, loaded only on an access to it, so that no flop of the
+  // bus drives more than one unit and synthesis cannot merge the copies back into one
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state       <= IDLE;
-      grant_cpu   <= 1'b0;
-      target      <= '0;
-      slave_req   <= '0;
-      slave_we    <= 1'b0;
-      slave_addr  <= '0;
-      slave_wdata <= '0;
-      rdata       <= '0;
-      usb_ack     <= 1'b0;
-      cpu_ack     <= 1'b0;
+      slave_we     <= '0;
+      slave_addr   <= '0;
+      slave_wdata  <= '0;
+      slave_master <= '0;
+    end else begin
+      for (int index = 0; index < SLAVES; index++)
+        if (start && hit[index]) begin
+          slave_we[index]     <= granted_we;
+          slave_addr[index]   <= granted_addr[7:0];
+          slave_wdata[index]  <= granted_wdata;
+          slave_master[index] <= !usb_req;
+        end
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state     <= IDLE;
+      grant_cpu <= 1'b0;
+      write     <= 1'b0;
+      target    <= '0;
+      slave_req <= '0;
+      rdata     <= '0;
+      usb_ack   <= 1'b0;
+      cpu_ack   <= 1'b0;
     end else begin
       usb_ack <= 1'b0;
       cpu_ack <= 1'b0;
 
       case (state)
         IDLE:
-          if (usb_req || cpu_req) begin
-            grant_cpu   <= !usb_req;
-            target      <= 4'(slave_of(usb_req ? usb_addr[15:7] : cpu_addr[15:7]));
-            slave_we    <= usb_req ? usb_we : cpu_we;
-            slave_addr  <= usb_req ? usb_addr[7:0] : cpu_addr[7:0];
-            slave_wdata <= usb_req ? usb_wdata : cpu_wdata;
-            if (slave_of(usb_req ? usb_addr[15:7] : cpu_addr[15:7]) != NONE)
-              slave_req[slave_of(usb_req ? usb_addr[15:7] : cpu_addr[15:7])] <= 1'b1;
-            state <= BUSY;
+          if (start) begin
+            grant_cpu <= !usb_req;
+            write     <= granted_we;
+            target    <= 4'(slave_of(granted_addr[15:7]));
+            slave_req <= hit;
+            state     <= BUSY;
           end
 
         BUSY:
@@ -87,7 +117,7 @@ module regbus #(
             cpu_ack <= grant_cpu;
             state   <= DONE;
           end else if (slave_ack[target]) begin
-            rdata     <= slave_we ? '0 : slave_rdata[target];
+            rdata     <= write ? '0 : slave_rdata[target];
             slave_req <= '0;
             usb_ack   <= !grant_cpu;
             cpu_ack   <= grant_cpu;

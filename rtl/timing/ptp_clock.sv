@@ -4,6 +4,7 @@ module ptp_clock (
 
   input  logic        reg_req,
   input  logic        reg_we,
+  input  logic        reg_master,
   input  logic [7:0]  reg_addr,
   input  logic [31:0] reg_wdata,
   output logic        reg_ack,
@@ -19,12 +20,13 @@ module ptp_clock (
   localparam logic signed [63:0] NOMINAL_INCREMENT = 64'sd20 <<< 32;
   localparam logic signed [63:0] SECOND            = 64'sd1000000000 <<< 32;
 
-  logic [15:0] set_sec_hi;
-  logic [31:0] set_sec_lo;
-  logic [29:0] set_ns;
-  logic [31:0] rate_adj;
-  logic [31:0] step_sec;
-  logic [31:0] step_ns;
+  // staging registers, one copy per bus master, indexed by reg_master (0 USB bridge, 1 CPU)
+  logic [1:0][15:0] set_sec_hi;
+  logic [1:0][31:0] set_sec_lo;
+  logic [1:0][29:0] set_ns;
+  logic [1:0][31:0] step_sec;
+  logic [1:0][31:0] step_ns;
+  logic      [31:0] rate_adj;
 
   logic access, write, read;
   logic set_request, step_request, snapshot;
@@ -47,17 +49,17 @@ module ptp_clock (
       step_sec   <= '0;
       step_ns    <= '0;
     end else if (snapshot) begin
-      set_sec_hi <= tod_sec[47:32];
-      set_sec_lo <= tod_sec[31:0];
-      set_ns     <= tod_ns;
+      set_sec_hi[reg_master] <= tod_sec[47:32];
+      set_sec_lo[reg_master] <= tod_sec[31:0];
+      set_ns[reg_master]     <= tod_ns;
     end else if (write) begin
       case (reg_addr)
-        8'h00: set_sec_hi <= reg_wdata[15:0];
-        8'h04: set_sec_lo <= reg_wdata;
-        8'h08: set_ns     <= reg_wdata[29:0];
-        8'h10: rate_adj   <= reg_wdata;
-        8'h14: step_sec   <= reg_wdata;
-        8'h18: step_ns    <= reg_wdata;
+        8'h00: set_sec_hi[reg_master] <= reg_wdata[15:0];
+        8'h04: set_sec_lo[reg_master] <= reg_wdata;
+        8'h08: set_ns[reg_master]     <= reg_wdata[29:0];
+        8'h10: rate_adj               <= reg_wdata;
+        8'h14: step_sec[reg_master]   <= reg_wdata;
+        8'h18: step_ns[reg_master]    <= reg_wdata;
         default: ;
       endcase
     end
@@ -72,11 +74,11 @@ module ptp_clock (
       if (read)
         case (reg_addr)
           8'h00:   reg_rdata <= {16'h0000, tod_sec[47:32]};
-          8'h04:   reg_rdata <= set_sec_lo;
-          8'h08:   reg_rdata <= {2'b00, set_ns};
+          8'h04:   reg_rdata <= set_sec_lo[reg_master];
+          8'h08:   reg_rdata <= {2'b00, set_ns[reg_master]};
           8'h10:   reg_rdata <= rate_adj;
-          8'h14:   reg_rdata <= step_sec;
-          8'h18:   reg_rdata <= step_ns;
+          8'h14:   reg_rdata <= step_sec[reg_master];
+          8'h18:   reg_rdata <= step_ns[reg_master];
           default: reg_rdata <= '0;
         endcase
     end
@@ -100,8 +102,8 @@ module ptp_clock (
       step_stage <= 2'd0;
     end else if (step_request) begin
       step_stage   <= 2'd1;
-      step_addend  <= increment + (64'(signed'(step_ns)) <<< 32);
-      step_seconds <= 48'(signed'(step_sec));
+      step_addend  <= increment + (64'(signed'(step_ns[reg_master])) <<< 32);
+      step_seconds <= 48'(signed'(step_sec[reg_master]));
     end else if (step_stage == 2'd1) begin
       step_stage <= 2'd2;
       if (step_addend < 0) begin
@@ -158,8 +160,8 @@ module ptp_clock (
       tod_frac <= '0;
       tod_step <= 1'b0;
     end else if (set_request) begin
-      tod_sec  <= {set_sec_hi, set_sec_lo};
-      tod_ns   <= set_ns;
+      tod_sec  <= {set_sec_hi[reg_master], set_sec_lo[reg_master]};
+      tod_ns   <= set_ns[reg_master];
       tod_frac <= '0;
       tod_step <= 1'b1;
     end else begin

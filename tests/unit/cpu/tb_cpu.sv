@@ -402,6 +402,58 @@ module tb_cpu #(
     compare_memory(name);
   endtask
 
+  // cycles per instruction
+  // Each instruction is timed from the retirement before it to its own, so the fetch cycle
+  // that follows a store to memory is counted with the store. Accesses to the register bus
+  // depend on the slave and are not timed, and neither is the first instruction after a
+  // reset or HOLD.
+  int          cycle_number = 0;
+  int          last_retire = -1;
+  logic [63:0] retired_seen = '0;
+  logic [31:0] last_word = '0;
+  bit          bus_in_interval = 1'b0, last_was_store = 1'b0;
+  int          timed_instructions = 0;
+
+  function automatic int table_cycles(input logic [31:0] word);
+    if (word[6:0] == 7'b0000011 || word[6:0] == 7'b0100011)
+      return 3;
+    if (word[6:0] == 7'b0110011 && word[31:25] == 7'b0000001)
+      return word[14] ? 35 : 3;
+    return 2;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [31:0] word;
+    int          interval;
+    bit          store;
+    cycle_number++;
+    word  = dut.u_core.instruction;
+    store = word[6:0] == 7'b0100011;
+    if (rst || dut.hold) begin
+      last_retire     = -1;
+      retired_seen    = '0;
+      bus_in_interval = 1'b0;
+      last_was_store  = 1'b0;
+    end else begin
+      if (dut.u_core.retired != retired_seen) begin
+        if (last_retire >= 0 && !bus_in_interval) begin
+          interval = cycle_number - 1 - last_retire - int'(last_was_store) + int'(store);
+          timed_instructions++;
+          check(interval == table_cycles(word), "cycles",
+                $sformatf("instruction %08x after %08x took %0d cycles, %0d in the table", word,
+                          last_word, interval, table_cycles(word)));
+        end
+        last_retire     = cycle_number - 1;
+        last_word       = word;
+        last_was_store  = store && !bus_in_interval;
+        bus_in_interval = 1'b0;
+        retired_seen    = dut.u_core.retired;
+      end
+      if (bus_req)
+        bus_in_interval = 1'b1;
+    end
+  end
+
   // scenarios
 
   // the image given at elaboration runs from the release of the reset
@@ -577,6 +629,8 @@ module tb_cpu #(
     reset_mid_program();
     hold_quick_release();
     $display("requests withdrawn under HOLD: %0d", withdrawn);
+    $display("instructions timed: %0d", timed_instructions);
+    check(timed_instructions > 10000, "cycles", $sformatf("only %0d instructions timed", timed_instructions));
     foreach (failed_by_name[name])
       $display("failed check %s: %0d", name, failed_by_name[name]);
     $display("%0d passed, %0d failed", passed, failed);

@@ -109,6 +109,7 @@ module tb_dpll;
     .reg_we    (bus_we),
     .reg_addr  (bus_addr),
     .reg_wdata (bus_wdata),
+    .reg_master (1'b0),
     .reg_ack   (ptp_ack),
     .reg_rdata (ptp_rdata),
     .tod_sec   (tod_sec),

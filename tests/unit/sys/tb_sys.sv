@@ -30,9 +30,10 @@ module tb_sys;
   localparam int SLAVES = 11;
 
   logic [SLAVES-1:0]       slave_req, slave_ack;
-  logic                    slave_we;
-  logic [7:0]              slave_addr;
-  logic [31:0]             slave_wdata;
+  logic [SLAVES-1:0]       slave_we;
+  logic [SLAVES-1:0][7:0]  slave_addr;
+  logic [SLAVES-1:0][31:0] slave_wdata;
+  logic [SLAVES-1:0]       slave_master;
   logic [SLAVES-1:0][31:0] slave_rdata;
 
   regbus #(.SLAVES(SLAVES)) u_regbus (
@@ -54,6 +55,7 @@ module tb_sys;
     .slave_we    (slave_we),
     .slave_addr  (slave_addr),
     .slave_wdata (slave_wdata),
+    .slave_master(slave_master),
     .slave_ack   (slave_ack),
     .slave_rdata (slave_rdata)
   );
@@ -65,9 +67,9 @@ module tb_sys;
     .clk         (clk),
     .rst         (rst),
     .reg_req     (slave_req[0]),
-    .reg_we      (slave_we),
-    .reg_addr    (slave_addr),
-    .reg_wdata   (slave_wdata),
+    .reg_we      (slave_we[0]),
+    .reg_addr    (slave_addr[0]),
+    .reg_wdata   (slave_wdata[0]),
     .reg_ack     (slave_ack[0]),
     .reg_rdata   (slave_rdata[0]),
     .dpll_mode   (2'd2),
@@ -89,9 +91,10 @@ module tb_sys;
     .clk       (clk),
     .rst       (rst),
     .reg_req   (slave_req[1]),
-    .reg_we    (slave_we),
-    .reg_addr  (slave_addr),
-    .reg_wdata (slave_wdata),
+    .reg_master(slave_master[1]),
+    .reg_we    (slave_we[1]),
+    .reg_addr  (slave_addr[1]),
+    .reg_wdata (slave_wdata[1]),
     .reg_ack   (slave_ack[1]),
     .reg_rdata (slave_rdata[1]),
     .tod_sec   (tod_sec),
@@ -110,7 +113,7 @@ module tb_sys;
         wait_count = 0;
       end else if (wait_count == index % 4) begin
         slave_ack[index]   <= 1'b1;
-        slave_rdata[index] <= {16'(index), 8'h00, slave_addr};
+        slave_rdata[index] <= {16'(index), 7'h00, slave_master[index], slave_addr[index]};
       end else begin
         wait_count++;
       end
@@ -228,11 +231,15 @@ module tb_sys;
     usb_access(1'b0, 16'hFF44, '0, value);
     check(value == 0, "top window reads zero");
     cpu_access(1'b0, 16'h0834, '0, value);
-    check(value == 32'h0008_0034, "0x0800 to 0x087F reach the DAC clock monitor");
+    check(value == 32'h0008_0134, "0x0800 to 0x087F reach the DAC clock monitor, marked as the CPU's");
     cpu_access(1'b0, 16'h0884, '0, value);
-    check(value == 32'h000A_0084, "0x0880 to 0x08FF reach the DAC transmitter");
+    check(value == 32'h000A_0184, "0x0880 to 0x08FF reach the DAC transmitter");
     usb_access(1'b0, 16'h0920, '0, value);
-    check(value == 32'h0009_0020, "0x0900 reaches the PTP receive buffer");
+    check(value == 32'h0009_0020, "0x0900 reaches the PTP receive buffer, marked as the bridge's");
+    usb_access(1'b1, 16'h0740, 32'h1234_5678, value);
+    check(slave_addr[8] == 8'h34 && slave_master[8] && slave_addr[9] == 8'h20 && !slave_master[9]
+          && slave_we[7] && slave_wdata[7] == 32'h1234_5678 && !slave_we[9] && slave_wdata[9] == 0,
+          "each window keeps its own copy of the last access to it");
 
     // both masters on one register in the same cycle: USB first, CPU in the next transfer
     @(posedge clk);
