@@ -116,6 +116,8 @@ module rpd_tb #(
 
   `include "rpd_tb_dut.svh"
 
+  mdio_phy u_mdio_phy (.mdc(mdc), .mdio(mdio), .phy_rst_n(phy_rst_n), .station_drive(dut.mdio_enable));
+
   // clocks and resets inside the design
   wire sys_clk = dut.u_clocks.sys_clk;
   wire res_clk = dut.u_clocks.res_clk;
@@ -153,6 +155,7 @@ module rpd_tb #(
   `include "rpd_tb_tests.svh"
   `include "rpd_tb_tests_trace.svh"
   `include "rpd_tb_tests_ptp.svh"
+  `include "rpd_tb_tests_mgmt.svh"
 
   string test_name;
   string planted_fault;
@@ -180,7 +183,12 @@ module rpd_tb #(
              frequency_gain(SLOTS_PER_CAPTURE));
     if (SLOTS_PER_CAPTURE != 25000)
       $display("note: short simulation, capture interval %0d slots instead of 25,000", SLOTS_PER_CAPTURE);
-    run_test(test_name);
+    begin
+      bit found;
+      run_mgmt_test(test_name, found);
+      if (!found)
+        run_test(test_name);
+    end
     finish_test(test_name);
   end
 

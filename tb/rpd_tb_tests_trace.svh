@@ -258,23 +258,32 @@
         reg_write(REG_TRACE_COMMAND, 32'h1);
         #(100 * US);
         read_counter(REG_PHASE_LOADS, loads_before);
-        reg_write(REG_SOFT_RESET, 32'h8);
 
-        // reads of the window sent back to back, landing in and after the reset
+        // the reset and 16 reads of the window in one transfer, because reads sent after the answer
+        // to the reset would reach the bus only after its 16 cycles
         begin
-          byte unsigned command[$];
+          byte unsigned command[$], part[$];
           realtime      start;
+          int           in_reset = 0;
+          u_host.write_command(REG_SOFT_RESET, 32'h8, command);
           for (int i = 0; i < 16; i++) begin
-            u_host.read_command(REG_TRACE_STATUS, command);
-            u_host.send(command);
+            u_host.read_command(REG_TRACE_STATUS, part);
+            command = {command, part};
           end
+          u_host.send(command);
           start = $realtime;
-          while (u_host.from_device.size() < 16 * 5 && $realtime - start < 100.0 * 1000.0)
-            @(posedge usb_clkout);
-          answered = u_host.from_device.size() / 5;
+          while (u_host.from_device.size() < 1 + 16 * 5 && $realtime - start < 100.0 * 1000.0) begin
+            @(posedge sys_clk);
+            if (dut.usb_ack === 1'b1 && dut.u_resets.rst_sdram === 1'b1)
+              in_reset++;
+          end
+          check(u_host.from_device.size() != 0 && u_host.from_device[0] == 8'h00, "SOFT_RESET not answered as done");
+          answered = u_host.from_device.size() > 1 ? (u_host.from_device.size() - 1) / 5 : 0;
           for (int i = 0; i < answered; i++)
-            check(u_host.from_device[5 * i] == 8'h00, "trace STATUS read not answered as done");
+            check(u_host.from_device[1 + 5 * i] == 8'h00, "trace STATUS read not answered as done");
           u_host.from_device.delete();
+          check(in_reset > 0, "no trace STATUS read acknowledged while sdram_clk was in reset");
+          note($sformatf("%0d trace STATUS reads acknowledged while sdram_clk was in reset", in_reset));
         end
         check(answered == 16, $sformatf("%0d of 16 trace STATUS reads answered around the sdram_clk reset", answered));
         check(dut.u_resets.rst_sdram === 1'b0, "sdram_clk still in reset after the reads");

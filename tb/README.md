@@ -43,6 +43,7 @@ and acquire takes about 2.7 ms of simulated time. The test output says when the 
 | DAC card | samples the data and frame pairs on both edges of the forwarded clock, one sample per frame bit, checks the sample period (40 ns within 300 ppm) and hands the 16 bit times to the scoreboard |
 | DAC clock | 100 MHz at the offset of each test, with drift, and can be stopped |
 | USB bridge chip | `usb_host.sv`: CLKOUT at 60 MHz +21 ppm, synchronous 245 FIFO mode, outputs changing 1.0 to 7.15 ns after CLKOUT at random, `usb_d` driven 9.5 ns after `usb_oe_n` falls, the FPGA's outputs seen 4.8 ns after their edge; the host's data pause for 1 to 8 cycles and TXE# goes high for 1 to 48 cycles at random |
+| MDIO PHYs | `mdio_phy.sv`: two clause 22 PHYs at addresses 1 and 5, answering reads 0 to 300 ns after the rising edge of MDC, checking MDC, the frame fields and that the station releases MDIO in a read |
 | Register master | the host behind the bridge chip: every register access is a command of the USB command protocol |
 | SDRAM | `sdram_model.sv`: 256 Mb x16 SDR SDRAM, read data 7 ns after the clock edge, every command checked against its timing |
 | Grandmaster | simulation time plus 1,700,000,000 s |
@@ -106,7 +107,7 @@ end; this is exact unless two such frames of one port end within the commit late
 | `t_reset_sys` | board reset mid-traffic in the last bit time of a sample, no access acknowledged in reset, a read sent during the reset dropped by the bridge without an answer |
 | `t_reset_res_soft`, `t_reset_res_pllb` | `res_clk` and `dac_clk` reset by `SOFT_RESET` and by a 2 us PLL B unlock, a register read in the first cycle after it |
 | `t_reset_tx` | `tx_clk` reset inside a frame: frame cut, counters, rejected starts, the next frame and its timestamp |
-| `t_reset_sdram` | `SOFT_RESET` of `sdram_clk` in a capture with records on; 16 reads of the trace window sent back to back around the reset, the SDRAM initialized again, the capture interrupted, the ring restarted with the records given since |
+| `t_reset_sdram` | `SOFT_RESET` of `sdram_clk` in a capture with records on; 16 reads of the trace window sent in one transfer with the reset, at least one acknowledged in it, the SDRAM initialized again, the capture interrupted, the ring restarted with the records given since |
 | `t_reset_usb` | `usb_clk` reset by `SOFT_RESET` and by a 1 us PLL C unlock while a batch of 40 commands streams in; accesses and answers are prefixes of the batch, a write sent in the first cycle after the reset is dropped by the flush, the host sends the rest again |
 | `t_trace_capture` | 600 us capture of port 2 with records on: stored samples are one unbroken run of the port's resampler output, records equal the DPLL's, both areas read back with the trace read command, SDRAM efficiency |
 | `t_trace_full` | as `t_trace_capture`, until the sample area is full (0.315 s at 100 MB/s), with the ring read through the bridge every 20 us; in `full.list` and `make trace-full` |
@@ -126,6 +127,9 @@ end; this is exact unless two such frames of one port end within the commit late
 | `t_ptp_timestamps` | receive and transmit timestamps against the grandmaster's times at the pins, the PTP receive buffer's contents |
 | `t_ptp_exchange` | Sync, Follow_Up, Delay_Req and Delay_Resp between the grandmaster and the firmware on the CPU |
 | `t_ptp_lock` | the exchange until PTP lock, DPLL lock, holdover while the grandmaster is silent, recover and track; a listed miss in the CI set, because lock takes about 18 s of simulated time, and passing when run scaled by `make ptp-lock` |
+| `t_mdio` | clause 22 reads and writes of two PHYs of `mdio_phy.sv` and of an address that no PHY answers, checked at MDC and MDIO: MDC at `sys_clk` / 24 and low while idle, preamble, start, operation, addresses, turnaround and data, 64 periods, busy and rejected, `phy_rst_n` for 500,000 cycles after the reset and with `PHY_RESET`, a board reset inside a transaction |
+| `t_cpu_window` | `CPU_CONTROL`, `CPU_STATUS`, `CPU_PC`, `MEM_ADDR` and `MEM_DATA` with the firmware running, held and halted; the image read back with increment and wrap, `MEM_DATA` ignored while running, short programs written through the window that restart at 0, read `instret` and `cycle`, halt on `EBREAK` or an illegal instruction or set `HOLD` themselves, and the firmware's PTP exchange after its image is written back |
+| `t_tod_masters` | the 1588 clock's registers of each bus master, with programs written through the CPU window: a host read of `TOD_SEC_HI` between the program's time and its `TOD_SET`, a `TOD_STEP` from the program's step registers beside the host's, the shared `RATE_ADJ`, and host snapshots while the program snapshots in a loop across a second boundary |
 
 ## Scaled PTP lock run
 
