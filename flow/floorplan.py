@@ -94,3 +94,18 @@ for kind in ("MULT18X18D", "DP16KD"):
     print(f"floorplan: {kind} {pinned[kind]} pinned, {left} to place on {free} free sites")
     if left > 0.9 * free:
         raise RuntimeError(f"floorplan: {left} {kind} leave no margin on {free} sites")
+
+# The trace unit is held beside the SDRAM pins on the top edge. Left free, the placer spread it
+# over rows 2 to 47, and the controller's acceptance loop crossed that distance twice in one
+# sdram_clk cycle (99.2 MHz on seed 1, 112.5 MHz with the region on the same netlist).
+TRACE_REGION = (66, 1, 126, 24)
+ctx.createRectangularRegion("trace", *TRACE_REGION)
+held = 0
+for name, cell in ctx.cells:
+    if name.startswith("u_trace.") and cell.type in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+        ctx.constrainCellToRegion(name, "trace")
+        held += 1
+if held == 0:
+    raise RuntimeError("floorplan: no cell of the trace unit found for its region")
+print(f"floorplan: {held} cells of the trace unit held to columns {TRACE_REGION[0]} to {TRACE_REGION[2]}, "
+      f"rows {TRACE_REGION[1]} to {TRACE_REGION[3]}")
