@@ -8,6 +8,22 @@ one thread) on the committed seed 1 and on seeds 2, 3 and 4 side by side. Tools 
 with `read_slang`, nextpnr-ecp5 0.11.1 and ecppack. Every run used `--85k --package CABGA554
 --speed 8 --lpf constr/rpd_top.lpf` and none used an allow-fail or allow-unconstrained option.
 
+## Unrouted clock networks on 422616c and ec132a1
+
+Every run below has `$glbnet$res_clk` (19,547 loads) and PLL C's feedback net without a single
+pip in its routed design, so none of these bitstreams would have run. nextpnr-ecp5 routes at
+most eight global networks that have block RAM, multiplier or PLL loads and leaves a further
+DCCA net unrouted without an error, and its timing report still times the paths of that clock.
+`flow/route_check.py` now fails a seed on any driven net without a route, and
+`flow/summarize_pnr.py` reports it:
+
+    routes: $glbnet$res_clk to 19547 loads has no route (FAIL)
+    routes: u_clocks.usb_feedback to 1 loads has no route (FAIL)
+
+The clock plan now gives `tx_clk90` and `dac_clk` their own DCCA in the RTL and feeds PLL C back
+from CLKOP, and the results below are kept as a record of what the tools reported, not as a
+passing release route.
+
 ## Result on commit 422616c
 
 The netlist was synthesized by `make synth` from the RTL of commit 422616c (JSON sha256
