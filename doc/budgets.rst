@@ -356,7 +356,7 @@ them.
      - Clock
      - Routed figures, seed 1
    * - RGMII receive
-     - IDDRX1F in the I/O cell, no input delay
+     - IDDRX1F in the I/O cell, behind an input delay of 127 taps
      - ``rx_clk`` from PCLKT6_0 on the primary clock net
      - RXC pad to the registers 0.25 ns, data pads 0.05 ns
    * - RGMII transmit
@@ -378,8 +378,7 @@ them.
    * - USB bridge
      - output and input registers in the I/O cell, output enable in the fabric
      - ``usb_clk`` from PLL C
-     - CLKOUT to PLL C 1.42 to 1.52 ns on general routing, output enable 5.78 ns, feedback net
-       not routed
+     - CLKOUT to PLL C 1.42 to 1.52 ns on general routing, output enable 5.78 ns
    * - PHY reset and interrupt, board reset
      - fabric flops, the interrupt through two flops
      - ``sys_clk``
@@ -389,14 +388,22 @@ Skew is the routed difference between the clock and pad paths of the pins of one
 zero wherever every register of the interface sits in an I/O cell, because nextpnr models both
 paths by the fixed figures above, so the output skew terms below stay assumed.
 
+The route of commit 422616c had no input delay on RXD and RX_CTL, left the PLL C feedback net
+without a route, and raised the ``usb_d`` enable with the first write strobe. A route of seed 1
+made on commit 3df91f4 with the changes described below has an input delay of 127 taps on all
+five receive pins, PLL C fed back from CLKOP (its tile in the text configuration holds the CLKFB
+arc, as those of PLL A and PLL B do), every global clock net routed, and an enable path of
+4.08 ns. Its fabric paths of MDIO, MDC and the resets differ from the table by up to 1.2 ns, and
+every MDIO margin stays above 43 ns.
+
 RGMII receive, 1 Gb/s
 ~~~~~~~~~~~~~~~~~~~~~
 
 The PHY adds the receive clock delay itself, so RXD and RX_CTL are centred on both edges of
 RXC. ``rx_clk`` enters on a PCLK pin and reaches the IDDRX1F registers through a primary clock
 net. Each bit lasts 4 ns, and the PHY centres the data on it. The clock insertion beyond the
-routed 0.25 ns is not in the timing model and is taken as 3 ns, and an input delay on the data
-must match it.
+routed 0.25 ns is not in the timing model and is taken as 3 ns, and the input delay of each data
+pin's I/O cell (DELAYG, ``rpd_input_delay``) matches it with 127 taps, the largest setting.
 
 .. list-table::
    :header-rows: 1
@@ -421,10 +428,10 @@ must match it.
      - 3.0
      - -3.0
      - assumed
-   * - data input delay, 0 taps
-     - 0
-     - 0
-     - routed
+   * - data input delay, 127 taps of 25 ps
+     - -3.175
+     - 3.175
+     - routed (setting)
    * - variation of the insertion against the input delay
      - -0.3
      - -0.3
@@ -434,15 +441,16 @@ must match it.
      - -0.6
      - assumed
    * - margin
-     - 3.7
-     - -3.0
+     - 0.53
+     - 0.18
      -
 
-The hold side fails by 3.0 ns, because the routed design has no input delay on RXD and RX_CTL, so
-the capture edge falls after the next data change. An input delay of 127 taps on all five pins,
-the largest that DELAYG takes at about 25 ps a tap, gives 0.53 ns of setup and 0.18 ns of hold
-margin, and 134 taps would balance the two sides. The tap count rests on the assumed insertion,
-which the data sheet must confirm.
+Without the input delay the hold side fails by 3.0 ns, because the capture edge then falls after
+the next data change. The two sides would balance at 134 taps, beyond the DELAYG range, so the
+hold margin stays the thinner one. Both margins rest on the assumed insertion of 3 ns and the tap
+size of 25 ps, which the data sheet must confirm. With the delay in place each ``rx_clk`` edge
+takes the bit that the PHY centred on it, as in simulation, which is what the 3 ns insertion in
+``RX_STAMP_LATENCY_NS`` assumes (specification, Timestamp reference point).
 
 RGMII transmit, 1 Gb/s
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -650,10 +658,12 @@ USB 245 synchronous FIFO, 60 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bridge drives CLKOUT, which reaches PLL C through fabric because bank 4 has no clock pin.
-PLL C feeds back CLKOP through its own DCCA, so that the feedback path matches the ``usb_clk``
-tree, and ``usb_clk`` leads CLKOP by ``USB_CLOCK_ADVANCE`` eighths of the 600 MHz VCO cycle
-(0.208 ns each). The advance cancels the clock's input buffer and its route to the PLL, and it is
-set to balance the two hold paths below.
+PLL C feeds CLKOP back to CLKFB, and ``usb_clk`` leads CLKOP by ``USB_CLOCK_ADVANCE`` eighths of
+the 600 MHz VCO cycle (0.208 ns each). The advance cancels the clock's input buffer, its route to
+the PLL and the ``usb_clk`` path to the I/O registers, and it is set to balance the two hold paths
+below. The routed figures of this subsection come from a route of seed 1 made with the present
+PLL C feedback, input delays and write timing on commit 3df91f4, whose CLKOUT route equals that of
+seed 1 of commit 422616c.
 
 .. list-table::
    :header-rows: 1
@@ -676,8 +686,8 @@ set to balance the two hold paths below.
    * - CLKOUT pin to the PLL C input
      - 1.417 to 1.520
      - routed
-   * - ``usb_clk`` path to the I/O registers less the feedback path to CLKFB (0.15 - 0.15)
-     - 0
+   * - ``usb_clk`` from CLKOS to the I/O registers, through its DCCA
+     - 0.15
      - routed
    * - variation not cancelled by PLL C, ±20 % of buffer and route
      - ±0.50
@@ -689,13 +699,13 @@ set to balance the two hold paths below.
      - 2.3, 4.8
      - assumed
    * - clock edge to the tristate control of ``usb_d``, clock to Q and route
-     - 5.78
+     - 4.08
      - routed
 
-``usb_clk`` reaches the I/O registers 1.0 + 1.417 - 0.50 = 1.92 ns to 1.0 + 1.520 + 0.50 =
-3.02 ns after CLKOUT at the pin, less the advance. The routed design has an advance of 0, and
-``USB_CLOCK_ADVANCE`` of 14 steps (2.917 ns) gives the largest least setup or hold margin, with
-``usb_clk`` at the registers from -1.00 to +0.11 ns.
+``usb_clk`` reaches the I/O registers 1.0 + 1.417 + 0.15 - 0.50 = 2.06 ns to 1.0 + 1.520 + 0.15 +
+0.50 = 3.17 ns after CLKOUT at the pin, less the advance. ``USB_CLOCK_ADVANCE`` of 14 steps
+(2.917 ns) gives the largest least setup or hold margin, with ``usb_clk`` at the registers from
+-0.85 to +0.26 ns.
 
 .. list-table::
    :header-rows: 1
@@ -705,42 +715,46 @@ set to balance the two hold paths below.
      - Margin, advance 14 (ns)
      - Margin, advance 0 (ns)
    * - input setup
-     - 16.67 - 1.00 - 7.15 - 1.0 - 0.5
-     - 7.01
-     - 9.93
+     - 16.67 - 0.85 - 7.15 - 1.0 - 0.5
+     - 7.16
+     - 10.08
    * - input hold
-     - 1.0 + 1.0 - 0.11 - 0.5
-     - 1.39
-     - -1.52
+     - 1.0 + 1.0 - 0.26 - 0.5
+     - 1.24
+     - -1.67
    * - output setup
-     - 16.67 - 0.11 - 4.8 - 8.0
-     - 3.76
-     - 0.84
+     - 16.67 - 0.26 - 4.8 - 8.0
+     - 3.61
+     - 0.69
    * - output hold
-     - -1.00 + 2.3 - 0
-     - 1.30
-     - 4.21
+     - -0.85 + 2.3 - 0
+     - 1.45
+     - 4.36
    * - output enable
-     - 16.67 - 0.11 - 5.78 - 4.8 - 8.0
-     - -2.02
-     - -4.93
+     - 2 x 16.67 - 0.26 - 4.08 - 4.8 - 8.0
+     - 16.19
+     - 13.27
 
-This is the tightest of the I/O budgets. With the advance at 0, input hold fails by 1.52 ns,
-and 14 steps balance the two hold paths. The output enable of ``usb_d`` fails with either
-advance. It rises at the edge that lowers ``usb_wr_n``, so the first byte of a write leaves one
-period, less the bridge's setup, for the route to the tristate control and the buffer's enable,
-which is taken as the longest clock to output. The routed 5.78 ns comes mostly from the distance
-between the enable register and bank 4, and it lies between 3.07 and 6.41 ns on the four seeds
-below. Raising the enable one cycle ahead of the first strobe, as the SDRAM controller does, adds
-a period to this path.
+This is the tightest of the I/O budgets. With the advance at 0, input hold fails by 1.67 ns,
+and 14 steps balance the two hold paths. The output enable of ``usb_d`` rises one cycle before
+the edge that lowers ``usb_wr_n``, so the first byte of a write leaves two periods, less the
+bridge's setup, for the route to the tristate control and the buffer's enable, which is taken as
+the longest clock to output. The routed enable path comes mostly from the distance between the
+enable register and bank 4, and it lay between 3.07 and 6.41 ns on the four seeds below.
 
-The routed design also leaves the feedback net ``u_clocks.usb_feedback`` from the DCCA to CLKFB
-without a route, and its text configuration has no CLKFB connection in the tile of PLL C, while
-the tiles of PLL A and PLL B connect their internal feedback. PLL C would run without feedback
-from that bitstream, so this budget holds only once the feedback is routed.
+Two delays of the ``usb_clk`` path are left out of these figures. The feedback route from CLKOP to
+CLKFB runs through general routing and takes 0.577 to 0.651 ns on the route above, which moves
+``usb_clk`` earlier by as much, and the insertion of the global clock tree beyond the routed part
+is not in the timing model and moves it later. Neither is cancelled now that PLL C feeds back
+directly, and the I/O budget check counts neither. At an advance of 14 the input hold margin
+falls to zero when the tree insertion exceeds the feedback route by 1.24 ns, and the output hold
+margin when the feedback route exceeds the tree insertion by 1.45 ns, so the advance holds for any
+tree insertion from 0 to 1.82 ns. The data sheet's clock tree figures must confirm that range.
 
 The constraints do not fix the CLKOUT route, so ``make io-budget`` derives the advance again on
-every seed of a release. On commit 422616c the four seeds give:
+every seed of a release. On commit 422616c the four seeds gave the figures below. The output
+enable margin is given for the present timing, one period above the margin of those routes, whose
+enable still rose with the first strobe.
 
 .. list-table::
    :header-rows: 1
@@ -756,25 +770,25 @@ every seed of a release. On commit 422616c the four seeds give:
      - 14
      - 1.30
      - 5.78
-     - -2.02
+     - 14.65
    * - 2
      - 1.310 to 1.443
      - 13
      - 1.21
      - 6.41
-     - -2.56
+     - 14.11
    * - 3
      - 1.417 to 1.520
      - 14
      - 1.30
      - 3.07
-     - 0.69
+     - 17.36
    * - 4
      - 1.417 to 1.520
      - 14
      - 1.30
      - 5.46
-     - -1.70
+     - 14.97
 
 Not derived from the routed design
 ----------------------------------

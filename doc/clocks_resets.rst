@@ -76,6 +76,20 @@ Clocks
 The constraint file gives the four external clocks. ``dac_ref_clk`` is constrained at
 100.01 MHz, its +100 ppm limit, so every clock derived from it is timed at its fastest.
 
+Every PLL feeds CLKOP back to CLKFB. PLL C leads ``usb_clk`` by ``USB_CLOCK_ADVANCE`` eighths of
+its VCO cycle, 14 steps or 2.917 ns, to cancel the fabric route from the bridge's CLKOUT to the
+PLL and the ``usb_clk`` tree, and the I/O budget derives that figure again from every route
+(Budgets, USB 245 synchronous FIFO, 60 MHz).
+
+nextpnr-ecp5 has eight global networks that reach block RAM, multipliers and PLL inputs, and it
+leaves a clock without a route and without an error once they are taken. Seven clocks need them
+(``sys_clk``, ``tx_clk``, ``sdram_clk``, ``rx_clk``, ``res_clk``, ``usb_clk`` and
+``dac_ref_clk``). nextpnr gives them to its own buffers in turn, the lowest free network first,
+so ``tx_clk90`` and ``dac_clk``, which drive flip-flops and I/O registers only, get global buffers
+placed in the RTL, which it serves last. The release route of commit 422616c had neither these
+buffers nor the direct feedback of PLL C, and it left ``res_clk`` and the PLL C feedback unrouted
+on every seed.
+
 Resets
 ------
 

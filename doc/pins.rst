@@ -324,6 +324,11 @@ output enable of ``sdram_dq`` is driven from the fabric. The timing is derived i
 USB bridge
 ~~~~~~~~~~
 
+Every USB input and output is registered in its I/O cell on ``usb_clk``, which PLL C makes from
+``usb_clkout``. Only the output enable of ``usb_d`` is driven from the fabric, and it rises one
+cycle before the first write strobe. The timing is derived in Budgets (USB 245 synchronous FIFO,
+60 MHz).
+
 .. list-table::
    :header-rows: 1
 
@@ -405,6 +410,11 @@ USB bridge
 
 RGMII PHY
 ~~~~~~~~~
+
+RXD and RX_CTL pass the input delay of their I/O cell, set to 127 taps, before the IDDRX1F
+registers on ``rx_clk``, so that the data match the insertion of the primary clock net. TXD,
+TX_CTL and TXC leave through ODDRX1F registers. The timing is derived in Budgets (RGMII receive,
+1 Gb/s, and RGMII transmit, 1 Gb/s).
 
 .. list-table::
    :header-rows: 1

@@ -126,7 +126,9 @@ Pins
 Every pin is registered in ``usb_clk``. The input registers and the registers of the strobes and
 of the data outputs carry ``syn_useioff``, so that nextpnr places them in the I/O cells and stops
 with an error if it cannot. The data enable stays in the fabric, because the tristate buffer takes
-it through an inverter, and the idle cycle on either side of a write leaves room for its route.
+it through an inverter. It rises one cycle before the first ``usb_wr_n`` strobe of an answer and
+falls one cycle before ``usb_oe_n`` can go low, so its route and the buffer's turn-on have a whole
+cycle more than the data.
 
 A byte is read at a rising edge at which ``usb_oe_n``, ``usb_rd_n`` and ``usb_rxf_n`` are all low,
 and ``usb_oe_n`` goes low one cycle before ``usb_rd_n``. The FPGA sees ``usb_rxf_n`` one edge late,
@@ -136,8 +138,9 @@ them, and reading stops while it holds more than five.
 A byte is written at a rising edge at which ``usb_wr_n`` and ``usb_txe_n`` are both low. The
 FPGA also sees ``usb_txe_n`` one edge late, so it strobes ``usb_wr_n`` at every second edge and
 shows the next byte only after it has seen whether the last one was taken. This limits answers
-to 30 MB/s, but it assumes nothing about how long ``usb_txe_n`` stays high. Reads run at one
-byte per clock.
+to 30 MB/s, but it assumes nothing about how long ``usb_txe_n`` stays high. A write that starts
+from the idle bus drives ``usb_d`` with its first byte for one cycle before the first strobe, so
+each such start takes one cycle more. Reads run at one byte per clock.
 
 The bus turns around through one idle cycle. ``usb_d`` is driven by the FPGA no sooner than one
 cycle after ``usb_oe_n`` has gone high, and ``usb_oe_n`` goes low no sooner than one cycle after
@@ -253,6 +256,8 @@ through the bridge.
      - ``usb_d`` is never driven by the FPGA while ``usb_oe_n`` is low or the chip drives it
    * - ``pin_sequence``
      - ``usb_rd_n`` is low only at an edge where ``usb_oe_n`` was also low at the edge before
+   * - ``enable_lead``
+     - every fall of ``usb_wr_n`` at the pins follows a whole cycle in which ``usb_d`` was driven
    * - ``reset_transfer``
      - no byte moves, and every strobe is inactive, while either side is in reset
    * - ``back_pressure``

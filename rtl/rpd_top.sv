@@ -60,7 +60,9 @@ module rpd_top
   logic rst_sys, rst_tx, rst_sdram, rst_rx, rst_usb, rst_res, rst_dac, rst_ref;
   logic res_running, phy_clk_present;
 
-  clock_ctrl u_clocks (
+  clock_ctrl #(
+    .USB_CLOCK_ADVANCE (14)
+  ) u_clocks (
     .osc_clk     (osc_clk),
     .dac_ref_clk (dac_ref_clk),
     .usb_clkout  (usb_clkout),

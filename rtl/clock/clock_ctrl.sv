@@ -29,8 +29,8 @@ module clock_ctrl #(
 
   logic res_pll_clk;
   logic eclk_pll;
-  logic usb_feedback_pll;
-  logic usb_feedback;
+  logic tx_clk90_pll;
+  logic dac_clk_divided;
   logic eclk_stop;
   logic eclk_div_reset;
   logic [2:0] release_count;
@@ -55,7 +55,7 @@ module clock_ctrl #(
     .reset          (1'b0),
     .clock_op       (sys_clk),
     .clock_os       (tx_clk),
-    .clock_os2      (tx_clk90),
+    .clock_os2      (tx_clk90_pll),
     .clock_os3      (sdram_clk),
     .locked         (sys_locked)
   );
@@ -85,37 +85,31 @@ module clock_ctrl #(
     .divided_clk    (res_clk)
   );
 
-  // PLL C: USB clock through fabric, VCO 600 MHz. The feedback output runs
-  // through its own global buffer to match the usb_clk tree, and usb_clk
-  // leads it by the pin-to-PLL route.
+  // PLL C: USB clock through fabric, VCO 600 MHz, usb_clk ahead of CLKOP
+  // CLKOP feeds back directly, because nextpnr-ecp5 left a feedback through a
+  // global buffer unrouted. The usb_clk tree is then not cancelled, and the
+  // advance must cover it too.
   rpd_pll #(
     .CLKI_DIV      (1),
     .CLKFB_DIV     (1),
     .CLKOP_DIV     (10),
     .CLKOS_DIV     (10),
 `ifdef SYNTHESIS
-    .CLKOS_PHASE   ((80 - USB_CLOCK_ADVANCE) % 80),
-`else
-    .CLKOS_PHASE   (0),
+    .CLKOS_ADVANCE (USB_CLOCK_ADVANCE),
 `endif
     .CLKOS_ENABLE  (1'b1),
-    .USER_FEEDBACK (1'b1),
     .LOCK_NS       (PLL_LOCK_NS)
   ) u_pll_usb (
     .clock_in       (usb_clkout),
-    .clock_feedback (usb_feedback),
+    .clock_feedback (1'b0),
     .reset          (1'b0),
-    .clock_op       (usb_feedback_pll),
+    // verilator lint_off PINCONNECTEMPTY
+    .clock_op       (),
+    // verilator lint_on PINCONNECTEMPTY
     .clock_os       (usb_clk),
     .clock_os2      (),
     .clock_os3      (),
     .locked         (usb_locked)
-  );
-
-  rpd_clock_gate u_usb_feedback (
-    .clk       (usb_feedback_pll),
-    .enable    (1'b1),
-    .gated_clk (usb_feedback)
   );
 
   // eclk restart: divider released while eclk is stopped, then eclk started
@@ -144,7 +138,30 @@ module clock_ctrl #(
   rpd_eclk_div u_eclk_div (
     .eclk  (eclk),
     .reset (eclk_div_reset),
-    .sclk  (dac_clk)
+    .sclk  (dac_clk_divided)
   );
+
+  // global buffers of the clocks without block RAM or multiplier loads
+  // nextpnr-ecp5 gives the eight global networks that reach block RAM and
+  // multipliers to its own buffers in turn, the lowest free network first even
+  // to a clock that needs none, and leaves a clock unrouted without an error
+  // once they are gone. Buffers placed here are served after its own, so
+  // tx_clk90 and dac_clk take what the clocks with such loads leave.
+`ifdef SYNTHESIS
+  rpd_clock_gate u_tx_clk90_buffer (
+    .clk       (tx_clk90_pll),
+    .enable    (1'b1),
+    .gated_clk (tx_clk90)
+  );
+
+  rpd_clock_gate u_dac_clk_buffer (
+    .clk       (dac_clk_divided),
+    .enable    (1'b1),
+    .gated_clk (dac_clk)
+  );
+`else
+  assign tx_clk90 = tx_clk90_pll;
+  assign dac_clk  = dac_clk_divided;
+`endif
 
 endmodule

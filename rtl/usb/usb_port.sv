@@ -44,7 +44,8 @@ module usb_port
   (* syn_useioff = 1 *) logic [7:0] data_out;
 
   // The enable stays in the fabric, because the tristate buffer takes it through an
-  // inverter. Both of its edges have a whole idle cycle of margin.
+  // inverter. It rises a cycle before the first write strobe and falls a cycle before
+  // OE# can fall, which leaves its route a whole cycle on either side.
   logic data_enable;
 
   assign usb_rd_n     = rd_n;
@@ -186,7 +187,7 @@ module usb_port
   // bus direction
   // Writes go at every second edge, because TXE# is seen one edge late and a byte
   // must be known taken before the next one is shown.
-  typedef enum logic [2:0] {IDLE, READ_START, READ, WRITE_STROBE, WRITE_CHECK} pin_state_t;
+  typedef enum logic [2:0] {IDLE, READ_START, READ, WRITE_SETUP, WRITE_STROBE, WRITE_CHECK} pin_state_t;
 
   pin_state_t pin_state, pin_next;
   logic [7:0] shown, shown_next;
@@ -201,7 +202,7 @@ module usb_port
     case (pin_state)
       IDLE:
         if (answer_waiting) begin
-          pin_next   = WRITE_STROBE;
+          pin_next   = WRITE_SETUP;
           shown_next = answer_byte;
         end else if (!rxf_n_in && room)
           pin_next = READ_START;
@@ -215,6 +216,9 @@ module usb_port
       READ:
         if (rxf_n_in || !room || answer_waiting)
           pin_next = IDLE;
+
+      WRITE_SETUP:
+        pin_next = WRITE_STROBE;
 
       WRITE_STROBE:
         pin_next = WRITE_CHECK;
@@ -256,7 +260,7 @@ module usb_port
       rd_n         <= pin_next != READ;
       wr_n         <= pin_next != WRITE_STROBE;
       data_out     <= shown_next;
-      data_enable  <= pin_next == WRITE_STROBE || pin_next == WRITE_CHECK;
+      data_enable  <= pin_next == WRITE_SETUP || pin_next == WRITE_STROBE || pin_next == WRITE_CHECK;
     end
 
   // host pause detector

@@ -9,6 +9,9 @@ module rpd_pll #(
   parameter int  CLKOS_PHASE   = 0,
   parameter int  CLKOS2_PHASE  = 0,
   parameter int  CLKOS3_PHASE  = 0,
+  // CLKOS lead in eighths of a VCO cycle that cancels a route delay, so the
+  // model, which has no route delay, leaves it out
+  parameter int  CLKOS_ADVANCE = 0,
   parameter bit  CLKOS_ENABLE  = 1'b0,
   parameter bit  CLKOS2_ENABLE = 1'b0,
   parameter bit  CLKOS3_ENABLE = 1'b0,
@@ -28,6 +31,8 @@ module rpd_pll #(
 
 `ifdef SYNTHESIS
 
+  localparam int CLKOS_SETTING = (CLKOS_PHASE + 8 * CLKOS_DIV - CLKOS_ADVANCE) % (8 * CLKOS_DIV);
+
   EHXPLLL #(
     .CLKI_DIV        (CLKI_DIV),
     .CLKFB_DIV       (CLKFB_DIV),
@@ -38,8 +43,8 @@ module rpd_pll #(
     .CLKOP_FPHASE    (0),
     .CLKOS_ENABLE    (CLKOS_ENABLE ? "ENABLED" : "DISABLED"),
     .CLKOS_DIV       (CLKOS_DIV),
-    .CLKOS_CPHASE    (CLKOS_DIV - 1 + CLKOS_PHASE / 8),
-    .CLKOS_FPHASE    (CLKOS_PHASE % 8),
+    .CLKOS_CPHASE    (CLKOS_DIV - 1 + CLKOS_SETTING / 8),
+    .CLKOS_FPHASE    (CLKOS_SETTING % 8),
     .CLKOS2_ENABLE   (CLKOS2_ENABLE ? "ENABLED" : "DISABLED"),
     .CLKOS2_DIV      (CLKOS2_DIV),
     .CLKOS2_CPHASE   (CLKOS2_DIV - 1 + CLKOS2_PHASE / 8),
@@ -103,6 +108,10 @@ module rpd_pll #(
   longint  ref_count;
   int      input_count;
   logic    [OUTPUTS-1:0] outputs;
+
+  initial
+    assert (CLKOS_ADVANCE >= 0 && CLKOS_ADVANCE < 8 * CLKOS_DIV)
+      else $error("rpd_pll: CLKOS_ADVANCE %0d outside one CLKOS period", CLKOS_ADVANCE);
 
   initial begin
     real value;

@@ -32,8 +32,11 @@ MUTANTS = {
     'skid_threshold': ('usb_port.sv', "(SKID_DEPTH - 3)", "(SKID_DEPTH - 1)", 'receive_buffer'),
     'read_without_oe': ('usb_port.sv', '        end else if (!rxf_n_in && room)\n          pin_next = READ_START;',
                         '        end else if (!rxf_n_in && room)\n          pin_next = READ;', 'pin_sequence'),
-    'oe_held_low': ('usb_port.sv', 'oe_n         <= !(pin_next inside {READ_START, READ});',
-                    'oe_n         <= !(pin_next inside {READ_START, READ, WRITE_CHECK});', 'contention'),
+    'oe_held_low': ('usb_port.sv', 'oe_n         <= !(pin_next == READ_START || pin_next == READ);',
+                    'oe_n         <= !(pin_next == READ_START || pin_next == READ || pin_next == WRITE_CHECK);',
+                    'contention'),
+    'enable_late': ('usb_port.sv', '          pin_next   = WRITE_SETUP;', '          pin_next   = WRITE_STROBE;',
+                    'enable_lead'),
     'full_rate_write': ('usb_port.sv', 'wr_n         <= pin_next != WRITE_STROBE;',
                         'wr_n         <= !(pin_next inside {WRITE_STROBE, WRITE_CHECK});', 'answer'),
     'advance_untaken': ('usb_port.sv', '    else if (byte_sent)\n      answer_index',
@@ -57,7 +60,8 @@ def checks_reported(log):
 
 
 CHECKS = ('answer', 'access', 'bus_protocol', 'register_file', 'gray', 'contention', 'pin_sequence',
-          'reset_transfer', 'back_pressure', 'receive_buffer', 'watchdog', 'assertion', 'trace_read', 'readout')
+          'reset_transfer', 'back_pressure', 'receive_buffer', 'watchdog', 'assertion', 'trace_read', 'readout',
+          'enable_lead')
 
 
 def main():

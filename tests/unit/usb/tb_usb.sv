@@ -110,6 +110,8 @@ module tb_usb;
   int           toggle_percent = 0;
   int           chip_reads = 0;
   bit           previous_oe = 1'b1;
+  bit           previous_wr = 1'b1;
+  bit           previous_enable = 1'b0;
   bit           previous_reset = 1'b1;
 
   always @(posedge usb_clk) begin : chip
@@ -134,13 +136,19 @@ module tb_usb;
       chip_reads++;
     end
 
+    // the enable route gets a whole cycle before the first byte of a write
+    if (!wr && previous_wr)
+      check(previous_enable, "enable_lead", "WR# fell without usb_d driven for the cycle before");
+
     if (!txe_n && !wr) begin
       check(!previous_reset, "reset_transfer", "byte written while a side of the bridge is in reset");
       check(enable && oe, "contention", "WR# low without the bridge driving usb_d");
       host_in.push_back(data);
     end
-    previous_oe    = oe;
-    previous_reset = rst_usb || rst_sys;
+    previous_oe     = oe;
+    previous_wr     = wr;
+    previous_enable = enable;
+    previous_reset  = rst_usb || rst_sys;
 
     if (toggle_percent != 0 && $urandom_range(99) < toggle_percent)
       rx_starve = !rx_starve;

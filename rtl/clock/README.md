@@ -14,29 +14,49 @@ and every wrapper has a behavioural model that is used unless `SYNTHESIS` is def
 | | | | CLKOS3 | 5 | `sdram_clk` 100 MHz |
 | B, `u_pll_dac` | `dac_ref_clk`, 100 MHz | 600 MHz | CLKOP, feedback | 3 | `eclk` 200 MHz |
 | | | | CLKOS | 12 | `res_clk` 50 MHz |
-| C, `u_pll_usb` | `usb_clkout`, 60 MHz, through fabric | 600 MHz | CLKOP, feedback through a global buffer | 10 | none |
+| C, `u_pll_usb` | `usb_clkout`, 60 MHz, through fabric | 600 MHz | CLKOP, feedback | 10 | none |
 | | | | CLKOS, advanced | 10 | `usb_clk` 60 MHz |
 
 All three use `CLKI_DIV` 1. PLL A and B use `CLKFB_DIV` 2, PLL C 1. A DAC clock at ±100 ppm
 moves the VCO of PLL B by ±60 kHz, far inside the 400 to 800 MHz range.
 
-PLL C feeds back CLKOP through its own global buffer, so that the feedback path matches the
-`usb_clk` tree, and `usb_clk` leads it by `USB_CLOCK_ADVANCE` eighths of a VCO cycle (208 ps
-each). That advance cancels the fabric route from the bank 4 pin to the PLL input and must be
-set from the routed delay once the bridge is placed. The simulation model ignores it, because
-it has no route delay to cancel. nextpnr cannot derive the output frequency under user feedback,
-so the constraints must then give `usb_clk` its frequency by net.
+All three PLLs feed CLKOP back to CLKFB, and nextpnr routes that connection through general
+routing. `usb_clk` leads CLKOP by `USB_CLOCK_ADVANCE` eighths of a VCO cycle (208 ps each), and
+`rpd_top` sets 14 (2.917 ns). The advance cancels the clock's input buffer and the fabric route
+from the bank 4 pin to the PLL input, and with internal feedback it must also cover the `usb_clk`
+tree, which nothing cancels. It reaches the PLL as `CLKOS_ADVANCE` of `rpd_pll`, which the
+simulation model ignores, because it has no route delay to cancel, also where the netlist smoke
+test runs the model in place of the PLL. A feedback through a global buffer of its own would
+cancel the tree, but it needs one of the eight global networks described below, and on the
+release route of commit 422616c nextpnr left it without a route, so PLL C had no feedback in that
+bitstream.
 
 `flow/io_budget.py` derives the advance from each routed design (`make io-budget`). It places
 `usb_clk` at the I/O registers at CLKOUT on the pin plus the clock's input buffer (1.0 ns,
 assumed), the routed pin-to-PLL route and the routed `usb_clk` path less the feedback path, less
 the advance, and prints the advance that gives the USB budget its largest least margin
-(Budgets, USB 245 synchronous FIFO). On the release route of commit 422616c the route takes 1.42
-to 1.52 ns and the advance is 14 (2.917 ns) on seeds 1, 3 and 4, and 1.31 to 1.44 ns and 13 on
+(Budgets, USB 245 synchronous FIFO). On the release route of commit 422616c the pin-to-PLL route
+takes 1.42 to 1.52 ns and the advance is 14 on seeds 1, 3 and 4, and 1.31 to 1.44 ns and 13 on
 seed 2. The constraints do not fix that route, so the advance is checked again on every route.
 
 `res_clk` reaches the design through `rpd_clock_div`, which stands for the silicon's divide by
 two of the DAC clock and passes the phase-locked PLL output here.
+
+## Global buffers
+
+nextpnr-ecp5 has eight global networks that reach block RAM, multipliers and PLL inputs. It gives
+them to its own global buffers one by one, the lowest free network first, even to a clock that
+drives only flip-flops and I/O registers, and a clock that needs one of the eight after they are
+gone is left without a route and without an error. On the release route of commit 422616c this
+left `res_clk` and the PLL C feedback unrouted on every seed. `clock_ctrl` therefore places the
+global buffers of `tx_clk90` and `dac_clk`, which drive no block RAM or multiplier, itself
+(`u_tx_clk90_buffer`, `u_dac_clk_buffer`). nextpnr serves them after its own buffers, so the
+seven clocks with block RAM, multiplier or PLL loads (`sys_clk`, `tx_clk`, `sdram_clk`, `rx_clk`,
+`res_clk`, `usb_clk`, `dac_ref_clk`) take their networks first and fit in the eight. On a route of
+seed 1 made on commit 3df91f4 with these buffers, those seven took networks 0 to 6, `tx_clk90`
+took 7 and `dac_clk` 8, and no global net was left without a route. A new clock with such loads,
+or a feedback through a global buffer, needs this count checked again. The two buffers exist in
+synthesis only, and the simulation passes both clocks straight through.
 
 ## Edge clock restart
 
@@ -58,6 +78,7 @@ divider against `res_clk` is not defined by this sequence, and the DPLL measures
 | `rpd_oddr` | ODDRX1F | `data_rise` in the high half of the clock |
 | `rpd_iddr` | IDDRX1F | both halves of a cycle after the following rising edge |
 | `rpd_output_delay` | DELAYG | transport delay of 25 ps per tap |
+| `rpd_input_delay` | DELAYG | no delay, because the simulation has no clock tree to match |
 | `rpd_clock_gate` | DCCA | latch-based clock gate |
 | `rpd_clock_div` | none | passes the PLL's divided clock |
 
