@@ -947,9 +947,9 @@ class Budget:
                 item.add(label, value, source)
             checks.append(item)
         if enables:
-            # the enable rises at the edge that lowers usb_wr_n, so the first byte has one period
+            # the enable rises a cycle before the first strobe lowers usb_wr_n (WRITE_SETUP)
             enable = self.check('usb', 'output enable')
-            enable.add('period', period, 'specification')
+            enable.add('two periods, the enable rises a cycle before the first strobe', 2 * period, 'derived')
             enable.add('clock at the registers, latest', -late, 'routed and assumed')
             enable.add('routed clock skew, clock to Q and route to the tristate control',
                        -ns(self.enable_arrival(enables, tree_low)), 'routed')
@@ -1143,7 +1143,7 @@ FAULTS = [
     ('late SDRAM capture clock', [('sdram_dq[0]$tr_io$IOL/CLK:0', 'sdram_dq[0]$tr_io$IOL/CLK:1000')],
      ['margin sdram read hold']),
     ('USB clock not advanced', [('CLKOS_CPHASE=17 CLKOS_FPHASE=2', 'CLKOS_CPHASE=9 CLKOS_FPHASE=0')],
-     ['margin usb input hold', 'margin usb output enable']),
+     ['margin usb input hold']),
     ('USB feedback not routed', [('net u_clocks.usb_feedback dedicated', 'net u_clocks.usb_feedback unrouted')],
      ['unrouted u_clocks.usb_feedback']),
     ('USB feedback not configured', [('tile MIB_R95C124:PLL0_LR N1_CLKFB N1_JCLKFB1 ', 'tile MIB_R95C124:PLL0_LR ')],
