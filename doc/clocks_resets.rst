@@ -192,6 +192,11 @@ the two flops that its request passes through.
      - 20 ns
    * - ``sys_clk``
      - ``res_clk``
+     - ``DELAY_TRIM``, per port
+     - held value with request and acknowledge toggles
+     - 20 ns
+   * - ``sys_clk``
+     - ``res_clk``
      - DPLL message ``{r, phase_step, hold}``
      - held value, ``msg_toggle`` and ``msg_ack_toggle``, applied at a slot
      - 20 ns

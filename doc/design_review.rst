@@ -8,7 +8,8 @@ reset and launch rules were written. Cases T1 to T8 come from a third review of 
 later: the capture latch in ``tx_clk``, the timestamps at the pins, the trace unit and the control
 processor. Every finding below was shown with the failing case in its row. R1 to R9 and S1 to S5
 are fixed in the architecture or the specification. T1 to T8 are fixed or left open as each row
-says.
+says. Cases D1 to D5 come from a review of the per-port delay trim, the later change of the
+requirements, and are likewise fixed or left open as each row says.
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +203,55 @@ says.
      - low
      - Recomputed for the ``tx_clk`` latch with the ``t3`` bias, 25.4 ns against 40 ns.
      - ``doc/budgets.rst`` (Launch error after lock), run ``model-loop``
+   * - D1
+     - A lowered delay trim that reaches ``res_clk`` while a descriptor waits at the head drops
+       that burst as late, for any lowering. At ``r`` = 0.25 a burst tagged 30 + 2^-16 on an idle
+       port waits in slot 120 (``d`` = -2^-16) and would launch in slot 121, but ``DELAY_TRIM``
+       0 to -1 first used in slot 121 gives ``L'`` = 30 and ``d`` = ``r``. Between continuing
+       bursts a lowering of 0.25, below the stated ``1 - r``, drops the second burst in the same
+       way. The plan called an idle port safe and said that such a descriptor sees either value.
+     - medium
+     - The launch rules and the description of ``DELAY_TRIM`` state the drop, idle ports
+       included. A trim is lowered only when the next burst is due more than 1 us plus the
+       lowering after the write. The scheduler keeps taking the trim of the slot, because binding
+       it at the first look would break the 1 us rule for a waiting descriptor.
+     - model test "a lowered trim that comes into use near the due slot", the scheduler bench's
+       lowered trim near the due slot (1 late drop in 16 trials, none when written 40 slots
+       ahead)
+   * - D2
+     - Bursts whose tags are exactly 22 sample periods apart are counted in ``GRID_VIOLATIONS``
+       after a lowered trim, which the plan gave as a safe spacing. A trim of 0 to -1 between a
+       burst ending at 22.375 and one tagged 44.375 leaves an effective gap of 22 - 2^-16.
+     - low
+     - The gap rule is stated on effective launch times, and a trim is changed only between
+       bursts whose tags are at least 23 sample periods apart.
+     - model test "the gap rule on effective launch times", the scheduler bench's tags 23 apart
+   * - D3
+     - ``LATENCY_NS`` is a register, and the plan bounded it only without the trim. At 3,100 ns,
+       above the stated 3,060 ns, a trim of -80 ns puts the launch slot at L + 460 ns, before a
+       descriptor complete at ``L`` is visible at about L + 500 ns, so it is dropped as late with
+       no phase error.
+     - low
+     - The bound is stated for ``LATENCY_NS + t``, with 0.86 us of margin at the default and
+       ``LATENCY_NS`` of at least about 3,140 ns for every trim.
+     - arithmetic only, no test
+   * - D4
+     - The plan gave no figure for the requirement's bound on the trim, a tenth of the resampler,
+       so nothing showed that it is met.
+     - low
+     - The specification gives about 260 LUTs and 142 flip-flops per port against about 550.
+       Synthesis of the two units gave 251 LUT sites more, and placement of the scheduler alone
+       877 and 1,133 ``TRELLIS_COMB`` before and after the trim, at 164.5 MHz.
+     - synthesis of the scheduler and the queue and placement of the scheduler, not recorded
+       under ``runs/``
+   * - D5
+     - Two statements still put the first sample of a burst at ``L + LATENCY_NS``. With a trim of
+       0x7fff and every error term at zero, the launch-error budget as written counts 80 ns
+       against 40 ns, while the scoreboard counts zero.
+     - low
+     - The capture rule in the specification adds the port's trim. Open for the launch-error
+       budget, whose document this change does not edit.
+     - none
 
 Three figures of the plan were corrected without a fault: the nearest-branch error is about
 -53 dB at 2 MHz rather than -47 dB and still misses -60 dB, the parser has 1.6 times the line rate

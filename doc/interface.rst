@@ -429,8 +429,24 @@ Ports, 0x0400 + 0x100 p
      - ``LAUNCHES``
      - RC
      -
+   * - 0x20
+     - ``DELAY_TRIM``
+     - RW
+     - 15:0 delay trim, two's complement, 2^-16 input sample (about 2.44 ps) per LSB, reset 0
 
 Counters in ``res_clk`` reach the bus as held copies, refreshed at least every 2 us.
+
+``DELAY_TRIM`` delays the port's output by its value, from -0.5 to +0.49998 input samples (-80 to
++80 ns). Bits 31:16 read as zero and ignore writes. The scheduler adds the trim to the launch
+time of every burst of the port, and the rules of the specification (Delay trim, Launch rules)
+then apply to that sum. A write applies to every burst whose descriptor is launched or dropped
+1 us or more after the write has been acknowledged, and a burst is never played with two trims.
+The launch-to-pin latency of the port becomes ``LATENCY_NS`` plus the trim. A change of the trim
+between two bursts that continue one another moves the second off the first one's grid, so it is
+counted in ``GRID_VIOLATIONS``. A lowered trim can make the burst at the head of the queue late,
+whether the port is playing or idle. A trim is therefore lowered only when the next burst of the
+port is due more than about 1.2 us after the write, and changed only between bursts whose tags
+are at least 23 sample periods apart.
 
 Transmit MAC and PHY management, 0x0A00
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -866,7 +882,7 @@ unrelated clocks, and checks every decision it takes over.
    * - ``g_port[p].u_sched``
      - ``launch_scheduler``
      - ``obs_desc_seen`` (a committed descriptor becomes visible in ``res_clk``), ``obs_launch``,
-       ``obs_drop``
+       ``obs_drop``, ``delay_trim`` (the trim that the slot starting in this cycle uses)
    * - ``g_port[p].u_resampler``
      - ``resampler``
      -

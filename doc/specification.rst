@@ -222,7 +222,10 @@ Number formats
      - nominal ``2^38`` (0.25); ±100 ppm is ±27,487,791 LSB around it
    * - Port phase
      - signed 88 bits in sample-time units
-     - always equal to the timebase minus the launch time of the port's current burst
+     - always equal to the timebase minus the effective launch time of the port's current burst
+   * - Delay trim
+     - two's complement 16 bits, in units of 2^-16 of an input sample
+     - placed at fraction bits 39:24 of a sample time and sign-extended (Delay trim)
    * - Sample
      - two's complement 16 bits, I and Q
      - a queue word is ``{I, Q}`` with I in bits 31:16
@@ -263,10 +266,11 @@ Resampler arithmetic
 --------------------
 
 Every output slot ``j`` (one output sample, two ``res_clk`` cycles, 40 ns) the timebase ``T``
-advances by ``r``. A port's phase is ``phi_j = T_j - L``, where ``L`` is the launch time of the
-burst being played. The delay line ``D`` holds 22 samples, ``D[0]`` the newest. When ``floor(phi)``
-increases from slot ``j-1`` to slot ``j`` (the advance, at most one per slot because ``r < 1``),
-one sample is shifted into ``D[0]`` before output ``j`` is formed.
+advances by ``r``. A port's phase is ``phi_j = T_j - L'``, where ``L'`` is the effective launch
+time of the burst being played, its tagged launch time ``L`` plus the port's delay trim. The
+delay line ``D`` holds 22 samples, ``D[0]`` the newest. When ``floor(phi)`` increases from slot
+``j-1`` to slot ``j`` (the advance, at most one per slot because ``r < 1``), one sample is shifted
+into ``D[0]`` before output ``j`` is formed.
 
 The 16 most significant fraction bits of ``phi_j`` give the branch ``b`` (bits 39:32 of the
 fraction) and the interpolation weight ``mu`` (bits 31:24). For tap ``k`` (0 to 21) the stored
@@ -285,6 +289,41 @@ The accumulator cannot overflow for any input, so the order of summation does no
 result. The prototype filter ``h`` is symmetric about 11 input samples, so a sample shifted in at
 phase 0 reaches the centre of the filter, and the output, at phase 11. The group delay is 11
 input samples (1.76 us).
+
+Delay trim
+~~~~~~~~~~
+
+Each port has a delay trim ``t`` (``DELAY_TRIM``), a 16-bit two's complement value in units of
+2^-16 of an input sample, that is 160 ns / 65,536 or about 2.44 ps. Its range is -0.5 to
++0.49998 input samples (-80 to +80 ns). The scheduler sign-extends ``t`` to 88 bits and places
+it at the fraction bits that weigh 2^-16, bits 39:24 of the 40 fraction bits::
+
+    L' = (L + sext88(t) * 2^24) mod 2^88
+
+``L'`` takes the place of ``L`` in the port phase and in every launch rule, so a positive trim
+delays the port's output. A trim moves the phase by whole steps of its least significant
+``mu`` bit, so a burst tagged ``L`` and played with trim ``t`` gives exactly the same slots,
+events and output samples as the same burst tagged ``L'`` with no trim.
+
+The scheduler reads its ``res_clk`` copy of the trim in the first cycle of every slot and uses
+it for the descriptor that it looks at in that slot. A launched burst keeps its ``L'`` until it
+ends, so a burst is never played with two trims. A write of ``DELAY_TRIM`` reaches ``res_clk``
+through a held value with request and acknowledge toggles, as ``EARLY_LIMIT`` does. If the write
+arrives just after the held value has been loaded, it waits for that handshake to return and
+then makes its own, which takes at most 3 ``res_clk`` cycles, 3 ``sys_clk`` cycles and one
+``sys_clk`` cycle for the load, then 3 ``res_clk`` cycles, about 180 ns. The slot adds up to
+40 ns. A write therefore applies to every burst whose descriptor is launched or dropped 1 us or
+more after the write's acknowledge on the register bus. A descriptor taken earlier than that can
+see either value.
+
+A ``sys_clk`` reset returns the trim to zero. A ``res_clk`` reset clears the scheduler's copy to
+zero until the held value crosses again, which takes less than 1 us and ends long before the
+DPLL releases the ports.
+
+The trim must cost less than a tenth of the resampler, about 550 LUTs per port. Synthesis of one
+port's queue and scheduler (``synth_ecp5 -nowidelut``) gives 194 LUT4 and 32 CCU2C more than
+without the trim, about 260 LUTs, and 142 more flip-flops. The register, its crossing and the
+three-operand sums of the scheduler's first cycle make up the difference.
 
 Coefficient storage
 ~~~~~~~~~~~~~~~~~~~
@@ -351,10 +390,11 @@ Launch rules
 ------------
 
 A port examines the head of its queue only once its current burst is exhausted, that is, once all
-of its samples have been shifted in. In each slot it examines at most one descriptor, with launch
-time ``L`` and distance ``d = T_j - L``. Here ``r`` is the increment that led into slot ``j``
-(``T_j - T_{j-1}`` without any phase step), which is the value of ``tb_ratio`` in that slot, so
-that a launch falls exactly in the slot in which ``floor(d)`` would have become zero:
+of its samples have been shifted in. In each slot it examines at most one descriptor, with
+effective launch time ``L'`` (Delay trim) and distance ``d = T_j - L'``. Here ``r`` is the
+increment that led into slot ``j`` (``T_j - T_{j-1}`` without any phase step), which is the value
+of ``tb_ratio`` in that slot, so that a launch falls exactly in the slot in which ``floor(d)``
+would have become zero:
 
 .. list-table::
    :header-rows: 1
@@ -371,16 +411,37 @@ that a launch falls exactly in the slot in which ``floor(d)`` would have become 
    * - otherwise
      - wait
 
-A burst whose launch time equals the end of the previous one (``L_prev + N_prev`` exactly)
-launches in the slot in which the previous phase would have taken sample ``N_prev``, so a
-continued stream runs on without a seam. While a port waits, every advance of the old phase
-shifts in a zero. A port that has exhausted a burst and finds its queue empty in that slot counts
-one ``UNDERRUNS`` and sends zeros.
+The rules below also compare effective launch times. A burst whose effective launch time equals the
+end of the previous one (``L'_prev + N_prev`` exactly) launches in the slot in which the previous
+phase would have taken sample ``N_prev``, so a continued stream runs on without a seam. While a
+port waits, every advance of the old phase shifts in a zero. A port that has exhausted a burst and
+finds its queue empty in that slot counts one ``UNDERRUNS`` and sends zeros.
 
 A burst that is not on the previous burst's 160 ns grid must start at least 22 sample periods
 after the previous burst ends, because the tail of the previous burst is still in the delay line
 and would be moved by the new fraction. A launch that breaks this rule still takes place and is
 counted in ``GRID_VIOLATIONS``.
+
+A continued stream keeps its seamless run only while the trim stays the same. A change of the trim
+by ``delta`` between two bursts that would otherwise continue on one grid moves the second one off
+that grid by ``delta``. It launches at its own ``L'`` with a gap below 22 samples, so the tail of
+the first burst is played at the new fraction, and the launch is counted in ``GRID_VIOLATIONS``.
+The gap rule is applied to effective launch times, so bursts whose tags leave a gap of exactly 22
+sample periods are also counted after a lowered trim. A gap of 23 sample periods in the tags is
+never counted, because a trim change is less than one sample. A raised trim lets the old phase
+shift in up to one zero before the launch.
+
+A lowered trim moves the effective launch time of the descriptor at the head earlier, and the
+launch rules are applied to it in the first slot that uses the new trim. If the distance in that
+slot is already ``r`` or more, the burst is dropped as late. This happens when the trim is lowered
+by ``delta`` while the head descriptor is less than ``delta`` from its due slot, which includes a
+waiting descriptor of an idle port. Between continuing bursts the head is first looked at in the
+slot after the last sample of the first burst, so a trim lowered by more than ``1 - r`` input
+samples (0.75 at the nominal ratio) can drop the second burst as late even when the trim came
+into use long before. A raised trim drops no burst as late, but a descriptor that waits within
+one sample of ``EARLY_LIMIT`` can then be dropped as early. To avoid a drop and a count, a trim is
+lowered only when the next burst of the port is due more than 1 us plus ``delta`` after the write,
+and a trim is changed only between bursts whose tags are at least 23 sample periods apart.
 
 While the ports are held, every port sends zeros, clears its delay line and launches nothing.
 Descriptors that become late while held are dropped by the rules above, so after release each
@@ -391,17 +452,19 @@ A queue word whose parity fails on read is replaced by zero and counted in ``PAR
 Launch-to-pin latency
 ~~~~~~~~~~~~~~~~~~~~~
 
-The latency from a burst's launch time to its first sample at the pins is the single constant
-``LATENCY_NS`` (4,000 ns), the same for every port and after every reset and realign. The DPLL
-holds it, because the phase error includes it, so it does not depend on pipeline lengths or on
-the CLKDIVF parity.
+The latency from a burst's launch time to its first sample at the pins is ``LATENCY_NS``
+(4,000 ns) plus the port's delay trim (``t`` x 160 ns / 65,536), the same after every reset and
+realign. The DPLL holds ``LATENCY_NS``, because the phase error includes it, so it does not depend
+on pipeline lengths or on the CLKDIVF parity. The trim is outside the DPLL's loop and adds to
+each port alone. With every trim at zero, which is the reset value, all ports have the same
+latency, and equal launch times leave the pins in the same frame.
 
 With the phase error at zero, slot ``j`` leaves the pins at 1588 time 160 ns x (``T_j`` - 11) +
 ``LATENCY_NS``. The slot is formed a pipeline delay ``P`` earlier, and a burst tagged ``L`` is
-launched in the slot in which ``T_j`` reaches ``L``, at 1588 time ``L + LATENCY_NS`` - 1,760 ns -
-``P``. A burst whose frame is complete before its launch time must still launch on time, so that
-instant must fall after ``L`` by at least the time ``C`` its descriptor takes to become visible to
-the scheduler. The latency must therefore exceed:
+launched in the slot in which ``T_j`` reaches ``L'``, which is ``L`` with no trim, at 1588 time
+``L + LATENCY_NS`` - 1,760 ns - ``P``. A burst whose frame is complete before its launch time
+must still launch on time, so that instant must fall after ``L`` by at least the time ``C`` its
+descriptor takes to become visible to the scheduler. The latency must therefore exceed:
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +486,9 @@ the scheduler. The latency must therefore exceed:
 its launch time still launch while the timebase leads by up to 0.94 us, which is nearly all of the
 error that the PI filter handles below the 1 us phase-load limit. The launch instant trails the
 launch time by ``LATENCY_NS`` - 1,760 ns - ``P`` = 1.44 us, which adds 9 words to the occupancy of
-each queue.
+each queue. A trim ``t`` moves the launch instant by ``t``, so the condition above holds for
+``LATENCY_NS + t``. With the most negative trim (-80 ns) it leaves 0.86 us of margin at the
+default, and ``LATENCY_NS`` must be at least about 3,140 ns if every trim is to be usable.
 
 Queues
 ------
@@ -641,7 +706,7 @@ where ``S()`` is the conversion above applied to a nanosecond count, ``k/16`` is
 ``LATENCY_NS`` is the launch-to-pin latency (default 4,000 ns) and ``CAL_NS`` is the fixed delay
 from the first bit time of the marked sample at the pins to ``t_latch`` less the dither, in the
 mean. With ``e`` at zero, the first sample of a burst tagged ``L`` leaves the pins at 1588 time
-``L + LATENCY_NS``. The toggle flips at the gearbox load, 20 ns before the first bit time at the
+``L + LATENCY_NS`` plus the port's trim (Delay trim). The toggle flips at the gearbox load, 20 ns before the first bit time at the
 pins (``TX_PIN_DELAY_NS``), and waits 4 ns on average for the next ``tx_clk`` edge
 (``CAPTURE_SYNC_NS``), so ``CAL_NS`` resets to 4 - 20 = -16 ns.
 

@@ -16,8 +16,10 @@ lint_off -rule UNUSEDPARAM -file "*rtl/clock/clock_ctrl.sv" -match "*'USB_CLOCK_
 lint_off -rule UNUSEDPARAM -file "*rtl/wrap/rpd_pll.sv" -match "*'USER_FEEDBACK'"
 
 // register windows without a writable field: a write clears counters and carries no data
-lint_off -rule UNUSEDSIGNAL -file "*rtl/queue/symbol_queue.sv" -match "*'reg_wdata'"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/parser/payload_parser.sv" -match "*'reg_wdata'"
+
+// a port window write clears a counter, and DELAY_TRIM keeps bits 15:0 of it
+lint_off -rule UNUSEDSIGNAL -file "*rtl/queue/symbol_queue.sv" -match "*'reg_wdata'*"
 
 // the PTP buffer release is bit 0 of its register
 lint_off -rule UNUSEDSIGNAL -file "*rtl/parser/payload_parser.sv" -match "*'ptp_wdata'*"

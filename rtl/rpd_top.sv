@@ -423,6 +423,7 @@ module rpd_top
     logic [QUEUE_ADDR_W-1:0] desc_start, release_end, data_addr;
     logic [35:0]             data_word;
     logic [31:0]             early_limit_res;
+    logic [15:0]             delay_trim_res;
     logic [5:0]              events;
     logic                    rs_slot, rs_clear, rs_advance;
     logic [31:0]             rs_sample;
@@ -466,6 +467,7 @@ module rpd_top
       .data_addr       (data_addr),
       .data_word       (data_word),
       .early_limit_res (early_limit_res),
+      .delay_trim_res  (delay_trim_res),
       .events          (events)
     );
 
@@ -477,6 +479,7 @@ module rpd_top
       .tb_ratio      (tb_ratio),
       .tb_hold       (tb_hold),
       .early_limit   (early_limit_res),
+      .delay_trim    (delay_trim_res),
       .queue_clear   (rd_clear),
       .desc_valid    (desc_valid),
       .desc_time     (desc_time),

@@ -31,6 +31,9 @@ module rpd_tb #(
                                        input bit [39:0] ratio, input int hold);
   import "DPI-C" function void tb_capture_check(input bit [87:0] cap_time, input int cap_k);
   import "DPI-C" function void tb_event_seen(input int port, input int drop, input real time_ns);
+  import "DPI-C" function void tb_trim_write(input int port, input int value, input real time_ns,
+                                             input int acknowledged);
+  import "DPI-C" function void tb_trim_seen(input int port, input int value, input real time_ns);
   import "DPI-C" function void tb_latency_check(input int enable, input real nominal_ns,
                                                 input real tolerance_ns);
   import "DPI-C" function real tb_last_latency(input int port);
@@ -150,6 +153,7 @@ module rpd_tb #(
   `include "rpd_tb_tests.svh"
   `include "rpd_tb_tests_trace.svh"
   `include "rpd_tb_tests_ptp.svh"
+  `include "rpd_tb_tests_trim.svh"
 
   string test_name;
   string planted_fault;
@@ -177,7 +181,12 @@ module rpd_tb #(
              frequency_gain(SLOTS_PER_CAPTURE));
     if (SLOTS_PER_CAPTURE != 25000)
       $display("note: short simulation, capture interval %0d slots instead of 25,000", SLOTS_PER_CAPTURE);
-    run_test(test_name);
+    begin
+      bit found;
+      run_trim_test(test_name, found);
+      if (!found)
+        run_test(test_name);
+    end
     finish_test(test_name);
   end
 

@@ -4,6 +4,13 @@
   always @(posedge dut.u_timebase.rst)
     tb_res_reset($realtime);
 
+  // a sys_clk reset returns every DELAY_TRIM to zero
+  always @(posedge dut.rst_sys)
+    for (int p = 0; p < 4; p++) begin
+      tb_trim_write(p, 0, $realtime, 0);
+      tb_trim_write(p, 0, $realtime, 1);
+    end
+
   // a descriptor seen in a slot's first cycle is already looked at in that slot
   always @(posedge res_clk) begin
     if (!dut.u_timebase.rst) begin
@@ -20,6 +27,8 @@
           tb_event_seen(p, 3, $realtime);
       end
       if (dut.u_timebase.slot) begin
+        for (int p = 0; p < 4; p++)
+          tb_trim_seen(p, int'(trim_used[p]), $realtime);
         tb_slot($realtime, int'(dut.u_timebase.tb_slot_count), dut.u_timebase.tb_time,
                 dut.u_timebase.tb_ratio, int'(dut.u_timebase.tb_hold));
         if (dut.u_timebase.tb_slot_count % SLOTS_PER_CAPTURE == 2)
@@ -33,6 +42,7 @@
   logic [3:0] drop_seen;
   logic [3:0] underrun_seen;
   logic [3:0] grid_seen;
+  logic [15:0] trim_used [4];
 
   for (genvar p = 0; p < 4; p++) begin : g_observe
     assign desc_seen[p]   = dut.g_port[p].u_sched.obs_desc_seen;
@@ -41,6 +51,8 @@
     // the scheduler's event outputs to its counters: bit 2 underrun, bit 4 grid violation
     assign underrun_seen[p] = dut.g_port[p].u_sched.events[2];
     assign grid_seen[p]     = dut.g_port[p].u_sched.events[4];
+    // the trim that the scheduler reads in the first cycle of a slot
+    assign trim_used[p]     = dut.g_port[p].u_sched.delay_trim;
   end
 
   // DPLL messages as sent, and the model DPLL's messages for the same captures

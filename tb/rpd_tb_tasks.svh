@@ -299,6 +299,13 @@
     end
   endtask
 
+  // DELAY_TRIM of one port, allowed in the model before the write and bounded from its answer
+  task automatic set_delay_trim(input int port, input logic [15:0] trim);
+    tb_trim_write(port, int'(trim), $realtime, 0);
+    reg_write(REG_PORT + 16'(port) * 16'h100 + 16'h20, {16'd0, trim});
+    tb_trim_write(port, int'(trim), $realtime, 1);
+  endtask
+
   task automatic require_compared(input longint minimum);
     check(tb_compared() >= minimum,
           $sformatf("only %0d pin samples compared with the model (at least %0d expected)", tb_compared(),

@@ -10,6 +10,11 @@ bool visible(uint32_t slot_count, uint32_t visible_slot) {
   return int32_t(slot_count - visible_slot) >= 0;
 }
 
+// the trim weighs 2^-16 samples, fraction bits 39:24
+SampleTime trim_offset(int16_t trim) {
+  return from_signed(i128(trim) * (i128(1) << (kTimeFracBits - 16)));
+}
+
 }  // namespace
 
 Port::Port(const Coefficients& coefficients, uint32_t early_limit)
@@ -40,6 +45,7 @@ void Port::reset() {
   exhausted_burst_ = false;
   has_previous_ = false;
   launch_ = SampleTime();
+  launch_trim_ = 0;
   previous_count_ = 0;
   last_phase_ = SampleTime();
 }
@@ -80,12 +86,13 @@ SlotResult Port::step(const SlotInput& input) {
   }
   if (examine_ && head_visible) {
     Burst& head = pending_.front().burst;
-    i128 distance = diff(input.time, head.launch);
+    SampleTime head_launch = head.launch + trim_offset(delay_trim_);
+    i128 distance = diff(input.time, head_launch);
     uint32_t count = uint32_t(head.samples.size());
     if (distance >= 0 && distance < i128(input.ratio)) {
       if (!input.hold) {
-        if (has_previous_ && head.launch.fraction() != launch_.fraction() &&
-            diff(head.launch, launch_ + SampleTime::from_samples(previous_count_)) < 22 * kOneSample) {
+        if (has_previous_ && head_launch.fraction() != launch_.fraction() &&
+            diff(head_launch, launch_ + SampleTime::from_samples(previous_count_)) < 22 * kOneSample) {
           result.events.grid_violation = true;
           ++counters_.grid_violations;
         }
@@ -95,7 +102,8 @@ SlotResult Port::step(const SlotInput& input) {
         launched = true;
         current_ = std::move(head);
         pending_.pop_front();
-        launch_ = current_.launch;
+        launch_ = head_launch;
+        launch_trim_ = delay_trim_;
         previous_count_ = count;
         has_previous_ = true;
         playing_ = true;

@@ -362,6 +362,221 @@ void full_drop() {
   check::end();
 }
 
+// a trim of t, in 2^-16 samples, as a sample-time offset
+SampleTime trim_time(int trim) { return at(i128(trim) * (kOne >> 16)); }
+
+int differing_slots(const std::vector<SlotResult>& a, const std::vector<SlotResult>& b) {
+  int differ = 0;
+  for (size_t j = 0; j < a.size() && j < b.size(); ++j) {
+    const SlotResult& x = a[j];
+    const SlotResult& y = b[j];
+    differ += x.out != y.out || x.clear != y.clear || x.advance != y.advance || x.sample != y.sample ||
+              x.frac != y.frac || x.events.launch != y.events.launch ||
+              x.events.late_drop != y.events.late_drop || x.events.early_drop != y.events.early_drop ||
+              x.events.underrun != y.events.underrun || x.events.grid_violation != y.events.grid_violation ||
+              x.sequence != y.sequence || x.released_words != y.released_words ||
+              x.released_descriptor != y.released_descriptor;
+  }
+  return differ + int(a.size() != b.size());
+}
+
+void trim_equals_moved_launch() {
+  check::begin("delay trim: trim t plays exactly as launch times moved by t");
+  std::mt19937_64 random(11);
+  std::vector<uint64_t> ratios(3000);
+  for (uint64_t& ratio : ratios)
+    ratio = kQuarter + int64_t(random() % kSpan) - kHundredPpm;
+  const int trims[] = {0, 1, -1, 0x4000, -0x8000, 0x7fff, 12345, -23456};
+  int launches = 0, grid = 0;
+  for (int trim : trims) {
+    // a run-on pair, a gap on the grid, an off-grid burst and a late one
+    SampleTime first = samples(6.3) + at(i128(random() % (uint64_t(1) << 40)));
+    std::vector<Burst> bursts = {burst(first, 40, 100, 1),
+                                 burst(first + SampleTime::from_samples(40), 25, 300, 2),
+                                 burst(first + SampleTime::from_samples(70), 30, 500, 3),
+                                 burst(first + SampleTime::from_samples(110) + at(kOne / 3), 12, 700, 4),
+                                 burst(first + SampleTime::from_samples(100), 9, 900, 5),
+                                 burst(first + SampleTime::from_samples(140), 20, 1100, 6)};
+    Run trimmed, moved;
+    for (Run* run : {&trimmed, &moved})
+      run->next_ratio = [&](uint32_t slot) { return ratios[slot % ratios.size()]; };
+    trimmed.port.set_delay_trim(int16_t(trim));
+    for (const Burst& item : bursts) {
+      Burst shifted = item;
+      shifted.launch = item.launch + trim_time(trim);
+      trimmed.port.push(item, 0);
+      moved.port.push(shifted, 0);
+    }
+    std::vector<SlotResult> a = trimmed.go(900);
+    std::vector<SlotResult> b = moved.go(900);
+    CHECK_EQ(differing_slots(a, b), 0);
+    CHECK(trimmed.port.launch_time() == moved.port.launch_time());
+    CHECK(trimmed.port.tagged_launch_time() == bursts.back().launch);
+    CHECK_EQ(int(trimmed.port.launch_trim()), trim);
+    CHECK_EQ(count_events(a, &SlotEvents::late_drop), 1);
+    launches += count_events(a, &SlotEvents::launch);
+    grid += count_events(a, &SlotEvents::grid_violation);
+  }
+  CHECK_EQ(launches, 5 * 8);
+  // the off-grid burst and the one after it, within 22 samples of its end
+  CHECK_EQ(grid, 2 * 8);
+  check::end();
+}
+
+void trim_moves_launch() {
+  check::begin("delay trim: launch slot and fraction at the nominal ratio");
+  // untrimmed, d = 0.125 at slot 10 (T_j = j/4)
+  Run plain;
+  plain.port.push(burst(samples(2.375), 30, 100), 0);
+  std::vector<SlotResult> reference = plain.go(200);
+  CHECK_EQ(first_event(reference, &SlotEvents::launch), 10);
+  CHECK_EQ(reference[10].frac, 0x2000);
+
+  struct Case {
+    int trim;
+    int slot;
+    uint16_t frac;
+  } cases[] = {{0x4000, 11, 0x2000}, {-0x8000, 8, 0x2000}, {1, 10, 0x1fff}, {-1, 10, 0x2001},
+               {0x2000, 10, 0x0000}, {0x2001, 11, 0x3fff}, {0x7fff, 12, 0x2001}};
+  for (const Case& item : cases) {
+    Run run;
+    run.port.set_delay_trim(int16_t(item.trim));
+    run.port.push(burst(samples(2.375), 30, 100), 0);
+    std::vector<SlotResult> results = run.go(200);
+    int slot = first_event(results, &SlotEvents::launch);
+    CHECK_EQ(slot, item.slot);
+    if (slot >= 0)
+      CHECK_EQ(results[slot].frac, item.frac);
+    // the last sample leaves 116 slots after the launch, whatever the trim
+    int last = -1;
+    for (int j = 0; j < 200; ++j)
+      if (results[j].released_descriptor)
+        last = j;
+    CHECK_EQ(last, item.slot + 116);
+  }
+  check::end();
+}
+
+void trim_taken_at_launch() {
+  check::begin("delay trim: taken when the descriptor is, never in the middle of a burst");
+  // a change while the first burst plays leaves it alone and moves the second
+  Run run;
+  run.port.push(burst(samples(2.375), 30, 100, 1), 0);
+  run.port.push(burst(samples(60.375), 30, 200, 2), 0);
+  std::vector<SlotResult> results = run.go(50);
+  run.port.set_delay_trim(0x4000);
+  std::vector<SlotResult> rest = run.go(300);
+  results.insert(results.end(), rest.begin(), rest.end());
+
+  Run reference;
+  reference.port.push(burst(samples(2.375), 30, 100, 1), 0);
+  reference.port.push(burst(samples(60.375 + 0.25), 30, 200, 2), 0);
+  std::vector<SlotResult> expected = reference.go(350);
+  CHECK_EQ(differing_slots(results, expected), 0);
+  CHECK_EQ(first_event(rest, &SlotEvents::launch) + 50, 4 * 58 + 10 + 1);
+
+  // a waiting descriptor uses the trim of the slot in which it is taken
+  Run waiting;
+  waiting.port.push(burst(samples(30.0), 10, 100), 0);
+  waiting.go(100);
+  waiting.port.set_delay_trim(-0x8000);
+  results = waiting.go(100);
+  CHECK_EQ(first_event(results, &SlotEvents::launch) + 100, 118);
+  check::end();
+}
+
+void trim_change_between_bursts() {
+  check::begin("delay trim: a change between continuing bursts");
+  struct Case {
+    int before;
+    int after;
+    int grid;
+    int launches;
+    int late;
+  } cases[] = {{0x1234, 0x1234, 0, 2, 0}, {0, 0x0100, 1, 2, 0}, {0, 0x7fff, 1, 2, 0},
+               {0x4000, -0x4000, 1, 2, 0}, {0x7fff, -0x8000, 0, 1, 1}};
+  for (const Case& item : cases) {
+    Run run;
+    run.port.set_delay_trim(int16_t(item.before));
+    run.port.push(burst(samples(2.375), 20, 100, 1), 0);
+    run.port.push(burst(samples(22.375), 20, 300, 2), 0);
+    std::vector<SlotResult> results = run.go(40);
+    run.port.set_delay_trim(int16_t(item.after));
+    std::vector<SlotResult> rest = run.go(200);
+    results.insert(results.end(), rest.begin(), rest.end());
+    CHECK_EQ(count_events(results, &SlotEvents::grid_violation), item.grid);
+    CHECK_EQ(count_events(results, &SlotEvents::launch), item.launches);
+    CHECK_EQ(count_events(results, &SlotEvents::late_drop), item.late);
+    // zeros shifted in between the two bursts
+    int first_end = -1, second = -1, zeros = 0;
+    for (int j = 0; j < int(results.size()); ++j) {
+      if (results[j].released_descriptor && first_end < 0)
+        first_end = j;
+      if (results[j].events.launch && j > 10)
+        second = j;
+    }
+    for (int j = first_end + 1; second > 0 && j < second; ++j)
+      zeros += results[j].advance;
+    CHECK_EQ(zeros, item.after > item.before && item.after - item.before >= 0x4000 ? 1 : 0);
+  }
+  check::end();
+}
+
+void trim_lowered_at_head() {
+  check::begin("delay trim: a lowered trim that comes into use near the due slot");
+  // continuing pair: burst 2 is due in slot 90 (d = 0.125); -1/4 from slot 90 drops it, from
+  // slot 89 it launches off the grid
+  for (int from : {90, 89}) {
+    Run run;
+    run.port.push(burst(samples(2.375), 20, 100, 1), 0);
+    run.port.push(burst(samples(22.375), 20, 300, 2), 0);
+    std::vector<SlotResult> results = run.go(from);
+    run.port.set_delay_trim(-0x4000);
+    std::vector<SlotResult> rest = run.go(200);
+    results.insert(results.end(), rest.begin(), rest.end());
+    CHECK_EQ(count_events(results, &SlotEvents::late_drop), from == 90 ? 1 : 0);
+    CHECK_EQ(count_events(results, &SlotEvents::launch), from == 90 ? 1 : 2);
+    CHECK_EQ(count_events(results, &SlotEvents::grid_violation), from == 90 ? 0 : 1);
+  }
+
+  // idle port: due in slot 121 with d = 0.25 - 2^-16; one LSB less from slot 121 makes d = r
+  for (int from : {121, 120, 60}) {
+    Run run;
+    run.port.push(burst(samples(30.0) + at(kOne >> 16), 10, 100), 0);
+    std::vector<SlotResult> results = run.go(from);
+    run.port.set_delay_trim(-1);
+    std::vector<SlotResult> rest = run.go(100);
+    results.insert(results.end(), rest.begin(), rest.end());
+    CHECK_EQ(count_events(results, &SlotEvents::late_drop), from == 121 ? 1 : 0);
+    CHECK_EQ(first_event(results, &SlotEvents::launch), from == 121 ? -1 : 120);
+  }
+  check::end();
+}
+
+void trim_gap_on_effective_times() {
+  check::begin("delay trim: the gap rule on effective launch times");
+  // the first burst ends at 22.375, the second is tagged 22 or 23 sample periods later
+  struct Case {
+    double second;
+    int before;
+    int after;
+    int grid;
+  } cases[] = {{44.375, 0, -1, 1}, {44.375, 0, 1, 0}, {45.375, 0x7fff, -0x8000, 0}, {45.375, -0x8000, 0x7fff, 0}};
+  for (const Case& item : cases) {
+    Run run;
+    run.port.set_delay_trim(int16_t(item.before));
+    run.port.push(burst(samples(2.375), 20, 100, 1), 0);
+    run.port.push(burst(samples(item.second), 20, 300, 2), 0);
+    std::vector<SlotResult> results = run.go(40);
+    run.port.set_delay_trim(int16_t(item.after));
+    std::vector<SlotResult> rest = run.go(300);
+    results.insert(results.end(), rest.begin(), rest.end());
+    CHECK_EQ(count_events(results, &SlotEvents::launch), 2);
+    CHECK_EQ(count_events(results, &SlotEvents::grid_violation), item.grid);
+  }
+  check::end();
+}
+
 }  // namespace
 
 int main() {
@@ -382,5 +597,11 @@ int main() {
   grid();
   hold();
   full_drop();
+  trim_equals_moved_launch();
+  trim_moves_launch();
+  trim_taken_at_launch();
+  trim_change_between_bursts();
+  trim_lowered_at_head();
+  trim_gap_on_effective_times();
   return check::summary("port_test");
 }

@@ -45,6 +45,7 @@ module symbol_queue
   input  logic [QUEUE_ADDR_W-1:0] data_addr,
   output logic [35:0]             data_word,
   output logic [31:0]             early_limit_res,
+  output logic [15:0]             delay_trim_res,
   input  logic [5:0]              events
 );
 
@@ -255,6 +256,32 @@ module symbol_queue
     .dst_rst    (res_rst),
     .dst_clear  (1'b0),
     .dst_data   (early_limit_res),
+    .dst_update ()
+  );
+
+  // DELAY_TRIM
+  localparam logic [7:0] TRIM_OFFSET = 8'h20;
+
+  logic [15:0] delay_trim;
+
+  always_ff @(posedge sys_clk or posedge sys_rst)
+    if (sys_rst)
+      delay_trim <= '0;
+    else if (reg_req && reg_we && !reg_ack && reg_addr == TRIM_OFFSET)
+      delay_trim <= reg_wdata[15:0];
+
+  queue_crossing #(
+    .WIDTH (16)
+  ) u_trim_crossing (
+    .src_clk    (sys_clk),
+    .src_rst    (sys_rst),
+    .src_clear  (1'b0),
+    .src_data   (delay_trim),
+    .src_load   (),
+    .dst_clk    (res_clk),
+    .dst_rst    (res_rst),
+    .dst_clear  (1'b0),
+    .dst_data   (delay_trim_res),
     .dst_update ()
   );
 
@@ -498,6 +525,8 @@ module symbol_queue
         else if (!clear_pending[reg_index])
           reg_rdata <= counter_file[reg_index];
       end
+      if (reg_req && !reg_ack && !reg_we && reg_addr == TRIM_OFFSET)
+        reg_rdata <= {16'd0, delay_trim};
     end
 
 `ifndef SYNTHESIS

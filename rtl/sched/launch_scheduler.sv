@@ -10,6 +10,7 @@ module launch_scheduler
   input  ratio_t                  tb_ratio,
   input  logic                    tb_hold,
   input  logic [31:0]             early_limit,
+  input  logic [15:0]             delay_trim = '0,
 
   // queue read port
   input  logic                    queue_clear,
@@ -65,9 +66,17 @@ module launch_scheduler
   logic                    underrun_pending;
   logic [TIME_INT-1:0]     phase_int_previous;
 
-  // first cycle of the slot: distances in full
+  // the trim weighs 2^-16 samples, fraction bits 39:24
+  stime_t                  trim_offset;
+  logic [TIME_FRAC-1:0]    head_fraction;
+
+  assign trim_offset   = {{TIME_INT{delay_trim[15]}}, delay_trim, (TIME_FRAC - 16)'(0)};
+  assign head_fraction = desc_time[TIME_FRAC-1:0] + trim_offset[TIME_FRAC-1:0];
+
+  // first cycle of the slot: distances in full, from the trimmed launch time of the head
   logic                    second;
   logic                    head_valid;
+  stime_t                  head_launch;
   stime_t                  distance;
   stime_t                  phase;
   stime_t                  gap;
@@ -76,22 +85,24 @@ module launch_scheduler
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      second     <= 1'b0;
-      head_valid <= 1'b0;
-      distance   <= '0;
-      phase      <= '0;
-      gap        <= '0;
-      off_grid   <= 1'b0;
-      head_end   <= '0;
+      second      <= 1'b0;
+      head_valid  <= 1'b0;
+      head_launch <= '0;
+      distance    <= '0;
+      phase       <= '0;
+      gap         <= '0;
+      off_grid    <= 1'b0;
+      head_end    <= '0;
     end else begin
       second <= slot;
       if (slot) begin
-        head_valid <= desc_valid & ~queue_clear;
-        distance   <= tb_time - desc_time;
-        phase      <= tb_time - launch_time;
-        gap        <= desc_time - {end_int, launch_time[TIME_FRAC-1:0]};
-        off_grid   <= desc_time[TIME_FRAC-1:0] != launch_time[TIME_FRAC-1:0];
-        head_end   <= ring_add(desc_start, desc_count);
+        head_valid  <= desc_valid & ~queue_clear;
+        head_launch <= desc_time + trim_offset;
+        distance    <= tb_time - desc_time - trim_offset;
+        phase       <= tb_time - launch_time;
+        gap         <= desc_time + trim_offset - {end_int, launch_time[TIME_FRAC-1:0]};
+        off_grid    <= head_fraction != launch_time[TIME_FRAC-1:0];
+        head_end    <= ring_add(desc_start, desc_count);
       end
     end
 
@@ -230,8 +241,8 @@ module launch_scheduler
             end
           end
         end else if (launch) begin
-          launch_time        <= desc_time;
-          end_int            <= desc_time[TIME_W-1:TIME_FRAC] + TIME_INT'(desc_count);
+          launch_time        <= head_launch;
+          end_int            <= head_launch[TIME_W-1:TIME_FRAC] + TIME_INT'(desc_count);
           have_previous      <= 1'b1;
           underrun_pending   <= desc_count == 9'd1;
           active             <= desc_count != 9'd1;
@@ -337,6 +348,35 @@ module launch_scheduler
       a_port_phase: assert (port_phase == slot_time - launch_time)
         else $error("%m: port phase %h differs from timebase %h less launch time %h",
                     port_phase, slot_time, launch_time);
+
+  // launch time equals the tag plus the trim of the launch slot
+  stime_t slot_tag;
+  stime_t slot_offset;
+  stime_t launch_tag;
+  stime_t launch_offset;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      slot_tag      <= '0;
+      slot_offset   <= '0;
+      launch_tag    <= '0;
+      launch_offset <= '0;
+    end else begin
+      if (slot) begin
+        slot_tag    <= desc_time;
+        slot_offset <= trim_offset;
+      end
+      if (launch) begin
+        launch_tag    <= slot_tag;
+        launch_offset <= slot_offset;
+      end
+    end
+
+  always @(posedge clk)
+    if (checking)
+      a_trim_applied: assert (launch_time == launch_tag + launch_offset)
+        else $error("%m: launch time %h is not the tag %h plus the trim offset %h",
+                    launch_time, launch_tag, launch_offset);
 `endif
 
 endmodule

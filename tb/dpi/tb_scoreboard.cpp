@@ -47,7 +47,14 @@ struct Expected {
   std::array<IQ, kPorts> samples{};
   std::array<bool, kPorts> measure{};
   std::array<double, kPorts> launch_ns{};
+  std::array<double, kPorts> trim_ns{};
   std::array<uint16_t, kPorts> sequence{};
+};
+
+struct TrimWrite {
+  int16_t value = 0;
+  bool acknowledged = false;
+  double acknowledged_ns = 0.0;
 };
 
 struct Message {
@@ -371,6 +378,53 @@ class Scoreboard {
     visible_next_slot_[port].push_back(burst);
   }
 
+  // delay trim
+
+  // A value written is allowed at once; once its write has been acknowledged, it must be the
+  // one the scheduler uses within the bound.
+  void trim_write(int port, int16_t value, double ns, bool acknowledged) {
+    auto& writes = trim_writes_[port];
+    if (!acknowledged) {
+      writes.push_back({value, false, 0.0});
+      trim_register_[port] = value;
+      return;
+    }
+    for (auto it = writes.rbegin(); it != writes.rend(); ++it)
+      if (!it->acknowledged && it->value == value) {
+        it->acknowledged = true;
+        it->acknowledged_ns = ns;
+        return;
+      }
+    if (trim_register_[port] != value)
+      error("port %d: acknowledge of a DELAY_TRIM write of %d that was never announced", port, value);
+  }
+
+  // the trim that the scheduler reads in this slot
+  void trim_seen(int port, int16_t value, double ns) {
+    if (!have_slot_)
+      trim_start_ns_ = ns;
+    auto& writes = trim_writes_[port];
+    if (value != trim_in_use_[port]) {
+      auto match = std::find_if(writes.begin(), writes.end(), [&](const TrimWrite& w) { return w.value == value; });
+      if (match == writes.end())
+        error("port %d: the scheduler uses a trim of %d, which was never written (last written %d)", port, value,
+              trim_register_[port]);
+      else
+        writes.erase(writes.begin(), match);
+      trim_in_use_[port] = value;
+      ++trim_changes_;
+    }
+    if (!writes.empty() && writes.back().acknowledged &&
+        ns - std::max(writes.back().acknowledged_ns, trim_start_ns_) > kTrimBoundNs) {
+      if (writes.back().value != value)
+        error("port %d: trim %d in use %.0f ns after the write of %d was acknowledged (bound %.0f ns)", port,
+              value, ns - writes.back().acknowledged_ns, writes.back().value, kTrimBoundNs);
+      trim_in_use_[port] = writes.back().value;
+      writes.clear();
+    }
+    ports_[port]->set_delay_trim(trim_in_use_[port]);
+  }
+
   // slots
 
   void res_reset(double ns) {
@@ -383,6 +437,8 @@ class Scoreboard {
     pin_buffer_.clear();
     res_reset_ns_ = ns;
     for (int p = 0; p < kPorts; ++p) {
+      trim_in_use_[p] = 0;
+      trim_writes_[p].push_back({trim_register_[p], true, ns});
       ports_[p]->reset();
       committed_[p].clear();
       releases_[p].clear();
@@ -518,7 +574,10 @@ class Scoreboard {
         events_[0][p].model.push_back(count);
         measure_pending_[p] = true;
         measure_launch_[p] = ports_[p]->launch_time();
+        measure_trim_ns_[p] = double(ports_[p]->launch_trim()) * kNsPerSample / 65536.0;
         measure_sequence_[p] = result.sequence;
+        if (ports_[p]->launch_trim() != 0)
+          ++trimmed_launches_;
       }
       if (events.late_drop || events.early_drop)
         events_[1][p].model.push_back(count);
@@ -545,8 +604,10 @@ class Scoreboard {
           double fraction = double(phase - centre) / double(u128(1) << kTimeFracBits);
           double launch_ns = double(diff(measure_launch_[p], epoch_time_)) /
                              double(u128(1) << kTimeFracBits) * kNsPerSample;
+          // from the tagged launch time, so that the trim shows in the latency
           entry.measure[p] = true;
-          entry.launch_ns[p] = launch_ns + fraction * kNsPerSample;
+          entry.launch_ns[p] = launch_ns + fraction * kNsPerSample - measure_trim_ns_[p];
+          entry.trim_ns[p] = measure_trim_ns_[p];
           entry.sequence[p] = measure_sequence_[p];
           measure_pending_[p] = false;
         }
@@ -712,9 +773,10 @@ class Scoreboard {
       if (entry.measure[p]) {
         double value = ns - entry.launch_ns[p];
         latencies_.push_back({ns, p, entry.sequence[p], value});
-        if (latency_check_ && std::fabs(value - latency_nominal_) > latency_tolerance_)
-          error("port %d sequence %u: launch to pin %.3f ns, required %.0f +- %.0f ns", p,
-                entry.sequence[p], value, latency_nominal_, latency_tolerance_);
+        double required = latency_nominal_ + entry.trim_ns[p];
+        if (latency_check_ && std::fabs(value - required) > latency_tolerance_)
+          error("port %d sequence %u: launch to pin %.3f ns, required %.3f +- %.0f ns (trim %.3f ns)", p,
+                entry.sequence[p], value, required, latency_tolerance_, entry.trim_ns[p]);
       }
   }
 
@@ -799,6 +861,8 @@ class Scoreboard {
           break;
         }
     std::printf("\n");
+    std::printf("checked: %llu trim changes taken from the scheduler, %llu launches with a trim\n",
+                (unsigned long long)trim_changes_, (unsigned long long)trimmed_launches_);
     std::printf("checked: %llu DPLL captures, %llu DPLL messages and %llu trace records equal to the model\n",
                 (unsigned long long)dpll_captures_, (unsigned long long)dpll_compared_,
                 (unsigned long long)dpll_records_checked_);
@@ -944,6 +1008,7 @@ class Scoreboard {
   static constexpr int kHeaderEndByte = 20;
   static constexpr double kVisibleBoundNs = 2000.0;
   static constexpr double kLatchMaxNs = 4000.0;
+  static constexpr double kTrimBoundNs = 1000.0;
 
   struct RatioMark {
     double time_ns;
@@ -1010,6 +1075,13 @@ class Scoreboard {
   std::array<bool, kPorts> measure_pending_{};
   std::array<SampleTime, kPorts> measure_launch_{};
   std::array<uint16_t, kPorts> measure_sequence_{};
+  std::array<double, kPorts> measure_trim_ns_{};
+
+  std::array<std::deque<TrimWrite>, kPorts> trim_writes_;
+  std::array<int16_t, kPorts> trim_register_{};
+  std::array<int16_t, kPorts> trim_in_use_{};
+  double trim_start_ns_ = 0.0;
+  uint64_t trim_changes_ = 0, trimmed_launches_ = 0;
   std::array<std::array<uint64_t, 6>, kPorts> counter_base_{};
   std::array<uint64_t, 5> sent_base_{};
 
@@ -1110,6 +1182,14 @@ void tb_slot(double ns, int count, const svBitVecVal* time, const svBitVecVal* r
 }
 void tb_capture_check(const svBitVecVal* cap_time, int cap_k) {
   sb().capture_check(vec_to_u128(cap_time, kTimeBits), cap_k);
+}
+void tb_trim_write(int port, int value, double ns, int acknowledged) {
+  sb().set_now(ns);
+  sb().trim_write(port, int16_t(value & 0xffff), ns, acknowledged != 0);
+}
+void tb_trim_seen(int port, int value, double ns) {
+  sb().set_now(ns);
+  sb().trim_seen(port, int16_t(value & 0xffff), ns);
 }
 void tb_event_seen(int port, int kind, double ns) {
   sb().set_now(ns);

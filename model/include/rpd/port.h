@@ -68,17 +68,23 @@ class Port {
   SlotResult step(const SlotInput& input);
 
   // reset of the port's domain or queue flush: queue, delay line and scheduler state, not
-  // the counters
+  // the counters or the delay trim
   void reset();
 
   void set_early_limit(uint32_t samples) { early_limit_ = samples; }
+  // DELAY_TRIM as the scheduler sees it, in 2^-16 input samples, used from the next step on
+  void set_delay_trim(int16_t trim) { delay_trim_ = trim; }
+  int16_t delay_trim() const { return delay_trim_; }
   const PortCounters& counters() const { return counters_; }
   const Queue& queue() const { return queue_; }
   const Resampler& resampler() const { return resampler_; }
   size_t pending() const { return pending_.size(); }
   bool playing() const { return playing_; }
-  // launch time of the burst that sets the phase (the last one launched)
+  // effective launch time L + trim of the burst that sets the phase (the last one launched)
   SampleTime launch_time() const { return launch_; }
+  // its tagged launch time and the trim it was launched with
+  SampleTime tagged_launch_time() const { return current_.launch; }
+  int16_t launch_trim() const { return launch_trim_; }
 
  private:
   struct Pending {
@@ -93,6 +99,7 @@ class Port {
   std::deque<Pending> pending_;
   PortCounters counters_;
   uint32_t early_limit_;
+  int16_t delay_trim_ = 0;
 
   Burst current_;
   bool playing_ = false;          // samples of current_ still to shift in
@@ -100,7 +107,8 @@ class Port {
   bool examine_ = true;           // no burst playing at the start of this slot
   bool exhausted_burst_ = false;  // last sample of a burst went in during the previous slot
   bool has_previous_ = false;     // last launched burst still defines the grid
-  SampleTime launch_;             // L of the phase
+  SampleTime launch_;             // L' of the phase
+  int16_t launch_trim_ = 0;
   uint32_t previous_count_ = 0;
   SampleTime last_phase_;
 };

@@ -85,6 +85,7 @@ module tb_sched;
   logic [QUEUE_ADDR_W-1:0] desc_start, release_end, data_addr;
   logic [35:0]             data_word;
   logic [31:0]             early_limit_res;
+  logic [15:0]             delay_trim_res;
   logic [5:0]              events;
   logic                    rs_slot, rs_clear, rs_advance;
   logic [31:0]             rs_sample;
@@ -97,12 +98,13 @@ module tb_sched;
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
     .res_clk, .res_rst, .rd_clear, .desc_valid, .desc_time, .desc_count, .desc_start,
     .desc_seen, .desc_pop, .release_en, .release_desc, .release_end, .data_read, .data_addr,
-    .data_word, .early_limit_res, .events
+    .data_word, .early_limit_res, .delay_trim_res, .events
   );
 
   launch_scheduler u_sched (
     .clk (res_clk), .rst (res_rst), .slot, .tb_time, .tb_ratio, .tb_hold,
-    .early_limit (early_limit_res), .queue_clear (rd_clear), .desc_valid, .desc_time,
+    .early_limit (early_limit_res), .delay_trim (delay_trim_res), .queue_clear (rd_clear),
+    .desc_valid, .desc_time,
     .desc_count, .desc_start, .desc_seen, .desc_pop, .release_en, .release_desc, .release_end, .data_read,
     .data_addr, .data_word, .rs_slot, .rs_clear, .rs_advance, .rs_sample, .rs_frac, .events,
     .obs_desc_seen, .obs_launch, .obs_drop
@@ -278,9 +280,14 @@ module tb_sched;
   bit model_dropped = 0;
   bit obs_armed = 0;
 
+  function automatic stime_t trim_time(input logic [15:0] trim);
+    return stime_t'(signed'(trim)) << (TIME_FRAC - 16);
+  endfunction
+
   task automatic model_slot();
     stime_t              phase;
     stime_t              distance;
+    stime_t              head_launch;
     logic [TIME_INT-1:0] phase_int;
     bit                  advance;
     bit                  head_visible;
@@ -290,7 +297,8 @@ module tb_sched;
     phase_int    = phase[TIME_W-1:TIME_FRAC];
     advance      = phase_int != model_previous;
     head_visible = head < visible_at_slot;
-    distance     = head_visible ? tb_time - committed[head].launch : '0;
+    head_launch  = head_visible ? committed[head].launch + trim_time(trim_at_slot) : '0;
+    distance     = head_visible ? tb_time - head_launch : '0;
     result       = '{clear: 0, advance: 0, sample: '0, frac: phase[TIME_FRAC-1 -: 16]};
     model_launched = 0;
     model_dropped  = 0;
@@ -324,13 +332,15 @@ module tb_sched;
       end
     end else if (head_visible && $signed(distance) >= 0 && distance < {48'd0, tb_ratio}) begin
       stime_t gap;
-      gap = committed[head].launch - {model_end_int, model_launch[TIME_FRAC-1:0]};
-      if (model_have_previous && committed[head].launch[TIME_FRAC-1:0] != model_launch[TIME_FRAC-1:0]
+      gap = head_launch - {model_end_int, model_launch[TIME_FRAC-1:0]};
+      if (model_have_previous && head_launch[TIME_FRAC-1:0] != model_launch[TIME_FRAC-1:0]
           && $signed(gap) < $signed(stime_t'(22) << TIME_FRAC))
         model_events[4]++;
       model_events[5]++;
+      if (trim_at_slot != '0)
+        trimmed_launches++;
       model_launched      = 1;
-      model_launch        = committed[head].launch;
+      model_launch        = head_launch;
       model_burst         = head;
       model_index         = 1;
       model_active        = committed[head].count > 1;
@@ -368,6 +378,21 @@ module tb_sched;
   int drops_seen = 0;
   int visible_at_slot = 0;
 
+  // The model takes the trim that the scheduler reads in the slot's first cycle, which must be
+  // the value written or, for 1 us after a write, the one before it.
+  logic [15:0] trim_at_slot = '0;
+  logic [15:0] trim_written = '0;
+  logic [15:0] trim_before = '0;
+  realtime     trim_written_at = 0.0;
+  int          trim_changes = 0;
+  int          trimmed_launches = 0;
+  realtime     slowest_trim = 0.0;
+  bit          trim_random = 0;
+
+  stime_t launch_seen_time = '0;
+  stime_t launch_seen_phase = '0;
+  stime_t launch_seen_slot = '0;
+
   // count pulses up to the first cycle of the slot, then step the model at its second cycle
   always @(posedge res_clk)
     if (!res_rst) begin
@@ -376,8 +401,19 @@ module tb_sched;
           slowest_visible = $realtime - commit_times[visible];
         visible = visible + 1;
       end
-      if (slot)
+      if (slot) begin
         visible_at_slot = visible;
+        if (delay_trim_res != trim_at_slot) begin
+          trim_changes++;
+          if (delay_trim_res == trim_written && $realtime - trim_written_at > slowest_trim)
+            slowest_trim = $realtime - trim_written_at;
+        end
+        trim_at_slot = delay_trim_res;
+        check(trim_at_slot == trim_written
+              || (trim_at_slot == trim_before && $realtime - trim_written_at < 1000.0),
+              $sformatf("trim %h in the scheduler, %h written %0.1f ns ago, %h before", trim_at_slot,
+                        trim_written, $realtime - trim_written_at, trim_before));
+      end
       // decisions of the previous slot show in the first cycle of this one
       if (slot && obs_armed) begin
         check(obs_launch == model_launched && obs_drop == model_dropped,
@@ -390,6 +426,11 @@ module tb_sched;
       for (int e = 0; e < 6; e++)
         if (events[e])
           dut_events[e]++;
+      if (obs_launch) begin
+        launch_seen_time  = u_sched.launch_time;
+        launch_seen_phase = u_sched.port_phase;
+        launch_seen_slot  = u_sched.slot_time;
+      end
       if (obs_launch)
         launches_seen++;
       if (obs_drop)
@@ -421,6 +462,23 @@ module tb_sched;
     @(posedge sys_clk);
   endtask
 
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] value);
+    @(posedge sys_clk);
+    reg_req   <= 1'b1;
+    reg_we    <= 1'b1;
+    reg_addr  <= address;
+    reg_wdata <= value;
+    do @(posedge sys_clk); while (!reg_ack);
+    reg_req <= 1'b0;
+    reg_we  <= 1'b0;
+    if (address == 8'h20) begin
+      trim_before     = trim_written;
+      trim_written    = value[15:0];
+      trim_written_at = $realtime;
+    end
+    @(posedge sys_clk);
+  endtask
+
   // holds with a phase step, as a phase load would send them
   task automatic hold_for(input int slots, input stime_t step);
     @(posedge res_clk iff slot);
@@ -440,6 +498,163 @@ module tb_sched;
       check(dut_events[e] - baseline[e] == delta[e] && model_events[e] - baseline[e] == delta[e],
             $sformatf("%s: event %0d moved by %0d, model by %0d, expected %0d", what, e,
                       dut_events[e] - baseline[e], model_events[e] - baseline[e], delta[e]));
+  endtask
+
+  // one burst with a given trim, written more than 1 us before it is looked at
+  task automatic trimmed_launch(input stime_t ahead, input logic [15:0] trim, input string what,
+                                output stime_t tag, output stime_t slot_time);
+    int launches;
+    reg_write(8'h20, {16'hA5A5, trim});
+    wait_slots(60);
+    tag = tb_time + ahead;
+    launches = launches_seen;
+    write_burst(tag, 4, 0);
+    for (int n = 0; n < 2000 && launches_seen == launches; n++)
+      wait_slots(1);
+    check(launches_seen == launches + 1, {what, ": no launch"});
+    check(launch_seen_time == tag + trim_time(trim),
+          $sformatf("%s: launch time %h, tag %h plus trim %h", what, launch_seen_time, tag, trim));
+    check(launch_seen_phase == launch_seen_slot - launch_seen_time
+          && launch_seen_phase < stime_t'(tb_ratio),
+          $sformatf("%s: launched at distance %h", what, launch_seen_phase));
+    slot_time = launch_seen_slot;
+    wait_slots(40);
+  endtask
+
+  task automatic directed_trim();
+    int          baseline [6];
+    logic [31:0] value;
+    stime_t      launch;
+    stime_t      tag [4];
+    stime_t      slot_time [4];
+    stime_t      quarter;
+
+    // register: bits 31:16 read as zero
+    reg_read(8'h20, value);
+    check(value == 32'd0, $sformatf("DELAY_TRIM %h after reset", value));
+    reg_write(8'h20, 32'hABCD_8001);
+    reg_read(8'h20, value);
+    check(value == 32'h0000_8001, $sformatf("DELAY_TRIM %h after writing abcd8001", value));
+
+    // At the nominal ratio T stays on a grid of 1/4 sample, and every tag below sits at the same
+    // place on it. A trim of +1/4 then launches one slot later and -1/2 two slots earlier, at the
+    // same distance, and one LSB keeps the slot.
+    tb_ratio = RATIO_NOMINAL;
+    quarter  = stime_t'(RATIO_NOMINAL);
+    trimmed_launch((stime_t'(200) << TIME_FRAC) + 40'h19_9999_9999, 16'h0000, "trim 0", tag[0], slot_time[0]);
+    trimmed_launch((stime_t'(200) << TIME_FRAC) + 40'h19_9999_9999,
+                   16'h4000, "trim +1/4", tag[1], slot_time[1]);
+    trimmed_launch((stime_t'(200) << TIME_FRAC) + 40'h19_9999_9999,
+                   16'h8000, "trim -1/2", tag[2], slot_time[2]);
+    trimmed_launch((stime_t'(200) << TIME_FRAC) + 40'h19_9999_9999,
+                   16'h0001, "trim one LSB", tag[3], slot_time[3]);
+    check((slot_time[1] - tag[1]) - (slot_time[0] - tag[0]) == quarter,
+          "trim +1/4 did not launch exactly one slot later");
+    check((slot_time[2] - tag[2]) - (slot_time[0] - tag[0]) == -2 * quarter,
+          "trim -1/2 did not launch exactly two slots earlier");
+    check(slot_time[3] - tag[3] == slot_time[0] - tag[0], "trim of one LSB moved the launch slot");
+
+    // a change between two continuing bursts puts the second off the grid, counted once
+    baseline = dut_events;
+    reg_write(8'h20, 32'h0000_0000);
+    wait_slots(60);
+    launch = tb_time + (stime_t'(100) << TIME_FRAC);
+    write_burst(launch, 100, 0);
+    write_burst(launch + (stime_t'(100) << TIME_FRAC), 20, 0);
+    wait_slots(450);
+    reg_write(8'h20, 32'h0000_0100);
+    wait_slots(500);
+    expect_events(baseline, '{0, 0, 1, 0, 1, 2}, "trim raised between continuing bursts");
+
+    // the same pair with the trim left alone runs on
+    baseline = dut_events;
+    launch = tb_time + (stime_t'(100) << TIME_FRAC);
+    write_burst(launch, 100, 0);
+    write_burst(launch + (stime_t'(100) << TIME_FRAC), 20, 0);
+    wait_slots(950);
+    expect_events(baseline, '{0, 0, 1, 0, 0, 2}, "trim kept between continuing bursts");
+
+    // lowered by almost a sample, the second burst is due before the first one ends
+    baseline = dut_events;
+    reg_write(8'h20, 32'h0000_7FFF);
+    wait_slots(60);
+    launch = tb_time + (stime_t'(100) << TIME_FRAC);
+    write_burst(launch, 100, 0);
+    write_burst(launch + (stime_t'(100) << TIME_FRAC), 20, 0);
+    wait_slots(450);
+    reg_write(8'h20, 32'h0000_8000);
+    wait_slots(500);
+    expect_events(baseline, '{1, 0, 0, 0, 0, 1}, "trim lowered between continuing bursts");
+
+    // the gap rule takes effective times: tags 22 apart count after a trim lowered by one LSB,
+    // tags 23 apart never count
+    reg_write(8'h20, 32'h0000_0000);
+    wait_slots(60);
+    baseline = dut_events;
+    launch = tb_time + (stime_t'(100) << TIME_FRAC);
+    write_burst(launch, 100, 0);
+    write_burst(launch + (stime_t'(100 + 22) << TIME_FRAC), 20, 0);
+    wait_slots(450);
+    reg_write(8'h20, 32'h0000_FFFF);
+    wait_slots(700);
+    expect_events(baseline, '{0, 0, 1, 0, 1, 2}, "tags 22 apart, trim lowered by one LSB");
+
+    reg_write(8'h20, 32'h0000_7FFF);
+    wait_slots(60);
+    baseline = dut_events;
+    launch = tb_time + (stime_t'(100) << TIME_FRAC);
+    write_burst(launch, 100, 0);
+    write_burst(launch + (stime_t'(100 + 23) << TIME_FRAC), 20, 0);
+    wait_slots(450);
+    reg_write(8'h20, 32'h0000_8000);
+    wait_slots(700);
+    expect_events(baseline, '{0, 0, 1, 0, 0, 2}, "tags 23 apart, trim lowered by almost a sample");
+
+    // A lowered trim that comes into use just before a waiting burst is due drops it as late,
+    // in whichever slot the crossing delivers it. Written 40 slots ahead it is always in time.
+    begin
+      int launches = 0, lates = 0;
+      for (int ahead = 14; ahead >= -1; ahead--)
+        lowered_trim_trial(ahead, launches, lates);
+      check(launches + lates == 16 && launches > 0 && lates > 0,
+            $sformatf("lowered trim near the due slot: %0d launches and %0d late drops in 16 trials", launches,
+                      lates));
+      $display("lowered trim near the due slot: %0d launches, %0d late drops", launches, lates);
+      launches = 0;
+      lates = 0;
+      lowered_trim_trial(40, launches, lates);
+      check(launches == 1 && lates == 0, "a trim lowered 1.6 us ahead of the due slot dropped the burst");
+    end
+
+    reg_write(8'h20, 32'h0000_0000);
+    wait_slots(60);
+  endtask
+
+  // one burst on an idle port, and DELAY_TRIM lowered by half a sample a number of slots before
+  // it is due under the old trim
+  task automatic lowered_trim_trial(input int ahead, inout int launches, inout int lates);
+    int     baseline [6];
+    stime_t tag;
+    baseline = dut_events;
+    reg_write(8'h20, 32'h0000_0000);
+    wait_slots(60);
+    tag = tb_time + (stime_t'(80) << TIME_FRAC) + 40'h00_0123_4567;
+    write_burst(tag, 10, 0);
+    while ($signed(tag - tb_time) > $signed(stime_t'(ahead) * stime_t'(tb_ratio)))
+      wait_slots(1);
+    reg_write(8'h20, 32'h0000_8000);
+    wait_slots(120);
+    launches += dut_events[5] - baseline[5];
+    lates    += dut_events[0] - baseline[0];
+  endtask
+
+  // random trims while traffic runs
+  task automatic trim_changer();
+    while (trim_random) begin
+      repeat (random_range(500, 6000)) @(posedge sys_clk);
+      if (trim_random)
+        reg_write(8'h20, $urandom % 4 == 0 ? 32'd0 : 32'($urandom));
+    end
   endtask
 
   task automatic directed();
@@ -494,7 +709,10 @@ module tb_sched;
     write_burst(launch, 2, 0);
     wait_slots(2000);
     expect_events(baseline, '{0, 0, 1, 0, 1, 4}, "grid spacing");
-    plan_end = launch + (stime_t'(2) << TIME_FRAC);
+
+    directed_trim();
+    tb_ratio = RATIO_NOMINAL + ratio_t'(ratio_offset);
+    plan_end = tb_time + (stime_t'(40) << TIME_FRAC);
   endtask
 
   initial begin
@@ -509,11 +727,13 @@ module tb_sched;
 
     directed();
 
+    trim_random = 1;
     fork
       writer();
+      trim_changer();
     join_none
 
-    // short lead: launches, gaps, underruns, drops
+    // short lead: launches, gaps, underruns, drops, with random trims
     repeat (SLOTS) @(posedge res_clk iff slot);
 
     // parity errors and a hold with a phase step in the middle of traffic
@@ -522,6 +742,9 @@ module tb_sched;
     hold_for(40, stime_t'(5) << TIME_FRAC);
     repeat (3000) @(posedge res_clk iff slot);
     corrupt_rate = 0;
+    trim_random = 0;
+    repeat (7000) @(posedge sys_clk);
+    reg_write(8'h20, 32'd0);
 
     // long bursts back to back with a lead of 1 ms: nothing may be refused
     begin
@@ -575,7 +798,11 @@ module tb_sched;
     check(full_drops > 0, "the long lead filled the queue");
     for (int e = 0; e < 6; e++)
       check(model_events[e] > 0, $sformatf("scenario produced %s events", names[e]));
+    check(trimmed_launches > 100, $sformatf("only %0d launches with a trim", trimmed_launches));
+    check(slowest_trim < 1000.0, $sformatf("a trim took %0.1f ns to reach the scheduler", slowest_trim));
     $display("full     %0d", full_drops);
+    $display("trim changes %0d, launches with a trim %0d, slowest trim %0.1f ns after its write",
+             trim_changes, trimmed_launches, slowest_trim);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -1,0 +1,2 @@
+ctx.addClock("sys_clk", 67)
+ctx.addClock("res_clk", 67)

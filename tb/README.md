@@ -122,6 +122,9 @@ end; this is exact unless two such frames of one port end within the commit late
 | `t_early_burst` | a burst tagged 37 s ahead, then one on time |
 | `t_holdover_drift` | holdover while the DAC clock drifts by 2,000 ppm/s |
 | `t_grid_gap` | off-grid bursts 10 and 30 sample periods after the previous one, and one at 22.5 |
+| `t_delay_trim` | `DELAY_TRIM` reset value, bits 31:16 and storage per port; the same bursts at the same launch times on four ports with trims of 0, +0.25, -0.5 and +0.49998 samples, latency `LATENCY_NS` plus trim; at the pins, trims of +0.25 and -0.5 equal to tags moved by +40 and -80 ns; a write while a burst plays changes only the next burst; trims raised by 0.25, lowered by 0.5 and lowered by 0.99998 between bursts that continue each other, with the grid violations and the late drop that follow |
+| `t_delay_trim_reset_soft`, `t_delay_trim_reset_pllb` | `res_clk` and `dac_clk` reset by `SOFT_RESET` and by a 2 us PLL B unlock mid-traffic with trims set: `DELAY_TRIM` kept and read in the first `usb_clk` cycle after the reset, the scheduler's trim zero in the reset and back within 1 us, trimmed ports equal at the pins to ports with moved tags before and after the relaunch |
+| `t_delay_trim_reset_sys` | board reset mid-traffic with trims set: every `DELAY_TRIM` zero after it, a write sent in the first `usb_clk` cycle after it dropped by the bridge's flush, all four ports equal at the pins and at `LATENCY_NS` after the relaunch |
 | `t_registers` | identity, reset values, read and write of every RW register, counters cleared by a write, 1588 snapshot, unused addresses |
 | `t_ptp_timestamps` | receive and transmit timestamps against the grandmaster's times at the pins, the PTP receive buffer's contents |
 | `t_ptp_exchange` | Sync, Follow_Up, Delay_Req and Delay_Resp between the grandmaster and the firmware on the CPU |

@@ -57,6 +57,7 @@ of 368 before its commit, within 6,656).
 | committed descriptor count | `sys_clk` to `res_clk` | 8 |
 | released descriptor count, wrap bit and release address | `res_clk` to `sys_clk` | 22 |
 | `EARLY_LIMIT` | `sys_clk` to `res_clk` | 32 |
+| `DELAY_TRIM` | `sys_clk` to `res_clk` | 16 |
 | scheduler event counts since the last transfer | `res_clk` to `sys_clk` | 6 x 8 |
 
 Every crossing is a `queue_crossing`. The source loads the latest value into a held register
@@ -88,6 +89,7 @@ leaves reset is taken up by the first handshake after it.
 | 0x14 | `PARITY_ERRORS` | RC | scheduler |
 | 0x18 | `GRID_VIOLATIONS` | RC | scheduler |
 | 0x1C | `LAUNCHES` | RC | scheduler |
+| 0x20 | `DELAY_TRIM` | RW | 15:0, to the scheduler through a crossing |
 
 Scheduler events cross as counts, and the counters live in `sys_clk`, so a clear is a local
 write. Increments wait in small accumulators and are folded into a counter file one counter

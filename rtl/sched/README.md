@@ -12,7 +12,7 @@ and 1.
 
 | End of cycle | Step |
 |---|---|
-| 0 | `T - L` for the head descriptor and for the current burst, and the gap from the end of the current burst to the head, all 88 bits |
+| 0 | `T - L'` for the head descriptor (`L'` is `desc_time` plus `delay_trim` at fraction bits 39:24) and for the current burst, and the gap from the end of the current burst to the head, all 88 bits |
 | 1 | classification, decision, head pop, new state, read request |
 | 2 | queue read address in the block RAM |
 | 3 | queue word in the queue's output register |
@@ -53,6 +53,7 @@ A dropped or ended burst is released whole. Every `rs_slot` of a held slot carri
 | `slot`, `tb_time`, `tb_ratio`, `tb_hold` | in | 1, 88, 40, 1 | from the timebase |
 | `early_limit` | in | 32 | `EARLY_LIMIT` in samples, in `res_clk` from the queue |
 | `queue_clear` | in | 1 | the queue was cleared by a `sys_clk` reset |
+| `delay_trim` | in | 16 | `DELAY_TRIM` in `res_clk` from the queue, read in the cycle of `slot`, zero when left open |
 | `desc_valid`, `desc_time`, `desc_count`, `desc_start`, `desc_seen` | in | | head of the queue |
 | `desc_pop` | out | 1 | head launched or dropped, in cycle 1 |
 | `release_en`, `release_desc`, `release_end` | out | 1, 1, 13 | release pointer and descriptor release |
@@ -78,14 +79,17 @@ runs, gaps, underruns, late, early and off-grid bursts, bad frames, parity error
 phase step and a narrower early limit. Every descriptor must be seen within 1 us of its
 commit (the slowest took 260 ns). A stream of long bursts held 1 ms ahead must not lose a
 frame (the level reached 6,572 words), and a lead beyond the queue must fill it. With seed 1
-it printed `674372 passed, 0 failed`, with events counted as below.
+it printed `1075773 passed, 0 failed`, with events counted as below. The trim cases take `L'`
+from a trim that changes 108 times during the traffic, in every rule, and `a_trim_applied`
+checks that a launched burst's launch time is its tag plus the trim of its launch slot. The
+slowest trim reached the scheduler 179.2 ns after its write.
 
 | Event | Count |
 |---|---|
-| late | 340 |
-| early | 40 |
-| underrun | 37 |
-| parity | 22 |
-| grid | 46 |
-| launch | 897 |
-| full | 39 |
+| late | 526 |
+| early | 31 |
+| underrun | 33 |
+| parity | 12 |
+| grid | 62 |
+| launch | 642 |
+| full | 206 |
