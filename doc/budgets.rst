@@ -10,7 +10,7 @@ Launch error after lock
 -----------------------
 
 After lock, the first sample of a burst tagged ``L`` must leave the pins within 40 ns of true
-time ``L + LATENCY_NS``. True time is the grandmaster's, so the budget includes the error of the
+time ``L + LATENCY_NS`` plus the port's delay trim (specification, Delay trim). True time is the grandmaster's, so the budget includes the error of the
 local 1588 clock as well as the DPLL's own error. The launch itself adds no quantization, because
 a port starts at the exact fraction ``d`` and not at the next slot.
 

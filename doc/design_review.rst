@@ -51,8 +51,11 @@ requirements, and are likewise fixed or left open as each row says.
        With the bridge's data changing 1.0 to 7.15 ns after its clock (assumed), capture falls
        inside the transition, and outputs need 8 to 11 ns of the 8.67 ns available.
      - high
-     - PLL C takes the USB clock, feeds back from the ``usb_clk`` tree and is advanced by the
-       routed pin-to-PLL delay. The budget uses routed delays, with assumed figures marked.
+     - PLL C takes the USB clock and is advanced by 14 steps of 208 ps for the routed
+       pin-to-PLL delay and the ``usb_clk`` tree. It feeds back from CLKOP, because nextpnr left
+       feedback through the ``usb_clk`` tree unrouted, so the tree insertion is not cancelled
+       and is covered by the advance for 0 to 1.82 ns. The budget uses routed delays, with
+       assumed figures marked, and ``make io-budget`` checks it on every route.
      - USB budget in the I/O budgets, from the routed design at release
    * - R5
      - With the head end 1 ms ahead, 6,250 committed words and a 368-word frame before its

@@ -110,8 +110,7 @@ the divider of the output that closes the feedback loop. The VCO must stay betwe
      - USB CLKOUT, 60 MHz, through fabric
      - 1
      - 1
-     - CLKOP 10 (feedback through its own global buffer), CLKOS 10 (``usb_clk``, advanced in
-       steps of 208 ps)
+     - CLKOP 10 (feedback), CLKOS 10 (``usb_clk``, advanced in steps of 208 ps)
      - 60 MHz
      - 600 MHz
 
@@ -122,9 +121,10 @@ maximum, so it is not used. The oscillator and the USB bridge clock are assumed 
 ±100 ppm as well, which moves the VCOs of PLL A and PLL C by at most 0.06 MHz.
 
 ``tx_clk90`` trails ``tx_clk`` by one VCO cycle (2 ns, 90 degrees at 125 MHz). PLL C's ``usb_clk``
-leads its feedback copy by the routed delay from the USB clock pin to the PLL input, set in
-eighths of a VCO cycle (208 ps) from the routed design, so that the FIFO interface registers see
-the bridge's clock edge as if it had reached them on a clock pin.
+leads its feedback copy by the routed delay from the USB clock pin to the PLL input and the
+insertion of the ``usb_clk`` tree, which CLKOP feedback does not cancel, set in eighths of a VCO
+cycle (208 ps) from the routed design, so that the FIFO interface registers see the bridge's
+clock edge as if it had reached them on a clock pin.
 
 ``res_clk`` stands for the silicon's divide-by-two of the DAC clock and reaches the resampler
 through the clock divider wrapper. CLKDIVF can start on either parity of ``eclk``, so
