@@ -9,7 +9,8 @@ later: the capture latch in ``tx_clk``, the timestamps at the pins, the trace un
 processor. Every finding below was shown with the failing case in its row. R1 to R9 and S1 to S5
 are fixed in the architecture or the specification. T1 to T8 are fixed or left open as each row
 says. Cases D1 to D5 come from a review of the per-port delay trim, the later change of the
-requirements, and are likewise fixed or left open as each row says.
+requirements, and are likewise fixed or left open as each row says. Cases E1 to E5 come from a
+review of the clock, receive-delay, USB write and register-bus changes.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +262,67 @@ requirements, and are likewise fixed or left open as each row says.
      - The capture rule in the specification adds the port's trim. Open for the launch-error
        budget, whose document this change does not edit.
      - none
+   * - E1
+     - The USB budget holds at ``USB_CLOCK_ADVANCE`` 14 only while the ``usb_clk`` tree adds 0 to
+       1.82 ns beyond nextpnr's figures. The receive budget sets its 127 taps for 3.0 ns of the
+       same kind of primary clock insertion and needs that insertion between 2.48 and 3.18 ns.
+       At 3.0 ns, with the routed feedback of 0.58 to 0.65 ns, ``usb_clk`` reaches the USB
+       registers 1.50 to 2.68 ns after CLKOUT and input hold fails by 1.18 ns. At 1.82 ns the
+       receive setup margin is -0.65 ns. No one insertion meets both budgets.
+     - high
+     - Open, because the budgets, the advance set in ``rpd_top`` and the I/O budget check lie
+       outside this review. Both budgets must take one assumed insertion, and the check must
+       count the feedback route, which it reads as zero. At 3.0 ns an advance of 26 steps
+       (5.42 ns) gives input hold 1.32 ns, output hold 1.30 ns, input setup 7.02 ns and output
+       setup 3.69 ns.
+     - none, because ``make io-budget`` counts neither the tree nor the feedback route
+   * - E2
+     - The seed table of the USB budget and the advance per seed in the clock unit's notes still
+       follow the feedback through a global buffer, which cancelled the 0.15 ns ``usb_clk`` path.
+       With that path uncancelled, seed 2 (1.310 to 1.443 ns) is best at 14 steps with 1.34 ns,
+       not at 13 with 1.21 ns, and 13 steps would leave 1.13 ns. Seed 1 has 1.24 ns, the input
+       hold of the same subsection, not 1.30 ns.
+     - low
+     - Open, because the budgets lie outside this review. The columns must be recomputed for the
+       present feedback, which gives 14 steps on every seed.
+     - none
+   * - E3
+     - ``RX_STAMP_LATENCY_NS`` takes 3.0 ns from RXC at the pin to ``rx_clk`` at the input
+       registers. The receive budget has 0.25 ns of routed delay before its 3.0 ns of tree, and it
+       leaves out the RXC input buffer because the data pins cancel it. The timestamp is referred
+       to the RXD pins, where nothing cancels the buffer, so receive timestamps are 0.25 ns late,
+       or 1.25 ns with the 1.0 ns input buffer that the USB budget assumes. The stated receive
+       bound of +13 ns then reaches +14.25 ns.
+     - low
+     - Open, because the specification and the parser's constant lie outside this review. The
+       constant must count 3.25 ns and the assumed RXC input buffer, or the bound must carry them.
+     - none, because the simulation has no clock insertion
+   * - E4
+     - The register bus rule says that two writes to one register leave the CPU's value and that
+       a CPU read which meets a bridge write returns the written value. Neither holds for the
+       per-master registers of the 1588 clock. The bridge and the CPU write ``STEP_NS`` with 100
+       and 200 in the same cycle, the bridge's copy keeps 100, and the bridge's next ``TOD_STEP``
+       adds 100 ns. A CPU read of ``TOD_NS`` that meets a bridge write returns the CPU's own copy.
+     - low
+     - Open, because the interface reference lies outside this review. The rule must be limited
+       to shared registers, and the reference must say that two masters' accesses to
+       ``TOD_SEC_HI``, ``TOD_SEC_LO``, ``TOD_NS``, ``STEP_SEC`` and ``STEP_NS`` reach different
+       copies and never meet.
+     - ``case_step_per_master`` of the 1588 clock unit bench shows the copies, and no test checks
+       the rule
+   * - E5
+     - ``TOD_CTRL`` and the step registers left the list of registers that the host writes only
+       with the CPU held. With PTP locked, a host ``TOD_STEP`` of +3 s gives the servo an offset
+       of 3 s, above its step threshold of 10 us, and the firmware steps the clock back and
+       restarts its frequency measurement. The clock is stepped twice, the DPLL gets two step
+       reports with two phase loads, PTP lock is lost and the DPLL goes to holdover until the servo
+       locks again. A host ``TOD_STEP`` between the firmware's read of the time and its first
+       ``TOD_SET`` is overwritten and still reported. The copies protect the staging words, not
+       the time.
+     - medium
+     - Open, because the interface reference lies outside this review. ``TOD_CTRL`` must return to
+       the registers that the host writes only with the CPU held.
+     - none, because the testbench holds the CPU before it steps the clock
 
 Three figures of the plan were corrected without a fault: the nearest-branch error is about
 -53 dB at 2 MHz rather than -47 dB and still misses -60 dB, the parser has 1.6 times the line rate

@@ -71,13 +71,16 @@ Every window receives its own registered copy of ``req``, ``we``, the offset, ``
 
 The bus has two masters, the USB bridge and the CPU, and carries one access at a time. When both
 request in the same cycle the bridge is granted first and the CPU's access follows as soon as the
-bridge's has been acknowledged, so two writes to one register leave the CPU's value, and a read
-that meets a write to the same register returns the value before the write if the read is the
-bridge's and after it if the read is the CPU's. An access is never split or retried, and a
-master's request is never granted twice. A sequence of accesses is not atomic against the other
-master, so a read-modify-write of a shared register (for example ``CONTROL`` while the firmware
-runs) can lose the other master's update. The host holds the CPU (``CPU_CONTROL``) before it
-writes registers that the firmware owns: ``CONTROL`` and the 1588 clock's ``RATE_ADJ``.
+bridge's has been acknowledged, so two writes to one shared register leave the CPU's value, and
+a read that meets a write to the same register returns the value before the write if the read is
+the bridge's and after it if the read is the CPU's. The 1588 clock's time and step registers are
+kept once per master (1588 clock, below), so the two masters' accesses to them never meet. An
+access is never split or retried, and a master's request is never granted twice. A sequence of
+accesses is not atomic against the other master, so a read-modify-write of a shared register
+(for example ``CONTROL`` while the firmware runs) can lose the other master's update. The host
+holds the CPU (``CPU_CONTROL``) before it writes registers that the firmware owns: ``CONTROL``,
+the 1588 clock's ``RATE_ADJ`` and its ``TOD_CTRL``, because a set or step of the host moves the
+clock under the firmware's servo and is reported to the DPLL as a step.
 
 .. list-table::
    :header-rows: 1

@@ -61,7 +61,7 @@ module rpd_top
   logic res_running, phy_clk_present;
 
   clock_ctrl #(
-    .USB_CLOCK_ADVANCE (14)
+    .USB_CLOCK_ADVANCE (26)
   ) u_clocks (
     .osc_clk     (osc_clk),
     .dac_ref_clk (dac_ref_clk),
