@@ -1506,7 +1506,9 @@ after its read command, so that exactly ``L`` words come out. The next activate 
 precharge after one cycle if it goes to another bank and after tRP if it goes to the same bank.
 After a read it waits four cycles in any case, so that the read data have left the bus before a
 write drives it. The next request is registered before the controller sees it and is made only
-after two idle cycles, which costs one cycle between two pages of samples.
+after two idle cycles, which costs one cycle between two pages of samples. The scheduler holds
+each request in flops until the controller answers with a registered taken in the cycle of the
+activate, and raises the next request three cycles after taken at the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -1598,7 +1600,8 @@ unit, and no port of the unit takes a transfer while the logic behind it is in r
        ``LOST_SAMPLES`` clears. Records, readout and the SDRAM contents are not affected.
    * - ``usb_clk`` alone (``SOFT_RESET`` bit 4, PLL C unlock)
      - Both sides of the readout FIFO and the readout request are cleared, and a read burst on
-       the SDRAM runs to its end with its data discarded. The readout pointer stays after the
+       the SDRAM runs to its end with its data discarded, as does a read that waits for the
+       controller at the reset. The readout pointer stays after the
        last burst read, so the host writes ``READ_ADDRESS`` again before it repeats the read.
        Capture and records are not affected.
    * - ``sys_clk``

@@ -14,12 +14,12 @@ module sdram_ctrl #(
   input  logic        rst,
   output logic        initialized,
 
-  // one burst within one page, length 1 to 512 words
+  // one burst within one page, length 1 to 512 words, held until taken
   input  logic        request_valid,
   input  logic        request_write,
   input  logic [23:0] request_address,
   input  logic [9:0]  request_length,
-  output logic        request_ready,
+  output logic        request_taken,
 
   // write words are taken in order, one per write_take, masked when not valid
   input  logic [15:0] write_data,
@@ -139,10 +139,36 @@ module sdram_ctrl #(
         refresh_due <= 1'b0;
     end
 
-  assign request_ready = state == IDLE && !refresh_due && bank_free;
+  logic accept;
 
-  // write words are chosen one cycle ahead of the pin register
-  assign write_take = write_burst && (state == OPEN ? count == '0 : state == ACCESS);
+  assign accept = state == IDLE && !refresh_due && request_valid && bank_free;
+
+  // The scheduler starts a write burst on taken, a cycle after the activate decision,
+  // and its first word is taken tRCD - 1 cycles after taken, so tRCD must be 2 or more.
+  if (T_RCD < 2) begin : gen_rcd_check
+    $fatal(1, "sdram_ctrl needs T_RCD of 2 or more");
+  end
+
+  // Write words are chosen one cycle ahead of the pin register. Taken and write_take
+  // leave from flops, so no path runs from the scheduler through the controller and
+  // back in one cycle.
+  logic data_next;
+
+  always_comb
+    case (state)
+      OPEN:    data_next = count == 4'd1 || (count == '0 && words_left != '0);
+      ACCESS:  data_next = words_left != 10'd1;
+      default: data_next = 1'b0;
+    endcase
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      request_taken <= 1'b0;
+      write_take    <= 1'b0;
+    end else begin
+      request_taken <= accept;
+      write_take    <= write_burst && data_next;
+    end
 
   logic close_now;
 
@@ -185,7 +211,7 @@ module sdram_ctrl #(
         if (refresh_due) begin
           if (gap >= 3'(T_RP))
             command = CMD_REFRESH;
-        end else if (request_valid && bank_free) begin
+        end else if (accept) begin
           command = CMD_ACTIVE;
           next_ba = request_address[10:9];
           next_a  = request_address[23:11];
@@ -283,7 +309,7 @@ module sdram_ctrl #(
               state <= REFRESH;
               count <= 4'(T_RFC - 2);
             end
-          end else if (request_valid && bank_free) begin
+          end else if (accept) begin
             state        <= OPEN;
             count        <= 4'(T_RCD - 1);
             write_burst  <= request_write;

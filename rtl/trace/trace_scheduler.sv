@@ -46,7 +46,7 @@ module trace_scheduler (
   output logic         request_write,
   output logic [23:0]  request_address,
   output logic [9:0]   request_length,
-  input  logic         request_ready,
+  input  logic         request_taken,
   output logic [15:0]  write_data,
   output logic         write_valid,
   input  logic         write_take,
@@ -73,6 +73,7 @@ module trace_scheduler (
   logic [8:0]  sample_target;
   logic        sample_current, sample_due;
   logic [8:0]  sample_length_held, sample_target_held;
+  logic [9:0]  level_held;
   logic        sample_page_held, area_open_held;
   logic        sample_current_held;
 
@@ -143,60 +144,78 @@ module trace_scheduler (
     end
   end
 
-  // The request and the lengths and levels it is made of are registered for timing,
-  // in up to two stages. A request is made only after two idle cycles and not in the
-  // two cycles after an acceptance, when every held value reflects the last burst,
-  // so none is ever used stale.
-  source_t request_source;
-  logic    request_pending, accepted, accepted_held;
+  // The lengths and levels a request is made of are registered for timing, in up to
+  // two stages. A request is raised only after two idle cycles and not in the two
+  // cycles after a taken, when every held value reflects the last burst, so none is
+  // ever used stale.
+  source_t    request_source;
+  logic       raise, taken_held;
   logic [1:0] idle_held;
 
-  assign accepted = request_valid && request_ready;
+  assign raise = !request_valid && !taken_held && source == SOURCE_NONE && idle_held == 2'b11 &&
+                 choice != SOURCE_NONE;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      accepted_held      <= 1'b0;
+      taken_held         <= 1'b0;
       idle_held          <= '0;
       read_settled       <= 1'b0;
       read_length_held   <= '0;
       room_held          <= '0;
       sample_length_held <= '0;
       sample_target_held <= '0;
+      level_held         <= '0;
       sample_page_held   <= 1'b0;
       area_open_held     <= 1'b0;
       sample_current_held <= 1'b0;
     end else begin
-      accepted_held      <= accepted;
+      taken_held         <= request_taken;
       idle_held          <= {idle_held[0], source == SOURCE_NONE};
       read_settled       <= !readout_request && !address_load && !readout_rst;
       read_length_held   <= read_length;
       room_held          <= 12'(READOUT_DEPTH) - 12'(readout_level) - 12'(in_flight);
       sample_target_held <= sample_target;
-      sample_length_held <= sample_level < {1'b0, sample_target_held} ? sample_level[8:0] : sample_target_held;
-      sample_page_held   <= {1'b0, sample_target_held} <= sample_level;
+      level_held         <= sample_level;
+      sample_length_held <= level_held < {1'b0, sample_target_held} ? level_held[8:0] : sample_target_held;
+      sample_page_held   <= {1'b0, sample_target_held} <= level_held;
       area_open_held     <= area_left != '0;
       sample_current_held <= sample_current;
     end
 
+  // request held until taken
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      request_pending <= 1'b0;
+      request_valid   <= 1'b0;
       request_source  <= SOURCE_NONE;
       request_write   <= 1'b1;
       request_address <= '0;
       request_length  <= '0;
-    end else begin
-      request_pending <= source == SOURCE_NONE && idle_held == 2'b11 && !accepted && !accepted_held &&
-                         choice != SOURCE_NONE;
+    end else if (raise) begin
+      request_valid   <= 1'b1;
       request_source  <= choice;
       request_write   <= next_write;
       request_address <= next_address;
       request_length  <= next_length;
-    end
+    end else if (request_taken)
+      request_valid   <= 1'b0;
 
-  // no read is accepted in a readout reset, so the words to discard are those in flight
-  assign request_valid = request_pending && source == SOURCE_NONE &&
-                         !(request_source == SOURCE_READOUT && readout_rst);
+  // A held read cannot be withdrawn, because the controller may take it in the same
+  // cycle. A readout reset, a new readout request or an address load while it waits
+  // marks it stale instead, and a stale read runs with its words discarded and moves
+  // neither the pointer nor the count.
+  logic read_stale, read_taken, read_kept, read_dropped;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      read_stale <= 1'b0;
+    else if (raise)
+      read_stale <= readout_rst || readout_request || address_load;
+    else if (readout_rst || readout_request || address_load)
+      read_stale <= 1'b1;
+
+  assign read_taken   = request_taken && request_source == SOURCE_READOUT;
+  assign read_dropped = read_taken && (read_stale || readout_rst || readout_request || address_load);
+  assign read_kept    = read_taken && !read_dropped;
 
   // write words
   always_comb begin
@@ -223,8 +242,7 @@ module trace_scheduler (
   // words of bursts read before a readout reset still arrive and are dropped
   logic [10:0] discard, in_flight_next;
 
-  assign in_flight_next = in_flight + (request_source == SOURCE_READOUT && accepted ? 11'(request_length) : 11'd0)
-                          - 11'(read_valid);
+  assign in_flight_next = in_flight + (read_taken ? 11'(request_length) : 11'd0) - 11'(read_valid);
 
   assign readout_write = read_valid && discard == '0;
   assign readout_data  = read_data;
@@ -243,7 +261,7 @@ module trace_scheduler (
     end else if (source == SOURCE_NONE) begin
       word_half <= 1'b0;
       burst_dry <= 1'b0;
-      if (accepted && request_source != SOURCE_READOUT) begin
+      if (request_taken && request_source != SOURCE_READOUT) begin
         source     <= request_source;
         burst_left <= request_length;
         burst_tag  <= accept_tag;
@@ -374,13 +392,13 @@ module trace_scheduler (
       discard      <= '0;
     end else begin
       if (readout_rst)
-        discard <= in_flight - 11'(read_valid);
-      else if (read_valid && discard != '0)
-        discard <= discard - 1'b1;
+        discard <= in_flight_next;
+      else
+        discard <= discard - 11'(read_valid && discard != '0) + (read_dropped ? 11'(request_length) : 11'd0);
 
       if (address_load)
         read_pointer <= address;
-      else if (request_source == SOURCE_READOUT && accepted)
+      else if (read_kept)
         read_pointer <= read_pointer + 24'(request_length);
       in_flight <= in_flight_next;
     end
@@ -392,7 +410,7 @@ module trace_scheduler (
       read_left <= '0;
     else if (readout_request && initialized)
       read_left <= {readout_count, 1'b0};
-    else if (request_source == SOURCE_READOUT && accepted)
+    else if (read_kept)
       read_left <= read_left - 31'(request_length);
 
 endmodule

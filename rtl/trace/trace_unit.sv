@@ -398,7 +398,7 @@ module trace_unit
   );
 
   // scheduler and controller
-  logic        request_valid, request_write, request_ready;
+  logic        request_valid, request_write, request_taken;
   logic [23:0] request_address;
   logic [9:0]  request_length;
   logic [15:0] write_data, read_data;
@@ -440,7 +440,7 @@ module trace_unit
     .request_write   (request_write),
     .request_address (request_address),
     .request_length  (request_length),
-    .request_ready   (request_ready),
+    .request_taken   (request_taken),
     .write_data      (write_data),
     .write_valid     (write_valid),
     .write_take      (write_take),
@@ -458,7 +458,7 @@ module trace_unit
     .request_write   (request_write),
     .request_address (request_address),
     .request_length  (request_length),
-    .request_ready   (request_ready),
+    .request_taken   (request_taken),
     .write_data      (write_data),
     .write_valid     (write_valid),
     .write_take      (write_take),

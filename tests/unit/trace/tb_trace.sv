@@ -348,8 +348,74 @@ module tb_trace;
     return data + overhead == 0 ? 0.0 : real'(data) / real'(data + overhead);
   endfunction
 
+  // Request handshake between scheduler and controller. A request stays raised with
+  // the same command, address and length until taken, is dropped in the cycle after
+  // taken, and every taken comes with the activate of that request on the pins.
+  logic        handshake_open = 1'b0, taken_last = 1'b0;
+  logic        held_write;
+  logic [23:0] held_address;
+  logic [9:0]  held_length;
+  longint      requests_taken = 0, handshake_errors = 0, reads_dropped = 0;
+  int          wait_cycles = 0, longest_wait = 0;
+
+  always @(posedge sdram_clk)
+    if (dut.rst_sdram) begin
+      handshake_open = 1'b0;
+      taken_last     = 1'b0;
+    end else begin
+      automatic logic same = dut.request_valid && dut.request_write == held_write &&
+                             dut.request_address == held_address && dut.request_length == held_length;
+      automatic logic activate = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} == 4'b0011;
+
+      if (taken_last && dut.request_valid) begin
+        handshake_errors++;
+        check(1'b0, "handshake drop", "request still raised in the cycle after taken");
+      end
+      if (handshake_open && !same) begin
+        handshake_errors++;
+        check(1'b0, "handshake hold", $sformatf("second request before taken of the first (%0d %06x %0d, held %0d %06x %0d)",
+                                           dut.request_valid ? int'(dut.request_write) : -1, dut.request_address,
+                                           dut.request_length, held_write, held_address, held_length));
+        handshake_open = 1'b0;
+      end
+      if (dut.request_taken != activate ||
+          (activate && {sdram_a, sdram_ba} != {held_address[23:11], held_address[10:9]})) begin
+        handshake_errors++;
+        check(1'b0, "handshake activate", "taken without the activate of the held request");
+      end
+
+      if (dut.u_scheduler.read_dropped)
+        reads_dropped++;
+
+      if (dut.request_taken) begin
+        check(handshake_open, "handshake activate", "taken without a request");
+        handshake_open = 1'b0;
+        requests_taken++;
+        longest_wait = wait_cycles > longest_wait ? wait_cycles : longest_wait;
+      end else if (!handshake_open && dut.request_valid && !taken_last) begin
+        handshake_open = 1'b1;
+        held_write     = dut.request_write;
+        held_address   = dut.request_address;
+        held_length    = dut.request_length;
+        wait_cycles    = 0;
+      end else if (handshake_open)
+        wait_cycles++;
+      taken_last = dut.request_taken;
+    end
+
+  // registered write_take against the controller's data phase
+  always @(posedge sdram_clk)
+    if (!dut.rst_sdram && dut.u_ctrl.write_take !=
+        (dut.u_ctrl.write_burst && (dut.u_ctrl.state == 4'd6 ? dut.u_ctrl.count == '0 : dut.u_ctrl.state == 4'd7))) begin
+      handshake_errors++;
+      check(1'b0, "handshake write", "write_take outside the data phase of a write burst");
+    end
+
   task automatic finish();
     memory.report();
+    $display("request handshake: %0d requests taken, %0d stale reads dropped, longest wait %0d cycles, %0d errors",
+             requests_taken, reads_dropped, longest_wait, handshake_errors);
+    check(requests_taken > 0 && handshake_errors == 0, "handshake", "request handshake");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "trace unit test failed");

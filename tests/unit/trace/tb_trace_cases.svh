@@ -262,7 +262,8 @@
   // resets of one domain in mid-traffic, each with an access in the first cycle after it
 
   task automatic case_reset_usb();
-    int received;
+    int     received;
+    longint dropped;
     records_start();
     reg_write(CONTROL, 32'h01);
     reg_write(COMMAND, 32'h1);
@@ -272,6 +273,12 @@
       readout(0, 4096, 200.0, received);
       begin
         wait (readout_words.size() > 1500);
+
+        // the reset falls on a read held for the controller, which must then run stale
+        @(posedge sdram_clk);
+        while (!(dut.request_valid && dut.u_scheduler.request_source == 2'd3))
+          @(posedge sdram_clk);
+        dropped = reads_dropped;
         rst_usb = plant != "skip_resets";
         repeat (20) @(posedge usb_clk);
         check(!readout_ready, "reset_usb", "readout_ready during the usb_clk reset");
@@ -289,6 +296,8 @@
     #(5 * 1000);
     check(readout_words.size() == received, "reset_usb", "a start in the first cycle after the reset delivered words");
     check(received < 8192, "reset_usb", "the read cut by the reset delivered every word");
+    check(reads_dropped == dropped + 1, "reset_usb", $sformatf("%0d held reads dropped stale at the usb_clk reset",
+                                                              reads_dropped - dropped));
     readout_check(1000, 64, "readout after the usb_clk reset");
     reg_write(COMMAND, 32'h2);
     wait_status(CAPTURE, 1'b0, 100.0, "capture ends after STOP");

@@ -13,6 +13,33 @@ readout), and the SDRAM timing in Budgets (SDRAM timing, and SDRAM, 100 MHz).
 | `sdram_ctrl.sv` | `sdram_ctrl` | initialization, refresh, one-page bursts, pin registers |
 | `trace_fifo.sv` | `trace_fifo` | dual-clock FIFO with Gray pointers in `rpd_ram_1r1w`, fill levels |
 
+## Scheduler and controller
+
+The scheduler raises a request (command, address and length) from its own flops and holds it
+until the controller answers with `request_taken`, a flop set in the cycle after the activate
+decision, together with the activate on the pins. The scheduler drops the request on `taken`,
+and the next request is raised three cycles after `taken` at the earliest, when its held lengths
+and levels have seen the last burst. `write_take` and `read_valid` are flops of the controller as
+well, so no path runs from a flop of one module through logic in the other and back. The
+scheduler starts a write burst on `taken`, one cycle before its first word, which needs tRCD of
+at least 2 cycles, and the controller stops elaboration below that.
+
+| Signal | Direction | Register | Meaning |
+|---|---|---|---|
+| `request_valid` | scheduler to controller | yes | a request is held |
+| `request_write`, `request_address`, `request_length` | scheduler to controller | yes | the held command, word address and length in words, stable until taken |
+| `request_taken` | controller to scheduler | yes | the held request was taken, one cycle, with its activate |
+| `write_data`, `write_valid` | scheduler to controller | no, from the scheduler's flops and the sample FIFO | next write word and its mask |
+| `write_take` | controller to scheduler | yes | the write word is taken into the pin register |
+| `read_valid`, `read_data` | controller to scheduler | yes | one read word from the input register |
+
+A held read cannot be withdrawn, because the controller can take it in the same cycle. A
+readout reset, a readout request or a `READ_ADDRESS` load while a read waits marks it stale, and
+a stale read is carried out with its words discarded and leaves the readout pointer and the
+words left unchanged. The order of the bursts is fixed when a request is raised, so a record that
+arrives while a burst of samples waits on a refresh follows that burst. The refresh keeps its
+priority in the controller, which takes no request while one is due.
+
 ## Crossings
 
 | Value | Direction | Method |
@@ -40,23 +67,42 @@ read yet.
 
 | Run | LUT4 | CCU2C | FF | EBR | `sdram_clk` | `sys_clk` | `res_clk` | `usb_clk` |
 |---|---|---|---|---|---|---|---|---|
-| out of context, seed 1 | 1,228 | 213 | 1,387 | 2 | 132.5 MHz | 134.5 MHz | 181.7 MHz | 179.1 MHz |
-| out of context, seed 2 | | | | | 138.3 MHz | 140.5 MHz | 181.6 MHz | 165.2 MHz |
-| out of context, seed 3 | | | | | 140.1 MHz | 138.7 MHz | 172.6 MHz | 186.8 MHz |
+| out of context, seed 1 | 1,262 | 207 | 1,400 | 2 | 143.7 MHz | 138.9 MHz | 188.9 MHz | 184.7 MHz |
+| out of context, seed 2 | | | | | 144.4 MHz | 130.9 MHz | 183.1 MHz | 159.7 MHz |
+| out of context, seed 3 | | | | | 138.4 MHz | 138.3 MHz | 168.8 MHz | 165.4 MHz |
 
 The figures come from `flow/ooc/trace.sh OUTDIR SEED`, which runs `synth_ecp5 -nowidelut` and
 `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context` with `sdram_clk` constrained
 to 133 MHz, `sys_clk` and `res_clk` to 67 MHz and `usb_clk` to 80 MHz. The cell counts are from
-yosys (`stat`), and the same netlist gives 1,772 `TRELLIS_COMB` after packing. Out of context no
+yosys (`stat`), and the same netlist gives 1,790 `TRELLIS_COMB` after packing. Out of context no
 port reaches an I/O cell, so the 54 pin registers are counted as fabric flops, and the forwarded
 clock uses the fabric stand-in of `flow/ooc/rpd_oddr_fabric.sv`. The estimate for the unit is 3,500
 LUTs and 12 EBR. Two EBR are used, because the record path needs no FIFO and the readout FIFO
 fits one block.
 
-Seed 1 misses the out-of-context constraint of `sdram_clk` by 0.5 MHz, and nextpnr stops with an
-error there. Its worst path forms the readout burst length (`read_length`) in 7.55 ns, of which
-5.10 ns are routing. The RTL without the restart hold gives 131.2 MHz on the same seed with these
-tools, so the miss is older than the hold. In the design `sdram_clk` runs at 100 MHz.
+Every seed meets the out-of-context constraint of `sdram_clk`. The worst paths stay inside the
+scheduler and the sample FIFO: from the FIFO's read pointer through the fill level into the
+capture state (seeds 1 and 3, 6.96 and 7.23 ns), and through the readout burst length (seed 2,
+6.92 ns). In the design `sdram_clk` runs at 100 MHz.
+
+| Stage of the RTL | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| request accepted combinationally from the controller's state | 132.5 MHz | 138.3 MHz | 140.1 MHz |
+| registered handshake | 136.5 MHz | 132.2 MHz | 135.2 MHz |
+| registered handshake, fill level registered before the burst length | 143.7 MHz | 144.4 MHz | 138.4 MHz |
+
+With the handshake alone, seed 2 missed at 132.2 MHz on a path from the FIFO's read pointer
+through the fill level into the held sample burst length. The scheduler now registers the fill
+level before it forms the length. The level is then two cycles old when a request is raised, like
+the sample count, and both already include the last burst, because a request needs two idle
+cycles.
+
+On the full device (`make synth`, then `flow/pnr.sh` with the static placer), the registered
+handshake gives `sdram_clk` 125.5 MHz on seed 1 and 126.7 MHz on seed 4 against 100 MHz. Seed 1
+missed at 99.19 MHz before, on the acceptance path from the readout reset through the controller
+and back into the scheduler. Both worst paths now run from the sample FIFO's read pointer through
+the fill level into the capture state (7.96 and 7.90 ns) and stay near the SDRAM pins. These
+routes were made on a tree that also held uncommitted changes to other units.
 
 ## Verification
 

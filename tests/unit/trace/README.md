@@ -28,10 +28,11 @@ through the readout port, whose words are compared with the model.
 | restart in a burst | a `START` 1 us into a 256-sample burst of port 1, with about 200 of its samples still to write: every sample up to `SAMPLE_POINTER` is of port 1, in order, and taken after the `START`, checked on the first two pages and again after `STOP` |
 | restart onto another port | 32 restarts of a running capture, each with a new `PORT`, about 18 us apart: the first page of each new capture is of the new port, in order, and taken after its `START` |
 | three `START` writes | three writes within 0.4 us while the FIFO holds 200 samples of the first capture: the first page of the last capture is taken after its `START` |
-| `usb_clk` reset | mid-read: `readout_ready` low in reset and in the first cycle after it, a start in that cycle is refused, the cut read delivers no more words, the next read is exact, capture and records go on |
+| `usb_clk` reset | mid-read, placed on a read held for the controller, which must run stale with its words dropped: `readout_ready` low in reset and in the first cycle after it, a start in that cycle is refused, the cut read delivers no more words, the next read is exact, capture and records go on |
 | `res_clk` reset | mid-capture, with a valid sample in the first cycle after it: the capture ends interrupted, `LOST_SAMPLES` 0, nothing stored from the reset on, records go on, a new capture works |
 | `sdram_clk` reset | mid-capture and mid-read: the window reads `STATUS` 0 in reset and not ready in the first cycle after it, the SDRAM is initialized again, the capture ends interrupted, records are counted lost until `READY`, the registers keep their values, the ring restarts with the records given since |
 | `sys_clk` reset | with the other three, as the reset controller gives it: a request held through the reset is acknowledged only after it, registers return to their reset values, the SDRAM is initialized a third time |
+| request handshake | in every case, on every `sdram_clk` cycle out of reset: a raised request keeps its command, address and length until `request_taken`, is dropped in the cycle after it, and every `request_taken` comes with the activate of the held bank and row on the pins; `write_take` is high exactly in the data cycles of a write burst; at the end at least one request was taken and no error was seen |
 
 The restart cases place the `START` by watching the scheduler's burst source and the sample
 FIFO's fill level. `res_clk` moves by 20 ns against `sdram_clk` in 540 us, so the 32 restarts
@@ -45,15 +46,34 @@ with the SDRAM running.
 
 ## Results
 
-Run on the trace RTL of 19:06 UTC, Verilator 5.046.
+Run on the trace RTL with the registered request handshake, Verilator 5.046.
 
 | Run | Result |
 |---|---|
-| `make test` | 153,560 checks passed, 0 failed, 2.4 ms simulated in 1.6 s |
-| `make full` | sample area full after 315.1 ms, 7,864,320 samples in order with none lost, `LOST_RECORDS` 0 and every stored record equal to the one given (one per ms), 944 ring readouts beside the capture, efficiency 97.55 %, 18,924,287 checks passed, 0 failed, 211 s of wall time |
+| `make test` | 154,521 checks passed, 0 failed, 360 requests taken with no handshake error and one stale read dropped, 2.4 ms simulated in 1.3 s |
+| `make full` | sample area full after 315.1 ms, 7,864,320 samples in order with none lost, `LOST_RECORDS` 0 and every stored record equal to the one given (one per ms), 944 ring readouts beside the capture, 61,243 requests taken with no handshake error, efficiency 97.55 %, 18,988,269 checks passed, 0 failed, 180 s of wall time |
 | `make model-check` | legal traffic read back exactly, 25 of 25 violations stopped the model with their message |
 | efficiency, capture at 25 MS/s | 96.31 % (model's count over the 200 us capture with records) |
 | share of cycles carrying data, trace falling behind | 95.94 % (210 samples lost and counted) |
+
+The registered handshake adds one cycle between the activate decision and the scheduler's answer
+to it. The bench's counts do not change with it. The RTL with the request accepted
+combinationally gave the same 96.31 % and 95.94 % in `make test`, and 97.55 % in its earlier
+`make full` run. Counted over `make test` (before the `usb_clk` reset case was placed on a held
+read), the spacing of activates is the same on both: 517 cycles between two pages of samples (23
+times), 524 with a refresh between them (53) and 262 between two 256-word reads (17). The extra
+cycle falls inside tRCD and inside the burst in progress, while the next request is already
+raised before the controller returns to idle.
+
+The handshake check was seen to fail on two changes of the scheduler in a copy of the RTL. With
+the request raised again while it waits, the bench reported "request still raised in the cycle
+after taken" (1,342 handshake errors). With the request formed again in every cycle while it
+waits, as before the handshake, it reported "second request before taken of the first", for
+example a record at word 0xF000B0 in place of a held read of 40 words at 0x000A00. With the
+stale read kept, the count of dropped reads in the `usb_clk` reset case failed, and it was the
+only check to fail. The readout checks therefore do not show on their own what a kept stale read
+would do to the readout pointer and the words left. One stale read is reached per run, and only
+through a readout reset, not through a readout request or a `READ_ADDRESS` load.
 
 The restart cases were also run on the RTL before the restart hold. That RTL held the tag at 0
 for one `sdram_clk` cycle, let the rest of a running burst count as samples of the new capture
