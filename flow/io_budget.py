@@ -21,6 +21,10 @@ GENERAL_WIRE = re.compile(r'/[HV]0[1-6][NSEW]\d{4}$')
 TAP_NS = 0.025
 STEP_EIGHTHS = 8
 
+# insertion of one global or primary clock net beyond nextpnr's figures, assumed, and taken by
+# the RGMII receive and USB budgets alike
+TREE_INSERTION_NS = 3.0
+
 
 class BudgetError(Exception):
     pass
@@ -256,8 +260,8 @@ class Extraction:
             kind = self.route(net)
             step = self.wire(driver, node)
             low, high = low + step[0], high + step[1]
-            hops.append({'net': net, 'low': step[0], 'high': step[1], 'route': kind})
             driver_type = self.cells[driver[0]]['type']
+            hops.append({'net': net, 'low': step[0], 'high': step[1], 'route': kind, 'driver_type': driver_type})
             if driver_type in PASS_CLOCK:
                 through = PASS_CLOCK[driver_type]
                 arc = self.arcs.get((driver[0], through, driver[1]))
@@ -266,7 +270,8 @@ class Extraction:
                 node = (driver[0], through)
                 continue
             return {'source': tuple(driver), 'source_type': driver_type, 'low': low, 'high': high, 'hops': hops,
-                    'clock_net': self.design.net_of(cell, pin)}
+                    'clock_net': self.design.net_of(cell, pin),
+                    'globals': sum(1 for hop in hops if hop['driver_type'] == 'DCCA')}
         self.problem('clock %s/%s' % (cell, pin), 'clock chain of %s/%s is longer than eight buffers' % (cell, pin))
         return None
 
@@ -378,16 +383,25 @@ class Extraction:
         if clock_in and clock_in['source_type'] == 'TRELLIS_IO':
             pin = clock_in['source'][0].split('$')[0]
             frequency = self.frequencies.get(pin)
+        # FEEDBK_PATH CLKOP takes CLKOP through the routed CLKFB net, so its route and any global
+        # buffer on it are part of the feedback delay
         path = params.get('FEEDBK_PATH', 'CLKOP')
         feedback = None
         feedback_output = 'CLKOP'
-        if path == 'USERCLOCK':
-            feedback = self.clock_chain(cell, 'CLKFB')
+        if path in ('USERCLOCK', 'CLKOP'):
+            if self.design.net_of(cell, 'CLKFB'):
+                feedback = self.clock_chain(cell, 'CLKFB')
+            else:
+                self.problem('feedback %s' % cell, 'CLKFB of %s is not connected' % cell)
             if feedback and feedback['source'][0] == cell:
                 feedback_output = feedback['source'][1]
-            else:
-                self.problem('feedback %s' % cell, 'user feedback of %s does not come from its own output' % cell)
-        elif path != 'CLKOP':
+                if path == 'CLKOP' and feedback_output != 'CLKOP':
+                    self.problem('feedback %s' % cell, '%s is set to feed back CLKOP, but CLKFB comes from %s'
+                                 % (cell, feedback_output))
+            elif feedback:
+                self.problem('feedback %s' % cell, 'the feedback of %s does not come from its own output' % cell)
+                feedback = None
+        else:
             self.problem('feedback %s' % cell, '%s feeds back from %s, which is not handled' % (cell, path))
         arcs = None
         if self.feedback_arcs is not None:
@@ -595,7 +609,7 @@ class Budget:
                 name, pll['pin'] or (clock_in['source'][0] if clock_in else '-'), fixed(pll['vco_mhz'], 1),
                 '%s to %s' % (fixed(ns(clock_in['low'])), fixed(ns(clock_in['high']))) if clock_in else '-',
                 ', '.join(hop['route'] for hop in clock_in['hops']) if clock_in else '-',
-                'internal %s' % pll['feedback_output'] if feedback is None else
+                'none read' if feedback is None else
                 '%s through %s, %s to %s ns, %s' % (pll['feedback_output'], feedback['hops'][-1]['net'],
                                                     fixed(ns(feedback['low'])), fixed(ns(feedback['high'])),
                                                     ', '.join(hop['route'] for hop in feedback['hops'])),
@@ -618,7 +632,7 @@ class Budget:
         if taps != taps_low:
             self.x.problem('taps rgmii_rx', 'the RGMII data pins have unequal input delays (%d to %d taps)'
                            % (taps_low, taps))
-        tree = 3.0
+        tree = TREE_INSERTION_NS
         self.say('Data pad to IDDRX1F %.3f to %.3f ns, RXC pad to IDDRX1F %.3f to %.3f ns, data input delay %d taps.'
                  % (ns(data_low), ns(data_high), ns(clock_low), ns(clock_high), taps))
         self.say('nextpnr gives the primary clock tree and the input buffers no delay, so the clock insertion '
@@ -646,6 +660,12 @@ class Budget:
         best = max(range(128), key=lambda value: min(base_setup - value * TAP_NS, base_hold + value * TAP_NS))
         self.say('The input delay that balances setup and hold is %d taps (setup %.3f ns, hold %.3f ns).'
                  % (best, base_setup - best * TAP_NS, base_hold + best * TAP_NS))
+        held = (tree - setup.margin(), tree + hold.margin())
+        if held[0] <= held[1]:
+            self.say('At %d taps neither margin is negative for a tree insertion of %.3f to %.3f ns.'
+                     % (taps, held[0], held[1]))
+        else:
+            self.say('At %d taps every tree insertion leaves a negative margin.' % taps)
         self.say()
 
     def budget_rgmii_tx(self, group):
@@ -887,24 +907,56 @@ class Budget:
         if not reads or not writes:
             self.x.problem('missing usb', 'the USB input or output registers are missing')
             return
+        if not pll['feedback']:
+            self.x.problem('missing usb', 'the feedback path of PLL C is missing')
+            return
         step = self.vco_step(pll)
         phases = pll['phase_eighths']
-        actual = (phases[pll['feedback_output']] - phases['CLKOS']) % (STEP_EIGHTHS * pll['divider']['CLKOS'])
+        steps = STEP_EIGHTHS * pll['divider']['CLKOS']
+        actual = (phases[pll['feedback_output']] - phases['CLKOS']) % steps
         route_low, route_high = pll['input']['low'], pll['input']['high']
         feedback = pll['feedback']
-        feedback_low, feedback_high = (feedback['low'], feedback['high']) if feedback else (0.0, 0.0)
-        tree_low = min(end['clock']['low'] for end in reads + writes)
-        tree_high = max(end['clock']['high'] for end in reads + writes)
+        feedback_low, feedback_high = feedback['low'], feedback['high']
+        clocks = [end['clock'] for end in reads + writes]
+        tree_low = min(clock['low'] for clock in clocks)
+        tree_high = max(clock['high'] for clock in clocks)
+
+        # a global net on the usb_clk side that the feedback does not pass as well keeps its insertion
+        uncancelled_low = min(clock['globals'] for clock in clocks) - feedback['globals']
+        uncancelled_high = max(clock['globals'] for clock in clocks) - feedback['globals']
         enables = self.ends(group, 'enables')
         buffer = 1.0
         period = 1000.0 / 60.0
+        variation = 0.2 * (buffer + ns(route_high))
 
-        def margins(advance):
-            # clock at the I/O registers against CLKOUT at the bridge's pin
+        def count(low, high):
+            if low != high:
+                return '%d to %d global nets' % (low, high)
+            return '%d global net%s' % (low, '' if low == 1 else 's')
+
+        def arrival(advance, insertion=TREE_INSERTION_NS):
+            # clock at the I/O registers against CLKOUT at the bridge's pin, earliest and latest terms
             shift = advance * step
-            variation = 0.2 * (buffer + ns(route_high))
-            early = buffer + ns(route_low + tree_low - feedback_high) - shift - variation
-            late = buffer + ns(route_high + tree_high - feedback_low) - shift + variation
+            early = [('CLKOUT input buffer', buffer, 'assumed'),
+                     ('CLKOUT pin to PLL C, shortest', ns(route_low), 'routed'),
+                     ('usb_clk from CLKOS to the I/O registers, shortest', ns(tree_low), 'routed'),
+                     ('clock tree insertion, %s not cancelled' % count(uncancelled_low, uncancelled_low),
+                      uncancelled_low * insertion, 'assumed'),
+                     ('feedback from CLKOP to CLKFB, longest', -ns(feedback_high), 'routed'),
+                     ('USB_CLOCK_ADVANCE, %d steps' % advance, -shift, 'routed (setting)'),
+                     ('variation not cancelled, 20 % of buffer and pin route', -variation, 'assumed')]
+            late = [('CLKOUT input buffer', buffer, 'assumed'),
+                    ('CLKOUT pin to PLL C, longest', ns(route_high), 'routed'),
+                    ('usb_clk from CLKOS to the I/O registers, longest', ns(tree_high), 'routed'),
+                    ('clock tree insertion, %s not cancelled' % count(uncancelled_high, uncancelled_high),
+                     uncancelled_high * insertion, 'assumed'),
+                    ('feedback from CLKOP to CLKFB, shortest', -ns(feedback_low), 'routed'),
+                    ('USB_CLOCK_ADVANCE, %d steps' % advance, -shift, 'routed (setting)'),
+                    ('variation not cancelled, 20 % of buffer and pin route', variation, 'assumed')]
+            return early, late
+
+        def margins(advance, insertion=TREE_INSERTION_NS):
+            early, late = (sum(value for _, value, _ in terms) for terms in arrival(advance, insertion))
             return early, late, {
                 'input setup': period + early - (7.15 + buffer) - 0.5,
                 'input hold': (1.0 + buffer) - late - 0.5,
@@ -912,33 +964,36 @@ class Budget:
                 'output hold': early + 2.3}
 
         advance = actual if self.advance_override is None else self.advance_override
-        best = max(range(STEP_EIGHTHS * pll['divider']['CLKOS']), key=lambda value: min(margins(value)[2].values()))
+        least = lambda value, insertion=TREE_INSERTION_NS: min(margins(value, insertion)[2].values())
+        best = max(range(steps), key=least)
         early, late, values = margins(advance)
-        self.say('CLKOUT reaches PLL C in %.3f to %.3f ns through %s. The feedback path CLKOP to CLKFB takes %.3f to '
-                 '%.3f ns and the usb_clk path to the I/O registers %.3f to %.3f ns. A phase step is %.4f ns.'
+        self.say('CLKOUT reaches PLL C in %.3f to %.3f ns through %s. The feedback from CLKOP to CLKFB takes %.3f to '
+                 '%.3f ns through %s and %s, and usb_clk takes %.3f to %.3f ns from CLKOS to the I/O registers '
+                 'through %s. A phase step is %.4f ns.'
                  % (ns(route_low), ns(route_high), ', '.join(hop['route'] for hop in pll['input']['hops']),
-                    ns(feedback_low), ns(feedback_high), ns(tree_low), ns(tree_high), step))
+                    ns(feedback_low), ns(feedback_high), ', '.join(hop['route'] for hop in feedback['hops']),
+                    count(feedback['globals'], feedback['globals']), ns(tree_low), ns(tree_high),
+                    count(uncancelled_low + feedback['globals'], uncancelled_high + feedback['globals']), step))
         self.say('usb_clk leads the feedback clock by %d steps in the routed design%s, so it reaches the I/O '
                  'registers %.3f to %.3f ns after CLKOUT at the pin.'
                  % (actual, '' if self.advance_override is None else ' (%d taken here instead)' % advance,
                     early, late))
         self.say()
+        early_terms, late_terms = arrival(advance)
+        minus = lambda terms: [(label, -value, source) for label, value, source in terms]
         labels = {
-            'input setup': [('period', period, 'specification'),
-                            ('clock at the registers, earliest', early, 'routed and assumed'),
-                            ('bridge output change after CLKOUT, latest', -7.15, 'assumed'),
+            'input setup': [('period', period, 'specification')] + early_terms +
+                           [('bridge output change after CLKOUT, latest', -7.15, 'assumed'),
                             ('data input buffer', -buffer, 'assumed'),
                             ('input register setup', -0.5, 'assumed')],
             'input hold': [('bridge output change after CLKOUT, earliest', 1.0, 'assumed'),
-                           ('data input buffer', buffer, 'assumed'),
-                           ('clock at the registers, latest', -late, 'routed and assumed'),
-                           ('input register hold', -0.5, 'assumed')],
-            'output setup': [('period', period, 'specification'),
-                             ('clock at the registers, latest', -late, 'routed and assumed'),
-                             ('clock to output with board, longest', -4.8, 'assumed'),
+                           ('data input buffer', buffer, 'assumed')] + minus(late_terms) +
+                          [('input register hold', -0.5, 'assumed')],
+            'output setup': [('period', period, 'specification')] + minus(late_terms) +
+                            [('clock to output with board, longest', -4.8, 'assumed'),
                              ('bridge input setup', -8.0, 'assumed')],
-            'output hold': [('clock at the registers, earliest', early, 'routed and assumed'),
-                            ('clock to output with board, shortest', 2.3, 'assumed'),
+            'output hold': early_terms +
+                           [('clock to output with board, shortest', 2.3, 'assumed'),
                             ('bridge input hold', 0.0, 'assumed')]}
         checks = []
         for name, terms in labels.items():
@@ -950,20 +1005,35 @@ class Budget:
             # the enable rises a cycle before the first strobe lowers usb_wr_n (WRITE_SETUP)
             enable = self.check('usb', 'output enable')
             enable.add('two periods, the enable rises a cycle before the first strobe', 2 * period, 'derived')
-            enable.add('clock at the registers, latest', -late, 'routed and assumed')
+            for label, value, source in minus(late_terms):
+                enable.add(label, value, source)
             enable.add('routed clock skew, clock to Q and route to the tristate control',
                        -ns(self.enable_arrival(enables, tree_low)), 'routed')
             enable.add('output buffer enable with board, taken as the longest clock to output', -4.8, 'assumed')
             enable.add('bridge input setup', -8.0, 'assumed')
             checks.append(enable)
         self.show(checks)
-        self.say('The clock at the registers is CLKOUT plus the assumed clock input buffer (%.1f ns) and the routed '
-                 'pin to PLL route, plus the routed usb_clk path less the routed feedback path, less the advance, '
-                 'with an uncancelled variation of 20 %% of buffer and route. The fixed pad connections of the I/O '
-                 'cells are part of the buffer and clock to output figures, so they are not added again.' % buffer)
+        self.say('The clock at the registers is CLKOUT plus the assumed clock input buffer (%.1f ns), the routed '
+                 'pin to PLL route and the routed usb_clk path, plus %.1f ns of assumed insertion for every global '
+                 'net of usb_clk that the feedback does not pass, less the routed feedback path and the advance, '
+                 'with an uncancelled variation of 20 %% of buffer and pin route. The fixed pad connections of the '
+                 'I/O cells are part of the buffer and clock to output figures, so they are not added again.'
+                 % (buffer, TREE_INSERTION_NS))
         best_values = margins(best)[2]
         self.say('USB_CLOCK_ADVANCE of %d steps (%.3f ns) gives the largest least setup or hold margin: %s.'
                  % (best, best * step, ', '.join('%s %.3f ns' % item for item in best_values.items())))
+        if uncancelled_low or uncancelled_high:
+            held = [value / 100.0 for value in range(0, 1001) if least(advance, value / 100.0) >= 0]
+            if held:
+                self.say('At %d steps no setup or hold margin is negative for a tree insertion of %.2f to '
+                         '%.2f ns per global net.' % (advance, held[0], held[-1]))
+            else:
+                self.say('At %d steps every tree insertion from 0 to 10 ns leaves a negative setup or hold margin.'
+                         % advance)
+        distance = min((advance - best) % steps, (best - advance) % steps)
+        if distance > 1:
+            self.x.problem('advance usb', 'USB_CLOCK_ADVANCE is %d steps, %d from the %d steps that give the largest '
+                           'least margin' % (advance, distance, best))
         self.say()
 
 
@@ -1142,11 +1212,26 @@ FAULTS = [
      ['margin dac setup']),
     ('late SDRAM capture clock', [('sdram_dq[0]$tr_io$IOL/CLK:0', 'sdram_dq[0]$tr_io$IOL/CLK:1000')],
      ['margin sdram read hold']),
-    ('USB clock not advanced', [('CLKOS_CPHASE=17 CLKOS_FPHASE=2', 'CLKOS_CPHASE=9 CLKOS_FPHASE=0')],
-     ['margin usb input hold']),
-    ('USB feedback not routed', [('net u_clocks.usb_feedback dedicated', 'net u_clocks.usb_feedback unrouted')],
-     ['unrouted u_clocks.usb_feedback']),
-    ('USB feedback not configured', [('tile MIB_R95C124:PLL0_LR N1_CLKFB N1_JCLKFB1 ', 'tile MIB_R95C124:PLL0_LR ')],
+    ('USB clock not advanced', [('CLKOS_CPHASE=15 CLKOS_FPHASE=6', 'CLKOS_CPHASE=9 CLKOS_FPHASE=0')],
+     ['advance usb', 'margin usb input hold', 'margin usb output setup']),
+    ('USB clock advanced 14 steps', [('CLKOS_CPHASE=15 CLKOS_FPHASE=6', 'CLKOS_CPHASE=17 CLKOS_FPHASE=2')],
+     ['advance usb', 'margin usb input hold']),
+    ('USB clock advanced 25 steps', [('CLKOS_CPHASE=15 CLKOS_FPHASE=6', 'CLKOS_CPHASE=15 CLKOS_FPHASE=7')], []),
+    ('USB feedback through a global buffer',
+     [('net u_clocks.u_pll_usb.clock_op fabric u_clocks.u_pll_usb.u_pll/CLKOP u_clocks.u_pll_usb.u_pll/CLKFB:577-651',
+       'net u_clocks.usb_feedback_pll dedicated u_clocks.u_pll_usb.u_pll/CLKOP u_clocks.u_usb_feedback.u_dcca/CLKI:150\n'
+       'net u_clocks.usb_feedback dedicated u_clocks.u_usb_feedback.u_dcca/CLKO u_clocks.u_pll_usb.u_pll/CLKFB:0'),
+      ('cell $gbuf$usb_clk DCCA', 'cell $gbuf$usb_clk DCCA\ncell u_clocks.u_usb_feedback.u_dcca DCCA')],
+     ['advance usb', 'margin usb output hold']),
+    ('USB feedback not connected', [(' u_clocks.u_pll_usb.u_pll/CLKFB:577-651', '')],
+     ['feedback u_clocks.u_pll_usb.u_pll', 'missing usb']),
+    ('USB feedback from PLL A', [(' u_clocks.u_pll_usb.u_pll/CLKFB:577-651', ''),
+                                 ('u_clocks.u_pll_sys.u_pll/CLKFB:586-696',
+                                  'u_clocks.u_pll_sys.u_pll/CLKFB:586-696 u_clocks.u_pll_usb.u_pll/CLKFB:900')],
+     ['feedback u_clocks.u_pll_usb.u_pll', 'missing usb']),
+    ('USB feedback not routed', [('net u_clocks.u_pll_usb.clock_op fabric', 'net u_clocks.u_pll_usb.clock_op unrouted')],
+     ['unrouted u_clocks.u_pll_usb.clock_op']),
+    ('USB feedback not configured', [('tile MIB_R95C124:PLL0_LR N1_CLKFB N1_JCLKFB3 ', 'tile MIB_R95C124:PLL0_LR ')],
      ['configuration u_clocks.u_pll_usb.u_pll']),
     ('USB clock pin not routed', [('net usb_clkout$TRELLIS_IO_IN fabric', 'net usb_clkout$TRELLIS_IO_IN unrouted')],
      ['unrouted usb_clkout$TRELLIS_IO_IN']),
