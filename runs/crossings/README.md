@@ -128,6 +128,25 @@ A reloaded design is timed a little pessimistically. nextpnr splits each CCU2C i
 
 The worst path of a pair moves by several nanoseconds between runs, mostly on the long reset routes (`rst_sys` to the `dac_ref_clk` reset synchronizer, the queue reset into `res_rst_seen`), while the data crossings stay under 5 ns. An own run of `synth-d` with the committed seed and `--post-route`, with the same arguments as `pnr-d-1`, did not converge and was stopped after 58 router2 iterations with 3,880 overused wires, still rising, 75 minutes after its start. The top-level run `pnr-d-1` with the same arguments followed the same course.
 
+## Release run on commit 316e1aa
+
+`flow/crossings.py reload` on seed 1 of the run on commit 316e1aa in `runs/pnr-release`, the
+first release route with `res_clk` routed, found 4,936 crossing paths: 4,934 within their
+bounds, none failing or unclassified, and the same two clock controls without a bound (the
+CLKDIVF reset, 0.837 ns, and the ECLKSYNCB stop, 1.102 ns, both from `res_clk`). The 72 more
+paths than on 422616c are the delay trim's held values, which the held-value rule of the queue's
+settings covers. 247,017 router delays agreed with the SDF, and every one of the 20 clock pairs
+in nextpnr's report was no longer than the worst path found here.
+
+| Path | Limit (ns) | Arrival, 316e1aa (ns) |
+|---|---|---|
+| `u_dpll.u_capture.event_toggle` to `event_sync[0]` | 10 | 0.937 |
+| `u_dpll.u_capture.sys_parity` to `parity_sync[0]` | 3.5 | 0.956 |
+| SFD and frame-end toggles of `rgmii_tx` into `mac_tx` | 4 | 2.005, 1.712 |
+| `sfd_toggle` to `u_parser.sfd_sync[0]` | 2 | 1.321 |
+
+Seeds 2 to 4 of that run were not checked for crossings.
+
 ## Release run, every unit
 
 `flow/crossings.py reload` on seed 1 of `runs/pnr-release` (netlist of commit ec132a1, routed on

@@ -8,6 +8,53 @@ one thread) on the committed seed 1 and on seeds 2, 3 and 4 side by side. Tools 
 with `read_slang`, nextpnr-ecp5 0.11.1 and ecppack. Every run used `--85k --package CABGA554
 --speed 8 --lpf constr/rpd_top.lpf` and none used an allow-fail or allow-unconstrained option.
 
+## Result on commit 316e1aa
+
+`make pnr-seeds` on a `git archive` of commit 316e1aa, which holds every unit, the delay trim,
+the per-window register bus copies, the CPU's fetch addresses formed in decode, the per-master
+1588 clock, the clock plan with nine routed global networks, the RGMII receive delay, the USB
+advance of 26 steps and the trace unit's registered request with its region beside the SDRAM
+pins. Synthesis took 4.9 minutes (JSON sha256 f681ed2dd3972db3...), the four seeds about 21
+minutes side by side, with a coverage run and a CI rehearsal on the same machine.
+
+    4 of 4 runs meet every clock, hold included, with every net routed
+
+| Seed | Slices | Router2 time (s) | `res_clk` | `sys_clk` | `dac_clk` | `tx_clk` | `sdram_clk` | `usb_clk` | `rx_clk` | `dac_ref_clk` | Hold | Unrouted nets |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1, committed | 30,555 (73.1 %) | 237 | 78.67 | 57.05 | 188.61 | 150.01 | 122.16 | 81.93 | 158.03 | 541.42 | 0 violations | 0 of 98,451 |
+| 2 | 30,865 (73.8 %) | 254 | 84.14 | 55.84 | 172.35 | 146.56 | 127.88 | 82.80 | 176.80 | 651.47 | 0 violations | 0 of 98,451 |
+| 3 | 30,746 (73.5 %) | 282 | 71.19 | 58.29 | 168.27 | 137.46 | 124.64 | 87.57 | 177.34 | 647.25 | 0 violations | 0 of 98,451 |
+| 4 | 30,457 (72.8 %) | 252 | 75.45 | 56.34 | 204.75 | 134.08 | 132.31 | 83.87 | 165.84 | 629.72 | 0 violations | 0 of 98,451 |
+
+Every seed meets every clock with hold clean and every net routed, so the release criterion (the
+committed seed and one of three others, all four reported) is met on this commit. Every
+bitstream packed (1,365,766 bytes on seed 1, not committed).
+
+| Resource | Used | Device | Estimate |
+|---|---|---|---|
+| LUT (TRELLIS_COMB) | 48,832 | 83,640 | 47,200 plus 4,000 to 6,000 for the fabric interpolators |
+| flip-flops | 28,842 | 83,640 | |
+| EBR (DP16KD) | 126 | 208 | 146 |
+| multipliers (MULT18X18D) | 93 | 156 | 100 |
+| global buffers (DCCA) | 9 | 56 | |
+
+Against the run on 422616c, `sys_clk` gained from 49.99 to 55.84 MHz at its worst seed and
+`sdram_clk` from 96.88 to 122.16 MHz. `sys_clk` keeps 12 to 17 % and is now limited by a queue's
+commit address into the payload parser (4.01 ns logic, 13.52 ns routing on seed 1), no longer
+by the register bus or the CPU. `sdram_clk` keeps 22 to 32 %. The register bus change alone,
+with the old trace unit, left seed 1 at 99.19 MHz for `sdram_clk`; the trace unit's region, on
+the same netlist, gave 112.47 MHz, and its registered request then 125.5 MHz on the working tree
+(`rtl/trace/README.md`).
+
+`make io-budget` ran after the seeds with the check of commit 316e1aa, which has no term yet for
+the `usb_clk` tree insertion that CLKOP feedback leaves uncancelled (review case E1), and it
+reported USB output hold at -1.05 ns on every seed, so `make pnr-seeds` exited with status 2.
+The recomputation with that term is in `doc/budgets.rst`.
+
+`placement.png` shows seed 1 of this run, drawn by `scripts/placement_png.py` in the colours
+listed under Margins on 422616c below. The trace unit (light green) sits in its region at the top right
+below the SDRAM pins, and the CPU (white) beside it.
+
 ## Unrouted clock networks on 422616c and ec132a1
 
 Every run below has `$glbnet$res_clk` (19,547 loads) and PLL C's feedback net without a single
@@ -95,7 +142,7 @@ working-tree run of this netlist on seed 2 was stopped at iteration 183 in that 
 | PLLs | 3 | 4 | 3 |
 | I/O cells | 82 | 365 | |
 
-## Margins
+## Margins on 422616c
 
 `sys_clk` has the least margin: 8 to 16 % over the four seeds of the first run, and 11 and 13 %
 on the two passing seeds of the run on 422616c. Its worst path on seed 1 of the first run runs
@@ -111,12 +158,10 @@ A register on the memory address, at the cost of one cycle per instruction, woul
 `res_clk` keeps 42 to 61 % and is limited by the broadcast of the timebase controls to the four
 schedulers, as in `runs/pnr-route`.
 
-`placement.png` shows seed 1 of the run on 422616c, drawn by `scripts/placement_png.py`, in the colours of the earlier
-records (resamplers 0 to 3 red, orange, magenta and dark red, queues blue, schedulers green,
-DPLL violet, 1588 clock light blue, timebase teal, DAC transmitter yellow, MAC and parser brown,
-transmit MAC tan, CPU white, trace unit and SDRAM controller light green, USB bridge pink, the
-rest grey). The trace unit sits at the top right, below the SDRAM pins, and the CPU on the right
-edge above the fourth resampler.
+The colours of `placement.png` are those of the earlier records: resamplers 0 to 3 red, orange,
+magenta and dark red, queues blue, schedulers green, DPLL violet, 1588 clock light blue, timebase
+teal, DAC transmitter yellow, MAC and parser brown, transmit MAC tan, CPU white, trace unit and
+SDRAM controller light green, USB bridge pink, the rest grey.
 
 ## Not checked here
 
