@@ -3,8 +3,10 @@ Budgets
 
 Each budget below is derived term by term from the specification. Figures that come from a
 part's data sheet or the board are not known yet, and every such figure is marked as assumed. The
-I/O budgets take their routed terms from the release route of commit 422616c, seed 1, and mark
-them as routed. Where a run has measured a figure, the run is named.
+I/O budgets take their routed terms from the release route of commit 422616c, seed 1, except the
+USB budget, which takes them from the release route of commit 316e1aa, and mark them as routed.
+``make io-budget`` recomputed every interface on all four seeds of 316e1aa with no finding. Where a
+run has measured a figure, the run is named.
 
 Launch error after lock
 -----------------------
@@ -336,7 +338,7 @@ is negative, a pin or path is missing, a register is not where its budget puts i
 paths has no route, a PLL has no CLKFB connection in the text configuration, or a line that it
 needs cannot be read. ``make io-budget`` runs it on every seed after ``make pnr-seeds`` and writes
 ``pnr-N/io_budget.txt``. The routed figures below are
-from commit 422616c, seed 1.
+from commit 422616c, seed 1, except those of the USB subsection, which are from commit 316e1aa.
 
 The ECP5 timing model of nextpnr holds only part of what these budgets need. It gives the I/O
 buffers no delay, and the I/O registers no clock to output towards the pad and no setup or hold
@@ -448,7 +450,9 @@ pin's I/O cell (DELAYG, ``rpd_input_delay``) matches it with 127 taps, the large
 Without the input delay the hold side fails by 3.0 ns, because the capture edge then falls after
 the next data change. The two sides would balance at 134 taps, beyond the DELAYG range, so the
 hold margin stays the thinner one. Both margins rest on the assumed insertion of 3 ns and the tap
-size of 25 ps, which the data sheet must confirm. With the delay in place each ``rx_clk`` edge
+size of 25 ps, which the data sheet must confirm. At 127 taps neither margin is negative for an
+insertion of 2.475 to 3.175 ns. The USB budget takes the same 3 ns for the ``usb_clk`` tree, so a
+data sheet figure moves both budgets at once. With the delay in place each ``rx_clk`` edge
 takes the bit that the PHY centred on it, as in simulation, which is what the 3 ns insertion in
 ``RX_STAMP_LATENCY_NS`` assumes (specification, Timestamp reference point).
 
@@ -658,12 +662,15 @@ USB 245 synchronous FIFO, 60 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bridge drives CLKOUT, which reaches PLL C through fabric because bank 4 has no clock pin.
-PLL C feeds CLKOP back to CLKFB, and ``usb_clk`` leads CLKOP by ``USB_CLOCK_ADVANCE`` eighths of
-the 600 MHz VCO cycle (0.208 ns each). The advance cancels the clock's input buffer, its route to
-the PLL and the ``usb_clk`` path to the I/O registers, and it is set to balance the two hold paths
-below. The routed figures of this subsection come from a route of seed 1 made with the present
-PLL C feedback, input delays and write timing on commit 3df91f4, whose CLKOUT route equals that of
-seed 1 of commit 422616c.
+PLL C feeds CLKOP straight back to CLKFB through general routing, and ``usb_clk`` leads CLKOP by
+``USB_CLOCK_ADVANCE`` eighths of the 600 MHz VCO cycle (0.208 ns each). The feedback passes no
+global buffer, so it cancels none of the ``usb_clk`` global tree. The insertion of that tree
+beyond the routed part is taken as 3.0 ns, the figure that the RGMII receive budget assumes for
+its primary clock net, and the I/O budget check uses one constant for both. The advance must
+cover the clock's input buffer, its route to the PLL and the ``usb_clk`` path with its tree, less
+the feedback route, and it is set to balance the two hold paths below. The routed figures of this
+subsection come from the release route of commit 316e1aa, seed 1, and the column for 14 steps
+applies that setting to the same route.
 
 .. list-table::
    :header-rows: 1
@@ -689,8 +696,14 @@ seed 1 of commit 422616c.
    * - ``usb_clk`` from CLKOS to the I/O registers, through its DCCA
      - 0.15
      - routed
-   * - variation not cancelled by PLL C, ±20 % of buffer and route
-     - ±0.50
+   * - insertion of the ``usb_clk`` global tree beyond the routed part
+     - 3.0
+     - assumed
+   * - feedback route from CLKOP to CLKFB
+     - 0.577 to 0.651
+     - routed
+   * - variation not cancelled by PLL C, ±20 % of buffer and pin route
+     - ±0.504
      - assumed
    * - setup and hold of the input register
      - 0.5, 0.5
@@ -699,96 +712,104 @@ seed 1 of commit 422616c.
      - 2.3, 4.8
      - assumed
    * - clock edge to the tristate control of ``usb_d``, clock to Q and route
-     - 4.08
+     - 6.32
      - routed
 
-``usb_clk`` reaches the I/O registers 1.0 + 1.417 + 0.15 - 0.50 = 2.06 ns to 1.0 + 1.520 + 0.15 +
-0.50 = 3.17 ns after CLKOUT at the pin, less the advance. ``USB_CLOCK_ADVANCE`` of 14 steps
-(2.917 ns) gives the largest least setup or hold margin, with ``usb_clk`` at the registers from
--0.85 to +0.26 ns.
+``usb_clk`` reaches the I/O registers 1.0 + 1.417 + 0.15 + 3.0 - 0.651 - 0.504 = 4.412 ns to
+1.0 + 1.520 + 0.15 + 3.0 - 0.577 + 0.504 = 5.597 ns after CLKOUT at the pin, less the advance.
+``USB_CLOCK_ADVANCE`` of 26 steps (5.417 ns) gives the largest least setup or hold margin, with
+``usb_clk`` at the registers from -1.005 to +0.180 ns, and ``rpd_top`` sets 26.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Arithmetic, advance 14
+     - Arithmetic, advance 26
+     - Margin, advance 26 (ns)
      - Margin, advance 14 (ns)
-     - Margin, advance 0 (ns)
    * - input setup
-     - 16.67 - 0.85 - 7.15 - 1.0 - 0.5
-     - 7.16
-     - 10.08
+     - 16.667 - 1.005 - 7.15 - 1.0 - 0.5
+     - 7.01
+     - 9.51
    * - input hold
-     - 1.0 + 1.0 - 0.26 - 0.5
-     - 1.24
-     - -1.67
+     - 1.0 + 1.0 - 0.180 - 0.5
+     - 1.32
+     - -1.18
    * - output setup
-     - 16.67 - 0.26 - 4.8 - 8.0
-     - 3.61
-     - 0.69
+     - 16.667 - 0.180 - 4.8 - 8.0
+     - 3.69
+     - 1.19
    * - output hold
-     - -0.85 + 2.3 - 0
-     - 1.45
-     - 4.36
+     - -1.005 + 2.3 - 0
+     - 1.30
+     - 3.80
    * - output enable
-     - 2 x 16.67 - 0.26 - 4.08 - 4.8 - 8.0
-     - 16.19
-     - 13.27
+     - 2 x 16.667 - 0.180 - 6.320 - 4.8 - 8.0
+     - 14.03
+     - 11.53
 
-This is the tightest of the I/O budgets. With the advance at 0, input hold fails by 1.67 ns,
-and 14 steps balance the two hold paths. The output enable of ``usb_d`` rises one cycle before
-the edge that lowers ``usb_wr_n``, so the first byte of a write leaves two periods, less the
-bridge's setup, for the route to the tristate control and the buffer's enable, which is taken as
-the longest clock to output. The routed enable path comes mostly from the distance between the
-enable register and bank 4, and it lay between 3.07 and 6.41 ns on the four seeds below.
+This is the tightest of the I/O budgets. The earlier setting of 14 steps was derived while PLL C
+fed back through a global buffer of its own, which cancelled the tree. With the direct feedback
+it leaves ``usb_clk`` 1.50 to 2.68 ns after CLKOUT, and input hold fails by 1.18 ns because the
+capture edge falls after the bridge's earliest change. The output enable of ``usb_d`` rises one
+cycle before the edge that lowers ``usb_wr_n``, so the first byte of a write leaves two periods,
+less the bridge's setup, for the route to the tristate control and the buffer's enable, which is
+taken as the longest clock to output. The routed enable path comes mostly from the distance
+between the enable register and bank 4, and it lay between 5.45 and 6.32 ns on the four seeds
+below.
 
-Two delays of the ``usb_clk`` path are left out of these figures. The feedback route from CLKOP to
-CLKFB runs through general routing and takes 0.577 to 0.651 ns on the route above, which moves
-``usb_clk`` earlier by as much, and the insertion of the global clock tree beyond the routed part
-is not in the timing model and moves it later. Neither is cancelled now that PLL C feeds back
-directly, and the I/O budget check counts neither. At an advance of 14 the input hold margin
-falls to zero when the tree insertion exceeds the feedback route by 1.24 ns, and the output hold
-margin when the feedback route exceeds the tree insertion by 1.45 ns, so the advance holds for any
-tree insertion from 0 to 1.82 ns. The data sheet's clock tree figures must confirm that range.
+Both hold margins rest on the assumed tree insertion. At 26 steps no setup or hold margin is
+negative for an insertion of 1.71 to 4.31 ns, which contains the 2.475 to 3.175 ns over which the
+RGMII receive margins hold, so one insertion inside the receive budget's range meets both
+budgets. At 14 steps the USB budget held only from 0 to 1.81 ns, and no insertion met both. The
+data sheet's clock tree figures must confirm the 3.0 ns. The tree insertion has no variation
+term of its own here, and the range above is what covers it.
 
-The constraints do not fix the CLKOUT route, so ``make io-budget`` derives the advance again on
-every seed of a release. On commit 422616c the four seeds gave the figures below. The output
-enable margin is given for the present timing, one period above the margin of those routes, whose
-enable still rose with the first strobe.
+The constraints do not fix the CLKOUT or feedback routes, so ``make io-budget`` derives the
+advance again on every seed of a release. It prints the advance that gives the largest least
+margin and fails when the routed advance lies more than one step from it, as well as on any
+negative margin. On the release route of commit 316e1aa the four seeds gave the figures below,
+with the same CLKOUT and feedback routes on every seed, and the check reported no finding on any
+of them.
 
 .. list-table::
    :header-rows: 1
 
    * - Seed
      - CLKOUT to PLL C (ns)
+     - CLKOP to CLKFB (ns)
      - Best advance
-     - Least setup or hold margin at advance 14 (ns)
+     - Least setup or hold margin at advance 26 (ns)
      - Output enable route (ns)
-     - Output enable margin at advance 14 (ns)
+     - Output enable margin at advance 26 (ns)
    * - 1
      - 1.417 to 1.520
-     - 14
+     - 0.577 to 0.651
+     - 26
      - 1.30
-     - 5.78
-     - 14.65
+     - 6.32
+     - 14.03
    * - 2
-     - 1.310 to 1.443
-     - 13
-     - 1.21
-     - 6.41
-     - 14.11
+     - 1.417 to 1.520
+     - 0.577 to 0.651
+     - 26
+     - 1.30
+     - 5.90
+     - 14.45
    * - 3
      - 1.417 to 1.520
-     - 14
+     - 0.577 to 0.651
+     - 26
      - 1.30
-     - 3.07
-     - 17.36
+     - 5.45
+     - 14.91
    * - 4
      - 1.417 to 1.520
-     - 14
+     - 0.577 to 0.651
+     - 26
      - 1.30
-     - 5.46
-     - 14.97
+     - 5.99
+     - 14.37
 
 Not derived from the routed design
 ----------------------------------

@@ -270,12 +270,13 @@ review of the clock, receive-delay, USB write and register-bus changes.
        registers 1.50 to 2.68 ns after CLKOUT and input hold fails by 1.18 ns. At 1.82 ns the
        receive setup margin is -0.65 ns. No one insertion meets both budgets.
      - high
-     - Open, because the budgets, the advance set in ``rpd_top`` and the I/O budget check lie
-       outside this review. Both budgets must take one assumed insertion, and the check must
-       count the feedback route, which it reads as zero. At 3.0 ns an advance of 26 steps
-       (5.42 ns) gives input hold 1.32 ns, output hold 1.30 ns, input setup 7.02 ns and output
-       setup 3.69 ns.
-     - none, because ``make io-budget`` counts neither the tree nor the feedback route
+     - Fixed. Both budgets take one assumed insertion of 3.0 ns, the check counts the routed
+       feedback, and ``USB_CLOCK_ADVANCE`` is 26 steps (5.42 ns), which gives input hold 1.32 ns,
+       output hold 1.30 ns, input setup 7.01 ns and output setup 3.69 ns on all four seeds of
+       316e1aa. The insertion itself stays assumed (USB 1.71 to 4.31 ns and receive 2.48 to
+       3.18 ns tolerated).
+     - ``make io-budget`` on the release route, and the self-test faults "USB clock advanced 14
+       steps" and "USB feedback through a global buffer"
    * - E2
      - The seed table of the USB budget and the advance per seed in the clock unit's notes still
        follow the feedback through a global buffer, which cancelled the 0.15 ns ``usb_clk`` path.
@@ -283,9 +284,9 @@ review of the clock, receive-delay, USB write and register-bus changes.
        not at 13 with 1.21 ns, and 13 steps would leave 1.13 ns. Seed 1 has 1.24 ns, the input
        hold of the same subsection, not 1.30 ns.
      - low
-     - Open, because the budgets lie outside this review. The columns must be recomputed for the
-       present feedback, which gives 14 steps on every seed.
-     - none
+     - Fixed. The seed table is recomputed on the four seeds of 316e1aa with the tree and the
+       feedback counted, and 26 steps is best on every seed.
+     - ``make io-budget`` on the release route
    * - E3
      - ``RX_STAMP_LATENCY_NS`` takes 3.0 ns from RXC at the pin to ``rx_clk`` at the input
        registers. The receive budget has 0.25 ns of routed delay before its 3.0 ns of tree, and it

@@ -22,22 +22,27 @@ moves the VCO of PLL B by ±60 kHz, far inside the 400 to 800 MHz range.
 
 All three PLLs feed CLKOP back to CLKFB, and nextpnr routes that connection through general
 routing. `usb_clk` leads CLKOP by `USB_CLOCK_ADVANCE` eighths of a VCO cycle (208 ps each), and
-`rpd_top` sets 14 (2.917 ns). The advance cancels the clock's input buffer and the fabric route
-from the bank 4 pin to the PLL input, and with internal feedback it must also cover the `usb_clk`
-tree, which nothing cancels. It reaches the PLL as `CLKOS_ADVANCE` of `rpd_pll`, which the
-simulation model ignores, because it has no route delay to cancel, also where the netlist smoke
-test runs the model in place of the PLL. A feedback through a global buffer of its own would
-cancel the tree, but it needs one of the eight global networks described below, and on the
-release route of commit 422616c nextpnr left it without a route, so PLL C had no feedback in that
-bitstream.
+`rpd_top` sets 26 (5.417 ns). The advance cancels the clock's input buffer and the fabric route
+from the bank 4 pin to the PLL input, and because the feedback passes no global buffer it must
+also cover the insertion of the `usb_clk` global tree, which nothing cancels, less the feedback
+route. It reaches the PLL as `CLKOS_ADVANCE` of `rpd_pll` (`CLKOS_CPHASE` 15, `CLKOS_FPHASE` 6
+for 26), which the simulation model ignores, because it has no route delay to cancel, also where
+the netlist smoke test runs the model in place of the PLL. A feedback through a global buffer of
+its own would cancel the tree, but it needs one of the eight global networks described below, and
+on the release route of commit 422616c nextpnr left it without a route, so PLL C had no feedback
+in that bitstream.
 
 `flow/io_budget.py` derives the advance from each routed design (`make io-budget`). It places
 `usb_clk` at the I/O registers at CLKOUT on the pin plus the clock's input buffer (1.0 ns,
-assumed), the routed pin-to-PLL route and the routed `usb_clk` path less the feedback path, less
-the advance, and prints the advance that gives the USB budget its largest least margin
-(Budgets, USB 245 synchronous FIFO). On the release route of commit 422616c the pin-to-PLL route
-takes 1.42 to 1.52 ns and the advance is 14 on seeds 1, 3 and 4, and 1.31 to 1.44 ns and 13 on
-seed 2. The constraints do not fix that route, so the advance is checked again on every route.
+assumed), the routed pin-to-PLL route, the routed `usb_clk` path and 3.0 ns of assumed insertion
+for its global tree, the same figure as the RGMII receive budget's, less the routed feedback
+route and the advance. It prints the advance that gives the USB budget its largest least margin
+and fails when the routed one is more than a step from it (Budgets, USB 245 synchronous FIFO).
+On all four seeds of the release route of commit 316e1aa the pin-to-PLL route takes 1.42 to
+1.52 ns and the feedback route 0.58 to 0.65 ns, so `usb_clk` would reach the registers 4.41 to
+5.60 ns after CLKOUT without the advance, and 26 steps give the largest least margin (input hold
+1.32 ns, output hold 1.30 ns). The constraints fix neither route, so the advance is checked again
+on every route.
 
 `res_clk` reaches the design through `rpd_clock_div`, which stands for the silicon's divide by
 two of the DAC clock and passes the phase-locked PLL output here.
