@@ -49,7 +49,10 @@ the same netlist, gave 112.47 MHz, and its registered request then 125.5 MHz on 
 `make io-budget` ran after the seeds with the check of commit 316e1aa, which has no term yet for
 the `usb_clk` tree insertion that CLKOP feedback leaves uncancelled (review case E1), and it
 reported USB output hold at -1.05 ns on every seed, so `make pnr-seeds` exited with status 2.
-The recomputation with that term is in `doc/budgets.rst`.
+With the check of commit 1797461, which counts the tree and the routed CLKOP feedback (review
+case E1), `make io-budget SEEDS=N` on each seed of the same route found nothing: best advance 26
+on every seed, least USB margin 1.30 ns (output hold), input hold 1.32 ns, CLKOUT to PLL C 1.417
+to 1.520 ns and feedback 0.577 to 0.651 ns.
 
 `placement.png` shows seed 1 of this run, drawn by `scripts/placement_png.py` in the colours
 listed under Margins on 422616c below. The trace unit (light green) sits in its region at the top right
