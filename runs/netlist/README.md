@@ -127,6 +127,19 @@ trace unit and the USB host model at the pins, the comparison block of the priva
 | netlist pins against the RTL | 250,469 of 1,386,351 samples differ | 0 of 4,280,892 differ (DAC, USB, SDRAM and PHY pins) |
 | `t_smoke` on the netlist | fails | passes |
 
+## Netlist of commit 316e1aa
+
+`make netlist-smoke` on a `git archive` of commit 316e1aa (every unit, the delay trim, the
+per-window register bus, the clock plan with its own DCCAs and CLKOP feedback of PLL C, the
+RGMII receive delay and the registered trace request): the cell check compared 174,046 cell
+outputs against the RTL with 0 differing, and `t_smoke` passed with 4,279,375 netlist pin and
+bus samples against the RTL, 0 differing, in 482 s. The netlist keeps the wrappers of
+`rtl/wrap/` as black boxes and runs their models, so `rpd_input_delay` passes its input through
+as in the RTL, and the DELAYG inside it, which yosys declares without behaviour, is not
+simulated. An earlier build of this flow on the working tree failed `t_smoke` on 658 USB pin
+samples, because the advance of `usb_clk` reached the PLL model as a phase under `SYNTHESIS`;
+the advance now reaches only the EHXPLLL settings (`CLKOS_ADVANCE`), which the model ignores.
+
 ## Open points
 
 - The DP16KD model follows the INITVAL layout and bit positions that the yosys memory mapping

@@ -179,6 +179,8 @@ the working tree of an earlier session and not repeated.
 | `t_trace_full`, CI interval, RTL of f6a535d | passes, 314.9 ms of capture, 96.85 % SDRAM efficiency (section above) |
 | Icarus four-state run (`make icarus`), tree before the CPU, MAC and trace units | no X or Z on any top-level output 2,499 `osc_clk` cycles after reset; `+plant_x` makes it fail |
 | Icarus four-state run, commit d8f532e | passes, every output and bidirectional pin |
+| Icarus four-state run, commit 316e1aa | passes (`PASS icarus_xcheck`) |
+| line coverage, CI set (`make coverage`), commit 316e1aa | 92.8 % of RTL lines (3,290 of 3,546, partly covered lines counted as misses), 32 of 33 tests passing with `t_ptp_lock` failing as listed; lowest `rpd_iddr.sv` 53.3 %, `rpd_rom.sv` 66.7 %, `queue_crossing.sv` 77.5 %; `mdio_master.sv` and `rpd_cpu.sv` 100 % |
 | netlist smoke test (`make netlist-smoke`), tree before the CPU, MAC and trace units | failed: the synthesized netlist never acknowledged a register access |
 | netlist smoke test, commit ec132a1 | passes, 0 of 4,280,892 netlist pin samples differ (`runs/netlist`) |
 
