@@ -10,7 +10,7 @@ RTL_FILES = $(shell scripts/rtl_files.sh)
 
 .PHONY: test full coeff-check image-check refmodel refmodel-test firmware lint unit-resampler unit-tests \
         tb-ci constraints synth pack faults pnr pnr-seeds model tb-full accuracy loop coverage \
-        netlist-smoke icarus unit-trace-full io-budget io-budget-selftest route-check-selftest clean
+        netlist-smoke icarus unit-trace-full tb-trace-full tb-ptp-lock io-budget io-budget-selftest route-check-selftest clean
 
 test: coeff-check image-check refmodel-test firmware lint constraints unit-tests io-budget-selftest route-check-selftest tb-ci pack faults
 	@echo "make test: every check passed"
@@ -82,7 +82,7 @@ faults:
 	python3 scripts/plant_faults.py run --work $(abspath $(BUILD))/faults --jobs $(FAULT_JOBS)
 
 # full-size runs, outside CI
-full: accuracy loop model tb-full unit-trace-full coverage netlist-smoke icarus pnr-seeds
+full: accuracy loop model tb-full tb-trace-full tb-ptp-lock unit-trace-full coverage netlist-smoke icarus pnr-seeds
 	@echo "make full: done, see runs/"
 
 pnr: synth
@@ -130,6 +130,12 @@ loop: refmodel
 
 tb-full: refmodel
 	$(MAKE) -C tb full BUILD=$(abspath $(BUILD))/tb MODEL_BUILD=$(abspath $(BUILD))/refmodel
+
+tb-trace-full: refmodel
+	$(MAKE) -C tb trace-full BUILD=$(abspath $(BUILD))/tb MODEL_BUILD=$(abspath $(BUILD))/refmodel
+
+tb-ptp-lock:
+	$(MAKE) -C tb ptp-lock BUILD=$(abspath $(BUILD))/tb
 
 coverage: refmodel
 	$(MAKE) -C tb coverage BUILD=$(abspath $(BUILD))/tb MODEL_BUILD=$(abspath $(BUILD))/refmodel
