@@ -4,8 +4,8 @@ The timing subsystem of a remote-PHY downstream modulator, written in SystemVeri
 RTL and prototyped on an LFE5U-85F-8 in CABGA554. It receives four streams of complex baseband
 over Gigabit Ethernet, holds each in a 1 ms pending symbol queue, resamples each port from
 6.25 MS/s in the IEEE 1588 timebase to 25 MS/s in the timebase of the free-running DAC clock, and
-launches every burst at the 1588 time in its tag on eight LVDS pairs. A DPLL steers one ratio for
-all four resamplers so that the two timebases agree. An RV32IM core written for the project runs
+launches every burst at the 1588 time in its tag, moved by the port's sub-sample delay trim, on
+eight LVDS pairs. A DPLL steers one ratio for all four resamplers so that the two timebases agree. An RV32IM core written for the project runs
 the PTP slave over the RGMII MAC, with timestamps referred to the pins, a trace unit records DPLL
 state and one port's samples into SDR SDRAM, and a USB FIFO bridge carries register access and
 trace readout.
@@ -27,13 +27,13 @@ trace readout.
 
     make test
 
-This is what CI runs (`.ci/run` installs the packages first). It took 21 minutes 41 seconds in a
-fresh clone with 15 jobs (`runs/tb`). It checks that the ROM images and
-the firmware memory image match their generators, builds and tests the model, cross-compiles the
-firmware, lints the RTL against the waivers of `flow/lint_waivers.vlt`, checks the pin
-constraints against the pin plan, runs every unit bench and the top-level CI tests (capture
-interval shortened to 1,000 slots), synthesizes the whole design and packs it for the device,
-and shows that each planted fault of `tests/faults.tsv` is caught.
+This is what CI runs (`.ci/run` installs the packages first). It took 24 minutes 40 seconds in a fresh clone of commit 1797461 with 15 jobs and an empty HOME (`runs/tb`). It checks that the ROM
+images and the firmware memory image match their generators, builds and tests the model (the
+scaled lock loop included), cross-compiles the firmware, lints the RTL against the waivers of
+`flow/lint_waivers.vlt`, checks the pin constraints against the pin plan, runs every unit bench,
+the self-tests of the routed I/O budget and route checks on constructed designs and the
+top-level CI tests (capture interval shortened to 1,000 slots), synthesizes the whole design and
+packs it for the device, and shows that each planted fault of `tests/faults.tsv` is caught.
 
 Full-size runs are outside CI:
 
@@ -47,7 +47,9 @@ Full-size runs are outside CI:
 | `make netlist-smoke` | the smoke test on the synthesized netlist |
 | `make unit-trace-full` | the trace unit bench until the 30 MB sample area is full |
 | `make icarus` | four-state run, no unknown control output after reset |
-| `make pnr-seeds` | place and route on the committed seed and three others, side by side |
+| `make pnr-seeds` | place and route on the committed seed and three others, side by side, with the route check, then `make io-budget` on each seed |
+| `make tb-trace-full` | `t_trace_full` at the CI capture interval until the sample area is full, about 80 minutes |
+| `make tb-ptp-lock` | `t_ptp_lock` with the scaled firmware, about 35 minutes |
 | `make model` | the Murphi model of the queue commit and release protocol |
 
 `build/` may be a link to a folder elsewhere; every stage writes only below it.
@@ -55,9 +57,10 @@ Full-size runs are outside CI:
 ## Status
 
 Figures below come from the runs named beside them, and each run's record under `runs/` names
-the tree it was made on. The design has every unit since commit ec132a1. The release route and
-its crossing check were made on commit 422616c and repeat the earlier run on ec132a1; the netlist
-smoke test was made on ec132a1, and the CI set on 422616c.
+the tree it was made on. The release route, its crossing check, the netlist smoke test, the
+Icarus run and line coverage were made on commit 316e1aa, which has every unit and the delay
+trim; the CI rehearsal on 1797461, whose one change after 316e1aa is the routed I/O budget
+check; the later commits change only documents, run records and full-size make targets.
 
 | Target | Bar | Result | Run |
 |---|---|---|---|
@@ -68,17 +71,19 @@ smoke test was made on ec132a1, and the CI set on 422616c.
 | residual capture bias (second-review case S4) | inside the launch budget | +1.46 ns at 40 ppm (was +5.46 ns), +0.52 ns at 30 ppm, model loop; +0.30 ns at the top level at a standing phase of the CI interval | `runs/model-loop`, `runs/tb` |
 | holdover on PTP loss | no ratio step | met, every change within `STEP_LIMIT` | `runs/model-loop` |
 | R1, R2, R3 (one hour), R7 in the model | their bars | met | `runs/model-loop` |
-| launch-to-pin latency at the pins, top level | 4,000 ns within 40 ns, the same after realigns | met, 3,995.6 to 4,008.1 ns in the CI set | `runs/tb` |
-| top-level CI tests | all pass | 25 of 26, `t_ptp_lock` a known miss below | `runs/tb` |
-| PTP exchange through the CPU at the top level | Sync, Follow_Up, Delay_Req, Delay_Resp, then PTP lock, DPLL lock, recover to track | exchange met, 11 of 11; PTP lock and DPLL track reached only in the scaled run, DPLL lock not reached | `runs/tb`, `tb/README.md` |
+| PTP exchange, PTP lock, DPLL lock, holdover, recover to track through the CPU at the top level | reached, every DPLL message equal to the model | met in the scaled run (firmware time constants 1,000 times shorter): DPLL lock 65.6 ms after the grandmaster starts, recover to track with lock at 137.5 ms, 3,463 DPLL messages equal; the design's time constants need about 18 s and are not run | `runs/tb` (commit 3df91f4), `tb/README.md` |
+| launch-to-pin latency at the pins, top level | 4,000 ns within 40 ns, the same after realigns | met, 3,993.6 to 4,008.1 ns in the CI set and `t_trace_full` | `runs/tb` |
+| top-level CI tests | all pass | 32 of 33, `t_ptp_lock` a known miss below | `runs/tb` |
 | timestamps at the RGMII pins, top level | inside the specification's bounds | met, receive -9.0 ns and transmit +3.75 ns mean, 12 of 12 each | `runs/tb` |
-| trace capture at 25 MS/s | 100 MB/s for 0.3 s, no record lost, 70 % efficiency | met in the unit bench, 315.2 ms, 7,864,320 samples in order, 97.6 % | `tests/unit/trace` (`make unit-trace-full`) |
-| RTL line coverage by the top-level tests | 90 % | met, 90.9 % (3,139 of 3,455 lines, partly covered lines counted as misses) on the RTL of da41be4 | `runs/tb` |
-| four-state run after reset | no unknown control output | met on commit d8f532e | `runs/tb` |
-| netlist smoke test | passes | met on the design with every unit, `t_smoke` passes and 0 of 4,280,892 pin samples differ from the RTL | `runs/netlist` |
-| units out of context, a third above their clocks | resampler 67, CPU 67, MAC 167 and 67, trace 133 MHz | met except one trace seed: resampler 125 to 127, CPU 68.9 to 72.6, MAC `tx_clk` 195 and `sys_clk` 146, trace `sdram_clk` 132.5, 138.3 and 140.1 MHz on seeds 1 to 3 | `runs/resampler-ooc`, `rtl/cpu`, `rtl/mac/README.md`, `rtl/trace/README.md` |
-| every clock on the committed seed and one of three others | met, hold too | met on 422616c: seeds 1 and 3 meet every clock with hold clean (seed 1 `sys_clk` 55.4, `res_clk` 79.4, `sdram_clk` 105.7 MHz); seed 2 misses `sys_clk` at 49.99 and seed 4 `sdram_clk` at 96.9 MHz. On ec132a1 all four seeds met | `runs/pnr-release` |
-| clock crossings bounded in the routed delays | every crossing | 4,862 of 4,864 in bound on seed 1, none failing, timestamp and capture toggles within their tighter limits; the CLKDIVF reset and ECLKSYNCB stop have no bound, and the specification shows why their timing cannot matter (`t_dac_loss` forces both parities) | `runs/crossings` |
+| trace capture at 25 MS/s | 100 MB/s for 0.3 s, no record lost, 70 % efficiency | met at the top level, 314.9 ms, 7,864,320 samples through the pins, 96.85 % (RTL of f6a535d), and in the unit bench with the registered request, 315.1 ms, 97.55 % | `runs/tb`, `tests/unit/trace` |
+| per-port sub-sample delay trim | under a tenth of the resampler, closed on the same pins and clocks | met, about 258 LUTs per port against about 550, release route below on the same pins and clocks | `doc/design_review.rst` (D1 to D5), `runs/pnr-release` |
+| RTL line coverage by the top-level tests | 90 % | met, 92.8 % (3,290 of 3,546 lines, partly covered lines counted as misses) | `runs/tb` |
+| four-state run after reset | no unknown control output | met on 316e1aa | `runs/tb` |
+| netlist smoke test | passes | met on 316e1aa, `t_smoke` passes and 0 of 4,279,375 pin and bus samples differ from the RTL | `runs/netlist` |
+| units out of context, a third above their clocks | resampler 67, CPU 67, MAC 167 and 67, trace 133 MHz | met: resampler 125 to 127, CPU 79.7 to 83.7, queue with scheduler 115.9 to 117.5, MAC `tx_clk` 195 and `sys_clk` 146, trace `sdram_clk` 143.7, 144.4 and 138.4 MHz on seeds 1 to 3 | `runs/resampler-ooc`, `rtl/cpu`, `rtl/mac/README.md`, `rtl/trace/README.md` |
+| every clock on the committed seed and one of three others | met, hold too | met on 316e1aa on all four seeds, hold clean and every net routed (seed 1 `sys_clk` 57.1, `res_clk` 78.7, `sdram_clk` 122.2 MHz). The earlier release routes left `res_clk` unrouted and do not count | `runs/pnr-release` |
+| clock crossings bounded in the routed delays | every crossing | 4,934 of 4,936 in bound on seed 1 of 316e1aa, none failing, timestamp and capture toggles within their tighter limits; the CLKDIVF reset and ECLKSYNCB stop have no bound, and the specification shows why their timing cannot matter (`t_dac_loss` forces both parities) | `runs/crossings` |
+| I/O budgets from the routed delays | every margin positive | met on all four seeds of 316e1aa with the corrected check, least USB margin 1.30 ns at the advance of 26 steps, RGMII receive setup 0.53 and hold 0.18 ns; the I/O buffer, I/O register and clock tree terms are assumed (known issue 6) | `doc/budgets.rst`, `make io-budget` |
 | queue commit and release protocol | no violation | met, 781,768 states | `make model`, `doc/specification.rst` |
 | planted faults | every fault caught | F01 to F16: 13 caught, F07, F08 and F13 equivalent and listed | `runs/faults` |
 | lint | every warning fixed or waived with its reason | met, 0 warnings outside `flow/lint_waivers.vlt` | `make lint` |
@@ -87,62 +92,59 @@ smoke test was made on ec132a1, and the CI set on 422616c.
 
 Missed targets, failing tests, unbuilt parts and weaknesses, each with its reason.
 
-1. **DPLL lock is not reached at the top level.** `t_ptp_exchange` runs the whole message
-   exchange through the CPU and its firmware, but with the design's time constants the servo
-   measures frequency for 4 s and then needs 12 samples of 8 exchanges, about 18 s of simulated
-   time, and the top-level simulation runs at about 70 us of simulated time per second, so
-   `t_ptp_lock` stays a listed miss in CI. The scaled run of `make -C tb ptp-lock` (firmware time
-   constants 1,000 times shorter, 2 exchanges per sample) reaches PTP lock 21.9 ms after the
-   grandmaster starts and DPLL track 2.7 ms later, with every DPLL message and capture equal to
-   the model, but the DPLL did not lock in 144 ms of track (170 ms simulated in 37 minutes). The
-   cause is not isolated; the scaled servo steers every 1 ms, faster than the DPLL's loop time
-   constant at the CI interval. DPLL lock and the change from recover to track are shown by the
-   DPLL unit bench, its replay against the model and the model loop.
-2. **Timestamp conditions rest on routed delays.** The transmit timestamp holds its -4 to +12 ns
+1. **`t_ptp_lock` runs only scaled.** With the design's time constants the servo measures
+   frequency for 4 s and then needs 12 samples of 8 exchanges, about 18 s of simulated time, and
+   the top-level simulation runs at about 70 us of simulated time per second, so `t_ptp_lock`
+   stays a listed miss in the CI set and its full-length run in `full.list` was not made. The
+   scaled run of `make -C tb ptp-lock` (firmware time constants 1,000 times shorter and the
+   DPLL's per-capture gains scaled with the capture interval) passes (`runs/tb`, commit 3df91f4).
+2. **The CI set runs the DPLL with the per-capture gains of the design interval.** `KP`, `KI` and
+   `STEP_LIMIT` act per capture, so at the CI capture interval of 1,000 slots the design's values
+   give a loop with a damping ratio of about 0.1. Only `t_ptp_lock` scales them. The other tests
+   set the 1588 clock directly, where the loop barely moves, and were not rerun with scaled gains.
+3. **Timestamp conditions rest on routed delays.** The transmit timestamp holds its -4 to +12 ns
    bound only while the SFD toggle reaches `sys_clk` within 4 ns of its `tx_clk` edge, the receive
    timestamp takes the toggle's routed delay as error, and the capture latch needs its event
    toggle within 10 ns and its parity sample between 0.5 and 3.5 ns. The crossing check limits the
-   arrivals on the release route (0.9 to 1.6 ns), but nextpnr models no skew between the clock
-   trees of two PLL outputs, and the 0.5 ns minimum is not checked. Taking the transmit timestamp
-   with the capture latch's method would remove its condition and is not built.
-3. **Hold is checked only inside each clock.** nextpnr-ecp5's hold analysis runs for flip-flop
+   arrivals on the release route (0.94 to 2.01 ns on 316e1aa), but nextpnr models no skew between
+   the clock trees of two PLL outputs, and the 0.5 ns minimum is not checked. Taking the transmit
+   timestamp with the capture latch's method would remove its condition and is not built.
+4. **The receive timestamp latency leaves out part of the clock path.** `RX_STAMP_LATENCY_NS`
+   counts 3.0 ns from RXC at the pin to the registers, but the receive budget has 0.25 ns of route
+   before that and the RXC input buffer (1.0 ns, assumed), so receive timestamps are 0.25 to
+   1.25 ns late and the stated bound of ±13 ns can reach +14.25 ns (review case E3, open).
+5. **Hold is checked only inside each clock.** nextpnr-ecp5's hold analysis runs for flip-flop
    paths within a clock and fired on a constructed case, but it reports nothing for crossings,
    EBR, multiplier and I/O cell paths, and it applies the delay of a fabric-derived clock with
    the wrong sign, which this design does not use (`runs/hold`).
-4. **I/O budgets have no routed delays.** `doc/budgets.rst` gives every external interface's
-   budget with its assumed figures marked, but none has been recomputed from the release route.
-   The USB budget and the PLL C phase offset need the routed pin-to-PLL delay
-   (`USB_CLOCK_ADVANCE` is 0), and the SDRAM read hold margin is 0.7 ns on assumed figures.
-5. **The 1588 clock registers are shared by both bus masters.** A host read of `TOD_SEC_HI`
-   between the firmware's writes of a new time and its `TOD_SET` replaces the staged time, and
-   two masters' snapshots can be paired. The interface reference tells the host to read the clock
-   with the CPU held; separate staging registers are not built (review case T6).
-6. **Trace unit out of context.** The trace unit reaches 132.5, 138.3 and 140.1 MHz for
-   `sdram_clk` on seeds 1 to 3 against the 133 MHz that a third above 100 MHz asks, limited by the
-   formation of the readout burst length. The full device meets `sdram_clk` at 104 to 113 MHz.
-7. **Two of four release seeds miss a clock.** On commit 422616c seed 2 misses `sys_clk` at
-   49.99 MHz and seed 4 misses `sdram_clk` at 96.88 MHz, while the committed seed and seed 3 meet
-   every clock (the criterion needs one of the three others). The limits are broadcast nets across
-   the die: the register bus's address to every window, and the trace unit's synchronized readout
-   reset. Elsewhere `sys_clk` is limited by the CPU's path from its instruction register to the
-   memory address (11 to 16 % margin). A register stage per destination on the broadcasts, and on
-   the memory address, would widen the margins and was not made.
+6. **I/O budgets rest on assumed I/O cell and clock tree figures.** `make io-budget` recomputes
+   every interface from the routed delays and finds nothing on the four seeds of 316e1aa, but
+   nextpnr models no I/O buffer, I/O register or clock tree delay. The receive capture (127 taps
+   of input delay) holds for a clock tree insertion of 2.48 to 3.18 ns and the USB interface (26
+   steps of advance) for 1.71 to 4.31 ns, both set for an assumed 3.0 ns, and the receive margins
+   are 0.53 ns of setup and 0.18 ns of hold. The SDRAM read hold of 0.7 ns rests on assumed
+   figures only. The other tables of `doc/budgets.rst` still give the routed terms of 422616c.
+   A release route before the last check (the first `io_budget.txt` of the run on 316e1aa)
+   reported USB output hold at -1.05 ns, because that check did not count the tree.
+7. **The host writes some 1588 and system registers only with the CPU held.** The time and step
+   registers of the 1588 clock are kept once per master (review case T6), but `RATE_ADJ`,
+   `TOD_CTRL` and `CONTROL` are shared with the firmware, so the interface reference asks the
+   host to hold the CPU before it writes them (review cases E4 and E5). Nothing enforces it.
 8. **Full-length top-level runs are partial.** At the design capture interval of 25,000 slots only
-   t_smoke, t_holdover and t_dac_loss were run, before the CPU, MAC and trace units. The trace
-   unit's full-length run (0.315 s until the sample area is full) was made in its unit bench;
-   `t_trace_full` at the top level was stopped at 81 ms of 334 ms. `t_ptp_lock` in `full.list`
-   needs about 45 s of simulated time at the design's constants and will run into the runner's
-   4-hour limit, so `make tb-full` fails on it until a faster lock is shown. The residual capture bias at
-   40 ppm was measured in the model loop, not at the top level.
-9. **Coverage is thin in places.** The CI set covers 90.9 % of the RTL's lines, but
-   `mdio_master.sv` only 36.6 % (no top-level test uses MDIO), `rpd_cpu.sv` 54.8 % (the host
-   memory window) and `queue_crossing.sv` 77.5 %.
+   t_smoke, t_holdover and t_dac_loss were run, before the CPU, MAC and trace units. `t_trace_full`
+   ran at full length at the top level on the RTL of f6a535d, before the registered trace request,
+   which was run at full length only in the unit bench. `t_ptp_lock` in `full.list` needs about
+   45 s of simulated time at the design's constants and runs into the runner's 4-hour limit, so
+   `make tb-full` fails on it. The residual capture bias at 40 ppm was measured in the model loop,
+   not at the top level.
+9. **Coverage is thin in places.** The CI set covers 92.8 % of the RTL's lines, but `rpd_iddr.sv`
+   only 53.3 %, `rpd_rom.sv` 66.7 % and `queue_crossing.sv` 77.5 % (commit 316e1aa).
 10. **Size against the estimates.** LUT and EBR counts are estimates and were neither padded nor
-    cut. The design takes 47,381 LUTs against about 52,000 with the fabric interpolators, 126 EBR
+    cut. The design takes 48,832 LUTs against about 52,000 with the fabric interpolators, 126 EBR
     against 146 (the trace unit uses 2 against 12) and 93 multipliers against 100. The CPU takes
-    2,921 LUTs against 2,500, the two sides of the MAC about 3,160 against 2,500, a queue and
-    scheduler 2,807 LUTs and 15 EBR against 1,800 and 14, and the 1588 clock with the DPLL about
-    4,700 LUTs and one multiplier against 3,000 and eight.
+    about 3,000 LUTs against 2,500, the two sides of the MAC about 3,160 against 2,500, a queue
+    and scheduler about 3,070 LUTs and 15 EBR against 1,800 and 14 (the delay trim included), and
+    the 1588 clock with the DPLL about 4,900 LUTs and one multiplier against 3,000 and eight.
 11. **Unexplained offsets.** The model loop's 1588 clock stands 4.6 ns behind the grandmaster on
     average without drift. It is inside the budget and not isolated.
 12. **The DAC clock monitor's rate window is quantized.** It accepts 0.901 to 1.103 of the nominal
@@ -154,11 +156,33 @@ Missed targets, failing tests, unbuilt parts and weaknesses, each with its reaso
 14. **Transmit timestamp phases are not exactly balanced.** The frame-start rotation adds a count
     to a base phase that depends on the `sys_clk` parity of the buffer copy, so the five phases are
     not equally frequent over any five frames (review case T7). The mean stays inside the bound.
-15. **Register-slave handshake repeated.** Every unit repeats the same register-slave handshake,
-    which one shared module could serve.
-16. **Top-level checks not seen to fail.** The `t_reset_usb` prefix and marker checks, the
-    `t_reset_sdram` checks, and the PTP buffer-contents, sequence and port-identity checks of the
-    top level were not shown failing on a bad input; the matching unit-level checks were.
-17. **Not built: the per-port sub-sample delay trim.** The later change of the requirements, a
-    delay trim on each port's phase accumulator closed again on the same pins and clocks, has not
-    been started.
+15. **Repeated code.** Every unit repeats the same register-slave handshake, `trace_fifo.sv` is
+    `usb_fifo.sv` with level outputs and an output register, the Gray conversion repeats in four
+    FIFOs, the `rst_seen` flop pairs of the bridges repeat `reset_sync.sv`, `rpd_input_delay.sv`
+    repeats the shape of `rpd_output_delay.sv`, and the out-of-context wrapper
+    `flow/ooc/port_sched.sv` repeats the port wiring of `rpd_top.sv`. One shared module each could
+    serve; they were left, because each touches RTL that the release route was made on.
+16. **Top-level checks not seen to fail.** In `t_reset_usb` the check that no more commands are
+    answered than carried out and the byte position of the reset, in `t_mdio` that MDC starts
+    after the acknowledge and that a board reset cuts a transaction and releases MDIO, in
+    `t_reset_sdram` the answer status byte, and in the trim tests the absolute bound of
+    `LATENCY_NS` plus the trim within 40 ns, the check that the last sample's slot was seen, the
+    1 us delay of the second mid-burst launch and the count of bridge accesses after the board
+    reset. Each other new top-level check was shown failing on a bad input.
+17. **Delay trim: what the top level shows.** The scoreboard takes the model's trim off the
+    launch time, so its latency figure for a trimmed port equals `LATENCY_NS` plus the trim by
+    construction. That the pins move by the trim is shown by the bit-exact comparison with the
+    model and, for trims of +0.25 and -0.5 input samples, by equality with a port whose tag is moved by the
+    trim. A lowered trim that lands while a burst waits at the head drops that burst as late, and
+    bursts exactly 22 sample periods apart count a grid violation after a lowered trim; the
+    specification states both and the rule that avoids them (review cases D1 and D2), which only
+    the unit benches reach. `LATENCY_NS` must be at least about 3,140 ns for every trim to be
+    usable (D3, arithmetic only).
+18. **Stale trace reads are partly tested.** A read that waits for the SDRAM controller at a
+    readout reset runs with its data discarded. The unit bench reaches one such read a run, and
+    only through a readout reset; the readout request and `READ_ADDRESS` routes to it are not
+    reached, and no top-level test aims at one.
+19. **CI takes longer than 20 minutes.** `make test` took 24 minutes 40 seconds in the fresh
+    clone of 1797461 (21 minutes 41 seconds before the seven new top-level tests). `t_mdio` (150 to 205 s) and the three
+    trim reset tests (134 to 183 s) each run past two minutes, because they wait out the PHY's
+    10 ms reset or a realign.
