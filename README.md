@@ -72,9 +72,9 @@ check; the later commits change only documents, run records and full-size make t
 | holdover on PTP loss | no ratio step | met, every change within `STEP_LIMIT` | `runs/model-loop` |
 | R1, R2, R3 (one hour), R7 in the model | their bars | met | `runs/model-loop` |
 | PTP exchange, PTP lock, DPLL lock, holdover, recover to track through the CPU at the top level | reached, every DPLL message equal to the model | met in the scaled run (firmware time constants 1,000 times shorter): DPLL lock 65.6 ms after the grandmaster starts, recover to track with lock at 137.5 ms, 3,463 DPLL messages equal; the design's time constants need about 18 s and are not run | `runs/tb` (commit 3df91f4), `tb/README.md` |
-| launch-to-pin latency at the pins, top level | 4,000 ns within 40 ns, the same after realigns | met, 3,993.6 to 4,008.1 ns in the CI set and `t_trace_full` | `runs/tb` |
+| launch-to-pin latency at the pins, top level | 4,000 ns within 40 ns, the same after realigns | met, 3,993.6 to 4,008.1 ns without a trim in the CI set and `t_trace_full`; with a trim, `LATENCY_NS` plus the trim with the same spread | `runs/tb` |
 | top-level CI tests | all pass | 32 of 33, `t_ptp_lock` a known miss below | `runs/tb` |
-| timestamps at the RGMII pins, top level | inside the specification's bounds | met, receive -9.0 ns and transmit +3.75 ns mean, 12 of 12 each | `runs/tb` |
+| timestamps at the RGMII pins, top level | inside the specification's bounds | met, receive -5.00 ns and transmit +5.75 ns from the pins on average in the CI rehearsal of 1797461 (-9.0 and +3.75 ns on 422616c); review case E3 leaves up to 1.25 ns of the receive clock path uncounted | `runs/tb` |
 | trace capture at 25 MS/s | 100 MB/s for 0.3 s, no record lost, 70 % efficiency | met at the top level, 314.9 ms, 7,864,320 samples through the pins, 96.85 % (RTL of f6a535d), and in the unit bench with the registered request, 315.1 ms, 97.55 % | `runs/tb`, `tests/unit/trace` |
 | per-port sub-sample delay trim | under a tenth of the resampler, closed on the same pins and clocks | met, about 258 LUTs per port against about 550, release route below on the same pins and clocks | `doc/design_review.rst` (D1 to D5), `runs/pnr-release` |
 | RTL line coverage by the top-level tests | 90 % | met, 92.8 % (3,290 of 3,546 lines, partly covered lines counted as misses) | `runs/tb` |
@@ -97,7 +97,8 @@ Missed targets, failing tests, unbuilt parts and weaknesses, each with its reaso
    the top-level simulation runs at about 70 us of simulated time per second, so `t_ptp_lock`
    stays a listed miss in the CI set and its full-length run in `full.list` was not made. The
    scaled run of `make -C tb ptp-lock` (firmware time constants 1,000 times shorter and the
-   DPLL's per-capture gains scaled with the capture interval) passes (`runs/tb`, commit 3df91f4).
+   DPLL's per-capture gains scaled with the capture interval) passes on commit 3df91f4
+   (`runs/tb`). It was not repeated on the release RTL of 316e1aa.
 2. **The CI set runs the DPLL with the per-capture gains of the design interval.** `KP`, `KI` and
    `STEP_LIMIT` act per capture, so at the CI capture interval of 1,000 slots the design's values
    give a loop with a damping ratio of about 0.1. Only `t_ptp_lock` scales them. The other tests
@@ -172,8 +173,8 @@ Missed targets, failing tests, unbuilt parts and weaknesses, each with its reaso
 17. **Delay trim: what the top level shows.** The scoreboard takes the model's trim off the
     launch time, so its latency figure for a trimmed port equals `LATENCY_NS` plus the trim by
     construction. That the pins move by the trim is shown by the bit-exact comparison with the
-    model and, for trims of +0.25 and -0.5 input samples, by equality with a port whose tag is moved by the
-    trim. A lowered trim that lands while a burst waits at the head drops that burst as late, and
+    model and, for trims of +0.25 and -0.5 input samples, by equality with a port whose tag is
+    moved by the trim. A lowered trim that lands while a burst waits at the head drops that burst as late, and
     bursts exactly 22 sample periods apart count a grid violation after a lowered trim; the
     specification states both and the rule that avoids them (review cases D1 and D2), which only
     the unit benches reach. `LATENCY_NS` must be at least about 3,140 ns for every trim to be
@@ -183,6 +184,6 @@ Missed targets, failing tests, unbuilt parts and weaknesses, each with its reaso
     only through a readout reset; the readout request and `READ_ADDRESS` routes to it are not
     reached, and no top-level test aims at one.
 19. **CI takes longer than 20 minutes.** `make test` took 24 minutes 40 seconds in the fresh
-    clone of 1797461 (21 minutes 41 seconds before the seven new top-level tests). `t_mdio` (150 to 205 s) and the three
-    trim reset tests (134 to 183 s) each run past two minutes, because they wait out the PHY's
-    10 ms reset or a realign.
+    clone of 1797461 (21 minutes 41 seconds before the seven new top-level tests). `t_mdio` (150
+    to 205 s) and the three trim reset tests (134 to 183 s) each run past two minutes, because
+    they wait out the PHY's 10 ms reset or a realign.
