@@ -71,7 +71,7 @@ check; the later commits change only documents, run records and full-size make t
 | residual capture bias (second-review case S4) | inside the launch budget | +1.46 ns at 40 ppm (was +5.46 ns), +0.52 ns at 30 ppm, model loop; +0.30 ns at the top level at a standing phase of the CI interval | `runs/model-loop`, `runs/tb` |
 | holdover on PTP loss | no ratio step | met, every change within `STEP_LIMIT` | `runs/model-loop` |
 | R1, R2, R3 (one hour), R7 in the model | their bars | met | `runs/model-loop` |
-| PTP exchange, PTP lock, DPLL lock, holdover, recover to track through the CPU at the top level | reached, every DPLL message equal to the model | met in the scaled run (firmware time constants 1,000 times shorter): DPLL lock 65.6 ms after the grandmaster starts, recover to track with lock at 137.5 ms, 3,463 DPLL messages equal; the design's time constants need about 18 s and are not run | `runs/tb` (commit 3df91f4), `tb/README.md` |
+| PTP exchange, PTP lock, DPLL lock, holdover, recover to track through the CPU at the top level | reached, every DPLL message equal to the model | met in the scaled run (firmware time constants 1,000 times shorter): DPLL lock 65.6 ms after the grandmaster starts, recover to track with lock at 137.5 ms, 3,463 DPLL messages equal; the design's time constants need about 18 s and are not run | `runs/tb` (commits 3df91f4 and 316e1aa), `tb/README.md` |
 | launch-to-pin latency at the pins, top level | 4,000 ns within 40 ns, the same after realigns | met, 3,993.6 to 4,008.1 ns without a trim in the CI set and `t_trace_full`; with a trim, `LATENCY_NS` plus the trim with the same spread | `runs/tb` |
 | top-level CI tests | all pass | 32 of 33, `t_ptp_lock` a known miss below | `runs/tb` |
 | timestamps at the RGMII pins, top level | inside the specification's bounds | met, receive -5.00 ns and transmit +5.75 ns from the pins on average in the CI rehearsal of 1797461 (-9.0 and +3.75 ns on 422616c); review case E3 leaves up to 1.25 ns of the receive clock path uncounted | `runs/tb` |
@@ -98,7 +98,7 @@ Missed targets, failing tests, unbuilt parts and weaknesses, each with its reaso
    stays a listed miss in the CI set and its full-length run in `full.list` was not made. The
    scaled run of `make -C tb ptp-lock` (firmware time constants 1,000 times shorter and the
    DPLL's per-capture gains scaled with the capture interval) passes on commit 3df91f4
-   (`runs/tb`). It was not repeated on the release RTL of 316e1aa.
+   (`runs/tb`) and again on the release RTL of 316e1aa.
 2. **The CI set runs the DPLL with the per-capture gains of the design interval.** `KP`, `KI` and
    `STEP_LIMIT` act per capture, so at the CI capture interval of 1,000 slots the design's values
    give a loop with a damping ratio of about 0.1. Only `t_ptp_lock` scales them. The other tests

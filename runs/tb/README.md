@@ -120,6 +120,12 @@ of wall time (66 us/s, with other jobs on the machine).
 | 1588 clock against the grandmaster at the end | | -2 ns |
 | model comparison | 4,237 DPLL messages, captures and trace records equal | 3,463 equal |
 
+The same run on the release RTL of commit 316e1aa passed as well, in 1,583 s: PTP lock at
+21.95 ms, DPLL lock at 65.58 ms, holdover at 68.94 ms, recover at 88.90 ms and track with lock at
+140.06 ms, the largest ratio change after the first lock 343,600 LSB, the 1588 clock 0 ns from
+the grandmaster at the end, and 3,527 DPLL messages, captures and trace records equal to the
+model.
+
 The cause was the DPLL's gains at the CI interval. `KP`, `KI` and `STEP_LIMIT` act per capture,
 while the testbench scaled only `KF` with the capture interval. The proportional gain is a ratio
 per ns of error and gives the same 64 ms time constant at any interval, but `KI` is added once
