@@ -711,9 +711,7 @@ def compare_report(design, rows, report):
     return problems
 
 
-def analyze(graph_path, sdf_path, rules_path, out, netlist=None, report=None):
-    from crossings_sdf import parse, SdfError
-    problems = []
+def load_graph(graph_path, sdf_path):
     for path in (graph_path, sdf_path):
         if not os.path.exists(path):
             raise CrossingError('%s does not exist, so nothing can be checked' % path)
@@ -722,6 +720,13 @@ def analyze(graph_path, sdf_path, rules_path, out, netlist=None, report=None):
         raise CrossingError('%s is not a routed design written by the crossings hook' % graph_path)
     if 'error' in graph:
         raise CrossingError('the nextpnr hook failed: %s' % graph['error'])
+    return graph
+
+
+def analyze(graph_path, sdf_path, rules_path, out, netlist=None, report=None):
+    from crossings_sdf import parse, SdfError
+    problems = []
+    graph = load_graph(graph_path, sdf_path)
     if report:
         # a reloaded design is not timed again, so its clocks come from the run that routed it
         figures = json.load(open(report)).get('fmax', {})

@@ -181,14 +181,10 @@ class Extraction:
     def __init__(self, graph_path, sdf_path, routed_path, lpf_path, config_path=None):
         self.problems = []
         self.feedback_arcs = pll_feedback_arcs(config_path) if config_path else None
-        for path in (graph_path, sdf_path):
-            if not os.path.exists(path):
-                raise BudgetError('%s does not exist' % path)
-        graph = json.load(open(graph_path))
-        if graph.get('format') != 'crossings-graph 1':
-            raise BudgetError('%s is not a routed design written by the crossings hook' % graph_path)
-        if 'error' in graph:
-            raise BudgetError('the nextpnr hook failed: %s' % graph['error'])
+        try:
+            graph = crossings.load_graph(graph_path, sdf_path)
+        except crossings.CrossingError as error:
+            raise BudgetError(str(error))
         try:
             sdf_cells, interconnect = crossings_sdf.parse(sdf_path)
         except crossings_sdf.SdfError as error:
