@@ -12,7 +12,6 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/trace/trace_unit.sv" -match "*'write_
 lint_off -rule PINCONNECTEMPTY -file "*rtl/trace/trace_unit.sv" -match "*'read_level'"
 
 // read only in the SYNTHESIS branch, which lint does not elaborate
-lint_off -rule UNUSEDPARAM -file "*rtl/clock/clock_ctrl.sv" -match "*'USB_CLOCK_ADVANCE'"
 lint_off -rule UNUSEDPARAM -file "*rtl/wrap/rpd_pll.sv" -match "*'USER_FEEDBACK'"
 
 // register windows without a writable field: a write clears counters and carries no data

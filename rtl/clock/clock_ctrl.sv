@@ -94,9 +94,7 @@ module clock_ctrl #(
     .CLKFB_DIV     (1),
     .CLKOP_DIV     (10),
     .CLKOS_DIV     (10),
-`ifdef SYNTHESIS
     .CLKOS_ADVANCE (USB_CLOCK_ADVANCE),
-`endif
     .CLKOS_ENABLE  (1'b1),
     .LOCK_NS       (PLL_LOCK_NS)
   ) u_pll_usb (
