@@ -60,7 +60,10 @@ Figures below come from the runs named beside them, and each run's record under 
 the tree it was made on. The release route, its crossing check, the netlist smoke test, the
 Icarus run and line coverage were made on commit 316e1aa, which has every unit and the delay
 trim; the CI rehearsal on 1797461, whose one change after 316e1aa is the routed I/O budget
-check; the later commits change only documents, run records and full-size make targets.
+check; the later commits change documents, run records and full-size make targets, share the
+crossing hook's graph loader between the two routed checks (the I/O budget report of seed 1 is
+unchanged), and pass the USB advance to the PLL model too (the synthesized `clock_ctrl` netlist
+is identical).
 
 | Target | Bar | Result | Run |
 |---|---|---|---|
