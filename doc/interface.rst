@@ -77,10 +77,19 @@ the bridge's and after it if the read is the CPU's. The 1588 clock's time and st
 kept once per master (1588 clock, below), so the two masters' accesses to them never meet. An
 access is never split or retried, and a master's request is never granted twice. A sequence of
 accesses is not atomic against the other master, so a read-modify-write of a shared register
-(for example ``CONTROL`` while the firmware runs) can lose the other master's update. The host
-holds the CPU (``CPU_CONTROL``) before it writes registers that the firmware owns: ``CONTROL``,
-the 1588 clock's ``RATE_ADJ`` and its ``TOD_CTRL``, because a set or step of the host moves the
-clock under the firmware's servo and is reported to the DPLL as a step.
+(for example a trace or port register written by both) can lose the other master's update.
+
+The firmware owns three registers: ``CONTROL`` of the system window (0x0004), and ``TOD_CTRL``
+(0x010C) and ``RATE_ADJ`` (0x0110) of the 1588 clock, because a set, step or rate change of the
+host would move the clock under the firmware's servo and reach the DPLL as a step. While
+``HOLD`` of ``CPU_CONTROL`` is clear, the bus refuses a write of the USB bridge to any of these
+three addresses. The refused write never reaches the unit, the register keeps its value, and
+the bus acknowledges the access with ``err`` set, which the bridge answers with status 0x03.
+Reads of them are never refused, and neither is any access of the CPU. While ``HOLD`` is set the
+host writes them as any other register, and a write that follows the write setting ``HOLD`` in
+the host's command order is always accepted, because the bus carries one access at a time.
+A master's ``err`` is valid only in the cycle of its ``ack`` and is clear on every other
+acknowledged access.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +205,8 @@ Each master of the bus has its own copy of ``TOD_SEC_HI``, ``TOD_SEC_LO``, ``TOD
 ``STEP_SEC`` and ``STEP_NS``. A write or a read reaches the copy of the master that made it, and a
 ``TOD_SET``, ``SNAPSHOT`` or ``TOD_STEP`` uses the copy of the master that wrote ``TOD_CTRL``, so
 a host read of the time never disturbs a set or step of the firmware, and the words of one
-snapshot always belong together. ``RATE_ADJ`` is shared, and the last write wins.
+snapshot always belong together. ``RATE_ADJ`` and ``TOD_CTRL`` are single registers, which the
+host writes only while the CPU is held (Register bus, above).
 
 DPLL, 0x0200
 ~~~~~~~~~~~~

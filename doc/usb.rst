@@ -50,10 +50,14 @@ Commands
      - unknown command byte, which is taken as a command of one byte
    * - 0x02
      - not available, because the SDRAM is not ready or the trace unit is in reset
+   * - 0x03
+     - refused, a register write that the bus did not carry out because the firmware owns the
+       register while the CPU runs (interface reference, "Register bus")
 
 The address is the 16-bit byte address of the register bus. The bus acknowledges every address,
 so an unused address reads as zero and ignores a write, as described under "Register bus", and
-no status reports it. A write is answered only after its acknowledgement, so a received answer
+no status reports it. The one write that the bus refuses, to a register that the firmware owns while
+the CPU runs, is answered with 0x03 instead of 0x00. A write is answered only after its acknowledgement, so a received answer
 means that the register has been written.
 
 Trace commands
