@@ -113,7 +113,8 @@ module rpd_top
   );
 
   // register bus
-  logic                    usb_req, usb_we, usb_ack;
+  logic                    usb_req, usb_we, usb_ack, usb_err;
+  logic                    cpu_hold;
   logic [15:0]             usb_addr;
   logic [31:0]             usb_wdata, usb_rdata;
   logic [SLAVES-1:0]       slave_req;
@@ -147,6 +148,7 @@ module rpd_top
     .usb_addr     (usb_addr),
     .usb_wdata    (usb_wdata),
     .usb_ack      (usb_ack),
+    .usb_err      (usb_err),
     .usb_rdata    (usb_rdata),
     .cpu_req      (cpu_req),
     .cpu_we       (cpu_we),
@@ -154,6 +156,7 @@ module rpd_top
     .cpu_wdata    (cpu_wdata),
     .cpu_ack      (cpu_ack),
     .cpu_rdata    (cpu_rdata),
+    .cpu_hold     (cpu_hold),
     .slave_req    (slave_req),
     .slave_we     (slave_we),
     .slave_addr   (slave_addr),
@@ -178,7 +181,8 @@ module rpd_top
     .reg_addr  (slave_addr[13]),
     .reg_wdata (slave_wdata[13]),
     .reg_ack   (slave_ack[13]),
-    .reg_rdata (slave_rdata[13])
+    .reg_rdata (slave_rdata[13]),
+    .hold      (cpu_hold)
   );
 
   // system registers
@@ -656,6 +660,7 @@ module rpd_top
     .bus_addr     (usb_addr),
     .bus_wdata    (usb_wdata),
     .bus_ack       (usb_ack),
+    .bus_err       (usb_err),
     .bus_rdata     (usb_rdata),
     .readout_ready (readout_ready),
     .readout_start (readout_start),

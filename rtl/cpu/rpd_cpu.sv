@@ -20,10 +20,11 @@ module rpd_cpu #(
   input  logic [7:0]  reg_addr,
   input  logic [31:0] reg_wdata,
   output logic        reg_ack,
-  output logic [31:0] reg_rdata
+  output logic [31:0] reg_rdata,
+
+  output logic        hold
 );
 
-  logic        hold;
   logic [12:0] host_addr;
 
   // core

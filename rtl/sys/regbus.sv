@@ -9,6 +9,7 @@ module regbus #(
   input  logic [15:0]             usb_addr,
   input  logic [31:0]             usb_wdata,
   output logic                    usb_ack,
+  output logic                    usb_err,
   output logic [31:0]             usb_rdata,
 
   input  logic                    cpu_req,
@@ -17,6 +18,8 @@ module regbus #(
   input  logic [31:0]             cpu_wdata,
   output logic                    cpu_ack,
   output logic [31:0]             cpu_rdata,
+
+  input  logic                    cpu_hold,
 
   output logic [SLAVES-1:0]       slave_req,
   output logic [SLAVES-1:0]       slave_we,
@@ -48,6 +51,7 @@ module regbus #(
 
   state_t      state;
   logic        grant_cpu;
+  logic        refused;
   logic        write;
   logic [3:0]  target;
   logic [31:0] rdata;
@@ -64,9 +68,15 @@ module regbus #(
   assign granted_addr  = usb_req ? usb_addr : cpu_addr;
   assign granted_wdata = usb_req ? usb_wdata : cpu_wdata;
 
+  // host writes to the registers of the firmware while the core runs
+  logic refuse;
+
+  assign refuse = usb_req && usb_we && !cpu_hold &&
+                  (usb_addr == 16'h0004 || usb_addr == 16'h010C || usb_addr == 16'h0110);
+
   always_comb
     for (int index = 0; index < SLAVES; index++)
-      hit[index] = slave_of(granted_addr[15:7]) == index;
+      hit[index] = slave_of(granted_addr[15:7]) == index && !refuse;
 
   // every window has its own copy, loaded only on an access to it, so that no flop of the
   // bus drives more than one unit and synthesis cannot merge the copies back into one
@@ -90,20 +100,24 @@ module regbus #(
     if (rst) begin
       state     <= IDLE;
       grant_cpu <= 1'b0;
+      refused   <= 1'b0;
       write     <= 1'b0;
       target    <= '0;
       slave_req <= '0;
       rdata     <= '0;
       usb_ack   <= 1'b0;
+      usb_err   <= 1'b0;
       cpu_ack   <= 1'b0;
     end else begin
       usb_ack <= 1'b0;
+      usb_err <= 1'b0;
       cpu_ack <= 1'b0;
 
       case (state)
         IDLE:
           if (start) begin
             grant_cpu <= !usb_req;
+            refused   <= refuse;
             write     <= granted_we;
             target    <= 4'(slave_of(granted_addr[15:7]));
             slave_req <= hit;
@@ -111,9 +125,10 @@ module regbus #(
           end
 
         BUSY:
-          if (int'(target) == NONE) begin
+          if (refused || int'(target) == NONE) begin
             rdata   <= '0;
             usb_ack <= !grant_cpu;
+            usb_err <= refused;
             cpu_ack <= grant_cpu;
             state   <= DONE;
           end else if (slave_ack[target]) begin

@@ -23,6 +23,7 @@ module usb_bridge
   output logic [15:0] bus_addr,
   output logic [31:0] bus_wdata,
   input  logic        bus_ack,
+  input  logic        bus_err,
   input  logic [31:0] bus_rdata,
 
   input  logic        readout_ready,
@@ -133,6 +134,7 @@ module usb_bridge
     .bus_addr      (bus_addr),
     .bus_wdata     (bus_wdata),
     .bus_ack       (bus_ack),
+    .bus_err       (bus_err),
     .bus_rdata     (bus_rdata)
   );
 

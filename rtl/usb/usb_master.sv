@@ -18,6 +18,7 @@ module usb_master
   output logic [15:0] bus_addr,
   output logic [31:0] bus_wdata,
   input  logic        bus_ack,
+  input  logic        bus_err,
   input  logic [31:0] bus_rdata
 );
 
@@ -67,6 +68,8 @@ module usb_master
             bus_req <= 1'b0;
             if (kind == KIND_READ)
               answer.data <= bus_rdata;
+            if (bus_err)
+              answer.kind <= KIND_REFUSED;
             state <= ANSWER;
           end
 

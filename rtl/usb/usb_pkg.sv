@@ -10,6 +10,7 @@ package usb_pkg;
   localparam logic [7:0] STATUS_DONE          = 8'h00;
   localparam logic [7:0] STATUS_UNKNOWN       = 8'h01;
   localparam logic [7:0] STATUS_NOT_AVAILABLE = 8'h02;
+  localparam logic [7:0] STATUS_REFUSED       = 8'h03;
 
   // kind of a command or answer on its way through the crossings
   typedef enum logic [2:0] {
@@ -17,7 +18,8 @@ package usb_pkg;
     KIND_READ        = 3'd1,
     KIND_UNKNOWN     = 3'd2,
     KIND_UNAVAILABLE = 3'd3,
-    KIND_TRACE_READ  = 3'd4
+    KIND_TRACE_READ  = 3'd4,
+    KIND_REFUSED     = 3'd5
   } kind_t;
 
   // the trace status command reads STATUS of the trace unit

@@ -114,7 +114,8 @@ module usb_port
   always_comb
     case (answer_index)
       3'd0:    answer_byte = answer.kind == KIND_UNKNOWN     ? STATUS_UNKNOWN :
-                             answer.kind == KIND_UNAVAILABLE ? STATUS_NOT_AVAILABLE : STATUS_DONE;
+                             answer.kind == KIND_UNAVAILABLE ? STATUS_NOT_AVAILABLE :
+                             answer.kind == KIND_REFUSED     ? STATUS_REFUSED : STATUS_DONE;
       default: answer_byte = !trace_answer        ? data_byte(answer.data, answer_index) :
                              answer_index == 3'd1 ? trace_data_byte :
                              trace_lost           ? STATUS_NOT_AVAILABLE : STATUS_DONE;

@@ -55,7 +55,8 @@ module tb_cpu #(
     .reg_addr  (reg_addr),
     .reg_wdata (reg_wdata),
     .reg_ack   (reg_ack),
-    .reg_rdata (reg_rdata)
+    .reg_rdata (reg_rdata),
+    .hold      ()
   );
 
   // register bus slave

@@ -47,6 +47,7 @@ module usb_pins_top (
     .bus_addr     (bus_addr),
     .bus_wdata    (bus_wdata),
     .bus_ack      (bus_ack),
+    .bus_err      (1'b0),
     .bus_rdata    (bus_rdata)
   );
 

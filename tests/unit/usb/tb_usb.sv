@@ -76,6 +76,7 @@ module tb_usb;
     .bus_addr     (bus_addr),
     .bus_wdata    (bus_wdata),
     .bus_ack       (bus_ack),
+    .bus_err       (1'b0),
     .bus_rdata     (bus_rdata),
     .readout_ready (readout_ready),
     .readout_start (readout_start),
