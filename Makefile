@@ -10,9 +10,11 @@ RTL_FILES = $(shell scripts/rtl_files.sh)
 
 .PHONY: test full coeff-check image-check refmodel refmodel-test firmware lint unit-resampler unit-tests \
         tb-ci constraints synth pack faults pnr pnr-seeds model tb-full accuracy loop coverage \
-        netlist-smoke icarus unit-trace-full tb-trace-full tb-ptp-lock io-budget io-budget-selftest route-check-selftest clean
+        netlist-smoke icarus unit-trace-full tb-trace-full tb-ptp-lock io-budget io-budget-selftest \
+        route-check-selftest crossings-seeds multipliers-selftest clean
 
-test: coeff-check image-check refmodel-test firmware lint constraints unit-tests io-budget-selftest route-check-selftest tb-ci pack faults
+test: coeff-check image-check refmodel-test firmware lint constraints unit-tests io-budget-selftest route-check-selftest \
+      multipliers-selftest tb-ci pack faults
 	@echo "make test: every check passed"
 
 # coefficient images match their generator
@@ -90,9 +92,11 @@ pnr: synth
 
 pnr-seeds: synth
 	for seed in $(SEEDS); do flow/pnr.sh $(BUILD)/synth/rpd_top.json $(BUILD)/pnr-$$seed $$seed & done; wait
-	python3 flow/summarize_pnr.py $(foreach seed,$(SEEDS),$(BUILD)/pnr-$(seed)) > $(BUILD)/pnr-summary.txt
+	python3 flow/summarize_pnr.py --netlist $(BUILD)/synth/rpd_top.json $(foreach seed,$(SEEDS),$(BUILD)/pnr-$(seed)) \
+	  > $(BUILD)/pnr-summary.txt
 	cat $(BUILD)/pnr-summary.txt
 	$(MAKE) io-budget
+	$(MAKE) crossings-seeds
 
 # I/O budgets from each seed's routed delays, one nextpnr reload per seed
 io-budget:
@@ -113,6 +117,21 @@ route-check-selftest:
 	  if python3 flow/route_check.py $(BUILD)/route-check-selftest/$$case.json; then \
 	    echo "route check passed $$case (FAIL)"; exit 1; fi; done
 	@echo "route-check-selftest: PASS"
+
+# clock crossings of each seed's routed design, one nextpnr reload per seed
+crossings-seeds:
+	pids=""; for seed in $(SEEDS); do \
+	  python3 flow/crossings.py reload --routed $(BUILD)/pnr-$$seed/routed.json --report $(BUILD)/pnr-$$seed/report.json \
+	    --netlist $(BUILD)/synth/rpd_top.json --rules flow/crossings_rules.tsv --out $(BUILD)/pnr-$$seed/crossings \
+	    > $(BUILD)/pnr-$$seed/crossings.log 2>&1 & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(SEEDS); do echo "seed $$seed:"; grep 'crossings: [0-9]* paths\|ERROR' $(BUILD)/pnr-$$seed/crossings.log || true; done; \
+	exit $$status
+
+# the multiplier register check on a constructed design, with its planted faults
+multipliers-selftest:
+	mkdir -p $(BUILD)/multipliers-selftest
+	python3 flow/multipliers.py selftest --case tests/cases/multipliers --work $(abspath $(BUILD))/multipliers-selftest
 
 # the budget check on a reduced copy of a routed design, with its planted faults
 io-budget-selftest:

@@ -31,7 +31,8 @@ def ns(picoseconds):
 
 
 def read_rules(path):
-    rules = {'synchronizer': [], 'reset_synchronizer': [], 'window': [], 'period': [], 'clock': [], 'limit': []}
+    rules = {'synchronizer': [], 'reset_synchronizer': [], 'window': [], 'period': [], 'clock': [], 'limit': [],
+             'minimum': []}
     if not path:
         return rules
     with open(path) as stream:
@@ -54,11 +55,11 @@ def read_rules(path):
                         raise ValueError('a window ends in T (destination periods) or ns')
                     source = re.compile(fields[3]) if len(fields) > 3 else None
                     rules['window'].append((re.compile(fields[1]), window, source, text))
-                elif kind == 'limit':
+                elif kind in ('limit', 'minimum'):
                     if not fields[2].endswith('ns'):
-                        raise ValueError('a limit is given in ns')
+                        raise ValueError('a %s is given in ns' % kind)
                     source = re.compile(fields[3]) if len(fields) > 3 else None
-                    rules['limit'].append((re.compile(fields[1]), float(fields[2][:-2]), source, text))
+                    rules[kind].append((re.compile(fields[1]), float(fields[2][:-2]), source, text))
                 elif kind == 'period':
                     rules['period'].append((re.compile(fields[1]), float(fields[2])))
                 elif kind == 'clock':
@@ -518,8 +519,14 @@ def classify(design, paths):
         for pattern, value, source_pattern, text in rules['limit']:
             if rule_matches(pattern, source_pattern):
                 row['limit'] = value
+                row['limit_rule'] = text
                 row['bound'] = value if row['bound'] is None else min(row['bound'], value)
                 row['note'] = (row['note'] + ', ' if row['note'] else '') + 'limit %g ns with clock skew' % value
+                break
+        for pattern, value, source_pattern, text in rules['minimum']:
+            if rule_matches(pattern, source_pattern):
+                row['minimum'] = value
+                row['minimum_rule'] = text
                 break
         if period is None and row['klass'] in ('synchronizer', 'reset synchronizer'):
             row['note'] = 'no period known for the destination clock'
@@ -583,7 +590,8 @@ def classify(design, paths):
 
 COLUMNS = ['status', 'class', 'source_clock', 'destination_clock', 'source_register', 'destination_register',
            'destination_pin', 'delay_ns', 'bound_ns', 'clock_to_q_ns', 'route_ns', 'logic_ns', 'logic_cells',
-           'setup_ns', 'bus', 'bus_bits', 'skew_ns', 'skew_bound_ns', 'note', 'source_cell', 'destination_cell']
+           'setup_ns', 'bus', 'bus_bits', 'skew_ns', 'skew_bound_ns', 'note', 'source_cell', 'destination_cell',
+           'minimum_arrival_ns', 'minimum_ns']
 
 
 def table_row(design, row):
@@ -597,7 +605,151 @@ def table_row(design, row):
             'logic_ns': fixed(ns(row['logic'])), 'logic_cells': row['logic_cells'],
             'setup_ns': fixed(ns(row['setup'])), 'bus': row['bus'], 'bus_bits': row['bus_bits'],
             'skew_ns': fixed(row['skew']), 'skew_bound_ns': fixed(row['skew_bound']), 'note': row['note'],
-            'source_cell': row['source_cell'], 'destination_cell': row['destination_cell']}
+            'source_cell': row['source_cell'], 'destination_cell': row['destination_cell'],
+            'minimum_arrival_ns': fixed(row.get('minimum_arrival')), 'minimum_ns': fixed(row.get('minimum'))}
+
+
+def minimum_timing(sdf_path, cells):
+    # the first value of each SDF triple is nextpnr's minimum delay, and the
+    # last value of a hold triple is the hold time that its own hold check uses
+    from crossings_sdf import TOKEN, TRIPLE, split_pin, port_and_edge, unescape
+
+    def first(token):
+        match = TRIPLE.match(token)
+        values = [value for value in match.groups() if value not in (None, '')] if match else []
+        if not values:
+            raise CrossingError('%s: no delay value in %r' % (sdf_path, token))
+        return float(values[0])
+
+    def last(token):
+        match = TRIPLE.match(token)
+        values = [value for value in match.groups() if value not in (None, '')] if match else []
+        if not values:
+            raise CrossingError('%s: no delay value in %r' % (sdf_path, token))
+        return float(values[-1])
+
+    paths = defaultdict(lambda: float('inf'))
+    holds = {}
+    interconnect = {}
+    instance = None
+    scale = None
+    with open(sdf_path) as stream:
+        for line in stream:
+            text = line.strip()
+            if text.startswith('(TIMESCALE'):
+                scale = {'(TIMESCALE 1ps)': 1.0, '(TIMESCALE 1ns)': 1000.0}.get(text)
+                if scale is None:
+                    raise CrossingError('%s: unknown time scale in %r' % (sdf_path, text))
+            elif text.startswith('(INSTANCE'):
+                tokens = TOKEN.findall(text[len('(INSTANCE'):-1])
+                instance = unescape(tokens[0]) if tokens else ''
+            elif text.startswith('(INTERCONNECT '):
+                tokens = TOKEN.findall(text[len('(INTERCONNECT'):-1])
+                source, destination = split_pin(tokens[0]), split_pin(tokens[1])
+                if destination[0] in cells:
+                    interconnect[source + destination] = min(first(token) for token in tokens[2:]) * scale
+            elif instance in cells and text.startswith('(IOPATH '):
+                tokens = TOKEN.findall(text[len('(IOPATH'):-1])
+                source, _ = port_and_edge(tokens[0])
+                key = (instance, source, unescape(tokens[1]))
+                paths[key] = min(paths[key], min(first(token) for token in tokens[2:]) * scale)
+            elif instance in cells and text.startswith('(SETUPHOLD '):
+                tokens = TOKEN.findall(text[len('(SETUPHOLD'):-1])
+                data, _ = port_and_edge(tokens[0])
+                clock, _ = port_and_edge(tokens[1])
+                key = (instance, data, clock)
+                holds[key] = max(holds.get(key, 0.0), last(tokens[3]) * scale)
+    return dict(paths), holds, interconnect
+
+
+def check_minimum(design, rows, sdf_path):
+    # the shortest path of every crossing that a minimum rule names, with the
+    # source clock tree at its minimum and the destination tree at its maximum
+    problems = []
+    limited = [row for row in rows if row.get('minimum') is not None]
+    for kind in ('minimum', 'limit'):
+        for _, _, _, text in design.rules[kind]:
+            if not any(row.get(kind + '_rule') == text for row in rows):
+                problems.append('the rule "%s" names no crossing path' % text)
+    if not limited:
+        return problems
+
+    cells = set()
+    for row in limited:
+        seen = set()
+        work = [row['end']]
+        while work:
+            node = work.pop()
+            if node in seen:
+                continue
+            seen.add(node)
+            cells.add(node[0])
+            if node in design.launch and node != row['end']:
+                continue
+            work += [source for source, _, _ in design.predecessors.get(node, ())]
+    paths, holds, interconnect = minimum_timing(sdf_path, cells)
+
+    for row in limited:
+        start, end = row['start'], row['end']
+        missing = []
+        memo = {}
+
+        def shortest(node, active):
+            if node == start:
+                return 0.0
+            if node in memo:
+                return memo[node]
+            if node in active or (node in design.launch and node != end):
+                return float('inf')
+            active.add(node)
+            best = float('inf')
+            for source, _, kind in design.predecessors.get(node, ()):
+                if kind == 'net':
+                    delay = interconnect.get(tuple(source) + tuple(node))
+                else:
+                    delay = paths.get((node[0], source[1], node[1]))
+                if delay is None:
+                    missing.append('%s/%s -> %s/%s' % (source + node))
+                    continue
+                best = min(best, shortest(source, active) + delay)
+            active.discard(node)
+            memo[node] = best
+            return best
+
+        path = shortest(end, set())
+        clock_net = design.launch[start][2]
+        clock_driver = design.nets[clock_net]['driver']
+        clock_ports = [port for port, (direction, net) in design.cells[start[0]]['ports'].items()
+                       if net == clock_net and direction == 'in']
+        clock_to_q = min((paths[(start[0], port, start[1])] for port in clock_ports
+                          if (start[0], port, start[1]) in paths), default=None)
+        source_tree = min((interconnect[tuple(clock_driver) + (start[0], port)] for port in clock_ports
+                           if clock_driver and tuple(clock_driver) + (start[0], port) in interconnect), default=None)
+        capture_ports = [port for port, (direction, net) in design.cells[end[0]]['ports'].items()
+                         if net == design.capture[end]['clock_net'] and direction == 'in']
+        hold = max((holds[(end[0], end[1], port)] for port in capture_ports if (end[0], end[1], port) in holds),
+                   default=None)
+        unknown = [name for name, value in (('the path', None if path == float('inf') else path),
+                                            ('the clock-to-output delay', clock_to_q),
+                                            ('the source clock tree delay', source_tree),
+                                            ('the hold time', hold)) if value is None]
+        if unknown or missing:
+            problems.append('no minimum delay for %s of %s/%s -> %s/%s in the SDF%s' % (
+                ', '.join(unknown) or 'an arc', start[0], start[1], end[0], end[1],
+                ' (%s)' % ', '.join(missing[:3]) if missing else ''))
+            if row['status'] != 'unclassified':
+                row['status'] = 'fail'
+            row['note'] += ', minimum arrival not known'
+            continue
+        arrival = ns(source_tree + clock_to_q + path - hold - row['destination_clock_delay'])
+        row['minimum_arrival'] = arrival
+        if arrival < row['minimum']:
+            if row['status'] != 'unclassified':
+                row['status'] = 'fail'
+            row['note'] += ', minimum arrival %.3f ns below %g ns' % (arrival, row['minimum'])
+        else:
+            row['note'] += ', minimum arrival %.3f ns' % arrival
+    return problems
 
 
 def write_tables(design, rows, problems, out):
@@ -655,6 +807,17 @@ def write_tables(design, rows, problems, out):
             max(row['delay_ns'] for row in members), members[0]['bound_ns'] or '-',
             members[0]['skew_ns'] or '-', members[0]['skew_bound_ns'] or '-', worst_status))
     lines.append('')
+
+    minimum = [row for row in table if row['minimum_ns']]
+    if minimum:
+        lines += ['## Minimum arrivals', '',
+                  '| From | To | Source | Destination | Minimum arrival (ns) | Minimum (ns) | Status |',
+                  '|---|---|---|---|---|---|---|']
+        for row in minimum:
+            lines.append('| %s | %s | `%s` | `%s` %s | %s | %s | %s |' % (
+                row['source_clock'], row['destination_clock'], row['source_register'], row['destination_register'],
+                row['destination_pin'], row['minimum_arrival_ns'] or 'not known', row['minimum_ns'], row['status']))
+        lines.append('')
 
     broken = [row for row in table if row['status'] in ('fail', 'unclassified')]
     if broken:
@@ -750,6 +913,7 @@ def analyze(graph_path, sdf_path, rules_path, out, netlist=None, report=None):
         problems.append('no clock crossing was found')
     if report:
         problems += compare_report(design, rows, report)
+    problems += check_minimum(design, rows, sdf_path)
     counts = write_tables(design, rows, problems, out)
     print('crossings: %d paths, %d pass, %d fail, %d unclassified, %d open; %d delays compared with the SDF, '
           '%d clock pairs with the nextpnr report; table in %s'

@@ -61,7 +61,25 @@ def report_routes(path):
     return not unrouted
 
 
-def summarize(run, hold_active):
+def report_multipliers(run, netlist):
+    if not netlist:
+        print('  multipliers: no netlist given, not checked (FAIL)')
+        return False
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'multipliers.py')
+    result = subprocess.run([sys.executable, script, 'check', '--netlist', netlist,
+                             '--routed', os.path.join(run, 'routed.json'),
+                             '--config', os.path.join(run, 'rpd_top.config'),
+                             '--bitstream', os.path.join(run, 'rpd_top.bit'),
+                             '--work', os.path.join(run, 'multipliers')],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    for line in result.stdout.splitlines():
+        print('  ' + line)
+    if result.returncode != 0:
+        print('  multipliers: exit status %d (FAIL)' % result.returncode)
+    return result.returncode == 0
+
+
+def summarize(run, hold_active, netlist=None):
     path = os.path.join(run, 'report.json')
     log = os.path.join(run, 'nextpnr.log')
     if not os.path.exists(path):
@@ -93,6 +111,7 @@ def summarize(run, hold_active):
         passed = False
         print('  no nextpnr.log, hold not analysed')
     passed &= report_routes(os.path.join(run, 'routed.json'))
+    passed &= report_multipliers(run, netlist)
     if not os.path.exists(os.path.join(run, 'rpd_top.bit')):
         passed = False
         print('  no bitstream')
@@ -103,12 +122,14 @@ def summarize(run, hold_active):
 def main():
     parser = argparse.ArgumentParser(description='clock, hold and resource summary of nextpnr runs')
     parser.add_argument('--hold-case', help='folder for the hold case run, by default beside the first run')
+    parser.add_argument('--netlist', help='synthesized JSON, for the register modes of the multipliers')
     parser.add_argument('runs', nargs='+')
     args = parser.parse_args()
     hold_out = args.hold_case or os.path.join(os.path.dirname(os.path.abspath(args.runs[0])), 'hold-case')
     hold_active = hold_case(hold_out)
-    results = [summarize(run, hold_active) for run in args.runs]
-    print('%d of %d runs meet every clock, hold included, with every net routed' % (sum(results), len(results)))
+    results = [summarize(run, hold_active, args.netlist) for run in args.runs]
+    print('%d of %d runs meet every clock, hold included, with every net routed and every multiplier as the '
+          'netlist asks' % (sum(results), len(results)))
     return 0 if results and results[0] else 1
 
 

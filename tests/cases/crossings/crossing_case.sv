@@ -93,6 +93,34 @@ module crossing_case (
       end
     end
 
+  // clk_a parity sampled in clk_b, with a minimum arrival
+  localparam int PARITY_DELAY = 12;
+
+  logic       parity_a;
+  logic       parity_late;
+  logic [1:0] parity_sync;
+
+  always_ff @(posedge clk_a or posedge rst_a)
+    if (rst_a) parity_a <= 1'b0;
+    else       parity_a <= ~parity_a;
+
+`ifdef CROSSING_FAULTS
+  // bad: the parity goes straight to its sampling flop, below its minimum
+  assign parity_late = parity_a;
+`else
+  (* keep *) logic [PARITY_DELAY:0] parity_delay;
+
+  assign parity_delay[0] = parity_a;
+  for (genvar i = 0; i < PARITY_DELAY; i++) begin : g_parity_delay
+    assign parity_delay[i + 1] = parity_delay[i] ^ (data_in[i % 8] & data_in[(i + 3) % 8]);
+  end
+  assign parity_late = parity_delay[PARITY_DELAY];
+`endif
+
+  always_ff @(posedge clk_b or posedge rst_b)
+    if (rst_b) parity_sync <= '0;
+    else       parity_sync <= {parity_sync[0], parity_late};
+
 `ifdef CROSSING_FAULTS
   // bad: a synchronizer whose first stage is read by two flops
   logic [1:0] split_sync;
@@ -180,7 +208,7 @@ module crossing_case (
 `endif
 
   always_ff @(posedge clk_b)
-    data_out <= captured ^ sum_captured[15:8] ^ sum_captured[7:0] ^ {7'd0, plain_second};
+    data_out <= captured ^ sum_captured[15:8] ^ sum_captured[7:0] ^ {6'd0, parity_sync[1], plain_second};
 
 endmodule
 

@@ -27,6 +27,10 @@ MUTANTS = {
     'structure': ('crossings.py', "            two_flop = len(same) == 1 and len(reached) == 1", "            two_flop = len(same) >= 1"),
     'logic': ('crossings.py', "candidate = (total + delay, route, logic + delay, cells + 1)",
               "candidate = (total + 1.1 * delay, route, logic + delay, cells + 1)"),
+    'minimum': ('crossings.py', "        if arrival < row['minimum']:", "        if arrival < -row['minimum']:"),
+    'minimum_value': ('crossings.py', "        return float(values[0])", "        return float(values[-1])"),
+    'unmatched_rule': ('crossings.py', "                problems.append('the rule \"%s\" names no crossing path' % text)",
+                       "                pass"),
 }
 
 

@@ -89,6 +89,14 @@ def compare(variant, rows):
     check('%s has no unexpected crossing' % variant, not unexpected, ', '.join(unexpected))
 
 
+def sdf_name(name):
+    return re.sub(r'([$\\\[\]:])', r'\\\1', name)
+
+
+def parity_rows(rows):
+    return [row for row in rows if row['bus'] == 'parity_sync']
+
+
 class ContextWithoutTiming:
     cells = {}
     nets = {}
@@ -111,6 +119,41 @@ def main():
         check('faults wide_captured fails on skew and not on delay',
               bool(wide) and all(float(row['skew_ns']) > float(row['skew_bound_ns']) and
                                  float(row['delay_ns']) < float(row['bound_ns']) for row in wide))
+        parity = parity_rows(rows)
+        check('faults parity_sync fails on its minimum arrival and not on its delay',
+              len(parity) == 1 and all(row['minimum_arrival_ns'] and
+                                       float(row['minimum_arrival_ns']) < float(row['minimum_ns']) and
+                                       float(row['delay_ns']) < float(row['bound_ns']) and
+                                       'below' in row['note'] for row in parity), str(parity))
+
+        # the minimum comes from the first value of each SDF triple: raising it to
+        # the maximum on the one net of the parity path lifts the minimum arrival
+        # by the same amount and leaves the delay alone
+        sdf = os.path.join(BUILD, 'faults', 'routed.sdf')
+        if len(parity) == 1 and os.path.exists(sdf):
+            text = open(sdf).read()
+            pin = '%s/%s' % (sdf_name(parity[0]['destination_cell']), parity[0]['destination_pin'])
+            pattern = re.compile(r'(\(INTERCONNECT \S+ %s )\((\d+):(\d+):(\d+)\) \((\d+):(\d+):(\d+)\)'
+                                 % re.escape(pin))
+            line = pattern.search(text)
+            check('the faults SDF holds the parity net', line is not None, pin)
+            if line:
+                values = [int(value) for value in line.groups()[1:]]
+                lift = min(values[2] - values[0], values[5] - values[3])
+                raised = '%s(%d:%d:%d) (%d:%d:%d)' % ((line.group(1), values[0] + lift) + tuple(values[1:3]) +
+                                                      (values[3] + lift,) + tuple(values[4:]))
+                tampered = os.path.join(BUILD, 'parity_minimum.sdf')
+                open(tampered, 'w').write(text[:line.start()] + raised + text[line.end():])
+                code, output = analyze('parity_minimum', os.path.join(BUILD, 'faults', 'crossings_graph.json'),
+                                       tampered)
+                table = os.path.join(BUILD, 'parity_minimum', 'crossings.csv')
+                raised_rows = parity_rows(list(csv.DictReader(open(table)))) if os.path.exists(table) else []
+                check('a net minimum raised to its maximum in the SDF raises the minimum arrival by as much',
+                      lift > 0 and len(raised_rows) == 1 and
+                      abs(float(raised_rows[0]['minimum_arrival_ns']) -
+                          float(parity[0]['minimum_arrival_ns']) - lift / 1000.0) < 0.0015 and
+                      raised_rows[0]['delay_ns'] == parity[0]['delay_ns'],
+                      'lift %d ps: %s %s' % (lift, raised_rows, output[-300:]))
 
         # reloading the routed design must give the same table
         out = os.path.join(BUILD, 'reload')
@@ -140,6 +183,11 @@ def main():
         check('good exits with status 0', code == 0, 'status %s: %s' % (code, text[-600:]))
         compare('good', rows)
         check('good has only passing paths', bool(rows) and all(row['status'] == 'pass' for row in rows))
+        parity = parity_rows(rows)
+        check('good parity_sync keeps its minimum arrival, below its maximum',
+              len(parity) == 1 and all(row['minimum_arrival_ns'] and
+                                       float(row['minimum_ns']) <= float(row['minimum_arrival_ns']) <
+                                       float(row['delay_ns']) for row in parity), str(parity))
         worst = {}
         for row in rows:
             key = (row['source_clock'], row['destination_clock'])
@@ -218,6 +266,13 @@ def main():
 
         code, output = analyze('no_rules', good_graph, good_sdf, 'single_clock.lpf')
         check('rules that are not rules fail', code not in (0, None) and 'unknown rule' in output, output[-300:])
+
+        unmatched = os.path.join(BUILD, 'unmatched_rules.tsv')
+        open(unmatched, 'w').write(open(os.path.join(CASES, 'rules.tsv')).read() +
+                                   'minimum  no_such_register\\[0\\]  1ns\n')
+        code, output = analyze('unmatched', good_graph, good_sdf, unmatched)
+        check('a minimum rule that names no path fails', code not in (0, None) and 'names no crossing path' in output,
+              output[-300:])
 
     passed = sum(results)
     print('%d passed, %d failed' % (passed, len(results) - passed))

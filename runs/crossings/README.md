@@ -22,7 +22,7 @@ The delay of a path is the sum of the following, all at nextpnr's slow corner (t
 | clock network delay at either end | nextpnr router | no, kept only in the bus skew |
 | clock uncertainty, jitter, PLL phase | none | no |
 | metastability resolution time | none | no |
-| minimum delay (hold) | none | no |
+| minimum delay | SDF, first value of each triple | only on paths with a `minimum` rule, below |
 
 The router delay and the SDF interconnect delay of every arc are compared. When a few of them differ, the larger is used, and when more than 1 % differ, the SDF is taken to belong to another run and the check fails. After the search, every path between two clocks in nextpnr's report must be no longer than the worst path found here for that pair.
 
@@ -51,6 +51,9 @@ The script exits with 1 when a bound is broken, a path is unclassified, or a con
     # check a design routed elsewhere, from its routed JSON and report
     python3 flow/crossings.py reload --routed build/top/pnr-a-1/routed.json --report build/top/pnr-a-1/report.json \
       --netlist build/top/synth/rpd_top.json --rules flow/crossings_rules.tsv --out build/crossings/top-a-1
+
+    # every seed of make pnr-seeds, each into build/pnr-N/crossings
+    make crossings-seeds
 
     # self-test and planted faults
     make -C tests/unit/crossings test
@@ -147,6 +150,74 @@ in nextpnr's report was no longer than the worst path found here.
 
 Seeds 2 to 4 of that run were not checked for crossings.
 
+## Minimum arrival of the parity sample
+
+The capture latch finds the phase of `tx_clk` from `u_dpll.u_capture.sys_parity`, which must reach
+`parity_sync[0]` between 0.5 and 3.5 ns after its `sys_clk` edge (specification, Capture latch). The
+limit rule bounds the latest arrival. A `minimum` rule now bounds the earliest one:
+
+    minimum  u_dpll\.u_capture\.parity_sync\[0\]  0.5ns
+
+For every path that such a rule names, the script takes the shortest path from the launch register
+to the capture pin and computes
+
+    minimum arrival = source clock tree (min) + clock-to-output (min) + nets and cells (min)
+                      - hold time of the capture pin (max) - destination clock tree (max)
+
+and fails the path when it is below the rule. The minimum delays are the first value of each triple
+in the SDF that nextpnr writes in the same run, the hold time is the last value of the hold triple
+of the capture pin, which is the figure that nextpnr's own hold check uses (`runs/hold`), and the
+destination tree is the router's delay. A `limit` or `minimum` rule that names no path fails the
+check, and so does a path for which the SDF lacks one of these figures. The maximum side adds the
+setup time to the arrival in the same way, so both ends of the window are taken conservatively.
+
+`flow/crossings.py` ran with these rules on the four seeds of the release route of 316e1aa in
+`build/rel3`, seed 1 with `analyze` on the graph and SDF of the earlier reload and seeds 2 to 4 with
+`reload`, writing to `build/routedchecks`. `make crossings-seeds`, which runs the same reload on
+every seed of a `make pnr-seeds` build, was run on seeds 3 and 4 of that route through links and
+gave the same tables, and it failed on a seed without a routed design. Every seed passes, with the
+same counts as before, 4,934 of 4,936 paths in bound, none failing or unclassified and the two clock
+controls open:
+
+| Seed | Clock-to-output (ns) | Net, min to max (ns) | Hold (ns) | Clock trees (ns) | Minimum arrival (ns) | Latest arrival (ns) | Window (ns) |
+|---|---|---|---|---|---|---|---|
+| 1 | 0.329 | 0.463 to 0.561 | 0.231 | 0 and 0 | 0.561 | 0.956 | 0.5 to 3.5 |
+| 2 | 0.329 | 0.510 to 0.623 | 0.231 | 0 and 0 | 0.608 | 1.018 | 0.5 to 3.5 |
+| 3 | 0.329 | 0.772 to 0.914 | 0.231 | 0 and 0 | 0.870 | 1.309 | 0.5 to 3.5 |
+| 4 | 0.329 | 0.463 to 0.561 | 0.231 | 0 and 0 | 0.561 | 0.956 | 0.5 to 3.5 |
+
+The other limited paths on seeds 2 to 4, which were not checked for crossings before: event toggle
+0.936, 0.785 and 0.937 ns against 10 ns, receive SFD toggle 0.908, 0.956 and 1.126 ns against 2 ns,
+and the worst transmit toggle 1.548, 1.808 and 1.867 ns against 4 ns.
+
+The least margin is 61 ps, on seeds 1 and 4, and it is nextpnr's margin only. nextpnr's minimum
+delay is the low value of the speed grade 8 tables of the Project Trellis database, which the
+database took from the vendor's SDF triples: for a cell the minimum of its arc, for a net the sum of
+the minimum pip-class delays with their fanout terms along the routed pips, which nextpnr's chip
+database import scales by 1.1 as it scales the maximum (this was read in the nextpnr source, not
+confirmed for the installed 0.11.1). It is not a fast process, voltage and temperature corner, which
+nextpnr-ecp5 does not have. Above all it leaves out the clock trees. Both global clock arcs of this
+path are 0 ps in the SDF, so neither the insertion delay of the `sys_clk` and `tx_clk` trees, nor
+the skew between these two outputs of PLL A and their distribution, nor the PLL's static phase error
+and jitter is in the figure, and the specification's window counts that skew. The check therefore
+shows that the routed data path meets the minimum in nextpnr's model, not that the window holds on
+the device. A tree skew of more than 61 ps that delays `tx_clk` against `sys_clk` would put seeds 1
+and 4 below it.
+
+The check was chosen over taking the transmit timestamp with the capture latch's method, which would
+remove the transmit timestamp's 4 ns condition. The capture latch keeps its own parity sample
+whichever way the transmit timestamp is taken, so its 0.5 ns minimum needs this check in any case,
+and a second latch would only move the transmit timestamp from a 4 ns arrival to the same parity
+window. The check needs no change to the RTL that the release route was made on, and it runs on
+every seed of every route. The latch method for the transmit timestamp was not built.
+
+The check was seen to fail on a constructed case and on planted faults of the script. In the
+self-test case below, the parity goes straight from its `clk_a` flop to its first `clk_b` flop in
+the variant with faults (minimum arrival 0.409 ns, below the case's minimum of 1 ns and below 0.5 ns
+as well), and through a chain of twelve kept gates, which synthesis packs into six LUTs, in the good
+variant (1.631 ns). The case uses 1 ns so that a different placement of the direct path cannot pass
+it.
+
 ## Release run, every unit
 
 `flow/crossings.py reload` on seed 1 of `runs/pnr-release` (netlist of commit ec132a1, routed on
@@ -185,17 +256,24 @@ delay is.
 
 `tests/unit/crossings/selftest.py` synthesizes `tests/cases/crossings/crossing_case.sv` twice and routes it on the LFE5U-85F in CABGA554 with `clk_a` at 100 MHz and `clk_b` at 62.5 MHz. The design holds a request and acknowledge pair, a 4-bit Gray counter, an unnamed two-flop synchronizer, an 8-bit held value and a 16-bit sum of it taken through a carry chain, a reset synchronizer released from the other clock, and a DCCA enabled from the other clock. The variant with faults adds a chain of 160 logic levels in front of a synchronizer (24 ns against 16 ns), a held bus with one bit behind that chain (skew 22 ns against 10 ns), a control bit read by two flops without a synchronizer, a flop reset from the other clock, and a synchronizer whose first stage is read by a second flop.
 
-The test checks the class and status of every bus against `tests/cases/crossings/expected.tsv` and that no other crossing appears, the exit status of both variants, and that the worst path of each clock pair of the good variant equals nextpnr's report. It checks that a design with one clock, a missing SDF, a failed hook, a missing API call, an SDF of another run, a longer path in the nextpnr report and a malformed rule file all fail, that one SDF arc above the router delay is used, and that a reloaded design gives the same table with delays no shorter. It prints 40 passed, 0 failed, in about 30 s.
+The test checks the class and status of every bus against `tests/cases/crossings/expected.tsv` and that no other crossing appears, the exit status of both variants, and that the worst path of each clock pair of the good variant equals nextpnr's report. It checks that a design with one clock, a missing SDF, a failed hook, a missing API call, an SDF of another run, a longer path in the nextpnr report and a malformed rule file all fail, that one SDF arc above the router delay is used, and that a reloaded design gives the same table with delays no shorter.
 
-`tests/unit/crossings/mutate.py` plants eleven faults in copies of the script (bound ignored, no-crossing check removed, SDF comparison disabled, API check removed, reset pins not classified, skew ignored, reload clocks dropped, report comparison disabled, clock controls ignored, structural synchronizer test loosened, cell delays scaled by 1.1), runs the self-test on each, and requires it to fail. All eleven are caught. Every expectation of `expected.tsv` was also seen to fail with its status inverted (18 of 18).
+Both variants also hold a parity toggle of `clk_a` sampled by `parity_sync` in `clk_b`, with a
+`minimum` rule of 1 ns in the case's rules. The variant with faults must fail on that minimum alone
+(its delay is inside its bound), and the good one must pass with its minimum arrival below its
+latest arrival. Raising the minimum of the parity net in the SDF to its maximum must raise the
+minimum arrival by exactly that amount and leave the delay alone, and a `minimum` rule that names
+no path must fail. It prints 47 passed, 0 failed, in about 35 s.
+
+`tests/unit/crossings/mutate.py` plants fourteen faults in copies of the script (bound ignored, no-crossing check removed, SDF comparison disabled, API check removed, reset pins not classified, skew ignored, reload clocks dropped, report comparison disabled, clock controls ignored, structural synchronizer test loosened, cell delays scaled by 1.1, minimum compared with its negative, the last value of each triple taken as the minimum, a rule that names no path let through), runs the self-test on each, and requires it to fail. All fourteen are caught. Every expectation of `expected.tsv` was also seen to fail with its status inverted (18 of 18 before the parity case, and the two parity lines since).
 
 ## Not checked
 
-- Minimum delays. A hold violation between unrelated clocks is not meaningful, but no bound protects a held value from a new value that arrives early.
+- Minimum delays, except on the paths that a `minimum` rule names (the parity sample of the capture latch). A hold violation between unrelated clocks is not meaningful, but no bound protects a held value from a new value that arrives early.
 - Metastability resolution time and MTBF of the synchronizers.
 - Paths from input pins and PLL lock outputs into reset synchronizers (`board_rst_n`, `~plla_locked`, `~pllb_locked`), which have no launch register.
 - Crossings through LUT RAM, whose contents are not a timing node in nextpnr. In this netlist every one of the 500 LUT RAM cells is read, within two cells of logic, only by flops of its write clock.
 - The windows of held values come from rules that name source files, so any new crossing between registers of `queue_crossing.sv`, of `dpll.sv`, `capture_latch.sv` and `dac_timebase.sv`, of `dac_tx.sv`, or of the trace unit that is not a synchronizer takes the window of the existing one without review.
-- Skew between the clock trees of two PLL outputs, which the limits would need and nextpnr does not model.
+- Skew between the clock trees of two PLL outputs, which the limits and the minimum would need and nextpnr does not model. The global clock arcs are 0 ps in its SDF.
 - Instance names of registers without names, which makes the skew of those groups an upper bound.
 - The phase of the ping-pong read against the write, which rests on `res_clk` and `dac_clk` coming from one PLL and is not visible in the routed delays.
