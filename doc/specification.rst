@@ -695,6 +695,42 @@ loop simulation, and the top-level testbench drives the DPLL model with the 1588
 the RTL and with the RTL's step reports, so no comparison with the model depends on the copies.
 The rules for two masters are checked in the unit bench of the 1588 clock.
 
+The PTP slave steers the clock until the mean of the offsets that it measures is zero, so a mean
+error of the timestamps stands in the clock, with the opposite sign and half of the error of
+``t2`` plus ``t3``. The latch keeps whole nanoseconds of the 1588 time, which leaves ``t2`` and
+``t3`` 0.5 ns early on average and the clock 0.5 ns ahead. The firmware converts the correction
+field with an arithmetic shift by 16 bits, so a grandmaster that sends the fraction of ``t4`` as
+a negative correction has ``t4`` read 0.5 ns late on average and puts the clock another 0.25 ns
+ahead. Of every 8 exchanges the firmware keeps the one with the shortest round trip, which
+contains the quantization of ``t2`` less that of ``t3``, so it favours early receive and late
+transmit timestamps. On a link whose delay varies by much less than the 20 ns latch, each window
+holds all five transmit phases and the slave always keeps one of the latest phase, which alone
+puts the clock 4 ns behind when the coinciding phase is taken at the later edge (+8 ns) and 2 ns
+when it is taken at the earlier one (+4 ns). A standing phase of the receive latch adds up to 5 ns
+of either sign. The launch budget carries these terms (budgets, Launch error after lock). The run
+``model-loop`` measures the standing offset without drift in case R7 between:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Network delay each way
+     - Oscillator, latch phases
+     - Standing offset of the 1588 clock
+   * - 2 us plus exponential, mean 50 ns
+     - +20 ppm, standing
+     - -1.20 ns (mean of 40 runs)
+   * - 2 us plus exponential, mean 50 ns
+     - +20.037 ppm, moving
+     - +0.80 ns (mean of 40 runs)
+   * - 2 us
+     - +20 ppm, standing
+     - -8.65 ns
+   * - 2 us
+     - +20.037 ppm, moving
+     - +1.02 ns
+
+The model's test requires the mean of ten runs of the first two rows within 2.5 ns.
+
 Capture
 ~~~~~~~
 

@@ -4,6 +4,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <deque>
 #include <functional>
 #include <queue>
 #include <random>
@@ -36,6 +37,9 @@ constexpr int kAckSlots = 4;
 constexpr Real kLossDetectDelay = 1e-6L;
 constexpr Real kDacRestartDelay = 100e-6L;
 constexpr Real kNetworkDelay = 2e-6L;
+constexpr Real kSlowExchangeDelay = 10e-6L;
+constexpr int kTxStampLatencyNs = 20;
+constexpr Real kTxOutputDelay = 4e-9L;
 // the firmware's lock-test build shortens its time constants by PTP_LOCK_TEST, and the
 // grandmaster of the loop follows it
 #ifdef PTP_LOCK_TEST
@@ -136,6 +140,13 @@ class PhysicalClock {
   std::vector<Segment> segments_;
 };
 
+// 1588 time less grandmaster time, without the rounding of a sum near 1.7e18 ns
+Real clock_error(const PtpTime& time, Real t) {
+  Real whole = std::floor(t);
+  return Real(int64_t(time.sec) - int64_t(kEpochSeconds) - int64_t(whole)) * 1e9L + Real(time.ns) +
+         Real(time.frac) / 4294967296.0L - (t - whole) * 1e9L;
+}
+
 struct Statistics {
   uint64_t count = 0;
   Real sum = 0;
@@ -152,6 +163,7 @@ struct Statistics {
   }
   Real mean() const { return count ? sum / count : 0; }
   Real rms() const { return count ? std::sqrt(sum_squares / count) : 0; }
+  Real deviation() const { return count ? std::sqrt(std::max(Real(0), sum_squares / count - mean() * mean())) : 0; }
   Real worst() const { return count ? std::max(std::fabs(minimum), std::fabs(maximum)) : 0; }
 };
 
@@ -187,11 +199,37 @@ struct Scenario {
 
   Real stream_start = -1;
   Real stream_end = -1;
+
+  LoopOptions options;
 };
 
 struct Message {
   uint64_t apply_slot;
   DpllMessage message;
+};
+
+// one Sync and Delay_Req exchange, with the errors of its four timestamps as the firmware reads
+// them (ns) and its two network delays beyond the fixed part
+struct Exchange {
+  uint16_t sync_sequence = 0;
+  uint16_t delay_sequence = 0;
+  int64_t t2_key = -1;
+  bool slowed = false;
+  bool sent = false;
+  bool answered = false;
+  Real master_to_slave = 0;
+  Real slave_to_master = 0;
+  Real t1_error = 0;
+  Real t2_error = 0;
+  Real t3_error = 0;
+  Real t4_error = 0;
+};
+
+struct ServoSample {
+  Real time;
+  int64_t offset;
+  bool known;
+  Exchange exchange;
 };
 
 struct RatioEvent {
@@ -239,6 +277,8 @@ class Loop : public FirmwarePlatform {
   std::vector<std::pair<Real, PtpTime>> clock_steps;
   std::vector<Real> step_sizes_ns;
   std::vector<Real> clock_errors;
+  std::vector<std::pair<Real, Real>> timed_clock_errors;
+  std::vector<ServoSample> servo_samples;
   std::vector<std::pair<Real, std::string>> log;
   struct Transition {
     Real time;
@@ -276,9 +316,22 @@ class Loop : public FirmwarePlatform {
   void note(const std::string& text) { log.emplace_back(now_, text); }
 
   // 1588 clock
+  struct Instant {
+    uint64_t sec;
+    Real ns;
+  };
   int64_t edge_at_or_before(Real t) const { return int64_t(std::floor(oscillator_.phase(t))); }
   void clock_to_edge(int64_t edge);
-  ptp_ts timestamp_at(Real t);
+  PtpTime clock_at_edge(int64_t edge);
+  Instant clock_at(Real t);
+  ptp_ts latched(const PtpTime& time, int less_ns) const;
+  static ptp_ts rounded(const Instant& instant);
+  static Real error(const ptp_ts& stamp, const Instant& truth);
+  ptp_ts receive_stamp(Real t, Real* error_ns);
+  Exchange* exchange_by_sync(uint16_t sequence);
+  Exchange* exchange_by_key(int64_t key);
+  Exchange* exchange_by_request(uint16_t sequence);
+  void receive(const std::vector<uint8_t>& frame, const ptp_ts& stamp);
 
   // timebase
   Real slot_time(uint64_t slot) const { return dac_.time_of(Real(dac_base_ + 4 * slot)); }
@@ -298,10 +351,14 @@ class Loop : public FirmwarePlatform {
   bool ptp_up(Real t) const {
     return !(scenario_.outage_start >= 0 && t >= scenario_.outage_start && t < scenario_.outage_end);
   }
-  Real delay() { return kNetworkDelay + std::exponential_distribution<double>(1.0 / double(scenario_.delay_mean))(random_); }
+  Real delay() {
+    if (scenario_.delay_mean <= 0)
+      return kNetworkDelay;
+    return kNetworkDelay + std::exponential_distribution<double>(1.0 / double(scenario_.delay_mean))(random_);
+  }
   void master_sync();
   void master_announce();
-  void deliver(std::vector<uint8_t> frame, Real arrival);
+  void deliver(std::vector<uint8_t> frame, Real arrival, std::function<void(const ptp_ts&, Real)> stamped = nullptr);
   ptp_ts grandmaster_time(Real t) const;
   std::vector<uint8_t> build(const ptp_message& message);
 
@@ -330,6 +387,9 @@ class Loop : public FirmwarePlatform {
   ptp_port_id master_port_{};
   uint16_t sync_sequence_ = 0;
   uint16_t announce_sequence_ = 0;
+
+  std::deque<Exchange> exchanges_;
+  uint32_t transmit_rotation_ = 0;
 
   std::priority_queue<Event> events_;
   uint64_t order_ = 0;
@@ -375,14 +435,75 @@ void Loop::clock_to_edge(int64_t edge) {
   }
 }
 
-// SFD timestamp: the 1588 clock at the first sys_clk edge after the event, less the mean
-// 10 ns of that quantization
-ptp_ts Loop::timestamp_at(Real t) {
-  clock_to_edge(edge_at_or_before(t) + 1);
+// The 1588 clock at a later edge is read from a copy, so that the clock itself never runs
+// ahead of the present event and a capture latched meanwhile still reads its own edge.
+PtpTime Loop::clock_at_edge(int64_t edge) {
+  if (edge <= clock_edge_ || clock_.command_pending()) {
+    clock_to_edge(edge);
+    return clock_.now();
+  }
+  PtpClock ahead = clock_;
+  ahead.advance(uint64_t(edge - clock_edge_));
+  return ahead.now();
+}
+
+// the 1588 clock between its edges, as the truth against which timestamps are measured
+Loop::Instant Loop::clock_at(Real t) {
+  Real phase = oscillator_.phase(t);
+  int64_t edge = int64_t(std::floor(phase)) + 1;
+  PtpTime next = clock_at_edge(edge);
+  Real increment = Real(kSysClockNs) + Real(clock_.rate_adjust()) / 4294967296.0L;
+  return {next.sec, Real(next.ns) + Real(next.frac) / 4294967296.0L - (Real(edge) - phase) * increment};
+}
+
+// the design latches whole nanoseconds and subtracts its latency constant
+ptp_ts Loop::latched(const PtpTime& time, int less_ns) const {
   ptp_ts ts;
-  ts.sec = clock_.now().sec;
-  ts.ns = clock_.now().ns;
-  return ptp_ts_add_ns(ts, -10);
+  ts.sec = time.sec;
+  ts.ns = time.ns;
+  int64_t round = scenario_.options.rounded_fraction && time.frac >= 0x80000000u ? 1 : 0;
+  return ptp_ts_add_ns(ts, round - less_ns);
+}
+
+ptp_ts Loop::rounded(const Instant& instant) {
+  ptp_ts ts;
+  ts.sec = instant.sec;
+  ts.ns = 0;
+  return ptp_ts_add_ns(ts, int64_t(std::llround(instant.ns)));
+}
+
+Real Loop::error(const ptp_ts& stamp, const Instant& truth) {
+  return Real(int64_t(stamp.sec - truth.sec)) * 1e9L + Real(stamp.ns) - truth.ns;
+}
+
+// receive SFD timestamp: the 1588 clock at the first sys_clk edge after the event, less the
+// mean 10 ns of that quantization, because rx_clk is unrelated to sys_clk
+ptp_ts Loop::receive_stamp(Real t, Real* error_ns) {
+  Instant truth = clock_at(t);
+  ptp_ts stamp = scenario_.options.exact_receive ? rounded(truth) : latched(clock_at_edge(edge_at_or_before(t) + 1), 10);
+  *error_ns = error(stamp, truth);
+  return stamp;
+}
+
+Exchange* Loop::exchange_by_sync(uint16_t sequence) {
+  for (auto& exchange : exchanges_)
+    if (exchange.sync_sequence == sequence)
+      return &exchange;
+  return nullptr;
+}
+
+Exchange* Loop::exchange_by_key(int64_t key) {
+  for (auto& exchange : exchanges_)
+    if (exchange.t2_key == key)
+      return &exchange;
+  return nullptr;
+}
+
+Exchange* Loop::exchange_by_request(uint16_t sequence) {
+  for (auto& exchange : exchanges_)
+    if (exchange.sent && exchange.delay_sequence == sequence)
+      return &exchange;
+  return nullptr;
 }
 
 uint32_t Loop::read32(uint32_t address) {
@@ -416,13 +537,46 @@ void Loop::write32(uint32_t address, uint32_t value) {
 }
 
 bool Loop::send_frame(const uint8_t* frame, int length, ptp_ts* timestamp) {
-  *timestamp = timestamp_at(now_);
+  const LoopOptions& options = scenario_.options;
+  Real departure = now_;
+  Instant truth;
+  if (options.sys_clk_transmit) {
+    truth = clock_at(departure);
+    *timestamp = latched(clock_at_edge(edge_at_or_before(now_) + 1), 10);
+  } else {
+    // The transmitter starts the frame at the first tx_clk edge after the sys_clk edge that
+    // completes its copy, delayed by a count of 0 to 4 cycles that advances by one per frame.
+    // Its toggle at that edge is latched at the second sys_clk edge after it, the later edge
+    // where the two coincide, and the first byte after the SFD reaches the pins one tx_clk cycle
+    // and the output delay later.
+    int64_t copy = edge_at_or_before(now_) + 1;
+    int64_t start = (5 * copy + 1) / 2 + transmit_rotation_;
+    transmit_rotation_ = (transmit_rotation_ + 1) % 5;
+    departure = oscillator_.time_of(Real(2 * (start + 1)) / 5) + kTxOutputDelay;
+    truth = clock_at(departure);
+    *timestamp = latched(clock_at_edge((2 * start) / 5 + 2), kTxStampLatencyNs);
+  }
+  if (options.exact_transmit)
+    *timestamp = rounded(truth);
+  Real stamp_error = error(*timestamp, truth);
+
   if (!ptp_up(now_))
     return true;
   ptp_message request;
   if (ptp_parse(frame, length, &request) != 0 || request.type != PTP_DELAY_REQ)
     return true;
-  Real arrival = now_ + delay();
+  Real path = delay();
+  Exchange* exchange = exchange_by_key(int64_t(firmware_.state().request_t2.sec) * 1000000000LL +
+                                       firmware_.state().request_t2.ns);
+  if (exchange) {
+    if (exchange->slowed)
+      path += kSlowExchangeDelay;
+    exchange->sent = true;
+    exchange->delay_sequence = request.sequence;
+    exchange->slave_to_master = path - kNetworkDelay;
+    exchange->t3_error = stamp_error;
+  }
+  Real arrival = departure + path;
   at(arrival, [this, request, arrival]() {
     if (!ptp_up(now_))
       return;
@@ -437,6 +591,16 @@ bool Loop::send_frame(const uint8_t* frame, int length, ptp_ts* timestamp) {
     // sub-nanosecond part of t4 goes into the correction field
     Real fraction = (arrival - std::floor(arrival)) * 1e9L;
     response.correction = -int64_t(std::llround((fraction - std::floor(fraction)) * 65536));
+    if (scenario_.options.exact_master) {
+      response.timestamp = grandmaster_time(std::floor(arrival));
+      response.timestamp = ptp_ts_add_ns(response.timestamp, std::llround(fraction));
+      response.correction = 0;
+    }
+    Exchange* exchange = exchange_by_request(request.sequence);
+    if (exchange) {
+      exchange->answered = true;
+      exchange->t4_error = Real(response.timestamp.ns) - Real(response.correction >> 16) - fraction;
+    }
     deliver(build(response), now_ + kResponseDelay + delay());
   });
   return true;
@@ -450,11 +614,36 @@ std::vector<uint8_t> Loop::build(const ptp_message& message) {
   return frame;
 }
 
-void Loop::deliver(std::vector<uint8_t> frame, Real arrival) {
-  at(arrival, [this, frame]() {
-    ptp_ts stamp = timestamp_at(now_);
-    firmware_.receive(frame, stamp);
+void Loop::deliver(std::vector<uint8_t> frame, Real arrival, std::function<void(const ptp_ts&, Real)> stamped) {
+  at(arrival, [this, frame, stamped]() {
+    Real stamp_error;
+    ptp_ts stamp = receive_stamp(now_, &stamp_error);
+    if (stamped)
+      stamped(stamp, stamp_error);
+    receive(frame, stamp);
   });
+}
+
+// Every servo sample is recorded with the exchange that the firmware chose for it.
+void Loop::receive(const std::vector<uint8_t>& frame, const ptp_ts& stamp) {
+  if (scenario_.options.no_integrator) {
+    struct servo& servo = firmware_.mutable_state().servo;
+    servo.ki_q16 = 0;
+    servo.kd_q16 = 0;
+    servo.drift_q16 = 0;
+  }
+  uint32_t responses = firmware_.state().delay_responses;
+  firmware_.receive(frame, stamp);
+  const ptp_slave& slave = firmware_.state();
+  if (slave.delay_responses == responses || slave.window_count != 0)
+    return;
+  ServoSample sample{now_, slave.last_offset, false, Exchange()};
+  const Exchange* used = exchange_by_key(slave.best_time);
+  if (used && used->answered) {
+    sample.known = true;
+    sample.exchange = *used;
+  }
+  servo_samples.push_back(sample);
 }
 
 void Loop::master_sync() {
@@ -470,8 +659,22 @@ void Loop::master_sync() {
   sync.source = master_port_;
   sync.sequence = ++sync_sequence_;
   sync.log_interval = -3;
-  Real arrival = now_ + delay();
-  deliver(build(sync), arrival);
+  Exchange exchange;
+  exchange.sync_sequence = sync.sequence;
+  exchange.slowed = scenario_.options.first_exchange && firmware_.state().window_count != 0;
+  Real path = delay() + (exchange.slowed ? kSlowExchangeDelay : 0);
+  exchange.master_to_slave = path - kNetworkDelay;
+  exchanges_.push_back(exchange);
+  if (exchanges_.size() > 64)
+    exchanges_.pop_front();
+  Real arrival = now_ + path;
+  deliver(build(sync), arrival, [this, sequence = sync.sequence](const ptp_ts& stamp, Real stamp_error) {
+    Exchange* exchange = exchange_by_sync(sequence);
+    if (exchange) {
+      exchange->t2_key = int64_t(stamp.sec) * 1000000000LL + stamp.ns;
+      exchange->t2_error = stamp_error;
+    }
+  });
 
   ptp_message follow = sync;
   follow.type = PTP_FOLLOW_UP;
@@ -479,6 +682,11 @@ void Loop::master_sync() {
   follow.timestamp = grandmaster_time(now_);
   Real fraction = (now_ - std::floor(now_)) * 1e9L;
   follow.correction = int64_t(std::llround((fraction - std::floor(fraction)) * 65536));
+  if (scenario_.options.exact_master) {
+    follow.timestamp = ptp_ts_add_ns(grandmaster_time(std::floor(now_)), std::llround(fraction));
+    follow.correction = 0;
+  }
+  exchanges_.back().t1_error = Real(follow.timestamp.ns) + Real(follow.correction >> 16) - fraction;
   deliver(build(follow), std::max(arrival, now_ + kFollowUpDelay) + 1e-9L);
 }
 
@@ -672,8 +880,10 @@ void Loop::latch(int64_t edge, uint32_t distance_ns, SampleTime time, uint8_t k,
   if (!held_at_capture_.empty()) {
     bool held = held_at_capture_.front();
     held_at_capture_.erase(held_at_capture_.begin());
-    if (!held)
-      clock_errors.push_back((to_ns(clock_.now()) - Real(kEpochSeconds) * 1e9L) - oscillator_.time_of(Real(edge)) * 1e9L);
+    if (!held) {
+      clock_errors.push_back(clock_error(clock_.now(), oscillator_.time_of(Real(edge))));
+      timed_clock_errors.emplace_back(now_, clock_errors.back());
+    }
   }
   DpllMode before = dpll_.mode();
   bool loading = dpll_.load_state() != Dpll::LoadState::none;
@@ -690,7 +900,7 @@ void Loop::latch(int64_t edge, uint32_t distance_ns, SampleTime time, uint8_t k,
 
   if (trace && now_ >= next_trace_) {
     next_trace_ = now_ + trace_interval;
-    Real clock_error = (to_ns(clock_.now()) - Real(kEpochSeconds) * 1e9L) - oscillator_.time_of(Real(edge)) * 1e9L;
+    Real clock_error = ::clock_error(clock_.now(), oscillator_.time_of(Real(edge)));
     Real error_ns = Real(dpll_.last_error()) / Real(uint64_t(1) << kTimeFracBits) * 160;
     Real launch = launch_errors.empty() ? 0 : launch_errors.back();
     std::printf("  trace %10.3Lf s  %-8s lock %d  1588 %+12.2Lf ns  e %+10.2Lf ns  r %+9.4Lf ppm  launch %+10.2Lf ns  offset %+8lld ns  rate %+d\n",
@@ -855,6 +1065,73 @@ void print_launch(const char* label, const Statistics& stats) {
               (unsigned long long)stats.count, stats.mean(), stats.rms(), stats.minimum, stats.maximum);
 }
 
+void print_switches(const LoopOptions& options) {
+  std::string text;
+  if (options.first_exchange)
+    text += " first-exchange";
+  if (options.exact_receive)
+    text += " exact-receive";
+  if (options.exact_transmit)
+    text += " exact-transmit";
+  if (options.rounded_fraction)
+    text += " rounded-fraction";
+  if (options.exact_master)
+    text += " exact-master";
+  if (options.no_integrator)
+    text += " no-integrator";
+  if (options.sys_clk_transmit)
+    text += " sys-clk-transmit";
+  if (!text.empty())
+    std::printf("  switches:%s\n", text.c_str());
+}
+
+// The servo drives the mean of the offsets that it is given to zero, so the 1588 clock stands
+// at minus the mean error of the exchanges it used, less what the servo leaves.
+LoopFigures standing_offset(const Loop& loop, Real from, Real to) {
+  LoopFigures figures;
+  Statistics clock;
+  for (const auto& entry : loop.timed_clock_errors)
+    if (entry.first >= from && entry.first < to)
+      clock.add(entry.second);
+  figures.captures = clock.count;
+  figures.clock_error_mean = double(clock.mean());
+  figures.clock_error_sd = double(clock.deviation());
+
+  Statistics measured, asymmetry, receive, transmit, master, error;
+  for (const auto& sample : loop.servo_samples) {
+    if (sample.time < from || sample.time >= to)
+      continue;
+    measured.add(Real(sample.offset));
+    if (!sample.known)
+      continue;
+    const Exchange& e = sample.exchange;
+    Real path = (e.master_to_slave - e.slave_to_master) / 2 * 1e9L;
+    asymmetry.add(path);
+    receive.add(e.t2_error);
+    transmit.add(e.t3_error);
+    master.add((e.t1_error + e.t4_error) / 2);
+    error.add(path + (e.t2_error + e.t3_error) / 2 - (e.t1_error + e.t4_error) / 2);
+  }
+  figures.samples = measured.count;
+  figures.measured_offset_mean = double(measured.mean());
+  figures.predicted_offset = double(measured.mean() - error.mean());
+  figures.asymmetry = double(asymmetry.mean());
+  figures.receive_error = double(receive.mean());
+  figures.transmit_error = double(transmit.mean());
+  figures.master_error = double(master.mean());
+  return figures;
+}
+
+void print_offset(const LoopFigures& f) {
+  std::printf("  1588 clock error from %s after lock: mean %+.2f ns, sd %.2f ns over %llu captures\n",
+              kTimeScale == 1 ? "10 s" : "10 s scaled",
+              f.clock_error_mean, f.clock_error_sd, (unsigned long long)f.captures);
+  std::printf("  servo input: mean offset %+.2f ns over %llu samples; used exchanges: t2 %+.2f, t3 %+.2f, "
+              "master %+.2f, path asymmetry %+.2f ns; predicted clock error %+.2f ns\n",
+              f.measured_offset_mean, (unsigned long long)f.samples, f.receive_error, f.transmit_error,
+              f.master_error, f.asymmetry, f.predicted_offset);
+}
+
 Real ppm_of_ratio(uint64_t change) { return Real(change) / Real(kRatioNominal) * 1e6L; }
 
 uint64_t phase_loads_between(const Loop& loop, Real from, Real to) {
@@ -905,9 +1182,12 @@ Statistics launch_while_locked(const Loop& loop, Real until) {
   return stats;
 }
 
-int run_case(const std::string& name, bool short_run, bool verbose, bool trace, Real trace_interval) {
+int run_case(const std::string& name, const LoopOptions& options, LoopFigures* figures) {
+  const bool short_run = options.short_run;
   Scenario s;
   s.name = name;
+  s.options = options;
+  s.seed = options.seed;
   Verdict verdict;
   const Real lock_limit = 60 / kTimeScale;
   const Real launch_limit = 40;
@@ -983,14 +1263,20 @@ int run_case(const std::string& name, bool short_run, bool verbose, bool trace, 
     return -1;
   }
 
-  std::printf("case %s%s: %.4Lg s, oscillator %+.2Lf ppm, DAC %+.4Lf ppm, delay 2 us + exponential mean %.0Lf ns\n",
+  if (options.oscillator_given)
+    s.osc_offset = Real(options.oscillator_ppm) * 1e-6L;
+  if (options.delay_given)
+    s.delay_mean = Real(options.delay_mean_ns) * 1e-9L;
+
+  std::printf("case %s%s: %.4Lg s, oscillator %+.4Lf ppm, DAC %+.4Lf ppm, delay 2 us + exponential mean %.0Lf ns, seed %u\n",
               name.c_str(), short_run ? " (short)" : "", s.duration, s.osc_offset * 1e6L, s.dac_offset * 1e6L,
-              s.delay_mean * 1e9L);
+              s.delay_mean * 1e9L, s.seed);
+  print_switches(options);
   Loop loop(s);
-  loop.trace = trace;
-  loop.trace_interval = trace_interval;
+  loop.trace = options.trace;
+  loop.trace_interval = options.trace_interval;
   loop.run();
-  print_log(loop, verbose);
+  print_log(loop, options.verbose);
 
   Real sync = loop.ptp_sync_time;
   Real lock = loop.dpll_lock_time;
@@ -1004,6 +1290,12 @@ int run_case(const std::string& name, bool short_run, bool verbose, bool trace, 
   std::printf("  largest ratio change outside acquire %llu LSB (%.4Lf ppm) at %.3Lf s\n",
               (unsigned long long)loop.max_ratio_change, ppm_of_ratio(loop.max_ratio_change),
               loop.max_ratio_change_time);
+
+  LoopFigures offset = standing_offset(loop, lock >= 0 ? lock + 10 / kTimeScale : s.duration,
+                                      s.outage_start >= 0 ? std::min(s.outage_start, s.duration) : s.duration);
+  print_offset(offset);
+  if (figures)
+    *figures = offset;
 
   bool locked_in_time = sync >= 0 && lock >= 0 && lock - sync <= lock_limit;
   if (name != "r2" && name != "holdover" && name != "r1") {
@@ -1217,10 +1509,10 @@ const std::vector<std::string>& loop_case_names() {
   return names;
 }
 
-int run_loop_case(const std::string& name, const LoopOptions& options) {
+int run_loop_case(const std::string& name, const LoopOptions& options, LoopFigures* figures) {
   if (name == "recover-sweep")
     return recover_sweep();
-  return run_case(name, options.short_run, options.verbose, options.trace, options.trace_interval);
+  return run_case(name, options, figures);
 }
 
 }  // namespace rpd

@@ -19,7 +19,29 @@ int main(int argc, char** argv) {
     else if (arg.rfind("--trace=", 0) == 0) {
       options.trace = true;
       options.trace_interval = std::strtod(arg.c_str() + 8, nullptr);
-    } else if (arg == "--all")
+    } else if (arg.rfind("--seed=", 0) == 0)
+      options.seed = uint32_t(std::strtoul(arg.c_str() + 7, nullptr, 10));
+    else if (arg.rfind("--oscillator-ppm=", 0) == 0) {
+      options.oscillator_given = true;
+      options.oscillator_ppm = std::strtod(arg.c_str() + 17, nullptr);
+    } else if (arg.rfind("--delay-ns=", 0) == 0) {
+      options.delay_given = true;
+      options.delay_mean_ns = std::strtod(arg.c_str() + 11, nullptr);
+    } else if (arg == "--first-exchange")
+      options.first_exchange = true;
+    else if (arg == "--exact-receive")
+      options.exact_receive = true;
+    else if (arg == "--exact-transmit")
+      options.exact_transmit = true;
+    else if (arg == "--rounded-fraction")
+      options.rounded_fraction = true;
+    else if (arg == "--exact-master")
+      options.exact_master = true;
+    else if (arg == "--no-integrator")
+      options.no_integrator = true;
+    else if (arg == "--sys-clk-transmit")
+      options.sys_clk_transmit = true;
+    else if (arg == "--all")
       cases = rpd::loop_case_names();
     else if (arg.rfind("--", 0) == 0)
       cases.push_back(arg.substr(2));
@@ -28,7 +50,10 @@ int main(int argc, char** argv) {
   }
   if (cases.empty()) {
     std::fprintf(stderr,
-                 "usage: loop [--short|--full] [--verbose] [--trace=SECONDS] --lock|--r1|--r2|--r3|--r7-standing|--r7-between|--holdover|--all|--recover-sweep\n");
+                 "usage: loop [--short|--full] [--verbose] [--trace=SECONDS] [--seed=N] [--oscillator-ppm=PPM] [--delay-ns=NS]\n"
+                 "            [--first-exchange] [--exact-receive] [--exact-transmit] [--rounded-fraction]\n"
+                 "            [--exact-master] [--no-integrator] [--sys-clk-transmit]\n"
+                 "            --lock|--r1|--r2|--r3|--r7-standing|--r7-between|--holdover|--all|--recover-sweep\n");
     return 2;
   }
   int failures = 0;

@@ -28,6 +28,8 @@ class PtpSlaveFirmware {
   void poll();
 
   const ptp_slave& state() const { return slave_; }
+  // for loop runs that change the servo's gains
+  ptp_slave& mutable_state() { return slave_; }
 
  private:
   FirmwarePlatform& platform_;

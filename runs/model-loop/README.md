@@ -11,6 +11,7 @@ The loop simulation (`model/src/loop.cpp`, driven by `model/tools/loop.cpp`) clo
     build/timing-model/loop --short --all     # every case, reduced length, same checks
     build/timing-model/loop --recover-sweep   # DPLL alone in recover, table only
     build/timing-model/loop --r1 --verbose --trace=0.5
+    build/timing-model/loop --r7-between --seed=3 --exact-transmit   # one run of the offset study
     (cd build/timing-model && ctest)          # unit tests and loop_cases_test (short cases)
     runs/model-loop/mutate.sh                 # planted faults, see below
 
@@ -22,13 +23,13 @@ The figures under Results were obtained on commit 23ea378, whose model and firmw
 |---|---|
 | Grandmaster | exact time, epoch 1,700,000,000 s, Announce 1/s, two-step Sync 8/s, sub-nanosecond parts in the correction field |
 | Network | 2 us fixed plus an independent exponential delay of mean 50 ns in each direction, seed 1 |
-| Timestamps | 1588 clock at the first `sys_clk` edge after the SFD, less the mean 10 ns of that quantization |
+| Timestamps | receive: 1588 clock at the first `sys_clk` edge after the SFD, less the mean 10 ns of that quantization; transmit: as the transmit MAC forms it (Standing offset of the 1588 clock, below) |
 | Oscillator | 50 MHz `sys_clk`, +20 ppm, case drift as listed |
 | DAC clock | 100 MHz, +50 ppm unless listed, case drift as listed; one slot is 4 cycles |
 | Capture | first bit time of the marked sample 93 `dac_clk` cycles after its slot, toggle `k` cycles later, caught at the next `tx_clk` edge (five in two `sys_clk` cycles, one on every even `sys_clk` edge), 1588 time read at the second `sys_clk` edge after the event toggle, two `tx_clk` cycles later, less the distance back to the catching edge; `CAL_NS` = 4, the mean wait for that edge |
 | Messages | applied at the first slot starting 64 `sys_clk` cycles plus 40 ns after the latch, at least 4 slots after the previous message |
 | DAC clock loss | declared 1 us after the last edge, `res_clk` and `dac_clk` domains released 100 us after the clock returns, at a new phase |
-| Firmware | register accesses and transmission take no time; the Delay_Req leaves at the Follow_Up's arrival |
+| Firmware | register accesses take no time; the Delay_Req is handed to the transmitter at the Follow_Up's arrival |
 
 The launch error is measured at every capture slot that is not held. It is the time at which that slot's sample leaves the pins, less the grandmaster time at which a sample of timebase value `T_cap` must leave them, `(T_cap - 11) * 160 ns + LATENCY_NS`. Because the resampler interpolates linearly in time between slots, this equals the error of the first sample of any burst launched near that slot. The residual capture bias is the launch error less the error of the 1588 clock at the latch, that is, the part of the launch error that the capture path adds. The bias of `ravg` is `ravg` less an unquantized average of `r` with the same weight of 2^-12, which is updated at the same track updates and restarted with `A`. It is read at every entry to holdover and at the end of the R7 runs.
 
@@ -62,7 +63,7 @@ The launch error is measured at every capture slot that is not held. It is the t
 
 Every other short case passes with the same checks. `loop_cases_test`, and so `ctest`, fails on the short lock case alone (12 of 13 tests pass). Case R1 runs the whole hour. Its short form ramps the oscillator and the DAC clock at the same rates for 100 s and then adds the rest of the hour's phase and frequency as one jump, which gives the same 3.6 ms step. The firmware still builds for rv32im (`make -C firmware`, 10,410 bytes of text against 9,730 before).
 
-In the lock case the oscillator drifts by +0.5 ppb/s and the DAC clock by -0.5 ppb/s. The servo's drift term now follows the oscillator's ramp, so the mean launch error after lock is -0.37 ns instead of -16.09 ns. Without drift (R7) the 1588 clock still stands 4.6 ns behind the grandmaster on average, which the servo cannot see. Its cause was not isolated. One candidate is the shortest-round-trip selection, which also selects the timestamp quantization of the exchange it picks.
+In the lock case the oscillator drifts by +0.5 ppb/s and the DAC clock by -0.5 ppb/s. The servo's drift term now follows the oscillator's ramp, so the mean launch error after lock is -0.37 ns instead of -16.09 ns. Without drift (R7) the 1588 clock still stands 4.6 ns behind the grandmaster on average, which the servo cannot see. It is isolated in Standing offset of the 1588 clock, below.
 
 ## Findings
 
@@ -213,3 +214,166 @@ R2 enters holdover 6.7 s after acquire ends in track, so `ravg` still carries ab
 `mutate.sh` has 16 new rows for the checks of `dpll_test` on the capture edge time, the lost capture path and the trace record, and the three rows that move `CAL_NS` by 50 ns follow it from 30 to 4. The new rows were run on their own against the changed model and each was caught. Two rows of the first draft were equivalent and were replaced before this record: one added a carry that the shift by 31 discards, and one widened the record's number field, which the capture count had already cut to 16 bits. The three moved rows and the rest of the table were not run again.
 
 Not run here: the loop with a different start phase of the DAC clock, so only two standing offsets were measured, and the worst case of 1 ns comes from the arithmetic above. The loop does not model the `tx_clk` reset, the phase search or a phase fault, which the DPLL bench covers.
+
+## Standing offset of the 1588 clock (known issue 11)
+
+Without drift the loop's 1588 clock stood about 5 ns behind the grandmaster. Each candidate
+cause has a switch of `loop`, off by default:
+
+| Switch | Candidate removed |
+|---|---|
+| `--first-exchange` | shortest-round-trip selection: every exchange but the first of a window is delayed by 10 us each way, so the servo always gets the first |
+| `--exact-receive`, `--exact-transmit` | quantization of the slave's `t2` or `t3`: the timestamp is the 1588 clock at the event, rounded to 1 ns |
+| `--rounded-fraction` | the fraction of a nanosecond that the latch drops from `t2` and `t3`: rounded instead |
+| `--exact-master` | the grandmaster's own quantization and the firmware's shift of the correction field: `t1` and `t4` rounded to 1 ns, correction zero |
+| `--no-integrator` | the servo's integral and drift terms, set to zero once the frequency window has set the rate |
+| `--oscillator-ppm=20.037` | the standing latch phase: at +20 ppm the 125 ms Sync interval is exactly 6,250,125 `sys_clk` cycles |
+| `--sys-clk-transmit` | none: puts back the transmit timestamp of the loop before this change |
+
+A half-cycle slip of a latch, a truncation where a rounding belongs and an asymmetric path delay
+were looked for by reading `model/src/loop.cpp` and `firmware/src`. Beyond the two whole-nanosecond
+terms above, only the halving of the offset truncates, toward zero, which leaves no mean. The
+network model is symmetric. Each run also splits the errors of the exchanges that the servo used
+(`t2`, `t3`, the grandmaster's `t1` and `t4`, and half of the difference of the two network
+delays), and the clock error predicted from them agrees with the measured one within 0.2 ns in
+every run below except those without the selection (0.8 ns).
+
+### Runs
+
+Case R7 between, 120 s, one `loop --r7-between --seed=N` command per seed, seeds 1 to 10. The mean
+is that of the ten run means of the 1588 clock error from 10 s after lock, the spread the standard
+deviation of those run means, and the last column the mean standard deviation within a run.
+
+| Switches | Mean (ns) | Spread (ns) | Within a run (ns) |
+|---|---|---|---|
+| `--sys-clk-transmit` (loop before the change) | -5.11 | 0.97 | 5.25 |
+| `--sys-clk-transmit --first-exchange` | -3.71 | 4.87 | 23.12 |
+| `--sys-clk-transmit --exact-receive` | -4.50 | 1.05 | 5.76 |
+| `--sys-clk-transmit --exact-transmit` | -1.06 | 0.97 | 5.25 |
+| `--sys-clk-transmit --rounded-fraction` | -5.63 | 0.93 | 5.27 |
+| `--sys-clk-transmit --exact-master` | -5.34 | 1.01 | 5.20 |
+| `--sys-clk-transmit --no-integrator` | -6.72 | 5.95 | 3.76 |
+| `--sys-clk-transmit --oscillator-ppm=20.037` | +0.53 | 0.98 | 6.43 |
+| `--sys-clk-transmit --exact-receive --exact-transmit --exact-master` | -0.75 | 1.01 | 5.72 |
+| none (loop after the change) | -1.32 | 1.39 | 5.55 |
+| `--first-exchange` | +0.58 | 4.88 | 23.07 |
+| `--exact-receive` | -0.67 | 0.97 | 5.95 |
+| `--exact-transmit` | -1.08 | 1.05 | 5.21 |
+| `--rounded-fraction` | -1.79 | 1.39 | 5.54 |
+| `--exact-master` | -1.57 | 1.36 | 5.53 |
+| `--no-integrator` | -2.61 | 6.80 | 4.01 |
+| `--oscillator-ppm=20.037` | +0.33 | 1.13 | 6.73 |
+| `--exact-receive --exact-transmit --exact-master` | -0.73 | 0.93 | 5.74 |
+
+Only exact transmit timestamps remove the offset of the old loop, and they remove 4.05 ns of it.
+Without the selection the servo is given every exchange's full delay noise, the clock wanders by
+23 ns rms, and 9 of the 10 runs of each of those rows miss the 40 ns launch bar (worst 76 to
+90 ns), so they say little about a bias. Without the integrator the servo input averages -1.4 to
+-1.7 ns, and the clock is left off by the error of the fitted frequency, which differs from seed to
+seed. In every other row the servo input averages -0.16 to -0.25 ns, so the integrator leaves no
+offset of its own.
+
+Seeds 1 to 40, the same case:
+
+| Switches | +20 ppm, mean and spread (ns) | +20.037 ppm, mean and spread (ns) |
+|---|---|---|
+| `--sys-clk-transmit` | -4.81, 1.05 | |
+| none | -1.20, 1.03 | +0.80, 1.12 |
+| `--rounded-fraction --exact-master` | -1.88, 1.06 | +0.05, 1.10 |
+| `--exact-receive --exact-transmit --exact-master` | -0.34, 1.06 | -0.36, 1.07 |
+
+On a link without delay variation (`--delay-ns=0`, every seed alike):
+
+| Switches | +20 ppm (ns) | +20.037 ppm (ns) |
+|---|---|---|
+| none | -8.65 (`t2` +9.52, `t3` +7.55) | +1.02 (`t2` -6.76, `t3` +5.09) |
+| `--exact-transmit` | -4.84 | +4.47 |
+| `--exact-receive --exact-transmit` | +0.04 | -0.16 |
+
+With 5 ns of mean delay variation (`--delay-ns=5`) the two means are -6.90 and +0.96 ns.
+
+### Cause
+
+The loop handed the Delay_Req over at the instant the Follow_Up arrived, 20 us plus 1 ns after
+the Sync, and latched its timestamp like a receive one, at the next `sys_clk` edge less the mean
+10 ns. At +20 ppm every Sync leaves on a `sys_clk` edge, and 20 us are 1,000.02 cycles, so that
+instant always lay 1.4 ns after an edge. Every `t3` was read 18.6 - 10 = 8.6 ns late, less 0.5 ns
+of dropped fraction, 8.1 ns, and the runs measured +8.08 ns. The offset takes half, so the servo
+held the clock 4.05 ns behind.
+
+The design does not form `t3` that way. Its transmitter starts the frame on a `tx_clk` edge,
+delayed by the rotation of 0 to 4 cycles, and the latch leaves -8, -4, 0, +4 or +8 ns whatever the
+instant at which the firmware hands the frame over (specification, Transmit MAC and timestamps).
+The cause was therefore in the loop, and the loop now forms `t3` as the design does: the frame
+starts at the first `tx_clk` edge after the `sys_clk` edge that follows the hand-over, plus the
+rotation count, `t3` is the 1588 clock at the second `sys_clk` edge after that `tx_clk` edge less
+`TX_STAMP_LATENCY_NS` (20 ns), and the first byte after the SFD leaves one `tx_clk` cycle and the
+4 ns output delay after that edge. A coinciding phase is taken at the later edge. Neither the
+firmware nor the RTL changes.
+
+### What is left
+
+Three terms remain, and the launch budget carries them (Budgets, Launch error after lock).
+
+The latch keeps whole nanoseconds, so `t2` and `t3` are 0.5 ns early on average and the clock
+runs 0.5 ns ahead. The firmware converts the correction field with a shift by 16 bits, which
+rounds down, and the loop's grandmaster sends the fraction of `t4` as a negative correction, so
+`t4` is read 0.5 ns late on average and the clock runs another 0.25 ns ahead. The 0.75 ns
+predicted compares with +0.68 ns at +20 ppm and +0.75 ns at +20.037 ppm, the second row of 40
+seeds less the third.
+
+The selection keeps the exchange with the shortest measured round trip, which contains the
+quantization of `t2` minus that of `t3`, so it prefers early receive and late transmit
+timestamps. With 50 ns of exponential delay each way it moves the clock by -1.54 ns at the
+standing latch phase and by +0.41 ns at a moving one (the third row of 40 seeds less the fourth).
+Without delay variation it keeps a frame of the +8 ns transmit phase in every window of 8, which
+always holds all five phases, so `t3` stands at +7.5 ns and the clock 3.8 ns behind from that
+alone. A standing receive phase adds up to 5 ns of either sign, here 4.8 ns. Timestamping the
+transmit SFD with the capture latch's method (the 1588 time of the `tx_clk` edge itself) would
+remove the transmit part. It is an RTL change and was not made.
+
+About -0.35 ns remains with exact timestamps. The servo input averages -0.16 ns there, with a
+standard error of 0.05 ns over the 40 runs, and the clock follows it. Why the servo does not
+bring its input to zero over the 90 s was not examined. The path asymmetry of the exchanges used,
++0.16 ns, lies within its standard error of 0.17 ns.
+
+### Test
+
+`loop_offset_test` (ctest) runs case R7 between for seeds 1 to 10 at +20 and at +20.037 ppm and
+fails unless the mean of the ten run means lies within 2.5 ns at each, and unless all ten runs
+give at least 50 s of captures. It takes about 6 s. It passes with -1.33 and +0.33 ns. With the
+old transmit timestamp put back (`loop_offset_test --sys-clk-transmit`) it fails at +20 ppm with
+-5.11 ns. It also failed with `TX_STAMP_LATENCY_NS` of the loop moved from 20 to 26 ns (+3.33 ns
+at +20.037 ppm) and with the capture records of the clock error removed (no run measured), both
+temporary changes to a copy of `model/`.
+
+### Other cases
+
+`loop --all --full` passes every check before and after the change (0 of 7 cases failed, about
+17 minutes each). The before column is the model of fe66756 built from `git archive`, the after
+column the working tree on fe66756 with the changes to `model/` that go with this record. `make
+loop` on the final sources gave the same checks and launch figures as the after column.
+
+| Case | Figure | Before | After |
+|---|---|---|---|
+| lock, 150 s | PTP lock, DPLL lock | 29.175 s, 30.265 s | 36.175 s, 37.265 s |
+| | launch error after lock, mean and worst | -0.38 ns, 19.81 ns | -2.65 ns, 19.31 ns |
+| | launch error after relock, worst | 9.33 ns | 12.28 ns |
+| R1, 3,690 s | launch error after lock, worst; after relock, worst | 9.90 ns; 18.53 ns | 14.57 ns; 22.53 ns |
+| R2, 60 s | launch error in holdover before the drop, worst | 205.40 ns | 139.28 ns |
+| R3, 3,621 s | launch error during the stream, mean and worst | +5.37 ns, 24.03 ns | +1.93 ns, 25.49 ns |
+| | 1588 clock error over the stream, mean | | -1.44 ns |
+| R7 standing | launch error after lock, mean and worst | +5.96 ns, 19.70 ns | +2.13 ns, 17.96 ns |
+| | residual capture bias | +1.46 ns | +1.48 ns |
+| R7 between | launch error after lock, mean and worst | +5.03 ns, 19.06 ns | +1.17 ns, 16.98 ns |
+| holdover, 330 s | launch error in the last second of holdover | -12,491 ns | -12,996 ns |
+
+The first PTP lock of the lock case comes 7 s later. DPLL lock still follows 1.09 s after it,
+36.97 s after the first Sync. While the drift term learns the ramp, the offsets given to the
+servo lie near the 10 ns filtered bound (-12 to +33 ns from 14 s to 30 s in the trace of the after
+run, -10 to +26 ns before), so a change in their noise, here the quantization of `t3` that the
+old loop held constant, can move the sample at which every filtered offset first passes. This
+was not examined further. `ctest` passes 15 of 15, `loop_cases_test` among them.
+
+Not run: `runs/model-loop/mutate.sh`, which has no rows for the new switches or the transmit
+model, and the loop with the coinciding transmit phase taken at the earlier edge.
