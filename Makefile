@@ -14,7 +14,7 @@ RTL_FILES = $(shell scripts/rtl_files.sh)
         route-check-selftest crossings-seeds multipliers-selftest clean
 
 test: coeff-check image-check refmodel-test firmware lint constraints unit-tests io-budget-selftest route-check-selftest \
-      multipliers-selftest tb-ci pack faults
+      multipliers-selftest tb-ci tb-lock-ci pack faults
 	@echo "make test: every check passed"
 
 # coefficient images match their generator
@@ -155,6 +155,21 @@ tb-trace-full: refmodel
 
 tb-ptp-lock:
 	$(MAKE) -C tb ptp-lock BUILD=$(abspath $(BUILD))/tb
+
+# the timing path alone at the design's constants, outside CI: LOCK_STEP is the last step to reach
+# and LOCK_LIMIT_US the limit of simulated time
+.PHONY: tb-lock tb-lock-ci
+LOCK_STEP ?= track
+LOCK_LIMIT_US ?= 60000000
+LOCK_TO_LIMIT ?= 0
+
+tb-lock: refmodel
+	$(MAKE) -C tb lock-path BUILD=$(abspath $(BUILD))/tb MODEL_BUILD=$(abspath $(BUILD))/refmodel JOBS=$(JOBS) \
+	  LOCK_STEP=$(LOCK_STEP) LOCK_LIMIT_US=$(LOCK_LIMIT_US) LOCK_TO_LIMIT=$(LOCK_TO_LIMIT)
+
+# the same bench cut short, about 14 ms of simulated time
+tb-lock-ci: refmodel
+	$(MAKE) -C tb lock-path-ci BUILD=$(abspath $(BUILD))/tb MODEL_BUILD=$(abspath $(BUILD))/refmodel JOBS=$(JOBS)
 
 coverage: refmodel
 	$(MAKE) -C tb coverage BUILD=$(abspath $(BUILD))/tb MODEL_BUILD=$(abspath $(BUILD))/refmodel

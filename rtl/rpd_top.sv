@@ -1,7 +1,9 @@
 module rpd_top
   import rpd_pkg::*;
 #(
-  parameter int SLOTS_PER_CAPTURE = rpd_pkg::SLOTS_PER_CAPTURE
+  parameter int SLOTS_PER_CAPTURE = rpd_pkg::SLOTS_PER_CAPTURE,
+  // 0 leaves out the queues, schedulers and resamplers, for a simulation of the timing path alone
+  parameter bit WITH_PORTS = 1'b1
 ) (
   // board
   input  logic        osc_clk,
@@ -445,7 +447,7 @@ module rpd_top
   logic [PORTS-1:0][2*SAMPLE_W-1:0] tx_sample;
   logic [PORTS-1:0]                 out_valid;
 
-  for (genvar p = 0; p < PORTS; p++) begin : g_port
+  for (genvar p = 0; p < (WITH_PORTS ? PORTS : 0); p++) begin : g_port
     logic                    rd_clear, desc_valid, desc_seen, desc_pop, release_en, release_desc, data_read;
     stime_t                  desc_time;
     logic [8:0]              desc_count;
@@ -547,6 +549,35 @@ module rpd_top
     );
 
     assign tx_sample[p] = {out_i, out_q};
+  end
+
+  // Without the ports, the transmitter still needs the slot strobe of port 0 for the capture
+  // toggle, so it is rebuilt from the slot with the scheduler and resampler latency. The
+  // queue windows answer every access with zero.
+  if (!WITH_PORTS) begin : g_no_ports
+    logic [MARK_DELAY-1:0] valid_pipe;
+
+    always_ff @(posedge res_clk or posedge rst_res)
+      if (rst_res)
+        valid_pipe <= '0;
+      else
+        valid_pipe <= {valid_pipe[MARK_DELAY-2:0], slot};
+
+    assign out_valid     = PORTS'(valid_pipe[MARK_DELAY-1]);
+    assign tx_sample     = '0;
+    assign q_accept      = '0;
+    assign q_level_words = '0;
+    assign q_level_descs = '0;
+
+    for (genvar p = 0; p < PORTS; p++) begin : g_window
+      always_ff @(posedge sys_clk or posedge rst_sys)
+        if (rst_sys)
+          slave_ack[4+p] <= 1'b0;
+        else
+          slave_ack[4+p] <= slave_req[4+p] && !slave_ack[4+p];
+
+      assign slave_rdata[4+p] = '0;
+    end
   end
 
   // DAC transmitter and clock monitor

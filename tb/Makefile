@@ -23,7 +23,7 @@ FULL_LIST = $(ROOT)/tests/cases/full.list
 KNOWN_LIST = $(ROOT)/tests/cases/known_misses.list
 
 .PHONY: ci full coverage icarus netlist model build-ci build-full build-coverage clean trace-full \
-  ptp-lock build-ptp-lock
+  ptp-lock build-ptp-lock build-lock-path lock-path lock-path-ci
 
 # model library, brought up to date on every run; the simulators relink when it changes
 model:
@@ -118,5 +118,51 @@ netlist: model
 	$(MAKE) -C netlist BUILD=$(BUILD)/netlist ROOT=$(ROOT) MODEL_LIB=$(MODEL_LIB) JOBS=$(JOBS) \
 	  TB_DEFINES="$(filter -D%,$(VERILATOR_FLAGS))" TB_FILES="$(TB_FILES)"
 
+# The timing path alone (CPU, MAC, 1588 clock, capture latch, DPLL, timebase) at the design capture
+# interval with the committed firmware. LOCK_STEP is the last step that the run must reach:
+# first_sync, servo_sample, ptp_lock, dpll_lock, holdover, recover or track.
+LOCK_LIST    = $(ROOT)/tests/cases/lock_path.list
+LOCK_CI_LIST = $(ROOT)/tests/cases/lock_path_ci.list
+LOCK_STEP   ?= track
+LOCK_LIMIT_US ?= 60000000
+# 1 goes on to the limit after the step, comparing every DPLL message with the model
+LOCK_TO_LIMIT ?= 0
+LOCK_THREADS ?= 1
+LOCK_FLAGS   = $(subst --x-assign unique,--x-assign fast,$(VERILATOR_FLAGS)) -O3 -CFLAGS -O2 \
+  --threads $(LOCK_THREADS) +define+RPD_TIMING_PATH -GSLOTS_PER_CAPTURE=25000
+
+$(BUILD)/lock/Vrpd_tb: $(TB_FILES) $(TB_HEADERS) $(DPI_FILES) $(RTL_FILES) $(MODEL_LIB)
+	mkdir -p $(BUILD)/lock
+	verilator $(LOCK_FLAGS) --Mdir $(BUILD)/lock/obj -o ../Vrpd_tb \
+	  $(RTL_FILES) $(filter-out dac_card.sv sdram_model.sv,$(TB_FILES)) $(abspath $(DPI_FILES)) \
+	  > $(BUILD)/lock/build.log 2>&1 || { tail -30 $(BUILD)/lock/build.log; rm -f $@; }
+
+# the firmware image is rebuilt and compared with the committed one, so that the address of
+# servo_sample taken from its symbol table is that of the image the CPU runs
+LOCK_FIRMWARE = $(BUILD)/lock/firmware
+
+build-lock-path: model
+	$(MAKE) --no-print-directory -C $(ROOT)/firmware image-check BUILD=$(LOCK_FIRMWARE)
+	$(MAKE) --no-print-directory $(BUILD)/lock/Vrpd_tb
+
+SERVO_ENTRY = $$(riscv64-unknown-elf-nm $(LOCK_FIRMWARE)/firmware.elf | awk '$$3 == "servo_sample" {print $$1}')
+
+# full length, outside CI: up to LOCK_LIMIT_US of simulated time, no wall-time limit of its own
+lock-path:
+	-$(MAKE) --no-print-directory build-lock-path
+	mkdir -p $(BUILD)/lock
+	sed 's/^\(t_ptp_lock *[0-9]*\) .*/\1 $(LOCK_LIMIT_US)/' $(LOCK_LIST) > $(BUILD)/lock/lock_path.list
+	entry=$(SERVO_ENTRY); python3 run_tests.py --binary $(BUILD)/lock/Vrpd_tb --list $(BUILD)/lock/lock_path.list \
+	  --logs $(BUILD)/lock/logs --jobs 1 --timeout 86400 --plusarg +lock_step=$(LOCK_STEP) \
+	  --plusarg +servo_entry=$$entry $(if $(filter 1,$(LOCK_TO_LIMIT)),--plusarg +lock_run_to_limit)
+
+# the same bench cut short for CI, with a Sync every 1 ms so that the servo takes a sample
+lock-path-ci:
+	-$(MAKE) --no-print-directory build-lock-path
+	entry=$(SERVO_ENTRY); python3 run_tests.py --binary $(BUILD)/lock/Vrpd_tb --list $(LOCK_CI_LIST) \
+	  --logs $(BUILD)/lock/ci-logs --jobs 1 --timeout 300 --plusarg +lock_step=servo_sample \
+	  --plusarg +lock_sync_interval_us=1000 --plusarg +servo_entry=$$entry
+
 clean:
-	rm -rf $(BUILD)/ci $(BUILD)/full $(BUILD)/coverage $(BUILD)/icarus $(BUILD)/netlist $(BUILD)/ptp-lock
+	rm -rf $(BUILD)/ci $(BUILD)/full $(BUILD)/coverage $(BUILD)/icarus $(BUILD)/netlist $(BUILD)/ptp-lock \
+	  $(BUILD)/lock

@@ -113,7 +113,9 @@ module rpd_tb #(
   logic       dac_clk_out;
 
   rgmii_phy u_phy (.rx_clk(rx_clk), .rxd(rxd), .rx_ctl(rx_ctl));
+`ifndef RPD_TIMING_PATH
   dac_card u_card (.dac_d(dac_d), .dac_frame(dac_frame), .dac_clk_out(dac_clk_out));
+`endif
 
   logic board_rst_n = 1'b0;
 
@@ -153,6 +155,12 @@ module rpd_tb #(
       fail(text);
   endtask
 
+`ifdef RPD_TIMING_PATH
+  `include "rpd_tb_path.svh"
+  `include "rpd_tb_tasks.svh"
+  `include "rpd_tb_tests.svh"
+  `include "rpd_tb_tests_ptp.svh"
+`else
   `include "rpd_tb_observe.svh"
   `include "rpd_tb_tasks.svh"
   `include "rpd_tb_tests.svh"
@@ -160,6 +168,7 @@ module rpd_tb #(
   `include "rpd_tb_tests_ptp.svh"
   `include "rpd_tb_tests_mgmt.svh"
   `include "rpd_tb_tests_trim.svh"
+`endif
 
   string test_name;
   string planted_fault;
@@ -187,6 +196,9 @@ module rpd_tb #(
              frequency_gain(SLOTS_PER_CAPTURE));
     if (SLOTS_PER_CAPTURE != 25000)
       $display("note: short simulation, capture interval %0d slots instead of 25,000", SLOTS_PER_CAPTURE);
+`ifdef RPD_TIMING_PATH
+    run_test(test_name);
+`else
     begin
       bit found;
       run_mgmt_test(test_name, found);
@@ -195,6 +207,7 @@ module rpd_tb #(
       if (!found)
         run_test(test_name);
     end
+`endif
     finish_test(test_name);
   end
 

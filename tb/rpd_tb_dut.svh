@@ -10,8 +10,16 @@
   wire [3:0]  txd;
   tri1        mdio;
 
+  // the timing path alone leaves out the ports and the board models that only they feed
+`ifdef RPD_TIMING_PATH
+  localparam bit WITH_PORTS = 1'b0;
+`else
+  localparam bit WITH_PORTS = 1'b1;
+`endif
+
   rpd_top #(
-    .SLOTS_PER_CAPTURE(SLOTS_PER_CAPTURE)
+    .SLOTS_PER_CAPTURE(SLOTS_PER_CAPTURE),
+    .WITH_PORTS(WITH_PORTS)
   ) dut (
     .osc_clk     (osc_clk),
     .board_rst_n (board_rst_n),
@@ -48,6 +56,7 @@
     .dac_clk_out (dac_clk_out)
   );
 
+`ifndef RPD_TIMING_PATH
   // read data 7 ns after the clock edge, the delay that Budgets (SDRAM, 100 MHz) gives a model without pin delays
   sdram_model #(
     .T_AC (7.0),
@@ -66,6 +75,7 @@
     .controller_drive (dut.sdram_dq_enable),
     .controller_reset (dut.u_resets.rst_sdram)
   );
+`endif
 
   usb_host u_host (
     .usb_clkout   (usb_clkout),

@@ -190,21 +190,113 @@
     check_exchange(10);
   endtask
 
-  // PTP lock, DPLL lock, then the grandmaster falls silent and returns
+  // PTP lock, DPLL lock, then the grandmaster falls silent and returns. +lock_step= ends the test
+  // once the named step is reached, and the test fails if it is not reached within the limit.
+  localparam int LOCK_STEPS = 7;
+  localparam string LOCK_STEP_NAMES[LOCK_STEPS] = '{"first_sync", "servo_sample", "ptp_lock", "dpll_lock",
+                                                    "holdover", "recover", "track"};
+
+  int      lock_target = LOCK_STEPS - 1;
+  int      lock_reached = -1;
+  realtime lock_start;
+  realtime lock_deadline;
+
+  // Entries of the firmware's servo_sample, whose address +servo_entry= gives from the symbol
+  // table of the image that the CPU runs. The firmware hands the servo one sample per 8 exchanges.
+  logic [31:0] servo_entry;
+  bit          servo_known = 1'b0;
+  int          servo_samples = 0;
+  bit          servo_at_entry = 1'b0;
+
+  initial
+    if ($value$plusargs("servo_entry=%h", servo_entry))
+      servo_known = 1'b1;
+
+  always @(posedge sys_clk)
+    if (servo_known) begin
+      if (dut.u_cpu.u_core.pc == servo_entry && !servo_at_entry)
+        servo_samples++;
+      servo_at_entry = dut.u_cpu.u_core.pc == servo_entry;
+    end
+
+  function automatic int lock_step_index(input string name);
+    for (int i = 0; i < LOCK_STEPS; i++)
+      if (LOCK_STEP_NAMES[i] == name)
+        return i;
+    return -1;
+  endfunction
+
+  // done once the target step is reached, so that the test can end there; +lock_run_to_limit
+  // goes on comparing with the model until the limit instead
+  task automatic lock_step_done(input int step, output bit done);
+    lock_reached = step;
+    note($sformatf("step %s reached %0.3f ms after the grandmaster started", LOCK_STEP_NAMES[step],
+                   ($realtime - lock_start) / 1.0e6));
+    done = step >= lock_target;
+    if (done && $test$plusargs("lock_run_to_limit")) begin
+      if ($realtime < lock_deadline)
+        #(lock_deadline - $realtime);
+      note($sformatf("ran on to %0.3f ms after the grandmaster started", ($realtime - lock_start) / 1.0e6));
+    end
+  endtask
+
+  task automatic lock_summary(input realtime locked);
+    longint offset;
+    if (servo_known) begin
+      $display("checked: servo_sample entered %0d times for %0d Delay_Resp", servo_samples,
+               u_grandmaster.delay_responses);
+      check(servo_samples <= u_grandmaster.delay_responses / 8 && (servo_samples > 0 || u_grandmaster.delay_responses < 9),
+            $sformatf("servo_sample entered %0d times for %0d exchanges, at most one per 8 and at least one expected",
+                      servo_samples, u_grandmaster.delay_responses));
+    end
+`ifdef RPD_TIMING_PATH
+    $display("checked: %0d DPLL messages seen by the testbench", dpll_messages_seen);
+    check(dpll_messages_seen > 0, "no DPLL message to compare with the model");
+`endif
+    if (lock_reached >= 3)
+      require_no_ratio_step(locked, "after DPLL lock", STEP_LIMIT * (25000 / SLOTS_PER_CAPTURE));
+    check_exchange(lock_reached == LOCK_STEPS - 1 ? 10 : 1);
+    ptp_offset(offset);
+    note($sformatf("1588 clock %0d ns from the grandmaster at the end", offset));
+    $display("checked: sequence reached %s, asked for %s, %0d Sync and %0d Delay_Req",
+             lock_reached >= 0 ? LOCK_STEP_NAMES[lock_reached] : "nothing", LOCK_STEP_NAMES[lock_target],
+             u_grandmaster.syncs, u_grandmaster.delay_requests);
+    check(lock_reached >= lock_target, $sformatf("step %s not reached", LOCK_STEP_NAMES[lock_target]));
+  endtask
+
   task automatic t_ptp_lock();
     logic [31:0] id;
     realtime deadline = real'(limit_us) * 1000.0 - 400000.0;
-    realtime start;
-    realtime locked;
-    longint offset;
+    realtime locked = 0.0;
     int gain_scale;
+    string step_name;
+    bit done;
     note("checks: PTP lock through the firmware, DPLL lock, holdover while the grandmaster is silent,");
     note("        recover and track after it returns, no ratio step");
+    if ($value$plusargs("lock_step=%s", step_name)) begin
+      lock_target = lock_step_index(step_name);
+      if (lock_target < 0) begin
+        fail($sformatf("+lock_step=%s is none of %p", step_name, LOCK_STEP_NAMES));
+        return;
+      end
+      note($sformatf("the test ends at step %s", step_name));
+    end
+    if (!servo_known && lock_target >= 1)
+      note("no +servo_entry: the step servo_sample is passed over unobserved");
+    if (!servo_known && lock_target == 1) begin
+      fail("the step servo_sample needs +servo_entry");
+      return;
+    end
     set_board_clocks(-43.0);
     board_reset();
     wait_sys_running();
     reg_read(REG_ID, id);
     u_tx_monitor.quiet = 1'b0;
+    // +lock_hold_cpu holds the core, only to measure what the core costs in simulation time
+    if ($test$plusargs("lock_hold_cpu")) begin
+      note("CPU held: a speed measurement, not a test");
+      hold_cpu();
+    end
 
     // KP, KI and STEP_LIMIT act per capture, and at a shorter capture interval the design's
     // values ring with a damping ratio of about 0.1, so they are scaled with the interval as KF is
@@ -221,36 +313,90 @@
     u_grandmaster.announce_interval_ns = 4.0e6;
     start_grandmaster(398000.0);
 `else
-    start_grandmaster(125.0e6);
+    // +lock_sync_interval_us= shortens the Sync interval of a short run, so that the servo gets samples
+    begin
+      int sync_us;
+      if ($value$plusargs("lock_sync_interval_us=%d", sync_us)) begin
+        note($sformatf("grandmaster Sync every %0d us instead of 125 ms", sync_us));
+        start_grandmaster(real'(sync_us) * 1000.0);
+      end else
+        start_grandmaster(125.0e6);
+    end
 `endif
-    start = $realtime;
+    lock_start = $realtime;
+    lock_deadline = deadline;
+
+    while (u_grandmaster.delay_responses < 1 && $realtime < deadline)
+      #(10000.0);
+    if (u_grandmaster.delay_responses < 1) begin
+      fail("no Sync answered with a Delay_Req before the deadline");
+      lock_summary(locked);
+      return;
+    end
+    lock_step_done(0, done);
+    if (done) begin
+      lock_summary(locked);
+      return;
+    end
+
+    if (servo_known) begin
+      while (servo_samples < 1 && $realtime < deadline)
+        #(10000.0);
+      if (servo_samples < 1) begin
+        fail("the firmware never entered servo_sample");
+        lock_summary(locked);
+        return;
+      end
+      lock_step_done(1, done);
+      if (done) begin
+        lock_summary(locked);
+        return;
+      end
+    end
 
     while (dut.ptp_locked !== 1'b1 && $realtime < deadline)
       #(10000.0);
     if (dut.ptp_locked !== 1'b1) begin
-      check_exchange(1);
       fail($sformatf("PTP_LOCKED not set %0.1f ms after the grandmaster started: the servo measures frequency for 4 samples and then needs 12 more",
-                     ($realtime - start) / 1.0e6));
+                     ($realtime - lock_start) / 1.0e6));
+      lock_summary(locked);
       return;
     end
-    note($sformatf("PTP locked %0.3f ms after the grandmaster started", ($realtime - start) / 1.0e6));
     check_ptp_offset(40);
+    lock_step_done(2, done);
+    if (done) begin
+      lock_summary(locked);
+      return;
+    end
 
     while (!(dut.u_dpll.locked === 1'b1 && int'(dut.u_dpll.mode) == DPLL_TRACK) && $realtime < deadline)
       #(10000.0);
     if (dut.u_dpll.locked !== 1'b1) begin
       fail("DPLL not locked in track after PTP lock");
+      lock_summary(locked);
       return;
     end
-    note($sformatf("DPLL locked %0.3f ms after the grandmaster started", ($realtime - start) / 1.0e6));
     locked = $realtime;
+    lock_step_done(3, done);
+    if (done) begin
+      lock_summary(locked);
+      return;
+    end
 
     // the firmware loses the master after PTP_SYNC_TIMEOUT_MS without Sync
     u_grandmaster.running = 1'b0;
     while (int'(dut.u_dpll.mode) != DPLL_HOLDOVER && $realtime < deadline)
       #(10000.0);
-    check(int'(dut.u_dpll.mode) == DPLL_HOLDOVER, "DPLL not in holdover after the grandmaster fell silent");
-    note($sformatf("DPLL in holdover %0.3f ms after the grandmaster started", ($realtime - start) / 1.0e6));
+    if (int'(dut.u_dpll.mode) != DPLL_HOLDOVER) begin
+      fail("DPLL not in holdover after the grandmaster fell silent");
+      lock_summary(locked);
+      return;
+    end
+    lock_step_done(4, done);
+    if (done) begin
+      lock_summary(locked);
+      return;
+    end
 `ifdef RPD_PTP_SCALED
     #(2.0e6);
 `else
@@ -259,18 +405,23 @@
     u_grandmaster.running = 1'b1;
     while (int'(dut.u_dpll.mode) != DPLL_RECOVER && $realtime < deadline)
       #(10000.0);
-    check(int'(dut.u_dpll.mode) == DPLL_RECOVER, "DPLL not in recover after the grandmaster returned");
-    note($sformatf("PTP locked again and DPLL in recover %0.3f ms after the grandmaster started",
-                   ($realtime - start) / 1.0e6));
+    if (int'(dut.u_dpll.mode) != DPLL_RECOVER) begin
+      fail("DPLL not in recover after the grandmaster returned");
+      lock_summary(locked);
+      return;
+    end
+    lock_step_done(5, done);
+    if (done) begin
+      lock_summary(locked);
+      return;
+    end
     while (!(int'(dut.u_dpll.mode) == DPLL_TRACK && dut.u_dpll.locked === 1'b1) && $realtime < deadline)
       #(10000.0);
-    check(int'(dut.u_dpll.mode) == DPLL_TRACK && dut.u_dpll.locked === 1'b1,
-          "DPLL not back in track with lock after recover");
-    note($sformatf("DPLL back in track with lock %0.3f ms after the grandmaster started", ($realtime - start) / 1.0e6));
-    require_no_ratio_step(locked, "PTP loss and return", STEP_LIMIT * gain_scale);
-    check_exchange(10);
-    ptp_offset(offset);
-    note($sformatf("1588 clock %0d ns from the grandmaster at the end", offset));
+    if (!(int'(dut.u_dpll.mode) == DPLL_TRACK && dut.u_dpll.locked === 1'b1))
+      fail("DPLL not back in track with lock after recover");
+    else
+      lock_step_done(6, done);
+    lock_summary(locked);
   endtask
 
   // a tx_clk reset seen at its start

@@ -18,6 +18,8 @@ requires everything else to match exactly.
 | `make coverage` | the CI set with line coverage, then a summary per RTL file against 90 % |
 | `make icarus` | four-state check of every top-level output after reset under Icarus |
 | `make netlist` | `t_smoke` with the synthesized netlist beside the RTL |
+| `make lock-path` | `t_ptp_lock` on the timing path alone at the design's constants, up to `LOCK_STEP` and `LOCK_LIMIT_US` |
+| `make lock-path-ci` | the same bench cut short to 14 ms of simulated time, in `tests/cases/lock_path_ci.list` |
 
 `BUILD`, `MODEL_BUILD`, `JOBS` (Verilator), `TEST_JOBS` (tests in parallel) and `TIMEOUT` (wall
 seconds per test) can be set on the command line. Each test prints what it checks, one `checked:`
@@ -129,7 +131,7 @@ end; this is exact unless two such frames of one port end within the commit late
 | `t_registers` | identity, reset values, read and write of every RW register, counters cleared by a write, 1588 snapshot, unused addresses |
 | `t_ptp_timestamps` | receive and transmit timestamps against the grandmaster's times at the pins, the PTP receive buffer's contents |
 | `t_ptp_exchange` | Sync, Follow_Up, Delay_Req and Delay_Resp between the grandmaster and the firmware on the CPU |
-| `t_ptp_lock` | the exchange until PTP lock, DPLL lock, holdover while the grandmaster is silent, recover and track; a listed miss in the CI set, because lock takes about 18 s of simulated time, and passing when run scaled by `make ptp-lock` |
+| `t_ptp_lock` | the exchange until PTP lock, DPLL lock, holdover while the grandmaster is silent, recover and track; a listed miss in the CI set, because lock takes about 18 s of simulated time, and passing when run scaled by `make ptp-lock`; `+lock_step=` ends it at an earlier step |
 | `t_mdio` | clause 22 reads and writes of two PHYs of `mdio_phy.sv` and of an address that no PHY answers, checked at MDC and MDIO: MDC at `sys_clk` / 24 and low while idle, preamble, start, operation, addresses, turnaround and data, 64 periods, busy and rejected, `phy_rst_n` for 500,000 cycles after the reset and with `PHY_RESET`, a board reset inside a transaction |
 | `t_cpu_window` | `CPU_CONTROL`, `CPU_STATUS`, `CPU_PC`, `MEM_ADDR` and `MEM_DATA` with the firmware running, held and halted; the image read back with increment and wrap, `MEM_DATA` ignored while running, short programs written through the window that restart at 0, read `instret` and `cycle`, halt on `EBREAK` or an illegal instruction or set `HOLD` themselves, and the firmware's PTP exchange after its image is written back |
 | `t_tod_masters` | the 1588 clock's registers of each bus master, with programs written through the CPU window: a host read of `TOD_SEC_HI` between the program's time and its `TOD_SET`, a `TOD_STEP` from the program's step registers beside the host's, the shared `RATE_ADJ`, and host snapshots while the program snapshots in a loop across a second boundary |
@@ -189,6 +191,75 @@ holdover 1.9 ms after the grandmaster fell silent, recover when PTP locked again
 track with lock at 137.50 ms. No ratio change after the first lock exceeded the scaled
 `STEP_LIMIT`, and every DPLL message, capture and trace record equalled the model's
 (`runs/tb`).
+
+## Timing path bench
+
+`make lock-path` runs `t_ptp_lock` with the design's capture interval of 25,000 slots, the
+committed firmware image, the design's DPLL gains and a grandmaster sending 8 Sync messages a
+second. The build defines `RPD_TIMING_PATH`, which sets the `rpd_top` parameter `WITH_PORTS` to 0
+and leaves out the DAC card and the SDRAM model. `WITH_PORTS` 0 removes the queues, schedulers and
+resamplers. Their register windows still acknowledge every access and read zero, and the slot
+strobe of port 0 that the DAC transmitter takes is rebuilt from the slot with the scheduler and
+resampler latency, so the capture toggle flips in the same `dac_clk` cycle as in the full design.
+The DAC transmitter stays, because it makes the capture toggle. The trace unit stays too, idle,
+because a generate block around one instance would rename its hierarchy, which the floorplan,
+the crossing rules and the lint waivers match by name. The default `rpd_top` synthesizes to the
+same netlist as before the parameter.
+
+The timebase, every capture and every DPLL message are compared with the model as in the full
+testbench (`rpd_tb_path.svh`), and the model's ports run idle. Verilator runs with `-O3`,
+`--x-assign fast` and `-O2` for the compiler, and `--x-initial unique` as in the other builds.
+
+| Step | Reached when |
+|---|---|
+| `first_sync` | the grandmaster has answered the firmware's first Delay_Req |
+| `servo_sample` | the core enters the firmware's `servo_sample`, once per 8 exchanges |
+| `ptp_lock` | `PTP_LOCKED` is set by the firmware |
+| `dpll_lock` | the DPLL is locked in track |
+| `holdover` | the DPLL is in holdover after the grandmaster fell silent |
+| `recover` | the DPLL is in recover after the grandmaster returned |
+| `track` | the DPLL is back in track with lock |
+
+`+lock_step=` names the step at which the test ends, and the test fails unless that step is
+reached before its limit. The address of `servo_sample` comes from the symbol table of the
+firmware, which the make target builds again and compares with `rtl/cpu/firmware.hex` first. At
+every end the test checks the exchange (`check_exchange`), that `servo_sample` was entered at most
+once per 8 exchanges and at least once after 9, that the testbench saw at least one DPLL
+message, and, from DPLL lock on, that no ratio change exceeded `STEP_LIMIT`.
+
+`make lock-path-ci` ends at `servo_sample`. Its grandmaster sends a Sync every 1 ms
+(`+lock_sync_interval_us=1000`), so that 8 exchanges fit in the run. The firmware, the DPLL and
+the capture interval keep the design's constants.
+
+### Speed
+
+| Build | Run | Simulated time per wall second | Per CPU second |
+|---|---|---|---|
+| timing path, core running | `t_ptp_lock`, 19.6 ms, alone | 161.7 us | 164.1 us |
+| timing path, core running | `t_ptp_lock`, 19.6 ms, beside the next row | 134.6 us | 163.2 us |
+| timing path, core held (`+lock_hold_cpu`) | `t_ptp_lock`, 19.6 ms | 136.5 us | 161.4 us |
+| timing path, core running | `make lock-path-ci`, 9.1 ms | 139.6 us | 140.0 us |
+| timing path, core running | three 9.1 to 13.6 ms runs side by side | 178.9 to 192.8 us | 180.8 to 194.7 us |
+| timing path, 1 thread | `t_ptp_lock`, 5.6 ms, beside the next row | 115.8 us | 125.2 us |
+| timing path, `--threads 2` | `t_ptp_lock`, 5.6 ms | 60.0 us | 36.9 us |
+| full design, CI build | `t_ptp_exchange`, 7.9 ms | 62.3 us | 62.7 us |
+
+The figures were taken on a shared 15-core host with a load average of 12 to 21, which accounts
+for the spread. Holding the core changes the speed by about 1 %, so the firmware runs on the core
+and is not linked in natively. A second thread halves the speed, so the bench runs on one. A
+profile of the timing path build (`perf`) puts about 60 % of the time into the trigger evaluation
+and coroutine scheduling of `--timing` and about 5 % into the logic itself, because every edge of
+the eleven unrelated clocks is its own time step.
+
+At 135 to 160 us per wall second, 4 hours simulate 1.9 to 2.3 s. The design's sequence needs
+about 30 s to DPLL lock (the model's `loop --lock` with the design configuration: first Sync at
+0.30 s, PTP lock at 29.18 s, DPLL lock at 30.27 s, lock again 20.95 s after the grandmaster
+returns) and about 52 s to track after recover with the 0.2 s silence of `t_ptp_lock`. A 4-hour
+run therefore reaches `first_sync` and `servo_sample` (the first sample about 0.9 s after the
+grandmaster starts, the second at about 1.9 s) and not `ptp_lock`. DPLL lock needs 53 to 62
+hours and the whole sequence 90 to 107 hours. The longest part that fits is
+
+    make tb-lock BUILD=build JOBS=3 LOCK_STEP=servo_sample LOCK_LIMIT_US=1900000
 
 ## USB host
 
