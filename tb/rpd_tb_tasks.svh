@@ -10,50 +10,92 @@
   logic [15:0] access_addr;
   logic [31:0] access_wdata;
   logic [31:0] access_rdata;
+  logic [7:0]  access_expected;
+  logic [7:0]  access_status;
   bit          access_acked;
 
   initial forever begin
     wait (access_pending && !access_done);
     access_rdata = '0;
     if (access_write)
-      u_host.register_write(access_addr, access_wdata, access_acked);
+      u_host.register_write(access_addr, access_wdata, access_acked, access_status, access_expected);
     else
       u_host.register_read(access_addr, access_rdata, access_acked);
     access_done = 1'b1;
   end
 
   task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit acked);
+                            output logic [31:0] rdata, output bit acked, input logic [7:0] expected,
+                            output logic [7:0] status);
     while (access_pending)
       @(posedge usb_clkout);
-    access_write   = write;
-    access_addr    = addr;
-    access_wdata   = wdata;
-    access_done    = 1'b0;
-    access_pending = 1'b1;
+    access_write    = write;
+    access_addr     = addr;
+    access_wdata    = wdata;
+    access_expected = expected;
+    access_done     = 1'b0;
+    access_pending  = 1'b1;
     wait (access_done);
     rdata = access_rdata;
     acked = access_acked;
+    status = access_status;
     access_pending = 1'b0;
     if (!acked)
       fail($sformatf("register %s at %04x: no answer in %0.1f us", write ? "write" : "read", addr,
                      u_host.timeout_ns / 1000.0));
   endtask
 
-  // the firmware owns CONTROL and the 1588 clock, so the CPU is held while the testbench plays the PTP slave
+  // The firmware owns CONTROL, TOD_CTRL and RATE_ADJ, and the bus refuses a host write to them
+  // while HOLD is clear, so the CPU is held while the testbench plays the PTP slave.
   task automatic hold_cpu();
     reg_write(REG_CPU_CONTROL, 32'h1);
   endtask
 
+  // bus errors of the bridge, which are valid only with an acknowledge
+  longint bus_refusals = 0;
+
+  always @(posedge sys_clk)
+    if (dut.usb_err === 1'b1) begin
+      if (dut.usb_ack !== 1'b1)
+        fail("bus error to the USB bridge without an acknowledge");
+      else
+        bus_refusals++;
+    end
+
+  // +tb_fault=owned_no_refusal lets every host write through, owned_always_refuse refuses them with HOLD set too
+  initial begin
+    string fault;
+    if ($value$plusargs("tb_fault=%s", fault)) begin
+      if (fault == "owned_no_refusal")
+        force dut.u_regbus.refuse = 1'b0;
+      if (fault == "owned_always_refuse")
+        force dut.u_regbus.cpu_hold = 1'b0;
+    end
+  end
+
   task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
     logic [31:0] unused;
+    logic [7:0] status;
     bit acked;
-    reg_access(1'b1, addr, data, unused, acked);
+    reg_access(1'b1, addr, data, unused, acked, 8'h00, status);
+  endtask
+
+  // a write whose answer must carry the given status, 0x03 for a refused one
+  task automatic reg_write_expect(input logic [15:0] addr, input logic [31:0] data, input logic [7:0] expected,
+                                  input string what);
+    logic [31:0] unused;
+    logic [7:0] status;
+    bit acked;
+    reg_access(1'b1, addr, data, unused, acked, expected, status);
+    if (acked && status != expected)
+      fail($sformatf("%s: write of %08x to %04x answered with status %02x, %02x expected", what, data, addr, status,
+                     expected));
   endtask
 
   task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    logic [7:0] status;
     bit acked;
-    reg_access(1'b0, addr, '0, data, acked);
+    reg_access(1'b0, addr, '0, data, acked, 8'h00, status);
     if ($isunknown(data))
       fail($sformatf("register %04x reads %h", addr, data));
   endtask

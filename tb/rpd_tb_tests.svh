@@ -424,9 +424,11 @@
   bus_access_t bridge_log[$];
   longint      bridge_ack_ns = 0;
 
+  // +tb_fault=usb_log_drop keeps only the first two accesses, as if the bridge answered commands it never carried out
   always @(posedge sys_clk)
     if (dut.usb_ack === 1'b1) begin
-      bridge_log.push_back('{dut.usb_we, dut.usb_addr, dut.usb_wdata});
+      if (planted_fault != "usb_log_drop" || bridge_log.size() < 2)
+        bridge_log.push_back('{dut.usb_we, dut.usb_addr, dut.usb_wdata});
       bridge_ack_ns = gm_ns();
     end
 
@@ -486,7 +488,7 @@
 
     // the reset, cut into a command
     if (by_pll) begin
-      cut = 40 + $urandom_range(60);
+      cut = planted_fault == "usb_reset_early" ? 3 : 40 + $urandom_range(60);
       foreach (command_end[i])
         if (command_end[i] == cut)
           cut++;

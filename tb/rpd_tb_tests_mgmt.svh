@@ -19,6 +19,7 @@
       "t_mdio":        t_mdio();
       "t_cpu_window":  t_cpu_window();
       "t_tod_masters": t_tod_masters();
+      "t_owned_registers": t_owned_registers();
       default:         found = 1'b0;
     endcase
   endtask
@@ -56,6 +57,13 @@
     string        what = read ? $sformatf("MDIO read of PHY %0d register %0d", phy, register)
                               : $sformatf("MDIO write of PHY %0d register %0d", phy, register);
 
+    // +tb_fault=mdio_early_start starts the station once before the first command
+    if (planted_fault == "mdio_early_start" && mdio_transactions == 0) begin
+      @(posedge sys_clk);
+      force dut.u_mac_tx.mdio_start = 1'b1;
+      @(posedge sys_clk);
+      release dut.u_mac_tx.mdio_start;
+    end
     reg_write(REG_MDIO_COMMAND, {5'd0, read, phy, register, data});
     start = host_ack_time;
     do begin
@@ -243,9 +251,12 @@
 
     // a board reset cuts a transaction and releases MDIO at once
     edges = u_mdio_phy.rising_edges;
+    // +tb_fault=mdio_reset_late resets after the transaction, mdio_drive_in_reset keeps MDIO driven
     reg_write(REG_MDIO_COMMAND, {5'd0, 1'b0, 5'd1, 5'd0, 16'h0000});
-    #(10000.0);
+    #(planted_fault == "mdio_reset_late" ? 40000.0 : 10000.0);
     mgmt_check(u_mdio_phy.in_frame, "no MDIO transaction in progress 10 us after the command");
+    if (planted_fault == "mdio_drive_in_reset")
+      force dut.u_mac_tx.u_mdio.mdio_enable = 1'b1;
     board_rst_n = 1'b0;
     #(20.0);
     mgmt_check(phy_rst_n === 1'b0, "phy_rst_n not low 20 ns after the board reset");
@@ -253,6 +264,8 @@
                $sformatf("MDC %b, MDIO %b, driven %b 20 ns after the board reset", mdc, mdio, dut.mdio_enable));
     mgmt_check(u_mdio_phy.transactions.size() != 0 && u_mdio_phy.transactions[$].cut,
                "the transaction in progress was not cut by the reset");
+    if (planted_fault == "mdio_drive_in_reset")
+      release dut.u_mac_tx.u_mdio.mdio_enable;
     #(480.0);
     board_rst_n = 1'b1;
     wait_sys_running();
@@ -628,6 +641,9 @@
     expect_cpu(REG_STEP_SEC, 32'd7, "the host's STEP_SEC after the firmware wrote its own");
     expect_cpu(REG_STEP_NS, 32'h1111, "the host's STEP_NS after the firmware wrote its own");
     expect_cpu(REG_RATE_ADJ, 32'h12345, "RATE_ADJ written last by the firmware");
+    // HOLD is still clear after the program's EBREAK, so the host's write of the shared register is refused
+    reg_write_expect(REG_RATE_ADJ, rate_adjust_for(osc_ppm), 8'h03, "RATE_ADJ after the firmware's step");
+    expect_cpu(REG_RATE_ADJ, 32'h12345, "RATE_ADJ after a refused host write");
     hold_cpu();
     reg_write(REG_RATE_ADJ, rate_adjust_for(osc_ppm));
     reg_write(REG_STEP_SEC, 32'd0);
@@ -648,6 +664,8 @@
     reference = tod - longint'(acked);
     reference_second = tod / 64'd1000000000;
     reg_write(REG_CPU_CONTROL, 32'h0);
+    reg_write_expect(REG_RATE_ADJ, 32'h12345, 8'h03, "RATE_ADJ while the firmware snapshots");
+    reg_write_expect(REG_TOD_CTRL, 32'h2, 8'h03, "TOD_CTRL while the firmware snapshots");
     for (int i = 0; i < 40; i++) begin
       host_time(tod, acked);
       offset = tod - longint'(acked) - reference;
@@ -662,6 +680,7 @@
                    crossed, paired));
     mgmt_check(crossed > 0 && crossed < 40, $sformatf("%0d of 40 host snapshots after the second boundary", crossed));
     hold_cpu();
+    expect_cpu(REG_RATE_ADJ, rate_adjust_for(osc_ppm), "RATE_ADJ after the host's refused write");
 
     // the firmware's snapshots against its cycle counter
     memory_read(15'h400, 256, words);
@@ -695,4 +714,176 @@
       note($sformatf("firmware snapshots: %0d, worst disagreement with the cycle counter %0d ns", order.size(), worst));
     end
     $display("checked: 1588 clock registers of each master, %0d checks", mgmt_checks);
+  endtask
+
+  // registers that the firmware owns
+
+  localparam logic [31:0] SPIN_INSTRUCTION = 32'h0000006f;  // jal x0, 0
+  localparam logic [31:0] RATE_EXTRA       = 32'h4000_0000;  // 0.25 ns a cycle
+  localparam longint      OWNED_STEP_NS    = 1000000;
+
+  // host writes of the three registers that reach their unit, and steps reported to the DPLL
+  longint owned_unit_writes = 0;
+  longint tod_steps = 0;
+
+  always @(posedge sys_clk) begin
+    if (dut.u_regbus.slave_ack[0] === 1'b1 && dut.u_regbus.slave_we[0] === 1'b1
+        && dut.u_regbus.slave_master[0] === 1'b0 && dut.u_regbus.slave_addr[0] === 8'h04)
+      owned_unit_writes++;
+    if (dut.u_regbus.slave_ack[1] === 1'b1 && dut.u_regbus.slave_we[1] === 1'b1
+        && dut.u_regbus.slave_master[1] === 1'b0
+        && (dut.u_regbus.slave_addr[1] === 8'h0c || dut.u_regbus.slave_addr[1] === 8'h10))
+      owned_unit_writes++;
+    if (dut.u_dpll.tod_step === 1'b1)
+      tod_steps++;
+  end
+
+  // 1588 clock against the grandmaster over an interval, as the rate seen from the host
+  task automatic owned_drift(input real interval_ns, output longint drift_ns, output longint cycles);
+    longint  first, last;
+    realtime start;
+    ptp_offset(first);
+    start = $realtime;
+    #(interval_ns);
+    ptp_offset(last);
+    drift_ns = last - first;
+    cycles = longint'(($realtime - start) * (1.0 + osc_ppm * 1.0e-6) / 20.0 + 0.5);
+  endtask
+
+  // several commands in one transfer, each answered with one status byte
+  task automatic owned_sequence(input logic [15:0] addr[2], input logic [31:0] data[2], input logic [7:0] expected[2],
+                                input string what);
+    byte unsigned command[$], part[$], answer[$];
+    bit           done;
+    for (int i = 0; i < 2; i++) begin
+      u_host.write_command(addr[i], data[i], part);
+      command = {command, part};
+    end
+    u_host.raw_command(command, 2, answer, done);
+    while (answer.size() < 2)
+      answer.push_back(8'hff);
+    mgmt_check(done && answer[0] == expected[0] && answer[1] == expected[1],
+               $sformatf("%s: answered %02x %02x, %02x %02x expected", what, answer[0], answer[1], expected[0],
+                         expected[1]));
+  endtask
+
+  task automatic t_owned_registers();
+    logic [31:0] rate, value;
+    logic [31:0] words[];
+    longint      drift, cycles, offset_before, offset_after;
+    longint      writes_mark, steps_mark, refusals_mark;
+    longint      staged_sec = 64'h0000_1234_5678;
+    note("checks: host writes of CONTROL, TOD_CTRL and RATE_ADJ with the CPU running are answered 0x03 and");
+    note("        change nothing: register value, 1588 time and rate, no step to the DPLL, no access in the unit;");
+    note("        with HOLD set, and right after the write setting HOLD in one transfer, they are carried out");
+    set_board_clocks(-13.0);
+    board_reset();
+    wait_sys_running();
+    hold_cpu();
+    ptp_set_time();
+    rate = rate_adjust_for(osc_ppm);
+
+    // a core that only spins, so that nothing but the host could change the three registers;
+    // +tb_fault=owned_halted gives it an EBREAK instead, which HOLD clear must still protect
+    words = new[1];
+    words[0] = planted_fault == "owned_halted" ? 32'h00100073 : SPIN_INSTRUCTION;
+    memory_write(15'h0, words);
+    reg_write(REG_CONTROL, 32'h1);
+    reg_write(REG_TOD_SEC_HI, 32'(staged_sec >> 32));
+    reg_write(REG_TOD_SEC_LO, 32'(staged_sec));
+    reg_write(REG_TOD_NS, 32'd0);
+    reg_write(REG_STEP_SEC, 32'd0);
+    reg_write(REG_STEP_NS, 32'(OWNED_STEP_NS));
+    reg_write(REG_CPU_CONTROL, 32'h0);
+    expect_cpu(REG_CPU_STATUS, 32'h1, "CPU_STATUS with the spin loop running");
+
+    // refused while the core runs
+    writes_mark = owned_unit_writes;
+    steps_mark = tod_steps;
+    refusals_mark = bus_refusals;
+    reg_write_expect(REG_CONTROL, 32'h2, 8'h03, "CONTROL with the CPU running");
+    expect_cpu(REG_CONTROL, 32'h1, "CONTROL after a refused write");
+    mgmt_check(dut.u_sysregs.ptp_valid === 1'b1 && dut.u_sysregs.ptp_locked === 1'b0,
+               $sformatf("PTP_VALID %b and PTP_LOCKED %b to the DPLL after a refused write of CONTROL",
+                         dut.u_sysregs.ptp_valid, dut.u_sysregs.ptp_locked));
+
+    reg_write_expect(REG_RATE_ADJ, rate + RATE_EXTRA, 8'h03, "RATE_ADJ with the CPU running");
+    expect_cpu(REG_RATE_ADJ, rate, "RATE_ADJ after a refused write");
+    owned_drift(20000.0, drift, cycles);
+    mgmt_check(drift >= -10 && drift <= 10,
+               $sformatf("1588 clock moved %0d ns against the grandmaster in 20 us after a refused RATE_ADJ", drift));
+
+    ptp_offset(offset_before);
+    for (int bits = 1; bits < 8; bits++)
+      reg_write_expect(REG_TOD_CTRL, 32'(bits), 8'h03, $sformatf("TOD_CTRL %0d with the CPU running", bits));
+    ptp_offset(offset_after);
+    mgmt_check(offset_after - offset_before >= -10 && offset_after - offset_before <= 10,
+               $sformatf("1588 clock moved %0d ns by refused writes of TOD_CTRL", offset_after - offset_before));
+    // a read of TOD_SEC_HI would take a snapshot itself, so the staged words are read below it
+    expect_cpu(REG_TOD_SEC_LO, 32'(staged_sec), "host TOD_SEC_LO after a refused SNAPSHOT");
+    expect_cpu(REG_TOD_NS, 32'd0, "host TOD_NS after a refused SNAPSHOT");
+
+    mgmt_check(tod_steps == steps_mark, $sformatf("%0d steps reported to the DPLL by refused writes",
+                                                  tod_steps - steps_mark));
+    mgmt_check(owned_unit_writes == writes_mark, $sformatf("%0d refused writes reached their unit",
+                                                           owned_unit_writes - writes_mark));
+    mgmt_check(bus_refusals - refusals_mark == 9, $sformatf("%0d bus errors for 9 refused writes",
+                                                             bus_refusals - refusals_mark));
+    expect_cpu(REG_CPU_STATUS, 32'h1, "CPU_STATUS after the refused writes");
+
+    // HOLD and a write of CONTROL in one transfer: the write follows HOLD and is carried out
+    begin
+      logic [15:0] addr[2] = '{REG_CPU_CONTROL, REG_CONTROL};
+      logic [31:0] data[2] = '{32'h1, 32'h3};
+      logic [7:0]  expected[2] = '{8'h00, 8'h00};
+      owned_sequence(addr, data, expected, "HOLD, then CONTROL");
+    end
+    expect_cpu(REG_CONTROL, 32'h3, "CONTROL written after HOLD");
+    mgmt_check(dut.u_sysregs.ptp_valid === 1'b1 && dut.u_sysregs.ptp_locked === 1'b1,
+               "PTP_VALID and PTP_LOCKED not set by CONTROL written after HOLD");
+    mgmt_check(owned_unit_writes == writes_mark + 1, $sformatf("%0d writes of CONTROL reached the unit after HOLD",
+                                                               owned_unit_writes - writes_mark));
+
+    // carried out while held
+    writes_mark = owned_unit_writes;
+    reg_write_expect(REG_RATE_ADJ, rate + RATE_EXTRA, 8'h00, "RATE_ADJ with HOLD");
+    expect_cpu(REG_RATE_ADJ, rate + RATE_EXTRA, "RATE_ADJ written with HOLD");
+    owned_drift(20000.0, drift, cycles);
+    mgmt_check(drift - cycles / 4 >= -10 && drift - cycles / 4 <= 10,
+               $sformatf("1588 clock moved %0d ns in %0d cycles with 0.25 ns a cycle added, %0d ns expected", drift,
+                         cycles, cycles / 4));
+    note($sformatf("RATE_ADJ with HOLD: %0d ns in %0d cycles", drift, cycles));
+    reg_write_expect(REG_RATE_ADJ, rate, 8'h00, "RATE_ADJ put back with HOLD");
+
+    steps_mark = tod_steps;
+    ptp_offset(offset_before);
+    reg_write_expect(REG_TOD_CTRL, 32'h4, 8'h00, "TOD_STEP with HOLD");
+    ptp_offset(offset_after);
+    mgmt_check(offset_after - offset_before - OWNED_STEP_NS >= -20 && offset_after - offset_before - OWNED_STEP_NS <= 20,
+               $sformatf("TOD_STEP of %0d ns with HOLD moved the 1588 clock by %0d ns", OWNED_STEP_NS,
+                         offset_after - offset_before));
+    reg_write_expect(REG_TOD_CTRL, 32'h1, 8'h00, "TOD_SET with HOLD");
+    #(100.0);
+    mgmt_check(dut.u_ptp_clock.tod_sec == 48'(staged_sec) && dut.u_ptp_clock.tod_ns < 30'd100000,
+               $sformatf("1588 clock at %0d.%09d s after TOD_SET of %0d s with HOLD", dut.u_ptp_clock.tod_sec,
+                         dut.u_ptp_clock.tod_ns, staged_sec));
+    mgmt_check(tod_steps == steps_mark + 2, $sformatf("%0d steps reported to the DPLL for TOD_STEP and TOD_SET",
+                                                      tod_steps - steps_mark));
+    mgmt_check(owned_unit_writes == writes_mark + 4, $sformatf("%0d of 4 writes with HOLD reached their unit",
+                                                               owned_unit_writes - writes_mark));
+    ptp_set_time();
+
+    // HOLD cleared and a write of CONTROL in one transfer: the write is refused
+    refusals_mark = bus_refusals;
+    begin
+      logic [15:0] addr[2] = '{REG_CPU_CONTROL, REG_CONTROL};
+      logic [31:0] data[2] = '{32'h0, 32'h0};
+      logic [7:0]  expected[2] = '{8'h00, 8'h03};
+      owned_sequence(addr, data, expected, "HOLD cleared, then CONTROL");
+    end
+    expect_cpu(REG_CONTROL, 32'h3, "CONTROL written right after HOLD was cleared");
+    mgmt_check(bus_refusals - refusals_mark == 1, $sformatf("%0d bus errors for one refused write",
+                                                             bus_refusals - refusals_mark));
+    $display("checked: registers that the firmware owns, %0d checks, %0d bus errors in all", mgmt_checks,
+             bus_refusals);
   endtask

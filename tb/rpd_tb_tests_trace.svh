@@ -19,6 +19,7 @@
       "t_reset_sdram":     t_reset_sdram();
       "t_trace_capture":   t_trace_capture(600 * US, 1'b0);
       "t_trace_full":      t_trace_capture(0, 1'b1);
+      "t_trace_stale":     t_trace_stale();
       default:             found = 1'b0;
     endcase
   endtask
@@ -270,6 +271,9 @@
             u_host.read_command(REG_TRACE_STATUS, part);
             command = {command, part};
           end
+          // a bus that reports an error on every access of the batch, for the status checks below
+          if (planted_fault == "sdram_status")
+            force dut.usb_err = dut.usb_ack;
           u_host.send(command);
           start = $realtime;
           while (u_host.from_device.size() < 1 + 16 * 5 && $realtime - start < 100.0 * 1000.0) begin
@@ -277,6 +281,8 @@
             if (dut.usb_ack === 1'b1 && dut.u_resets.rst_sdram === 1'b1)
               in_reset++;
           end
+          if (planted_fault == "sdram_status")
+            release dut.usb_err;
           check(u_host.from_device.size() != 0 && u_host.from_device[0] == 8'h00, "SOFT_RESET not answered as done");
           answered = u_host.from_device.size() > 1 ? (u_host.from_device.size() - 1) / 5 : 0;
           for (int i = 0; i < answered; i++)
@@ -331,4 +337,184 @@
     check_counters();
     require_compared(10000);
     check(hold_rises == 0, "ports were held by an sdram_clk reset");
+  endtask
+
+  // trace reads of the scheduler: bursts kept for the host and bursts dropped as stale
+  localparam logic [1:0] TRACE_SOURCE_READOUT = 2'd3;
+
+  longint trace_bursts_kept = 0;
+  longint trace_words_kept = 0;
+  longint trace_bursts_dropped = 0;
+
+  always @(posedge dut.u_trace.u_scheduler.clk) begin
+    if (dut.u_trace.u_scheduler.read_kept === 1'b1) begin
+      trace_bursts_kept++;
+      trace_words_kept += longint'(dut.u_trace.u_scheduler.request_length);
+    end
+    if (dut.u_trace.u_scheduler.read_dropped === 1'b1)
+      trace_bursts_dropped++;
+  end
+
+  function automatic bit trace_read_held();
+    return dut.u_trace.u_scheduler.request_valid === 1'b1 && dut.u_trace.u_scheduler.request_taken === 1'b0
+           && dut.u_trace.u_scheduler.request_source === TRACE_SOURCE_READOUT;
+  endfunction
+
+  // A trace read is cut by a PLL C unlock while one of its bursts waits for the controller, so that
+  // the burst runs stale. The host must receive no byte of it, and the next reads must be exact.
+  task automatic trace_stale_attempt(input longint address, input int length, output bit reached);
+    byte unsigned command[$];
+    byte unsigned received[$];
+    longint       kept_mark = trace_bursts_kept;
+    longint       words_mark = trace_words_kept;
+    longint       dropped_mark = trace_bursts_dropped;
+    longint       kept_bytes, kept_at_reset;
+    int           differ = 0;
+    bit           held = 1'b0;
+    realtime      start;
+    byte unsigned data[$];
+    byte unsigned final_status;
+    bit           available, done;
+
+    reg_write(REG_TRACE_READ_ADDRESS, 32'(address));
+    check(u_host.from_device.size() == 0, "answer bytes waiting before the trace read");
+    command.push_back(8'h11);
+    for (int i = 3; i >= 0; i--)
+      command.push_back(8'(length >> (8 * i)));
+    u_host.send(command);
+
+    // once the answer flows, a burst held for the controller after at least one of this read was taken
+    start = $realtime;
+    while (u_host.from_device.size() < 256 && $realtime - start < 200000.0)
+      @(posedge usb_clkout);
+    while (!held && $realtime - start < 200000.0) begin
+      @(posedge dut.u_trace.u_scheduler.clk);
+      held = trace_read_held() && trace_bursts_kept > kept_mark;
+    end
+    check(held, "no burst of the trace read held for the controller within 200 us");
+    kept_at_reset = trace_bursts_kept;
+    kept_bytes = 2 * (trace_words_kept - words_mark);
+    // +tb_fault=stale_no_reset leaves the read uncut, stale_kept keeps a burst taken in the reset,
+    // stale_words passes the words of a dropped burst on to the readout FIFO
+    if (planted_fault == "stale_kept")
+      force dut.u_trace.u_scheduler.read_dropped = 1'b0;
+    if (planted_fault == "stale_words")
+      force dut.u_trace.u_scheduler.discard = '0;
+    if (planted_fault != "stale_no_reset") begin
+      force dut.u_clocks.usb_locked = 1'b0;
+      #1000;
+      release dut.u_clocks.usb_locked;
+    end
+    wait (dut.u_resets.rst_usb === 1'b0);
+    if (planted_fault == "stale_kept")
+      release dut.u_trace.u_scheduler.read_dropped;
+    if (planted_fault == "stale_words") begin
+      #(5000.0);
+      release dut.u_trace.u_scheduler.discard;
+    end
+    while (!u_host.ready && $realtime - start < 3.0e6)
+      @(posedge usb_clkout);
+    #(20000.0);
+    reached = trace_bursts_dropped > dropped_mark;
+    check(trace_bursts_kept == kept_at_reset,
+          $sformatf("cut trace read: %0d bursts kept after the usb_clk reset", trace_bursts_kept - kept_at_reset));
+
+    // the cut answer: nothing, or status 0x00 and only bytes of the bursts kept, in order
+    received = u_host.from_device;
+    u_host.from_device.delete();
+    check(received.size() > 1, $sformatf("cut trace read: %0d answer bytes, the reset fell before the data",
+                                         received.size()));
+    if (received.size() != 0)
+      check(received[0] == 8'h00, $sformatf("cut trace read: status %02x", received[0]));
+    check(received.size() < 2 + length, $sformatf("cut trace read: all %0d answer bytes arrived", received.size()));
+    check(longint'(received.size()) - 1 <= kept_bytes,
+          $sformatf("cut trace read: %0d data bytes received, only %0d read by kept bursts", received.size() - 1,
+                    kept_bytes));
+    for (int i = 1; i < received.size() && i <= length; i++) begin
+      logic [15:0] word = trace_word(address + longint'((i - 1) & ~1));
+      if (received[i] != (i % 2 == 1 ? word[15:8] : word[7:0]))
+        differ++;
+    end
+    check(differ == 0, $sformatf("cut trace read: %0d of %0d bytes differ from the SDRAM", differ, received.size() - 1));
+    note($sformatf("cut trace read: %0d bursts kept (%0d bytes), %0d dropped stale, %0d data bytes received",
+                   trace_bursts_kept - kept_mark, kept_bytes, trace_bursts_dropped - dropped_mark,
+                   received.size() > 0 ? received.size() - 1 : 0));
+
+    // the readout pointer stays after the last burst kept, so a read without a new READ_ADDRESS goes on from there
+    differ = 0;
+    u_host.trace_read(256, data, final_status, available, done);
+    check(done && available && final_status == 8'h00 && data.size() == 256,
+          $sformatf("trace read after the cut one: answered %0b, available %0b, %0d bytes, final status %02x", done,
+                    available, data.size(), final_status));
+    foreach (data[i]) begin
+      logic [15:0] word = trace_word(address + kept_bytes + longint'(i & ~1));
+      if (data[i] != (i % 2 == 0 ? word[15:8] : word[7:0]))
+        differ++;
+    end
+    check(differ == 0, $sformatf("trace read after the cut one: %0d of %0d bytes differ from the SDRAM after byte %0d",
+                                 differ, data.size(), address + kept_bytes));
+  endtask
+
+  task automatic t_trace_stale();
+    logic [31:0] status, pointer;
+    bit          reached = 1'b0;
+    int          attempts = 0;
+    byte unsigned data[$];
+    byte unsigned final_status;
+    bit          available, done;
+    int          differ = 0;
+    longint      next_address;
+    bring_up(-19.0);
+    note("checks: a trace read cut by a usb_clk reset while one of its bursts waits for the SDRAM controller,");
+    note("        so that the burst runs stale: the host receives only bytes of the bursts kept, in order, and");
+    note("        the next trace reads, from a new READ_ADDRESS and on from there, return the SDRAM's bytes");
+    check_latency_on();
+    trace_port = 1;
+    start_streams(gm_ns() + 150 * US);
+    fork
+      run_streams(4'hf, gm_ns() + 600 * US, 150 * US);
+      begin
+        // the port plays from about 155 us on, so every stored sample belongs to a burst
+        #(200 * US);
+        reg_write(REG_TRACE_CONTROL, 32'h10);
+        reg_write(REG_TRACE_COMMAND, 32'h1);
+        #(200 * US);
+        reg_write(REG_TRACE_COMMAND, 32'h2);
+        do
+          reg_read(REG_TRACE_STATUS, status);
+        while (status[TRACE_CAPTURE]);
+      end
+    join
+    reg_read(REG_TRACE_SAMPLE_POINTER, pointer);
+    check(pointer >= 32'd16384, $sformatf("SAMPLE_POINTER %0d after a capture of 200 us", pointer));
+
+    // each attempt reads 8 KB from the start of the sample area
+    while (!reached && attempts < 3) begin
+      trace_stale_attempt(0, 8192, reached);
+      attempts++;
+    end
+    check(reached, $sformatf("no burst dropped stale in %0d cut trace reads", attempts));
+    note($sformatf("stale burst reached in attempt %0d, %0d bursts dropped stale in all", attempts,
+                   trace_bursts_dropped));
+
+    // the next read from a new address, then one on from where it ended
+    check_trace_readout(12288, 1024, "first trace read after the stale burst");
+    next_address = 12288 + 1024;
+    u_host.trace_read(512, data, final_status, available, done);
+    check(done && available && final_status == 8'h00,
+          $sformatf("trace read on from the last: answered %0b, available %0b, final status %02x", done, available,
+                    final_status));
+    foreach (data[i]) begin
+      logic [15:0] word = trace_word(next_address + longint'(i & ~1));
+      if (data[i] != (i % 2 == 0 ? word[15:8] : word[7:0]))
+        differ++;
+    end
+    check(data.size() == 512 && differ == 0,
+          $sformatf("trace read on from the last: %0d of %0d bytes differ from the SDRAM", differ, data.size()));
+    u_host.trace_status(status, available, done);
+    check(done && available && status[TRACE_READY], $sformatf("trace status %08x after the stale burst", status));
+    check(hold_rises == 0, "ports were held during the stale trace read");
+    require_compared(10000);
+    $display("checked: stale trace burst reached %0d times, %0d trace bursts kept, reads after it exact",
+             trace_bursts_dropped, trace_bursts_kept);
   endtask

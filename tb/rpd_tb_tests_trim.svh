@@ -417,7 +417,12 @@
     note("        -0.5 and +0.49998 samples against the model, latency LATENCY_NS plus trim; trim t against a");
     note("        tag moved by t at the pins; a write mid-burst applies to the next burst only; trim changes");
     note("        between continuing bursts: grid violations and the late drop");
-    bring_up(29.0);
+    // +tb_fault=trim_latency sets LATENCY_NS 60 ns above the value that the checks assume, before acquire ends
+    bring_up(29.0, 0.0, planted_fault != "trim_latency");
+    if (planted_fault == "trim_latency") begin
+      reg_write(REG_LATENCY_NS, 32'd4060);
+      wait_ports_released();
+    end
     check_latency_on();
 
     // register
@@ -482,6 +487,9 @@
       send_same_burst(4'b0111, 200, launch);
       wait_launches(1, launched + 1, 120.0);
       #(10 * US);
+      // +tb_fault=trim_write_late writes after the second burst has launched
+      if (planted_fault == "trim_write_late")
+        wait_launches(1, launched + 2, 120.0);
       trim_write(1, {16'd0, TRIM_QUARTER});
       check(trim_ack_ns[1] > launch_log[1][launched],
             "DELAY_TRIM of port 1 acknowledged before its first burst launched");
@@ -517,7 +525,9 @@
         read_port_counter(p, TRIM_LATE_DROPS, late[p]);
         read_port_counter(p, TRIM_GRID_VIOLATIONS, grid[p]);
         launched[p] = launch_log[p].size();
-        grid_first[p] = trimmed_time(first_ns, trim_from[p]);
+        // +tb_fault=trim_grid_unseen looks for the last sample of a burst tagged a second later
+        grid_first[p] = trimmed_time(planted_fault == "trim_grid_unseen" ? first_ns + 64'd1000000000 : first_ns,
+                                     trim_from[p]);
         grid_second[p] = trimmed_time(second_ns, trim_to[p]);
         grid_found[p] = 1'b0;
       end
@@ -681,6 +691,14 @@
         board_rst_n = 1'b1;
         wait (dut.u_resets.rst_sys === 1'b0);
         @(posedge usb_clkout);
+        // +tb_fault=trim_no_flush ends the bridge's flush in the first cycle after its reset. Quiet is forced
+        // for two cycles only, because a parser that saw it longer would drop a command at any gap in it.
+        if (planted_fault == "trim_no_flush") begin
+          wait (dut.u_usb_bridge.usb_rst === 1'b0);
+          force dut.u_usb_bridge.u_port.quiet = 1'b1;
+          repeat (2) @(posedge usb_clkout);
+          release dut.u_usb_bridge.u_port.quiet;
+        end
         u_host.write_command(trim_address(1), 32'h0000_1234, command);
         u_host.send(command);
         fork

@@ -20,6 +20,8 @@ def read_known(path):
     return known
 
 
+# the optional fourth field is the test's expected wall time in seconds; the pool takes tests in
+# the order they are submitted, so the longest are submitted first and the set ends sooner
 def read_list(path, only):
     tests = []
     with open(path) as handle:
@@ -30,13 +32,15 @@ def read_list(path, only):
             name = fields[0]
             seed = int(fields[1]) if len(fields) > 1 else 1
             limit_us = int(fields[2]) if len(fields) > 2 else 20000
+            expected_s = float(fields[3]) if len(fields) > 3 else 0.0
             if only and name not in only:
                 continue
-            tests.append((name, seed, limit_us))
+            tests.append((name, seed, limit_us, expected_s))
     missing = [name for name in only if name not in [t[0] for t in tests]]
     for name in missing:
-        tests.append((name, 1, 20000))
-    return tests
+        tests.append((name, 1, 20000, 0.0))
+    tests.sort(key=lambda test: -test[3])
+    return [test[:3] for test in tests]
 
 
 def run_one(binary, logs, root, name, seed, limit_us, timeout_s, extra, coverage):
@@ -99,6 +103,7 @@ def main():
     os.makedirs(args.logs, exist_ok=True)
     tests = read_list(args.list, args.only)
     results = []
+    start = time.time()
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = [pool.submit(run_one, args.binary, args.logs, args.root, name, seed, limit, args.timeout,
                                args.plusarg, args.coverage)
@@ -119,6 +124,7 @@ def main():
     for name in fixed:
         print('%s passes but is listed as a known miss: take it off the list' % name)
     print('logs in %s' % args.logs)
+    print('wall time %.0f s with %d jobs' % (time.time() - start, max(1, args.jobs)))
     print('%d passed, %d failed' % (passed, failed))
     return 0 if not unexpected and not fixed and passed > 0 else 1
 

@@ -229,15 +229,17 @@ module usb_host #(
     bytes.push_back(address[7:0]);
   endfunction
 
-  task automatic register_write(input logic [15:0] address, input logic [31:0] data, output bit done);
+  // the write's status byte is returned, and one other than expected is an error
+  task automatic register_write(input logic [15:0] address, input logic [31:0] data, output bit done,
+                                output logic [7:0] status, input logic [7:0] expected = STATUS_DONE);
     byte unsigned bytes[$];
     byte unsigned answer[$];
     write_command(address, data, bytes);
     transact(bytes, 1, answer, done);
-    if (done && answer[0] != STATUS_DONE) begin
-      error($sformatf("write of %04x answered with status %02x", address, answer[0]));
-      done = 1'b0;
-    end
+    status = done ? answer[0] : 8'hxx;
+    if (done && answer[0] != expected)
+      error($sformatf("write of %08x to %04x answered with status %02x, %02x expected", data, address, answer[0],
+                      expected));
   endtask
 
   task automatic register_read(input logic [15:0] address, output logic [31:0] data, output bit done);

@@ -112,6 +112,7 @@ end; this is exact unless two such frames of one port end within the commit late
 | `t_reset_sdram` | `SOFT_RESET` of `sdram_clk` in a capture with records on; 16 reads of the trace window sent in one transfer with the reset, at least one acknowledged in it, the SDRAM initialized again, the capture interrupted, the ring restarted with the records given since |
 | `t_reset_usb` | `usb_clk` reset by `SOFT_RESET` and by a 1 us PLL C unlock while a batch of 40 commands streams in; accesses and answers are prefixes of the batch, a write sent in the first cycle after the reset is dropped by the flush, the host sends the rest again |
 | `t_trace_capture` | 600 us capture of port 2 with records on: stored samples are one unbroken run of the port's resampler output, records equal the DPLL's, both areas read back with the trace read command, SDRAM efficiency |
+| `t_trace_stale` | 200 us capture of port 1, then a trace read of 8 KB cut by a PLL C unlock while one of its bursts waits for the SDRAM controller, so that the burst runs stale: the host receives only bytes of the bursts taken before, the next trace read from a new `READ_ADDRESS` and the one after it return the SDRAM's bytes; the test fails unless the trace unit dropped a burst as stale |
 | `t_trace_full` | as `t_trace_capture`, until the sample area is full (0.315 s at 100 MB/s), with the ring read through the bridge every 20 us; in `full.list` and `make trace-full` |
 | `t_dac_loss` | DAC clock stopped for 5 us twice, with CLKDIVF starting on each parity |
 | `t_r1_boot_step` | 1588 clock stepped from zero by the whole offset, then by 3 us in track and back |
@@ -134,7 +135,8 @@ end; this is exact unless two such frames of one port end within the commit late
 | `t_ptp_lock` | the exchange until PTP lock, DPLL lock, holdover while the grandmaster is silent, recover and track; a listed miss in the CI set, because lock takes about 18 s of simulated time, and passing when run scaled by `make ptp-lock`; `+lock_step=` ends it at an earlier step |
 | `t_mdio` | clause 22 reads and writes of two PHYs of `mdio_phy.sv` and of an address that no PHY answers, checked at MDC and MDIO: MDC at `sys_clk` / 24 and low while idle, preamble, start, operation, addresses, turnaround and data, 64 periods, busy and rejected, `phy_rst_n` for 500,000 cycles after the reset and with `PHY_RESET`, a board reset inside a transaction |
 | `t_cpu_window` | `CPU_CONTROL`, `CPU_STATUS`, `CPU_PC`, `MEM_ADDR` and `MEM_DATA` with the firmware running, held and halted; the image read back with increment and wrap, `MEM_DATA` ignored while running, short programs written through the window that restart at 0, read `instret` and `cycle`, halt on `EBREAK` or an illegal instruction or set `HOLD` themselves, and the firmware's PTP exchange after its image is written back |
-| `t_tod_masters` | the 1588 clock's registers of each bus master, with programs written through the CPU window: a host read of `TOD_SEC_HI` between the program's time and its `TOD_SET`, a `TOD_STEP` from the program's step registers beside the host's, the shared `RATE_ADJ`, and host snapshots while the program snapshots in a loop across a second boundary |
+| `t_tod_masters` | the 1588 clock's registers of each bus master, with programs written through the CPU window: a host read of `TOD_SEC_HI` between the program's time and its `TOD_SET`, a `TOD_STEP` from the program's step registers beside the host's, the shared `RATE_ADJ` written by the program and refused to the host after the program's `EBREAK` and while the program runs, and host snapshots while the program snapshots in a loop across a second boundary |
+| `t_owned_registers` | host writes of `CONTROL`, `TOD_CTRL` (every combination of its three bits) and `RATE_ADJ` while a program spins on the CPU: status 0x03, a bus error with the acknowledge, the value kept, no access in the unit, the 1588 time and rate unchanged, no step to the DPLL; with `HOLD` set the same writes carried out with status 0x00 (time stepped and set, rate changed); `HOLD` and a write in one transfer carried out, `HOLD` cleared and a write in one transfer refused |
 
 ## Scaled PTP lock run
 
@@ -207,7 +209,7 @@ the crossing rules and the lint waivers match by name. The default `rpd_top` syn
 same netlist as before the parameter.
 
 The timebase, every capture and every DPLL message are compared with the model as in the full
-testbench (`rpd_tb_path.svh`), and the model's ports run idle. Verilator runs with `-O3`,
+testbench (`rpd_tb_observe.svh` without its port parts), and the model's ports run idle. Verilator runs with `-O3`,
 `--x-assign fast` and `-O2` for the compiler, and `--x-initial unique` as in the other builds.
 
 | Step | Reached when |

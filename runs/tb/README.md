@@ -4,6 +4,116 @@ The top-level testbench (`tb/`) compares every port's samples at the LVDS pins a
 message with the bit-exact model. The CI set runs at a capture interval of 1,000 slots, the
 full-length set at the design's 25,000.
 
+## CI set with refused host writes and a stale trace read
+
+Run twice by `tb/run_tests.py --jobs 4` on the simulator of the working tree of 04:47 UTC on
+commit 3c7e17d, which holds the RTL of the refused host writes, the testbench changes of this
+section and other uncommitted work of the checkout. Other jobs kept the machine at a load of 11
+to 17 on 15 cores, so every wall time below is longer than on an idle machine. In both runs
+every test passed except `t_ptp_lock`, its listed known miss.
+
+    34 passed, 1 failed
+
+| Test | Result | Note |
+|---|---|---|
+| t_owned_registers | pass | new: 9 host writes refused with status 0x03 and a bus error while a program spins, none reached its unit, the 1588 clock within 10 ns of the grandmaster, no step reported; with `HOLD` the rate of +0.25 ns a cycle gave 250 ns in 1,002 cycles |
+| t_tod_masters | pass | the host's `RATE_ADJ` refused after the program's `EBREAK`, `RATE_ADJ` and `TOD_CTRL` refused while the snapshot program runs |
+| t_trace_stale | pass | new: the cut read kept 4 bursts (2,048 bytes), 1 burst was dropped stale, the host had 509 data bytes, all equal to the SDRAM; the next three reads were exact |
+| the other 31 | pass | `t_reset_usb`: reset after 37 of 208 command bytes (6 carried out, 4 answered) and after 66 of 200 (10 and 10); `t_reset_sdram`: 2 reads acknowledged in the reset |
+| t_ptp_lock | known miss | as before |
+
+No other test wrote a register that the firmware owns while the CPU ran: every test that plays
+the PTP slave sets `HOLD` first, and only `t_tod_masters` had to change.
+
+## Wall time of the CI set and the order of its tests
+
+The runner hands tests to its pool in the order of its list, and a test runs as soon as a job is
+free. In list order the longest tests come late: `t_mdio` is 27th and the three trim reset tests
+31st to 33rd. The runner now sorts the list by a fourth field, the test's wall time in seconds,
+longest first, and `tests/cases/ci.list` carries the times of the list-order run below.
+
+| Run, 4 jobs, simulator of this section | Order | Test time | Wall time |
+|---|---|---|---|
+| runner of commit 3c7e17d, 04:53 UTC | list order | 4,032 s | 1,038 s |
+| runner with the expected times, 05:14 UTC | longest first | 3,810 s | 973 s |
+
+The second run met a lighter load (about 12 against 16), so its tests took 6 % less time, and
+most of the 65 s between the two wall times comes from that. Placed on 4 jobs in list order, the
+times of the second run give 1,000 s, so the order itself saved about 27 s there.
+
+The 35 tests took 4,032 s of test time in the list-order run, the longest `t_dac_loss` (242 s),
+`t_reset_sys` (212 s), `t_mdio` (205 s), `t_reset_res_soft` and `t_reset_res_pllb` (172 s each),
+`t_delay_trim_reset_sys` (164 s), `t_ppm` (159 s) and `t_delay_trim_reset_pllb` (158 s). With
+4 jobs the set is bound by its total time (1,008 s at best), so the order can gain little.
+Placing the measured times on more jobs, in each order, gives the following. This is arithmetic
+on the times of the list-order run and was not run.
+
+| Jobs | List order | Longest first | Lower bound |
+|---|---|---|---|
+| 8 | 567 s | 517 s | 504 s |
+| 12 | 417 s | 349 s | 336 s |
+| 15 | 356 s | 310 s | 269 s |
+
+At 15 jobs, as in the CI rehearsal of 1797461, the order saves 46 s by the times of the first run
+and 25 s by those of the second, out of the 24 minutes 40 seconds of `make test`, which stays
+above its 20-minute aim. No test was shortened.
+
+## Checks shown failing on a bad input
+
+Each check named in the README's known issue 16, and each check of the new tests, was run once
+with a bad input planted by `+tb_fault=`, with the test's seed and limit from
+`tests/cases/ci.list`. The same tests passed without it in the CI set above. The faults force a
+signal of the design or change what the test sends, and act only with the plusarg. The runs of
+`t_reset_usb`, `t_mdio`, `t_reset_sdram` and `t_delay_trim` used a build of 04:11 UTC,
+`trim_no_flush` the build of the CI set, `stale_no_reset` and `stale_words` builds of 04:30 and
+04:41 UTC, and the others the final build of 05:35 UTC. Each build held the same RTL and the
+fault's code as it stands.
+
+| Test | Check | Bad input (`+tb_fault=`) | Failing line |
+|---|---|---|---|
+| t_reset_usb | no more commands answered than carried out | `usb_log_drop`: only the first two bus accesses of each batch are logged, as from a bridge that answers commands it never carries out | `usb_clk reset by SOFT_RESET: 4 commands answered, 2 carried out` |
+| t_reset_usb | byte position of the reset | `usb_reset_early`: the PLL C unlock after byte 3, inside the first command | `usb_clk reset by a PLL C unlock: reset after byte 3, outside the batch` |
+| t_mdio | MDC starts after the acknowledge | `mdio_early_start`: the station's start forced for one cycle before the first command | `MDIO read of PHY 1 register 2: MDC started before the command was acknowledged` |
+| t_mdio | a board reset releases MDIO | `mdio_drive_in_reset`: the station's MDIO enable forced on through the reset | `MDC 0, MDIO 1, driven 1 20 ns after the board reset` |
+| t_mdio | a board reset cuts a transaction | `mdio_reset_late`: the reset 40 us after the command, when the transaction has ended | `the transaction in progress was not cut by the reset` |
+| t_reset_sdram | answer status bytes | `sdram_status`: `usb_err` forced to follow `usb_ack` during the batch, so every access is answered as refused | `SOFT_RESET not answered as done` and `trace STATUS read not answered as done` |
+| t_delay_trim | launch to pin within 40 ns of `LATENCY_NS` plus the trim | `trim_latency`: `LATENCY_NS` written 4,060 before acquire ends | `four trims: port 0 launch to pin 4057.407 ns, required 4000.000 +- 40 ns` |
+| t_delay_trim | the slot of the last sample seen | `trim_grid_unseen`: the slot looked for belongs to a burst tagged 1 s later | `port 0: the slot taking the last sample of the first burst was not seen` |
+| t_delay_trim | second mid-burst launch at least 1 us after the write | `trim_write_late`: `DELAY_TRIM` written after the second burst launched | `second burst of port 1 launched -630 ns after the write` |
+| t_delay_trim_reset_sys | no bridge access during the flush | `trim_no_flush`: the bridge's `quiet` forced for two `usb_clk` cycles after its reset, which ends the flush at once | `1 bridge accesses from a command sent right after the reset` |
+| t_owned_registers | every check of a refused write | `owned_no_refusal`: the bus's `refuse` forced low | status 00 for 03 on all 9 writes, `CONTROL after a refused write: 0004 reads 00000002`, `1588 clock moved 251 ns against the grandmaster in 20 us after a refused RATE_ADJ`, `6 steps reported to the DPLL by refused writes`, `9 refused writes reached their unit`, `0 bus errors for 9 refused writes`, `HOLD cleared, then CONTROL: answered 00 00, 00 03 expected` |
+| t_owned_registers | every check of a write with `HOLD` | `owned_always_refuse`: the bus's `cpu_hold` forced low | `HOLD, then CONTROL: answered 00 03, 00 00 expected`, `1588 clock moved 0 ns in 1002 cycles with 0.25 ns a cycle added`, `TOD_STEP of 1000000 ns with HOLD moved the 1588 clock by 0 ns`, `0 steps reported to the DPLL for TOD_STEP and TOD_SET`, `0 of 4 writes with HOLD reached their unit` |
+| t_owned_registers | the core runs | `owned_halted`: an `EBREAK` instead of the spin loop | `CPU_STATUS with the spin loop running: 0c04 reads 00000032`; every refusal check passed with the halted core |
+| t_tod_masters | the refused host writes | `owned_no_refusal` | `RATE_ADJ after the firmware's step: write of fff04584 to 0110 answered with status 00, 03 expected` and four more |
+| t_trace_stale | a burst dropped stale | `stale_no_reset`: the read is not cut | `no burst dropped stale in 3 cut trace reads` |
+| t_trace_stale | no burst kept after the reset, the pointer after the last burst kept | `stale_kept`: the scheduler's `read_dropped` forced low in the reset | `cut trace read: 1 bursts kept after the usb_clk reset`, `trace read after the cut one: 254 of 256 bytes differ from the SDRAM after byte 2048` |
+| t_trace_stale | the reads after the stale burst | `stale_words`: the scheduler's `discard` forced to zero for 6 us from the reset, so that words read for the cut read reach the readout FIFO | `first trace read after the stale burst: 1018 of 1024 bytes read through the bridge differ from the SDRAM`, `trace read on from the last: 509 of 512 bytes differ` |
+| every test | a bus error only with an acknowledge | `sdram_status` | `bus error to the USB bridge without an acknowledge` |
+
+`sdram_status` forces `usb_err` to follow `usb_ack`, but the forced error was also seen outside
+the acknowledge cycles, so the monitor of the last row fired 34 times beside the status checks.
+A first form of `trim_no_flush` held `quiet` high until the host's flush ended. The parser then
+dropped each command at its first gap between bytes, so no access followed and the check did not
+fire, and the fault was shortened to two cycles. Not seen failing are the checks that place a
+case (`no burst of the trace read held for the controller within 200 us`, `the reset fell before
+the data`, `SAMPLE_POINTER` after the capture) and `t_trace_stale`'s trace status and port hold
+checks.
+
+## Stale trace read at the top level
+
+`t_trace_stale` captures 200 us of port 1, then sends a trace read of 8 KB from byte 0. Once 256
+answer bytes have arrived, it waits for a read burst that the scheduler holds for the SDRAM
+controller after at least one burst of the read was taken, and unlocks PLL C for 1 us. The
+stale burst was reached: the trace scheduler's `read_dropped` pulsed once in the first attempt
+(the test counts it by hierarchical name, because the unit has no counter of its own, and fails
+if it stays at zero after three attempts). The read had kept 4 bursts (2,048 bytes), the host had
+received 509 data bytes, each equal to the SDRAM model, and no burst was kept after the reset. A
+read of 256 bytes without a new `READ_ADDRESS` then went on from byte 2,048, and reads of 1,024
+bytes from byte 12,288 and of 512 bytes on from there returned the SDRAM's bytes. Only the route
+through a `usb_clk` reset is reached. The interface forbids a write of `READ_ADDRESS` while a trace
+read is in progress, and the bridge asks for a new read only after the last word of the previous
+one, so the other two routes cannot be reached by a host that keeps the rules.
+
 ## CI set with every unit and the delay trim
 
 Run by `make test JOBS=15` in a fresh clone of commit 1797461 with an empty HOME, as CI runs it,
