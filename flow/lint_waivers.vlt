@@ -10,6 +10,7 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/rpd_top.sv" -match "*'aligned'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/trace/trace_unit.sv" -match "*'write_level'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/trace/trace_unit.sv" -match "*'write_ready'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/trace/trace_unit.sv" -match "*'read_level'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/usb/usb_bridge.sv" -match "*'*_level'"
 
 // read only in the SYNTHESIS branch, which lint does not elaborate
 lint_off -rule UNUSEDPARAM -file "*rtl/wrap/rpd_pll.sv" -match "*'USER_FEEDBACK'"

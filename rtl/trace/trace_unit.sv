@@ -329,9 +329,11 @@ module trace_unit
   logic [33:0] fifo_sample_entry;
   logic [9:0]  fifo_sample_level;
 
-  trace_fifo #(
-    .WIDTH (34),
-    .DEPTH (512)
+  async_fifo #(
+    .WIDTH      (34),
+    .DEPTH      (512),
+    .LEVELS     (1'b1),
+    .OUTPUT_REG (1'b1)
   ) u_sample_fifo (
     .write_clk   (res_clk),
     .write_rst   (res_side_rst),
@@ -379,9 +381,11 @@ module trace_unit
   logic [15:0] readout_word;
   logic [10:0] readout_level;
 
-  trace_fifo #(
-    .WIDTH (16),
-    .DEPTH (1024)
+  async_fifo #(
+    .WIDTH      (16),
+    .DEPTH      (1024),
+    .LEVELS     (1'b1),
+    .OUTPUT_REG (1'b1)
   ) u_readout_fifo (
     .write_clk   (sdram_clk),
     .write_rst   (readout_rst),

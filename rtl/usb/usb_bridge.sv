@@ -85,7 +85,7 @@ module usb_bridge
   logic     bus_answer_valid, bus_answer_ready;
   answer_t  bus_answer;
 
-  usb_fifo #(
+  async_fifo #(
     .WIDTH ($bits(command_t)),
     .DEPTH (DEPTH)
   ) u_command_fifo (
@@ -94,14 +94,16 @@ module usb_bridge
     .write_valid (port_command_valid),
     .write_data  (port_command),
     .write_ready (port_command_ready),
+    .write_level (),
     .read_clk    (sys_clk),
     .read_rst    (crossing_rst),
     .read_valid  (bus_command_valid),
     .read_data   (bus_command),
-    .read_pop    (bus_command_pop)
+    .read_pop    (bus_command_pop),
+    .read_level  ()
   );
 
-  usb_fifo #(
+  async_fifo #(
     .WIDTH ($bits(answer_t)),
     .DEPTH (DEPTH)
   ) u_answer_fifo (
@@ -110,11 +112,13 @@ module usb_bridge
     .write_valid (bus_answer_valid),
     .write_data  (bus_answer),
     .write_ready (bus_answer_ready),
+    .write_level (),
     .read_clk    (usb_clk),
     .read_rst    (usb_rst),
     .read_valid  (port_answer_valid),
     .read_data   (port_answer),
-    .read_pop    (port_answer_pop)
+    .read_pop    (port_answer_pop),
+    .read_level  ()
   );
 
   // sys_clk side

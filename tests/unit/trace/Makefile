@@ -3,7 +3,9 @@ BUILD ?= $(ROOT)/build/trace/unit
 SEED  ?= 1
 
 RTL = $(ROOT)/rtl/rpd_pkg.sv \
+      $(ROOT)/rtl/sys/gray_pkg.sv \
       $(ROOT)/rtl/sys/reset_sync.sv \
+      $(ROOT)/rtl/sys/async_fifo.sv \
       $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
       $(ROOT)/rtl/wrap/rpd_oddr.sv \
       $(wildcard $(ROOT)/rtl/trace/*.sv)

@@ -3,9 +3,10 @@ BUILD ?= $(ROOT)/build/usb/unit
 SEED  ?= 1
 
 RTL = $(ROOT)/rtl/usb/usb_pkg.sv \
+      $(ROOT)/rtl/sys/gray_pkg.sv \
       $(ROOT)/rtl/sys/reset_sync.sv \
       $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
-      $(ROOT)/rtl/usb/usb_fifo.sv \
+      $(ROOT)/rtl/sys/async_fifo.sv \
       $(ROOT)/rtl/usb/usb_port.sv \
       $(ROOT)/rtl/usb/usb_master.sv \
       $(ROOT)/rtl/usb/usb_bridge.sv
