@@ -1,4 +1,6 @@
-module rx_bridge (
+module rx_bridge
+  import gray_pkg::*;
+(
   input  logic        rx_clk,
   input  logic        rx_rst,
   input  logic        frame_start,
@@ -26,6 +28,8 @@ module rx_bridge (
 
   localparam int ADDR_W = 9;
 
+  typedef logic [ADDR_W:0] pointer_t;
+
   // clear both sides while either side is in reset
   logic [1:0] sys_rst_seen;
   logic [1:0] rx_rst_seen;
@@ -45,18 +49,6 @@ module rx_bridge (
 
   assign wr_clear = sys_rst_seen[1];
   assign rd_clear = rx_rst_seen[1];
-
-  function automatic logic [ADDR_W:0] to_gray(input logic [ADDR_W:0] value);
-    return value ^ (value >> 1);
-  endfunction
-
-  function automatic logic [ADDR_W:0] from_gray(input logic [ADDR_W:0] value);
-    logic [ADDR_W:0] binary;
-    binary[ADDR_W] = value[ADDR_W];
-    for (int i = ADDR_W - 1; i >= 0; i--)
-      binary[i] = binary[i + 1] ^ value[i];
-    return binary;
-  endfunction
 
   logic [ADDR_W:0] read_gray;
   logic [ADDR_W:0] write_gray_sync [2];
@@ -110,10 +102,10 @@ module rx_bridge (
     end else begin
       read_gray_sync[0] <= read_gray;
       read_gray_sync[1] <= read_gray_sync[0];
-      read_ptr_seen  <= from_gray(read_gray_sync[1]);
+      read_ptr_seen  <= pointer_t'(gray_decode(GRAY_W'(read_gray_sync[1])));
       room_start     <= used <= (ADDR_W + 1)'((1 << ADDR_W) - 6);
       room_data      <= used <= (ADDR_W + 1)'((1 << ADDR_W) - 5);
-      write_gray     <= to_gray(write_ptr);
+      write_gray     <= pointer_t'(gray_encode(GRAY_W'(write_ptr)));
       write_enable   <= 1'b0;
 
       if (write_enable)
@@ -178,7 +170,7 @@ module rx_bridge (
   logic            take;
   logic            empty;
 
-  assign empty       = from_gray(write_gray_sync[1]) == read_ptr;
+  assign empty       = pointer_t'(gray_decode(GRAY_W'(write_gray_sync[1]))) == read_ptr;
   assign take        = word_valid & word_ready;
   assign read_enable = !rd_clear && !empty
                        && ({1'b0, buffer_count} + {2'd0, in_flight} - {2'd0, take}) < 3'd2;
@@ -208,7 +200,7 @@ module rx_bridge (
       in_flight       <= read_enable;
       if (read_enable)
         read_ptr <= read_ptr + 1'b1;
-      read_gray <= to_gray(read_ptr + (ADDR_W + 1)'(read_enable));
+      read_gray <= pointer_t'(gray_encode(GRAY_W'(pointer_t'(read_ptr + pointer_t'(read_enable)))));
       if (take)
         buffer_head <= ~buffer_head;
       if (in_flight)

@@ -1,4 +1,6 @@
-module tx_bridge (
+module tx_bridge
+  import gray_pkg::*;
+(
   input  logic        sys_clk,
   input  logic        sys_rst,
   output logic        wr_clear,
@@ -14,6 +16,8 @@ module tx_bridge (
 );
 
   localparam int ADDR_W = 6;
+
+  typedef logic [ADDR_W:0] pointer_t;
 
   // clear both sides while either side is in reset
   logic [1:0] sys_rst_seen;
@@ -34,18 +38,6 @@ module tx_bridge (
   assign wr_clear = tx_rst_seen[1];
   assign rd_clear = sys_rst_seen[1];
 
-  function automatic logic [ADDR_W:0] to_gray(input logic [ADDR_W:0] value);
-    return value ^ (value >> 1);
-  endfunction
-
-  function automatic logic [ADDR_W:0] from_gray(input logic [ADDR_W:0] value);
-    logic [ADDR_W:0] binary;
-    binary[ADDR_W] = value[ADDR_W];
-    for (int i = ADDR_W - 1; i >= 0; i--)
-      binary[i] = binary[i + 1] ^ value[i];
-    return binary;
-  endfunction
-
   logic [ADDR_W:0] write_ptr;
   logic [ADDR_W:0] write_gray;
   logic [ADDR_W:0] read_ptr;
@@ -64,7 +56,7 @@ module tx_bridge (
       write_gray <= '0;
     end else begin
       write_ptr  <= write_ptr + (ADDR_W + 1)'(write_enable);
-      write_gray <= to_gray(write_ptr + (ADDR_W + 1)'(write_enable));
+      write_gray <= pointer_t'(gray_encode(GRAY_W'(pointer_t'(write_ptr + pointer_t'(write_enable)))));
     end
 
   rpd_ram_1r1w #(
@@ -102,7 +94,7 @@ module tx_bridge (
     end else begin
       write_gray_sync[0] <= write_gray;
       write_gray_sync[1] <= write_gray_sync[0];
-      write_ptr_seen     <= from_gray(write_gray_sync[1]);
+      write_ptr_seen     <= pointer_t'(gray_decode(GRAY_W'(write_gray_sync[1])));
       if (read_enable) begin
         read_ptr      <= read_ptr_next;
         read_ptr_next <= read_ptr_next + 1'b1;

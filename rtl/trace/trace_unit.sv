@@ -1,5 +1,6 @@
 module trace_unit
   import rpd_pkg::*;
+  import gray_pkg::*;
 #(
   parameter int INIT_CYCLES = 20000
 ) (
@@ -300,7 +301,7 @@ module trace_unit
       write_tag    <= tag;
       if (sample_write && !sample_ready && lost_binary != '1) begin
         lost_binary <= lost_binary + 1'b1;
-        lost_gray   <= (lost_binary + 1'b1) ^ ((lost_binary + 1'b1) >> 1);
+        lost_gray   <= gray_encode(lost_binary + 1'b1);
       end
     end
 
@@ -315,15 +316,7 @@ module trace_unit
       lost_sync[1] <= lost_sync[0];
     end
 
-  function automatic logic [31:0] gray_to_binary(input logic [31:0] gray);
-    logic [31:0] binary;
-    binary[31] = gray[31];
-    for (int i = 30; i >= 0; i--)
-      binary[i] = binary[i+1] ^ gray[i];
-    return binary;
-  endfunction
-
-  assign lost_samples = gray_to_binary(lost_sync[1]);
+  assign lost_samples = gray_decode(lost_sync[1]);
 
   logic        fifo_sample_valid, fifo_sample_pop;
   logic [33:0] fifo_sample_entry;

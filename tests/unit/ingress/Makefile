@@ -4,6 +4,7 @@ SEED  ?= 1
 ARGS  ?=
 
 SOURCES = $(ROOT)/rtl/rpd_pkg.sv \
+          $(ROOT)/rtl/sys/gray_pkg.sv \
           $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
           $(ROOT)/rtl/mac/rgmii_rx.sv \
           $(ROOT)/rtl/mac/rx_bridge.sv \

@@ -2,7 +2,8 @@ ROOT  ?= $(abspath ../../..)
 BUILD ?= $(ROOT)/build/mac_tx/unit
 SEED  ?= 1
 
-RTL = $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
+RTL = $(ROOT)/rtl/sys/gray_pkg.sv \
+      $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
       $(ROOT)/rtl/wrap/rpd_oddr.sv \
       $(ROOT)/rtl/mac/tx_bridge.sv \
       $(ROOT)/rtl/mac/rgmii_tx.sv \
