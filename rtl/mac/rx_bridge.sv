@@ -31,24 +31,19 @@ module rx_bridge
   typedef logic [ADDR_W:0] pointer_t;
 
   // clear both sides while either side is in reset
-  logic [1:0] sys_rst_seen;
-  logic [1:0] rx_rst_seen;
-  logic       wr_clear;
+  logic wr_clear;
 
-  always_ff @(posedge rx_clk or posedge sys_rst)
-    if (sys_rst)
-      sys_rst_seen <= 2'b11;
-    else
-      sys_rst_seen <= {sys_rst_seen[0], 1'b0};
+  reset_sync u_write_clear (
+    .clk         (rx_clk),
+    .async_reset (sys_rst),
+    .rst         (wr_clear)
+  );
 
-  always_ff @(posedge sys_clk or posedge rx_rst)
-    if (rx_rst)
-      rx_rst_seen <= 2'b11;
-    else
-      rx_rst_seen <= {rx_rst_seen[0], 1'b0};
-
-  assign wr_clear = sys_rst_seen[1];
-  assign rd_clear = rx_rst_seen[1];
+  reset_sync u_read_clear (
+    .clk         (sys_clk),
+    .async_reset (rx_rst),
+    .rst         (rd_clear)
+  );
 
   logic [ADDR_W:0] read_gray;
   logic [ADDR_W:0] write_gray_sync [2];

@@ -20,23 +20,17 @@ module tx_bridge
   typedef logic [ADDR_W:0] pointer_t;
 
   // clear both sides while either side is in reset
-  logic [1:0] sys_rst_seen;
-  logic [1:0] tx_rst_seen;
+  reset_sync u_write_clear (
+    .clk         (sys_clk),
+    .async_reset (tx_rst),
+    .rst         (wr_clear)
+  );
 
-  always_ff @(posedge tx_clk or posedge sys_rst)
-    if (sys_rst)
-      sys_rst_seen <= 2'b11;
-    else
-      sys_rst_seen <= {sys_rst_seen[0], 1'b0};
-
-  always_ff @(posedge sys_clk or posedge tx_rst)
-    if (tx_rst)
-      tx_rst_seen <= 2'b11;
-    else
-      tx_rst_seen <= {tx_rst_seen[0], 1'b0};
-
-  assign wr_clear = tx_rst_seen[1];
-  assign rd_clear = sys_rst_seen[1];
+  reset_sync u_read_clear (
+    .clk         (tx_clk),
+    .async_reset (sys_rst),
+    .rst         (rd_clear)
+  );
 
   logic [ADDR_W:0] write_ptr;
   logic [ADDR_W:0] write_gray;

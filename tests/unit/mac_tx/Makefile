@@ -3,6 +3,7 @@ BUILD ?= $(ROOT)/build/mac_tx/unit
 SEED  ?= 1
 
 RTL = $(ROOT)/rtl/sys/gray_pkg.sv \
+      $(ROOT)/rtl/sys/reset_sync.sv \
       $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
       $(ROOT)/rtl/wrap/rpd_oddr.sv \
       $(ROOT)/rtl/mac/tx_bridge.sv \
