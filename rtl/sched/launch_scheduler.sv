@@ -68,10 +68,10 @@ module launch_scheduler
 
   // the trim weighs 2^-16 samples, fraction bits 39:24
   stime_t                  trim_offset;
-  logic [TIME_FRAC-1:0]    head_fraction;
+  stime_t                  trimmed_time;
 
-  assign trim_offset   = {{TIME_INT{delay_trim[15]}}, delay_trim, (TIME_FRAC - 16)'(0)};
-  assign head_fraction = desc_time[TIME_FRAC-1:0] + trim_offset[TIME_FRAC-1:0];
+  assign trim_offset  = {{TIME_INT{delay_trim[15]}}, delay_trim, (TIME_FRAC - 16)'(0)};
+  assign trimmed_time = desc_time + trim_offset;
 
   // first cycle of the slot: distances in full, from the trimmed launch time of the head
   logic                    second;
@@ -97,11 +97,11 @@ module launch_scheduler
       second <= slot;
       if (slot) begin
         head_valid  <= desc_valid & ~queue_clear;
-        head_launch <= desc_time + trim_offset;
-        distance    <= tb_time - desc_time - trim_offset;
+        head_launch <= trimmed_time;
+        distance    <= tb_time - trimmed_time;
         phase       <= tb_time - launch_time;
-        gap         <= desc_time + trim_offset - {end_int, launch_time[TIME_FRAC-1:0]};
-        off_grid    <= head_fraction != launch_time[TIME_FRAC-1:0];
+        gap         <= trimmed_time - {end_int, launch_time[TIME_FRAC-1:0]};
+        off_grid    <= trimmed_time[TIME_FRAC-1:0] != launch_time[TIME_FRAC-1:0];
         head_end    <= ring_add(desc_start, desc_count);
       end
     end
