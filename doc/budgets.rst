@@ -405,7 +405,7 @@ The PHY adds the receive clock delay itself, so RXD and RX_CTL are centred on bo
 RXC. ``rx_clk`` enters on a PCLK pin and reaches the IDDRX1F registers through a primary clock
 net. Each bit lasts 4 ns, and the PHY centres the data on it. The clock insertion beyond the
 routed 0.25 ns is not in the timing model and is taken as 3 ns, and the input delay of each data
-pin's I/O cell (DELAYG, ``rpd_input_delay``) matches it with 127 taps, the largest setting.
+pin's I/O cell (DELAYG, ``rpd_io_delay``) matches it with 127 taps, the largest setting.
 
 .. list-table::
    :header-rows: 1

@@ -314,8 +314,9 @@ module rpd_top
   logic       rx_ctl_delayed;
 
   for (genvar i = 0; i < 4; i++) begin : g_rxd
-    rpd_input_delay #(
-      .TAPS (RX_INPUT_TAPS)
+    rpd_io_delay #(
+      .OUTPUT (1'b0),
+      .TAPS   (RX_INPUT_TAPS)
     ) u_delay (
       .a (rxd[i]),
       .z (rxd_delayed[i])
@@ -330,8 +331,9 @@ module rpd_top
     );
   end
 
-  rpd_input_delay #(
-    .TAPS (RX_INPUT_TAPS)
+  rpd_io_delay #(
+    .OUTPUT (1'b0),
+    .TAPS   (RX_INPUT_TAPS)
   ) u_rx_ctl_delay (
     .a (rx_ctl),
     .z (rx_ctl_delayed)

@@ -215,7 +215,7 @@ module dac_tx
       .q     (serial)
     );
 
-    rpd_output_delay #(.TAPS(0)) u_delay (
+    rpd_io_delay #(.OUTPUT(1'b1), .TAPS(0)) u_delay (
       .a (serial),
       .z (dac_d[lane])
     );
@@ -232,7 +232,7 @@ module dac_tx
     .q     (frame_serial)
   );
 
-  rpd_output_delay #(.TAPS(0)) u_frame_delay (
+  rpd_io_delay #(.OUTPUT(1'b1), .TAPS(0)) u_frame_delay (
     .a (frame_serial),
     .z (dac_frame)
   );
@@ -246,7 +246,7 @@ module dac_tx
     .q     (clock_serial)
   );
 
-  rpd_output_delay #(.TAPS(CLOCK_DELAY_TAPS)) u_clock_delay (
+  rpd_io_delay #(.OUTPUT(1'b1), .TAPS(CLOCK_DELAY_TAPS)) u_clock_delay (
     .a (clock_serial),
     .z (dac_clk_out)
   );
