@@ -1,5 +1,6 @@
 module trace_unit
   import rpd_pkg::*;
+  import gray_pkg::*;
 #(
   parameter int INIT_CYCLES = 20000
 ) (
@@ -300,7 +301,7 @@ module trace_unit
       write_tag    <= tag;
       if (sample_write && !sample_ready && lost_binary != '1) begin
         lost_binary <= lost_binary + 1'b1;
-        lost_gray   <= (lost_binary + 1'b1) ^ ((lost_binary + 1'b1) >> 1);
+        lost_gray   <= gray_encode(lost_binary + 1'b1);
       end
     end
 
@@ -315,23 +316,17 @@ module trace_unit
       lost_sync[1] <= lost_sync[0];
     end
 
-  function automatic logic [31:0] gray_to_binary(input logic [31:0] gray);
-    logic [31:0] binary;
-    binary[31] = gray[31];
-    for (int i = 30; i >= 0; i--)
-      binary[i] = binary[i+1] ^ gray[i];
-    return binary;
-  endfunction
-
-  assign lost_samples = gray_to_binary(lost_sync[1]);
+  assign lost_samples = gray_decode(lost_sync[1]);
 
   logic        fifo_sample_valid, fifo_sample_pop;
   logic [33:0] fifo_sample_entry;
   logic [9:0]  fifo_sample_level;
 
-  trace_fifo #(
-    .WIDTH (34),
-    .DEPTH (512)
+  async_fifo #(
+    .WIDTH      (34),
+    .DEPTH      (512),
+    .LEVELS     (1'b1),
+    .OUTPUT_REG (1'b1)
   ) u_sample_fifo (
     .write_clk   (res_clk),
     .write_rst   (res_side_rst),
@@ -379,9 +374,11 @@ module trace_unit
   logic [15:0] readout_word;
   logic [10:0] readout_level;
 
-  trace_fifo #(
-    .WIDTH (16),
-    .DEPTH (1024)
+  async_fifo #(
+    .WIDTH      (16),
+    .DEPTH      (1024),
+    .LEVELS     (1'b1),
+    .OUTPUT_REG (1'b1)
   ) u_readout_fifo (
     .write_clk   (sdram_clk),
     .write_rst   (readout_rst),
