@@ -9,45 +9,46 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, '..', '..', '..'))
 BUILD = os.path.abspath(os.environ.get('BUILD', os.path.join(ROOT, 'build', 'usb', 'unit', 'mutants')))
-RTL = os.path.join(ROOT, 'rtl', 'usb')
-ORDER = ['usb_pkg.sv', 'usb_fifo.sv', 'usb_port.sv', 'usb_master.sv', 'usb_bridge.sv']
+RTL = os.path.join(ROOT, 'rtl')
+ORDER = ['usb/usb_pkg.sv', 'sys/gray_pkg.sv', 'sys/reset_sync.sv', 'wrap/rpd_ram_1r1w.sv', 'sys/async_fifo.sv',
+         'usb/usb_port.sv', 'usb/usb_master.sv', 'usb/usb_bridge.sv']
 
 # name: file, original text, planted bug, the check that must report it
 MUTANTS = {
-    'gray_code': ('usb_fifo.sv', 'return binary ^ (binary >> 1);', 'return binary ^ (binary << 1);', 'gray'),
-    'full_ignored': ('usb_fifo.sv', 'assign write_ready = write_running && !full;',
+    'gray_code': ('sys/gray_pkg.sv', 'return binary ^ (binary >> 1);', 'return binary ^ (binary << 1);', 'gray'),
+    'full_ignored': ('sys/async_fifo.sv', 'assign write_ready = write_running && !full;',
                      'assign write_ready = write_running;', 'back_pressure'),
-    'usb_reset_alone': ('usb_bridge.sv', '.async_reset (rst_usb | rst_sys),', '.async_reset (rst_usb),',
+    'usb_reset_alone': ('usb/usb_bridge.sv', '.async_reset (rst_usb | rst_sys),', '.async_reset (rst_usb),',
                         'reset_transfer'),
-    'sys_reset_alone': ('usb_bridge.sv', '.async_reset (rst_sys | rst_usb),', '.async_reset (rst_sys),', 'access'),
-    'stale_answer': ('usb_master.sv', "      if (crossing_rst)\n        discard <= 1'b1;",
+    'sys_reset_alone': ('usb/usb_bridge.sv', '.async_reset (rst_sys | rst_usb),', '.async_reset (rst_sys),', 'access'),
+    'stale_answer': ('usb/usb_master.sv', "      if (crossing_rst)\n        discard <= 1'b1;",
                      "      if (1'b0)\n        discard <= 1'b1;", 'answer'),
-    'request_dropped': ('usb_master.sv', '          if (bus_ack) begin\n            bus_req <= 1\'b0;',
+    'request_dropped': ('usb/usb_master.sv', '          if (bus_ack) begin\n            bus_req <= 1\'b0;',
                         '          if (bus_ack || bus_req) begin\n            bus_req <= 1\'b0;', 'bus_protocol'),
-    'no_flush': ('usb_port.sv', '      parse_state   <= FLUSH;', '      parse_state   <= OPCODE;', 'access'),
-    'no_partial_drop': ('usb_port.sv', '          end else if (quiet)\n            parse_state <= OPCODE;',
+    'no_flush': ('usb/usb_port.sv', '      parse_state   <= FLUSH;', '      parse_state   <= OPCODE;', 'access'),
+    'no_partial_drop': ('usb/usb_port.sv', '          end else if (quiet)\n            parse_state <= OPCODE;',
                         '          end', 'access'),
-    'address_order': ('usb_port.sv', "'{KIND_WRITE, shifted[47:32], shifted[31:0]}",
+    'address_order': ('usb/usb_port.sv', "'{KIND_WRITE, shifted[47:32], shifted[31:0]}",
                       "'{KIND_WRITE, {shifted[39:32], shifted[47:40]}, shifted[31:0]}", 'access'),
-    'skid_threshold': ('usb_port.sv', "(SKID_DEPTH - 3)", "(SKID_DEPTH - 1)", 'receive_buffer'),
-    'read_without_oe': ('usb_port.sv', '        end else if (!rxf_n_in && room)\n          pin_next = READ_START;',
+    'skid_threshold': ('usb/usb_port.sv', "(SKID_DEPTH - 3)", "(SKID_DEPTH - 1)", 'receive_buffer'),
+    'read_without_oe': ('usb/usb_port.sv', '        end else if (!rxf_n_in && room)\n          pin_next = READ_START;',
                         '        end else if (!rxf_n_in && room)\n          pin_next = READ;', 'pin_sequence'),
-    'oe_held_low': ('usb_port.sv', 'oe_n         <= !(pin_next == READ_START || pin_next == READ);',
+    'oe_held_low': ('usb/usb_port.sv', 'oe_n         <= !(pin_next == READ_START || pin_next == READ);',
                     'oe_n         <= !(pin_next == READ_START || pin_next == READ || pin_next == WRITE_CHECK);',
                     'contention'),
-    'enable_late': ('usb_port.sv', '          pin_next   = WRITE_SETUP;', '          pin_next   = WRITE_STROBE;',
+    'enable_late': ('usb/usb_port.sv', '          pin_next   = WRITE_SETUP;', '          pin_next   = WRITE_STROBE;',
                     'enable_lead'),
-    'full_rate_write': ('usb_port.sv', 'wr_n         <= pin_next != WRITE_STROBE;',
+    'full_rate_write': ('usb/usb_port.sv', 'wr_n         <= pin_next != WRITE_STROBE;',
                         'wr_n         <= !(pin_next inside {WRITE_STROBE, WRITE_CHECK});', 'answer'),
-    'advance_untaken': ('usb_port.sv', '    else if (byte_sent)\n      answer_index',
+    'advance_untaken': ('usb/usb_port.sv', '    else if (byte_sent)\n      answer_index',
                         '    else if (writing)\n      answer_index', 'answer'),
-    'unknown_status': ('usb_port.sv', 'answer.kind == KIND_UNKNOWN     ? STATUS_UNKNOWN',
+    'unknown_status': ('usb/usb_port.sv', 'answer.kind == KIND_UNKNOWN     ? STATUS_UNKNOWN',
                        'answer.kind == KIND_UNKNOWN     ? STATUS_DONE', 'answer'),
-    'answer_repeated': ('usb_port.sv', 'assign answer_pop = byte_sent && answer_last;', "assign answer_pop = 1'b0;",
+    'answer_repeated': ('usb/usb_port.sv', 'assign answer_pop = byte_sent && answer_last;', "assign answer_pop = 1'b0;",
                         'watchdog'),
-    'trace_units_bytes': ('usb_port.sv', 'assign readout_count = answer.data[31:2];',
+    'trace_units_bytes': ('usb/usb_port.sv', 'assign readout_count = answer.data[31:2];',
                           'assign readout_count = answer.data[29:0];', 'answer'),
-    'trace_lost_ignored': ('usb_port.sv', "      end else if (trace_started && answer_index != 3'd2 && !readout_ready)\n"
+    'trace_lost_ignored': ('usb/usb_port.sv', "      end else if (trace_started && answer_index != 3'd2 && !readout_ready)\n"
                            "        trace_lost <= 1'b1;", "      end", 'trace_read'),
 }
 
@@ -73,15 +74,14 @@ def main():
         os.makedirs(folder)
         for source in ORDER:
             shutil.copy(os.path.join(RTL, source), folder)
+        target = os.path.basename(target)
         text = open(os.path.join(folder, target)).read()
         if text.count(old) != 1:
             print('FAIL %s: the planted line is not in %s once' % (name, target))
             continue
         open(os.path.join(folder, target), 'w').write(text.replace(old, new))
 
-        sources = [os.path.join(folder, 'usb_pkg.sv'), os.path.join(ROOT, 'rtl', 'sys', 'reset_sync.sv'),
-                   os.path.join(ROOT, 'rtl', 'wrap', 'rpd_ram_1r1w.sv')]
-        sources += [os.path.join(folder, source) for source in ORDER[1:]]
+        sources = [os.path.join(folder, os.path.basename(source)) for source in ORDER]
         sources.append(os.path.join(HERE, 'tb_usb.sv'))
         build = subprocess.run(['verilator', '--binary', '--timing', '--assert', '-j', '2', '-Wno-fatal', '-Wno-lint',
                                 '-Wno-style', '-Wno-TIMESCALEMOD', '-Wno-INITIALDLY', '-Wno-ZERODLY',

@@ -80,7 +80,7 @@ the DAC card does.
 
     verilator --binary --timing --timescale 1ns/1fs --top-module dac_tx_tb -Mdir build/dac_tx_tb rtl/rpd_pkg.sv \
       rtl/wrap/rpd_pll.sv rtl/wrap/rpd_eclk_sync.sv rtl/wrap/rpd_eclk_div.sv rtl/wrap/rpd_oddr4.sv \
-      rtl/wrap/rpd_output_delay.sv rtl/wrap/rpd_clock_gate.sv rtl/wrap/rpd_clock_div.sv \
+      rtl/wrap/rpd_io_delay.sv rtl/wrap/rpd_clock_gate.sv rtl/wrap/rpd_clock_div.sv \
       rtl/clock/clock_ctrl.sv rtl/dac/dac_tx.sv rtl/dac/dac_tx_tb.sv
     build/dac_tx_tb/Vdac_tx_tb +run_ns=200000 +ppm=-100 +outage_ns=3000 +flip_parity
 

@@ -11,7 +11,8 @@ readout), and the SDRAM timing in Budgets (SDRAM timing, and SDRAM, 100 MHz).
 | `trace_unit.sv` | `trace_unit` | registers, crossings, sample input, readout request, wiring |
 | `trace_scheduler.sv` | `trace_scheduler` | capture, record ring and readout state, burst selection |
 | `sdram_ctrl.sv` | `sdram_ctrl` | initialization, refresh, one-page bursts, pin registers |
-| `trace_fifo.sv` | `trace_fifo` | dual-clock FIFO with Gray pointers in `rpd_ram_1r1w`, fill levels |
+
+Both FIFOs are `async_fifo` instances (`rtl/sys/async_fifo.sv`) with `LEVELS` and `OUTPUT_REG` set.
 
 ## Scheduler and controller
 

@@ -10,8 +10,10 @@ are specified in the interface reference (USB command protocol).
 | `usb_pkg.sv` | `usb_pkg` | command and status bytes, command and answer entries |
 | `usb_bridge.sv` | `usb_bridge` | reset synchronizers, the two crossings, wiring |
 | `usb_port.sv` | `usb_port` | pin registers, bus direction, receive buffer, parser, answer bytes |
-| `usb_fifo.sv` | `usb_fifo` | dual-clock FIFO with Gray pointers in `rpd_ram_1r1w` |
 | `usb_master.sv` | `usb_master` | register bus master, one access at a time |
+
+Both crossings are `async_fifo` instances (`rtl/sys/async_fifo.sv`) without fill levels or output
+register.
 
 ## Ports of `usb_bridge`
 
