@@ -155,15 +155,13 @@ module rpd_tb #(
       fail(text);
   endtask
 
-`ifdef RPD_TIMING_PATH
-  `include "rpd_tb_path.svh"
-  `include "rpd_tb_tasks.svh"
-  `include "rpd_tb_tests.svh"
-  `include "rpd_tb_tests_ptp.svh"
-`else
   `include "rpd_tb_observe.svh"
   `include "rpd_tb_tasks.svh"
   `include "rpd_tb_tests.svh"
+`ifdef RPD_TIMING_PATH
+  `include "rpd_tb_path.svh"
+  `include "rpd_tb_tests_ptp.svh"
+`else
   `include "rpd_tb_tests_trace.svh"
   `include "rpd_tb_tests_ptp.svh"
   `include "rpd_tb_tests_mgmt.svh"

@@ -4,16 +4,19 @@
   always @(posedge dut.u_timebase.rst)
     tb_res_reset($realtime);
 
+`ifndef RPD_TIMING_PATH
   // a sys_clk reset returns every DELAY_TRIM to zero
   always @(posedge dut.rst_sys)
     for (int p = 0; p < 4; p++) begin
       tb_trim_write(p, 0, $realtime, 0);
       tb_trim_write(p, 0, $realtime, 1);
     end
+`endif
 
   // a descriptor seen in a slot's first cycle is already looked at in that slot
   always @(posedge res_clk) begin
     if (!dut.u_timebase.rst) begin
+`ifndef RPD_TIMING_PATH
       for (int p = 0; p < 4; p++) begin
         if (desc_seen[p])
           tb_desc_seen(p, $realtime);
@@ -26,9 +29,12 @@
         if (grid_seen[p])
           tb_event_seen(p, 3, $realtime);
       end
+`endif
       if (dut.u_timebase.slot) begin
+`ifndef RPD_TIMING_PATH
         for (int p = 0; p < 4; p++)
           tb_trim_seen(p, int'(trim_used[p]), $realtime);
+`endif
         tb_slot($realtime, int'(dut.u_timebase.tb_slot_count), dut.u_timebase.tb_time,
                 dut.u_timebase.tb_ratio, int'(dut.u_timebase.tb_hold));
         if (dut.u_timebase.tb_slot_count % SLOTS_PER_CAPTURE == 2)
@@ -37,6 +43,7 @@
     end
   end
 
+`ifndef RPD_TIMING_PATH
   logic [3:0] desc_seen;
   logic [3:0] launch_seen;
   logic [3:0] drop_seen;
@@ -54,10 +61,12 @@
     // the trim that the scheduler reads in the first cycle of a slot
     assign trim_used[p]     = dut.g_port[p].u_sched.delay_trim;
   end
+`endif
 
   // DPLL messages as sent, and the model DPLL's messages for the same captures
   logic    message_toggle_seen = 1'b0;
   realtime sys_edge_ns = 0.0;
+  int      dpll_messages_seen = 0;
 
   always @(posedge sys_clk) begin
     sys_edge_ns = $realtime;
@@ -67,6 +76,7 @@
       message_toggle_seen = dut.u_dpll.msg_toggle;
       tb_message($realtime, dut.u_dpll.msg_ratio, dut.u_dpll.msg_step, int'(dut.u_dpll.msg_hold));
       tb_dpll_message($realtime, dut.u_dpll.msg_ratio, dut.u_dpll.msg_step, int'(dut.u_dpll.msg_hold));
+      dpll_messages_seen++;
     end
   end
 
@@ -88,6 +98,7 @@
     end
   end
 
+`ifndef RPD_TIMING_PATH
   // commits and full drops of the parser, in sys_clk
   always @(posedge sys_clk)
     if (!dut.rst_sys)
@@ -97,6 +108,7 @@
         if (dut.q_full_drop[p])
           tb_full_drop(p, $realtime);
       end
+`endif
 
   // frames leave the PHY in the order they were queued
   int phy_frame_ids[$];

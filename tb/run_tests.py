@@ -21,26 +21,36 @@ def read_known(path):
 
 
 # the optional fourth field is the test's expected wall time in seconds; the pool takes tests in
-# the order they are submitted, so the longest are submitted first and the set ends sooner
+# the order they are submitted, so the longest are submitted first and the set ends sooner. A
+# fourth field of not_run, followed by the reason, marks a test that cannot finish within the
+# runner's limit: it is reported at once and counts as failed.
 def read_list(path, only):
     tests = []
+    not_run = []
     with open(path) as handle:
         for line in handle:
             fields = line.split('#', 1)[0].split()
             if not fields:
                 continue
             name = fields[0]
-            seed = int(fields[1]) if len(fields) > 1 else 1
-            limit_us = int(fields[2]) if len(fields) > 2 else 20000
-            expected_s = float(fields[3]) if len(fields) > 3 else 0.0
             if only and name not in only:
                 continue
+            seed = int(fields[1]) if len(fields) > 1 else 1
+            limit_us = int(fields[2]) if len(fields) > 2 else 20000
+            if len(fields) > 3 and fields[3] == 'not_run':
+                reason = ' '.join(fields[4:])
+                if not reason:
+                    raise SystemExit('%s: %s is marked not_run without a reason' % (path, name))
+                not_run.append((name, reason))
+                continue
+            expected_s = float(fields[3]) if len(fields) > 3 else 0.0
             tests.append((name, seed, limit_us, expected_s))
-    missing = [name for name in only if name not in [t[0] for t in tests]]
-    for name in missing:
-        tests.append((name, 1, 20000, 0.0))
+    listed = [t[0] for t in tests] + [name for name, _ in not_run]
+    for name in only:
+        if name not in listed:
+            tests.append((name, 1, 20000, 0.0))
     tests.sort(key=lambda test: -test[3])
-    return [test[:3] for test in tests]
+    return [test[:3] for test in tests], not_run
 
 
 def run_one(binary, logs, root, name, seed, limit_us, timeout_s, extra, coverage):
@@ -101,8 +111,10 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.logs, exist_ok=True)
-    tests = read_list(args.list, args.only)
+    tests, not_run = read_list(args.list, args.only)
     results = []
+    for name, reason in not_run:
+        print('NOT RUN %-19s %s' % (name, reason), flush=True)
     start = time.time()
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = [pool.submit(run_one, args.binary, args.logs, args.root, name, seed, limit, args.timeout,
@@ -116,7 +128,8 @@ def main():
     known = read_known(args.known) if args.known else {}
     passed = sum(1 for _, ok in results if ok)
     failed = len(results) - passed
-    unexpected = [name for name, ok in results if not ok and name not in known]
+    failed += len(not_run)
+    unexpected = [name for name, ok in results if not ok and name not in known] + [name for name, _ in not_run]
     fixed = [name for name, ok in results if ok and name in known]
     for name, ok in sorted(results):
         if not ok and name in known:
@@ -125,7 +138,7 @@ def main():
         print('%s passes but is listed as a known miss: take it off the list' % name)
     print('logs in %s' % args.logs)
     print('wall time %.0f s with %d jobs' % (time.time() - start, max(1, args.jobs)))
-    print('%d passed, %d failed' % (passed, failed))
+    print('%d passed, %d failed%s' % (passed, failed, ', %d of them not run' % len(not_run) if not_run else ''))
     return 0 if not unexpected and not fixed and passed > 0 else 1
 
 

@@ -863,6 +863,13 @@ class Scoreboard {
     std::printf("\n");
     std::printf("checked: %llu trim changes taken from the scheduler, %llu launches with a trim\n",
                 (unsigned long long)trim_changes_, (unsigned long long)trimmed_launches_);
+    // one message can still be on its way from the last capture
+    size_t undelivered = 0;
+    for (const DpllMessage& message : dpll_expected_)
+      if (!no_op(message))
+        ++undelivered;
+    if (undelivered > 1)
+      error("%zu DPLL messages of the model never sent by the design", undelivered);
     std::printf("checked: %llu DPLL captures, %llu DPLL messages and %llu trace records equal to the model\n",
                 (unsigned long long)dpll_captures_, (unsigned long long)dpll_compared_,
                 (unsigned long long)dpll_records_checked_);
@@ -960,6 +967,8 @@ class Scoreboard {
       dpll_reset();
     if (config_.fault == "dpll_message" && ratio_log_.size() == 2)
       ratio ^= 1;
+    if (config_.fault == "dpll_unsent" && ratio_log_.size() >= 2)
+      return;
     DpllMessage sent{ratio, SampleTime(step), hold};
     ratio_log_.push_back({ns, ratio, hold});
     while (!dpll_expected_.empty() && dpll_expected_.front() != sent && no_op(dpll_expected_.front()))
