@@ -10,7 +10,7 @@ RTL_FILES = $(shell scripts/rtl_files.sh)
 
 .PHONY: test full coeff-check image-check refmodel refmodel-test firmware lint unit-resampler unit-tests \
         tb-ci constraints synth pack faults pnr pnr-seeds model tb-full accuracy loop coverage \
-        netlist-smoke icarus unit-trace-full tb-trace-full tb-ptp-lock io-budget io-budget-selftest \
+        netlist-smoke icarus unit-trace-full tb-trace-full tb-ptp-lock io-budget io-budget-selftest budgets \
         route-check-selftest crossings-seeds multipliers-selftest clean
 
 test: coeff-check image-check refmodel-test firmware lint constraints unit-tests io-budget-selftest route-check-selftest \
@@ -108,6 +108,12 @@ io-budget:
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for seed in $(SEEDS); do echo "seed $$seed:"; grep 'io_budget: ' $(BUILD)/pnr-$$seed/io_budget.log || true; done; \
 	exit $$status
+
+# routed tables of doc/budgets.rst from the seeds of a pnr-seeds build after make io-budget, for example
+# make budgets PNR_BUILD=build PNR_COMMIT=316e1aa
+budgets:
+	@test -n "$(PNR_BUILD)" -a -n "$(PNR_COMMIT)" || { echo "make budgets needs PNR_BUILD and PNR_COMMIT"; exit 1; }
+	python3 flow/budget_tables.py --build $(PNR_BUILD) --commit $(PNR_COMMIT) --work $(abspath $(BUILD))/budgets
 
 # the unrouted-net check on constructed designs: one routed, three that must fail
 route-check-selftest:

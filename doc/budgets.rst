@@ -3,10 +3,9 @@ Budgets
 
 Each budget below is derived term by term from the specification. Figures that come from a
 part's data sheet or the board are not known yet, and every such figure is marked as assumed. The
-I/O budgets take their routed terms from the release route of commit 422616c, seed 1, except the
-USB budget, which takes them from the release route of commit 316e1aa, and mark them as routed.
-``make io-budget`` recomputed every interface on all four seeds of 316e1aa with no finding. Where a
-run has measured a figure, the run is named.
+I/O budgets take their routed terms from the release route of commit 316e1aa, all four seeds, and
+their I/O cell terms from the Project Trellis ECP5 timing database, speed grade 8, and mark each
+by its source. Where a run has measured a figure, the run is named.
 
 Launch error after lock
 -----------------------
@@ -34,11 +33,18 @@ a port starts at the exact fraction ``d`` and not at the next slot.
      - 5
      - derived
    * - PTP timestamp quantization, bias of ``t3``
-     - a frame start whose ``tx_clk`` edge meets a ``sys_clk`` edge is caught one ``sys_clk``
-       cycle later, which leaves a mean of -4 ns in ``t3`` (Timestamp crossings), of which the
-       offset takes half
-     - 2
-     - derived
+     - the shortest round trip of 8 exchanges favours late ``t3``, and on a link whose delay
+       varies little it always keeps a frame of the +8 ns phase, of which the offset takes half.
+       A coinciding phase caught one ``sys_clk`` cycle later instead leaves a mean of -4 ns
+       (Timestamp crossings) and a latest phase of +4 ns
+     - 4
+     - derived, +7.55 ns in ``t3`` without delay variation in ``model-loop``
+   * - whole nanoseconds of ``t2``, ``t3`` and the correction field
+     - the latch drops a mean 0.5 ns from ``t2`` and ``t3``, which puts the clock 0.5 ns ahead,
+       and the firmware's 16-bit shift of a negative correction reads ``t4`` 0.5 ns late, which
+       adds 0.25 ns
+     - 0.75
+     - derived, +0.68 ns measured in ``model-loop``
    * - PTP servo tracking of oscillator drift
      - the servo's drift term removes the standing error of a ramp, and lock is reported only
        with every 8-sample mean of the filtered offset below 10 ns
@@ -80,10 +86,10 @@ a port starts at the exact fraction ``d`` and not at the next slot.
      - derived
    * - sum of peaks
      -
-     - 25.4
+     - 28.2
      -
 
-The margin is 14.6 ns against 40 ns. The largest term is the 1588 clock's own error at the time
+The margin is 11.8 ns against 40 ns. The largest term is the 1588 clock's own error at the time
 the PTP slave reports lock. The servo's lock test bounds the filtered offset by 10 ns and loses
 lock above 30 ns, and its drift term follows an oscillator ramp, so this term no longer grows
 with the drift rate as a plain PI servo's would. The DPLL's own loop is almost 90 times faster
@@ -92,13 +98,25 @@ than the servo and makes its drift term negligible.
 The run ``model-loop`` measured a worst launch error after lock of 22.43 ns with both clocks
 drifting by 0.5 ppb/s, 10.36 ns after relock, and 24.72 ns and 23.09 ns at fixed offsets, all
 below this budget, with the ``sys_clk`` latch. With the ``tx_clk`` latch the same cases gave
-19.81 ns after lock, 9.90 ns in R1 and 24.03 ns in R3. The DPLL's share of the launch error, the launch error less the 1588 clock's
+19.81 ns after lock, 9.90 ns in R1 and 24.03 ns in R3, and with the loop's transmit timestamp
+formed as the transmit MAC forms it, 19.31, 14.57 and 25.49 ns. The DPLL's share of the launch error, the launch error less the 1588 clock's
 own error, stayed between -10.0 and +9.1 ns in every locked capture of that run.
 
 The bias of ``t2`` comes from a 20 ns latch whose phase can stand still, and latching the
 receive timestamp in a 125 MHz clock would cut it to 2 ns. The bias of ``t3`` comes from the
-coincident edge of ``tx_clk`` and ``sys_clk``, and the capture latch's method (the 1588 time of
-the catching ``tx_clk`` edge) would remove it; neither change is built.
+selection of the shortest round trip, which contains the quantization of ``t2`` less that of
+``t3``, and from the coincident edge of ``tx_clk`` and ``sys_clk``. The capture latch's method
+(the 1588 time of the catching ``tx_clk`` edge) would remove both, because the frame starts on
+that edge. Neither change is built.
+
+Without drift the run ``model-loop`` measures the standing offset of the 1588 clock in case R7
+between, as the mean of 40 runs with 50 ns of exponential delay each way. It is -1.20 ns at the
+case's +20 ppm, where the 125 ms Sync interval is a whole number of ``sys_clk`` cycles and the
+latch phases stand still, and +0.80 ns at +20.037 ppm, where they move. Of these, the whole
+nanoseconds give +0.68 and +0.75 ns, and the selection -1.54 and +0.41 ns (the difference to runs
+with exact timestamps). Without delay variation the same case stands at -8.65 ns, with ``t2``
+9.5 ns and ``t3`` 7.5 ns late, which the two bias rows cover. The model's ``loop_offset_test``
+requires the mean of ten runs within 2.5 ns at both oscillator offsets with the loop's delay.
 
 The DAC capture is latched in ``tx_clk``. Its residual bias appears where the capture interval,
 1 ms, moves the capture instant by a whole multiple of 8 ns against ``tx_clk``, so that the
@@ -135,13 +153,18 @@ one timestamp is:
      - derived
    * - routed delay of the toggle to the first synchronizer flop, skew of the clock nets
      - ±2
-     - ±2
-     - assumed, routed value at release
-   * - variation of the output delay taken as 4.0 ns in ``TX_STAMP_LATENCY_NS``
+     - -2 to +1.87
+     - assumed, bounded by the crossing check at release
+   * - rounding of ``TX_STAMP_LATENCY_NS`` (21) against its terms (21.39 to 21.42), and the
+       insertion delays of ``tx_clk`` and ``sys_clk`` taken as equal
      - ±1
      -
-     - assumed
-   * - variation of the RXC insertion (3.0 ns) and the PHY receive delay (2.0 ns) taken in
+     - database, and assumed
+   * - rounding of ``RX_STAMP_LATENCY_NS`` (52) against its terms (52.08 to 52.13)
+     -
+     - +0.08 to +0.13
+     - database and routed
+   * - variation of the tree insertion (3.0 ns) and the PHY receive delay (2.0 ns) taken in
        ``RX_STAMP_LATENCY_NS``
      -
      - ±1
@@ -151,11 +174,23 @@ one timestamp is:
      - -13 to +13
      -
 
-Both constants are whole nanoseconds and exact for the assumed figures, so rounding adds nothing.
+The receive constant counts the RXC input buffer (0.83 to 0.88 ns, Project Trellis ECP5 timing
+database, speed grade 8) and nextpnr's 0.25 ns from the pin to the DCCA beside the assumed tree,
+and its rounding to whole nanoseconds leaves receive timestamps up to 0.13 ns late. The late side
+of the bound holds only while the receive toggle's routed delay and clock skew stay within
+1.87 ns, which the crossing check enforces. On the release route of commit 316e1aa the toggle
+arrives in 0.94 ns.
+
+The transmit constant takes the output register to the pad from the database, which gives
+ODDRX1F and the LVCMOS25 output buffer 2.48 to 2.51 ns, or 2.58 to 2.61 ns with nextpnr's pad
+connection. The earlier constant of 20 took 4.0 ns there and left transmit timestamps 1.39 to
+1.42 ns late, beyond the ±1 ns that the bound allows for this term. ``TX_STAMP_LATENCY_NS`` of 21
+leaves them 0.39 to 0.42 ns late, inside it.
+
 The transmit quantization averages to zero over any five frames only if the coinciding phase is
 taken at the later edge. Which edge takes it depends on the routed delays of the build, so the
 transmit timestamp can carry a mean bias of up to -4 ns, which enters the clock offset at half,
-2 ns. The launch error budget above does not list this term yet. The receive timestamp has no
+2 ns. The launch error budget above carries it in the bias of ``t3``. The receive timestamp has no
 such bias from the crossing itself, because ``rx_clk`` is unrelated to ``sys_clk``.
 
 Lock time
@@ -332,129 +367,372 @@ I/O timing
 
 nextpnr does not time paths to and from the pins against the external parts, so each interface
 is budgeted here. ``flow/io_budget.py`` follows every pin of the constraint file to its first or
-last register, and each of those registers' clocks back to a PLL or a pin, in the routed design and
-its SDF. It prints a table per interface with the budgets of this section and fails when a margin
-is negative, a pin or path is missing, a register is not where its budget puts it, a net on these
-paths has no route, a PLL has no CLKFB connection in the text configuration, or a line that it
-needs cannot be read. ``make io-budget`` runs it on every seed after ``make pnr-seeds`` and writes
-``pnr-N/io_budget.txt``. The routed figures below are
-from commit 422616c, seed 1, except those of the USB subsection, which are from commit 316e1aa.
+last register, and each of those registers' clocks back to a PLL or a pin, in the routed design
+and its SDF. It adds the I/O cell figures of the Project Trellis ECP5 timing database, speed
+grade 8, which it reads from the installed database when it runs. It fails when a margin is
+negative, a pin or path is missing, a register is not where its budget puts it, a net on these
+paths has no route, a PLL has no CLKFB connection in the text configuration, the USB advance lies
+more than one step from its best value, a line that it needs cannot be read, or the database or
+one of its entries is missing or malformed. ``make io-budget`` runs it on every seed after ``make
+pnr-seeds`` and writes ``pnr-N/io_budget.txt``. ``make budgets PNR_BUILD=<folder>
+PNR_COMMIT=<commit>`` then runs ``flow/budget_tables.py``, which writes every table of this
+section that comes from a route, so one command brings them all to the route of that build.
 
-The ECP5 timing model of nextpnr holds only part of what these budgets need. It gives the I/O
-buffers no delay, and the I/O registers no clock to output towards the pad and no setup or hold
-from it. It gives a fixed 0.05 ns from a pad to its I/O logic and 0.10 ns back, 0.25 ns from a
-clock pin to its DCCA or PLL, 0.15 ns from a PLL output to its DCCA, and no delay from a DCCA to
-any sink of its global net. The routed design therefore fixes the structure of every interface,
-the delay settings and PLL phases written into it, and the fabric routes. The buffer, I/O
-register and clock tree terms stay assumed until the ECP5 data sheet's figures for the -8 grade
-replace them, and the fixed pad connections, which are part of those figures, are not added to
-them.
+Each term is marked by its source. Routed terms come from nextpnr, which gives a fixed 0.05 ns
+from a pad to its I/O logic and 0.10 ns back, 0.25 ns from a clock pin to its DCCA or PLL,
+0.15 ns from a PLL output to its DCCA, and no delay from a DCCA to any sink of its global net.
+Settings are the delay taps and PLL phases written into the routed design. Database terms are the
+input buffer (PAD to PADDI), output buffer (PADDO to PAD) and tristate enable (PADDT to PAD) of
+each pin's I/O type, the setup and hold of IDDRX1F and IREG, and the clock to output of ODDRX1F,
+ODDRX2F (from ECLK) and OREG. The database gives cells and not the wires between them, so
+nextpnr's pad connections are added beside it. It holds one delay range per I/O type and mode and
+no figure per pin, so the skew between two pins of one kind is taken as the width of that range.
+It has no figure for the insertion of a global or primary clock net beyond nextpnr's part, which
+stays assumed at 3.0 ns for the RGMII receive and USB budgets alike. The tap size of 25 ps and its
+variation, the PLL phase error and jitter, the duty cycle distortion, the flop setup and hold of
+the MDIO path, and every board and part figure stay assumed as well. Every board trace between
+the FPGA and a part is taken as 0.5 ns.
+
+.. begin generated summary
+
+Every table of this section is written by ``flow/budget_tables.py`` (``make budgets``) from the
+routed designs of commit 316e1aa, seeds 1, 2, 3, 4, and the I/O cell figures of the Project Trellis
+ECP5 timing database, speed grade 8. The term tables are those of seed 1.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Registers in the routed design
-     - Clock
-     - Routed figures, seed 1
+     - Registers
+     - Clock net
+     - Clock path (ns)
+     - Pad path (ns)
+     - Delay taps
    * - RGMII receive
-     - IDDRX1F in the I/O cell, behind an input delay of 127 taps
-     - ``rx_clk`` from PCLKT6_0 on the primary clock net
-     - RXC pad to the registers 0.25 ns, data pads 0.05 ns
+     - IDDRX1
+     - ``$glbnet$rx_clk$TRELLIS_IO_IN``
+     - 0.250
+     - 0.050
+     - 127
+   * - RGMII receive clock
+     - DCCA CLKI (fabric)
+     - -
+     - -
+     - 0.250
+     - -
    * - RGMII transmit
-     - ODDRX1F in the I/O cell
-     - ``tx_clk``, TXC on ``tx_clk90``
-     - TXC 2.00 ns after the data from the PLL A phases, skew 0
+     - ODDRX1
+     - ``$glbnet$tx_clk``, ``tx_clk90``
+     - 0.150
+     - 0.100
+     - -
    * - MDIO and MDC
-     - fabric flops, MDIO input through two flops
-     - ``sys_clk``
-     - MDC 1.61 to 1.92 ns, MDIO out 1.33 to 1.59 ns and in 3.49 to 3.84 ns
-   * - DAC LVDS
-     - ODDRX2F in the I/O cell
-     - ``eclk`` and ``dac_clk``
-     - clock output delay 50 taps, data and frame 0 taps, skew 0
+     - FF (fabric), FF M (fabric)
+     - ``$glbnet$sys_clk``
+     - 0.150
+     - 1.009 to 2.333
+     - -
+   * - PHY reset and interrupt
+     - FF (fabric), FF M (fabric)
+     - ``$glbnet$sys_clk``
+     - 0.150
+     - 1.661 to 2.772
+     - -
+   * - DAC LVDS outputs
+     - ODDRX2
+     - ``dac_clk``
+     - 0.400
+     - 0.100
+     - 50
+   * - DAC clock input
+     - DCCA CLKI (fabric)
+     - -
+     - -
+     - 0.250
+     - -
    * - SDRAM
-     - output and input registers in the I/O cell, output enable in the fabric
-     - ``sdram_clk``
-     - output enable 3.73 ns after the data registers' clock, skew 0
-   * - USB bridge
-     - output and input registers in the I/O cell, output enable in the fabric
-     - ``usb_clk`` from PLL C
-     - CLKOUT to PLL C 1.42 to 1.52 ns on general routing, output enable 5.78 ns
-   * - PHY reset and interrupt, board reset
-     - fabric flops, the interrupt through two flops
-     - ``sys_clk``
-     - 1.78 to 2.12 ns, 3.69 to 4.07 ns and 2.32 to 2.80 ns
-
-Skew is the routed difference between the clock and pad paths of the pins of one interface. It is
-zero wherever every register of the interface sits in an I/O cell, because nextpnr models both
-paths by the fixed figures above, so the output skew terms below stay assumed.
-
-The route of commit 422616c had no input delay on RXD and RX_CTL, left the PLL C feedback net
-without a route, and raised the ``usb_d`` enable with the first write strobe. A route of seed 1
-made on commit 3df91f4 with the changes described below has an input delay of 127 taps on all
-five receive pins, PLL C fed back from CLKOP (its tile in the text configuration holds the CLKFB
-arc, as those of PLL A and PLL B do), every global clock net routed, and an enable path of
-4.08 ns. Its fabric paths of MDIO, MDC and the resets differ from the table by up to 1.2 ns, and
-every MDIO margin stays above 43 ns.
-
-RGMII receive, 1 Gb/s
-~~~~~~~~~~~~~~~~~~~~~
-
-The PHY adds the receive clock delay itself, so RXD and RX_CTL are centred on both edges of
-RXC. ``rx_clk`` enters on a PCLK pin and reaches the IDDRX1F registers through a primary clock
-net. Each bit lasts 4 ns, and the PHY centres the data on it. The clock insertion beyond the
-routed 0.25 ns is not in the timing model and is taken as 3 ns, and the input delay of each data
-pin's I/O cell (DELAYG, ``rpd_io_delay``) matches it with 127 taps, the largest setting.
+     - FF (fabric), ODDRX1, input FF, output FF
+     - ``$glbnet$sdram_clk``
+     - 0.150
+     - 0.050 to 3.759
+     - -
+   * - USB FIFO bridge
+     - FF (fabric), input FF, output FF
+     - ``$glbnet$usb_clk``
+     - 0.150
+     - 0.050 to 5.925
+     - -
+   * - USB clock input
+     - EHXPLLL CLKI (fabric)
+     - -
+     - -
+     - 1.417 to 1.520
+     - -
+   * - Oscillator and board reset
+     - EHXPLLL CLKI (fabric), FF LSR (fabric)
+     - ``$glbnet$sys_clk``
+     - 0.150
+     - 0.250 to 2.853
+     - -
 
 .. list-table::
    :header-rows: 1
 
+   * - Check
+     - Margin, seed 1 (ns)
+     - Margin, seed 2 (ns)
+     - Margin, seed 3 (ns)
+     - Margin, seed 4 (ns)
+   * - RGMII receive, setup
+     - 0.470
+     - 0.470
+     - 0.470
+     - 0.470
+   * - RGMII receive, hold
+     - 0.528
+     - 0.528
+     - 0.528
+     - 0.528
+   * - RGMII transmit, setup
+     - 0.566
+     - 0.566
+     - 0.566
+     - 0.566
+   * - RGMII transmit, hold
+     - 0.566
+     - 0.566
+     - 0.566
+     - 0.566
+   * - MDIO and MDC, write setup
+     - 229.291
+     - 228.982
+     - 228.205
+     - 228.686
+   * - MDIO and MDC, write hold
+     - 227.992
+     - 228.246
+     - 229.115
+     - 228.503
+   * - MDIO and MDC, read setup
+     - 126.209
+     - 126.443
+     - 126.996
+     - 125.904
+   * - MDIO and MDC, read hold
+     - 46.084
+     - 45.903
+     - 45.413
+     - 46.318
+   * - DAC LVDS outputs, setup
+     - 0.544
+     - 0.544
+     - 0.544
+     - 0.544
+   * - DAC LVDS outputs, hold
+     - 0.544
+     - 0.544
+     - 0.544
+     - 0.544
+   * - SDRAM, command setup
+     - 2.847
+     - 2.847
+     - 2.847
+     - 2.847
+   * - SDRAM, command hold
+     - 4.101
+     - 4.101
+     - 4.101
+     - 4.101
+   * - SDRAM, read setup
+     - 4.227
+     - 4.227
+     - 4.227
+     - 4.227
+   * - SDRAM, read hold
+     - 2.071
+     - 2.071
+     - 2.071
+     - 2.071
+   * - SDRAM, output enable
+     - 6.241
+     - 6.312
+     - 6.676
+     - 6.117
+   * - USB FIFO bridge, input setup
+     - 7.296
+     - 7.296
+     - 7.296
+     - 7.296
+   * - USB FIFO bridge, input hold
+     - 1.763
+     - 1.763
+     - 1.763
+     - 1.763
+   * - USB FIFO bridge, output setup
+     - 4.905
+     - 4.905
+     - 4.905
+     - 4.905
+   * - USB FIFO bridge, output hold
+     - 2.553
+     - 2.553
+     - 2.553
+     - 2.553
+   * - USB FIFO bridge, output enable
+     - 16.021
+     - 16.440
+     - 16.893
+     - 16.356
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Seed
+     - Findings of the check
+   * - 1
+     - USB_CLOCK_ADVANCE is 26 steps, 2 from the 28 steps that give the largest least margin
+   * - 2
+     - USB_CLOCK_ADVANCE is 26 steps, 2 from the 28 steps that give the largest least margin
+   * - 3
+     - USB_CLOCK_ADVANCE is 26 steps, 2 from the 28 steps that give the largest least margin
+   * - 4
+     - USB_CLOCK_ADVANCE is 26 steps, 2 from the 28 steps that give the largest least margin
+
+.. end generated summary
+
+The release route of commit 316e1aa meets every margin on all four seeds with the database
+figures, but the check reports one finding on each seed: the best USB advance is now 28 steps,
+two steps from the 26 that the route holds (USB subsection below). ``make io-budget`` therefore
+fails on that route until ``USB_CLOCK_ADVANCE`` is 28. The fabric paths of MDIO, MDC, the resets
+and the output enables differ between seeds, and every other routed term is the same on all four.
+
+RGMII receive, 1 Gb/s
+~~~~~~~~~~~~~~~~~~~~~
+
+The PHY adds the receive clock delay itself, so RXD and RX_CTL are centred on both edges of RXC.
+``rx_clk`` enters on a PCLK pin and reaches the IDDRX1F registers through a primary clock net.
+Each bit lasts 4 ns. The clock insertion beyond the routed part is taken as 3 ns, and the input
+delay of each data pin's I/O cell (DELAYG, ``rpd_io_delay``) matches it with 127 taps, the
+largest setting. RXC and the data pins share the LVCMOS25 input buffer, so the buffers cancel
+down to the width of the database's range.
+
+.. begin generated rgmii_rx
+
+.. rubric:: RGMII receive, setup
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 12 18
+
    * - Term
-     - Setup side (ns)
-     - Hold side (ns)
+     - ns
      - Source
-   * - PHY data valid before and after RXC at its pins
-     - 1.2
-     - 1.2
+   * - PHY data valid before RXC at its pins
+     - +1.200
      - assumed
    * - RXC to RXD board skew
-     - -0.1
-     - -0.1
+     - -0.100
      - assumed
-   * - RXC pad to the registers less data pad to the registers (0.25 - 0.05)
-     - 0.2
-     - -0.2
+   * - routed clock path less routed data path, least
+     - +0.200
      - routed
-   * - primary clock tree insertion beyond the routed part
-     - 3.0
-     - -3.0
+   * - RXC input buffer less data input buffer, least
+     - -0.050
+     - database
+   * - primary clock tree insertion not in the timing model
+     - +3.000
      - assumed
-   * - data input delay, 127 taps of 25 ps
+   * - data input delay, 127 taps
      - -3.175
-     - 3.175
      - routed (setting)
-   * - variation of the insertion against the input delay
-     - -0.3
-     - -0.3
+   * - variation of the insertion against the delay line
+     - -0.300
      - assumed
-   * - IDDRX1F setup and hold
-     - -0.3
-     - -0.6
-     - assumed
+   * - IDDRX1F setup
+     - -0.305
+     - database
    * - margin
-     - 0.53
-     - 0.18
+     - **0.470**
      -
 
-Without the input delay the hold side fails by 3.0 ns, because the capture edge then falls after
-the next data change. The two sides would balance at 134 taps, beyond the DELAYG range, so the
-hold margin stays the thinner one. Both margins rest on the assumed insertion of 3 ns and the tap
-size of 25 ps, which the data sheet must confirm. At 127 taps neither margin is negative for an
-insertion of 2.475 to 3.175 ns. The USB budget takes the same 3 ns for the ``usb_clk`` tree, so a
-data sheet figure moves both budgets at once. With the delay in place each ``rx_clk`` edge
-takes the bit that the PHY centred on it, as in simulation, which is what the 3 ns insertion in
-``RX_STAMP_LATENCY_NS`` assumes (specification, Timestamp reference point).
+.. rubric:: RGMII receive, hold
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 12 18
+
+   * - Term
+     - ns
+     - Source
+   * - PHY data valid after RXC at its pins
+     - +1.200
+     - assumed
+   * - RXC to RXD board skew
+     - -0.100
+     - assumed
+   * - routed clock path less routed data path, most
+     - -0.200
+     - routed
+   * - RXC input buffer less data input buffer, most
+     - -0.050
+     - database
+   * - primary clock tree insertion not in the timing model
+     - -3.000
+     - assumed
+   * - data input delay, 127 taps
+     - +3.175
+     - routed (setting)
+   * - variation of the insertion against the delay line
+     - -0.300
+     - assumed
+   * - IDDRX1F hold
+     - -0.197
+     - database
+   * - margin
+     - **0.528**
+     -
+
+.. end generated rgmii_rx
+
+.. begin generated rgmii_rx_seeds
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - RXC pin to the registers (ns)
+     - Balanced input delay, taps (ns)
+     - Tree insertion that leaves no negative margin (ns)
+   * - 1
+     - 4.076 to 4.126
+     - 126 (setup 0.495, hold 0.503)
+     - 2.530 to 3.528
+   * - 2
+     - 4.076 to 4.126
+     - 126 (setup 0.495, hold 0.503)
+     - 2.530 to 3.528
+   * - 3
+     - 4.076 to 4.126
+     - 126 (setup 0.495, hold 0.503)
+     - 2.530 to 3.528
+   * - 4
+     - 4.076 to 4.126
+     - 126 (setup 0.495, hold 0.503)
+     - 2.530 to 3.528
+
+.. end generated rgmii_rx_seeds
+
+Without the input delay the hold side fails by about 2.6 ns, because the capture edge then falls
+after the next data change. With the database figures the two sides balance at 126 taps, so the
+127 taps of the route lie within one tap of balance and need no change. Both margins rest on the
+assumed insertion of 3 ns and the tap size of 25 ps. The USB budget takes the same 3 ns for the
+``usb_clk`` tree, so a figure for the insertion moves both budgets at once. With the delay in
+place each ``rx_clk`` edge takes the bit that the PHY centred on it, as in simulation.
+
+RXC reaches the registers through its input buffer, nextpnr's 0.25 ns to the DCCA and the assumed
+tree, and ``RX_STAMP_LATENCY_NS`` counts that whole path (specification, Timestamp reference
+point).
 
 RGMII transmit, 1 Gb/s
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -464,49 +742,81 @@ routed PLL A settings put CLKOS2 one VCO cycle (2 ns) after CLKOS, so TXC rises 
 data change and the clock is centred in the 4 ns bit at the pins. The PHY's own transmit delay
 must therefore be off. The PHY figures are assumed from the receive timing of RGMII version 2.0.
 
+.. begin generated rgmii_tx
+
+.. rubric:: RGMII transmit, setup
+
 .. list-table::
    :header-rows: 1
+   :widths: 70 12 18
 
    * - Term
-     - Setup side (ns)
-     - Hold side (ns)
+     - ns
      - Source
-   * - TXC after the data change, and the next change after TXC
-     - 2.0
-     - 2.0
+   * - TXC after the data change, from the PLL A phases
+     - +2.000
+     - routed (setting)
+   * - routed skew, TXC early against data late
+     - +0.000
      - routed
-   * - routed skew between TXC and the data pins
-     - 0
-     - 0
-     - routed
-   * - output skew between TXC and the data pins of bank 6
-     - -0.2
-     - -0.2
-     - assumed
+   * - output register and buffer, TXC earliest less data latest
+     - -0.034
+     - database
    * - PLL A phase error between CLKOS and CLKOS2, jitter
-     - -0.1
-     - -0.1
+     - -0.100
      - assumed
    * - DDR duty cycle distortion
-     - -0.2
-     - -0.2
+     - -0.200
      - assumed
    * - board skew between TXC and TXD
-     - -0.1
-     - -0.1
+     - -0.100
      - assumed
-   * - PHY setup and hold at TXC
-     - -1.0
-     - -1.0
+   * - PHY setup
+     - -1.000
      - assumed
    * - margin
-     - 0.4
-     - 0.4
+     - **0.566**
      -
 
-Both sides have the same margin because the clock is centred. The data and the forwarded clock
-come from the same kind of output register on two global nets of PLL A, and nextpnr gives both
-nets the same delay, so the whole skew between them stays in the assumed output skew term.
+.. rubric:: RGMII transmit, hold
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 12 18
+
+   * - Term
+     - ns
+     - Source
+   * - next data change after TXC, bit time less the phase
+     - +2.000
+     - routed (setting)
+   * - routed skew, data early against TXC late
+     - +0.000
+     - routed
+   * - output register and buffer, data earliest less TXC latest
+     - -0.034
+     - database
+   * - PLL A phase error between CLKOS and CLKOS2, jitter
+     - -0.100
+     - assumed
+   * - DDR duty cycle distortion
+     - -0.200
+     - assumed
+   * - board skew between TXC and TXD
+     - -0.100
+     - assumed
+   * - PHY hold
+     - -1.000
+     - assumed
+   * - margin
+     - **0.566**
+     -
+
+.. end generated rgmii_tx
+
+Both sides have the same margin because the clock is centred. Data and forwarded clock leave
+through the same kind of register and buffer on two global nets of PLL A, and nextpnr gives both
+nets the same delay, so the skew between them is the width of the database's range.
 
 MDIO and MDC
 ~~~~~~~~~~~~
@@ -516,26 +826,145 @@ changes at the falling edge of MDC, so it is valid for 240 ns on each side of th
 A read bit is taken at the ``sys_clk`` edge that raises MDC, from the second of two flops, so the
 pin is sampled 40 ns before that edge. The PHY figures are those of IEEE 802.3, clause 22 (MDIO
 timing relationship to MDC): 10 ns setup and hold, and 0 to 300 ns from MDC to its MDIO output.
+The board terms keep the figures that covered buffers and board together before the database
+gave the buffers, because the margins do not need them cut.
+
+.. begin generated mdio
+
+.. rubric:: MDIO and MDC, write setup
 
 .. list-table::
    :header-rows: 1
+   :widths: 70 12 18
 
-   * - Path
-     - Arithmetic
-     - Margin (ns)
-   * - write setup
-     - 240 - 0.04 (routed MDIO late against MDC early) - 1.0 (buffers, assumed) - 10
-     - 229.0
-   * - write hold
-     - 240 - 0.66 (routed MDC late against MDIO early) - 1.0 (buffers, assumed) - 10
-     - 228.3
-   * - read setup
-     - 440 - 2.47 (routed MDC launch) - 3.84 (routed MDIO input) + 0.15 (routed clock of the
-       first flop) - 6.0 (buffers and board, assumed) - 300 - 0.5
-     - 127.3
-   * - read hold
-     - 40 + 2.09 (routed MDC launch) + 3.49 (routed MDIO input) - 0.15 - 0 - 0.5
-     - 44.9
+   * - Term
+     - ns
+     - Source
+   * - MDIO driven at the falling edge, half an MDC period before the rising edge
+     - +240.000
+     - derived
+   * - routed MDIO late against MDC early
+     - +0.321
+     - routed
+   * - output buffers, MDIO latest less MDC earliest
+     - -0.030
+     - database
+   * - board, difference
+     - -1.000
+     - assumed
+   * - PHY setup
+     - -10.000
+     - specification
+   * - margin
+     - **229.291**
+     -
+
+.. rubric:: MDIO and MDC, write hold
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 12 18
+
+   * - Term
+     - ns
+     - Source
+   * - MDIO held until the next falling edge
+     - +240.000
+     - derived
+   * - routed MDIO early against MDC late
+     - -0.978
+     - routed
+   * - output buffers, MDIO earliest less MDC latest
+     - -0.030
+     - database
+   * - board, difference
+     - -1.000
+     - assumed
+   * - PHY hold
+     - -10.000
+     - specification
+   * - margin
+     - **227.992**
+     -
+
+.. rubric:: MDIO and MDC, read setup
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 12 18
+
+   * - Term
+     - ns
+     - Source
+   * - pin sampled two sys_clk cycles before the rising edge that takes it
+     - +440.000
+     - derived
+   * - routed MDC launch, latest
+     - -2.466
+     - routed
+   * - MDC output buffer, latest
+     - -1.766
+     - database
+   * - MDIO input buffer, latest
+     - -0.876
+     - database
+   * - routed MDIO pin to first flop, latest
+     - -2.333
+     - routed
+   * - routed clock of the first flop, earliest
+     - +0.150
+     - routed
+   * - board, both ways
+     - -6.000
+     - assumed
+   * - PHY output delay after MDC, longest
+     - -300.000
+     - specification
+   * - flop setup
+     - -0.500
+     - assumed
+   * - margin
+     - **126.209**
+     -
+
+.. rubric:: MDIO and MDC, read hold
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 12 18
+
+   * - Term
+     - ns
+     - Source
+   * - pin sampled two sys_clk cycles before the MDC edge after which the PHY changes it
+     - +40.000
+     - derived
+   * - routed MDC launch, earliest
+     - +2.091
+     - routed
+   * - MDC output buffer, earliest
+     - +1.736
+     - database
+   * - MDIO input buffer, earliest
+     - +0.826
+     - database
+   * - routed MDIO pin to first flop, earliest
+     - +2.081
+     - routed
+   * - routed clock of the first flop, latest
+     - -0.150
+     - routed
+   * - PHY output delay after MDC, shortest
+     - +0.000
+     - specification
+   * - flop hold
+     - -0.500
+     - assumed
+   * - margin
+     - **46.084**
+     -
+
+.. end generated mdio
 
 PHY reset is static, and the PHY interrupt and the board reset pass a synchronizer, so they have
 no budget beyond their routed paths.
@@ -548,99 +977,276 @@ the same kind of register. The routed design delays the clock by 50 output delay
 by none, half a bit time at about 25 ps a tap, so that the clock edges fall in the middle of each
 bit.
 
+.. begin generated dac
+
+.. rubric:: DAC LVDS outputs, setup
+
 .. list-table::
    :header-rows: 1
+   :widths: 70 12 18
 
    * - Term
-     - Setup side (ns)
-     - Hold side (ns)
+     - ns
      - Source
-   * - clock output delay after the data change, and the next change after it
-     - 1.25
-     - 1.25
-     - routed, 50 taps
-   * - routed skew between the clock and the data pins
-     - 0
-     - 0
+   * - clock output delay after the data change, 50 taps
+     - +1.250
+     - routed (setting)
+   * - routed skew, clock early against data late
+     - +0.000
      - routed
-   * - output skew between pairs of bank 3
-     - -0.2
-     - -0.2
-     - assumed
+   * - output register and buffer, clock earliest less data latest
+     - -0.006
+     - database
    * - PLL B output jitter and DDR duty cycle distortion
-     - -0.1
-     - -0.1
+     - -0.100
      - assumed
-   * - output delay tap variation, ±20 % of 1.25 ns
-     - -0.25
-     - -0.25
+   * - output delay tap variation, 20 % of the clock delay
+     - -0.250
      - assumed
    * - board skew between pairs
-     - -0.05
-     - -0.05
+     - -0.050
      - assumed
-   * - DAC receiver setup and hold
-     - -0.3
-     - -0.3
+   * - DAC receiver setup
+     - -0.300
      - assumed
    * - margin
-     - 0.35
-     - 0.35
+     - **0.544**
      -
 
+.. rubric:: DAC LVDS outputs, hold
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 12 18
+
+   * - Term
+     - ns
+     - Source
+   * - next data change after the clock, bit time less the delay
+     - +1.250
+     - routed (setting)
+   * - routed skew, data early against clock late
+     - +0.000
+     - routed
+   * - output register and buffer, data earliest less clock latest
+     - -0.006
+     - database
+   * - PLL B output jitter and DDR duty cycle distortion
+     - -0.100
+     - assumed
+   * - output delay tap variation, 20 % of the clock delay
+     - -0.250
+     - assumed
+   * - board skew between pairs
+     - -0.050
+     - assumed
+   * - DAC receiver hold
+     - -0.300
+     - assumed
+   * - margin
+     - **0.544**
+     -
+
+.. end generated dac
+
 Both sides have the same margin because the clock is centred. The DAC clock input reaches PLL B
-through its DCCA in 0.25 ns, and nothing has to cancel it, because the outputs are
-source-synchronous to the forwarded clock. The samples cross from ``res_clk`` to ``dac_clk``
-inside the FPGA through the ping-pong register, read 40 to 50 ns after each write in an 80 ns
-window, and that path is bounded in the clock and reset plan.
+through its DCCA, and nothing has to cancel it, because the outputs are source-synchronous to the
+forwarded clock. The samples cross from ``res_clk`` to ``dac_clk`` inside the FPGA through the
+ping-pong register, read 40 to 50 ns after each write in an 80 ns window, and that path is
+bounded in the clock and reset plan.
 
 SDRAM, 100 MHz
 ~~~~~~~~~~~~~~
 
 Every SDRAM signal is registered in its I/O cell on ``sdram_clk``, and the SDRAM clock is
-forwarded inverted, so commands and write data are sampled half a period after they leave. A read
-word is captured at the first ``sdram_clk`` edge after the SDRAM edge at which it is valid. The
-part is assumed to be a 143 MHz grade run at 100 MHz with CAS latency 3. In the routed design
-every SDRAM pin has its registers in its I/O cell on one global net, and the clocks of the
-``sdram_ck`` register and of the read data registers differ by 0 ns in it.
+forwarded inverted through ODDRX1F, so commands and write data are sampled half a period after
+they leave. A read word is captured at the first ``sdram_clk`` edge after the SDRAM edge at which
+it is valid. The part is assumed to be a 143 MHz grade run at 100 MHz with CAS latency 3, with
+tIS 1.5 ns, tIH 0.8 ns, tAC 5.4 ns and tOH 2.7 ns. Commands leave through OREG and ``sdram_ck``
+through ODDRX1F, whose clocks to output differ by 0.28 ns in the database, so the command terms
+carry that difference.
+
+.. begin generated sdram
+
+.. rubric:: SDRAM, command setup
 
 .. list-table::
    :header-rows: 1
+   :widths: 70 12 18
 
    * - Term
-     - Value (ns)
+     - ns
      - Source
-   * - clock to output of an I/O register, minimum and maximum
-     - 2.5, 4.5
-     - assumed
-   * - board delay
-     - 0.5
-     - assumed
-   * - SDRAM input setup and hold, tIS and tIH
-     - 1.5, 0.8
-     - assumed
-   * - SDRAM access time and output hold, tAC and tOH
-     - 5.4, 2.7
-     - assumed
-   * - FPGA input setup and hold
-     - 0.5, 0.5
-     - assumed
-   * - clock of the read data registers less clock of the ``sdram_ck`` register
-     - 0
+   * - half period, sdram_ck inverted
+     - +5.000
+     - derived
+   * - output register and buffer, commands latest less sdram_ck earliest
+     - -0.653
+     - database
+   * - routed skew, commands late against sdram_ck early
+     - +0.000
      - routed
-   * - ``sdram_clk`` edge to the tristate control of ``sdram_dq``, clock, clock to Q and route
-     - 3.73
+   * - SDRAM tIS
+     - -1.500
+     - assumed
+   * - margin
+     - **2.847**
+     -
+
+.. rubric:: SDRAM, command hold
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 12 18
+
+   * - Term
+     - ns
+     - Source
+   * - half period, sdram_ck inverted
+     - +5.000
+     - derived
+   * - output register and buffer, commands earliest less sdram_ck latest
+     - -0.099
+     - database
+   * - routed skew, commands early against sdram_ck late
+     - +0.000
      - routed
+   * - SDRAM tIH
+     - -0.800
+     - assumed
+   * - margin
+     - **4.101**
+     -
 
-For writes and commands, data and clock leave through the same kind of register, so their
-skew is at most 2.0 ns. The setup margin is 5.0 - 2.0 - 1.5 = 1.5 ns and the hold margin
-5.0 - 2.0 - 0.8 = 2.2 ns. For reads, the SDRAM sees its clock 5.0 + 4.5 + 0.5 = 10.0 ns after
-the FPGA's edge at the latest. Data are valid at the FPGA pins from 10.0 + 5.4 + 0.5 = 15.9 ns
-to, at the earliest, 5.0 + 2.5 + 0.5 + 10.0 + 2.7 + 0.5 = 21.2 ns, and are captured at 20 ns.
-The read setup margin is 20 - 15.9 - 0.5 = 3.6 ns and the hold margin 21.2 - 20 - 0.5 = 0.7 ns.
+.. rubric:: SDRAM, read setup
 
-A read command in the output registers from edge ``t`` therefore puts its first word into the
-input registers at edge ``t + 4``, that is CL plus one. A simulation model with no pin delays
+.. list-table::
+   :header-rows: 1
+   :widths: 70 12 18
+
+   * - Term
+     - ns
+     - Source
+   * - capture edge two periods after the launch
+     - +20.000
+     - derived
+   * - routed capture clock less sdram_ck register clock, least
+     - +0.000
+     - routed
+   * - half period, sdram_ck inverted
+     - -5.000
+     - derived
+   * - sdram_ck output register and buffer, latest
+     - -2.936
+     - database
+   * - routed sdram_ck register to pad, latest
+     - -0.100
+     - routed
+   * - board to the SDRAM
+     - -0.500
+     - assumed
+   * - SDRAM tAC
+     - -5.400
+     - assumed
+   * - board from the SDRAM
+     - -0.500
+     - assumed
+   * - read data input buffer, latest
+     - -0.970
+     - database
+   * - routed read data pad to register, latest
+     - -0.050
+     - routed
+   * - input register setup
+     - -0.317
+     - database
+   * - margin
+     - **4.227**
+     -
+
+.. rubric:: SDRAM, read hold
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 12 18
+
+   * - Term
+     - ns
+     - Source
+   * - next SDRAM edge, one period after the one that drives the word
+     - +10.000
+     - derived
+   * - half period, sdram_ck inverted
+     - +5.000
+     - derived
+   * - sdram_ck output register and buffer, earliest
+     - +2.558
+     - database
+   * - routed sdram_ck register to pad, earliest
+     - +0.100
+     - routed
+   * - board to the SDRAM
+     - +0.500
+     - assumed
+   * - SDRAM tOH
+     - +2.700
+     - assumed
+   * - board from the SDRAM
+     - +0.500
+     - assumed
+   * - read data input buffer, earliest
+     - +0.921
+     - database
+   * - routed read data pad to register, earliest
+     - +0.050
+     - routed
+   * - capture edge two periods after the launch
+     - -20.000
+     - derived
+   * - routed capture clock less sdram_ck register clock, most
+     - +0.000
+     - routed
+   * - input register hold
+     - -0.258
+     - database
+   * - margin
+     - **2.071**
+     -
+
+.. rubric:: SDRAM, output enable
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 12 18
+
+   * - Term
+     - ns
+     - Source
+   * - one sdram_clk period before the first word leaves its register
+     - +10.000
+     - derived
+   * - earliest clock to output of that word through register and buffer
+     - +2.837
+     - database
+   * - routed pad path of that word, earliest
+     - +0.100
+     - routed
+   * - routed clock skew, clock to Q and route to the tristate control
+     - -4.154
+     - routed
+   * - output buffer enable, latest
+     - -2.542
+     - database
+   * - margin
+     - **6.241**
+     -
+
+.. end generated sdram
+
+On the release route a read word is valid at its input register from 15.5 ns to 22.3 ns after
+the ``sdram_clk`` edge that launched the clock edge driving it, around the capture at 20 ns. A
+read command in the output registers from edge ``t`` therefore puts its first word into the input
+registers at edge ``t + 4``, that is CL plus one. A simulation model with no pin delays
 must change its output to the word that is valid at ``sdram_ck`` edge ``k`` between 5 and 15 ns
 after edge ``k - 1`` (tAC and tOH of 7 ns are used), so that the controller sees each word at the
 edge that the budget gives.
@@ -648,15 +1254,15 @@ edge that the budget gives.
 The output enable of ``sdram_dq`` stays in the fabric, because the tristate buffer takes it
 through an inverter. It rises one cycle before the first word of a write burst and falls one
 cycle after the precharge, and a read's data reach the pins no sooner than three cycles later.
-Its routed 3.73 ns, with the buffer's enable taken as the longest clock to output, leaves
-10 + 2.5 - 3.73 - 4.5 = 4.3 ns before the first word of a burst reaches the pins. After a read
-burst the next write drives the bus no sooner than six cycles after the precharge, when the SDRAM
-has released it.
+The enable path is the routed clock, clock to Q and route to the tristate control, followed by the
+tristate enable of the buffer, and it must be complete before the first word of a burst reaches
+the pins. After a read burst the next write drives the bus no sooner than six cycles after the
+precharge, when the SDRAM has released it.
 
-The read hold margin of 0.7 ns is the thinnest of this budget, and the routed design does not
-change it. Its terms are the minimum clock to output of the I/O registers, the FPGA input hold and
-the skew of one global net across bank 1, and the timing model holds none of them, so the margin
-rests on the assumed figures until the data sheet gives them.
+The read hold margin is the thinnest of this budget. Its terms are the clock to output of the
+``sdram_ck`` register, the input buffer and the input register hold, all from the database, the
+skew of one global net across bank 1, which nextpnr gives as zero, and the part's tOH and board
+figures, which stay assumed.
 
 USB 245 synchronous FIFO, 60 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -664,113 +1270,267 @@ USB 245 synchronous FIFO, 60 MHz
 The bridge drives CLKOUT, which reaches PLL C through fabric because bank 4 has no clock pin.
 PLL C feeds CLKOP straight back to CLKFB through general routing, and ``usb_clk`` leads CLKOP by
 ``USB_CLOCK_ADVANCE`` eighths of the 600 MHz VCO cycle (0.208 ns each). The feedback passes no
-global buffer, so it cancels none of the ``usb_clk`` global tree. The insertion of that tree
-beyond the routed part is taken as 3.0 ns, the figure that the RGMII receive budget assumes for
-its primary clock net, and the I/O budget check uses one constant for both. The advance must
-cover the clock's input buffer, its route to the PLL and the ``usb_clk`` path with its tree, less
-the feedback route, and it is set to balance the two hold paths below. The routed figures of this
-subsection come from the release route of commit 316e1aa, seed 1, and the column for 14 steps
-applies that setting to the same route.
+global buffer, so it cancels none of the ``usb_clk`` global tree, whose insertion beyond the
+routed part is the same assumed 3.0 ns as in the RGMII receive budget. The advance must cover the
+clock's input buffer, its route to the PLL and the ``usb_clk`` path with its tree, less the
+feedback route, and it is set to balance the two hold paths. The bridge figures are assumed: its
+outputs (data, RXF#, TXE#) change 1.0 to 7.15 ns after CLKOUT, and its inputs need 8.0 ns of setup
+and no hold. The variation that PLL C does not cancel is taken as 20 % of the routed pin route,
+and the input buffer's own range comes from the database.
+
+.. begin generated usb
+
+.. rubric:: USB FIFO bridge, input setup
 
 .. list-table::
    :header-rows: 1
+   :widths: 70 12 18
 
    * - Term
-     - Value (ns)
+     - ns
      - Source
    * - period
-     - 16.67
+     - +16.667
      - specification
-   * - bridge outputs (data, RXF#, TXE#) change after CLKOUT
-     - 1.0 to 7.15
-     - assumed
-   * - bridge input setup before CLKOUT, hold after it
-     - 8.0, 0
-     - assumed
-   * - input buffer of CLKOUT and of each data pin
-     - 1.0
-     - assumed
-   * - CLKOUT pin to the PLL C input
-     - 1.417 to 1.520
+   * - CLKOUT input buffer, earliest
+     - +0.921
+     - database
+   * - CLKOUT pin to PLL C, shortest
+     - +1.417
      - routed
-   * - ``usb_clk`` from CLKOS to the I/O registers, through its DCCA
-     - 0.15
+   * - usb_clk from CLKOS to the I/O registers, shortest
+     - +0.150
      - routed
-   * - insertion of the ``usb_clk`` global tree beyond the routed part
-     - 3.0
+   * - clock tree insertion, 1 global net not cancelled
+     - +3.000
      - assumed
-   * - feedback route from CLKOP to CLKFB
-     - 0.577 to 0.651
+   * - feedback from CLKOP to CLKFB, longest
+     - -0.651
      - routed
-   * - variation not cancelled by PLL C, ±20 % of buffer and pin route
-     - ±0.504
+   * - USB_CLOCK_ADVANCE, 26 steps
+     - -5.417
+     - routed (setting)
+   * - variation not cancelled, 20 % of the pin route
+     - -0.304
      - assumed
-   * - setup and hold of the input register
-     - 0.5, 0.5
+   * - bridge output change after CLKOUT, latest
+     - -7.150
      - assumed
-   * - FPGA clock to output of an I/O register, minimum and maximum, with board
-     - 2.3, 4.8
-     - assumed
-   * - clock edge to the tristate control of ``usb_d``, clock to Q and route
-     - 6.32
+   * - data input buffer, latest
+     - -0.970
+     - database
+   * - routed data pad to register, latest
+     - -0.050
      - routed
+   * - input register setup
+     - -0.317
+     - database
+   * - margin
+     - **7.296**
+     -
 
-``usb_clk`` reaches the I/O registers 1.0 + 1.417 + 0.15 + 3.0 - 0.651 - 0.504 = 4.412 ns to
-1.0 + 1.520 + 0.15 + 3.0 - 0.577 + 0.504 = 5.597 ns after CLKOUT at the pin, less the advance.
-``USB_CLOCK_ADVANCE`` of 26 steps (5.417 ns) gives the largest least setup or hold margin, with
-``usb_clk`` at the registers from -1.005 to +0.180 ns, and ``rpd_top`` sets 26.
+.. rubric:: USB FIFO bridge, input hold
 
 .. list-table::
    :header-rows: 1
+   :widths: 70 12 18
 
-   * - Path
-     - Arithmetic, advance 26
-     - Margin, advance 26 (ns)
-     - Margin, advance 14 (ns)
-   * - input setup
-     - 16.667 - 1.005 - 7.15 - 1.0 - 0.5
-     - 7.01
-     - 9.51
-   * - input hold
-     - 1.0 + 1.0 - 0.180 - 0.5
-     - 1.32
-     - -1.18
-   * - output setup
-     - 16.667 - 0.180 - 4.8 - 8.0
-     - 3.69
-     - 1.19
-   * - output hold
-     - -1.005 + 2.3 - 0
-     - 1.30
-     - 3.80
-   * - output enable
-     - 2 x 16.667 - 0.180 - 6.320 - 4.8 - 8.0
-     - 14.03
-     - 11.53
+   * - Term
+     - ns
+     - Source
+   * - bridge output change after CLKOUT, earliest
+     - +1.000
+     - assumed
+   * - data input buffer, earliest
+     - +0.921
+     - database
+   * - routed data pad to register, earliest
+     - +0.050
+     - routed
+   * - CLKOUT input buffer, latest
+     - -0.970
+     - database
+   * - CLKOUT pin to PLL C, longest
+     - -1.520
+     - routed
+   * - usb_clk from CLKOS to the I/O registers, longest
+     - -0.150
+     - routed
+   * - clock tree insertion, 1 global net not cancelled
+     - -3.000
+     - assumed
+   * - feedback from CLKOP to CLKFB, shortest
+     - +0.577
+     - routed
+   * - USB_CLOCK_ADVANCE, 26 steps
+     - +5.417
+     - routed (setting)
+   * - variation not cancelled, 20 % of the pin route
+     - -0.304
+     - assumed
+   * - input register hold
+     - -0.258
+     - database
+   * - margin
+     - **1.763**
+     -
 
-This is the tightest of the I/O budgets. The earlier setting of 14 steps was derived while PLL C
-fed back through a global buffer of its own, which cancelled the tree. With the direct feedback
-it leaves ``usb_clk`` 1.50 to 2.68 ns after CLKOUT, and input hold fails by 1.18 ns because the
-capture edge falls after the bridge's earliest change. The output enable of ``usb_d`` rises one
-cycle before the edge that lowers ``usb_wr_n``, so the first byte of a write leaves two periods,
-less the bridge's setup, for the route to the tristate control and the buffer's enable, which is
-taken as the longest clock to output. The routed enable path comes mostly from the distance
-between the enable register and bank 4, and it lay between 5.45 and 6.32 ns on the four seeds
-below.
+.. rubric:: USB FIFO bridge, output setup
 
-Both hold margins rest on the assumed tree insertion. At 26 steps no setup or hold margin is
-negative for an insertion of 1.71 to 4.31 ns, which contains the 2.475 to 3.175 ns over which the
-RGMII receive margins hold, so one insertion inside the receive budget's range meets both
-budgets. At 14 steps the USB budget held only from 0 to 1.81 ns, and no insertion met both. The
-data sheet's clock tree figures must confirm the 3.0 ns. The tree insertion has no variation
-term of its own here, and the range above is what covers it.
+.. list-table::
+   :header-rows: 1
+   :widths: 70 12 18
 
-The constraints do not fix the CLKOUT or feedback routes, so ``make io-budget`` derives the
-advance again on every seed of a release. It prints the advance that gives the largest least
-margin and fails when the routed advance lies more than one step from it, as well as on any
-negative margin. On the release route of commit 316e1aa the four seeds gave the figures below,
-with the same CLKOUT and feedback routes on every seed, and the check reported no finding on any
-of them.
+   * - Term
+     - ns
+     - Source
+   * - period
+     - +16.667
+     - specification
+   * - CLKOUT input buffer, latest
+     - -0.970
+     - database
+   * - CLKOUT pin to PLL C, longest
+     - -1.520
+     - routed
+   * - usb_clk from CLKOS to the I/O registers, longest
+     - -0.150
+     - routed
+   * - clock tree insertion, 1 global net not cancelled
+     - -3.000
+     - assumed
+   * - feedback from CLKOP to CLKFB, shortest
+     - +0.577
+     - routed
+   * - USB_CLOCK_ADVANCE, 26 steps
+     - +5.417
+     - routed (setting)
+   * - variation not cancelled, 20 % of the pin route
+     - -0.304
+     - assumed
+   * - output register and buffer, latest
+     - -3.211
+     - database
+   * - routed register to pad, latest
+     - -0.100
+     - routed
+   * - board
+     - -0.500
+     - assumed
+   * - bridge input setup
+     - -8.000
+     - assumed
+   * - margin
+     - **4.905**
+     -
+
+.. rubric:: USB FIFO bridge, output hold
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 12 18
+
+   * - Term
+     - ns
+     - Source
+   * - CLKOUT input buffer, earliest
+     - +0.921
+     - database
+   * - CLKOUT pin to PLL C, shortest
+     - +1.417
+     - routed
+   * - usb_clk from CLKOS to the I/O registers, shortest
+     - +0.150
+     - routed
+   * - clock tree insertion, 1 global net not cancelled
+     - +3.000
+     - assumed
+   * - feedback from CLKOP to CLKFB, longest
+     - -0.651
+     - routed
+   * - USB_CLOCK_ADVANCE, 26 steps
+     - -5.417
+     - routed (setting)
+   * - variation not cancelled, 20 % of the pin route
+     - -0.304
+     - assumed
+   * - output register and buffer, earliest
+     - +2.837
+     - database
+   * - routed register to pad, earliest
+     - +0.100
+     - routed
+   * - board
+     - +0.500
+     - assumed
+   * - bridge input hold
+     - +0.000
+     - assumed
+   * - margin
+     - **2.553**
+     -
+
+.. rubric:: USB FIFO bridge, output enable
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 12 18
+
+   * - Term
+     - ns
+     - Source
+   * - two periods, the enable rises a cycle before the first strobe
+     - +33.333
+     - derived
+   * - CLKOUT input buffer, latest
+     - -0.970
+     - database
+   * - CLKOUT pin to PLL C, longest
+     - -1.520
+     - routed
+   * - usb_clk from CLKOS to the I/O registers, longest
+     - -0.150
+     - routed
+   * - clock tree insertion, 1 global net not cancelled
+     - -3.000
+     - assumed
+   * - feedback from CLKOP to CLKFB, shortest
+     - +0.577
+     - routed
+   * - USB_CLOCK_ADVANCE, 26 steps
+     - +5.417
+     - routed (setting)
+   * - variation not cancelled, 20 % of the pin route
+     - -0.304
+     - assumed
+   * - routed clock skew, clock to Q and route to the tristate control
+     - -6.320
+     - routed
+   * - output buffer enable, latest
+     - -2.542
+     - database
+   * - board
+     - -0.500
+     - assumed
+   * - bridge input setup
+     - -8.000
+     - assumed
+   * - margin
+     - **16.021**
+     -
+
+.. end generated usb
+
+The output enable of ``usb_d`` rises one cycle before the edge that lowers ``usb_wr_n``, so the
+first byte of a write leaves two periods, less the bridge's setup, for the route to the tristate
+control and the buffer's enable. The routed enable path comes mostly from the distance between
+the enable register and bank 4.
+
+The constraints do not fix the CLKOUT or feedback routes, so the check derives the best advance
+again on every seed. It prints the advance that gives the largest least margin and fails when the
+routed advance lies more than one step from it.
+
+.. begin generated usb_seeds
 
 .. list-table::
    :header-rows: 1
@@ -778,45 +1538,67 @@ of them.
    * - Seed
      - CLKOUT to PLL C (ns)
      - CLKOP to CLKFB (ns)
-     - Best advance
-     - Least setup or hold margin at advance 26 (ns)
+     - Routed advance, steps (least margin, ns)
+     - Best advance, steps (least margin, ns)
+     - Tree insertion at the routed advance (ns)
      - Output enable route (ns)
-     - Output enable margin at advance 26 (ns)
+     - Output enable margin (ns)
    * - 1
      - 1.417 to 1.520
      - 0.577 to 0.651
-     - 26
-     - 1.30
+     - 26 (1.763)
+     - 28 (2.137)
+     - 0.450 to 4.760
      - 6.32
-     - 14.03
+     - 16.02
    * - 2
      - 1.417 to 1.520
      - 0.577 to 0.651
-     - 26
-     - 1.30
+     - 26 (1.763)
+     - 28 (2.137)
+     - 0.450 to 4.760
      - 5.90
-     - 14.45
+     - 16.44
    * - 3
      - 1.417 to 1.520
      - 0.577 to 0.651
-     - 26
-     - 1.30
+     - 26 (1.763)
+     - 28 (2.137)
+     - 0.450 to 4.760
      - 5.45
-     - 14.91
+     - 16.89
    * - 4
      - 1.417 to 1.520
      - 0.577 to 0.651
-     - 26
-     - 1.30
+     - 26 (1.763)
+     - 28 (2.137)
+     - 0.450 to 4.760
      - 5.99
-     - 14.37
+     - 16.36
+
+.. end generated usb_seeds
+
+The database gives an input buffer of 0.92 to 0.97 ns, an input register hold of 0.26 ns and a
+clock to output of 3.44 to 3.81 ns with nextpnr's pad connection and the board, where the budget
+had assumed 1.0 ns, 0.5 ns and 2.3 to 4.8 ns. At the routed 26 steps the input hold
+(1.76 ns) is now the least margin and the output hold has 2.55 ns, so the balance point moves by
+about (2.55 - 1.76) / 2 = 0.40 ns, two steps. At 28 steps (5.833 ns) the four margins on the
+release route of 316e1aa are input setup 6.88 ns, input hold 2.18 ns, output setup 5.32 ns and
+output hold 2.14 ns, so the least margin rises from 1.76 to 2.14 ns. ``rpd_top`` still sets 26, and
+the check reports it on every seed.
+
+Both hold margins rest on the assumed tree insertion. At 26 steps no setup or hold margin is
+negative for an insertion of 0.45 to 4.76 ns, which contains the range over which the RGMII
+receive margins hold, so one insertion inside the receive budget's range meets both budgets.
+At 28 steps the range on seed 1 is 0.87 to 5.17 ns, which contains it too. The tree insertion
+has no variation term of its own here, and the range above is what covers it.
 
 Not derived from the routed design
 ----------------------------------
 
-The following terms of the I/O budgets are not in nextpnr's timing model and stay assumed: the
-input and output buffer delays, the clock to output, setup and hold of the I/O registers, the
-insertion and skew of the global and primary clock nets, the PLL phase error and jitter, the
-output delay tap variation, and every board and part figure. The routed delays of the timestamp
-crossings come from the crossing check of the release route (Timestamp crossings, and the clock
-and reset plan).
+The following terms of the I/O budgets are neither in nextpnr's timing model nor in the Project
+Trellis ECP5 timing database and stay assumed: the insertion of the global and primary clock
+nets, the input and output delay tap size and variation, the PLL phase error and jitter, the
+duty cycle distortion, the setup and hold of the fabric flops that take MDIO, and every board and
+part figure. The routed delays of the timestamp crossings come from the crossing check of the
+release route (Timestamp crossings, and the clock and reset plan).

@@ -77,14 +77,14 @@ The constraint file gives the four external clocks. ``dac_ref_clk`` is constrain
 100.01 MHz, its +100 ppm limit, so every clock derived from it is timed at its fastest.
 
 Every PLL feeds CLKOP back to CLKFB through general routing. PLL C leads ``usb_clk`` by
-``USB_CLOCK_ADVANCE`` eighths of its VCO cycle, 26 steps or 5.417 ns. Without the advance
-``usb_clk`` would reach the USB I/O registers 4.41 to 5.60 ns after CLKOUT at the pin: the 1.0 ns
-input buffer, the 1.42 to 1.52 ns fabric route to the PLL, the 0.15 ns to the DCCA and the 3.0 ns
-insertion of the global tree, which the direct feedback does not cancel, less the 0.58 to 0.65 ns
-feedback route and with ±0.50 ns of variation. The buffer and tree figures are assumed, the rest
-come from the release route of commit 316e1aa, where all four seeds agree. An advance of 26
-steps leaves ``usb_clk`` 1.00 ns before to 0.18 ns after CLKOUT and balances the two hold margins
-at 1.32 and 1.30 ns. The I/O budget derives the advance again from every route and fails when the
+``USB_CLOCK_ADVANCE`` eighths of its VCO cycle, 28 steps or 5.833 ns. Without the advance
+``usb_clk`` would reach the USB I/O registers 4.53 to 5.37 ns after CLKOUT at the pin: the 0.92 to
+0.97 ns input buffer, the 1.42 to 1.52 ns fabric route to the PLL, the 0.15 ns to the DCCA and the
+3.0 ns insertion of the global tree, which the direct feedback does not cancel, less the 0.58 to
+0.65 ns feedback route and with ±0.30 ns of variation. The buffer figure comes from the Project
+Trellis ECP5 timing database (speed grade 8), the tree figure is assumed, and the rest come from
+the release route of commit 316e1aa, where all four seeds agree. An advance of 28 steps leaves
+``usb_clk`` 1.30 to 0.47 ns before CLKOUT and balances the two hold margins at 2.18 and 2.14 ns. The I/O budget derives the advance again from every route and fails when the
 routed one is more than a step away (Budgets, USB 245 synchronous FIFO, 60 MHz).
 
 nextpnr-ecp5 has eight global networks that reach block RAM, multipliers and PLL inputs, and it
@@ -164,7 +164,7 @@ the two flops that its request passes through.
      - ``sys_clk``
      - SFD timestamp event
      - toggle, two flops, latches the 1588 time
-     - 2 ns, because the routed delay adds to the receive timestamp
+     - 1.87 ns, because the routed delay adds to the receive timestamp
    * - ``rx_clk``
      - ``sys_clk``
      - PHY clock presence (``rx_clk`` / 16)

@@ -271,10 +271,11 @@ review of the clock, receive-delay, USB write and register-bus changes.
        receive setup margin is -0.65 ns. No one insertion meets both budgets.
      - high
      - Fixed. Both budgets take one assumed insertion of 3.0 ns, the check counts the routed
-       feedback, and ``USB_CLOCK_ADVANCE`` is 26 steps (5.42 ns), which gives input hold 1.32 ns,
-       output hold 1.30 ns, input setup 7.01 ns and output setup 3.69 ns on all four seeds of
-       316e1aa. The insertion itself stays assumed (USB 1.71 to 4.31 ns and receive 2.48 to
-       3.18 ns tolerated).
+       feedback, and ``USB_CLOCK_ADVANCE`` is 28 steps (5.83 ns). With the I/O buffer and
+       register figures of the Project Trellis ECP5 timing database this gives input hold
+       2.18 ns, output hold 2.14 ns, input setup 6.88 ns and output setup 5.32 ns on seed 1 of
+       316e1aa (26 steps, the value before the database figures, gives 1.76 ns of input hold).
+       The insertion itself stays assumed.
      - ``make io-budget`` on the release route, and the self-test faults "USB clock advanced 14
        steps" and "USB feedback through a global buffer"
    * - E2
@@ -285,7 +286,7 @@ review of the clock, receive-delay, USB write and register-bus changes.
        hold of the same subsection, not 1.30 ns.
      - low
      - Fixed. The seed table is recomputed on the four seeds of 316e1aa with the tree and the
-       feedback counted, and 26 steps is best on every seed.
+       feedback counted. With the database's buffer figures 28 steps is best on every seed.
      - ``make io-budget`` on the release route
    * - E3
      - ``RX_STAMP_LATENCY_NS`` takes 3.0 ns from RXC at the pin to ``rx_clk`` at the input
@@ -295,9 +296,16 @@ review of the clock, receive-delay, USB write and register-bus changes.
        or 1.25 ns with the 1.0 ns input buffer that the USB budget assumes. The stated receive
        bound of +13 ns then reaches +14.25 ns.
      - low
-     - Open, because the specification and the parser's constant lie outside this review. The
-       constant must count 3.25 ns and the assumed RXC input buffer, or the bound must carry them.
-     - none, because the simulation has no clock insertion
+     - Fixed in the constant, open in the crossing limit. ``RX_STAMP_LATENCY_NS`` is 52. It
+       counts the RXC input buffer (0.83 to 0.88 ns, Project Trellis ECP5 timing database, speed
+       grade 8) and the routed 0.25 ns beside the assumed 3.0 ns of tree, 52.08 to 52.13 ns in all.
+       The rounding leaves timestamps up to 0.13 ns late, so the +13 ns bound holds only with the
+       receive toggle's routed delay and skew within 1.87 ns. The crossing check still limits it
+       at 2 ns, and it is 0.94 ns on the release route of 316e1aa.
+     - the receive table of the specification (Timestamp reference point), the RXC path that
+       ``make io-budget`` prints for every seed, and ``t_ptp_timestamps``, whose receive mean moved
+       from -5.00 to -6.00 ns by the added nanosecond only, because the simulation has no clock
+       insertion
    * - E4
      - The register bus rule says that two writes to one register leave the CPU's value and that
        a CPU read which meets a bridge write returns the written value. Neither holds for the

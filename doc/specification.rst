@@ -1125,13 +1125,14 @@ subtracted from the latched time with a borrow from the seconds.
        presented in the high half of that cycle, as the output register wrapper models ODDRX1F
      - -8
      - derived
-   * - less ODDRX1F clock to pad, LVCMOS25 (the insertion delays of ``tx_clk`` at the I/O cells
-       and of ``sys_clk`` at the synchronizer are taken as equal)
-     - -4.0
-     - assumed
+   * - less ODDRX1F clock to pad, LVCMOS25: the register's clock to output and the output
+       buffer (the insertion delays of ``tx_clk`` at the I/O cells and of ``sys_clk`` at the
+       synchronizer are taken as equal, which is assumed)
+     - -2.58 to -2.61
+     - Project Trellis ECP5 timing database, speed grade 8
    * - ``TX_STAMP_LATENCY_NS`` in ``mac_tx``
-     - 20
-     -
+     - 21
+     - the sum rounded, stamps 0.39 to 0.42 ns late
 
 .. list-table::
    :header-rows: 1
@@ -1146,18 +1147,31 @@ subtracted from the latched time with a borrow from the seconds.
        the SFD, to the toggle: register outputs, byte register, toggle (``rgmii_rx``)
      - 16
      - derived
-   * - RXC at the pin to ``rx_clk`` at the input registers, with the data input delay matched
+   * - RXC input buffer, LVCMOS25, pad to PADDI
+     - 0.83 to 0.88
+     - Project Trellis ECP5 timing database, speed grade 8
+   * - RXC from its input buffer to the DCCA of the primary clock net
+     - 0.25
+     - routed
+   * - primary clock tree insertion to the input registers, with the data input delay matched
      - 3.0
      - assumed
    * - RXD change before RXC at the pins, delay added by the PHY
      - 2.0
      - assumed
+   * - sum
+     - 52.08 to 52.13
+     -
    * - ``RX_STAMP_LATENCY_NS`` in ``payload_parser``
-     - 51
+     - 52
      -
 
-The receive constant is a parameter of ``payload_parser`` that the top level sets to 51. Its
-default of 0 leaves the latched time uncorrected, which is what the ingress unit bench checks.
+The receive constant is a parameter of ``payload_parser`` that the top level sets to 52, the sum
+rounded to whole nanoseconds. The rounding leaves receive timestamps 0.08 to 0.13 ns late, which
+the receive bound below takes together with the other terms (budgets, Timestamp crossings). The
+routed figure is that of the release route of commit 316e1aa on all four seeds, and the I/O
+budget check prints it for every route (budgets, RGMII receive). The default of 0 leaves the
+latched time uncorrected, which is what the ingress unit bench checks.
 
 Each crossing leaves the following error against the reference point. A toggle whose edge
 meets a ``sys_clk`` edge can be taken at either edge. For the receive toggle this spreads the
@@ -1182,10 +1196,10 @@ budgets (Timestamp crossings).
 
 The simulation models of the I/O cells and clock nets have no delay, so the assumed terms do
 not appear there. Against the ``tx_clk`` edge at which the output registers present the first
-byte after the SFD, a transmit timestamp in simulation lies -4, 0, +4, +8 or +12 ns away (mean
-+4 ns), when a rising edge of ``tx_clk`` coincides with one of ``sys_clk`` every 40 ns as PLL A
+byte after the SFD, a transmit timestamp in simulation lies -5, -1, +3, +7 or +11 ns away (mean
++3 ns), when a rising edge of ``tx_clk`` coincides with one of ``sys_clk`` every 40 ns as PLL A
 makes them. Against the ``rx_clk`` edge at which the input registers take the low nibble of that
-byte, a receive timestamp lies between -15 and +5 ns (mean -5 ns).
+byte, a receive timestamp lies between -16 and +4 ns (mean -6 ns).
 
 Resets of the transmit MAC
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

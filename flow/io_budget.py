@@ -22,12 +22,108 @@ TAP_NS = 0.025
 STEP_EIGHTHS = 8
 
 # insertion of one global or primary clock net beyond nextpnr's figures, assumed, and taken by
-# the RGMII receive and USB budgets alike
+# the RGMII receive and USB budgets alike; the timing database has no figure for it
 TREE_INSERTION_NS = 3.0
+
+# I/O cell figures come from the Project Trellis timing database of the -8 grade
+DATABASE = os.path.join('ECP5', 'timing', 'speed_8', 'cells.json')
+REGISTER_MODES = {'IDDRX1': 'IDDRX1F', 'IDDRX2': 'IDDRX2F', 'ODDRX1': 'ODDRX1F', 'ODDRX2': 'ODDRX2F',
+                  'input FF': 'IREG', 'output FF': 'OREG'}
+# every entry the budgets read, looked up before any budget runs
+DATABASE_PATHS = [('IOLOGIC:MODE=ODDRX1F', 'CLK', 'IOLDO'), ('IOLOGIC:MODE=ODDRX2F', 'ECLK', 'IOLDO'),
+                  ('IOLOGIC:MODE=OREG', 'CLK', 'IOLDO')]
+DATABASE_CHECKS = [('IOLOGIC:MODE=IDDRX1F', 'DI', 'CLK'), ('IOLOGIC:MODE=IREG', 'DI', 'CLK')]
+DATABASE_BUFFERS = {'LVCMOS25': ('PAD>PADDI', 'PADDO>PAD', 'PADDT>PAD'),
+                    'LVCMOS33': ('PAD>PADDI', 'PADDO>PAD', 'PADDT>PAD'),
+                    'LVDS': ('PAD>PADDI', 'PADDO>PAD')}
+BOARD_NS = 0.5
 
 
 class BudgetError(Exception):
     pass
+
+
+def database_path(given=None):
+    if given:
+        if not os.path.isfile(given):
+            raise BudgetError('timing database %s does not exist' % given)
+        return given
+    places = []
+    if os.environ.get('TRELLIS_DB'):
+        places.append(os.environ['TRELLIS_DB'])
+    for tool in ('nextpnr-ecp5', 'ecppack'):
+        found = shutil.which(tool)
+        if found:
+            places.append(os.path.join(os.path.dirname(os.path.dirname(os.path.realpath(found))),
+                                       'share', 'trellis', 'database'))
+    places += ['/usr/local/share/trellis/database', '/usr/share/trellis/database']
+    for place in places:
+        candidate = os.path.join(place, DATABASE)
+        if os.path.isfile(candidate):
+            return candidate
+    raise BudgetError('no Project Trellis timing database %s under %s; give it with --timing-db'
+                      % (DATABASE, ', '.join(dict.fromkeys(places))))
+
+
+class CellTiming:
+    # delays in ns as (least, most) over the min, typ and max corners, setup and hold at their largest
+    def __init__(self, path):
+        self.file = path
+        try:
+            with open(path) as stream:
+                self.data = json.load(stream)
+        except (OSError, ValueError) as error:
+            raise BudgetError('cannot read the timing database %s (%s)' % (path, error))
+        if not isinstance(self.data, dict):
+            raise BudgetError('%s is not a timing database of cells' % path)
+
+    def entries(self, cell):
+        entries = self.data.get(cell)
+        if not isinstance(entries, list):
+            raise BudgetError('%s has no entry %s' % (self.file, cell))
+        return entries
+
+    def triple(self, cell, name, value):
+        if not (isinstance(value, list) and len(value) == 3
+                and all(isinstance(item, (int, float)) and not isinstance(item, bool) for item in value)
+                and 0 <= value[0] <= value[1] <= value[2] < 100000):
+            raise BudgetError('%s: %s of %s is not a min, typ and max in ps: %r' % (self.file, name, cell, value))
+        return value
+
+    def path(self, cell, source, sink):
+        found = [entry for entry in self.entries(cell)
+                 if isinstance(entry, dict) and entry.get('type') == 'IOPath'
+                 and entry.get('from_pin') == source and entry.get('to_pin') == sink]
+        if len(found) != 1:
+            raise BudgetError('%s: %s has %d paths from %s to %s, one expected'
+                              % (self.file, cell, len(found), source, sink))
+        rising = self.triple(cell, '%s to %s rising' % (source, sink), found[0].get('rising'))
+        falling = self.triple(cell, '%s to %s falling' % (source, sink), found[0].get('falling'))
+        return (min(rising[0], falling[0]) / 1000.0, max(rising[2], falling[2]) / 1000.0)
+
+    def setup_hold(self, cell, pin, clock):
+        found = [entry for entry in self.entries(cell)
+                 if isinstance(entry, dict) and entry.get('type') == 'SetupHold' and entry.get('pin') == pin
+                 and entry.get('clock') == ['posedge', clock]]
+        if len(found) != 1:
+            raise BudgetError('%s: %s has %d setup and hold checks of %s at %s, one expected'
+                              % (self.file, cell, len(found), pin, clock))
+        setup = self.triple(cell, '%s setup' % pin, found[0].get('setup'))
+        hold = self.triple(cell, '%s hold' % pin, found[0].get('hold'))
+        return setup[2] / 1000.0, hold[2] / 1000.0
+
+    def buffer(self, iotype, arc):
+        source, sink = arc.split('>')
+        return self.path('PIO:IOTYPE=' + iotype, source, sink)
+
+    def require(self):
+        for cell, source, sink in DATABASE_PATHS:
+            self.path(cell, source, sink)
+        for cell, pin, clock in DATABASE_CHECKS:
+            self.setup_hold(cell, pin, clock)
+        for iotype, arcs in DATABASE_BUFFERS.items():
+            for arc in arcs:
+                self.buffer(iotype, arc)
 
 
 # pin groups, the register each pin must meet, and the clock behind it
@@ -163,6 +259,8 @@ class Routes:
             raise BudgetError('%s holds no top module' % path)
         self.routing = {name: entry.get('attributes', {}).get('ROUTING')
                         for name, entry in top['netnames'].items()}
+        self.iotypes = {name: entry.get('attributes', {}).get('IO_TYPE')
+                        for name, entry in top.get('cells', {}).items() if entry.get('type') == 'TRELLIS_IO'}
 
     def kind(self, net):
         text = self.routing.get(net)
@@ -178,8 +276,9 @@ class Routes:
 
 
 class Extraction:
-    def __init__(self, graph_path, sdf_path, routed_path, lpf_path, config_path=None):
+    def __init__(self, graph_path, sdf_path, routed_path, lpf_path, config_path=None, timing=None):
         self.problems = []
+        self.timing = timing
         self.feedback_arcs = pll_feedback_arcs(config_path) if config_path else None
         try:
             graph = crossings.load_graph(graph_path, sdf_path)
@@ -216,6 +315,29 @@ class Extraction:
             self.problem('unrouted %s' % net, 'net %s is %s in the routed design, so its delay is not real'
                          % (net, 'not routed' if kind == 'unrouted' else 'missing'))
         return kind
+
+    def iotype(self, port):
+        kind = self.routes.iotypes.get(port + '$tr_io')
+        if kind not in DATABASE_BUFFERS:
+            raise BudgetError('pin %s has I/O type %s in the routed design, and the budgets read only %s'
+                              % (port, kind, ', '.join(sorted(DATABASE_BUFFERS))))
+        return kind
+
+    def buffer(self, ports, arc):
+        spans = [self.timing.buffer(self.iotype(port), arc) for port in ports]
+        return (min(low for low, _ in spans), max(high for _, high in spans))
+
+    def cell_path(self, register, source, sink):
+        mode = REGISTER_MODES.get(register)
+        if not mode:
+            raise BudgetError('no timing database mode for an I/O register %s' % register)
+        return self.timing.path('IOLOGIC:MODE=' + mode, source, sink)
+
+    def cell_check(self, register, pin='DI', clock='CLK'):
+        mode = REGISTER_MODES.get(register)
+        if not mode:
+            raise BudgetError('no timing database mode for an I/O register %s' % register)
+        return self.timing.setup_hold('IOLOGIC:MODE=' + mode, pin, clock)
 
     def io_register(self, cell, side):
         entry = self.cells[cell]
@@ -450,6 +572,8 @@ class Extraction:
                         self.problem('missing %s' % port, 'bidirectional pin %s has no output enable' % port)
                     else:
                         info['enables'] = self.backward((cell, 'T'))
+            for end in info['inputs'] + info['outputs'] + info['enables']:
+                end['port'] = port
             table[port] = info
         return table
 
@@ -483,6 +607,7 @@ class Budget:
         self.lines = []
         self.checks = []
         self.advance_override = advance
+        self.facts = {}
 
     def say(self, text=''):
         self.lines.append(text)
@@ -558,6 +683,16 @@ class Budget:
                                '%s %s margin is %.3f ns' % (item.interface, item.name, margin))
         self.say()
 
+    def output_cell(self, ends):
+        # I/O register clock to output and the output buffer, least and most over the ends
+        spans = []
+        for end in ends:
+            source = 'ECLK' if end['register'] == 'ODDRX2' else 'CLK'
+            register = self.x.cell_path(end['register'], source, 'IOLDO')
+            pad = self.x.buffer([end['port']], 'PADDO>PAD')
+            spans.append((register[0] + pad[0], register[1] + pad[1]))
+        return (min(low for low, _ in spans), max(high for _, high in spans))
+
     def ends(self, group, kind, place=None):
         result = []
         for info in group.values():
@@ -628,35 +763,52 @@ class Budget:
         if taps != taps_low:
             self.x.problem('taps rgmii_rx', 'the RGMII data pins have unequal input delays (%d to %d taps)'
                            % (taps_low, taps))
+        registers = {end['register'] for end in data}
+        if len(registers) != 1:
+            self.x.problem('place rgmii_rx', 'the RGMII data pins meet %s' % ', '.join(sorted(map(str, registers))))
+            return
+        register = registers.pop()
+        data_buffer = self.x.buffer([end['port'] for end in data], 'PAD>PADDI')
+        clock_buffer = self.x.buffer(['rx_clk'], 'PAD>PADDI')
+        register_setup, register_hold = self.x.cell_check(register)
         tree = TREE_INSERTION_NS
-        self.say('Data pad to IDDRX1F %.3f to %.3f ns, RXC pad to IDDRX1F %.3f to %.3f ns, data input delay %d taps.'
-                 % (ns(data_low), ns(data_high), ns(clock_low), ns(clock_high), taps))
-        self.say('nextpnr gives the primary clock tree and the input buffers no delay, so the clock insertion '
-                 'beyond the routed part stays assumed.')
+        self.facts['rx_clock_path'] = (clock_buffer[0] + ns(clock_low) + tree, clock_buffer[1] + ns(clock_high) + tree)
+        self.facts['rx_clock_terms'] = [('RXC input buffer', clock_buffer, 'database'),
+                                        ('RXC pad to the registers', (ns(clock_low), ns(clock_high)), 'routed'),
+                                        ('primary clock tree insertion', (tree, tree), 'assumed')]
+        self.say('Data pad to %sF %.3f to %.3f ns, RXC pad to %sF %.3f to %.3f ns, data input delay %d taps.'
+                 % (register, ns(data_low), ns(data_high), register, ns(clock_low), ns(clock_high), taps))
+        self.say('RXC reaches the registers %.3f to %.3f ns after its pin: input buffer %.3f to %.3f ns, routed '
+                 '%.3f to %.3f ns and %.3f ns of assumed tree insertion.'
+                 % (self.facts['rx_clock_path'] + clock_buffer + (ns(clock_low), ns(clock_high), tree)))
         self.say()
         setup = self.check('rgmii_rx', 'setup')
         setup.add('PHY data valid before RXC at its pins', 1.2, 'assumed')
         setup.add('RXC to RXD board skew', -0.1, 'assumed')
         setup.add('routed clock path less routed data path, least', ns(clock_low - data_high), 'routed')
+        setup.add('RXC input buffer less data input buffer, least', clock_buffer[0] - data_buffer[1], 'database')
         setup.add('primary clock tree insertion not in the timing model', tree, 'assumed')
         setup.add('data input delay, %d taps' % taps, -taps * TAP_NS, 'routed (setting)')
         setup.add('variation of the insertion against the delay line', -0.3, 'assumed')
-        setup.add('IDDRX1F setup', -0.3, 'assumed')
+        setup.add('%sF setup' % register, -register_setup, 'database')
         hold = self.check('rgmii_rx', 'hold')
         hold.add('PHY data valid after RXC at its pins', 1.2, 'assumed')
         hold.add('RXC to RXD board skew', -0.1, 'assumed')
         hold.add('routed clock path less routed data path, most', -ns(clock_high - data_low), 'routed')
+        hold.add('RXC input buffer less data input buffer, most', data_buffer[0] - clock_buffer[1], 'database')
         hold.add('primary clock tree insertion not in the timing model', -tree, 'assumed')
         hold.add('data input delay, %d taps' % taps, taps * TAP_NS, 'routed (setting)')
         hold.add('variation of the insertion against the delay line', -0.3, 'assumed')
-        hold.add('IDDRX1F hold', -0.6, 'assumed')
+        hold.add('%sF hold' % register, -register_hold, 'database')
         self.show([setup, hold])
         base_setup = setup.margin() - taps * (-TAP_NS)
         base_hold = hold.margin() - taps * TAP_NS
         best = max(range(128), key=lambda value: min(base_setup - value * TAP_NS, base_hold + value * TAP_NS))
+        self.facts['rx_best_taps'] = (best, base_setup - best * TAP_NS, base_hold + best * TAP_NS)
         self.say('The input delay that balances setup and hold is %d taps (setup %.3f ns, hold %.3f ns).'
-                 % (best, base_setup - best * TAP_NS, base_hold + best * TAP_NS))
+                 % self.facts['rx_best_taps'])
         held = (tree - setup.margin(), tree + hold.margin())
+        self.facts['rx_tree_range'] = held if held[0] <= held[1] else None
         if held[0] <= held[1]:
             self.say('At %d taps neither margin is negative for a tree insertion of %.3f to %.3f ns.'
                      % (taps, held[0], held[1]))
@@ -679,19 +831,25 @@ class Budget:
         clock_high = max(arrival(end)[1] for end in clock_ends)
         data_low = min(arrival(end)[0] for end in data_ends)
         data_high = max(arrival(end)[1] for end in data_ends)
+        clock_cell = self.output_cell(clock_ends)
+        data_cell = self.output_cell(data_ends)
         self.say('TXC leads from CLKOS2 %.3f ns after the data clock CLKOS (PLL A phases). Routed clock and pad '
-                 'paths reach the pins at %.3f to %.3f ns for TXC and %.3f to %.3f ns for the data.'
-                 % (offset, ns(clock_low), ns(clock_high), ns(data_low), ns(data_high)))
+                 'paths reach the pins at %.3f to %.3f ns for TXC and %.3f to %.3f ns for the data. Output register '
+                 'and buffer take %.3f to %.3f ns for TXC and %.3f to %.3f ns for the data.'
+                 % ((offset, ns(clock_low), ns(clock_high), ns(data_low), ns(data_high)) + clock_cell + data_cell))
         self.say()
         bit = 4.0
         setup = self.check('rgmii_tx', 'setup')
         setup.add('TXC after the data change, from the PLL A phases', offset, 'routed (setting)')
         setup.add('routed skew, TXC early against data late', ns(clock_low - data_high), 'routed')
+        setup.add('output register and buffer, TXC earliest less data latest', clock_cell[0] - data_cell[1],
+                  'database')
         hold = self.check('rgmii_tx', 'hold')
         hold.add('next data change after TXC, bit time less the phase', bit - offset, 'routed (setting)')
         hold.add('routed skew, data early against TXC late', ns(data_low - clock_high), 'routed')
+        hold.add('output register and buffer, data earliest less TXC latest', data_cell[0] - clock_cell[1],
+                 'database')
         for item in (setup, hold):
-            item.add('output skew of bank 6 not in the timing model', -0.2, 'assumed')
             item.add('PLL A phase error between CLKOS and CLKOS2, jitter', -0.1, 'assumed')
             item.add('DDR duty cycle distortion', -0.2, 'assumed')
             item.add('board skew between TXC and TXD', -0.1, 'assumed')
@@ -720,30 +878,40 @@ class Budget:
                  'reaches its first flop %.3f ns after the pin at most.'
                  % (ns(mdc_low), ns(mdc_high), ns(mdio_low), ns(mdio_high), ns(in_high)))
         self.say()
+        mdc_buffer = self.x.buffer(['mdc'], 'PADDO>PAD')
+        mdio_buffer = self.x.buffer(['mdio'], 'PADDO>PAD')
+        in_buffer = self.x.buffer(['mdio'], 'PAD>PADDI')
+        # the earlier assumed figures covered buffers and board together and stay whole for the board
         write_setup = self.check('mdio', 'write setup')
         write_setup.add('MDIO driven at the falling edge, half an MDC period before the rising edge', half,
                         'derived')
         write_setup.add('routed MDIO late against MDC early', -ns(mdio_high - mdc_low), 'routed')
-        write_setup.add('output buffers and board, difference', -1.0, 'assumed')
+        write_setup.add('output buffers, MDIO latest less MDC earliest', mdc_buffer[0] - mdio_buffer[1], 'database')
+        write_setup.add('board, difference', -1.0, 'assumed')
         write_setup.add('PHY setup', -10.0, 'specification')
         write_hold = self.check('mdio', 'write hold')
         write_hold.add('MDIO held until the next falling edge', half, 'derived')
         write_hold.add('routed MDIO early against MDC late', ns(mdio_low - mdc_high), 'routed')
-        write_hold.add('output buffers and board, difference', -1.0, 'assumed')
+        write_hold.add('output buffers, MDIO earliest less MDC latest', mdio_buffer[0] - mdc_buffer[1], 'database')
+        write_hold.add('board, difference', -1.0, 'assumed')
         write_hold.add('PHY hold', -10.0, 'specification')
         read = self.check('mdio', 'read setup')
         read.add('pin sampled two sys_clk cycles before the rising edge that takes it', 2 * half - 2 * system,
                  'derived')
         read.add('routed MDC launch, latest', -ns(mdc_high), 'routed')
+        read.add('MDC output buffer, latest', -mdc_buffer[1], 'database')
+        read.add('MDIO input buffer, latest', -in_buffer[1], 'database')
         read.add('routed MDIO pin to first flop, latest', -ns(in_high), 'routed')
         read.add('routed clock of the first flop, earliest', ns(sample_low), 'routed')
-        read.add('buffers and board, both ways', -6.0, 'assumed')
+        read.add('board, both ways', -6.0, 'assumed')
         read.add('PHY output delay after MDC, longest', -300.0, 'specification')
         read.add('flop setup', -0.5, 'assumed')
         read_hold = self.check('mdio', 'read hold')
         read_hold.add('pin sampled two sys_clk cycles before the MDC edge after which the PHY changes it',
                       2 * system, 'derived')
         read_hold.add('routed MDC launch, earliest', ns(mdc_low), 'routed')
+        read_hold.add('MDC output buffer, earliest', mdc_buffer[0], 'database')
+        read_hold.add('MDIO input buffer, earliest', in_buffer[0], 'database')
         read_hold.add('routed MDIO pin to first flop, earliest', ns(in_low), 'routed')
         read_hold.add('routed clock of the first flop, latest', -ns(sample_high), 'routed')
         read_hold.add('PHY output delay after MDC, shortest', 0.0, 'specification')
@@ -782,15 +950,23 @@ class Budget:
                     ns(data_low), ns(data_high)))
         self.say()
         bit = 2.5
+        clock_cell = self.output_cell(clock_ends)
+        data_cell = self.output_cell(data_ends)
+        self.say('Output register and buffer take %.3f to %.3f ns for the clock and %.3f to %.3f ns for data and '
+                 'frame.' % (clock_cell + data_cell))
+        self.say()
         setup = self.check('dac', 'setup')
         setup.add('clock output delay after the data change, %d taps' % (clock_taps - max(data_taps)), delay,
                   'routed (setting)')
         setup.add('routed skew, clock early against data late', ns(clock_low - data_high), 'routed')
+        setup.add('output register and buffer, clock earliest less data latest', clock_cell[0] - data_cell[1],
+                  'database')
         hold = self.check('dac', 'hold')
         hold.add('next data change after the clock, bit time less the delay', bit - delay, 'routed (setting)')
         hold.add('routed skew, data early against clock late', ns(data_low - clock_high), 'routed')
+        hold.add('output register and buffer, data earliest less clock latest', data_cell[0] - clock_cell[1],
+                 'database')
         for item in (setup, hold):
-            item.add('output skew between pairs of bank 3 not in the timing model', -0.2, 'assumed')
             item.add('PLL B output jitter and DDR duty cycle distortion', -0.1, 'assumed')
             item.add('output delay tap variation, 20 % of the clock delay', -0.2 * delay, 'assumed')
             item.add('board skew between pairs', -0.05, 'assumed')
@@ -847,44 +1023,76 @@ class Budget:
                  'the read data registers at %.3f to %.3f ns.'
                  % (ns(clock_low), ns(clock_high), ns(out_low), ns(out_high), ns(launch_low), ns(launch_high),
                     ns(capture_low), ns(capture_high)))
-        self.say('The fixed pad connections of the I/O cells are part of the clock to output and input setup and hold '
-                 'figures, so they are not added again.')
+        clock_cell = self.output_cell(clock_ends)
+        out_cell = self.output_cell(others)
+        read_registers = {end['register'] for end in reads}
+        if len(read_registers) != 1:
+            self.x.problem('place sdram', 'the SDRAM read data meet %s' % ', '.join(sorted(map(str, read_registers))))
+            return
+        read_setup_ns, read_hold_ns = self.x.cell_check(read_registers.pop())
+        read_buffer = self.x.buffer(sorted({end['port'] for end in reads}), 'PAD>PADDI')
+        read_pad_low = min(end['low'] for end in reads)
+        read_pad_high = max(end['high'] for end in reads)
+        self.say('Output register and buffer take %.3f to %.3f ns for sdram_ck and %.3f to %.3f ns for the others, '
+                 'and the read data pass an input buffer of %.3f to %.3f ns and a routed %.3f to %.3f ns to their '
+                 'registers.' % (clock_cell + out_cell + read_buffer + (ns(read_pad_low), ns(read_pad_high))))
         self.say()
         period = 10.0
         write_setup = self.check('sdram', 'command setup')
         write_setup.add('half period, sdram_ck inverted', period / 2, 'derived')
-        write_setup.add('clock to output, range of the I/O registers (4.5 - 2.5)', -2.0, 'assumed')
+        write_setup.add('output register and buffer, commands latest less sdram_ck earliest',
+                        clock_cell[0] - out_cell[1], 'database')
         write_setup.add('routed skew, commands late against sdram_ck early', -ns(out_high - clock_low), 'routed')
         write_setup.add('SDRAM tIS', -1.5, 'assumed')
         write_hold = self.check('sdram', 'command hold')
         write_hold.add('half period, sdram_ck inverted', period / 2, 'derived')
-        write_hold.add('clock to output, range of the I/O registers (4.5 - 2.5)', -2.0, 'assumed')
+        write_hold.add('output register and buffer, commands earliest less sdram_ck latest',
+                       out_cell[0] - clock_cell[1], 'database')
         write_hold.add('routed skew, commands early against sdram_ck late', ns(out_low - clock_high), 'routed')
         write_hold.add('SDRAM tIH', -0.8, 'assumed')
         read_setup = self.check('sdram', 'read setup')
         read_setup.add('capture edge two periods after the launch', 2 * period, 'derived')
         read_setup.add('routed capture clock less sdram_ck register clock, least',
                        ns(capture_low - launch_high), 'routed')
-        read_setup.add('half period, clock to output (4.5), board (0.5)', -(period / 2 + 4.5 + 0.5), 'assumed')
-        read_setup.add('SDRAM tAC (5.4) and board (0.5)', -(5.4 + 0.5), 'assumed')
-        read_setup.add('FPGA input setup', -0.5, 'assumed')
+        read_setup.add('half period, sdram_ck inverted', -period / 2, 'derived')
+        read_setup.add('sdram_ck output register and buffer, latest', -clock_cell[1], 'database')
+        read_setup.add('routed sdram_ck register to pad, latest', -ns(max(end['high'] for end in clock_ends)),
+                       'routed')
+        read_setup.add('board to the SDRAM', -BOARD_NS, 'assumed')
+        read_setup.add('SDRAM tAC', -5.4, 'assumed')
+        read_setup.add('board from the SDRAM', -BOARD_NS, 'assumed')
+        read_setup.add('read data input buffer, latest', -read_buffer[1], 'database')
+        read_setup.add('routed read data pad to register, latest', -ns(read_pad_high), 'routed')
+        read_setup.add('input register setup', -read_setup_ns, 'database')
         read_hold = self.check('sdram', 'read hold')
         read_hold.add('next SDRAM edge, one period after the one that drives the word', period, 'derived')
-        read_hold.add('half period, clock to output (2.5), board (0.5)', period / 2 + 2.5 + 0.5, 'assumed')
-        read_hold.add('SDRAM tOH (2.7) and board (0.5)', 2.7 + 0.5, 'assumed')
+        read_hold.add('half period, sdram_ck inverted', period / 2, 'derived')
+        read_hold.add('sdram_ck output register and buffer, earliest', clock_cell[0], 'database')
+        read_hold.add('routed sdram_ck register to pad, earliest', ns(min(end['low'] for end in clock_ends)),
+                      'routed')
+        read_hold.add('board to the SDRAM', BOARD_NS, 'assumed')
+        read_hold.add('SDRAM tOH', 2.7, 'assumed')
+        read_hold.add('board from the SDRAM', BOARD_NS, 'assumed')
+        read_hold.add('read data input buffer, earliest', read_buffer[0], 'database')
+        read_hold.add('routed read data pad to register, earliest', ns(read_pad_low), 'routed')
         read_hold.add('capture edge two periods after the launch', -2 * period, 'derived')
         read_hold.add('routed capture clock less sdram_ck register clock, most', -ns(capture_high - launch_low),
                       'routed')
-        read_hold.add('FPGA input hold', -0.5, 'assumed')
+        read_hold.add('input register hold', -read_hold_ns, 'database')
         checks = [write_setup, write_hold, read_setup, read_hold]
         if enables:
+            data_ends = [end for end in others if end['port'].startswith('sdram_dq')]
+            data_cell = self.output_cell(data_ends or others)
+            enable_buffer = self.x.buffer(sorted({end['port'] for end in enables}), 'PADDT>PAD')
             enable = self.check('sdram', 'output enable')
             enable.add('one sdram_clk period before the first word leaves its register', period, 'derived')
-            enable.add('earliest clock to output of that word', 2.5, 'assumed')
+            enable.add('earliest clock to output of that word through register and buffer', data_cell[0], 'database')
+            enable.add('routed pad path of that word, earliest', ns(min(end['low'] for end in data_ends or others)),
+                       'routed')
             reference = min(end['clock']['low'] for end in others)
             enable.add('routed clock skew, clock to Q and route to the tristate control',
                        -ns(self.enable_arrival(enables, reference)), 'routed')
-            enable.add('output buffer enable, taken as the longest clock to output', -4.5, 'assumed')
+            enable.add('output buffer enable, latest', -enable_buffer[1], 'database')
             checks.append(enable)
         self.show(checks)
 
@@ -921,9 +1129,20 @@ class Budget:
         uncancelled_low = min(clock['globals'] for clock in clocks) - feedback['globals']
         uncancelled_high = max(clock['globals'] for clock in clocks) - feedback['globals']
         enables = self.ends(group, 'enables')
-        buffer = 1.0
+        read_registers = {end['register'] for end in reads}
+        if len(read_registers) != 1:
+            self.x.problem('place usb', 'the USB inputs meet %s' % ', '.join(sorted(map(str, read_registers))))
+            return
+        register_setup, register_hold = self.x.cell_check(read_registers.pop())
+        clock_buffer = self.x.buffer([pll['pin']], 'PAD>PADDI')
+        data_buffer = self.x.buffer(sorted({end['port'] for end in reads}), 'PAD>PADDI')
+        data_pad = (ns(min(end['low'] for end in reads)), ns(max(end['high'] for end in reads)))
+        out_cell = self.output_cell(writes)
+        out_pad = (ns(min(end['low'] for end in writes)), ns(max(end['high'] for end in writes)))
+        out_low, out_high = out_cell[0] + out_pad[0] + BOARD_NS, out_cell[1] + out_pad[1] + BOARD_NS
+        enable_buffer = self.x.buffer(sorted({end['port'] for end in enables}), 'PADDT>PAD') if enables else None
         period = 1000.0 / 60.0
-        variation = 0.2 * (buffer + ns(route_high))
+        variation = 0.2 * ns(route_high)
 
         def count(low, high):
             if low != high:
@@ -933,31 +1152,31 @@ class Budget:
         def arrival(advance, insertion=TREE_INSERTION_NS):
             # clock at the I/O registers against CLKOUT at the bridge's pin, earliest and latest terms
             shift = advance * step
-            early = [('CLKOUT input buffer', buffer, 'assumed'),
+            early = [('CLKOUT input buffer, earliest', clock_buffer[0], 'database'),
                      ('CLKOUT pin to PLL C, shortest', ns(route_low), 'routed'),
                      ('usb_clk from CLKOS to the I/O registers, shortest', ns(tree_low), 'routed'),
                      ('clock tree insertion, %s not cancelled' % count(uncancelled_low, uncancelled_low),
                       uncancelled_low * insertion, 'assumed'),
                      ('feedback from CLKOP to CLKFB, longest', -ns(feedback_high), 'routed'),
                      ('USB_CLOCK_ADVANCE, %d steps' % advance, -shift, 'routed (setting)'),
-                     ('variation not cancelled, 20 % of buffer and pin route', -variation, 'assumed')]
-            late = [('CLKOUT input buffer', buffer, 'assumed'),
+                     ('variation not cancelled, 20 % of the pin route', -variation, 'assumed')]
+            late = [('CLKOUT input buffer, latest', clock_buffer[1], 'database'),
                     ('CLKOUT pin to PLL C, longest', ns(route_high), 'routed'),
                     ('usb_clk from CLKOS to the I/O registers, longest', ns(tree_high), 'routed'),
                     ('clock tree insertion, %s not cancelled' % count(uncancelled_high, uncancelled_high),
                      uncancelled_high * insertion, 'assumed'),
                     ('feedback from CLKOP to CLKFB, shortest', -ns(feedback_low), 'routed'),
                     ('USB_CLOCK_ADVANCE, %d steps' % advance, -shift, 'routed (setting)'),
-                    ('variation not cancelled, 20 % of buffer and pin route', variation, 'assumed')]
+                    ('variation not cancelled, 20 % of the pin route', variation, 'assumed')]
             return early, late
 
         def margins(advance, insertion=TREE_INSERTION_NS):
             early, late = (sum(value for _, value, _ in terms) for terms in arrival(advance, insertion))
             return early, late, {
-                'input setup': period + early - (7.15 + buffer) - 0.5,
-                'input hold': (1.0 + buffer) - late - 0.5,
-                'output setup': period - late - 4.8 - 8.0,
-                'output hold': early + 2.3}
+                'input setup': period + early - (7.15 + data_buffer[1] + data_pad[1]) - register_setup,
+                'input hold': (1.0 + data_buffer[0] + data_pad[0]) - late - register_hold,
+                'output setup': period - late - out_high - 8.0,
+                'output hold': early + out_low}
 
         advance = actual if self.advance_override is None else self.advance_override
         least = lambda value, insertion=TREE_INSERTION_NS: min(margins(value, insertion)[2].values())
@@ -977,47 +1196,55 @@ class Budget:
         self.say()
         early_terms, late_terms = arrival(advance)
         minus = lambda terms: [(label, -value, source) for label, value, source in terms]
+        output_terms = lambda side, index, sign: [
+            ('output register and buffer, %s' % side, sign * out_cell[index], 'database'),
+            ('routed register to pad, %s' % side, sign * out_pad[index], 'routed'),
+            ('board', sign * BOARD_NS, 'assumed')]
         labels = {
             'input setup': [('period', period, 'specification')] + early_terms +
                            [('bridge output change after CLKOUT, latest', -7.15, 'assumed'),
-                            ('data input buffer', -buffer, 'assumed'),
-                            ('input register setup', -0.5, 'assumed')],
+                            ('data input buffer, latest', -data_buffer[1], 'database'),
+                            ('routed data pad to register, latest', -data_pad[1], 'routed'),
+                            ('input register setup', -register_setup, 'database')],
             'input hold': [('bridge output change after CLKOUT, earliest', 1.0, 'assumed'),
-                           ('data input buffer', buffer, 'assumed')] + minus(late_terms) +
-                          [('input register hold', -0.5, 'assumed')],
+                           ('data input buffer, earliest', data_buffer[0], 'database'),
+                           ('routed data pad to register, earliest', data_pad[0], 'routed')] + minus(late_terms) +
+                          [('input register hold', -register_hold, 'database')],
             'output setup': [('period', period, 'specification')] + minus(late_terms) +
-                            [('clock to output with board, longest', -4.8, 'assumed'),
-                             ('bridge input setup', -8.0, 'assumed')],
-            'output hold': early_terms +
-                           [('clock to output with board, shortest', 2.3, 'assumed'),
-                            ('bridge input hold', 0.0, 'assumed')]}
+                            output_terms('latest', 1, -1) + [('bridge input setup', -8.0, 'assumed')],
+            'output hold': early_terms + output_terms('earliest', 0, 1) + [('bridge input hold', 0.0, 'assumed')]}
         checks = []
         for name, terms in labels.items():
             item = self.check('usb', name)
             for label, value, source in terms:
                 item.add(label, value, source)
             checks.append(item)
+            if abs(item.margin() - values[name]) > 1e-9:
+                raise BudgetError('USB %s: the terms give %.3f ns and the search %.3f ns'
+                                  % (name, item.margin(), values[name]))
+        enable_route = None
         if enables:
             # the enable rises a cycle before the first strobe lowers usb_wr_n (WRITE_SETUP)
+            enable_route = ns(self.enable_arrival(enables, tree_low))
             enable = self.check('usb', 'output enable')
             enable.add('two periods, the enable rises a cycle before the first strobe', 2 * period, 'derived')
             for label, value, source in minus(late_terms):
                 enable.add(label, value, source)
-            enable.add('routed clock skew, clock to Q and route to the tristate control',
-                       -ns(self.enable_arrival(enables, tree_low)), 'routed')
-            enable.add('output buffer enable with board, taken as the longest clock to output', -4.8, 'assumed')
+            enable.add('routed clock skew, clock to Q and route to the tristate control', -enable_route, 'routed')
+            enable.add('output buffer enable, latest', -enable_buffer[1], 'database')
+            enable.add('board', -BOARD_NS, 'assumed')
             enable.add('bridge input setup', -8.0, 'assumed')
             checks.append(enable)
         self.show(checks)
-        self.say('The clock at the registers is CLKOUT plus the assumed clock input buffer (%.1f ns), the routed '
-                 'pin to PLL route and the routed usb_clk path, plus %.1f ns of assumed insertion for every global '
-                 'net of usb_clk that the feedback does not pass, less the routed feedback path and the advance, '
-                 'with an uncancelled variation of 20 %% of buffer and pin route. The fixed pad connections of the '
-                 'I/O cells are part of the buffer and clock to output figures, so they are not added again.'
-                 % (buffer, TREE_INSERTION_NS))
+        self.say('The clock at the registers is CLKOUT plus its input buffer, the routed pin to PLL route and the '
+                 'routed usb_clk path, plus %.1f ns of assumed insertion for every global net of usb_clk that the '
+                 'feedback does not pass, less the routed feedback path and the advance, with an uncancelled '
+                 'variation of 20 %% of the pin route. Buffers and I/O registers are taken from the timing '
+                 'database and the board from the SDRAM budget.' % TREE_INSERTION_NS)
         best_values = margins(best)[2]
         self.say('USB_CLOCK_ADVANCE of %d steps (%.3f ns) gives the largest least setup or hold margin: %s.'
                  % (best, best * step, ', '.join('%s %.3f ns' % item for item in best_values.items())))
+        held = []
         if uncancelled_low or uncancelled_high:
             held = [value / 100.0 for value in range(0, 1001) if least(advance, value / 100.0) >= 0]
             if held:
@@ -1026,6 +1253,13 @@ class Budget:
             else:
                 self.say('At %d steps every tree insertion from 0 to 10 ns leaves a negative setup or hold margin.'
                          % advance)
+        self.facts['usb'] = {'route': (ns(route_low), ns(route_high)),
+                             'feedback': (ns(feedback_low), ns(feedback_high)),
+                             'advance': advance, 'best': best, 'least': least(advance), 'best_least': least(best),
+                             'step': step, 'enable_route': enable_route,
+                             'enable_margin': enable.margin() if enables else None,
+                             'held': (held[0], held[-1]) if held else None,
+                             'arrival': (early, late)}
         distance = min((advance - best) % steps, (best - advance) % steps)
         if distance > 1:
             self.x.problem('advance usb', 'USB_CLOCK_ADVANCE is %d steps, %d from the %d steps that give the largest '
@@ -1038,7 +1272,9 @@ def natural(text):
 
 
 def analyze(args):
-    extraction = Extraction(args.graph, args.sdf, args.routed, args.lpf, args.config)
+    timing = CellTiming(database_path(getattr(args, 'timing_db', None)))
+    timing.require()
+    extraction = Extraction(args.graph, args.sdf, args.routed, args.lpf, args.config, timing)
     paths = extraction.pin_paths()
     budget = Budget(extraction, paths, args.advance)
     budget.run()
@@ -1047,8 +1283,9 @@ def analyze(args):
     if not args.config:
         lines.append('No text configuration was given, so the PLL feedback connections of the bitstream were '
                      'not read.')
-    lines.append('Terms marked routed come from this route; routed (setting) from the cell settings it holds; '
-                 'assumed terms are kept from the budgets.')
+    lines.append('Terms marked routed come from this route, routed (setting) from the cell settings it holds, '
+                 'database from the Project Trellis ECP5 timing database, speed grade 8 (%s), and assumed '
+                 'terms from the budgets.' % timing.file)
     lines.append('')
     lines += budget.lines
     lines.append('## Findings')
@@ -1093,6 +1330,7 @@ def build_case(source, folder):
     arcs = []
     checks = []
     tiles = []
+    database = {}
 
     def port(name, pin, direction, net):
         cells[name]['ports'][pin] = [direction, net]
@@ -1108,7 +1346,19 @@ def build_case(source, folder):
                     frequencies.append('FREQUENCY PORT "%s" %s MHZ;' % (fields[1], fields[2]))
                 elif kind == 'pin':
                     pins.append('LOCATE COMP "%s" SITE "%s";' % (fields[1], fields[2]))
-                    cells[fields[1] + '$tr_io'] = {'type': 'TRELLIS_IO', 'params': {'DIR': fields[3]}, 'ports': {}}
+                    cells[fields[1] + '$tr_io'] = {'type': 'TRELLIS_IO', 'params': {'DIR': fields[3]}, 'ports': {},
+                                                   'iotype': fields[4] if len(fields) > 4 else None}
+                elif kind == 'timing':
+                    corners = lambda values: [int(value) for value in values]
+                    if fields[2] == 'path' and len(fields) == 8:
+                        entry = {'type': 'IOPath', 'from_pin': fields[3], 'to_pin': fields[4],
+                                 'rising': corners(fields[5:8]), 'falling': corners(fields[5:8])}
+                    elif fields[2] == 'check' and len(fields) == 7:
+                        entry = {'type': 'SetupHold', 'pin': fields[3], 'clock': ['posedge', fields[4]],
+                                 'setup': corners([fields[5]] * 3), 'hold': corners([fields[6]] * 3)}
+                    else:
+                        raise ValueError('cannot read timing line')
+                    database.setdefault(fields[1], []).append(entry)
                 elif kind == 'cell':
                     params = dict(field.split('=', 1) for field in fields[3:])
                     bel = params.pop('BEL', None)
@@ -1147,7 +1397,8 @@ def build_case(source, folder):
     graph = {'format': 'crossings-graph 1', 'generator': 'flow/io_budget.py from %s' % source, 'delay_unit': 'ps',
              'clocks': {}, 'nets': {}, 'cells': {}}
     for name, cell in cells.items():
-        graph['cells'][name] = dict(cell, location=None, attrs={})
+        graph['cells'][name] = dict({key: value for key, value in cell.items() if key != 'iotype'}, location=None,
+                                    attrs={})
     lines = ['(DELAYFILE', '  (SDFVERSION "3.0")', '  (DESIGN "top")', '  (VENDOR "nextpnr")',
              '  (PROGRAM "flow/io_budget.py case")', '  (DIVIDER /)', '  (TIMESCALE 1ps)',
              '  (CELL', '    (CELLTYPE "top")', '    (INSTANCE )', '    (DELAY', '      (ABSOLUTE']
@@ -1184,7 +1435,13 @@ def build_case(source, folder):
         json.dump(graph, stream, indent=1, sort_keys=True)
     with open(os.path.join(folder, 'routed.json'), 'w') as stream:
         json.dump({'modules': {'top': {'netnames': {name: {'attributes': {'ROUTING': text}}
-                                                    for name, text in routes.items()}}}}, stream, indent=1)
+                                                    for name, text in routes.items()},
+                                       'cells': {name: {'type': cell['type'],
+                                                        'attributes': {'IO_TYPE': cell['iotype']}}
+                                                 for name, cell in cells.items() if cell.get('iotype')}}}},
+                  stream, indent=1)
+    with open(os.path.join(folder, 'cells.json'), 'w') as stream:
+        json.dump(database, stream, indent=1)
     with open(os.path.join(folder, 'pins.lpf'), 'w') as stream:
         stream.write('\n'.join(frequencies + pins) + '\n')
     with open(os.path.join(folder, 'rpd_top.config'), 'w') as stream:
@@ -1206,13 +1463,15 @@ FAULTS = [
     ('forwarded DAC clock not delayed', [('ODDRX2 DELAY.OUTDEL=ENABLED DELAY.DEL_VALUE=50',
                                           'ODDRX2 DELAY.OUTDEL=ENABLED DELAY.DEL_VALUE=0')],
      ['margin dac setup']),
-    ('late SDRAM capture clock', [('sdram_dq[0]$tr_io$IOL/CLK:0', 'sdram_dq[0]$tr_io$IOL/CLK:1000')],
+    ('late SDRAM capture clock', [('sdram_dq[0]$tr_io$IOL/CLK:0', 'sdram_dq[0]$tr_io$IOL/CLK:2500')],
      ['margin sdram read hold']),
-    ('USB clock not advanced', [('CLKOS_CPHASE=15 CLKOS_FPHASE=6', 'CLKOS_CPHASE=9 CLKOS_FPHASE=0')],
+    ('USB clock not advanced', [('CLKOS_CPHASE=15 CLKOS_FPHASE=4', 'CLKOS_CPHASE=9 CLKOS_FPHASE=0')],
      ['advance usb', 'margin usb input hold', 'margin usb output setup']),
-    ('USB clock advanced 14 steps', [('CLKOS_CPHASE=15 CLKOS_FPHASE=6', 'CLKOS_CPHASE=17 CLKOS_FPHASE=2')],
+    ('USB clock advanced 14 steps', [('CLKOS_CPHASE=15 CLKOS_FPHASE=4', 'CLKOS_CPHASE=17 CLKOS_FPHASE=2')],
      ['advance usb', 'margin usb input hold']),
-    ('USB clock advanced 25 steps', [('CLKOS_CPHASE=15 CLKOS_FPHASE=6', 'CLKOS_CPHASE=15 CLKOS_FPHASE=7')], []),
+    ('USB clock advanced 26 steps', [('CLKOS_CPHASE=15 CLKOS_FPHASE=4', 'CLKOS_CPHASE=15 CLKOS_FPHASE=6')],
+     ['advance usb']),
+    ('USB clock advanced 27 steps', [('CLKOS_CPHASE=15 CLKOS_FPHASE=4', 'CLKOS_CPHASE=15 CLKOS_FPHASE=5')], []),
     ('USB feedback through a global buffer',
      [('net u_clocks.u_pll_usb.clock_op fabric u_clocks.u_pll_usb.u_pll/CLKOP u_clocks.u_pll_usb.u_pll/CLKFB:577-651',
        'net u_clocks.usb_feedback_pll dedicated u_clocks.u_pll_usb.u_pll/CLKOP u_clocks.u_usb_feedback.u_dcca/CLKI:150\n'
@@ -1259,7 +1518,8 @@ def selftest(args):
                                          routed=os.path.join(folder, 'routed.json'),
                                          lpf=os.path.join(folder, 'pins.lpf'),
                                          config=os.path.join(folder, 'rpd_top.config'),
-                                         out=os.path.join(folder, 'io_budget.txt'), advance=None)
+                                         out=os.path.join(folder, 'io_budget.txt'), advance=None,
+                                         timing_db=os.path.join(folder, 'cells.json'))
         try:
             build_case(os.path.join(folder, 'case.txt'), folder)
             if after:
@@ -1271,6 +1531,10 @@ def selftest(args):
             else:
                 print('selftest %-36s FAIL, %s' % (name, error))
                 failures.append(name)
+            return
+        except Exception as error:
+            print('selftest %-36s FAIL, %s: %s' % (name, type(error).__name__, error))
+            failures.append(name)
             return
         found = sorted(key for key, _ in extraction.problems)
         if status == 'input error':
@@ -1294,6 +1558,29 @@ def selftest(args):
         with open(os.path.join(folder, 'pins.lpf'), 'a') as stream:
             stream.write('LOCATE COMP "spare_led" SITE B5;\n')
 
+    def edit_database(change):
+        def after(folder):
+            path = os.path.join(folder, 'cells.json')
+            database = json.load(open(path))
+            change(database)
+            json.dump(database, open(path, 'w'))
+        return after
+
+    def no_database(folder):
+        os.remove(os.path.join(folder, 'cells.json'))
+
+    def no_iotype(folder):
+        path = os.path.join(folder, 'routed.json')
+        routed = json.load(open(path))
+        del routed['modules']['top']['cells']['usb_clkout$tr_io']['attributes']['IO_TYPE']
+        json.dump(routed, open(path, 'w'))
+
+    def setup_of(entries, pin):
+        return next(entry for entry in entries if entry['type'] == 'SetupHold' and entry['pin'] == pin)
+
+    def path_of(entries, source):
+        return next(entry for entry in entries if entry['type'] == 'IOPath' and entry['from_pin'] == source)
+
     def extra_pin(folder):
         with open(os.path.join(folder, 'pins.lpf'), 'a') as stream:
             stream.write('LOCATE COMP "spare_led" SITE "B5";\n')
@@ -1312,6 +1599,18 @@ def selftest(args):
     run('unreadable SDF line', text, after=bad_line, status='input error')
     run('unreadable pin line', text, after=bad_pin, status='input error')
     run('pin in no interface', text, ['group spare_led', 'missing spare_led'], after=extra_pin)
+    run('no timing database', text, after=no_database, status='input error')
+    run('database without IREG', text, after=edit_database(lambda data: data.pop('IOLOGIC:MODE=IREG')),
+        status='input error')
+    run('database without IDDRX1F setup', text, status='input error', after=edit_database(
+        lambda data: data['IOLOGIC:MODE=IDDRX1F'].remove(setup_of(data['IOLOGIC:MODE=IDDRX1F'], 'DI'))))
+    run('database setup of two corners', text, status='input error', after=edit_database(
+        lambda data: setup_of(data['IOLOGIC:MODE=IDDRX1F'], 'DI').update(setup=[305, 305])))
+    run('database buffer as text', text, status='input error', after=edit_database(
+        lambda data: path_of(data['PIO:IOTYPE=LVCMOS33'], 'PAD').update(rising=['921', '945', '970'])))
+    run('database buffer min above max', text, status='input error', after=edit_database(
+        lambda data: path_of(data['PIO:IOTYPE=LVDS'], 'PADDO').update(falling=[959, 958, 957])))
+    run('pin without I/O type', text, after=no_iotype, status='input error')
     print('selftest: %d failed' % len(failures))
     return 1 if failures else 0
 
@@ -1328,6 +1627,7 @@ def main():
         command.add_argument('--config', help='text configuration written by nextpnr-ecp5 --textcfg')
         command.add_argument('--out')
         command.add_argument('--advance', type=int, help='USB_CLOCK_ADVANCE to use instead of the routed one')
+        command.add_argument('--timing-db', help='cells.json of the Trellis timing database, speed grade 8')
     command = commands.add_parser('reload', help='write the graph and SDF of a routed design, then analyze')
     command.add_argument('--routed', required=True)
     command.add_argument('--lpf', required=True)
@@ -1335,6 +1635,7 @@ def main():
     command.add_argument('--work', required=True)
     command.add_argument('--out')
     command.add_argument('--advance', type=int)
+    command.add_argument('--timing-db')
     command.add_argument('--timeout', type=int, default=3600)
     command = commands.add_parser('selftest')
     command.add_argument('--case', required=True)
@@ -1345,6 +1646,7 @@ def main():
         if args.command == 'selftest':
             return selftest(args)
         if args.command == 'reload':
+            CellTiming(database_path(args.timing_db)).require()
             args.graph, args.sdf = reload(args)
         extraction, _ = analyze(args)
     except BudgetError as error:

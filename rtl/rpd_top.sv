@@ -63,7 +63,7 @@ module rpd_top
   logic res_running, phy_clk_present;
 
   clock_ctrl #(
-    .USB_CLOCK_ADVANCE (26)
+    .USB_CLOCK_ADVANCE (28)
   ) u_clocks (
     .osc_clk     (osc_clk),
     .dac_ref_clk (dac_ref_clk),
@@ -406,7 +406,7 @@ module rpd_top
   logic [8:0]             q_count;
   logic [15:0]            q_sequence;
 
-  payload_parser #(.RX_STAMP_LATENCY_NS(51)) u_parser (
+  payload_parser #(.RX_STAMP_LATENCY_NS(52)) u_parser (
     .clk           (sys_clk),
     .rst           (rst_sys),
     .res_running   (res_running),

@@ -82,8 +82,8 @@
       ptp_offset(offset);
       // the input registers take the low nibble at the rx_clk edge half a bit after it reaches RXD
       error_ns = int'(stamp - gm_ns_at(pin_ns + 2.0) - offset);
-      check(error_ns >= -16 && error_ns <= 6,
-            $sformatf("receive timestamp %0d ns from the rx_clk edge at the pins, -15 to +5 ns expected", error_ns));
+      check(error_ns >= -17 && error_ns <= 5,
+            $sformatf("receive timestamp %0d ns from the rx_clk edge at the pins, -16 to +4 ns expected", error_ns));
       rx_sum += real'(error_ns);
       rx_count++;
       #(real'($urandom_range(3000, 100)));
@@ -125,8 +125,8 @@
       error_ns = int'(stamp - gm_ns_at(u_tx_monitor.frames[index].start_ns) - offset);
       if (planted_fault == "tx_stamp")
         error_ns += 20;
-      check(error_ns >= -5 && error_ns <= 13,
-            $sformatf("transmit timestamp %0d ns from TXD, -4 to +12 ns expected", error_ns));
+      check(error_ns >= -6 && error_ns <= 12,
+            $sformatf("transmit timestamp %0d ns from TXD, -5 to +11 ns expected", error_ns));
       tx_phases[(error_ns + 6) / 4] = 1;
       tx_sum += real'(error_ns);
       tx_count++;

@@ -38,8 +38,8 @@ constexpr Real kLossDetectDelay = 1e-6L;
 constexpr Real kDacRestartDelay = 100e-6L;
 constexpr Real kNetworkDelay = 2e-6L;
 constexpr Real kSlowExchangeDelay = 10e-6L;
-constexpr int kTxStampLatencyNs = 20;
-constexpr Real kTxOutputDelay = 4e-9L;
+constexpr int kTxStampLatencyNs = 21;
+constexpr Real kTxOutputDelay = 2.6e-9L;
 // the firmware's lock-test build shortens its time constants by PTP_LOCK_TEST, and the
 // grandmaster of the loop follows it
 #ifdef PTP_LOCK_TEST

@@ -2,7 +2,7 @@ module mac_tx #(
   // PHY reset held after the sys_clk reset, 10 ms
   parameter int PHY_RESET_CYCLES    = 500_000,
   // mean delay from the first byte after the SFD at TXD to the latched 1588 time
-  parameter int TX_STAMP_LATENCY_NS = 20
+  parameter int TX_STAMP_LATENCY_NS = 21
 ) (
   input  logic        sys_clk,
   input  logic        rst_sys,

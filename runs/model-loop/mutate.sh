@@ -121,7 +121,7 @@ mutant r1-relock model/include/rpd/dpll.h 's/constexpr int64_t kLockBlockLimit =
   "./loop --short --r1" "FAIL lock again within 60 s of the return"
 mutant r1-relaunch model/src/dpll.cpp 's/  if (magnitude(error) > load_limit) {/  if (magnitude(error) > load_limit * 100000) {/' \
   "./loop --short --r1" "FAIL phase load and relaunch after the return"
-mutant tx-latency model/src/loop.cpp 's/constexpr int kTxStampLatencyNs = 20;/constexpr int kTxStampLatencyNs = 26;/' \
+mutant tx-latency model/src/loop.cpp 's/constexpr int kTxStampLatencyNs = 21;/constexpr int kTxStampLatencyNs = 27;/' \
   ./loop_offset_test "FAIL standing offset"
 mutant tx-rotation model/src/loop.cpp 's/    transmit_rotation_ = (transmit_rotation_ + 1) % 5;/    transmit_rotation_ = 0;/' \
   ./loop_offset_test "FAIL standing offset"

@@ -318,8 +318,8 @@ module tb_mac_tx;
     stamp = longint'({high[15:0], low}) * 64'd1_000_000_000 + longint'(ns);
     reference = tod_at(u_monitor.frames[index].start_ns);
     error_ns = int'(stamp - reference);
-    check(error_ns inside {-4, 0, 4, 8, 12}, "timestamp",
-          $sformatf("%s: timestamp %0d ns from the pins, expected one of -4, 0, 4, 8, 12", what, error_ns));
+    check(error_ns inside {-5, -1, 3, 7, 11}, "timestamp",
+          $sformatf("%s: timestamp %0d ns from the pins, expected one of -5, -1, 3, 7, 11", what, error_ns));
     stamp_error_count[error_ns] = stamp_error_count.exists(error_ns) ? stamp_error_count[error_ns] + 1 : 1;
     stamp_error_sum += real'(error_ns);
     stamps++;
@@ -748,8 +748,8 @@ module tb_mac_tx;
       $display("  timestamp error %0d ns: %0d frames", e, stamp_error_count[e]);
     check(stamp_error_count.num() == 5, "timestamp", $sformatf("%0d distinct timestamp errors, five phases expected",
                                                                stamp_error_count.num()));
-    check(stamps > 0 && stamp_error_sum / stamps > 2.5 && stamp_error_sum / stamps < 5.5, "timestamp",
-          "mean timestamp error away from +4 ns");
+    check(stamps > 0 && stamp_error_sum / stamps > 1.5 && stamp_error_sum / stamps < 4.5, "timestamp",
+          "mean timestamp error away from +3 ns");
     check(u_monitor.errors == 0, "monitor", $sformatf("%0d RGMII protocol errors", u_monitor.errors));
     check(u_monitor.txc_checked > 100000, "monitor", $sformatf("only %0d TXC periods checked", u_monitor.txc_checked));
     foreach (failed_by_name[name])

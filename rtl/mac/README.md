@@ -55,7 +55,7 @@ minimum frame time (672 ns), far longer than the synchronizer.
 | pin to latched time | 44 to 64 ns, mean 54 ns, uniform over one `sys_clk` period |
 
 The 1588 time latched is the value the clock register takes at the second `sys_clk` edge
-after the toggle. The parser subtracts `RX_STAMP_LATENCY_NS` (51 ns at the top level, 0 in the
+after the toggle. The parser subtracts `RX_STAMP_LATENCY_NS` (52 ns at the top level, 0 in the
 unit bench) from it, so the stored timestamp refers to the first byte after the SFD at the
 RXD pins. The unit testbench measures 36 to 56 ns from the I/O register outputs.
 
