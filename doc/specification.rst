@@ -190,6 +190,10 @@ Units and datapath widths
    * - Register bus (``regbus``)
      - ``sys_clk``
      - 16-bit byte address, 32-bit data
+   * - Register slave (``reg_slave``), one in every window
+     - ``sys_clk``
+     - acknowledge in the cycle after the request, a cycle later for a read of ``MEM_DATA``
+       or ``PTP_DATA``, which comes from block RAM
    * - Trace and SDRAM controller
      - ``sdram_clk``
      - 16-bit SDR SDRAM of 32 MB, 16-byte records

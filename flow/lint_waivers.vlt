@@ -11,6 +11,10 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/trace/trace_unit.sv" -match "*'write_
 lint_off -rule PINCONNECTEMPTY -file "*rtl/trace/trace_unit.sv" -match "*'write_ready'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/trace/trace_unit.sv" -match "*'read_level'"
 
+// register slave strobes of a window that has neither a read side effect nor a slow read
+lint_off -rule PINCONNECTEMPTY -file "*rtl/*.sv" -match "*'read'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/*.sv" -match "*'late_read'"
+
 // read only in the SYNTHESIS branch, which lint does not elaborate
 lint_off -rule UNUSEDPARAM -file "*rtl/wrap/rpd_pll.sv" -match "*'USER_FEEDBACK'"
 

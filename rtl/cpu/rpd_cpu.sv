@@ -56,51 +56,50 @@ module rpd_cpu #(
   );
 
   // control window
-  logic access, write, read, data_access, data_wait;
+  logic        write, read, data_access, data_wait;
+  logic [31:0] register_value;
 
-  assign access      = reg_req & ~reg_ack & ~data_wait;
-  assign write       = access & reg_we;
-  assign read        = access & ~reg_we;
-  assign data_access = access & hold & reg_addr == 8'h10;
+  assign data_access = (write || read) && hold && reg_addr == 8'h10;
 
+  reg_slave u_slave (
+    .clk       (clk),
+    .rst       (rst),
+    .req       (reg_req),
+    .we        (reg_we),
+    .slow_read (hold && reg_addr == 8'h10),
+    .read_data (register_value),
+    .ack       (reg_ack),
+    .rdata     (reg_rdata),
+    .write     (write),
+    .read      (read),
+    .late_read (data_wait)
+  );
+
+  // hold and memory address, which steps after each MEM_DATA access
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       hold      <= 1'b0;
       host_addr <= '0;
-      data_wait <= 1'b0;
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
     end else begin
-      reg_ack   <= 1'b0;
-      data_wait <= 1'b0;
-
       if (write && reg_addr == 8'h00)
         hold <= reg_wdata[0];
       if (write && reg_addr == 8'h0C)
         host_addr <= reg_wdata[14:2];
-
-      // a memory read is acknowledged once the block ram has answered
-      if (data_access && !reg_we) begin
-        data_wait <= 1'b1;
-      end else if (data_wait) begin
-        reg_ack   <= 1'b1;
-        reg_rdata <= ram_rdata;
+      if (data_wait || (data_access && reg_we))
         host_addr <= host_addr + 13'd1;
-      end else if (access) begin
-        reg_ack <= 1'b1;
-        if (data_access)
-          host_addr <= host_addr + 13'd1;
-      end
-
-      if (read)
-        case (reg_addr)
-          8'h00:   reg_rdata <= {31'd0, hold};
-          8'h04:   reg_rdata <= {24'd0, cause, 2'd0, halted, running};
-          8'h08:   reg_rdata <= pc;
-          8'h0C:   reg_rdata <= {17'd0, host_addr, 2'd0};
-          default: reg_rdata <= '0;
-        endcase
     end
+
+  always_comb
+    if (data_wait)
+      register_value = ram_rdata;
+    else
+      case (reg_addr)
+        8'h00:   register_value = {31'd0, hold};
+        8'h04:   register_value = {24'd0, cause, 2'd0, halted, running};
+        8'h08:   register_value = pc;
+        8'h0C:   register_value = {17'd0, host_addr, 2'd0};
+        default: register_value = '0;
+      endcase
 
   // memory, owned by the host while the core is held
   rpd_ram_1rw #(

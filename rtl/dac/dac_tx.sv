@@ -170,9 +170,22 @@ module dac_tx
   (* async_reg = "true" *) logic [1:0] realign_sync;
   logic        realign_seen;
   logic [15:0] realigns;
-  logic        access;
+  logic        write;
+  logic [31:0] register_value;
 
-  assign access = reg_req && !reg_ack;
+  reg_slave u_slave (
+    .clk       (clk),
+    .rst       (rst),
+    .req       (reg_req),
+    .we        (reg_we),
+    .slow_read (1'b0),
+    .read_data (register_value),
+    .ack       (reg_ack),
+    .rdata     (reg_rdata),
+    .write     (write),
+    .read      (),
+    .late_read ()
+  );
 
   // a dac_clk reset clears the toggle, which is not a realign
   always_ff @(posedge clk or posedge rst)
@@ -181,27 +194,23 @@ module dac_tx
       realign_sync <= '0;
       realign_seen <= 1'b0;
       realigns <= '0;
-      reg_ack <= 1'b0;
-      reg_rdata <= '0;
     end else begin
       aligned_sync <= {aligned_sync[0], aligned};
       realign_sync <= {realign_sync[0], realign_toggle};
       realign_seen <= realign_sync[1];
 
-      if (access && reg_we && reg_addr == 8'h84)
+      if (write && reg_addr == 8'h84)
         realigns <= '0;
       else if (dac_running && realign_sync[1] != realign_seen && realigns != 16'hffff)
         realigns <= realigns + 16'd1;
-
-      reg_ack <= access;
-      reg_rdata <= '0;
-      if (access && !reg_we)
-        case (reg_addr)
-          8'h80:   reg_rdata <= {31'd0, aligned_sync[1]};
-          8'h84:   reg_rdata <= {16'd0, realigns};
-          default: reg_rdata <= '0;
-        endcase
     end
+
+  always_comb
+    case (reg_addr)
+      8'h80:   register_value = {31'd0, aligned_sync[1]};
+      8'h84:   register_value = {16'd0, realigns};
+      default: register_value = '0;
+    endcase
 
   // output registers, data[0] leaves first
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

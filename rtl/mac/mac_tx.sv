@@ -31,11 +31,22 @@ module mac_tx #(
   localparam int MIN_LENGTH = 14;
   localparam int MAX_LENGTH = 192;
 
-  logic access, write, read;
+  logic        write;
+  logic [31:0] register_value;
 
-  assign access = reg_req & ~reg_ack;
-  assign write  = access & reg_we;
-  assign read   = access & ~reg_we;
+  reg_slave u_slave (
+    .clk       (sys_clk),
+    .rst       (rst_sys),
+    .req       (reg_req),
+    .we        (reg_we),
+    .slow_read (1'b0),
+    .read_data (register_value),
+    .ack       (reg_ack),
+    .rdata     (reg_rdata),
+    .write     (write),
+    .read      (),
+    .late_read ()
+  );
 
   // crossing to tx_clk
   logic        tx_clear;
@@ -288,26 +299,19 @@ module mac_tx #(
     end
 
   // register read
-  always_ff @(posedge sys_clk or posedge rst_sys)
-    if (rst_sys) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
-    end else begin
-      reg_ack <= access;
-      if (read)
-        case (reg_addr)
-          8'h00:   reg_rdata <= {29'd0, tx_clear, ts_valid, busy};
-          8'h04:   reg_rdata <= {24'd0, tx_length};
-          8'h0C:   reg_rdata <= {16'd0, ts_sec[47:32]};
-          8'h10:   reg_rdata <= ts_sec[31:0];
-          8'h14:   reg_rdata <= {2'd0, ts_ns};
-          8'h18:   reg_rdata <= tx_frames;
-          8'h1C:   reg_rdata <= {22'd0, !phy_int_sync[1], !phy_rst_n, 7'd0, phy_reset};
-          8'h20:   reg_rdata <= {5'd0, mdio_command};
-          8'h24:   reg_rdata <= {14'd0, mdio_rejected, mdio_busy, mdio_read_data};
-          8'h28:   reg_rdata <= tx_rejects;
-          default: reg_rdata <= '0;
-        endcase
-    end
+  always_comb
+    case (reg_addr)
+      8'h00:   register_value = {29'd0, tx_clear, ts_valid, busy};
+      8'h04:   register_value = {24'd0, tx_length};
+      8'h0C:   register_value = {16'd0, ts_sec[47:32]};
+      8'h10:   register_value = ts_sec[31:0];
+      8'h14:   register_value = {2'd0, ts_ns};
+      8'h18:   register_value = tx_frames;
+      8'h1C:   register_value = {22'd0, !phy_int_sync[1], !phy_rst_n, 7'd0, phy_reset};
+      8'h20:   register_value = {5'd0, mdio_command};
+      8'h24:   register_value = {14'd0, mdio_rejected, mdio_busy, mdio_read_data};
+      8'h28:   register_value = tx_rejects;
+      default: register_value = '0;
+    endcase
 
 endmodule

@@ -356,11 +356,25 @@ module payload_parser
   logic [COUNTERS-1:0] counter_event;
   logic [COUNTERS-1:0] counter_clear;
   logic                reg_write;
+  logic [31:0]         register_value;
   logic                ptp_write_access;
-  logic                ptp_pending;
+  logic                ptp_read_access;
+  logic                ptp_late_read;
+  logic [31:0]         ptp_register_value;
 
-  assign reg_write        = reg_req & reg_we & ~reg_ack;
-  assign ptp_write_access = ptp_req & ptp_we & ~ptp_ack & ~ptp_pending;
+  reg_slave u_slave (
+    .clk       (clk),
+    .rst       (rst),
+    .req       (reg_req),
+    .we        (reg_we),
+    .slow_read (1'b0),
+    .read_data (register_value),
+    .ack       (reg_ack),
+    .rdata     (reg_rdata),
+    .write     (reg_write),
+    .read      (),
+    .late_read ()
+  );
 
   always_comb begin
     counter_event    = '0;
@@ -391,51 +405,47 @@ module payload_parser
           counter[c] <= counter[c] + 1'b1;
     end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
-    end else begin
-      reg_ack   <= reg_req & ~reg_ack;
-      reg_rdata <= '0;
-      if (reg_req && !reg_ack && !reg_we && reg_addr < 8'h18 && reg_addr[1:0] == 2'd0)
-        reg_rdata <= counter[reg_addr[4:2]];
-    end
+  always_comb
+    if (reg_addr < 8'h18 && reg_addr[1:0] == 2'd0)
+      register_value = counter[reg_addr[4:2]];
+    else
+      register_value = '0;
 
   // PTP window: data words take one extra cycle through the block RAM
   logic ptp_data_access;
 
   assign ptp_data_access = ptp_addr >= 8'h40;
-  assign ptp_read        = ptp_req && !ptp_ack && !ptp_pending && !ptp_we && ptp_data_access;
+  assign ptp_read        = ptp_read_access && ptp_data_access;
   assign ptp_read_addr   = {ptp_head, ptp_addr[7:2] - 6'h10};
   assign ptp_release     = ptp_write_access && ptp_addr == 8'h14 && ptp_wdata[0];
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      ptp_ack     <= 1'b0;
-      ptp_rdata   <= '0;
-      ptp_pending <= 1'b0;
-    end else begin
-      ptp_ack     <= 1'b0;
-      ptp_pending <= ptp_read;
-      if (ptp_pending) begin
-        ptp_ack   <= 1'b1;
-        ptp_rdata <= ptp_read_data;
-      end else if (ptp_req && !ptp_ack && !ptp_read) begin
-        ptp_ack   <= 1'b1;
-        ptp_rdata <= '0;
-        if (!ptp_we)
-          case (ptp_addr)
-            8'h00: ptp_rdata <= {29'd0, ptp_full[0] & ptp_full[1], ptp_full[0] ^ ptp_full[1], ptp_full[ptp_head]};
-            8'h04: ptp_rdata <= {24'd0, ptp_length[ptp_head]};
-            8'h08: ptp_rdata <= {16'd0, ptp_stamp[ptp_head][77:62]};
-            8'h0C: ptp_rdata <= ptp_stamp[ptp_head][61:30];
-            8'h10: ptp_rdata <= {2'd0, ptp_stamp[ptp_head][29:0]};
-            8'h18: ptp_rdata <= counter[6];
-            default: ;
-          endcase
-      end
-    end
+  reg_slave u_ptp_slave (
+    .clk       (clk),
+    .rst       (rst),
+    .req       (ptp_req),
+    .we        (ptp_we),
+    .slow_read (ptp_data_access),
+    .read_data (ptp_register_value),
+    .ack       (ptp_ack),
+    .rdata     (ptp_rdata),
+    .write     (ptp_write_access),
+    .read      (ptp_read_access),
+    .late_read (ptp_late_read)
+  );
+
+  always_comb
+    if (ptp_late_read)
+      ptp_register_value = ptp_read_data;
+    else
+      case (ptp_addr)
+        8'h00:   ptp_register_value = {29'd0, ptp_full[0] & ptp_full[1], ptp_full[0] ^ ptp_full[1], ptp_full[ptp_head]};
+        8'h04:   ptp_register_value = {24'd0, ptp_length[ptp_head]};
+        8'h08:   ptp_register_value = {16'd0, ptp_stamp[ptp_head][77:62]};
+        8'h0C:   ptp_register_value = ptp_stamp[ptp_head][61:30];
+        8'h10:   ptp_register_value = {2'd0, ptp_stamp[ptp_head][29:0]};
+        8'h18:   ptp_register_value = counter[6];
+        default: ptp_register_value = '0;
+      endcase
 
 `ifndef SYNTHESIS
   always @(posedge clk)

@@ -259,6 +259,24 @@ module symbol_queue
     .dst_update ()
   );
 
+  // register slave
+  logic        reg_write;
+  logic [31:0] register_value;
+
+  reg_slave u_slave (
+    .clk       (sys_clk),
+    .rst       (sys_rst),
+    .req       (reg_req),
+    .we        (reg_we),
+    .slow_read (1'b0),
+    .read_data (register_value),
+    .ack       (reg_ack),
+    .rdata     (reg_rdata),
+    .write     (reg_write),
+    .read      (),
+    .late_read ()
+  );
+
   // DELAY_TRIM
   localparam logic [7:0] TRIM_OFFSET = 8'h20;
 
@@ -267,7 +285,7 @@ module symbol_queue
   always_ff @(posedge sys_clk or posedge sys_rst)
     if (sys_rst)
       delay_trim <= '0;
-    else if (reg_req && reg_we && !reg_ack && reg_addr == TRIM_OFFSET)
+    else if (reg_write && reg_addr == TRIM_OFFSET)
       delay_trim <= reg_wdata[15:0];
 
   queue_crossing #(
@@ -478,10 +496,8 @@ module symbol_queue
   logic [2:0]  visit;
   logic [31:0] visit_base;
   logic [32:0] visit_sum;
-  logic        reg_write;
   logic [2:0]  reg_index;
 
-  assign reg_write  = reg_req & reg_we & ~reg_ack;
   assign reg_index  = reg_addr[4:2];
   logic [8:0]  arriving [8];
 
@@ -512,22 +528,17 @@ module symbol_queue
     end
 
   // register reads, zero for a counter whose clear is pending
-  always_ff @(posedge sys_clk or posedge sys_rst)
-    if (sys_rst) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
-    end else begin
-      reg_ack   <= reg_req & ~reg_ack;
-      reg_rdata <= '0;
-      if (reg_req && !reg_ack && !reg_we && reg_addr[7:5] == 3'd0 && reg_addr[1:0] == 2'd0) begin
-        if (reg_index == 3'd0)
-          reg_rdata <= {8'd0, wr_level_descs, 3'd0, wr_level_words[12:0]};
-        else if (!clear_pending[reg_index])
-          reg_rdata <= counter_file[reg_index];
-      end
-      if (reg_req && !reg_ack && !reg_we && reg_addr == TRIM_OFFSET)
-        reg_rdata <= {16'd0, delay_trim};
+  always_comb begin
+    register_value = '0;
+    if (reg_addr[7:5] == 3'd0 && reg_addr[1:0] == 2'd0) begin
+      if (reg_index == 3'd0)
+        register_value = {8'd0, wr_level_descs, 3'd0, wr_level_words[12:0]};
+      else if (!clear_pending[reg_index])
+        register_value = counter_file[reg_index];
     end
+    if (reg_addr == TRIM_OFFSET)
+      register_value = {16'd0, delay_trim};
+  end
 
 `ifndef SYNTHESIS
   logic [13:0] uncommitted_words;

@@ -22,11 +22,22 @@ module sysregs (
 
   localparam logic [31:0] IDENTITY = 32'h5250_4431;
 
-  logic access, write, read;
+  logic        write;
+  logic [31:0] register_value;
 
-  assign access = reg_req & ~reg_ack;
-  assign write  = access & reg_we;
-  assign read   = access & ~reg_we;
+  reg_slave u_slave (
+    .clk       (clk),
+    .rst       (rst),
+    .req       (reg_req),
+    .we        (reg_we),
+    .slow_read (1'b0),
+    .read_data (register_value),
+    .ack       (reg_ack),
+    .rdata     (reg_rdata),
+    .write     (write),
+    .read      (),
+    .late_read ()
+  );
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -37,20 +48,13 @@ module sysregs (
       ptp_locked <= reg_wdata[1];
     end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
-    end else begin
-      reg_ack <= access;
-      if (read)
-        case (reg_addr)
-          8'h00:   reg_rdata <= IDENTITY;
-          8'h04:   reg_rdata <= {30'd0, ptp_locked, ptp_valid};
-          8'h08:   reg_rdata <= {26'd0, ports_held, res_running, dac_lost, dpll_locked, dpll_mode};
-          default: reg_rdata <= '0;
-        endcase
-    end
+  always_comb
+    case (reg_addr)
+      8'h00:   register_value = IDENTITY;
+      8'h04:   register_value = {30'd0, ptp_locked, ptp_valid};
+      8'h08:   register_value = {26'd0, ports_held, res_running, dac_lost, dpll_locked, dpll_mode};
+      default: register_value = '0;
+    endcase
 
   // soft resets, 16 cycles each, driven from flops because they reach asynchronous resets
   logic [4:0][3:0] soft_count;

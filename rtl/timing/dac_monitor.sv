@@ -100,11 +100,22 @@ module dac_monitor #(
 
   // loss state, clear only after a whole measurement in the window
   logic [31:0] loss_count;
-  logic        access, write, read;
+  logic        write;
+  logic [31:0] register_value;
 
-  assign access = reg_req & ~reg_ack;
-  assign write  = access & reg_we;
-  assign read   = access & ~reg_we;
+  reg_slave u_slave (
+    .clk       (clk),
+    .rst       (rst),
+    .req       (reg_req),
+    .we        (reg_we),
+    .slow_read (1'b0),
+    .read_data (register_value),
+    .ack       (reg_ack),
+    .rdata     (reg_rdata),
+    .write     (write),
+    .read      (),
+    .late_read ()
+  );
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -122,19 +133,12 @@ module dac_monitor #(
         loss_count <= loss_count + 32'd1;
     end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
-    end else begin
-      reg_ack <= access;
-      if (read)
-        case (reg_addr)
-          8'h00:   reg_rdata <= {31'd0, dac_lost};
-          8'h04:   reg_rdata <= loss_count;
-          8'h08:   reg_rdata <= 32'(last_cycles);
-          default: reg_rdata <= '0;
-        endcase
-    end
+  always_comb
+    case (reg_addr)
+      8'h00:   register_value = {31'd0, dac_lost};
+      8'h04:   register_value = loss_count;
+      8'h08:   register_value = 32'(last_cycles);
+      default: register_value = '0;
+    endcase
 
 endmodule

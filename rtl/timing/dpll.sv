@@ -64,11 +64,22 @@ module dpll #(
   stime_t             error;
   logic signed [63:0] error_low;
 
-  logic access, write, read;
+  logic        write;
+  logic [31:0] register_value;
 
-  assign access = reg_req & ~reg_ack;
-  assign write  = access & reg_we;
-  assign read   = access & ~reg_we;
+  reg_slave u_slave (
+    .clk       (clk),
+    .rst       (rst),
+    .req       (reg_req),
+    .we        (reg_we),
+    .slow_read (1'b0),
+    .read_data (register_value),
+    .ack       (reg_ack),
+    .rdata     (reg_rdata),
+    .write     (write),
+    .read      (),
+    .late_read ()
+  );
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -90,29 +101,22 @@ module dpll #(
       endcase
     end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
-    end else begin
-      reg_ack <= access;
-      if (read)
-        case (reg_addr)
-          8'h00:   reg_rdata <= latency_ns;
-          8'h04:   reg_rdata <= cal_ns;
-          8'h08:   reg_rdata <= kp;
-          8'h0C:   reg_rdata <= ki;
-          8'h10:   reg_rdata <= step_limit;
-          8'h14:   reg_rdata <= early_limit;
-          8'h18:   reg_rdata <= ratio[31:0];
-          8'h1C:   reg_rdata <= 32'(ratio[39:32]);
-          8'h20:   reg_rdata <= error_low[31:0];
-          8'h24:   reg_rdata <= error_low[63:32];
-          8'h28:   reg_rdata <= phase_loads;
-          8'h2C:   reg_rdata <= captures;
-          default: reg_rdata <= '0;
-        endcase
-    end
+  always_comb
+    case (reg_addr)
+      8'h00:   register_value = latency_ns;
+      8'h04:   register_value = cal_ns;
+      8'h08:   register_value = kp;
+      8'h0C:   register_value = ki;
+      8'h10:   register_value = step_limit;
+      8'h14:   register_value = early_limit;
+      8'h18:   register_value = ratio[31:0];
+      8'h1C:   register_value = 32'(ratio[39:32]);
+      8'h20:   register_value = error_low[31:0];
+      8'h24:   register_value = error_low[63:32];
+      8'h28:   register_value = phase_loads;
+      8'h2C:   register_value = captures;
+      default: register_value = '0;
+    endcase
 
   // capture toggle from dac_clk, caught in tx_clk and timed in 1588 time
   (* async_reg = "true" *) logic [1:0] ack_sync;

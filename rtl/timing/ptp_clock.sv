@@ -28,12 +28,23 @@ module ptp_clock (
   logic [1:0][31:0] step_ns;
   logic      [31:0] rate_adj;
 
-  logic access, write, read;
-  logic set_request, step_request, snapshot;
+  logic        write, read;
+  logic [31:0] register_value;
+  logic        set_request, step_request, snapshot;
 
-  assign access = reg_req & ~reg_ack;
-  assign write  = access & reg_we;
-  assign read   = access & ~reg_we;
+  reg_slave u_slave (
+    .clk       (clk),
+    .rst       (rst),
+    .req       (reg_req),
+    .we        (reg_we),
+    .slow_read (1'b0),
+    .read_data (register_value),
+    .ack       (reg_ack),
+    .rdata     (reg_rdata),
+    .write     (write),
+    .read      (read),
+    .late_read ()
+  );
 
   assign set_request  = write && reg_addr == 8'h0C && reg_wdata[0];
   assign step_request = write && reg_addr == 8'h0C && reg_wdata[2] && !reg_wdata[0];
@@ -65,23 +76,16 @@ module ptp_clock (
     end
 
   // register reads
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
-    end else begin
-      reg_ack <= access;
-      if (read)
-        case (reg_addr)
-          8'h00:   reg_rdata <= {16'h0000, tod_sec[47:32]};
-          8'h04:   reg_rdata <= set_sec_lo[reg_master];
-          8'h08:   reg_rdata <= {2'b00, set_ns[reg_master]};
-          8'h10:   reg_rdata <= rate_adj;
-          8'h14:   reg_rdata <= step_sec[reg_master];
-          8'h18:   reg_rdata <= step_ns[reg_master];
-          default: reg_rdata <= '0;
-        endcase
-    end
+  always_comb
+    case (reg_addr)
+      8'h00:   register_value = {16'h0000, tod_sec[47:32]};
+      8'h04:   register_value = set_sec_lo[reg_master];
+      8'h08:   register_value = {2'b00, set_ns[reg_master]};
+      8'h10:   register_value = rate_adj;
+      8'h14:   register_value = step_sec[reg_master];
+      8'h18:   register_value = step_ns[reg_master];
+      default: register_value = '0;
+    endcase
 
   // step preparation
   // The step is folded into one addend below one second, so that the running

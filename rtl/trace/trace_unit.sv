@@ -86,7 +86,8 @@ module trace_unit
   );
 
   // register slave
-  logic        access, write, read;
+  logic        write;
+  logic [31:0] register_value;
   logic        record_enable;
   logic [1:0]  port;
   logic [14:0] split;
@@ -100,9 +101,19 @@ module trace_unit
   logic [23:0] sample_count, record_pointer;
   logic [31:0] lost_samples;
 
-  assign access = reg_req & ~reg_ack;
-  assign write  = access & reg_we;
-  assign read   = access & ~reg_we;
+  reg_slave u_slave (
+    .clk       (sys_clk),
+    .rst       (rst_sys),
+    .req       (reg_req),
+    .we        (reg_we),
+    .slow_read (1'b0),
+    .read_data (register_value),
+    .ack       (reg_ack),
+    .rdata     (reg_rdata),
+    .write     (write),
+    .read      (),
+    .late_read ()
+  );
 
   always_ff @(posedge sys_clk or posedge rst_sys)
     if (rst_sys) begin
@@ -136,26 +147,19 @@ module trace_unit
         load_toggle <= !load_toggle;
     end
 
-  always_ff @(posedge sys_clk or posedge rst_sys)
-    if (rst_sys) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
-    end else begin
-      reg_ack <= access;
-      if (read)
-        case (reg_addr)
-          8'h00:   reg_rdata <= {26'd0, port, 3'd0, record_enable};
-          8'h08:   reg_rdata <= {26'd0, recording, wrapped, interrupted | (capture_lost & !sys_side_rst), full,
-                                 capturing, ready};
-          8'h0C:   reg_rdata <= {17'd0, split};
-          8'h10:   reg_rdata <= {6'd0, sample_count, 2'd0};
-          8'h14:   reg_rdata <= {7'd0, record_pointer, 1'b0};
-          8'h18:   reg_rdata <= lost_samples;
-          8'h1C:   reg_rdata <= lost_records;
-          8'h20:   reg_rdata <= {7'd0, read_address, 2'd0};
-          default: reg_rdata <= '0;
-        endcase
-    end
+  always_comb
+    case (reg_addr)
+      8'h00:   register_value = {26'd0, port, 3'd0, record_enable};
+      8'h08:   register_value = {26'd0, recording, wrapped, interrupted | (capture_lost & !sys_side_rst), full,
+                                capturing, ready};
+      8'h0C:   register_value = {17'd0, split};
+      8'h10:   register_value = {6'd0, sample_count, 2'd0};
+      8'h14:   register_value = {7'd0, record_pointer, 1'b0};
+      8'h18:   register_value = lost_samples;
+      8'h1C:   register_value = lost_records;
+      8'h20:   register_value = {7'd0, read_address, 2'd0};
+      default: register_value = '0;
+    endcase
 
   // A reset of sdram_clk clears the controller's own record of an interrupted capture,
   // so the register side keeps one.

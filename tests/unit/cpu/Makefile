@@ -4,7 +4,7 @@ SEED   ?= 1
 RANDOM ?= 200
 WAIT   ?= 3
 
-RTL = $(ROOT)/rtl/wrap/rpd_ram_1rw.sv $(sort $(wildcard $(ROOT)/rtl/cpu/*.sv))
+RTL = $(ROOT)/rtl/wrap/rpd_ram_1rw.sv $(ROOT)/rtl/sys/reg_slave.sv $(sort $(wildcard $(ROOT)/rtl/cpu/*.sv))
 CASES = $(sort $(wildcard $(ROOT)/tests/cases/cpu/*.S))
 PROGRAMS = $(BUILD)/programs
 MINIMUM_PROGRAMS = $(words $(CASES) $(shell seq $(RANDOM)))

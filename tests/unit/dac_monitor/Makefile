@@ -3,6 +3,7 @@ BUILD ?= $(ROOT)/build/timing-rtl/dac_monitor
 
 SOURCES = $(ROOT)/rtl/sys/reset_sync.sv \
           $(ROOT)/rtl/sys/reset_ctrl.sv \
+          $(ROOT)/rtl/sys/reg_slave.sv \
           $(ROOT)/rtl/timing/dac_monitor.sv \
           tb_dac_monitor.sv
 

@@ -3,6 +3,7 @@ BUILD ?= $(ROOT)/build/timing-rtl/dpll
 JOBS  ?= 3
 
 SOURCES = $(ROOT)/rtl/rpd_pkg.sv \
+          $(ROOT)/rtl/sys/reg_slave.sv \
           $(ROOT)/rtl/timing/ptp_clock.sv \
           $(ROOT)/rtl/timing/dpll_mul.sv \
           $(ROOT)/rtl/timing/dpll_div.sv \

@@ -8,6 +8,7 @@ SOURCES = $(ROOT)/rtl/rpd_pkg.sv \
           $(ROOT)/rtl/mac/rgmii_rx.sv \
           $(ROOT)/rtl/mac/rx_bridge.sv \
           $(ROOT)/rtl/parser/sample_time_convert.sv \
+          $(ROOT)/rtl/sys/reg_slave.sv \
           $(ROOT)/rtl/parser/payload_parser.sv \
           tb_ingress.sv
 

@@ -7,6 +7,7 @@ RTL = $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
       $(ROOT)/rtl/mac/tx_bridge.sv \
       $(ROOT)/rtl/mac/rgmii_tx.sv \
       $(ROOT)/rtl/mac/mdio_master.sv \
+      $(ROOT)/rtl/sys/reg_slave.sv \
       $(ROOT)/rtl/mac/mac_tx.sv
 
 SOURCES = $(RTL) $(ROOT)/tb/rgmii_tx_monitor.sv tb_mac_tx.sv

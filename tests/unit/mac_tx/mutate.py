@@ -11,7 +11,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, '..', '..', '..'))
 BUILD = os.path.abspath(os.environ.get('BUILD', os.path.join(ROOT, 'build', 'mac_tx', 'unit', 'mutants')))
 RTL = ['rtl/wrap/rpd_ram_1r1w.sv', 'rtl/wrap/rpd_oddr.sv', 'rtl/mac/tx_bridge.sv', 'rtl/mac/rgmii_tx.sv',
-       'rtl/mac/mdio_master.sv', 'rtl/mac/mac_tx.sv']
+       'rtl/mac/mdio_master.sv', 'rtl/sys/reg_slave.sv', 'rtl/mac/mac_tx.sv']
 
 # name: file, original text, planted bug, the check that must report it
 MUTANTS = {

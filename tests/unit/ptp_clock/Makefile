@@ -2,6 +2,7 @@ ROOT  ?= $(abspath ../../..)
 BUILD ?= $(ROOT)/build/unit-ptp_clock
 
 SOURCES = $(ROOT)/rtl/sys/regbus.sv \
+          $(ROOT)/rtl/sys/reg_slave.sv \
           $(ROOT)/rtl/timing/ptp_clock.sv \
           tb_ptp_clock.sv
 

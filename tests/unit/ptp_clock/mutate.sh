@@ -19,7 +19,7 @@ mutant() {
   copy=$work/$name
   mkdir -p "$copy/rtl/timing" "$copy/rtl/sys" "$copy/tests/unit"
   cp "$root/rtl/timing/ptp_clock.sv" "$copy/rtl/timing/"
-  cp "$root/rtl/sys/regbus.sv" "$copy/rtl/sys/"
+  cp "$root/rtl/sys/regbus.sv" "$root/rtl/sys/reg_slave.sv" "$copy/rtl/sys/"
   cp -r "$root/tests/unit/ptp_clock" "$copy/tests/unit/"
   sed -i "$expression" "$copy/$file"
   if cmp -s "$copy/$file" "$root/$file"; then
@@ -53,7 +53,7 @@ mutant reset-value $design "s/      set_sec_lo <= '0;/      set_sec_lo <= '1;/" 
   "case_reset_values"
 mutant write-copy-0 $design "/^        8'h..: /s/\[reg_master\]/[0]/" \
   "case_write_own_copy"
-mutant read-copy-0 $design "/^          8'h..: /s/\[reg_master\]/[0]/g" \
+mutant read-copy-0 $design "/^      8'h..:   register_value/s/\[reg_master\]/[0]/g" \
   "case_write_own_copy" \
   "case_snapshot_read: the CPU's snapshot holds the time of its own access"
 mutant set-copy-0 $design "/tod_sec  <= {set_sec_hi/s/\[reg_master\]/[0]/g; s/tod_ns   <= set_ns\[reg_master\]/tod_ns   <= set_ns[0]/" \

@@ -3,6 +3,7 @@ BUILD ?= $(ROOT)/build/timing-rtl/reset_ctrl
 
 SOURCES = $(ROOT)/rtl/sys/reset_sync.sv \
           $(ROOT)/rtl/sys/reset_ctrl.sv \
+          $(ROOT)/rtl/sys/reg_slave.sv \
           $(ROOT)/rtl/sys/sysregs.sv \
           tb_reset_ctrl.sv
 

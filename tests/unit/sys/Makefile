@@ -2,6 +2,7 @@ ROOT  ?= $(abspath ../../..)
 BUILD ?= $(ROOT)/build/timing-rtl/sys
 
 SOURCES = $(ROOT)/rtl/sys/regbus.sv \
+          $(ROOT)/rtl/sys/reg_slave.sv \
           $(ROOT)/rtl/sys/sysregs.sv \
           $(ROOT)/rtl/timing/ptp_clock.sv \
           tb_sys.sv

@@ -3,6 +3,7 @@ BUILD ?= $(ROOT)/build/trace/unit
 SEED  ?= 1
 
 RTL = $(ROOT)/rtl/rpd_pkg.sv \
+      $(ROOT)/rtl/sys/reg_slave.sv \
       $(ROOT)/rtl/sys/reset_sync.sv \
       $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
       $(ROOT)/rtl/wrap/rpd_oddr.sv \
