@@ -888,14 +888,17 @@ unrelated clocks, and checks every decision it takes over.
    * - ``u_mac_tx``
      - ``mac_tx``
      -
-   * - ``g_port[p].u_queue``
+   * - ``g_port[p].u_port``
+     - ``rpd_port``
+     -
+   * - ``g_port[p].u_port.u_queue``
      - ``symbol_queue``
      -
-   * - ``g_port[p].u_sched``
+   * - ``g_port[p].u_port.u_sched``
      - ``launch_scheduler``
      - ``obs_desc_seen`` (a committed descriptor becomes visible in ``res_clk``), ``obs_launch``,
        ``obs_drop``, ``delay_trim`` (the trim that the slot starting in this cycle uses)
-   * - ``g_port[p].u_resampler``
+   * - ``g_port[p].u_port.u_resampler``
      - ``resampler``
      -
    * - ``u_timebase``

@@ -28,11 +28,11 @@ queues = defaultdict(list)
 demand = defaultdict(int)
 for name, cell in ctx.cells:
     demand[cell.type] += 1
-    queue = re.match(r"g_port\[(\d)\]\.u_queue\.(?:g_block\[(\d+)\]|u_desc_ram)\.", name)
+    queue = re.match(r"g_port\[(\d)\]\.u_port\.u_queue\.(?:g_block\[(\d+)\]|u_desc_ram)\.", name)
     if queue and cell.type == "DP16KD":
         block = int(queue.group(2)) if queue.group(2) else QUEUE_BLOCKS
         queues[int(queue.group(1))].append((block, name))
-    match = re.match(r"g_port\[(\d)\]\.u_resampler\.g_(tap|rom)\[(\d+)\]\.", name)
+    match = re.match(r"g_port\[(\d)\]\.u_port\.u_resampler\.g_(tap|rom)\[(\d+)\]\.", name)
     if not match:
         continue
     port, kind, index = int(match.group(1)), match.group(2), int(match.group(3))

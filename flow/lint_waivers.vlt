@@ -5,7 +5,7 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/clock/clock_ctrl.sv" -match "*'clock_
 lint_off -rule PINCONNECTEMPTY -file "*rtl/queue/symbol_queue.sv" -match "*'src_load'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/queue/symbol_queue.sv" -match "*'dst_update'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/rpd_top.sv" -match "*'tod_frac'"
-lint_off -rule PINCONNECTEMPTY -file "*rtl/rpd_top.sv" -match "*'obs_*'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/rpd_port.sv" -match "*'obs_*'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/rpd_top.sv" -match "*'aligned'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/trace/trace_unit.sv" -match "*'write_level'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/trace/trace_unit.sv" -match "*'write_ready'"

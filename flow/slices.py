@@ -35,7 +35,7 @@ def main():
             continue
         x, y, slice_name = int(match.group(1)), int(match.group(2)), match.group(3)
         slices[(x, y, slice_name)][cell['type']] += 1
-        unit = re.match(r'(g_port\[\d\]\.u_[a-z_]+|[^.]+)', name).group(1)
+        unit = re.match(r'(g_port\[\d\]\.u_port\.u_[a-z_]+|[^.]+)', name).group(1)
         owners[unit].add((x, y, slice_name))
 
     if unplaced or not slices:

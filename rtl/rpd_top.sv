@@ -442,107 +442,36 @@ module rpd_top
   logic [PORTS-1:0]                 out_valid;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    logic                    rd_clear, desc_valid, desc_seen, desc_pop, release_en, release_desc, data_read;
-    stime_t                  desc_time;
-    logic [8:0]              desc_count;
-    logic [QUEUE_ADDR_W-1:0] desc_start, release_end, data_addr;
-    logic [35:0]             data_word;
-    logic [31:0]             early_limit_res;
-    logic [15:0]             delay_trim_res;
-    logic [5:0]              events;
-    logic                    rs_slot, rs_clear, rs_advance;
-    logic [31:0]             rs_sample;
-    logic [15:0]             rs_frac;
-    logic [15:0]             out_i, out_q;
-
-    symbol_queue u_queue (
-      .sys_clk         (sys_clk),
-      .sys_rst         (rst_sys),
-      .wr_accept       (q_accept[p]),
-      .wr_level_words  (q_level_words[p]),
-      .wr_level_descs  (q_level_descs[p]),
-      .wr_valid        (q_write[p]),
-      .wr_data         (q_data),
-      .wr_rewind       (q_rewind[p]),
-      .wr_commit       (q_commit[p]),
-      .wr_time         (q_time),
-      .wr_count        (q_count),
-      .wr_sequence     (q_sequence),
-      .wr_full_drop    (q_full_drop[p]),
-      .early_limit     (early_limit),
-      .reg_req         (slave_req[4+p]),
-      .reg_we          (slave_we[4+p]),
-      .reg_addr        (slave_addr[4+p]),
-      .reg_wdata       (slave_wdata[4+p]),
-      .reg_ack         (slave_ack[4+p]),
-      .reg_rdata       (slave_rdata[4+p]),
-      .res_clk         (res_clk),
-      .res_rst         (rst_res),
-      .rd_clear        (rd_clear),
-      .desc_valid      (desc_valid),
-      .desc_time       (desc_time),
-      .desc_count      (desc_count),
-      .desc_start      (desc_start),
-      .desc_seen       (desc_seen),
-      .desc_pop        (desc_pop),
-      .release_en      (release_en),
-      .release_desc    (release_desc),
-      .release_end     (release_end),
-      .data_read       (data_read),
-      .data_addr       (data_addr),
-      .data_word       (data_word),
-      .early_limit_res (early_limit_res),
-      .delay_trim_res  (delay_trim_res),
-      .events          (events)
+    rpd_port u_port (
+      .sys_clk        (sys_clk),
+      .sys_rst        (rst_sys),
+      .res_clk        (res_clk),
+      .res_rst        (rst_res),
+      .wr_accept      (q_accept[p]),
+      .wr_level_words (q_level_words[p]),
+      .wr_level_descs (q_level_descs[p]),
+      .wr_valid       (q_write[p]),
+      .wr_data        (q_data),
+      .wr_rewind      (q_rewind[p]),
+      .wr_commit      (q_commit[p]),
+      .wr_time        (q_time),
+      .wr_count       (q_count),
+      .wr_sequence    (q_sequence),
+      .wr_full_drop   (q_full_drop[p]),
+      .early_limit    (early_limit),
+      .reg_req        (slave_req[4+p]),
+      .reg_we         (slave_we[4+p]),
+      .reg_addr       (slave_addr[4+p]),
+      .reg_wdata      (slave_wdata[4+p]),
+      .reg_ack        (slave_ack[4+p]),
+      .reg_rdata      (slave_rdata[4+p]),
+      .slot           (slot),
+      .tb_time        (tb_time),
+      .tb_ratio       (tb_ratio),
+      .tb_hold        (tb_hold),
+      .out_valid      (out_valid[p]),
+      .out_sample     (tx_sample[p])
     );
-
-    launch_scheduler u_sched (
-      .clk           (res_clk),
-      .rst           (rst_res),
-      .slot          (slot),
-      .tb_time       (tb_time),
-      .tb_ratio      (tb_ratio),
-      .tb_hold       (tb_hold),
-      .early_limit   (early_limit_res),
-      .delay_trim    (delay_trim_res),
-      .queue_clear   (rd_clear),
-      .desc_valid    (desc_valid),
-      .desc_time     (desc_time),
-      .desc_count    (desc_count),
-      .desc_start    (desc_start),
-      .desc_seen     (desc_seen),
-      .desc_pop      (desc_pop),
-      .release_en    (release_en),
-      .release_desc  (release_desc),
-      .release_end   (release_end),
-      .data_read     (data_read),
-      .data_addr     (data_addr),
-      .data_word     (data_word),
-      .rs_slot       (rs_slot),
-      .rs_clear      (rs_clear),
-      .rs_advance    (rs_advance),
-      .rs_sample     (rs_sample),
-      .rs_frac       (rs_frac),
-      .events        (events),
-      .obs_desc_seen (),
-      .obs_launch    (),
-      .obs_drop      ()
-    );
-
-    resampler u_resampler (
-      .clk        (res_clk),
-      .rst        (rst_res),
-      .rs_slot    (rs_slot),
-      .rs_clear   (rs_clear),
-      .rs_advance (rs_advance),
-      .rs_sample  (rs_sample),
-      .rs_frac    (rs_frac),
-      .out_valid  (out_valid[p]),
-      .out_i      (out_i),
-      .out_q      (out_q)
-    );
-
-    assign tx_sample[p] = {out_i, out_q};
   end
 
   // DAC transmitter and clock monitor

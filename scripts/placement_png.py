@@ -10,12 +10,12 @@ from collections import Counter, defaultdict
 
 # unit of a cell by its hierarchical name, first match wins
 UNITS = [
-    ('resampler 0', r'g_port\[0\]\.u_resampler', (230, 40, 40)),
-    ('resampler 1', r'g_port\[1\]\.u_resampler', (240, 130, 30)),
-    ('resampler 2', r'g_port\[2\]\.u_resampler', (200, 60, 150)),
-    ('resampler 3', r'g_port\[3\]\.u_resampler', (150, 40, 40)),
-    ('queues', r'g_port\[\d\]\.u_queue', (50, 110, 230)),
-    ('schedulers', r'g_port\[\d\]\.u_sched', (40, 170, 80)),
+    ('resampler 0', r'g_port\[0\]\.u_port\.u_resampler', (230, 40, 40)),
+    ('resampler 1', r'g_port\[1\]\.u_port\.u_resampler', (240, 130, 30)),
+    ('resampler 2', r'g_port\[2\]\.u_port\.u_resampler', (200, 60, 150)),
+    ('resampler 3', r'g_port\[3\]\.u_port\.u_resampler', (150, 40, 40)),
+    ('queues', r'g_port\[\d\]\.u_port\.u_queue', (50, 110, 230)),
+    ('schedulers', r'g_port\[\d\]\.u_port\.u_sched', (40, 170, 80)),
     ('DPLL', r'u_dpll', (140, 70, 200)),
     ('1588 clock', r'u_ptp_clock', (90, 200, 220)),
     ('timebase', r'u_timebase', (20, 200, 160)),

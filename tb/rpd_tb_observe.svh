@@ -45,14 +45,14 @@
   logic [15:0] trim_used [4];
 
   for (genvar p = 0; p < 4; p++) begin : g_observe
-    assign desc_seen[p]   = dut.g_port[p].u_sched.obs_desc_seen;
-    assign launch_seen[p] = dut.g_port[p].u_sched.obs_launch;
-    assign drop_seen[p]   = dut.g_port[p].u_sched.obs_drop;
+    assign desc_seen[p]   = dut.g_port[p].u_port.u_sched.obs_desc_seen;
+    assign launch_seen[p] = dut.g_port[p].u_port.u_sched.obs_launch;
+    assign drop_seen[p]   = dut.g_port[p].u_port.u_sched.obs_drop;
     // the scheduler's event outputs to its counters: bit 2 underrun, bit 4 grid violation
-    assign underrun_seen[p] = dut.g_port[p].u_sched.events[2];
-    assign grid_seen[p]     = dut.g_port[p].u_sched.events[4];
+    assign underrun_seen[p] = dut.g_port[p].u_port.u_sched.events[2];
+    assign grid_seen[p]     = dut.g_port[p].u_port.u_sched.events[4];
     // the trim that the scheduler reads in the first cycle of a slot
-    assign trim_used[p]     = dut.g_port[p].u_sched.delay_trim;
+    assign trim_used[p]     = dut.g_port[p].u_port.u_sched.delay_trim;
   end
 
   // DPLL messages as sent, and the model DPLL's messages for the same captures

@@ -189,7 +189,7 @@
   logic [15:0] trim_observed[4];
 
   for (genvar p = 0; p < 4; p++) begin : g_trim_observe
-    assign trim_observed[p] = dut.g_port[p].u_sched.delay_trim;
+    assign trim_observed[p] = dut.g_port[p].u_port.u_sched.delay_trim;
   end
 
   logic [15:0] trim_register[4] = '{default: 16'd0};

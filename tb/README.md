@@ -77,7 +77,7 @@ Pins are aligned to the model by the first eight non-zero samples after every re
 |---|---|---|
 | Slot in which a DPLL message is applied | `u_timebase` against `u_dpll.msg_toggle` | 20 to 200 ns after the toggle, with T, r and hold of the message in that slot |
 | Commit or full drop of a frame | `q_commit` and `q_full_drop` of `rpd_top` | within 4 us of the frame's end; a full drop only if the frame does not fit with the releases 2 us before its end, a commit only if it fits with those 2 us after |
-| First slot that sees a descriptor | `g_port[p].u_sched.obs_desc_seen` | after the commit, and within 2 us of the commit or of the port's last launch or drop; the descriptor is seen in the slot whose first cycle it shares |
+| First slot that sees a descriptor | `g_port[p].u_port.u_sched.obs_desc_seen` | after the commit, and within 2 us of the commit or of the port's last launch or drop; the descriptor is seen in the slot whose first cycle it shares |
 | 1588 time latched for a capture | `u_dpll.obs_dispatch` with `latch_sec`, `latch_ns`, `latch_time`, `latch_k`, `ptp_valid`, `ptp_locked`; `u_dpll.obs_step` for a reported step | within 4 us of the capture slot, with `T_cap` and `k` of the timebase model |
 | Frames near a reset | reset windows of the test | a frame that overlaps the window leaves no trace; one that ends up to 4 us before it or starts up to 2 us after the domains run again may be kept or lost |
 
