@@ -5,12 +5,16 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/clock/clock_ctrl.sv" -match "*'clock_
 lint_off -rule PINCONNECTEMPTY -file "*rtl/queue/symbol_queue.sv" -match "*'src_load'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/queue/symbol_queue.sv" -match "*'dst_update'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/rpd_top.sv" -match "*'tod_frac'"
-lint_off -rule PINCONNECTEMPTY -file "*rtl/rpd_top.sv" -match "*'obs_*'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/rpd_port.sv" -match "*'obs_*'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/rpd_top.sv" -match "*'aligned'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/trace/trace_unit.sv" -match "*'write_level'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/trace/trace_unit.sv" -match "*'write_ready'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/trace/trace_unit.sv" -match "*'read_level'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/usb/usb_bridge.sv" -match "*'*_level'"
+
+// register slave strobes of a window that has neither a read side effect nor a slow read
+lint_off -rule PINCONNECTEMPTY -file "*rtl/*.sv" -match "*'read'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/*.sv" -match "*'late_read'"
 
 // read only in the SYNTHESIS branch, which lint does not elaborate
 lint_off -rule UNUSEDPARAM -file "*rtl/wrap/rpd_pll.sv" -match "*'USER_FEEDBACK'"

@@ -9,6 +9,7 @@ RTL = $(ROOT)/rtl/sys/gray_pkg.sv \
       $(ROOT)/rtl/mac/tx_bridge.sv \
       $(ROOT)/rtl/mac/rgmii_tx.sv \
       $(ROOT)/rtl/mac/mdio_master.sv \
+      $(ROOT)/rtl/sys/reg_slave.sv \
       $(ROOT)/rtl/mac/mac_tx.sv
 
 SOURCES = $(RTL) $(ROOT)/tb/rgmii_tx_monitor.sv tb_mac_tx.sv

@@ -4,6 +4,7 @@ SEED  ?= 1
 
 RTL = $(ROOT)/rtl/rpd_pkg.sv \
       $(ROOT)/rtl/sys/gray_pkg.sv \
+      $(ROOT)/rtl/sys/reg_slave.sv \
       $(ROOT)/rtl/sys/reset_sync.sv \
       $(ROOT)/rtl/sys/async_fifo.sv \
       $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
