@@ -101,11 +101,13 @@ moment are counted after the clear. Counters saturate at 2^32 - 1.
 
 | Unit, out of context | LUT | FF | EBR | `res_clk` | `sys_clk` |
 |---|---|---|---|---|---|
-| `symbol_queue` and `launch_scheduler`, one port | 2,807 | 1,322 | 15 | 115 MHz | 133 MHz |
+| `symbol_queue` and `launch_scheduler`, one port, before the port module | 2,807 | 1,322 | 15 | 115 MHz | 133 MHz |
+| `rpd_port` (queue, scheduler and resampler), through `flow/ooc/port_sched.sh` | 8,301 | 5,176 | 26 | 115.4 MHz | 135.8 MHz |
 
 The figures come from `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --85k --package CABGA554
 --speed 8 --out-of-context --placer static` with both clocks constrained to 67 MHz, seed 1
-(seed 2 gave 112 and 132 MHz). Synthesis alone gives about 1,500 LUTs for the queue, of which
+(seed 2 gave 112 and 132 MHz for the first row). The `rpd_port` row was made on commit 99198bc
+and also uses 22 multipliers. Synthesis alone gives about 1,500 LUTs for the queue, of which
 about 430 form the 13-way read multiplexer, and about 820 for the scheduler. The estimate is
 1,800 LUTs and 14 EBR per port.
 
