@@ -313,12 +313,10 @@ review of the clock, receive-delay, USB write and register-bus changes.
        and 200 in the same cycle, the bridge's copy keeps 100, and the bridge's next ``TOD_STEP``
        adds 100 ns. A CPU read of ``TOD_NS`` that meets a bridge write returns the CPU's own copy.
      - low
-     - Open, because the interface reference lies outside this review. The rule must be limited
-       to shared registers, and the reference must say that two masters' accesses to
-       ``TOD_SEC_HI``, ``TOD_SEC_LO``, ``TOD_NS``, ``STEP_SEC`` and ``STEP_NS`` reach different
-       copies and never meet.
-     - ``case_step_per_master`` of the 1588 clock unit bench shows the copies, and no test checks
-       the rule
+     - Fixed in the interface reference (Register bus): the rule is stated for shared registers,
+       and the time and step registers of the 1588 clock are kept once per master, so the two
+       masters' accesses to them never meet.
+     - ``case_step_per_master`` of the 1588 clock unit bench, ``t_tod_masters``
    * - E5
      - ``TOD_CTRL`` and the step registers left the list of registers that the host writes only
        with the CPU held. With PTP locked, a host ``TOD_STEP`` of +3 s gives the servo an offset
@@ -329,9 +327,11 @@ review of the clock, receive-delay, USB write and register-bus changes.
        ``TOD_SET`` is overwritten and still reported. The copies protect the staging words, not
        the time.
      - medium
-     - Open, because the interface reference lies outside this review. ``TOD_CTRL`` must return to
-       the registers that the host writes only with the CPU held.
-     - none, because the testbench holds the CPU before it steps the clock
+     - Fixed. ``CONTROL``, ``TOD_CTRL`` and ``RATE_ADJ`` are owned by the firmware, and the bus
+       refuses a host write to them while ``HOLD`` is clear, acknowledged with ``err`` and
+       answered with status 0x03 (interface reference, Register bus).
+     - ``t_owned_registers``, ``t_tod_masters``, the register bus cases of the ``sys`` unit bench
+       and the refusal cases of the ``usb`` unit bench
 
 Three figures of the plan were corrected without a fault: the nearest-branch error is about
 -53 dB at 2 MHz rather than -47 dB and still misses -60 dB, the parser has 1.6 times the line rate

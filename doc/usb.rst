@@ -268,6 +268,9 @@ through the bridge.
      - with the chip full, the bridge stops taking commands
    * - ``receive_buffer``
      - the receive buffer never holds more than its eight bytes
+   * - ``refused``
+     - a write that the bus refuses is answered 0x03, and one right after the write that sets
+       ``HOLD`` is carried out
    * - ``watchdog``
      - the run ends within 40 ms of simulated time
    * - RTL assertions

@@ -24,7 +24,8 @@ module tb_sys;
   logic        usb_req = 1'b0, usb_we = 1'b0, cpu_req = 1'b0, cpu_we = 1'b0;
   logic [15:0] usb_addr = '0, cpu_addr = '0;
   logic [31:0] usb_wdata = '0, cpu_wdata = '0;
-  logic        usb_ack, cpu_ack;
+  logic        usb_ack, cpu_ack, usb_err;
+  logic        cpu_hold = 1'b0;
   logic [31:0] usb_rdata, cpu_rdata;
 
   localparam int SLAVES = 11;
@@ -44,7 +45,7 @@ module tb_sys;
     .usb_addr    (usb_addr),
     .usb_wdata   (usb_wdata),
     .usb_ack     (usb_ack),
-    .usb_err     (),
+    .usb_err     (usb_err),
     .usb_rdata   (usb_rdata),
     .cpu_req     (cpu_req),
     .cpu_we      (cpu_we),
@@ -52,7 +53,7 @@ module tb_sys;
     .cpu_wdata   (cpu_wdata),
     .cpu_ack     (cpu_ack),
     .cpu_rdata   (cpu_rdata),
-    .cpu_hold    (1'b1),
+    .cpu_hold    (cpu_hold),
     .slave_req   (slave_req),
     .slave_we    (slave_we),
     .slave_addr  (slave_addr),
@@ -126,12 +127,20 @@ module tb_sys;
     if (!rst && $countones(slave_req) > 1)
       check(1'b0, "two slave requests at once");
 
+  // err of the bridge's last access, and whether it requested a window
+  bit usb_refused, usb_reached;
+
   task automatic usb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] result);
     @(posedge clk);
     usb_req <= 1'b1; usb_we <= write; usb_addr <= address; usb_wdata <= data;
-    do @(posedge clk); while (!usb_ack);
+    usb_reached = 1'b0;
+    do begin
+      @(posedge clk);
+      usb_reached |= slave_req != '0;
+    end while (!usb_ack);
     result = usb_rdata;
+    usb_refused = usb_err;
     usb_req <= 1'b0;
   endtask
 
@@ -143,6 +152,30 @@ module tb_sys;
     result = cpu_rdata;
     cpu_req <= 1'b0;
   endtask
+
+  // err at every acknowledge of the bridge, set only for its writes of CONTROL, TOD_CTRL and
+  // RATE_ADJ while HOLD is clear
+  function automatic bit firmware_owned(input logic [15:0] address);
+    return address inside {16'h0004, 16'h010C, 16'h0110};
+  endfunction
+
+  int err_checks = 0;
+  int err_wrong = 0;
+
+  always @(posedge clk)
+    if (!rst && usb_ack) begin
+      err_checks++;
+      if (usb_err !== (usb_we && !cpu_hold && firmware_owned(usb_addr))) begin
+        err_wrong++;
+        $display("FAIL %0t: err %b on the bridge's %s of %04x with HOLD %b", $time, usb_err,
+                 usb_we ? "write" : "read", usb_addr, cpu_hold);
+      end
+    end
+
+  int steps_counted = 0;
+
+  always @(posedge clk)
+    if (tod_step) steps_counted++;
 
   // 1588 clock reference
   longint ref_sec;
@@ -202,6 +235,102 @@ module tb_sys;
                    ref_sec, ref_sub >> 32);
       end
     end
+
+  // host writes of the registers that the firmware owns (interface reference, Register bus)
+  task automatic refused_write(input logic [15:0] address, input logic [31:0] data, input string what);
+    logic [31:0]       result;
+    logic [SLAVES-1:0] we_before;
+    logic [SLAVES-1:0][7:0]  addr_before;
+    logic [SLAVES-1:0][31:0] wdata_before;
+    we_before    = slave_we;
+    addr_before  = slave_addr;
+    wdata_before = slave_wdata;
+    usb_access(1'b1, address, data, result);
+    check(usb_refused && !usb_reached && slave_we == we_before && slave_addr == addr_before &&
+          slave_wdata == wdata_before, $sformatf("%s: refused with err, no window requested or loaded", what));
+  endtask
+
+  task automatic accepted_usb(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              output logic [31:0] result, input string what);
+    usb_access(write, address, data, result);
+    check(!usb_refused && usb_reached, $sformatf("%s: carried out without err", what));
+  endtask
+
+  task automatic refusal_cases();
+    logic [31:0] result;
+    int          steps, usb_cycle, cpu_cycle;
+
+    // CPU writes and host reads with HOLD clear
+    cpu_hold = 1'b0;
+    cpu_access(1'b1, 16'h0004, 32'h1, result);
+    cpu_access(1'b1, 16'h0110, 32'h0000_1234, result);
+    check(ptp_valid && !ptp_locked && u_ptp_clock.rate_adj == 32'h1234, "CPU writes CONTROL and RATE_ADJ while HOLD is clear");
+    steps = steps_counted;
+    cpu_access(1'b1, 16'h010C, 32'h4, result);
+    repeat (5) @(posedge clk);
+    check(steps_counted == steps + 1, "CPU writes TOD_CTRL while HOLD is clear, one step reported");
+    accepted_usb(1'b0, 16'h0004, '0, result, "host read of CONTROL with HOLD clear");
+    check(result == 32'h1, $sformatf("host reads CONTROL %08x with HOLD clear", result));
+    accepted_usb(1'b0, 16'h0110, '0, result, "host read of RATE_ADJ with HOLD clear");
+    check(result == 32'h1234, $sformatf("host reads RATE_ADJ %08x with HOLD clear", result));
+    accepted_usb(1'b0, 16'h010C, '0, result, "host read of TOD_CTRL with HOLD clear");
+
+    // host writes refused with HOLD clear
+    refused_write(16'h0004, 32'h2, "host write of CONTROL");
+    check(ptp_valid && !ptp_locked, "CONTROL keeps its value after a refused write");
+    refused_write(16'h0110, 32'h0000_5678, "host write of RATE_ADJ");
+    check(u_ptp_clock.rate_adj == 32'h1234, "RATE_ADJ keeps its value after a refused write");
+    accepted_usb(1'b1, 16'h0114, 32'd7, result, "host write of STEP_SEC with HOLD clear");
+    steps = steps_counted;
+    refused_write(16'h010C, 32'h4, "host write of TOD_CTRL");
+    repeat (5) @(posedge clk);
+    check(steps_counted == steps, "a refused TOD_STEP reports no step");
+
+    // neighbouring addresses and the same offsets in other windows
+    accepted_usb(1'b1, 16'h0008, 32'h1, result, "host write of STATUS with HOLD clear");
+    accepted_usb(1'b1, 16'h000C, 32'h0, result, "host write of SOFT_RESET with HOLD clear");
+    accepted_usb(1'b1, 16'h0108, 32'd5, result, "host write of TOD_NS with HOLD clear");
+    accepted_usb(1'b1, 16'h0204, 32'h1, result, "host write of 0x0204 with HOLD clear");
+    accepted_usb(1'b1, 16'h030C, 32'h1, result, "host write of 0x030C with HOLD clear");
+    accepted_usb(1'b1, 16'h0910, 32'h1, result, "host write of 0x0910 with HOLD clear");
+    check(slave_addr[9] == 8'h10 && slave_wdata[9] == 32'h1 && slave_we[9] && !slave_master[9],
+          "the write of 0x0910 reached its window as the bridge's");
+
+    // both masters write CONTROL in one cycle
+    @(posedge clk);
+    usb_req <= 1'b1; usb_we <= 1'b1; usb_addr <= 16'h0004; usb_wdata <= 32'h2;
+    cpu_req <= 1'b1; cpu_we <= 1'b1; cpu_addr <= 16'h0004; cpu_wdata <= 32'h3;
+    usb_cycle = -1; cpu_cycle = -1;
+    for (int cycle = 0; cycle < 40 && (usb_cycle < 0 || cpu_cycle < 0); cycle++) begin
+      @(posedge clk);
+      if (usb_ack) begin usb_cycle = cycle; usb_req <= 1'b0; usb_refused = usb_err; end
+      if (cpu_ack) begin cpu_cycle = cycle; cpu_req <= 1'b0; end
+    end
+    check(usb_refused && usb_cycle >= 0 && cpu_cycle > usb_cycle && ptp_valid && ptp_locked,
+          $sformatf("same-cycle writes of CONTROL: host refused in cycle %0d, CPU written in cycle %0d",
+                    usb_cycle, cpu_cycle));
+
+    // host writes with HOLD set, the first right after it is set
+    @(posedge clk);
+    usb_req <= 1'b1; usb_we <= 1'b1; usb_addr <= 16'h0C00; usb_wdata <= 32'h1;
+    do @(posedge clk); while (!usb_ack);
+    usb_req  <= 1'b0;
+    cpu_hold <= 1'b1;
+    accepted_usb(1'b1, 16'h0004, 32'h0, result, "host write of CONTROL right after HOLD is set");
+    check(!ptp_valid && !ptp_locked, "CONTROL written by the host while HOLD is set");
+    accepted_usb(1'b1, 16'h0110, 32'h0000_5678, result, "host write of RATE_ADJ while HOLD is set");
+    check(u_ptp_clock.rate_adj == 32'h5678, "RATE_ADJ written by the host while HOLD is set");
+    steps = steps_counted;
+    accepted_usb(1'b1, 16'h010C, 32'h4, result, "host write of TOD_CTRL while HOLD is set");
+    repeat (5) @(posedge clk);
+    check(steps_counted == steps + 1, "a host TOD_STEP while HOLD is set reports one step");
+
+    // refused again once HOLD is cleared
+    cpu_hold = 1'b0;
+    refused_write(16'h0004, 32'h3, "host write of CONTROL after HOLD is cleared");
+    check(!ptp_valid && !ptp_locked, "CONTROL keeps the host's value after a refused write");
+    cpu_access(1'b1, 16'h0110, 32'h0, result);
+  endtask
 
   int soft_high[5];
   bit acked_in_reset;
@@ -265,7 +394,8 @@ module tb_sys;
     check(soft_high[2] == 16 && soft_high[4] == 16 && soft_high[0] == 0,
           $sformatf("SOFT_RESET holds each written domain for 16 cycles (%0d, %0d)", soft_high[2], soft_high[4]));
 
-    // 1588 clock: rate, rollover, set
+    // 1588 clock: rate, rollover, set, with the CPU held
+    cpu_hold = 1'b1;
     @(negedge clk);
     ref_sec  = longint'(tod_sec);
     ref_sub  = {2'b00, tod_ns, tod_frac};
@@ -328,6 +458,12 @@ module tb_sys;
           $sformatf("no acknowledge in reset, the held read completes %0d cycles after it", cycle));
     usb_access(1'b0, 16'h0004, '0, value);
     check(value == 0 && !ptp_valid, "CONTROL is cleared by the reset");
+
+    refusal_cases();
+
+    check(err_checks > 50 && err_wrong == 0,
+          $sformatf("err set with exactly the refused acknowledges (%0d acknowledges, %0d wrong)", err_checks,
+                    err_wrong));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

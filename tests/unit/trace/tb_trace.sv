@@ -355,7 +355,7 @@ module tb_trace;
   logic        held_write;
   logic [23:0] held_address;
   logic [9:0]  held_length;
-  longint      requests_taken = 0, handshake_errors = 0, reads_dropped = 0;
+  longint      requests_taken = 0, handshake_errors = 0, reads_dropped = 0, dropped_address = -1;
   int          wait_cycles = 0, longest_wait = 0;
 
   always @(posedge sdram_clk)
@@ -384,8 +384,10 @@ module tb_trace;
         check(1'b0, "handshake activate", "taken without the activate of the held request");
       end
 
-      if (dut.u_scheduler.read_dropped)
+      if (dut.u_scheduler.read_dropped) begin
         reads_dropped++;
+        dropped_address = longint'(dut.request_address);
+      end
 
       if (dut.request_taken) begin
         check(handshake_open, "handshake activate", "taken without a request");

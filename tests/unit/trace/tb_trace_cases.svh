@@ -306,6 +306,116 @@
     ring_check("records across a usb_clk reset");
   endtask
 
+  // stale reads outside a reset
+  // Both cases break the bridge's rules on purpose (a start before every word of the last read
+  // was taken, a READ_ADDRESS write during a read), because only then can a read wait for the
+  // controller while its request or address changes.
+
+  // a read held while the controller runs a read burst with many words left, so that it waits
+  // longer than any crossing to sdram_clk
+  task automatic wait_held_read(output longint held_word);
+    @(posedge sdram_clk);
+    while (!(dut.request_valid && dut.u_scheduler.request_source == 2'd3 && dut.u_ctrl.state == 4'd7 &&
+             !dut.u_ctrl.write_burst && dut.u_ctrl.words_left > 10'd64))
+      @(posedge sdram_clk);
+    held_word = longint'(dut.request_address);
+  endtask
+
+  task automatic readout_begin(input int count);
+    @(posedge usb_clk);
+    while (!readout_ready)
+      @(posedge usb_clk);
+    readout_start <= 1'b1;
+    readout_count <= 30'(count);
+    @(posedge usb_clk);
+    readout_start <= 1'b0;
+  endtask
+
+  // words up to total, then 5 us more for any extra
+  task automatic readout_collect(input int total, input real timeout_us);
+    realtime start = $realtime;
+    while (readout_words.size() < total && $realtime - start < timeout_us * 1000.0)
+      @(posedge usb_clk);
+    #(5 * 1000);
+  endtask
+
+  function automatic int stream_differ(input int from, input longint byte_address, input int count);
+    int differ = 0;
+    for (int i = 0; i < count; i++)
+      if (from + i >= readout_words.size() || readout_words[from + i] !== word_at(byte_address + 2 * i)) begin
+        if (differ < 3 && from + i < readout_words.size())
+          $display("  word %0d: read %04x, memory at byte %0d %04x", from + i, readout_words[from + i],
+                   byte_address + 2 * i, word_at(byte_address + 2 * i));
+        differ++;
+      end
+    return differ;
+  endfunction
+
+  // a read that continues at the readout pointer, without a READ_ADDRESS write
+  task automatic next_read_check(input longint byte_address, input string name, input string what);
+    readout_words.delete();
+    readout_begin(64);
+    readout_collect(128, 200.0);
+    check(readout_words.size() == 128, name, $sformatf("%s: %0d words of 128", what, readout_words.size()));
+    check(stream_differ(0, byte_address, 128) == 0, name,
+          $sformatf("%s: words differ from the memory from byte %0d on", what, byte_address));
+  endtask
+
+  // A start of 4 units while the second burst of a 1,024-unit read waits. The held read stands
+  // at the readout pointer, so the new read begins at its address, and none of its 256 words
+  // may be delivered or counted.
+  task automatic case_stale_request();
+    longint held_word, dropped, total;
+    int     differ;
+    capture(3, 80.0, pointer, started);
+    readout_words.delete();
+    reg_write(READ_ADDRESS, 32'h0);
+    readout_begin(1024);
+    wait_held_read(held_word);
+    dropped = reads_dropped;
+    readout_begin(4);
+    total = held_word + 8;
+    readout_collect(int'(total), 200.0);
+    check(reads_dropped == dropped + 1 && dropped_address == held_word, "stale_request",
+          $sformatf("%0d held reads dropped at a new readout request, the last at word %06x, held at %06x",
+                    reads_dropped - dropped, dropped_address, held_word));
+    check(readout_words.size() == total, "stale_request",
+          $sformatf("%0d words after a new readout request, expected %0d before the held read and 8",
+                    readout_words.size(), total));
+    differ = stream_differ(0, 0, int'(total));
+    check(differ == 0, "stale_request", $sformatf("%0d words differ from the memory after a new readout request",
+                                                  differ));
+    $display("stale read at a readout request: word %0d held, %0d words delivered", held_word,
+             readout_words.size());
+    next_read_check(2 * total, "stale_request", "read after a new readout request");
+  endtask
+
+  // A READ_ADDRESS write of 0x1000 while the second burst of a 256-unit read from 0x100 waits.
+  // The words before the held read come from 0x100 on, the rest of the 512 from 0x1000 on.
+  task automatic case_stale_address();
+    longint held_word, dropped, leading;
+    int     differ;
+    readout_words.delete();
+    reg_write(READ_ADDRESS, 32'h100);
+    readout_begin(256);
+    wait_held_read(held_word);
+    dropped = reads_dropped;
+    reg_write(READ_ADDRESS, 32'h1000);
+    leading = held_word - 64'h80;
+    readout_collect(512, 200.0);
+    check(reads_dropped == dropped + 1 && dropped_address == held_word, "stale_address",
+          $sformatf("%0d held reads dropped at a READ_ADDRESS write, the last at word %06x, held at %06x",
+                    reads_dropped - dropped, dropped_address, held_word));
+    check(readout_words.size() == 512, "stale_address",
+          $sformatf("%0d words of 512 with READ_ADDRESS written during the read", readout_words.size()));
+    differ = stream_differ(0, 32'h100, int'(leading)) + stream_differ(int'(leading), 32'h1000, 512 - int'(leading));
+    check(differ == 0, "stale_address",
+          $sformatf("%0d words differ from %0d words at 0x100 and %0d at 0x1000", differ, leading, 512 - leading));
+    $display("stale read at a READ_ADDRESS write: word %0d held, %0d words delivered", held_word,
+             readout_words.size());
+    next_read_check(32'h1000 + 2 * (512 - leading), "stale_address", "read after a READ_ADDRESS write");
+  endtask
+
   task automatic case_reset_res();
     logic [29:0] at_reset;
     logic [29:0] after_reset;
@@ -522,6 +632,8 @@
       case_restart_port();
       case_restart_alias();
       case_reset_usb();
+      case_stale_request();
+      case_stale_address();
       case_reset_res();
       case_reset_sdram();
       case_reset_sys();

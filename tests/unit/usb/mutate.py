@@ -36,6 +36,10 @@ MUTANTS = {
     'oe_held_low': ('usb/usb_port.sv', 'oe_n         <= !(pin_next == READ_START || pin_next == READ);',
                     'oe_n         <= !(pin_next == READ_START || pin_next == READ || pin_next == WRITE_CHECK);',
                     'contention'),
+    'err_ignored': ('usb/usb_master.sv', "            if (bus_err)\n              answer.kind <= KIND_REFUSED;\n", '',
+                    'refused'),
+    'refused_as_done': ('usb/usb_port.sv', 'answer.kind == KIND_REFUSED     ? STATUS_REFUSED',
+                        'answer.kind == KIND_REFUSED     ? STATUS_DONE', 'refused'),
     'enable_late': ('usb/usb_port.sv', '          pin_next   = WRITE_SETUP;', '          pin_next   = WRITE_STROBE;',
                     'enable_lead'),
     'full_rate_write': ('usb/usb_port.sv', 'wr_n         <= pin_next != WRITE_STROBE;',
@@ -62,7 +66,7 @@ def checks_reported(log):
 
 CHECKS = ('answer', 'access', 'bus_protocol', 'register_file', 'gray', 'contention', 'pin_sequence',
           'reset_transfer', 'back_pressure', 'receive_buffer', 'watchdog', 'assertion', 'trace_read', 'readout',
-          'enable_lead')
+          'enable_lead', 'refused')
 
 
 def main():

@@ -51,7 +51,7 @@ module tb_usb;
   logic [7:0]  usb_d_out;
   logic        rxf_n = 1'b1, txe_n = 1'b1;
   logic [7:0]  chip_data = '0;
-  logic        bus_req, bus_we, bus_ack = 1'b0;
+  logic        bus_req, bus_we, bus_ack = 1'b0, bus_err = 1'b0;
   logic [15:0] bus_addr;
   logic [31:0] bus_wdata, bus_rdata = '0;
   logic        readout_ready = 1'b1, readout_start, readout_valid = 1'b0, readout_pop;
@@ -76,7 +76,7 @@ module tb_usb;
     .bus_addr     (bus_addr),
     .bus_wdata    (bus_wdata),
     .bus_ack       (bus_ack),
-    .bus_err       (1'b0),
+    .bus_err       (bus_err),
     .bus_rdata     (bus_rdata),
     .readout_ready (readout_ready),
     .readout_start (readout_start),
@@ -164,11 +164,21 @@ module tb_usb;
   end
 
   // register file on the bus, standing in for the register bus
+  // While HOLD (bit 0 of CPU_CONTROL) is clear, a write of CONTROL, TOD_CTRL or RATE_ADJ is
+  // acknowledged with err and not carried out. err is driven at random outside ack, because it is
+  // valid only with ack.
+  localparam logic [15:0] CPU_CONTROL = 16'h0C00;
+
+  function automatic bit firmware_owned(input logic [15:0] addr);
+    return addr inside {16'h0004, 16'h010C, 16'h0110};
+  endfunction
+
   logic [31:0] memory [logic [15:0]];
   typedef struct {
     bit          we;
     logic [15:0] addr;
     logic [31:0] data;
+    bit          refused;
   } access_t;
   access_t expected_access[$];
   int      accesses = 0;
@@ -177,19 +187,23 @@ module tb_usb;
   initial begin : slave
     forever begin
       @(posedge sys_clk);
+      bus_err <= 1'($urandom);
       if (bus_req) begin
         access_t     seen;
         int          latency;
         bit          stable;
         bit          aborted;
+        logic [31:0] control;
 
         check(!rst_sys, "bus_protocol", "request during the sys_clk reset");
-        seen    = '{bus_we, bus_addr, bus_wdata};
+        control = memory.exists(CPU_CONTROL) ? memory[CPU_CONTROL] : 32'h0;
+        seen    = '{bus_we, bus_addr, bus_wdata, bus_we && !control[0] && firmware_owned(bus_addr)};
         latency = $urandom_range(slave_latency_max);
         stable  = 1'b1;
         aborted = 1'b0;
         for (int i = 0; i <= latency && !aborted; i++) begin
           @(posedge sys_clk);
+          bus_err <= 1'($urandom);
           aborted = rst_sys;
           stable &= aborted || (bus_req && bus_we == seen.we && bus_addr == seen.addr && bus_wdata == seen.data);
         end
@@ -203,19 +217,23 @@ module tb_usb;
         else begin
           access_t want;
           want = expected_access.pop_front();
-          check(want.we == seen.we && want.addr == seen.addr && (!want.we || want.data == seen.data),
-                "access", $sformatf("access we %0d address %h data %h, expected we %0d address %h data %h",
-                                    seen.we, seen.addr, seen.data, want.we, want.addr, want.data));
+          check(want.we == seen.we && want.addr == seen.addr && (!want.we || want.data == seen.data) &&
+                want.refused == seen.refused,
+                "access", $sformatf("access we %0d address %h data %h refused %0d, expected we %0d address %h data %h refused %0d",
+                                    seen.we, seen.addr, seen.data, seen.refused, want.we, want.addr, want.data,
+                                    want.refused));
         end
 
-        if (seen.we)
+        if (seen.we && !seen.refused)
           memory[seen.addr] = seen.data;
         if (seen.we && seen.addr == READ_ADDRESS)
           readout_pointer = longint'(seen.data[24:2]) << 2;
         bus_rdata <= seen.we ? 32'h0 : (memory.exists(seen.addr) ? memory[seen.addr] : 32'h0);
         bus_ack   <= 1'b1;
+        bus_err   <= seen.refused;
         @(posedge sys_clk);
         bus_ack   <= 1'b0;
+        bus_err   <= 1'($urandom);
       end
     end
   end
@@ -326,15 +344,7 @@ module tb_usb;
     logic [31:0] data = $urandom;
 
     if (choice < 45) begin
-      host_out.push_back(COMMAND_WRITE);
-      host_out.push_back(addr[15:8]);
-      host_out.push_back(addr[7:0]);
-      for (int i = 3; i >= 0; i--)
-        host_out.push_back(data[8*i +: 8]);
-      reference[addr] = data;
-      expected_access.push_back('{1'b1, addr, data});
-      expected_answer.push_back(STATUS_DONE);
-      command_bytes.push_back(7);
+      send_write(addr, data);
     end else if (choice < 90) begin
       send_read(addr);
     end else if (choice < 93) begin
@@ -353,12 +363,35 @@ module tb_usb;
     end
   endtask
 
+  // a write, expected refused where the bus refuses it
+  int refusals_sent = 0;
+  int refusal_positions[$];
+
+  task automatic send_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] control = reference_read(CPU_CONTROL);
+    bit          refused = !control[0] && firmware_owned(addr);
+    host_out.push_back(COMMAND_WRITE);
+    host_out.push_back(addr[15:8]);
+    host_out.push_back(addr[7:0]);
+    for (int i = 3; i >= 0; i--)
+      host_out.push_back(data[8*i +: 8]);
+    if (!refused)
+      reference[addr] = data;
+    if (refused) begin
+      refusals_sent++;
+      refusal_positions.push_back(expected_answer.size());
+    end
+    expected_access.push_back('{1'b1, addr, data, refused});
+    expected_answer.push_back(refused ? STATUS_REFUSED : STATUS_DONE);
+    command_bytes.push_back(7);
+  endtask
+
   task automatic send_read(input logic [15:0] addr);
     logic [31:0] data = reference_read(addr);
     host_out.push_back(COMMAND_READ);
     host_out.push_back(addr[15:8]);
     host_out.push_back(addr[7:0]);
-    expected_access.push_back('{1'b0, addr, 32'h0});
+    expected_access.push_back('{1'b0, addr, 32'h0, 1'b0});
     expected_answer.push_back(STATUS_DONE);
     for (int i = 3; i >= 0; i--)
       expected_answer.push_back(data[8*i +: 8]);
@@ -378,7 +411,7 @@ module tb_usb;
       expected_answer.push_back(STATUS_NOT_AVAILABLE);
       return;
     end
-    expected_access.push_back('{1'b0, TRACE_STATUS, 32'h0});
+    expected_access.push_back('{1'b0, TRACE_STATUS, 32'h0, 1'b0});
     expected_answer.push_back(STATUS_DONE);
     for (int i = 3; i >= 0; i--)
       expected_answer.push_back(data[8*i +: 8]);
@@ -395,7 +428,7 @@ module tb_usb;
       for (int i = 3; i >= 0; i--)
         host_out.push_back(address[8*i +: 8]);
       reference[READ_ADDRESS] = address;
-      expected_access.push_back('{1'b1, READ_ADDRESS, address});
+      expected_access.push_back('{1'b1, READ_ADDRESS, address, 1'b0});
       expected_answer.push_back(STATUS_DONE);
       command_bytes.push_back(7);
       reference_pointer = longint'(address);
@@ -506,6 +539,43 @@ module tb_usb;
     compare_answers(what);
   endtask
 
+  // writes of the registers that the firmware owns (interface reference, Register bus), with
+  // HOLD clear, right after it is set and once it is cleared again
+  task automatic refusal_case();
+    int refused = 0;
+    int expected;
+    toggle_percent = 0;
+    rx_starve      = 1'b0;
+    tx_full        = 1'b0;
+    expected       = refusals_sent;
+    refusal_positions.delete();
+    send_write(CPU_CONTROL, 32'h0);
+    send_write(16'h0004, 32'h1);
+    send_read(16'h0004);
+    send_write(16'h010C, 32'h4);
+    send_read(16'h010C);
+    send_write(16'h0110, 32'h55);
+    send_read(16'h0110);
+    send_write(16'h0008, 32'h2);
+    send_write(16'h0114, 32'h3);
+    send_write(CPU_CONTROL, 32'h1);
+    send_write(16'h0004, 32'h3);
+    send_write(16'h010C, 32'h4);
+    send_write(16'h0110, 32'h66);
+    send_read(16'h0004);
+    send_read(16'h0110);
+    send_write(CPU_CONTROL, 32'h0);
+    send_write(16'h0110, 32'h77);
+    send_read(16'h0110);
+    expected = refusals_sent - expected;
+    wait_quiet(20000.0);
+    foreach (refusal_positions[i])
+      refused += int'(refusal_positions[i] < host_in.size() && host_in[refusal_positions[i]] == STATUS_REFUSED);
+    check(expected == 4 && refused == expected, "refused",
+          $sformatf("%0d refused writes sent, %0d answered with 0x03", expected, refused));
+    compare_answers("writes of the firmware's registers");
+  endtask
+
   localparam real HOST_PAUSE = 1200000.0;
 
   // a reset of one side in mid-traffic, then a command in the first cycle after it ends
@@ -580,7 +650,7 @@ module tb_usb;
     // what ran is a prefix of the batch, and the answers are a prefix of its answers
     executed = batch_access.size() - expected_access.size();
     for (int i = 0; i < executed; i++)
-      if (batch_access[i].we)
+      if (batch_access[i].we && !batch_access[i].refused)
         saved[batch_access[i].addr] = batch_access[i].data;
     reference = saved;
 
@@ -603,6 +673,7 @@ module tb_usb;
   endtask
 
   task automatic finish();
+    $display("%0d writes refused by the bus, as the firmware's registers while HOLD was clear", refusals_sent);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "usb bridge test failed");
@@ -619,6 +690,9 @@ module tb_usb;
   initial begin
     for (int i = 0; i < 64; i++)
       pool[i] = {8'($urandom_range(9)), 6'($urandom), 2'b00};
+    pool[61] = 16'h0004;
+    pool[62] = 16'h010C;
+    pool[63] = 16'h0110;
 
     // power-up, then the flush that follows every reset
     repeat (5) @(posedge sys_clk);
@@ -629,6 +703,7 @@ module tb_usb;
 
     run_batch(200, "random commands");
     read_back("read back");
+    refusal_case();
 
     toggle_percent = 20;
     run_batch(300, "RXF# and TXE# toggling");

@@ -1,6 +1,6 @@
 `timescale 1ns / 1fs
 
-module dac_tx_tb;
+module tb_dac_tx;
 
   import rpd_pkg::*;
 

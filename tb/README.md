@@ -15,7 +15,7 @@ requires everything else to match exactly.
 | `make full` | the set in `tests/cases/full.list`, capture interval 25,000 slots |
 | `make trace-full` | `t_trace_full` alone at the CI capture interval, about 0.33 s of simulated time |
 | `make ptp-lock` | `t_ptp_lock` alone at the CI capture interval with the scaled firmware of the section below |
-| `make coverage` | the CI set with line coverage, then a summary per RTL file against 90 % |
+| `make coverage` | the CI set with line coverage, then a summary per RTL file against 90 %, failing unless every line of the files in `tests/cases/coverage_files.list` is covered or named in `tests/cases/coverage_exclusions.tsv` |
 | `make icarus` | four-state check of every top-level output after reset under Icarus |
 | `make netlist` | `t_smoke` with the synthesized netlist beside the RTL |
 | `make lock-path` | `t_ptp_lock` on the timing path alone at the design's constants, up to `LOCK_STEP` and `LOCK_LIMIT_US` |

@@ -75,14 +75,9 @@ Both cross to `sys_clk` through two flops, and the realign count ignores toggle 
 
 ## Testbench
 
-`dac_tx_tb.sv` drives the transmitter from `clock_ctrl` and its PLL model and decodes the pins as
-the DAC card does.
-
-    verilator --binary --timing --timescale 1ns/1fs --top-module dac_tx_tb -Mdir build/dac_tx_tb rtl/rpd_pkg.sv \
-      rtl/wrap/rpd_pll.sv rtl/wrap/rpd_eclk_sync.sv rtl/wrap/rpd_eclk_div.sv rtl/wrap/rpd_oddr4.sv \
-      rtl/wrap/rpd_io_delay.sv rtl/wrap/rpd_clock_gate.sv rtl/wrap/rpd_clock_div.sv \
-      rtl/clock/clock_ctrl.sv rtl/dac/dac_tx.sv rtl/dac/dac_tx_tb.sv
-    build/dac_tx_tb/Vdac_tx_tb +run_ns=200000 +ppm=-100 +outage_ns=3000 +flip_parity
+`tests/unit/dac_tx/tb_dac_tx.sv` drives the transmitter from `clock_ctrl` and its PLL model and
+decodes the pins as the DAC card does. `make unit-dac_tx` runs it at 0 and +100 ppm and with a
+3 us outage at -100 and +100 ppm, the CLKDIVF start parity changed during it.
 
 | Check | Fails when |
 |---|---|

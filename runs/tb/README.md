@@ -325,8 +325,26 @@ the working tree of an earlier session and not repeated.
 | Icarus four-state run, commit d8f532e | passes, every output and bidirectional pin |
 | Icarus four-state run, commit 316e1aa | passes (`PASS icarus_xcheck`) |
 | line coverage, CI set (`make coverage`), commit 316e1aa | 92.8 % of RTL lines (3,290 of 3,546, partly covered lines counted as misses), 32 of 33 tests passing with `t_ptp_lock` failing as listed; lowest `rpd_iddr.sv` 53.3 %, `rpd_rom.sv` 66.7 %, `queue_crossing.sv` 77.5 %; `mdio_master.sv` and `rpd_cpu.sv` 100 % |
+| line coverage, CI set (`make -C tb coverage JOBS=2`), working tree on commit 3c7e17d with `t_owned_registers` and `t_trace_stale` added | 92.8 % of RTL lines (3,298 of 3,554), 34 of 35 tests passing with `t_ptp_lock` failing as listed; the 18 uncovered lines of `queue_crossing.sv` (9), `rpd_iddr.sv` (7) and `rpd_rom.sv` (2) are all named as unreachable, and the summary's check of them passes |
 | netlist smoke test (`make netlist-smoke`), tree before the CPU, MAC and trace units | failed: the synthesized netlist never acknowledged a register access |
 | netlist smoke test, commit ec132a1 | passes, 0 of 4,280,892 netlist pin samples differ (`runs/netlist`) |
+
+The lines of `queue_crossing.sv`, `rpd_iddr.sv` and `rpd_rom.sv` that the CI set leaves uncovered
+cannot be reached at the top level. The reset of every `rpd_iddr` instance is tied low, every
+`rpd_rom` instance has its read enable tied high and names a memory image, and the clear inputs
+of the limit and trim crossings are tied low. The other clear branches of `queue_crossing` need
+`rd_clear` with `res_clk` out of reset, but `rd_clear` rises only with a `sys_clk` reset, and the
+reset controller holds `res_clk` in reset until 100 us after that reset ends.
+`tests/cases/coverage_exclusions.tsv` names each of these lines with its code, the instances that
+miss it and the reason, for the files of `tests/cases/coverage_files.list`. The summary fails when
+a line of those files is missed and not named, and when a named line is covered in a named
+instance, is missed in an instance that it does not name, reads differently or is no longer a
+coverage point. Each of these failures was seen once on the data of the run above, with a changed
+copy of the list, and the covered line with one hit of the `rpd_iddr` reset branch added to the
+data:
+
+    coverage record: rtl/wrap/rpd_rom.sv line 20 is not covered (rpd_tb.dut.g_port[*].u_resampler.g_rom[0].u_coeff.u_rom, ...) and not named in unnamed.tsv
+    coverage record: coverage_exclusions.tsv line 12 of the list: rtl/wrap/rpd_iddr.sv line 26 is now covered
 
 Every check of the testbench was seen to fail once through `+tb_fault=` (pin bit, timebase,
 DPLL message, lost frame, latency, counter, capture and register), and the USB host's checks

@@ -29,13 +29,21 @@ through the readout port, whose words are compared with the model.
 | restart onto another port | 32 restarts of a running capture, each with a new `PORT`, about 18 us apart: the first page of each new capture is of the new port, in order, and taken after its `START` |
 | three `START` writes | three writes within 0.4 us while the FIFO holds 200 samples of the first capture: the first page of the last capture is taken after its `START` |
 | `usb_clk` reset | mid-read, placed on a read held for the controller, which must run stale with its words dropped: `readout_ready` low in reset and in the first cycle after it, a start in that cycle is refused, the cut read delivers no more words, the next read is exact, capture and records go on |
+| stale read at a readout request | a start of 4 units while the second 256-word read of a 1,024-unit read waits for the controller: that read is dropped as stale, exactly the 256 words before it and the 8 of the new start arrive, equal to the memory from byte 0 on, and a following read of 64 units goes on from there |
+| stale read at a `READ_ADDRESS` write | a write of 0x1000 while the second read of a 256-unit read from 0x100 waits: that read is dropped as stale, the 256 words before it come from 0x100 on and the other 256 of the start from 0x1000 on, and a following read of 64 units goes on from there |
 | `res_clk` reset | mid-capture, with a valid sample in the first cycle after it: the capture ends interrupted, `LOST_SAMPLES` 0, nothing stored from the reset on, records go on, a new capture works |
 | `sdram_clk` reset | mid-capture and mid-read: the window reads `STATUS` 0 in reset and not ready in the first cycle after it, the SDRAM is initialized again, the capture ends interrupted, records are counted lost until `READY`, the registers keep their values, the ring restarts with the records given since |
 | `sys_clk` reset | with the other three, as the reset controller gives it: a request held through the reset is acknowledged only after it, registers return to their reset values, the SDRAM is initialized a third time |
 | request handshake | in every case, on every `sdram_clk` cycle out of reset: a raised request keeps its command, address and length until `request_taken`, is dropped in the cycle after it, and every `request_taken` comes with the activate of the held bank and row on the pins; `write_take` is high exactly in the data cycles of a write burst; at the end at least one request was taken and no error was seen |
 
 The restart cases place the `START` by watching the scheduler's burst source and the sample
-FIFO's fill level. `res_clk` moves by 20 ns against `sdram_clk` in 540 us, so the 32 restarts
+FIFO's fill level. The two stale-read cases wait for a read that is held while the controller
+still has more than 64 words of the previous read burst to transfer, so the new request or the
+address load reaches `sdram_clk` while the read waits. Both break a rule of the bridge on purpose
+(a start before every word of the last read was taken, a `READ_ADDRESS` write during a read),
+because no other input makes a held read stale outside a readout reset. The expected words follow
+from the scheduler's rule that a stale read runs with its words discarded and leaves the readout
+pointer and the words left unchanged. `res_clk` moves by 20 ns against `sdram_clk` in 540 us, so the 32 restarts
 with a new `PORT`, which take about 600 us, meet every phase of the two clocks.
 
 The model stops the run at the first violation of its timing, initialization or refresh rules.
@@ -50,7 +58,7 @@ Run on the trace RTL with the registered request handshake, Verilator 5.046.
 
 | Run | Result |
 |---|---|
-| `make test` | 154,521 checks passed, 0 failed, 360 requests taken with no handshake error and one stale read dropped, 2.4 ms simulated in 1.3 s |
+| `make test` | 163,014 checks passed, 0 failed, 391 requests taken with no handshake error and three stale reads dropped (one at the `usb_clk` reset, one at a readout request, one at a `READ_ADDRESS` write), 3 ms simulated in 1.9 s |
 | `make full` | sample area full after 315.1 ms, 7,864,320 samples in order with none lost, `LOST_RECORDS` 0 and every stored record equal to the one given (one per ms), 944 ring readouts beside the capture, 61,243 requests taken with no handshake error, efficiency 97.55 %, 18,988,269 checks passed, 0 failed, 180 s of wall time |
 | `make model-check` | legal traffic read back exactly, 25 of 25 violations stopped the model with their message |
 | efficiency, capture at 25 MS/s | 96.31 % (model's count over the 200 us capture with records) |
@@ -72,8 +80,16 @@ waits, as before the handshake, it reported "second request before taken of the 
 example a record at word 0xF000B0 in place of a held read of 40 words at 0x000A00. With the
 stale read kept, the count of dropped reads in the `usb_clk` reset case failed, and it was the
 only check to fail. The readout checks therefore do not show on their own what a kept stale read
-would do to the readout pointer and the words left. One stale read is reached per run, and only
-through a readout reset, not through a readout request or a `READ_ADDRESS` load.
+would do to the readout pointer and the words left at a readout reset.
+
+The stale-read cases were seen to fail on two changes of the scheduler in a copy of the RTL, each
+taking one event out of the three that mark a held read stale and drop it. Without the readout
+request, the held 256-word read was kept and the 8 words left of the new start wrapped below zero:
+"0 held reads dropped at a new readout request", "391 words after a new readout request, expected
+264", the following read got 253 words of 128, and the run ran into the watchdog. Without the
+address load, the held read of 128 words at word 0x180 was kept after the load: "0 held reads
+dropped at a READ_ADDRESS write" and "64 words differ from 256 words at 0x100 and 256 at 0x1000".
+Every other check passed in that run.
 
 The restart cases were also run on the RTL before the restart hold. That RTL held the tag at 0
 for one `sdram_clk` cycle, let the rest of a running burst count as samples of the new capture
