@@ -341,8 +341,11 @@ specification describes (Capture). The sample must therefore reach its flop, wit
 two clock trees included, after the hold time of the coincident edge and before the setup time of
 the edge 4 ns later, which is the window of 0.5 to 3.5 ns in the table. A fixed arrival outside it
 moves every capture time by 4 ns, which the calibration takes up, and a drifting one shows as
-phase faults. nextpnr reports neither the skew nor the hold time, so the bound is checked from the
-routed delay of that one net and the clock tree delays of the two flops.
+phase faults. The crossing check takes both ends of the window from the routed design: the
+latest arrival from nextpnr's maximum delays, and the earliest from its minimum clock to output
+and net delays less the capture flop's hold time (``minimum`` rule of ``flow/crossings_rules.tsv``).
+nextpnr gives both clock trees as zero, so the skew between the two PLL outputs stays outside the
+check (``runs/crossings``).
 
 The run ``pnr-a`` reports the worst routed path of each pair of clocks, and every pair that
 exists in that netlist is inside its bound:

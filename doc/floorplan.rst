@@ -22,9 +22,10 @@ Everything else, including all fabric, is left to the placer, which pulls each t
 its multiplier, each interpolator to its memory and the queue logic to its blocks.
 
 The fabric of the trace unit is the one exception. It is held to columns 66 to 126 and rows 1
-to 24, beside the SDRAM pins on the top edge (columns 69 to 121), because its controller accepts
-a request from the scheduler and answers in the same ``sdram_clk`` cycle. Left free, the placer
-spread the unit over rows 2 to 47, and that loop crossed the distance twice (``runs/pnr-release``).
+to 24, beside the SDRAM pins on the top edge (columns 69 to 121), because its scheduler and
+controller exchange their request and taken flags in one ``sdram_clk`` cycle each way. Left free,
+the placer spread the unit over rows 2 to 47, and that loop crossed the distance twice
+(``runs/pnr-release``).
 
 .. list-table::
    :header-rows: 1

@@ -47,7 +47,7 @@ The lock test is applied to the last 12 samples since the clock was last set, st
 | every filtered offset in the window (5 of them) | below 10 ns |
 | least-squares slope over the window | below 2 ns per sample (2 ppb) |
 
-Lock is lost when the filtered offset of the last 8 samples exceeds 30 ns on 4 samples in a row, and at every step and loss of the master. `PTP_LOCKED` must mean that the 1588 clock has settled within the launch budget. The launch error is the error of the 1588 clock plus the DPLL's own residual, which stayed within ±10 ns in every locked capture of the loop runs. The servo cannot see a timestamp bias of up to 5 ns, and in steady state the 1588 clock wanders up to 13 ns about its mean. Of the 40 ns, that leaves 12 ns for the filtered offset at lock, and the test uses 10 ns. The slope bound rejects a clock that passes through zero on its way elsewhere, which 8 samples with a small mean cannot. Lock is kept up to 30 ns, where the 1588 clock and the residual together reach 40 ns.
+Lock is lost when the filtered offset of the last 8 samples exceeds 30 ns on 4 samples in a row, and at every step and loss of the master. `PTP_LOCKED` must mean that the 1588 clock has settled within the launch budget. The launch error is the error of the 1588 clock plus the DPLL's own residual, which stayed within ±10 ns in every locked capture of the loop runs. The servo cannot see a timestamp bias, and in steady state the 1588 clock wanders up to 13 ns about its mean. With the 2 ns of bias that the loop model shows on a link whose delay varies (runs `model-loop`), the 40 ns leave 15 ns for the filtered offset at lock, and the test uses 10 ns. On a link without delay variation the shortest-round-trip selection leaves up to 9 ns of bias (budgets, Launch error after lock), which leaves 8 ns, less than the 10 ns of the test, so there a lock can be declared with the launch error up to 2 ns beyond its budget. The slope bound rejects a clock that passes through zero on its way elsewhere, which 8 samples with a small mean cannot. Lock is kept up to 30 ns, where the 1588 clock and the residual together reach 40 ns.
 
 The earliest lock is 12 samples after the clock was set, 18 s after the first Sync. A frequency ramp delays the first lock until the drift term has learned it (29 s at 0.5 ppb/s in the loop model).
 
