@@ -27,7 +27,10 @@ line per group of checks and then `PASS name` or `FAIL name`. The runner prints 
 test and ends with `N passed, N failed`. It exits non-zero on any failure, on a simulator that did
 not build, on a test without its result line and on any assertion of the design.
 
-A test list line holds the test name, its seed and its limit of simulated time in microseconds.
+A test list line holds the test name, its seed and its limit of simulated time in microseconds,
+and may hold its expected wall time in seconds, by which the runner starts the longest tests
+first, or `not_run` and a reason, for a test that cannot finish within the runner's limit and is
+reported at once as failed.
 A test can also be run by hand from the checkout, for example
 `build/tb/ci/Vrpd_tb +test=t_r6_pointer_race +seed=15 +limit_us=16000`. Adding `+trace_port=1
 +trace_from=67860 +trace_to=67900` prints the scheduler events of the model and of the design for
@@ -278,7 +281,7 @@ test. Each power-up therefore adds about 1.1 ms before the first register access
 | contention | `usb_d` never driven by the FPGA and the chip at once |
 | write strobe | `usb_wr_n` low only while the FPGA drives `usb_d` |
 | reset | no byte read or written while the bridge is in reset |
-| answers | status 0x00 for every write and read, no answer bytes without a command, a trace answer of its stated length |
+| answers | status 0x00 for every read and the status the test expects for every write, no answer bytes without a command, a trace answer of its stated length |
 
 A register access through the bridge takes 0.5 to 2 us, so a test can no longer place an access in
 an exact `sys_clk` cycle. The reset tests that ask for an access in the first cycle after a reset
@@ -327,6 +330,14 @@ fail.
 | `counter` | counters |
 | `capture` | timebase capture |
 | `register` | register map (`t_registers`) |
+| `dpll_unsent` | DPLL: model messages that the design never sent, counted at the end |
+| `usb_log_drop`, `usb_reset_early` | `t_reset_usb`: answers against accesses, position of the reset |
+| `mdio_early_start`, `mdio_drive_in_reset`, `mdio_reset_late` | `t_mdio`: start after the acknowledge, MDIO released and the transaction cut by a board reset |
+| `sdram_status` | `t_reset_sdram` status bytes, and the bus error monitor of every test |
+| `trim_latency`, `trim_grid_unseen`, `trim_write_late` | `t_delay_trim`: latency bound, last sample's slot, second mid-burst launch |
+| `trim_no_flush` | `t_delay_trim_reset_sys`: bridge accesses after the board reset |
+| `owned_no_refusal`, `owned_always_refuse`, `owned_halted` | `t_owned_registers` and `t_tod_masters`: refused writes, writes with `HOLD`, running core |
+| `stale_no_reset`, `stale_kept`, `stale_words` | `t_trace_stale`: stale burst reached, none kept, the reads after it |
 
 `+usb_fault=name` spoils what the bridge chip model sees, so that each check of the USB host can
 be seen to fail: `oe_late` (read strobe), `slow_release` (contention), `drive_unseen` (write strobe)
