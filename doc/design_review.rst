@@ -10,7 +10,9 @@ processor. Every finding below was shown with the failing case in its row. R1 to
 are fixed in the architecture or the specification. T1 to T8 are fixed or left open as each row
 says. Cases D1 to D5 come from a review of the per-port delay trim, the later change of the
 requirements, and are likewise fixed or left open as each row says. Cases E1 to E5 come from a
-review of the clock, receive-delay, USB write and register-bus changes.
+review of the clock, receive-delay, USB write and register-bus changes. Cases G1 to G5 come from
+the release checks: the I/O budgets with the Project Trellis timing database, the loop model's
+offset runs and the routed minimum delays.
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +334,46 @@ review of the clock, receive-delay, USB write and register-bus changes.
        answered with status 0x03 (interface reference, Register bus).
      - ``t_owned_registers``, ``t_tod_masters``, the register bus cases of the ``sys`` unit bench
        and the refusal cases of the ``usb`` unit bench
+   * - G1
+     - ``TX_STAMP_LATENCY_NS`` took 4.0 ns from the ODDRX1F register to the pad. The database
+       gives 2.58 to 2.61 ns, so every transmit timestamp was 1.39 to 1.42 ns late, beyond the
+       ±1 ns that the transmit bound allows for that term, and the bound of +11 ns could reach
+       +11.42 ns.
+     - low
+     - Fixed. The constant is 21, which leaves stamps 0.39 to 0.42 ns late, and the loop model
+       uses the same constant and output delay.
+     - ``t_ptp_timestamps``, the timestamp check of the ``mac_tx`` unit bench, ``loop_offset_test``
+   * - G2
+     - With the database's input buffer figures, an advance of 26 steps leaves the USB input
+       hold at 1.76 ns against 2.55 ns of output hold, two steps from the balance.
+     - low
+     - Fixed. ``USB_CLOCK_ADVANCE`` is 28 steps.
+     - ``make io-budget`` on the release route, self-test faults "advanced 26 steps" and
+       "advanced 27 steps"
+   * - G3
+     - The loop model latched the slave's transmit timestamp as a receive stamp, 1.4 ns after a
+       ``sys_clk`` edge at every Sync, so ``t3`` was 8.1 ns late and the 1588 clock stood 4 ns
+       behind. This hid the design's own bias: on a link whose delay does not vary, the
+       shortest-round-trip selection keeps the latest transmit phase and the clock stands up to
+       8.65 ns behind.
+     - medium
+     - Fixed in the model, which now forms ``t3`` as the transmit MAC does. The design's bias is
+       a term of the launch budget.
+     - ``loop_offset_test``, run ``model-loop``
+   * - G4
+     - The servo's lock threshold of 10 ns assumes a timestamp bias of at most 5 ns. With the
+       9 ns of G3 on a link without delay variation, a lock can be declared with the launch
+       error up to 2 ns beyond its budget.
+     - medium
+     - Open. The threshold is a firmware constant that the release keeps.
+     - none, arithmetic in the firmware notes
+   * - G5
+     - The capture latch's parity sample must arrive no earlier than 0.5 ns, and only its latest
+       arrival was checked on the route.
+     - low
+     - Fixed in the crossing check, which takes the earliest arrival from nextpnr's minimum
+       delays. The skew between the clock trees of two PLL outputs stays unmodelled.
+     - run ``crossings``, the crossing self-test's parity cases
 
 Three figures of the plan were corrected without a fault: the nearest-branch error is about
 -53 dB at 2 MHz rather than -47 dB and still misses -60 dB, the parser has 1.6 times the line rate
