@@ -396,7 +396,7 @@ the FPGA and a part is taken as 0.5 ns.
 .. begin generated summary
 
 Every table of this section is written by ``flow/budget_tables.py`` (``make budgets``) from the
-routed designs of commit 316e1aa, seeds 1, 2, 3, 4, and the I/O cell figures of the Project Trellis
+routed designs of commit f631050, seeds 1, 2, 3, 4, and the I/O cell figures of the Project Trellis
 ECP5 timing database, speed grade 8. The term tables are those of seed 1.
 
 .. list-table::
@@ -430,13 +430,13 @@ ECP5 timing database, speed grade 8. The term tables are those of seed 1.
      - FF (fabric), FF M (fabric)
      - ``$glbnet$sys_clk``
      - 0.150
-     - 1.009 to 2.333
+     - 1.034 to 2.744
      - -
    * - PHY reset and interrupt
      - FF (fabric), FF M (fabric)
      - ``$glbnet$sys_clk``
      - 0.150
-     - 1.661 to 2.772
+     - 1.989 to 3.828
      - -
    * - DAC LVDS outputs
      - ODDRX2
@@ -454,13 +454,13 @@ ECP5 timing database, speed grade 8. The term tables are those of seed 1.
      - FF (fabric), ODDRX1, input FF, output FF
      - ``$glbnet$sdram_clk``
      - 0.150
-     - 0.050 to 3.759
+     - 0.050 to 3.403
      - -
    * - USB FIFO bridge
      - FF (fabric), input FF, output FF
      - ``$glbnet$usb_clk``
      - 0.150
-     - 0.050 to 5.925
+     - 0.050 to 5.382
      - -
    * - USB clock input
      - EHXPLLL CLKI (fabric)
@@ -472,7 +472,7 @@ ECP5 timing database, speed grade 8. The term tables are those of seed 1.
      - EHXPLLL CLKI (fabric), FF LSR (fabric)
      - ``$glbnet$sys_clk``
      - 0.150
-     - 0.250 to 2.853
+     - 0.250 to 2.766
      - -
 
 .. list-table::
@@ -504,25 +504,25 @@ ECP5 timing database, speed grade 8. The term tables are those of seed 1.
      - 0.566
      - 0.566
    * - MDIO and MDC, write setup
-     - 229.291
-     - 228.982
-     - 228.205
-     - 228.686
+     - 229.983
+     - 228.934
+     - 229.237
+     - 228.937
    * - MDIO and MDC, write hold
+     - 227.194
+     - 228.339
      - 227.992
-     - 228.246
-     - 229.115
-     - 228.503
+     - 228.380
    * - MDIO and MDC, read setup
-     - 126.209
-     - 126.443
-     - 126.996
-     - 125.904
+     - 125.746
+     - 125.965
+     - 126.729
+     - 126.433
    * - MDIO and MDC, read hold
-     - 46.084
-     - 45.903
-     - 45.413
-     - 46.318
+     - 46.473
+     - 46.317
+     - 45.595
+     - 45.921
    * - DAC LVDS outputs, setup
      - 0.544
      - 0.544
@@ -554,35 +554,35 @@ ECP5 timing database, speed grade 8. The term tables are those of seed 1.
      - 2.071
      - 2.071
    * - SDRAM, output enable
-     - 6.241
-     - 6.312
-     - 6.676
-     - 6.117
+     - 6.597
+     - 6.497
+     - 6.884
+     - 6.486
    * - USB FIFO bridge, input setup
-     - 7.296
-     - 7.296
-     - 7.296
-     - 7.296
+     - 6.879
+     - 6.788
+     - 6.879
+     - 6.879
    * - USB FIFO bridge, input hold
-     - 1.763
-     - 1.763
-     - 1.763
-     - 1.763
+     - 2.179
+     - 2.272
+     - 2.179
+     - 2.179
    * - USB FIFO bridge, output setup
-     - 4.905
-     - 4.905
-     - 4.905
-     - 4.905
+     - 5.322
+     - 5.414
+     - 5.322
+     - 5.322
    * - USB FIFO bridge, output hold
-     - 2.553
-     - 2.553
-     - 2.553
-     - 2.553
+     - 2.137
+     - 2.045
+     - 2.137
+     - 2.137
    * - USB FIFO bridge, output enable
-     - 16.021
-     - 16.440
-     - 16.893
-     - 16.356
+     - 16.981
+     - 17.252
+     - 16.419
+     - 16.407
 
 .. list-table::
    :header-rows: 1
@@ -591,13 +591,13 @@ ECP5 timing database, speed grade 8. The term tables are those of seed 1.
    * - Seed
      - Findings of the check
    * - 1
-     - USB_CLOCK_ADVANCE is 26 steps, 2 from the 28 steps that give the largest least margin
+     - none
    * - 2
-     - USB_CLOCK_ADVANCE is 26 steps, 2 from the 28 steps that give the largest least margin
+     - none
    * - 3
-     - USB_CLOCK_ADVANCE is 26 steps, 2 from the 28 steps that give the largest least margin
+     - none
    * - 4
-     - USB_CLOCK_ADVANCE is 26 steps, 2 from the 28 steps that give the largest least margin
+     - none
 
 .. end generated summary
 
@@ -844,7 +844,7 @@ gave the buffers, because the margins do not need them cut.
      - +240.000
      - derived
    * - routed MDIO late against MDC early
-     - +0.321
+     - +1.013
      - routed
    * - output buffers, MDIO latest less MDC earliest
      - -0.030
@@ -856,7 +856,7 @@ gave the buffers, because the margins do not need them cut.
      - -10.000
      - specification
    * - margin
-     - **229.291**
+     - **229.983**
      -
 
 .. rubric:: MDIO and MDC, write hold
@@ -872,7 +872,7 @@ gave the buffers, because the margins do not need them cut.
      - +240.000
      - derived
    * - routed MDIO early against MDC late
-     - -0.978
+     - -1.776
      - routed
    * - output buffers, MDIO earliest less MDC latest
      - -0.030
@@ -884,7 +884,7 @@ gave the buffers, because the margins do not need them cut.
      - -10.000
      - specification
    * - margin
-     - **227.992**
+     - **227.194**
      -
 
 .. rubric:: MDIO and MDC, read setup
@@ -900,7 +900,7 @@ gave the buffers, because the margins do not need them cut.
      - +440.000
      - derived
    * - routed MDC launch, latest
-     - -2.466
+     - -3.289
      - routed
    * - MDC output buffer, latest
      - -1.766
@@ -909,7 +909,7 @@ gave the buffers, because the margins do not need them cut.
      - -0.876
      - database
    * - routed MDIO pin to first flop, latest
-     - -2.333
+     - -1.973
      - routed
    * - routed clock of the first flop, earliest
      - +0.150
@@ -924,7 +924,7 @@ gave the buffers, because the margins do not need them cut.
      - -0.500
      - assumed
    * - margin
-     - **126.209**
+     - **125.746**
      -
 
 .. rubric:: MDIO and MDC, read hold
@@ -940,7 +940,7 @@ gave the buffers, because the margins do not need them cut.
      - +40.000
      - derived
    * - routed MDC launch, earliest
-     - +2.091
+     - +2.815
      - routed
    * - MDC output buffer, earliest
      - +1.736
@@ -949,7 +949,7 @@ gave the buffers, because the margins do not need them cut.
      - +0.826
      - database
    * - routed MDIO pin to first flop, earliest
-     - +2.081
+     - +1.746
      - routed
    * - routed clock of the first flop, latest
      - -0.150
@@ -961,7 +961,7 @@ gave the buffers, because the margins do not need them cut.
      - -0.500
      - assumed
    * - margin
-     - **46.084**
+     - **46.473**
      -
 
 .. end generated mdio
@@ -1232,13 +1232,13 @@ carry that difference.
      - +0.100
      - routed
    * - routed clock skew, clock to Q and route to the tristate control
-     - -4.154
+     - -3.798
      - routed
    * - output buffer enable, latest
      - -2.542
      - database
    * - margin
-     - **6.241**
+     - **6.597**
      -
 
 .. end generated sdram
@@ -1307,8 +1307,8 @@ and the input buffer's own range comes from the database.
    * - feedback from CLKOP to CLKFB, longest
      - -0.651
      - routed
-   * - USB_CLOCK_ADVANCE, 26 steps
-     - -5.417
+   * - USB_CLOCK_ADVANCE, 28 steps
+     - -5.833
      - routed (setting)
    * - variation not cancelled, 20 % of the pin route
      - -0.304
@@ -1326,7 +1326,7 @@ and the input buffer's own range comes from the database.
      - -0.317
      - database
    * - margin
-     - **7.296**
+     - **6.879**
      -
 
 .. rubric:: USB FIFO bridge, input hold
@@ -1362,8 +1362,8 @@ and the input buffer's own range comes from the database.
    * - feedback from CLKOP to CLKFB, shortest
      - +0.577
      - routed
-   * - USB_CLOCK_ADVANCE, 26 steps
-     - +5.417
+   * - USB_CLOCK_ADVANCE, 28 steps
+     - +5.833
      - routed (setting)
    * - variation not cancelled, 20 % of the pin route
      - -0.304
@@ -1372,7 +1372,7 @@ and the input buffer's own range comes from the database.
      - -0.258
      - database
    * - margin
-     - **1.763**
+     - **2.179**
      -
 
 .. rubric:: USB FIFO bridge, output setup
@@ -1402,8 +1402,8 @@ and the input buffer's own range comes from the database.
    * - feedback from CLKOP to CLKFB, shortest
      - +0.577
      - routed
-   * - USB_CLOCK_ADVANCE, 26 steps
-     - +5.417
+   * - USB_CLOCK_ADVANCE, 28 steps
+     - +5.833
      - routed (setting)
    * - variation not cancelled, 20 % of the pin route
      - -0.304
@@ -1421,7 +1421,7 @@ and the input buffer's own range comes from the database.
      - -8.000
      - assumed
    * - margin
-     - **4.905**
+     - **5.322**
      -
 
 .. rubric:: USB FIFO bridge, output hold
@@ -1448,8 +1448,8 @@ and the input buffer's own range comes from the database.
    * - feedback from CLKOP to CLKFB, longest
      - -0.651
      - routed
-   * - USB_CLOCK_ADVANCE, 26 steps
-     - -5.417
+   * - USB_CLOCK_ADVANCE, 28 steps
+     - -5.833
      - routed (setting)
    * - variation not cancelled, 20 % of the pin route
      - -0.304
@@ -1467,7 +1467,7 @@ and the input buffer's own range comes from the database.
      - +0.000
      - assumed
    * - margin
-     - **2.553**
+     - **2.137**
      -
 
 .. rubric:: USB FIFO bridge, output enable
@@ -1497,14 +1497,14 @@ and the input buffer's own range comes from the database.
    * - feedback from CLKOP to CLKFB, shortest
      - +0.577
      - routed
-   * - USB_CLOCK_ADVANCE, 26 steps
-     - +5.417
+   * - USB_CLOCK_ADVANCE, 28 steps
+     - +5.833
      - routed (setting)
    * - variation not cancelled, 20 % of the pin route
      - -0.304
      - assumed
    * - routed clock skew, clock to Q and route to the tristate control
-     - -6.320
+     - -5.777
      - routed
    * - output buffer enable, latest
      - -2.542
@@ -1516,7 +1516,7 @@ and the input buffer's own range comes from the database.
      - -8.000
      - assumed
    * - margin
-     - **16.021**
+     - **16.981**
      -
 
 .. end generated usb
@@ -1546,35 +1546,35 @@ routed advance lies more than one step from it.
    * - 1
      - 1.417 to 1.520
      - 0.577 to 0.651
-     - 26 (1.763)
      - 28 (2.137)
-     - 0.450 to 4.760
-     - 6.32
-     - 16.02
+     - 28 (2.137)
+     - 0.870 to 5.170
+     - 5.78
+     - 16.98
    * - 2
-     - 1.417 to 1.520
+     - 1.310 to 1.443
      - 0.577 to 0.651
-     - 26 (1.763)
-     - 28 (2.137)
-     - 0.450 to 4.760
-     - 5.90
-     - 16.44
+     - 28 (2.045)
+     - 27 (2.063)
+     - 0.960 to 5.270
+     - 5.60
+     - 17.25
    * - 3
      - 1.417 to 1.520
      - 0.577 to 0.651
-     - 26 (1.763)
      - 28 (2.137)
-     - 0.450 to 4.760
-     - 5.45
-     - 16.89
+     - 28 (2.137)
+     - 0.870 to 5.170
+     - 6.34
+     - 16.42
    * - 4
      - 1.417 to 1.520
      - 0.577 to 0.651
-     - 26 (1.763)
      - 28 (2.137)
-     - 0.450 to 4.760
-     - 5.99
-     - 16.36
+     - 28 (2.137)
+     - 0.870 to 5.170
+     - 6.35
+     - 16.41
 
 .. end generated usb_seeds
 
