@@ -8,6 +8,58 @@ one thread) on the committed seed 1 and on seeds 2, 3 and 4 side by side. Tools 
 with `read_slang`, nextpnr-ecp5 0.11.1 and ecppack. Every run used `--85k --package CABGA554
 --speed 8 --lpf constr/rpd_top.lpf` and none used an allow-fail or allow-unconstrained option.
 
+## Release 1.0, commit f631050
+
+`make pnr-seeds` on a `git archive` of commit f631050 in an empty build folder, which holds the
+merged FIFO, register slave and port modules, the register refusal, the receive and transmit
+stamp constants of the timing database and the USB advance of 28 steps. Synthesis and the four
+seeds side by side, then `make io-budget` and `make crossings-seeds`, ran from 06:55 to 07:33
+UTC with the full-length testbench runs and coverage on the same machine. An earlier run of the
+same target on commit 5072809, whose RTL, constraints and flow are those of f631050, had given
+the same netlist (sha256 70f0b4f9fd313d51...) and the same bitstream for every seed.
+
+    4 of 4 runs meet every clock, hold included, with every net routed and every multiplier as the netlist asks
+
+| Seed | Slices | `res_clk` | `sys_clk` | `dac_clk` | `tx_clk` | `sdram_clk` | `usb_clk` | `rx_clk` | `dac_ref_clk` | Hold | I/O budget | Crossings |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1, committed | 29,992 (71.7 %) | 75.62 | 57.42 | 219.59 | 139.22 | 127.50 | 78.87 | 166.89 | 711.24 | 0 violations | 0 findings | 4,934 of 4,936 pass, 2 open |
+| 2 | 30,011 (71.8 %) | 75.34 | 55.96 | 205.80 | 147.43 | 122.14 | 84.35 | 185.19 | 707.21 | 0 violations | 0 findings | 4,934 of 4,936 pass, 2 open |
+| 3 | 30,033 (71.8 %) | 78.49 | 57.56 | 183.72 | 140.49 | 134.23 | 87.15 | 181.62 | 711.24 | 0 violations | 0 findings | 4,934 of 4,936 pass, 2 open |
+| 4 | 30,035 (71.8 %) | 77.71 | 57.60 | 171.06 | 137.57 | 127.98 | 82.54 | 173.22 | 646.83 | 0 violations | 0 findings | 4,934 of 4,936 pass, 2 open |
+
+Targets are 50.01 MHz for `res_clk`, 50 for `sys_clk`, 100.02 for `dac_clk`, 125 for `tx_clk`
+and `rx_clk`, 100 for `sdram_clk`, 60 for `usb_clk` and 100.01 for `dac_ref_clk`. Every one of
+the 97,738 driven nets with loads is routed on every seed. The worst `sys_clk` path, on seed 2,
+still runs from a queue's commit address into the payload parser.
+
+| Resource | Used | Device |
+|---|---|---|
+| LUT (TRELLIS_COMB) | 48,109 | 83,640 |
+| flip-flops | 28,846 | 83,640 |
+| distributed RAM (TRELLIS_RAMW) | 265 | 10,455 |
+| EBR (DP16KD) | 126 | 208 |
+| multipliers (MULT18X18D) | 93 | 156 |
+| global buffers (DCCA) | 9 | 56 |
+
+The LUT count is 723 below that of 316e1aa, most of it from the single trimmed-time sum of the
+launch scheduler (174 LUT4 per port out of context).
+
+The seed 1 bitstream is 1,354,668 bytes with sha256
+cf0cfca9d2ee0dbb4cabd0f9dc181c7017178dae4e9ffc196af8912ea8639335. The second run of every seed
+on the same netlist, the run on 5072809 above, gave byte-identical bitstreams, so the flow is
+repeatable from committed files on this machine. The bitstreams are not committed.
+
+`make io-budget`, with the I/O cell figures of the Project Trellis ECP5 timing database, found
+nothing on any seed. The least margins are the RGMII receive setup of 0.470 ns and hold of
+0.528 ns on every seed, which hold for a tree insertion of 2.53 to 3.53 ns, and USB output hold of
+2.045 ns (seed 2) to 2.137 ns at 28 steps. `make budgets PNR_BUILD=... PNR_COMMIT=f631050` wrote
+every routed table of `doc/budgets.rst` from these seeds. The capture latch's parity sample
+arrives no earlier than 0.592, 0.926, 0.747 and 0.739 ns on seeds 1 to 4 against its 0.5 ns
+minimum (nextpnr's minimum delays, clock trees at zero).
+
+`placement.png` now shows seed 1 of this run. Not checked here: the clock tree insertion and the
+skew between PLL outputs, which nextpnr does not model (README known issues 3 and 6).
+
 ## Result on commit 316e1aa
 
 `make pnr-seeds` on a `git archive` of commit 316e1aa, which holds every unit, the delay trim,
