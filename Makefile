@@ -84,7 +84,7 @@ faults:
 	python3 scripts/plant_faults.py run --work $(abspath $(BUILD))/faults --jobs $(FAULT_JOBS)
 
 # full-size runs, outside CI
-full: accuracy loop model tb-full tb-trace-full tb-ptp-lock unit-trace-full coverage netlist-smoke icarus pnr-seeds
+full: accuracy loop model tb-full tb-trace-full tb-ptp-lock tb-lock unit-trace-full coverage netlist-smoke icarus pnr-seeds
 	@echo "make full: done, see runs/"
 
 pnr: synth
@@ -165,9 +165,11 @@ tb-ptp-lock:
 # the timing path alone at the design's constants, outside CI: LOCK_STEP is the last step to reach
 # and LOCK_LIMIT_US the limit of simulated time
 .PHONY: tb-lock tb-lock-ci
-LOCK_STEP ?= track
-LOCK_LIMIT_US ?= 60000000
-LOCK_TO_LIMIT ?= 0
+# the defaults give the longest part that fits in 4 hours; LOCK_STEP=track LOCK_LIMIT_US=60000000
+# LOCK_TO_LIMIT=0 asks for the whole sequence, about 100 hours
+LOCK_STEP ?= servo_sample
+LOCK_LIMIT_US ?= 1500000
+LOCK_TO_LIMIT ?= 1
 
 tb-lock: refmodel
 	$(MAKE) -C tb lock-path BUILD=$(abspath $(BUILD))/tb MODEL_BUILD=$(abspath $(BUILD))/refmodel JOBS=$(JOBS) \
