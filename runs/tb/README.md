@@ -4,6 +4,56 @@ The top-level testbench (`tb/`) compares every port's samples at the LVDS pins a
 message with the bit-exact model. The CI set runs at a capture interval of 1,000 slots, the
 full-length set at the design's 25,000.
 
+## Release 1.0 runs on commit f631050
+
+Each run below was made on a `git archive` of commit f631050 in an empty build folder, or, for
+`make test`, in a fresh clone of it with an empty HOME, between 06:33 and 09:00 UTC with the
+other runs of this section and the release route on the same 15-core machine.
+
+| Run | Result |
+|---|---|
+| `make test` (fresh clone, `env -i`, empty HOME, `JOBS=15`) | passes in 2,263 s (37 min 43 s) under that load: CI set 34 passed and `t_ptp_lock` its listed miss (335 s of wall time for the set), `make tb-lock-ci` passes (65 s), 13 planted faults caught and F07, F08, F13 equivalent as listed |
+| `make tb-full` | TRACE_FULL_RESULT |
+| `make coverage` | 92.9 % of RTL lines (3,182 of 3,427, partly covered lines counted as misses), 34 of 35 tests passing with `t_ptp_lock` as listed; every uncovered line of `queue_crossing.sv` (9), `rpd_iddr.sv` (7) and `rpd_rom.sv` (2) named in `tests/cases/coverage_exclusions.tsv`; below 90 % and not named: `regbus.sv` 89.6 %, `rgmii_tx.sv` 89.8 %, `usb_port.sv` 89.3 %, `symbol_queue.sv` 88.0 %, `rpd_eclk_div.sv` 85.7 %, `rx_bridge.sv` 82.3 %, `rpd_mult18.sv` 80.0 %, `tx_bridge.sv` 78.8 %, `rpd_pll.sv` 78.7 %, `rpd_ram_1rw.sv` 77.8 % |
+| `make netlist-smoke` | `t_smoke` passes on the synthesized netlist beside the RTL, 0 of 4,279,375 netlist pin and bus samples differ (2,824 s) |
+| `make icarus` | `PASS icarus_xcheck` (59 s) |
+| `make unit-trace-full` | passes (378 s) |
+| `make faults` in the archive | did not run: `scripts/plant_faults.py` lists the tracked files with `git ls-files`, which fails outside a checkout. The planted faults of the release commit come from `make test` in the fresh clone above |
+| `make tb-lock` on commit 89f7b40 | passes, see below |
+
+`make tb-full` reported `t_ptp_lock` as not run at its start, with the reason written in
+`tests/cases/full.list`, and so exits with status 1 however the other tests end.
+
+| Full-length test, 25,000 slots | Wall time | Result |
+|---|---|---|
+| t_smoke | 1,361 s | pass, 16,360 pin samples bit for bit, 44 launches at 4,002.11 to 4,002.15 ns |
+| t_holdover | 1,955 s | pass |
+| t_r1_holdover_step | 2,111 s | pass |
+| t_dac_loss | 4,390 s | pass |
+| t_trace_full | TRACE_FULL_TIME | TRACE_FULL_ROW |
+| t_ptp_lock | none | not run: about 50 to 60 s of simulated time, about 250 hours at 62 us per second |
+
+## Timing path at the design's constants
+
+`make tb-lock BUILD=... JOBS=3 LOCK_STEP=servo_sample LOCK_LIMIT_US=1500000 LOCK_TO_LIMIT=1` on
+a `git archive` of commit 89f7b40, started at 05:25 UTC, the longest part of the sequence that
+fits in 4 hours at the bench's speed (`tb/README.md`, Timing path bench). The bench's RTL there
+differs from the release commit in the register slaves, the FIFOs and the stamp constants
+(`RX_STAMP_LATENCY_NS` 51 and `TX_STAMP_LATENCY_NS` 20). The shortened run of the same bench
+passes on f631050 in `make test`.
+
+| Quantity | Result |
+|---|---|
+| simulated time | 1.5 s in 10,103 s of wall time (148 us per second) |
+| first Delay_Resp | 0.28 ms after the grandmaster started |
+| first entry of `servo_sample` | 876.0 ms, one entry for 12 exchanges |
+| DPLL | 1,500 captures, 1,500 messages and 1,500 trace records equal to the model, no message of the model left unsent |
+| 1588 clock | not yet set at the end: the firmware measures the frequency for 4 s before its first `TOD_SET` |
+
+PTP lock (about 36 s after the first Sync in the model loop of the release commit), DPLL lock,
+holdover and recover at the design's constants were not reached in RTL. At this speed DPLL lock
+needs about 70 hours of wall time and the whole sequence about 100.
+
 ## CI set with refused host writes and a stale trace read
 
 Run twice by `tb/run_tests.py --jobs 4` on the simulator of the working tree of 04:47 UTC on
