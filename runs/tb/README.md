@@ -13,7 +13,7 @@ other runs of this section and the release route on the same 15-core machine.
 | Run | Result |
 |---|---|
 | `make test` (fresh clone, `env -i`, empty HOME, `JOBS=15`) | passes in 2,263 s (37 min 43 s) under that load: CI set 34 passed and `t_ptp_lock` its listed miss (335 s of wall time for the set), `make tb-lock-ci` passes (65 s), 13 planted faults caught and F07, F08, F13 equivalent as listed |
-| `make tb-full` | TRACE_FULL_RESULT |
+| `make tb-full` | every test of `full.list` that runs passes, `t_ptp_lock` reported not run (table below) |
 | `make coverage` | 92.9 % of RTL lines (3,182 of 3,427, partly covered lines counted as misses), 34 of 35 tests passing with `t_ptp_lock` as listed; every uncovered line of `queue_crossing.sv` (9), `rpd_iddr.sv` (7) and `rpd_rom.sv` (2) named in `tests/cases/coverage_exclusions.tsv`; below 90 % and not named: `regbus.sv` 89.6 %, `rgmii_tx.sv` 89.8 %, `usb_port.sv` 89.3 %, `symbol_queue.sv` 88.0 %, `rpd_eclk_div.sv` 85.7 %, `rx_bridge.sv` 82.3 %, `rpd_mult18.sv` 80.0 %, `tx_bridge.sv` 78.8 %, `rpd_pll.sv` 78.7 %, `rpd_ram_1rw.sv` 77.8 % |
 | `make netlist-smoke` | `t_smoke` passes on the synthesized netlist beside the RTL, 0 of 4,279,375 netlist pin and bus samples differ (2,824 s) |
 | `make icarus` | `PASS icarus_xcheck` (59 s) |
@@ -22,7 +22,12 @@ other runs of this section and the release route on the same 15-core machine.
 | `make tb-lock` on commit 89f7b40 | passes, see below |
 
 `make tb-full` reported `t_ptp_lock` as not run at its start, with the reason written in
-`tests/cases/full.list`, and so exits with status 1 however the other tests end.
+`tests/cases/full.list`, and so exits with status 1 however the other tests end. The machine of
+that run was replaced before the result of `t_trace_full` had been read, so `t_trace_full` was
+run again alone, with the runner of `make tb-full` (`--only t_trace_full`, one job), on a fresh
+`git archive` of f631050 from 11:31 to 13:12 UTC the next day. The other rows come from the
+first run. This is the first run of `t_trace_full` at the design's capture interval. The earlier one ran at
+the CI interval on the RTL of f6a535d, before the registered trace request.
 
 | Full-length test, 25,000 slots | Wall time | Result |
 |---|---|---|
@@ -30,8 +35,28 @@ other runs of this section and the release route on the same 15-core machine.
 | t_holdover | 1,955 s | pass |
 | t_r1_holdover_step | 2,111 s | pass |
 | t_dac_loss | 4,390 s | pass |
-| t_trace_full | TRACE_FULL_TIME | TRACE_FULL_ROW |
+| t_trace_full | 6,051 s | pass, 315,122.3 us of capture at 97.05 % SDRAM efficiency, 7,864,320 samples of port 2 in the sample area with 0 differing, 8,253,115 pin samples bit for bit, 22,420 launches at 3,997.905 to 4,003.114 ns |
 | t_ptp_lock | none | not run: about 50 to 60 s of simulated time, about 250 hours at 62 us per second |
+
+## CI rehearsal on a new machine, commit b4050b1
+
+`.ci/run` in a fresh clone of b4050b1 under `env -i` with an empty HOME, on a new 15-core
+machine that had none of the packages installed, from 12:00 to 12:32 UTC. The RTL, model,
+firmware and tests of b4050b1 are those of f631050. A first attempt of the same command, on
+70038de, stopped after 31 s at the check for pytrellis: the library sits beside `ecppack`'s
+install on this machine and on no Python's path, and the check's glob also picked up
+`python3.11-config`. The check now looks in that folder, as `flow/multipliers.py` does, and was
+seen to fail with `TRELLIS_LIB` set to a missing folder.
+
+| Quantity | Result |
+|---|---|
+| `.ci/run` | passes in 1,891 s (31 min 31 s), the package installation included |
+| CI set, 15 jobs | 34 passed, `t_ptp_lock` its listed miss, 315 s of wall time |
+| `make tb-lock-ci` | passes (64 s) |
+| planted faults | 13 caught, F07, F08 and F13 equivalent and not caught, as listed |
+| `t_ptp_timestamps` | receive timestamps -6.00 ns and transmit timestamps +4.75 ns from the pins on average |
+
+The machine ran `t_trace_full` (one core) and a model run beside it.
 
 ## Timing path at the design's constants
 
