@@ -11,7 +11,7 @@ RTL_FILES = $(shell scripts/rtl_files.sh)
 .PHONY: test full coeff-check image-check refmodel refmodel-test firmware lint unit-resampler unit-tests \
         tb-ci constraints synth pack faults pnr pnr-seeds model tb-full accuracy loop coverage \
         netlist-smoke icarus unit-trace-full tb-trace-full tb-ptp-lock io-budget io-budget-selftest budgets \
-        route-check-selftest crossings-seeds multipliers-selftest clean
+        route-check-selftest crossings-seeds multipliers-selftest ooc clean
 
 test: coeff-check image-check refmodel-test firmware lint constraints unit-tests io-budget-selftest route-check-selftest \
       multipliers-selftest tb-ci tb-lock-ci pack faults
@@ -84,7 +84,7 @@ faults:
 	python3 scripts/plant_faults.py run --work $(abspath $(BUILD))/faults --jobs $(FAULT_JOBS)
 
 # full-size runs, outside CI
-full: accuracy loop model tb-full tb-trace-full tb-ptp-lock tb-lock unit-trace-full coverage netlist-smoke icarus pnr-seeds
+full: accuracy loop model tb-full tb-trace-full tb-ptp-lock tb-lock unit-trace-full coverage netlist-smoke icarus pnr-seeds ooc
 	@echo "make full: done, see runs/"
 
 pnr: synth
@@ -97,6 +97,10 @@ pnr-seeds: synth
 	cat $(BUILD)/pnr-summary.txt
 	$(MAKE) io-budget
 	$(MAKE) crossings-seeds
+
+# every unit out of context on seeds 1 and 2, a third above its clocks
+ooc:
+	python3 flow/ooc/all.py --jobs $(JOBS) $(BUILD)/ooc
 
 # I/O budgets from each seed's routed delays, one nextpnr reload per seed
 io-budget:

@@ -95,16 +95,16 @@ CRC error in the parser and the next frame starts clean.
 
 | Unit, out of context | LUT | FF | EBR | Clocks (seed 1, seed 2) |
 |---|---|---|---|---|
-| `rgmii_rx`, `rx_bridge` and `payload_parser` together | 2,181 | 1,360 | 2 | `rx_clk` 186, 204 MHz; `sys_clk` 91, 92 MHz |
-| `mac_tx` (`flow/ooc/mac_tx.sh`, static placer) | 978 | 652 | 2 | `tx_clk` 195.1, 197.0 MHz; `sys_clk` 146.5, 154.5 MHz |
+| `rgmii_rx`, `rx_bridge` and `payload_parser` together (`flow/ooc/mac_rx.sh`) | 2,283 | 1,503 | 2 | `rx_clk` 200.48, 200.08 MHz; `sys_clk` 91.93, 88.43 MHz |
+| `mac_tx` (`flow/ooc/mac_tx.sh`) | 1,074 | 652 | 2 | `tx_clk` 197.08, 191.31 MHz; `sys_clk` 153.68, 157.26 MHz |
 
-The figures come from `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --85k --package CABGA554
---speed 8 --out-of-context --placer static` with `rx_clk` constrained to 125 MHz and `sys_clk`
-to 67 MHz, seed 1 (seed 2 gave 204 and 92 MHz). The estimate for the MAC, timestamps and
-bridge is 2,500 LUTs and 4 EBR, against about 3,160 LUTs and 4 EBR for both sides. The
-transmit side was timed with `tx_clk` at 167 MHz and `sys_clk` at 67 MHz; out of context the
-ODDRX1F cells are replaced by fabric flops (`flow/ooc/rpd_oddr_fabric.sv`), because nextpnr does not
-place them without their pins. The heap placer gave 183.5 and 182.4 MHz for `tx_clk` on the
-same seeds.
+The figures are those of `make ooc` on the RTL of commit f631050 (`runs/ooc`), with
+`synth_ecp5 -nowidelut` and `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context
+--placer static`. `rx_clk` and `tx_clk` are constrained to 167 MHz and `sys_clk` to 67 MHz. LUT is
+the packed `TRELLIS_COMB` count. The receive wrapper registers the 1588 time and the queue status
+(171 flops), because nextpnr times no path from a port out of context. Out of context the ODDRX1F
+cells are replaced by fabric flops (`flow/ooc/rpd_oddr_fabric.sv`), because nextpnr does not place
+them without their pins. The estimate for the MAC, timestamps and bridge is 2,500 LUTs and 4 EBR,
+against about 3,360 LUTs and 4 EBR for both sides.
 
 The receive side is tested by `tests/unit/ingress` (`make` there), described in the parser notes, and the transmit side by `tests/unit/mac_tx`.

@@ -103,6 +103,7 @@ moment are counted after the clear. Counters saturate at 2^32 - 1.
 |---|---|---|---|---|---|
 | `symbol_queue` and `launch_scheduler`, one port, before the port module | 2,807 | 1,322 | 15 | 115 MHz | 133 MHz |
 | `rpd_port` (queue, scheduler and resampler), through `flow/ooc/port_sched.sh` | 8,301 | 5,176 | 26 | 115.4 MHz | 135.8 MHz |
+| `rpd_port` on f631050, `make ooc` seeds 1 and 2 (`runs/ooc`) | 8,110 | 5,176 | 26 | 113.8, 119.4 MHz | 132.7, 131.6 MHz |
 
 The figures come from `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --85k --package CABGA554
 --speed 8 --out-of-context --placer static` with both clocks constrained to 67 MHz, seed 1

@@ -68,23 +68,25 @@ read yet.
 
 | Run | LUT4 | CCU2C | FF | EBR | `sdram_clk` | `sys_clk` | `res_clk` | `usb_clk` |
 |---|---|---|---|---|---|---|---|---|
-| out of context, seed 1 | 1,262 | 207 | 1,400 | 2 | 143.7 MHz | 138.9 MHz | 188.9 MHz | 184.7 MHz |
-| out of context, seed 2 | | | | | 144.4 MHz | 130.9 MHz | 183.1 MHz | 159.7 MHz |
+| out of context, seed 1 | 1,260 | 207 | 1,400 | 2 | 139.55 MHz | 136.95 MHz | 170.68 MHz | 144.36 MHz |
+| out of context, seed 2 | | | | | 143.53 MHz | 137.70 MHz | 206.61 MHz | 179.82 MHz |
 | out of context, seed 3 | | | | | 138.4 MHz | 138.3 MHz | 168.8 MHz | 165.4 MHz |
 
-The figures come from `flow/ooc/trace.sh OUTDIR SEED`, which runs `synth_ecp5 -nowidelut` and
+Seeds 1 and 2 are from `make ooc` on the RTL of commit f631050 with the static placer
+(`runs/ooc`), and seed 3 is from an earlier run with the default placer. The figures come from
+`flow/ooc/trace.sh OUTDIR SEED` or `make ooc`, which run `synth_ecp5 -nowidelut` and
 `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context` with `sdram_clk` constrained
 to 133 MHz, `sys_clk` and `res_clk` to 67 MHz and `usb_clk` to 80 MHz. The cell counts are from
-yosys (`stat`), and the same netlist gives 1,790 `TRELLIS_COMB` after packing. Out of context no
+yosys (`stat`), and the same netlist gives 1,788 `TRELLIS_COMB` after packing. Out of context no
 port reaches an I/O cell, so the 54 pin registers are counted as fabric flops, and the forwarded
 clock uses the fabric stand-in of `flow/ooc/rpd_oddr_fabric.sv`. The estimate for the unit is 3,500
 LUTs and 12 EBR. Two EBR are used, because the record path needs no FIFO and the readout FIFO
 fits one block.
 
-Every seed meets the out-of-context constraint of `sdram_clk`. The worst paths stay inside the
-scheduler and the sample FIFO: from the FIFO's read pointer through the fill level into the
-capture state (seeds 1 and 3, 6.96 and 7.23 ns), and through the readout burst length (seed 2,
-6.92 ns). In the design `sdram_clk` runs at 100 MHz.
+Every seed meets the out-of-context constraint of `sdram_clk`, seed 1 of f631050 with the least
+margin (139.55 against 133 MHz). The worst paths stay inside the scheduler and the sample FIFO,
+from the FIFO's read pointer through the fill level into the capture state (7.16 ns on seed 1 of
+f631050, 7.23 ns on seed 3). In the design `sdram_clk` runs at 100 MHz.
 
 | Stage of the RTL | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|
