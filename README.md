@@ -23,17 +23,48 @@ trace readout.
 | `doc/` | specification, interface reference, budgets, clock and reset plan, pins, floorplan, review table |
 | `runs/` | records of the runs that decided something, with their figures |
 
+## Release 1.0
+
+Release 1.0 is commit f631050. It holds every unit, the delay trim, host writes to the
+firmware's registers refused while the CPU runs, the receive and transmit timestamp constants
+taken from the Project Trellis ECP5 timing database, the capture latch's parity minimum in the
+crossing check, and one parameterized FIFO, register slave and port module for every unit. Every
+full-size run of the status table below was made on it. The later commits change documents, run
+records, `.ci/run`, the default length of `make tb-lock` and the `full` and `ooc` targets. Their
+RTL, constraints, firmware, model, tests and flow scripts are those of f631050.
+
+The bitstream is rebuilt from committed files with
+
+    git checkout f631050
+    make pnr-seeds        # seeds 1 to 4 side by side, then make io-budget and the crossing check
+    # build/pnr-1/rpd_top.bit is the committed seed; make pnr builds that seed alone
+
+from an empty build folder. On f631050 seed 1 gives a bitstream of 1,354,668 bytes, sha256
+cf0cfca9d2ee0dbb4cabd0f9dc181c7017178dae4e9ffc196af8912ea8639335, and two runs of every seed on
+the same netlist gave byte-identical bitstreams (`runs/pnr-release`). `make -k full` repeats
+every other full-size run, `make test` the CI set.
+
+What is met: every clock with hold on all four seeds, the I/O budgets and crossings on every
+route, resampler accuracy, DPLL lock and the launch error in the model loop, every top-level test
+but one, the full-length top-level runs that fit the runner's limit, line coverage, the netlist
+and four-state runs, and the planted faults. What is open: lock at the design's time constants
+through the core at the top level, which needs about 100 hours of simulation and was run for
+1.5 s of it, and the weaknesses of the known issues below.
+
 ## Test command
 
     make test
 
-This is what CI runs (`.ci/run` installs the packages first). It took 24 minutes 40 seconds in a fresh clone of commit 1797461 with 15 jobs and an empty HOME (`runs/tb`). It checks that the ROM
-images and the firmware memory image match their generators, builds and tests the model (the
-scaled lock loop included), cross-compiles the firmware, lints the RTL against the waivers of
+This is what CI runs (`.ci/run` installs the packages first). `.ci/run` took 31 minutes
+31 seconds, the package installation included, in a fresh clone of commit b4050b1 with 15 jobs
+and an empty HOME on a new machine (`runs/tb`). It checks that the ROM images and the firmware
+memory image match their generators, builds and tests the model (the scaled lock loop and the
+offset test included), cross-compiles the firmware, lints the RTL against the waivers of
 `flow/lint_waivers.vlt`, checks the pin constraints against the pin plan, runs every unit bench,
-the self-tests of the routed I/O budget and route checks on constructed designs and the
-top-level CI tests (capture interval shortened to 1,000 slots), synthesizes the whole design and
-packs it for the device, and shows that each planted fault of `tests/faults.tsv` is caught.
+the self-tests of the routed I/O budget, route, crossing and multiplier checks on constructed
+designs, the top-level CI tests (capture interval shortened to 1,000 slots) and the shortened
+timing path bench at the design's constants, synthesizes the whole design and packs it for the
+device, and shows that each planted fault of `tests/faults.tsv` is caught.
 
 Full-size runs are outside CI:
 
@@ -43,114 +74,131 @@ Full-size runs are outside CI:
 | `make accuracy` | resampler accuracy against a double-precision ideal resampler |
 | `make loop` | closed-loop runs with the firmware servo (R3 takes about 20 minutes) |
 | `make tb-full` | top-level tests at the design capture interval of 25,000 slots |
+| `make tb-lock` | the timing path alone at the design's constants, to the servo's first sample in about 3 hours; `LOCK_STEP` and `LOCK_LIMIT_US` ask for more |
 | `make coverage` | line coverage of the RTL by the top-level tests |
 | `make netlist-smoke` | the smoke test on the synthesized netlist |
 | `make unit-trace-full` | the trace unit bench until the 30 MB sample area is full |
 | `make icarus` | four-state run, no unknown control output after reset |
-| `make pnr-seeds` | place and route on the committed seed and three others, side by side, with the route check, then `make io-budget` on each seed |
+| `make pnr-seeds` | place and route on the committed seed and three others, side by side, then `make io-budget` and the crossing check on each seed |
+| `make ooc` | every unit out of context on two seeds against a clock a third above its own |
 | `make tb-trace-full` | `t_trace_full` at the CI capture interval until the sample area is full, about 80 minutes |
 | `make tb-ptp-lock` | `t_ptp_lock` with the scaled firmware, about 35 minutes |
 | `make model` | the Murphi model of the queue commit and release protocol |
+| `make budgets PNR_BUILD=... PNR_COMMIT=...` | the routed tables of `doc/budgets.rst` from a routed build |
 
-`build/` may be a link to a folder elsewhere; every stage writes only below it.
+`build/` may be a link to a folder elsewhere; every stage writes only below it. `make faults`
+must run in a git checkout, because it copies the tracked files.
 
 ## Status
 
-Figures below come from the runs named beside them, and each run's record under `runs/` names
-the tree it was made on. The release route, its crossing check, the netlist smoke test, the
-Icarus run and line coverage were made on commit 316e1aa, which has every unit and the delay
-trim; the CI rehearsal on 1797461, whose one change after 316e1aa is the routed I/O budget
-check; the later commits change documents, run records and full-size make targets, share the
-crossing hook's graph loader between the two routed checks (the I/O budget report of seed 1 is
-unchanged), and pass the USB advance to the PLL model too (the synthesized `clock_ctrl` netlist
-is identical).
+Every figure below comes from a run on the release commit f631050, or names the commit it came
+from and why.
 
 | Target | Bar | Result | Run |
 |---|---|---|---|
-| resampler accuracy, tones to 2.4 MHz, multitone, noise, -100 to +100 ppm | -60 dB in every case | met, worst -70.5 dB (55 of 55 cases, 61 with ratio sweeps) | `runs/model-accuracy` |
-| nearest of 256 branches without interpolation | shown to miss -60 dB | -52.9 dB at 2 MHz | `runs/model-accuracy` |
-| DPLL lock from a 50 ppm offset after PTP sync | 60 s | met in the model loop, 1.09 s after PTP lock, 30 s after the first Sync | `runs/model-loop` |
-| launch error after lock | under 40 ns | met in the model loop, worst 19.8 ns with the `tx_clk` capture latch | `runs/model-loop` |
-| residual capture bias (second-review case S4) | inside the launch budget | +1.46 ns at 40 ppm (was +5.46 ns), +0.52 ns at 30 ppm, model loop; +0.30 ns at the top level at a standing phase of the CI interval | `runs/model-loop`, `runs/tb` |
-| holdover on PTP loss | no ratio step | met, every change within `STEP_LIMIT` | `runs/model-loop` |
-| R1, R2, R3 (one hour), R7 in the model | their bars | met | `runs/model-loop` |
-| PTP exchange, PTP lock, DPLL lock, holdover, recover to track through the CPU at the top level | reached, every DPLL message equal to the model | met in the scaled run (firmware time constants 1,000 times shorter): DPLL lock 65.6 ms after the grandmaster starts, recover to track with lock at 137.5 ms, 3,463 DPLL messages equal; the design's time constants need about 18 s and are not run | `runs/tb` (commits 3df91f4 and 316e1aa), `tb/README.md` |
-| launch-to-pin latency at the pins, top level | 4,000 ns within 40 ns, the same after realigns | met, 3,993.6 to 4,008.1 ns without a trim in the CI set and `t_trace_full`; with a trim, `LATENCY_NS` plus the trim with the same spread | `runs/tb` |
-| top-level CI tests | all pass | 32 of 33, `t_ptp_lock` a known miss below | `runs/tb` |
-| timestamps at the RGMII pins, top level | inside the specification's bounds | met, receive -5.00 ns and transmit +5.75 ns from the pins on average in the CI rehearsal of 1797461 (-9.0 and +3.75 ns on 422616c); review case E3 leaves up to 1.25 ns of the receive clock path uncounted | `runs/tb` |
-| trace capture at 25 MS/s | 100 MB/s for 0.3 s, no record lost, 70 % efficiency | met at the top level, 314.9 ms, 7,864,320 samples through the pins, 96.85 % (RTL of f6a535d), and in the unit bench with the registered request, 315.1 ms, 97.55 % | `runs/tb`, `tests/unit/trace` |
-| per-port sub-sample delay trim | under a tenth of the resampler, closed on the same pins and clocks | met, about 258 LUTs per port against about 550, release route below on the same pins and clocks | `doc/design_review.rst` (D1 to D5), `runs/pnr-release` |
-| RTL line coverage by the top-level tests | 90 % | met, 92.8 % (3,290 of 3,546 lines, partly covered lines counted as misses) | `runs/tb` |
-| four-state run after reset | no unknown control output | met on 316e1aa | `runs/tb` |
-| netlist smoke test | passes | met on 316e1aa, `t_smoke` passes and 0 of 4,279,375 pin and bus samples differ from the RTL | `runs/netlist` |
-| units out of context, a third above their clocks | resampler 67, CPU 67, MAC 167 and 67, trace 133 MHz | met: resampler 125 to 127, CPU 79.7 to 83.7, queue with scheduler 115.9 to 117.5, MAC `tx_clk` 195 and `sys_clk` 146, trace `sdram_clk` 143.7, 144.4 and 138.4 MHz on seeds 1 to 3 | `runs/resampler-ooc`, `rtl/cpu`, `rtl/mac/README.md`, `rtl/trace/README.md` |
-| every clock on the committed seed and one of three others | met, hold too | met on 316e1aa on all four seeds, hold clean and every net routed (seed 1 `sys_clk` 57.1, `res_clk` 78.7, `sdram_clk` 122.2 MHz). The earlier release routes left `res_clk` unrouted and do not count | `runs/pnr-release` |
-| clock crossings bounded in the routed delays | every crossing | 4,934 of 4,936 in bound on seed 1 of 316e1aa, none failing, timestamp and capture toggles within their tighter limits; the CLKDIVF reset and ECLKSYNCB stop have no bound, and the specification shows why their timing cannot matter (`t_dac_loss` forces both parities) | `runs/crossings` |
-| I/O budgets from the routed delays | every margin positive | met on all four seeds of 316e1aa with the corrected check, least USB margin 1.30 ns at the advance of 26 steps, RGMII receive setup 0.53 and hold 0.18 ns; the I/O buffer, I/O register and clock tree terms are assumed (known issue 6) | `doc/budgets.rst`, `make io-budget` |
+| resampler accuracy, tones to 2.4 MHz, multitone, noise, -100 to +100 ppm | -60 dB in every case | met, 61 of 61 cases, worst -70.5 dB | `make accuracy`, `runs/model-accuracy` |
+| nearest of 256 branches without interpolation | shown to miss -60 dB | -50.9 dB at 2 MHz | `make accuracy` |
+| DPLL lock from a 50 ppm offset after PTP sync | 60 s | met in the model loop, 1.09 s after PTP lock at 36.175 s | `make loop`, `runs/model-loop` |
+| launch error after lock | under 40 ns | met in the model loop, worst 19.43 ns after lock and 12.21 ns after relock, 0 of 7 cases failing | `make loop`, `runs/model-loop` |
+| residual capture bias (second-review case S4) | inside the launch budget | +1.46 ns at 40 ppm and +0.51 ns at 30 ppm in the model loop | `runs/model-loop` |
+| standing offset of the 1588 clock without drift | cause isolated, removed or budgeted | isolated in the loop model's transmit timestamp, which now forms `t3` as the MAC does: -1.20 ns over 40 seeds (was -4.81), the rest budgeted | `runs/model-loop`, `doc/budgets.rst` |
+| PTP lock, DPLL lock, holdover and recover through the core at the top level at the design's constants | reached, every DPLL message equal to the model | not met. The timing path bench ran 1.5 s of the 50 to 60 s needed, to the servo's first sample, with all 1,500 captures and DPLL messages equal to the model. The scaled run (firmware time constants 1,000 times shorter) reaches every step on 316e1aa | `make tb-lock`, `runs/tb`, known issue 1 |
+| launch-to-pin latency at the pins, top level | 4,000 ns within 40 ns, the same after realigns | met, 3,997.905 to 4,003.114 ns over 22,420 launches in `t_trace_full` at the design's interval; with a trim, `LATENCY_NS` plus the trim with the same spread | `make tb-full`, `runs/tb` |
+| top-level CI tests | all pass | 34 of 35, `t_ptp_lock` a known miss | `make test`, `runs/tb` |
+| full-length top-level tests | all pass | 5 of 6 pass (`t_smoke`, `t_holdover`, `t_r1_holdover_step`, `t_dac_loss`, `t_trace_full`), `t_ptp_lock` reported not run | `make tb-full`, `runs/tb` |
+| host writes to the firmware's registers | refused while the CPU runs | met, status 0x03 and a bus error for every write to `CONTROL`, `TOD_CTRL` and `RATE_ADJ` without `HOLD`, carried out with it (`t_owned_registers`) | `make test`, `doc/interface.rst` |
+| timestamps at the RGMII pins, top level | inside the specification's bounds | met, receive -6.00 ns and transmit +4.75 ns from the pins on average | `make test`, `runs/tb` |
+| trace capture at 25 MS/s | 100 MB/s for 0.3 s, no record lost, 70 % efficiency | met at the top level at the design's interval, 315.1 ms, 7,864,320 samples with none differing, 97.05 %, and in the unit bench | `make tb-full`, `make unit-trace-full` |
+| per-port sub-sample delay trim | under a tenth of the resampler, closed on the same pins and clocks | met, about 258 LUTs per port against about 550 on 316e1aa, and 174 LUT4 less per port since | `doc/design_review.rst` (D1 to D5), `runs/pnr-release` |
+| RTL line coverage by the top-level tests | 90 % | met, 92.9 % (3,182 of 3,427 lines, partly covered lines counted as misses), every uncovered line of `queue_crossing.sv`, `rpd_iddr.sv` and `rpd_rom.sv` named with its reason | `make coverage`, `tests/cases/coverage_exclusions.tsv` |
+| four-state run after reset | no unknown control output | met | `make icarus` |
+| netlist smoke test | passes | met, `t_smoke` passes and 0 of 4,279,375 pin and bus samples differ from the RTL | `make netlist-smoke`, `runs/netlist` |
+| units out of context, a third above their clocks | resampler 67, CPU 67, MAC 167 and 67, trace 133 MHz | met on seeds 1 and 2 for every clock of nine units on f631050, least margin the trace unit's `sdram_clk` at 139.55 MHz against 133; resampler 127.15 and 126.41, CPU 86.78 and 85.47, MAC `tx_clk` 197.08 and 191.31, receive MAC `rx_clk` 200.48 and 200.08 MHz; the 1588 clock, DPLL, timebase and DAC transmitter have no out-of-context script | `make ooc`, `runs/ooc` |
+| every clock on the committed seed and one of three others | met, hold too | met on all four seeds, hold clean and every one of 97,738 nets routed; seed 1 `sys_clk` 57.42, `res_clk` 75.62, `sdram_clk` 127.50, `tx_clk` 139.22 MHz | `make pnr-seeds`, `runs/pnr-release` |
+| multiplier register modes | every register as the netlist asks | met on every seed, 1,228 settings of 93 multipliers compared from netlist to routed design, configuration and bits; the mixed-mode warning's effect on the timing figures is in the route record | `flow/multipliers.py`, `runs/pnr-release` |
+| clock crossings bounded in the routed delays | every crossing | 4,934 of 4,936 in bound on every seed, none failing; the capture latch's parity sample arrives no earlier than 0.592 ns against 0.5 ns; the CLKDIVF reset and ECLKSYNCB stop have no bound, and the specification shows why their timing cannot matter | `make pnr-seeds`, `runs/crossings` |
+| I/O budgets from the routed delays | every margin positive | met on all four seeds with the I/O cell figures of the Project Trellis timing database, least margins RGMII receive setup 0.470 and hold 0.528 ns, USB output hold 2.045 ns at 28 steps; the clock tree insertion is assumed (known issue 6) | `make io-budget`, `doc/budgets.rst` |
 | queue commit and release protocol | no violation | met, 781,768 states | `make model`, `doc/specification.rst` |
-| planted faults | every fault caught | F01 to F16: 13 caught, F07, F08 and F13 equivalent and listed | `runs/faults` |
+| planted faults | every fault caught | F01 to F16: 13 caught, F07, F08 and F13 equivalent and listed | `make test`, `runs/faults` |
 | lint | every warning fixed or waived with its reason | met, 0 warnings outside `flow/lint_waivers.vlt` | `make lint` |
 
 ## Known issues
 
-Missed targets, failing tests, unbuilt parts and weaknesses, each with its reason.
+Missed targets, failing tests, unbuilt parts and weaknesses, each with its reason. Each is true
+of the release commit f631050.
 
-1. **`t_ptp_lock` runs only scaled.** With the design's time constants the servo measures
-   frequency for 4 s and then needs 12 samples of 8 exchanges, about 18 s of simulated time, and
-   the top-level simulation runs at about 70 us of simulated time per second, so `t_ptp_lock`
-   stays a listed miss in the CI set and its full-length run in `full.list` was not made. The
-   scaled run of `make -C tb ptp-lock` (firmware time constants 1,000 times shorter and the
-   DPLL's per-capture gains scaled with the capture interval) passes on commit 3df91f4
-   (`runs/tb`) and again on the release RTL of 316e1aa.
+1. **Lock at the design's time constants is not reached in RTL.** The full top level simulates
+   62 us per second, so `t_ptp_lock` at the design's constants (about 50 to 60 s of simulated
+   time) would take about 250 hours. It stays a listed miss in the CI set and is reported not run
+   by `make tb-full`. The timing path bench (`make tb-lock`, the core, MAC, 1588 clock, capture
+   latch, DPLL and timebase without the ports) runs at 135 to 190 us per second, with 60 % of
+   the time in Verilator's `--timing` scheduling and about 1 % in the core, so linking the
+   firmware in would not help. From the first Sync it needs about 37 s to DPLL lock, about
+   60 hours, and about 90 hours for the whole sequence. Its longest part within four hours, to
+   1.5 s with the servo's first sample at 876 ms, passes on f631050 in 8,798 s (170.6 us per
+   second) with all 1,500 captures, DPLL messages and trace records equal to the model, before
+   the firmware's first `TOD_SET` at 4 s. PTP lock, DPLL lock, holdover and recover
+   at the design's constants are shown only in the model loop. The scaled run of
+   `make tb-ptp-lock` (firmware time constants 1,000 times shorter and scaled DPLL gains) reaches
+   every step and passes on commits 3df91f4 and 316e1aa. It was not run again on f631050.
 2. **The CI set runs the DPLL with the per-capture gains of the design interval.** `KP`, `KI` and
    `STEP_LIMIT` act per capture, so at the CI capture interval of 1,000 slots the design's values
-   give a loop with a damping ratio of about 0.1. Only `t_ptp_lock` scales them. The other tests
-   set the 1588 clock directly, where the loop barely moves, and were not rerun with scaled gains.
-3. **Timestamp conditions rest on routed delays.** The transmit timestamp holds its -4 to +12 ns
-   bound only while the SFD toggle reaches `sys_clk` within 4 ns of its `tx_clk` edge, the receive
-   timestamp takes the toggle's routed delay as error, and the capture latch needs its event
-   toggle within 10 ns and its parity sample between 0.5 and 3.5 ns. The crossing check limits the
-   arrivals on the release route (0.94 to 2.01 ns on 316e1aa), but nextpnr models no skew between
-   the clock trees of two PLL outputs, and the 0.5 ns minimum is not checked. Taking the transmit
-   timestamp with the capture latch's method would remove its condition and is not built.
-4. **The receive timestamp latency leaves out part of the clock path.** `RX_STAMP_LATENCY_NS`
-   counts 3.0 ns from RXC at the pin to the registers, but the receive budget has 0.25 ns of route
-   before that and the RXC input buffer (1.0 ns, assumed), so receive timestamps are 0.25 to
-   1.25 ns late and the stated bound of ±13 ns can reach +14.25 ns (review case E3, open).
+   give a loop with a damping ratio of about 0.1. Only `t_ptp_lock` scales them. The other CI
+   tests set the 1588 clock directly, where the loop barely moves. `make tb-lock-ci` runs the
+   design's gains at the design's interval, but only to the servo's first sample.
+3. **Timestamp conditions rest on routed delays without clock trees.** The transmit timestamp
+   holds its bound only while the SFD toggle reaches `sys_clk` within 4 ns of its `tx_clk` edge,
+   the receive timestamp within 1.87 ns, and the capture latch needs its event toggle within
+   10 ns and its parity sample between 0.5 and 3.5 ns. The crossing check enforces every one of
+   these on each route, the parity minimum from nextpnr's minimum delays (0.592 ns at least on
+   f631050). nextpnr models no clock tree delay and no skew between the trees of two PLL
+   outputs, so none of these figures contains it. Taking the transmit timestamp with the
+   capture latch's method would remove the 4 ns condition. It was not built, because the check
+   enforces that condition already, and the parity minimum was added to it instead.
+4. **Timestamp constants rest on an assumed clock tree.** `RX_STAMP_LATENCY_NS` (52) now counts
+   the RXC input buffer and route from the database (review case E3 fixed), and
+   `TX_STAMP_LATENCY_NS` (21) the output register to the pad (G1). Their rounding to whole
+   nanoseconds leaves receive stamps 0.08 to 0.13 ns and transmit stamps 0.39 to 0.42 ns late.
+   The receive constant also takes 3.0 ns of global tree insertion, which is assumed.
 5. **Hold is checked only inside each clock.** nextpnr-ecp5's hold analysis runs for flip-flop
    paths within a clock and fired on a constructed case, but it reports nothing for crossings,
    EBR, multiplier and I/O cell paths, and it applies the delay of a fabric-derived clock with
-   the wrong sign, which this design does not use (`runs/hold`).
-6. **I/O budgets rest on assumed I/O cell and clock tree figures.** `make io-budget` recomputes
-   every interface from the routed delays and finds nothing on the four seeds of 316e1aa, but
-   nextpnr models no I/O buffer, I/O register or clock tree delay. The receive capture (127 taps
-   of input delay) holds for a clock tree insertion of 2.48 to 3.18 ns and the USB interface (26
-   steps of advance) for 1.71 to 4.31 ns, both set for an assumed 3.0 ns, and the receive margins
-   are 0.53 ns of setup and 0.18 ns of hold. The SDRAM read hold of 0.7 ns rests on assumed
-   figures only. The other tables of `doc/budgets.rst` still give the routed terms of 422616c.
-   A release route before the last check (the first `io_budget.txt` of the run on 316e1aa)
-   reported USB output hold at -1.05 ns, because that check did not count the tree.
-7. **The host writes some 1588 and system registers only with the CPU held.** The time and step
-   registers of the 1588 clock are kept once per master (review case T6), but `RATE_ADJ`,
-   `TOD_CTRL` and `CONTROL` are shared with the firmware, so the interface reference asks the
-   host to hold the CPU before it writes them (review cases E4 and E5). Nothing enforces it.
-8. **Full-length top-level runs are partial.** At the design capture interval of 25,000 slots only
-   t_smoke, t_holdover and t_dac_loss were run, before the CPU, MAC and trace units. `t_trace_full`
-   ran at full length at the top level on the RTL of f6a535d, before the registered trace request,
-   which was run at full length only in the unit bench. `t_ptp_lock` in `full.list` needs about
-   45 s of simulated time at the design's constants and runs into the runner's 4-hour limit, so
-   `make tb-full` fails on it. The residual capture bias at 40 ppm was measured in the model loop,
-   not at the top level.
-9. **Coverage is thin in places.** The CI set covers 92.8 % of the RTL's lines, but `rpd_iddr.sv`
-   only 53.3 %, `rpd_rom.sv` 66.7 % and `queue_crossing.sv` 77.5 % (commit 316e1aa).
+   the wrong sign, which this design does not use (`runs/hold`). The parity sample's minimum is
+   the one crossing path checked for hold, by the crossing check.
+6. **I/O budgets rest on an assumed clock tree and board.** The I/O buffer and I/O register
+   figures come from the Project Trellis ECP5 timing database, speed grade 8. The database has no
+   figure for the clock tree insertion, so it is assumed at 3.0 ns, as are the input delay's tap
+   step, clock jitter and the board. On f631050 the RGMII receive capture (0.470 ns of setup and
+   0.528 ns of hold) holds for a tree insertion of 2.53 to 3.53 ns and the USB interface at
+   28 steps for 0.87 to 5.17 ns. The SDRAM read hold rests on assumed part figures.
+7. **The servo's lock threshold assumes a smaller timestamp bias.** `PTP_LOCKED` needs every
+   8-sample mean of the offset below 10 ns, which assumes at most 5 ns of timestamp bias. On a
+   link whose delay does not vary the shortest-round-trip selection keeps the latest transmit
+   phase, and the clock can stand up to 8.65 ns behind, so a lock can be declared with the
+   launch error up to 2 ns beyond its budget (review case G4, open). The threshold is a firmware
+   constant that the release keeps.
+8. **Full-length top-level runs.** At the design capture interval every test of `full.list`
+   passes on f631050 except `t_ptp_lock`, which is not run (known issue 1). The residual capture
+   bias at 40 ppm was measured in the model loop, not at the top level.
+9. **Coverage is thin in places.** The CI set covers 92.9 % of the RTL's lines on f631050, and
+   every uncovered line of `queue_crossing.sv`, `rpd_iddr.sv` and `rpd_rom.sv` is named with its
+   reason. Below 90 % and not named are `regbus.sv` (89.6 %), `rgmii_tx.sv` (89.8 %),
+   `usb_port.sv` (89.3 %), `symbol_queue.sv` (88.0 %), `rpd_eclk_div.sv` (85.7 %),
+   `rx_bridge.sv` (82.3 %), `rpd_mult18.sv` (80.0 %), `tx_bridge.sv` (78.8 %), `rpd_pll.sv`
+   (78.7 %) and `rpd_ram_1rw.sv` (77.8 %).
 10. **Size against the estimates.** LUT and EBR counts are estimates and were neither padded nor
-    cut. The design takes 48,832 LUTs against about 52,000 with the fabric interpolators, 126 EBR
-    against 146 (the trace unit uses 2 against 12) and 93 multipliers against 100. The CPU takes
-    about 3,000 LUTs against 2,500, the two sides of the MAC about 3,160 against 2,500, a queue
-    and scheduler about 3,070 LUTs and 15 EBR against 1,800 and 14 (the delay trim included), and
-    the 1588 clock with the DPLL about 4,900 LUTs and one multiplier against 3,000 and eight.
-11. **Unexplained offsets.** The model loop's 1588 clock stands 4.6 ns behind the grandmaster on
-    average without drift. It is inside the budget and not isolated.
+    cut. The design takes 48,109 LUTs against about 52,000 with the fabric interpolators, 126 EBR
+    against 146 (the trace unit uses 2 against 12) and 93 multipliers against 100. On 316e1aa the
+    CPU took about 3,000 LUTs against 2,500, the two sides of the MAC about 3,160 against 2,500, a
+    queue and scheduler about 3,070 LUTs and 15 EBR against 1,800 and 14 (the delay trim
+    included, 174 LUT4 less since), and the 1588 clock with the DPLL about 4,900 LUTs and one
+    multiplier against 3,000 and eight.
+11. **What is left of the standing offset.** Without drift the model loop's 1588 clock stands
+    1.20 ns behind the grandmaster over 40 seeds. The terms left are the whole nanoseconds of the
+    timestamps and the correction field and the transmit phase that the selection keeps, up to
+    8.65 ns behind on a link without delay variation. The launch budget carries them
+    (`doc/budgets.rst`, Launch error after lock). About 0.35 ns that remains with exact
+    timestamps was not examined.
 12. **The DAC clock monitor's rate window is quantized.** It accepts 0.901 to 1.103 of the nominal
     rate for certain and declares a loss for certain beyond 0.895 and 1.113, so a clock between
     10.0 % and 10.3 % fast may not be declared lost. Loss of the clock is detected within 1.1 us.
@@ -160,33 +208,40 @@ Missed targets, failing tests, unbuilt parts and weaknesses, each with its reaso
 14. **Transmit timestamp phases are not exactly balanced.** The frame-start rotation adds a count
     to a base phase that depends on the `sys_clk` parity of the buffer copy, so the five phases are
     not equally frequent over any five frames (review case T7). The mean stays inside the bound.
-15. **Repeated code.** Every unit repeats the same register-slave handshake, `trace_fifo.sv` is
-    `usb_fifo.sv` with level outputs and an output register, the Gray conversion repeats in four
-    FIFOs, the `rst_seen` flop pairs of the bridges repeat `reset_sync.sv`, `rpd_input_delay.sv`
-    repeats the shape of `rpd_output_delay.sv`, and the out-of-context wrapper
-    `flow/ooc/port_sched.sv` repeats the port wiring of `rpd_top.sv`. One shared module each could
-    serve; they were left, because each touches RTL that the release route was made on.
-16. **Top-level checks not seen to fail.** In `t_reset_usb` the check that no more commands are
-    answered than carried out and the byte position of the reset, in `t_mdio` that MDC starts
-    after the acknowledge and that a board reset cuts a transaction and releases MDIO, in
-    `t_reset_sdram` the answer status byte, and in the trim tests the absolute bound of
-    `LATENCY_NS` plus the trim within 40 ns, the check that the last sample's slot was seen, the
-    1 us delay of the second mid-burst launch and the count of bridge accesses after the board
-    reset. Each other new top-level check was shown failing on a bad input.
+15. **Repeated code.** The FIFOs, Gray conversion, bridge resets, register slaves, delay wrappers
+    and the launch scheduler's time sum are merged, and the out-of-context wrapper
+    `flow/ooc/port_sched.sv` instantiates `rpd_port.sv`. That wrapper still repeats the port
+    list of `rpd_port.sv` to add flops on the timebase inputs, and the CPU, MAC and trace unit
+    benches repeat the same clock, check and register-access scaffolding, which one shared
+    include could serve.
+16. **Top-level checks not seen to fail.** In `t_trace_stale`, the checks that place the case (a
+    trace read burst held for the controller within 200 us, the reset before the data and
+    `SAMPLE_POINTER` after the capture) and the trace status and port hold checks were not run
+    on a bad input. Every other top-level check was seen failing once (`runs/tb`).
 17. **Delay trim: what the top level shows.** The scoreboard takes the model's trim off the
     launch time, so its latency figure for a trimmed port equals `LATENCY_NS` plus the trim by
     construction. That the pins move by the trim is shown by the bit-exact comparison with the
     model and, for trims of +0.25 and -0.5 input samples, by equality with a port whose tag is
-    moved by the trim. A lowered trim that lands while a burst waits at the head drops that burst as late, and
-    bursts exactly 22 sample periods apart count a grid violation after a lowered trim; the
-    specification states both and the rule that avoids them (review cases D1 and D2), which only
-    the unit benches reach. `LATENCY_NS` must be at least about 3,140 ns for every trim to be
-    usable (D3, arithmetic only).
-18. **Stale trace reads are partly tested.** A read that waits for the SDRAM controller at a
-    readout reset runs with its data discarded. The unit bench reaches one such read a run, and
-    only through a readout reset; the readout request and `READ_ADDRESS` routes to it are not
-    reached, and no top-level test aims at one.
-19. **CI takes longer than 20 minutes.** `make test` took 24 minutes 40 seconds in the fresh
-    clone of 1797461 (21 minutes 41 seconds before the seven new top-level tests). `t_mdio` (150
-    to 205 s) and the three trim reset tests (134 to 183 s) each run past two minutes, because
-    they wait out the PHY's 10 ms reset or a realign.
+    moved by the trim. A lowered trim that lands while a burst waits at the head drops that burst
+    as late, and bursts exactly 22 sample periods apart count a grid violation after a lowered
+    trim. The specification states both and the rule that avoids them (review cases D1 and D2),
+    which only the unit benches reach. `LATENCY_NS` must be at least about 3,140 ns for every
+    trim to be usable (D3, arithmetic only).
+18. **Stale trace reads at the top level.** The unit bench reaches all three routes to a stale
+    read (a readout reset, the readout request and `READ_ADDRESS`), and `t_trace_stale` reaches
+    the `usb_clk` reset at the top level. The other two cannot be reached there by a host that
+    keeps the interface's rules, which forbid a `READ_ADDRESS` write during a read.
+19. **CI takes longer than 20 minutes.** `.ci/run` took 31 minutes 31 seconds on b4050b1, the
+    package installation included (37 minutes 43 seconds for `make test` on f631050 beside the
+    release route). The CI set alone takes about 5 minutes on 15 jobs. Synthesis and packing,
+    the unit benches and the planted faults take the rest, and no test was shortened.
+20. **Two model faults are missed.** `runs/model-loop/mutate.sh` catches 145 of 147 faults on
+    f631050 and sees each of its 169 unit checks fail. `seam-check`
+    narrows the seam window by 3.6e-7 of its width, which only a burst landing there can catch.
+    `stream-held` plants a phase-load limit 256 times smaller, which holds the timebase over and
+    over in the short R3 case, but the check it names (the stream ran its whole length) counts
+    slots from the stream's start and does not see a hold after it. Its sister row
+    `stream-loads`, the same fault with the phase-load check, is caught.
+21. **Two multiplier settings cannot be read from the bits.** The Project Trellis bit database
+    has no `REG_OUTPUT_CE` for any MULT18X18D and no `REG_OUTPUT_RST` for `MULT18_1`, so 132 of
+    the 1,228 settings are checked from the netlist to the routed configuration only.

@@ -377,3 +377,35 @@ was not examined further. `ctest` passes 15 of 15, `loop_cases_test` among them.
 
 Not run: `runs/model-loop/mutate.sh`, which has no rows for the new switches or the transmit
 model, and the loop with the coinciding transmit phase taken at the earlier edge.
+
+## Release commit f631050
+
+`make loop` and `make accuracy` on a `git archive` of f631050 in an empty build folder, from
+14:21 UTC, in 15 minutes side by side. `make loop` passes every case (0 of 7 cases failed).
+
+| Case | Figure | f631050 |
+|---|---|---|
+| lock, 150 s | PTP lock, DPLL lock | 36.175 s, 37.265 s (1.090 s after PTP lock) |
+| | launch error after lock, worst; after relock, worst | 19.43 ns; 12.21 ns |
+| R1, 3,690 s | launch error after lock, worst; after relock, worst | 13.91 ns; 22.53 ns |
+| R7 standing, R7 between | launch error after lock, worst | 17.91 ns, 16.93 ns |
+| | residual capture bias | +1.46 ns, +0.51 ns |
+| R3, 3,621 s | launch error during the stream, mean and worst | +2.12 ns, 25.30 ns |
+| holdover, 330 s | launch error in the last second of holdover | -12,986 ns |
+
+`make accuracy` passes 61 of 61 cases with a worst error of -70.5 dB, and the nearest branch
+without interpolation gives -50.9 dB at 2 MHz.
+
+`runs/model-loop/mutate.sh` on the model and firmware of f631050, the same day, in 13 minutes:
+
+    MISSED seam-check
+    MISSED stream-held
+    145 caught, 2 missed
+    169 unit checks, 0 never seen failing
+
+`seam-check` is the miss described under Checks seen to fail. `stream-held` sets the phase-load
+limit 256 times smaller. In the short R3 case the timebase is then loaded 1,323 times, and the
+row's named check, that the stream ran its whole length, still passes with 7.119 s of slots,
+because it counts slots from the stream's start, which the first hold does not stop. The same
+fault is caught by the row `stream-loads` (no phase load during the stream) and fails the lock
+check of that case too. The row stays in the table as a miss.

@@ -57,6 +57,12 @@ every routed table of `doc/budgets.rst` from these seeds. The capture latch's pa
 arrives no earlier than 0.592, 0.926, 0.747 and 0.739 ns on seeds 1 to 4 against its 0.5 ns
 minimum (nextpnr's minimum delays, clock trees at zero).
 
+A third run of `make pnr-seeds` on a fresh `git archive` of f631050, on a new machine of the
+same image, from 14:19 UTC the next day, gave the same netlist (sha256 70f0b4f9fd313d51...), the
+same seed 1 bitstream (1,354,668 bytes, sha256 cf0cfca9...8639335), the same figures for every
+clock of seeds 1 and 2, hold clean, every net routed, every multiplier as the netlist asks, no
+I/O budget finding and 4,934 of 4,936 crossings in bound with 2 open on every seed.
+
 `placement.png` now shows seed 1 of this run. Not checked here: the clock tree insertion and the
 skew between PLL outputs, which nextpnr does not model (README known issues 3 and 6).
 

@@ -19,7 +19,7 @@ other runs of this section and the release route on the same 15-core machine.
 | `make icarus` | `PASS icarus_xcheck` (59 s) |
 | `make unit-trace-full` | passes (378 s) |
 | `make faults` in the archive | did not run: `scripts/plant_faults.py` lists the tracked files with `git ls-files`, which fails outside a checkout. The planted faults of the release commit come from `make test` in the fresh clone above |
-| `make tb-lock` on commit 89f7b40 | passes, see below |
+| `make tb-lock`, run again the next day | passes, see below |
 
 `make tb-full` reported `t_ptp_lock` as not run at its start, with the reason written in
 `tests/cases/full.list`, and so exits with status 1 however the other tests end. The machine of
@@ -60,24 +60,27 @@ The machine ran `t_trace_full` (one core) and a model run beside it.
 
 ## Timing path at the design's constants
 
-`make tb-lock BUILD=... JOBS=3 LOCK_STEP=servo_sample LOCK_LIMIT_US=1500000 LOCK_TO_LIMIT=1` on
-a `git archive` of commit 89f7b40, started at 05:25 UTC, the longest part of the sequence that
-fits in 4 hours at the bench's speed (`tb/README.md`, Timing path bench). The bench's RTL there
-differs from the release commit in the register slaves, the FIFOs and the stamp constants
-(`RX_STAMP_LATENCY_NS` 51 and `TX_STAMP_LATENCY_NS` 20). The shortened run of the same bench
-passes on f631050 in `make test`.
+`make tb-lock BUILD=build JOBS=3 LOCK_STEP=servo_sample LOCK_LIMIT_US=1500000 LOCK_TO_LIMIT=1`
+on a `git archive` of commit f631050, from 14:11 to 16:42 UTC, the longest part of the sequence
+that fits in 4 hours at the bench's speed (`tb/README.md`, Timing path bench). The machine also
+ran the release route and the model runs for part of that time.
 
 | Quantity | Result |
 |---|---|
-| simulated time | 1.5 s in 10,103 s of wall time (148 us per second) |
-| first Delay_Resp | 0.28 ms after the grandmaster started |
-| first entry of `servo_sample` | 876.0 ms, one entry for 12 exchanges |
-| DPLL | 1,500 captures, 1,500 messages and 1,500 trace records equal to the model, no message of the model left unsent |
+| simulated time | 1.5 s in 8,798 s of wall time (170.6 us per second) |
+| first Delay_Resp | 0.280 ms after the grandmaster started |
+| first entry of `servo_sample` | 876.030 ms, one entry for 12 exchanges |
+| exchange | 12 Sync, 12 Delay_Req, 12 Delay_Resp, each Delay_Req at most 152.9 us after its Follow_Up |
+| DPLL | 1,500 captures, 1,500 messages and 1,500 trace records equal to the model, 37,485,614 slots of the timebase compared |
+| capture latch | 359 to 385 captures for each of the four dither values, mean waits 3.937 to 4.177 ns, quantization bias -0.031 ns |
 | 1588 clock | not yet set at the end: the firmware measures the frequency for 4 s before its first `TOD_SET` |
 
-PTP lock (about 36 s after the first Sync in the model loop of the release commit), DPLL lock,
-holdover and recover at the design's constants were not reached in RTL. At this speed DPLL lock
-needs about 70 hours of wall time and the whole sequence about 100.
+The same run on commit 89f7b40, before the merged modules and the new stamp constants, gave the
+same steps at the same times in 10,103 s (148 us per second).
+
+PTP lock (36.175 s in the model loop of the release commit), DPLL lock, holdover and recover at
+the design's constants were not reached in RTL. At this speed DPLL lock needs about 60 hours of
+wall time and the whole sequence about 90.
 
 ## CI set with refused host writes and a stale trace read
 
