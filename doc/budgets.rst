@@ -3,7 +3,7 @@ Budgets
 
 Each budget below is derived term by term from the specification. Figures that come from a
 part's data sheet or the board are not known yet, and every such figure is marked as assumed. The
-I/O budgets take their routed terms from the release route of commit 316e1aa, all four seeds, and
+I/O budgets take their routed terms from the release route of commit f631050, all four seeds, and
 their I/O cell terms from the Project Trellis ECP5 timing database, speed grade 8, and mark each
 by its source. Where a run has measured a figure, the run is named.
 
@@ -601,10 +601,10 @@ ECP5 timing database, speed grade 8. The term tables are those of seed 1.
 
 .. end generated summary
 
-The release route of commit 316e1aa meets every margin on all four seeds with the database
-figures, but the check reports one finding on each seed: the best USB advance is now 28 steps,
-two steps from the 26 that the route holds (USB subsection below). ``make io-budget`` therefore
-fails on that route until ``USB_CLOCK_ADVANCE`` is 28. The fabric paths of MDIO, MDC, the resets
+The release route of commit f631050 meets every margin on all four seeds with the database
+figures, and the check reports no finding. The route of 316e1aa held an advance of 26 steps,
+two from the best of 28 (USB subsection below), and the check reported that on every seed
+until ``USB_CLOCK_ADVANCE`` became 28. The fabric paths of MDIO, MDC, the resets
 and the output enables differ between seeds, and every other routed term is the same on all four.
 
 RGMII receive, 1 Gb/s
@@ -1583,9 +1583,9 @@ clock to output of 3.44 to 3.81 ns with nextpnr's pad connection and the board, 
 had assumed 1.0 ns, 0.5 ns and 2.3 to 4.8 ns. At the routed 26 steps the input hold
 (1.76 ns) is now the least margin and the output hold has 2.55 ns, so the balance point moves by
 about (2.55 - 1.76) / 2 = 0.40 ns, two steps. At 28 steps (5.833 ns) the four margins on the
-release route of 316e1aa are input setup 6.88 ns, input hold 2.18 ns, output setup 5.32 ns and
-output hold 2.14 ns, so the least margin rises from 1.76 to 2.14 ns. ``rpd_top`` still sets 26, and
-the check reports it on every seed.
+release route of f631050 are input setup 6.88 ns, input hold 2.18 ns, output setup 5.32 ns and
+output hold 2.14 ns on seed 1, so the least margin rises from 1.76 to 2.14 ns. ``rpd_top`` sets
+28.
 
 Both hold margins rest on the assumed tree insertion. At 26 steps no setup or hold margin is
 negative for an insertion of 0.45 to 4.76 ns, which contains the range over which the RGMII

@@ -83,7 +83,7 @@ Every PLL feeds CLKOP back to CLKFB through general routing. PLL C leads ``usb_c
 3.0 ns insertion of the global tree, which the direct feedback does not cancel, less the 0.58 to
 0.65 ns feedback route and with ±0.30 ns of variation. The buffer figure comes from the Project
 Trellis ECP5 timing database (speed grade 8), the tree figure is assumed, and the rest come from
-the release route of commit 316e1aa, where all four seeds agree. An advance of 28 steps leaves
+the release route of commit f631050, where seeds 1, 3 and 4 agree and seed 2 has a route to PLL C 0.1 ns shorter. An advance of 28 steps leaves
 ``usb_clk`` 1.30 to 0.47 ns before CLKOUT and balances the two hold margins at 2.18 and 2.14 ns. The I/O budget derives the advance again from every route and fails when the
 routed one is more than a step away (Budgets, USB 245 synchronous FIFO, 60 MHz).
 
