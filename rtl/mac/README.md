@@ -95,7 +95,7 @@ CRC error in the parser and the next frame starts clean.
 
 | Unit, out of context | LUT | FF | EBR | Clocks (seed 1, seed 2) |
 |---|---|---|---|---|
-| `rgmii_rx`, `rx_bridge` and `payload_parser` together (`flow/ooc/mac_rx.sh`) | 2,283 | 1,503 | 2 | `rx_clk` 200.48, 200.08 MHz; `sys_clk` 91.93, 88.43 MHz |
+| `rgmii_rx`, `rx_bridge` and `payload_parser` together (`make ooc`, `flow/ooc/mac_rx.sv`) | 2,283 | 1,503 | 2 | `rx_clk` 200.48, 200.08 MHz; `sys_clk` 91.93, 88.43 MHz |
 | `mac_tx` (`flow/ooc/mac_tx.sh`) | 1,074 | 652 | 2 | `tx_clk` 197.08, 191.31 MHz; `sys_clk` 153.68, 157.26 MHz |
 
 The figures are those of `make ooc` on the RTL of commit f631050 (`runs/ooc`), with

@@ -77,8 +77,8 @@ the wrapper's 171 flops on the parser inputs.
 The receive side had no script. `flow/ooc/mac_rx.sv` joins `rgmii_rx`, `rx_bridge` and
 `payload_parser` as `rpd_top` does, with `RX_STAMP_LATENCY_NS` 52. It registers the 1588 time and
 the queue status in `sys_clk`, because nextpnr times no path from a port out of context and these
-come from flops in the design. `flow/ooc/mac_rx.sh` runs it alone in the style of
-`flow/ooc/mac_tx.sh`, with `rx_clk` at 167 MHz and `sys_clk` at 67 MHz.
+come from flops in the design. `flow/ooc/all.py` runs it with `rx_clk` at 167 MHz and
+`sys_clk` at 67 MHz (`flow/ooc/mac_rx_clocks.py`).
 
 ## Checks of the driver
 
