@@ -376,6 +376,10 @@
     byte unsigned final_status;
     bit           available, done;
 
+    // +tb_fault=stale_short_read asks for 256 bytes, so that no burst of the read is left to be held,
+    // stale_reset_early resets as soon as the command is sent, before any data
+    if (planted_fault == "stale_short_read")
+      length = 256;
     reg_write(REG_TRACE_READ_ADDRESS, 32'(address));
     check(u_host.from_device.size() == 0, "answer bytes waiting before the trace read");
     command.push_back(8'h11);
@@ -385,7 +389,9 @@
 
     // once the answer flows, a burst held for the controller after at least one of this read was taken
     start = $realtime;
-    while (u_host.from_device.size() < 256 && $realtime - start < 200000.0)
+    if (planted_fault == "stale_reset_early")
+      held = 1'b1;
+    while (!held && u_host.from_device.size() < 256 && $realtime - start < 200000.0)
       @(posedge usb_clkout);
     while (!held && $realtime - start < 200000.0) begin
       @(posedge dut.u_trace.u_scheduler.clk);
@@ -478,7 +484,8 @@
         #(200 * US);
         reg_write(REG_TRACE_CONTROL, 32'h10);
         reg_write(REG_TRACE_COMMAND, 32'h1);
-        #(200 * US);
+        // +tb_fault=stale_short_capture stops the capture after 20 us
+        #((planted_fault == "stale_short_capture" ? 20 : 200) * US);
         reg_write(REG_TRACE_COMMAND, 32'h2);
         do
           reg_read(REG_TRACE_STATUS, status);
@@ -511,8 +518,19 @@
     end
     check(data.size() == 512 && differ == 0,
           $sformatf("trace read on from the last: %0d of %0d bytes differ from the SDRAM", differ, data.size()));
+    // +tb_fault=stale_not_ready clears the trace unit's ready copy for the status read,
+    // stale_port_hold holds the ports for 2 us
+    if (planted_fault == "stale_not_ready")
+      force dut.u_trace.ready = 1'b0;
     u_host.trace_status(status, available, done);
+    if (planted_fault == "stale_not_ready")
+      release dut.u_trace.ready;
     check(done && available && status[TRACE_READY], $sformatf("trace status %08x after the stale burst", status));
+    if (planted_fault == "stale_port_hold") begin
+      force dut.u_timebase.tb_hold = 1'b1;
+      #(2000.0);
+      release dut.u_timebase.tb_hold;
+    end
     check(hold_rises == 0, "ports were held during the stale trace read");
     require_compared(10000);
     $display("checked: stale trace burst reached %0d times, %0d trace bursts kept, reads after it exact",

@@ -30,8 +30,10 @@ firmware's registers refused while the CPU runs, the receive and transmit timest
 taken from the Project Trellis ECP5 timing database, the capture latch's parity minimum in the
 crossing check, and one parameterized FIFO, register slave and port module for every unit. Every
 full-size run of the status table below was made on it. The later commits change documents, run
-records, `.ci/run`, the default length of `make tb-lock` and the `full` and `ooc` targets. Their
-RTL, constraints, firmware, model, tests and flow scripts are those of f631050.
+records, `.ci/run`, the default length of `make tb-lock`, the `full` and `ooc` targets, and
+five planted inputs of `t_trace_stale` that act only with `+tb_fault=`. Their RTL, constraints,
+firmware, model and flow scripts are those of f631050, and so are the tests without a planted
+input.
 
 The bitstream is rebuilt from committed files with
 
@@ -214,11 +216,7 @@ of the release commit f631050.
     list of `rpd_port.sv` to add flops on the timebase inputs, and the CPU, MAC and trace unit
     benches repeat the same clock, check and register-access scaffolding, which one shared
     include could serve.
-16. **Top-level checks not seen to fail.** In `t_trace_stale`, the checks that place the case (a
-    trace read burst held for the controller within 200 us, the reset before the data and
-    `SAMPLE_POINTER` after the capture) and the trace status and port hold checks were not run
-    on a bad input. Every other top-level check was seen failing once (`runs/tb`).
-17. **Delay trim: what the top level shows.** The scoreboard takes the model's trim off the
+16. **Delay trim: what the top level shows.** The scoreboard takes the model's trim off the
     launch time, so its latency figure for a trimmed port equals `LATENCY_NS` plus the trim by
     construction. That the pins move by the trim is shown by the bit-exact comparison with the
     model and, for trims of +0.25 and -0.5 input samples, by equality with a port whose tag is
@@ -227,21 +225,21 @@ of the release commit f631050.
     trim. The specification states both and the rule that avoids them (review cases D1 and D2),
     which only the unit benches reach. `LATENCY_NS` must be at least about 3,140 ns for every
     trim to be usable (D3, arithmetic only).
-18. **Stale trace reads at the top level.** The unit bench reaches all three routes to a stale
+17. **Stale trace reads at the top level.** The unit bench reaches all three routes to a stale
     read (a readout reset, the readout request and `READ_ADDRESS`), and `t_trace_stale` reaches
     the `usb_clk` reset at the top level. The other two cannot be reached there by a host that
     keeps the interface's rules, which forbid a `READ_ADDRESS` write during a read.
-19. **CI takes longer than 20 minutes.** `.ci/run` took 31 minutes 31 seconds on b4050b1, the
+18. **CI takes longer than 20 minutes.** `.ci/run` took 31 minutes 31 seconds on b4050b1, the
     package installation included (37 minutes 43 seconds for `make test` on f631050 beside the
     release route). The CI set alone takes about 5 minutes on 15 jobs. Synthesis and packing,
     the unit benches and the planted faults take the rest, and no test was shortened.
-20. **Two model faults are missed.** `runs/model-loop/mutate.sh` catches 145 of 147 faults on
+19. **Two model faults are missed.** `runs/model-loop/mutate.sh` catches 145 of 147 faults on
     f631050 and sees each of its 169 unit checks fail. `seam-check`
     narrows the seam window by 3.6e-7 of its width, which only a burst landing there can catch.
     `stream-held` plants a phase-load limit 256 times smaller, which holds the timebase over and
     over in the short R3 case, but the check it names (the stream ran its whole length) counts
     slots from the stream's start and does not see a hold after it. Its sister row
     `stream-loads`, the same fault with the phase-load check, is caught.
-21. **Two multiplier settings cannot be read from the bits.** The Project Trellis bit database
+20. **Two multiplier settings cannot be read from the bits.** The Project Trellis bit database
     has no `REG_OUTPUT_CE` for any MULT18X18D and no `REG_OUTPUT_RST` for `MULT18_1`, so 132 of
     the 1,228 settings are checked from the netlist to the routed configuration only.

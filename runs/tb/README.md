@@ -138,7 +138,7 @@ above its 20-minute aim. No test was shortened.
 
 ## Checks shown failing on a bad input
 
-Each check named in the README's known issue 16, and each check of the new tests, was run once
+Each check that the README's known issues then named as not seen failing, and each check of the new tests, was run once
 with a bad input planted by `+tb_fault=`, with the test's seed and limit from
 `tests/cases/ci.list`. The same tests passed without it in the CI set above. The faults force a
 signal of the design or change what the test sends, and act only with the plusarg. The runs of
@@ -172,10 +172,29 @@ fault's code as it stands.
 the acknowledge cycles, so the monitor of the last row fired 34 times beside the status checks.
 A first form of `trim_no_flush` held `quiet` high until the host's flush ended. The parser then
 dropped each command at its first gap between bytes, so no access followed and the check did not
-fire, and the fault was shortened to two cycles. Not seen failing are the checks that place a
-case (`no burst of the trace read held for the controller within 200 us`, `the reset fell before
-the data`, `SAMPLE_POINTER` after the capture) and `t_trace_stale`'s trace status and port hold
-checks.
+fire, and the fault was shortened to two cycles. The checks that place the case of
+`t_trace_stale` and its trace status and port hold checks were seen failing later, in the next
+section.
+
+## The last checks of t_trace_stale shown failing
+
+Five more faults of `+tb_fault=` reach the checks of `t_trace_stale` that were not yet seen
+failing. Each ran once on a CI build (capture interval 1,000 slots) of commit 8023f54 with these
+faults added, RTL as on f631050, with the seed and limit of `tests/cases/ci.list`; the same build
+passed the test without a fault in 44 s.
+
+| Check | Bad input (`+tb_fault=`) | Failing line |
+|---|---|---|
+| `SAMPLE_POINTER` after the capture | `stale_short_capture`: the capture stopped after 20 us instead of 200 us | `SAMPLE_POINTER 2064 after a capture of 200 us` |
+| a burst of the read held for the controller | `stale_short_read`: a read of 256 bytes, which leaves no burst to be held | `no burst of the trace read held for the controller within 200 us` |
+| the reset falls after the first data | `stale_reset_early`: the PLL C unlock as soon as the command is sent | `cut trace read: 0 answer bytes, the reset fell before the data` |
+| trace status after the stale burst | `stale_not_ready`: the trace unit's `ready` copy forced low for the status read | `trace status 00000000 after the stale burst` |
+| no port hold during the stale read | `stale_port_hold`: the timebase's `tb_hold` forced high for 2 us | `ports were held during the stale trace read` |
+
+Each fault also failed later checks of the test, as expected of a case that is not placed (for
+example `no burst dropped stale in 3 cut trace reads`), and `stale_port_hold` first failed the
+scoreboard's comparison of the hold with the model at slot 139,140. Every check of the top-level
+tests has now been seen failing once on a bad input.
 
 ## Stale trace read at the top level
 
@@ -218,7 +237,7 @@ release route running beside it.
 Without a trim the launch-to-pin latency lay between 3,995.6 and 4,008.1 ns, with t_r1_boot_step's
 launches across its 3 us step of the 1588 clock aside, and with trims of -0.5 to +0.49998 input
 samples between 3,916.0 and 4,077.8 ns, which is `LATENCY_NS` plus the trim with the same few ns
-of spread (known issue 17 of the README says what this figure shows for a trimmed port).
+of spread (known issue 16 of the README says what this figure shows for a trimmed port).
 
 ## CI set with every unit
 
