@@ -178,8 +178,8 @@ The receive constant counts the RXC input buffer (0.83 to 0.88 ns, Project Trell
 database, speed grade 8) and nextpnr's 0.25 ns from the pin to the DCCA beside the assumed tree,
 and its rounding to whole nanoseconds leaves receive timestamps up to 0.13 ns late. The late side
 of the bound holds only while the receive toggle's routed delay and clock skew stay within
-1.87 ns, which the crossing check enforces. On the release route of commit 316e1aa the toggle
-arrives in 0.94 ns.
+1.87 ns, which the crossing check enforces. On the release route of commit f631050 the toggle
+arrives in 0.94 to 1.19 ns over the four seeds (1.15 ns on the committed seed).
 
 The transmit constant takes the output register to the pad from the database, which gives
 ODDRX1F and the LVCMOS25 output buffer 2.48 to 2.51 ns, or 2.58 to 2.61 ns with nextpnr's pad

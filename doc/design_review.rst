@@ -298,16 +298,16 @@ offset runs and the routed minimum delays.
        or 1.25 ns with the 1.0 ns input buffer that the USB budget assumes. The stated receive
        bound of +13 ns then reaches +14.25 ns.
      - low
-     - Fixed in the constant, open in the crossing limit. ``RX_STAMP_LATENCY_NS`` is 52. It
+     - Fixed in the constant and the crossing limit. ``RX_STAMP_LATENCY_NS`` is 52. It
        counts the RXC input buffer (0.83 to 0.88 ns, Project Trellis ECP5 timing database, speed
        grade 8) and the routed 0.25 ns beside the assumed 3.0 ns of tree, 52.08 to 52.13 ns in all.
        The rounding leaves timestamps up to 0.13 ns late, so the +13 ns bound holds only with the
-       receive toggle's routed delay and skew within 1.87 ns. The crossing check still limits it
-       at 2 ns, and it is 0.94 ns on the release route of 316e1aa.
+       receive toggle's routed delay and skew within 1.87 ns. The crossing check limits it at
+       1.87 ns, and it is 0.94 to 1.19 ns on the four seeds of the release route of f631050.
      - the receive table of the specification (Timestamp reference point), the RXC path that
        ``make io-budget`` prints for every seed, and ``t_ptp_timestamps``, whose receive mean moved
        from -5.00 to -6.00 ns by the added nanosecond only, because the simulation has no clock
-       insertion
+       insertion, and the crossing check's 1.87 ns limit on the receive toggle
    * - E4
      - The register bus rule says that two writes to one register leave the CPU's value and that
        a CPU read which meets a bridge write returns the written value. Neither holds for the

@@ -1173,7 +1173,7 @@ subtracted from the latched time with a borrow from the seconds.
 The receive constant is a parameter of ``payload_parser`` that the top level sets to 52, the sum
 rounded to whole nanoseconds. The rounding leaves receive timestamps 0.08 to 0.13 ns late, which
 the receive bound below takes together with the other terms (budgets, Timestamp crossings). The
-routed figure is that of the release route of commit 316e1aa on all four seeds, and the I/O
+routed figure is that of the release route of commit f631050 on all four seeds, and the I/O
 budget check prints it for every route (budgets, RGMII receive). The default of 0 leaves the
 latched time uncorrected, which is what the ingress unit bench checks.
 

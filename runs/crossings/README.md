@@ -131,6 +131,26 @@ A reloaded design is timed a little pessimistically. nextpnr splits each CCU2C i
 
 The worst path of a pair moves by several nanoseconds between runs, mostly on the long reset routes (`rst_sys` to the `dac_ref_clk` reset synchronizer, the queue reset into `res_rst_seen`), while the data crossings stay under 5 ns. An own run of `synth-d` with the committed seed and `--post-route`, with the same arguments as `pnr-d-1`, did not converge and was stopped after 58 router2 iterations with 3,880 overused wires, still rising, 75 minutes after its start. The top-level run `pnr-d-1` with the same arguments followed the same course.
 
+## Release run on commit f631050
+
+`make pnr-seeds` ran `flow/crossings.py reload` on all four seeds of the fourth release route
+of f631050 (`runs/pnr-release`, made in a checkout of 8023f54 with the same RTL, constraints and
+flow): 4,936 crossing paths on every seed, 4,934 within their bounds, none failing or
+unclassified, the same two clock controls open, 245,068 router delays agreeing with the SDF and
+20 clock pairs of nextpnr's report no longer than the worst path found. The timestamp crossings,
+in ns, limits with the clock skew of the pair:
+
+| Path | Limit | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `u_dpll.u_capture.event_toggle` to `event_sync[0]` | 10 | 0.914 | 1.130 | 1.130 | 0.971 |
+| `u_dpll.u_capture.sys_parity` to `parity_sync[0]`, latest | 3.5 | 0.988 | 1.365 | 1.163 | 1.162 |
+| the same, earliest (minimum 0.5) | | 0.592 | 0.926 | 0.747 | 0.739 |
+| SFD and frame-end toggles of `rgmii_tx` into `mac_tx` | 4 | 1.601, 1.586 | 1.974, 1.846 | 2.099, 1.893 | 2.099, 2.099 |
+| `sfd_toggle` to `u_parser.sfd_sync[0]` | 1.87 | 1.146 | 0.941 | 1.018 | 1.194 |
+
+The receive toggle's 1.87 ns is the limit within which receive timestamps keep their bound
+(specification, Timestamp reference point); the rule was 2 ns on 316e1aa.
+
 ## Release run on commit 316e1aa
 
 `flow/crossings.py reload` on seed 1 of the run on commit 316e1aa in `runs/pnr-release`, the

@@ -63,6 +63,14 @@ same seed 1 bitstream (1,354,668 bytes, sha256 cf0cfca9...8639335), the same fig
 clock of seeds 1 and 2, hold clean, every net routed, every multiplier as the netlist asks, no
 I/O budget finding and 4,934 of 4,936 crossings in bound with 2 open on every seed.
 
+A fourth run, `make pnr-seeds` in an empty build folder of a checkout of commit 8023f54 (RTL,
+constraints and flow of f631050) on another new machine of the same image, from 18:15 to 18:32
+UTC (16 min 46 s) beside two single-core testbench runs, gave the same netlist, the same seed 1
+bitstream (sha256 cf0cfca9...8639335), the same figures for every clock of all four seeds, hold
+clean, every net routed, every multiplier as the netlist asks, no I/O budget finding and 4,934
+of 4,936 crossings in bound with 2 open on every seed. The timestamp crossings of this run are
+in `runs/crossings`.
+
 `placement.png` now shows seed 1 of this run. Not checked here: the clock tree insertion and the
 skew between PLL outputs, which nextpnr does not model (README known issues 3 and 6).
 
