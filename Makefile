@@ -8,14 +8,31 @@ export TMPDIR ?= /tmp
 
 RTL_FILES = $(shell scripts/rtl_files.sh)
 
-.PHONY: test full coeff-check image-check refmodel refmodel-test firmware lint unit-resampler unit-tests \
+.PHONY: test test-main test-beside full coeff-check image-check refmodel refmodel-test firmware lint unit-resampler unit-tests \
         tb-ci constraints synth pack faults pnr pnr-seeds model tb-full accuracy loop coverage \
         netlist-smoke icarus unit-trace-full tb-trace-full tb-ptp-lock io-budget io-budget-selftest budgets \
         route-check-selftest crossings-seeds multipliers-selftest ooc clean
 
-test: coeff-check image-check refmodel-test firmware lint constraints unit-tests io-budget-selftest route-check-selftest \
-      multipliers-selftest tb-ci tb-lock-ci pack faults
-	@echo "make test: every check passed"
+# Synthesis, packing and the planted faults share no file with the other checks (each fault runs in
+# a copy of its own), so they run beside them, their output kept in a log that is printed at the end.
+# make test fails if either side fails.
+TEST_MAIN = coeff-check image-check refmodel-test firmware lint constraints unit-tests io-budget-selftest \
+            route-check-selftest multipliers-selftest tb-ci tb-lock-ci
+TEST_BESIDE = pack faults
+
+test:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory test-beside > $(BUILD)/test-beside.log 2>&1 & beside=$$!; \
+	main=0; $(MAKE) --no-print-directory test-main || main=$$?; \
+	other=0; wait $$beside || other=$$?; \
+	echo "==== $(TEST_BESIDE), run beside the checks above:"; cat $(BUILD)/test-beside.log; \
+	[ $$main -eq 0 ] || echo "make test: a check of $(TEST_MAIN) failed"; \
+	[ $$other -eq 0 ] || echo "make test: a check of $(TEST_BESIDE) failed"; \
+	if [ $$main -ne 0 ] || [ $$other -ne 0 ]; then exit 1; fi; \
+	echo "make test: every check passed"
+
+test-main: $(TEST_MAIN)
+test-beside: $(TEST_BESIDE)
 
 # coefficient images match their generator
 coeff-check:
