@@ -104,7 +104,7 @@ from and why.
 | launch error after lock | under 40 ns | met in the model loop, worst 19.43 ns after lock and 12.21 ns after relock, 0 of 7 cases failing | `make loop`, `runs/model-loop` |
 | residual capture bias (second-review case S4) | inside the launch budget | +1.46 ns at 40 ppm and +0.51 ns at 30 ppm in the model loop | `runs/model-loop` |
 | standing offset of the 1588 clock without drift | cause isolated, removed or budgeted | isolated in the loop model's transmit timestamp, which now forms `t3` as the MAC does: -1.20 ns over 40 seeds (was -4.81), the rest budgeted | `runs/model-loop`, `doc/budgets.rst` |
-| PTP lock, DPLL lock, holdover and recover through the core at the top level at the design's constants | reached, every DPLL message equal to the model | not met. The timing path bench ran 1.5 s of the 50 to 60 s needed, to the servo's first sample, with all 1,500 captures and DPLL messages equal to the model. The scaled run (firmware time constants 1,000 times shorter) reaches every step on 316e1aa | `make tb-lock`, `runs/tb`, known issue 1 |
+| PTP lock, DPLL lock, holdover and recover through the core at the top level at the design's constants | reached, every DPLL message equal to the model | not met. The timing path bench ran 1.5 s of the 50 to 60 s needed, to the servo's first sample, with all 1,500 captures and DPLL messages equal to the model. The scaled run (firmware time constants 1,000 times shorter) reaches every step with the RTL and firmware of f631050 | `make tb-lock`, `runs/tb`, known issue 1 |
 | launch-to-pin latency at the pins, top level | 4,000 ns within 40 ns, the same after realigns | met, 3,997.905 to 4,003.114 ns over 22,420 launches in `t_trace_full` at the design's interval; with a trim, `LATENCY_NS` plus the trim with the same spread | `make tb-full`, `runs/tb` |
 | top-level CI tests | all pass | 34 of 35, `t_ptp_lock` a known miss | `make test`, `runs/tb` |
 | full-length top-level tests | all pass | 5 of 6 pass (`t_smoke`, `t_holdover`, `t_r1_holdover_step`, `t_dac_loss`, `t_trace_full`), `t_ptp_lock` reported not run | `make tb-full`, `runs/tb` |
@@ -142,7 +142,8 @@ of the release commit f631050.
    the firmware's first `TOD_SET` at 4 s. PTP lock, DPLL lock, holdover and recover
    at the design's constants are shown only in the model loop. The scaled run of
    `make tb-ptp-lock` (firmware time constants 1,000 times shorter and scaled DPLL gains) reaches
-   every step and passes on commits 3df91f4 and 316e1aa. It was not run again on f631050.
+   every step and passes on commits 3df91f4, 316e1aa and, with the RTL and firmware of f631050,
+   8023f54 (`runs/tb`).
 2. **The CI set runs the DPLL with the per-capture gains of the design interval.** `KP`, `KI` and
    `STEP_LIMIT` act per capture, so at the CI capture interval of 1,000 slots the design's values
    give a loop with a damping ratio of about 0.1. Only `t_ptp_lock` scales them. The other CI

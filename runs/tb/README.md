@@ -333,6 +333,14 @@ The same run on the release RTL of commit 316e1aa passed as well, in 1,583 s: PT
 the grandmaster at the end, and 3,527 DPLL messages, captures and trace records equal to the
 model.
 
+`make tb-ptp-lock` on a checkout of commit 8023f54, whose RTL, firmware and testbench are those of
+the release commit f631050, passed in 1,193 s on a new machine beside the release route and the
+timing path bench: the same steps at the same times as on 316e1aa (first Sync 0.280 ms, PTP lock
+21.950 ms, DPLL lock 65.580 ms, holdover 68.940 ms, recover 88.900 ms, track 140.060 ms), 270 Sync
+and 269 Delay_Req, the largest ratio change after the first lock 343,600 LSB, the 1588 clock 1 ns
+from the grandmaster at the end, and 3,527 DPLL captures, messages and trace records equal to the
+model.
+
 The cause was the DPLL's gains at the CI interval. `KP`, `KI` and `STEP_LIMIT` act per capture,
 while the testbench scaled only `KF` with the capture interval. The proportional gain is a ratio
 per ns of error and gives the same 64 ms time constant at any interval, but `KI` is added once
