@@ -12,20 +12,10 @@ module tb_cpu #(
   localparam int IMAGE_WORDS = 4096;
   localparam int RUN_LIMIT_CYCLES = 400000;
 
-  int passed = 0;
-  int failed = 0;
-  int failed_by_name [string];
-
-  task automatic check(input bit condition, input string name, input string what);
-    if (condition)
-      passed++;
-    else begin
-      failed++;
-      failed_by_name[name] = failed_by_name.exists(name) ? failed_by_name[name] + 1 : 1;
-      if (failed_by_name[name] <= 10)
-        $display("FAIL %0t: %s: %s", $time, name, what);
-    end
-  endtask
+`define CHECK_NAMED
+`define CHECK_QUIET
+`define CHECK_FAILURES_SHOWN 10
+  `include "unit_check.svh"
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -608,7 +598,8 @@ module tb_cpu #(
     file = $fopen({directory, "/programs.list"}, "r");
     if (file == 0) begin
       $display("cannot open %s/programs.list", directory);
-      $display("0 passed, 1 failed");
+      failed++;
+      summary();
       $finish;
     end
     while (!$feof(file)) begin
@@ -632,17 +623,14 @@ module tb_cpu #(
     $display("requests withdrawn under HOLD: %0d", withdrawn);
     $display("instructions timed: %0d", timed_instructions);
     check(timed_instructions > 10000, "cycles", $sformatf("only %0d instructions timed", timed_instructions));
-    foreach (failed_by_name[name])
-      $display("failed check %s: %0d", name, failed_by_name[name]);
-    $display("%0d passed, %0d failed", passed, failed);
+    failed_names();
+    summary();
     $finish;
   end
 
   initial begin
     #(2.0e9);
-    $display("FAIL: time limit");
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish;
+    time_out("time limit");
   end
 
 endmodule

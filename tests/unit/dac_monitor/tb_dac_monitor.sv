@@ -2,18 +2,7 @@
 
 module tb_dac_monitor;
 
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input bit condition, input string what);
-    if (condition) begin
-      passed++;
-      $display("ok   %s", what);
-    end else begin
-      failed++;
-      $display("FAIL %0t: %s", $time, what);
-    end
-  endtask
+  `include "unit_check.svh"
 
   // clocks: the DAC reference can change period or stop
   logic sys_clk = 1'b0;
@@ -203,15 +192,13 @@ module tb_dac_monitor;
     check(!dac_lost && release_time >= 100000.0 && release_time < 100200.0,
           $sformatf("a 300 ns unlock holds the domains for 100 us without a loss (%0.0f ns)", release_time));
 
-    $display("%0d passed, %0d failed", passed, failed);
+    summary();
     $finish;
   end
 
   initial begin
     #5ms;
-    $display("FAIL: time-out");
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish;
+    time_out("time-out");
   end
 
 endmodule

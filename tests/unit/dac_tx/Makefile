@@ -1,5 +1,5 @@
-ROOT  ?= $(abspath ../../..)
 BUILD ?= $(ROOT)/build/dac_tx/unit
+TOP    = tb_dac_tx
 
 SOURCES = $(ROOT)/rtl/rpd_pkg.sv \
           $(ROOT)/rtl/wrap/rpd_pll.sv \
@@ -14,24 +14,21 @@ SOURCES = $(ROOT)/rtl/rpd_pkg.sv \
           $(ROOT)/rtl/dac/dac_tx.sv \
           tb_dac_tx.sv
 
+VERILATOR_FLAGS = --timescale 1ns/1fs
+
 # both ends of the DAC clock range, and a 3 us outage with each CLKDIVF start parity after it
 RUNS = nominal:+ppm=0 \
        fast:+ppm=100 \
        slow_outage:+ppm=-100+outage_ns=3000+flip_parity \
        fast_outage:+ppm=100+outage_ns=3000+clkdivf_parity=1+flip_parity
 
-test: $(BUILD)/Vtb_dac_tx
-	failed=0; for entry in $(RUNS); do name=$${entry%%:*}; options=$$(echo $${entry#*:} | sed 's/+/ +/g'); \
-	  $(BUILD)/Vtb_dac_tx +run_ns=200000 $$options > $(BUILD)/$$name.log 2>&1; \
-	  if grep -q "^PASS" $(BUILD)/$$name.log && ! grep -q "%Error\|ERROR" $(BUILD)/$$name.log; then \
-	    echo "$$name: $$(grep 'words,' $(BUILD)/$$name.log)"; \
-	  else echo "$$name: FAIL, see $(BUILD)/$$name.log"; failed=$$((failed + 1)); fi; done; \
-	  echo "$$failed runs failed"; test $$failed -eq 0
+define test_runs
+failed=0; for entry in $(RUNS); do name=$${entry%%:*}; options=$$(echo $${entry#*:} | sed 's/+/ +/g'); \
+  $(SIMULATOR) +run_ns=200000 $$options > $(BUILD)/$$name.log 2>&1; \
+  if grep -q "^PASS" $(BUILD)/$$name.log && ! grep -q "%Error\|ERROR" $(BUILD)/$$name.log; then \
+    echo "$$name: $$(grep 'words,' $(BUILD)/$$name.log)"; \
+  else echo "$$name: FAIL, see $(BUILD)/$$name.log"; failed=$$((failed + 1)); fi; done; \
+  echo "$$failed runs failed"; test $$failed -eq 0
+endef
 
-$(BUILD)/Vtb_dac_tx: $(SOURCES)
-	mkdir -p $(BUILD)
-	verilator --binary --timing -j 3 --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	  -Wno-INITIALDLY -Wno-ZERODLY --top-module tb_dac_tx -Mdir $(BUILD)/obj $(SOURCES) -o $(BUILD)/Vtb_dac_tx \
-	  > $(BUILD)/build.log 2>&1 || { grep -A3 "%Error" $(BUILD)/build.log | head -30; exit 1; }
-
-.PHONY: test
+include ../common/bench.mk

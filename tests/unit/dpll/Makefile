@@ -1,6 +1,6 @@
-ROOT  ?= $(abspath ../../..)
 BUILD ?= $(ROOT)/build/timing-rtl/dpll
 JOBS  ?= 3
+TOP    = tb_dpll
 
 SOURCES = $(ROOT)/rtl/rpd_pkg.sv \
           $(ROOT)/rtl/sys/reg_slave.sv \
@@ -13,26 +13,23 @@ SOURCES = $(ROOT)/rtl/rpd_pkg.sv \
           $(ROOT)/rtl/timing/dac_timebase.sv \
           tb_dpll.sv
 
+VERILATOR_JOBS = $(JOBS)
+
 # second run with tx_clk 3.5 ns later, so that no tx_clk edge meets a sys_clk edge
-test: $(BUILD)/Vtb_dpll
-	$(BUILD)/Vtb_dpll | tee $(BUILD)/test.log
-	grep -q " 0 failed" $(BUILD)/test.log
-	$(BUILD)/Vtb_dpll +tx_skew=3.5 > $(BUILD)/test_skew.log
-	grep -E "FAIL|passed" $(BUILD)/test_skew.log
-	grep -q " 0 failed" $(BUILD)/test_skew.log
+define test_runs
+$(call run,test.log)
+$(SIMULATOR) +tx_skew=3.5 > $(BUILD)/test_skew.log
+grep -E "FAIL|passed" $(BUILD)/test_skew.log
+grep -q " 0 failed" $(BUILD)/test_skew.log
+endef
 
-$(BUILD)/Vtb_dpll: $(SOURCES)
-	mkdir -p $(BUILD)
-	verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY --top-module tb_dpll \
-	  -Mdir $(BUILD)/obj $(SOURCES) -o $(BUILD)/Vtb_dpll
-
-.PHONY: test
+include ../common/bench.mk
 
 # replay of the same captures through the C++ model of the DPLL
 MODEL = $(ROOT)/model
 
-model: $(BUILD)/Vtb_dpll $(BUILD)/replay_model
-	$(BUILD)/Vtb_dpll +trace=$(BUILD)/trace.txt > $(BUILD)/test.log
+model: $(SIMULATOR) $(BUILD)/replay_model
+	$(SIMULATOR) +trace=$(BUILD)/trace.txt > $(BUILD)/test.log
 	$(BUILD)/replay_model 500 $(BUILD)/trace.txt | tee $(BUILD)/model.log
 	grep -q " 0 failed" $(BUILD)/model.log
 

@@ -11,18 +11,7 @@ module tb_dpll;
   localparam real DAC_PPM     = 50.0;
   localparam real RES_PERIOD  = 20.0 / (1.0 + DAC_PPM * 1.0e-6);
 
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input bit condition, input string what);
-    if (condition) begin
-      passed++;
-      $display("ok   %s", what);
-    end else begin
-      failed++;
-      $display("FAIL %0t: %s", $time, what);
-    end
-  endtask
+  `include "unit_check.svh"
 
   // clocks and resets
   logic sys_clk = 1'b0;
@@ -1092,15 +1081,13 @@ module tb_dpll;
     check(spacing_checks > 100 && spacing_errors == 0,
           $sformatf("tx_mark every %0d slots (%0d intervals, %0d wrong)", SLOTS, spacing_checks, spacing_errors));
 
-    $display("%0d passed, %0d failed", passed, failed);
+    summary();
     $finish;
   end
 
   initial begin
     #(400ms);
-    $display("FAIL: time-out");
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish;
+    time_out("time-out");
   end
 
 endmodule

@@ -1,7 +1,6 @@
-ROOT  ?= $(abspath ../../..)
 BUILD ?= $(ROOT)/build/ingress/ingress
-SEED  ?= 1
 ARGS  ?=
+TOP    = tb_ingress
 
 SOURCES = $(ROOT)/rtl/rpd_pkg.sv \
           $(ROOT)/rtl/sys/gray_pkg.sv \
@@ -14,14 +13,8 @@ SOURCES = $(ROOT)/rtl/rpd_pkg.sv \
           $(ROOT)/rtl/parser/payload_parser.sv \
           tb_ingress.sv
 
-test: $(BUILD)/Vtb_ingress
-	$(BUILD)/Vtb_ingress +verilator+seed+$(SEED) $(ARGS) | tee $(BUILD)/test.log
-	! grep -q "%Error\|Assertion failed" $(BUILD)/test.log
-	grep -q " 0 failed" $(BUILD)/test.log
+VERILATOR_FLAGS = --assert
+RUN_ARGUMENTS   = +verilator+seed+$(SEED) $(ARGS)
+RUN_ERRORS      = %Error\|Assertion failed
 
-$(BUILD)/Vtb_ingress: $(SOURCES)
-	mkdir -p $(BUILD)
-	verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY --top-module tb_ingress \
-	  -Mdir $(BUILD)/obj $(SOURCES) -o $(BUILD)/Vtb_ingress
-
-.PHONY: test
+include ../common/bench.mk

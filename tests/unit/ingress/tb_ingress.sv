@@ -7,18 +7,9 @@ module tb_ingress;
   localparam real RX_PERIOD  = 8.0004;
   localparam real SYS_PERIOD = 20.0;
 
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input bit condition, input string what);
-    if (condition)
-      passed++;
-    else begin
-      failed++;
-      if (failed < 30)
-        $display("FAIL %0t: %s", $time, what);
-    end
-  endtask
+`define CHECK_QUIET
+`define CHECK_FAILURES_SHOWN 29
+  `include "unit_check.svh"
 
   logic rx_clk = 1'b0;
   logic sys_clk = 1'b0;
@@ -570,7 +561,7 @@ module tb_ingress;
     check(value == 0, "CRC_ERRORS cleared by a write");
 
     $display("%0d commits, %0d rewinds", commits, rewinds);
-    $display("%0d passed, %0d failed", passed, failed);
+    summary();
     $finish;
   end
 

@@ -1,33 +1,30 @@
-ROOT  ?= $(abspath ../../..)
 BUILD ?= $(ROOT)/build/mac_tx/unit
-SEED  ?= 1
+TOP    = tb_mac_tx
 
-RTL = $(ROOT)/rtl/sys/gray_pkg.sv \
-      $(ROOT)/rtl/sys/reset_sync.sv \
-      $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
-      $(ROOT)/rtl/wrap/rpd_oddr.sv \
-      $(ROOT)/rtl/mac/tx_bridge.sv \
-      $(ROOT)/rtl/mac/rgmii_tx.sv \
-      $(ROOT)/rtl/mac/mdio_master.sv \
-      $(ROOT)/rtl/sys/reg_slave.sv \
-      $(ROOT)/rtl/mac/mac_tx.sv
+SOURCES = $(ROOT)/rtl/sys/gray_pkg.sv \
+          $(ROOT)/rtl/sys/reset_sync.sv \
+          $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
+          $(ROOT)/rtl/wrap/rpd_oddr.sv \
+          $(ROOT)/rtl/mac/tx_bridge.sv \
+          $(ROOT)/rtl/mac/rgmii_tx.sv \
+          $(ROOT)/rtl/mac/mdio_master.sv \
+          $(ROOT)/rtl/sys/reg_slave.sv \
+          $(ROOT)/rtl/mac/mac_tx.sv \
+          $(ROOT)/tb/rgmii_tx_monitor.sv \
+          tb_mac_tx.sv
 
-SOURCES = $(RTL) $(ROOT)/tb/rgmii_tx_monitor.sv tb_mac_tx.sv
+VERILATOR_FLAGS = --assert -Wno-MULTIDRIVEN
+VERILATOR_JOBS  = 1
 
-test: $(BUILD)/Vtb_mac_tx
-	$(BUILD)/Vtb_mac_tx +verilator+seed+$(SEED) > $(BUILD)/test.log
-	grep -h "frames checked\|timestamp error\|failed check\|passed," $(BUILD)/test.log
-	! grep -q "%Error\|Assertion failed\|time limit" $(BUILD)/test.log
-	grep -qE "^[1-9][0-9]* passed, 0 failed$$" $(BUILD)/test.log
-	@echo "PASS: transmit MAC unit bench"
+define test_runs
+$(SIMULATOR) +verilator+seed+$(SEED) > $(BUILD)/test.log
+grep -h "frames checked\|timestamp error\|failed check\|passed," $(BUILD)/test.log
+! grep -q "%Error\|Assertion failed\|time limit" $(BUILD)/test.log
+grep -qE "^[1-9][0-9]* passed, 0 failed$$" $(BUILD)/test.log
+@echo "PASS: transmit MAC unit bench"
+endef
 
-$(BUILD)/Vtb_mac_tx: $(SOURCES)
-	mkdir -p $(BUILD)
-	verilator --binary --timing --assert -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY \
-	  -Wno-ZERODLY -Wno-MULTIDRIVEN --top-module tb_mac_tx -Mdir $(BUILD)/obj $(SOURCES) -o $(BUILD)/Vtb_mac_tx \
-	  > $(BUILD)/build.log 2>&1 || { tail -30 $(BUILD)/build.log; exit 1; }
-
-.PHONY: test
+include ../common/bench.mk
 
 # copies of the MAC with planted bugs, each of which the bench must catch
 mutants:

@@ -15,8 +15,8 @@ RTL = ['rtl/sys/gray_pkg.sv', 'rtl/sys/reset_sync.sv', 'rtl/wrap/rpd_ram_1r1w.sv
 
 # name: file, original text, planted bug, the check that must report it
 MUTANTS = {
-    'stamp_latency': ('rtl/mac/mac_tx.sv', 'parameter int TX_STAMP_LATENCY_NS = 20',
-                      'parameter int TX_STAMP_LATENCY_NS = 24', 'timestamp'),
+    'stamp_latency': ('rtl/mac/mac_tx.sv', 'parameter int TX_STAMP_LATENCY_NS = 21',
+                      'parameter int TX_STAMP_LATENCY_NS = 25', 'timestamp'),
     'short_pad': ('rtl/mac/rgmii_tx.sv', 'localparam int MIN_BYTES = 60;', 'localparam int MIN_BYTES = 59;', 'frame'),
     # A shorter gap cannot reach the pins, because the next preamble follows a copy of at least
     # 0.1 us, so the gap check of the monitor is planted through the SFD instead.
@@ -59,7 +59,8 @@ def main():
         sources += [os.path.join(ROOT, 'tb', 'rgmii_tx_monitor.sv'), os.path.join(HERE, 'tb_mac_tx.sv')]
         build = subprocess.run(['verilator', '--binary', '--timing', '--assert', '-j', '1', '-Wno-fatal', '-Wno-lint',
                                 '-Wno-style', '-Wno-TIMESCALEMOD', '-Wno-INITIALDLY', '-Wno-ZERODLY',
-                                '-Wno-MULTIDRIVEN', '--top-module', 'tb_mac_tx', '-Mdir', os.path.join(work, 'obj'),
+                                '-Wno-MULTIDRIVEN', '-I' + os.path.join(HERE, '..', 'common'), '--top-module', 'tb_mac_tx',
+                                '-Mdir', os.path.join(work, 'obj'),
                                 '-o', os.path.join(work, 'Vtb_mac_tx')] + sources,
                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
         if build.returncode != 0:

@@ -17,20 +17,11 @@ module tb_mac_tx;
   localparam int PHY_RESET_CYCLES = 500000;
   localparam int PHY_ADDRESS = 1;
 
-  int passed = 0;
-  int failed = 0;
-  int failed_by_name [string];
-
-  task automatic check(input bit condition, input string name, input string what);
-    if (condition)
-      passed++;
-    else begin
-      failed++;
-      failed_by_name[name] = failed_by_name.exists(name) ? failed_by_name[name] + 1 : 1;
-      if (failed_by_name[name] <= 10)
-        $display("FAIL %0.3f ns: %s: %s", $realtime, name, what);
-    end
-  endtask
+`define CHECK_NAMED
+`define CHECK_QUIET
+`define CHECK_FAILURES_SHOWN 10
+`define CHECK_TIME_NS
+  `include "unit_check.svh"
 
   // clocks from one VCO: tx_clk90 trails tx_clk by 2 ns, and the edges repeat every 40 ns
   logic sys_clk = 1'b0, tx_clk = 1'b0, tx_clk90 = 1'b0;
@@ -752,17 +743,14 @@ module tb_mac_tx;
           "mean timestamp error away from +3 ns");
     check(u_monitor.errors == 0, "monitor", $sformatf("%0d RGMII protocol errors", u_monitor.errors));
     check(u_monitor.txc_checked > 100000, "monitor", $sformatf("only %0d TXC periods checked", u_monitor.txc_checked));
-    foreach (failed_by_name[name])
-      $display("failed check %s: %0d", name, failed_by_name[name]);
-    $display("%0d passed, %0d failed", passed, failed);
+    failed_names();
+    summary();
     $finish;
   end
 
   initial begin
     #(100.0e6);
-    $display("FAIL: time limit");
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish;
+    time_out("time limit");
   end
 
 endmodule

@@ -20,7 +20,7 @@ mutant() {
   mkdir -p "$copy/rtl/timing" "$copy/rtl/sys" "$copy/tests/unit"
   cp "$root/rtl/timing/ptp_clock.sv" "$copy/rtl/timing/"
   cp "$root/rtl/sys/regbus.sv" "$root/rtl/sys/reg_slave.sv" "$copy/rtl/sys/"
-  cp -r "$root/tests/unit/ptp_clock" "$copy/tests/unit/"
+  cp -r "$root/tests/unit/ptp_clock" "$root/tests/unit/common" "$copy/tests/unit/"
   sed -i "$expression" "$copy/$file"
   if cmp -s "$copy/$file" "$root/$file"; then
     echo "MISSED $name: the expression changed nothing"

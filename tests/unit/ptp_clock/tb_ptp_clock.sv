@@ -2,18 +2,7 @@
 
 module tb_ptp_clock;
 
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input bit condition, input string what);
-    if (condition) begin
-      passed++;
-      $display("ok   %s", what);
-    end else begin
-      failed++;
-      $display("FAIL %0t: %s", $time, what);
-    end
-  endtask
+  `include "unit_check.svh"
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -680,15 +669,13 @@ module tb_ptp_clock;
           $sformatf("1588 time follows the reference every cycle, each set and step reported once (%0d cycles, %0d wrong, %0d steps)",
                     time_checks, time_errors, steps_seen));
 
-    $display("%0d passed, %0d failed", passed, failed);
+    summary();
     $finish;
   end
 
   initial begin
     #5ms;
-    $display("FAIL: time-out");
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish;
+    time_out("time-out");
   end
 
 endmodule

@@ -1,7 +1,6 @@
-ROOT  ?= $(abspath ../../..)
 BUILD ?= $(ROOT)/build/ingress/queue
-SEED  ?= 1
 ARGS  ?=
+TOP    = tb_queue
 
 SOURCES = $(ROOT)/rtl/rpd_pkg.sv \
           $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
@@ -10,14 +9,8 @@ SOURCES = $(ROOT)/rtl/rpd_pkg.sv \
           $(ROOT)/rtl/queue/symbol_queue.sv \
           tb_queue.sv
 
-test: $(BUILD)/Vtb_queue
-	$(BUILD)/Vtb_queue +verilator+seed+$(SEED) $(ARGS) | tee $(BUILD)/test.log
-	! grep -q "%Error\|Assertion failed" $(BUILD)/test.log
-	grep -q " 0 failed" $(BUILD)/test.log
+VERILATOR_FLAGS = --assert
+RUN_ARGUMENTS   = +verilator+seed+$(SEED) $(ARGS)
+RUN_ERRORS      = %Error\|Assertion failed
 
-$(BUILD)/Vtb_queue: $(SOURCES)
-	mkdir -p $(BUILD)
-	verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY --top-module tb_queue \
-	  -Mdir $(BUILD)/obj $(SOURCES) -o $(BUILD)/Vtb_queue
-
-.PHONY: test
+include ../common/bench.mk

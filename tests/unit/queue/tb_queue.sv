@@ -10,18 +10,9 @@ module tb_queue;
 
   initial void'($value$plusargs("res_period=%f", res_period));
 
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input bit condition, input string what);
-    if (condition)
-      passed++;
-    else begin
-      failed++;
-      if (failed < 20)
-        $display("FAIL %0t: %s", $time, what);
-    end
-  endtask
+`define CHECK_QUIET
+`define CHECK_FAILURES_SHOWN 19
+  `include "unit_check.svh"
 
   logic sys_clk = 1'b0;
   logic res_clk = 1'b0;
@@ -35,7 +26,8 @@ module tb_queue;
   initial begin
     #50ms;
     $display("FAIL %0t: watchdog, the bench did not finish", $time);
-    $display("%0d passed, %0d failed", passed, failed + 1);
+    failed++;
+    summary();
     $fatal(1, "watchdog");
   end
 
@@ -443,7 +435,7 @@ module tb_queue;
 
     $display("words read %0d, bursts dropped %0d, full drops %0d, commits near full %0d",
              words_read, drops, full_drops, near_full_commits);
-    $display("%0d passed, %0d failed", passed, failed);
+    summary();
     $finish;
   end
 

@@ -2,18 +2,7 @@
 
 module tb_reset_ctrl;
 
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input bit condition, input string what);
-    if (condition) begin
-      passed++;
-      $display("ok   %s", what);
-    end else begin
-      failed++;
-      $display("FAIL %0t: %s", $time, what);
-    end
-  endtask
+  `include "unit_check.svh"
 
   // clocks, the PHY clock can stop
   logic sys_clk = 0, tx_clk = 0, sdram_clk = 0, rx_clk = 0, usb_clk = 0, res_clk = 0, dac_clk = 0, ref_clk = 0;
@@ -253,15 +242,13 @@ module tb_reset_ctrl;
           $sformatf("every release on the domain's own clock edge (%0d releases)", releases));
     check(running_errors == 0, "res_running never high during a reset of sys_clk, res_clk or dac_clk");
 
-    $display("%0d passed, %0d failed", passed, failed);
+    summary();
     $finish;
   end
 
   initial begin
     #2ms;
-    $display("FAIL: time-out");
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish;
+    time_out("time-out");
   end
 
 endmodule

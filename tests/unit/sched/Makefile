@@ -1,7 +1,6 @@
-ROOT  ?= $(abspath ../../..)
 BUILD ?= $(ROOT)/build/ingress/sched
-SEED  ?= 1
 ARGS  ?=
+TOP    = tb_sched
 
 SOURCES = $(ROOT)/rtl/rpd_pkg.sv \
           $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
@@ -11,14 +10,8 @@ SOURCES = $(ROOT)/rtl/rpd_pkg.sv \
           $(ROOT)/rtl/sched/launch_scheduler.sv \
           tb_sched.sv
 
-test: $(BUILD)/Vtb_sched
-	$(BUILD)/Vtb_sched +verilator+seed+$(SEED) $(ARGS) | tee $(BUILD)/test.log
-	! grep -q "%Error\|Assertion failed" $(BUILD)/test.log
-	grep -q " 0 failed" $(BUILD)/test.log
+VERILATOR_FLAGS = --assert
+RUN_ARGUMENTS   = +verilator+seed+$(SEED) $(ARGS)
+RUN_ERRORS      = %Error\|Assertion failed
 
-$(BUILD)/Vtb_sched: $(SOURCES)
-	mkdir -p $(BUILD)
-	verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY --top-module tb_sched \
-	  -Mdir $(BUILD)/obj $(SOURCES) -o $(BUILD)/Vtb_sched
-
-.PHONY: test
+include ../common/bench.mk

@@ -15,18 +15,9 @@ module tb_sched;
   end
   localparam int  SLOTS      = 100000;
 
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input bit condition, input string what);
-    if (condition)
-      passed++;
-    else begin
-      failed++;
-      if (failed < 20)
-        $display("FAIL %0t: %s", $time, what);
-    end
-  endtask
+`define CHECK_QUIET
+`define CHECK_FAILURES_SHOWN 19
+  `include "unit_check.svh"
 
   // clocks and resets
   logic sys_clk = 1'b0;
@@ -803,7 +794,7 @@ module tb_sched;
     $display("full     %0d", full_drops);
     $display("trim changes %0d, launches with a trim %0d, slowest trim %0.1f ns after its write",
              trim_changes, trimmed_launches, slowest_trim);
-    $display("%0d passed, %0d failed", passed, failed);
+    summary();
     $finish;
   end
 

@@ -2,18 +2,7 @@
 
 module tb_sys;
 
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input bit condition, input string what);
-    if (condition) begin
-      passed++;
-      $display("ok   %s", what);
-    end else begin
-      failed++;
-      $display("FAIL %0t: %s", $time, what);
-    end
-  endtask
+  `include "unit_check.svh"
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -465,15 +454,13 @@ module tb_sys;
           $sformatf("err set with exactly the refused acknowledges (%0d acknowledges, %0d wrong)", err_checks,
                     err_wrong));
 
-    $display("%0d passed, %0d failed", passed, failed);
+    summary();
     $finish;
   end
 
   initial begin
     #1ms;
-    $display("FAIL: time-out");
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish;
+    time_out("time-out");
   end
 
 endmodule

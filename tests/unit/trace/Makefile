@@ -1,36 +1,38 @@
-ROOT  ?= $(abspath ../../..)
 BUILD ?= $(ROOT)/build/trace/unit
-SEED  ?= 1
+TOP    = tb_trace
 
-RTL = $(ROOT)/rtl/rpd_pkg.sv \
-      $(ROOT)/rtl/sys/gray_pkg.sv \
-      $(ROOT)/rtl/sys/reg_slave.sv \
-      $(ROOT)/rtl/sys/reset_sync.sv \
-      $(ROOT)/rtl/sys/async_fifo.sv \
-      $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
-      $(ROOT)/rtl/wrap/rpd_oddr.sv \
-      $(wildcard $(ROOT)/rtl/trace/*.sv)
+SOURCES = $(ROOT)/rtl/rpd_pkg.sv \
+          $(ROOT)/rtl/sys/gray_pkg.sv \
+          $(ROOT)/rtl/sys/reg_slave.sv \
+          $(ROOT)/rtl/sys/reset_sync.sv \
+          $(ROOT)/rtl/sys/async_fifo.sv \
+          $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
+          $(ROOT)/rtl/wrap/rpd_oddr.sv \
+          $(wildcard $(ROOT)/rtl/trace/*.sv) \
+          $(ROOT)/tb/sdram_model.sv \
+          tb_trace.sv
 
-SOURCES = $(RTL) $(ROOT)/tb/sdram_model.sv tb_trace.sv
+VERILATOR_FLAGS = --assert -Wno-MULTIDRIVEN
+BUILD_INPUTS    = tb_trace_cases.svh
 
 all: model-check test
 
-test: $(BUILD)/Vtb_trace
-	$(BUILD)/Vtb_trace +verilator+seed+$(SEED) > $(BUILD)/test.log 2>&1; tail -4 $(BUILD)/test.log
-	! grep -q "%Error\|Assertion failed\|^ERROR" $(BUILD)/test.log
-	grep -q " 0 failed" $(BUILD)/test.log
+# trace_run LOG ARGUMENTS LINES: the whole log is kept, and only its last lines are shown
+define trace_run
+$(SIMULATOR) +verilator+seed+$(SEED) $(2) > $(BUILD)/$(1) 2>&1; tail -$(3) $(BUILD)/$(1)
+! grep -q "%Error\|Assertion failed\|^ERROR" $(BUILD)/$(1)
+grep -q " 0 failed" $(BUILD)/$(1)
+endef
+
+define test_runs
+$(call trace_run,test.log,,4)
+endef
+
+include ../common/bench.mk
 
 # the whole sample area at 25 MS/s, 0.315 s of simulated time, outside CI
-full: $(BUILD)/Vtb_trace
-	$(BUILD)/Vtb_trace +verilator+seed+$(SEED) +full > $(BUILD)/full.log 2>&1; tail -6 $(BUILD)/full.log
-	! grep -q "%Error\|Assertion failed\|^ERROR" $(BUILD)/full.log
-	grep -q " 0 failed" $(BUILD)/full.log
-
-$(BUILD)/Vtb_trace: $(SOURCES) tb_trace_cases.svh
-	mkdir -p $(BUILD)
-	verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY \
-	  -Wno-ZERODLY -Wno-MULTIDRIVEN --top-module tb_trace -Mdir $(BUILD)/obj $(SOURCES) -o $(BUILD)/Vtb_trace \
-	  > $(BUILD)/build.log 2>&1 || { grep -A3 "%Error" $(BUILD)/build.log | head -30; exit 1; }
+full: $(SIMULATOR)
+	$(call trace_run,full.log,+full,6)
 
 # the SDRAM model on legal traffic, then once per rule with one violation, which must stop it with its message
 VIOLATIONS = power_up:power-up first_command:PRECHARGE.ALL no_mode:before.initialization cas_latency:CAS.latency \
@@ -50,9 +52,8 @@ model-check: $(BUILD)/model/Vtb_sdram_model
 	  echo "$$missed violations missed"; test $$missed -eq 0
 
 $(BUILD)/model/Vtb_sdram_model: $(ROOT)/tb/sdram_model.sv tb_sdram_model.sv
-	mkdir -p $(BUILD)/model
-	verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY \
-	  -Wno-ZERODLY --top-module tb_sdram_model -Mdir $(BUILD)/model/obj $^ -o $(BUILD)/model/Vtb_sdram_model \
-	  > $(BUILD)/model/build.log 2>&1 || { grep -A3 "%Error" $(BUILD)/model/build.log | head -30; exit 1; }
+	$(call verilate,tb_sdram_model,$^,$@)
 
-.PHONY: all test full model-check
+$(BUILD)/model/Vtb_sdram_model: VERILATOR_FLAGS = --assert
+
+.PHONY: all full model-check

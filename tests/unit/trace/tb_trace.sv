@@ -4,20 +4,10 @@ module tb_trace;
 
   import rpd_pkg::*;
 
-  int passed = 0;
-  int failed = 0;
-  int failed_by_name [string];
-
-  task automatic check(input bit condition, input string name, input string what);
-    if (condition)
-      passed++;
-    else begin
-      failed++;
-      failed_by_name[name] = failed_by_name.exists(name) ? failed_by_name[name] + 1 : 1;
-      if (failed_by_name[name] <= 10)
-        $display("FAIL %0t: %s: %s", $time, name, what);
-    end
-  endtask
+`define CHECK_NAMED
+`define CHECK_QUIET
+`define CHECK_FAILURES_SHOWN 10
+  `include "unit_check.svh"
 
   // clocks, res_clk unrelated to sys_clk
   logic sys_clk = 1'b0, res_clk = 1'b0, sdram_clk = 1'b0, usb_clk = 1'b0;
@@ -418,7 +408,7 @@ module tb_trace;
     $display("request handshake: %0d requests taken, %0d stale reads dropped, longest wait %0d cycles, %0d errors",
              requests_taken, reads_dropped, longest_wait, handshake_errors);
     check(requests_taken > 0 && handshake_errors == 0, "handshake", "request handshake");
-    $display("%0d passed, %0d failed", passed, failed);
+    summary();
     if (failed != 0)
       $fatal(1, "trace unit test failed");
     $finish;

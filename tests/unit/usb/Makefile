@@ -1,6 +1,5 @@
-ROOT  ?= $(abspath ../../..)
 BUILD ?= $(ROOT)/build/usb/unit
-SEED  ?= 1
+TOP    = tb_usb
 
 RTL = $(ROOT)/rtl/usb/usb_pkg.sv \
       $(ROOT)/rtl/sys/gray_pkg.sv \
@@ -13,21 +12,21 @@ RTL = $(ROOT)/rtl/usb/usb_pkg.sv \
 
 SOURCES = $(RTL) tb_usb.sv
 
-# CLKOUT at its nominal rate and a few hundred ppm to either side
-test: $(BUILD)/Vtb_usb
-	for ppm in 0 400 -400; do \
-	  $(BUILD)/Vtb_usb +verilator+seed+$(SEED) +verilator+error+limit+1000 +ppm=$$ppm > $(BUILD)/test_$$ppm.log; \
-	  grep "passed," $(BUILD)/test_$$ppm.log | sed "s/^/ppm $$ppm: /"; \
-	done
-	! grep -q "%Error\|Assertion failed" $(BUILD)/test_*.log
-	grep -q " 0 failed" $(BUILD)/test_0.log
-	grep -q " 0 failed" $(BUILD)/test_400.log
-	grep -q " 0 failed" $(BUILD)/test_-400.log
+VERILATOR_FLAGS = --assert
 
-$(BUILD)/Vtb_usb: $(SOURCES)
-	mkdir -p $(BUILD)
-	verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY --top-module tb_usb \
-	  -Mdir $(BUILD)/obj $(SOURCES) -o $(BUILD)/Vtb_usb
+# CLKOUT at its nominal rate and a few hundred ppm to either side
+define test_runs
+for ppm in 0 400 -400; do \
+  $(SIMULATOR) +verilator+seed+$(SEED) +verilator+error+limit+1000 +ppm=$$ppm > $(BUILD)/test_$$ppm.log; \
+  grep "passed," $(BUILD)/test_$$ppm.log | sed "s/^/ppm $$ppm: /"; \
+done
+! grep -q "%Error\|Assertion failed" $(BUILD)/test_*.log
+grep -q " 0 failed" $(BUILD)/test_0.log
+grep -q " 0 failed" $(BUILD)/test_400.log
+grep -q " 0 failed" $(BUILD)/test_-400.log
+endef
+
+include ../common/bench.mk
 
 # copies of the bridge with planted bugs, each of which the bench must catch
 mutants:
@@ -56,4 +55,4 @@ pins:
 	  --json $(BUILD)/pins/usb_pins_top.json --lpf pins.lpf -l $(BUILD)/pins/nextpnr.log -q
 	grep -E "SIOLOGIC: |Max frequency" $(BUILD)/pins/nextpnr.log
 
-.PHONY: test mutants timing pins
+.PHONY: mutants timing pins

@@ -89,8 +89,9 @@ def main():
         sources.append(os.path.join(HERE, 'tb_usb.sv'))
         build = subprocess.run(['verilator', '--binary', '--timing', '--assert', '-j', '2', '-Wno-fatal', '-Wno-lint',
                                 '-Wno-style', '-Wno-TIMESCALEMOD', '-Wno-INITIALDLY', '-Wno-ZERODLY',
-                                '--top-module', 'tb_usb', '-Mdir', os.path.join(folder, 'obj'), '-o',
-                                os.path.join(folder, 'Vtb_usb')] + sources, capture_output=True, text=True)
+                                '-I' + os.path.join(HERE, '..', 'common'), '--top-module', 'tb_usb', '-Mdir',
+                                os.path.join(folder, 'obj'), '-o', os.path.join(folder, 'Vtb_usb')] + sources,
+                               capture_output=True, text=True)
         if build.returncode != 0:
             print('FAIL %s: does not build' % name)
             continue

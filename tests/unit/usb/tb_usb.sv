@@ -4,20 +4,10 @@ module tb_usb;
 
   import usb_pkg::*;
 
-  int passed = 0;
-  int failed = 0;
-  int failed_by_name [string];
-
-  task automatic check(input bit condition, input string name, input string what);
-    if (condition)
-      passed++;
-    else begin
-      failed++;
-      failed_by_name[name] = failed_by_name.exists(name) ? failed_by_name[name] + 1 : 1;
-      if (failed_by_name[name] <= 10)
-        $display("FAIL %0t: %s: %s", $time, name, what);
-    end
-  endtask
+`define CHECK_NAMED
+`define CHECK_QUIET
+`define CHECK_FAILURES_SHOWN 10
+  `include "unit_check.svh"
 
   // clocks
   // usb_clk stands for PLL C's output, aligned with CLKOUT at the pins
@@ -674,7 +664,7 @@ module tb_usb;
 
   task automatic finish();
     $display("%0d writes refused by the bus, as the firmware's registers while HOLD was clear", refusals_sent);
-    $display("%0d passed, %0d failed", passed, failed);
+    summary();
     if (failed != 0)
       $fatal(1, "usb bridge test failed");
     $finish;

@@ -30,10 +30,11 @@ firmware's registers refused while the CPU runs, the receive and transmit timest
 taken from the Project Trellis ECP5 timing database, the capture latch's parity minimum in the
 crossing check, and one parameterized FIFO, register slave and port module for every unit. Every
 full-size run of the status table below was made on it. The later commits change documents, run
-records, `.ci/run`, the default length of `make tb-lock`, the `full` and `ooc` targets, and
-five planted inputs of `t_trace_stale` that act only with `+tb_fault=`. Their RTL, constraints,
-firmware, model and flow scripts are those of f631050, and so are the tests without a planted
-input.
+records, `.ci/run`, the default length of `make tb-lock`, the `full` and `ooc` targets, the
+order in which `make test` runs its checks, five planted inputs of `t_trace_stale` that act only
+with `+tb_fault=`, and the unit benches' shared check scaffold, with which every bench makes the
+same checks and passes as before (`runs/unit`). Their RTL, constraints, firmware, model and flow
+scripts are those of f631050.
 
 The bitstream is rebuilt from committed files with
 
@@ -212,11 +213,12 @@ of the release commit f631050.
     to a base phase that depends on the `sys_clk` parity of the buffer copy, so the five phases are
     not equally frequent over any five frames (review case T7). The mean stays inside the bound.
 15. **Repeated code.** The FIFOs, Gray conversion, bridge resets, register slaves, delay wrappers
-    and the launch scheduler's time sum are merged, and the out-of-context wrapper
-    `flow/ooc/port_sched.sv` instantiates `rpd_port.sv`. That wrapper still repeats the port
-    list of `rpd_port.sv` to add flops on the timebase inputs, and the CPU, MAC and trace unit
-    benches repeat the same clock, check and register-access scaffolding, which one shared
-    include could serve.
+    and the launch scheduler's time sum are merged, the out-of-context wrapper
+    `flow/ooc/port_sched.sv` instantiates `rpd_port.sv`, and the unit benches share one check
+    scaffold and Makefile fragment (`runs/unit`). The wrapper still repeats the port list of
+    `rpd_port.sv` to add flops on the timebase inputs, `flow/ooc/mac_rx.sv` repeats the receive
+    wiring of `rpd_top.sv` and its stamp constant of 52, and the unit benches keep their own
+    register access tasks, which differ in their bus timing.
 16. **Delay trim: what the top level shows.** The scoreboard takes the model's trim off the
     launch time, so its latency figure for a trimmed port equals `LATENCY_NS` plus the trim by
     construction. That the pins move by the trim is shown by the bit-exact comparison with the
@@ -244,3 +246,8 @@ of the release commit f631050.
 20. **Two multiplier settings cannot be read from the bits.** The Project Trellis bit database
     has no `REG_OUTPUT_CE` for any MULT18X18D and no `REG_OUTPUT_RST` for `MULT18_1`, so 132 of
     the 1,228 settings are checked from the netlist to the routed configuration only.
+21. **The 1588 clock's unit bench depends on Verilator's process order.** Its bus cases
+    `case_bus_t6` and `case_bus_snapshots` fail 3 checks on every seed when the bench's time-out
+    delay sits in a task instead of an initial block, which changes only the order in which
+    Verilator runs the bench's processes (`runs/unit`). The bench passes as committed, but two of
+    its processes race, which was not isolated.
