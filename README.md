@@ -58,9 +58,10 @@ through the core at the top level, which needs about 100 hours of simulation and
 
     make test
 
-This is what CI runs (`.ci/run` installs the packages first). `.ci/run` took 31 minutes
-31 seconds, the package installation included, in a fresh clone of commit b4050b1 with 15 jobs
-and an empty HOME on a new machine (`runs/tb`). It checks that the ROM images and the firmware
+This is what CI runs (`.ci/run` installs the packages first). `.ci/run` took 13 minutes
+37 seconds, the package installation included, in a fresh clone of commit f6d2f1a with 15 jobs
+and an empty HOME (`runs/tb`). Synthesis, packing and the planted faults run beside the other
+checks, and their output is printed at the end. It checks that the ROM images and the firmware
 memory image match their generators, builds and tests the model (the scaled lock loop and the
 offset test included), cross-compiles the firmware, lints the RTL against the waivers of
 `flow/lint_waivers.vlt`, checks the pin constraints against the pin plan, runs every unit bench,
@@ -232,21 +233,17 @@ of the release commit f631050.
     read (a readout reset, the readout request and `READ_ADDRESS`), and `t_trace_stale` reaches
     the `usb_clk` reset at the top level. The other two cannot be reached there by a host that
     keeps the interface's rules, which forbid a `READ_ADDRESS` write during a read.
-18. **CI takes longer than 20 minutes.** `.ci/run` took 31 minutes 31 seconds on b4050b1, the
-    package installation included (37 minutes 43 seconds for `make test` on f631050 beside the
-    release route). The CI set alone takes about 5 minutes on 15 jobs. Synthesis and packing,
-    the unit benches and the planted faults take the rest, and no test was shortened.
-19. **Two model faults are missed.** `runs/model-loop/mutate.sh` catches 145 of 147 faults on
+18. **Two model faults are missed.** `runs/model-loop/mutate.sh` catches 145 of 147 faults on
     f631050 and sees each of its 169 unit checks fail. `seam-check`
     narrows the seam window by 3.6e-7 of its width, which only a burst landing there can catch.
     `stream-held` plants a phase-load limit 256 times smaller, which holds the timebase over and
     over in the short R3 case, but the check it names (the stream ran its whole length) counts
     slots from the stream's start and does not see a hold after it. Its sister row
     `stream-loads`, the same fault with the phase-load check, is caught.
-20. **Two multiplier settings cannot be read from the bits.** The Project Trellis bit database
+19. **Two multiplier settings cannot be read from the bits.** The Project Trellis bit database
     has no `REG_OUTPUT_CE` for any MULT18X18D and no `REG_OUTPUT_RST` for `MULT18_1`, so 132 of
     the 1,228 settings are checked from the netlist to the routed configuration only.
-21. **The 1588 clock's unit bench depends on Verilator's process order.** Its bus cases
+20. **The 1588 clock's unit bench depends on Verilator's process order.** Its bus cases
     `case_bus_t6` and `case_bus_snapshots` fail 3 checks on every seed when the bench's time-out
     delay sits in a task instead of an initial block, which changes only the order in which
     Verilator runs the bench's processes (`runs/unit`). The bench passes as committed, but two of

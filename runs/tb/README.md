@@ -38,6 +38,30 @@ the CI interval on the RTL of f6a535d, before the registered trace request.
 | t_trace_full | 6,051 s | pass, 315,122.3 us of capture at 97.05 % SDRAM efficiency, 7,864,320 samples of port 2 in the sample area with 0 differing, 8,253,115 pin samples bit for bit, 22,420 launches at 3,997.905 to 4,003.114 ns |
 | t_ptp_lock | none | not run: about 50 to 60 s of simulated time, about 250 hours at 62 us per second |
 
+## CI rehearsals with the checks side by side
+
+`make test` ran every check one after the other, and a fresh clone of commit b5340a9 under
+`.ci/run` (`env -i`, empty HOME, 15 jobs, packages already installed) passed in 1,199 s. Of
+these, synthesis and packing took 191 s and the planted faults 285 s after the testbench stages,
+although they share no file with them (each fault runs in a copy of its own). `make test` now
+runs them beside the other checks, keeps their output in `build/test-beside.log`, prints it at
+the end and fails if either side fails. It was seen failing with a missing target on either side
+and on both. A first form passed with a failing main side, because the shell's `-e` does not stop
+at a failed `&&` list, and was fixed before the runs below.
+
+| Run | Commit | Installation | Result |
+|---|---|---|---|
+| checks in a row | b5340a9 | packages already installed | passes in 1,199 s |
+| checks side by side | 2731caa | packages already installed | passes in 726 s |
+| checks side by side | f6d2f1a | RISC-V toolchain, picolibc and SciPy removed first, reinstalled by `.ci/run` in 15 s from the machine's package cache | passes in 817 s (13 min 37 s) |
+
+In the last run the CI set passed 34 tests with `t_ptp_lock` as its listed miss in 189 s of wall
+time, `make tb-lock-ci` passed, the planted faults gave 13 caught with F07, F08 and F13
+equivalent, and `t_ptp_timestamps` gave -6.00 ns for receive and +4.75 ns for transmit. The
+timing path bench (`make tb-lock`, one core) ran beside all three runs, and the second shared the
+machine with the unit bench runs of `runs/unit`. A machine whose package cache is empty downloads
+the packages as well, which these runs do not include.
+
 ## CI rehearsal on a new machine, commit b4050b1
 
 `.ci/run` in a fresh clone of b4050b1 under `env -i` with an empty HOME, on a new 15-core
