@@ -282,7 +282,9 @@ module tb_ptp_clock;
 
   // The bus acknowledges a master only after the window has answered it, and takes no other
   // request in between, so the last TOD_SEC_HI read seen at the window when a master gets its
-  // acknowledge is its own. This does not rely on the master bit under test.
+  // acknowledge is its own. This does not rely on the master bit under test. The copy is made
+  // with nonblocking assignments, because the other master's request can reach the window at the
+  // edge where this master's task reads it.
   logic [47:0] window_hi_sec;
   logic [29:0] window_hi_ns;
   int          bus_collisions = 0;
@@ -292,8 +294,8 @@ module tb_ptp_clock;
   always @(posedge clk)
     if (!rst) begin
       if (window_req[1] && !window_ack[1] && !window_we[1] && window_addr[1] == TOD_SEC_HI) begin
-        window_hi_sec = bus_sec;
-        window_hi_ns  = bus_ns;
+        window_hi_sec <= bus_sec;
+        window_hi_ns  <= bus_ns;
       end
       if (usb_req && cpu_req && u_regbus.state == 2'd0)
         bus_collisions++;

@@ -38,8 +38,16 @@ A first form of the merge moved each bench's 5 ms time-out delay into the shared
 `ptp_clock` bench then failed 3 checks in `case_bus_t6` and `case_bus_snapshots` on every seed,
 while the unchanged bench passes on seeds 1 to 10. With the delay inside a task, Verilator orders
 the bench's processes differently, and the bus cases depend on that order. The delay stays in each
-bench's own initial block and the shared `time_out` is a function. The dependence on process
-order is a weakness of the `ptp_clock` bench and is listed in the README.
+bench's own initial block and the shared `time_out` is a function.
+
+Reading the bench found one race. Its copy of the window's `TOD_SEC_HI` read was made with blocking
+assignments at the clock edge, where the other master's request can reach the window while a
+snapshot task reads the copy. The copy is now made with nonblocking assignments, and the bench
+passes on seeds 1 to 10. A copy of the bench with the time-out delay in a task still fails the
+same 3 checks on seeds 1 to 5. There the words of a snapshot do not come from their own reads
+(a `TOD_SEC_LO` read returned the nanoseconds, 0x3b9ac94c for 999,999,820), and the first check
+of `case_bus_t6` counts another number of step reports while the loaded time is right. The cause
+was not isolated further and is listed in the README.
 
 ## Failing on a bad input
 
@@ -55,7 +63,7 @@ The benches' own mutation targets ran after the merge:
 | Target | Result |
 |---|---|
 | `tests/unit/dpll/mutate.sh` | 11 caught, 0 missed |
-| `tests/unit/ptp_clock/mutate.sh` | 33 caught, 0 missed |
+| `tests/unit/ptp_clock/mutate.sh` | 33 caught, 0 missed, before and after the nonblocking copy below |
 | `make -C tests/unit/mac_tx mutants` | 9 of 9 caught |
 | `make -C tests/unit/usb mutants` | 21 mutants caught, each check seen failing, `37 passed, 0 failed` |
 | `make -C tests/unit/cpu faults` | 8 faults of the instruction-set model caught |
