@@ -186,10 +186,10 @@ tb-ptp-lock:
 # the timing path alone at the design's constants, outside CI: LOCK_STEP is the last step to reach
 # and LOCK_LIMIT_US the limit of simulated time
 .PHONY: tb-lock tb-lock-ci
-# the defaults give the longest part that fits in 4 hours; LOCK_STEP=track LOCK_LIMIT_US=60000000
-# LOCK_TO_LIMIT=0 asks for the whole sequence, about 100 hours
+# the defaults give the longest part that fits in 4 hours (2 to 4 hours on the machines measured);
+# LOCK_STEP=track LOCK_LIMIT_US=60000000 LOCK_TO_LIMIT=0 asks for the whole sequence, 48 to 90 hours
 LOCK_STEP ?= servo_sample
-LOCK_LIMIT_US ?= 1500000
+LOCK_LIMIT_US ?= 2300000
 LOCK_TO_LIMIT ?= 1
 
 tb-lock: refmodel

@@ -51,8 +51,8 @@ What is met: every clock with hold on all four seeds, the I/O budgets and crossi
 route, resampler accuracy, DPLL lock and the launch error in the model loop, every top-level test
 but one, the full-length top-level runs that fit the runner's limit, line coverage, the netlist
 and four-state runs, and the planted faults. What is open: lock at the design's time constants
-through the core at the top level, which needs about 100 hours of simulation and was run for
-1.5 s of it, and the weaknesses of the known issues below.
+through the core at the top level, which needs 50 to 90 hours of simulation and was run for
+2.3 s of it, and the weaknesses of the known issues below.
 
 ## Test command
 
@@ -78,7 +78,7 @@ Full-size runs are outside CI:
 | `make accuracy` | resampler accuracy against a double-precision ideal resampler |
 | `make loop` | closed-loop runs with the firmware servo (R3 takes about 20 minutes) |
 | `make tb-full` | top-level tests at the design capture interval of 25,000 slots |
-| `make tb-lock` | the timing path alone at the design's constants, to the servo's first sample in about 3 hours; `LOCK_STEP` and `LOCK_LIMIT_US` ask for more |
+| `make tb-lock` | the timing path alone at the design's constants, 2.3 s with the servo's first two samples in 2 to 4 hours; `LOCK_STEP` and `LOCK_LIMIT_US` ask for more |
 | `make coverage` | line coverage of the RTL by the top-level tests |
 | `make netlist-smoke` | the smoke test on the synthesized netlist |
 | `make unit-trace-full` | the trace unit bench until the 30 MB sample area is full |
@@ -106,7 +106,7 @@ from and why.
 | launch error after lock | under 40 ns | met in the model loop, worst 19.43 ns after lock and 12.21 ns after relock, 0 of 7 cases failing | `make loop`, `runs/model-loop` |
 | residual capture bias (second-review case S4) | inside the launch budget | +1.46 ns at 40 ppm and +0.51 ns at 30 ppm in the model loop | `runs/model-loop` |
 | standing offset of the 1588 clock without drift | cause isolated, removed or budgeted | isolated in the loop model's transmit timestamp, which now forms `t3` as the MAC does: -1.20 ns over 40 seeds (was -4.81), the rest budgeted | `runs/model-loop`, `doc/budgets.rst` |
-| PTP lock, DPLL lock, holdover and recover through the core at the top level at the design's constants | reached, every DPLL message equal to the model | not met. The timing path bench ran 1.5 s of the 50 to 60 s needed, to the servo's first sample, with all 1,500 captures and DPLL messages equal to the model. The scaled run (firmware time constants 1,000 times shorter) reaches every step with the RTL and firmware of f631050 | `make tb-lock`, `runs/tb`, known issue 1 |
+| PTP lock, DPLL lock, holdover and recover through the core at the top level at the design's constants | reached, every DPLL message equal to the model | not met. The timing path bench ran 2.3 s of the 50 to 60 s needed, with the servo's first two samples and all 2,300 captures and DPLL messages equal to the model. The scaled run (firmware time constants 1,000 times shorter) reaches every step with the RTL and firmware of f631050 | `make tb-lock`, `runs/tb`, known issue 1 |
 | launch-to-pin latency at the pins, top level | 4,000 ns within 40 ns, the same after realigns | met, 3,997.905 to 4,003.114 ns over 22,420 launches in `t_trace_full` at the design's interval; with a trim, `LATENCY_NS` plus the trim with the same spread | `make tb-full`, `runs/tb` |
 | top-level CI tests | all pass | 34 of 35, `t_ptp_lock` a known miss | `make test`, `runs/tb` |
 | full-length top-level tests | all pass | 5 of 6 pass (`t_smoke`, `t_holdover`, `t_r1_holdover_step`, `t_dac_loss`, `t_trace_full`), `t_ptp_lock` reported not run | `make tb-full`, `runs/tb` |
@@ -135,13 +135,14 @@ of the release commit f631050.
    62 us per second, so `t_ptp_lock` at the design's constants (about 50 to 60 s of simulated
    time) would take about 250 hours. It stays a listed miss in the CI set and is reported not run
    by `make tb-full`. The timing path bench (`make tb-lock`, the core, MAC, 1588 clock, capture
-   latch, DPLL and timebase without the ports) runs at 135 to 190 us per second, with 60 % of
-   the time in Verilator's `--timing` scheduling and about 1 % in the core, so linking the
-   firmware in would not help. From the first Sync it needs about 37 s to DPLL lock, about
-   60 hours, and about 90 hours for the whole sequence. Its longest part within four hours, to
-   1.5 s with the servo's first sample at 876 ms, passes on f631050 in 8,798 s (170.6 us per
-   second) with all 1,500 captures, DPLL messages and trace records equal to the model, before
-   the firmware's first `TOD_SET` at 4 s. PTP lock, DPLL lock, holdover and recover
+   latch, DPLL and timebase without the ports) runs at 135 to 190 us per second on one machine
+   and 321.5 us per second on another, with 60 % of the time in Verilator's `--timing`
+   scheduling and about 1 % in the core, so linking the firmware in would not help. From the
+   first Sync it needs about 37 s to DPLL lock, 32 to 60 hours, and 48 to 90 hours for the whole
+   sequence. Its longest part within four hours on the slower machine, to 2.3 s with the
+   servo's first two samples, passes with the RTL and firmware of f631050 in 7,196 s with all
+   2,300 captures, DPLL messages and trace records equal to the model, before the firmware's
+   first `TOD_SET` at 4 s (1.5 s passed on f631050 itself in 8,798 s). PTP lock, DPLL lock, holdover and recover
    at the design's constants are shown only in the model loop. The scaled run of
    `make tb-ptp-lock` (firmware time constants 1,000 times shorter and scaled DPLL gains) reaches
    every step and passes on commits 3df91f4, 316e1aa and, with the RTL and firmware of f631050,

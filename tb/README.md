@@ -262,9 +262,12 @@ about 30 s to DPLL lock (the model's `loop --lock` with the design configuration
 returns) and about 52 s to track after recover with the 0.2 s silence of `t_ptp_lock`. A 4-hour
 run therefore reaches `first_sync` and `servo_sample` (the first sample about 0.9 s after the
 grandmaster starts, the second at about 1.9 s) and not `ptp_lock`. DPLL lock needs 53 to 62
-hours and the whole sequence 90 to 107 hours. The longest part that fits is
+hours and the whole sequence 90 to 107 hours. On a later machine of the same kind the bench ran
+321.5 us per wall second on one core, so the speed depends mostly on the host. `make tb-lock`
+defaults to 2.3 s, the servo's second sample included, which fits in 4 hours at 160 us per
+second:
 
-    make tb-lock BUILD=build JOBS=3 LOCK_STEP=servo_sample LOCK_LIMIT_US=1900000
+    make tb-lock BUILD=build JOBS=3 LOCK_STEP=servo_sample LOCK_LIMIT_US=2300000
 
 ## USB host
 

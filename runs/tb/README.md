@@ -102,9 +102,30 @@ ran the release route and the model runs for part of that time.
 The same run on commit 89f7b40, before the merged modules and the new stamp constants, gave the
 same steps at the same times in 10,103 s (148 us per second).
 
+`make tb-lock BUILD=build JOBS=4 LOCK_STEP=servo_sample LOCK_LIMIT_US=2300000 LOCK_TO_LIMIT=1`
+then ran on a checkout of commit 8023f54 (RTL, firmware and testbench of f631050) on a new
+machine, from 18:15 to 20:17 UTC, beside the fourth release route, three CI rehearsals and the
+unit bench runs of `runs/unit`. It reached 2.3 s, the longest part that fits in 4 hours at the
+speed of the first run, and passed.
+
+| Quantity | Result |
+|---|---|
+| simulated time | 2.3 s in 7,196 s of wall time (321.5 us per second, Verilator's report) |
+| first Delay_Resp | 0.280 ms after the grandmaster started |
+| entries of `servo_sample` | 2, the first at 876.030 ms, for 19 exchanges |
+| exchange | 19 Sync, 19 Delay_Req, 19 Delay_Resp, each Delay_Req at most 153.6 us after its Follow_Up |
+| DPLL | 2,300 captures, 2,300 messages and 2,300 trace records equal to the model, 57,484,750 slots of the timebase compared |
+| capture latch | 544 to 604 captures for each of the four dither values, mean waits 3.987 to 4.218 ns, quantization bias -0.053 ns |
+| 1588 clock | not yet set at the end, as in the first run |
+
+The bench ran 1.9 times as fast on this machine as on the machine of the first run, so its
+speed depends on the machine more than on the load beside it. At 321.5 us per second the first
+`TOD_SET` at 4 s would need about 3.5 hours, DPLL lock (about 37 s of simulated time) about
+32 hours and the whole sequence about 48.
+
 PTP lock (36.175 s in the model loop of the release commit), DPLL lock, holdover and recover at
-the design's constants were not reached in RTL. At this speed DPLL lock needs about 60 hours of
-wall time and the whole sequence about 90.
+the design's constants were not reached in RTL. At the speed of the first run DPLL lock needs
+about 60 hours of wall time and the whole sequence about 90.
 
 ## CI set with refused host writes and a stale trace read
 
