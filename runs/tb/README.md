@@ -54,13 +54,15 @@ at a failed `&&` list, and was fixed before the runs below.
 | checks in a row | b5340a9 | packages already installed | passes in 1,199 s |
 | checks side by side | 2731caa | packages already installed | passes in 726 s |
 | checks side by side | f6d2f1a | RISC-V toolchain, picolibc and SciPy removed first, reinstalled by `.ci/run` in 15 s from the machine's package cache | passes in 817 s (13 min 37 s) |
+| checks side by side | 9de9802 | packages already installed | passes in 790 s |
 
-In the last run the CI set passed 34 tests with `t_ptp_lock` as its listed miss in 189 s of wall
-time, `make tb-lock-ci` passed, the planted faults gave 13 caught with F07, F08 and F13
-equivalent, and `t_ptp_timestamps` gave -6.00 ns for receive and +4.75 ns for transmit. The
-timing path bench (`make tb-lock`, one core) ran beside all three runs, and the second shared the
-machine with the unit bench runs of `runs/unit`. A machine whose package cache is empty downloads
-the packages as well, which these runs do not include.
+In the run on f6d2f1a the CI set passed 34 tests with `t_ptp_lock` as its listed miss in 189 s
+of wall time, `make tb-lock-ci` passed, the planted faults gave 13 caught with F07, F08 and F13
+equivalent, and `t_ptp_timestamps` gave -6.00 ns for receive and +4.75 ns for transmit. The run
+on 9de9802 holds the race fix of the 1588 clock bench (`runs/unit`) and gave the same results,
+the CI set in 173 s. The timing path bench (`make tb-lock`, one core) ran beside the first two
+runs, and the second also shared the machine with the unit bench runs of `runs/unit`. A machine
+whose package cache is empty downloads the packages as well, which these runs do not include.
 
 ## CI rehearsal on a new machine, commit b4050b1
 
