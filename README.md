@@ -244,11 +244,13 @@ of the release commit f631050.
 19. **Two multiplier settings cannot be read from the bits.** The Project Trellis bit database
     has no `REG_OUTPUT_CE` for any MULT18X18D and no `REG_OUTPUT_RST` for `MULT18_1`, so 132 of
     the 1,228 settings are checked from the netlist to the routed configuration only.
-20. **The 1588 clock's unit bench depends on Verilator's process order.** With the bench's
-    time-out delay moved into a task, which changes only the order in which Verilator runs its
-    processes, `case_bus_t6` and `case_bus_snapshots` fail 3 checks on every seed (`runs/unit`).
-    Reading the bench found a race, in which the other master could overwrite the copy of the
-    window's `TOD_SEC_HI` read at the edge where a task read it, and the copy is now made with
-    nonblocking assignments. The failures remain in that form, where the words of a snapshot do
-    not come from their own reads (a `TOD_SEC_LO` read returned the nanoseconds). The bench
-    passes as committed on seeds 1 to 10, and the cause was not isolated further.
+20. **The 1588 clock's unit bench fails in one form of its time-out.** With the 5 ms time-out
+    written as a task that takes the delay as a `realtime` argument, `case_bus_t6` and
+    `case_bus_snapshots` fail 3 checks on seeds 1 to 5, and the words of a snapshot do not come
+    from their own reads (a `TOD_SEC_LO` read returned the nanoseconds). The delay in an initial
+    block, from a `realtime` variable there, in a task without an argument, or an extra task with
+    a delay beside it, all pass (`runs/unit`). Reading the bench found one race, in which the
+    other master could overwrite the copy of the window's `TOD_SEC_HI` read at the edge where a
+    task read it, now fixed with nonblocking assignments, and sampling the bus answers at the
+    falling edge did not change the failure. The bench passes as committed on seeds 1 to 10. The
+    cause, in the bench or in Verilator, was not isolated.

@@ -35,10 +35,9 @@ same way (the idle cycle after an access, whether `we` is cleared, two slaves in
 what some cases see.
 
 A first form of the merge moved each bench's 5 ms time-out delay into the shared task. The
-`ptp_clock` bench then failed 3 checks in `case_bus_t6` and `case_bus_snapshots` on every seed,
-while the unchanged bench passes on seeds 1 to 10. With the delay inside a task, Verilator orders
-the bench's processes differently, and the bus cases depend on that order. The delay stays in each
-bench's own initial block and the shared `time_out` is a function.
+`ptp_clock` bench then failed 3 checks in `case_bus_t6` and `case_bus_snapshots` on each seed
+tried, while the unchanged bench passes on seeds 1 to 10. The delay stays in each bench's own
+initial block and the shared `time_out` is a function.
 
 Reading the bench found one race. Its copy of the window's `TOD_SEC_HI` read was made with blocking
 assignments at the clock edge, where the other master's request can reach the window while a
@@ -46,8 +45,20 @@ snapshot task reads the copy. The copy is now made with nonblocking assignments,
 passes on seeds 1 to 10. A copy of the bench with the time-out delay in a task still fails the
 same 3 checks on seeds 1 to 5. There the words of a snapshot do not come from their own reads
 (a `TOD_SEC_LO` read returned the nanoseconds, 0x3b9ac94c for 999,999,820), and the first check
-of `case_bus_t6` counts another number of step reports while the loaded time is right. The cause
-was not isolated further and is listed in the README.
+of `case_bus_t6` counts another number of step reports while the loaded time is right.
+
+Further copies, each run on seed 1, narrow it to one form of the time-out:
+
+| Time-out form | Result |
+|---|---|
+| `initial begin #5ms; ... end`, as committed | 27 passed, 0 failed |
+| a task with the delay as a `realtime` argument, `#(delay)` | 24 passed, 3 failed |
+| the same, with the bus answers sampled at the falling edge | 24 passed, 3 failed, the same counts |
+| a task without an argument holding `#5ms` | 27 passed, 0 failed |
+| an initial block delaying by a `realtime` variable | 27 passed, 0 failed |
+| as committed, with an extra task holding `#1` called from its own initial block | 27 passed, 0 failed |
+
+The cause, in the bench or in Verilator, was not isolated and is listed in the README.
 
 ## Failing on a bad input
 
