@@ -151,13 +151,27 @@ def plant(row, tree):
     return None
 
 
+# Outside a git checkout of its own (an archive of a commit) every file below the root is the
+# project, less the build folder.
+def project_files(untracked):
+    listing = ["git", "ls-files"] + (["--cached", "--others", "--exclude-standard"] if untracked else [])
+    top = subprocess.run(["git", "rev-parse", "--show-toplevel"], cwd=ROOT, capture_output=True, text=True)
+    if top.returncode == 0 and Path(top.stdout.strip()).resolve() == ROOT:
+        return subprocess.run(listing, cwd=ROOT, capture_output=True, text=True, check=True).stdout.split()
+    files = []
+    for folder, subfolders, names in os.walk(ROOT):
+        subfolders[:] = [name for name in subfolders
+                         if not (Path(folder) == ROOT and name in ("build", ".git"))]
+        files += [str((Path(folder) / name).relative_to(ROOT)) for name in names]
+    return sorted(files)
+
+
 def run(args):
     rows = read_table()
     if not rows:
         sys.exit("fault table is empty")
     work = Path(args.work).resolve()
-    listing = ["git", "ls-files"] + (["--cached", "--others", "--exclude-standard"] if args.untracked else [])
-    tracked = subprocess.run(listing, cwd=ROOT, capture_output=True, text=True, check=True).stdout.split()
+    tracked = project_files(args.untracked)
     rows = [row for row in rows if not args.only or row["id"] in args.only]
 
     # a tracked file deleted in the working tree is left out, as the next commit will leave it

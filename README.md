@@ -91,7 +91,7 @@ Full-size runs are outside CI:
 | `make budgets PNR_BUILD=... PNR_COMMIT=...` | the routed tables of `doc/budgets.rst` from a routed build |
 
 `build/` may be a link to a folder elsewhere; every stage writes only below it. `make faults`
-must run in a git checkout, because it copies the tracked files.
+copies the tracked files of a git checkout, or every file but `build/` of an archive.
 
 ## Status
 
