@@ -18,7 +18,7 @@ other runs of this section and the release route on the same 15-core machine.
 | `make netlist-smoke` | `t_smoke` passes on the synthesized netlist beside the RTL, 0 of 4,279,375 netlist pin and bus samples differ (2,824 s) |
 | `make icarus` | `PASS icarus_xcheck` (59 s) |
 | `make unit-trace-full` | passes (378 s) |
-| `make faults` in the archive | did not run: `scripts/plant_faults.py` listed the tracked files with `git ls-files`, which fails outside a checkout. The planted faults of the release commit come from `make test` in the fresh clone above. Since commit 833a105 the script copies every file but `build/` outside a checkout of its own, and `make faults` in a `git archive` with that script passed (13 caught, F07, F08 and F13 equivalent, 7 min 38 s) |
+| `make faults` in the archive | did not run: `scripts/plant_faults.py` listed the tracked files with `git ls-files`, which fails outside a checkout. The planted faults of the release commit come from `make test` in the fresh clone above. Since commit 7bcd642 the script copies every file but `build/` outside a checkout of its own, and `make faults` in a `git archive` with that script passed (13 caught, F07, F08 and F13 equivalent, 7 min 38 s) |
 | `make tb-lock`, run again the next day | passes, see below |
 
 `make tb-full` reported `t_ptp_lock` as not run at its start, with the reason written in
