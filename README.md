@@ -33,8 +33,8 @@ full-size run of the status table below was made on it. The later commits change
 records, `.ci/run`, the default length of `make tb-lock`, the `full` and `ooc` targets, the
 order in which `make test` runs its checks, five planted inputs of `t_trace_stale` that act only
 with `+tb_fault=`, and the unit benches' shared check scaffold, with which every bench makes the
-same checks and passes as before (`runs/unit`). Their RTL, constraints, firmware, model and flow
-scripts are those of f631050.
+same checks and passes as before (`runs/unit`), and the planted-fault script's file list outside
+a checkout. Their RTL, constraints, firmware, model and flow scripts are those of f631050.
 
 The bitstream is rebuilt from committed files with
 
@@ -44,14 +44,15 @@ The bitstream is rebuilt from committed files with
 
 from an empty build folder. On f631050 seed 1 gives a bitstream of 1,354,668 bytes, sha256
 cf0cfca9d2ee0dbb4cabd0f9dc181c7017178dae4e9ffc196af8912ea8639335, and two runs of every seed on
-the same netlist gave byte-identical bitstreams (`runs/pnr-release`). `make -k full` repeats
+the same netlist gave byte-identical bitstreams. Four routes on three machines gave the same
+seed 1 bitstream (`runs/pnr-release`). `make -k full` repeats
 every other full-size run, `make test` the CI set.
 
 What is met: every clock with hold on all four seeds, the I/O budgets and crossings on every
 route, resampler accuracy, DPLL lock and the launch error in the model loop, every top-level test
 but one, the full-length top-level runs that fit the runner's limit, line coverage, the netlist
 and four-state runs, and the planted faults. What is open: lock at the design's time constants
-through the core at the top level, which needs 50 to 90 hours of simulation and was run for
+through the core at the top level, which needs 48 to 90 hours of simulation and was run for
 2.3 s of it, and the weaknesses of the known issues below.
 
 ## Test command
