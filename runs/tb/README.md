@@ -55,6 +55,7 @@ at a failed `&&` list, and was fixed before the runs below.
 | checks side by side | 2731caa | packages already installed | passes in 726 s |
 | checks side by side | f6d2f1a | RISC-V toolchain, picolibc and SciPy removed first, reinstalled by `.ci/run` in 15 s from the machine's package cache | passes in 817 s (13 min 37 s) |
 | checks side by side | 9de9802 | packages already installed | passes in 790 s |
+| checks side by side | c55880f | packages already installed | passes in 852 s, beside `make unit-trace-full` |
 
 In the run on f6d2f1a the CI set passed 34 tests with `t_ptp_lock` as its listed miss in 189 s
 of wall time, `make tb-lock-ci` passed, the planted faults gave 13 caught with F07, F08 and F13

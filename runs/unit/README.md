@@ -78,6 +78,7 @@ The benches' own mutation targets ran after the merge:
 | `make -C tests/unit/mac_tx mutants` | 9 of 9 caught |
 | `make -C tests/unit/usb mutants` | 21 mutants caught, each check seen failing, `37 passed, 0 failed` |
 | `make -C tests/unit/cpu faults` | 8 faults of the instruction-set model caught |
+| `make unit-trace-full` (the trace bench's `full` target) | passes, 315.1 ms to fill the sample area, 7,864,320 samples, efficiency 97.55 %, `18988269 passed, 0 failed` |
 
 `make -C tests/unit/mac_tx mutants` had failed before the merge, at commit 979e4f9 and since the
 transmit stamp constant became 21: its `stamp_latency` mutant looked for the constant's old value
