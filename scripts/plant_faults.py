@@ -154,9 +154,9 @@ def plant(row, tree):
 # Outside a git checkout of its own (an archive of a commit) every file below the root is the
 # project, less the build folder.
 def project_files(untracked):
-    listing = ["git", "ls-files"] + (["--cached", "--others", "--exclude-standard"] if untracked else [])
     top = subprocess.run(["git", "rev-parse", "--show-toplevel"], cwd=ROOT, capture_output=True, text=True)
     if top.returncode == 0 and Path(top.stdout.strip()).resolve() == ROOT:
+        listing = ["git", "ls-files"] + (["--cached", "--others", "--exclude-standard"] if untracked else [])
         return subprocess.run(listing, cwd=ROOT, capture_output=True, text=True, check=True).stdout.split()
     files = []
     for folder, subfolders, names in os.walk(ROOT):

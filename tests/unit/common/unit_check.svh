@@ -56,8 +56,8 @@
       $display("failed check %s: %0d", name, failed_by_name[name]);
   endfunction
 
-  // Called after the delay in the bench's own initial block. A task holding the delay itself
-  // reorders the processes in Verilator, which changes what the ptp_clock bus cases see.
+  // Called after the delay in the bench's own initial block. With the delay passed to a task as a
+  // realtime argument, the ptp_clock bus cases fail under Verilator, for a cause not isolated.
   function automatic void time_out(input string message);
     $display("FAIL: %s", message);
     failed++;
