@@ -1660,3 +1660,446 @@ unit, and no port of the unit takes a transfer while the logic behind it is in r
        Capture and records are not affected.
    * - ``sys_clk``
      - Every domain is reset with it, and the unit starts as after power-up.
+
+Host software
+-------------
+
+The host software controls the subsystem and reads its trace memory through the USB bridge. It
+is built on one register map, from which the RTL, the firmware, the interface reference and the
+host library take every register address and field. The host library ``rpdhost`` is written in
+Python 3.11 and has a command-line tool. It runs the same code against the hardware, through the
+bridge chip, and against the RTL, through a socket into the top-level testbench, whose USB host
+model then drives the bridge pins.
+
+Register map
+~~~~~~~~~~~~
+
+``regmap/registers.toml`` is the source of every register. It is read with the standard
+``tomllib`` module. The map has two top-level keys, an array of windows and an array of
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Type
+     - Meaning
+   * - ``port_stride``
+     - integer
+     - address step from one port's window to the next, 0x100
+   * - ``ports``
+     - integer
+     - number of ports, 4
+   * - ``[[window]]``
+     - table
+     - ``name``, ``base`` (byte address), ``title`` and ``per_port`` (true for the port window)
+   * - ``[[register]]``
+     - table
+     - one register, keys below
+   * - ``[[register.field]]``
+     - table
+     - one field of the register above, keys below
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register key
+     - Type
+     - Meaning
+   * - ``name``
+     - string
+     - upper-case name, unique over the whole map
+   * - ``window``
+     - string
+     - name of its window
+   * - ``offset``
+     - integer
+     - byte offset in the window, a multiple of 4 below 0x100
+   * - ``count``
+     - integer
+     - number of consecutive words for an array such as ``PTP_DATA``, 1 if absent
+   * - ``access``
+     - string
+     - ``rw``, ``ro``, ``wo`` or ``rc`` (a counter that a write of any value clears)
+   * - ``reset``
+     - integer
+     - value after the reset of its domain, absent where the register shows state
+   * - ``owner``
+     - string
+     - who writes it while the CPU runs: ``host``, ``firmware`` or ``either``
+   * - ``meaning``
+     - string
+     - one line for the tables
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field key
+     - Type
+     - Meaning
+   * - ``name``
+     - string
+     - upper-case name, unique within the register
+   * - ``lsb``, ``width``
+     - integer
+     - position of the field
+   * - ``access``
+     - string
+     - as for a register, the register's own if absent
+   * - ``meaning``
+     - string
+     - one line for the tables
+
+The byte address of a register is the window base plus the offset, and for the port window
+plus 0x100 times the port number (0 to 3). A register without fields holds one 32-bit value.
+
+An ``owner`` of ``firmware`` means that the bus refuses a write of the USB bridge while ``HOLD``
+is clear, exactly the three registers of the interface reference (Register bus). ``host`` marks
+a register that the firmware never accesses. ``either`` marks a register that both can reach,
+among them the PTP receive buffer and the transmit MAC, which the bus does not protect but
+which the PTP slave uses. The host library writes those only while the CPU is held.
+
+The interface reference names three registers twice, in different windows. The map gives the
+trace unit's ``CONTROL`` and ``STATUS`` as ``TRACE_CONTROL`` and ``TRACE_STATUS``, its
+``COMMAND`` as ``TRACE_COMMAND``, and the DAC transmitter's ``TX_STATUS`` as ``DAC_TX_STATUS``,
+so that every name is unique. The system window and the transmit MAC keep the plain names,
+which the firmware uses.
+
+Generated files
+~~~~~~~~~~~~~~~
+
+``scripts/gen_regmap.py`` reads the map, checks it and writes every output. It fails on an
+overlap of two registers or of two fields, a field outside 32 bits, a reset value with bits
+outside the fields, a duplicate name or an unknown key. With ``--check`` it writes the outputs
+into a scratch folder, compares them with the committed files and fails on any difference.
+``make regmap-check`` runs it so in CI. Each output says in its first lines that it is
+generated and by which script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Contents
+   * - ``rtl/rpd_regs_pkg.sv``
+     - package ``rpd_regs_pkg`` with, as localparams, the window bases, the 8-bit offset of each
+       register in its window, the 16-bit byte address of each register (port 0 for the port
+       window), and the lsb and width of each field
+   * - ``firmware/src/regs.h``
+     - a ``REG_`` macro with the byte address of each register, a mask macro for each one-bit
+       field and shift and mask macros for wider fields, with the names and values of the
+       hand-written header it replaces
+   * - ``doc/interface.rst``
+     - the register table of each window, between the marker comments
+       ``.. regmap-begin window`` and ``.. regmap-end window``. The prose around the tables is
+       written by hand.
+   * - ``host/rpdhost/regmap.py``
+     - ``REGISTERS``, a dict from name to a register object, with ``PORT_STRIDE`` and ``PORTS``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name in ``rpd_regs_pkg``
+     - Value
+   * - ``<WINDOW>_BASE``
+     - byte address of the window, for example ``TRACE_BASE``
+   * - ``<NAME>_OFFSET``
+     - offset in the window, 8 bits
+   * - ``<NAME>_ADDRESS``
+     - byte address, 16 bits
+   * - ``<NAME>_<FIELD>_LSB``, ``<NAME>_<FIELD>_WIDTH``
+     - position of a field
+   * - ``PORT_STRIDE``, ``PORTS``
+     - 0x100 and 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro in ``regs.h``
+     - Value
+   * - ``REG_<NAME>``
+     - byte address, for example ``REG_TX_DATA`` is 0x0A40u
+   * - ``<NAME>_<FIELD>``
+     - mask of a one-bit field, for example ``TX_STATUS_BUSY`` is ``(1u << 0)``
+   * - ``<NAME>_<FIELD>_SHIFT``, ``<NAME>_<FIELD>_MASK``
+     - position and unshifted mask of a wider field
+
+A register object of ``regmap.py`` has the attributes ``name``, ``window``, ``offset``,
+``address``, ``access``, ``reset``, ``owner`` and ``fields``, where ``reset`` is ``None`` for a
+register without a reset value and ``fields`` is a dict from field name to a field object with
+``name``, ``lsb``, ``width``, ``access`` and ``meaning``. The address of a port register is that
+of port 0, and the library adds ``PORT_STRIDE`` times the port.
+
+Library layers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Layer
+     - Contents
+   * - ``rpdhost.transport``
+     - transport
+     - the simulation and hardware transports, both with ``write``, ``read``, ``wait`` and
+       ``close``
+   * - ``rpdhost.protocol``
+     - command protocol
+     - encoding of the four commands, pipelining, answer parsing, time-out and recovery
+   * - ``rpdhost.registers``
+     - registers
+     - reads and writes by register name, port and field, with the checks below
+   * - ``rpdhost.device``
+     - operations
+     - status summary, CPU hold and release, firmware load, delay trim, lab settings, trace
+       control and readout
+   * - ``rpdhost.tracefile``
+     - trace files
+     - the trace file format and its decoder to CSV
+   * - ``rpdhost.cli``
+     - command line
+     - the ``rpdhost`` tool, also run as ``python3 -m rpdhost``
+   * - ``rpdhost.regmap``
+     - register map
+     - generated, see above
+
+Transport
+~~~~~~~~~
+
+Every transport has the same four methods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Method
+     - Action
+   * - ``write(data: bytes)``
+     - sends the bytes to the FPGA as one write, so that a command never pauses inside
+   * - ``read(count: int, timeout: float) -> bytes``
+     - returns ``count`` bytes from the FPGA, or fewer when ``timeout`` seconds pass first
+   * - ``wait(seconds: float)``
+     - lets time pass, real time on the hardware and simulated time in the simulator
+   * - ``close()``
+     - ends the session, and in the simulator ends the run
+
+The simulation transport connects to a Unix socket on which the top-level testbench listens. The
+testbench passes the bytes to its USB host model at the pins and runs the simulation only while
+the host asks it to, so every time-out is counted in simulated time. Each message is a type
+byte, a payload length of 4 bytes, little-endian, and the payload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Direction
+     - Payload
+     - Action
+   * - ``D``
+     - host to simulator
+     - bytes
+     - queued for the FPGA in the host model
+   * - ``R``
+     - host to simulator
+     - count (u32), time-out in ns (u64)
+     - runs until ``count`` bytes have come from the FPGA or the time-out of simulated time has
+       passed, then answers ``D`` with the bytes
+   * - ``W``
+     - host to simulator
+     - time in ns (u64)
+     - advances simulated time, then answers ``K``
+   * - ``C``
+     - host to simulator
+     - text
+     - a testbench command, answered ``K``, or ``E`` with a text
+   * - ``Q``
+     - host to simulator
+     - none
+     - ends the run
+   * - ``D``, ``K``, ``E``
+     - simulator to host
+     - bytes, none, text
+     - answers as above
+
+The numbers in ``R`` and ``W`` are little-endian. ``read`` sends ``R`` with its time-out
+converted to nanoseconds, and ``wait`` sends ``W``.
+
+The hardware transport uses the bridge chip's synchronous 245 FIFO mode through the ``pyftdi``
+package. It opens the chip by its ``pyftdi`` URL, sets the synchronous FIFO bit mode and a short
+latency timer, and reads and writes through the chip's FIFOs. The chip's EEPROM must select
+FIFO mode for the channel. This transport cannot run on the machines of the project, which have
+no bridge chip, so it is not tested.
+
+Command protocol
+~~~~~~~~~~~~~~~~
+
+The protocol layer forms the commands of the USB command protocol and reads their answers. It
+sends several commands in one ``write`` and keeps up to 16 outstanding, the depth of the
+bridge's command FIFO, so a register dump or a firmware load does not wait a round trip per
+access. Answers arrive in command order, and their lengths follow from the commands: one byte
+for a write, five for a read and a trace status, and ``N`` + 2 for a trace read of ``N`` bytes.
+A trace command that gets the status 0x02 has a one-byte answer. A status other than 0x00 is
+raised as an error that names the command and its register.
+
+After the session opens, the layer waits 1.09 ms before the first command, for the bridge's
+flush. When an answer is missing for 10 ms it follows the recovery of the USB command protocol
+(Resets and partial commands). It resends the commands that were not answered, except a write
+of ``TOD_CTRL`` with ``TOD_STEP`` set, for which it raises an error instead, because a repeated
+step moves the 1588 clock twice. A write of ``SOFT_RESET`` bit 4 is sent only after every earlier
+answer has arrived, is never answered, and is followed by a wait of 1.2 ms for the flush.
+
+Registers
+~~~~~~~~~
+
+The register layer reads and writes registers by name, and a port register by name and port. A
+field is read from its register, and written by a read, a change of its bits and a write back,
+which is not atomic against the firmware (interface reference, Register bus). The layer refuses
+to write a register or field whose access is ``ro``, to read one that is ``wo``, and to write a
+register of ``owner`` ``firmware`` or ``either`` while it has not seen ``HOLD`` set, unless
+asked to. A value that does not fit its field is an error.
+
+Operations
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Registers
+     - Action
+   * - status summary
+     - ``ID``, ``STATUS``, ``CONTROL``, the DPLL window, ``DAC_STATUS``, ``DAC_TX_STATUS``,
+       ``CPU_STATUS``, ``TRACE_STATUS``, the counters
+     - one pipelined read of each, printed by name with the fields decoded
+   * - CPU hold and release
+     - ``CPU_CONTROL``
+     - sets or clears ``HOLD``, then reads ``CPU_STATUS``
+   * - firmware load
+     - ``CPU_CONTROL``, ``MEM_ADDR``, ``MEM_DATA``
+     - sets ``HOLD``, writes the 8,192 words of a ``firmware.hex`` image from address 0, reads
+       them back from address 0 and compares every word, then clears ``HOLD`` if asked
+   * - delay trim
+     - ``DELAY_TRIM``
+     - takes the trim in input samples or in ns (160 ns per sample), rounds it to 2^-16 sample
+       and refuses values outside -0.5 to +0.49998 samples
+   * - lab settings
+     - ``LATENCY_NS``, ``CAL_NS``, ``KP``, ``KI``, ``STEP_LIMIT``, ``EARLY_LIMIT``, ``SPLIT``,
+       ``PHY_CONTROL``, ``SOFT_RESET``
+     - writes by name, with the range of each field
+   * - trace control
+     - ``TRACE_CONTROL``, ``TRACE_COMMAND``, ``TRACE_STATUS``
+     - selects the port, starts and stops the sample capture, and switches the record ring on
+       and off
+   * - readout
+     - ``READ_ADDRESS``, ``SPLIT``, the pointers, the trace read command
+     - writes a trace file of the sample area or the record ring
+   * - queue levels
+     - ``LEVEL`` of every port
+     - reads the committed words and descriptors of every queue
+
+The readout of the sample area stops a running capture first and reads from byte address 0 to
+``SAMPLE_POINTER``. The readout of the record ring reads the records written, oldest first, up to
+the ``RECORD_POINTER`` read at its start. When ``WRAPPED`` is set it starts that many records after
+the pointer as are written during the read (one per ms at 20 MB/s, 105 for the default ring of 2 MB)
+plus 16, because the controller overwrites them meanwhile, and it reads in two parts where the ring
+ends, since the readout pointer wraps at the end of the memory and not at the end of the ring. Each
+part is read in trace reads of 64 KB, pipelined two deep. A final status of 0x02 ends the readout
+with an error, and no file is left behind.
+
+Trace file
+~~~~~~~~~~
+
+A trace file holds one readout. It starts with a header of 64 bytes, big-endian like the trace
+memory, followed by the bytes read, oldest first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Size
+     - Field
+   * - 0
+     - 8
+     - ``RPDTRACE`` in ASCII
+   * - 8
+     - 2
+     - format version, 1
+   * - 10
+     - 2
+     - contents, 1 for samples and 2 for records
+   * - 12
+     - 4
+     - byte count of the data
+   * - 16
+     - 4
+     - byte address of the first byte of the data
+   * - 20
+     - 4
+     - ``SPLIT``
+   * - 24
+     - 4
+     - ``TRACE_STATUS``
+   * - 28
+     - 4
+     - ``SAMPLE_POINTER`` for samples, ``RECORD_POINTER`` for records
+   * - 32
+     - 4
+     - ``LOST_SAMPLES`` for samples, ``LOST_RECORDS`` for records
+   * - 36
+     - 1
+     - ``TRACE_CONTROL.PORT`` for samples, 0xFF for records
+   * - 37
+     - 27
+     - zero
+
+The decoder writes CSV with one line per sample or record. A sample is 4 bytes, I then Q, each a
+signed 16-bit value. A record is 16 bytes in the layout of the interface reference (Trace
+records), and its ratio column gives ``r - 2^38`` in units of 2^-38, so that 1 ppm is 2^38 x
+10^-6, about 274,878.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Contents
+     - Columns
+   * - samples
+     - ``index``, ``time_ns`` (40 ns per sample from the first), ``i``, ``q``
+   * - records
+     - ``capture``, ``mode`` (``acquire``, ``track``, ``holdover`` or ``recover``), ``locked``,
+       ``ptp_locked``, ``phase_error_ns``, ``ratio_offset``, ``ratio_ppm``, ``level0`` to
+       ``level3``
+
+Command line
+~~~~~~~~~~~~
+
+``rpdhost`` takes the transport first, ``--sim PATH`` for the testbench socket or ``--ftdi URL``
+for the bridge chip, then one command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Action
+   * - ``status``
+     - status summary
+   * - ``read NAME [--port P]``
+     - reads a register, or a field written as ``NAME.FIELD``
+   * - ``write NAME VALUE [--port P] [--force]``
+     - writes a register or field, ``--force`` past the owner check
+   * - ``dump``
+     - reads every readable register
+   * - ``hold``, ``release``
+     - CPU hold and release
+   * - ``load IMAGE [--release]``
+     - firmware load with readback
+   * - ``trim PORT VALUE [--ns]``
+     - delay trim
+   * - ``trace start PORT``, ``trace stop``, ``trace records on|off``, ``trace status``
+     - trace control
+   * - ``readout samples|records FILE``
+     - readout to a trace file
+   * - ``decode FILE CSV``
+     - decoder, needs no transport
+   * - ``levels``
+     - queue levels of every port
+
+Every command exits with a non-zero status and a message on a refused write, a status other
+than 0x00, a readback mismatch or a time-out.
