@@ -1,0 +1,192 @@
+import argparse
+import sys
+
+from . import firmware, tracefile
+from .device import Device
+from .errors import HostError
+from .protocol import ANSWER_TIMEOUT
+from .transport import open_transport
+
+
+def number(text):
+    return int(text, 0)
+
+
+def build_parser():
+    parser = argparse.ArgumentParser(prog="rpdhost", description="Host tool of the timing subsystem.")
+    link = parser.add_mutually_exclusive_group()
+    link.add_argument("--sim", metavar="PATH", help="Unix socket of the top-level testbench")
+    link.add_argument("--ftdi", metavar="URL", help="pyftdi URL of the bridge chip, e.g. ftdi://ftdi:232h/1")
+    parser.add_argument("--timeout", type=float, default=ANSWER_TIMEOUT, metavar="SECONDS",
+                        help=f"time without an answer byte before recovery (default {ANSWER_TIMEOUT})")
+    commands = parser.add_subparsers(dest="command", required=True, metavar="COMMAND")
+
+    commands.add_parser("status", help="status summary")
+
+    read = commands.add_parser("read", help="read a register or NAME.FIELD")
+    read.add_argument("name")
+    read.add_argument("--port", type=int)
+    read.add_argument("--index", type=int, default=0, help="word of an array register")
+
+    write = commands.add_parser("write", help="write a register or NAME.FIELD")
+    write.add_argument("name")
+    write.add_argument("value", type=number)
+    write.add_argument("--port", type=int)
+    write.add_argument("--force", action="store_true", help="write past the owner check")
+
+    commands.add_parser("dump", help="read every readable register")
+    commands.add_parser("hold", help="hold the CPU in reset")
+    commands.add_parser("release", help="release the CPU from address 0")
+
+    load = commands.add_parser("load", help="load a firmware image (hex or ELF) and read it back")
+    load.add_argument("image")
+    load.add_argument("--release", action="store_true", help="release the CPU after the check")
+
+    trim = commands.add_parser("trim", help="delay trim of a port, in input samples")
+    trim.add_argument("port", type=int)
+    trim.add_argument("value", type=float)
+    trim.add_argument("--ns", action="store_true", help="the value is in ns")
+
+    trace = commands.add_parser("trace", help="trace control")
+    actions = trace.add_subparsers(dest="action", required=True, metavar="ACTION")
+    start = actions.add_parser("start", help="start a sample capture of a port")
+    start.add_argument("port", type=int)
+    actions.add_parser("stop", help="stop the sample capture")
+    records = actions.add_parser("records", help="switch the record ring on or off")
+    records.add_argument("state", choices=["on", "off"])
+    actions.add_parser("status", help="trace status")
+
+    readout = commands.add_parser("readout", help="read the sample area or the record ring into a trace file")
+    readout.add_argument("area", choices=["samples", "records"])
+    readout.add_argument("file")
+
+    decode = commands.add_parser("decode", help="decode a trace file to CSV")
+    decode.add_argument("file")
+    decode.add_argument("csv")
+
+    commands.add_parser("levels", help="queue levels of every port")
+    return parser
+
+
+def fields_text(fields):
+    return "  ".join(f"{name}={value}" for name, value in fields.items())
+
+
+def register_line(name, value, fields=None):
+    line = f"{name:24} 0x{value:08x} {value:>11}"
+    if fields:
+        line += "  " + fields_text(fields)
+    return line
+
+
+def show_status(device, out):
+    status = device.status()
+    registers = device.registers
+    for name, value in status.values.items():
+        out.write(register_line(name, value, status.fields.get(name)) + "\n")
+    for port, values in enumerate(status.ports):
+        for name, value in values.items():
+            fields = registers.decode(name, value) if registers.register(name).fields else None
+            out.write(register_line(f"{name} of port {port}", value, fields) + "\n")
+    system = status.fields["STATUS"]
+    control = status.fields["CONTROL"]
+    out.write(f"DPLL          {status.mode}, {'locked' if system['DPLL_LOCKED'] else 'not locked'}, "
+              f"ratio {status.ratio_ppm:+.6f} ppm, phase error {status.phase_error_ns:+.3f} ns\n")
+    out.write(f"PTP           {'valid' if control['PTP_VALID'] else 'not valid'}, "
+              f"{'locked' if control['PTP_LOCKED'] else 'not locked'}\n")
+    out.write(f"1588 time     {status.seconds}.{status.nanoseconds:09d} s\n")
+    out.write(f"DAC clock     {'lost' if system['DAC_LOST'] else 'present'}, ports "
+              f"{'held' if system['PORTS_HELD'] else 'running'}\n")
+
+
+def show_trace_status(device, out):
+    values = device.trace_status()
+    registers = device.registers
+    for name, value in values.items():
+        fields = registers.decode(name, value) if registers.register(name).fields else None
+        out.write(register_line(name, value, fields) + "\n")
+
+
+def run(args, device, out):
+    registers = device.registers
+    command = args.command
+
+    if command == "status":
+        show_status(device, out)
+    elif command == "read":
+        register, field = registers.resolve(args.name)
+        value = registers.read(args.name, args.port, args.index)
+        if field is None:
+            out.write(register_line(registers.label(register, args.port, args.index), value,
+                                    registers.decode(register.name, value)) + "\n")
+        else:
+            out.write(f"{register.name}.{field.name} {value} (0x{value:x})\n")
+    elif command == "write":
+        device.set(args.name, args.value, args.port, args.force)
+    elif command == "dump":
+        items = registers.readable()
+        for (name, port, index), value in zip(items, registers.read_many(items)):
+            register = registers.register(name)
+            out.write(f"0x{registers.address(register, port, index):04x} "
+                      + register_line(registers.label(register, port, index), value) + "\n")
+    elif command in ("hold", "release"):
+        status = device.hold() if command == "hold" else device.release()
+        out.write(f"CPU_STATUS {fields_text(status)}\n")
+    elif command == "load":
+        words = firmware.load_image(args.image)
+        status = device.load(words, release=args.release)
+        out.write(f"{len(words)} words written and read back equal, CPU_STATUS {fields_text(status)}\n")
+    elif command == "trim":
+        samples = device.trim(args.port, args.value, "ns" if args.ns else "samples")
+        out.write(f"port {args.port} trim {samples:+.6f} samples ({samples * 160:+.4f} ns)\n")
+    elif command == "trace":
+        if args.action == "start":
+            device.trace_start(args.port)
+        elif args.action == "stop":
+            device.trace_stop()
+        elif args.action == "records":
+            device.trace_records(args.state == "on")
+        show_trace_status(device, out)
+    elif command == "readout":
+        if args.area == "samples":
+            result = device.readout_samples(args.file)
+        else:
+            result = device.readout_records(args.file)
+        out.write(f"{result.header.length} bytes from 0x{result.header.address:07x} written to {args.file}\n")
+        if args.area == "records":
+            if result.skipped:
+                out.write(f"{result.skipped} oldest records skipped, {result.written_during} written during the read\n")
+            for index, before, after in result.gaps:
+                out.write(f"warning: record {index} has capture {after} after {before}\n")
+    elif command == "levels":
+        out.write("port    words  descriptors\n")
+        for port, level in enumerate(device.levels()):
+            out.write(f"{port:4} {level['WORDS']:8} {level['DESCRIPTORS']:12}\n")
+
+
+def main(argv=None, out=None):
+    out = out or sys.stdout
+    parser = build_parser()
+    args = parser.parse_args(argv)
+
+    try:
+        if args.command == "decode":
+            header, count = tracefile.decode(args.file, args.csv)
+            kind = "samples" if header.contents == tracefile.SAMPLES else "records"
+            out.write(f"{count} {kind} written to {args.csv}\n")
+            return 0
+
+        if args.sim is None and args.ftdi is None:
+            parser.error("give --sim PATH or --ftdi URL")
+        device = Device.open(open_transport(args.sim, args.ftdi), timeout=args.timeout)
+        try:
+            run(args, device, out)
+        finally:
+            device.close()
+    except HostError as error:
+        print(f"rpdhost: {error}", file=sys.stderr)
+        return 1
+    except OSError as error:
+        print(f"rpdhost: {error}", file=sys.stderr)
+        return 1
+    return 0

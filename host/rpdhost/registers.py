@@ -1,0 +1,217 @@
+from .errors import AccessError, RefusedError
+from .protocol import read_command, write_command
+
+PORT_WINDOW = "port"
+
+# Accesses with a side effect that a resend after a lost answer would repeat: MEM_DATA moves
+# MEM_ADDR on, and the other two act on a frame. TOD_CTRL is judged by its value.
+UNREPEATABLE = {"MEM_DATA", "PTP_RELEASE", "TX_START"}
+
+# reads that change state, left out of a dump
+READ_SIDE_EFFECTS = {"MEM_DATA"}
+
+
+def _load_map():
+    from . import regmap
+    return regmap.REGISTERS, regmap.PORT_STRIDE, regmap.PORTS
+
+
+def fits(value, width):
+    return -(1 << (width - 1)) <= value < (1 << width)
+
+
+class Registers:
+    def __init__(self, bridge, registers=None, port_stride=None, ports=None):
+        if registers is None:
+            registers, port_stride, ports = _load_map()
+        self.bridge = bridge
+        self.map = registers
+        self.port_stride = port_stride
+        self.ports = ports
+        self.hold = None
+
+    # names
+
+    def register(self, name):
+        key = name.upper()
+        if key not in self.map:
+            raise AccessError(f"no register named {name}")
+        return self.map[key]
+
+    def resolve(self, name):
+        """Split NAME or NAME.FIELD into the register and field objects."""
+        register_name, _, field_name = name.partition(".")
+        register = self.register(register_name)
+        if not field_name:
+            return register, None
+        field = register.fields.get(field_name.upper())
+        if field is None:
+            known = ", ".join(register.fields) or "none"
+            raise AccessError(f"{register.name} has no field {field_name} (fields: {known})")
+        return register, field
+
+    def per_port(self, register):
+        return register.window == PORT_WINDOW
+
+    def count(self, register):
+        return getattr(register, "count", 1) or 1
+
+    def address(self, register, port=None, index=0):
+        if self.per_port(register):
+            if port is None:
+                raise AccessError(f"{register.name} is a port register, a port number is needed")
+            if not 0 <= port < self.ports:
+                raise AccessError(f"port {port} out of range 0 to {self.ports - 1}")
+            base = register.address + port * self.port_stride
+        else:
+            if port is not None:
+                raise AccessError(f"{register.name} is not a port register")
+            base = register.address
+        if not 0 <= index < self.count(register):
+            raise AccessError(f"{register.name} has {self.count(register)} words, not {index + 1}")
+        return base + 4 * index
+
+    @staticmethod
+    def label(register, port=None, index=0):
+        text = register.name
+        if index:
+            text += f"[{index}]"
+        if port is not None:
+            text += f" of port {port}"
+        return text
+
+    # commands, checked before anything is sent
+
+    def read_command(self, name, port=None, index=0):
+        register, _ = self.resolve(name)
+        if register.access == "wo":
+            raise AccessError(f"{register.name} is write-only")
+        return read_command(self.address(register, port, index), self.label(register, port, index),
+                            register.name not in UNREPEATABLE)
+
+    def write_command(self, name, value, port=None, index=0):
+        register, field = self.resolve(name)
+        if field is not None:
+            raise AccessError(f"{name} is a field, write it with write_field")
+        if register.access == "ro":
+            raise AccessError(f"{register.name} is read-only")
+        if not fits(value, 32):
+            raise AccessError(f"{value:#x} does not fit the 32 bits of {register.name}")
+        return write_command(self.address(register, port, index), value,
+                             self.label(register, port, index), self.repeatable(register, value))
+
+    @staticmethod
+    def repeatable(register, value):
+        if register.name == "TOD_CTRL":
+            moves = (1 << register.fields["SET"].lsb) | (1 << register.fields["STEP"].lsb)
+            return not value & moves
+        return register.name not in UNREPEATABLE
+
+    # hold state and the owner check
+
+    def note_hold(self, register, value):
+        if register.name == "CPU_CONTROL":
+            self.hold = bool(value & (1 << register.fields["HOLD"].lsb))
+
+    def check_owner(self, register, force):
+        if force or register.owner == "host":
+            return
+        if self.hold is None:
+            self.note_hold(self.map["CPU_CONTROL"], self.bridge.read(self.map["CPU_CONTROL"].address,
+                                                                     "CPU_CONTROL"))
+        if not self.hold:
+            raise AccessError(f"{register.name} is written by the firmware while the CPU runs, "
+                              "hold the CPU first or force the write")
+
+    # accesses
+
+    def read(self, name, port=None, index=0):
+        return self.read_many([(name, port, index)])[0]
+
+    def read_many(self, items):
+        """Read a list of names, (name, port) or (name, port, index), in one pipelined batch.
+        A NAME.FIELD entry returns the field's value."""
+        commands = []
+        targets = []
+        for item in items:
+            name, port, index = (item, None, 0) if isinstance(item, str) else (tuple(item) + (None, 0))[:3]
+            commands.append(self.read_command(name, port, index or 0))
+            targets.append(self.resolve(name))
+        answers = self.bridge.execute(commands)
+        values = []
+        for (register, field), answer in zip(targets, answers):
+            self.note_hold(register, answer.data)
+            values.append(answer.data if field is None else self.extract(field, answer.data))
+        return values
+
+    def write(self, name, value, port=None, index=0, force=False):
+        register, field = self.resolve(name)
+        if field is not None:
+            return self.write_fields(register.name, {field.name: value}, port, force)
+        command = self.write_command(name, value, port, index)
+        self.check_owner(register, force)
+        self._send([command], register)
+        self.note_hold(register, value)
+
+    def write_fields(self, name, values, port=None, force=False):
+        """Write fields by a read, a change of their bits and a write back. Fields of a
+        write-only register are written with every other bit zero."""
+        register = self.register(name)
+        if register.access == "ro":
+            raise AccessError(f"{register.name} is read-only")
+        if register.access == "rc":
+            raise AccessError(f"{register.name} is a counter, a write only clears it")
+        changes = []
+        for field_name, value in values.items():
+            _, field = self.resolve(f"{register.name}.{field_name}")
+            access = field.access or register.access
+            if access == "ro":
+                raise AccessError(f"{register.name}.{field.name} is read-only")
+            if not fits(value, field.width):
+                raise AccessError(f"{value} does not fit the {field.width} bits of {register.name}.{field.name}")
+            changes.append((field, value))
+        self.address(register, port)
+
+        self.check_owner(register, force)
+        current = 0 if register.access == "wo" else self.read(register.name, port)
+        for field, value in changes:
+            mask = ((1 << field.width) - 1) << field.lsb
+            current = (current & ~mask) | ((value << field.lsb) & mask)
+        self._send([self.write_command(register.name, current, port)], register)
+        self.note_hold(register, current)
+        return current
+
+    def clear(self, name, port=None):
+        register = self.register(name)
+        if register.access != "rc":
+            raise AccessError(f"{register.name} is not a counter that a write clears")
+        self._send([self.write_command(register.name, 0, port)], register)
+
+    def _send(self, commands, register):
+        try:
+            return self.bridge.execute(commands)
+        except RefusedError as error:
+            raise RefusedError(f"{error}, {register.name} belongs to the firmware until the CPU is held",
+                               error.command, error.answers, error.index) from None
+
+    # fields
+
+    @staticmethod
+    def extract(field, value):
+        return (value >> field.lsb) & ((1 << field.width) - 1)
+
+    def decode(self, name, value):
+        register = self.register(name)
+        return {field.name: self.extract(field, value) for field in register.fields.values()}
+
+    def readable(self):
+        """Every register that a dump reads, as (name, port, index)."""
+        items = []
+        for register in self.map.values():
+            if register.access == "wo" or register.name in READ_SIDE_EFFECTS:
+                continue
+            ports = range(self.ports) if self.per_port(register) else [None]
+            for port in ports:
+                for index in range(self.count(register)):
+                    items.append((register.name, port, index))
+        return items

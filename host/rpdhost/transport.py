@@ -1,0 +1,9 @@
+def open_transport(sim=None, ftdi=None):
+    """Open the testbench socket at sim or the bridge chip at the pyftdi URL ftdi."""
+    if (sim is None) == (ftdi is None):
+        raise ValueError("name exactly one of a simulation socket and an FTDI URL")
+    if sim is not None:
+        from .transport_sim import SimTransport
+        return SimTransport(sim)
+    from .transport_ft245 import FT245Transport
+    return FT245Transport(ftdi)
