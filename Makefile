@@ -8,7 +8,7 @@ export TMPDIR ?= /tmp
 
 RTL_FILES = $(shell scripts/rtl_files.sh)
 
-.PHONY: test test-main test-beside full coeff-check image-check refmodel refmodel-test firmware lint unit-resampler unit-tests \
+.PHONY: test test-main test-beside full coeff-check image-check regmap-check refmodel refmodel-test firmware lint unit-resampler unit-tests \
         tb-ci constraints synth pack faults pnr pnr-seeds model tb-full accuracy loop coverage \
         netlist-smoke icarus unit-trace-full tb-trace-full tb-ptp-lock io-budget io-budget-selftest budgets \
         route-check-selftest crossings-seeds multipliers-selftest ooc clean
@@ -16,7 +16,7 @@ RTL_FILES = $(shell scripts/rtl_files.sh)
 # Synthesis, packing and the planted faults share no file with the other checks (each fault runs in
 # a copy of its own), so they run beside them, their output kept in a log that is printed at the end.
 # make test fails if either side fails.
-TEST_MAIN = coeff-check image-check refmodel-test firmware lint constraints unit-tests io-budget-selftest \
+TEST_MAIN = coeff-check image-check regmap-check refmodel-test firmware lint constraints unit-tests io-budget-selftest \
             route-check-selftest multipliers-selftest tb-ci tb-lock-ci
 TEST_BESIDE = pack faults
 
@@ -42,6 +42,10 @@ coeff-check:
 # firmware memory image matches its generator
 image-check:
 	$(MAKE) -C firmware image-check BUILD=$(abspath $(BUILD))/firmware
+
+# register package, firmware header, interface tables and host register map match their generator
+regmap-check:
+	python3 scripts/gen_regmap.py --check --out $(BUILD)/regmap-check
 
 # bit-exact model
 refmodel:

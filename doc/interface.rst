@@ -64,7 +64,11 @@ The register bus runs on ``sys_clk`` with a 16-bit byte address and 32-bit data.
 on a read. Every unit decodes its own 256-byte window and sees an 8-bit offset. Unused addresses
 read as zero and ignore writes. A counter saturates at its maximum and clears when written.
 In the tables, RO is read-only, RW is read and write, WO is write-only, and RC
-is such a counter, which a write of any value clears.
+is such a counter, which a write of any value clears. Every register name is unique on the bus,
+so the control, command and status registers of the trace unit are ``TRACE_CONTROL``,
+``TRACE_COMMAND`` and ``TRACE_STATUS``, and the transmitter's status in window 0x0800 is
+``DAC_TX_STATUS``. The register tables are generated from the register map (specification,
+Host software).
 
 Every window receives its own registered copy of ``req``, ``we``, the offset, ``wdata`` and
 ``master``, which is 1 for an access of the CPU and 0 for one of the USB bridge.
@@ -120,6 +124,8 @@ acknowledged access.
 System, 0x0000
 ~~~~~~~~~~~~~~
 
+.. regmap-begin system
+
 .. list-table::
    :header-rows: 1
 
@@ -127,32 +133,49 @@ System, 0x0000
      - Name
      - Access
      - Reset
-     - Fields
+     - Contents
    * - 0x00
      - ``ID``
      - RO
      - 0x52504431
-     -
+     - identity, RPD1 in ASCII
    * - 0x04
      - ``CONTROL``
      - RW
      - 0
-     - 0 ``PTP_VALID``, 1 ``PTP_LOCKED``, written by the PTP slave
+     - PTP state, written by the PTP slave
+
+       - 0 ``PTP_VALID``, the 1588 time is valid
+       - 1 ``PTP_LOCKED``, the PTP servo is locked
    * - 0x08
      - ``STATUS``
      - RO
      -
-     - 1:0 DPLL mode (0 acquire, 1 track, 2 holdover, 3 recover), 2 DPLL lock, 3 DAC clock
-       lost, 4 ``res_clk`` and ``dac_clk`` domains running, 5 ports held
+     - DPLL and DAC clock state
+
+       - 1:0 ``DPLL_MODE``, 0 acquire, 1 track, 2 holdover, 3 recover
+       - 2 ``DPLL_LOCKED``, DPLL lock
+       - 3 ``DAC_LOST``, DAC clock lost
+       - 4 ``RES_RUNNING``, ``res_clk`` and ``dac_clk`` domains running
+       - 5 ``PORTS_HELD``, ports held
    * - 0x0C
      - ``SOFT_RESET``
      - WO
-     - 0
-     - writing 1 resets one domain for 16 ``sys_clk`` cycles: 0 ``rx_clk``, 1 ``res_clk`` and
-       ``dac_clk``, 2 ``tx_clk``, 3 ``sdram_clk``, 4 ``usb_clk``
+     -
+     - a 1 resets its domain for 16 ``sys_clk`` cycles
+
+       - 0 ``RX``, ``rx_clk``
+       - 1 ``RES``, ``res_clk`` and ``dac_clk``
+       - 2 ``TX``, ``tx_clk``
+       - 3 ``SDRAM``, ``sdram_clk``
+       - 4 ``USB``, ``usb_clk``, never answered
+
+.. regmap-end system
 
 1588 clock, 0x0100
 ~~~~~~~~~~~~~~~~~~
+
+.. regmap-begin ptp_clock
 
 .. list-table::
    :header-rows: 1
@@ -161,28 +184,36 @@ System, 0x0000
      - Name
      - Access
      - Reset
-     - Fields
+     - Contents
    * - 0x00
      - ``TOD_SEC_HI``
      - RW
      - 0
-     - seconds 47:32 for ``TOD_SET``, snapshot on read
+     - one copy per master, written for ``TOD_SET``, a read returns the running time and takes a
+       snapshot
+
+       - 15:0 ``SECONDS``, seconds 47:32
    * - 0x04
      - ``TOD_SEC_LO``
      - RW
      - 0
-     - seconds 31:0
+     - seconds 31:0, one copy per master
    * - 0x08
      - ``TOD_NS``
      - RW
      - 0
-     - nanoseconds
+     - one copy per master
+
+       - 29:0 ``NANOSECONDS``, nanoseconds
    * - 0x0C
      - ``TOD_CTRL``
      - WO
      -
-     - 0 ``TOD_SET`` loads the time from the three registers above, 1 ``SNAPSHOT`` copies the
-       running time into them, 2 ``TOD_STEP`` adds ``STEP_SEC`` and ``STEP_NS``
+     - acts on the copies of the master that writes it
+
+       - 0 ``SET``, ``TOD_SET``, loads the time from the three registers above
+       - 1 ``SNAPSHOT``, copies the running time into them
+       - 2 ``STEP``, ``TOD_STEP``, adds ``STEP_SEC`` and ``STEP_NS``, ignored together with ``SET``
    * - 0x10
      - ``RATE_ADJ``
      - RW
@@ -192,12 +223,14 @@ System, 0x0000
      - ``STEP_SEC``
      - RW
      - 0
-     - signed seconds
+     - signed, seconds of ``TOD_STEP``, one copy per master
    * - 0x18
      - ``STEP_NS``
      - RW
      - 0
-     - signed nanoseconds, magnitude below 10^9
+     - signed, nanoseconds of ``TOD_STEP``, magnitude below 10^9, one copy per master
+
+.. regmap-end ptp_clock
 
 ``TOD_SET`` and ``TOD_STEP`` are reported to the DPLL as a step of the 1588 clock.
 
@@ -211,6 +244,8 @@ host writes only while the CPU is held (Register bus, above).
 DPLL, 0x0200
 ~~~~~~~~~~~~
 
+.. regmap-begin dpll
+
 .. list-table::
    :header-rows: 1
 
@@ -218,27 +253,27 @@ DPLL, 0x0200
      - Name
      - Access
      - Reset
-     - Fields
+     - Contents
    * - 0x00
      - ``LATENCY_NS``
      - RW
      - 4000
-     - launch-to-pin latency
+     - launch-to-pin latency in ns
    * - 0x04
      - ``CAL_NS``
      - RW
-     - design constant
-     - signed, capture path delay
+     - -16
+     - signed, capture path delay in ns
    * - 0x08
      - ``KP``
      - RW
      - 2684
-     -
+     - proportional gain
    * - 0x0C
      - ``KI``
      - RW
      - 10737
-     -
+     - integral gain
    * - 0x10
      - ``STEP_LIMIT``
      - RW
@@ -249,29 +284,45 @@ DPLL, 0x0200
      - RW
      - 12500
      - samples
-   * - 0x18, 0x1C
-     - ``RATIO_LO``, ``RATIO_HI``
+   * - 0x18
+     - ``RATIO_LO``
      - RO
      -
-     - ``r``, bits 31:0 and 39:32
-   * - 0x20, 0x24
-     - ``ERROR_LO``, ``ERROR_HI``
+     - ratio ``r``, bits 31:0
+   * - 0x1C
+     - ``RATIO_HI``
      - RO
      -
-     - last ``e`` as signed 64 bits
+     - ratio ``r``
+
+       - 7:0 ``RATIO``, bits 39:32
+   * - 0x20
+     - ``ERROR_LO``
+     - RO
+     -
+     - last phase error ``e``, bits 31:0 of a signed 64-bit value
+   * - 0x24
+     - ``ERROR_HI``
+     - RO
+     -
+     - bits 63:32 of ``e``
    * - 0x28
      - ``PHASE_LOADS``
-     - RO
+     - RC
      - 0
-     - counter
+     - phase loads
    * - 0x2C
      - ``CAPTURES``
-     - RO
+     - RC
      - 0
-     - counter
+     - captures
+
+.. regmap-end dpll
 
 MAC and parser, 0x0300
 ~~~~~~~~~~~~~~~~~~~~~~
+
+.. regmap-begin parser
 
 .. list-table::
    :header-rows: 1
@@ -280,30 +331,39 @@ MAC and parser, 0x0300
      - Name
      - Access
      - Reset
+     - Contents
    * - 0x00
      - ``GOOD_FRAMES``
      - RC
      - 0
+     - payload frames committed to a queue
    * - 0x04
      - ``CRC_ERRORS``
      - RC
      - 0
+     - frames with a bad FCS or cut short
    * - 0x08
      - ``FORMAT_ERRORS``
      - RC
      - 0
+     - payload frames that break a rule of the header
    * - 0x0C
      - ``OTHER_FRAMES``
      - RC
      - 0
+     - frames of any other EtherType
    * - 0x10
      - ``PTP_FRAMES``
      - RC
      - 0
+     - PTP frames with a good FCS
    * - 0x14
      - ``RESET_DROPS``
      - RC
      - 0
+     - payload frames dropped while the ports were held or their queue cleared
+
+.. regmap-end parser
 
 Every received frame is counted once. ``GOOD_FRAMES`` counts payload frames committed to a
 queue. A payload frame that finds no room for its words and one descriptor when its sample
@@ -318,45 +378,69 @@ PTP receive buffer, 0x0900
 The buffer holds two PTP frames of up to 192 bytes each with their receive timestamps. A longer
 frame, or one that finds both places taken, is counted in ``PTP_DROPS``.
 
+.. regmap-begin ptp_rx
+
 .. list-table::
    :header-rows: 1
 
    * - Offset
      - Name
      - Access
-     - Fields
+     - Reset
+     - Contents
    * - 0x00
      - ``PTP_STATUS``
      - RO
-     - 0 frame available, 2:1 frames held
+     - 0
+     - frames held
+
+       - 0 ``AVAILABLE``, a frame is available
+       - 2:1 ``HELD``, frames held
    * - 0x04
      - ``PTP_LENGTH``
      - RO
-     - bytes of the oldest frame, FCS removed
+     - 0
+     - oldest frame
+
+       - 7:0 ``BYTES``, bytes of the oldest frame, FCS removed
    * - 0x08
      - ``PTP_TS_SEC_HI``
      - RO
-     - receive timestamp, seconds 47:32
+     - 0
+     - receive timestamp of the oldest frame
+
+       - 15:0 ``SECONDS``, seconds 47:32
    * - 0x0C
      - ``PTP_TS_SEC_LO``
      - RO
-     - seconds 31:0
+     - 0
+     - receive timestamp, seconds 31:0
    * - 0x10
      - ``PTP_TS_NS``
      - RO
-     - nanoseconds
+     - 0
+     - receive timestamp
+
+       - 29:0 ``NANOSECONDS``, nanoseconds
    * - 0x14
      - ``PTP_RELEASE``
      - WO
-     - writing 1 releases the oldest frame
+     -
+     - frame release
+
+       - 0 ``RELEASE``, a 1 releases the oldest frame
    * - 0x18
      - ``PTP_DROPS``
      - RC
-     -
+     - 0
+     - PTP frames too long or finding both places taken
    * - 0x40 to 0xFC
      - ``PTP_DATA``
      - RO
-     - 48 words of the oldest frame, byte 0 in bits 31:24
+     -
+     - words of the oldest frame, byte 0 in bits 31:24
+
+.. regmap-end ptp_rx
 
 The receive timestamp is the 1588 time at which the first byte after the SFD began at the
 pins, by the calibration given in the specification (Transmit MAC and timestamps).
@@ -367,33 +451,49 @@ DAC transmitter and clock monitor, 0x0800
 The lower half of the window belongs to the DAC clock monitor and the upper half to the
 transmitter.
 
+.. regmap-begin dac
+
 .. list-table::
    :header-rows: 1
 
    * - Offset
      - Name
      - Access
-     - Fields
+     - Reset
+     - Contents
    * - 0x00
      - ``DAC_STATUS``
      - RO
-     - 0 DAC clock lost
+     - 1
+     - clock monitor state
+
+       - 0 ``LOST``, DAC clock lost
    * - 0x04
      - ``LOSS_COUNT``
      - RC
+     - 0
      - entries into the lost state
    * - 0x08
      - ``MONITOR_PERIOD``
      - RO
+     - 0
      - ``sys_clk`` cycles of the last window of 32 monitor edges (128 nominal)
    * - 0x80
-     - ``TX_STATUS``
+     - ``DAC_TX_STATUS``
      - RO
-     - 0 transmitter aligned to the ``res_clk`` phase
+     -
+     - transmitter state
+
+       - 0 ``ALIGNED``, transmitter aligned to the ``res_clk`` phase
    * - 0x84
      - ``TX_REALIGNS``
      - RC
-     - 15:0 alignments since reset
+     - 0
+     - realigns of the transmitter
+
+       - 15:0 ``COUNT``, alignments since reset, saturating
+
+.. regmap-end dac
 
 The clock is declared lost after 50 ``sys_clk`` cycles (1 us) without a monitor edge, or when a
 window of 32 edges lasts fewer than 116 or more than 142 cycles. The monitor starts in the lost
@@ -402,49 +502,68 @@ state and leaves it after one good window.
 Ports, 0x0400 + 0x100 p
 ~~~~~~~~~~~~~~~~~~~~~~~
 
+.. regmap-begin port
+
 .. list-table::
    :header-rows: 1
 
    * - Offset
      - Name
      - Access
-     - Fields
+     - Reset
+     - Contents
    * - 0x00
      - ``LEVEL``
      - RO
-     - 12:0 committed words, 23:16 descriptors
+     - 0
+     - committed contents of the queue
+
+       - 12:0 ``WORDS``, committed words
+       - 23:16 ``DESCRIPTORS``, descriptors
    * - 0x04
      - ``LATE_DROPS``
      - RC
-     -
+     - 0
+     - bursts dropped as late
    * - 0x08
      - ``EARLY_DROPS``
      - RC
-     -
+     - 0
+     - bursts dropped as too early
    * - 0x0C
      - ``FULL_DROPS``
      - RC
-     -
+     - 0
+     - payload frames dropped at a full queue
    * - 0x10
      - ``UNDERRUNS``
      - RC
-     -
+     - 0
+     - due samples with the queue empty
    * - 0x14
      - ``PARITY_ERRORS``
      - RC
-     -
+     - 0
+     - words read with a parity error
    * - 0x18
      - ``GRID_VIOLATIONS``
      - RC
-     -
+     - 0
+     - continuing bursts off the grid of the one before
    * - 0x1C
      - ``LAUNCHES``
      - RC
-     -
+     - 0
+     - bursts launched
    * - 0x20
      - ``DELAY_TRIM``
      - RW
-     - 15:0 delay trim, two's complement, 2^-16 input sample (about 2.44 ps) per LSB, reset 0
+     - 0
+     - output delay of the port
+
+       - 15:0 ``TRIM``, signed, 2^-16 input sample (about 2.44 ps) per LSB
+
+.. regmap-end port
 
 Counters in ``res_clk`` reach the bus as held copies, refreshed at least every 2 us.
 
@@ -468,6 +587,8 @@ The transmit buffer holds one frame from the destination address to the end of t
 appends the FCS and leaves at least 12 bytes of inter-frame gap before the next preamble. One
 frame is in flight at a time.
 
+.. regmap-begin mac_tx
+
 .. list-table::
    :header-rows: 1
 
@@ -475,37 +596,49 @@ frame is in flight at a time.
      - Name
      - Access
      - Reset
-     - Fields
+     - Contents
    * - 0x00
      - ``TX_STATUS``
      - RO
-     - 0x4
-     - 0 busy, 1 timestamp valid, 2 transmitter in reset
+     - 4
+     - transmitter state
+
+       - 0 ``BUSY``, a frame is in flight
+       - 1 ``TIMESTAMP``, timestamp valid
+       - 2 ``IN_RESET``, transmitter in reset
    * - 0x04
      - ``TX_LENGTH``
      - RW
      - 0
-     - 7:0 frame bytes without FCS
+     - frame length
+
+       - 7:0 ``BYTES``, frame bytes without FCS
    * - 0x08
      - ``TX_START``
      - WO
      -
-     - 0 writing 1 sends the buffer
+     - frame start
+
+       - 0 ``START``, a 1 sends the buffer
    * - 0x0C
      - ``TX_TS_SEC_HI``
      - RO
      - 0
-     - 15:0 transmit timestamp, seconds 47:32
+     - transmit timestamp
+
+       - 15:0 ``SECONDS``, seconds 47:32
    * - 0x10
      - ``TX_TS_SEC_LO``
      - RO
      - 0
-     - seconds 31:0
+     - transmit timestamp, seconds 31:0
    * - 0x14
      - ``TX_TS_NS``
      - RO
      - 0
-     - 29:0 nanoseconds
+     - transmit timestamp
+
+       - 29:0 ``NANOSECONDS``, nanoseconds
    * - 0x18
      - ``TX_FRAMES``
      - RC
@@ -515,18 +648,30 @@ frame is in flight at a time.
      - ``PHY_CONTROL``
      - RW
      - 0x100
-     - 0 ``PHY_RESET`` holds ``phy_rst_n`` low, 8 ``phy_rst_n`` is low (RO), 9 ``phy_int_n`` is
-       low (RO)
+     - PHY reset and interrupt
+
+       - 0 ``PHY_RESET``, holds ``phy_rst_n`` low
+       - 8 ``RESET_LOW`` (RO), ``phy_rst_n`` is low
+       - 9 ``INTERRUPT_LOW`` (RO), ``phy_int_n`` is low
    * - 0x20
      - ``MDIO_COMMAND``
      - RW
      - 0
-     - 15:0 write data, 20:16 register, 25:21 PHY address, 26 read
+     - a write starts a clause 22 transaction
+
+       - 15:0 ``DATA``, write data
+       - 20:16 ``REGISTER``, register
+       - 25:21 ``PHY_ADDRESS``, PHY address
+       - 26 ``READ``, read
    * - 0x24
      - ``MDIO_STATUS``
      - RO
      - 0
-     - 15:0 read data, 16 busy, 17 rejected
+     - state of the last transaction
+
+       - 15:0 ``DATA``, read data
+       - 16 ``BUSY``, busy
+       - 17 ``REJECTED``, the last command was rejected
    * - 0x28
      - ``TX_REJECTS``
      - RC
@@ -536,7 +681,9 @@ frame is in flight at a time.
      - ``TX_DATA``
      - WO
      -
-     - 48 words of the frame, byte 0 in bits 31:24
+     - words of the frame, byte 0 in bits 31:24
+
+.. regmap-end mac_tx
 
 A write of 1 to ``TX_START`` is accepted when the unit is not busy, the transmitter is not in
 reset and ``TX_LENGTH`` is between 14 and 192. It sets busy, clears the timestamp valid bit and
@@ -573,6 +720,8 @@ places its data in ``MDIO_STATUS`` in the same cycle.
 CPU control and memory access, 0x0C00
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+.. regmap-begin cpu
+
 .. list-table::
    :header-rows: 1
 
@@ -580,18 +729,23 @@ CPU control and memory access, 0x0C00
      - Name
      - Access
      - Reset
-     - Fields
+     - Contents
    * - 0x00
      - ``CPU_CONTROL``
      - RW
      - 0
-     - 0 ``HOLD``, the core is held in reset while it is set and starts at address 0 when it
-       is cleared
+     - core control
+
+       - 0 ``HOLD``, holds the core in reset, which starts at address 0 when it is cleared
    * - 0x04
      - ``CPU_STATUS``
      - RO
-     - 0x1
-     - 0 running, 1 halted, 7:4 halt cause
+     - 1
+     - core state
+
+       - 0 ``RUNNING``, running
+       - 1 ``HALTED``, halted
+       - 7:4 ``CAUSE``, halt cause
    * - 0x08
      - ``CPU_PC``
      - RO
@@ -601,12 +755,16 @@ CPU control and memory access, 0x0C00
      - ``MEM_ADDR``
      - RW
      - 0
-     - 14:2 word address into the memory, 1:0 read as zero
+     - memory address of ``MEM_DATA``, bits 1:0 zero
+
+       - 14:2 ``ADDRESS``, byte address bits 14:2
    * - 0x10
      - ``MEM_DATA``
      - RW
      -
-     - the memory word at ``MEM_ADDR``, while ``HOLD`` is set
+     - the memory word at ``MEM_ADDR`` while ``HOLD`` is set, which then steps by 4
+
+.. regmap-end cpu
 
 ``CPU_STATUS`` reads 0 while ``HOLD`` is set, 0x1 while the core runs and ``(cause << 4) | 0x2``
 once it has halted (the causes are listed in the specification's section on the control
@@ -620,6 +778,8 @@ core, so the core can read and write it through the bus.
 Trace unit, 0x0B00
 ~~~~~~~~~~~~~~~~~~
 
+.. regmap-begin trace
+
 .. list-table::
    :header-rows: 1
 
@@ -627,37 +787,56 @@ Trace unit, 0x0B00
      - Name
      - Access
      - Reset
-     - Fields
+     - Contents
    * - 0x00
-     - ``CONTROL``
+     - ``TRACE_CONTROL``
      - RW
      - 0
-     - 0 ``RECORD_ENABLE``, 5:4 ``PORT``, the port of the next sample capture
+     - record ring and capture port
+
+       - 0 ``RECORD_ENABLE``, the record ring runs
+       - 5:4 ``PORT``, the port of the next sample capture
    * - 0x04
-     - ``COMMAND``
+     - ``TRACE_COMMAND``
      - WO
      -
-     - 0 ``START``, 1 ``STOP``. ``START`` wins when both are written.
+     - sample capture start and stop
+
+       - 0 ``START``, starts a capture, wins when both are written
+       - 1 ``STOP``, stops the capture
    * - 0x08
-     - ``STATUS``
+     - ``TRACE_STATUS``
      - RO
      - 0
-     - 0 ``READY``, 1 ``CAPTURE``, 2 ``FULL``, 3 ``INTERRUPTED``, 4 ``WRAPPED``, 5 ``RECORDING``
+     - trace unit state
+
+       - 0 ``READY``, SDRAM initialized and not in reset
+       - 1 ``CAPTURE``, a sample capture runs
+       - 2 ``FULL``, the last capture ended full
+       - 3 ``INTERRUPTED``, the last capture ended by a reset
+       - 4 ``WRAPPED``, the record ring has wrapped
+       - 5 ``RECORDING``, the controller writes records
    * - 0x0C
      - ``SPLIT``
      - RW
-     - 30720
-     - 14:0 first 1 KB page of the record ring
+     - 0x7800
+     - division of the SDRAM
+
+       - 14:0 ``PAGE``, first 1 KB page of the record ring
    * - 0x10
      - ``SAMPLE_POINTER``
      - RO
      - 0
-     - 25:0 byte address after the last sample written
+     - byte address after the last sample written, bits 1:0 zero
+
+       - 25:2 ``ADDRESS``, byte address bits 25:2
    * - 0x14
      - ``RECORD_POINTER``
      - RO
      - 0
-     - 24:0 byte address of the next record slot
+     - byte address of the next record slot, bit 0 zero
+
+       - 24:1 ``ADDRESS``, byte address bits 24:1
    * - 0x18
      - ``LOST_SAMPLES``
      - RO
@@ -668,23 +847,27 @@ Trace unit, 0x0B00
      - ``LOST_RECORDS``
      - RC
      - 0
-     -
+     - records not stored
    * - 0x20
      - ``READ_ADDRESS``
      - RW
      - 0
-     - 24:2 byte address of the next trace read, bits 1:0 read as zero
+     - byte address of the next trace read, bits 1:0 zero
 
-``READY`` is set while the SDRAM is initialized and neither ``sdram_clk`` nor the unit's side of
-it is in reset. ``CAPTURE`` is set from ``START`` until the capture has ended, ``RECORDING``
-while the controller writes records. ``STATUS``, ``SAMPLE_POINTER`` and ``RECORD_POINTER`` are
-held copies of ``sdram_clk`` state, refreshed at least every 300 ns, and read as zero while the
+       - 24:2 ``ADDRESS``, byte address bits 24:2
+
+.. regmap-end trace
+
+``READY`` is set while the SDRAM is initialized and neither ``sdram_clk`` nor the unit's side of it
+is in reset. ``CAPTURE`` is set from ``START`` until the capture has ended, ``RECORDING`` while the
+controller writes records. ``TRACE_STATUS``, ``SAMPLE_POINTER`` and ``RECORD_POINTER`` are held
+copies of ``sdram_clk`` state, refreshed at least every 300 ns, and read as zero while the
 ``sdram_clk`` side is in reset. A write of ``READ_ADDRESS`` sets the readout pointer, which each
-trace read then advances. The register keeps the value written and does not follow the pointer.
-A write that clears ``LOST_RECORDS`` in the cycle in which a record is lost wins, and that record
-is not counted. A ``START`` during a capture restarts it, and ``SAMPLE_POINTER`` then counts only
-samples of the new capture, none of which was taken before the ``START`` or from another port.
-The memory layout, the ends and restarts of a capture and the effect of each reset are in the
+trace read then advances. The register keeps the value written and does not follow the pointer. A
+write that clears ``LOST_RECORDS`` in the cycle in which a record is lost wins, and that record is
+not counted. A ``START`` during a capture restarts it, and ``SAMPLE_POINTER`` then counts only
+samples of the new capture, none of which was taken before the ``START`` or from another port. The
+memory layout, the ends and restarts of a capture and the effect of each reset are in the
 specification (Trace and SDRAM).
 
 Unit boundaries

@@ -16,6 +16,9 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/usb/usb_bridge.sv" -match "*'*_level'
 lint_off -rule PINCONNECTEMPTY -file "*rtl/*.sv" -match "*'read'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/*.sv" -match "*'late_read'"
 
+// the generated register package names every register and field, and each decoder reads only its own
+lint_off -rule UNUSEDPARAM -file "*rtl/rpd_regs_pkg.sv"
+
 // read only in the SYNTHESIS branch, which lint does not elaborate
 lint_off -rule UNUSEDPARAM -file "*rtl/wrap/rpd_pll.sv" -match "*'USER_FEEDBACK'"
 
