@@ -148,12 +148,47 @@ static void take_sync(struct ptp_slave *slave, const struct ptp_ts *t1, int64_t 
   send_delay_request(slave);
 }
 
-/* Each sync and delay request pair is one exchange. Of every window of exchanges the one
-   with the shortest round trip carries the least queueing delay, and only its offset goes
-   to the servo. */
+static int64_t divide_rounded(int64_t sum, int count) {
+  return (sum < 0 ? sum - count / 2 : sum + count / 2) / count;
+}
+
+/* Each Sync and Delay_Req pair is one exchange. Queueing in the network only adds delay, so
+   of every window the exchanges whose round trip lies within PTP_ROUND_TRIP_BAND_NS of the
+   shortest carry the least of it, and their mean offset goes to the servo. The shortest alone
+   is not taken, because its round trip holds the quantization of t2 less that of t3. On a link
+   whose delay does not vary it is always an exchange of the latest transmit phase, which would
+   hold the clock 4 ns behind. */
+static void take_sample(struct ptp_slave *slave) {
+  int64_t offset_sum = 0;
+  int64_t time_sum = 0;
+  int first = -1;
+  int count = 0;
+  int i;
+
+  slave->sample_exchanges = 0;
+  for (i = 0; i < PTP_EXCHANGES_PER_SAMPLE; i++) {
+    if (slave->window_round_trip[i] - slave->best_round_trip > PTP_ROUND_TRIP_BAND_NS)
+      continue;
+    if (first < 0)
+      first = i;
+
+    /* sums of differences, because offsets before the first TOD_SET are near 1.7e18 ns */
+    offset_sum += slave->window_offset[i] - slave->window_offset[first];
+    time_sum += slave->window_time[i] - slave->window_time[first];
+    slave->sample_exchanges |= (uint32_t)1 << i;
+    count++;
+  }
+
+  slave->sample_offset = slave->window_offset[first] + divide_rounded(offset_sum, count);
+  slave->sample_time = slave->window_time[first] + divide_rounded(time_sum, count);
+  slave->mean_path_delay = slave->best_round_trip / 2;
+  act(slave, slave->sample_offset, slave->sample_time);
+}
+
 static void take_delay_response(struct ptp_slave *slave, const struct ptp_message *message) {
   int64_t slave_to_master;
   int64_t round_trip;
+  int index;
 
   if (!slave->delay_pending || message->sequence != slave->delay_sequence ||
       !ptp_port_id_equal(&message->requesting, &slave->self))
@@ -163,17 +198,18 @@ static void take_delay_response(struct ptp_slave *slave, const struct ptp_messag
 
   slave_to_master = ptp_ts_diff(&message->timestamp, &slave->t3) - (message->correction >> 16);
   round_trip = slave->request_m2s + slave_to_master;
-  if (slave->window_count == 0 || round_trip < slave->best_round_trip) {
+  index = slave->window_count;
+  slave->window_round_trip[index] = round_trip;
+  slave->window_offset[index] = (slave->request_m2s - slave_to_master) / 2;
+  slave->window_time[index] = ts_ns(&slave->request_t2);
+  if (index == 0 || round_trip < slave->best_round_trip)
     slave->best_round_trip = round_trip;
-    slave->best_offset = (slave->request_m2s - slave_to_master) / 2;
-    slave->best_time = ts_ns(&slave->request_t2);
-  }
+
   slave->window_count++;
   if (slave->window_count < PTP_EXCHANGES_PER_SAMPLE)
     return;
   slave->window_count = 0;
-  slave->mean_path_delay = slave->best_round_trip / 2;
-  act(slave, slave->best_offset, slave->best_time);
+  take_sample(slave);
 }
 
 void ptp_slave_receive(struct ptp_slave *slave, const uint8_t *frame, int length, const struct ptp_ts *rx) {

@@ -21,6 +21,8 @@ extern "C" {
 #ifndef PTP_EXCHANGES_PER_SAMPLE
 #define PTP_EXCHANGES_PER_SAMPLE 8
 #endif
+/* one sys_clk period, wider than the 16 ns spread of the five transmit phases */
+#define PTP_ROUND_TRIP_BAND_NS  20
 
 enum ptp_port_state { PTP_LISTENING, PTP_UNCALIBRATED, PTP_SLAVE };
 
@@ -54,11 +56,17 @@ struct ptp_slave {
   struct ptp_ts request_t2;
   int64_t request_m2s;
 
-  /* best exchange of the present window */
+  /* exchanges of the present window */
   int window_count;
+  int64_t window_round_trip[PTP_EXCHANGES_PER_SAMPLE];
+  int64_t window_offset[PTP_EXCHANGES_PER_SAMPLE];
+  int64_t window_time[PTP_EXCHANGES_PER_SAMPLE];
   int64_t best_round_trip;
-  int64_t best_offset;
-  int64_t best_time;
+
+  /* last sample: its exchanges as a mask of the window, mean offset and local time */
+  uint32_t sample_exchanges;
+  int64_t sample_offset;
+  int64_t sample_time;
 
   int64_t mean_path_delay;
   int64_t last_offset;

@@ -55,6 +55,10 @@ constexpr Real kSyncStart = 0.3L / kTimeScale;
 constexpr Real kFollowUpDelay = 20e-6L;
 constexpr Real kResponseDelay = 20e-6L;
 
+// timestamp bias after lock that the launch budget carries: 5 ns of t2, 2 ns of t3 and 0.75 ns
+// of whole nanoseconds
+constexpr Real kBiasLimit = 7.75L;
+
 // free-running clock: fractional frequency offset per segment plus a common sinusoidal wander
 class PhysicalClock {
  public:
@@ -624,7 +628,7 @@ void Loop::deliver(std::vector<uint8_t> frame, Real arrival, std::function<void(
   });
 }
 
-// Every servo sample is recorded with the exchange that the firmware chose for it.
+// Every servo sample is recorded with the mean of the exchanges that the firmware took for it.
 void Loop::receive(const std::vector<uint8_t>& frame, const ptp_ts& stamp) {
   if (scenario_.options.no_integrator) {
     struct servo& servo = firmware_.mutable_state().servo;
@@ -637,11 +641,32 @@ void Loop::receive(const std::vector<uint8_t>& frame, const ptp_ts& stamp) {
   const ptp_slave& slave = firmware_.state();
   if (slave.delay_responses == responses || slave.window_count != 0)
     return;
-  ServoSample sample{now_, slave.last_offset, false, Exchange()};
-  const Exchange* used = exchange_by_key(slave.best_time);
-  if (used && used->answered) {
-    sample.known = true;
-    sample.exchange = *used;
+  ServoSample sample{now_, slave.last_offset, slave.sample_exchanges != 0, Exchange()};
+  Exchange& mean = sample.exchange;
+  int count = 0;
+  for (int i = 0; i < PTP_EXCHANGES_PER_SAMPLE; i++) {
+    if (!(slave.sample_exchanges >> i & 1))
+      continue;
+    const Exchange* used = exchange_by_key(slave.window_time[i]);
+    if (!used || !used->answered) {
+      sample.known = false;
+      break;
+    }
+    mean.master_to_slave += used->master_to_slave;
+    mean.slave_to_master += used->slave_to_master;
+    mean.t1_error += used->t1_error;
+    mean.t2_error += used->t2_error;
+    mean.t3_error += used->t3_error;
+    mean.t4_error += used->t4_error;
+    count++;
+  }
+  if (sample.known) {
+    mean.master_to_slave /= count;
+    mean.slave_to_master /= count;
+    mean.t1_error /= count;
+    mean.t2_error /= count;
+    mean.t3_error /= count;
+    mean.t4_error /= count;
   }
   servo_samples.push_back(sample);
 }
@@ -1243,8 +1268,9 @@ int run_case(const std::string& name, const LoopOptions& options, LoopFigures* f
   } else if (name == "r3") {
     s.dac_wander = 0.5e-6L;
     s.dac_period = 1200;
-    s.stream_start = 20;
-    s.stream_end = short_run ? 30 : 3620;
+    // the stream starts after the first PTP lock near 20 s, whose phase load relaunches the ports
+    s.stream_start = 30;
+    s.stream_end = short_run ? 40 : 3630;
     s.duration = s.stream_end + 1;
   } else if (name == "r7-standing") {
     // 100,000 dac_clk cycles per capture span exactly 49,998 sys_clk cycles, 40 ppm apart
@@ -1253,6 +1279,12 @@ int run_case(const std::string& name, const LoopOptions& options, LoopFigures* f
   } else if (name == "r7-between") {
     s.dac_offset = 50e-6L;
     s.duration = short_run ? 40 : 120;
+  } else if (name == "g4") {
+    // a link whose delay does not vary, the receive latch phase standing at +20 ppm and the
+    // capture phase standing 40 ppm from the oscillator, as in R7 standing
+    s.delay_mean = 0;
+    s.dac_offset = (1 + s.osc_offset) * 50000 / 49998 - 1;
+    s.duration = 120;
   } else if (name == "holdover") {
     s.outage_start = 30;
     s.outage_end = 1e9L;
@@ -1439,6 +1471,24 @@ int run_case(const std::string& name, const LoopOptions& options, LoopFigures* f
                 average_bias / Real(kRatioNominal) * 1e9L);
   }
 
+  if (name == "g4") {
+    Real at_lock = 0;
+    for (const auto& entry : loop.timed_clock_errors)
+      if (entry.first >= sync) {
+        at_lock = entry.second;
+        break;
+      }
+    std::printf("  1588 clock error at the first capture after PTP lock %+.2Lf ns\n", at_lock);
+    Statistics from_ptp = launch_between(loop, sync >= 0 ? sync : s.duration, s.duration);
+    print_launch("from PTP lock", from_ptp);
+    verdict.check(from_ptp.count > 0 && from_ptp.worst() < launch_limit, "launch error under 40 ns from PTP lock",
+                  format("worst %.2Lf ns", from_ptp.worst()));
+    print_launch("from DPLL lock", launch_while_locked(loop, s.duration));
+    verdict.check(offset.captures > 0 && std::fabs(offset.clock_error_mean) < kBiasLimit,
+                  "1588 clock within the timestamp bias of the budget",
+                  format("%+.2f ns against %.2Lf ns", offset.clock_error_mean, kBiasLimit));
+  }
+
   if (name == "holdover") {
     verdict.check(phase_loads_between(loop, s.outage_start + 5, s.duration) == 0, "no phase load in holdover", "");
     verdict.check(!held_between(loop, s.outage_start + 5, s.duration), "ports never held in holdover", "");
@@ -1505,7 +1555,7 @@ int recover_sweep() {
 namespace rpd {
 
 const std::vector<std::string>& loop_case_names() {
-  static const std::vector<std::string> names = {"lock", "r1", "r2", "r3", "r7-standing", "r7-between", "holdover"};
+  static const std::vector<std::string> names = {"lock", "r1", "r2", "r3", "r7-standing", "r7-between", "g4", "holdover"};
   return names;
 }
 

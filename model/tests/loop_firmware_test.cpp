@@ -56,8 +56,7 @@ class Platform : public FirmwarePlatform {
   void write32(uint32_t address, uint32_t value) override { writes.push_back({address, value}); }
   bool send_frame(const uint8_t* frame, int length, ptp_ts* timestamp) override {
     sent.assign(frame, frame + length);
-    timestamp->sec = 50;
-    timestamp->ns = 1000;
+    *timestamp = transmit;
     return true;
   }
   uint32_t millis() override { return now_ms; }
@@ -65,7 +64,42 @@ class Platform : public FirmwarePlatform {
   std::vector<std::pair<uint32_t, uint32_t>> writes;
   std::vector<uint8_t> sent;
   uint32_t now_ms = 0;
+  ptp_ts transmit{50, 1000};
 };
+
+std::vector<uint8_t> frame_of(const ptp_message& message) {
+  static const uint8_t mac[6] = {0x02, 0, 0, 0, 0, 0x47};
+  std::vector<uint8_t> frame(128);
+  frame.resize(size_t(ptp_build(frame.data(), int(frame.size()), mac, &message)));
+  return frame;
+}
+
+// one Sync, Follow_Up, Delay_Req and Delay_Resp, with a master to slave delay of 2,000 ns plus
+// extra_in and a slave to master delay of 2,000 ns plus extra_out
+void exchange(PtpSlaveFirmware& firmware, Platform& platform, uint16_t sequence, const ptp_ts& t1,
+              int64_t extra_in, int64_t extra_out) {
+  ptp_message sync;
+  ptp_parse(kSync, sizeof kSync, &sync);
+  sync.sequence = sequence;
+  sync.correction = 0;
+  ptp_message follow = sync;
+  follow.type = PTP_FOLLOW_UP;
+  follow.flags = 0;
+  follow.timestamp = t1;
+
+  firmware.receive(frame_of(sync), ptp_ts_add_ns(t1, 2000 + extra_in));
+  platform.transmit = ptp_ts_add_ns(t1, 30000);
+  firmware.receive(frame_of(follow), ptp_ts_add_ns(t1, 2000 + extra_in));
+
+  ptp_message request;
+  ptp_parse(platform.sent.data(), int(platform.sent.size()), &request);
+  ptp_message response = request;
+  response.type = PTP_DELAY_RESP;
+  response.source = sync.source;
+  response.requesting = request.source;
+  response.timestamp = ptp_ts_add_ns(platform.transmit, 2000 + extra_out);
+  firmware.receive(frame_of(response), platform.transmit);
+}
 
 }  // namespace
 
@@ -244,6 +278,34 @@ int main() {
     platform.now_ms = 4101;
     firmware.poll();
     check(firmware.state().state == PTP_LISTENING && firmware.state().losses == 2, "announce timeout loses the master");
+  }
+
+  // Of a window of 8 exchanges those within 20 ns of the shortest round trip are averaged:
+  // round trips 4,000 ns plus 60, 10, 0, 20, 21, 16, 100 and 14, offsets 0, 5, 0, 10, 10, -8,
+  // 50 and -1 ns, so exchanges 1, 2, 3, 5 and 7 give a mean offset of 1.2 ns.
+  {
+    Platform platform;
+    PtpSlaveFirmware firmware(platform, {{0x02, 0x52, 0x50, 0x44, 0x00, 0x01}});
+    ptp_ts stamp{1, 0};
+    firmware.receive(std::vector<uint8_t>(kAnnounce, kAnnounce + sizeof kAnnounce), stamp);
+    const int64_t in[8] = {30, 10, 0, 20, 21, 0, 100, 6};
+    const int64_t out[8] = {30, 0, 0, 0, 0, 16, 0, 8};
+    ptp_ts t1{1700000000, 0};
+    int64_t times[8];
+    for (int i = 0; i < 8; i++) {
+      exchange(firmware, platform, uint16_t(100 + i), t1, in[i], out[i]);
+      ptp_ts t2 = ptp_ts_add_ns(t1, 2000 + in[i]);
+      times[i] = int64_t(t2.sec) * 1000000000 + t2.ns;
+      t1 = ptp_ts_add_ns(t1, 125000000);
+    }
+    const ptp_slave& slave = firmware.state();
+    int64_t mean_time = times[1] + (times[2] + times[3] + times[5] + times[7] - 4 * times[1]) / 5;
+    check(slave.delay_responses == 8 && slave.window_count == 0 && slave.best_round_trip == 4000 &&
+              slave.mean_path_delay == 2000,
+          "a window of 8 exchanges gives one sample");
+    check(slave.sample_exchanges == 0xAE, "exchanges within 20 ns of the shortest round trip are used");
+    check(slave.last_offset == 1 && slave.sample_offset == 1, "their mean offset goes to the servo");
+    check(slave.sample_time == mean_time, "at their mean receive time");
   }
 
   std::printf("%d passed, %d failed\n", passed, failed);
