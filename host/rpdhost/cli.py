@@ -72,8 +72,8 @@ def fields_text(fields):
     return "  ".join(f"{name}={value}" for name, value in fields.items())
 
 
-def register_line(name, value, fields=None):
-    line = f"{name:24} 0x{value:08x} {value:>11}"
+def register_line(name, value, fields=None, shown=None):
+    line = f"{name:24} 0x{value:08x} {value if shown is None else shown:>11}"
     if fields:
         line += "  " + fields_text(fields)
     return line
@@ -83,11 +83,11 @@ def show_status(device, out):
     status = device.status()
     registers = device.registers
     for name, value in status.values.items():
-        out.write(register_line(name, value, status.fields.get(name)) + "\n")
+        out.write(register_line(name, value, status.fields.get(name), registers.number(name, value)) + "\n")
     for port, values in enumerate(status.ports):
         for name, value in values.items():
             fields = registers.decode(name, value) if registers.register(name).fields else None
-            out.write(register_line(f"{name} of port {port}", value, fields) + "\n")
+            out.write(register_line(f"{name} of port {port}", value, fields, registers.number(name, value)) + "\n")
     system = status.fields["STATUS"]
     control = status.fields["CONTROL"]
     out.write(f"DPLL          {status.mode}, {'locked' if system['DPLL_LOCKED'] else 'not locked'}, "
@@ -118,9 +118,10 @@ def run(args, device, out):
         value = registers.read(args.name, args.port, args.index)
         if field is None:
             out.write(register_line(registers.label(register, args.port, args.index), value,
-                                    registers.decode(register.name, value)) + "\n")
+                                    registers.decode(register.name, value),
+                                    registers.number(register.name, value)) + "\n")
         else:
-            out.write(f"{register.name}.{field.name} {value} (0x{value:x})\n")
+            out.write(f"{register.name}.{field.name} {value} (0x{value & ((1 << field.width) - 1):x})\n")
     elif command == "write":
         device.set(args.name, args.value, args.port, args.force)
     elif command == "dump":
@@ -128,7 +129,8 @@ def run(args, device, out):
         for (name, port, index), value in zip(items, registers.read_many(items)):
             register = registers.register(name)
             out.write(f"0x{registers.address(register, port, index):04x} "
-                      + register_line(registers.label(register, port, index), value) + "\n")
+                      + register_line(registers.label(register, port, index), value,
+                                      shown=registers.number(name, value)) + "\n")
     elif command in ("hold", "release"):
         status = device.hold() if command == "hold" else device.release()
         out.write(f"CPU_STATUS {fields_text(status)}\n")

@@ -257,7 +257,7 @@ class Bridge:
         """Send a command that resets the bridge, then wait out the bridge's flush."""
         self.transport.write(command.encode())
         self.transport.wait(FLUSH_WAIT)
-        self.in_step = True
+        self.recover()
 
     # single accesses
 

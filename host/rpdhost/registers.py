@@ -13,21 +13,32 @@ READ_SIDE_EFFECTS = {"MEM_DATA"}
 
 def _load_map():
     from . import regmap
-    return regmap.REGISTERS, regmap.PORT_STRIDE, regmap.PORTS
+    return regmap.REGISTERS, regmap.PORT_STRIDE, regmap.PORTS, getattr(regmap, "WINDOWS", None)
 
 
 def fits(value, width):
     return -(1 << (width - 1)) <= value < (1 << width)
 
 
+def field_range(field):
+    if getattr(field, "format", None) == "signed":
+        return -(1 << (field.width - 1)), (1 << (field.width - 1)) - 1
+    return 0, (1 << field.width) - 1
+
+
+def signed(value, width):
+    return value - (1 << width) if value >> (width - 1) & 1 else value
+
+
 class Registers:
-    def __init__(self, bridge, registers=None, port_stride=None, ports=None):
+    def __init__(self, bridge, registers=None, port_stride=None, ports=None, windows=None):
         if registers is None:
-            registers, port_stride, ports = _load_map()
+            registers, port_stride, ports, windows = _load_map()
         self.bridge = bridge
         self.map = registers
         self.port_stride = port_stride
         self.ports = ports
+        self.windows = windows
         self.hold = None
 
     # names
@@ -51,6 +62,8 @@ class Registers:
         return register, field
 
     def per_port(self, register):
+        if self.windows:
+            return self.windows[register.window].per_port
         return register.window == PORT_WINDOW
 
     def count(self, register):
@@ -167,8 +180,9 @@ class Registers:
             access = field.access or register.access
             if access == "ro":
                 raise AccessError(f"{register.name}.{field.name} is read-only")
-            if not fits(value, field.width):
-                raise AccessError(f"{value} does not fit the {field.width} bits of {register.name}.{field.name}")
+            low, high = field_range(field)
+            if not low <= value <= high:
+                raise AccessError(f"{value} is outside the range {low} to {high} of {register.name}.{field.name}")
             changes.append((field, value))
         self.address(register, port)
 
@@ -198,11 +212,20 @@ class Registers:
 
     @staticmethod
     def extract(field, value):
-        return (value >> field.lsb) & ((1 << field.width) - 1)
+        raw = (value >> field.lsb) & ((1 << field.width) - 1)
+        if getattr(field, "format", None) == "signed":
+            return signed(raw, field.width)
+        return raw
 
     def decode(self, name, value):
         register = self.register(name)
         return {field.name: self.extract(field, value) for field in register.fields.values()}
+
+    def number(self, name, value):
+        """The value as the register's format reads it, signed or not."""
+        if getattr(self.register(name), "format", None) == "signed":
+            return signed(value, 32)
+        return value
 
     def readable(self):
         """Every register that a dump reads, as (name, port, index)."""
