@@ -161,9 +161,11 @@ module rpd_tb #(
 `ifdef RPD_TIMING_PATH
   `include "rpd_tb_path.svh"
   `include "rpd_tb_tests_ptp.svh"
+  `include "rpd_tb_tests_dpll.svh"
 `else
   `include "rpd_tb_tests_trace.svh"
   `include "rpd_tb_tests_ptp.svh"
+  `include "rpd_tb_tests_dpll.svh"
   `include "rpd_tb_tests_mgmt.svh"
   `include "rpd_tb_tests_trim.svh"
 `endif

@@ -29,6 +29,7 @@
       "t_ptp_timestamps":     t_ptp_timestamps();
       "t_ptp_exchange":       t_ptp_exchange();
       "t_ptp_lock":           t_ptp_lock();
+      "t_dpll_lock":          t_dpll_lock();
       default: begin
         bit found;
         run_trace_test(name, found);
