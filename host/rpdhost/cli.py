@@ -1,4 +1,5 @@
 import argparse
+import shlex
 import sys
 
 from . import firmware, tracefile
@@ -65,6 +66,9 @@ def build_parser():
     decode.add_argument("csv")
 
     commands.add_parser("levels", help="queue levels of every port")
+
+    batch = commands.add_parser("batch", help="run the commands of a file, one a line, in one session")
+    batch.add_argument("file")
     return parser
 
 
@@ -160,6 +164,18 @@ def run(args, device, out):
                 out.write(f"{result.skipped} oldest records skipped, {result.written_during} written during the read\n")
             for index, before, after in result.gaps:
                 out.write(f"warning: record {index} has capture {after} after {before}\n")
+    elif command == "batch":
+        parser = build_parser()
+        with open(args.file) as batch_file:
+            lines = batch_file.read().splitlines()
+        for number, line in enumerate(lines, 1):
+            words = shlex.split(line, comments=True)
+            if not words:
+                continue
+            if words[0] in ("batch", "decode") or words[0].startswith("-"):
+                raise HostError(f"{args.file}:{number}: {words[0]} cannot be given in a batch")
+            out.write(f"> {line.strip()}\n")
+            run(parser.parse_args(["--sim", "-"] + words), device, out)
     elif command == "levels":
         out.write("port    words  descriptors\n")
         for port, level in enumerate(device.levels()):
