@@ -31,6 +31,9 @@ FLUSH_WAIT = 0.0012
 DEPTH = 16
 RESENDS = 2
 
+# answers whose length the command alone gives
+FIXED_LENGTH = {WRITE: 1, READ: 5}
+
 
 @dataclass(frozen=True)
 class Command:
@@ -130,6 +133,8 @@ class Bridge:
         self.timeout = timeout
         self.in_step = True
         self.resent = 0
+        self._buffer = bytearray()
+        self._starved = False
         if settle:
             transport.wait(FLUSH_WAIT)
 
@@ -190,6 +195,8 @@ class Bridge:
                 stop = min(self._end, len(answers) + depth)
                 self.transport.write(b"".join(command.encode() for command in commands[sent:stop]))
                 sent = stop
+            if not self._buffer:
+                self._prefetch(commands[len(answers):sent])
             answer = self._receive(commands[len(answers)])
             answers.append(answer)
             if on_answer is not None and on_answer(answer):
@@ -197,15 +204,28 @@ class Bridge:
 
     # answers
 
+    # The answers of writes and reads in flight are asked for in one read, because every read
+    # is a round trip to the simulator. A short prefetch is a stall already.
+    def _prefetch(self, in_flight):
+        count = 0
+        for command in in_flight:
+            if command.code not in FIXED_LENGTH:
+                break
+            count += FIXED_LENGTH[command.code]
+        self._starved = False
+        if count:
+            self._buffer += self.transport.read(count, self.timeout)
+            self._starved = len(self._buffer) < count
+
     def _take(self, count, received=b""):
-        data = bytearray(received)
-        target = len(received) + count
-        while len(data) < target:
-            chunk = self.transport.read(target - len(data), self.timeout)
+        while len(self._buffer) < count:
+            chunk = b"" if self._starved else self.transport.read(count - len(self._buffer), self.timeout)
             if not chunk:
-                raise _Stall(bytes(data))
-            data += chunk
-        return bytes(data[len(received):])
+                raise _Stall(received + bytes(self._buffer))
+            self._buffer += chunk
+        data = bytes(self._buffer[:count])
+        del self._buffer[:count]
+        return data
 
     def _receive(self, command):
         status = self._take(1)[0]
@@ -244,7 +264,9 @@ class Bridge:
     def recover(self):
         """Wait until the line has been quiet for 2 ms, dropping what arrives, and return the
         number of bytes dropped."""
-        dropped = 0
+        dropped = len(self._buffer)
+        self._buffer.clear()
+        self._starved = False
         while True:
             data = self.transport.read(4096, QUIET_TIME)
             if not data:
