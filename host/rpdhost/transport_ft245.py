@@ -2,6 +2,7 @@ import time
 
 LATENCY_MS = 2
 CHUNK_BYTES = 1 << 16
+IDLE_SLEEP = 0.0002
 
 
 class FT245Transport:
@@ -31,9 +32,12 @@ class FT245Transport:
         data = bytearray()
         deadline = time.monotonic() + timeout
         while len(data) < count:
-            data += self.ftdi.read_data_bytes(count - len(data), attempt=1)
+            chunk = self.ftdi.read_data_bytes(count - len(data), attempt=1)
+            data += chunk
             if len(data) < count and time.monotonic() >= deadline:
                 break
+            if not chunk:
+                time.sleep(IDLE_SLEEP)
         return bytes(data)
 
     def wait(self, seconds):
