@@ -3,8 +3,8 @@ from dataclasses import dataclass, field
 
 from . import firmware, tracefile
 from .errors import AccessError, AnswerTimeoutError, NotAvailableError, TraceError, VerifyError
-from .protocol import DONE, Bridge, trace_read_command, write_command
-from .registers import Registers
+from .protocol import Bridge, trace_read_command
+from .registers import Registers, signed
 
 MODES = ("acquire", "track", "holdover", "recover")
 
@@ -15,8 +15,6 @@ TRIM_MAX = (1 << 15) - 1
 TIME_FRACTION = 1 << 40
 RATIO_NOMINAL = 1 << 38
 
-SETTINGS = ("LATENCY_NS", "CAL_NS", "KP", "KI", "STEP_LIMIT", "EARLY_LIMIT", "SPLIT", "PHY_CONTROL",
-            "SOFT_RESET")
 RESET_DOMAINS = ("RX", "RES", "TX", "SDRAM", "USB")
 
 MEMORY_END = 1 << 25
@@ -32,10 +30,6 @@ STATUS_REGISTERS = ("ID", "STATUS", "CONTROL", "LATENCY_NS", "CAL_NS", "KP", "KI
                     "MONITOR_PERIOD", "DAC_TX_STATUS", "CPU_CONTROL", "CPU_STATUS", "CPU_PC",
                     "TRACE_STATUS")
 TIME_REGISTERS = ("TOD_SEC_HI", "TOD_SEC_LO", "TOD_NS")
-
-
-def signed(value, width):
-    return value - (1 << width) if value >> (width - 1) else value
 
 
 @dataclass

@@ -32,16 +32,14 @@ class AnswerTimeoutError(HostError):
     """Raised when an answer stops arriving.
 
     answers holds the answers of the prefix of the batch that did arrive, received the bytes
-    of the incomplete answer, and unanswered the commands to send again after recovery. For a
-    trace read, delivered counts the data bytes that reached the sink before the stall.
+    of the incomplete answer, and unanswered the commands that were not answered.
     """
 
-    def __init__(self, message, answers=(), received=b"", unanswered=(), delivered=0):
+    def __init__(self, message, answers=(), received=b"", unanswered=()):
         super().__init__(message)
         self.answers = list(answers)
         self.received = bytes(received)
         self.unanswered = list(unanswered)
-        self.delivered = delivered
 
 
 class ProtocolError(HostError):
