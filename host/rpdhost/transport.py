@@ -7,3 +7,14 @@ def open_transport(sim=None, ftdi=None):
         return SimTransport(sim)
     from .transport_ft245 import FT245Transport
     return FT245Transport(ftdi)
+
+
+# the classes load on first use, so that pyftdi is needed only for the hardware
+def __getattr__(name):
+    if name == "SimTransport":
+        from .transport_sim import SimTransport
+        return SimTransport
+    if name == "FT245Transport":
+        from .transport_ft245 import FT245Transport
+        return FT245Transport
+    raise AttributeError(f"module {__name__} has no attribute {name}")
