@@ -9,7 +9,7 @@ export TMPDIR ?= /tmp
 RTL_FILES  = $(addprefix $(ROOT)/,$(shell $(ROOT)/scripts/rtl_files.sh))
 TB_FILES   = tb_clock.sv rgmii_phy.sv mdio_phy.sv rgmii_tx_monitor.sv ptp_grandmaster.sv dac_card.sv usb_host.sv sdram_model.sv rpd_tb.sv
 TB_HEADERS = $(wildcard *.svh)
-DPI_FILES  = dpi/tb_scoreboard.cpp
+DPI_FILES  = dpi/tb_scoreboard.cpp dpi/tb_host_link.cpp
 MODEL_LIB  = $(MODEL_BUILD)/librpdmodel.a
 
 VERILATOR_FLAGS = --binary --timing --assert -j $(JOBS) --top-module rpd_tb \

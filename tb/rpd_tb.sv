@@ -168,6 +168,7 @@ module rpd_tb #(
   `include "rpd_tb_tests_dpll.svh"
   `include "rpd_tb_tests_mgmt.svh"
   `include "rpd_tb_tests_trim.svh"
+  `include "rpd_tb_tests_host.svh"
 `endif
 
   string test_name;
@@ -204,6 +205,8 @@ module rpd_tb #(
       run_mgmt_test(test_name, found);
       if (!found)
         run_trim_test(test_name, found);
+      if (!found)
+        run_host_test(test_name, found);
       if (!found)
         run_test(test_name);
     end

@@ -318,6 +318,19 @@ module usb_host #(
       error($sformatf("trace read of %0d bytes answered with %0d bytes", length, answer.size()));
   endtask
 
+  // raw byte streams for host software outside the testbench, which frames its own commands
+  function automatic void raw_write(input byte unsigned value);
+    to_device.push_back(value);
+  endfunction
+
+  function automatic int raw_available();
+    return from_device.size();
+  endfunction
+
+  function automatic byte unsigned raw_read();
+    return from_device.pop_front();
+  endfunction
+
   // waits until no byte has moved for quiet_ns, then drops what the host still holds
   task automatic discard(input real quiet_ns);
     do

@@ -1,0 +1,232 @@
+  // host software on a Unix socket in place of the bridge chip's host side
+
+  // The netlist build links the scoreboard alone, so it has no host link.
+`ifdef RPD_NETLIST
+  task automatic run_host_test(input string name, output bit found);
+    found = 1'b0;
+  endtask
+`else
+  import "DPI-C" function int host_link_listen(input string path);
+  import "DPI-C" function int host_link_receive();
+  import "DPI-C" function int host_link_length();
+  import "DPI-C" function int host_link_byte(input int index);
+  import "DPI-C" function longint host_link_field(input int offset, input int bytes);
+  import "DPI-C" function string host_link_text();
+  import "DPI-C" function void host_link_put(input int value);
+  import "DPI-C" function int host_link_send(input int kind);
+  import "DPI-C" function int host_link_send_text(input int kind, input string text);
+  import "DPI-C" function void host_link_close();
+
+  localparam byte HOST_DATA = "D", HOST_RUN = "R", HOST_WAIT = "W", HOST_CONTROL = "C", HOST_QUIT = "Q",
+                  HOST_OK = "K", HOST_ERROR = "E";
+
+  task automatic run_host_test(input string name, output bit found);
+    found = name == "t_host_link";
+    if (found)
+      t_host_link();
+  endtask
+
+  // head-end streams on all four ports, as in t_smoke, kept running until stopped
+  bit     host_streams_forked = 1'b0;
+  longint host_stream_lead_ns = 150 * 1000;
+
+  task automatic host_streams(input bit start);
+    if (!start) begin
+      streams_paused = 1'b1;
+      return;
+    end
+
+    // a restart never lands on a burst still in flight
+    begin
+      longint first = gm_ns() + host_stream_lead_ns;
+      if (host_streams_forked)
+        for (int p = 0; p < 4; p++)
+          if (stream_next_ns[p] > first)
+            first = stream_next_ns[p];
+      start_streams(first);
+    end
+    streams_paused = 1'b0;
+    if (!host_streams_forked) begin
+      host_streams_forked = 1'b1;
+      fork
+        run_streams(4'hf, 64'h7fff_ffff_ffff_ffff, host_stream_lead_ns);
+      join_none
+    end
+  endtask
+
+  bit host_sdram_held = 1'b0;
+
+  task automatic host_sdram_hold(input bit hold);
+    if (hold)
+      force dut.u_resets.u_sdram.async_reset = 1'b1;
+    else
+      release dut.u_resets.u_sdram.async_reset;
+    host_sdram_held = hold;
+  endtask
+
+  task automatic host_dump(input string what, input string path, output string reply, output bit ok);
+    int file = $fopen(path, "w");
+    ok = file != 0;
+    if (!ok) begin
+      reply = $sformatf("cannot write %s", path);
+      return;
+    end
+    if (what == "samples") begin
+      foreach (trace_samples[i])
+        $fdisplay(file, "%08x", trace_samples[i]);
+      reply = $sformatf("%0d samples of port %0d", trace_samples.size(), trace_port);
+    end else begin
+      foreach (trace_records[i])
+        $fdisplay(file, "%032x", trace_records[i]);
+      reply = $sformatf("%0d records", trace_records.size());
+    end
+    $fclose(file);
+  endtask
+
+  // $sscanf of this simulator leaves a missing field unchanged and returns -1, so words are split here
+  function automatic void host_words(input string text, output string words[$]);
+    string word = "";
+    words.delete();
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] == " ") begin
+        if (word != "")
+          words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, text.substr(i, i)};
+      end
+    if (word != "")
+      words.push_back(word);
+  endfunction
+
+  // testbench commands, answered K or E with a line of text
+  task automatic host_command(input string text, output string reply, output bit ok);
+    string words[$];
+    string command;
+    host_words(text, words);
+    command = words.size() >= 2 ? {words[0], " ", words[1]} : words.size() == 1 ? words[0] : "";
+    ok = 1'b1;
+    reply = "";
+    if (words.size() == 2 && (command == "streams start" || command == "streams stop")) begin
+      host_streams(words[1] == "start");
+      reply = $sformatf("streams %s, %0d frames sent", words[1], frames_sent);
+    end else if (words.size() == 2 && command == "observe stop") begin
+      trace_observe = 1'b0;
+      reply = $sformatf("%0d samples of port %0d", trace_samples.size(), trace_port);
+    end else if (words.size() == 2 && words[0] == "observe") begin
+      int port;
+      ok = $sscanf(words[1], "%d", port) == 1 && port >= 0 && port < 4;
+      if (ok) begin
+        trace_port = port;
+        trace_samples.delete();
+        trace_observe = 1'b1;
+        reply = $sformatf("observing port %0d", port);
+      end
+    end else if (words.size() == 3 && (command == "dump samples" || command == "dump records")) begin
+      host_dump(words[1], words[2], reply, ok);
+    end else if (words.size() == 2 && words[0] == "dac_ppm") begin
+      real ppm;
+      ok = $sscanf(words[1], "%f", ppm) == 1 && ppm >= -200.0 && ppm <= 200.0;
+      if (ok) begin
+        u_dac_ref.ppm = ppm;
+        reply = $sformatf("DAC clock at %0.3f ppm", ppm);
+      end
+    end else if (words.size() == 2 && (command == "sdram hold" || command == "sdram release")) begin
+      host_sdram_hold(words[1] == "hold");
+      if (host_sdram_held)
+        reply = "sdram_clk domain held in reset";
+      else
+        reply = "sdram_clk domain released";
+    end else if (words.size() == 1 && command == "status") begin
+      reply = $sformatf("time_ns=%0d errors=%0d usb_errors=%0d compared=%0d latencies=%0d dpll_messages=%0d records=%0d samples=%0d",
+                        longint'($realtime), tb_error_count(), u_host.errors, tb_compared(), tb_latency_count(),
+                        dpll_messages_seen, trace_records.size(), trace_samples.size());
+    end else begin
+      ok = 1'b0;
+    end
+    if (!ok && reply == "")
+      reply = $sformatf("cannot carry out '%s'", text);
+  endtask
+
+  // R: runs until count bytes have come from the design or the time-out has passed, the time-out
+  // rounded up to the next usb_clk edge
+  task automatic host_collect(input longint count, input longint timeout_ns, output longint sent);
+    realtime start = $realtime;
+    while (longint'(u_host.raw_available()) < count && $realtime - start < real'(timeout_ns))
+      @(posedge usb_clkout);
+    sent = 0;
+    while (sent < count && u_host.raw_available() != 0) begin
+      host_link_put(int'(u_host.raw_read()));
+      sent++;
+    end
+  endtask
+
+  task automatic t_host_link();
+    string  path;
+    int     kind;
+    bit     link_up;
+    longint to_design = 0, from_design = 0, commands = 0, refused = 0;
+
+    if (!$value$plusargs("host_socket=%s", path)) begin
+      fail("t_host_link needs +host_socket=PATH");
+      return;
+    end
+    // +host_connect_early accepts the host before acquire has released the ports, which saves about
+    // 3 ms of simulated time for a host that sends no stream
+    bring_up(37.0, 0.0, !$test$plusargs("host_connect_early"));
+    note("checks: every pin and protocol check of the testbench, with the host software driving the USB bridge");
+    check_latency_on();
+    link_up = host_link_listen(path) == 0;
+    check(link_up, $sformatf("no host connected on %s", path));
+    if (!link_up)
+      return;
+    note("host connected");
+
+    forever begin
+      kind = host_link_receive();
+      if (kind < 0) begin
+        fail("host link closed without Q");
+        break;
+      end
+      if (kind == HOST_QUIT)
+        break;
+      case (byte'(kind))
+        HOST_DATA: begin
+          for (int i = 0; i < host_link_length(); i++)
+            u_host.raw_write(8'(host_link_byte(i)));
+          to_design += longint'(host_link_length());
+        end
+        HOST_RUN: begin
+          longint sent;
+          host_collect(host_link_field(0, 4), host_link_field(4, 8), sent);
+          void'(host_link_send(HOST_DATA));
+          from_design += sent;
+        end
+        HOST_WAIT: begin
+          #(real'(host_link_field(0, 8)));
+          void'(host_link_send_text(HOST_OK, ""));
+        end
+        HOST_CONTROL: begin
+          string reply;
+          bit    ok;
+          host_command(host_link_text(), reply, ok);
+          void'(host_link_send_text(ok ? HOST_OK : HOST_ERROR, reply));
+          commands++;
+          if (!ok)
+            refused++;
+        end
+        default: begin
+          fail($sformatf("host link: unknown message type %02x", kind));
+          break;
+        end
+      endcase
+    end
+    host_link_close();
+
+    if (host_sdram_held)
+      host_sdram_hold(1'b0);
+    streams_paused = 1'b1;
+    $display("checked: host link, %0d bytes to the design, %0d from it, %0d testbench commands (%0d refused), %0d pin samples compared",
+             to_design, from_design, commands, refused, tb_compared());
+  endtask
+`endif
