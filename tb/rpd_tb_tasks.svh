@@ -177,7 +177,29 @@
     reg_write(REG_TOD_CTRL, 32'h4);
   endtask
 
+  // KP, KI and STEP_LIMIT act per capture, so at a shorter capture interval the design's values give
+  // a loop with a damping ratio of about 0.1 instead of 0.5. They are scaled with the interval, as KF
+  // is, the first time PTP is reported after each sys_clk reset.
+  localparam int GAIN_SCALE = 25000 / SLOTS_PER_CAPTURE;
+
+  bit loop_gains_set = 1'b0;
+
+  always @(posedge dut.u_resets.rst_sys)
+    loop_gains_set = 1'b0;
+
+  task automatic set_loop_gains();
+    reg_write(REG_KP, 32'(2684 * GAIN_SCALE));
+    reg_write(REG_KI, 32'(10737 * GAIN_SCALE));
+    reg_write(REG_STEP_LIMIT, 32'(13744 * GAIN_SCALE));
+    loop_gains_set = 1'b1;
+    if (GAIN_SCALE != 1)
+      note($sformatf("KP, KI and STEP_LIMIT %0d times the design's values, for the shorter capture interval",
+                     GAIN_SCALE));
+  endtask
+
   task automatic ptp_report(input bit valid, input bit locked);
+    if (valid && !loop_gains_set && GAIN_SCALE != 1)
+      set_loop_gains();
     ptp_valid = valid;
     ptp_locked = locked;
     reg_write(REG_CONTROL, {30'd0, locked, valid});

@@ -90,7 +90,8 @@
                     measured, minimum));
   endtask
 
-  task automatic require_no_ratio_step(input real since_ns, input string what, input longint limit = STEP_LIMIT);
+  task automatic require_no_ratio_step(input real since_ns, input string what,
+                                       input longint limit = STEP_LIMIT * GAIN_SCALE);
     longint largest = tb_max_ratio_step(since_ns);
     check(largest <= limit,
           $sformatf("%s: ratio changed by %0d LSB in one message (limit %0d)", what, largest, limit));

@@ -68,8 +68,8 @@
     check(int'(dut.u_dpll.mode) == DPLL_HOLDOVER, "DPLL left holdover while PTP was lost");
     holdover_change = tb_max_ratio_step(lost_at - 2.0 * capture_ns);
     $display("figure: largest ratio change per message from PTP loss through holdover %0d LSB (limit %0d)",
-             holdover_change, STEP_LIMIT);
-    check(holdover_change <= STEP_LIMIT,
+             holdover_change, STEP_LIMIT * GAIN_SCALE);
+    check(holdover_change <= STEP_LIMIT * GAIN_SCALE,
           $sformatf("ratio changed by %0d LSB in one message at the holdover transition", holdover_change));
 
     // PTP back
@@ -95,8 +95,8 @@
     end
     recover_change = tb_max_ratio_step(returned_at - 2.0 * capture_ns);
     $display("figure: largest ratio change per message from PTP return through recover %0d LSB (limit %0d)",
-             recover_change, STEP_LIMIT);
-    check(recover_change <= STEP_LIMIT,
+             recover_change, STEP_LIMIT * GAIN_SCALE);
+    check(recover_change <= STEP_LIMIT * GAIN_SCALE,
           $sformatf("ratio changed by %0d LSB in one message at the recover transition", recover_change));
     require_no_ratio_step(released, "from the release of the ports to the end");
     check(hold_rises == 0, $sformatf("ports held %0d times after the first release", hold_rises));

@@ -254,7 +254,7 @@
     check(dpll_messages_seen > 0, "no DPLL message to compare with the model");
 `endif
     if (lock_reached >= 3)
-      require_no_ratio_step(locked, "after DPLL lock", STEP_LIMIT * (25000 / SLOTS_PER_CAPTURE));
+      require_no_ratio_step(locked, "after DPLL lock");
     check_exchange(lock_reached == LOCK_STEPS - 1 ? 10 : 1);
     ptp_offset(offset);
     note($sformatf("1588 clock %0d ns from the grandmaster at the end", offset));
@@ -268,7 +268,6 @@
     logic [31:0] id;
     realtime deadline = real'(limit_us) * 1000.0 - 400000.0;
     realtime locked = 0.0;
-    int gain_scale;
     string step_name;
     bit done;
     note("checks: PTP lock through the firmware, DPLL lock, holdover while the grandmaster is silent,");
@@ -298,15 +297,8 @@
       hold_cpu();
     end
 
-    // KP, KI and STEP_LIMIT act per capture, and at a shorter capture interval the design's
-    // values ring with a damping ratio of about 0.1, so they are scaled with the interval as KF is
-    gain_scale = 25000 / SLOTS_PER_CAPTURE;
-    reg_write(REG_KP, 32'(2684 * gain_scale));
-    reg_write(REG_KI, 32'(10737 * gain_scale));
-    reg_write(REG_STEP_LIMIT, 32'(STEP_LIMIT * gain_scale));
-    if (gain_scale != 1)
-      note($sformatf("KP, KI and STEP_LIMIT %0d times the design's values, as the capture interval is shorter",
-                     gain_scale));
+    // the firmware reports PTP itself, so the gains are set here
+    set_loop_gains();
 `ifdef RPD_PTP_SCALED
     // firmware time constants 1,000 times shorter: 8 Sync messages a second become 2,000
     note("firmware and grandmaster scaled: one servo sample of 2 exchanges every 1 ms, 4 ms frequency window");
