@@ -56,8 +56,7 @@
       $display("failed check %s: %0d", name, failed_by_name[name]);
   endfunction
 
-  // Called after the delay in the bench's own initial block. With the delay passed to a task as a
-  // realtime argument, the ptp_clock bus cases fail under Verilator, for a cause not isolated.
+  // time-out, called after the bench's own delay
   function automatic void time_out(input string message);
     $display("FAIL: %s", message);
     failed++;

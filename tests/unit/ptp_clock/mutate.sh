@@ -18,6 +18,7 @@ mutant() {
   shift 3
   copy=$work/$name
   mkdir -p "$copy/rtl/timing" "$copy/rtl/sys" "$copy/tests/unit"
+  cp "$root/rtl/rpd_regs_pkg.sv" "$copy/rtl/"
   cp "$root/rtl/timing/ptp_clock.sv" "$copy/rtl/timing/"
   cp "$root/rtl/sys/regbus.sv" "$root/rtl/sys/reg_slave.sv" "$copy/rtl/sys/"
   cp -r "$root/tests/unit/ptp_clock" "$root/tests/unit/common" "$copy/tests/unit/"
@@ -51,9 +52,9 @@ mutant one-copy $design "s/\[reg_master\]/[0]/g" \
   "case_bus_snapshots: through the register bus, every master's three words"
 mutant reset-value $design "s/      set_sec_lo <= '0;/      set_sec_lo <= '1;/" \
   "case_reset_values"
-mutant write-copy-0 $design "/^        8'h..: /s/\[reg_master\]/[0]/" \
+mutant write-copy-0 $design "/^        \(8'h..\|[A-Z_]*_OFFSET\): /s/\[reg_master\]/[0]/" \
   "case_write_own_copy"
-mutant read-copy-0 $design "/^      8'h..:   register_value/s/\[reg_master\]/[0]/g" \
+mutant read-copy-0 $design "/register_value/s/\[reg_master\]/[0]/g" \
   "case_write_own_copy" \
   "case_snapshot_read: the CPU's snapshot holds the time of its own access"
 mutant set-copy-0 $design "/tod_sec  <= {set_sec_hi/s/\[reg_master\]/[0]/g; s/tod_ns   <= set_ns\[reg_master\]/tod_ns   <= set_ns[0]/" \
@@ -75,13 +76,13 @@ mutant snapshot-both $design "s/set_sec_hi\[reg_master\] <= tod_sec\[47:32\];/se
   "case_snapshot_ctrl: the bridge's snapshot leaves the other master's words" \
   "case_snapshot_read: the bridge's snapshot leaves the other master's words" \
   "case_snapshot_read: the CPU's snapshot leaves the other master's words"
-mutant snapshot-ctrl-only $design "s/ || (read \&\& reg_addr == 8'h00)//" \
+mutant snapshot-ctrl-only $design "s/ *|| (read \&\& reg_addr == \(8'h00\|TOD_SEC_HI_OFFSET\))//" \
   "case_snapshot_read: the bridge's snapshot holds" \
   "case_t6_host_read: the host reads the running time"
-mutant rate-cpu-only $design "s/8'h10: rate_adj               <= reg_wdata;/8'h10: if (reg_master) rate_adj <= reg_wdata;/" \
+mutant rate-cpu-only $design "s/\(8'h10\|RATE_ADJ_OFFSET\): *rate_adj *<= reg_wdata;/\1: if (reg_master) rate_adj <= reg_wdata;/" \
   "case_rate_shared: the CPU reads the bridge's RATE_ADJ" \
   "case_rate_shared: the last write of RATE_ADJ sets the increment"
-mutant rate-bridge-only $design "s/8'h10: rate_adj               <= reg_wdata;/8'h10: if (!reg_master) rate_adj <= reg_wdata;/" \
+mutant rate-bridge-only $design "s/\(8'h10\|RATE_ADJ_OFFSET\): *rate_adj *<= reg_wdata;/\1: if (!reg_master) rate_adj <= reg_wdata;/" \
   "case_rate_shared: the bridge reads the CPU's RATE_ADJ"
 mutant set-unreported $design "/tod_frac <= '0;/{n;s/tod_step <= 1'b1;/tod_step <= 1'b0;/}" \
   "1588 time follows the reference every cycle"

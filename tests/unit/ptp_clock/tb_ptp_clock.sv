@@ -72,14 +72,22 @@ module tb_ptp_clock;
   // and req drops for at least one cycle between accesses.
   semaphore bus = new(1);
 
+  // The bus is driven DRIVE_SKEW after the rising edge and sampled at the falling edge. Verilator
+  // runs a nonblocking assignment in a task called from an initial block as a blocking one, so a
+  // drive at the rising edge races the flops that sample it there.
+  localparam realtime DRIVE_SKEW = 3.0;
+
   task automatic access(input bit master, input bit write, input logic [7:0] offset,
                         input logic [31:0] data, output logic [31:0] result);
     bus.get(1);
     @(posedge clk);
-    reg_req <= 1'b1; reg_we <= write; reg_master <= master; reg_addr <= offset; reg_wdata <= data;
-    do @(posedge clk); while (!reg_ack);
+    #(DRIVE_SKEW);
+    reg_req = 1'b1; reg_we = write; reg_master = master; reg_addr = offset; reg_wdata = data;
+    do @(negedge clk); while (!reg_ack);
     result = reg_rdata;
-    reg_req <= 1'b0;
+    @(posedge clk);
+    #(DRIVE_SKEW);
+    reg_req = 1'b0;
     bus.put(1);
   endtask
 
@@ -262,16 +270,21 @@ module tb_ptp_clock;
   task automatic bus_access(input bit master, input bit write, input logic [7:0] offset,
                             input logic [31:0] data, output logic [31:0] result);
     @(posedge clk);
+    #(DRIVE_SKEW);
     if (master == CPU) begin
-      cpu_req <= 1'b1; cpu_we <= write; cpu_addr <= {8'h01, offset}; cpu_wdata <= data;
-      do @(posedge clk); while (!cpu_ack);
+      cpu_req = 1'b1; cpu_we = write; cpu_addr = {8'h01, offset}; cpu_wdata = data;
+      do @(negedge clk); while (!cpu_ack);
       result = cpu_rdata;
-      cpu_req <= 1'b0;
+      @(posedge clk);
+      #(DRIVE_SKEW);
+      cpu_req = 1'b0;
     end else begin
-      usb_req <= 1'b1; usb_we <= write; usb_addr <= {8'h01, offset}; usb_wdata <= data;
-      do @(posedge clk); while (!usb_ack);
+      usb_req = 1'b1; usb_we = write; usb_addr = {8'h01, offset}; usb_wdata = data;
+      do @(negedge clk); while (!usb_ack);
       result = usb_rdata;
-      usb_req <= 1'b0;
+      @(posedge clk);
+      #(DRIVE_SKEW);
+      usb_req = 1'b0;
     end
   endtask
 
@@ -282,9 +295,7 @@ module tb_ptp_clock;
 
   // The bus acknowledges a master only after the window has answered it, and takes no other
   // request in between, so the last TOD_SEC_HI read seen at the window when a master gets its
-  // acknowledge is its own. This does not rely on the master bit under test. The copy is made
-  // with nonblocking assignments, because the other master's request can reach the window at the
-  // edge where this master's task reads it.
+  // acknowledge is its own. This does not rely on the master bit under test.
   logic [47:0] window_hi_sec;
   logic [29:0] window_hi_ns;
   int          bus_collisions = 0;
@@ -393,9 +404,10 @@ module tb_ptp_clock;
     end
   endtask
 
+  // 80 rounds, so that both masters meet at the arbiter at least 20 times
   task automatic case_bus_snapshots();
     int collisions_before = bus_collisions;
-    for (int round = 0; round < 30; round++) begin
+    for (int round = 0; round < 80; round++) begin
       longint start_ns = 64'd1_000_000_000 - 64'd20 * longint'($urandom_range(4, 16));
       bus_write(USB, TOD_SEC_HI, 32'h0000_0000);
       bus_write(USB, TOD_SEC_LO, 32'hFFFF_FFFF);
@@ -675,9 +687,18 @@ module tb_ptp_clock;
     $finish;
   end
 
+`ifdef TIME_OUT_ARGUMENT
+  task automatic time_out_after(input realtime delay, input string message);
+    #(delay);
+    time_out(message);
+  endtask
+
+  initial time_out_after(5ms, "time-out");
+`else
   initial begin
     #5ms;
     time_out("time-out");
   end
+`endif
 
 endmodule
