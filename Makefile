@@ -86,6 +86,21 @@ tb-ci: refmodel
 	$(MAKE) -C tb ci BUILD=$(abspath $(BUILD))/tb MODEL_BUILD=$(abspath $(BUILD))/refmodel \
 	  JOBS=$(JOBS) TEST_JOBS=$(JOBS)
 
+# the host library against the RTL through t_host_link, each test with its own simulator, side by side
+.PHONY: host-test host-trace-full
+HOST_SIMULATOR = $(abspath $(BUILD))/tb/ci/Vrpd_tb
+
+host-test: refmodel
+	-$(MAKE) -C tb build-ci BUILD=$(abspath $(BUILD))/tb MODEL_BUILD=$(abspath $(BUILD))/refmodel JOBS=$(JOBS)
+	RPD_SIMULATOR=$(HOST_SIMULATOR) RPD_HOST_LOGS=$(abspath $(BUILD))/host-test \
+	  python3 host/tests/sim/run.py --jobs $(JOBS)
+
+# the whole sample area captured, read out and decoded through the host library, outside CI
+host-trace-full: refmodel
+	-$(MAKE) -C tb build-ci BUILD=$(abspath $(BUILD))/tb MODEL_BUILD=$(abspath $(BUILD))/refmodel JOBS=$(JOBS)
+	RPD_SIMULATOR=$(HOST_SIMULATOR) RPD_HOST_LOGS=$(abspath $(BUILD))/host-trace-full \
+	  python3 host/tests/sim/run.py --pattern 'full_*.py' --timeout 86400
+
 constraints:
 	python3 scripts/check_constraints.py constr/rpd_top.lpf
 
