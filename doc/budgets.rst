@@ -33,18 +33,18 @@ a port starts at the exact fraction ``d`` and not at the next slot.
      - 5
      - derived
    * - PTP timestamp quantization, bias of ``t3``
-     - the shortest round trip of 8 exchanges favours late ``t3``, and on a link whose delay
-       varies little it always keeps a frame of the +8 ns phase, of which the offset takes half.
-       A coinciding phase caught one ``sys_clk`` cycle later instead leaves a mean of -4 ns
-       (Timestamp crossings) and a latest phase of +4 ns
-     - 4
-     - derived, +7.55 ns in ``t3`` without delay variation in ``model-loop``
+     - the exchanges within 20 ns of the shortest round trip of 8 are averaged, which on a link
+       whose delay varies little takes in all five transmit phases, so ``t3`` keeps their mean
+       of 0 ns. A coinciding phase caught one ``sys_clk`` cycle later leaves a mean of -4 ns
+       (Timestamp crossings), of which the offset takes half
+     - 2
+     - derived, -0.03 ns in ``t3`` without delay variation in ``model-loop``
    * - whole nanoseconds of ``t2``, ``t3`` and the correction field
      - the latch drops a mean 0.5 ns from ``t2`` and ``t3``, which puts the clock 0.5 ns ahead,
        and the firmware's 16-bit shift of a negative correction reads ``t4`` 0.5 ns late, which
        adds 0.25 ns
      - 0.75
-     - derived, +0.68 ns measured in ``model-loop``
+     - derived, +0.78 ns measured in ``model-loop``
    * - PTP servo tracking of oscillator drift
      - the servo's drift term removes the standing error of a ramp, and lock is reported only
        with every 8-sample mean of the filtered offset below 10 ns
@@ -86,37 +86,36 @@ a port starts at the exact fraction ``d`` and not at the next slot.
      - derived
    * - sum of peaks
      -
-     - 28.2
+     - 26.2
      -
 
-The margin is 11.8 ns against 40 ns. The largest term is the 1588 clock's own error at the time
+The margin is 13.8 ns against 40 ns. The largest term is the 1588 clock's own error at the time
 the PTP slave reports lock. The servo's lock test bounds the filtered offset by 10 ns and loses
 lock above 30 ns, and its drift term follows an oscillator ramp, so this term no longer grows
 with the drift rate as a plain PI servo's would. The DPLL's own loop is almost 90 times faster
 than the servo and makes its drift term negligible.
 
-The run ``model-loop`` measured a worst launch error after lock of 22.43 ns with both clocks
-drifting by 0.5 ppb/s, 10.36 ns after relock, and 24.72 ns and 23.09 ns at fixed offsets, all
-below this budget, with the ``sys_clk`` latch. With the ``tx_clk`` latch the same cases gave
-19.81 ns after lock, 9.90 ns in R1 and 24.03 ns in R3, and with the loop's transmit timestamp
-formed as the transmit MAC forms it, 19.31, 14.57 and 25.49 ns. The DPLL's share of the launch error, the launch error less the 1588 clock's
-own error, stayed between -10.0 and +9.1 ns in every locked capture of that run.
+On commit f742b76 the run ``model-loop`` measured a worst launch error after lock of 10.28 ns
+with both clocks drifting by 0.5 ppb/s and 11.86 ns after relock, 13.91 ns and 8.31 ns in R1,
+21.66 ns over the hour of R3, 17.29 ns and 16.29 ns in the two R7 cases and 8.19 ns in G4, all
+below this budget. The DPLL's share of the launch error, the launch error less the 1588 clock's
+own error, stayed between -10.0 and +9.1 ns in every locked capture of the runs that set the
+servo's lock test.
 
 The bias of ``t2`` comes from a 20 ns latch whose phase can stand still, and latching the
-receive timestamp in a 125 MHz clock would cut it to 2 ns. The bias of ``t3`` comes from the
-selection of the shortest round trip, which contains the quantization of ``t2`` less that of
-``t3``, and from the coincident edge of ``tx_clk`` and ``sys_clk``. The capture latch's method
-(the 1588 time of the catching ``tx_clk`` edge) would remove both, because the frame starts on
-that edge. Neither change is built.
+receive timestamp in a 125 MHz clock would cut it to 2 ns. What is left of the bias of ``t3``
+comes from the coincident edge of ``tx_clk`` and ``sys_clk``. The capture latch's method (the
+1588 time of the catching ``tx_clk`` edge) would remove it, because the frame starts on that
+edge. Neither change is built.
 
 Without drift the run ``model-loop`` measures the standing offset of the 1588 clock in case R7
-between, as the mean of 40 runs with 50 ns of exponential delay each way. It is -1.20 ns at the
-case's +20 ppm, where the 125 ms Sync interval is a whole number of ``sys_clk`` cycles and the
-latch phases stand still, and +0.80 ns at +20.037 ppm, where they move. Of these, the whole
-nanoseconds give +0.68 and +0.75 ns, and the selection -1.54 and +0.41 ns (the difference to runs
-with exact timestamps). Without delay variation the same case stands at -8.65 ns, with ``t2``
-9.5 ns and ``t3`` 7.5 ns late, which the two bias rows cover. The model's ``loop_offset_test``
-requires the mean of ten runs within 2.5 ns at both oscillator offsets with the loop's delay.
+between, as the mean of 40 runs with 50 ns of exponential delay each way. On f742b76 it is
+-1.13 ns at the case's +20 ppm, where the 125 ms Sync interval is a whole number of ``sys_clk``
+cycles and the latch phases stand still, and +0.47 ns at +20.037 ppm, where they move. Of these,
+the whole nanoseconds give +0.78 and +0.75 ns, and the selection -1.71 and -0.05 ns (the
+difference to runs with exact timestamps). Without delay variation the same case stands at
+-4.40 ns and +0.39 ns. The model's ``loop_offset_test`` requires the mean of ten runs within
+2.5 ns at both oscillator offsets with the loop's delay.
 
 The DAC capture is latched in ``tx_clk``. Its residual bias appears where the capture interval,
 1 ms, moves the capture instant by a whole multiple of 8 ns against ``tx_clk``, so that the
@@ -125,8 +124,91 @@ wait for the catching edge then lies between 3 and 5 ns against the calibrated 4
 is at most 1 ns. The run ``model-loop`` measured +1.46 ns at 40 ppm (+5.46 ns with the earlier
 ``sys_clk`` latch) and +0.52 ns at 30 ppm.
 
-The sum was recomputed for the ``tx_clk`` latch. The runs named measure the launch error
+The sum was recomputed for the averaged selection. The runs named measure the launch error
 itself, not the terms one by one.
+
+Lock threshold
+~~~~~~~~~~~~~~
+
+The PTP slave reports lock when every 8-sample mean of the offset that it measures lies below
+10 ns (PTP slave firmware, Lock). The servo drives that offset to zero and cannot see the
+timestamp bias, so at lock the 1588 clock can stand up to 10 ns plus the three bias rows
+(7.75 ns) from true time, and the random rows add to that. The threshold is the servo row of
+the table above. With the other rows at 16.2 ns, the threshold could be raised to 23.8 ns before
+the sum reached 40 ns. It is kept at 10 ns, so that the margin covers the wander of the 1588
+clock on a link whose delay varies more than the 2 ns assumed.
+
+Review case G4 found the threshold 2 ns too large. It took the 9 ns of bias that the shortest
+exchange leaves without delay variation together with a wander of 13 ns and a DPLL share of
+±10 ns, both measured with 50 ns of exponential delay each way. A large bias and a large wander
+do not occur together, because delay variation spreads the latch phases of ``t2`` and ``t3``,
+so the bias falls as the wander grows. The run ``model-loop`` measured case R7 standing (oscillator at
++20 ppm, DAC clock 40 ppm from it) for five seeds at each mean delay, on 7120a21 with the
+shortest exchange alone and on f742b76 with the band of 20 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean delay each way (ns)
+     - Standing offset, shortest (ns)
+     - Standing offset, band (ns)
+     - Spread within a run, band (ns)
+     - Worst launch error after lock, shortest (ns)
+     - Worst launch error after lock, band (ns)
+   * - 0
+     - -8.65
+     - -4.40
+     - 0.26
+     - 12.18
+     - 8.19
+   * - 2
+     - -7.92
+     - -3.64
+     - 0.40
+     - 12.38
+     - 8.19
+   * - 5
+     - -7.12
+     - -2.78
+     - 0.54
+     - 11.74
+     - 7.31
+   * - 10
+     - -5.87
+     - -2.20
+     - 1.05
+     - 11.19
+     - 7.78
+   * - 20
+     - -4.03
+     - -1.60
+     - 2.04
+     - 14.15
+     - 12.17
+   * - 50
+     - -2.30
+     - -1.38
+     - 4.05
+     - 19.05
+     - 17.56
+
+The standing offset is the mean of the five run means of the 1588 clock error from 10 s after
+DPLL lock, the spread the mean standard deviation within a run, and the worst launch error the
+largest of the five from DPLL lock on.
+
+Without delay variation the shortest exchange of every window was one of the latest transmit
+phase, which put 4 ns into the offset. The firmware now averages the offsets of every exchange
+within 20 ns (one ``sys_clk`` period) of the shortest round trip. The five transmit phases
+spread over 16 ns, so without delay variation the whole window is averaged, and with delay
+variation the band takes in only exchanges that queued for less than 20 ns more than the
+shortest. What is left without delay variation is the standing receive phase (``t2`` 9.41 ns
+late, ``t3`` 0.03 ns early).
+
+Case G4 of the loop model runs that link at the standing receive and capture phases. It
+requires the launch error under 40 ns at every capture from the moment PTP lock is reported, and
+the mean 1588 clock error from 10 s after DPLL lock within the three bias rows, 7.75 ns. On
+f742b76 it gives 8.19 ns and -4.40 ns. The model of f742b76 with the firmware of 7120a21 gives
+12.18 ns and -8.65 ns and fails the second check.
 
 Timestamp crossings
 -------------------

@@ -365,8 +365,14 @@ offset runs and the routed minimum delays.
        9 ns of G3 on a link without delay variation, a lock can be declared with the launch
        error up to 2 ns beyond its budget.
      - medium
-     - Open. The threshold is a firmware constant that the release keeps.
-     - none, arithmetic in the firmware notes
+     - Fixed in the firmware. The servo is given the mean offset of every exchange within 20 ns
+       of the shortest round trip, so the latest transmit phase is no longer kept. Without delay
+       variation the clock stands 4.40 ns behind instead of 8.65 ns, the ``t3`` row of the launch
+       budget falls from 4 to 2 ns and the sum of peaks to 26.2 ns. The 2 ns came from adding the
+       wander and DPLL share measured with 50 ns of delay variation to the bias of a link without
+       it (budgets, Launch error after lock). The threshold of 10 ns stays.
+     - loop case ``g4`` (``loop_cases_test``, ``make loop``), the selection checks of
+       ``loop_firmware_test``, run ``model-loop``
    * - G5
      - The capture latch's parity sample must arrive no earlier than 0.5 ns, and only its latest
        arrival was checked on the route.

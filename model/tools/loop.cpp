@@ -53,7 +53,7 @@ int main(int argc, char** argv) {
                  "usage: loop [--short|--full] [--verbose] [--trace=SECONDS] [--seed=N] [--oscillator-ppm=PPM] [--delay-ns=NS]\n"
                  "            [--first-exchange] [--exact-receive] [--exact-transmit] [--rounded-fraction]\n"
                  "            [--exact-master] [--no-integrator] [--sys-clk-transmit]\n"
-                 "            --lock|--r1|--r2|--r3|--r7-standing|--r7-between|--holdover|--all|--recover-sweep\n");
+                 "            --lock|--r1|--r2|--r3|--r7-standing|--r7-between|--g4|--holdover|--all|--recover-sweep\n");
     return 2;
   }
   int failures = 0;

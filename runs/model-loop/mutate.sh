@@ -248,6 +248,16 @@ unit_mutant trace-mode-bits model/src/dpll.cpp 's/u128(uint8_t(mode) \& 3) << 54
 unit_mutant trace-first-bits model/src/dpll.cpp 's/u128(uint32_t(error) \& 0xFFFFFF) << 28/u128(uint32_t(error) \& 0xFFFFFF) << 27/' dpll_test "record bits of the first capture"
 unit_mutant trace-saturate model/src/dpll.cpp 's/  trace_.number = uint16_t(captures_ - 1);/  trace_.number = uint16_t(captures_ - 1 < 0xFFFF ? captures_ - 1 : 0xFFFF);/' dpll_test "capture number wraps at 2^16"
 
+# exchange selection and the link without delay variation
+mutant band-zero firmware/src/ptp_slave.h 's/#define PTP_ROUND_TRIP_BAND_NS  20/#define PTP_ROUND_TRIP_BAND_NS  0/' \
+  "./loop --short --g4" "FAIL 1588 clock within the timestamp bias"
+mutant g4-launch model/src/loop.cpp 's/constexpr int kCalNs = 4;/constexpr int kCalNs = 54;/' \
+  "./loop --short --g4" "FAIL launch error under 40 ns from PTP lock"
+unit_mutant band-edge firmware/src/ptp_slave.c 's/slave->best_round_trip > PTP_ROUND_TRIP_BAND_NS)/slave->best_round_trip >= PTP_ROUND_TRIP_BAND_NS)/' loop_firmware_test "exchanges within 20 ns of the shortest round trip are used"
+unit_mutant mean-rounding firmware/src/ptp_slave.c 's/  return (sum < 0 ? sum - count \/ 2 : sum + count \/ 2) \/ count;/  return sum \/ count;/' loop_firmware_test "their mean offset goes to the servo"
+unit_mutant mean-time firmware/src/ptp_slave.c 's/window_time\[first\] + divide_rounded(time_sum, count);/window_time[first];/' loop_firmware_test "at their mean receive time"
+unit_mutant shortest-update firmware/src/ptp_slave.c 's/  if (index == 0 || round_trip < slave->best_round_trip)/  if (index == 0)/' loop_firmware_test "a window of 8 exchanges gives one sample"
+
 echo "$caught caught, $missed missed"
 sort -u "$work/unit_failures" > "$work/unit_failures.sorted"
 sort -u "$work/unit_checks" > "$work/unit_checks.sorted"

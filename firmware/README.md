@@ -15,7 +15,7 @@ The firmware is an IEEE 1588-2008 ordinary clock in the slave state, using the e
 
 The best master among the Announce senders is chosen by priority 1, clock class, accuracy, variance, priority 2, identity and steps removed, lower values winning. Messages from other ports are ignored. Every Follow_Up is answered by one Delay_Req, so every Sync gives one exchange with a master-to-slave delay `t2 - t1` and a slave-to-master delay `t4 - t3`, both corrected by their correction fields.
 
-Queueing in the network only ever adds delay, so of every 8 exchanges (one second at 8 Sync messages a second) only the one with the shortest round trip is used. Its offset `((t2 - t1) - (t4 - t3)) / 2` is handed to the servo with the local receive time of its Sync. Half of its round trip is kept as the mean path delay.
+Queueing in the network only ever adds delay, so of every 8 exchanges (one second at 8 Sync messages a second) only those whose round trip lies within 20 ns of the shortest are used. The mean of their offsets `((t2 - t1) - (t4 - t3)) / 2` is handed to the servo with the mean local receive time of their Syncs, and half of the shortest round trip is kept as the mean path delay. The round trip contains the quantization of `t2` less that of `t3`, so the shortest exchange alone favours late transmit timestamps. On a link whose delay does not vary it is always one of the latest of the five transmit phases, which holds the clock 4 ns behind. The band of one `sys_clk` period is wider than the 16 ns over which those phases spread, so on such a link every exchange of the window is averaged.
 
 ### Servo
 
@@ -47,9 +47,9 @@ The lock test is applied to the last 12 samples since the clock was last set, st
 | every filtered offset in the window (5 of them) | below 10 ns |
 | least-squares slope over the window | below 2 ns per sample (2 ppb) |
 
-Lock is lost when the filtered offset of the last 8 samples exceeds 30 ns on 4 samples in a row, and at every step and loss of the master. `PTP_LOCKED` must mean that the 1588 clock has settled within the launch budget. The launch error is the error of the 1588 clock plus the DPLL's own residual, which stayed within ±10 ns in every locked capture of the loop runs. The servo cannot see a timestamp bias, and in steady state the 1588 clock wanders up to 13 ns about its mean. With the 2 ns of bias that the loop model shows on a link whose delay varies (runs `model-loop`), the 40 ns leave 15 ns for the filtered offset at lock, and the test uses 10 ns. On a link without delay variation the shortest-round-trip selection leaves up to 9 ns of bias (budgets, Launch error after lock), which leaves 8 ns, less than the 10 ns of the test, so there a lock can be declared with the launch error up to 2 ns beyond its budget. The slope bound rejects a clock that passes through zero on its way elsewhere, which 8 samples with a small mean cannot. Lock is kept up to 30 ns, where the 1588 clock and the residual together reach 40 ns.
+Lock is lost when the filtered offset of the last 8 samples exceeds 30 ns on 4 samples in a row, and at every step and loss of the master. `PTP_LOCKED` must mean that the 1588 clock has settled within the launch budget. The servo cannot see a timestamp bias, so at lock the clock can differ from the filtered offset by up to 7.75 ns more. The launch budget (budgets, Launch error after lock) carries the bound of 10 ns with that bias and leaves 13.8 ns of margin. The slope bound rejects a clock that passes through zero on its way elsewhere, which 8 samples with a small mean cannot. Lock is kept up to 30 ns, which with the DPLL's own share of the launch error (within ±10 ns in the loop runs) reaches 40 ns.
 
-The earliest lock is 12 samples after the clock was set, 18 s after the first Sync. A frequency ramp delays the first lock until the drift term has learned it (29 s at 0.5 ppb/s in the loop model).
+The earliest lock is 12 samples after the clock was set, about 17 s after the first Sync. A frequency ramp delays the first lock until the drift term has learned it (31 s at 0.5 ppb/s in the loop model).
 
 The master is lost when no Announce arrives for 3 s or no Sync for 1 s. `PTP_VALID` is set at the first lock and stays set. `PTP_LOCKED` is set while the servo is locked to a present master.
 

@@ -409,3 +409,98 @@ row's named check, that the stream ran its whole length, still passes with 7.119
 because it counts slots from the stream's start, which the first hold does not stop. The same
 fault is caught by the row `stream-loads` (no phase load during the stream) and fails the lock
 check of that case too. The row stays in the table as a miss.
+
+## Exchange selection and the lock threshold (review case G4)
+
+Of every window of 8 exchanges the firmware gave the servo the offset of the one with the
+shortest round trip. That round trip contains the quantization of `t2` less that of `t3`, so on
+a link whose delay does not vary the shortest exchange was always one of the latest of the five
+transmit phases, 4 ns of offset, and with the receive latch phase standing at +20 ppm the 1588
+clock stood 8.65 ns behind. Review case G4 added that bias to the 1588 clock's wander and the
+DPLL's share of the launch error as measured with 50 ns of delay variation, and found the lock
+threshold of 10 ns 2 ns too large. Those terms belong to different links. A sweep of the mean
+delay from 0 to 50 ns shows the bias falling as the wander grows, and the worst launch error
+after lock stayed between 11.19 and 19.05 ns with the old selection (budgets, Lock threshold).
+
+The firmware now averages the offsets of every exchange whose round trip lies within 20 ns (one
+`sys_clk` period) of the shortest, at their mean receive time (f742b76). The five transmit
+phases spread over 16 ns, so without delay variation the whole window is averaged and `t3`
+keeps the mean of the phases. The `t3` row of the launch budget falls from 4 to 2 ns, the sum of
+peaks from 28.2 to 26.2 ns, and the threshold of 10 ns stays. The loop records each servo sample
+with the mean errors of the exchanges that the firmware used.
+
+The new case G4 runs the link without delay variation at the standing receive phase (+20 ppm)
+and the standing capture phase (DAC clock 40 ppm from the oscillator) for 120 s. It requires DPLL
+lock within 60 s of PTP lock, the launch error under 40 ns at every capture from the moment PTP
+lock is reported, and the mean 1588 clock error from 10 s after DPLL lock within the 7.75 ns of
+the budget's three bias rows. It takes 0.3 s and is part of `loop_cases_test` and `make loop`.
+The case on the model of f742b76 with the firmware of 7120a21 (and the loop's old record of the
+one exchange used):
+
+    1588 clock error from 10 s after lock: mean -8.65 ns, sd 0.23 ns over 89740 captures
+    servo input: mean offset -0.13 ns over 89 samples; used exchanges: t2 +9.52, t3 +7.95, master +0.40, path asymmetry +0.00 ns; predicted clock error -8.47 ns
+    FAIL 1588 clock within the timestamp bias of the budget -8.65 ns against 7.75 ns
+
+and on f742b76:
+
+    1588 clock error from 10 s after lock: mean -4.40 ns, sd 0.26 ns over 91740 captures
+    servo input: mean offset -0.07 ns over 91 samples; used exchanges: t2 +9.41, t3 -0.03, master +0.40, path asymmetry +0.00 ns; predicted clock error -4.36 ns
+    launch error from PTP lock                n 102764    mean   +5.77 ns  rms   5.81 ns  min   +2.53  max   +8.19
+    pass 1588 clock within the timestamp bias of the budget -4.40 ns against 7.75 ns
+
+With the old firmware `loop_cases_test` fails on G4 alone (7 passed, 1 failed). The launch check
+of G4 was seen failing with `CAL_NS` of the loop moved from 4 to 54 ns (worst 58.19 ns) in a copy
+of the model. Both are now rows of `mutate.sh` (`band-zero`, the band set to 0 ns, and
+`g4-launch`), and four more rows aim at the selection checks of `loop_firmware_test`. With the
+old firmware the G4 launch error stays at 12.18 ns, so the launch check alone does not tell the
+two selections apart.
+
+The stream of R3 began at 20 s, before the first PTP lock, which now comes at 20.175 s instead of
+17.175 s with seed 1. The lock's phase load then held the ports during the stream and the short
+R3 case failed its check of no phase load. The stream now starts at 30 s and still runs one hour.
+
+Every case ran as its own `loop --full --CASE` command side by side, on a `git archive` of each
+commit in an empty build folder, R3 in 11 min 20 s. The before column is 7120a21, whose model
+and firmware are those of the release f631050 apart from the generated `regs.h`, and it repeats
+the release figures above. G4 before is the model of f742b76 with the firmware of 7120a21.
+
+| Case | Figure | 7120a21, shortest exchange | f742b76, band of 20 ns |
+|---|---|---|---|
+| G4, 120 s, no delay variation | 1588 clock error from 10 s after lock, mean | -8.65 ns, check fails | -4.40 ns |
+| | launch error from PTP lock, worst | 12.18 ns | 8.19 ns |
+| | 1588 clock error at the first capture after PTP lock | -3.79 ns | -1.94 ns |
+| lock, 150 s | PTP lock, DPLL lock | 36.175 s, 37.265 s | 31.175 s, 32.265 s |
+| | launch error after lock, worst; after relock, worst | 19.43 ns; 12.21 ns | 10.28 ns; 11.86 ns |
+| R1, 3,690 s | launch error after lock, worst; after relock, worst | 13.91 ns; 22.53 ns | 13.91 ns; 8.31 ns |
+| R2, 60 s | launch error in holdover before the drop; after the relaunch, worst | 142.80 ns; 201.92 ns | 39.30 ns; 44.18 ns |
+| R3, 3,621 s (3,631 s after) | launch error during the stream, mean and worst | +2.12 ns, 25.30 ns | +1.57 ns, 21.66 ns |
+| | 1588 clock error from 10 s after lock, mean and standard deviation | -1.62 ns, 5.51 ns | -1.06 ns, 4.53 ns |
+| R7 standing, R7 between | launch error after lock, worst | 17.91 ns, 16.93 ns | 17.29 ns, 16.29 ns |
+| | residual capture bias | +1.46 ns, +0.51 ns | +1.48 ns, +0.52 ns |
+| holdover, 330 s | launch error in the last second of holdover | -12,986 ns | -13,656 ns |
+| R7 between, seeds 1 to 40 | standing offset at +20 and +20.037 ppm, mean | -1.42 ns, +0.56 ns | -1.13 ns, +0.47 ns |
+| | spread of the run means | 1.03 ns, 1.12 ns | 0.77 ns, 0.73 ns |
+| R7 between, no delay variation | standing offset at +20 and +20.037 ppm | -8.65 ns, +0.73 ns | -4.40 ns, +0.39 ns |
+| `loop_offset_test` | mean of ten runs at +20 and +20.037 ppm | -1.51 ns, +0.25 ns | -1.01 ns, +0.50 ns |
+
+Every case passes all of its checks in both columns (0 of 7 and 0 of 8 cases failed). R2 has no
+bar on its holdover, which starts 4.8 s after the first lock instead of 7.8 s and so from a
+different ratio history. `ctest` passes 15 of 15 (`make refmodel-test`, 4.2 s), and `make
+loop` passes every case (0 of 8 failed, 7 min 47 s for the cases in a row). `mutate.sh` catches
+151 of 153 faults in 13 min and sees each of its 173 unit checks fail. The two misses are
+`seam-check` and `stream-held`, as on f631050. The firmware builds for rv32im with 11,056 bytes
+of text, and `rtl/cpu/firmware.hex` was rebuilt.
+
+`make tb-ptp-lock` (the scaled firmware on the core at the top level, seed 26) passed on a `git
+archive` of f742b76, the test in 1,330 s and 26 min 16 s with the build, beside the loop runs. Against the release run on 8023f54 every step came within 1 ms of its old time except the
+last, which came earlier: PTP lock 22.970 ms (21.950), DPLL lock 66.580 ms (65.580), holdover
+69.940 ms (68.940), recover 88.940 ms (88.900) and track with lock 132.420 ms (140.060). The
+largest ratio change after the first lock was 343,600 LSB, the scaled `STEP_LIMIT`, the 1588
+clock ended 1 ns behind the grandmaster, and 3,336 DPLL captures, messages and trace records
+were equal to the model. In the scaled build a window holds 2 exchanges, so this run exercises
+the band with two.
+
+Not run: the loop on links with other delay distributions than the exponential, and G4 with the
+coinciding transmit phase taken at the earlier edge, which the budget's `t3` row covers by
+arithmetic. Whether the band of 20 ns gives the best wander on a link with large delay variation
+was not examined beyond the five seeds of the sweep.
