@@ -131,6 +131,8 @@ Commands
      - writes the CSV of a trace file, with no transport
    * - ``levels``
      - committed words and descriptors of every queue
+   * - ``wait SECONDS``
+     - lets time pass, in real time on the hardware and in simulated time in the testbench
    * - ``batch FILE``
      - runs the commands of a file, one a line, in one session, and stops at the first
        failure. Lines starting with ``#`` are skipped.

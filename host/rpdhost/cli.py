@@ -67,6 +67,9 @@ def build_parser():
 
     commands.add_parser("levels", help="queue levels of every port")
 
+    wait = commands.add_parser("wait", help="let time pass, simulated time in the testbench")
+    wait.add_argument("seconds", type=float)
+
     batch = commands.add_parser("batch", help="run the commands of a file, one a line, in one session")
     batch.add_argument("file")
     return parser
@@ -164,6 +167,8 @@ def run(args, device, out):
                 out.write(f"{result.skipped} oldest records skipped, {result.written_during} written during the read\n")
             for index, before, after in result.gaps:
                 out.write(f"warning: record {index} has capture {after} after {before}\n")
+    elif command == "wait":
+        device.wait(args.seconds)
     elif command == "batch":
         parser = build_parser()
         with open(args.file) as batch_file:
