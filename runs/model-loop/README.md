@@ -498,7 +498,9 @@ last, which came earlier: PTP lock 22.970 ms (21.950), DPLL lock 66.580 ms (65.5
 largest ratio change after the first lock was 343,600 LSB, the scaled `STEP_LIMIT`, the 1588
 clock ended 1 ns behind the grandmaster, and 3,336 DPLL captures, messages and trace records
 were equal to the model. In the scaled build a window holds 2 exchanges, so this run exercises
-the band with two.
+the band with two. On a `git archive` of 26e222c with the new firmware image, `make tb-ci` passed
+34 of 35 tests with `t_ptp_lock` its listed miss (10 min 28 s with 12 jobs), and `make
+tb-lock-ci` passed.
 
 Not run: the loop on links with other delay distributions than the exponential, and G4 with the
 coinciding transmit phase taken at the earlier edge, which the budget's `t3` row covers by
