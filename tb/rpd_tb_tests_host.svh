@@ -190,6 +190,11 @@
       end
       if (kind == HOST_QUIT)
         break;
+      if (kind == HOST_RUN && host_link_length() != 12 || kind == HOST_WAIT && host_link_length() != 8) begin
+        fail($sformatf("host link: message %s with a payload of %0d bytes", kind == HOST_RUN ? "R" : "W",
+                       host_link_length()));
+        break;
+      end
       case (byte'(kind))
         HOST_DATA: begin
           for (int i = 0; i < host_link_length(); i++)
