@@ -208,7 +208,11 @@ Case G4 of the loop model runs that link at the standing receive and capture pha
 requires the launch error under 40 ns at every capture from the moment PTP lock is reported, and
 the mean 1588 clock error from 10 s after DPLL lock within the three bias rows, 7.75 ns. On
 f742b76 it gives 8.19 ns and -4.40 ns. The model of f742b76 with the firmware of 7120a21 gives
-12.18 ns and -8.65 ns and fails the second check.
+12.18 ns and -8.65 ns and fails the second check. Moving the receive latch phase over a whole
+``sys_clk`` period through the fixed network delay, with the coinciding transmit phase taken at
+either edge, keeps the standing offset between -4.40 and +7.62 ns and the launch error from PTP
+lock below 9.47 ns (``model-loop``). The greatest offset is the corner at which the three bias
+rows add up.
 
 Timestamp crossings
 -------------------

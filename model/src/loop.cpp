@@ -356,9 +356,10 @@ class Loop : public FirmwarePlatform {
     return !(scenario_.outage_start >= 0 && t >= scenario_.outage_start && t < scenario_.outage_end);
   }
   Real delay() {
+    Real fixed = scenario_.options.path_given ? Real(scenario_.options.path_ns) * 1e-9L : kNetworkDelay;
     if (scenario_.delay_mean <= 0)
-      return kNetworkDelay;
-    return kNetworkDelay + std::exponential_distribution<double>(1.0 / double(scenario_.delay_mean))(random_);
+      return fixed;
+    return fixed + std::exponential_distribution<double>(1.0 / double(scenario_.delay_mean))(random_);
   }
   void master_sync();
   void master_announce();
@@ -558,7 +559,10 @@ bool Loop::send_frame(const uint8_t* frame, int length, ptp_ts* timestamp) {
     transmit_rotation_ = (transmit_rotation_ + 1) % 5;
     departure = oscillator_.time_of(Real(2 * (start + 1)) / 5) + kTxOutputDelay;
     truth = clock_at(departure);
-    *timestamp = latched(clock_at_edge((2 * start) / 5 + 2), kTxStampLatencyNs);
+    int64_t edge = (2 * start) / 5 + 2;
+    if (options.earlier_coincident && (2 * start) % 5 == 0)
+      edge--;
+    *timestamp = latched(clock_at_edge(edge), kTxStampLatencyNs);
   }
   if (options.exact_transmit)
     *timestamp = rounded(truth);
@@ -1106,6 +1110,8 @@ void print_switches(const LoopOptions& options) {
     text += " no-integrator";
   if (options.sys_clk_transmit)
     text += " sys-clk-transmit";
+  if (options.earlier_coincident)
+    text += " earlier-coincident";
   if (!text.empty())
     std::printf("  switches:%s\n", text.c_str());
 }
@@ -1300,9 +1306,9 @@ int run_case(const std::string& name, const LoopOptions& options, LoopFigures* f
   if (options.delay_given)
     s.delay_mean = Real(options.delay_mean_ns) * 1e-9L;
 
-  std::printf("case %s%s: %.4Lg s, oscillator %+.4Lf ppm, DAC %+.4Lf ppm, delay 2 us + exponential mean %.0Lf ns, seed %u\n",
+  std::printf("case %s%s: %.4Lg s, oscillator %+.4Lf ppm, DAC %+.4Lf ppm, delay %.0f ns + exponential mean %.0Lf ns, seed %u\n",
               name.c_str(), short_run ? " (short)" : "", s.duration, s.osc_offset * 1e6L, s.dac_offset * 1e6L,
-              s.delay_mean * 1e9L, s.seed);
+              options.path_given ? options.path_ns : 2000.0, s.delay_mean * 1e9L, s.seed);
   print_switches(options);
   Loop loop(s);
   loop.trace = options.trace;

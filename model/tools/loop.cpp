@@ -27,7 +27,12 @@ int main(int argc, char** argv) {
     } else if (arg.rfind("--delay-ns=", 0) == 0) {
       options.delay_given = true;
       options.delay_mean_ns = std::strtod(arg.c_str() + 11, nullptr);
-    } else if (arg == "--first-exchange")
+    } else if (arg.rfind("--path-ns=", 0) == 0) {
+      options.path_given = true;
+      options.path_ns = std::strtod(arg.c_str() + 10, nullptr);
+    } else if (arg == "--earlier-coincident")
+      options.earlier_coincident = true;
+    else if (arg == "--first-exchange")
       options.first_exchange = true;
     else if (arg == "--exact-receive")
       options.exact_receive = true;
@@ -51,8 +56,8 @@ int main(int argc, char** argv) {
   if (cases.empty()) {
     std::fprintf(stderr,
                  "usage: loop [--short|--full] [--verbose] [--trace=SECONDS] [--seed=N] [--oscillator-ppm=PPM] [--delay-ns=NS]\n"
-                 "            [--first-exchange] [--exact-receive] [--exact-transmit] [--rounded-fraction]\n"
-                 "            [--exact-master] [--no-integrator] [--sys-clk-transmit]\n"
+                 "            [--path-ns=NS] [--earlier-coincident] [--first-exchange] [--exact-receive] [--exact-transmit]\n"
+                 "            [--rounded-fraction] [--exact-master] [--no-integrator] [--sys-clk-transmit]\n"
                  "            --lock|--r1|--r2|--r3|--r7-standing|--r7-between|--g4|--holdover|--all|--recover-sweep\n");
     return 2;
   }

@@ -20,6 +20,9 @@ struct LoopOptions {
   double oscillator_ppm = 20;
   bool delay_given = false;
   double delay_mean_ns = 50;
+  // fixed part of the network delay in ns instead of 2,000, which moves the receive latch phase
+  bool path_given = false;
+  double path_ns = 2000;
 
   // servo gets the first exchange of every window, because every other exchange is delayed
   // by 10 us each way and so never has the shortest round trip
@@ -33,6 +36,9 @@ struct LoopOptions {
   bool exact_master = false;
   // servo without its integral and drift terms once the frequency window has set the rate
   bool no_integrator = false;
+  // a transmit toggle that coincides with a sys_clk edge is taken at that edge, one cycle
+  // earlier than the loop's default
+  bool earlier_coincident = false;
   // transmit timestamp latched as a receive one, at the first sys_clk edge after the frame is
   // handed over, less 10 ns, with the frame leaving at that instant (the loop before the
   // transmit MAC was modelled)

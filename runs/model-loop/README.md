@@ -502,7 +502,22 @@ the band with two. On a `git archive` of 26e222c with the new firmware image, `m
 34 of 35 tests with `t_ptp_lock` its listed miss (10 min 28 s with 12 jobs), and `make
 tb-lock-ci` passed.
 
-Not run: the loop on links with other delay distributions than the exponential, and G4 with the
-coinciding transmit phase taken at the earlier edge, which the budget's `t3` row covers by
-arithmetic. Whether the band of 20 ns gives the best wander on a link with large delay variation
-was not examined beyond the five seeds of the sweep.
+Two switches of `loop` move G4 to the other corners of the bias. `--path-ns=N` sets the fixed
+network delay, 2,000 ns by default, which moves the standing receive latch phase, and
+`--earlier-coincident` takes a transmit toggle that coincides with a `sys_clk` edge at that
+edge, which gives the -12 ns phase instead of +8 ns. Over a fixed delay of 2,000 to 2,020 ns in
+steps of 1 ns, and at 2,019.25 to 2,019.98 ns, G4 passes at every point with the firmware of
+f742b76 and the model that adds the two switches:
+
+| Coinciding transmit phase | Standing offset, least and greatest | `t2` and `t3` at the greatest | Worst launch error from PTP lock |
+|---|---|---|---|
+| later edge (+8 ns) | -4.40 ns (2,000 ns), +5.60 ns (2,019.9 ns) | -10.49 ns, -0.03 ns | 8.19 ns |
+| earlier edge (-12 ns) | -2.38 ns (2,000 ns), +7.62 ns (2,019.9 ns) | -10.47 ns, -4.03 ns | 9.47 ns |
+
+The greatest offset lies 0.13 ns inside the 7.75 ns of the three bias rows, which that corner
+fills almost exactly: the receive latch 5 ns, the earlier coinciding phase 2 ns and the whole
+nanoseconds the rest. A G4 case at that corner would sit on its bound and was not added.
+
+Not run: the loop on links with other delay distributions than the exponential. Whether the band
+of 20 ns gives the best wander on a link with large delay variation was not examined beyond the
+five seeds of the sweep.
