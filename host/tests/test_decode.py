@@ -8,14 +8,13 @@ HOST = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 ROOT = os.path.dirname(HOST)
 sys.path.insert(0, HOST)
 
-from rpdhost import TraceError, tracefile  # noqa: E402
+from rpdhost import Device, NotAvailableError, TraceError, tracefile  # noqa: E402
 
 SCRATCH = os.environ.get("RPD_HOST_SCRATCH", os.path.join(ROOT, "build", "host-unit"))
 
 SAMPLES = 1
 RECORDS = 2
 NO_PORT = 0xFF
-HEADER_BYTES = 64
 
 SAMPLE_COLUMNS = ["index", "time_ns", "i", "q"]
 RECORD_COLUMNS = ["capture", "mode", "locked", "ptp_locked", "phase_error_ns", "ratio_offset", "ratio_ppm",
@@ -52,6 +51,152 @@ def flag(text):
     if text.strip().lower() in ("0", "false"):
         return False
     raise ValueError(f"not a flag: {text!r}")
+
+
+# trace unit registers of the interface reference
+TRACE_CONTROL = 0x0B00
+TRACE_COMMAND = 0x0B04
+TRACE_STATUS = 0x0B08
+SPLIT = 0x0B0C
+SAMPLE_POINTER = 0x0B10
+RECORD_POINTER = 0x0B14
+LOST_SAMPLES = 0x0B18
+LOST_RECORDS = 0x0B1C
+READ_ADDRESS = 0x0B20
+
+READY, CAPTURE, WRAPPED = 1 << 0, 1 << 1, 1 << 4
+RECORD_ENABLE, STOP = 1 << 0, 1 << 1
+TRACE_RATE = 20e6
+
+
+# bridge and trace unit at the byte level of the USB command protocol
+class BridgeModel:
+    def __init__(self):
+        self.memory = bytearray(MEMORY_BYTES)
+        self.registers = {TRACE_STATUS: READY, SPLIT: 30720}
+        self.read_pointer = 0
+        self.time = 0.0
+        self.next_record = None
+        self.capture = 0
+        self.fail_after = None
+        self.trace_bytes = 0
+        self.pointer_reads = []
+        self.ring_image = None
+        self.commands = bytearray()
+        self.answers = bytearray()
+        self.log = []
+
+    # ring controller
+
+    def ring_start(self):
+        return self.registers[SPLIT] * 1024
+
+    def start_ring(self, pointer, capture, wrapped):
+        self.registers[TRACE_CONTROL] = self.registers.get(TRACE_CONTROL, 0) | RECORD_ENABLE
+        self.registers[RECORD_POINTER] = pointer
+        self.capture = capture
+        if wrapped:
+            self.registers[TRACE_STATUS] |= WRAPPED
+        self.next_record = self.time + 1e-3
+
+    def advance(self, seconds):
+        self.time += seconds
+        while self.next_record is not None and self.time >= self.next_record:
+            pointer = self.registers[RECORD_POINTER]
+            self.memory[pointer:pointer + 16] = record_bytes(self.capture & 0xFFFF, 1, True, True, 0, 0, (0,) * 4)
+            self.capture += 1
+            pointer += 16
+            if pointer == MEMORY_BYTES:
+                pointer = self.ring_start()
+                self.registers[TRACE_STATUS] |= WRAPPED
+            self.registers[RECORD_POINTER] = pointer
+            self.next_record += 1e-3
+
+    # bridge
+
+    def write(self, data):
+        self.commands += data
+        while self.commands:
+            code = self.commands[0]
+            size = {0x01: 7, 0x02: 3, 0x10: 1, 0x11: 5}.get(code, 1)
+            if len(self.commands) < size:
+                return
+            command, self.commands = bytes(self.commands[:size]), self.commands[size:]
+            self.execute(command)
+
+    def execute(self, command):
+        code = command[0]
+        if code == 0x01:
+            address, value = int.from_bytes(command[1:3], "big"), int.from_bytes(command[3:7], "big")
+            self.log.append(("write", address, value))
+            self.register_write(address, value)
+            self.answers += b"\x00"
+        elif code == 0x02:
+            address = int.from_bytes(command[1:3], "big")
+            self.log.append(("read", address))
+            if address == RECORD_POINTER:
+                if not self.pointer_reads:
+                    self.ring_image = bytes(self.memory[self.ring_start():])
+                self.pointer_reads.append(self.registers[RECORD_POINTER])
+            self.answers += b"\x00" + self.registers.get(address, 0).to_bytes(4, "big")
+        elif code == 0x10:
+            self.answers += b"\x00" + self.registers[TRACE_STATUS].to_bytes(4, "big")
+        elif code == 0x11:
+            count = int.from_bytes(command[1:5], "big") & ~3
+            self.log.append(("trace", self.read_pointer, count))
+            if not self.registers[TRACE_STATUS] & READY:
+                self.answers += b"\x02"
+                return
+            self.answers += b"\x00"
+            final = 0x00
+            for offset in range(0, count, 4096):
+                size = min(4096, count - offset)
+                self.advance(size / TRACE_RATE)
+                if self.fail_after is not None and self.trace_bytes + size > self.fail_after:
+                    self.registers[TRACE_STATUS] &= ~READY
+                if self.registers[TRACE_STATUS] & READY:
+                    start = self.read_pointer
+                    chunk = bytes(self.memory[start:start + size])
+                    chunk += bytes(self.memory[:size - len(chunk)])
+                    self.trace_bytes += size
+                else:
+                    chunk, final = bytes(size), 0x02
+                self.answers += chunk
+                self.read_pointer = (self.read_pointer + size) % MEMORY_BYTES
+            self.answers.append(final)
+        else:
+            self.answers += b"\x01"
+
+    def register_write(self, address, value):
+        if address == TRACE_COMMAND and value & STOP:
+            self.registers[TRACE_STATUS] &= ~CAPTURE
+        elif address == READ_ADDRESS:
+            self.registers[READ_ADDRESS] = value
+            self.read_pointer = value & 0x1FFFFFC
+        elif address == TRACE_CONTROL:
+            if value & RECORD_ENABLE and not self.registers.get(TRACE_CONTROL, 0) & RECORD_ENABLE:
+                self.start_ring(self.ring_start(), self.capture, False)
+                self.registers[TRACE_STATUS] &= ~WRAPPED
+            elif not value & RECORD_ENABLE:
+                self.next_record = None
+            self.registers[TRACE_CONTROL] = value
+        elif address not in (TRACE_STATUS, SAMPLE_POINTER, RECORD_POINTER, LOST_SAMPLES):
+            self.registers[address] = value
+
+    # transport
+
+    def read(self, count, timeout):
+        if not self.answers:
+            self.advance(timeout)
+            return b""
+        data, self.answers = bytes(self.answers[:count]), self.answers[count:]
+        return data
+
+    def wait(self, seconds):
+        self.advance(seconds)
+
+    def close(self):
+        pass
 
 
 class TraceFileCase(unittest.TestCase):
@@ -309,6 +454,126 @@ class BadFileTests(TraceFileCase):
         rows = self.decode_records(self.body[:16], status=0x01)
         self.assertEqual(len(rows), 1)
         self.assertRecord(rows[0], 3, "track", True, True, 0.0, 0, (0,) * 4)
+
+
+class ReadoutTests(TraceFileCase):
+    def readout(self, model, contents):
+        device = Device.open(model)
+        path = os.path.join(self.folder.name, f"{contents}.trace")
+        getattr(device, f"readout_{contents}")(path)
+        return tracefile.read_trace(path)
+
+    def test_sample_area_after_a_stop(self):
+        model = BridgeModel()
+        body = b"".join(sample_bytes(index - 500, 32767 - index) for index in range(1000))
+        model.memory[:4000] = body
+        model.registers.update({TRACE_STATUS: READY | CAPTURE, SAMPLE_POINTER: 4000, LOST_SAMPLES: 7,
+                                TRACE_CONTROL: 2 << 4})
+        header, data = self.readout(model, "samples")
+
+        stop = model.log.index(("write", TRACE_COMMAND, STOP))
+        first_read = next(index for index, entry in enumerate(model.log) if entry[0] == "trace")
+        self.assertLess(stop, first_read)
+        self.assertEqual(data, body)
+        self.assertEqual((header.contents, header.length, header.address, header.split, header.pointer,
+                          header.lost, header.port), (SAMPLES, 4000, 0, 30720, 4000, 7, 2))
+
+    def test_record_ring_before_it_wraps(self):
+        model = BridgeModel()
+        for slot in range(500):
+            model.memory[RING_BASE + 16 * slot:RING_BASE + 16 * slot + 16] = record_bytes(slot, 1, True, True,
+                                                                                      slot, -slot, (0,) * 4)
+        model.start_ring(RING_BASE + 16 * 500, 500, wrapped=False)
+        header, data = self.readout(model, "records")
+
+        pointer = model.pointer_reads[0]
+        self.assertEqual((header.contents, header.address, header.pointer, header.port),
+                         (RECORDS, RING_BASE, pointer, NO_PORT))
+        self.assertEqual(data, model.ring_image[:pointer - RING_BASE])
+        self.assertEqual([record.capture for record in tracefile.records(data)][:500], list(range(500)))
+
+    def wrapped_readout(self, slot):
+        # the default ring of 2 MB, written once over and then up to the slot
+        slots = (MEMORY_BYTES - RING_BASE) // 16
+        model = BridgeModel()
+        for index in range(slots):
+            capture = index + slots if index < slot else index
+            model.memory[RING_BASE + 16 * index:RING_BASE + 16 * index + 16] = record_bytes(
+                capture & 0xFFFF, 1, True, True, 0, 0, (index & 0x3FFF, 0, 0, 0))
+        model.start_ring(RING_BASE + 16 * slot, slots + slot, wrapped=True)
+        header, data = self.readout(model, "records")
+        return model, model.ring_image, header, data
+
+    def test_wrapped_ring_from_mid_ring(self):
+        slots = (MEMORY_BYTES - RING_BASE) // 16
+        model, image, header, data = self.wrapped_readout(1000)
+        pointer = model.pointer_reads[0]
+        slot = (pointer - RING_BASE) // 16
+        start = slot + 121
+
+        self.assertEqual(header.address, RING_BASE + 16 * start)
+        self.assertEqual(header.length, 16 * (slots - 121))
+        self.assertEqual(data, image[16 * start:] + image[:16 * slot])
+        self.assertEqual(tracefile.capture_gaps(tracefile.records(data)), [])
+
+        # two parts, because the readout pointer wraps to 0 and not to the ring
+        reads = [entry[1:] for entry in model.log if entry[0] == "trace"]
+        self.assertTrue(all(count <= 65536 for _, count in reads))
+        covered = []
+        for address, count in reads:
+            if covered and covered[-1][1] == address:
+                covered[-1][1] += count
+            else:
+                covered.append([address, address + count])
+        self.assertEqual(covered, [[RING_BASE + 16 * start, MEMORY_BYTES], [RING_BASE, pointer]])
+
+    def test_wrapped_ring_start_past_the_ring_end(self):
+        slots = (MEMORY_BYTES - RING_BASE) // 16
+        model, image, header, data = self.wrapped_readout(slots - 50)
+        pointer = model.pointer_reads[0]
+        slot = (pointer - RING_BASE) // 16
+        start = slot + 121 - slots
+
+        self.assertEqual(header.address, RING_BASE + 16 * start)
+        self.assertEqual(data, image[16 * start:16 * slot])
+        self.assertEqual(tracefile.capture_gaps(tracefile.records(data)), [])
+
+    def failed_readout(self):
+        model = BridgeModel()
+        model.memory[:400000] = bytes(range(256)) * 1562 + bytes(128)
+        model.registers.update({SAMPLE_POINTER: 400000, TRACE_CONTROL: 1 << 4})
+        model.fail_after = 100000
+        device = Device.open(model)
+        path = os.path.join(self.folder.name, "failed.trace")
+        return device, path
+
+    def test_unavailable_trace_unit_ends_the_readout(self):
+        device, path = self.failed_readout()
+        with self.assertRaises(NotAvailableError):
+            device.readout_samples(path)
+
+    def test_failed_readout_keeps_its_good_reads(self):
+        # host software guide, Trace capture and readout
+        device, path = self.failed_readout()
+        with self.assertRaises(NotAvailableError):
+            device.readout_samples(path)
+        header, data = tracefile.read_trace(path)
+
+        self.assertEqual(header.length, 65536)
+        self.assertEqual(data, bytes(range(256)) * 256)
+
+    def test_failed_readout_leaves_no_file(self):
+        # specification, Host software, Operations
+        device, path = self.failed_readout()
+        with self.assertRaises(NotAvailableError):
+            device.readout_samples(path)
+        self.assertFalse(os.path.exists(path))
+
+    def test_trace_unit_not_ready(self):
+        model = BridgeModel()
+        model.registers.update({TRACE_STATUS: 0, SAMPLE_POINTER: 4000})
+        with self.assertRaises(NotAvailableError):
+            self.readout(model, "samples")
 
 
 if __name__ == "__main__":

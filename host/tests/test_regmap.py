@@ -353,8 +353,8 @@ class OutputTests(unittest.TestCase):
         self.assertEqual(sorted(re.findall(r"\b(\w+)_ADDRESS\b", owned)), ["CONTROL", "RATE_ADJ", "TOD_CTRL"])
 
 
+# sets, adds or drops (value None) one key of a window, register or field table
 def edit(text, kind, name, key, value, field=None):
-    """Set, add or drop (value None) one key of a window, register or field table."""
     lines = text.split("\n")
     start = next(index for index, line in enumerate(lines)
                  if line == f"[[{kind}]]" and lines[index + 1] == f'name = "{name}"')
@@ -478,6 +478,16 @@ class GeneratorTests(unittest.TestCase):
                     self.assertEqual(entry[key], tomllib.loads(f"x = {value}")["x"])
                 result, _ = self.generate(source)
                 self.assertCleanFailure(result, word)
+
+    def test_name_defined_twice_by_an_output(self):
+        # TX with field STATUS_BUSY gives the same macro as TX_STATUS with field BUSY
+        source = self.source + "\n".join([
+            "", "[[register]]", 'name = "TX"', 'window = "cpu"', "offset = 0x40", 'access = "rw"', "reset = 0",
+            'owner = "host"', 'meaning = "register of a clash"', "", "[[register.field]]", 'name = "STATUS_BUSY"',
+            "lsb = 0", "width = 1", 'meaning = "field of a clash"', ""])
+        self.assertIn("STATUS_BUSY", table(tomllib.loads(source), "register", "TX")["field"][0]["name"])
+        result, _ = self.generate(source)
+        self.assertCleanFailure(result, "TX_STATUS_BUSY")
 
     def test_interface_without_its_marker(self):
         with open(os.path.join(ROOT, INTERFACE)) as text:
