@@ -142,9 +142,9 @@ Review case G4 found the threshold 2 ns too large. It took the 9 ns of bias that
 exchange leaves without delay variation together with a wander of 13 ns and a DPLL share of
 ±10 ns, both measured with 50 ns of exponential delay each way. A large bias and a large wander
 do not occur together, because delay variation spreads the latch phases of ``t2`` and ``t3``,
-so the bias falls as the wander grows. The run ``model-loop`` measured case R7 standing (oscillator at
-+20 ppm, DAC clock 40 ppm from it) for five seeds at each mean delay, on 7120a21 with the
-shortest exchange alone and on f742b76 with the band of 20 ns:
+so the bias falls as the wander grows. The run ``model-loop`` measured case R7 standing
+(oscillator at +20 ppm, DAC clock 40 ppm from it) for five seeds at each mean delay, on 7120a21
+with the shortest exchange alone and on f742b76 with the band of 20 ns:
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +211,7 @@ f742b76 it gives 8.19 ns and -4.40 ns. The model of f742b76 with the firmware of
 12.18 ns and -8.65 ns and fails the second check. Moving the receive latch phase over a whole
 ``sys_clk`` period through the fixed network delay, with the coinciding transmit phase taken at
 either edge, keeps the standing offset between -4.40 and +7.62 ns and the launch error from PTP
-lock below 9.47 ns (``model-loop``). The greatest offset is the corner at which the three bias
+lock at 9.47 ns or less (``model-loop``). The greatest offset is the corner at which the three bias
 rows add up.
 
 Timestamp crossings
