@@ -501,6 +501,7 @@ class ReadoutTests(TraceFileCase):
             model.memory[RING_BASE + 16 * index:RING_BASE + 16 * index + 16] = record_bytes(
                 capture & 0xFFFF, 1, True, True, 0, 0, (index & 0x3FFF, 0, 0, 0))
         model.start_ring(RING_BASE + 16 * slot, slots + slot, wrapped=True)
+        model.registers[LOST_RECORDS] = 3
         header, data = self.readout(model, "records")
         return model, model.ring_image, header, data
 
@@ -511,8 +512,10 @@ class ReadoutTests(TraceFileCase):
         slot = (pointer - RING_BASE) // 16
         start = slot + 121
 
-        self.assertEqual(header.address, RING_BASE + 16 * start)
-        self.assertEqual(header.length, 16 * (slots - 121))
+        self.assertEqual((header.contents, header.address, header.length, header.split, header.pointer,
+                          header.lost, header.port),
+                         (RECORDS, RING_BASE + 16 * start, 16 * (slots - 121), 30720, pointer, 3, NO_PORT))
+        self.assertTrue(header.status & WRAPPED)
         self.assertEqual(data, image[16 * start:] + image[:16 * slot])
         self.assertEqual(tracefile.capture_gaps(tracefile.records(data)), [])
 

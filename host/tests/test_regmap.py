@@ -320,8 +320,6 @@ class OutputTests(unittest.TestCase):
 
     def test_first_line_names_the_generator(self):
         for path in OUTPUTS:
-            if path == INTERFACE:
-                continue
             with self.subTest(path=path):
                 first = self.read(path).splitlines()[0]
                 self.assertIn("generated", first)
@@ -338,6 +336,16 @@ class OutputTests(unittest.TestCase):
         for register in regmap.REGISTERS.values():
             with self.subTest(register=register.name):
                 self.assertEqual(int(macros[f"REG_{register.name}"].rstrip("u"), 16), register.address)
+                if register.count > 1:
+                    self.assertEqual(macros[f"{register.name}_COUNT"], f"{register.count}u")
+            for field in register.fields.values():
+                prefix = f"{register.name}_{field.name}"
+                with self.subTest(field=prefix):
+                    if field.width == 1:
+                        self.assertEqual(macros[prefix], f"(1u << {field.lsb})")
+                    else:
+                        self.assertEqual(int(macros[f"{prefix}_SHIFT"].rstrip("u"), 0), field.lsb)
+                        self.assertEqual(int(macros[f"{prefix}_MASK"].rstrip("u"), 0), (1 << field.width) - 1)
 
     def test_register_package(self):
         text = self.read("rtl/rpd_regs_pkg.sv")
@@ -345,10 +353,18 @@ class OutputTests(unittest.TestCase):
 
         self.assertEqual(values["PORT_STRIDE"], "16'h0100")
         self.assertEqual(values["TRACE_BASE"], "16'h0B00")
+        self.assertNotIn("PORTS", values)
         for register in regmap.REGISTERS.values():
             with self.subTest(register=register.name):
                 self.assertEqual(values[f"{register.name}_ADDRESS"], f"16'h{register.address:04X}")
                 self.assertEqual(values[f"{register.name}_OFFSET"], f"8'h{register.offset:02X}")
+                if register.count > 1:
+                    self.assertEqual(values[f"{register.name}_COUNT"], str(register.count))
+            for field in register.fields.values():
+                prefix = f"{register.name}_{field.name}"
+                with self.subTest(field=prefix):
+                    self.assertEqual(values[f"{prefix}_LSB"], str(field.lsb))
+                    self.assertEqual(values[f"{prefix}_WIDTH"], str(field.width))
         owned = re.search(r"function automatic logic firmware_owned.*?endfunction", text, re.S).group(0)
         self.assertEqual(sorted(re.findall(r"\b(\w+)_ADDRESS\b", owned)), ["CONTROL", "RATE_ADJ", "TOD_CTRL"])
 
