@@ -705,14 +705,16 @@ error of the timestamps stands in the clock, with the opposite sign and half of 
 ``t3`` 0.5 ns early on average and the clock 0.5 ns ahead. The firmware converts the correction
 field with an arithmetic shift by 16 bits, so a grandmaster that sends the fraction of ``t4`` as
 a negative correction has ``t4`` read 0.5 ns late on average and puts the clock another 0.25 ns
-ahead. Of every 8 exchanges the firmware keeps the one with the shortest round trip, which
-contains the quantization of ``t2`` less that of ``t3``, so it favours early receive and late
-transmit timestamps. On a link whose delay varies by much less than the 20 ns latch, each window
-holds all five transmit phases and the slave always keeps one of the latest phase, which alone
-puts the clock 4 ns behind when the coinciding phase is taken at the later edge (+8 ns) and 2 ns
-when it is taken at the earlier one (+4 ns). A standing phase of the receive latch adds up to 5 ns
+ahead. Of every 8 exchanges the firmware averages those whose round trip lies within 20 ns of the
+shortest, at their mean receive time. The shortest alone would contain the quantization of ``t2``
+less that of ``t3``, so it would favour early receive and late transmit timestamps, and on a link
+whose delay varies by much less than the 20 ns latch it would always keep one of the latest
+transmit phase and put the clock 4 ns behind (review case G4). Such a window holds all five
+transmit phases, which lie within 16 ns, so all of them are averaged and ``t3`` keeps their mean
+of 0 ns, or -4 ns when the coinciding phase is taken at the earlier edge, which puts the clock up
+to 2 ns ahead. A standing phase of the receive latch adds up to 5 ns
 of either sign. The launch budget carries these terms (budgets, Launch error after lock). The run
-``model-loop`` measures the standing offset without drift in case R7 between:
+``model-loop`` measures the standing offset without drift in case R7 between, on commit f742b76:
 
 .. list-table::
    :header-rows: 1
@@ -722,16 +724,16 @@ of either sign. The launch budget carries these terms (budgets, Launch error aft
      - Standing offset of the 1588 clock
    * - 2 us plus exponential, mean 50 ns
      - +20 ppm, standing
-     - -1.20 ns (mean of 40 runs)
+     - -1.13 ns (mean of 40 runs)
    * - 2 us plus exponential, mean 50 ns
      - +20.037 ppm, moving
-     - +0.80 ns (mean of 40 runs)
+     - +0.47 ns (mean of 40 runs)
    * - 2 us
      - +20 ppm, standing
-     - -8.65 ns
+     - -4.40 ns
    * - 2 us
      - +20.037 ppm, moving
-     - +1.02 ns
+     - +0.39 ns
 
 The model's test requires the mean of ten runs of the first two rows within 2.5 ns.
 
