@@ -58,6 +58,13 @@ The transport is chosen by the first option. Every command except ``decode`` nee
      - either
      - time without an answer byte after which the line is recovered, 0.01 by default
 
+The testbench is built with ``make -C tb build-ci`` and started from the top of the checkout,
+which holds the images that the design reads. It ends at ``+limit_us`` of simulated time, 60 ms
+by default::
+
+    build/tb/ci/Vrpd_tb +test=t_host_link +host_socket=/tmp/rpd.sock +limit_us=100000 &
+    host/rpdctl --sim /tmp/rpd.sock batch session.txt
+
 When the session opens, the library waits 1.2 ms before its first command, which covers the
 bridge's flush of 1.09 ms after a reset. Each batch of commands is sent in as few writes as the
 window allows, with up to 16 commands in flight (the depth of the bridge's command FIFO), and
@@ -286,8 +293,49 @@ records, and a run on the board or in the testbench is never the same run as a l
 top-level testbench compares every trace record that the RTL forms with the model's record in
 its scoreboard, where the model is driven with the RTL's own captures.
 
-What was not run
-----------------
+Verification
+------------
+
+The unit tests in ``host/tests`` check the decoder and the register map from the documents, and
+the host-level tests in ``host/tests/sim`` (``make host-test``) run the library against the RTL
+through ``t_host_link``.
+
+The tool itself was run against ``t_host_link`` on the CI simulator of commit d2df433, with the
+library of commit ea6cdad and this batch file (paths shortened), in 80 s of wall time:
+
+::
+
+    status
+    hold
+    load rtl/cpu/firmware.hex
+    write LATENCY_NS 4000
+    read LATENCY_NS
+    read STATUS.DPLL_MODE
+    levels
+    trace records on
+    trace start 3
+    wait 0.0003
+    trace stop
+    trace records off
+    readout samples samples.trace
+    readout records records.trace
+    trace status
+    dump
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - firmware load
+     - 8,192 words written and read back equal
+   * - sample readout, port 3, 0.3 ms
+     - 30,704 bytes, decoded to 7,676 samples
+   * - record ring
+     - 128 bytes, decoded to 8 records with capture numbers 244 to 251
+   * - testbench
+     - PASS, 313 DPLL captures, messages and trace records equal to the model, no USB pin or
+       protocol error
 
 The hardware transport has never been run against a bridge chip, because the machines of the
 project have none. With ``pyftdi`` 0.57.2 installed it was imported, its calls were checked
