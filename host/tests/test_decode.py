@@ -1,5 +1,6 @@
 import csv
 import os
+import subprocess
 import sys
 import tempfile
 import unittest
@@ -577,6 +578,32 @@ class ReadoutTests(TraceFileCase):
         model.registers.update({TRACE_STATUS: 0, SAMPLE_POINTER: 4000})
         with self.assertRaises(NotAvailableError):
             self.readout(model, "samples")
+
+
+class CommandLineTests(TraceFileCase):
+    def run_tool(self, *arguments):
+        return subprocess.run([sys.executable, os.path.join(HOST, "rpdctl"), *arguments], capture_output=True,
+                              text=True, timeout=60)
+
+    def test_decode_needs_no_transport(self):
+        body = record_bytes(9, 2, False, True, -32, 274878, (10, 20, 30, 40))
+        path = self.trace(header_bytes(RECORDS, 16) + body)
+        csv_path = os.path.join(self.folder.name, "tool.csv")
+        result = self.run_tool("decode", path, csv_path)
+
+        self.assertEqual(result.returncode, 0, result.stderr)
+        with open(csv_path, newline="") as csv_file:
+            rows = list(csv.DictReader(csv_file))
+        self.assertEqual(len(rows), 1)
+        self.assertRecord(rows[0], 9, "holdover", False, True, -2.0, 274878, (10, 20, 30, 40))
+
+    def test_decode_of_a_bad_file_exits_with_a_message(self):
+        path = self.trace(header_bytes(RECORDS, 32, version=3) + record_bytes(0, 0, False, False, 0, 0, (0,) * 4))
+        result = self.run_tool("decode", path, os.path.join(self.folder.name, "tool.csv"))
+
+        self.assertEqual(result.returncode, 1)
+        self.assertIn(path, result.stderr)
+        self.assertNotIn("Traceback", result.stderr)
 
 
 if __name__ == "__main__":

@@ -505,13 +505,19 @@ class GeneratorTests(unittest.TestCase):
         result, _ = self.generate(source)
         self.assertCleanFailure(result, "TX_STATUS_BUSY")
 
-    def test_interface_without_its_marker(self):
+    def test_interface_without_its_markers(self):
         with open(os.path.join(ROOT, INTERFACE)) as text:
             interface = text.read()
-        cut = interface.replace(".. regmap-end dac\n", "")
-        self.assertNotEqual(cut, interface)
-        result, _ = self.generate(interface=cut)
-        self.assertCleanFailure(result, "dac")
+        cases = [("end", [".. regmap-end dac\n"], "dac"), ("begin", [".. regmap-begin dac\n"], INTERFACE),
+                 ("both", [".. regmap-begin dac\n", ".. regmap-end dac\n"], "dac")]
+        for case, markers, word in cases:
+            with self.subTest(case=case):
+                cut = interface
+                for marker in markers:
+                    self.assertEqual(cut.count(marker), 1)
+                    cut = cut.replace(marker, "")
+                result, _ = self.generate(interface=cut)
+                self.assertCleanFailure(result, word)
 
 
 if __name__ == "__main__":
