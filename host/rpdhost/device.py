@@ -298,11 +298,12 @@ class Device:
         """Read the parts into a trace file. Only trace reads that ended with the final status
         0x00 are kept, so the file stays valid when the readout stops early."""
         registers = self.registers
-        commands = []
+        batches = []
         for start, length in parts:
-            commands.append(registers.write_command("READ_ADDRESS", start))
+            commands = [registers.write_command("READ_ADDRESS", start)]
             for offset in range(0, length, READ_BLOCK):
                 commands.append(trace_read_command(min(READ_BLOCK, length - offset)))
+            batches.append(commands)
         requested = sum(length for _, length in parts)
 
         kept = 0
@@ -321,8 +322,13 @@ class Device:
                     kept += len(answer.payload)
                 return False
 
+            # Each part is a batch of its own, because the bus carries out a write that follows a
+            # trace read while the read still runs, and READ_ADDRESS must not change under a read.
             try:
-                self.bridge.execute(commands, check=False, depth=2, on_answer=on_answer)
+                for commands in batches:
+                    self.bridge.execute(commands, check=False, depth=2, on_answer=on_answer)
+                    if failure:
+                        break
             except AnswerTimeoutError as error:
                 failure.append(error)
             finally:
