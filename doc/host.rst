@@ -209,7 +209,9 @@ start of the ring up to the ``RECORD_POINTER`` read at its start. When ``WRAPPED
 reads the whole ring, oldest first, except the oldest records that the controller overwrites
 during the read: one per millisecond of the read at 20 MB/s, plus 16. That is 121 records for
 the default ring of 2 MB. The ring's end lies at the end of the memory, where the readout pointer
-wraps to 0, so a wrapped ring is read in two parts. After the read the tool prints how many
+wraps to 0, so a wrapped ring is read in two parts. The second part's ``READ_ADDRESS`` write is
+sent only after the first part has been answered in full, because the bus would otherwise carry
+it out while the first part's last trace read still runs. After the read the tool prints how many
 records were written during it and every place where the capture number does not follow the one
 before. Such a break means a lost record, a restart of the ring, or an overwritten record at the
 old end when the host read slower than 20 MB/s.
