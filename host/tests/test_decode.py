@@ -81,6 +81,11 @@ class BridgeModel:
         self.capture = 0
         self.fail_after = None
         self.trace_bytes = 0
+        self.stop_time = None
+        self.stop_pointer = None
+        self.trace_ends = []
+        self.in_flight = []
+        self.taken = 0
         self.pointer_reads = []
         self.ring_image = None
         self.commands = bytearray()
@@ -102,6 +107,10 @@ class BridgeModel:
 
     def advance(self, seconds):
         self.time += seconds
+        if self.stop_time is not None and self.time >= self.stop_time:
+            self.registers[TRACE_STATUS] &= ~CAPTURE
+            self.registers[SAMPLE_POINTER] = self.stop_pointer
+            self.stop_time = None
         while self.next_record is not None and self.time >= self.next_record:
             pointer = self.registers[RECORD_POINTER]
             self.memory[pointer:pointer + 16] = record_bytes(self.capture & 0xFFFF, 1, True, True, 0, 0, (0,) * 4)
@@ -145,6 +154,7 @@ class BridgeModel:
         elif code == 0x11:
             count = int.from_bytes(command[1:5], "big") & ~3
             self.log.append(("trace", self.read_pointer, count))
+            self.in_flight.append(1 + sum(end > self.taken for end in self.trace_ends))
             if not self.registers[TRACE_STATUS] & READY:
                 self.answers += b"\x02"
                 return
@@ -165,12 +175,16 @@ class BridgeModel:
                 self.answers += chunk
                 self.read_pointer = (self.read_pointer + size) % MEMORY_BYTES
             self.answers.append(final)
+            self.trace_ends.append(self.taken + len(self.answers))
         else:
             self.answers += b"\x01"
 
     def register_write(self, address, value):
         if address == TRACE_COMMAND and value & STOP:
-            self.registers[TRACE_STATUS] &= ~CAPTURE
+            if self.stop_pointer is None:
+                self.registers[TRACE_STATUS] &= ~CAPTURE
+            elif self.stop_time is None:
+                self.stop_time = self.time + 50e-6
         elif address == READ_ADDRESS:
             self.registers[READ_ADDRESS] = value
             self.read_pointer = value & 0x1FFFFFC
@@ -191,6 +205,7 @@ class BridgeModel:
             self.advance(timeout)
             return b""
         data, self.answers = bytes(self.answers[:count]), self.answers[count:]
+        self.taken += len(data)
         return data
 
     def wait(self, seconds):
@@ -479,6 +494,18 @@ class ReadoutTests(TraceFileCase):
         self.assertEqual((header.contents, header.length, header.address, header.split, header.pointer,
                           header.lost, header.port), (SAMPLES, 4000, 0, 30720, 4000, 7, 2))
 
+    def test_sample_area_waits_for_the_stop(self):
+        # the last samples reach the SDRAM in shorter bursts after the STOP
+        model = BridgeModel()
+        body = b"".join(sample_bytes(index, -index) for index in range(1100))
+        model.memory[:4400] = body
+        model.registers.update({TRACE_STATUS: READY | CAPTURE, SAMPLE_POINTER: 4096, TRACE_CONTROL: 1 << 4})
+        model.stop_pointer = 4400
+        header, data = self.readout(model, "samples")
+
+        self.assertEqual(header.pointer, 4400)
+        self.assertEqual(data, body)
+
     def test_record_ring_before_it_wraps(self):
         model = BridgeModel()
         for slot in range(500):
@@ -523,6 +550,7 @@ class ReadoutTests(TraceFileCase):
         # two parts, because the readout pointer wraps to 0 and not to the ring
         reads = [entry[1:] for entry in model.log if entry[0] == "trace"]
         self.assertTrue(all(count <= 65536 for _, count in reads))
+        self.assertEqual(max(model.in_flight), 2)
         covered = []
         for address, count in reads:
             if covered and covered[-1][1] == address:
