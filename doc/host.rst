@@ -303,7 +303,7 @@ the host-level tests in ``host/tests/sim`` (``make host-test``) run the library 
 through ``t_host_link``.
 
 The tool itself was run against ``t_host_link`` on the CI simulator of commit d2df433, with the
-library of commit ea6cdad and this batch file (paths shortened), in 80 s of wall time:
+library of commit e5291ae and this batch file (paths shortened), in 103 s of wall time:
 
 ::
 
@@ -323,6 +323,12 @@ library of commit ea6cdad and this batch file (paths shortened), in 80 s of wall
     readout records records.trace
     trace status
     dump
+    write SPLIT 32767
+    trace records on
+    wait 0.0032
+    readout records wrapped.trace
+    trace records off
+    write SPLIT 30720
 
 .. list-table::
    :header-rows: 1
@@ -335,8 +341,11 @@ library of commit ea6cdad and this batch file (paths shortened), in 80 s of wall
      - 30,704 bytes, decoded to 7,676 samples
    * - record ring
      - 128 bytes, decoded to 8 records with capture numbers 244 to 251
+   * - wrapped ring of one page (64 records)
+     - 17 oldest records skipped, 752 bytes read in two parts from 0x1FFFE10, decoded to 47
+       records with capture numbers 346 to 392 and no break
    * - testbench
-     - PASS, 313 DPLL captures, messages and trace records equal to the model, no USB pin or
+     - PASS, 395 DPLL captures, messages and trace records equal to the model, no USB pin or
        protocol error
 
 The hardware transport has never been run against a bridge chip, because the machines of the
