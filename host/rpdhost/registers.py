@@ -105,7 +105,7 @@ class Registers:
     def write_command(self, name, value, port=None, index=0):
         register, field = self.resolve(name)
         if field is not None:
-            raise AccessError(f"{name} is a field, write it with write_field")
+            raise AccessError(f"{name} is a field, write it with write_fields")
         if register.access == "ro":
             raise AccessError(f"{register.name} is read-only")
         if not fits(value, 32):
@@ -147,8 +147,8 @@ class Registers:
         commands = []
         targets = []
         for item in items:
-            name, port, index = (item, None, 0) if isinstance(item, str) else (tuple(item) + (None, 0))[:3]
-            commands.append(self.read_command(name, port, index or 0))
+            name, port, index = self._item(item)
+            commands.append(self.read_command(name, port, index))
             targets.append(self.resolve(name))
         answers = self.bridge.execute(commands)
         values = []
@@ -156,6 +156,13 @@ class Registers:
             self.note_hold(register, answer.data)
             values.append(answer.data if field is None else self.extract(field, answer.data))
         return values
+
+    @staticmethod
+    def _item(item):
+        if isinstance(item, str):
+            return item, None, 0
+        name, *rest = item
+        return name, rest[0] if rest else None, rest[1] if len(rest) > 1 else 0
 
     def write(self, name, value, port=None, index=0, force=False):
         register, field = self.resolve(name)
