@@ -179,10 +179,14 @@ class Device:
 
     def set(self, name, value, port=None, force=False):
         """Write a register or field by name, the soft resets and SPLIT with their own rules."""
-        register, _ = self.registers.resolve(name)
+        register, field = self.registers.resolve(name)
         if register.name == "SOFT_RESET":
-            return self.soft_reset([field for field in RESET_DOMAINS
-                                    if value >> register.fields[field].lsb & 1])
+            if field is not None:
+                value = value << field.lsb if 0 <= value <= 1 else -1
+            if not 0 <= value < 1 << 32:
+                raise AccessError(f"{name} takes 0 or 1")
+            return self.soft_reset([domain for domain in RESET_DOMAINS
+                                    if value >> register.fields[domain].lsb & 1])
         if register.name == "SPLIT":
             self._check_trace_stopped()
         return self.registers.write(name, value, port, force=force)
