@@ -174,35 +174,39 @@ module tb_cpu #(
   // window 0x0C00 master
   bit reg_pending = 1'b0;
 
-  // sampled between edges, where the bench's own drives have settled
-  always @(negedge clk)
+  // Sampled 1 ns after the rising edge, because the bench moves its request at the falling edge
+  // in the cycle where it sees the acknowledge.
+  always @(posedge clk) begin
+    #1;
     if (reg_ack === 1'b1)
       check(reg_req === 1'b1 && !rst, "window_protocol", "acknowledge without a request");
+  end
 
   task automatic window_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                                output logic [31:0] rdata);
     int cycles = 0;
-    reg_req     <= 1'b1;
-    reg_we      <= write;
-    reg_addr    <= addr;
-    reg_wdata   <= wdata;
+    reg_req     = 1'b1;
+    reg_we      = write;
+    reg_addr    = addr;
+    reg_wdata   = wdata;
     reg_pending = 1'b1;
     do begin
-      @(posedge clk);
+      @(negedge clk);
       cycles++;
     end while (reg_ack !== 1'b1 && cycles < 200);
     check(reg_ack === 1'b1, "window_protocol", $sformatf("no acknowledge at %02x in 200 cycles", addr));
     rdata = reg_rdata;
-    reg_req <= 1'b0;
-    reg_we  <= 1'b0;
+    reg_req = 1'b0;
+    reg_we  = 1'b0;
     reg_pending = 1'b0;
     // the ack lasts one cycle
-    @(posedge clk);
+    @(negedge clk);
     check(reg_ack !== 1'b1, "window_protocol", $sformatf("acknowledge at %02x longer than one cycle", addr));
   endtask
 
-  // the core's own accesses to its window
-  always @(posedge clk)
+  // The core's own accesses to its window. Like every window access, they are made at the
+  // falling edge, where the window does not sample its inputs.
+  always @(negedge clk)
     if (slave_state == SLAVE_FORWARD && !forward_done && !reg_pending) begin
       logic [31:0] data;
       window_access(taken_we, taken_addr[7:0], taken_wdata, data);
@@ -213,7 +217,7 @@ module tb_cpu #(
   task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
     host_request = 1'b1;
-    do @(posedge clk); while (slave_state != SLAVE_HOST);
+    do @(negedge clk); while (slave_state != SLAVE_HOST);
     window_access(write, addr, wdata, rdata);
     host_request = 1'b0;
   endtask
@@ -344,7 +348,7 @@ module tb_cpu #(
         break;
       end
       check(status[0] == 1'b1, "status", $sformatf("%s: CPU_STATUS %08x neither running nor halted", name, status));
-      repeat (20) @(posedge clk);
+      repeat (20) @(negedge clk);
       cycles += 25;
     end
     check(halted, "halt", $sformatf("%s: no halt within %0d cycles", name, RUN_LIMIT_CYCLES));
@@ -356,7 +360,7 @@ module tb_cpu #(
     int cycles = 0;
     do begin
       reg_read(CPU_CONTROL, control);
-      repeat (20) @(posedge clk);
+      repeat (20) @(negedge clk);
       cycles += 25;
     end while (control[0] == 1'b0 && cycles < RUN_LIMIT_CYCLES);
     check(control[0] == 1'b1, "halt", $sformatf("%s: HOLD not set by the program within %0d cycles", name,
@@ -509,7 +513,7 @@ module tb_cpu #(
     wait (slave_state == SLAVE_BUSY);
     hold(1'b1);
     long_wait_percent = 5;
-    repeat (50) @(posedge clk);
+    repeat (50) @(negedge clk);
     check(bus_req !== 1'b1, "hold", "bus request 50 cycles after HOLD");
     bus_clear();
     hold(1'b0);
@@ -558,24 +562,24 @@ module tb_cpu #(
     #3.0;
     rst = 1'b1;
     host_request = 1'b1;
-    @(posedge clk);
-    reg_req   <= 1'b1;
-    reg_we    <= 1'b0;
-    reg_addr  <= CPU_CONTROL;
+    @(negedge clk);
+    reg_req   = 1'b1;
+    reg_we    = 1'b0;
+    reg_addr  = CPU_CONTROL;
     reg_pending = 1'b1;
     repeat (5) begin
-      @(posedge clk);
+      @(negedge clk);
       if (reg_ack === 1'b1)
         acked_in_reset = 1'b1;
     end
     bus_clear();
-    rst <= 1'b0;
+    rst = 1'b0;
     do begin
-      @(posedge clk);
+      @(negedge clk);
       cycles++;
     end while (reg_ack !== 1'b1 && cycles < 100);
     value = reg_rdata;
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
     reg_pending = 1'b0;
     host_request = 1'b0;
     check(!acked_in_reset, "reset_transfer", "window access acknowledged in reset");
@@ -609,8 +613,8 @@ module tb_cpu #(
     end
     $fclose(file);
 
-    repeat (4) @(posedge clk);
-    rst <= 1'b0;
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
 
     power_up();
     foreach (names[i])

@@ -72,16 +72,17 @@ module tb_dac_monitor;
     .dac_lost  (dac_lost)
   );
 
+  // The bus is driven and read at the falling edge, where no flop of the design samples it.
   task automatic bus(input bit write, input logic [7:0] address, input logic [31:0] data,
                      output logic [31:0] result);
-    @(posedge sys_clk);
-    reg_req   <= 1'b1;
-    reg_we    <= write;
-    reg_addr  <= address;
-    reg_wdata <= data;
-    do @(posedge sys_clk); while (!reg_ack);
+    @(negedge sys_clk);
+    reg_req   = 1'b1;
+    reg_we    = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    do @(negedge sys_clk); while (!reg_ack);
     result = reg_rdata;
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
   endtask
 
   // time from an event to the loss flag, in ns

@@ -25,7 +25,7 @@ module tb_dac_tx;
   initial forever begin
     if (!dac_ref_running)
       wait (dac_ref_running);
-    #(dac_half_ns * 1.0ns) dac_ref_clk <= !dac_ref_clk;
+    #(dac_half_ns * 1.0ns) dac_ref_clk = !dac_ref_clk;
   end
 
   // clocks and resets
@@ -261,15 +261,15 @@ module tb_dac_tx;
       end
     end
 
-  // status registers, read every 10 us
+  // status registers, read every 10 us, driven and sampled at the falling edge of sys_clk
   task automatic read_register(input logic [7:0] address, output logic [31:0] value);
-    @(posedge sys_clk);
-    reg_req <= 1'b1;
-    reg_we <= 1'b0;
-    reg_addr <= address;
-    do @(posedge sys_clk); while (!reg_ack);
+    @(negedge sys_clk);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = address;
+    do @(negedge sys_clk); while (!reg_ack);
     value = reg_rdata;
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
   endtask
 
   initial begin

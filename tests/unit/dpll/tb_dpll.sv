@@ -58,15 +58,15 @@ module tb_dpll;
 
   task automatic bus_access(input bit to_dpll, input bit write, input logic [7:0] address,
                             input logic [31:0] data, output logic [31:0] result);
-    @(posedge sys_clk);
-    bus_we    <= write;
-    bus_addr  <= address;
-    bus_wdata <= data;
-    if (to_dpll) dpll_req <= 1'b1; else ptp_req <= 1'b1;
-    do @(posedge sys_clk); while (!(to_dpll ? dpll_ack : ptp_ack));
+    @(negedge sys_clk);
+    bus_we    = write;
+    bus_addr  = address;
+    bus_wdata = data;
+    if (to_dpll) dpll_req = 1'b1; else ptp_req = 1'b1;
+    do @(negedge sys_clk); while (!(to_dpll ? dpll_ack : ptp_ack));
     result = to_dpll ? dpll_rdata : ptp_rdata;
-    dpll_req <= 1'b0;
-    ptp_req  <= 1'b0;
+    dpll_req = 1'b0;
+    ptp_req  = 1'b0;
   endtask
 
   task automatic write_ptp(input logic [7:0] address, input logic [31:0] data);
@@ -732,7 +732,7 @@ module tb_dpll;
   task automatic wait_captures(input int count);
     int target;
     target = captures_seen + count;
-    while (captures_seen < target) @(posedge sys_clk);
+    while (captures_seen < target) @(negedge sys_clk);
   endtask
 
   task automatic wait_mode(input logic [1:0] wanted, input int limit, output bit reached);
@@ -740,7 +740,7 @@ module tb_dpll;
     target = captures_seen + limit;
     reached = 0;
     while (captures_seen < target && !reached) begin
-      @(posedge sys_clk);
+      @(negedge sys_clk);
       reached = mode == wanted;
     end
   endtask
@@ -778,7 +778,7 @@ module tb_dpll;
 
     // acquire waits for PTP_VALID
     wait_captures(5);
-    repeat (20) @(posedge sys_clk);
+    repeat (20) @(negedge sys_clk);
     check(messages_seen == captures_seen && u_dpll.phase_loads == 0 && mode == 2'd0 && tb_hold,
           "acquire waits for PTP_VALID with the ports held");
 
@@ -819,13 +819,13 @@ module tb_dpll;
 
     // tx_clk reset between captures loses none, and one on a toggle in flight loses that one
     wait_captures(1);
-    repeat (SLOTS / 2) @(posedge sys_clk);
+    repeat (SLOTS / 2) @(negedge sys_clk);
     lost_before = marks_seen - captures_seen;
     rst_tx = 1'b1;
-    repeat (5) @(posedge sys_clk);
+    repeat (5) @(negedge sys_clk);
     rst_tx = 1'b0;
     wait_captures(3);
-    repeat (SLOTS / 2) @(posedge sys_clk);
+    repeat (SLOTS / 2) @(negedge sys_clk);
     check(marks_seen - captures_seen == lost_before && mode == 2'd1 && locked,
           "a tx_clk reset between captures loses none and leaves track and lock");
     @(cap_toggle);
@@ -834,18 +834,18 @@ module tb_dpll;
     #(100.0);
     rst_tx = 1'b0;
     wait_captures(3);
-    repeat (SLOTS / 2) @(posedge sys_clk);
+    repeat (SLOTS / 2) @(negedge sys_clk);
     check(marks_seen - captures_seen == lost_before + 1 && mode == 2'd1 && !msg_hold,
           $sformatf("a tx_clk reset on a toggle in flight loses that capture only (%0d lost)",
                     marks_seen - captures_seen - lost_before));
 
     // firmware step: hold at once, load at the next capture, release after
     wait_captures(10);
-    repeat (SLOTS / 2) @(posedge sys_clk);
+    repeat (SLOTS / 2) @(negedge sys_clk);
     write_ptp(8'h18, 32'd30000);
     write_ptp(8'h14, 32'd0);
     write_ptp(8'h0C, 32'd4);
-    repeat (20) @(posedge sys_clk);
+    repeat (20) @(negedge sys_clk);
     check(msg_hold && mode == 2'd1, "a step holds the ports at once");
     wait_captures(3);
     check(!msg_hold && u_dpll.phase_loads == 32'd3, "the step is loaded at the next capture and released after");
@@ -854,11 +854,11 @@ module tb_dpll;
     wait_captures(5);
     ack_delay_ns = 6000.0;
     wait_captures(1);
-    repeat (SLOTS * 2 - 150) @(posedge sys_clk);
+    repeat (SLOTS * 2 - 150) @(negedge sys_clk);
     write_ptp(8'h18, 32'd20000);
     write_ptp(8'h0C, 32'd4);
     wait_captures(3);
-    repeat (400) @(posedge sys_clk);
+    repeat (400) @(negedge sys_clk);
     ack_delay_ns = 0.0;
     check(waits_for_ack > 50 && u_dpll.phase_loads == 32'd4 && !msg_hold,
           $sformatf("a message waits for the previous acknowledge (%0d cycles waited)", waits_for_ack));
@@ -875,9 +875,9 @@ module tb_dpll;
 
     // an error between 160 ns and 1 us in track goes through the filter, from 250 ns of 1588 rate
     loads_before = u_dpll.phase_loads;
-    repeat (100) @(posedge sys_clk);
+    repeat (100) @(negedge sys_clk);
     write_ptp(8'h10, 32'h7FFF_FFFF);
-    repeat (500) @(posedge sys_clk);
+    repeat (500) @(negedge sys_clk);
     write_ptp(8'h10, 32'h0000_0000);
     wait_captures(1);
     entry_error = u_dpll.error_low;
@@ -889,7 +889,7 @@ module tb_dpll;
     // PTP lost: holdover, bounded ratio changes
     ptp_locked = 1'b0;
     wait_mode(2'd2, 3, reached);
-    repeat (20) @(posedge sys_clk);
+    repeat (20) @(negedge sys_clk);
     check(reached && !locked, "PTP loss enters holdover and clears lock");
 
     // tb_slot_count moved to half an interval before its wrap, which must not move the captures
@@ -906,13 +906,13 @@ module tb_dpll;
                     SLOTS, slot_wraps, spacing_errors));
 
     // a step in holdover that leaves 300 ns of error, loaded once at the capture that enters recover
-    repeat (SLOTS / 2) @(posedge sys_clk);
+    repeat (SLOTS / 2) @(negedge sys_clk);
     write_ptp(8'h18, 32'(300 - ns_of(u_dpll.error_low)));
     write_ptp(8'h14, 32'd0);
     write_ptp(8'h0C, 32'd4);
     wait_captures(3);
     loads_before = u_dpll.phase_loads;
-    repeat (SLOTS / 2) @(posedge sys_clk);
+    repeat (SLOTS / 2) @(negedge sys_clk);
     ptp_locked = 1'b1;
     wait_mode(2'd3, 3, reached);
     entry_error = u_dpll.error_low;
@@ -929,23 +929,23 @@ module tb_dpll;
 
     // res_clk and dac_clk reset: acquire with the ratio kept
     wait_captures(1);
-    repeat (SLOTS / 2) @(posedge sys_clk);
+    repeat (SLOTS / 2) @(negedge sys_clk);
     acquired_ratio = u_dpll.ratio;
     loads_before = u_dpll.phase_loads;
     rst_res = 1'b1;
-    repeat (10) @(posedge sys_clk);
+    repeat (10) @(negedge sys_clk);
     ref_reset(1);
     if (trace != 0) $fdisplay(trace, "A");
     expected.delete();
     check(mode == 2'd0 && !locked, "timebase reset sends the DPLL to acquire");
     rst_res = 1'b0;
     wait_captures(2);
-    repeat (20) @(posedge sys_clk);
+    repeat (20) @(negedge sys_clk);
     check(expected.size() == 0 && tb_ratio == acquired_ratio && tb_hold,
           "the first load after the reset carries the kept ratio");
     // a step during the measurement starts acquire again
     wait_captures(10);
-    repeat (SLOTS / 2) @(posedge sys_clk);
+    repeat (SLOTS / 2) @(negedge sys_clk);
     write_ptp(8'h18, 32'd500);
     write_ptp(8'h0C, 32'd4);
     wait_captures(64);
@@ -958,16 +958,16 @@ module tb_dpll;
     write_dpll(8'h0C, 32'd0);
     write_dpll(8'h10, 32'd3000);
     write_ptp(8'h10, 32'h7FFF_FFFF);
-    repeat (300) @(posedge sys_clk);
+    repeat (300) @(negedge sys_clk);
     write_ptp(8'h10, 32'h0000_0000);
     wait_captures(1);
-    repeat (SLOTS / 2) @(posedge sys_clk);
+    repeat (SLOTS / 2) @(negedge sys_clk);
     gap = u_dpll.ratio - u_dpll.average;
     check(gap == 3000 && mode == 2'd1, $sformatf("the ratio is stepped %0d LSB above the average", gap));
     write_dpll(8'h10, 32'd0);
     write_dpll(8'h08, 32'd0);
     wait_captures(2048);
-    repeat (SLOTS / 2) @(posedge sys_clk);
+    repeat (SLOTS / 2) @(negedge sys_clk);
     gap = u_dpll.ratio - u_dpll.average;
     check(gap >= 0 && gap <= 2000, $sformatf("the average climbs to %0d LSB below a constant ratio", gap));
     write_dpll(8'h08, 32'd134200);
@@ -977,17 +977,17 @@ module tb_dpll;
 
     // acquire into holdover when PTP is lost, keeping the long-term average
     wait_captures(1);
-    repeat (SLOTS / 2) @(posedge sys_clk);
+    repeat (SLOTS / 2) @(negedge sys_clk);
     kept_average = u_dpll.average;
     rst_res = 1'b1;
-    repeat (10) @(posedge sys_clk);
+    repeat (10) @(negedge sys_clk);
     ref_reset(1);
     if (trace != 0) $fdisplay(trace, "A");
     expected.delete();
     ptp_locked = 1'b0;
     rst_res = 1'b0;
     wait_mode(2'd2, 80, reached);
-    repeat (20) @(posedge sys_clk);
+    repeat (20) @(negedge sys_clk);
     check(reached && !tb_hold, "acquire with PTP lost completes into holdover with the ports released");
     check(u_dpll.average == kept_average && u_dpll.ratio != kept_average,
           $sformatf("acquire into holdover keeps the long-term average %h, not the measured ratio %h",
@@ -995,7 +995,7 @@ module tb_dpll;
     wait_captures(16);
     check(u_dpll.ratio == kept_average, "holdover slews to the kept average");
     wait_captures(1);
-    repeat (SLOTS / 2) @(posedge sys_clk);
+    repeat (SLOTS / 2) @(negedge sys_clk);
 
     read_dpll(8'h2C, value);
     check(value == 32'(captures_seen), "CAPTURES counts every capture");
@@ -1011,16 +1011,16 @@ module tb_dpll;
     // tx_clk reset during the acquire measurement after a timebase reset
     loads_before = u_dpll.phase_loads;
     rst_res = 1'b1;
-    repeat (10) @(posedge sys_clk);
+    repeat (10) @(negedge sys_clk);
     ref_reset(1);
     if (trace != 0) $fdisplay(trace, "A");
     expected.delete();
     rst_res = 1'b0;
     wait_captures(10);
-    repeat (SLOTS / 2) @(posedge sys_clk);
+    repeat (SLOTS / 2) @(negedge sys_clk);
     check(mode == 2'd0 && u_dpll.phase_loads == loads_before + 1, "acquire measures after a timebase reset");
     rst_tx = 1'b1;
-    repeat (5) @(posedge sys_clk);
+    repeat (5) @(negedge sys_clk);
     rst_tx = 1'b0;
     wait_captures(2);
     check(mode == 2'd0 && u_dpll.phase_loads == loads_before + 2,
@@ -1028,7 +1028,7 @@ module tb_dpll;
     wait_mode(2'd2, 80, reached);
     check(reached && u_dpll.phase_loads == loads_before + 3, "and acquire completes after it");
     wait_captures(1);
-    repeat (SLOTS / 2) @(posedge sys_clk);
+    repeat (SLOTS / 2) @(negedge sys_clk);
 
     // sys_clk reset, which resets every domain, then acquire into holdover
     rst_sys    = 1'b1;
@@ -1036,7 +1036,7 @@ module tb_dpll;
     rst_res    = 1'b1;
     ptp_valid  = 1'b0;
     ptp_locked = 1'b0;
-    repeat (10) @(posedge sys_clk);
+    repeat (10) @(negedge sys_clk);
     ref_reset(0);
     if (trace != 0) $fdisplay(trace, "R");
     expected.delete();
@@ -1050,11 +1050,11 @@ module tb_dpll;
     write_ptp(8'h0C, 32'd1);
     ptp_valid = 1'b1;
     wait_mode(2'd2, 80, reached);
-    repeat (20) @(posedge sys_clk);
+    repeat (20) @(negedge sys_clk);
     check(reached && u_dpll.average == u_dpll.ratio && u_dpll.ratio != RATIO_NOMINAL,
           "after a sys_clk reset acquire into holdover starts the average at the measured ratio");
     wait_captures(4);
-    repeat (SLOTS / 2) @(posedge sys_clk);
+    repeat (SLOTS / 2) @(negedge sys_clk);
 
     check(latch_checks > 100 && latch_errors == 0,
           $sformatf("the DPLL latches the 1588 time of the tx_clk edge that caught the toggle (%0d checked, %0d wrong)",

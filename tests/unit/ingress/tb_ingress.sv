@@ -130,10 +130,10 @@ module tb_ingress;
       if (cut_at >= 0 && i >= cut_at + preamble + 1)
         break;
       @(negedge rx_clk);
-      rxd_rise    <= line[i][3:0];
-      rxd_fall    <= line[i][7:4];
-      rx_ctl_rise <= 1'b1;
-      rx_ctl_fall <= !(error_at >= 0 && i == error_at + preamble + 1);
+      rxd_rise    = line[i][3:0];
+      rxd_fall    = line[i][7:4];
+      rx_ctl_rise = 1'b1;
+      rx_ctl_fall = !(error_at >= 0 && i == error_at + preamble + 1);
       if (i == preamble)
         sfd_times.push_back($realtime - RX_PERIOD / 2.0);
     end
@@ -143,10 +143,10 @@ module tb_ingress;
       return;
     end
     @(negedge rx_clk);
-    rx_ctl_rise <= 1'b0;
-    rx_ctl_fall <= 1'b0;
-    rxd_rise    <= '0;
-    rxd_fall    <= '0;
+    rx_ctl_rise = 1'b0;
+    rx_ctl_fall = 1'b0;
+    rxd_rise    = '0;
+    rxd_fall    = '0;
     repeat (12) @(posedge rx_clk);
   endtask
 
@@ -321,26 +321,27 @@ module tb_ingress;
       check($countones(q_write) <= 1 && $countones(q_commit) <= 1, "one port at a time");
     end
 
-  // register access
+  // register access, driven and sampled at the falling edge of sys_clk, away from the rising edge
+  // where the parser samples the bus
   task automatic bus(input bit ptp, input bit write, input logic [7:0] address, input logic [31:0] data,
                      output logic [31:0] value);
-    @(posedge sys_clk);
+    @(negedge sys_clk);
     if (ptp) begin
-      ptp_req <= 1'b1; ptp_we <= write; ptp_addr <= address; ptp_wdata <= data;
-      do @(posedge sys_clk); while (!ptp_ack);
+      ptp_req = 1'b1; ptp_we = write; ptp_addr = address; ptp_wdata = data;
+      do @(negedge sys_clk); while (!ptp_ack);
       value = ptp_rdata;
-      ptp_req <= 1'b0;
+      ptp_req = 1'b0;
     end else begin
-      reg_req <= 1'b1; reg_we <= write; reg_addr <= address; reg_wdata <= data;
-      do @(posedge sys_clk); while (!reg_ack);
+      reg_req = 1'b1; reg_we = write; reg_addr = address; reg_wdata = data;
+      do @(negedge sys_clk); while (!reg_ack);
       value = reg_rdata;
-      reg_req <= 1'b0;
+      reg_req = 1'b0;
     end
-    @(posedge sys_clk);
+    @(negedge sys_clk);
   endtask
 
   task automatic idle(input int cycles);
-    repeat (cycles) @(posedge sys_clk);
+    repeat (cycles) @(negedge sys_clk);
   endtask
 
   task automatic check_counters(input string what);
@@ -407,7 +408,7 @@ module tb_ingress;
 
     check(crc32(check_string) == 32'hCBF4_3926, "testbench CRC-32 check value");
 
-    repeat (4) @(posedge sys_clk);
+    repeat (4) @(negedge sys_clk);
     sys_rst = 1'b0;
     rx_rst  = 1'b0;
     idle(10);
@@ -496,11 +497,11 @@ module tb_ingress;
       send_payload(FRAME_GOOD, 1, 200, 0);
       begin
         idle(80);
-        @(posedge rx_clk);
-        rx_rst <= 1'b1;
-        repeat (16) @(posedge sys_clk);
-        @(posedge rx_clk);
-        rx_rst <= 1'b0;
+        @(negedge rx_clk);
+        rx_rst = 1'b1;
+        repeat (16) @(negedge sys_clk);
+        @(negedge rx_clk);
+        rx_rst = 1'b0;
       end
     join
     expected_count[OUT_GOOD]--;
@@ -518,11 +519,11 @@ module tb_ingress;
       end
       begin
         idle(60);
-        @(posedge rx_clk);
-        rx_rst <= 1'b1;
-        repeat (16) @(posedge sys_clk);
-        @(posedge rx_clk);
-        rx_rst <= 1'b0;
+        @(negedge rx_clk);
+        rx_rst = 1'b1;
+        repeat (16) @(negedge sys_clk);
+        @(negedge rx_clk);
+        rx_rst = 1'b0;
       end
     join
     expected_count[OUT_GOOD]--;

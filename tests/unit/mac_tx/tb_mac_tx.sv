@@ -28,6 +28,10 @@ module tb_mac_tx;
 
   always #10.0 sys_clk = ~sys_clk;
 
+  // The bench drives sys_clk inputs at the falling edge of sys_clk, which no tx_clk edge meets,
+  // and ends a tx_clk reset TX_SKEW after a tx_clk edge, where no edge of either clock falls.
+  localparam realtime TX_SKEW = 1.0;
+
   initial begin
     #6.0;
     forever #4.0 tx_clk = ~tx_clk;
@@ -210,26 +214,30 @@ module tb_mac_tx;
 
   // register master
 
-  always @(negedge sys_clk)
+  // Sampled 1 ns after the rising edge, because the bench moves its request at the falling edge
+  // in the cycle where it sees the acknowledge.
+  always @(posedge sys_clk) begin
+    #1.0;
     if (reg_ack === 1'b1)
       check(reg_req === 1'b1 && !rst_sys, "window_protocol", "acknowledge without a request or in reset");
+  end
 
   task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
     int cycles = 0;
-    @(posedge sys_clk);
-    reg_req   <= 1'b1;
-    reg_we    <= write;
-    reg_addr  <= addr;
-    reg_wdata <= wdata;
+    @(negedge sys_clk);
+    reg_req   = 1'b1;
+    reg_we    = write;
+    reg_addr  = addr;
+    reg_wdata = wdata;
     do begin
-      @(posedge sys_clk);
+      @(negedge sys_clk);
       cycles++;
     end while (reg_ack !== 1'b1 && cycles < 200);
     check(reg_ack === 1'b1, "window_protocol", $sformatf("no acknowledge at %02x", addr));
     rdata = reg_rdata;
-    reg_req <= 1'b0;
-    reg_we  <= 1'b0;
+    reg_req = 1'b0;
+    reg_we  = 1'b0;
   endtask
 
   task automatic reg_write(input logic [7:0] addr, input logic [31:0] data);
@@ -334,8 +342,8 @@ module tb_mac_tx;
   task automatic reset_values();
     logic [31:0] value;
     expect_register(TX_STATUS, 32'h4, "TX_STATUS with tx_clk in reset");
-    rst_tx <= 1'b0;
-    repeat (6) @(posedge sys_clk);
+    rst_tx = 1'b0;
+    repeat (6) @(negedge sys_clk);
     expect_register(TX_STATUS, 32'h0, "TX_STATUS");
     expect_register(TX_LENGTH, 32'h0, "TX_LENGTH");
     expect_register(TX_TS_SEC_HI, 32'h0, "TX_TS_SEC_HI");
@@ -403,7 +411,7 @@ module tb_mac_tx;
     reg_write(TX_START, 32'd1);
     reg_write(TX_LENGTH, 32'd60);
     reg_write(TX_START, 32'd0);
-    repeat (200) @(posedge sys_clk);
+    repeat (200) @(negedge sys_clk);
     expect_register(TX_REJECTS, 32'd3, "TX_REJECTS after three bad lengths and a write of 0");
     expect_register(TX_STATUS, 32'd2, "TX_STATUS after rejected starts, timestamp still valid");
     check(u_monitor.frame_count == previous, "frame", "a rejected start sent a frame");
@@ -436,7 +444,10 @@ module tb_mac_tx;
   realtime accept_ns = 0.0;
   bit clear_before = 1'b0;
 
+  // Sampled 1 ns after the falling edge, once the bench's drives of that edge have settled, so
+  // both values are those that the next rising edge takes.
   always @(negedge sys_clk) begin
+    #1.0;
     if (clear_before && dut.tx_clear === 1'b0)
       clear_fall_ns = $realtime;
     if (dut.start_accept === 1'b1)
@@ -465,22 +476,23 @@ module tb_mac_tx;
     // the reset lasts as long as a SOFT_RESET, 16 sys_clk cycles, and ends at a tx_clk edge
     fork
       begin
-        repeat (16) @(posedge sys_clk);
+        repeat (16) @(negedge sys_clk);
         @(posedge tx_clk);
-        rst_tx <= 1'b0;
+        #(TX_SKEW);
+        rst_tx = 1'b0;
       end
       begin
-        repeat (phase) @(posedge sys_clk);
+        repeat (phase) @(negedge sys_clk);
         while (!accepted && attempts < 40) begin
-          @(posedge sys_clk);
-          reg_req   <= 1'b1;
-          reg_we    <= 1'b1;
-          reg_addr  <= TX_START;
-          reg_wdata <= 32'd1;
+          @(negedge sys_clk);
+          reg_req   = 1'b1;
+          reg_we    = 1'b1;
+          reg_addr  = TX_START;
+          reg_wdata = 32'd1;
           wait (reg_ack === 1'b1);
-          @(posedge sys_clk);
-          reg_req <= 1'b0;
-          reg_we  <= 1'b0;
+          @(negedge sys_clk);
+          reg_req = 1'b0;
+          reg_we  = 1'b0;
           attempts++;
           #1.0;
           accepted = dut.busy === 1'b1;
@@ -509,7 +521,7 @@ module tb_mac_tx;
     reg_read(TX_FRAMES, value);
     check(value == frames_before + 1, "tx_reset",
           $sformatf("TX_FRAMES %0d after a cut frame and a good one, %0d before", value, frames_before));
-    repeat (2000) @(posedge sys_clk);
+    repeat (2000) @(negedge sys_clk);
     check(u_monitor.frame_count == cut_index + 2, "tx_reset", "the cut frame was sent again");
   endtask
 
@@ -537,11 +549,12 @@ module tb_mac_tx;
         coincident++;
       u_monitor.excuse_until = $realtime + 8.0;
       rst_tx = 1'b1;
-      repeat (16) @(posedge sys_clk);
+      repeat (16) @(negedge sys_clk);
       @(posedge tx_clk);
-      rst_tx <= 1'b0;
+      #(TX_SKEW);
+      rst_tx = 1'b0;
       wait (dut.tx_clear === 1'b0);
-      repeat (4) @(posedge sys_clk);
+      repeat (4) @(negedge sys_clk);
       reg_read(TX_FRAMES, frames_after);
       check(frames_after - frames_before == ends_taken - taken_before, "tx_reset",
             $sformatf("reset %0d cycles after the frame end: TX_FRAMES rose by %0d, %0d ends taken out of reset", k,
@@ -560,11 +573,12 @@ module tb_mac_tx;
     fill_buffer(100);
     send_frame(100, "frame before the status check");
     rst_tx = 1'b1;
-    repeat (3) @(posedge sys_clk);
+    repeat (3) @(negedge sys_clk);
     reg_read(TX_STATUS, status);
     check(status == 32'h4, "tx_reset", $sformatf("TX_STATUS %08x in a tx_clk reset, timestamp valid must clear", status));
     @(posedge tx_clk);
-    rst_tx <= 1'b0;
+    #(TX_SKEW);
+    rst_tx = 1'b0;
     released = $realtime;
     wait (dut.tx_clear === 1'b0);
     check($realtime - released <= 3.0 * 20.0 + 16.0, "tx_reset",
@@ -609,7 +623,7 @@ module tb_mac_tx;
     check(status[17:16] == 2'b11, "mdio", $sformatf("MDIO_STATUS %08x after a command while busy", status));
     expect_register(MDIO_COMMAND, {5'd0, 1'b0, 5'(PHY_ADDRESS), 5'd6, 16'h2222}, "MDIO_COMMAND after a rejected write");
     do reg_read(MDIO_STATUS, status); while (status[16]);
-    repeat (100) @(posedge sys_clk);
+    repeat (100) @(negedge sys_clk);
     check(transactions == previous + 1, "mdio", $sformatf("%0d transactions for one accepted command", transactions - previous));
     check(phy_registers[5] == 16'h1111 && phy_registers[6] == 16'h0606, "mdio", "the rejected command reached the PHY");
     mdio_transaction(1'b1, PHY_ADDRESS, 5, 16'h0, status);
@@ -617,7 +631,7 @@ module tb_mac_tx;
 
     // PHY reset from the register, and the interrupt input
     reg_write(PHY_CONTROL, 32'h1);
-    repeat (2) @(posedge sys_clk);
+    repeat (2) @(negedge sys_clk);
     check(phy_rst_n === 1'b0, "phy_reset", "PHY_RESET does not hold phy_rst_n low");
     expect_register(PHY_CONTROL, 32'h101, "PHY_CONTROL with PHY_RESET set");
     previous = transactions;
@@ -625,14 +639,14 @@ module tb_mac_tx;
     reg_read(MDIO_STATUS, status);
     check(status[17:16] == 2'b10, "mdio", $sformatf("MDIO_STATUS %08x after a command in PHY reset", status));
     reg_write(PHY_CONTROL, 32'h0);
-    repeat (4) @(posedge sys_clk);
+    repeat (4) @(negedge sys_clk);
     check(phy_rst_n === 1'b1, "phy_reset", "phy_rst_n low after PHY_RESET cleared");
     check(transactions == previous, "mdio", "a command in PHY reset reached the PHY");
     phy_int_n = 1'b0;
-    repeat (3) @(posedge sys_clk);
+    repeat (3) @(negedge sys_clk);
     expect_register(PHY_CONTROL, 32'h200, "PHY_CONTROL with phy_int_n low");
     phy_int_n = 1'b1;
-    repeat (3) @(posedge sys_clk);
+    repeat (3) @(negedge sys_clk);
     expect_register(PHY_CONTROL, 32'h0, "PHY_CONTROL with phy_int_n high");
   endtask
 
@@ -675,27 +689,27 @@ module tb_mac_tx;
     check(mdio_enable === 1'b0 && mdc === 1'b0, "sys_reset", "MDIO driven or MDC high in the sys_clk reset");
     check(tx_ctl === 1'b0, "sys_reset", "TX_CTL high in the sys_clk reset");
     check(phy_rst_n === 1'b0, "sys_reset", "phy_rst_n high in the sys_clk reset");
-    @(posedge sys_clk);
-    reg_req  <= 1'b1;
-    reg_we   <= 1'b0;
-    reg_addr <= TX_FRAMES;
+    @(negedge sys_clk);
+    reg_req  = 1'b1;
+    reg_we   = 1'b0;
+    reg_addr = TX_FRAMES;
     repeat (8) begin
-      @(posedge sys_clk);
+      @(negedge sys_clk);
       if (reg_ack === 1'b1)
         acked_in_reset = 1'b1;
     end
-    rst_sys <= 1'b0;
+    rst_sys = 1'b0;
     do begin
-      @(posedge sys_clk);
+      @(negedge sys_clk);
       cycles++;
     end while (reg_ack !== 1'b1 && cycles < 100);
     value = reg_rdata;
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
     check(!acked_in_reset, "sys_reset", "window access acknowledged in the sys_clk reset");
     check(cycles == 1, "sys_reset", $sformatf("read held over the reset acknowledged %0d cycles after it", cycles));
     check(value == 0, "sys_reset", $sformatf("TX_FRAMES reads %0d in the first access after the reset", value));
-    repeat (4) @(posedge sys_clk);
-    rst_tx <= 1'b0;
+    repeat (4) @(negedge sys_clk);
+    rst_tx = 1'b0;
     check_phy_reset_hold("after a sys_clk reset");
     // no frame-end event may follow the clear of the transmit side
     expect_register(TX_FRAMES, 32'd0, "TX_FRAMES after the sys_clk reset, before any frame");
@@ -705,16 +719,16 @@ module tb_mac_tx;
   // sys_clk reset alone, so the transmit side is cleared through the bridge and not reset
   task automatic reset_sys_alone();
     rst_sys = 1'b1;
-    repeat (8) @(posedge sys_clk);
-    rst_sys <= 1'b0;
-    repeat (100) @(posedge sys_clk);
+    repeat (8) @(negedge sys_clk);
+    rst_sys = 1'b0;
+    repeat (100) @(negedge sys_clk);
     expect_register(TX_FRAMES, 32'd0, "TX_FRAMES after a sys_clk reset alone");
     expect_register(TX_STATUS, 32'd0, "TX_STATUS after a sys_clk reset alone");
   endtask
 
   initial begin
-    repeat (4) @(posedge sys_clk);
-    rst_sys <= 1'b0;
+    repeat (4) @(negedge sys_clk);
+    rst_sys = 1'b0;
     reset_values();
     check_phy_reset_hold("from power-up");
     expect_register(PHY_CONTROL, 32'h0, "PHY_CONTROL after the PHY reset");

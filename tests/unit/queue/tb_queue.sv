@@ -22,6 +22,9 @@ module tb_queue;
   always #(SYS_PERIOD / 2.0) sys_clk = ~sys_clk;
   always #(res_period / 2.0) res_clk = ~res_clk;
 
+  // The stimulus drives and samples the queue at the falling edge of each clock, away from the
+  // rising edge where the queue samples its inputs.
+
   // watchdog, the whole bench takes about 5 ms
   initial begin
     #50ms;
@@ -101,15 +104,15 @@ module tb_queue;
     my_epoch = epoch;
     count    = random_range(1, max_count);
     bad      = $urandom % 10 == 0;
-    @(posedge sys_clk);
+    @(negedge sys_clk);
     if (!wr_accept)
       return;
     if (32'(wr_level_words) + 32'(count) > QUEUE_WORDS || wr_level_descs >= 8'(DESC_ENTRIES)) begin
       if (!bad) begin
-        wr_full_drop <= 1'b1;
+        wr_full_drop = 1'b1;
         full_drops++;
-        @(posedge sys_clk);
-        wr_full_drop <= 1'b0;
+        @(negedge sys_clk);
+        wr_full_drop = 1'b0;
       end
       return;
     end
@@ -121,37 +124,37 @@ module tb_queue;
     burst.sequence_number = burst_number & 16'hFFFF;
     for (int i = 0; i < count; i++) begin
       burst.data[i] = $urandom;
-      wr_valid <= 1'b1;
-      wr_data  <= burst.data[i];
-      @(posedge sys_clk);
+      wr_valid = 1'b1;
+      wr_data  = burst.data[i];
+      @(negedge sys_clk);
     end
-    wr_valid <= 1'b0;
-    repeat (random_range(1, 3)) @(posedge sys_clk);
+    wr_valid = 1'b0;
+    repeat (random_range(1, 3)) @(negedge sys_clk);
     // a reset during the frame: the parser rewinds
     if (my_epoch != epoch) begin
-      wr_rewind <= 1'b1;
-      @(posedge sys_clk);
-      wr_rewind <= 1'b0;
+      wr_rewind = 1'b1;
+      @(negedge sys_clk);
+      wr_rewind = 1'b0;
       return;
     end
     if (bad) begin
-      wr_rewind <= 1'b1;
+      wr_rewind = 1'b1;
     end else begin
-      wr_commit   <= 1'b1;
-      wr_time     <= burst.launch;
-      wr_count    <= 9'(count);
-      wr_sequence <= 16'(burst.sequence_number);
+      wr_commit   = 1'b1;
+      wr_time     = burst.launch;
+      wr_count    = 9'(count);
+      wr_sequence = 16'(burst.sequence_number);
     end
-    @(posedge sys_clk);
-    wr_rewind <= 1'b0;
-    wr_commit <= 1'b0;
+    @(negedge sys_clk);
+    wr_rewind = 1'b0;
+    wr_commit = 1'b0;
     if (!bad && my_epoch == epoch && wr_accept) begin
       committed.push_back(burst);
       write_pointer   = (write_pointer + count) % QUEUE_WORDS;
       committed_words += count;
     end
     burst_number++;
-    repeat (random_range(4, 12)) @(posedge sys_clk);
+    repeat (random_range(4, 12)) @(negedge sys_clk);
   endtask
 
   // reader in the manner of the scheduler: launch and read, or drop
@@ -174,7 +177,7 @@ module tb_queue;
     bit     per_word;
     wait (reader_run);
     my_epoch = epoch;
-    @(posedge res_clk iff desc_valid);
+    @(negedge res_clk iff desc_valid);
     if (my_epoch != epoch || rd_clear)
       return;
     if (head_index >= committed.size()) begin
@@ -185,9 +188,9 @@ module tb_queue;
     check(desc_time == burst.launch && desc_count == 9'(burst.count) && desc_start == QUEUE_ADDR_W'(burst.start),
           $sformatf("descriptor %0d: time %h count %0d start %0d, expected %h %0d %0d", head_index,
                     desc_time, desc_count, desc_start, burst.launch, burst.count, burst.start));
-    desc_pop <= 1'b1;
-    @(posedge res_clk);
-    desc_pop <= 1'b0;
+    desc_pop = 1'b1;
+    @(negedge res_clk);
+    desc_pop = 1'b0;
     head_index++;
     per_word = $urandom % 2;
     if ($urandom % 4 != 0) begin
@@ -195,41 +198,41 @@ module tb_queue;
       for (int i = 0; i < burst.count; i++) begin
         if (my_epoch != epoch)
           return;
-        data_read <= 1'b1;
-        data_addr <= QUEUE_ADDR_W'((burst.start + i) % QUEUE_WORDS);
+        data_read = 1'b1;
+        data_addr = QUEUE_ADDR_W'((burst.start + i) % QUEUE_WORDS);
         if (per_word) begin
-          release_en   <= 1'b1;
-          release_desc <= i == burst.count - 1;
-          release_end  <= QUEUE_ADDR_W'((burst.start + i + 1) % QUEUE_WORDS);
+          release_en   = 1'b1;
+          release_desc = i == burst.count - 1;
+          release_end  = QUEUE_ADDR_W'((burst.start + i + 1) % QUEUE_WORDS);
           released_words++;
         end
         reads.push_back('{value: burst.data[i], epoch: my_epoch});
-        @(posedge res_clk);
-        data_read  <= 1'b0;
-        release_en <= 1'b0;
-        release_desc <= 1'b0;
+        @(negedge res_clk);
+        data_read  = 1'b0;
+        release_en = 1'b0;
+        release_desc = 1'b0;
         if ($urandom % 3 == 0)
-          @(posedge res_clk);
+          @(negedge res_clk);
       end
       words_read += burst.count;
       if (per_word) begin
-        repeat (reader_idle) @(posedge res_clk);
+        repeat (reader_idle) @(negedge res_clk);
         return;
       end
     end else begin
       drops++;
     end
-    repeat (2) @(posedge res_clk);
+    repeat (2) @(negedge res_clk);
     if (my_epoch != epoch)
       return;
-    release_en   <= 1'b1;
-    release_desc <= 1'b1;
-    release_end  <= QUEUE_ADDR_W'((burst.start + burst.count) % QUEUE_WORDS);
-    @(posedge res_clk);
-    release_en   <= 1'b0;
-    release_desc <= 1'b0;
+    release_en   = 1'b1;
+    release_desc = 1'b1;
+    release_end  = QUEUE_ADDR_W'((burst.start + burst.count) % QUEUE_WORDS);
+    @(negedge res_clk);
+    release_en   = 1'b0;
+    release_desc = 1'b0;
     released_words += burst.count;
-    repeat (reader_idle) @(posedge res_clk);
+    repeat (reader_idle) @(negedge res_clk);
   endtask
 
   // read data arrives two cycles after the request
@@ -256,25 +259,25 @@ module tb_queue;
   // register access
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] value);
-    @(posedge sys_clk);
-    reg_req   <= 1'b1;
-    reg_we    <= write;
-    reg_addr  <= address;
-    reg_wdata <= data;
-    do @(posedge sys_clk); while (!reg_ack);
+    @(negedge sys_clk);
+    reg_req   = 1'b1;
+    reg_we    = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    do @(negedge sys_clk); while (!reg_ack);
     value = reg_rdata;
-    reg_req <= 1'b0;
-    @(posedge sys_clk);
+    reg_req = 1'b0;
+    @(negedge sys_clk);
   endtask
 
   // everything in flight is forgotten at a reset of either side
   task automatic reset_side(input bit res_side, input int cycles);
     if (res_side) begin
-      @(posedge res_clk);
-      res_rst <= 1'b1;
+      @(negedge res_clk);
+      res_rst = 1'b1;
     end else begin
-      @(posedge sys_clk);
-      sys_rst <= 1'b1;
+      @(negedge sys_clk);
+      sys_rst = 1'b1;
       full_drops = 0;
     end
     epoch++;
@@ -284,32 +287,32 @@ module tb_queue;
     write_pointer   = 0;
     released_words  = 0;
     committed_words = 0;
-    wr_valid  <= 1'b0;
-    wr_commit <= 1'b0;
-    wr_rewind <= 1'b0;
-    desc_pop  <= 1'b0;
-    release_en <= 1'b0;
-    release_desc <= 1'b0;
-    data_read <= 1'b0;
-    repeat (cycles) @(posedge sys_clk);
+    wr_valid  = 1'b0;
+    wr_commit = 1'b0;
+    wr_rewind = 1'b0;
+    desc_pop  = 1'b0;
+    release_en = 1'b0;
+    release_desc = 1'b0;
+    data_read = 1'b0;
+    repeat (cycles) @(negedge sys_clk);
     if (res_side) begin
-      @(posedge res_clk);
-      res_rst <= 1'b0;
+      @(negedge res_clk);
+      res_rst = 1'b0;
       // first cycles after the end of the reset: nothing to read, nothing accepted yet
       fork
         begin
-          @(posedge sys_clk);
+          @(negedge sys_clk);
           check(!wr_accept, "write accepted in the first cycle after a read-side reset");
         end
         begin
-          @(posedge res_clk);
+          @(negedge res_clk);
           check(!desc_valid, "descriptor visible in the first cycle after a read-side reset");
         end
       join
     end else begin
-      @(posedge sys_clk);
-      sys_rst <= 1'b0;
-      @(posedge sys_clk);
+      @(negedge sys_clk);
+      sys_rst = 1'b0;
+      @(negedge sys_clk);
       check(wr_level_words == 0 && wr_level_descs == 0, "level after a write-side reset");
     end
   endtask
@@ -318,7 +321,7 @@ module tb_queue;
     logic [31:0] value;
     writer_run = 0;
     reader_run = 0;
-    repeat (2000) @(posedge sys_clk);
+    repeat (2000) @(negedge sys_clk);
     check(32'(wr_level_words) == 32'(committed_words - released_words),
           $sformatf("%s: level %0d, expected %0d", what, wr_level_words, committed_words - released_words));
     reg_access(0, 8'h00, '0, value);
@@ -335,23 +338,23 @@ module tb_queue;
     logic [31:0] value;
     int          events_sent [6];
 
-    repeat (4) @(posedge sys_clk);
+    repeat (4) @(negedge sys_clk);
     sys_rst = 1'b0;
     res_rst = 1'b0;
-    repeat (10) @(posedge sys_clk);
+    repeat (10) @(negedge sys_clk);
 
     fork
       forever begin
         if (writer_run)
           write_frame();
         else
-          @(posedge sys_clk);
+          @(negedge sys_clk);
       end
       forever read_burst();
     join_none
 
     // near empty: a fast reader, commits racing reads and drops
-    repeat (40000) @(posedge sys_clk);
+    repeat (40000) @(negedge sys_clk);
     settle_and_check_level("near empty");
 
     // near full: the reader stops until frames are refused, then trickles
@@ -360,27 +363,27 @@ module tb_queue;
     wait (full_drops > 5);
     check(wr_level_words > 14'(QUEUE_WORDS - MAX_BURST), $sformatf("level %0d when full", wr_level_words));
     reader_idle = 300;
-    repeat (150000) @(posedge sys_clk);
+    repeat (150000) @(negedge sys_clk);
     check(near_full_commits > 10, $sformatf("%0d commits near full", near_full_commits));
     reader_idle = 0;
     settle_and_check_level("near full");
 
     // each side reset alone in mid traffic
     max_count = 60;
-    repeat (3000) @(posedge sys_clk);
+    repeat (3000) @(negedge sys_clk);
     reset_side(1, 20);
-    repeat (20000) @(posedge sys_clk);
+    repeat (20000) @(negedge sys_clk);
     reset_side(0, 16);
-    repeat (20000) @(posedge sys_clk);
+    repeat (20000) @(negedge sys_clk);
     settle_and_check_level("after resets");
     writer_run = 0;
-    repeat (400) @(posedge sys_clk);
+    repeat (400) @(negedge sys_clk);
     disable fork;
-    @(posedge res_clk);
-    desc_pop     <= 1'b0;
-    data_read    <= 1'b0;
-    release_en   <= 1'b0;
-    release_desc <= 1'b0;
+    @(negedge res_clk);
+    desc_pop     = 1'b0;
+    data_read    = 1'b0;
+    release_en   = 1'b0;
+    release_desc = 1'b0;
 
     // counters through the event crossing, clear on write and saturation
     for (int e = 0; e < 6; e++)
@@ -388,21 +391,21 @@ module tb_queue;
     for (int i = 0; i < 3000; i++) begin
       logic [5:0] pulse;
       pulse = 6'($urandom) & 6'($urandom);
-      @(posedge res_clk);
-      events <= pulse;
+      @(negedge res_clk);
+      events = pulse;
       for (int e = 0; e < 6; e++)
         events_sent[e] += pulse[e];
-      @(posedge res_clk);
-      events <= '0;
+      @(negedge res_clk);
+      events = '0;
       if (i % 7 == 0) begin
-        @(posedge res_clk);
-        events <= pulse;
+        @(negedge res_clk);
+        events = pulse;
         for (int e = 0; e < 6; e++)
           events_sent[e] += pulse[e];
       end
     end
-    events <= '0;
-    repeat (40) @(posedge sys_clk);
+    events = '0;
+    repeat (40) @(negedge sys_clk);
     begin
       logic [7:0] offsets [6] = '{8'h04, 8'h08, 8'h10, 8'h14, 8'h18, 8'h1C};
       for (int e = 0; e < 6; e++) begin
@@ -414,23 +417,23 @@ module tb_queue;
       reg_access(1, 8'h04, '0, value);
       reg_access(0, 8'h04, '0, value);
       check(value == 0, "LATE_DROPS cleared by a write");
-      repeat (10) @(posedge sys_clk);
+      repeat (10) @(negedge sys_clk);
       @(negedge sys_clk);
       u_queue.counter_file[1] = 32'hFFFF_FFFE;
       repeat (3) begin
-        @(posedge res_clk);
-        events <= 6'b000001;
-        @(posedge res_clk);
-        events <= '0;
+        @(negedge res_clk);
+        events = 6'b000001;
+        @(negedge res_clk);
+        events = '0;
       end
-      repeat (40) @(posedge sys_clk);
+      repeat (40) @(negedge sys_clk);
       reg_access(0, 8'h04, '0, value);
       check(value == 32'hFFFF_FFFF, $sformatf("LATE_DROPS saturates, read %h", value));
     end
 
     // early limit reaches the read side
     early_limit = 32'd777;
-    repeat (20) @(posedge sys_clk);
+    repeat (20) @(negedge sys_clk);
     check(early_limit_res == 32'd777, "early limit crossed");
 
     $display("words read %0d, bursts dropped %0d, full drops %0d, commits near full %0d",

@@ -74,10 +74,11 @@ module tb_reset_ctrl;
     .soft_reset  (soft_reset)
   );
 
+  // driven and sampled at the falling edge, away from the edge where the registers sample the bus
   task automatic write_soft_reset(input logic [4:0] domains);
-    @(posedge sys_clk);
+    @(negedge sys_clk);
     reg_req = 1; reg_we = 1; reg_addr = 8'h0C; reg_wdata = 32'(domains);
-    do @(posedge sys_clk); while (!reg_ack);
+    do @(negedge sys_clk); while (!reg_ack);
     reg_req = 0;
   endtask
 

@@ -28,6 +28,9 @@ module tb_sched;
   always #(SYS_PERIOD / 2.0) sys_clk = ~sys_clk;
   always #(res_period / 2.0) res_clk = ~res_clk;
 
+  // The stimulus drives and samples the queue and the timebase stand-in at the falling edge of
+  // each clock, away from the rising edge where they sample their inputs.
+
   // timebase stand-in: T advances by r at the end of every slot
   logic   slot = 1'b0;
   stime_t tb_time = stime_t'(1000) << TIME_FRAC;
@@ -139,37 +142,37 @@ module tb_sched;
     first = u_queue.write_addr;
     if (32'(wr_level_words) + 32'(count) > QUEUE_WORDS || wr_level_descs >= 8'(DESC_ENTRIES)) begin
       if (!bad_crc) begin
-        @(posedge sys_clk);
-        wr_full_drop <= 1'b1;
-        @(posedge sys_clk);
-        wr_full_drop <= 1'b0;
+        @(negedge sys_clk);
+        wr_full_drop = 1'b1;
+        @(negedge sys_clk);
+        wr_full_drop = 1'b0;
         full_drops++;
       end
       burst_id++;
-      repeat (random_range(8, 30)) @(posedge sys_clk);
+      repeat (random_range(8, 30)) @(negedge sys_clk);
       return;
     end
     for (int i = 0; i < count; i++) begin
       burst.data[i]    = {16'(burst_id), 16'(i)} ^ $urandom;
       burst.corrupt[i] = ($urandom % 1000) < corrupt_rate;
-      @(posedge sys_clk);
-      wr_valid <= 1'b1;
-      wr_data  <= burst.data[i];
+      @(negedge sys_clk);
+      wr_valid = 1'b1;
+      wr_data  = burst.data[i];
     end
-    @(posedge sys_clk);
-    wr_valid <= 1'b0;
-    repeat (2) @(posedge sys_clk);
+    @(negedge sys_clk);
+    wr_valid = 1'b0;
+    repeat (2) @(negedge sys_clk);
     if (bad_crc) begin
-      wr_rewind <= 1'b1;
-      @(posedge sys_clk);
-      wr_rewind <= 1'b0;
+      wr_rewind = 1'b1;
+      @(negedge sys_clk);
+      wr_rewind = 1'b0;
     end else begin
-      wr_commit   <= 1'b1;
-      wr_time     <= launch;
-      wr_count    <= 9'(count);
-      wr_sequence <= 16'(burst_id);
-      @(posedge sys_clk);
-      wr_commit <= 1'b0;
+      wr_commit   = 1'b1;
+      wr_time     = launch;
+      wr_count    = 9'(count);
+      wr_sequence = 16'(burst_id);
+      @(negedge sys_clk);
+      wr_commit = 1'b0;
       // corrupt parity in the ring after the commit, baseline any read can reach it
       for (int i = 0; i < count; i++)
         if (burst.corrupt[i]) begin
@@ -182,7 +185,7 @@ module tb_sched;
       commit_times.push_back($realtime);
     end
     burst_id++;
-    repeat (random_range(8, 30)) @(posedge sys_clk);
+    repeat (random_range(8, 30)) @(negedge sys_clk);
   endtask
 
   event flip_event;
@@ -207,7 +210,7 @@ module tb_sched;
       int     kind;
       now = tb_time;
       if ($signed(plan_end - now) > $signed(stime_t'(target_lead) << TIME_FRAC)) begin
-        repeat (20) @(posedge sys_clk);
+        repeat (20) @(negedge sys_clk);
         continue;
       end
       count  = steady_stream ? random_range(100, MAX_BURST) : random_range(1, $urandom % 4 == 0 ? 368 : 24);
@@ -443,45 +446,45 @@ module tb_sched;
 
   // register access
   task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
-    @(posedge sys_clk);
-    reg_req  <= 1'b1;
-    reg_we   <= 1'b0;
-    reg_addr <= address;
-    do @(posedge sys_clk); while (!reg_ack);
+    @(negedge sys_clk);
+    reg_req  = 1'b1;
+    reg_we   = 1'b0;
+    reg_addr = address;
+    do @(negedge sys_clk); while (!reg_ack);
     value = reg_rdata;
-    reg_req <= 1'b0;
-    @(posedge sys_clk);
+    reg_req = 1'b0;
+    @(negedge sys_clk);
   endtask
 
   task automatic reg_write(input logic [7:0] address, input logic [31:0] value);
-    @(posedge sys_clk);
-    reg_req   <= 1'b1;
-    reg_we    <= 1'b1;
-    reg_addr  <= address;
-    reg_wdata <= value;
-    do @(posedge sys_clk); while (!reg_ack);
-    reg_req <= 1'b0;
-    reg_we  <= 1'b0;
+    @(negedge sys_clk);
+    reg_req   = 1'b1;
+    reg_we    = 1'b1;
+    reg_addr  = address;
+    reg_wdata = value;
+    do @(negedge sys_clk); while (!reg_ack);
+    reg_req = 1'b0;
+    reg_we  = 1'b0;
     if (address == 8'h20) begin
       trim_before     = trim_written;
       trim_written    = value[15:0];
       trim_written_at = $realtime;
     end
-    @(posedge sys_clk);
+    @(negedge sys_clk);
   endtask
 
   // holds with a phase step, as a phase load would send them
   task automatic hold_for(input int slots, input stime_t step);
-    @(posedge res_clk iff slot);
+    @(negedge res_clk iff slot);
     pending_hold = 1'b1;
     pending_step = step;
-    repeat (slots) @(posedge res_clk iff slot);
+    repeat (slots) @(negedge res_clk iff slot);
     pending_hold = 1'b0;
   endtask
 
   // boundaries of the launch table, with the timebase nearly frozen where distance matters
   task automatic wait_slots(input int slots);
-    repeat (slots) @(posedge res_clk iff slot);
+    repeat (slots) @(negedge res_clk iff slot);
   endtask
 
   task automatic expect_events(input int baseline [6], input int delta [6], input string what);
@@ -642,7 +645,7 @@ module tb_sched;
   // random trims while traffic runs
   task automatic trim_changer();
     while (trim_random) begin
-      repeat (random_range(500, 6000)) @(posedge sys_clk);
+      repeat (random_range(500, 6000)) @(negedge sys_clk);
       if (trim_random)
         reg_write(8'h20, $urandom % 4 == 0 ? 32'd0 : 32'($urandom));
     end
@@ -711,10 +714,10 @@ module tb_sched;
     string names [6] = '{"late", "early", "underrun", "parity", "grid", "launch"};
     logic [7:0] offsets [6] = '{8'h04, 8'h08, 8'h10, 8'h14, 8'h18, 8'h1C};
 
-    repeat (5) @(posedge sys_clk);
+    repeat (5) @(negedge sys_clk);
     sys_rst = 1'b0;
     res_rst = 1'b0;
-    repeat (20) @(posedge sys_clk);
+    repeat (20) @(negedge sys_clk);
 
     directed();
 
@@ -725,16 +728,16 @@ module tb_sched;
     join_none
 
     // short lead: launches, gaps, underruns, drops, with random trims
-    repeat (SLOTS) @(posedge res_clk iff slot);
+    repeat (SLOTS) @(negedge res_clk iff slot);
 
     // parity errors and a hold with a phase step in the middle of traffic
     corrupt_rate = 20;
-    repeat (3000) @(posedge res_clk iff slot);
+    repeat (3000) @(negedge res_clk iff slot);
     hold_for(40, stime_t'(5) << TIME_FRAC);
-    repeat (3000) @(posedge res_clk iff slot);
+    repeat (3000) @(negedge res_clk iff slot);
     corrupt_rate = 0;
     trim_random = 0;
-    repeat (7000) @(posedge sys_clk);
+    repeat (7000) @(negedge sys_clk);
     reg_write(8'h20, 32'd0);
 
     // long bursts back to back with a lead of 1 ms: nothing may be refused
@@ -742,10 +745,10 @@ module tb_sched;
       int drops_before;
       steady_stream = 1;
       target_lead   = SAMPLES_PER_SECOND / 1000;
-      repeat (25000) @(posedge res_clk iff slot);
+      repeat (25000) @(negedge res_clk iff slot);
       drops_before = full_drops;
       max_level    = 0;
-      repeat (50000) @(posedge res_clk iff slot);
+      repeat (50000) @(negedge res_clk iff slot);
       check(full_drops == drops_before, $sformatf("%0d full drops at a lead of 1 ms", full_drops - drops_before));
       check(max_level > 6250, $sformatf("level reached only %0d at a lead of 1 ms", max_level));
       $display("lead of 1 ms: highest level %0d words", max_level);
@@ -754,21 +757,21 @@ module tb_sched;
 
     // a lead of more than the queue holds: full drops, commits next to reads
     target_lead = 7000;
-    repeat (SLOTS / 2) @(posedge res_clk iff slot);
+    repeat (SLOTS / 2) @(negedge res_clk iff slot);
     hold_for(60, '0);
     target_lead = 30;
-    repeat (SLOTS) @(posedge res_clk iff slot);
+    repeat (SLOTS) @(negedge res_clk iff slot);
 
     // narrower early limit
     early_limit = 32'd100;
-    repeat (3000) @(posedge res_clk iff slot);
+    repeat (3000) @(negedge res_clk iff slot);
     disable fork;
-    @(posedge sys_clk);
-    wr_valid     <= 1'b0;
-    wr_commit    <= 1'b0;
-    wr_rewind    <= 1'b0;
-    wr_full_drop <= 1'b0;
-    repeat (200) @(posedge sys_clk);
+    @(negedge sys_clk);
+    wr_valid     = 1'b0;
+    wr_commit    = 1'b0;
+    wr_rewind    = 1'b0;
+    wr_full_drop = 1'b0;
+    repeat (200) @(negedge sys_clk);
 
     check(expected.size() <= 3, $sformatf("%0d slots still expected", expected.size()));
     for (int e = 0; e < 6; e++) begin

@@ -119,27 +119,29 @@ module tb_sys;
   // err of the bridge's last access, and whether it requested a window
   bit usb_refused, usb_reached;
 
+  // Both masters drive and sample the bus at the falling edge, away from the rising edge where
+  // the bus samples them.
   task automatic usb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] result);
-    @(posedge clk);
-    usb_req <= 1'b1; usb_we <= write; usb_addr <= address; usb_wdata <= data;
+    @(negedge clk);
+    usb_req = 1'b1; usb_we = write; usb_addr = address; usb_wdata = data;
     usb_reached = 1'b0;
     do begin
-      @(posedge clk);
+      @(negedge clk);
       usb_reached |= slave_req != '0;
     end while (!usb_ack);
     result = usb_rdata;
     usb_refused = usb_err;
-    usb_req <= 1'b0;
+    usb_req = 1'b0;
   endtask
 
   task automatic cpu_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] result);
-    @(posedge clk);
-    cpu_req <= 1'b1; cpu_we <= write; cpu_addr <= address; cpu_wdata <= data;
-    do @(posedge clk); while (!cpu_ack);
+    @(negedge clk);
+    cpu_req = 1'b1; cpu_we = write; cpu_addr = address; cpu_wdata = data;
+    do @(negedge clk); while (!cpu_ack);
     result = cpu_rdata;
-    cpu_req <= 1'b0;
+    cpu_req = 1'b0;
   endtask
 
   // err at every acknowledge of the bridge, set only for its writes of CONTROL, TOD_CTRL and
@@ -256,7 +258,7 @@ module tb_sys;
     check(ptp_valid && !ptp_locked && u_ptp_clock.rate_adj == 32'h1234, "CPU writes CONTROL and RATE_ADJ while HOLD is clear");
     steps = steps_counted;
     cpu_access(1'b1, 16'h010C, 32'h4, result);
-    repeat (5) @(posedge clk);
+    repeat (5) @(negedge clk);
     check(steps_counted == steps + 1, "CPU writes TOD_CTRL while HOLD is clear, one step reported");
     accepted_usb(1'b0, 16'h0004, '0, result, "host read of CONTROL with HOLD clear");
     check(result == 32'h1, $sformatf("host reads CONTROL %08x with HOLD clear", result));
@@ -272,7 +274,7 @@ module tb_sys;
     accepted_usb(1'b1, 16'h0114, 32'd7, result, "host write of STEP_SEC with HOLD clear");
     steps = steps_counted;
     refused_write(16'h010C, 32'h4, "host write of TOD_CTRL");
-    repeat (5) @(posedge clk);
+    repeat (5) @(negedge clk);
     check(steps_counted == steps, "a refused TOD_STEP reports no step");
 
     // neighbouring addresses and the same offsets in other windows
@@ -286,32 +288,32 @@ module tb_sys;
           "the write of 0x0910 reached its window as the bridge's");
 
     // both masters write CONTROL in one cycle
-    @(posedge clk);
-    usb_req <= 1'b1; usb_we <= 1'b1; usb_addr <= 16'h0004; usb_wdata <= 32'h2;
-    cpu_req <= 1'b1; cpu_we <= 1'b1; cpu_addr <= 16'h0004; cpu_wdata <= 32'h3;
+    @(negedge clk);
+    usb_req = 1'b1; usb_we = 1'b1; usb_addr = 16'h0004; usb_wdata = 32'h2;
+    cpu_req = 1'b1; cpu_we = 1'b1; cpu_addr = 16'h0004; cpu_wdata = 32'h3;
     usb_cycle = -1; cpu_cycle = -1;
     for (int cycle = 0; cycle < 40 && (usb_cycle < 0 || cpu_cycle < 0); cycle++) begin
-      @(posedge clk);
-      if (usb_ack) begin usb_cycle = cycle; usb_req <= 1'b0; usb_refused = usb_err; end
-      if (cpu_ack) begin cpu_cycle = cycle; cpu_req <= 1'b0; end
+      @(negedge clk);
+      if (usb_ack) begin usb_cycle = cycle; usb_req = 1'b0; usb_refused = usb_err; end
+      if (cpu_ack) begin cpu_cycle = cycle; cpu_req = 1'b0; end
     end
     check(usb_refused && usb_cycle >= 0 && cpu_cycle > usb_cycle && ptp_valid && ptp_locked,
           $sformatf("same-cycle writes of CONTROL: host refused in cycle %0d, CPU written in cycle %0d",
                     usb_cycle, cpu_cycle));
 
     // host writes with HOLD set, the first right after it is set
-    @(posedge clk);
-    usb_req <= 1'b1; usb_we <= 1'b1; usb_addr <= 16'h0C00; usb_wdata <= 32'h1;
-    do @(posedge clk); while (!usb_ack);
-    usb_req  <= 1'b0;
-    cpu_hold <= 1'b1;
+    @(negedge clk);
+    usb_req = 1'b1; usb_we = 1'b1; usb_addr = 16'h0C00; usb_wdata = 32'h1;
+    do @(negedge clk); while (!usb_ack);
+    usb_req  = 1'b0;
+    cpu_hold = 1'b1;
     accepted_usb(1'b1, 16'h0004, 32'h0, result, "host write of CONTROL right after HOLD is set");
     check(!ptp_valid && !ptp_locked, "CONTROL written by the host while HOLD is set");
     accepted_usb(1'b1, 16'h0110, 32'h0000_5678, result, "host write of RATE_ADJ while HOLD is set");
     check(u_ptp_clock.rate_adj == 32'h5678, "RATE_ADJ written by the host while HOLD is set");
     steps = steps_counted;
     accepted_usb(1'b1, 16'h010C, 32'h4, result, "host write of TOD_CTRL while HOLD is set");
-    repeat (5) @(posedge clk);
+    repeat (5) @(negedge clk);
     check(steps_counted == steps + 1, "a host TOD_STEP while HOLD is set reports one step");
 
     // refused again once HOLD is cleared
@@ -362,14 +364,14 @@ module tb_sys;
           "each window keeps its own copy of the last access to it");
 
     // both masters on one register in the same cycle: USB first, CPU in the next transfer
-    @(posedge clk);
-    usb_req <= 1'b1; usb_we <= 1'b1; usb_addr <= 16'h0004; usb_wdata <= 32'h1;
-    cpu_req <= 1'b1; cpu_we <= 1'b1; cpu_addr <= 16'h0004; cpu_wdata <= 32'h2;
+    @(negedge clk);
+    usb_req = 1'b1; usb_we = 1'b1; usb_addr = 16'h0004; usb_wdata = 32'h1;
+    cpu_req = 1'b1; cpu_we = 1'b1; cpu_addr = 16'h0004; cpu_wdata = 32'h2;
     usb_done = -1; cpu_done = -1;
     for (cycle = 0; cycle < 40 && (usb_done < 0 || cpu_done < 0); cycle++) begin
-      @(posedge clk);
-      if (usb_ack) begin usb_done = cycle; usb_req <= 1'b0; end
-      if (cpu_ack) begin cpu_done = cycle; cpu_req <= 1'b0; end
+      @(negedge clk);
+      if (usb_ack) begin usb_done = cycle; usb_req = 1'b0; end
+      if (cpu_ack) begin cpu_done = cycle; cpu_req = 1'b0; end
     end
     check(usb_done >= 0 && cpu_done > usb_done && cpu_done - usb_done <= 4,
           $sformatf("same-cycle requests: USB acknowledged in cycle %0d, CPU in cycle %0d", usb_done, cpu_done));
@@ -379,7 +381,7 @@ module tb_sys;
     // SOFT_RESET: exactly 16 cycles per domain
     soft_high = '{default: 0};
     usb_access(1'b1, 16'h000C, 32'h14, value);
-    repeat (30) @(posedge clk);
+    repeat (30) @(negedge clk);
     check(soft_high[2] == 16 && soft_high[4] == 16 && soft_high[0] == 0,
           $sformatf("SOFT_RESET holds each written domain for 16 cycles (%0d, %0d)", soft_high[2], soft_high[4]));
 
@@ -397,7 +399,7 @@ module tb_sys;
     set_announced   = 1;
     usb_access(1'b1, 16'h010C, 32'd1, value);
     usb_access(1'b1, 16'h0110, 32'hC000_0000, value);
-    repeat (200) @(posedge clk);
+    repeat (200) @(negedge clk);
     check(steps_seen == 1 && tod_sec == 48'h2_0000_0000, "TOD_SET, then the seconds carry across bit 32");
 
     // steps, forward and back across a second
@@ -408,10 +410,10 @@ module tb_sys;
       usb_access(1'b1, 16'h0118, 32'(step_nanoseconds), value);
       step_announced = 1;
       usb_access(1'b1, 16'h010C, 32'd4, value);
-      repeat (30 + 17 * trial) @(posedge clk);
+      repeat (30 + 17 * trial) @(negedge clk);
     end
     check(steps_seen == 7, "every TOD_STEP is reported once");
-    repeat (500) @(posedge clk);
+    repeat (500) @(negedge clk);
 
     // snapshot on a read of TOD_SEC_HI
     usb_access(1'b0, 16'h0100, '0, value);
@@ -427,22 +429,22 @@ module tb_sys;
     // a request raised in reset is held and acknowledged only after the reset ends
     acked_in_reset = 0;
     tracking = 0;
-    @(posedge clk);
-    rst <= 1'b1;
-    @(posedge clk);
-    usb_req <= 1'b1; usb_we <= 1'b0; usb_addr <= 16'h0000;
+    @(negedge clk);
+    rst = 1'b1;
+    @(negedge clk);
+    usb_req = 1'b1; usb_we = 1'b0; usb_addr = 16'h0000;
     repeat (10) begin
-      @(posedge clk);
+      @(negedge clk);
       if (usb_ack) acked_in_reset = 1;
     end
-    rst <= 1'b0;
+    rst = 1'b0;
     cycle = 0;
     do begin
-      @(posedge clk);
+      @(negedge clk);
       cycle++;
     end while (!usb_ack && cycle < 20);
     value = usb_rdata;
-    usb_req <= 1'b0;
+    usb_req = 1'b0;
     check(!acked_in_reset && usb_ack && value == 32'h5250_4431 && cycle <= 5,
           $sformatf("no acknowledge in reset, the held read completes %0d cycles after it", cycle));
     usb_access(1'b0, 16'h0004, '0, value);

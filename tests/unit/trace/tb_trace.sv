@@ -23,6 +23,10 @@ module tb_trace;
     forever #(1000.0 / 120.0) usb_clk = ~usb_clk;
   end
 
+  // Inputs are driven at the falling edge of their own clock. sdram_clk falls on every sys_clk
+  // edge, so the sdram_clk reset is released SDRAM_SKEW after a rising edge of sdram_clk instead.
+  localparam realtime SDRAM_SKEW = 1.0;
+
   logic rst_sys = 1'b1, rst_res = 1'b1, rst_sdram = 1'b1, rst_usb = 1'b1;
 
   // unit
@@ -132,20 +136,20 @@ module tb_trace;
   task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
     int cycles = 0;
-    @(posedge sys_clk);
-    reg_req   <= 1'b1;
-    reg_we    <= write;
-    reg_addr  <= addr;
-    reg_wdata <= wdata;
+    @(negedge sys_clk);
+    reg_req   = 1'b1;
+    reg_we    = write;
+    reg_addr  = addr;
+    reg_wdata = wdata;
     do begin
-      @(posedge sys_clk);
+      @(negedge sys_clk);
       cycles++;
       check(!(reg_ack && rst_sys), "register", "ack during the sys_clk reset");
     end while (!(reg_ack === 1'b1 && !rst_sys) && cycles < 1000);
     check(reg_ack === 1'b1, "register", $sformatf("no ack at offset %02x", addr));
     rdata = reg_rdata;
-    reg_req <= 1'b0;
-    reg_we  <= 1'b0;
+    reg_req = 1'b0;
+    reg_we  = 1'b0;
   endtask
 
   task automatic reg_write(input logic [7:0] addr, input logic [31:0] data);
@@ -241,18 +245,18 @@ module tb_trace;
     realtime start;
     readout_words.delete();
     reg_write(READ_ADDRESS, 32'(byte_address));
-    @(posedge usb_clk);
+    @(negedge usb_clk);
     while (!readout_ready)
-      @(posedge usb_clk);
+      @(negedge usb_clk);
     readout_words.delete();
-    readout_start <= 1'b1;
-    readout_count <= 30'(count);
-    @(posedge usb_clk);
-    readout_start <= 1'b0;
+    readout_start = 1'b1;
+    readout_count = 30'(count);
+    @(negedge usb_clk);
+    readout_start = 1'b0;
     start = $realtime;
     while (readout_words.size() < 2 * count && $realtime - start < timeout_us * 1000.0 && readout_ready)
-      @(posedge usb_clk);
-    repeat (20) @(posedge usb_clk);
+      @(negedge usb_clk);
+    repeat (20) @(negedge usb_clk);
     received = readout_words.size();
   endtask
 

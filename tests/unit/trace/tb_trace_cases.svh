@@ -10,7 +10,7 @@
   // records from the next trace_valid on, with the ring restarted
   task automatic records_start();
     records_on = 1'b0;
-    repeat (2) @(posedge sys_clk);
+    repeat (2) @(negedge sys_clk);
     reg_write(CONTROL, 32'h0);
     reg_write(CONTROL, 32'h1);
     record_from = records_sent.size();
@@ -19,7 +19,7 @@
 
   task automatic records_stop();
     records_on = 1'b0;
-    repeat (20) @(posedge sys_clk);
+    repeat (20) @(negedge sys_clk);
     reg_write(CONTROL, 32'h0);
   endtask
 
@@ -280,16 +280,16 @@
           @(posedge sdram_clk);
         dropped = reads_dropped;
         rst_usb = plant != "skip_resets";
-        repeat (20) @(posedge usb_clk);
+        repeat (20) @(negedge usb_clk);
         check(!readout_ready, "reset_usb", "readout_ready during the usb_clk reset");
-        rst_usb <= 1'b0;
-        @(posedge usb_clk);
+        rst_usb = 1'b0;
+        @(negedge usb_clk);
         // first cycle after the reset: a start, which readout_ready low must refuse
         check(!readout_ready, "reset_usb", "readout_ready in the first cycle after the usb_clk reset");
-        readout_start <= 1'b1;
-        readout_count <= 30'd4;
-        @(posedge usb_clk);
-        readout_start <= 1'b0;
+        readout_start = 1'b1;
+        readout_count = 30'd4;
+        @(negedge usb_clk);
+        readout_start = 1'b0;
       end
     join
     received = readout_words.size();
@@ -322,20 +322,20 @@
   endtask
 
   task automatic readout_begin(input int count);
-    @(posedge usb_clk);
+    @(negedge usb_clk);
     while (!readout_ready)
-      @(posedge usb_clk);
-    readout_start <= 1'b1;
-    readout_count <= 30'(count);
-    @(posedge usb_clk);
-    readout_start <= 1'b0;
+      @(negedge usb_clk);
+    readout_start = 1'b1;
+    readout_count = 30'(count);
+    @(negedge usb_clk);
+    readout_start = 1'b0;
   endtask
 
   // words up to total, then 5 us more for any extra
   task automatic readout_collect(input int total, input real timeout_us);
     realtime start = $realtime;
     while (readout_words.size() < total && $realtime - start < timeout_us * 1000.0)
-      @(posedge usb_clk);
+      @(negedge usb_clk);
     #(5 * 1000);
   endtask
 
@@ -424,11 +424,11 @@
     #(50 * 1000);
     at_reset = sample_next[1];
     rst_res = plant != "skip_resets";
-    repeat (30) @(posedge res_clk);
+    repeat (30) @(negedge res_clk);
     // a valid sample in the first cycle after the reset
     sample_phase = sample_period - 1;
-    rst_res <= 1'b0;
-    @(posedge res_clk);
+    rst_res = 1'b0;
+    @(negedge res_clk);
     after_reset = sample_next[1];
     #(5 * 1000);
     reg_read(STATUS, value);
@@ -461,12 +461,12 @@
         reg_read(STATUS, value);
         check(value[CAPTURE], "reset_sdram", $sformatf("STATUS %02x before the sdram_clk reset, capture expected", value));
         rst_sdram = plant != "skip_resets";
-        repeat (10) @(posedge sys_clk);
+        repeat (10) @(negedge sys_clk);
         reg_read(STATUS, value);
         check(value == 0, "reset_sdram", $sformatf("STATUS %02x in the sdram_clk reset", value));
-        rst_sdram <= 1'b0;
+        rst_sdram = 1'b0;
         @(posedge sdram_clk);
-        @(posedge sys_clk);
+        @(negedge sys_clk);
         reg_read(STATUS, value);
         check(!value[READY], "reset_sdram", $sformatf("STATUS %02x in the first cycle after the sdram_clk reset", value));
       end
@@ -516,27 +516,28 @@
     rst_sdram = rst_sys;
     rst_res = rst_sys;
     rst_usb = rst_sys;
-    @(posedge sys_clk);
-    reg_req  <= 1'b1;
-    reg_we   <= 1'b0;
-    reg_addr <= SPLIT;
+    @(negedge sys_clk);
+    reg_req  = 1'b1;
+    reg_we   = 1'b0;
+    reg_addr = SPLIT;
     repeat (10) begin
-      @(posedge sys_clk);
+      @(negedge sys_clk);
       acked_in_reset |= reg_ack;
     end
-    rst_sys <= 1'b0;
+    rst_sys = 1'b0;
     do
-      @(posedge sys_clk);
+      @(negedge sys_clk);
     while (!reg_ack);
     value = reg_rdata;
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
     check(!acked_in_reset, "reset_sys", "access acknowledged in the sys_clk reset");
     check(value == DEFAULT_SPLIT, "reset_sys", $sformatf("SPLIT %0d in the first access after the reset", value));
     repeat (3) @(posedge sdram_clk);
+    #(SDRAM_SKEW);
     rst_sdram = 1'b0;
-    repeat (3) @(posedge res_clk);
+    repeat (3) @(negedge res_clk);
     rst_res = 1'b0;
-    repeat (3) @(posedge usb_clk);
+    repeat (3) @(negedge usb_clk);
     rst_usb = 1'b0;
     reg_read(CONTROL, value);
     check(value == 0, "reset_sys", $sformatf("CONTROL %08x after the sys_clk reset", value));
@@ -603,13 +604,14 @@
   end
 
   initial begin
-    repeat (5) @(posedge sys_clk);
+    repeat (5) @(negedge sys_clk);
     rst_sys = 1'b0;
     repeat (3) @(posedge sdram_clk);
+    #(SDRAM_SKEW);
     rst_sdram = 1'b0;
-    repeat (3) @(posedge res_clk);
+    repeat (3) @(negedge res_clk);
     rst_res = 1'b0;
-    repeat (3) @(posedge usb_clk);
+    repeat (3) @(negedge usb_clk);
     rst_usb = 1'b0;
 
     // reset values

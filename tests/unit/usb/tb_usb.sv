@@ -174,10 +174,12 @@ module tb_usb;
   int      accesses = 0;
   int      slave_latency_max = 3;
 
+  // The slave samples the request and answers at the falling edge of sys_clk, away from the edge
+  // where the bridge samples its answer.
   initial begin : slave
     forever begin
-      @(posedge sys_clk);
-      bus_err <= 1'($urandom);
+      @(negedge sys_clk);
+      bus_err = 1'($urandom);
       if (bus_req) begin
         access_t     seen;
         int          latency;
@@ -192,8 +194,8 @@ module tb_usb;
         stable  = 1'b1;
         aborted = 1'b0;
         for (int i = 0; i <= latency && !aborted; i++) begin
-          @(posedge sys_clk);
-          bus_err <= 1'($urandom);
+          @(negedge sys_clk);
+          bus_err = 1'($urandom);
           aborted = rst_sys;
           stable &= aborted || (bus_req && bus_we == seen.we && bus_addr == seen.addr && bus_wdata == seen.data);
         end
@@ -218,12 +220,12 @@ module tb_usb;
           memory[seen.addr] = seen.data;
         if (seen.we && seen.addr == READ_ADDRESS)
           readout_pointer = longint'(seen.data[24:2]) << 2;
-        bus_rdata <= seen.we ? 32'h0 : (memory.exists(seen.addr) ? memory[seen.addr] : 32'h0);
-        bus_ack   <= 1'b1;
-        bus_err   <= seen.refused;
-        @(posedge sys_clk);
-        bus_ack   <= 1'b0;
-        bus_err   <= 1'($urandom);
+        bus_rdata = seen.we ? 32'h0 : (memory.exists(seen.addr) ? memory[seen.addr] : 32'h0);
+        bus_ack   = 1'b1;
+        bus_err   = seen.refused;
+        @(negedge sys_clk);
+        bus_ack   = 1'b0;
+        bus_err   = 1'($urandom);
       end
     end
   end
@@ -615,14 +617,14 @@ module tb_usb;
 
     if (usb_side) begin
       rst_usb = 1'b1;
-      repeat (1 + $urandom_range(40)) @(posedge usb_clk);
-      rst_usb <= 1'b0;
-      @(posedge usb_clk);
+      repeat (1 + $urandom_range(40)) @(negedge usb_clk);
+      rst_usb = 1'b0;
+      @(negedge usb_clk);
     end else begin
       rst_sys = 1'b1;
-      repeat (2 + $urandom_range(30)) @(posedge sys_clk);
-      rst_sys <= 1'b0;
-      @(posedge sys_clk);
+      repeat (2 + $urandom_range(30)) @(negedge sys_clk);
+      rst_sys = 1'b0;
+      @(negedge sys_clk);
     end
 
     // first cycle after the reset, a write that the flush must drop
@@ -685,10 +687,10 @@ module tb_usb;
     pool[63] = 16'h0110;
 
     // power-up, then the flush that follows every reset
-    repeat (5) @(posedge sys_clk);
-    rst_sys <= 1'b0;
-    repeat (5) @(posedge usb_clk);
-    rst_usb <= 1'b0;
+    repeat (5) @(negedge sys_clk);
+    rst_sys = 1'b0;
+    repeat (5) @(negedge usb_clk);
+    rst_usb = 1'b0;
     #(HOST_PAUSE);
 
     run_batch(200, "random commands");
