@@ -22,15 +22,21 @@ endif
 test: $(SIMULATOR)
 	$(test_runs)
 
-# verilate TOP SOURCES OUTPUT: the build log stays beside the output, and only its errors are shown
+# verilate TOP SOURCES OUTPUT [OPTIONS]: the build log stays beside the output, and only its errors
+# are shown
 define verilate
 mkdir -p $(dir $(3))
 verilator --binary --timing $(VERILATOR_FLAGS) -j $(VERILATOR_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY -I$(COMMON) --top-module $(1) -Mdir $(dir $(3))obj $(2) \
+  -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY $(4) -I$(COMMON) --top-module $(1) -Mdir $(dir $(3))obj $(2) \
   -o $(3) > $(dir $(3))build.log 2>&1 || { grep -A3 "%Error" $(dir $(3))build.log | head -30; exit 1; }
 endef
 
+# Verilator runs a nonblocking assignment in initial code, or in a task called from it, as a
+# blocking one, so a bench drive made that way at a clock edge races the flops that sample it.
+# A bench therefore fails to build on any such assignment and drives away from the sampling edge.
+BENCH_CHECKS = -Wwarn-INITIALDLY -Werror-INITIALDLY
+
 $(SIMULATOR): $(SOURCES) $(COMMON)/unit_check.svh $(BUILD_INPUTS)
-	$(call verilate,$(TOP),$(SOURCES),$@)
+	$(call verilate,$(TOP),$(SOURCES),$@,$(BENCH_CHECKS))
 
 .PHONY: test

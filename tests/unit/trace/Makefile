@@ -52,7 +52,7 @@ model-check: $(BUILD)/model/Vtb_sdram_model
 	  echo "$$missed violations missed"; test $$missed -eq 0
 
 $(BUILD)/model/Vtb_sdram_model: $(ROOT)/tb/sdram_model.sv tb_sdram_model.sv
-	$(call verilate,tb_sdram_model,$^,$@)
+	$(call verilate,tb_sdram_model,$^,$@,$(BENCH_CHECKS))
 
 $(BUILD)/model/Vtb_sdram_model: VERILATOR_FLAGS = --assert
 
