@@ -9,7 +9,7 @@ HOST = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 ROOT = os.path.dirname(HOST)
 sys.path.insert(0, HOST)
 
-from rpdhost import Device, NotAvailableError, TraceError, tracefile  # noqa: E402
+from rpdhost import AnswerTimeoutError, Device, NotAvailableError, TraceError, tracefile  # noqa: E402
 
 SCRATCH = os.environ.get("RPD_HOST_SCRATCH", os.path.join(ROOT, "build", "host-unit"))
 
@@ -83,6 +83,8 @@ class BridgeModel:
         self.trace_bytes = 0
         self.stop_time = None
         self.stop_pointer = None
+        self.silent_from_read = None
+        self.silent = False
         self.trace_ends = []
         self.in_flight = []
         self.taken = 0
@@ -136,6 +138,9 @@ class BridgeModel:
 
     def execute(self, command):
         code = command[0]
+        if self.silent:
+            self.log.append(("unanswered", code))
+            return
         if code == 0x01:
             address, value = int.from_bytes(command[1:3], "big"), int.from_bytes(command[3:7], "big")
             self.log.append(("write", address, value))
@@ -155,6 +160,10 @@ class BridgeModel:
             count = int.from_bytes(command[1:5], "big") & ~3
             self.log.append(("trace", self.read_pointer, count))
             self.in_flight.append(1 + sum(end > self.taken for end in self.trace_ends))
+            if len(self.trace_ends) + 1 == self.silent_from_read:
+                self.answers += b"\x00" + bytes(count // 2)
+                self.silent = True
+                return
             if not self.registers[TRACE_STATUS] & READY:
                 self.answers += b"\x02"
                 return
@@ -600,6 +609,21 @@ class ReadoutTests(TraceFileCase):
         with self.assertRaises(NotAvailableError):
             device.readout_samples(path)
         self.assertFalse(os.path.exists(path))
+
+    def test_answer_lost_mid_read(self):
+        # host software guide: a trace read is never sent again, and the good reads are kept
+        device, path = self.failed_readout()
+        device.bridge.transport.fail_after = None
+        device.bridge.transport.silent_from_read = 3
+        with self.assertRaises(AnswerTimeoutError):
+            device.readout_samples(path)
+        header, data = tracefile.read_trace(path)
+
+        self.assertEqual(header.length, 131072)
+        self.assertEqual(data, bytes(range(256)) * 512)
+        # the cut read and at most one behind it, none sent again
+        sent = [entry for entry in device.bridge.transport.log if entry[0] == "trace" or entry == ("unanswered", 0x11)]
+        self.assertLessEqual(len(sent), 4)
 
     def test_trace_unit_not_ready(self):
         model = BridgeModel()
