@@ -622,7 +622,8 @@ class ReadoutTests(TraceFileCase):
         self.assertEqual(header.length, 131072)
         self.assertEqual(data, bytes(range(256)) * 512)
         # the cut read and at most one behind it, none sent again
-        sent = [entry for entry in device.bridge.transport.log if entry[0] == "trace" or entry == ("unanswered", 0x11)]
+        log = device.bridge.transport.log
+        sent = [entry for entry in log if entry[0] == "trace" or entry == ("unanswered", 0x11)]
         self.assertLessEqual(len(sent), 4)
 
     def test_trace_unit_not_ready(self):

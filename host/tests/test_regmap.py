@@ -128,110 +128,6 @@ ACCESSES = {
 SIGNED = ["CAL_NS", "RATE_ADJ", "STEP_SEC", "STEP_NS"]
 
 
-# register bus behind the bridge, with the refusal of the interface reference (Register bus)
-class BusModel:
-    FIRMWARE = (0x0004, 0x010C, 0x0110)
-    CPU_CONTROL = 0x0C00
-
-    def __init__(self, hold=False):
-        self.values = {self.CPU_CONTROL: int(hold)}
-        self.log = []
-        self.commands = bytearray()
-        self.answers = bytearray()
-
-    def write(self, data):
-        self.commands += data
-        while self.commands:
-            size = {0x01: 7, 0x02: 3}[self.commands[0]]
-            if len(self.commands) < size:
-                return
-            command, self.commands = bytes(self.commands[:size]), self.commands[size:]
-            address = int.from_bytes(command[1:3], "big")
-            if command[0] == 0x02:
-                self.log.append(("read", address))
-                self.answers += b"\x00" + self.values.get(address, 0).to_bytes(4, "big")
-            elif address in self.FIRMWARE and not self.values[self.CPU_CONTROL] & 1:
-                self.log.append(("refused", address))
-                self.answers += b"\x03"
-            else:
-                self.log.append(("write", address))
-                self.values[address] = int.from_bytes(command[3:7], "big")
-                self.answers += b"\x00"
-
-    def read(self, count, timeout):
-        data, self.answers = bytes(self.answers[:count]), self.answers[count:]
-        return data
-
-    def wait(self, seconds):
-        pass
-
-    def close(self):
-        pass
-
-    def writes(self):
-        return [entry for entry in self.log if entry[0] != "read"]
-
-
-class OwnerAccessTests(unittest.TestCase):
-    def registers(self, hold=False):
-        bus = BusModel(hold)
-        return bus, Registers(Bridge(bus))
-
-    def test_firmware_registers_refused_before_sending(self):
-        for name in ("CONTROL", "TOD_CTRL", "RATE_ADJ", "TX_LENGTH", "PTP_RELEASE", "STEP_SEC"):
-            with self.subTest(register=name):
-                bus, registers = self.registers()
-                with self.assertRaises(AccessError):
-                    registers.write(name, 1)
-                self.assertEqual(bus.writes(), [])
-
-    def test_held_cpu_takes_the_writes(self):
-        bus, registers = self.registers(hold=True)
-        registers.write("CONTROL", 3)
-        registers.write("TOD_CTRL", 4)
-        registers.write("RATE_ADJ", -5)
-        registers.write("TX_LENGTH", 60)
-
-        self.assertEqual(bus.writes(), [("write", 0x0004), ("write", 0x010C), ("write", 0x0110), ("write", 0x0A04)])
-        self.assertEqual(bus.values[0x0110], 0xFFFFFFFB)
-
-    def test_write_after_setting_hold(self):
-        bus, registers = self.registers()
-        with self.assertRaises(AccessError):
-            registers.write("RATE_ADJ", 7)
-        registers.write("CPU_CONTROL", 1)
-        registers.write("RATE_ADJ", 7)
-
-        self.assertEqual(bus.writes(), [("write", 0x0C00), ("write", 0x0110)])
-
-    def test_forced_write_meets_the_bus(self):
-        bus, registers = self.registers()
-        with self.assertRaises(RefusedError):
-            registers.write("TOD_CTRL", 4, force=True)
-        registers.write("TX_LENGTH", 60, force=True)
-
-        self.assertEqual(bus.writes(), [("refused", 0x010C), ("write", 0x0A04)])
-        self.assertNotIn(0x010C, bus.values)
-
-    def test_host_registers_need_no_hold(self):
-        bus, registers = self.registers()
-        registers.write("KP", 2684)
-        registers.write("DELAY_TRIM", 0xFFFF, port=3)
-        registers.write("TRACE_CONTROL.PORT", 3)
-
-        self.assertEqual(bus.writes(), [("write", 0x0208), ("write", 0x0720), ("write", 0x0B00)])
-        self.assertEqual(bus.values[0x0B00], 3 << 4)
-
-    def test_access_refused_before_sending(self):
-        bus, registers = self.registers(hold=True)
-        for action in (lambda: registers.write("ID", 0), lambda: registers.read("TX_START"),
-                       lambda: registers.write("TRACE_CONTROL.PORT", 4), lambda: registers.read("DELAY_TRIM"),
-                       lambda: registers.write("LEVEL", 0, port=1)):
-            with self.assertRaises(AccessError):
-                action()
-        self.assertEqual(bus.log, [])
-
-
 def mask(field):
     return ((1 << field.width) - 1) << field.lsb
 
@@ -420,6 +316,110 @@ class OwnerTests(unittest.TestCase):
                      "CPU_CONTROL", "MEM_ADDR", "MEM_DATA", "READ_ADDRESS", "TRACE_CONTROL", "TRACE_COMMAND"):
             with self.subTest(register=name):
                 self.assertEqual(regmap.REGISTERS[name].owner, "host")
+
+
+# register bus behind the bridge, with the refusal of the interface reference (Register bus)
+class BusModel:
+    FIRMWARE = (0x0004, 0x010C, 0x0110)
+    CPU_CONTROL = 0x0C00
+
+    def __init__(self, hold=False):
+        self.values = {self.CPU_CONTROL: int(hold)}
+        self.log = []
+        self.commands = bytearray()
+        self.answers = bytearray()
+
+    def write(self, data):
+        self.commands += data
+        while self.commands:
+            size = {0x01: 7, 0x02: 3}[self.commands[0]]
+            if len(self.commands) < size:
+                return
+            command, self.commands = bytes(self.commands[:size]), self.commands[size:]
+            address = int.from_bytes(command[1:3], "big")
+            if command[0] == 0x02:
+                self.log.append(("read", address))
+                self.answers += b"\x00" + self.values.get(address, 0).to_bytes(4, "big")
+            elif address in self.FIRMWARE and not self.values[self.CPU_CONTROL] & 1:
+                self.log.append(("refused", address))
+                self.answers += b"\x03"
+            else:
+                self.log.append(("write", address))
+                self.values[address] = int.from_bytes(command[3:7], "big")
+                self.answers += b"\x00"
+
+    def read(self, count, timeout):
+        data, self.answers = bytes(self.answers[:count]), self.answers[count:]
+        return data
+
+    def wait(self, seconds):
+        pass
+
+    def close(self):
+        pass
+
+    def writes(self):
+        return [entry for entry in self.log if entry[0] != "read"]
+
+
+class OwnerAccessTests(unittest.TestCase):
+    def registers(self, hold=False):
+        bus = BusModel(hold)
+        return bus, Registers(Bridge(bus))
+
+    def test_firmware_registers_refused_before_sending(self):
+        for name in ("CONTROL", "TOD_CTRL", "RATE_ADJ", "TX_LENGTH", "PTP_RELEASE", "STEP_SEC"):
+            with self.subTest(register=name):
+                bus, registers = self.registers()
+                with self.assertRaises(AccessError):
+                    registers.write(name, 1)
+                self.assertEqual(bus.writes(), [])
+
+    def test_held_cpu_takes_the_writes(self):
+        bus, registers = self.registers(hold=True)
+        registers.write("CONTROL", 3)
+        registers.write("TOD_CTRL", 4)
+        registers.write("RATE_ADJ", -5)
+        registers.write("TX_LENGTH", 60)
+
+        self.assertEqual(bus.writes(), [("write", 0x0004), ("write", 0x010C), ("write", 0x0110), ("write", 0x0A04)])
+        self.assertEqual(bus.values[0x0110], 0xFFFFFFFB)
+
+    def test_write_after_setting_hold(self):
+        bus, registers = self.registers()
+        with self.assertRaises(AccessError):
+            registers.write("RATE_ADJ", 7)
+        registers.write("CPU_CONTROL", 1)
+        registers.write("RATE_ADJ", 7)
+
+        self.assertEqual(bus.writes(), [("write", 0x0C00), ("write", 0x0110)])
+
+    def test_forced_write_meets_the_bus(self):
+        bus, registers = self.registers()
+        with self.assertRaises(RefusedError):
+            registers.write("TOD_CTRL", 4, force=True)
+        registers.write("TX_LENGTH", 60, force=True)
+
+        self.assertEqual(bus.writes(), [("refused", 0x010C), ("write", 0x0A04)])
+        self.assertNotIn(0x010C, bus.values)
+
+    def test_host_registers_need_no_hold(self):
+        bus, registers = self.registers()
+        registers.write("KP", 2684)
+        registers.write("DELAY_TRIM", 0xFFFF, port=3)
+        registers.write("TRACE_CONTROL.PORT", 3)
+
+        self.assertEqual(bus.writes(), [("write", 0x0208), ("write", 0x0720), ("write", 0x0B00)])
+        self.assertEqual(bus.values[0x0B00], 3 << 4)
+
+    def test_access_refused_before_sending(self):
+        bus, registers = self.registers(hold=True)
+        for action in (lambda: registers.write("ID", 0), lambda: registers.read("TX_START"),
+                       lambda: registers.write("TRACE_CONTROL.PORT", 4), lambda: registers.read("DELAY_TRIM"),
+                       lambda: registers.write("LEVEL", 0, port=1)):
+            with self.assertRaises(AccessError):
+                action()
+        self.assertEqual(bus.log, [])
 
 
 class OutputTests(unittest.TestCase):
