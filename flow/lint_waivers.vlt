@@ -28,9 +28,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/parser/payload_parser.sv" -match "*'reg_
 // a port window write clears a counter, and DELAY_TRIM keeps bits 15:0 of it
 lint_off -rule UNUSEDSIGNAL -file "*rtl/queue/symbol_queue.sv" -match "*'reg_wdata'*"
 
-// the PTP buffer release is bit 0 of its register
-lint_off -rule UNUSEDSIGNAL -file "*rtl/parser/payload_parser.sv" -match "*'ptp_wdata'*"
-
 // Simulation check only. The commit count it is compared with covers one frame of at most
 // 368 words in 9 bits.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/queue/symbol_queue.sv" -match "*'uncommitted_words'*"
@@ -73,9 +70,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/cpu/cpu_core.sv" -match "*'fetch_address
 // the fetch sums in decode are formed from bit 0 so that the word address takes the carry
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cpu/cpu_core.sv" -match "*'decode_branch'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cpu/cpu_core.sv" -match "*'decode_other'*"
-
-// the trace control register holds its fields in bits 24:0
-lint_off -rule UNUSEDSIGNAL -file "*rtl/trace/trace_unit.sv" -match "*'reg_wdata'*"
 
 // the rounding offset enters at the head of the chain, so the bits below the output LSB are dropped
 lint_off -rule UNUSEDSIGNAL -file "*rtl/resampler/resampler.sv" -match "*'total'*"

@@ -2,7 +2,9 @@
 `define RPD_FIRMWARE_IMAGE "rtl/cpu/firmware.hex"
 `endif
 
-module rpd_cpu #(
+module rpd_cpu
+  import rpd_regs_pkg::*;
+#(
   parameter IMAGE = `RPD_FIRMWARE_IMAGE
 ) (
   input  logic        clk,
@@ -60,14 +62,14 @@ module rpd_cpu #(
   logic        write, read, data_access, data_wait;
   logic [31:0] register_value;
 
-  assign data_access = (write || read) && hold && reg_addr == 8'h10;
+  assign data_access = (write || read) && hold && reg_addr == MEM_DATA_OFFSET;
 
   reg_slave u_slave (
     .clk       (clk),
     .rst       (rst),
     .req       (reg_req),
     .we        (reg_we),
-    .slow_read (hold && reg_addr == 8'h10),
+    .slow_read (hold && reg_addr == MEM_DATA_OFFSET),
     .read_data (register_value),
     .ack       (reg_ack),
     .rdata     (reg_rdata),
@@ -82,25 +84,34 @@ module rpd_cpu #(
       hold      <= 1'b0;
       host_addr <= '0;
     end else begin
-      if (write && reg_addr == 8'h00)
-        hold <= reg_wdata[0];
-      if (write && reg_addr == 8'h0C)
-        host_addr <= reg_wdata[14:2];
+      if (write && reg_addr == CPU_CONTROL_OFFSET)
+        hold <= reg_wdata[CPU_CONTROL_HOLD_LSB];
+      if (write && reg_addr == MEM_ADDR_OFFSET)
+        host_addr <= reg_wdata[MEM_ADDR_ADDRESS_LSB +: MEM_ADDR_ADDRESS_WIDTH];
       if (data_wait || (data_access && reg_we))
         host_addr <= host_addr + 13'd1;
     end
 
-  always_comb
+  always_comb begin
+    register_value = '0;
     if (data_wait)
       register_value = ram_rdata;
     else
       case (reg_addr)
-        8'h00:   register_value = {31'd0, hold};
-        8'h04:   register_value = {24'd0, cause, 2'd0, halted, running};
-        8'h08:   register_value = pc;
-        8'h0C:   register_value = {17'd0, host_addr, 2'd0};
-        default: register_value = '0;
+        CPU_CONTROL_OFFSET:
+          register_value[CPU_CONTROL_HOLD_LSB] = hold;
+        CPU_STATUS_OFFSET: begin
+          register_value[CPU_STATUS_RUNNING_LSB] = running;
+          register_value[CPU_STATUS_HALTED_LSB]  = halted;
+          register_value[CPU_STATUS_CAUSE_LSB +: CPU_STATUS_CAUSE_WIDTH] = cause;
+        end
+        CPU_PC_OFFSET:
+          register_value = pc;
+        MEM_ADDR_OFFSET:
+          register_value[MEM_ADDR_ADDRESS_LSB +: MEM_ADDR_ADDRESS_WIDTH] = host_addr;
+        default: ;
       endcase
+  end
 
   // memory, owned by the host while the core is held
   rpd_ram_1rw #(

@@ -1,5 +1,6 @@
 module dac_tx
   import rpd_pkg::*;
+  import rpd_regs_pkg::*;
 #(
   // forwarded clock delay in output delay taps (about 25 ps each), half a bit time
   parameter int CLOCK_DELAY_TAPS = 50
@@ -199,18 +200,20 @@ module dac_tx
       realign_sync <= {realign_sync[0], realign_toggle};
       realign_seen <= realign_sync[1];
 
-      if (write && reg_addr == 8'h84)
+      if (write && reg_addr == TX_REALIGNS_OFFSET)
         realigns <= '0;
       else if (dac_running && realign_sync[1] != realign_seen && realigns != 16'hffff)
         realigns <= realigns + 16'd1;
     end
 
-  always_comb
+  always_comb begin
+    register_value = '0;
     case (reg_addr)
-      8'h80:   register_value = {31'd0, aligned_sync[1]};
-      8'h84:   register_value = {16'd0, realigns};
-      default: register_value = '0;
+      DAC_TX_STATUS_OFFSET: register_value[DAC_TX_STATUS_ALIGNED_LSB] = aligned_sync[1];
+      TX_REALIGNS_OFFSET:   register_value[TX_REALIGNS_COUNT_LSB +: TX_REALIGNS_COUNT_WIDTH] = realigns;
+      default: ;
     endcase
+  end
 
   // output registers, data[0] leaves first
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

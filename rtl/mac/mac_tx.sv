@@ -1,4 +1,6 @@
-module mac_tx #(
+module mac_tx
+  import rpd_regs_pkg::*;
+#(
   // PHY reset held after the sys_clk reset, 10 ms
   parameter int PHY_RESET_CYCLES    = 500_000,
   // mean delay from the first byte after the SFD at TXD to the latched 1588 time
@@ -117,7 +119,7 @@ module mac_tx #(
   logic [5:0]  buffer_read_addr;
   logic [31:0] buffer_read_data;
 
-  assign buffer_write = write && reg_addr >= 8'h40 && !busy;
+  assign buffer_write = write && reg_addr >= TX_DATA_OFFSET && !busy;
 
   rpd_ram_1r1w #(
     .DEPTH (64),
@@ -125,7 +127,7 @@ module mac_tx #(
   ) u_buffer (
     .write_clk    (sys_clk),
     .write_enable (buffer_write),
-    .write_addr   (reg_addr[7:2] - 6'h10),
+    .write_addr   (reg_addr[7:2] - TX_DATA_OFFSET[7:2]),
     .write_data   (reg_wdata),
     .read_clk     (sys_clk),
     .read_enable  (buffer_read),
@@ -141,7 +143,7 @@ module mac_tx #(
   logic       copying;
   logic [5:0] copy_last;
 
-  assign start_write  = write && reg_addr == 8'h08 && reg_wdata[0];
+  assign start_write  = write && reg_addr == TX_START_OFFSET && reg_wdata[TX_START_START_LSB];
   assign start_accept = start_write && !busy && !tx_clear
                         && tx_length >= 8'(MIN_LENGTH) && tx_length <= 8'(MAX_LENGTH);
   assign buffer_read  = copying;
@@ -161,8 +163,8 @@ module mac_tx #(
       header_pending <= 1'b0;
       copy_pending   <= copying;
 
-      if (write && reg_addr == 8'h04 && !busy)
-        tx_length <= reg_wdata[7:0];
+      if (write && reg_addr == TX_LENGTH_OFFSET && !busy)
+        tx_length <= reg_wdata[TX_LENGTH_BYTES_LSB +: TX_LENGTH_BYTES_WIDTH];
 
       if (copying) begin
         buffer_read_addr <= buffer_read_addr + 6'd1;
@@ -230,21 +232,23 @@ module mac_tx #(
     end else begin
       if (phy_hold != '0)
         phy_hold <= phy_hold - 1'b1;
-      if (write && reg_addr == 8'h1C)
-        phy_reset <= reg_wdata[0];
+      if (write && reg_addr == PHY_CONTROL_OFFSET)
+        phy_reset <= reg_wdata[PHY_CONTROL_PHY_RESET_LSB];
       phy_rst_n    <= phy_hold <= HOLD_W'(1) && !phy_reset;
       phy_int_sync <= {phy_int_sync[0], phy_int_n};
     end
 
   // PHY management
-  logic [26:0] mdio_command;
+  localparam int MDIO_COMMAND_BITS = MDIO_COMMAND_READ_LSB + 1;
+
+  logic [MDIO_COMMAND_BITS-1:0] mdio_command;
   logic        mdio_write;
   logic        mdio_start;
   logic        mdio_busy;
   logic        mdio_rejected;
   logic [15:0] mdio_read_data;
 
-  assign mdio_write = write && reg_addr == 8'h20;
+  assign mdio_write = write && reg_addr == MDIO_COMMAND_OFFSET;
   assign mdio_start = mdio_write && !mdio_busy && phy_rst_n;
 
   always_ff @(posedge sys_clk or posedge rst_sys)
@@ -252,7 +256,7 @@ module mac_tx #(
       mdio_command  <= '0;
       mdio_rejected <= 1'b0;
     end else if (mdio_write) begin
-      mdio_command  <= reg_wdata[26:0];
+      mdio_command  <= reg_wdata[MDIO_COMMAND_BITS-1:0];
       mdio_rejected <= !mdio_start;
     end
 
@@ -260,10 +264,10 @@ module mac_tx #(
     .clk              (sys_clk),
     .rst              (rst_sys),
     .start            (mdio_start),
-    .read             (reg_wdata[26]),
-    .phy_address      (reg_wdata[25:21]),
-    .register_address (reg_wdata[20:16]),
-    .write_data       (reg_wdata[15:0]),
+    .read             (reg_wdata[MDIO_COMMAND_READ_LSB]),
+    .phy_address      (reg_wdata[MDIO_COMMAND_PHY_ADDRESS_LSB +: MDIO_COMMAND_PHY_ADDRESS_WIDTH]),
+    .register_address (reg_wdata[MDIO_COMMAND_REGISTER_LSB +: MDIO_COMMAND_REGISTER_WIDTH]),
+    .write_data       (reg_wdata[MDIO_COMMAND_DATA_LSB +: MDIO_COMMAND_DATA_WIDTH]),
     .busy             (mdio_busy),
     .read_data        (mdio_read_data),
     .mdc              (mdc),
@@ -287,31 +291,52 @@ module mac_tx #(
       tx_frames  <= '0;
       tx_rejects <= '0;
     end else begin
-      if (write && reg_addr == 8'h18)
+      if (write && reg_addr == TX_FRAMES_OFFSET)
         tx_frames <= {31'd0, frame_sent};
       else if (frame_sent && tx_frames != '1)
         tx_frames <= tx_frames + 1'b1;
 
-      if (write && reg_addr == 8'h28)
+      if (write && reg_addr == TX_REJECTS_OFFSET)
         tx_rejects <= {31'd0, start_reject};
       else if (start_reject && tx_rejects != '1)
         tx_rejects <= tx_rejects + 1'b1;
     end
 
   // register read
-  always_comb
+  always_comb begin
+    register_value = '0;
     case (reg_addr)
-      8'h00:   register_value = {29'd0, tx_clear, ts_valid, busy};
-      8'h04:   register_value = {24'd0, tx_length};
-      8'h0C:   register_value = {16'd0, ts_sec[47:32]};
-      8'h10:   register_value = ts_sec[31:0];
-      8'h14:   register_value = {2'd0, ts_ns};
-      8'h18:   register_value = tx_frames;
-      8'h1C:   register_value = {22'd0, !phy_int_sync[1], !phy_rst_n, 7'd0, phy_reset};
-      8'h20:   register_value = {5'd0, mdio_command};
-      8'h24:   register_value = {14'd0, mdio_rejected, mdio_busy, mdio_read_data};
-      8'h28:   register_value = tx_rejects;
-      default: register_value = '0;
+      TX_STATUS_OFFSET: begin
+        register_value[TX_STATUS_BUSY_LSB]      = busy;
+        register_value[TX_STATUS_TIMESTAMP_LSB] = ts_valid;
+        register_value[TX_STATUS_IN_RESET_LSB]  = tx_clear;
+      end
+      TX_LENGTH_OFFSET:
+        register_value[TX_LENGTH_BYTES_LSB +: TX_LENGTH_BYTES_WIDTH] = tx_length;
+      TX_TS_SEC_HI_OFFSET:
+        register_value[TX_TS_SEC_HI_SECONDS_LSB +: TX_TS_SEC_HI_SECONDS_WIDTH] = ts_sec[47:32];
+      TX_TS_SEC_LO_OFFSET:
+        register_value = ts_sec[31:0];
+      TX_TS_NS_OFFSET:
+        register_value[TX_TS_NS_NANOSECONDS_LSB +: TX_TS_NS_NANOSECONDS_WIDTH] = ts_ns;
+      TX_FRAMES_OFFSET:
+        register_value = tx_frames;
+      PHY_CONTROL_OFFSET: begin
+        register_value[PHY_CONTROL_PHY_RESET_LSB]     = phy_reset;
+        register_value[PHY_CONTROL_RESET_LOW_LSB]     = !phy_rst_n;
+        register_value[PHY_CONTROL_INTERRUPT_LOW_LSB] = !phy_int_sync[1];
+      end
+      MDIO_COMMAND_OFFSET:
+        register_value[MDIO_COMMAND_BITS-1:0] = mdio_command;
+      MDIO_STATUS_OFFSET: begin
+        register_value[MDIO_STATUS_DATA_LSB +: MDIO_STATUS_DATA_WIDTH] = mdio_read_data;
+        register_value[MDIO_STATUS_BUSY_LSB]     = mdio_busy;
+        register_value[MDIO_STATUS_REJECTED_LSB] = mdio_rejected;
+      end
+      TX_REJECTS_OFFSET:
+        register_value = tx_rejects;
+      default: ;
     endcase
+  end
 
 endmodule

@@ -1,5 +1,6 @@
 module payload_parser
   import rpd_pkg::*;
+  import rpd_regs_pkg::*;
 #(
   // mean delay from the first byte after the SFD at RXD to the latched 1588 time, 0 for the raw latch
   parameter int RX_STAMP_LATENCY_NS = 0
@@ -388,8 +389,8 @@ module payload_parser
 
     counter_clear = '0;
     for (int c = 0; c < 6; c++)
-      counter_clear[c] = reg_write && reg_addr == 8'(4 * c);
-    counter_clear[6] = ptp_write_access && ptp_addr == 8'h18;
+      counter_clear[c] = reg_write && reg_addr == GOOD_FRAMES_OFFSET + 8'(4 * c);
+    counter_clear[6] = ptp_write_access && ptp_addr == PTP_DROPS_OFFSET;
   end
 
   // a clear and an event in the same cycle leave the counter at one
@@ -406,7 +407,7 @@ module payload_parser
     end
 
   always_comb
-    if (reg_addr < 8'h18 && reg_addr[1:0] == 2'd0)
+    if (reg_addr <= RESET_DROPS_OFFSET && reg_addr[1:0] == 2'd0)
       register_value = counter[reg_addr[4:2]];
     else
       register_value = '0;
@@ -414,10 +415,10 @@ module payload_parser
   // PTP window: data words take one extra cycle through the block RAM
   logic ptp_data_access;
 
-  assign ptp_data_access = ptp_addr >= 8'h40;
+  assign ptp_data_access = ptp_addr >= PTP_DATA_OFFSET;
   assign ptp_read        = ptp_read_access && ptp_data_access;
-  assign ptp_read_addr   = {ptp_head, ptp_addr[7:2] - 6'h10};
-  assign ptp_release     = ptp_write_access && ptp_addr == 8'h14 && ptp_wdata[0];
+  assign ptp_read_addr   = {ptp_head, ptp_addr[7:2] - PTP_DATA_OFFSET[7:2]};
+  assign ptp_release     = ptp_write_access && ptp_addr == PTP_RELEASE_OFFSET && ptp_wdata[PTP_RELEASE_RELEASE_LSB];
 
   reg_slave u_ptp_slave (
     .clk       (clk),
@@ -433,19 +434,30 @@ module payload_parser
     .late_read (ptp_late_read)
   );
 
-  always_comb
+  always_comb begin
+    ptp_register_value = '0;
     if (ptp_late_read)
       ptp_register_value = ptp_read_data;
     else
       case (ptp_addr)
-        8'h00:   ptp_register_value = {29'd0, ptp_full[0] & ptp_full[1], ptp_full[0] ^ ptp_full[1], ptp_full[ptp_head]};
-        8'h04:   ptp_register_value = {24'd0, ptp_length[ptp_head]};
-        8'h08:   ptp_register_value = {16'd0, ptp_stamp[ptp_head][77:62]};
-        8'h0C:   ptp_register_value = ptp_stamp[ptp_head][61:30];
-        8'h10:   ptp_register_value = {2'd0, ptp_stamp[ptp_head][29:0]};
-        8'h18:   ptp_register_value = counter[6];
-        default: ptp_register_value = '0;
+        PTP_STATUS_OFFSET: begin
+          ptp_register_value[PTP_STATUS_AVAILABLE_LSB] = ptp_full[ptp_head];
+          ptp_register_value[PTP_STATUS_HELD_LSB +: PTP_STATUS_HELD_WIDTH] = {ptp_full[0] & ptp_full[1],
+                                                                               ptp_full[0] ^ ptp_full[1]};
+        end
+        PTP_LENGTH_OFFSET:
+          ptp_register_value[PTP_LENGTH_BYTES_LSB +: PTP_LENGTH_BYTES_WIDTH] = ptp_length[ptp_head];
+        PTP_TS_SEC_HI_OFFSET:
+          ptp_register_value[PTP_TS_SEC_HI_SECONDS_LSB +: PTP_TS_SEC_HI_SECONDS_WIDTH] = ptp_stamp[ptp_head][77:62];
+        PTP_TS_SEC_LO_OFFSET:
+          ptp_register_value = ptp_stamp[ptp_head][61:30];
+        PTP_TS_NS_OFFSET:
+          ptp_register_value[PTP_TS_NS_NANOSECONDS_LSB +: PTP_TS_NS_NANOSECONDS_WIDTH] = ptp_stamp[ptp_head][29:0];
+        PTP_DROPS_OFFSET:
+          ptp_register_value = counter[6];
+        default: ;
       endcase
+  end
 
 `ifndef SYNTHESIS
   always @(posedge clk)

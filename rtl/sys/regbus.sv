@@ -1,4 +1,6 @@
-module regbus #(
+module regbus
+  import rpd_regs_pkg::*;
+#(
   parameter int SLAVES = 14
 ) (
   input  logic                    clk,
@@ -37,9 +39,9 @@ module regbus #(
   localparam int NONE   = SLAVES;
 
   function automatic int slave_of(input logic [15:7] address);
-    if (address[15:8] == 8'h08 && address[7])
+    if (address[15:8] == DAC_BASE[15:8] && address[7])
       return DAC_TX;
-    else if (address[15:8] < 8'h0A)
+    else if (address[15:8] < MAC_TX_BASE[15:8])
       return int'(address[15:8]);
     else if (int'(address[15:8]) + 1 < SLAVES)
       return int'(address[15:8]) + 1;
@@ -71,8 +73,7 @@ module regbus #(
   // host writes to the registers of the firmware while the core runs
   logic refuse;
 
-  assign refuse = usb_req && usb_we && !cpu_hold &&
-                  (usb_addr == 16'h0004 || usb_addr == 16'h010C || usb_addr == 16'h0110);
+  assign refuse = usb_req && usb_we && !cpu_hold && firmware_owned(usb_addr);
 
   always_comb
     for (int index = 0; index < SLAVES; index++)

@@ -1,4 +1,6 @@
-module dac_monitor #(
+module dac_monitor
+  import rpd_regs_pkg::*;
+#(
   // sys_clk cycles without a monitor edge, 1 us
   parameter int TIMEOUT_CYCLES = 50,
   // monitor edges per rate measurement and its accepted length in sys_clk cycles
@@ -127,18 +129,20 @@ module dac_monitor #(
       else if (pass)
         dac_lost <= 1'b0;
 
-      if (write && reg_addr == 8'h04)
+      if (write && reg_addr == LOSS_COUNT_OFFSET)
         loss_count <= '0;
       else if (fail && !dac_lost && loss_count != '1)
         loss_count <= loss_count + 32'd1;
     end
 
-  always_comb
+  always_comb begin
+    register_value = '0;
     case (reg_addr)
-      8'h00:   register_value = {31'd0, dac_lost};
-      8'h04:   register_value = loss_count;
-      8'h08:   register_value = 32'(last_cycles);
-      default: register_value = '0;
+      DAC_STATUS_OFFSET:     register_value[DAC_STATUS_LOST_LSB] = dac_lost;
+      LOSS_COUNT_OFFSET:     register_value = loss_count;
+      MONITOR_PERIOD_OFFSET: register_value = 32'(last_cycles);
+      default: ;
     endcase
+  end
 
 endmodule

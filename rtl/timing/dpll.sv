@@ -46,6 +46,7 @@ module dpll #(
 );
 
   import rpd_pkg::*;
+  import rpd_regs_pkg::*;
 
   // one capture takes about 200 cycles, so the interval must be longer than 10 us
   if (SLOTS_PER_CAPTURE < 250) begin : g_interval_check
@@ -91,31 +92,31 @@ module dpll #(
       early_limit <= 32'd12500;
     end else if (write) begin
       case (reg_addr)
-        8'h00: latency_ns  <= reg_wdata;
-        8'h04: cal_ns      <= reg_wdata;
-        8'h08: kp          <= reg_wdata;
-        8'h0C: ki          <= reg_wdata;
-        8'h10: step_limit  <= reg_wdata;
-        8'h14: early_limit <= reg_wdata;
+        LATENCY_NS_OFFSET:  latency_ns  <= reg_wdata;
+        CAL_NS_OFFSET:      cal_ns      <= reg_wdata;
+        KP_OFFSET:          kp          <= reg_wdata;
+        KI_OFFSET:          ki          <= reg_wdata;
+        STEP_LIMIT_OFFSET:  step_limit  <= reg_wdata;
+        EARLY_LIMIT_OFFSET: early_limit <= reg_wdata;
         default: ;
       endcase
     end
 
   always_comb
     case (reg_addr)
-      8'h00:   register_value = latency_ns;
-      8'h04:   register_value = cal_ns;
-      8'h08:   register_value = kp;
-      8'h0C:   register_value = ki;
-      8'h10:   register_value = step_limit;
-      8'h14:   register_value = early_limit;
-      8'h18:   register_value = ratio[31:0];
-      8'h1C:   register_value = 32'(ratio[39:32]);
-      8'h20:   register_value = error_low[31:0];
-      8'h24:   register_value = error_low[63:32];
-      8'h28:   register_value = phase_loads;
-      8'h2C:   register_value = captures;
-      default: register_value = '0;
+      LATENCY_NS_OFFSET:  register_value = latency_ns;
+      CAL_NS_OFFSET:      register_value = cal_ns;
+      KP_OFFSET:          register_value = kp;
+      KI_OFFSET:          register_value = ki;
+      STEP_LIMIT_OFFSET:  register_value = step_limit;
+      EARLY_LIMIT_OFFSET: register_value = early_limit;
+      RATIO_LO_OFFSET:    register_value = ratio[31:0];
+      RATIO_HI_OFFSET:    register_value = 32'(ratio[RATIO_W-1:32]) << RATIO_HI_RATIO_LSB;
+      ERROR_LO_OFFSET:    register_value = error_low[31:0];
+      ERROR_HI_OFFSET:    register_value = error_low[63:32];
+      PHASE_LOADS_OFFSET: register_value = phase_loads;
+      CAPTURES_OFFSET:    register_value = captures;
+      default:            register_value = '0;
     endcase
 
   // capture toggle from dac_clk, caught in tx_clk and timed in 1588 time
@@ -394,9 +395,9 @@ module dpll #(
       if (tx_running_before && !tx_running)
         path_lost <= 1'b1;
 
-      if (write && reg_addr == 8'h28)
+      if (write && reg_addr == PHASE_LOADS_OFFSET)
         phase_loads <= '0;
-      if (write && reg_addr == 8'h2C)
+      if (write && reg_addr == CAPTURES_OFFSET)
         captures <= '0;
 
       if (!res_running) begin

@@ -1,4 +1,6 @@
-module ptp_clock (
+module ptp_clock
+  import rpd_regs_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
 
@@ -46,9 +48,11 @@ module ptp_clock (
     .late_read ()
   );
 
-  assign set_request  = write && reg_addr == 8'h0C && reg_wdata[0];
-  assign step_request = write && reg_addr == 8'h0C && reg_wdata[2] && !reg_wdata[0];
-  assign snapshot     = (write && reg_addr == 8'h0C && reg_wdata[1]) || (read && reg_addr == 8'h00);
+  assign set_request  = write && reg_addr == TOD_CTRL_OFFSET && reg_wdata[TOD_CTRL_SET_LSB];
+  assign step_request = write && reg_addr == TOD_CTRL_OFFSET && reg_wdata[TOD_CTRL_STEP_LSB]
+                        && !reg_wdata[TOD_CTRL_SET_LSB];
+  assign snapshot     = (write && reg_addr == TOD_CTRL_OFFSET && reg_wdata[TOD_CTRL_SNAPSHOT_LSB])
+                        || (read && reg_addr == TOD_SEC_HI_OFFSET);
 
   // register writes
   always_ff @(posedge clk or posedge rst)
@@ -65,27 +69,35 @@ module ptp_clock (
       set_ns[reg_master]     <= tod_ns;
     end else if (write) begin
       case (reg_addr)
-        8'h00: set_sec_hi[reg_master] <= reg_wdata[15:0];
-        8'h04: set_sec_lo[reg_master] <= reg_wdata;
-        8'h08: set_ns[reg_master]     <= reg_wdata[29:0];
-        8'h10: rate_adj               <= reg_wdata;
-        8'h14: step_sec[reg_master]   <= reg_wdata;
-        8'h18: step_ns[reg_master]    <= reg_wdata;
+        TOD_SEC_HI_OFFSET: set_sec_hi[reg_master] <= reg_wdata[TOD_SEC_HI_SECONDS_LSB +: TOD_SEC_HI_SECONDS_WIDTH];
+        TOD_SEC_LO_OFFSET: set_sec_lo[reg_master] <= reg_wdata;
+        TOD_NS_OFFSET:     set_ns[reg_master]     <= reg_wdata[TOD_NS_NANOSECONDS_LSB +: TOD_NS_NANOSECONDS_WIDTH];
+        RATE_ADJ_OFFSET:   rate_adj               <= reg_wdata;
+        STEP_SEC_OFFSET:   step_sec[reg_master]   <= reg_wdata;
+        STEP_NS_OFFSET:    step_ns[reg_master]    <= reg_wdata;
         default: ;
       endcase
     end
 
   // register reads
-  always_comb
+  always_comb begin
+    register_value = '0;
     case (reg_addr)
-      8'h00:   register_value = {16'h0000, tod_sec[47:32]};
-      8'h04:   register_value = set_sec_lo[reg_master];
-      8'h08:   register_value = {2'b00, set_ns[reg_master]};
-      8'h10:   register_value = rate_adj;
-      8'h14:   register_value = step_sec[reg_master];
-      8'h18:   register_value = step_ns[reg_master];
-      default: register_value = '0;
+      TOD_SEC_HI_OFFSET:
+        register_value[TOD_SEC_HI_SECONDS_LSB +: TOD_SEC_HI_SECONDS_WIDTH] = tod_sec[47:32];
+      TOD_SEC_LO_OFFSET:
+        register_value = set_sec_lo[reg_master];
+      TOD_NS_OFFSET:
+        register_value[TOD_NS_NANOSECONDS_LSB +: TOD_NS_NANOSECONDS_WIDTH] = set_ns[reg_master];
+      RATE_ADJ_OFFSET:
+        register_value = rate_adj;
+      STEP_SEC_OFFSET:
+        register_value = step_sec[reg_master];
+      STEP_NS_OFFSET:
+        register_value = step_ns[reg_master];
+      default: ;
     endcase
+  end
 
   // step preparation
   // The step is folded into one addend below one second, so that the running

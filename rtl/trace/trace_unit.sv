@@ -1,6 +1,7 @@
 module trace_unit
   import rpd_pkg::*;
   import gray_pkg::*;
+  import rpd_regs_pkg::*;
 #(
   parameter int INIT_CYCLES = 20000
 ) (
@@ -124,12 +125,12 @@ module trace_unit
       read_address  <= '0;
     end else if (write)
       case (reg_addr)
-        8'h00: begin
-          record_enable <= reg_wdata[0];
-          port          <= reg_wdata[5:4];
+        TRACE_CONTROL_OFFSET: begin
+          record_enable <= reg_wdata[TRACE_CONTROL_RECORD_ENABLE_LSB];
+          port          <= reg_wdata[TRACE_CONTROL_PORT_LSB +: TRACE_CONTROL_PORT_WIDTH];
         end
-        8'h0C:   split        <= reg_wdata[14:0];
-        8'h20:   read_address <= reg_wdata[24:2];
+        SPLIT_OFFSET:        split        <= reg_wdata[SPLIT_PAGE_LSB +: SPLIT_PAGE_WIDTH];
+        READ_ADDRESS_OFFSET: read_address <= reg_wdata[READ_ADDRESS_ADDRESS_LSB +: READ_ADDRESS_ADDRESS_WIDTH];
         default: ;
       endcase
 
@@ -140,27 +141,44 @@ module trace_unit
       stop_toggle  <= 1'b0;
       load_toggle  <= 1'b0;
     end else if (write) begin
-      if (reg_addr == 8'h04 && reg_wdata[0])
+      if (reg_addr == TRACE_COMMAND_OFFSET && reg_wdata[TRACE_COMMAND_START_LSB])
         start_toggle <= !start_toggle;
-      else if (reg_addr == 8'h04 && reg_wdata[1])
+      else if (reg_addr == TRACE_COMMAND_OFFSET && reg_wdata[TRACE_COMMAND_STOP_LSB])
         stop_toggle <= !stop_toggle;
-      if (reg_addr == 8'h20)
+      if (reg_addr == READ_ADDRESS_OFFSET)
         load_toggle <= !load_toggle;
     end
 
-  always_comb
+  always_comb begin
+    register_value = '0;
     case (reg_addr)
-      8'h00:   register_value = {26'd0, port, 3'd0, record_enable};
-      8'h08:   register_value = {26'd0, recording, wrapped, interrupted | (capture_lost & !sys_side_rst), full,
-                                capturing, ready};
-      8'h0C:   register_value = {17'd0, split};
-      8'h10:   register_value = {6'd0, sample_count, 2'd0};
-      8'h14:   register_value = {7'd0, record_pointer, 1'b0};
-      8'h18:   register_value = lost_samples;
-      8'h1C:   register_value = lost_records;
-      8'h20:   register_value = {7'd0, read_address, 2'd0};
-      default: register_value = '0;
+      TRACE_CONTROL_OFFSET: begin
+        register_value[TRACE_CONTROL_RECORD_ENABLE_LSB] = record_enable;
+        register_value[TRACE_CONTROL_PORT_LSB +: TRACE_CONTROL_PORT_WIDTH] = port;
+      end
+      TRACE_STATUS_OFFSET: begin
+        register_value[TRACE_STATUS_READY_LSB]       = ready;
+        register_value[TRACE_STATUS_CAPTURE_LSB]     = capturing;
+        register_value[TRACE_STATUS_FULL_LSB]        = full;
+        register_value[TRACE_STATUS_INTERRUPTED_LSB] = interrupted | (capture_lost & !sys_side_rst);
+        register_value[TRACE_STATUS_WRAPPED_LSB]     = wrapped;
+        register_value[TRACE_STATUS_RECORDING_LSB]   = recording;
+      end
+      SPLIT_OFFSET:
+        register_value[SPLIT_PAGE_LSB +: SPLIT_PAGE_WIDTH] = split;
+      SAMPLE_POINTER_OFFSET:
+        register_value[SAMPLE_POINTER_ADDRESS_LSB +: SAMPLE_POINTER_ADDRESS_WIDTH] = sample_count;
+      RECORD_POINTER_OFFSET:
+        register_value[RECORD_POINTER_ADDRESS_LSB +: RECORD_POINTER_ADDRESS_WIDTH] = record_pointer;
+      LOST_SAMPLES_OFFSET:
+        register_value = lost_samples;
+      LOST_RECORDS_OFFSET:
+        register_value = lost_records;
+      READ_ADDRESS_OFFSET:
+        register_value[READ_ADDRESS_ADDRESS_LSB +: READ_ADDRESS_ADDRESS_WIDTH] = read_address;
+      default: ;
     endcase
+  end
 
   // A reset of sdram_clk clears the controller's own record of an interrupted capture,
   // so the register side keeps one.
@@ -175,7 +193,7 @@ module trace_unit
       capture_seen <= 1'b0;
     end else begin
       capture_seen <= capturing;
-      if (write && reg_addr == 8'h04 && reg_wdata[0])
+      if (write && reg_addr == TRACE_COMMAND_OFFSET && reg_wdata[TRACE_COMMAND_START_LSB])
         capture_lost <= 1'b0;
     end
 
@@ -206,7 +224,7 @@ module trace_unit
   always_ff @(posedge sys_clk or posedge rst_sys)
     if (rst_sys)
       lost_records <= '0;
-    else if (write && reg_addr == 8'h1C)
+    else if (write && reg_addr == LOST_RECORDS_OFFSET)
       lost_records <= '0;
     else if (trace_valid && record_enable && !record_free && lost_records != '1)
       lost_records <= lost_records + 1'b1;

@@ -22,9 +22,6 @@ package usb_pkg;
     KIND_REFUSED     = 3'd5
   } kind_t;
 
-  // the trace status command reads STATUS of the trace unit
-  localparam logic [15:0] TRACE_STATUS_ADDRESS = 16'h0B08;
-
   typedef struct packed {
     kind_t       kind;
     logic [15:0] address;

@@ -335,7 +335,7 @@ module usb_port
               COMMAND_TRACE_STATUS: begin
                 command_valid <= 1'b1;
                 if (readout_ready)
-                  command <= '{KIND_READ, TRACE_STATUS_ADDRESS, 32'd0};
+                  command <= '{KIND_READ, rpd_regs_pkg::TRACE_STATUS_ADDRESS, 32'd0};
                 else
                   command <= '{KIND_UNAVAILABLE, 16'd0, 32'd0};
               end

@@ -3,7 +3,7 @@ RANDOM ?= 200
 WAIT   ?= 3
 TOP     = tb_cpu
 
-SOURCES = $(ROOT)/rtl/wrap/rpd_ram_1rw.sv $(ROOT)/rtl/sys/reg_slave.sv $(sort $(wildcard $(ROOT)/rtl/cpu/*.sv)) tb_cpu.sv
+SOURCES = $(ROOT)/rtl/rpd_regs_pkg.sv $(ROOT)/rtl/wrap/rpd_ram_1rw.sv $(ROOT)/rtl/sys/reg_slave.sv $(sort $(wildcard $(ROOT)/rtl/cpu/*.sv)) tb_cpu.sv
 CASES = $(sort $(wildcard $(ROOT)/tests/cases/cpu/*.S))
 PROGRAMS = $(BUILD)/programs
 MINIMUM_PROGRAMS = $(words $(CASES) $(shell seq $(RANDOM)))

@@ -1,7 +1,8 @@
 BUILD ?= $(ROOT)/build/dac_tx/unit
 TOP    = tb_dac_tx
 
-SOURCES = $(ROOT)/rtl/rpd_pkg.sv \
+SOURCES = $(ROOT)/rtl/rpd_regs_pkg.sv \
+          $(ROOT)/rtl/rpd_pkg.sv \
           $(ROOT)/rtl/wrap/rpd_pll.sv \
           $(ROOT)/rtl/wrap/rpd_eclk_sync.sv \
           $(ROOT)/rtl/wrap/rpd_eclk_div.sv \

@@ -2,7 +2,8 @@ BUILD ?= $(ROOT)/build/timing-rtl/dpll
 JOBS  ?= 3
 TOP    = tb_dpll
 
-SOURCES = $(ROOT)/rtl/rpd_pkg.sv \
+SOURCES = $(ROOT)/rtl/rpd_regs_pkg.sv \
+          $(ROOT)/rtl/rpd_pkg.sv \
           $(ROOT)/rtl/sys/reg_slave.sv \
           $(ROOT)/rtl/timing/ptp_clock.sv \
           $(ROOT)/rtl/timing/dpll_mul.sv \

@@ -2,7 +2,8 @@ BUILD ?= $(ROOT)/build/ingress/ingress
 ARGS  ?=
 TOP    = tb_ingress
 
-SOURCES = $(ROOT)/rtl/rpd_pkg.sv \
+SOURCES = $(ROOT)/rtl/rpd_regs_pkg.sv \
+          $(ROOT)/rtl/rpd_pkg.sv \
           $(ROOT)/rtl/sys/gray_pkg.sv \
           $(ROOT)/rtl/sys/reset_sync.sv \
           $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \

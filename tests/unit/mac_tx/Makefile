@@ -1,7 +1,8 @@
 BUILD ?= $(ROOT)/build/mac_tx/unit
 TOP    = tb_mac_tx
 
-SOURCES = $(ROOT)/rtl/sys/gray_pkg.sv \
+SOURCES = $(ROOT)/rtl/rpd_regs_pkg.sv \
+          $(ROOT)/rtl/sys/gray_pkg.sv \
           $(ROOT)/rtl/sys/reset_sync.sv \
           $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
           $(ROOT)/rtl/wrap/rpd_oddr.sv \

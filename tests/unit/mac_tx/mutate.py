@@ -10,8 +10,9 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, '..', '..', '..'))
 BUILD = os.path.abspath(os.environ.get('BUILD', os.path.join(ROOT, 'build', 'mac_tx', 'unit', 'mutants')))
-RTL = ['rtl/sys/gray_pkg.sv', 'rtl/sys/reset_sync.sv', 'rtl/wrap/rpd_ram_1r1w.sv', 'rtl/wrap/rpd_oddr.sv', 'rtl/mac/tx_bridge.sv',
-       'rtl/mac/rgmii_tx.sv', 'rtl/mac/mdio_master.sv', 'rtl/sys/reg_slave.sv', 'rtl/mac/mac_tx.sv']
+RTL = ['rtl/rpd_regs_pkg.sv', 'rtl/sys/gray_pkg.sv', 'rtl/sys/reset_sync.sv', 'rtl/wrap/rpd_ram_1r1w.sv',
+       'rtl/wrap/rpd_oddr.sv', 'rtl/mac/tx_bridge.sv', 'rtl/mac/rgmii_tx.sv', 'rtl/mac/mdio_master.sv',
+       'rtl/sys/reg_slave.sv', 'rtl/mac/mac_tx.sv']
 
 # name: file, original text, planted bug, the check that must report it
 MUTANTS = {
@@ -24,8 +25,9 @@ MUTANTS = {
                   "a_byte <= index == 8'd7 ? 8'hD4 : 8'h55;", 'monitor'),
     'no_rotation': ('rtl/mac/rgmii_tx.sv', "rotation <= rotation == 3'd4 ? 3'd0 : rotation + 3'd1;",
                     "rotation <= '0;", 'timestamp'),
-    'buffer_written_while_busy': ('rtl/mac/mac_tx.sv', "assign buffer_write = write && reg_addr >= 8'h40 && !busy;",
-                                  "assign buffer_write = write && reg_addr >= 8'h40;", 'frame'),
+    'buffer_written_while_busy': ('rtl/mac/mac_tx.sv',
+                                  "assign buffer_write = write && reg_addr >= TX_DATA_OFFSET && !busy;",
+                                  "assign buffer_write = write && reg_addr >= TX_DATA_OFFSET;", 'frame'),
     'rejects_not_counted': ('rtl/mac/mac_tx.sv', 'assign start_reject = start_write && !start_accept;',
                             "assign start_reject = 1'b0;", 'registers'),
     'cut_frame_counted': ('rtl/mac/mac_tx.sv', 'assign frame_sent   = done_event && !tx_clear;',

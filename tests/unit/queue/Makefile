@@ -2,7 +2,8 @@ BUILD ?= $(ROOT)/build/ingress/queue
 ARGS  ?=
 TOP    = tb_queue
 
-SOURCES = $(ROOT)/rtl/rpd_pkg.sv \
+SOURCES = $(ROOT)/rtl/rpd_regs_pkg.sv \
+          $(ROOT)/rtl/rpd_pkg.sv \
           $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
           $(ROOT)/rtl/queue/queue_crossing.sv \
           $(ROOT)/rtl/sys/reg_slave.sv \

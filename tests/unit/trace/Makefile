@@ -1,7 +1,8 @@
 BUILD ?= $(ROOT)/build/trace/unit
 TOP    = tb_trace
 
-SOURCES = $(ROOT)/rtl/rpd_pkg.sv \
+SOURCES = $(ROOT)/rtl/rpd_regs_pkg.sv \
+          $(ROOT)/rtl/rpd_pkg.sv \
           $(ROOT)/rtl/sys/gray_pkg.sv \
           $(ROOT)/rtl/sys/reg_slave.sv \
           $(ROOT)/rtl/sys/reset_sync.sv \

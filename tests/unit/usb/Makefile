@@ -1,7 +1,8 @@
 BUILD ?= $(ROOT)/build/usb/unit
 TOP    = tb_usb
 
-RTL = $(ROOT)/rtl/usb/usb_pkg.sv \
+RTL = $(ROOT)/rtl/rpd_regs_pkg.sv \
+      $(ROOT)/rtl/usb/usb_pkg.sv \
       $(ROOT)/rtl/sys/gray_pkg.sv \
       $(ROOT)/rtl/sys/reset_sync.sv \
       $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
