@@ -128,13 +128,15 @@ LOCK_LIMIT_US ?= 60000000
 # 1 goes on to the limit after the step, comparing every DPLL message with the model
 LOCK_TO_LIMIT ?= 0
 LOCK_THREADS ?= 1
-LOCK_FLAGS   = $(subst --x-assign unique,--x-assign fast,$(VERILATOR_FLAGS)) -O3 -CFLAGS -O2 \
-  --threads $(LOCK_THREADS) +define+RPD_TIMING_PATH -GSLOTS_PER_CAPTURE=25000
+# the clocks come from the loop of harness/clock_loop.cpp, which is the simulator's main
+LOCK_FLAGS   = $(subst --binary,--cc --exe --build,$(subst --x-assign unique,--x-assign fast,$(VERILATOR_FLAGS))) \
+  -O3 -CFLAGS -O2 --threads $(LOCK_THREADS) +define+RPD_TIMING_PATH +define+RPD_CLOCK_LOOP -GSLOTS_PER_CAPTURE=25000
+LOCK_MAIN    = harness/clock_loop.cpp
 
-$(BUILD)/lock/Vrpd_tb: $(TB_FILES) $(TB_HEADERS) $(DPI_FILES) $(RTL_FILES) $(MODEL_LIB)
+$(BUILD)/lock/Vrpd_tb: $(TB_FILES) $(TB_HEADERS) $(DPI_FILES) $(LOCK_MAIN) $(RTL_FILES) $(MODEL_LIB)
 	mkdir -p $(BUILD)/lock
 	verilator $(LOCK_FLAGS) --Mdir $(BUILD)/lock/obj -o ../Vrpd_tb \
-	  $(RTL_FILES) $(filter-out dac_card.sv sdram_model.sv,$(TB_FILES)) $(abspath $(DPI_FILES)) \
+	  $(RTL_FILES) $(filter-out dac_card.sv sdram_model.sv,$(TB_FILES)) $(abspath $(DPI_FILES) $(LOCK_MAIN)) \
 	  > $(BUILD)/lock/build.log 2>&1 || { tail -30 $(BUILD)/lock/build.log; rm -f $@; }
 
 # the firmware image is rebuilt and compared with the committed one, so that the address of

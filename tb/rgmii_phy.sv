@@ -30,6 +30,77 @@ module rgmii_phy (
   real edge_ns;
   symbol_t current;
 
+`ifdef RPD_CLOCK_LOOP
+  import "DPI-C" context function int tb_clock_loop_add(input int kind);
+  import "DPI-C" function void tb_clock_loop_after(input int source, input real delay_ns);
+  export "DPI-C" function rgmii_phy_start;
+  export "DPI-C" function rgmii_phy_step;
+
+  // the clock loop of tb/harness starts the PHY after time 0, as tb_clock, then calls
+  // rgmii_phy_step at the data point and at the edge in turn
+  int  source;
+  bit  stopped = 1'b0;
+  bit  at_edge = 1'b0;
+  real half;
+
+  function automatic real data_delay();
+    if (!running) begin
+      rx_clk = 1'b0;
+      stopped = 1'b1;
+      return -1.0;
+    end
+    half = 4.0 / (1.0 + ppm * 1.0e-6);
+    at_edge = 1'b0;
+    return edge_ns + 0.5 * half - $realtime;
+  endfunction
+
+  function automatic real rgmii_phy_start();
+    return data_delay();
+  endfunction
+
+  function automatic real rgmii_phy_step();
+    if (!at_edge) begin
+      if (rx_clk == 1'b0) begin
+        current = symbols.size() != 0 ? symbols.pop_front() : '0;
+        rxd = current.data[3:0];
+        rx_ctl = current.dv;
+        if (current.mark) begin
+          mark_times.push_back($realtime);
+          ->marked;
+        end
+      end else begin
+        rxd = current.data[7:4];
+        rx_ctl = current.dv ^ current.er;
+      end
+      edge_ns = edge_ns + half;
+      at_edge = 1'b1;
+      return edge_ns - $realtime;
+    end
+    rx_clk = ~rx_clk;
+    if (rx_clk == 1'b0 && current.last) begin
+      sent_frames++;
+      last_end_ns = $realtime;
+      ->frame_end;
+    end
+    return data_delay();
+  endfunction
+
+  initial begin
+    rx_clk = 1'b0;
+    rxd = 4'h0;
+    rx_ctl = 1'b0;
+    current = '0;
+    edge_ns = 0.0;
+    source = tb_clock_loop_add(1);
+  end
+
+  always @(running)
+    if (running && stopped) begin
+      stopped = 1'b0;
+      edge_ns = $realtime;
+      tb_clock_loop_after(source, data_delay());
+    end
+`else
   initial begin
     rx_clk = 1'b0;
     rxd = 4'h0;
@@ -70,6 +141,7 @@ module rgmii_phy (
       end
     end
   end
+`endif
 
   // preamble, SFD, the frame and the gap; rx_error_at and cut_at index frame bytes (-1 none), and
   // mark_first records when the first byte after the SFD begins at RXD

@@ -125,6 +125,23 @@ module rpd_pll #(
     input_count = 0;
   end
 
+`ifdef RPD_CLOCK_LOOP
+  import "DPI-C" context function int tb_clock_loop_add(input int kind);
+  import "DPI-C" function bit tb_clock_loop_idle(input int source, input int index);
+  import "DPI-C" function void tb_clock_loop_toggle(input int source, input int index, input real delay_ns,
+                                                    input bit value);
+  export "DPI-C" function rpd_pll_output;
+
+  int source;
+
+  initial
+    source = tb_clock_loop_add(2);
+
+  function automatic void rpd_pll_output(input int index, input bit value);
+    outputs[index] = value;
+  endfunction
+`endif
+
   assign unused_feedback = clock_feedback;
   assign clock_op  = outputs[0];
   assign clock_os  = outputs[1];
@@ -180,6 +197,33 @@ module rpd_pll #(
     localparam longint PHASE = longint'(PHASE_INT);
     localparam bit ENABLE = o == 0 ? 1'b1 : o == 1 ? CLKOS_ENABLE : o == 2 ? CLKOS2_ENABLE : CLKOS3_ENABLE;
 
+`ifdef RPD_CLOCK_LOOP
+    // The clock loop of tb/harness applies each toggle after the delay given here, rounded and
+    // summed as the delays of the loop below are. It applies them once the model has settled on
+    // the testbench clocks of the same instant, as the nonblocking assignment below would.
+    if (ENABLE) begin : g_enabled
+      always @(ref_count) begin
+        longint start_unit;
+        longint toggle;
+        longint unit;
+        real    step_ns;
+        real    elapsed_ns;
+        if (period_valid && !reset && tb_clock_loop_idle(source, o)) begin
+          start_unit = (ref_count - 1) * UNITS_PER_REF;
+          step_ns = period_ns / UNITS_PER_REF;
+          elapsed_ns = 0.0;
+          toggle = start_unit > PHASE ? (start_unit - PHASE + 4 * DIVIDER - 1) / (4 * DIVIDER) : 0;
+          unit = PHASE + toggle * 4 * DIVIDER;
+          while (unit < start_unit + UNITS_PER_REF) begin
+            tb_clock_loop_toggle(source, o, ((unit - start_unit) * step_ns - elapsed_ns) * 1.0, toggle % 2 == 0);
+            elapsed_ns = (unit - start_unit) * step_ns;
+            toggle = toggle + 1;
+            unit = unit + 4 * DIVIDER;
+          end
+        end
+      end
+    end
+`else
     if (ENABLE) begin : g_enabled
       always @(ref_count) begin
         longint start_unit;
@@ -203,6 +247,7 @@ module rpd_pll #(
         end
       end
     end
+`endif
   end
 
   /* verilator lint_on BLKSEQ */
