@@ -1729,9 +1729,13 @@ registers.
    * - ``owner``
      - string
      - who writes it while the CPU runs: ``host``, ``firmware`` or ``either``
+   * - ``format``
+     - string
+     - ``hex``, ``unsigned`` or ``signed``, how tables and the host show the value, ``hex`` if
+       absent
    * - ``meaning``
      - string
-     - one line for the tables
+     - one line for the tables, with signal names marked as literals
 
 .. list-table::
    :header-rows: 1
@@ -1748,6 +1752,9 @@ registers.
    * - ``access``
      - string
      - as for a register, the register's own if absent
+   * - ``format``
+     - string
+     - as for a register
    * - ``meaning``
      - string
      - one line for the tables
@@ -1771,11 +1778,13 @@ Generated files
 ~~~~~~~~~~~~~~~
 
 ``scripts/gen_regmap.py`` reads the map, checks it and writes every output. It fails on an
-overlap of two registers or of two fields, a field outside 32 bits, a reset value with bits
-outside the fields, a duplicate name or an unknown key. With ``--check`` it writes the outputs
-into a scratch folder, compares them with the committed files and fails on any difference.
-``make regmap-check`` runs it so in CI. Each output says in its first lines that it is
-generated and by which script.
+overlap of two windows, two registers or two fields, a field outside 32 bits, a reset value
+with bits outside the fields, a duplicate name, a name that an output would define twice, an
+unknown or missing key, and a window of the interface reference without its pair of markers.
+With ``--check --out FOLDER`` it writes the outputs into that folder, compares them with the
+files of the checkout and fails on any difference, printing it. ``make regmap-check`` runs it
+so in CI. Each output says in its first line that it is generated and by which script, the
+interface reference in a comment above its title.
 
 .. list-table::
    :header-rows: 1
@@ -1785,7 +1794,7 @@ generated and by which script.
    * - ``rtl/rpd_regs_pkg.sv``
      - package ``rpd_regs_pkg`` with, as localparams, the window bases, the 8-bit offset of each
        register in its window, the 16-bit byte address of each register (port 0 for the port
-       window), and the lsb and width of each field
+       window), and the lsb and width of each field, and the function ``firmware_owned``
    * - ``firmware/src/regs.h``
      - a ``REG_`` macro with the byte address of each register, a mask macro for each one-bit
        field and shift and mask macros for wider fields, with the names and values of the
@@ -1795,7 +1804,8 @@ generated and by which script.
        ``.. regmap-begin window`` and ``.. regmap-end window``. The prose around the tables is
        written by hand.
    * - ``host/rpdhost/regmap.py``
-     - ``REGISTERS``, a dict from name to a register object, with ``PORT_STRIDE`` and ``PORTS``
+     - ``REGISTERS``, a dict from name to a register object, ``WINDOWS``, a dict from window
+       name to a window object, ``PORT_STRIDE`` and ``PORTS``
 
 .. list-table::
    :header-rows: 1
@@ -1808,10 +1818,23 @@ generated and by which script.
      - offset in the window, 8 bits
    * - ``<NAME>_ADDRESS``
      - byte address, 16 bits
+   * - ``<NAME>_COUNT``
+     - words of an array register
    * - ``<NAME>_<FIELD>_LSB``, ``<NAME>_<FIELD>_WIDTH``
      - position of a field
-   * - ``PORT_STRIDE``, ``PORTS``
-     - 0x100 and 4
+   * - ``PORT_STRIDE``
+     - 0x100
+   * - ``firmware_owned(address)``
+     - true for the byte address of a register whose ``owner`` is ``firmware``
+
+The package leaves out the number of ports, which ``rpd_pkg`` already holds as ``PORTS``, so
+that a module can import both packages. The register bus refuses host writes through
+``firmware_owned``, and every decoder takes its offsets and field positions from the package.
+A change of an offset or a field in the map therefore reaches the RTL through the package, and
+a hand edit of the package fails ``make regmap-check``. Three decoders also depend on the layout
+itself: the counters of the parser and port windows are selected by offset bits 4:2, the bus
+splits window 0x0800 at offset 0x80, and it numbers the units from the window base. Moving one
+of those registers or windows needs a change of the RTL as well.
 
 .. list-table::
    :header-rows: 1
@@ -1820,16 +1843,22 @@ generated and by which script.
      - Value
    * - ``REG_<NAME>``
      - byte address, for example ``REG_TX_DATA`` is 0x0A40u
+   * - ``<NAME>_COUNT``
+     - words of an array register
+   * - ``REG_PORT_STRIDE``
+     - 0x0100u
    * - ``<NAME>_<FIELD>``
      - mask of a one-bit field, for example ``TX_STATUS_BUSY`` is ``(1u << 0)``
    * - ``<NAME>_<FIELD>_SHIFT``, ``<NAME>_<FIELD>_MASK``
      - position and unshifted mask of a wider field
 
 A register object of ``regmap.py`` has the attributes ``name``, ``window``, ``offset``,
-``address``, ``access``, ``reset``, ``owner`` and ``fields``, where ``reset`` is ``None`` for a
-register without a reset value and ``fields`` is a dict from field name to a field object with
-``name``, ``lsb``, ``width``, ``access`` and ``meaning``. The address of a port register is that
-of port 0, and the library adds ``PORT_STRIDE`` times the port.
+``address``, ``access``, ``reset``, ``owner``, ``fields``, ``count``, ``format`` and
+``meaning``, where ``reset`` is ``None`` for a register without a reset value and ``fields`` is
+a dict from field name to a field object with ``name``, ``lsb``, ``width``, ``access``,
+``meaning`` and ``format``. A window object has ``name``, ``base``, ``title`` and
+``per_port``. The address of a port register is that of port 0, and the library adds
+``PORT_STRIDE`` times the port. Meanings lose their literal marks.
 
 Library layers
 ~~~~~~~~~~~~~~

@@ -177,7 +177,7 @@ REGISTERS = {
         'EARLY_LIMIT', 'dpll', 0x14, 0x0214, 'rw', 0x30D4, 'host',
         {},
         1, 'unsigned',
-        'samples'),
+        'early drop limit in samples'),
     'RATIO_LO': Register(
         'RATIO_LO', 'dpll', 0x18, 0x0218, 'ro', None, 'host',
         {},
@@ -260,7 +260,7 @@ REGISTERS = {
         'EARLY_DROPS', 'port', 0x08, 0x0408, 'rc', 0x0, 'host',
         {},
         1, 'unsigned',
-        'bursts dropped as too early'),
+        'bursts dropped as early, more than EARLY_LIMIT ahead'),
     'FULL_DROPS': Register(
         'FULL_DROPS', 'port', 0x0C, 0x040C, 'rc', 0x0, 'host',
         {},
