@@ -65,8 +65,9 @@ by default::
     build/tb/ci/Vrpd_tb +test=t_host_link +host_socket=/tmp/rpd.sock +limit_us=100000 &
     host/rpdctl --sim /tmp/rpd.sock batch session.txt
 
-When the session opens, the library waits 1.2 ms before its first command, which covers the
-bridge's flush of 1.09 ms after a reset. Each batch of commands is sent in as few writes as the
+When the session opens, the library reads and drops bytes until the line has been quiet for
+2 ms, which covers the bridge's flush of 1.09 ms after a reset and the rest of an answer that an
+earlier session left behind, for example a trace read cut short by Ctrl-C. Each batch of commands is sent in as few writes as the
 window allows, with up to 16 commands in flight (the depth of the bridge's command FIFO), and
 the answers are matched to the commands in order. The answers of every write and read in flight
 are asked for in one transport read. A status other than 0x00 is raised after the whole batch

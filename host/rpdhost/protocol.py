@@ -135,8 +135,10 @@ class Bridge:
         self.resent = 0
         self._buffer = bytearray()
         self._starved = False
+        # A session that ended in the middle of a trace read leaves the bridge sending, so the
+        # line is drained until quiet, which also covers the bridge's flush after power-up.
         if settle:
-            transport.wait(FLUSH_WAIT)
+            self.recover()
 
     def close(self):
         self.transport.close()
