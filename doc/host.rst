@@ -67,11 +67,12 @@ by default::
 
 When the session opens, the library reads and drops bytes until the line has been quiet for
 2 ms, which covers the bridge's flush of 1.09 ms after a reset and the rest of an answer that an
-earlier session left behind, for example a trace read cut short by Ctrl-C. Each batch of commands is sent in as few writes as the
-window allows, with up to 16 commands in flight (the depth of the bridge's command FIFO), and
-the answers are matched to the commands in order. The answers of every write and read in flight
-are asked for in one transport read. A status other than 0x00 is raised after the whole batch
-has been answered, so the stream never falls out of step on a refused write.
+earlier session left behind, for example a trace read cut short by Ctrl-C. Each batch of
+commands is sent in as few writes as the window allows, with up to 16 commands in flight (the
+depth of the bridge's command FIFO), and the answers are matched to the commands in order. The
+answers of every write and read in flight are asked for in one transport read. A status other
+than 0x00 is raised after the whole batch has been answered, so the stream never falls out of
+step on a refused write.
 
 .. list-table::
    :header-rows: 1

@@ -212,4 +212,7 @@ def main(argv=None, out=None):
     except OSError as error:
         print(f"rpdhost: {error}", file=sys.stderr)
         return 1
+    except KeyboardInterrupt:
+        print("rpdhost: interrupted", file=sys.stderr)
+        return 130
     return 0
