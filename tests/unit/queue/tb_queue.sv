@@ -188,10 +188,11 @@ module tb_queue;
     check(desc_time == burst.launch && desc_count == 9'(burst.count) && desc_start == QUEUE_ADDR_W'(burst.start),
           $sformatf("descriptor %0d: time %h count %0d start %0d, expected %h %0d %0d", head_index,
                     desc_time, desc_count, desc_start, burst.launch, burst.count, burst.start));
+    // counted at the pop, so that a reset in this time step clears the count with the pop
     desc_pop = 1'b1;
+    head_index++;
     @(negedge res_clk);
     desc_pop = 1'b0;
-    head_index++;
     per_word = $urandom % 2;
     if ($urandom % 4 != 0) begin
       // words go back one by one as they are read, or all at the end
@@ -231,7 +232,10 @@ module tb_queue;
     @(negedge res_clk);
     release_en   = 1'b0;
     release_desc = 1'b0;
-    released_words += burst.count;
+
+    // a reset after the release was driven has cleared the count and this release with it
+    if (my_epoch == epoch)
+      released_words += burst.count;
     repeat (reader_idle) @(negedge res_clk);
   endtask
 
