@@ -294,6 +294,11 @@ class Link:
             return
         read.pointer = self.read_pointer
         read.epoch = self.sdram_epoch
+        if self.cut and self.cut[0] == read.number and self.cut[1] == 0:
+            action, self.cut = self.cut[2], None
+            action()
+            if read.cancelled:
+                return
         self.emit(b"\x00")
         self.next_chunk(read)
 
@@ -657,12 +662,27 @@ class LatencyTests(ReviewCase):
         device = self.open(link)
         link.after(nth("read", items_address(items[23]), items[:24].count(items[23])), link.usb_reset)
 
-        try:
-            read = device.registers.read_many(items)
-        except HostError:
-            return
+        read = device.registers.read_many(items)
         expected = [values[items_address(name)] for name in items]
         self.assertEqual(read, expected)
+
+
+    def test_h04_trace_read_sent_after_a_dropped_one(self):
+        # the third read is dropped as it becomes due, after its first burst left the pointer 512 bytes on
+        link = Link(latency=2e-3)
+        length = 6 * 65536
+        link.memory[:length] = pattern(length)
+        link.registers.update({SAMPLE_POINTER: length, TRACE_CONTROL: 0})
+        link.pointer_lead = 512
+        link.cut = (3, 0, link.usb_reset)
+        device = self.open(link)
+        path = self.path("samples.trace")
+        try:
+            device.readout_samples(path)
+        except HostError:
+            pass
+        header, body = tracefile.read_trace(path)
+        self.assertEqual(body, bytes(link.memory[:header.length]))
 
 
 def items_address(name):
