@@ -18,16 +18,28 @@ def build_parser():
     link = parser.add_mutually_exclusive_group()
     link.add_argument("--sim", metavar="PATH", help="Unix socket of the top-level testbench")
     link.add_argument("--ftdi", metavar="URL", help="pyftdi URL of the bridge chip, e.g. ftdi://ftdi:232h/1")
+    parser.add_argument("--simulator", metavar="BINARY",
+                        help="start this testbench binary in t_host_link on the --sim socket first")
+    parser.add_argument("--plusarg", action="append", default=[], metavar="ARG",
+                        help="plusarg for a simulator started with --simulator, may be repeated")
+    parser.add_argument("--end-run", action="store_true",
+                        help="end the testbench run after the command instead of leaving it for the next one")
     parser.add_argument("--timeout", type=float, default=ANSWER_TIMEOUT, metavar="SECONDS",
                         help=f"time without an answer byte before recovery (default {ANSWER_TIMEOUT})")
     commands = parser.add_subparsers(dest="command", required=True, metavar="COMMAND")
 
     commands.add_parser("status", help="status summary")
 
-    read = commands.add_parser("read", help="read a register or NAME.FIELD")
+    read = commands.add_parser("read", help="read a register, NAME[INDEX] or NAME.FIELD")
     read.add_argument("name")
     read.add_argument("--port", type=int)
     read.add_argument("--index", type=int, default=0, help="word of an array register")
+
+    commands.add_parser("time", help="read the 1588 time as one snapshot")
+
+    memory = commands.add_parser("memory", help="read words of the CPU memory, the CPU held")
+    memory.add_argument("address", type=number)
+    memory.add_argument("count", type=number, nargs="?", default=1)
 
     write = commands.add_parser("write", help="write a register or NAME.FIELD")
     write.add_argument("name")
@@ -114,6 +126,14 @@ def show_trace_status(device, out):
         out.write(register_line(name, value, fields) + "\n")
 
 
+# TOD_SEC_LO and TOD_NS hold the snapshot of the last TOD_SEC_HI read or the host's last write
+SNAPSHOT_WORDS = ("TOD_SEC_LO", "TOD_NS")
+
+
+def warn(text):
+    print(f"rpdhost: warning: {text}", file=sys.stderr)
+
+
 def run(args, device, out):
     registers = device.registers
     command = args.command
@@ -122,13 +142,24 @@ def run(args, device, out):
         show_status(device, out)
     elif command == "read":
         register, field = registers.resolve(args.name)
-        value = registers.read(args.name, args.port, args.index)
+        if register.name in SNAPSHOT_WORDS:
+            warn(f"{register.name} shows the snapshot of the last TOD_SEC_HI read or the last value "
+                 "written, not the running time, which the time command reads")
+        name, index = registers.split_index(args.name)
+        index = args.index if index is None else index
+        value = registers.read(name, args.port, index)
         if field is None:
-            out.write(register_line(registers.label(register, args.port, args.index), value,
+            out.write(register_line(registers.label(register, args.port, index), value,
                                     registers.decode(register.name, value),
                                     registers.number(register.name, value)) + "\n")
         else:
             out.write(f"{register.name}.{field.name} {value} (0x{value & ((1 << field.width) - 1):x})\n")
+    elif command == "time":
+        seconds, nanoseconds = device.time()
+        out.write(f"1588 time     {seconds}.{nanoseconds:09d} s\n")
+    elif command == "memory":
+        for offset, word in enumerate(device.read_memory(args.address, args.count)):
+            out.write(f"0x{args.address + 4 * offset:04x} 0x{word:08x}\n")
     elif command == "write":
         device.set(args.name, args.value, args.port, args.force)
     elif command == "dump":
@@ -150,7 +181,8 @@ def run(args, device, out):
         out.write(f"port {args.port} trim {samples:+.6f} samples ({samples * 160:+.4f} ns)\n")
     elif command == "trace":
         if args.action == "start":
-            device.trace_start(args.port)
+            status = device.trace_start(args.port)
+            out.write(f"LOST_SAMPLES before the start {status.lost_before}\n")
         elif args.action == "stop":
             device.trace_stop()
         elif args.action == "records":
@@ -162,6 +194,9 @@ def run(args, device, out):
         else:
             result = device.readout_records(args.file)
         out.write(f"{result.header.length} bytes from 0x{result.header.address:07x} written to {args.file}\n")
+        if args.area == "samples" and result.header.lost:
+            warn(f"LOST_SAMPLES is {result.header.lost}, so unless it had that value before the start, "
+                 "samples are missing and the time column is wrong after the first gap")
         if args.area == "records":
             if result.skipped:
                 out.write(f"{result.skipped} oldest records skipped, {result.written_during} written during the read\n")
@@ -197,15 +232,29 @@ def main(argv=None, out=None):
             header, count = tracefile.decode(args.file, args.csv)
             kind = "samples" if header.contents == tracefile.SAMPLES else "records"
             out.write(f"{count} {kind} written to {args.csv}\n")
+            if header.contents == tracefile.SAMPLES and header.lost:
+                warn(f"the header gives LOST_SAMPLES {header.lost}, so unless it had that value before the "
+                     "start, samples are missing and the time column is wrong after the first gap")
             return 0
 
         if args.sim is None and args.ftdi is None:
             parser.error("give --sim PATH or --ftdi URL")
-        device = Device.open(open_transport(args.sim, args.ftdi), timeout=args.timeout)
+        if args.simulator and args.sim is None:
+            parser.error("--simulator needs --sim PATH")
+        options = {}
+        if args.simulator:
+            options = {"simulator": args.simulator, "plusargs": args.plusarg}
+        transport = open_transport(args.sim, args.ftdi, **options)
+        passed = False
         try:
+            device = Device.open(transport, timeout=args.timeout)
             run(args, device, out)
+            passed = True
         finally:
-            device.close()
+            if args.sim is not None:
+                transport.close(end=args.end_run, passed=passed)
+            else:
+                transport.close()
     except HostError as error:
         print(f"rpdhost: {error}", file=sys.stderr)
         return 1

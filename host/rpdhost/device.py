@@ -1,8 +1,8 @@
-import math
 from dataclasses import dataclass, field
 
 from . import firmware, tracefile
-from .errors import AccessError, AnswerTimeoutError, NotAvailableError, TraceError, VerifyError
+from .errors import (AccessError, AnswerTimeoutError, HoldLostError, NotAvailableError, TraceError,
+                     VerifyError)
 from .protocol import Bridge, trace_read_command
 from .registers import Registers, signed
 
@@ -20,16 +20,20 @@ RESET_DOMAINS = ("RX", "RES", "TX", "SDRAM", "USB")
 MEMORY_END = 1 << 25
 PAGE_BYTES = 1024
 READ_BLOCK = 1 << 16
-READ_BYTES_PER_MS = 20000
-RING_MARGIN = 16
 STOP_POLLS = 100
 STOP_POLL_WAIT = 20e-6
+
+MEMORY_WORDS = 8192
+MEMORY_RESUMES = 4
+LOAD_ATTEMPTS = 3
 
 STATUS_REGISTERS = ("ID", "STATUS", "CONTROL", "LATENCY_NS", "CAL_NS", "KP", "KI", "STEP_LIMIT",
                     "EARLY_LIMIT", "RATIO_LO", "RATIO_HI", "ERROR_LO", "ERROR_HI", "DAC_STATUS",
                     "MONITOR_PERIOD", "DAC_TX_STATUS", "CPU_CONTROL", "CPU_STATUS", "CPU_PC",
                     "TRACE_STATUS")
 TIME_REGISTERS = ("TOD_SEC_HI", "TOD_SEC_LO", "TOD_NS")
+TRACE_REGISTERS = ("TRACE_STATUS", "TRACE_CONTROL", "SPLIT", "SAMPLE_POINTER", "RECORD_POINTER", "LOST_SAMPLES",
+                   "LOST_RECORDS")
 
 
 @dataclass
@@ -64,6 +68,44 @@ class Status:
         return error * SAMPLE_NS / TIME_FRACTION
 
 
+class TraceStatus(dict):
+    """The trace registers by name, read as registers, with their fields decoded as attributes."""
+
+    def __init__(self, values, fields):
+        super().__init__(values)
+        self.fields = fields
+        for name, value in fields.get("TRACE_STATUS", {}).items():
+            setattr(self, name.lower(), bool(value))
+        self.port = fields.get("TRACE_CONTROL", {}).get("PORT")
+        self.record_enable = bool(fields.get("TRACE_CONTROL", {}).get("RECORD_ENABLE"))
+        self.lost_before = None
+
+    def __missing__(self, name):
+        for fields in self.fields.values():
+            if name in fields:
+                return fields[name]
+        raise KeyError(name)
+
+    @property
+    def sample_bytes(self):
+        return self["SAMPLE_POINTER"]
+
+    @property
+    def samples(self):
+        return self["SAMPLE_POINTER"] // tracefile.SAMPLE_BYTES
+
+    @property
+    def ring_start(self):
+        return (self["SPLIT"] & 0x7FFF) * PAGE_BYTES
+
+    @property
+    def records(self):
+        """Records in the ring, all of its slots once it has wrapped."""
+        if self.wrapped:
+            return (MEMORY_END - self.ring_start) // tracefile.RECORD_BYTES
+        return (self["RECORD_POINTER"] - self.ring_start) // tracefile.RECORD_BYTES
+
+
 @dataclass
 class Readout:
     path: str
@@ -83,8 +125,9 @@ class Device:
     def open(cls, transport, **options):
         return cls(Bridge(transport, **options))
 
-    def close(self):
-        self.bridge.close()
+    def close(self, **options):
+        """Close the session. A simulation transport takes end=True to end the testbench run."""
+        self.bridge.close(**options)
 
     def wait(self, seconds):
         self.bridge.transport.wait(seconds)
@@ -122,12 +165,19 @@ class Device:
 
     # CPU
 
+    # CONTROL goes to 0 in the command after HOLD, where the bus always takes it, so that the DPLL
+    # sees PTP lost and enters holdover instead of tracking a clock that nothing disciplines.
     def hold(self):
-        self.registers.write_fields("CPU_CONTROL", {"HOLD": 1})
+        registers = self.registers
+        cpu_control = registers.register("CPU_CONTROL")
+        hold = 1 << cpu_control.fields["HOLD"].lsb
+        self.bridge.execute([registers.write_command("CPU_CONTROL", hold),
+                             registers.write_command("CONTROL", 0)])
+        registers.note_hold(cpu_control, hold)
         return self.cpu_status()
 
     def release(self):
-        self.registers.write_fields("CPU_CONTROL", {"HOLD": 0})
+        self.registers.write("CPU_CONTROL", 0)
         return self.cpu_status()
 
     def cpu_status(self):
@@ -135,34 +185,85 @@ class Device:
         return self.registers.decode("CPU_STATUS", value)
 
     def load(self, words, release=False):
-        """Write a memory image through MEM_DATA with the CPU held, read it back and compare."""
+        """Write a memory image through MEM_DATA with the CPU held, read it back and compare.
+
+        A load that finds HOLD cleared after a recovery, the mark of a sys_clk reset, starts
+        again from the hold."""
         if len(words) != firmware.MEMORY_WORDS:
             raise ValueError(f"an image has {firmware.MEMORY_WORDS} words, not {len(words)}")
-        registers = self.registers
-        self.hold()
+        for attempt in range(LOAD_ATTEMPTS):
+            self.hold()
+            try:
+                self.write_memory(0, words)
+                readback = self.read_memory(0, len(words))
+                end = self.registers.read("MEM_ADDR")
+                break
+            except HoldLostError:
+                if attempt == LOAD_ATTEMPTS - 1:
+                    raise
 
-        commands = [registers.write_command("MEM_ADDR", 0)]
-        commands += [registers.write_command("MEM_DATA", word) for word in words]
-        self.bridge.execute(commands)
-
-        commands = [registers.write_command("MEM_ADDR", 0)]
-        commands += [registers.read_command("MEM_DATA") for _ in words]
-        commands.append(registers.read_command("MEM_ADDR"))
-        answers = self.bridge.execute(commands)
-        readback = [answer.data for answer in answers[1:-1]]
         mismatches = [(4 * index, expected, found)
                       for index, (expected, found) in enumerate(zip(words, readback)) if expected != found]
         if mismatches:
             address, expected, found = mismatches[0]
             raise VerifyError(f"readback differs in {len(mismatches)} words, first at {address:#06x}: "
                               f"{found:#010x} read, {expected:#010x} written", mismatches)
-        if answers[-1].data != 0:
-            raise VerifyError(f"MEM_ADDR ends at {answers[-1].data:#06x} instead of wrapping to 0, "
+        if end != 0:
+            raise VerifyError(f"MEM_ADDR ends at {end:#06x} instead of wrapping to 0, "
                               "so the accesses did not all reach the memory")
 
         if release:
             return self.release()
         return self.cpu_status()
+
+    # memory through MEM_ADDR and MEM_DATA
+
+    def _check_memory(self, address, count):
+        if address % 4 or not 0 <= address < 4 * MEMORY_WORDS:
+            raise AccessError(f"memory address {address:#x} is not a word address below {4 * MEMORY_WORDS:#x}")
+        if address + 4 * count > 4 * MEMORY_WORDS:
+            raise AccessError(f"{count} words from {address:#06x} pass the end of the memory")
+        if not self.registers.known_hold() and not self.registers.read_hold():
+            raise AccessError("the memory is reached only while the CPU is held")
+
+    def _hold_kept(self):
+        if not self.registers.read_hold():
+            raise HoldLostError("HOLD was cleared during a memory access, so a sys_clk reset came "
+                                "between the commands")
+
+    # Every access moves MEM_ADDR on, so after a lost answer MEM_ADDR is written again with the
+    # address of the first unanswered access before the rest is sent.
+    def _memory_batches(self, address, count, access):
+        registers = self.registers
+        done = 0
+        values = []
+        for _ in range(MEMORY_RESUMES + 1):
+            commands = [registers.write_command("MEM_ADDR", address + 4 * done)]
+            commands += [access(index) for index in range(done, count)]
+            try:
+                answers = self.bridge.execute(commands)
+                return values + [answer.data for answer in answers[1:]]
+            except AnswerTimeoutError as error:
+                answered = error.answers[1:]
+                values += [answer.data for answer in answered]
+                done += len(answered)
+                self._hold_kept()
+        raise AnswerTimeoutError(f"memory access from {address:#06x} gave up after {MEMORY_RESUMES} "
+                                 f"resumes, {done} of {count} words done")
+
+    def write_memory(self, address, words):
+        """Write words into the CPU memory from a byte address, the CPU held."""
+        words = list(words)
+        self._check_memory(address, len(words))
+        registers = self.registers
+        self._memory_batches(address, len(words),
+                             lambda index: registers.write_command("MEM_DATA", words[index]))
+
+    def read_memory(self, address, count):
+        """Read count words of the CPU memory from a byte address, the CPU held."""
+        self._check_memory(address, count)
+        command = self.registers.read_command("MEM_DATA")
+        return self._memory_batches(address, count, lambda index: command)
 
     # settings
 
@@ -221,10 +322,15 @@ class Device:
         return status
 
     def trace_start(self, port):
+        """Start a sample capture of a port. The status returned holds LOST_SAMPLES as read
+        before the start in lost_before, because a write never clears it."""
         self._trace_ready()
+        lost = self.registers.read("LOST_SAMPLES")
         self.registers.write_fields("TRACE_CONTROL", {"PORT": port})
         self.registers.write_fields("TRACE_COMMAND", {"START": 1})
-        return self.trace_status()
+        status = self.trace_status()
+        status.lost_before = lost
+        return status
 
     def trace_stop(self):
         self._trace_ready()
@@ -241,12 +347,12 @@ class Device:
         return self.trace_status()
 
     def trace_status(self):
-        """Trace status through the bridge's own command, with the pointers and loss counts."""
-        status = self.bridge.trace_status()
-        names = ["TRACE_CONTROL", "SPLIT", "SAMPLE_POINTER", "RECORD_POINTER", "LOST_SAMPLES", "LOST_RECORDS"]
-        values = dict(zip(names, self.registers.read_many(names)))
-        values["TRACE_STATUS"] = status
-        return values
+        """The trace registers in one batch, TRACE_STATUS read as a register so that a trace unit
+        that is not ready shows READY clear instead of raising."""
+        registers = self.registers
+        values = dict(zip(TRACE_REGISTERS, registers.read_many(TRACE_REGISTERS)))
+        fields = {name: registers.decode(name, values[name]) for name in ("TRACE_STATUS", "TRACE_CONTROL")}
+        return TraceStatus(values, fields)
 
     # readout
 
@@ -270,20 +376,21 @@ class Device:
         if not ring_start <= pointer < MEMORY_END or (pointer - ring_start) % tracefile.RECORD_BYTES:
             raise TraceError(f"RECORD_POINTER {pointer:#x} is not a record slot of the ring at {ring_start:#x}")
 
+        # The readout runs oldest first at 20 MB/s and the ring is written at one record per ms,
+        # so the writer can only catch up with it below 16 kB/s. Only the slot at the pointer,
+        # the next to be written, is skipped.
         skipped = 0
         if not wrapped:
             parts = [(ring_start, pointer - ring_start)]
         else:
-            ring_bytes = MEMORY_END - ring_start
-            skipped = math.ceil(ring_bytes / READ_BYTES_PER_MS) + RING_MARGIN
-            start = pointer + skipped * tracefile.RECORD_BYTES
-            if skipped * tracefile.RECORD_BYTES >= ring_bytes:
-                parts = []
-            elif start < MEMORY_END:
-                parts = [(start, MEMORY_END - start), (ring_start, pointer - ring_start)]
-            else:
-                start -= ring_bytes
-                parts = [(start, pointer - start)]
+            skipped = 1
+            start = pointer + tracefile.RECORD_BYTES
+            if start >= MEMORY_END:
+                start = ring_start
+            parts = [(start, MEMORY_END - start), (ring_start, pointer - ring_start)]
+            if start == ring_start:
+                parts = parts[1:]
+            parts = [(address, length) for address, length in parts if length > 0]
 
         first = parts[0][0] if parts else ring_start
         header = tracefile.Header(tracefile.RECORDS, 0, first, split, status, pointer, lost)
@@ -326,11 +433,11 @@ class Device:
                     kept += len(answer.payload)
                 return False
 
-            # Each part is a batch of its own, because the bus carries out a write that follows a
+            # Each part is read on its own, because the bus carries out a write that follows a
             # trace read while the read still runs, and READ_ADDRESS must not change under a read.
             try:
                 for commands in batches:
-                    self.bridge.execute(commands, check=False, depth=2, on_answer=on_answer)
+                    self.bridge.execute(commands, check=False, trace_depth=2, on_answer=on_answer)
                     if failure:
                         break
             except AnswerTimeoutError as error:

@@ -52,6 +52,10 @@ class AccessError(HostError):
     pass
 
 
+class HoldLostError(HostError):
+    pass
+
+
 class VerifyError(HostError):
     def __init__(self, message, mismatches=()):
         super().__init__(message)

@@ -27,9 +27,12 @@ ANSWER_TIMEOUT = 0.010
 QUIET_TIME = 0.002
 FLUSH_WAIT = 0.0012
 
-# commands in flight, the depth of the bridge's command FIFO
+# commands in one batch, the depth of the bridge's command FIFO
 DEPTH = 16
+TRACE_DEPTH = 2
 RESENDS = 2
+IDENTITY = 0x52504431
+ID_ADDRESS = 0x0000
 
 # answers whose length the command alone gives
 FIXED_LENGTH = {WRITE: 1, READ: 5}
@@ -42,6 +45,7 @@ class Command:
     value: int = 0
     label: str = field(default=None, compare=False)
     repeatable: bool = field(default=True, compare=False)
+    fence: bool = field(default=False, compare=False)
 
     def __post_init__(self):
         if not 0 <= self.code <= 0xFF:
@@ -77,8 +81,8 @@ class Command:
         return f"command byte {self.code:#04x}"
 
 
-def write_command(address, value, label=None, repeatable=True):
-    return Command(WRITE, address, value & 0xFFFFFFFF, label, repeatable)
+def write_command(address, value, label=None, repeatable=True, fence=False):
+    return Command(WRITE, address, value & 0xFFFFFFFF, label, repeatable, fence)
 
 
 def read_command(address, label=None, repeatable=True):
@@ -92,6 +96,13 @@ def trace_status_command():
 # The readout pointer has moved on by the time a trace read could be sent again, so it never is.
 def trace_read_command(count):
     return Command(TRACE_READ, 0, count, repeatable=False)
+
+
+def raw_command(code):
+    """A command of the single byte code, for example an unknown one."""
+    if code in (WRITE, READ, TRACE_READ):
+        raise ValueError(f"command byte {code:#04x} takes operands, use its own command")
+    return Command(code)
 
 
 @dataclass
@@ -128,30 +139,45 @@ class _Stall(Exception):
 
 
 class Bridge:
-    def __init__(self, transport, timeout=ANSWER_TIMEOUT, settle=True):
+    def __init__(self, transport, timeout=ANSWER_TIMEOUT, settle=True, identify=None):
         self.transport = transport
         self.timeout = timeout
         self.in_step = True
         self.resent = 0
+        self.recoveries = 0
         self._buffer = bytearray()
         self._starved = False
+        self._end = 0
+        self._sent = 0
         # A session that ended in the middle of a trace read leaves the bridge sending, so the
         # line is drained until quiet, which also covers the bridge's flush after power-up.
         if settle:
             self.recover()
+        if settle if identify is None else identify:
+            self.identify()
 
-    def close(self):
-        self.transport.close()
+    def close(self, **options):
+        self.transport.close(**options)
+
+    def identify(self):
+        """Read ID, which a dropped or misplaced answer cannot pass for, and check it."""
+        value = self.execute([read_command(ID_ADDRESS, "ID")])[0].data
+        if value != IDENTITY:
+            self.in_step = False
+            raise ProtocolError(f"ID reads {value:#010x}, not {IDENTITY:#010x}: not a timing subsystem, "
+                                "or its answers are out of step")
+        return value
 
     # batches
 
-    def execute(self, commands, check=True, depth=DEPTH, on_answer=None):
-        """Send the commands pipelined, at most depth in flight, and return their answers.
+    def execute(self, commands, check=True, depth=DEPTH, on_answer=None, trace_depth=TRACE_DEPTH):
+        """Send the commands in closed batches and return their answers.
 
-        on_answer is called with each answer as it completes. When it returns true, no further
-        command is sent, the answers of those in flight are read and the shorter list returned.
-        With check set, the first answer whose status is not 0x00 is raised after every answer
-        has been read.
+        A batch holds at most depth commands and trace_depth trace reads, and the next batch is
+        sent only when every answer of the one before has arrived. on_answer is called with each
+        answer as it completes. When it returns true, no further batch is sent and the shorter
+        list is returned. With check set, the first answer whose status is not 0x00 is raised
+        after every answer of the batch has been read.
         """
         commands = list(commands)
         if not self.in_step:
@@ -162,15 +188,17 @@ class Bridge:
         self._end = len(commands)
         while len(answers) < self._end:
             try:
-                self._run(commands, answers, depth, on_answer)
+                self._run(commands, answers, depth, trace_depth, on_answer)
             except _Stall as stall:
                 index = len(answers)
                 unanswered = commands[index:self._end]
+                sent = commands[index:self._sent]
                 self.recover()
-                fixed = [command for command in unanswered if not command.repeatable]
+                self.recoveries += 1
+                fixed = [command for command in sent if not command.repeatable]
                 if resends < RESENDS and not fixed:
                     resends += 1
-                    self.resent += len(unanswered)
+                    self.resent += len(sent)
                     continue
                 reason = (f", and the {fixed[0].describe()} must not be sent twice" if fixed
                           else f" after {resends} resends")
@@ -189,34 +217,49 @@ class Bridge:
                     raise error
         return answers
 
-    def _run(self, commands, answers, depth, on_answer):
-        sent = len(answers)
-        refill = max(1, depth // 2)
+    def _batch_end(self, commands, start, depth, trace_depth):
+        stop = start
+        traces = 0
+        while stop < self._end and stop - start < max(1, depth):
+            command = commands[stop]
+            if command.code == TRACE_READ:
+                if traces >= max(1, trace_depth):
+                    break
+                traces += 1
+            elif command.fence and traces:
+                break
+            stop += 1
+        return stop
+
+    # The bridge carries out a command that arrives after a reset's flush as if nothing had
+    # happened, so nothing new is sent while an answer is missing, and a late answer can never be
+    # taken for that of a dropped command.
+    def _run(self, commands, answers, depth, trace_depth, on_answer):
         while len(answers) < self._end:
-            if sent < self._end and sent - len(answers) <= depth - refill:
-                stop = min(self._end, len(answers) + depth)
-                self.transport.write(b"".join(command.encode() for command in commands[sent:stop]))
-                sent = stop
-            if not self._buffer:
-                self._prefetch(commands[len(answers):sent])
-            answer = self._receive(commands[len(answers)])
-            answers.append(answer)
-            if on_answer is not None and on_answer(answer):
-                self._end = sent
+            start = len(answers)
+            stop = self._batch_end(commands, start, depth, trace_depth)
+            self.transport.write(b"".join(command.encode() for command in commands[start:stop]))
+            self._sent = stop
+            self._prefetch(commands[start:stop])
+            while len(answers) < stop:
+                answer = self._receive(commands[len(answers)])
+                answers.append(answer)
+                if on_answer is not None and on_answer(answer):
+                    self._end = stop
 
     # answers
 
-    # The answers of writes and reads in flight are asked for in one read, because every read
-    # is a round trip to the simulator. A short prefetch is a stall already.
-    def _prefetch(self, in_flight):
+    # The answers of the writes and reads of a batch are asked for in one read, because every
+    # read is a round trip to the simulator. A short prefetch is a stall already.
+    def _prefetch(self, batch):
         count = 0
-        for command in in_flight:
+        for command in batch:
             if command.code not in FIXED_LENGTH:
                 break
             count += FIXED_LENGTH[command.code]
         self._starved = False
-        if count:
-            self._buffer += self.transport.read(count, self.timeout)
+        if count > len(self._buffer):
+            self._buffer += self.transport.read(count - len(self._buffer), self.timeout)
             self._starved = len(self._buffer) < count
 
     def _take(self, count, received=b""):
@@ -294,3 +337,7 @@ class Bridge:
     def trace_status(self):
         answer = self.execute([trace_status_command()])[0]
         return answer.data
+
+    def send_raw(self, code, check=False):
+        """Send a one-byte command and return its answer, 0x01 for an unknown one."""
+        return self.execute([raw_command(code)], check=check)[0]

@@ -1,14 +1,27 @@
 from .errors import AccessError, RefusedError
 from .protocol import read_command, write_command
 
+import re
+
 PORT_WINDOW = "port"
 
-# Accesses with a side effect that a resend after a lost answer would repeat: MEM_DATA moves
-# MEM_ADDR on, and the other two act on a frame. TOD_CTRL is judged by its value.
-UNREPEATABLE = {"MEM_DATA", "PTP_RELEASE", "TX_START"}
+# Writes that act when they are carried out, so that a resend after a lost answer would act twice.
+# The registers named with bits act only through those bits.
+UNREPEATABLE = {"MEM_DATA", "PTP_RELEASE", "TX_START", "MDIO_COMMAND"}
+UNREPEATABLE_BITS = {"TOD_CTRL": ("SET", "STEP"), "TRACE_COMMAND": ("START",),
+                     "SOFT_RESET": ("RX", "RES", "TX", "SDRAM", "USB")}
 
-# reads that change state, left out of a dump
-READ_SIDE_EFFECTS = {"MEM_DATA"}
+# Reads that change state. A read of MEM_DATA moves MEM_ADDR on, and one of TOD_SEC_HI takes a
+# snapshot into the host copies of TOD_SEC_LO and TOD_NS, so neither is read for a field write.
+READ_SIDE_EFFECTS = {"MEM_DATA", "TOD_SEC_HI"}
+MOVES_ON_READ = {"MEM_DATA"}
+SNAPSHOT_WORDS = {"TOD_SEC_LO", "TOD_NS"}
+
+# Each master has its own copy of these, so a host write never meets the firmware. They act only
+# through TOD_CTRL, which the firmware owns.
+PER_MASTER = {"TOD_SEC_HI", "TOD_SEC_LO", "TOD_NS", "STEP_SEC", "STEP_NS"}
+
+INDEXED = re.compile(r"^([A-Za-z0-9_]+)\[(\d+)\](?:\.([A-Za-z0-9_]+))?$")
 
 
 def _load_map():
@@ -49,8 +62,18 @@ class Registers:
             raise AccessError(f"no register named {name}")
         return self.map[key]
 
+    @staticmethod
+    def split_index(name):
+        """Split NAME[i] or NAME[i].FIELD into NAME or NAME.FIELD and the index, None without one."""
+        match = INDEXED.match(name)
+        if match is None:
+            return name, None
+        register_name, index, field_name = match.groups()
+        return register_name + (f".{field_name}" if field_name else ""), int(index)
+
     def resolve(self, name):
-        """Split NAME or NAME.FIELD into the register and field objects."""
+        """Split NAME, NAME.FIELD or NAME[i].FIELD into the register and field objects."""
+        name, _ = self.split_index(name)
         register_name, _, field_name = name.partition(".")
         register = self.register(register_name)
         if not field_name:
@@ -95,14 +118,24 @@ class Registers:
 
     # commands, checked before anything is sent
 
+    def _indexed(self, name, index):
+        name, given = self.split_index(name)
+        if given is not None:
+            if index:
+                raise AccessError(f"{name} has its index in the name and as an argument")
+            index = given
+        return name, index
+
     def read_command(self, name, port=None, index=0):
+        name, index = self._indexed(name, index)
         register, _ = self.resolve(name)
         if register.access == "wo":
             raise AccessError(f"{register.name} is write-only")
         return read_command(self.address(register, port, index), self.label(register, port, index),
-                            register.name not in UNREPEATABLE)
+                            register.name not in MOVES_ON_READ)
 
     def write_command(self, name, value, port=None, index=0):
+        name, index = self._indexed(name, index)
         register, field = self.resolve(name)
         if field is not None:
             raise AccessError(f"{name} is a field, write it with write_fields")
@@ -111,27 +144,42 @@ class Registers:
         if not fits(value, 32):
             raise AccessError(f"{value:#x} does not fit the 32 bits of {register.name}")
         return write_command(self.address(register, port, index), value,
-                             self.label(register, port, index), self.repeatable(register, value))
+                             self.label(register, port, index), self.repeatable(register, value),
+                             fence=register.name == "READ_ADDRESS")
 
     @staticmethod
     def repeatable(register, value):
-        if register.name == "TOD_CTRL":
-            moves = (1 << register.fields["SET"].lsb) | (1 << register.fields["STEP"].lsb)
-            return not value & moves
+        if register.name in UNREPEATABLE_BITS:
+            acting = 0
+            for field_name in UNREPEATABLE_BITS[register.name]:
+                acting |= 1 << register.fields[field_name].lsb
+            return not value & acting
         return register.name not in UNREPEATABLE
 
     # hold state and the owner check
 
+    # The record of HOLD is dropped at every recovery, because a sys_clk reset clears HOLD and is
+    # seen by the host only as missing answers.
     def note_hold(self, register, value):
         if register.name == "CPU_CONTROL":
             self.hold = bool(value & (1 << register.fields["HOLD"].lsb))
+            self._hold_recoveries = getattr(self.bridge, "recoveries", 0)
+
+    def known_hold(self):
+        if getattr(self.bridge, "recoveries", 0) != getattr(self, "_hold_recoveries", 0):
+            self.hold = None
+        return self.hold
+
+    def read_hold(self):
+        register = self.map["CPU_CONTROL"]
+        self.note_hold(register, self.bridge.read(register.address, "CPU_CONTROL"))
+        return self.hold
 
     def check_owner(self, register, force):
-        if force or register.owner == "host":
+        if force or register.owner == "host" or register.name in PER_MASTER:
             return
-        if self.hold is None:
-            self.note_hold(self.map["CPU_CONTROL"], self.bridge.read(self.map["CPU_CONTROL"].address,
-                                                                     "CPU_CONTROL"))
+        if self.known_hold() is None:
+            self.read_hold()
         if not self.hold:
             raise AccessError(f"{register.name} is written by the firmware while the CPU runs, "
                               "hold the CPU first or force the write")
@@ -175,7 +223,8 @@ class Registers:
 
     def write_fields(self, name, values, port=None, force=False):
         """Write fields by a read, a change of their bits and a write back. Fields of a
-        write-only register are written with every other bit zero."""
+        write-only register, or of one whose read has a side effect, are written with every
+        other bit zero and without a read."""
         register = self.register(name)
         if register.access == "ro":
             raise AccessError(f"{register.name} is read-only")
@@ -194,7 +243,8 @@ class Registers:
         self.address(register, port)
 
         self.check_owner(register, force)
-        current = 0 if register.access == "wo" else self.read(register.name, port)
+        unread = register.access == "wo" or register.name in READ_SIDE_EFFECTS
+        current = 0 if unread else self.read(register.name, port)
         for field, value in changes:
             mask = ((1 << field.width) - 1) << field.lsb
             current = (current & ~mask) | ((value << field.lsb) & mask)
@@ -235,10 +285,11 @@ class Registers:
         return value
 
     def readable(self):
-        """Every register that a dump reads, as (name, port, index)."""
+        """Every register that a dump reads, as (name, port, index). TOD_SEC_HI comes before
+        TOD_SEC_LO and TOD_NS, so that the three words are one snapshot."""
         items = []
         for register in self.map.values():
-            if register.access == "wo" or register.name in READ_SIDE_EFFECTS:
+            if register.access == "wo" or register.name in MOVES_ON_READ:
                 continue
             ports = range(self.ports) if self.per_port(register) else [None]
             for port in ports:

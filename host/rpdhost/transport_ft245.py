@@ -1,6 +1,6 @@
 import time
 
-LATENCY_MS = 2
+LATENCY_MS = 1
 CHUNK_BYTES = 1 << 16
 IDLE_SLEEP = 0.0002
 

@@ -19,7 +19,8 @@ class SimTransport:
 
     Given a simulator binary, the constructor starts it in test t_host_link and connects once the
     testbench has brought the board up and listens. The simulator advances time only inside
-    read and wait, so a run is deterministic.
+    read and wait, so a run is deterministic. A run serves one connection after another until
+    the host ends it.
     """
 
     def __init__(self, socket_path, simulator=None, plusargs=(), log_path=None, cwd=ROOT,
@@ -122,15 +123,26 @@ class SimTransport:
             raise SimulatorError(f"testbench command '{text}' answered {kind!r}")
         return payload.decode(errors="replace")
 
-    def close(self, timeout=120.0):
-        """Ends the run. outcome is then the testbench's PASS or FAIL line, or None without one."""
+    def close(self, timeout=120.0, end=None, passed=True):
+        """Leave the run, which then waits for the next connection, or end it with end set.
+
+        end defaults to true for a run that this transport started. passed is the host's verdict,
+        which the testbench turns into a failure when false. outcome is then the testbench's PASS
+        or FAIL line, or None without one.
+        """
+        if end is None:
+            end = self.process is not None
         if self.sock is not None:
             try:
-                self._send(b"Q")
+                if end:
+                    self._send(b"Q", bytes([0 if passed else 1]))
+                else:
+                    self._send(b"X")
             finally:
                 self.sock.close()
                 self.sock = None
-        self._finish(timeout)
+        if end:
+            self._finish(timeout)
 
     @property
     def passed(self):
@@ -165,5 +177,5 @@ class SimTransport:
     def __enter__(self):
         return self
 
-    def __exit__(self, *exception):
-        self.close()
+    def __exit__(self, kind, value, trace):
+        self.close(passed=kind is None)
