@@ -2,8 +2,12 @@ import heapq
 import io
 import itertools
 import os
+import shutil
+import socket
+import struct
 import sys
 import tempfile
+import threading
 import unittest
 from collections import deque
 
@@ -13,6 +17,7 @@ sys.path.insert(0, HOST)
 
 from rpdhost import AccessError, Device, HostError, NotAvailableError, RefusedError, tracefile  # noqa: E402
 from rpdhost import cli  # noqa: E402
+from rpdhost.transport_sim import SimTransport  # noqa: E402
 
 SCRATCH = os.environ.get("RPD_HOST_SCRATCH", os.path.join(ROOT, "build", "host-unit"))
 
@@ -973,3 +978,94 @@ class ArrayTests(ReviewCase):
             self.assertIn(PTP_DATA + 4 * index, reads)
         for port in range(4):
             self.assertIn(DELAY_TRIM + 0x100 * port, reads)
+
+
+# testbench side of the simulation link, recording each message until the host goes
+class LinkServer:
+    def __init__(self):
+        # a Unix socket path must stay below 108 bytes
+        self.folder = tempfile.mkdtemp(prefix="rpd-review-")
+        self.path = os.path.join(self.folder, "tb.sock")
+        self.listener = socket.socket(socket.AF_UNIX, socket.SOCK_STREAM)
+        self.listener.bind(self.path)
+        self.listener.listen(1)
+        self.messages = []
+        self.thread = threading.Thread(target=self.serve, daemon=True)
+        self.thread.start()
+
+    def serve(self):
+        peer, _ = self.listener.accept()
+        with peer:
+            while True:
+                header = self.exactly(peer, 5)
+                if header is None:
+                    return
+                length = struct.unpack("<I", header[1:])[0]
+                payload = self.exactly(peer, length) if length else b""
+                self.messages.append((header[:1], payload))
+                if header[:1] == b"C":
+                    peer.sendall(b"K" + struct.pack("<I", 0))
+                if header[:1] == b"Q":
+                    return
+
+    @staticmethod
+    def exactly(peer, count):
+        data = b""
+        while len(data) < count:
+            chunk = peer.recv(count - len(data))
+            if not chunk:
+                return None
+            data += chunk
+        return data
+
+    def finish(self):
+        self.thread.join(10)
+        self.listener.close()
+        shutil.rmtree(self.folder, ignore_errors=True)
+        return [kind for kind, _ in self.messages]
+
+
+class SimulationLinkTests(ReviewCase):
+    def test_h12_close_leaves_the_run_going(self):
+        server = LinkServer()
+        transport = SimTransport(server.path)
+        transport.control("status")
+        transport.close()
+        kinds = server.finish()
+        self.assertEqual(kinds[0], b"C")
+        self.assertNotIn(b"Q", kinds)
+
+    def test_h15_end_of_run_carries_the_verdict(self):
+        for passed, verdict in ((True, b"\x00"), (False, b"\x01")):
+            with self.subTest(passed=passed):
+                server = LinkServer()
+                transport = SimTransport(server.path)
+                transport.close(end=True, passed=passed)
+                server.finish()
+                self.assertEqual(server.messages, [(b"Q", verdict)])
+
+
+class WindowOverlapTests(ReviewCase):
+    def generate(self, source):
+        import subprocess
+        root = self.path("root")
+        for folder in ("regmap", "doc"):
+            os.makedirs(os.path.join(root, folder), exist_ok=True)
+        with open(os.path.join(root, "regmap", "registers.toml"), "w") as text:
+            text.write(source)
+        shutil.copy(os.path.join(ROOT, "doc", "interface.rst"), os.path.join(root, "doc", "interface.rst"))
+        command = [sys.executable, os.path.join(ROOT, "scripts", "gen_regmap.py"), "--root", root,
+                   "--out", self.path("out")]
+        return subprocess.run(command, capture_output=True, text=True, timeout=60)
+
+    def test_h17_window_on_a_later_port(self):
+        from test_regmap import edit
+        with open(os.path.join(ROOT, "regmap", "registers.toml")) as text:
+            source = text.read()
+        self.assertEqual(self.generate(source).returncode, 0)
+        for base in ("0x0500", "0x0600"):
+            with self.subTest(base=base):
+                result = self.generate(edit(source, "window", "dac", "base", base))
+                self.assertNotEqual(result.returncode, 0, result.stdout)
+                self.assertNotIn("Traceback", result.stderr)
+                self.assertIn("dac", result.stderr)
