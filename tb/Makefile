@@ -165,6 +165,22 @@ lock-path-ci:
 	  --logs $(BUILD)/lock/ci-logs --jobs 1 --timeout 300 --plusarg +lock_step=servo_sample \
 	  --plusarg +lock_sync_interval_us=1000 --plusarg +servo_entry=$$entry
 
+# t_dpll_lock on the same bench, the testbench as PTP slave with the CPU held; the CI form is the
+# short one of +dpll_short
+.PHONY: dpll-lock dpll-lock-ci
+DPLL_LIST    = $(ROOT)/tests/cases/dpll_lock.list
+DPLL_CI_LIST = $(ROOT)/tests/cases/dpll_lock_ci.list
+
+dpll-lock:
+	-$(MAKE) --no-print-directory build-lock-path
+	python3 run_tests.py --binary $(BUILD)/lock/Vrpd_tb --list $(DPLL_LIST) --logs $(BUILD)/lock/dpll-logs \
+	  --jobs 1 --timeout 86400
+
+dpll-lock-ci:
+	-$(MAKE) --no-print-directory build-lock-path
+	python3 run_tests.py --binary $(BUILD)/lock/Vrpd_tb --list $(DPLL_CI_LIST) --logs $(BUILD)/lock/dpll-ci-logs \
+	  --jobs 1 --timeout 900 --plusarg +dpll_short
+
 clean:
 	rm -rf $(BUILD)/ci $(BUILD)/full $(BUILD)/coverage $(BUILD)/icarus $(BUILD)/netlist $(BUILD)/ptp-lock \
 	  $(BUILD)/lock
