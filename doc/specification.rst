@@ -1764,9 +1764,13 @@ plus 0x100 times the port number (0 to 3). A register without fields holds one 3
 
 An ``owner`` of ``firmware`` means that the bus refuses a write of the USB bridge while ``HOLD``
 is clear, exactly the three registers of the interface reference (Register bus). ``host`` marks
-a register that the firmware never accesses. ``either`` marks a register that both can reach,
-among them the PTP receive buffer and the transmit MAC, which the bus does not protect but
-which the PTP slave uses. The host library writes those only while the CPU is held.
+a register that the firmware never accesses. ``CPU_CONTROL`` is one of them, because the
+firmware never sets ``HOLD`` itself, although the core could. ``either`` marks a register that
+both can reach, among them the PTP receive buffer and the transmit MAC, which the bus does not
+protect but which the PTP slave uses. The host library writes those only while the CPU is held.
+The exception is the set of per-master copies (``TOD_SEC_HI``, ``TOD_SEC_LO``, ``TOD_NS``,
+``STEP_SEC`` and ``STEP_NS``), which the library writes at any time, because the host's copy is
+never seen by the firmware and acts only through ``TOD_CTRL``.
 
 The interface reference names three registers twice, in different windows. The map gives the
 trace unit's ``CONTROL`` and ``STATUS`` as ``TRACE_CONTROL`` and ``TRACE_STATUS``, its
@@ -1778,13 +1782,15 @@ Generated files
 ~~~~~~~~~~~~~~~
 
 ``scripts/gen_regmap.py`` reads the map, checks it and writes every output. It fails on an
-overlap of two windows, two registers or two fields, a field outside 32 bits, a reset value
-with bits outside the fields, a duplicate name, a name that an output would define twice, an
-unknown or missing key, and a window of the interface reference without its pair of markers.
-With ``--check --out FOLDER`` it writes the outputs into that folder, compares them with the
-files of the checkout and fails on any difference, printing it. ``make regmap-check`` runs it
-so in CI. Each output says in its first line that it is generated and by which script, the
-interface reference in a comment above its title.
+overlap of two windows (the port window counted over all four ports), two registers or two
+fields, a field outside 32 bits, a reset value with bits outside the fields, a duplicate name, a
+name that an output would define twice, an unknown or missing key, and a window of the interface
+reference without its pair of markers. It reads the map and the interface reference from the
+checkout that holds the script, or from the one given with ``--root FOLDER``, and writes the
+outputs into that checkout. With ``--check --out FOLDER`` it writes them into that folder
+instead, compares them with the files of the checkout and fails on any difference, printing it.
+``make regmap-check`` runs it so in CI. Each output says in its first line that it is generated
+and by which script, the interface reference in a comment above its title.
 
 .. list-table::
    :header-rows: 1
@@ -1875,7 +1881,7 @@ Library layers
        ``close``
    * - ``rpdhost.protocol``
      - command protocol
-     - encoding of the four commands, pipelining, answer parsing, time-out and recovery
+     - encoding of the four commands, batching, answer parsing, time-out and recovery
    * - ``rpdhost.registers``
      - registers
      - reads and writes by register name, port and field, with the checks below
@@ -1910,12 +1916,20 @@ Every transport has the same four methods.
    * - ``wait(seconds: float)``
      - lets time pass, real time on the hardware and simulated time in the simulator
    * - ``close()``
-     - ends the session, and in the simulator ends the run
+     - ends the session
 
-The simulation transport connects to a Unix socket on which the top-level testbench listens. The
-testbench passes the bytes to its USB host model at the pins and runs the simulation only while
-the host asks it to, so every time-out is counted in simulated time. Each message is a type
-byte, a payload length of 4 bytes, little-endian, and the payload.
+The simulation transport connects to a Unix socket on which the top-level testbench listens in
+test ``t_host_link``. The testbench passes the bytes to its USB host model at the pins and runs
+the simulation only while the host asks it to, so every time-out is counted in simulated time.
+Each message is a type byte, a payload length of 4 bytes, little-endian, and the payload.
+
+A run serves one session after another. ``close()`` sends ``X`` and leaves the run waiting,
+with simulated time stopped, for the next connection on the same socket, so that separate
+calls of the command-line tool act on one run. ``close(end=True)`` sends ``Q`` instead and ends
+the run, and it is the default for a transport that started the simulator itself. The
+testbench fails the run when the host goes away without ``X`` or ``Q``, when ``Q`` carries the
+host's failure, and when nobody connects within 600 s of wall time after an ``X``
+(``+host_reconnect_s``).
 
 .. list-table::
    :header-rows: 1
@@ -1941,9 +1955,13 @@ byte, a payload length of 4 bytes, little-endian, and the payload.
      - host to simulator
      - text
      - a testbench command, answered ``K``, or ``E`` with a text
-   * - ``Q``
+   * - ``X``
      - host to simulator
      - none
+     - ends the session, the run waits for the next one
+   * - ``Q``
+     - host to simulator
+     - none, or one byte, 0 when the host passed and 1 when it failed
      - ends the run
    * - ``D``, ``K``, ``E``
      - simulator to host
@@ -1951,11 +1969,38 @@ byte, a payload length of 4 bytes, little-endian, and the payload.
      - answers as above
 
 The numbers in ``R`` and ``W`` are little-endian. ``read`` sends ``R`` with its time-out
-converted to nanoseconds, and ``wait`` sends ``W``.
+converted to nanoseconds, and ``wait`` sends ``W``. The host model takes every byte that the
+bridge writes, whether an ``R`` is waiting or not, into a queue without a size limit, and ``R``
+returns the oldest bytes first. The chip's 1 KB limit is therefore not modelled. A ``C`` command
+takes no simulated time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``C`` command
+     - Action
+   * - ``streams start``, ``streams stop``
+     - starts or pauses the head-end streams on all four ports, 150 us ahead
+   * - ``observe P``, ``observe stop``
+     - records the resampler output of port ``P`` as the testbench sees it, or stops
+   * - ``dump samples PATH``, ``dump records PATH``
+     - writes the observed samples or trace records as hex lines
+   * - ``dac_ppm X``
+     - sets the DAC clock offset, within ±200 ppm
+   * - ``sdram hold``, ``sdram release``
+     - holds the ``sdram_clk`` domain in reset or releases it
+   * - ``status``
+     - answers with the simulated time and the testbench's error and comparison counts
+
+The testbench follows the host's writes on the register bus. A ``DELAY_TRIM`` write is
+announced to the scoreboard at its request and its acknowledge, as the testbench's own
+writes are. A write that changes ``LATENCY_NS`` or ``EARLY_LIMIT``, or sets ``SOFT_RESET`` bit
+0, 1 or 2, fails the run at its request, because the scoreboard does not follow the latency, the
+early limit or a reset of a data path in this test.
 
 The hardware transport uses the bridge chip's synchronous 245 FIFO mode through the ``pyftdi``
-package. It opens the chip by its ``pyftdi`` URL, sets the synchronous FIFO bit mode and a short
-latency timer, and reads and writes through the chip's FIFOs. The chip's EEPROM must select
+package. It opens the chip by its ``pyftdi`` URL, sets the synchronous FIFO bit mode and a
+latency timer of 1 ms, purges both of the chip's FIFOs, and reads and writes through them. The chip's EEPROM must select
 FIFO mode for the channel. This transport cannot run on the machines of the project, which have
 no bridge chip, so it is not tested.
 
@@ -1963,29 +2008,82 @@ Command protocol
 ~~~~~~~~~~~~~~~~
 
 The protocol layer forms the commands of the USB command protocol and reads their answers. It
-sends several commands in one ``write`` and keeps up to 16 outstanding, the depth of the
-bridge's command FIFO, so a register dump or a firmware load does not wait a round trip per
-access. Answers arrive in command order, and their lengths follow from the commands: one byte
-for a write, five for a read and a trace status, and ``N`` + 2 for a trace read of ``N`` bytes.
-A trace command that gets the status 0x02 has a one-byte answer. A status other than 0x00 is
-raised as an error that names the command and its register.
+sends commands in closed batches of at most 16, the depth of the bridge's command FIFO, each in
+one ``write``, and sends the next batch only when every answer of the batch before has arrived.
+A register dump or a firmware load therefore waits one round trip per 16 accesses. Answers
+arrive in command order, and their lengths follow from the commands: one byte for a write, five
+for a read and a trace status, and ``N`` + 2 for a trace read of ``N`` bytes. A trace command
+that gets the status 0x02 has a one-byte answer. A batch holds at most two trace reads, and a
+write of ``READ_ADDRESS`` never follows a trace read in the same batch, because the bridge
+carries out a command that follows a trace read while the read is still waiting or streaming.
 
-After the session opens, the layer waits 1.09 ms before the first command, for the bridge's
-flush. When an answer is missing for 10 ms it follows the recovery of the USB command protocol
-(Resets and partial commands). It resends the commands that were not answered, except a write
-of ``TOD_CTRL`` with ``TOD_STEP`` set, for which it raises an error instead, because a repeated
-step moves the 1588 clock twice. A write of ``SOFT_RESET`` bit 4 is sent only after every earlier
-answer has arrived, is never answered, and is followed by a wait of 1.2 ms for the flush.
+Batches are closed because the bridge carries out every command that reaches it after a reset's
+flush. With commands sent as answers arrive, a command sent after the flush would be answered,
+and its answer, of the same length, taken for that of a command dropped by the reset. With a
+closed batch nothing new is sent while an answer is missing.
+
+A status other than 0x00 is raised as an error that names the command and its register, after
+every answer of the batch has been read, so that no answer is left to be taken for a later one.
+
+When a session opens, the layer reads and drops bytes until nothing has arrived for 2 ms, which
+covers the bridge's flush after a reset and the rest of an answer left by an earlier session.
+Its first command is then a read of ``ID``, which must return 0x52504431. A bridge that left
+reset during the drain drops that read, which is then sent again after the recovery below, at no
+harm.
+
+When an answer is missing for 10 ms, the layer follows the recovery of the USB command protocol
+(Resets and partial commands). It reads and drops bytes until nothing has arrived for 2 ms and
+sends again the commands of the batch that were not answered, twice at most. It raises an error
+instead when one of them acts when it is carried out, so that a repeat would act twice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Effect of a repeat
+   * - write of ``TOD_CTRL`` with ``SET`` or ``STEP``
+     - the 1588 clock is set back to the same time, or stepped twice
+   * - write of ``TRACE_COMMAND`` with ``START``
+     - the capture restarts and its samples are lost
+   * - write of ``SOFT_RESET``
+     - the domain is reset again
+   * - write of ``MDIO_COMMAND``
+     - the MDIO transaction is repeated
+   * - write of ``PTP_RELEASE`` or ``TX_START``
+     - a second frame is released or sent
+   * - any access of ``MEM_DATA``
+     - ``MEM_ADDR`` has moved on, so the words land at other addresses
+   * - trace read
+     - the readout pointer has moved on, and after a ``sys_clk`` reset the SDRAM has been cleared
+
+A trace read is never sent twice. The memory accesses are resumed by the operations instead
+(Operations, below). A write of ``SOFT_RESET`` bit 4 is sent only after every earlier answer has
+arrived, is never answered, and is followed by a wait of 1.2 ms and a drain.
+
+Every recovery counts, and the register layer drops what it knows of ``HOLD`` at each one,
+because a ``sys_clk`` reset clears ``HOLD`` and shows to the host only as missing answers.
 
 Registers
 ~~~~~~~~~
 
-The register layer reads and writes registers by name, and a port register by name and port. A
-field is read from its register, and written by a read, a change of its bits and a write back,
-which is not atomic against the firmware (interface reference, Register bus). The layer refuses
-to write a register or field whose access is ``ro``, to read one that is ``wo``, and to write a
-register of ``owner`` ``firmware`` or ``either`` while it has not seen ``HOLD`` set, unless
-asked to. A value that does not fit its field is an error.
+The register layer reads and writes registers by name, a port register by name and port, and
+a word of an array by index, also written ``NAME[i]``. A field is read from its register, and
+written by a read, a change of its bits and a write back, which is not atomic against the
+firmware (interface reference, Register bus). A field of a ``wo`` register, or of a register
+whose read has a side effect, is written with every other bit zero and without a read. Two
+reads have side effects: ``MEM_DATA`` moves ``MEM_ADDR`` on, and ``TOD_SEC_HI`` takes a snapshot
+into the host's copies of ``TOD_SEC_LO`` and ``TOD_NS``. The running time is therefore read as
+``TOD_SEC_HI``, ``TOD_SEC_LO`` and ``TOD_NS`` in that order in one batch, and a read of
+``TOD_SEC_LO`` or ``TOD_NS`` alone is given with a warning by the command line.
+
+The layer refuses to write a register or field whose access is ``ro``, to read one that is
+``wo``, and to write a register of ``owner`` ``firmware`` or ``either`` while it has not seen
+``HOLD`` set, unless asked to. ``HOLD`` counts as seen when this session has read
+``CPU_CONTROL`` with ``HOLD`` set, or has written it so, with no recovery since. Without that,
+the layer reads ``CPU_CONTROL`` before the write. A value that does not fit its field is an
+error. A register or field of ``format`` ``signed`` takes a negative value, checked against its
+signed range and written in two's complement, and is shown signed. ``ERROR_HI`` and
+``ERROR_LO`` form one signed 64-bit phase error.
 
 Operations
 ~~~~~~~~~~
@@ -1998,15 +2096,25 @@ Operations
      - Action
    * - status summary
      - ``ID``, ``STATUS``, ``CONTROL``, the DPLL window, ``DAC_STATUS``, ``DAC_TX_STATUS``,
-       ``CPU_STATUS``, ``TRACE_STATUS``, the counters
-     - one pipelined read of each, printed by name with the fields decoded
-   * - CPU hold and release
+       ``CPU_STATUS``, ``TRACE_STATUS``, the 1588 time, the counters
+     - one batched read of each, printed by name with the fields decoded
+   * - 1588 time
+     - ``TOD_SEC_HI``, ``TOD_SEC_LO``, ``TOD_NS``
+     - reads the three in that order in one batch, one snapshot
+   * - CPU hold
+     - ``CPU_CONTROL``, ``CONTROL``
+     - sets ``HOLD`` and writes ``CONTROL`` to 0 in the next command, then reads ``CPU_STATUS``
+   * - CPU release
      - ``CPU_CONTROL``
-     - sets or clears ``HOLD``, then reads ``CPU_STATUS``
-   * - firmware load
+     - clears ``HOLD``, then reads ``CPU_STATUS``
+   * - memory read and write
      - ``CPU_CONTROL``, ``MEM_ADDR``, ``MEM_DATA``
-     - sets ``HOLD``, writes the 8,192 words of a ``firmware.hex`` image from address 0, reads
-       them back from address 0 and compares every word, then clears ``HOLD`` if asked
+     - reads or writes words from a byte address while the CPU is held
+   * - firmware load
+     - ``CPU_CONTROL``, ``CONTROL``, ``MEM_ADDR``, ``MEM_DATA``
+     - holds the CPU, writes the 8,192 words of a ``firmware.hex`` image from address 0, reads
+       them back from address 0 and compares every word, checks that ``MEM_ADDR`` has wrapped to
+       0, then clears ``HOLD`` if asked
    * - delay trim
      - ``DELAY_TRIM``
      - takes the trim in input samples or in ns (160 ns per sample), rounds it to 2^-16 sample
@@ -2016,9 +2124,12 @@ Operations
        ``PHY_CONTROL``, ``SOFT_RESET``
      - writes by name, with the range of each field
    * - trace control
-     - ``TRACE_CONTROL``, ``TRACE_COMMAND``, ``TRACE_STATUS``
+     - ``TRACE_CONTROL``, ``TRACE_COMMAND``, ``TRACE_STATUS``, ``LOST_SAMPLES``
      - selects the port, starts and stops the sample capture, and switches the record ring on
        and off
+   * - trace status
+     - ``TRACE_STATUS``, ``TRACE_CONTROL``, ``SPLIT``, the pointers, the loss counters
+     - one batched register read, so a trace unit that is not ready shows ``READY`` clear
    * - readout
      - ``READ_ADDRESS``, ``SPLIT``, the pointers, the trace read command
      - writes a trace file of the sample area or the record ring
@@ -2026,14 +2137,34 @@ Operations
      - ``LEVEL`` of every port
      - reads the committed words and descriptors of every queue
 
-The readout of the sample area stops a running capture first and reads from byte address 0 to
-``SAMPLE_POINTER``. The readout of the record ring reads the records written, oldest first, up to
-the ``RECORD_POINTER`` read at its start. When ``WRAPPED`` is set it starts that many records after
-the pointer as are written during the read (one per ms at 20 MB/s, 105 for the default ring of 2 MB)
-plus 16, because the controller overwrites them meanwhile, and it reads in two parts where the ring
-ends, since the readout pointer wraps at the end of the memory and not at the end of the ring. Each
-part is read in trace reads of 64 KB, pipelined two deep. A final status of 0x02 ends the readout
-with an error, and no file is left behind.
+The DPLL enters holdover only when PTP is lost, and the PTP slave stops when the CPU is held, so
+the hold clears ``PTP_VALID`` and ``PTP_LOCKED`` itself. The write of ``CONTROL`` follows the
+write that sets ``HOLD`` in the same batch, where the bus always takes it. No operation uses the
+trace status command 0x10, whose one-byte answer 0x02 would make a status read fail in the very
+state that it is meant to show.
+
+Every memory access moves ``MEM_ADDR`` on. When an answer is missing, the memory read or write
+therefore writes ``MEM_ADDR`` with the address of the first unanswered access, after the
+recovery, and sends the rest from there, four times at most. Before it does, it reads
+``CPU_CONTROL``. A clear ``HOLD`` shows a ``sys_clk`` reset, which also let the core run from
+address 0, and the firmware load then starts again from the hold, three times at most.
+
+The readout of the sample area stops a running capture first, polls ``TRACE_STATUS`` until
+``CAPTURE`` clears, and then reads ``SAMPLE_POINTER`` in a later batch and the area from byte
+address 0 up to it. The readout of the record ring reads the records written, oldest first, up
+to the ``RECORD_POINTER`` read at its start. When ``WRAPPED`` is set it starts one record after
+the pointer, skipping the slot that is written next. The readout moves on at about 1,250 records
+per ms and the controller writes one record per ms behind it, so the controller could reach a
+slot before the readout only if the host read more slowly than 16 kB/s. A wrapped ring is read
+in two parts where the ring ends, since the readout pointer wraps at the end of the memory and
+not at the end of the ring, and the ``READ_ADDRESS`` write of the second part is sent only after
+every answer of the first has arrived. The tool reports each place where the capture number of a
+record does not follow the one before.
+
+Each part is read in trace reads of 64 KB, two to a batch. A trace read is kept only when its
+final status is 0x00. A final status of 0x02, a trace unit that is not ready or a missing answer
+ends the readout with an error, and the trace file keeps the data of the good trace reads before
+it, with a header that counts them, so it stays a valid, shorter trace file.
 
 Trace file
 ~~~~~~~~~~
@@ -2081,6 +2212,12 @@ memory, followed by the bytes read, oldest first.
      - 27
      - zero
 
+The header's values are read at the start of the readout. The trace unit does not report the
+port of the capture, so byte 36 is the port of the last capture only if ``PORT`` was not written
+after its ``START``. ``LOST_SAMPLES`` is never cleared by a write, so ``trace start`` prints its
+value before the start, and the command line warns when a sample file's header gives a value
+other than zero.
+
 The decoder writes CSV with one line per sample or record. A sample is 4 bytes, I then Q, each a
 signed 16-bit value. A record is 16 bytes in the layout of the interface reference (Trace
 records), and its ratio column gives ``r - 2^38`` in units of 2^-38, so that 1 ppm is 2^38 x
@@ -2102,7 +2239,9 @@ Command line
 ~~~~~~~~~~~~
 
 ``rpdhost`` takes the transport first, ``--sim PATH`` for the testbench socket or ``--ftdi URL``
-for the bridge chip, then one command.
+for the bridge chip, then one command. With ``--simulator BINARY`` it first starts that testbench
+in ``t_host_link`` on the socket, with ``--plusarg`` for each plusarg. A call with ``--sim``
+leaves the run waiting for the next call, and ``--end-run`` ends it after the command.
 
 .. list-table::
    :header-rows: 1
@@ -2111,8 +2250,12 @@ for the bridge chip, then one command.
      - Action
    * - ``status``
      - status summary
-   * - ``read NAME [--port P]``
-     - reads a register, or a field written as ``NAME.FIELD``
+   * - ``read NAME [--port P] [--index I]``
+     - reads a register, a word written as ``NAME[I]``, or a field written as ``NAME.FIELD``
+   * - ``time``
+     - reads the 1588 time as one snapshot
+   * - ``memory ADDRESS [COUNT]``
+     - reads words of the CPU memory, the CPU held
    * - ``write NAME VALUE [--port P] [--force]``
      - writes a register or field, ``--force`` past the owner check
    * - ``dump``
@@ -2131,6 +2274,10 @@ for the bridge chip, then one command.
      - decoder, needs no transport
    * - ``levels``
      - queue levels of every port
+   * - ``wait SECONDS``
+     - lets time pass
+   * - ``batch FILE``
+     - runs the commands of a file in one session
 
 Every command exits with a non-zero status and a message on a refused write, a status other
 than 0x00, a readback mismatch or a time-out.
