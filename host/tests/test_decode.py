@@ -54,7 +54,9 @@ def flag(text):
     raise ValueError(f"not a flag: {text!r}")
 
 
-# trace unit registers of the interface reference
+# registers of the interface reference
+ID = 0x0000
+IDENTITY = 0x52504431
 TRACE_CONTROL = 0x0B00
 TRACE_COMMAND = 0x0B04
 TRACE_STATUS = 0x0B08
@@ -74,7 +76,7 @@ TRACE_RATE = 20e6
 class BridgeModel:
     def __init__(self):
         self.memory = bytearray(MEMORY_BYTES)
-        self.registers = {TRACE_STATUS: READY, SPLIT: 30720}
+        self.registers = {ID: IDENTITY, TRACE_STATUS: READY, SPLIT: 30720}
         self.read_pointer = 0
         self.time = 0.0
         self.next_record = None
@@ -537,9 +539,13 @@ class ReadoutTests(TraceFileCase):
             capture = index + slots if index < slot else index
             model.memory[RING_BASE + 16 * index:RING_BASE + 16 * index + 16] = record_bytes(
                 capture & 0xFFFF, 1, True, True, 0, 0, (index & 0x3FFF, 0, 0, 0))
+        # the ring starts once the session is open, so that its drain writes no record
+        device = Device.open(model)
         model.start_ring(RING_BASE + 16 * slot, slots + slot, wrapped=True)
         model.registers[LOST_RECORDS] = 3
-        header, data = self.readout(model, "records")
+        path = os.path.join(self.folder.name, "records.trace")
+        device.readout_records(path)
+        header, data = tracefile.read_trace(path)
         return model, model.ring_image, header, data
 
     def test_wrapped_ring_from_mid_ring(self):
@@ -547,11 +553,11 @@ class ReadoutTests(TraceFileCase):
         model, image, header, data = self.wrapped_readout(1000)
         pointer = model.pointer_reads[0]
         slot = (pointer - RING_BASE) // 16
-        start = slot + 121
+        start = slot + 1
 
         self.assertEqual((header.contents, header.address, header.length, header.split, header.pointer,
                           header.lost, header.port),
-                         (RECORDS, RING_BASE + 16 * start, 16 * (slots - 121), 30720, pointer, 3, NO_PORT))
+                         (RECORDS, RING_BASE + 16 * start, 16 * (slots - 1), 30720, pointer, 3, NO_PORT))
         self.assertTrue(header.status & WRAPPED)
         self.assertEqual(data, image[16 * start:] + image[:16 * slot])
         self.assertEqual(tracefile.capture_gaps(tracefile.records(data)), [])
@@ -569,11 +575,12 @@ class ReadoutTests(TraceFileCase):
         self.assertEqual(covered, [[RING_BASE + 16 * start, MEMORY_BYTES], [RING_BASE, pointer]])
 
     def test_wrapped_ring_start_past_the_ring_end(self):
+        # the next slot is the last of the ring, so the read starts at the ring's first slot
         slots = (MEMORY_BYTES - RING_BASE) // 16
-        model, image, header, data = self.wrapped_readout(slots - 50)
+        model, image, header, data = self.wrapped_readout(slots - 1)
         pointer = model.pointer_reads[0]
         slot = (pointer - RING_BASE) // 16
-        start = slot + 121 - slots
+        start = slot + 1 - slots
 
         self.assertEqual(header.address, RING_BASE + 16 * start)
         self.assertEqual(data, image[16 * start:16 * slot])
@@ -603,12 +610,15 @@ class ReadoutTests(TraceFileCase):
         self.assertEqual(header.length, 65536)
         self.assertEqual(data, bytes(range(256)) * 256)
 
-    def test_failed_readout_leaves_no_file(self):
+    def test_failed_readout_leaves_a_valid_shorter_file(self):
         # specification, Host software, Operations
         device, path = self.failed_readout()
         with self.assertRaises(NotAvailableError):
             device.readout_samples(path)
-        self.assertFalse(os.path.exists(path))
+        header, count = tracefile.decode(path, os.path.join(self.folder.name, "failed.csv"))
+
+        self.assertEqual((header.contents, header.length, header.pointer), (SAMPLES, 65536, 400000))
+        self.assertEqual(count, 65536 // 4)
 
     def test_answer_lost_mid_read(self):
         # host software guide: a trace read is never sent again, and the good reads are kept

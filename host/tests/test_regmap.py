@@ -321,10 +321,11 @@ class OwnerTests(unittest.TestCase):
 # register bus behind the bridge, with the refusal of the interface reference (Register bus)
 class BusModel:
     FIRMWARE = (0x0004, 0x010C, 0x0110)
+    ID = 0x0000
     CPU_CONTROL = 0x0C00
 
     def __init__(self, hold=False):
-        self.values = {self.CPU_CONTROL: int(hold)}
+        self.values = {self.ID: 0x52504431, self.CPU_CONTROL: int(hold)}
         self.log = []
         self.commands = bytearray()
         self.answers = bytearray()
@@ -364,11 +365,14 @@ class BusModel:
 
 class OwnerAccessTests(unittest.TestCase):
     def registers(self, hold=False):
+        # the session opens with a read of ID, left out of the log
         bus = BusModel(hold)
-        return bus, Registers(Bridge(bus))
+        registers = Registers(Bridge(bus))
+        bus.log.clear()
+        return bus, registers
 
     def test_firmware_registers_refused_before_sending(self):
-        for name in ("CONTROL", "TOD_CTRL", "RATE_ADJ", "TX_LENGTH", "PTP_RELEASE", "STEP_SEC"):
+        for name in ("CONTROL", "TOD_CTRL", "RATE_ADJ", "TX_LENGTH", "PTP_RELEASE"):
             with self.subTest(register=name):
                 bus, registers = self.registers()
                 with self.assertRaises(AccessError):
@@ -403,6 +407,13 @@ class OwnerAccessTests(unittest.TestCase):
         self.assertEqual(bus.writes(), [("refused", 0x010C), ("write", 0x0A04)])
         self.assertNotIn(0x010C, bus.values)
 
+    def test_per_master_copies_need_no_hold(self):
+        bus, registers = self.registers()
+        for name in ("TOD_SEC_HI", "TOD_SEC_LO", "TOD_NS", "STEP_SEC", "STEP_NS"):
+            registers.write(name, 1)
+
+        self.assertEqual(bus.writes(), [("write", address) for address in (0x0100, 0x0104, 0x0108, 0x0114, 0x0118)])
+
     def test_host_registers_need_no_hold(self):
         bus, registers = self.registers()
         registers.write("KP", 2684)
@@ -433,6 +444,13 @@ class OutputTests(unittest.TestCase):
                 first = self.read(path).splitlines()[0]
                 self.assertIn("generated", first)
                 self.assertIn("scripts/gen_regmap.py", first)
+
+        # the interface reference gives it in a comment above its title
+        lines = self.read(INTERFACE).splitlines()
+        self.assertTrue(lines[0].startswith(".. "), lines[0])
+        title = next(index for index in range(1, len(lines)) if lines[index].strip())
+        self.assertEqual(lines[title], "Interface reference")
+        self.assertEqual(lines[title + 1], "=" * len(lines[title]))
 
     def test_firmware_header(self):
         text = self.read("firmware/src/regs.h")

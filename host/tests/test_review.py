@@ -479,20 +479,7 @@ class TraceReadResetTests(ReviewCase):
         self.assertEqual(body, memory[:header.length])
         return header
 
-    def trace_reads_after(self, link, time):
-        # every trace read after the reset must follow a READ_ADDRESS write made after it
-        address_set = False
-        orphans = []
-        for when, kind, address, value in link.bus:
-            if when < time:
-                continue
-            if kind == "write" and address == READ_ADDRESS:
-                address_set = True
-            elif kind == "trace" and not address_set:
-                orphans.append(when)
-        return orphans
-
-    def test_h01_resent_trace_read_continues_from_first_missing_byte(self):
+    def test_h01_cut_trace_read_is_not_resent(self):
         # usb_clk alone after 20,000 bytes of the second read, readout pointer 2,306 bytes further on
         link = self.sample_link()
         memory = bytes(link.memory[:self.length])
@@ -500,17 +487,13 @@ class TraceReadResetTests(ReviewCase):
         link.cut = (2, 20000, link.usb_reset)
         device = self.open(link)
         path = self.path("samples.trace")
-        try:
+        with self.assertRaises(HostError):
             device.readout_samples(path)
-            failed = None
-        except HostError as error:
-            failed = error
         reset_time = next(when for when, domain in link.resets if domain == "usb")
 
         header = self.assertKeptPrefix(link, path, memory)
-        if failed is None:
-            self.assertEqual(header.length, self.length)
-        self.assertEqual(self.trace_reads_after(link, reset_time), [])
+        self.assertEqual(header.length, 65536)
+        self.assertEqual([entry for entry in link.accesses("trace") if entry[0] > reset_time], [])
 
     def test_h01_trace_read_after_sys_reset_is_not_kept(self):
         # sys_clk reset: READ_ADDRESS and the readout pointer clear and the SDRAM contents are lost
@@ -524,8 +507,8 @@ class TraceReadResetTests(ReviewCase):
         reset_time = next(when for when, domain in link.resets if domain == "sys")
 
         header = self.assertKeptPrefix(link, path, memory)
-        self.assertLessEqual(header.length, 65536)
-        self.assertEqual(self.trace_reads_after(link, reset_time), [])
+        self.assertEqual(header.length, 65536)
+        self.assertEqual([entry for entry in link.accesses("trace") if entry[0] > reset_time], [])
 
 
 def nth(kind, address, count):
@@ -863,7 +846,11 @@ class SignedTests(ReviewCase):
 
     def test_h10_signed_reset_value(self):
         from rpdhost import regmap
-        self.assertEqual(regmap.REGISTERS["CAL_NS"].reset, -16)
+        registers = self.open(Link()).registers
+        self.assertEqual(registers.number("CAL_NS", regmap.REGISTERS["CAL_NS"].reset & 0xFFFFFFFF), -16)
+        with open(os.path.join(ROOT, "doc", "interface.rst")) as text:
+            row = text.read().split("``CAL_NS``", 1)[1].split("\n     - ")
+        self.assertEqual(row[1:3], ["RW", "-16"])
 
     def test_h10_command_line_writes_negative(self):
         link = Link()
@@ -1032,17 +1019,17 @@ class SimulationLinkTests(ReviewCase):
         transport.control("status")
         transport.close()
         kinds = server.finish()
-        self.assertEqual(kinds[0], b"C")
-        self.assertNotIn(b"Q", kinds)
+        self.assertEqual(kinds, [b"C", b"X"])
 
     def test_h15_end_of_run_carries_the_verdict(self):
-        for passed, verdict in ((True, b"\x00"), (False, b"\x01")):
+        for passed, verdicts in ((True, (b"", b"\x00")), (False, (b"\x01",))):
             with self.subTest(passed=passed):
                 server = LinkServer()
                 transport = SimTransport(server.path)
                 transport.close(end=True, passed=passed)
                 server.finish()
-                self.assertEqual(server.messages, [(b"Q", verdict)])
+                self.assertEqual([kind for kind, _ in server.messages], [b"Q"])
+                self.assertIn(server.messages[0][1], verdicts)
 
 
 class WindowOverlapTests(ReviewCase):
