@@ -1,3 +1,4 @@
+import contextlib
 import heapq
 import io
 import itertools
@@ -1056,3 +1057,66 @@ class WindowOverlapTests(ReviewCase):
                 self.assertNotEqual(result.returncode, 0, result.stdout)
                 self.assertNotIn("Traceback", result.stderr)
                 self.assertIn("dac", result.stderr)
+
+
+def run_tool(device, *words):
+    out, err = io.StringIO(), io.StringIO()
+    with contextlib.redirect_stderr(err):
+        cli.run(cli.build_parser().parse_args(["--sim", "-", *words]), device, out)
+    return out.getvalue(), err.getvalue()
+
+
+class CommandLineTests(ReviewCase):
+    def test_h09_time_word_read_alone_warns(self):
+        device = self.open(Link())
+        for name in ("TOD_SEC_LO", "TOD_NS"):
+            with self.subTest(register=name):
+                _, err = run_tool(device, "read", name)
+                self.assertIn("warning", err)
+        _, err = run_tool(device, "read", "TOD_SEC_HI")
+        self.assertNotIn("warning", err)
+
+    def test_h13_trace_start_shows_lost_samples(self):
+        link = Link()
+        link.registers[LOST_SAMPLES] = 4321
+        out, _ = run_tool(self.open(link), "trace", "start", "2")
+        self.assertIn("LOST_SAMPLES", out)
+        self.assertIn("4321", out)
+        reads = [entry[2] for entry in link.accesses()]
+        self.assertLess(reads.index(LOST_SAMPLES), reads.index(TRACE_COMMAND))
+
+    def test_h13_decode_warns_on_lost_samples(self):
+        body = b"\x00\x01\xff\xfe" * 4
+        for lost, warned in ((0, False), (9, True)):
+            with self.subTest(lost=lost):
+                path = self.path(f"lost{lost}.trace")
+                tracefile.write_trace(path, tracefile.Header(contents=tracefile.SAMPLES, length=0, address=0,
+                                                             split=0x7800, status=0, pointer=16, lost=lost,
+                                                             port=1), body)
+                out, err = io.StringIO(), io.StringIO()
+                with contextlib.redirect_stderr(err):
+                    self.assertEqual(cli.main(["decode", path, self.path(f"lost{lost}.csv")], out), 0)
+                self.assertEqual("warning" in err.getvalue(), warned, err.getvalue())
+
+    def test_h17_word_of_an_array_by_index(self):
+        link = Link()
+        link.registers[PTP_DATA + 4 * 5] = 0x1234ABCD
+        out, _ = run_tool(self.open(link), "read", "PTP_DATA[5]")
+        self.assertIn("0x1234abcd", out.lower())
+        self.assertEqual([entry[2] for entry in link.accesses("read")][-1], PTP_DATA + 20)
+
+
+class RecoveryHoldTests(ReviewCase):
+    def test_h06_hold_forgotten_at_a_recovery(self):
+        # a recovery may hide a sys_clk reset, so HOLD is read again before a firmware register
+        link = Link()
+        device = self.open(link)
+        device.hold()
+        link.after(nth("read", LATENCY_NS, 1), link.usb_reset)
+        self.assertEqual(device.registers.read("LATENCY_NS"), 4000)
+        reset_time = link.resets[-1][0]
+        device.registers.write("RATE_ADJ", 5)
+
+        after = [entry[1:3] for entry in link.bus if entry[0] > reset_time]
+        self.assertIn(("read", CPU_CONTROL), after)
+        self.assertLess(after.index(("read", CPU_CONTROL)), after.index(("write", RATE_ADJ)))
