@@ -12,7 +12,9 @@ says. Cases D1 to D5 come from a review of the per-port delay trim, the later ch
 requirements, and are likewise fixed or left open as each row says. Cases E1 to E5 come from a
 review of the clock, receive-delay, USB write and register-bus changes. Cases G1 to G5 come from
 the release checks: the I/O budgets with the Project Trellis timing database, the loop model's
-offset runs and the routed minimum delays.
+offset runs and the routed minimum delays. Cases H1 to H17 come from a review of the host
+software plan against the USB command protocol and the interface reference, and are fixed or
+left open as each row says.
 
 .. list-table::
    :header-rows: 1
@@ -380,11 +382,199 @@ offset runs and the routed minimum delays.
      - Fixed in the crossing check, which takes the earliest arrival from nextpnr's minimum
        delays. The skew between the clock trees of two PLL outputs stays unmodelled.
      - run ``crossings``, the crossing self-test's parity cases
+   * - H1
+     - A ``usb_clk`` reset comes 20,000 bytes into trace read ``k`` of a readout, with read
+       ``k+1`` queued. The readout pointer stays after the last burst read, up to about 2.5 KB
+       past the bytes received. Resending reads ``k`` and ``k+1`` without a ``READ_ADDRESS``
+       write stores the memory from that point as if it began at ``A``, so every later byte of
+       the file is offset and no error is raised. After a ``sys_clk`` reset the resent read
+       returns the cleared memory from address 0 with status 0x00.
+     - high
+     - Fixed in the library. A trace read is never sent again. A missing answer ends the
+       readout with an error, and the file keeps the good trace reads before it, with a header
+       that counts them. Resuming at the first missing byte was not built, because after a
+       ``sys_clk`` reset ``READ_ADDRESS`` cannot be told from a written 0.
+     - ``test_h01_resent_trace_read_continues_from_first_missing_byte``,
+       ``test_h01_trace_read_after_sys_reset_is_not_kept``, host-level
+       ``test_h01_usb_reset_in_a_trace_read``
+   * - H2
+     - A ``usb_clk`` reset during a firmware load comes after words 100 to 107 are written, and
+       the answers of 104 to 107 are lost. The resent writes of 104 to 115 land four words
+       later, and every later word too, so the readback fails after any recovery. A repeated
+       ``TOD_CTRL`` ``SET``, ``TRACE_COMMAND`` ``START``, ``SOFT_RESET``, ``PTP_RELEASE``,
+       ``TX_START`` or ``MDIO_COMMAND`` acts twice, at least 12 ms late.
+     - high
+     - Fixed in the library and the plan. The writes that act when carried out, every access of
+       ``MEM_DATA`` and trace reads are never resent, and the error names the access. The list
+       is kept in the library, not as a key of the register map. A memory read or write writes
+       ``MEM_ADDR`` with the address of the first unanswered access after a recovery and goes on
+       from there.
+     - ``test_h02_firmware_load_survives_lost_answers``,
+       ``test_h02_firmware_readback_survives_lost_answers``,
+       ``test_h02_unrepeatable_writes_are_not_resent``, ``test_h02_repeatable_write_is_resent``
+   * - H3
+     - Trace read ``k`` ends with the final status 0x02 after an ``sdram_clk`` reset, while the
+       bridge has already parsed read ``k+1``, whose 65,538 bytes are still to come. A library
+       that raises at once leaves them to be read as later answers, and the next session takes
+       its ``ID`` from four SDRAM bytes. A refused write in a batch leaves the answers of the
+       commands behind it in the same way.
+     - high
+     - Fixed in the library. An error is raised only after every answer of the batch has been
+       read. A session opens by draining the line until it has been quiet for 2 ms, then reads
+       ``ID`` and stops unless it is 0x52504431.
+     - ``test_h03_answers_drained_after_error``, ``test_h03_refused_write_in_a_batch``,
+       ``test_h03_session_opens_after_a_cut_readout``, ``test_h03_session_checks_the_identity``
+   * - H4
+     - With a 2 ms latency timer, answers 9 to 16 of a ``dump`` wait in the chip while a PLL C
+       unlock drops reads 17 to 24. The host then sends reads 25 to 32, which arrive after the
+       1.09 ms flush and are answered, and takes their answers for those of 17 to 24, printing
+       eight registers with the values of eight others.
+     - high
+     - Fixed in the library and the plan. Commands go in closed batches of at most 16, and the
+       next batch is sent only when every answer of the one before has arrived. The latency
+       timer is 1 ms. The hardware transport has not been run.
+     - ``test_h04_answers_held_by_the_latency_timer``,
+       ``test_h04_trace_read_sent_after_a_dropped_one``
+   * - H5
+     - In a wrapped ring readout the ``READ_ADDRESS`` write of the second part is sent behind
+       the last trace reads of the first. The bus carries it out at once, so the last read of
+       the first part returns the start of the ring with status 0x00, and the file repeats one
+       block and lacks another.
+     - medium
+     - Fixed in the library and the plan. Each part is read on its own, and a batch never
+       holds a ``READ_ADDRESS`` write after a trace read.
+     - ``test_h05_second_part_waits_for_the_first``
+   * - H6
+     - PLL A unlocks after 4,000 words of a firmware load. ``HOLD`` clears, the core runs a
+       mixture of the two images, the resent ``MEM_DATA`` writes are ignored but answered
+       0x00, and the library still takes ``HOLD`` as set, so its next ``RATE_ADJ`` write is
+       refused with 0x03.
+     - medium
+     - Fixed in the library. Every recovery drops the library's record of ``HOLD``. After a
+       recovery a memory access reads ``CPU_CONTROL``, and a load that finds ``HOLD`` clear
+       starts again from the hold.
+     - ``test_h06_load_restarts_after_sys_reset``
+   * - H7
+     - The bridge leaves reset after the session opens. A first command at 1.09 ms falls in the
+       flush of 1.0923 ms from the end of that reset, is dropped, and every session starts with
+       a recovery of about 12 ms. A first command of ``TOD_STEP`` fails the session.
+     - medium
+     - Fixed in the library. The session waits for 2 ms of quiet and its first command is the
+       read of ``ID``, which is resent harmlessly if it falls in a flush.
+     - ``test_h07_first_command_after_the_flush``, host-level
+       ``test_h07_first_command_after_a_bridge_reset``
+   * - H8
+     - ``hold`` or ``load`` while PTP is locked stops the servo but leaves ``CONTROL`` at 3, so
+       the DPLL stays in track on a 1588 clock that nothing disciplines, against the rule that
+       lost PTP means holdover.
+     - medium
+     - Fixed in the library. ``hold`` and ``load`` write ``CONTROL`` to 0 in the command after
+       the write that sets ``HOLD``.
+     - ``test_h08_hold_clears_ptp_locked``, ``test_h08_load_clears_ptp_locked``, host-level
+       ``test_h08_hold_enters_holdover``
+   * - H9
+     - A field write of ``SOFT_RESET``, ``TRACE_COMMAND``, ``TOD_CTRL`` or ``PTP_RELEASE`` needs
+       a read of a write-only register. A field write of ``TOD_SEC_HI.SECONDS`` reads
+       ``TOD_SEC_HI``, whose snapshot overwrites the host's ``TOD_SEC_LO`` and ``TOD_NS``, so
+       the ``TOD_SET`` after it loads the wrong time. ``dump`` with ``HOLD`` set reads
+       ``MEM_DATA`` and moves ``MEM_ADDR``.
+     - medium
+     - Fixed in the library. Fields of write-only registers and of ``TOD_SEC_HI`` are written
+       with the other bits zero and no read. The time is read as ``TOD_SEC_HI``, ``TOD_SEC_LO``
+       and ``TOD_NS`` in one batch, a read of the last two alone gives a warning, and ``dump``
+       leaves out ``MEM_DATA`` and reads the time words in that order.
+     - ``test_h09_write_only_fields_need_no_read``,
+       ``test_h09_time_field_write_takes_no_snapshot``, ``test_h09_time_read_in_order``,
+       ``test_h09_dump_has_no_read_side_effect``
+   * - H10
+     - ``CAL_NS`` resets to -16 and has no fields, and ``TRIM``, ``RATE_ADJ``, ``STEP_SEC``,
+       ``STEP_NS`` and the ``ERROR`` pair are signed. ``write CAL_NS -20`` and a trim of -0.25
+       sample are refused as not fitting, and the status shows 4294967280 and two unsigned
+       words.
+     - medium
+     - Fixed in the map and the library. ``format`` ``signed`` marks registers and fields,
+       which are range-checked, written and shown signed, and the ``ERROR`` pair is decoded as
+       one 64-bit value. The generated tables print -16. The Python map still gives the reset
+       of ``CAL_NS`` as 0xFFFFFFF0, which is the generator's to change.
+     - ``test_h10_signed_register_written_negative``, ``test_h10_command_line_writes_negative``,
+       ``test_h10_trim_of_minus_a_quarter_sample``, ``test_h10_phase_error_is_one_signed_value``,
+       ``test_h10_signed_reset_value``
+   * - H11
+     - The owner values cannot describe ``CPU_CONTROL``, which the core could write, or the
+       per-master time copies, which ``either`` refuses without need. "Seen ``HOLD``" is not
+       defined, so a second call of the tool after ``rpdhost hold`` does not know it.
+     - medium
+     - Fixed in the plan and the library, with the three owner values kept. ``CPU_CONTROL`` is
+       ``host`` because the firmware never sets ``HOLD``, trace and port registers are ``host``
+       because the firmware never writes them, and the per-master copies are written at any
+       time. ``HOLD`` is seen by a read of ``CPU_CONTROL`` or a write of it in the same session,
+       with no recovery since, and the library reads ``CPU_CONTROL`` when it does not know.
+     - ``test_h11_hold_without_force``, ``test_h11_time_copies_written_while_cpu_runs``,
+       ``test_h11_trace_start_while_cpu_runs``, ``test_h11_hold_seen_by_a_later_session``,
+       ``test_h11_exclusive_register_refused_while_cpu_runs``
+   * - H12
+     - ``rpdhost --sim S trace start 0`` ends the simulation when it closes, so the following
+       ``rpdhost --sim S readout samples f.trc`` finds no testbench, and a fresh run holds an
+       empty capture.
+     - medium
+     - Fixed in the testbench and the library. ``close()`` sends ``X`` and the run waits for
+       the next connection. ``Q`` is sent by ``--end-run`` or ``close(end=True)``, and by default
+       by a transport that started the simulator.
+     - three sessions against one run of ``t_host_link`` (host software guide, Verification)
+   * - H13
+     - The stop and the read of ``SAMPLE_POINTER`` in one batch can miss up to about 330
+       samples and record ``CAPTURE`` set. Header byte 36 is ``PORT`` at readout, not at the
+       ``START``. The one ``LOST_SAMPLES`` value in the header cannot show whether this capture
+       lost samples.
+     - low
+     - Fixed in the library and the plan. The readout polls until ``CAPTURE`` clears and reads
+       the pointer in a later batch. Byte 36 is specified as ``PORT`` at readout, because the
+       trace unit does not report the captured port. ``trace start`` prints ``LOST_SAMPLES``
+       before the start, and ``readout`` and ``decode`` warn when the header's value is not 0.
+     - ``test_h13_pointer_read_after_the_stop``
+   * - H14
+     - A wrapped record readout skips 121 records (1,936 bytes) of the default ring, although
+       the readout runs oldest first at about 1,250 records per ms and the writer, at one per
+       ms, could reach it only below 16 kB/s.
+     - low
+     - Fixed in the library and the plan. Only the slot at the pointer, the next to be written,
+       is skipped, and the tool reports every break of the capture numbers.
+     - ``test_h14_wrapped_ring_skips_one_record``
+   * - H15
+     - Whether the host model takes bytes with no ``R`` waiting, what the testbench does at
+       end-of-file without ``Q``, how a host failure fails the run and which ``C`` commands
+       exist are not stated, so a drain could stall the bridge and CI could hang.
+     - low
+     - Fixed in the testbench and the plan. The model takes every byte into a queue without a
+       size limit, so the chip's 1 KB limit is not modelled. End-of-file without ``X`` or ``Q``
+       fails the run, ``Q`` carries the host's verdict, and the ``C`` commands are listed and
+       take no simulated time.
+     - runs of ``t_host_link`` with a planted end-of-file and a failing verdict (host software
+       guide, Verification)
+   * - H16
+     - ``trace status`` through the trace status command gets the one-byte answer 0x02 while
+       the SDRAM is not ready and fails in the very state that the user checks.
+     - low
+     - Fixed in the library. The trace status is read as registers, so ``READY`` shows clear,
+       and no operation uses the trace status command.
+     - ``test_h16_trace_status_of_an_sdram_not_ready``, host-level
+       ``test_status_while_sdram_not_ready``
+   * - H17
+     - The register object has no ``count`` or ``per_port``, so ``dump`` reaches one word of
+       ``PTP_DATA`` and ``--port`` rests on a window name, and an overlap check on port-0
+       addresses passes a DAC window at 0x0600.
+     - low
+     - Fixed in the map, the generator and the library. Registers carry ``count`` and
+       ``meaning``, windows ``per_port``, the library takes ``NAME[i]``, and the generator counts
+       the port window over all four ports.
+     - ``test_h17_array_and_port_words``, ``test_h17_dump_reaches_every_word``
 
 Three figures of the plan were corrected without a fault: the nearest-branch error is about
 -53 dB at 2 MHz rather than -47 dB and still misses -60 dB, the parser has 1.6 times the line rate
 rather than twice, and the fabric multipliers add 4,000 to 6,000 LUTs.
 
 The tests named above are cases of the top-level testbench, and the runs are recorded under
-``runs/``. This table records where each finding is covered, not whether the test passes. The
+``runs/``. The tests of rows H1 to H17 are host unit tests in ``host/tests/test_review.py``,
+and those marked host-level run the library against the RTL in ``host/tests/sim``. This table
+records where each finding is covered, not whether the test passes. The
 queue protocol model was run in full and catches each of its planted faults.
