@@ -23,7 +23,6 @@ READ_BLOCK = 1 << 16
 STOP_POLLS = 100
 STOP_POLL_WAIT = 20e-6
 
-MEMORY_WORDS = 8192
 MEMORY_RESUMES = 4
 LOAD_ATTEMPTS = 3
 
@@ -219,9 +218,9 @@ class Device:
     # memory through MEM_ADDR and MEM_DATA
 
     def _check_memory(self, address, count):
-        if address % 4 or not 0 <= address < 4 * MEMORY_WORDS:
-            raise AccessError(f"memory address {address:#x} is not a word address below {4 * MEMORY_WORDS:#x}")
-        if address + 4 * count > 4 * MEMORY_WORDS:
+        if address % 4 or not 0 <= address < firmware.MEMORY_BYTES:
+            raise AccessError(f"memory address {address:#x} is not a word address below {firmware.MEMORY_BYTES:#x}")
+        if address + 4 * count > firmware.MEMORY_BYTES:
             raise AccessError(f"{count} words from {address:#06x} pass the end of the memory")
         if not self.registers.known_hold() and not self.registers.read_hold():
             raise AccessError("the memory is reached only while the CPU is held")
