@@ -215,6 +215,14 @@ The timebase, every capture and every DPLL message are compared with the model a
 testbench (`rpd_tb_observe.svh` without its port parts), and the model's ports run idle. Verilator runs with `-O3`,
 `--x-assign fast` and `-O2` for the compiler, and `--x-initial unique` as in the other builds.
 
+In this build the clocks do not come from delay statements. `harness/clock_loop.cpp` is the
+simulator's main and places every edge of the board clocks, the PHY and the PLL models
+(`RPD_CLOCK_LOOP` in `tb_clock.sv`, `rgmii_phy.sv` and `rtl/wrap/rpd_pll.sv`) at the femtosecond
+where the delay statements of the other builds put it. The PLL outputs of an instant are applied
+once the model has settled on the testbench clocks of that instant, where the nonblocking
+assignments of the PLL model put them. `--timing` stays for the test sequence, the grandmaster and
+the USB host. `make dpll-lock` and `make dpll-lock-ci` run `t_dpll_lock` on the same simulator.
+
 | Step | Reached when |
 |---|---|
 | `first_sync` | the grandmaster has answered the firmware's first Delay_Req |
@@ -237,6 +245,10 @@ message, and, from DPLL lock on, that no ratio change exceeded `STEP_LIMIT`.
 the capture interval keep the design's constants.
 
 ### Speed
+
+The table below was measured before the clock loop. The clock loop runs 1.56 to 1.59 times as
+fast, 446 to 526 us per CPU second on the machine of `runs/tb` (Timing path bench on the clock
+loop), so the whole sequence needs 26 to 38 hours there.
 
 | Build | Run | Simulated time per wall second | Per CPU second |
 |---|---|---|---|

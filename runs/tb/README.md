@@ -130,6 +130,101 @@ PTP lock (36.175 s in the model loop of the release commit), DPLL lock, holdover
 the design's constants were not reached in RTL. At the speed of the first run DPLL lock needs
 about 60 hours of wall time and the whole sequence about 90.
 
+## Timing path bench on the clock loop
+
+The timing path bench spent most of its time in Verilator's `--timing` scheduler, not in the
+design. Every edge of the board clocks (`tb_clock`), of the PHY and of the three PLL models was a
+coroutine resumed by the delay scheduler, and each PLL output edge went through a delay and a
+nonblocking assignment. Uprobe counts on `t_ptp_lock` (2.6 ms, firmware running) gave 1,836
+evaluations of the model per simulated microsecond, with 4.66 evaluations of the whole trigger
+vector (about 270 triggers) in each.
+
+Since commit 91838b1 the bench is built without `--binary`, and `tb/harness/clock_loop.cpp` is the
+simulator's main. It keeps one lane per board clock, for the PHY and per PLL output, places every
+edge with the same accumulated ideal time and the same rounding to the femtosecond as the delay
+statements did, and evaluates the model only at the next instant where a lane or a process of the
+test is due. `--timing` stays for the test sequence, the grandmaster and the USB host. At each
+instant the testbench clocks go first and the PLL outputs after the model has settled, where the
+nonblocking assignments of the PLL model put them. The board clocks have loads on their rising
+edges only, so their falling edges go with the PLL outputs. The clocks start after the initial
+blocks of time 0, so that `set_board_clocks` at time 0 sets the first period, as it did before.
+`RPD_CLOCK_LOOP` selects this in `tb_clock.sv`, `rgmii_phy.sv` and the simulation model of
+`rtl/wrap/rpd_pll.sv`, and no other build defines it.
+
+### Profile
+
+`perf record` at 2 kHz of `t_ptp_lock` to 9 ms with a Sync every 1 ms, on a `git archive` of
+f6cd2e8 (before) and one of 0808880 with the files of 91838b1 (after), in the same hour. The two
+trees hold the same RTL and firmware. The later testbench also compiles `t_dpll_lock` and sets
+the loop gains in a task, which writes the same values at the design's capture interval. Symbols
+were grouped by their source files in the generated code.
+
+| Share of samples | Before | After |
+|---|---|---|
+| trigger vector evaluation | 26.5 % | 28.7 % |
+| process resumption and delay scheduling | 29.1 % | 18.4 % |
+| region dispatch with inlined logic (`eval_act`, `eval_nba`, `eval`) | 23.1 % | 21.5 % |
+| clock processes (coroutine bodies before, the C++ loop and its DPI calls after) | 3.5 % | 13.5 % |
+| scoreboard and model through DPI (`tb_slot`, `tb_message`, `tb_dpll_capture`) | 0.7 % | 1.2 % |
+| design and other testbench processes | 16.3 % | 16.3 % |
+| evaluations per simulated microsecond | 1,836 | 2,021 |
+| trigger vector evaluations per evaluation | 4.66 | 2.70 |
+
+The clock loop evaluates the model more often, twice at an instant where a PLL output toggles on
+a rising reference edge, but each evaluation costs less. The scoreboard takes about 1 %, so the
+slot-by-slot comparison was left as it is.
+
+### Equivalence and checks
+
+A probe module bound into both builds, and not committed, wrote the value of all twelve clocks,
+RXD and the USB data at every instant of the first 300 us. The last value at each of the
+415,961 instants is the same in both. The logs of `t_ptp_lock` are the same line for line,
+timestamps to the picosecond included, over 20 ms with the design's Sync interval, over 9 ms with
+a Sync every 1 ms and over the two 100 ms runs below (100 captures, DPLL messages and trace
+records equal to the model in each). The three planted faults of the timing path fail the
+shortened run on the clock loop:
+
+    +tb_fault=timebase      ERROR slot 3000: timebase T 0000000002ee0000000001 r 4000000000 hold 1, model T 0000000002ee0000000000 ...
+    +tb_fault=dpll_message  ERROR DPLL sent r 4000000001 step 0000000000000000000000 hold 1, the model sent nothing
+    +tb_fault=capture       ERROR capture: cap_time 00000000493e0000000000 k 3, model 00000000493e0000000000 k 2
+
+`make tb-lock-ci` passes in 19.1 s (`t_ptp_lock` to `servo_sample`, 13.6 ms), and
+`make -C tb dpll-lock-ci` passes the short form of `t_dpll_lock` (107 ms) in 398 s, with 108 DPLL
+messages, captures and trace records equal to the model.
+
+### Speed
+
+Both builds ran `t_ptp_lock` with the design's Sync interval to 100 ms, two runs of each side by
+side, from 00:35 UTC on a 15-core AMD EPYC host whose other jobs kept the load at 20 to 37. Each
+process got about half a core, so the CPU time is the fairer figure.
+
+| Build | CPU time | Per CPU second | Wall time | Per wall second |
+|---|---|---|---|---|
+| before, f6cd2e8 | 355.8 s, 354.4 s | 281 us | 667 s, 669 s | 150 us |
+| clock loop, 0808880 with the files of 91838b1 | 224.1 s, 224.4 s | 446 us | 530 s, 530 s | 189 us |
+
+At a load of about 12, 20 ms side by side gave 337 against 526 us per CPU second (343 against
+535 per wall second). The clock loop is 1.56 to 1.59 times as fast. At 446 to 526 us per CPU
+second the lock sequence from the first Sync to track (50 to 60 s) needs 26 to 38 hours, DPLL
+lock alone (about 37 s) 20 to 23 hours, and the 2.3 s of `make tb-lock` about 80 minutes.
+
+### Tried and not kept
+
+| Change | Result, us per CPU second side by side |
+|---|---|
+| PLL outputs through a nonblocking assignment inside one evaluation per instant | 362 against 475, slower |
+| no evaluation at a PHY data point unless a byte is marked or the queue empties | 468 against 473, with 12 % fewer evaluations |
+| profile-guided optimization of the C++ (`-fprofile-use` after a 3 ms run) | 537 against 540 |
+| `-O3` for the C++ in place of `-O2` | 397 and 419 against 416 and 418 |
+
+The first and third rows ran without the firmware image in the working folder, so the core did
+not run its program; the core costs about 1 % of the time.
+
+`-O3` and `--x-assign fast` for Verilator stay as before, and `--threads 2` was not measured again.
+Most of what is left is the trigger vector and the process scheduling of `--timing`, which the
+test sequence, the grandmaster and the USB host still need. A bench without `--timing`, with those
+clocked or in C++, was not built.
+
 ## CI set with refused host writes and a stale trace read
 
 Run twice by `tb/run_tests.py --jobs 4` on the simulator of the working tree of 04:47 UTC on
