@@ -533,15 +533,9 @@ class ResendTests(ReviewCase):
         link = Link()
         words = image()
         link.after(nth("write", MEM_DATA, 108), lambda: link.usb_reset(lost=4))
-        device = self.open(link)
-        try:
-            device.load(words)
-        except HostError as error:
-            self.assertNotIsInstance(error, RefusedError)
-            # a load that gives up must say so, and must not claim a good image
-            self.assertNotEqual(link.cpu_memory, words, "load raised, but the image is in memory")
-            self.fail(f"load did not recover: {error}")
+        self.open(link).load(words)
         self.assertEqual(link.cpu_memory, words)
+        self.assertEqual(len(link.resets), 1)
 
     def test_h02_firmware_readback_survives_lost_answers(self):
         # reads carried out but not answered have moved MEM_ADDR on
@@ -666,10 +660,8 @@ class LatencyTests(ReviewCase):
         link.cut = (3, 0, link.usb_reset)
         device = self.open(link)
         path = self.path("samples.trace")
-        try:
+        with self.assertRaises(HostError):
             device.readout_samples(path)
-        except HostError:
-            pass
         header, body = tracefile.read_trace(path)
         self.assertEqual(body, bytes(link.memory[:header.length]))
 
@@ -720,16 +712,10 @@ class SystemResetTests(ReviewCase):
         words = image()
         link.after(nth("write", MEM_DATA, 4000), link.sys_reset)
         device = self.open(link)
-        try:
-            device.load(words)
-            loaded = True
-        except HostError:
-            loaded = False
-        if loaded:
-            self.assertEqual(link.cpu_memory, words)
-            self.assertTrue(link.registers[CPU_CONTROL] & HOLD)
-        resets = [when for when, domain in link.resets if domain == "sys"]
-        self.assertEqual(len(resets), 1)
+        device.load(words)
+        self.assertEqual(link.cpu_memory, words)
+        self.assertTrue(link.registers[CPU_CONTROL] & HOLD)
+        self.assertEqual([domain for _, domain in link.resets], ["sys", "usb"])
 
         # the library must know whether HOLD is still set
         refused = len(link.accesses("refused"))
@@ -740,7 +726,6 @@ class SystemResetTests(ReviewCase):
         except RefusedError:
             self.fail("the library took HOLD as set after the sys_clk reset")
         self.assertEqual(len(link.accesses("refused")), refused)
-        self.assertTrue(loaded, "the load was not restarted after the sys_clk reset")
 
 
 class SessionStartTests(ReviewCase):
