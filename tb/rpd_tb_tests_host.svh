@@ -16,9 +16,10 @@
   import "DPI-C" function int host_link_send(input int kind);
   import "DPI-C" function int host_link_send_text(input int kind, input string text);
   import "DPI-C" function void host_link_close();
+  import "DPI-C" function int host_link_reconnect(input int seconds);
 
   localparam byte HOST_DATA = "D", HOST_RUN = "R", HOST_WAIT = "W", HOST_CONTROL = "C", HOST_QUIT = "Q",
-                  HOST_OK = "K", HOST_ERROR = "E";
+                  HOST_DETACH = "X", HOST_OK = "K", HOST_ERROR = "E";
 
   task automatic run_host_test(input string name, output bit found);
     found = name == "t_host_link";
@@ -161,11 +162,62 @@
     end
   endtask
 
+  // Host writes seen on the bridge's side of the register bus. A DELAY_TRIM write is announced to
+  // the scoreboard at its request and at its acknowledge, as set_delay_trim does. Writes that the
+  // scoreboard cannot follow fail the run at their request.
+  bit host_writes_watched = 1'b0;
+  int host_trim_writes = 0;
+
+  function automatic string host_unfollowed_write(input logic [15:0] addr, input logic [31:0] data);
+    if (addr == REG_LATENCY_NS && data != dut.u_dpll.latency_ns)
+      return $sformatf("LATENCY_NS %0d (was %0d), which moves every launch while the latency check assumes %0.0f ns",
+                       data, dut.u_dpll.latency_ns, LATENCY_NS);
+    if (addr == REG_EARLY_LIMIT && data != dut.early_limit)
+      return $sformatf("EARLY_LIMIT %0d (was %0d), which changes early drops while the model keeps its default",
+                       data, dut.early_limit);
+    if (addr == REG_SOFT_RESET && data[2:0] != 3'b000)
+      return $sformatf("SOFT_RESET %08x, which resets an rx_clk, res_clk or tx_clk data path that the model does not follow",
+                       data);
+    return "";
+  endfunction
+
+  task automatic host_watch_writes();
+    bit          pending = 1'b0;
+    int          trim_port = -1;
+    logic [31:0] trim_data;
+    host_writes_watched = 1'b1;
+    forever begin
+      @(posedge sys_clk);
+      if (pending && dut.usb_ack === 1'b1) begin
+        pending = 1'b0;
+        if (trim_port >= 0 && dut.usb_err !== 1'b1) begin
+          tb_trim_write(trim_port, int'(trim_data[15:0]), $realtime, 1);
+          host_trim_writes++;
+        end
+        trim_port = -1;
+      end else if (!pending && dut.usb_req === 1'b1) begin
+        pending = 1'b1;
+        if (dut.usb_we === 1'b1) begin
+          string refusal = host_unfollowed_write(dut.usb_addr, dut.usb_wdata);
+          if (refusal != "")
+            fail({"t_host_link cannot follow a host write of ", refusal});
+          for (int p = 0; p < 4; p++)
+            if (dut.usb_addr == REG_PORT + 16'(p) * 16'h100 + 16'h20) begin
+              trim_port = p;
+              trim_data = dut.usb_wdata;
+              tb_trim_write(p, int'(trim_data[15:0]), $realtime, 0);
+            end
+        end
+      end
+    end
+  endtask
+
   task automatic t_host_link();
     string  path;
     int     kind;
     bit     link_up;
-    longint to_design = 0, from_design = 0, commands = 0, refused = 0;
+    longint to_design = 0, from_design = 0, commands = 0, refused = 0, sessions = 1;
+    int     reconnect_s = 600;
 
     if (!$value$plusargs("host_socket=%s", path)) begin
       fail("t_host_link needs +host_socket=PATH");
@@ -173,9 +225,15 @@
     end
     // +host_connect_early accepts the host before acquire has released the ports, which saves about
     // 3 ms of simulated time for a host that sends no stream
+    void'($value$plusargs("host_reconnect_s=%d", reconnect_s));
     bring_up(37.0, 0.0, !$test$plusargs("host_connect_early"));
     note("checks: every pin and protocol check of the testbench, with the host software driving the USB bridge");
+    note("        host writes of DELAY_TRIM followed by the scoreboard, of a new LATENCY_NS or EARLY_LIMIT and");
+    note("        of SOFT_RESET bits 0 to 2 refused as a failure");
     check_latency_on();
+    fork
+      host_watch_writes();
+    join_none
     link_up = host_link_listen(path) == 0;
     check(link_up, $sformatf("no host connected on %s", path));
     if (!link_up)
@@ -185,11 +243,25 @@
     forever begin
       kind = host_link_receive();
       if (kind < 0) begin
-        fail("host link closed without Q");
+        fail("host link closed without Q or X");
         break;
       end
-      if (kind == HOST_QUIT)
+      if (kind == HOST_QUIT) begin
+        if (host_link_length() > 1 || host_link_length() == 1 && host_link_byte(0) > 1)
+          fail($sformatf("host link: Q with a payload of %0d bytes", host_link_length()));
+        else if (host_link_length() == 1 && host_link_byte(0) == 1)
+          fail("the host software reported a failure");
         break;
+      end
+      if (kind == HOST_DETACH) begin
+        note($sformatf("host detached after session %0d, waiting up to %0d s for the next", sessions, reconnect_s));
+        if (host_link_reconnect(reconnect_s) != 0) begin
+          fail($sformatf("no host connected within %0d s of the last one detaching", reconnect_s));
+          break;
+        end
+        sessions++;
+        continue;
+      end
       if (kind == HOST_RUN && host_link_length() != 12 || kind == HOST_WAIT && host_link_length() != 8) begin
         fail($sformatf("host link: message %s with a payload of %0d bytes", kind == HOST_RUN ? "R" : "W",
                        host_link_length()));
@@ -231,7 +303,7 @@
     if (host_sdram_held)
       host_sdram_hold(1'b0);
     streams_paused = 1'b1;
-    $display("checked: host link, %0d bytes to the design, %0d from it, %0d testbench commands (%0d refused), %0d pin samples compared",
-             to_design, from_design, commands, refused, tb_compared());
+    $display("checked: host link, %0d sessions, %0d bytes to the design, %0d from it, %0d testbench commands (%0d refused), %0d DELAY_TRIM writes followed, %0d pin samples compared",
+             sessions, to_design, from_design, commands, refused, host_trim_writes, tb_compared());
   endtask
 `endif

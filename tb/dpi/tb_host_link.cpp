@@ -1,5 +1,6 @@
 #include <svdpi.h>
 
+#include <poll.h>
 #include <sys/socket.h>
 #include <sys/un.h>
 #include <unistd.h>
@@ -97,6 +98,30 @@ int host_link_listen(const char* path) {
     return -1;
   }
   return 0;
+}
+
+// drops the host and waits up to seconds of wall time for the next one on the same socket;
+// simulated time stands still meanwhile
+int host_link_reconnect(int seconds) {
+  Link& state = link();
+  if (state.peer >= 0)
+    ::close(state.peer);
+  state.peer = -1;
+  if (state.listener < 0)
+    return -1;
+  pollfd waiting{state.listener, POLLIN, 0};
+  int ready;
+  do
+    ready = ::poll(&waiting, 1, seconds * 1000);
+  while (ready < 0 && errno == EINTR);
+  if (ready <= 0) {
+    std::fprintf(stderr, "host link: no host within %d s on %s\n", seconds, state.path.c_str());
+    return -1;
+  }
+  do
+    state.peer = ::accept(state.listener, nullptr, nullptr);
+  while (state.peer < 0 && errno == EINTR);
+  return state.peer < 0 ? -1 : 0;
 }
 
 // blocks until the next message; its type, or -1 when the host has gone or the stream is broken
