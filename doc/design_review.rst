@@ -394,7 +394,7 @@ left open as each row says.
        readout with an error, and the file keeps the good trace reads before it, with a header
        that counts them. Resuming at the first missing byte was not built, because after a
        ``sys_clk`` reset ``READ_ADDRESS`` cannot be told from a written 0.
-     - ``test_h01_resent_trace_read_continues_from_first_missing_byte``,
+     - ``test_h01_cut_trace_read_is_not_resent``,
        ``test_h01_trace_read_after_sys_reset_is_not_kept``, host-level
        ``test_h01_usb_reset_in_a_trace_read``
    * - H2
@@ -453,7 +453,7 @@ left open as each row says.
      - Fixed in the library. Every recovery drops the library's record of ``HOLD``. After a
        recovery a memory access reads ``CPU_CONTROL``, and a load that finds ``HOLD`` clear
        starts again from the hold.
-     - ``test_h06_load_restarts_after_sys_reset``
+     - ``test_h06_load_restarts_after_sys_reset``, ``test_h06_hold_forgotten_at_a_recovery``
    * - H7
      - The bridge leaves reset after the session opens. A first command at 1.09 ms falls in the
        flush of 1.0923 ms from the end of that reset, is dropped, and every session starts with
@@ -485,7 +485,7 @@ left open as each row says.
        leaves out ``MEM_DATA`` and reads the time words in that order.
      - ``test_h09_write_only_fields_need_no_read``,
        ``test_h09_time_field_write_takes_no_snapshot``, ``test_h09_time_read_in_order``,
-       ``test_h09_dump_has_no_read_side_effect``
+       ``test_h09_dump_has_no_read_side_effect``, ``test_h09_time_word_read_alone_warns``
    * - H10
      - ``CAL_NS`` resets to -16 and has no fields, and ``TRIM``, ``RATE_ADJ``, ``STEP_SEC``,
        ``STEP_NS`` and the ``ERROR`` pair are signed. ``write CAL_NS -20`` and a trim of -0.25
@@ -520,7 +520,8 @@ left open as each row says.
      - Fixed in the testbench and the library. ``close()`` sends ``X`` and the run waits for
        the next connection. ``Q`` is sent by ``--end-run`` or ``close(end=True)``, and by default
        by a transport that started the simulator.
-     - three sessions against one run of ``t_host_link`` (host software guide, Verification)
+     - ``test_h12_close_leaves_the_run_going``, three sessions against one run of
+       ``t_host_link`` (host software guide, Verification)
    * - H13
      - The stop and the read of ``SAMPLE_POINTER`` in one batch can miss up to about 330
        samples and record ``CAPTURE`` set. Header byte 36 is ``PORT`` at readout, not at the
@@ -531,7 +532,8 @@ left open as each row says.
        the pointer in a later batch. Byte 36 is specified as ``PORT`` at readout, because the
        trace unit does not report the captured port. ``trace start`` prints ``LOST_SAMPLES``
        before the start, and ``readout`` and ``decode`` warn when the header's value is not 0.
-     - ``test_h13_pointer_read_after_the_stop``
+     - ``test_h13_pointer_read_after_the_stop``, ``test_h13_trace_start_shows_lost_samples``,
+       ``test_h13_decode_warns_on_lost_samples``
    * - H14
      - A wrapped record readout skips 121 records (1,936 bytes) of the default ring, although
        the readout runs oldest first at about 1,250 records per ms and the writer, at one per
@@ -549,8 +551,8 @@ left open as each row says.
        size limit, so the chip's 1 KB limit is not modelled. End-of-file without ``X`` or ``Q``
        fails the run, ``Q`` carries the host's verdict, and the ``C`` commands are listed and
        take no simulated time.
-     - runs of ``t_host_link`` with a planted end-of-file and a failing verdict (host software
-       guide, Verification)
+     - ``test_h15_end_of_run_carries_the_verdict``, runs of ``t_host_link`` with a planted
+       end-of-file and a failing verdict (host software guide, Verification)
    * - H16
      - ``trace status`` through the trace status command gets the one-byte answer 0x02 while
        the SDRAM is not ready and fails in the very state that the user checks.
@@ -567,7 +569,8 @@ left open as each row says.
      - Fixed in the map, the generator and the library. Registers carry ``count`` and
        ``meaning``, windows ``per_port``, the library takes ``NAME[i]``, and the generator counts
        the port window over all four ports.
-     - ``test_h17_array_and_port_words``, ``test_h17_dump_reaches_every_word``
+     - ``test_h17_array_and_port_words``, ``test_h17_dump_reaches_every_word``,
+       ``test_h17_word_of_an_array_by_index``, ``test_h17_window_on_a_later_port``
 
 Three figures of the plan were corrected without a fault: the nearest-branch error is about
 -53 dB at 2 MHz rather than -47 dB and still misses -60 dB, the parser has 1.6 times the line rate
