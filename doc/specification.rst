@@ -2000,9 +2000,9 @@ early limit or a reset of a data path in this test.
 
 The hardware transport uses the bridge chip's synchronous 245 FIFO mode through the ``pyftdi``
 package. It opens the chip by its ``pyftdi`` URL, sets the synchronous FIFO bit mode and a
-latency timer of 1 ms, purges both of the chip's FIFOs, and reads and writes through them. The chip's EEPROM must select
-FIFO mode for the channel. This transport cannot run on the machines of the project, which have
-no bridge chip, so it is not tested.
+latency timer of 1 ms, purges both of the chip's FIFOs, and reads and writes through them. The
+chip's EEPROM must select FIFO mode for the channel. This transport cannot run on the machines of
+the project, which have no bridge chip, so it is not tested.
 
 Command protocol
 ~~~~~~~~~~~~~~~~
