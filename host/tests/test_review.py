@@ -1105,3 +1105,29 @@ class RecoveryHoldTests(ReviewCase):
         after = [entry[1:3] for entry in link.bus if entry[0] > reset_time]
         self.assertIn(("read", CPU_CONTROL), after)
         self.assertLess(after.index(("read", CPU_CONTROL)), after.index(("write", RATE_ADJ)))
+
+
+# stands in for pyftdi's Ftdi, which needs the chip
+class ChipStandIn:
+    class BitMode:
+        RESET = 0x00
+        SYNCFF = 0x40
+
+    def __init__(self):
+        self.calls = []
+
+    def __getattr__(self, name):
+        return lambda *arguments: self.calls.append((name, *arguments))
+
+
+class HardwareTransportTests(ReviewCase):
+    def test_h04_latency_timer_and_purge(self):
+        from rpdhost.transport_ft245 import FT245Transport
+        chip = ChipStandIn()
+        FT245Transport("ftdi://ftdi:232h/1", ftdi=chip)
+        names = [call[0] for call in chip.calls]
+
+        self.assertIn(("set_latency_timer", 1), chip.calls)
+        self.assertIn(("set_bitmode", 0xFF, ChipStandIn.BitMode.SYNCFF), chip.calls)
+        self.assertIn("purge_buffers", names)
+        self.assertGreater(names.index("purge_buffers"), names.index("set_bitmode"))
