@@ -494,8 +494,9 @@ left open as each row says.
      - medium
      - Fixed in the map and the library. ``format`` ``signed`` marks registers and fields,
        which are range-checked, written and shown signed, and the ``ERROR`` pair is decoded as
-       one 64-bit value. The generated tables print -16. The Python map still gives the reset
-       of ``CAL_NS`` as 0xFFFFFFF0, which is the generator's to change.
+       one 64-bit value. The generated tables print -16. The Python map keeps the reset of
+       ``CAL_NS`` as 0xFFFFFFF0, the word that a read returns, and its ``format`` shows it
+       signed.
      - ``test_h10_signed_register_written_negative``, ``test_h10_command_line_writes_negative``,
        ``test_h10_trim_of_minus_a_quarter_sample``, ``test_h10_phase_error_is_one_signed_value``,
        ``test_h10_signed_reset_value``

@@ -1860,9 +1860,10 @@ of those registers or windows needs a change of the RTL as well.
 
 A register object of ``regmap.py`` has the attributes ``name``, ``window``, ``offset``,
 ``address``, ``access``, ``reset``, ``owner``, ``fields``, ``count``, ``format`` and
-``meaning``, where ``reset`` is ``None`` for a register without a reset value and ``fields`` is
-a dict from field name to a field object with ``name``, ``lsb``, ``width``, ``access``,
-``meaning`` and ``format``. A window object has ``name``, ``base``, ``title`` and
+``meaning``. ``reset`` is the 32-bit word that a read returns after reset, also for a signed
+register (0xFFFFFFF0 for ``CAL_NS``), and ``None`` for a register without a reset value.
+``fields`` is a dict from field name to a field object with ``name``, ``lsb``, ``width``,
+``access``, ``meaning`` and ``format``. A window object has ``name``, ``base``, ``title`` and
 ``per_port``. The address of a port register is that of port 0, and the library adds
 ``PORT_STRIDE`` times the port. Meanings lose their literal marks.
 
