@@ -739,6 +739,15 @@ class SessionStartTests(ReviewCase):
         self.assertEqual(link.accesses()[0][1:3], ("read", ID))
         self.assertLess(link.now, 5e-3)
 
+    def test_h07_bridge_leaving_reset_during_the_drain(self):
+        # the ID read falls in the flush and is sent again after a recovery
+        link = Link(bridge_ready=1.5e-3)
+        device = self.open(link)
+        self.assertEqual(device.registers.read("LATENCY_NS"), 4000)
+
+        self.assertNotEqual(link.dropped, [])
+        self.assertEqual([entry[1:3] for entry in link.accesses()], [("read", ID), ("read", LATENCY_NS)])
+
 
 class HoldTests(ReviewCase):
     def locked_link(self):
