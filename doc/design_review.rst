@@ -434,7 +434,7 @@ left open as each row says.
        next batch is sent only when every answer of the one before has arrived. The latency
        timer is 1 ms. The hardware transport has not been run.
      - ``test_h04_answers_held_by_the_latency_timer``,
-       ``test_h04_trace_read_sent_after_a_dropped_one``
+       ``test_h04_trace_read_sent_after_a_dropped_one``, ``test_h04_latency_timer_and_purge``
    * - H5
      - In a wrapped ring readout the ``READ_ADDRESS`` write of the second part is sent behind
        the last trace reads of the first. The bus carries it out at once, so the last read of
@@ -461,7 +461,8 @@ left open as each row says.
      - medium
      - Fixed in the library. The session waits for 2 ms of quiet and its first command is the
        read of ``ID``, which is resent harmlessly if it falls in a flush.
-     - ``test_h07_first_command_after_the_flush``, host-level
+     - ``test_h07_first_command_after_the_flush``,
+       ``test_h07_bridge_leaving_reset_during_the_drain``, host-level
        ``test_h07_first_command_after_a_bridge_reset``
    * - H8
      - ``hold`` or ``load`` while PTP is locked stops the servo but leaves ``CONTROL`` at 3, so
@@ -521,8 +522,9 @@ left open as each row says.
      - Fixed in the testbench and the library. ``close()`` sends ``X`` and the run waits for
        the next connection. ``Q`` is sent by ``--end-run`` or ``close(end=True)``, and by default
        by a transport that started the simulator.
-     - ``test_h12_close_leaves_the_run_going``, three sessions against one run of
-       ``t_host_link`` (host software guide, Verification)
+     - ``test_h12_close_leaves_the_run_going``, host-level
+       ``test_h12_two_sessions_on_one_run``, three sessions against one run of ``t_host_link``
+       (host software guide, Verification)
    * - H13
      - The stop and the read of ``SAMPLE_POINTER`` in one batch can miss up to about 330
        samples and record ``CAPTURE`` set. Header byte 36 is ``PORT`` at readout, not at the
@@ -552,8 +554,9 @@ left open as each row says.
        size limit, so the chip's 1 KB limit is not modelled. End-of-file without ``X`` or ``Q``
        fails the run, ``Q`` carries the host's verdict, and the ``C`` commands are listed and
        take no simulated time.
-     - ``test_h15_end_of_run_carries_the_verdict``, runs of ``t_host_link`` with a planted
-       end-of-file and a failing verdict (host software guide, Verification)
+     - ``test_h15_end_of_run_carries_the_verdict``, host-level
+       ``test_h15_host_gone_without_quit_fails_the_run``, ``test_h15_host_failure_fails_the_run``
+       and ``test_h15_answers_kept_during_a_wait``
    * - H16
      - ``trace status`` through the trace status command gets the one-byte answer 0x02 while
        the SDRAM is not ready and fails in the very state that the user checks.
