@@ -44,6 +44,7 @@ empty build folders.
 | `make faults` | 13 caught, F07, F08 and F13 equivalent as before | the same |
 | `make lint` | 0 warnings outside the waivers | 0 warnings outside the waivers |
 | `make pack` | passes | not run |
+| `make icarus` | not run | compiles under Icarus, `PASS icarus_xcheck` |
 
 The unit bench counts on 4dab88f differ from those on 7120a21 for `cpu`, `mac_tx`, `queue`,
 `sched`, `trace` and `usb`, because their stimulus moved to the falling edge in e7856a4 between
