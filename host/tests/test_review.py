@@ -132,7 +132,7 @@ class Link:
         return self.clock_offset + round(self.now * 1e9)
 
     def ready(self):
-        return self.now >= self.ready_from and not self.registers.get("sdram held")
+        return self.now >= self.ready_from
 
     # hooks on bus accesses, each fired once
 
@@ -431,9 +431,6 @@ class Link:
     def accesses(self, kind=None, address=None):
         return [entry for entry in self.bus if (kind is None or entry[1] == kind)
                 and (address is None or entry[2] == address)]
-
-    def sent_commands(self):
-        return b"".join(data for _, data in self.sent)
 
 
 def image(words=CPU_WORDS, seed=0x1234567):

@@ -1,7 +1,6 @@
 import unittest
 
 from simulation import SimulationCase, status_fields
-from test_trace import find_run, seen_samples
 
 from rpdhost import Device, HostError, tracefile
 from rpdhost.transport_sim import SimTransport
