@@ -6,6 +6,7 @@ from . import firmware, tracefile
 from .device import Device
 from .errors import HostError
 from .protocol import ANSWER_TIMEOUT
+from .registers import SNAPSHOT_WORDS
 from .transport import open_transport
 
 
@@ -124,10 +125,6 @@ def show_trace_status(device, out):
     for name, value in values.items():
         fields = registers.decode(name, value) if registers.register(name).fields else None
         out.write(register_line(name, value, fields) + "\n")
-
-
-# TOD_SEC_LO and TOD_NS hold the snapshot of the last TOD_SEC_HI read or the host's last write
-SNAPSHOT_WORDS = ("TOD_SEC_LO", "TOD_NS")
 
 
 def warn(text):

@@ -1,7 +1,7 @@
+import re
+
 from .errors import AccessError, RefusedError
 from .protocol import read_command, write_command
-
-import re
 
 PORT_WINDOW = "port"
 
@@ -53,6 +53,7 @@ class Registers:
         self.ports = ports
         self.windows = windows
         self.hold = None
+        self._hold_recoveries = 0
 
     # names
 
@@ -163,10 +164,10 @@ class Registers:
     def note_hold(self, register, value):
         if register.name == "CPU_CONTROL":
             self.hold = bool(value & (1 << register.fields["HOLD"].lsb))
-            self._hold_recoveries = getattr(self.bridge, "recoveries", 0)
+            self._hold_recoveries = self.bridge.recoveries
 
     def known_hold(self):
-        if getattr(self.bridge, "recoveries", 0) != getattr(self, "_hold_recoveries", 0):
+        if self.bridge.recoveries != self._hold_recoveries:
             self.hold = None
         return self.hold
 
