@@ -17,12 +17,12 @@ RTL_FILES = $(shell scripts/rtl_files.sh)
 # a copy of its own), so they run beside them, their output kept in a log that is printed at the end.
 # make test fails if either side fails.
 TEST_MAIN = coeff-check image-check regmap-check refmodel-test firmware lint constraints unit-tests io-budget-selftest \
-            route-check-selftest multipliers-selftest tb-ci tb-lock-ci
-TEST_BESIDE = pack faults
+            route-check-selftest multipliers-selftest host-unit tb-ci tb-lock-ci host-test
+TEST_BESIDE = pack faults tb-dpll-lock-ci
 
 test:
 	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory test-beside > $(BUILD)/test-beside.log 2>&1 & beside=$$!; \
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target test-beside > $(BUILD)/test-beside.log 2>&1 & beside=$$!; \
 	main=0; $(MAKE) --no-print-directory test-main || main=$$?; \
 	other=0; wait $$beside || other=$$?; \
 	echo "==== $(TEST_BESIDE), run beside the checks above:"; cat $(BUILD)/test-beside.log; \
@@ -86,6 +86,11 @@ tb-ci: refmodel
 	$(MAKE) -C tb ci BUILD=$(abspath $(BUILD))/tb MODEL_BUILD=$(abspath $(BUILD))/refmodel \
 	  JOBS=$(JOBS) TEST_JOBS=$(JOBS)
 
+# host library, register map and trace decoder on constructed inputs
+.PHONY: host-unit
+host-unit:
+	RPD_HOST_SCRATCH=$(abspath $(BUILD))/host-unit python3 -m unittest discover -s host/tests -p 'test_*.py'
+
 # the host library against the RTL through t_host_link, each test with its own simulator, side by side
 .PHONY: host-test host-trace-full
 HOST_SIMULATOR = $(abspath $(BUILD))/tb/ci/Vrpd_tb
@@ -120,7 +125,8 @@ faults:
 	python3 scripts/plant_faults.py run --work $(abspath $(BUILD))/faults --jobs $(FAULT_JOBS)
 
 # full-size runs, outside CI
-full: accuracy loop model tb-full tb-trace-full tb-ptp-lock tb-lock unit-trace-full coverage netlist-smoke icarus pnr-seeds ooc
+full: accuracy loop model tb-full tb-trace-full tb-ptp-lock tb-lock tb-dpll-lock unit-trace-full coverage netlist-smoke \
+      icarus pnr-seeds ooc host-trace-full
 	@echo "make full: done, see runs/"
 
 pnr: synth
@@ -219,6 +225,16 @@ tb-lock: refmodel
 # the same bench cut short, about 14 ms of simulated time
 tb-lock-ci: refmodel
 	$(MAKE) -C tb lock-path-ci BUILD=$(abspath $(BUILD))/tb MODEL_BUILD=$(abspath $(BUILD))/refmodel JOBS=$(JOBS)
+
+# DPLL lock from PTP sync at the design's constants, the testbench as PTP slave, about 2.4 s of
+# simulated time; the CI form stops before lock and builds the bench in a folder of its own, since
+# it runs beside the other checks
+.PHONY: tb-dpll-lock tb-dpll-lock-ci
+tb-dpll-lock: refmodel
+	$(MAKE) -C tb dpll-lock BUILD=$(abspath $(BUILD))/tb MODEL_BUILD=$(abspath $(BUILD))/refmodel JOBS=$(JOBS)
+
+tb-dpll-lock-ci:
+	$(MAKE) -C tb dpll-lock-ci BUILD=$(abspath $(BUILD))/dpll MODEL_BUILD=$(abspath $(BUILD))/dpll/model JOBS=$(JOBS)
 
 coverage: refmodel
 	$(MAKE) -C tb coverage BUILD=$(abspath $(BUILD))/tb MODEL_BUILD=$(abspath $(BUILD))/refmodel
