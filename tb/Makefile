@@ -18,6 +18,10 @@ VERILATOR_FLAGS = --binary --timing --assert -j $(JOBS) --top-module rpd_tb \
   -CFLAGS "-std=c++17 -O1 -I$(ROOT)/model/include -I$(ROOT)/tb/dpi" \
   -LDFLAGS "$(MODEL_LIB)" --x-assign unique --x-initial unique
 
+# the CI and timing path simulators take their clocks from harness/clock_loop.cpp, their main
+CLOCK_LOOP_FLAGS = $(subst --binary,--cc --exe --build,$(VERILATOR_FLAGS)) +define+RPD_CLOCK_LOOP
+CLOCK_LOOP_MAIN  = harness/clock_loop.cpp
+
 CI_LIST   = $(ROOT)/tests/cases/ci.list
 FULL_LIST = $(ROOT)/tests/cases/full.list
 KNOWN_LIST = $(ROOT)/tests/cases/known_misses.list
@@ -31,10 +35,10 @@ model:
 	cmake --build $(MODEL_BUILD) -j $(JOBS) --target rpdmodel
 
 # simulators: capture interval 1,000 slots for CI, 25,000 for the full-length set
-$(BUILD)/ci/Vrpd_tb: $(TB_FILES) $(TB_HEADERS) $(DPI_FILES) $(RTL_FILES) $(MODEL_LIB)
+$(BUILD)/ci/Vrpd_tb: $(TB_FILES) $(TB_HEADERS) $(DPI_FILES) $(CLOCK_LOOP_MAIN) $(RTL_FILES) $(MODEL_LIB)
 	mkdir -p $(BUILD)/ci
-	verilator $(VERILATOR_FLAGS) -GSLOTS_PER_CAPTURE=1000 --Mdir $(BUILD)/ci/obj -o ../Vrpd_tb \
-	  $(RTL_FILES) $(TB_FILES) $(abspath $(DPI_FILES)) > $(BUILD)/ci/build.log 2>&1 \
+	verilator $(CLOCK_LOOP_FLAGS) -GSLOTS_PER_CAPTURE=1000 --Mdir $(BUILD)/ci/obj -o ../Vrpd_tb \
+	  $(RTL_FILES) $(TB_FILES) $(abspath $(DPI_FILES) $(CLOCK_LOOP_MAIN)) > $(BUILD)/ci/build.log 2>&1 \
 	  || { tail -30 $(BUILD)/ci/build.log; rm -f $@; }
 
 $(BUILD)/full/Vrpd_tb: $(TB_FILES) $(TB_HEADERS) $(DPI_FILES) $(RTL_FILES) $(MODEL_LIB)
@@ -128,15 +132,13 @@ LOCK_LIMIT_US ?= 60000000
 # 1 goes on to the limit after the step, comparing every DPLL message with the model
 LOCK_TO_LIMIT ?= 0
 LOCK_THREADS ?= 1
-# the clocks come from the loop of harness/clock_loop.cpp, which is the simulator's main
-LOCK_FLAGS   = $(subst --binary,--cc --exe --build,$(subst --x-assign unique,--x-assign fast,$(VERILATOR_FLAGS))) \
-  -O3 -CFLAGS -O2 --threads $(LOCK_THREADS) +define+RPD_TIMING_PATH +define+RPD_CLOCK_LOOP -GSLOTS_PER_CAPTURE=25000
-LOCK_MAIN    = harness/clock_loop.cpp
+LOCK_FLAGS   = $(subst --x-assign unique,--x-assign fast,$(CLOCK_LOOP_FLAGS)) -O3 -CFLAGS -O2 \
+  --threads $(LOCK_THREADS) +define+RPD_TIMING_PATH -GSLOTS_PER_CAPTURE=25000
 
-$(BUILD)/lock/Vrpd_tb: $(TB_FILES) $(TB_HEADERS) $(DPI_FILES) $(LOCK_MAIN) $(RTL_FILES) $(MODEL_LIB)
+$(BUILD)/lock/Vrpd_tb: $(TB_FILES) $(TB_HEADERS) $(DPI_FILES) $(CLOCK_LOOP_MAIN) $(RTL_FILES) $(MODEL_LIB)
 	mkdir -p $(BUILD)/lock
 	verilator $(LOCK_FLAGS) --Mdir $(BUILD)/lock/obj -o ../Vrpd_tb \
-	  $(RTL_FILES) $(filter-out dac_card.sv sdram_model.sv,$(TB_FILES)) $(abspath $(DPI_FILES) $(LOCK_MAIN)) \
+	  $(RTL_FILES) $(filter-out dac_card.sv sdram_model.sv,$(TB_FILES)) $(abspath $(DPI_FILES) $(CLOCK_LOOP_MAIN)) \
 	  > $(BUILD)/lock/build.log 2>&1 || { tail -30 $(BUILD)/lock/build.log; rm -f $@; }
 
 # the firmware image is rebuilt and compared with the committed one, so that the address of

@@ -221,7 +221,8 @@ simulator's main and places every edge of the board clocks, the PHY and the PLL 
 where the delay statements of the other builds put it. The PLL outputs of an instant are applied
 once the model has settled on the testbench clocks of that instant, where the nonblocking
 assignments of the PLL model put them. `--timing` stays for the test sequence, the grandmaster and
-the USB host. `make dpll-lock` and `make dpll-lock-ci` run `t_dpll_lock` on the same simulator.
+the USB host. The CI simulator is built the same way. `make dpll-lock` and `make dpll-lock-ci`
+run `t_dpll_lock` on the timing path simulator.
 
 | Step | Reached when |
 |---|---|

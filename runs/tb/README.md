@@ -225,6 +225,36 @@ Most of what is left is the trigger vector and the process scheduling of `--timi
 test sequence, the grandmaster and the USB host still need. A bench without `--timing`, with those
 clocked or in C++, was not built.
 
+## Top-level CI set on the clock loop
+
+The full top level spends its time the same way. A profile of the first 70 s of `t_smoke` on the
+CI simulator of 6216840 put 22.5 % into the trigger vector, 22.9 % into process resumption and
+delay scheduling, 31.3 % into region dispatch with inlined logic, 1.8 % into the clock coroutines,
+0.5 % into the scoreboard and 20.9 % into the design and other testbench processes. The CI
+simulator is now built on the clock loop as well, and the DAC card and the SDRAM model need no
+change, because they take their clocks from the design.
+
+Both simulators were built from a `git archive` of 6216840, the second with the flags of the new
+CI rule, and ran the CI set side by side with 6 jobs each from 00:57 UTC, at a load of 9 to 26 on
+the 15-core host. Every test but `t_ptp_lock` passed on both, and `t_ptp_lock` was the listed known
+miss. The log of every one of the 35 tests is the same line for line on both simulators, apart
+from the command line and Verilator's speed report, the tests that stop and restart the DAC
+clock, drift it and reset each domain included.
+
+| CI simulator | Wall time of the set, 6 jobs | Sum of test times |
+|---|---|---|
+| `--timing` clocks | 647 s | 3,748 s |
+| clock loop | 520 s | 3,046 s |
+
+The gain on the full design is smaller than on the timing path, 1.23 times in the sum of test
+times. Its profile has more of the time in region dispatch and in the design, which the loop
+does not change, and the load moved during the runs, so single tests gained 1.24 to 1.99 times. The full-length, coverage, scaled PTP lock and netlist simulators keep their
+`--timing` clocks and were not measured on the clock loop.
+
+`make -C tb ci JOBS=6` with the new rule, on a `git archive` of be96a1b from 01:10 UTC at a load of
+about 20, built the simulator and passed 34 tests with `t_ptp_lock` as its listed known miss, the
+set in 268 s of wall time.
+
 ## CI set with refused host writes and a stale trace read
 
 Run twice by `tb/run_tests.py --jobs 4` on the simulator of the working tree of 04:47 UTC on
