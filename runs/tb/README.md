@@ -137,7 +137,7 @@ design. Every edge of the board clocks (`tb_clock`), of the PHY and of the three
 coroutine resumed by the delay scheduler, and each PLL output edge went through a delay and a
 nonblocking assignment. Uprobe counts on `t_ptp_lock` (2.6 ms, firmware running) gave 1,836
 evaluations of the model per simulated microsecond, with 4.66 evaluations of the whole trigger
-vector (about 270 triggers) in each.
+vector (about 140 triggers) in each.
 
 Since commit 91838b1 the bench is built without `--binary`, and `tb/harness/clock_loop.cpp` is the
 simulator's main. It keeps one lane per board clock, for the PHY and per PLL output, places every
