@@ -51,7 +51,7 @@ MUTANTS = {
     'answer_repeated': ('usb/usb_port.sv', 'assign answer_pop = byte_sent && answer_last;', "assign answer_pop = 1'b0;",
                         'watchdog'),
     'trace_units_bytes': ('usb/usb_port.sv', 'assign readout_count = answer.data[31:2];',
-                          'assign readout_count = answer.data[29:0];', 'answer'),
+                          'assign readout_count = answer.data[29:0];', 'readout'),
     'trace_lost_ignored': ('usb/usb_port.sv', "      end else if (trace_started && answer_index != 3'd2 && !readout_ready)\n"
                            "        trace_lost <= 1'b1;", "      end", 'trace_read'),
 }
