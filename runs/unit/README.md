@@ -176,3 +176,124 @@ Eleven other unit benches still contain nonblocking assignments in initial code,
 `ingress` 22, `cpu` 12, `usb` 11, `dpll` 7, `dac_monitor` 5, `dac_tx` 5). Any of them that drives
 a signal at the edge where the design samples it depends on Verilator's order of evaluation in
 the same way. They were not examined.
+
+## Falling-edge drive in the other benches
+
+Twelve more benches drove the design from initial code or from tasks at the rising edge where
+the design samples the drive: the eleven above with nonblocking assignments, and `reset_ctrl`
+with blocking ones. Each of these drives is now a blocking assignment made at the falling edge
+of the clock that samples it, and wherever the stimulus waited on the rising edge before a drive,
+it now waits on the falling edge. The design takes the drive at the next rising edge, and a value
+read at the falling edge is the one that this rising edge sees. This equals the timing that
+Verilator gave when it ran the old drive ahead of the flops, so most benches step through the
+same cycles as before, half a period earlier.
+
+A few places are timed otherwise:
+
+- `mac_tx` ends a `tx_clk` reset 1 ns (`TX_SKEW`) after a rising edge of `tx_clk`, because the
+  falling edges of `tx_clk` meet rising edges of `sys_clk` every 40 ns. No edge of `sys_clk`,
+  `tx_clk` or `tx_clk90` falls on an odd nanosecond. Its reset at a frame end keeps the rising
+  edge, since that reset is placed 1 ns after the edge on purpose.
+- `trace` releases the `sdram_clk` reset 1 ns (`SDRAM_SKEW`) after a rising edge of `sdram_clk`,
+  because `sdram_clk` falls on every `sys_clk` edge. Its waits on `sdram_clk` that only read keep
+  the rising edge.
+- The monitors of `cpu` and `mac_tx` that check for an acknowledge without a request sampled at
+  the falling edge, where the bench now drops its request. They sample 1 ns after the rising edge.
+  The `mac_tx` monitor of a start accepted in the first cycle after a `tx_clk` reset samples 1 ns
+  after the falling edge, once that edge's drives have settled.
+- The RGMII inputs of `ingress` were already driven at the falling edge of `rx_clk`, and the DAC
+  reference clock of `dac_tx` is a clock. Both only became blocking assignments.
+
+`bench.mk` now builds every bench with `-Wwarn-INITIALDLY -Werror-INITIALDLY` (`BENCH_CHECKS`),
+and so does the trace bench's SDRAM model check. The second build of `ptp_clock` and its reduced
+edge-drive case use the plain `verilate` call, since the reduced case needs its edge drive, and
+`ptp_clock` keeps its own lint step. To see the rule fail, a copy of the bench tree had the
+`dac_monitor` bus task put back to `@(posedge sys_clk)` with `reg_req <= 1'b1`. Its build stopped
+with the following message, and no simulator was built:
+
+    %Error-INITIALDLY: tb_dac_monitor.sv:79:15: Non-blocking assignment '<=' in initial/final block
+
+### What the edge drive did
+
+Verilator did not run every old drive ahead of the flops. The `mac_tx` bench, instrumented in a
+copy, made 8,623 register accesses of 60.0 ns on average from call to return before the change,
+so the MAC took each drive one cycle after the edge where it was made. After the change it makes
+11,334 accesses of 40.0 ns. Its status polls run more often in the same 21 ms, which raises its `window_protocol`
+checks from 23,007 to 31,148. On 841dfe4 the `mac_tx` bench also failed on seeds 2, 3, 4, 5 and 10
+of 1 to 10 with `timestamp: seconds 1700000100, expected 1700000099 after the borrow`, and
+passes on all ten after the change. That failure was not traced further.
+
+The `queue` bench had a race between two of its own processes. When its reader popped a
+descriptor at the edge where a reset began, the reset cleared the reader's count and the reader
+then incremented it, so every later descriptor was reported as `descriptor without a commit`.
+On 841dfe4 the bench failed that way on seeds 48 and 50 of 1 to 60, and the falling-edge form
+on seed 5. A final release counted after a reset that came while it was in flight made the level
+check of the falling-edge form fail on seed 2 (`after resets: level 45, expected -12`). The pop is
+now counted in the time step of its drive and the release only within its epoch. All 60 seeds
+pass, and seed 1 keeps its count.
+
+### Runs
+
+Before is the tree of commit 841dfe4. After is the same tree with the benches and `bench.mk` of
+commits e7856a4, 363d8d8 and 8fe4679, so that the RTL is the same on both sides. Each side was
+built in an empty build folder and run on seed 1 with `make unit-tests JOBS=9`. The After run
+preceded the `queue` change of 8fe4679, and `queue` gave the same count when run again with it.
+
+| Bench | `INITIALDLY` | Checks passed, before | Checks passed, after | Why the count moved |
+|---|---|---|---|---|
+| `cpu`, wait 3 and wait 0 | 12 to 0 | 14,646,910 and 14,625,318 | 14,646,901 and 14,625,309 | one more `reset_transfer` check in the first reset, ten fewer `bus_protocol` checks |
+| `dac_monitor` | 5 to 0 | 28 | 28 | |
+| `dac_tx`, four runs | 5 to 0 | pass, 4,743, 4,743, 4,485 and 4,485 words | the same | |
+| `dpll`, normal and skew | 7 to 0 | 55 and 55 | 55 and 55 | |
+| `ingress` | 22 to 0 | 80,344 | 80,344 | |
+| `mac_tx` | 24 to 0 | 25,263 | 33,404 | more status polls, see above |
+| `queue` | 55 to 0 | 45,342 | 46,667 | random traffic moved |
+| `reset_ctrl` | 0 | 23 | 23 | |
+| `sched` | 26 to 0 | 1,075,790 | 1,075,773 | random traffic moved |
+| `sys` | 42 to 0 | 51 | 51 | |
+| `trace` | 23 to 0 | 163,014 | 160,711 | random traffic moved |
+| `usb`, 0, +400 and -400 ppm | 11 to 0 | 2,923,802, 2,923,444 and 2,933,412 | 2,927,095, 2,929,822 and 2,933,358 | random traffic moved |
+| `ptp_clock`, both forms | 0 | 27 and 27 | 27 and 27 | |
+| `ingress_xcheck`, `crossings`, `resampler` | | 1,000, 47, 12 | the same | |
+
+Every bench passed on both sides. Where traffic is random, its values are drawn at other times
+against the design, so the number of data checks moves. The values that the benches print moved
+with the half-period shift. For example `dpll` reports an error of 235 ns left to the filter
+instead of 236, `dac_monitor` a -12 % loss after 2,440 ns instead of 5,280, and `ingress` receive
+timestamps 39.8 to 55.8 ns after the SFD instead of 43.8 to 47.8, inside its bounds of 36 to
+56 ns.
+
+On other seeds, after the change: `queue` passes on seeds 1 to 60, and `sched`, `trace`,
+`ingress`, `mac_tx` and `usb` (0 ppm) pass on seeds 1 to 10. Before it, the same runs failed only
+where given above.
+
+| Faults and mutants | Before | After |
+|---|---|---|
+| `make faults` | 13 caught, F07, F08 and F13 equivalent | the same, on the After tree and on 8fe4679 |
+| `tests/unit/dpll/mutate.sh` | 11 caught, 0 missed | 11 caught, 0 missed |
+| `tests/unit/ptp_clock/mutate.sh` | 33 caught, 0 missed | 33 caught, 0 missed |
+| `make -C tests/unit/mac_tx mutants` | 9 of 9 caught | 9 of 9 caught |
+| `make -C tests/unit/usb mutants` | 37 passed, 0 failed | 36 passed, 1 failed, and 37 passed, 0 failed on 8fe4679 with `readout` named for `trace_units_bytes` (0430ded) |
+| `make -C tests/unit/cpu faults` | 8 faults caught | 8 faults caught |
+| `make -C tests/unit/ptp_clock edge-drive` | | passes, the Verilator edge form with the delay argument reads 9 of 80 words wrong and every other form none |
+
+The `usb` mutant `trace_units_bytes` (a readout count taken in bytes) still fails the bench, with
+10 `readout` failures and the watchdog as before, but the one `answer` failure that the script
+named for it before no longer comes. `readout` reports it in both runs and is now its named check.
+
+The committed tree of 8fe4679, whose RTL also takes its register offsets from the generated
+package (24dde9d), gave the same counts as After in every bench with `make unit-tests JOBS=9`,
+and the same 13 caught and 3 equivalent faults with `make faults JOBS=6`. On that tree
+`make unit-trace-full` passes, 315.1 ms to fill the sample area, 7,864,320 samples, efficiency
+97.55 %, `18981286 passed, 0 failed`.
+
+### Not examined
+
+The rule sees only nonblocking assignments. A blocking drive at a sampling edge still builds.
+A scan of the stimulus code for blocking assignments right after a rising-edge wait found none
+left that a flop samples at that edge, apart from the asynchronous assertion of the `usb_clk`
+reset at an `sdram_clk` edge in `trace`. The mutant scripts of `mac_tx` and `usb` call Verilator
+themselves, without the rule. None of the changed benches was run under Icarus, which rejects
+constructs that most of them use, so that the falling-edge form behaves the same in an
+event-driven simulator rests on reading. The top-level testbench was not rerun and was not
+examined for edge drives.
