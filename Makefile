@@ -211,7 +211,7 @@ tb-ptp-lock:
 # the timing path alone at the design's constants, outside CI: LOCK_STEP is the last step to reach
 # and LOCK_LIMIT_US the limit of simulated time
 .PHONY: tb-lock tb-lock-ci
-# the defaults run to the servo's second sample at 2.3 s, about 80 minutes at the 446 to 526 us per
+# the defaults run to the servo's second sample at 2.3 s, about 80 minutes at the 438 to 526 us per
 # CPU second of the clock-loop bench (runs/tb); LOCK_STEP=track LOCK_LIMIT_US=60000000 LOCK_TO_LIMIT=0
 # asks for the whole sequence, 26 to 38 hours at that speed
 LOCK_STEP ?= servo_sample

@@ -247,8 +247,8 @@ the capture interval keep the design's constants.
 
 ### Speed
 
-The table below was measured before the clock loop. The clock loop runs 1.56 to 1.59 times as
-fast, 446 to 526 us per CPU second on the machine of `runs/tb` (Timing path bench on the clock
+The table below was measured before the clock loop. The clock loop runs 1.56 to 1.69 times as
+fast, 438 to 526 us per CPU second on the machine of `runs/tb` (Timing path bench on the clock
 loop), so the whole sequence needs 26 to 38 hours there.
 
 | Build | Run | Simulated time per wall second | Per CPU second |

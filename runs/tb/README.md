@@ -203,10 +203,17 @@ process got about half a core, so the CPU time is the fairer figure.
 | before, f6cd2e8 | 355.8 s, 354.4 s | 281 us | 667 s, 669 s | 150 us |
 | clock loop, 0808880 with the files of 91838b1 | 224.1 s, 224.4 s | 446 us | 530 s, 530 s | 189 us |
 
-At a load of about 12, 20 ms side by side gave 337 against 526 us per CPU second (343 against
-535 per wall second). The clock loop is 1.56 to 1.59 times as fast. At 446 to 526 us per CPU
-second the lock sequence from the first Sync to track (50 to 60 s) needs 26 to 38 hours, DPLL
-lock alone (about 37 s) 20 to 23 hours, and the 2.3 s of `make tb-lock` about 80 minutes.
+Two shorter pairs ran side by side on the same host with wall and CPU time equal.
+
+| Run | Load | Before | Clock loop | Ratio |
+|---|---|---|---|---|
+| 20 ms, 00:16 UTC | about 12 | 337 us/s | 526 us/s | 1.56 |
+| 30 ms, 01:34 UTC | 7 to 9 | 259 us/s | 438 us/s | 1.69 |
+
+The clock loop is 1.56 to 1.69 times as fast, and the speed of both builds moves by a fifth with
+the state of the host. At 438 to 526 us per second the lock sequence from the first Sync to
+track (50 to 60 s) needs 26 to 38 hours, DPLL lock alone (about 37 s) 20 to 24 hours, and the
+2.3 s of `make tb-lock` about 80 minutes.
 
 ### Tried and not kept
 
