@@ -150,8 +150,9 @@ of the release commit f631050.
    `make tb-ptp-lock` (firmware time constants 1,000 times shorter and scaled DPLL gains) reaches
    every step and passes on commits 3df91f4, 316e1aa and, with the RTL and firmware of f631050,
    8023f54 (`runs/tb`). Since commit 91838b1 the timing path bench and the CI simulator take
-   their clocks from a C++ loop instead of `--timing` coroutines, with every clock edge and test
-   log unchanged, and the timing path bench runs 1.56 to 1.69 times as fast (438 to 526 us per
+   their clocks from a C++ loop instead of `--timing` coroutines. The clock edges of the first
+   300 us and the logs of the 35 CI tests and of `t_ptp_lock` runs up to 100 ms are unchanged,
+   and the timing path bench runs 1.56 to 1.69 times as fast (438 to 526 us per
    second), so the whole sequence needs 26 to 38 hours (`runs/tb`).
 2. **The CI set runs the DPLL with the per-capture gains of the design interval.** `KP`, `KI` and
    `STEP_LIMIT` act per capture, so at the CI capture interval of 1,000 slots the design's values
