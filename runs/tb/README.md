@@ -130,6 +130,43 @@ PTP lock (36.175 s in the model loop of the release commit), DPLL lock, holdover
 the design's constants were not reached in RTL. At the speed of the first run DPLL lock needs
 about 60 hours of wall time and the whole sequence about 90.
 
+## DPLL lock from PTP sync at the design's constants
+
+`t_dpll_lock` (`make tb-dpll-lock`, list `tests/cases/dpll_lock.list`, seed 26) runs the timing
+path bench at the design capture interval with the testbench as PTP slave. The CPU is held, the
+1588 clock is set to the grandmaster with `TOD_SET` and `TOD_STEP` at the oscillator's rate, and
+`PTP_VALID` and `PTP_LOCKED` are written to `CONTROL`, as the CI tests do. The DAC clock is
+50 ppm off. After DPLL lock and 20 captures of track, `PTP_LOCKED` is cleared as the firmware
+clears it when the master falls silent, the DAC clock moves by 0.2 ppm over 200 ms of holdover,
+and `PTP_LOCKED` is set again. Every DPLL message, mode, lock and trace record is compared with
+the model DPLL fed with the RTL's captures.
+
+The host was chosen as PTP slave because from the first Sync the firmware needs about 31 s of
+simulated time to PTP lock (model loop), which the bench cannot reach in four hours. This start
+leaves unshown, in RTL, the firmware's servo steering the clock while the DPLL acquires, its own
+`CONTROL` writes at loss and return, and the step that it makes after a holdover (the model loop's
+lock case shows all three).
+
+The run was made with the simulator of commit caeff12 (RTL, firmware and testbench of f631050
+with the new test) on the `--timing` bench, from 23:09 to 01:41 UTC, beside the other runs of
+this record.
+
+| Quantity | Result |
+|---|---|
+| simulated time | 2.42 s in 9,084 s of wall time (296 us per second) |
+| DPLL lock after PTP sync | 1.090 s (bar 60 s), 1.024 s after the ports were released |
+| holdover | entered at 1.112 s, held 200 ms, no exit while PTP was lost |
+| recover | entered 0.99 ms after PTP returned, lock in track 1.088 s after the return |
+| largest ratio change per message | 13,744 LSB from PTP loss through holdover, 13,744 LSB from the return through recover, against `STEP_LIMIT` 13,744 (the slew to `ravg` and the recover filter both reach the step limit) |
+| phase loads | 2, both in acquire |
+| DPLL | 2,421 captures, 2,421 messages and 2,421 trace records equal to the model, 60,501,507 slots of the timebase compared |
+| capture latch | quantization bias -0.124 ns |
+
+The CI form (`+dpll_short`, list `tests/cases/dpll_lock_ci.list`) stops before lock, with 8
+captures of track, 10 of holdover and 20 of recover, about 107 ms of simulated time. It passed in
+313 s on the `--timing` bench with 108 messages and trace records equal to the model, and runs in
+`make test` on the clock-loop bench.
+
 ## Timing path bench on the clock loop
 
 The timing path bench spent most of its time in Verilator's `--timing` scheduler, not in the
