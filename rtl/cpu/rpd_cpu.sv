@@ -92,26 +92,17 @@ module rpd_cpu
         host_addr <= host_addr + 13'd1;
     end
 
-  always_comb begin
-    register_value = '0;
+  always_comb
     if (data_wait)
       register_value = ram_rdata;
     else
       case (reg_addr)
-        CPU_CONTROL_OFFSET:
-          register_value[CPU_CONTROL_HOLD_LSB] = hold;
-        CPU_STATUS_OFFSET: begin
-          register_value[CPU_STATUS_RUNNING_LSB] = running;
-          register_value[CPU_STATUS_HALTED_LSB]  = halted;
-          register_value[CPU_STATUS_CAUSE_LSB +: CPU_STATUS_CAUSE_WIDTH] = cause;
-        end
-        CPU_PC_OFFSET:
-          register_value = pc;
-        MEM_ADDR_OFFSET:
-          register_value[MEM_ADDR_ADDRESS_LSB +: MEM_ADDR_ADDRESS_WIDTH] = host_addr;
-        default: ;
+        CPU_CONTROL_OFFSET: register_value = {31'd0, hold};
+        CPU_STATUS_OFFSET:  register_value = {24'd0, cause, 2'd0, halted, running};
+        CPU_PC_OFFSET:      register_value = pc;
+        MEM_ADDR_OFFSET:    register_value = {17'd0, host_addr, 2'd0};
+        default:            register_value = '0;
       endcase
-  end
 
   // memory, owned by the host while the core is held
   rpd_ram_1rw #(

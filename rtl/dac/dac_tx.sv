@@ -206,14 +206,12 @@ module dac_tx
         realigns <= realigns + 16'd1;
     end
 
-  always_comb begin
-    register_value = '0;
+  always_comb
     case (reg_addr)
-      DAC_TX_STATUS_OFFSET: register_value[DAC_TX_STATUS_ALIGNED_LSB] = aligned_sync[1];
-      TX_REALIGNS_OFFSET:   register_value[TX_REALIGNS_COUNT_LSB +: TX_REALIGNS_COUNT_WIDTH] = realigns;
-      default: ;
+      DAC_TX_STATUS_OFFSET: register_value = {31'd0, aligned_sync[1]};
+      TX_REALIGNS_OFFSET:   register_value = {16'd0, realigns};
+      default:              register_value = '0;
     endcase
-  end
 
   // output registers, data[0] leaves first
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

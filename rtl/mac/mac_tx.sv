@@ -239,9 +239,7 @@ module mac_tx
     end
 
   // PHY management
-  localparam int MDIO_COMMAND_BITS = MDIO_COMMAND_READ_LSB + 1;
-
-  logic [MDIO_COMMAND_BITS-1:0] mdio_command;
+  logic [MDIO_COMMAND_READ_LSB:0] mdio_command;
   logic        mdio_write;
   logic        mdio_start;
   logic        mdio_busy;
@@ -256,7 +254,7 @@ module mac_tx
       mdio_command  <= '0;
       mdio_rejected <= 1'b0;
     end else if (mdio_write) begin
-      mdio_command  <= reg_wdata[MDIO_COMMAND_BITS-1:0];
+      mdio_command  <= reg_wdata[MDIO_COMMAND_READ_LSB:0];
       mdio_rejected <= !mdio_start;
     end
 
@@ -303,40 +301,19 @@ module mac_tx
     end
 
   // register read
-  always_comb begin
-    register_value = '0;
+  always_comb
     case (reg_addr)
-      TX_STATUS_OFFSET: begin
-        register_value[TX_STATUS_BUSY_LSB]      = busy;
-        register_value[TX_STATUS_TIMESTAMP_LSB] = ts_valid;
-        register_value[TX_STATUS_IN_RESET_LSB]  = tx_clear;
-      end
-      TX_LENGTH_OFFSET:
-        register_value[TX_LENGTH_BYTES_LSB +: TX_LENGTH_BYTES_WIDTH] = tx_length;
-      TX_TS_SEC_HI_OFFSET:
-        register_value[TX_TS_SEC_HI_SECONDS_LSB +: TX_TS_SEC_HI_SECONDS_WIDTH] = ts_sec[47:32];
-      TX_TS_SEC_LO_OFFSET:
-        register_value = ts_sec[31:0];
-      TX_TS_NS_OFFSET:
-        register_value[TX_TS_NS_NANOSECONDS_LSB +: TX_TS_NS_NANOSECONDS_WIDTH] = ts_ns;
-      TX_FRAMES_OFFSET:
-        register_value = tx_frames;
-      PHY_CONTROL_OFFSET: begin
-        register_value[PHY_CONTROL_PHY_RESET_LSB]     = phy_reset;
-        register_value[PHY_CONTROL_RESET_LOW_LSB]     = !phy_rst_n;
-        register_value[PHY_CONTROL_INTERRUPT_LOW_LSB] = !phy_int_sync[1];
-      end
-      MDIO_COMMAND_OFFSET:
-        register_value[MDIO_COMMAND_BITS-1:0] = mdio_command;
-      MDIO_STATUS_OFFSET: begin
-        register_value[MDIO_STATUS_DATA_LSB +: MDIO_STATUS_DATA_WIDTH] = mdio_read_data;
-        register_value[MDIO_STATUS_BUSY_LSB]     = mdio_busy;
-        register_value[MDIO_STATUS_REJECTED_LSB] = mdio_rejected;
-      end
-      TX_REJECTS_OFFSET:
-        register_value = tx_rejects;
-      default: ;
+      TX_STATUS_OFFSET:    register_value = {29'd0, tx_clear, ts_valid, busy};
+      TX_LENGTH_OFFSET:    register_value = {24'd0, tx_length};
+      TX_TS_SEC_HI_OFFSET: register_value = {16'd0, ts_sec[47:32]};
+      TX_TS_SEC_LO_OFFSET: register_value = ts_sec[31:0];
+      TX_TS_NS_OFFSET:     register_value = {2'd0, ts_ns};
+      TX_FRAMES_OFFSET:    register_value = tx_frames;
+      PHY_CONTROL_OFFSET:  register_value = {22'd0, !phy_int_sync[1], !phy_rst_n, 7'd0, phy_reset};
+      MDIO_COMMAND_OFFSET: register_value = {5'd0, mdio_command};
+      MDIO_STATUS_OFFSET:  register_value = {14'd0, mdio_rejected, mdio_busy, mdio_read_data};
+      TX_REJECTS_OFFSET:   register_value = tx_rejects;
+      default:             register_value = '0;
     endcase
-  end
 
 endmodule

@@ -407,7 +407,7 @@ module payload_parser
     end
 
   always_comb
-    if (reg_addr <= RESET_DROPS_OFFSET && reg_addr[1:0] == 2'd0)
+    if (reg_addr < RESET_DROPS_OFFSET + 8'd4 && reg_addr[1:0] == 2'd0)
       register_value = counter[reg_addr[4:2]];
     else
       register_value = '0;
@@ -434,30 +434,20 @@ module payload_parser
     .late_read (ptp_late_read)
   );
 
-  always_comb begin
-    ptp_register_value = '0;
+  always_comb
     if (ptp_late_read)
       ptp_register_value = ptp_read_data;
     else
       case (ptp_addr)
-        PTP_STATUS_OFFSET: begin
-          ptp_register_value[PTP_STATUS_AVAILABLE_LSB] = ptp_full[ptp_head];
-          ptp_register_value[PTP_STATUS_HELD_LSB +: PTP_STATUS_HELD_WIDTH] = {ptp_full[0] & ptp_full[1],
-                                                                               ptp_full[0] ^ ptp_full[1]};
-        end
-        PTP_LENGTH_OFFSET:
-          ptp_register_value[PTP_LENGTH_BYTES_LSB +: PTP_LENGTH_BYTES_WIDTH] = ptp_length[ptp_head];
-        PTP_TS_SEC_HI_OFFSET:
-          ptp_register_value[PTP_TS_SEC_HI_SECONDS_LSB +: PTP_TS_SEC_HI_SECONDS_WIDTH] = ptp_stamp[ptp_head][77:62];
-        PTP_TS_SEC_LO_OFFSET:
-          ptp_register_value = ptp_stamp[ptp_head][61:30];
-        PTP_TS_NS_OFFSET:
-          ptp_register_value[PTP_TS_NS_NANOSECONDS_LSB +: PTP_TS_NS_NANOSECONDS_WIDTH] = ptp_stamp[ptp_head][29:0];
-        PTP_DROPS_OFFSET:
-          ptp_register_value = counter[6];
-        default: ;
+        PTP_STATUS_OFFSET:    ptp_register_value = {29'd0, ptp_full[0] & ptp_full[1], ptp_full[0] ^ ptp_full[1],
+                                                    ptp_full[ptp_head]};
+        PTP_LENGTH_OFFSET:    ptp_register_value = {24'd0, ptp_length[ptp_head]};
+        PTP_TS_SEC_HI_OFFSET: ptp_register_value = {16'd0, ptp_stamp[ptp_head][77:62]};
+        PTP_TS_SEC_LO_OFFSET: ptp_register_value = ptp_stamp[ptp_head][61:30];
+        PTP_TS_NS_OFFSET:     ptp_register_value = {2'd0, ptp_stamp[ptp_head][29:0]};
+        PTP_DROPS_OFFSET:     ptp_register_value = counter[6];
+        default:              ptp_register_value = '0;
       endcase
-  end
 
 `ifndef SYNTHESIS
   always @(posedge clk)

@@ -530,15 +530,13 @@ module symbol_queue
   always_comb begin
     register_value = '0;
     if (reg_addr[7:5] == 3'd0 && reg_addr[1:0] == 2'd0) begin
-      if (reg_index == 3'd0) begin
-        register_value[LEVEL_WORDS_LSB +: LEVEL_WORDS_WIDTH]             = wr_level_words[LEVEL_WORDS_WIDTH-1:0];
-        register_value[LEVEL_DESCRIPTORS_LSB +: LEVEL_DESCRIPTORS_WIDTH] = wr_level_descs;
-      end
+      if (reg_index == 3'd0)
+        register_value = {8'd0, wr_level_descs, 3'd0, wr_level_words[12:0]};
       else if (!clear_pending[reg_index])
         register_value = counter_file[reg_index];
     end
     if (reg_addr == DELAY_TRIM_OFFSET)
-      register_value[DELAY_TRIM_TRIM_LSB +: DELAY_TRIM_TRIM_WIDTH] = delay_trim;
+      register_value = {16'd0, delay_trim};
   end
 
 `ifndef SYNTHESIS

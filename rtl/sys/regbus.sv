@@ -73,7 +73,9 @@ module regbus
   // host writes to the registers of the firmware while the core runs
   logic refuse;
 
-  assign refuse = usb_req && usb_we && !cpu_hold && firmware_owned(usb_addr);
+  assign refuse = usb_req && usb_we && !cpu_hold &&
+                  (usb_addr == CONTROL_ADDRESS || usb_addr == TOD_CTRL_ADDRESS ||
+                   usb_addr == RATE_ADJ_ADDRESS);
 
   always_comb
     for (int index = 0; index < SLAVES; index++)

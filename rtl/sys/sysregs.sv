@@ -50,25 +50,13 @@ module sysregs
       ptp_locked <= reg_wdata[CONTROL_PTP_LOCKED_LSB];
     end
 
-  always_comb begin
-    register_value = '0;
+  always_comb
     case (reg_addr)
-      ID_OFFSET:
-        register_value = IDENTITY;
-      CONTROL_OFFSET: begin
-        register_value[CONTROL_PTP_VALID_LSB]  = ptp_valid;
-        register_value[CONTROL_PTP_LOCKED_LSB] = ptp_locked;
-      end
-      STATUS_OFFSET: begin
-        register_value[STATUS_DPLL_MODE_LSB +: STATUS_DPLL_MODE_WIDTH] = dpll_mode;
-        register_value[STATUS_DPLL_LOCKED_LSB] = dpll_locked;
-        register_value[STATUS_DAC_LOST_LSB]    = dac_lost;
-        register_value[STATUS_RES_RUNNING_LSB] = res_running;
-        register_value[STATUS_PORTS_HELD_LSB]  = ports_held;
-      end
-      default: ;
+      ID_OFFSET:      register_value = IDENTITY;
+      CONTROL_OFFSET: register_value = {30'd0, ptp_locked, ptp_valid};
+      STATUS_OFFSET:  register_value = {26'd0, ports_held, res_running, dac_lost, dpll_locked, dpll_mode};
+      default:        register_value = '0;
     endcase
-  end
 
   // soft resets, 16 cycles each, driven from flops because they reach asynchronous resets
   logic [4:0][3:0] soft_count;
@@ -79,7 +67,7 @@ module sysregs
       soft_reset <= '0;
     end else begin
       for (int domain = 0; domain < 5; domain++)
-        if (write && reg_addr == SOFT_RESET_OFFSET && reg_wdata[SOFT_RESET_RX_LSB + domain]) begin
+        if (write && reg_addr == SOFT_RESET_OFFSET && reg_wdata[domain]) begin
           soft_count[domain] <= 4'd15;
           soft_reset[domain] <= 1'b1;
         end else if (soft_count[domain] != 4'd0) begin

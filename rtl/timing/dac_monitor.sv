@@ -135,14 +135,12 @@ module dac_monitor
         loss_count <= loss_count + 32'd1;
     end
 
-  always_comb begin
-    register_value = '0;
+  always_comb
     case (reg_addr)
-      DAC_STATUS_OFFSET:     register_value[DAC_STATUS_LOST_LSB] = dac_lost;
+      DAC_STATUS_OFFSET:     register_value = {31'd0, dac_lost};
       LOSS_COUNT_OFFSET:     register_value = loss_count;
       MONITOR_PERIOD_OFFSET: register_value = 32'(last_cycles);
-      default: ;
+      default:               register_value = '0;
     endcase
-  end
 
 endmodule

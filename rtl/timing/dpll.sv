@@ -111,7 +111,7 @@ module dpll #(
       STEP_LIMIT_OFFSET:  register_value = step_limit;
       EARLY_LIMIT_OFFSET: register_value = early_limit;
       RATIO_LO_OFFSET:    register_value = ratio[31:0];
-      RATIO_HI_OFFSET:    register_value = 32'(ratio[RATIO_W-1:32]) << RATIO_HI_RATIO_LSB;
+      RATIO_HI_OFFSET:    register_value = 32'(ratio[39:32]);
       ERROR_LO_OFFSET:    register_value = error_low[31:0];
       ERROR_HI_OFFSET:    register_value = error_low[63:32];
       PHASE_LOADS_OFFSET: register_value = phase_loads;

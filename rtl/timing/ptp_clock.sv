@@ -80,24 +80,16 @@ module ptp_clock
     end
 
   // register reads
-  always_comb begin
-    register_value = '0;
+  always_comb
     case (reg_addr)
-      TOD_SEC_HI_OFFSET:
-        register_value[TOD_SEC_HI_SECONDS_LSB +: TOD_SEC_HI_SECONDS_WIDTH] = tod_sec[47:32];
-      TOD_SEC_LO_OFFSET:
-        register_value = set_sec_lo[reg_master];
-      TOD_NS_OFFSET:
-        register_value[TOD_NS_NANOSECONDS_LSB +: TOD_NS_NANOSECONDS_WIDTH] = set_ns[reg_master];
-      RATE_ADJ_OFFSET:
-        register_value = rate_adj;
-      STEP_SEC_OFFSET:
-        register_value = step_sec[reg_master];
-      STEP_NS_OFFSET:
-        register_value = step_ns[reg_master];
-      default: ;
+      TOD_SEC_HI_OFFSET: register_value = {16'h0000, tod_sec[47:32]};
+      TOD_SEC_LO_OFFSET: register_value = set_sec_lo[reg_master];
+      TOD_NS_OFFSET:     register_value = {2'b00, set_ns[reg_master]};
+      RATE_ADJ_OFFSET:   register_value = rate_adj;
+      STEP_SEC_OFFSET:   register_value = step_sec[reg_master];
+      STEP_NS_OFFSET:    register_value = step_ns[reg_master];
+      default:           register_value = '0;
     endcase
-  end
 
   // step preparation
   // The step is folded into one addend below one second, so that the running

@@ -149,36 +149,19 @@ module trace_unit
         load_toggle <= !load_toggle;
     end
 
-  always_comb begin
-    register_value = '0;
+  always_comb
     case (reg_addr)
-      TRACE_CONTROL_OFFSET: begin
-        register_value[TRACE_CONTROL_RECORD_ENABLE_LSB] = record_enable;
-        register_value[TRACE_CONTROL_PORT_LSB +: TRACE_CONTROL_PORT_WIDTH] = port;
-      end
-      TRACE_STATUS_OFFSET: begin
-        register_value[TRACE_STATUS_READY_LSB]       = ready;
-        register_value[TRACE_STATUS_CAPTURE_LSB]     = capturing;
-        register_value[TRACE_STATUS_FULL_LSB]        = full;
-        register_value[TRACE_STATUS_INTERRUPTED_LSB] = interrupted | (capture_lost & !sys_side_rst);
-        register_value[TRACE_STATUS_WRAPPED_LSB]     = wrapped;
-        register_value[TRACE_STATUS_RECORDING_LSB]   = recording;
-      end
-      SPLIT_OFFSET:
-        register_value[SPLIT_PAGE_LSB +: SPLIT_PAGE_WIDTH] = split;
-      SAMPLE_POINTER_OFFSET:
-        register_value[SAMPLE_POINTER_ADDRESS_LSB +: SAMPLE_POINTER_ADDRESS_WIDTH] = sample_count;
-      RECORD_POINTER_OFFSET:
-        register_value[RECORD_POINTER_ADDRESS_LSB +: RECORD_POINTER_ADDRESS_WIDTH] = record_pointer;
-      LOST_SAMPLES_OFFSET:
-        register_value = lost_samples;
-      LOST_RECORDS_OFFSET:
-        register_value = lost_records;
-      READ_ADDRESS_OFFSET:
-        register_value[READ_ADDRESS_ADDRESS_LSB +: READ_ADDRESS_ADDRESS_WIDTH] = read_address;
-      default: ;
+      TRACE_CONTROL_OFFSET:  register_value = {26'd0, port, 3'd0, record_enable};
+      TRACE_STATUS_OFFSET:   register_value = {26'd0, recording, wrapped, interrupted | (capture_lost & !sys_side_rst),
+                                               full, capturing, ready};
+      SPLIT_OFFSET:          register_value = {17'd0, split};
+      SAMPLE_POINTER_OFFSET: register_value = {6'd0, sample_count, 2'd0};
+      RECORD_POINTER_OFFSET: register_value = {7'd0, record_pointer, 1'b0};
+      LOST_SAMPLES_OFFSET:   register_value = lost_samples;
+      LOST_RECORDS_OFFSET:   register_value = lost_records;
+      READ_ADDRESS_OFFSET:   register_value = {7'd0, read_address, 2'd0};
+      default:               register_value = '0;
     endcase
-  end
 
   // A reset of sdram_clk clears the controller's own record of an interrupted capture,
   // so the register side keeps one.

@@ -112,6 +112,34 @@ fail on a copy of 4dab88f in which `STATUS` bit 3 read `dpll_locked` instead of 
     runs/regmap/equiv.sh BEFORE AFTER WORK rpd_cpu 'rpd_ram_1rw$rpd_cpu.u_memory'
     runs/regmap/equiv.sh BEFORE AFTER WORK dpll 'dpll_div$dpll.u_div' 'dpll_mul$dpll.u_mul'
 
+The decoders were then written again with the statements, case items, defaults, slices and
+expressions of the release commit f631050, and only the offsets, field positions and widths were
+taken from the package. Read values built by concatenation keep their literal zero fills, because
+the package has no constant for a fill. The end of the parser's counter block is written as
+`RESET_DROPS_OFFSET + 8'd4`, since no 8-bit constant of the block has the value 8'h18. The bus
+compares the host address with `CONTROL_ADDRESS`, `TOD_CTRL_ADDRESS` and `RATE_ADJ_ADDRESS`
+instead of calling `firmware_owned`. With the call alone the netlist had 28,970 LUT4 and differed
+from the release netlist throughout the design.
+
+`make synth` then ran on an archive of b1394a3 with the rewritten decoders, which were committed
+unchanged, and on an archive of f631050 with the firmware image of b1394a3. The image changed
+after the release (f742b76). With every `src` attribute removed, the two `rpd_top.json` are
+equal. Against f631050 with its own image only the initial contents of the 16 DP16KD of the CPU
+memory differ. The release netlist of f631050 has the sha256 70f0b4f9fd313d51... as before.
+
+| Cells of `rpd_top` | f631050 | ada49ee (decoders of 24dde9d) | Rewritten decoders |
+|---|---|---|---|
+| LUT4 | 28,932 | 28,977 | 28,932 |
+| CCU2C | 7,617 | 7,618 | 7,617 |
+| TRELLIS_FF | 28,921 | 28,921 | 28,921 |
+| TRELLIS_DPR16X4 | 265 | 265 | 265 |
+| DP16KD | 126 | 126 | 126 |
+| MULT18X18D | 93 | 93 | 93 |
+| all cells | 66,023 | 66,069 | 66,023 |
+
+Place and route was not run on the rewritten decoders. The equivalence proofs above cover the
+decoders of 24dde9d, not these, and were not repeated.
+
 ## Lint
 
 Two waivers left `flow/lint_waivers.vlt`: the unused upper bits of `reg_wdata` in `trace_unit.sv`
