@@ -133,7 +133,8 @@ LOCK_LIMIT_US ?= 60000000
 LOCK_TO_LIMIT ?= 0
 LOCK_THREADS ?= 1
 LOCK_FLAGS   = $(subst --x-assign unique,--x-assign fast,$(CLOCK_LOOP_FLAGS)) -O3 -CFLAGS -O2 \
-  --threads $(LOCK_THREADS) +define+RPD_TIMING_PATH -GSLOTS_PER_CAPTURE=25000
+  --threads $(LOCK_THREADS) -CFLAGS -DCLOCK_LOOP_THREADS=$(LOCK_THREADS) +define+RPD_TIMING_PATH \
+  -GSLOTS_PER_CAPTURE=25000
 
 $(BUILD)/lock/Vrpd_tb: $(TB_FILES) $(TB_HEADERS) $(DPI_FILES) $(CLOCK_LOOP_MAIN) $(RTL_FILES) $(MODEL_LIB)
 	mkdir -p $(BUILD)/lock

@@ -145,7 +145,11 @@ void tb_clock_loop_toggle(int source, int index, double delay_ns, svBit value) {
 
 int main(int argc, char** argv) {
   const std::unique_ptr<VerilatedContext> context{new VerilatedContext};
+#ifdef CLOCK_LOOP_THREADS
+  context->threads(CLOCK_LOOP_THREADS);
+#else
   context->threads(1);
+#endif
   context->commandArgs(argc, argv);
   const std::unique_ptr<Vrpd_tb> top{new Vrpd_tb{context.get(), ""}};
   loop.context = context.get();

@@ -264,7 +264,10 @@ track (50 to 60 s) needs 26 to 38 hours, DPLL lock alone (about 37 s) 20 to 24 h
 The first and third rows ran without the firmware image in the working folder, so the core did
 not run its program; the core costs about 1 % of the time.
 
-`-O3` and `--x-assign fast` for Verilator stay as before, and `--threads 2` was not measured again.
+`--threads 2` needs the thread count in the loop's context, which `LOCK_THREADS` now passes, and
+then gave the same log at 222 against 599 us per wall second for one thread (10 ms side by side,
+02:29 UTC, load about 4), so the bench stays on one thread. `-O3` and `--x-assign fast` for
+Verilator stay as before.
 Most of what is left is the trigger vector and the process scheduling of `--timing`, which the
 test sequence, the grandmaster and the USB host still need. A bench without `--timing`, with those
 clocked or in C++, was not built.
