@@ -1834,8 +1834,11 @@ and by which script, the interface reference in a comment above its title.
      - true for the byte address of a register whose ``owner`` is ``firmware``
 
 The package leaves out the number of ports, which ``rpd_pkg`` already holds as ``PORTS``, so
-that a module can import both packages. The register bus refuses host writes through
-``firmware_owned``, and every decoder takes its offsets and field positions from the package.
+that a module can import both packages. Every decoder takes its offsets and field positions from the package. The register
+bus refuses host writes by comparing the address with ``CONTROL_ADDRESS``,
+``TOD_CTRL_ADDRESS`` and ``RATE_ADJ_ADDRESS`` rather than by calling ``firmware_owned``,
+because the call changes the synthesized netlist (28,970 LUT4 against 28,932), so a change of
+the owner rule in the map also needs an edit of ``regbus.sv``.
 A change of an offset or a field in the map therefore reaches the RTL through the package, and
 a hand edit of the package fails ``make regmap-check``. Three decoders also depend on the layout
 itself: the counters of the parser and port windows are selected by offset bits 4:2, the bus

@@ -5,7 +5,7 @@ the firmware header, the testbenches and the interface reference. `regmap/regist
 holds them once, and `scripts/gen_regmap.py` generates the register package, the firmware header,
 the interface reference's register tables and the host register map from it (specification,
 Host software). The decoders in `rtl/` take their offsets and field positions from
-`rpd_regs_pkg`, and the bus refuses host writes through its `firmware_owned` function. The
+`rpd_regs_pkg`, and the bus compares host writes with the package's three firmware-owned addresses. The
 testbenches and `tests/unit/*` still use their own address constants, and this record does not
 cover them.
 
