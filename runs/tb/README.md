@@ -227,7 +227,13 @@ shortened run on the clock loop:
 
 `make tb-lock-ci` passes in 19.1 s (`t_ptp_lock` to `servo_sample`, 13.6 ms), and
 `make -C tb dpll-lock-ci` passes the short form of `t_dpll_lock` (107 ms) in 398 s, with 108 DPLL
-messages, captures and trace records equal to the model.
+messages, captures and trace records equal to the model. `make -C tb dpll-lock` on a `git archive`
+of 7acbf62 passed the whole `t_dpll_lock` (2.42 s simulated) in 4,507 s, 537 us per second:
+
+    figure: DPLL lock 1.090004 s after PTP sync (bar 60 s), 1.024000 s after the ports were released
+    figure: DPLL in recover 0.990 ms after PTP returned, lock in track 1.087990 s after it
+    figure: largest ratio change per message from PTP return through recover 13744 LSB (limit 13744)
+    checked: 2421 DPLL captures, 2421 DPLL messages and 2421 trace records equal to the model
 
 ### Speed
 
