@@ -8,6 +8,31 @@ one thread) on the committed seed 1 and on seeds 2, 3 and 4 side by side. Tools 
 with `read_slang`, nextpnr-ecp5 0.11.1 and ecppack. Every run used `--85k --package CABGA554
 --speed 8 --lpf constr/rpd_top.lpf` and none used an allow-fail or allow-unconstrained option.
 
+## Release 1.1, commit 90a0c13
+
+The register package first reached the decoders in commit 24dde9d with restructured read muxes
+and comparisons. Every changed module was proven equivalent, but the netlist grew by 45 LUT4 and
+one CCU2C, and `make pnr-seeds` on a `git archive` of ada49ee (that RTL) missed `tx_clk` on the
+committed seed:
+
+    ERROR: Max frequency for clock '$glbnet$tx_clk': 123.37 MHz (FAIL at 125.00 MHz)
+    Source u_resets.u_tx.rst_TRELLIS_FF_Q.Q, routing 7.42 ns, (111,48) -> (8,47)
+
+The reset synchronizer of `tx_clk` had been placed on the right side, beside the capture latch,
+and its route to the transmit MAC on the left took 7.42 ns of the 8 ns period. Seeds 2 to 4 met
+every clock, with `tx_clk` at 131.35 to 133.16 MHz against 137.57 to 147.43 MHz on the release
+netlist. Commit 90a0c13 writes every decoder with the statements of f631050 and only the
+package's names in place of the literals, so that the synthesized netlist is the release's once
+the `src` attributes and the firmware in the CPU's block RAM are set aside (`runs/regmap`).
+
+`make pnr-seeds` on a `git archive` of 90a0c13 then ran from 02:28 to 02:45 UTC, beside the
+full-length runs of the release. Every seed gave the clock figures of the release 1.0 table
+above, hold clean, every one of 97,738 nets routed, every multiplier as the netlist asks,
+`io_budget: 82 pins, 20 checks, 0 findings` and 4,934 of 4,936 crossings in bound with 2 open.
+Seed 1's bitstream has the release's 1,354,668 bytes and sha256
+237805958514a010bf2feba4592ea772422ecd3769df789543330af4571692c7, which differs from release
+1.0 by the firmware image of f742b76 in the CPU's memory.
+
 ## Release 1.0, commit f631050
 
 `make pnr-seeds` on a `git archive` of commit f631050 in an empty build folder, which holds the
