@@ -25,7 +25,7 @@ netlist. Commit 90a0c13 writes every decoder with the statements of f631050 and 
 package's names in place of the literals, so that the synthesized netlist is the release's once
 the `src` attributes and the firmware in the CPU's block RAM are set aside (`runs/regmap`).
 
-`make pnr-seeds` on a `git archive` of 90a0c13 then ran from 02:28 to 02:45 UTC, beside the
+`make pnr-seeds` on a `git archive` of 90a0c13 then ran from 02:30 to 02:47 UTC, beside the
 full-length runs of the release. Every seed gave the clock figures of the release 1.0 table
 above, hold clean, every one of 97,738 nets routed, every multiplier as the netlist asks,
 `io_budget: 82 pins, 20 checks, 0 findings` and 4,934 of 4,936 crossings in bound with 2 open.
