@@ -13,6 +13,14 @@ with Yosys 0.69 and nextpnr-ecp5 0.11.1. The 18 placements ran eight at a time a
 target took 3 min 31 s. A first run of the same target, before the check for timed clocks without
 a row was added to the driver, gave exactly the same figures.
 
+## Release 1.1, commit 90a0c13
+
+`make ooc JOBS=2` on a `git archive` of 90a0c13, whose decoders take the register package's names
+with the statements of f631050, met every clock of the nine units on both seeds with the same
+figures as f631050 in the table below, from 02:58 to 03:04 UTC beside a CI rehearsal. `make
+accuracy` on the same archive then gave 61 of 61 cases, worst -70.5 dB, and -50.9 dB for the
+nearest branch.
+
 ## Results
 
 Every clock meets its target, a third above its design clock, on both seeds. LUT is the packed
