@@ -130,6 +130,20 @@ PTP lock (36.175 s in the model loop of the release commit), DPLL lock, holdover
 the design's constants were not reached in RTL. At the speed of the first run DPLL lock needs
 about 60 hours of wall time and the whole sequence about 90.
 
+## CI rehearsal for release 1.1, commit 828150d
+
+`.ci/run` in a fresh clone of commit 828150d, under `env -i` with an empty HOME and the system
+PATH, from 02:48 to 03:02 UTC, with the packages already on the machine. Beside it ran the
+timing path run to 5.5 s, the full host readout, the out-of-context units and the accuracy run,
+so four to five cores were taken.
+
+    real    14m27.756s
+    make test: every check passed
+
+The CI set passed 34 of 35 with `t_ptp_lock` the listed miss, the shortened timing path bench
+passed, the host-level tests 14 of 14, the planted faults 13 caught and 3 equivalent, and the
+short form of `t_dpll_lock` in 214.6 s beside synthesis and the planted faults.
+
 ## DPLL lock from PTP sync at the design's constants
 
 `t_dpll_lock` (`make tb-dpll-lock`, list `tests/cases/dpll_lock.list`, seed 26) runs the timing
