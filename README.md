@@ -21,8 +21,38 @@ trace readout.
 | `firmware/` | PTP slave for the RISC-V core, also compiled into the loop model |
 | `tb/` | top-level testbench (Verilator, DPI-C link to the model), Icarus four-state run |
 | `tests/` | unit benches, test lists and cases written here, the planted-fault table |
-| `doc/` | specification, interface reference, budgets, clock and reset plan, pins, floorplan, review table |
+| `host/` | host library `rpdhost` and command-line tool `rpdctl` for the USB bridge, with their tests |
+| `doc/` | specification, interface reference, budgets, clock and reset plan, pins, floorplan, review table, host software guide (`doc/host.rst`) |
 | `runs/` | records of the runs that decided something, with their figures |
+
+## Release 1.1
+
+Release 1.1 adds the host software and one register map, shows DPLL lock from PTP sync in RTL at
+the design's constants, and closes review case G4. Its RTL is that of commit 90a0c13, whose
+synthesized netlist equals that of f631050 once the `src` attributes and the firmware image in
+the CPU's block RAM are set aside (`runs/regmap`). Its firmware is that of f742b76. Its figures
+come from the commits named in the status table below. The CI rehearsal was made on 828150d,
+and the commits after it change only documents and run records. `make ooc` and `make accuracy`
+on 90a0c13 repeated the figures of f631050. The Murphi model, whose inputs did not change, and
+`make tb-trace-full`, whose test ran at the design interval in `make tb-full`, were not run again.
+
+| Change | Where |
+|---|---|
+| host library `rpdhost` and command-line tool `rpdctl` over the USB bridge, simulation transport into the top-level testbench (`t_host_link`), hardware transport through `pyftdi` | `host/`, `doc/host.rst`, specification (Host software) |
+| one register map, generating the RTL package, the firmware header, the interface reference's register tables and the host's map, checked in CI by `make regmap-check` | `regmap/`, `scripts/gen_regmap.py` |
+| the RTL decoders take their offsets and field positions from the package, with the release netlist kept | `rtl/`, `runs/regmap` |
+| the firmware averages every exchange within 20 ns of the shortest round trip (review case G4) | `firmware/`, `doc/budgets.rst` (Lock threshold), `runs/model-loop` |
+| `t_dpll_lock`: DPLL lock from PTP sync, holdover and recover at the design's constants on the timing path | `make tb-dpll-lock`, `runs/tb` |
+| the timing path bench and the CI simulator take their clocks from a C++ loop instead of `--timing` | `tb/harness/`, `runs/tb` |
+| the CI set scales `KP`, `KI` and `STEP_LIMIT` with its capture interval (damping ratio 0.5, as at the design interval) | `tb/rpd_tb_tasks.svh` |
+| the unit benches drive the design away from its sampling edge, and a nonblocking assignment in a bench's initial code fails its build | `tests/unit/`, `runs/unit` |
+| review rows H1 to H17 of the host software plan, each with its covering test | `doc/design_review.rst` |
+
+What is met in 1.1: every target that release 1.0 met, on the runs named below, DPLL lock from a
+50 ppm offset 1.090 s after PTP sync in RTL against the bar of 60 s, holdover and recover without
+a ratio step, and the host software's tests against the RTL. What is open: PTP lock through the
+core from the first Sync at the design's constants in RTL (known issue 1), the hardware transport,
+which was never run against a bridge chip (known issue 21), and the other known issues below.
 
 ## Release 1.0
 
@@ -30,12 +60,13 @@ Release 1.0 is commit f631050. It holds every unit, the delay trim, host writes 
 firmware's registers refused while the CPU runs, the receive and transmit timestamp constants
 taken from the Project Trellis ECP5 timing database, the capture latch's parity minimum in the
 crossing check, and one parameterized FIFO, register slave and port module for every unit. Every
-full-size run of the status table below was made on it. The later commits change documents, run
-records, `.ci/run`, the default length of `make tb-lock`, the `full` and `ooc` targets, the
+full-size run of the status table's release 1.0 figures was made on it. The commits after it up
+to 755b379 change documents, run records, `.ci/run`, the default length of `make tb-lock`, the `full` and `ooc` targets, the
 order in which `make test` runs its checks, five planted inputs of `t_trace_stale` that act only
 with `+tb_fault=`, and the unit benches' shared check scaffold, with which every bench makes the
 same checks and passes as before (`runs/unit`), and the planted-fault script's file list outside
 a checkout. Their RTL, constraints, firmware, model and flow scripts are those of f631050.
+Release 1.1 above changes the RTL's text, the firmware and the model.
 
 The bitstream is rebuilt from committed files with
 
@@ -60,17 +91,19 @@ through the core at the top level, which needs 48 to 90 hours of simulation and 
 
     make test
 
-This is what CI runs (`.ci/run` installs the packages first). `.ci/run` took 13 minutes
-37 seconds, the package installation included, in a fresh clone of commit f6d2f1a with 15 jobs
-and an empty HOME (`runs/tb`). Synthesis, packing and the planted faults run beside the other
-checks, and their output is printed at the end. It checks that the ROM images, the firmware
+This is what CI runs (`.ci/run` installs the packages first). `.ci/run` took 14 minutes 28 seconds, with the
+packages already installed, in a fresh clone of commit 828150d with 15 jobs and an empty HOME,
+beside four long runs (`runs/tb`). Synthesis,
+packing, the planted faults and the short form of `t_dpll_lock` run beside the other checks, two
+at a time, and their output is printed at the end. It checks that the ROM images, the firmware
 memory image and the register map's outputs match their generators, builds and tests the model
 (the scaled lock loop and the
 offset test included), cross-compiles the firmware, lints the RTL against the waivers of
 `flow/lint_waivers.vlt`, checks the pin constraints against the pin plan, runs every unit bench,
 the self-tests of the routed I/O budget, route, crossing and multiplier checks on constructed
-designs, the top-level CI tests (capture interval shortened to 1,000 slots) and the shortened
-timing path bench at the design's constants, synthesizes the whole design and packs it for the
+designs, the host library's unit tests, the top-level CI tests (capture interval shortened to
+1,000 slots, loop gains scaled with it), the shortened timing path bench at the design's
+constants, the host library against the RTL through `t_host_link`, synthesizes the whole design and packs it for the
 device, and shows that each planted fault of `tests/faults.tsv` is caught.
 
 Full-size runs are outside CI:
@@ -81,7 +114,8 @@ Full-size runs are outside CI:
 | `make accuracy` | resampler accuracy against a double-precision ideal resampler |
 | `make loop` | closed-loop runs with the firmware servo (R3 takes about 20 minutes) |
 | `make tb-full` | top-level tests at the design capture interval of 25,000 slots |
-| `make tb-lock` | the timing path alone at the design's constants, 2.3 s with the servo's first two samples in 2 to 4 hours; `LOCK_STEP` and `LOCK_LIMIT_US` ask for more |
+| `make tb-lock` | the timing path alone at the design's constants from the first Sync, 2.3 s with the servo's first two samples in about 80 minutes on the clock-loop bench; `LOCK_STEP` and `LOCK_LIMIT_US` ask for more |
+| `make tb-dpll-lock` | `t_dpll_lock`, DPLL lock from PTP sync, holdover and recover at the design's constants on the timing path, 2.4 s of simulated time in 1.3 to 2.5 hours |
 | `make coverage` | line coverage of the RTL by the top-level tests |
 | `make netlist-smoke` | the smoke test on the synthesized netlist |
 | `make unit-trace-full` | the trace unit bench until the 30 MB sample area is full |
@@ -90,6 +124,7 @@ Full-size runs are outside CI:
 | `make ooc` | every unit out of context on two seeds against a clock a third above its own |
 | `make tb-trace-full` | `t_trace_full` at the CI capture interval until the sample area is full, about 80 minutes |
 | `make tb-ptp-lock` | `t_ptp_lock` with the scaled firmware, about 35 minutes |
+| `make host-trace-full` | the whole sample area captured, read out through the bridge and decoded by the host library against `t_host_link`, about 1.9 s of simulated time, 4 to 5 hours |
 | `make model` | the Murphi model of the queue commit and release protocol |
 | `make budgets PNR_BUILD=... PNR_COMMIT=...` | the routed tables of `doc/budgets.rst` from a routed build |
 
@@ -98,67 +133,73 @@ copies the tracked files of a git checkout, or every file but `build/` of an arc
 
 ## Status
 
-Every figure below comes from a run on the release commit f631050, or names the commit it came
-from and why.
+Every figure below names the commit of its run. Release 1.0 figures are those of f631050. The
+release 1.1 runs were made on 90a0c13 (route, the release netlist), on ada49ee (full-length
+simulations, with the decoders of 24dde9d, proven equivalent module by module, whose statements
+90a0c13 later restored), on f742b76 (firmware, model loop) and on the commits that their rows
+name.
 
 | Target | Bar | Result | Run |
 |---|---|---|---|
 | resampler accuracy, tones to 2.4 MHz, multitone, noise, -100 to +100 ppm | -60 dB in every case | met, 61 of 61 cases, worst -70.5 dB | `make accuracy`, `runs/model-accuracy` |
 | nearest of 256 branches without interpolation | shown to miss -60 dB | -50.9 dB at 2 MHz | `make accuracy` |
-| DPLL lock from a 50 ppm offset after PTP sync | 60 s | met in the model loop, 1.09 s after PTP lock at 36.175 s | `make loop`, `runs/model-loop` |
-| launch error after lock | under 40 ns | met in the model loop, worst 19.43 ns after lock and 12.21 ns after relock, 0 of 7 cases failing | `make loop`, `runs/model-loop` |
-| residual capture bias (second-review case S4) | inside the launch budget | +1.46 ns at 40 ppm and +0.51 ns at 30 ppm in the model loop | `runs/model-loop` |
-| standing offset of the 1588 clock without drift | cause isolated, removed or budgeted | isolated in the loop model's transmit timestamp, which now forms `t3` as the MAC does: -1.20 ns over 40 seeds (was -4.81), the rest budgeted | `runs/model-loop`, `doc/budgets.rst` |
-| PTP lock, DPLL lock, holdover and recover through the core at the top level at the design's constants | reached, every DPLL message equal to the model | not met. The timing path bench ran 2.3 s of the 50 to 60 s needed, with the servo's first two samples and all 2,300 captures and DPLL messages equal to the model. The scaled run (firmware time constants 1,000 times shorter) reaches every step with the RTL and firmware of f631050 | `make tb-lock`, `runs/tb`, known issue 1 |
-| launch-to-pin latency at the pins, top level | 4,000 ns within 40 ns, the same after realigns | met, 3,997.905 to 4,003.114 ns over 22,420 launches in `t_trace_full` at the design's interval; with a trim, `LATENCY_NS` plus the trim with the same spread | `make tb-full`, `runs/tb` |
-| top-level CI tests | all pass | 34 of 35, `t_ptp_lock` a known miss | `make test`, `runs/tb` |
-| full-length top-level tests | all pass | 5 of 6 pass (`t_smoke`, `t_holdover`, `t_r1_holdover_step`, `t_dac_loss`, `t_trace_full`), `t_ptp_lock` reported not run | `make tb-full`, `runs/tb` |
+| DPLL lock from a 50 ppm offset after PTP sync | 60 s | met in RTL by `t_dpll_lock` at the design's constants, 1.090 s after PTP sync, on the simulator of caeff12 (RTL of f631050) and on the clock-loop bench of 828150d; in the model loop on f742b76, 1.090 s after PTP lock at 31.175 s, which is the path from the first Sync to PTP lock that only the model shows | `make tb-dpll-lock`, `make loop`, `runs/tb`, `runs/model-loop` |
+| launch error after lock | under 40 ns | met in the model loop on f742b76, worst 10.28 ns after lock and 11.86 ns after relock, 21.66 ns over the hour of R3, 8.19 ns from PTP lock without delay variation (case G4), 0 of 8 cases failing | `make loop`, `runs/model-loop` |
+| residual capture bias (second-review case S4) | inside the launch budget | +1.48 ns at 40 ppm and +0.52 ns at 30 ppm in the model loop on f742b76 | `runs/model-loop` |
+| standing offset of the 1588 clock without drift | cause isolated, removed or budgeted | the loop forms `t3` as the MAC does (was -4.81 ns) and the firmware averages the exchanges within 20 ns of the shortest round trip: -1.13 ns over 40 seeds, -4.40 ns without delay variation (was -8.65 ns), the rest budgeted, on f742b76 | `runs/model-loop`, `doc/budgets.rst` |
+| PTP lock, DPLL lock, holdover and recover through the core at the top level at the design's constants | reached, every DPLL message equal to the model | DPLL lock, holdover and recover from PTP sync met by `t_dpll_lock` with the testbench as PTP slave, 2,421 DPLL messages and trace records equal to the model, largest ratio change per message 13,744 LSB (`STEP_LIMIT`) at both transitions. PTP lock through the core from the first Sync not met: a run of `make tb-lock` to 5.5 s on the clock-loop bench with the firmware of f742b76 was under way when this release was written (`runs/tb`). The scaled run (firmware time constants 1,000 times shorter) reaches every step on f742b76 | `make tb-dpll-lock`, `make tb-lock`, `runs/tb`, known issue 1 |
+| launch-to-pin latency at the pins, top level | 4,000 ns within 40 ns, the same after realigns | met, 3,997.905 to 4,003.114 ns over 22,420 launches in `t_trace_full` at the design's interval on f631050 and again on ada49ee; with a trim, `LATENCY_NS` plus the trim with the same spread | `make tb-full`, `runs/tb` |
+| top-level CI tests | all pass | 34 of 35 with scaled loop gains, `t_ptp_lock` a known miss (90a0c13); the short form of `t_dpll_lock` passes on the clock-loop bench (f45e4d2) | `make test`, `runs/tb` |
+| full-length top-level tests | all pass | 5 of 6 pass (`t_smoke`, `t_holdover`, `t_r1_holdover_step`, `t_dac_loss`, `t_trace_full`), `t_ptp_lock` reported not run, on f631050 and on ada49ee (4,089 s with 6 jobs) | `make tb-full`, `runs/tb` |
 | host writes to the firmware's registers | refused while the CPU runs | met, status 0x03 and a bus error for every write to `CONTROL`, `TOD_CTRL` and `RATE_ADJ` without `HOLD`, carried out with it (`t_owned_registers`) | `make test`, `doc/interface.rst` |
 | timestamps at the RGMII pins, top level | inside the specification's bounds | met, receive -6.00 ns and transmit +4.75 ns from the pins on average | `make test`, `runs/tb` |
-| trace capture at 25 MS/s | 100 MB/s for 0.3 s, no record lost, 70 % efficiency | met at the top level at the design's interval, 315.1 ms, 7,864,320 samples with none differing, 97.05 %, and in the unit bench | `make tb-full`, `make unit-trace-full` |
+| trace capture at 25 MS/s | 100 MB/s for 0.3 s, no record lost, 70 % efficiency | met at the top level at the design's interval, 315.1 ms, 7,864,320 samples with none differing, 97.05 % on f631050 and ada49ee, and in the unit bench (97.55 % on 8fe4679) | `make tb-full`, `make unit-trace-full` |
 | per-port sub-sample delay trim | under a tenth of the resampler, closed on the same pins and clocks | met, about 258 LUTs per port against about 550 on 316e1aa, and 174 LUT4 less per port since | `doc/design_review.rst` (D1 to D5), `runs/pnr-release` |
-| RTL line coverage by the top-level tests | 90 % | met, 92.9 % (3,182 of 3,427 lines, partly covered lines counted as misses), every uncovered line of `queue_crossing.sv`, `rpd_iddr.sv` and `rpd_rom.sv` named with its reason | `make coverage`, `tests/cases/coverage_exclusions.tsv` |
-| four-state run after reset | no unknown control output | met | `make icarus` |
-| netlist smoke test | passes | met, `t_smoke` passes and 0 of 4,279,375 pin and bus samples differ from the RTL | `make netlist-smoke`, `runs/netlist` |
+| RTL line coverage by the top-level tests | 90 % | met, 93.0 % on ada49ee (3,247 of 3,493 lines, partly covered lines counted as misses; 92.9 % on f631050), every uncovered line of `queue_crossing.sv`, `rpd_iddr.sv` and `rpd_rom.sv` named with its reason | `make coverage`, `tests/cases/coverage_exclusions.tsv` |
+| four-state run after reset | no unknown control output | met on f631050 and ada49ee | `make icarus` |
+| netlist smoke test | passes | met, `t_smoke` passes and 0 of 4,284,231 pin and bus samples differ from the RTL on ada49ee (0 of 4,279,375 on f631050) | `make netlist-smoke`, `runs/netlist` |
 | units out of context, a third above their clocks | resampler 67, CPU 67, MAC 167 and 67, trace 133 MHz | met on seeds 1 and 2 for every clock of nine units on f631050, least margin the trace unit's `sdram_clk` at 139.55 MHz against 133; resampler 127.15 and 126.41, CPU 86.78 and 85.47, MAC `tx_clk` 197.08 and 191.31, receive MAC `rx_clk` 200.48 and 200.08 MHz; the 1588 clock, DPLL, timebase and DAC transmitter have no out-of-context script | `make ooc`, `runs/ooc` |
-| every clock on the committed seed and one of three others | met, hold too | met on all four seeds, hold clean and every one of 97,738 nets routed; seed 1 `sys_clk` 57.42, `res_clk` 75.62, `sdram_clk` 127.50, `tx_clk` 139.22 MHz | `make pnr-seeds`, `runs/pnr-release` |
+| every clock on the committed seed and one of three others | met, hold too | met on all four seeds on f631050 and with the same figures on 90a0c13, hold clean and every one of 97,738 nets routed; seed 1 `sys_clk` 57.42, `res_clk` 75.62, `sdram_clk` 127.50, `tx_clk` 139.22 MHz. The first package RTL (ada49ee) missed `tx_clk` on seed 1 at 123.37 MHz | `make pnr-seeds`, `runs/pnr-release` |
 | multiplier register modes | every register as the netlist asks | met on every seed, 1,228 settings of 93 multipliers compared from netlist to routed design, configuration and bits; the mixed-mode warning's effect on the timing figures is in the route record | `flow/multipliers.py`, `runs/pnr-release` |
-| clock crossings bounded in the routed delays | every crossing | 4,934 of 4,936 in bound on every seed, none failing; the capture latch's parity sample arrives no earlier than 0.592 ns against 0.5 ns; the CLKDIVF reset and ECLKSYNCB stop have no bound, and the specification shows why their timing cannot matter | `make pnr-seeds`, `runs/crossings` |
-| I/O budgets from the routed delays | every margin positive | met on all four seeds with the I/O cell figures of the Project Trellis timing database, least margins RGMII receive setup 0.470 and hold 0.528 ns, USB output hold 2.045 ns at 28 steps; the clock tree insertion is assumed (known issue 6) | `make io-budget`, `doc/budgets.rst` |
+| clock crossings bounded in the routed delays | every crossing | 4,934 of 4,936 in bound on every seed of f631050 and 90a0c13, none failing; the capture latch's parity sample arrives no earlier than 0.592 ns against 0.5 ns; the CLKDIVF reset and ECLKSYNCB stop have no bound, and the specification shows why their timing cannot matter | `make pnr-seeds`, `runs/crossings` |
+| I/O budgets from the routed delays | every margin positive | met on all four seeds of f631050 and 90a0c13 with the I/O cell figures of the Project Trellis timing database, least margins RGMII receive setup 0.470 and hold 0.528 ns, USB output hold 2.045 ns at 28 steps; the clock tree insertion is assumed (known issue 6) | `make io-budget`, `doc/budgets.rst` |
 | queue commit and release protocol | no violation | met, 781,768 states | `make model`, `doc/specification.rst` |
-| planted faults | every fault caught | F01 to F16: 13 caught, F07, F08 and F13 equivalent and listed | `make test`, `runs/faults` |
-| lint | every warning fixed or waived with its reason | met, 0 warnings outside `flow/lint_waivers.vlt` | `make lint` |
+| planted faults | every fault caught | F01 to F16: 13 caught, F07, F08 and F13 equivalent and listed, on f631050 and 90a0c13 | `make test`, `runs/faults` |
+| lint | every warning fixed or waived with its reason | met, 0 warnings outside `flow/lint_waivers.vlt` (90a0c13) | `make lint` |
+| register map | one source for the RTL, firmware, documents and host | `make regmap-check` passes and fails on an edited output; the firmware image and the netlist are those of the hand-written addresses | `make test`, `runs/regmap` |
+| host software against the RTL | register access by name with a refused write, pipelined commands, an unknown command, trace status with the SDRAM not ready, firmware load and run, a trace read out and decoded equal to what the testbench saw | met, 14 of 14 host-level tests through `t_host_link` and 120 of 120 unit tests (ada49ee), each seen failing on a planted input | `make host-test`, `make host-unit`, `doc/host.rst` |
+| review of the host software plan | every finding fixed or its reason given, each with its covering test | 17 findings, 13 fixed and 4 in part (H1, H2, H6, H11), rows H1 to H17 with their tests; the parts that only a bridge chip can show are not tested | `doc/design_review.rst` |
+| full sample area through the host library | read out and decoded, equal to what the testbench saw | not finished: on 13e3ece the 0.315 s capture ran and 8.5 MB of the 31.5 MB readout had been read after 1.5 hours, at about 5.6 MB an hour, when the session that ran it ended | `make host-trace-full` |
 
 ## Known issues
 
 Missed targets, failing tests, unbuilt parts and weaknesses, each with its reason. Each is true
-of the release commit f631050.
+of release 1.1 unless it names another commit.
 
-1. **Lock at the design's time constants is not reached in RTL.** The full top level simulates
-   62 us per second, so `t_ptp_lock` at the design's constants (about 50 to 60 s of simulated
-   time) would take about 250 hours. It stays a listed miss in the CI set and is reported not run
-   by `make tb-full`. The timing path bench (`make tb-lock`, the core, MAC, 1588 clock, capture
-   latch, DPLL and timebase without the ports) runs at 135 to 190 us per second on one machine
-   and 321.5 us per second on another, with 60 % of the time in Verilator's `--timing`
-   scheduling and about 1 % in the core, so linking the firmware in would not help. From the
-   first Sync it needs about 37 s to DPLL lock, 32 to 60 hours, and 48 to 90 hours for the whole
-   sequence. Its longest part within four hours on the slower machine, to 2.3 s with the
-   servo's first two samples, passes with the RTL and firmware of f631050 in 7,196 s with all
-   2,300 captures, DPLL messages and trace records equal to the model, before the firmware's
-   first `TOD_SET` at 4 s (1.5 s passed on f631050 itself in 8,798 s). PTP lock, DPLL lock, holdover and recover
-   at the design's constants are shown only in the model loop. The scaled run of
-   `make tb-ptp-lock` (firmware time constants 1,000 times shorter and scaled DPLL gains) reaches
-   every step and passes on commits 3df91f4, 316e1aa and, with the RTL and firmware of f631050,
-   8023f54 (`runs/tb`). Since commit 91838b1 the timing path bench and the CI simulator take
-   their clocks from a C++ loop instead of `--timing` coroutines. The clock edges of the first
-   300 us and the logs of the 35 CI tests and of `t_ptp_lock` runs up to 100 ms are unchanged,
-   and the timing path bench runs 1.56 to 1.69 times as fast (438 to 526 us per
-   second), so the whole sequence needs 26 to 38 hours (`runs/tb`).
-2. **The CI set runs the DPLL with the per-capture gains of the design interval.** `KP`, `KI` and
-   `STEP_LIMIT` act per capture, so at the CI capture interval of 1,000 slots the design's values
-   give a loop with a damping ratio of about 0.1. Only `t_ptp_lock` scales them. The other CI
-   tests set the 1588 clock directly, where the loop barely moves. `make tb-lock-ci` runs the
-   design's gains at the design's interval, but only to the servo's first sample.
+1. **PTP lock from the first Sync at the design's time constants is not reached in RTL.** From
+   PTP sync on, the sequence is shown in RTL by `t_dpll_lock`, where the testbench plays the PTP
+   slave with the CPU held. DPLL lock came 1.090 s after PTP sync against the bar of 60 s, then
+   holdover and recover to track with lock, every DPLL message and trace record equal to the
+   model (`runs/tb`). That start leaves the firmware out: its servo steering the clock while the
+   DPLL acquires, its own `CONTROL` writes at loss and return, and its step after a holdover are
+   shown only in the model loop, as is the path from the first Sync to PTP lock (31.175 s on
+   f742b76). The full top level simulates about 62 us per second, so `t_ptp_lock` at the design's
+   constants stays a listed miss of the CI set and is reported not run by `make tb-full`. The
+   timing path bench (`make tb-lock`) spent about 60 % of its time in Verilator's `--timing`
+   scheduling. Since commit 91838b1 it takes its clocks from a C++ loop, with every clock edge of
+   the first 300 us and the logs of the CI set and of `t_ptp_lock` up to 100 ms unchanged, and
+   runs 1.56 to 1.69 times as fast (438 to 526 us per second on this machine), the rest being
+   Verilator's trigger and process scheduling for the test sequence, grandmaster and USB host.
+   The whole sequence then needs 26 to 38 hours and DPLL lock 20 to 24.
+   The scaled run of `make tb-ptp-lock` (firmware time constants 1,000 times shorter) reaches
+   every step and passes with the firmware of f742b76.
+2. **The bus's list of firmware-owned registers is written by hand.** The register map marks
+   `CONTROL`, `TOD_CTRL` and `RATE_ADJ` as owned by the firmware and the package generates a
+   `firmware_owned` function, but `regbus.sv` compares the address with the three constants
+   instead of calling it, because the call changes the synthesized netlist (28,970 LUT4 against
+   28,932). A change of owner in the map needs an edit of `regbus.sv`, which no check enforces.
+   The host library keeps its lists of accesses never resent and of per-master registers by
+   hand as well.
 3. **Timestamp conditions rest on routed delays without clock trees.** The transmit timestamp
    holds its bound only while the SFD toggle reaches `sys_clk` within 4 ns of its `tx_clk` edge,
    the receive timestamp within 1.87 ns, and the capture latch needs its event toggle within
@@ -184,19 +225,28 @@ of the release commit f631050.
    step, clock jitter and the board. On f631050 the RGMII receive capture (0.470 ns of setup and
    0.528 ns of hold) holds for a tree insertion of 2.53 to 3.53 ns and the USB interface at
    28 steps for 0.87 to 5.17 ns. The SDRAM read hold rests on assumed part figures.
-7. **The servo's lock threshold assumes a smaller timestamp bias.** `PTP_LOCKED` needs every
-   8-sample mean of the offset below 10 ns, which assumes at most 5 ns of timestamp bias. On a
-   link whose delay does not vary the shortest-round-trip selection keeps the latest transmit
-   phase, and the clock can stand up to 8.65 ns behind, so a lock can be declared with the
-   launch error up to 2 ns beyond its budget (review case G4, open). The threshold is a firmware
-   constant that the release keeps.
+7. **The receive timestamp's standing bias remains.** `PTP_LOCKED` needs every 8-sample mean of
+   the measured offset below 10 ns, and the servo cannot see a timestamp bias. On f631050 the
+   shortest-round-trip selection kept the latest transmit phase on a link whose delay does not
+   vary, and the clock stood 8.65 ns behind (review case G4). Since f742b76 the firmware averages
+   every exchange within 20 ns of the shortest round trip, the clock stands 4.40 ns behind on
+   such a link, and the launch budget carries the 10 ns threshold with 13.8 ns of margin
+   (`doc/budgets.rst`, Lock threshold). The 2 ns excess that G4 found came from adding the wander
+   measured with 50 ns of delay variation to the bias of a link without it. Loop case G4 gives
+   8.19 ns of launch error from PTP lock. What is left is the standing phase of the receive
+   latch, up to 5 ns, which only a faster receive latch would remove. Over that phase the
+   standing offset reaches +7.62 ns against the 7.75 ns of the budget's bias rows, and that
+   corner is not a case of its own. The scaled top-level run uses 2 exchanges per window, so the
+   8-exchange band has run only in the model.
 8. **Full-length top-level runs.** At the design capture interval every test of `full.list`
-   passes on f631050 except `t_ptp_lock`, which is not run (known issue 1). The residual capture
-   bias at 40 ppm was measured in the model loop, not at the top level.
-9. **Coverage is thin in places.** The CI set covers 92.9 % of the RTL's lines on f631050, and
-   every uncovered line of `queue_crossing.sv`, `rpd_iddr.sv` and `rpd_rom.sv` is named with its
-   reason. Below 90 % and not named are `regbus.sv` (89.6 %), `rgmii_tx.sv` (89.8 %),
-   `usb_port.sv` (89.3 %), `symbol_queue.sv` (88.0 %), `rpd_eclk_div.sv` (85.7 %),
+   passes on f631050 and on ada49ee except `t_ptp_lock`, which is not run (known issue 1). The
+   residual capture bias at 40 ppm was measured in the model loop, not at the top level. The
+   full-length, coverage, scaled PTP lock and netlist simulators still place their clocks with
+   `--timing`.
+9. **Coverage is thin in places.** The CI set covers 93.0 % of the RTL's lines on ada49ee
+   (92.9 % on f631050), and every uncovered line of `queue_crossing.sv`, `rpd_iddr.sv` and
+   `rpd_rom.sv` is named with its reason. Below 90 % and not named are `regbus.sv` (89.6 %),
+   `rgmii_tx.sv` (89.8 %), `usb_port.sv` (89.3 %), `symbol_queue.sv` (88.1 %), `rpd_eclk_div.sv` (85.7 %),
    `rx_bridge.sv` (82.3 %), `rpd_mult18.sv` (80.0 %), `tx_bridge.sv` (78.8 %), `rpd_pll.sv`
    (78.7 %) and `rpd_ram_1rw.sv` (77.8 %).
 10. **Size against the estimates.** LUT and EBR counts are estimates and were neither padded nor
@@ -207,11 +257,12 @@ of the release commit f631050.
     included, 174 LUT4 less since), and the 1588 clock with the DPLL about 4,900 LUTs and one
     multiplier against 3,000 and eight.
 11. **What is left of the standing offset.** Without drift the model loop's 1588 clock stands
-    1.20 ns behind the grandmaster over 40 seeds. The terms left are the whole nanoseconds of the
-    timestamps and the correction field and the transmit phase that the selection keeps, up to
-    8.65 ns behind on a link without delay variation. The launch budget carries them
-    (`doc/budgets.rst`, Launch error after lock). About 0.35 ns that remains with exact
-    timestamps was not examined.
+    1.13 ns behind the grandmaster over 40 seeds on f742b76 (1.42 ns with the release 1.0
+    firmware). The terms left are the whole nanoseconds of the timestamps and the correction
+    field, and the standing phase of the receive latch, which puts the clock 4.40 ns behind on a
+    link without delay variation (8.65 ns with the release 1.0 firmware). The launch budget
+    carries them (`doc/budgets.rst`, Launch error after lock). About 0.2 ns that remains with
+    exact timestamps was not examined.
 12. **The DAC clock monitor's rate window is quantized.** It accepts 0.901 to 1.103 of the nominal
     rate for certain and declares a loss for certain beyond 0.895 and 1.113, so a clock between
     10.0 % and 10.3 % fast may not be declared lost. Loss of the clock is detected within 1.1 us.
@@ -227,7 +278,8 @@ of the release commit f631050.
     scaffold and Makefile fragment (`runs/unit`). The wrapper still repeats the port list of
     `rpd_port.sv` to add flops on the timebase inputs, `flow/ooc/mac_rx.sv` repeats the receive
     wiring of `rpd_top.sv` and its stamp constant of 52, and the unit benches keep their own
-    register access tasks, which differ in their bus timing.
+    register access tasks, which differ in their bus timing. The host library's ELF reader
+    repeats the logic of `firmware/elf2hex.py`.
 16. **Delay trim: what the top level shows.** The scoreboard takes the model's trim off the
     launch time, so its latency figure for a trimmed port equals `LATENCY_NS` plus the trim by
     construction. That the pins move by the trim is shown by the bit-exact comparison with the
@@ -241,8 +293,8 @@ of the release commit f631050.
     read (a readout reset, the readout request and `READ_ADDRESS`), and `t_trace_stale` reaches
     the `usb_clk` reset at the top level. The other two cannot be reached there by a host that
     keeps the interface's rules, which forbid a `READ_ADDRESS` write during a read.
-18. **Two model faults are missed.** `runs/model-loop/mutate.sh` catches 145 of 147 faults on
-    f631050 and sees each of its 169 unit checks fail. `seam-check`
+18. **Two model faults are missed.** `runs/model-loop/mutate.sh` catches 151 of 153 faults on
+    f742b76 (145 of 147 on f631050) and sees each of its 173 unit checks fail. `seam-check`
     narrows the seam window by 3.6e-7 of its width, which only a burst landing there can catch.
     `stream-held` plants a phase-load limit 256 times smaller, which holds the timebase over and
     over in the short R3 case, but the check it names (the stream ran its whole length) counts
@@ -251,13 +303,46 @@ of the release commit f631050.
 19. **Two multiplier settings cannot be read from the bits.** The Project Trellis bit database
     has no `REG_OUTPUT_CE` for any MULT18X18D and no `REG_OUTPUT_RST` for `MULT18_1`, so 132 of
     the 1,228 settings are checked from the netlist to the routed configuration only.
-20. **The 1588 clock's unit bench fails in one form of its time-out.** With the 5 ms time-out
-    written as a task that takes the delay as a `realtime` argument, `case_bus_t6` and
-    `case_bus_snapshots` fail 3 checks on seeds 1 to 5, and the words of a snapshot do not come
-    from their own reads (a `TOD_SEC_LO` read returned the nanoseconds). The delay in an initial
-    block, from a `realtime` variable there, in a task without an argument, or an extra task with
-    a delay beside it, all pass (`runs/unit`). Reading the bench found one race, in which the
-    other master could overwrite the copy of the window's `TOD_SEC_HI` read at the edge where a
-    task read it, now fixed with nonblocking assignments, and sampling the bus answers at the
-    falling edge did not change the failure. The bench passes as committed on seeds 1 to 10. The
-    cause, in the bench or in Verilator, was not isolated.
+20. **The unit benches' drive rule sees only nonblocking assignments.** Verilator runs a `<=` in
+    a bench's initial code as `=`, so a bench that drove the design at its sampling edge raced the
+    flops that sample it. The 1588 clock bench did so, and with its time-out delay passed to a
+    task the bus decode took the bridge's request with the CPU's address, which was the failure
+    of its `realtime` time-out form (found and fixed in 838af7f, both forms pass on seeds 1 to 10,
+    `runs/unit`). Every bench now drives away from the sampling edge and fails its build on
+    Verilator's `INITIALDLY` warning, seen failing on a planted edge drive. A blocking assignment
+    at a sampling edge still builds, the `mac_tx` and `usb` mutation scripts build without the
+    rule, and the changed benches were not run under Icarus. The 1588 clock bench's earlier
+    failure on seeds 1 to 5 was reproduced on seeds 4, 5, 7 and 9, and the difference was not
+    explained.
+21. **The hardware transport was never run.** The host library reaches a bridge chip through
+    `pyftdi` in synchronous 245 FIFO mode. It was only imported and constructed around a stand-in
+    chip object, with its calls checked against pyftdi 0.57.2, because these machines have no
+    chip and no libusb. Its 1 ms latency timer, purge and 10 ms time-out, the 1 KB buffer of the
+    chip and the 20 MB/s readout of a real host are untested, and the review findings H4 and H7
+    are covered there only by a byte-level model (`doc/host.rst`).
+22. **Limits of the host link and library.** `t_host_link` follows host writes of `DELAY_TRIM`
+    but fails the run on host writes of `LATENCY_NS`, `EARLY_LIMIT` and the data-path bits of
+    `SOFT_RESET`, which the scoreboard cannot follow, and it has no command for a `sys_clk`
+    reset, so review case H6 is covered only by the model. Outside a firmware load a `sys_clk`
+    reset is detected only through `HOLD`, so writes resent after it go through while other
+    settings have returned to their reset values. Closed batches cost one round trip per 16
+    accesses. `hold` writes `CONTROL` to 0, which sends the DPLL to holdover until the firmware
+    locks again, about 31 s at the design's constants. The testbenches and unit benches keep
+    their own address constants, which `make regmap-check` does not cover. Four host-level tests
+    take 74 to 106 s each.
+23. **The register bus grants the bridge first.** A host that keeps a command pending in every
+    idle cycle of the bus (pipelined reads arrive about every 50 ns, an access takes at least
+    80 ns) holds the CPU off the bus for the length of the batch. How long the firmware can wait
+    was not measured. The 1588 clock bench met this arbitration in a first form of its drive fix,
+    which hung.
+24. **The clock loop rests on two assumptions.** The board clocks are taken to load only their
+    rising edges, because their falling edges are applied with the PLL outputs, and no check
+    enforces it. The PLL model's behaviour when a reference edge arrives before the previous
+    period's toggles are done is copied only approximately, a case that does not occur at the
+    tested offsets. Equality of every clock edge with the `--timing` bench was checked for the
+    first 300 us, and beyond it by identical logs.
+25. **Unaligned register addresses alias.** A write to an unaligned address in port offsets
+    0x00 to 0x1F clears a counter, and addresses from 0x40 up alias in `TX_DATA` and `PTP_DATA`,
+    against the interface reference's rule that unused addresses ignore writes. This was found
+    while the register map was written from the RTL and was not changed, because it changes no
+    access to a register's own address.

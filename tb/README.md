@@ -136,6 +136,8 @@ end; this is exact unless two such frames of one port end within the commit late
 | `t_ptp_timestamps` | receive and transmit timestamps against the grandmaster's times at the pins, the PTP receive buffer's contents |
 | `t_ptp_exchange` | Sync, Follow_Up, Delay_Req and Delay_Resp between the grandmaster and the firmware on the CPU |
 | `t_ptp_lock` | the exchange until PTP lock, DPLL lock, holdover while the grandmaster is silent, recover and track; a listed miss in the CI set, because lock takes about 18 s of simulated time, and passing when run scaled by `make ptp-lock`; `+lock_step=` ends it at an earlier step |
+| `t_dpll_lock` | on the timing path at the design's interval, the testbench as PTP slave with the CPU held and the DAC clock 50 ppm off: DPLL lock within 60 s of PTP sync, 20 captures of track, holdover for 200 ms while `PTP_LOCKED` is clear and the DAC clock moves by 0.2 ppm, recover and lock in track again, the largest ratio change per message at each transition against `STEP_LIMIT`; `+dpll_short` stops before lock with a few captures of each mode (`make dpll-lock`, `make dpll-lock-ci`) |
+| `t_host_link` | serves the host library over a Unix socket given by `+host_socket=`: bytes to and from the USB host model at the pins, simulated time only inside the host's run and wait messages, testbench commands for streams, observed samples and records, the DAC clock offset and an SDRAM held in reset; every check stays on, host writes of `DELAY_TRIM` are followed and those of `LATENCY_NS`, `EARLY_LIMIT` and the data-path resets fail the run; `+host_connect_early` accepts the host before the ports are released (`doc/host.rst`, `make host-test`) |
 | `t_mdio` | clause 22 reads and writes of two PHYs of `mdio_phy.sv` and of an address that no PHY answers, checked at MDC and MDIO: MDC at `sys_clk` / 24 and low while idle, preamble, start, operation, addresses, turnaround and data, 64 periods, busy and rejected, `phy_rst_n` for 500,000 cycles after the reset and with `PHY_RESET`, a board reset inside a transaction |
 | `t_cpu_window` | `CPU_CONTROL`, `CPU_STATUS`, `CPU_PC`, `MEM_ADDR` and `MEM_DATA` with the firmware running, held and halted; the image read back with increment and wrap, `MEM_DATA` ignored while running, short programs written through the window that restart at 0, read `instret` and `cycle`, halt on `EBREAK` or an illegal instruction or set `HOLD` themselves, and the firmware's PTP exchange after its image is written back |
 | `t_tod_masters` | the 1588 clock's registers of each bus master, with programs written through the CPU window: a host read of `TOD_SEC_HI` between the program's time and its `TOD_SET`, a `TOD_STEP` from the program's step registers beside the host's, the shared `RATE_ADJ` written by the program and refused to the host after the program's `EBREAK` and while the program runs, and host snapshots while the program snapshots in a loop across a second boundary |
@@ -178,8 +180,9 @@ clock are not scaled.
 The DPLL runs at the CI capture interval of 1,000 slots, 25 times shorter than the design's.
 `KF` is scaled with the interval by the design itself, but `KP`, `KI` and `STEP_LIMIT` act per
 capture, and `KI` at the design's value would act 25 times as often each second and leave the
-loop ringing with a damping ratio of about 0.1. `t_ptp_lock` therefore writes all three
-multiplied by 25,000 / `SLOTS_PER_CAPTURE` before the grandmaster starts, which keeps the
+loop ringing with a damping ratio of about 0.1 instead of 0.5. The testbench therefore writes all
+three multiplied by 25,000 / `SLOTS_PER_CAPTURE`, in every test the first time it reports PTP
+after a `sys_clk` reset and in `t_ptp_lock` before the grandmaster starts, which keeps the
 design's loop in captures: a time constant of 64 captures (2.56 ms) and 16 good blocks of 64
 captures (41 ms) for lock, once in track and once in recover. The ratio-step check uses the
 scaled `STEP_LIMIT`. The model's `loop_scaled --ptp-lock-scaled` (in `make test`) runs the same
