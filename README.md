@@ -43,7 +43,7 @@ on 90a0c13 repeated the figures of f631050. The Murphi model, whose inputs did n
 | the RTL decoders take their offsets and field positions from the package, with the release netlist kept | `rtl/`, `runs/regmap` |
 | the firmware averages every exchange within 20 ns of the shortest round trip (review case G4) | `firmware/`, `doc/budgets.rst` (Lock threshold), `runs/model-loop` |
 | `t_dpll_lock`: DPLL lock from PTP sync, holdover and recover at the design's constants on the timing path | `make tb-dpll-lock`, `runs/tb` |
-| the timing path bench and the CI simulator take their clocks from a C++ loop instead of `--timing` | `tb/harness/`, `runs/tb` |
+| the timing path bench and the CI simulator take their clocks from a C++ loop instead of `--timing`, 1.56 to 1.69 times as fast on the timing path and 647 to 520 s for the CI set with 6 jobs side by side, every log unchanged | `tb/harness/`, `runs/tb` |
 | the CI set scales `KP`, `KI` and `STEP_LIMIT` with its capture interval (damping ratio 0.5, as at the design interval) | `tb/rpd_tb_tasks.svh` |
 | the unit benches drive the design away from its sampling edge, and a nonblocking assignment in a bench's initial code fails its build | `tests/unit/`, `runs/unit` |
 | review rows H1 to H17 of the host software plan, each with its covering test | `doc/design_review.rst` |
