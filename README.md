@@ -147,7 +147,7 @@ name.
 | launch error after lock | under 40 ns | met in the model loop on f742b76, worst 10.28 ns after lock and 11.86 ns after relock, 21.66 ns over the hour of R3, 8.19 ns from PTP lock without delay variation (case G4), 0 of 8 cases failing | `make loop`, `runs/model-loop` |
 | residual capture bias (second-review case S4) | inside the launch budget | +1.48 ns at 40 ppm and +0.52 ns at 30 ppm in the model loop on f742b76 | `runs/model-loop` |
 | standing offset of the 1588 clock without drift | cause isolated, removed or budgeted | the loop forms `t3` as the MAC does (was -4.81 ns) and the firmware averages the exchanges within 20 ns of the shortest round trip: -1.13 ns over 40 seeds, -4.40 ns without delay variation (was -8.65 ns), the rest budgeted, on f742b76 | `runs/model-loop`, `doc/budgets.rst` |
-| PTP lock, DPLL lock, holdover and recover through the core at the top level at the design's constants | reached, every DPLL message equal to the model | DPLL lock, holdover and recover from PTP sync met by `t_dpll_lock` with the testbench as PTP slave, 2,421 DPLL messages and trace records equal to the model, largest ratio change per message 13,744 LSB (`STEP_LIMIT`) at both transitions. PTP lock through the core from the first Sync not met: a run of `make tb-lock` to 5.5 s on the clock-loop bench with the firmware of f742b76 was under way when this release was written (`runs/tb`). The scaled run (firmware time constants 1,000 times shorter) reaches every step on f742b76 | `make tb-dpll-lock`, `make tb-lock`, `runs/tb`, known issue 1 |
+| PTP lock, DPLL lock, holdover and recover through the core at the top level at the design's constants | reached, every DPLL message equal to the model | DPLL lock, holdover and recover from PTP sync met by `t_dpll_lock` with the testbench as PTP slave, 2,421 DPLL messages and trace records equal to the model, largest ratio change per message 13,744 LSB (`STEP_LIMIT`) at both transitions. PTP lock through the core from the first Sync not met: `make tb-lock` on the clock-loop bench with the firmware of f742b76 (d216f6b) ran from the first Sync to 5.5 s, past the firmware's first `TOD_SET`, in 10,656 s at 540.8 us per second, with 44 exchanges, 5 servo samples and all 5,500 captures, DPLL messages and trace records equal to the model; the rest of the sequence needs about 26 hours. The scaled run (firmware time constants 1,000 times shorter) reaches every step on f742b76 | `make tb-dpll-lock`, `make tb-lock`, `runs/tb`, known issue 1 |
 | launch-to-pin latency at the pins, top level | 4,000 ns within 40 ns, the same after realigns | met, 3,997.905 to 4,003.114 ns over 22,420 launches in `t_trace_full` at the design's interval on f631050 and again on ada49ee; with a trim, `LATENCY_NS` plus the trim with the same spread | `make tb-full`, `runs/tb` |
 | top-level CI tests | all pass | 34 of 35 with scaled loop gains, `t_ptp_lock` a known miss (90a0c13); the short form of `t_dpll_lock` passes on the clock-loop bench (f45e4d2) | `make test`, `runs/tb` |
 | full-length top-level tests | all pass | 5 of 6 pass (`t_smoke`, `t_holdover`, `t_r1_holdover_step`, `t_dac_loss`, `t_trace_full`), `t_ptp_lock` reported not run, on f631050 and on ada49ee (4,089 s with 6 jobs) | `make tb-full`, `runs/tb` |
@@ -190,7 +190,12 @@ of release 1.1 unless it names another commit.
    the first 300 us and the logs of the CI set and of `t_ptp_lock` up to 100 ms unchanged, and
    runs 1.56 to 1.69 times as fast (438 to 526 us per second on this machine), the rest being
    Verilator's trigger and process scheduling for the test sequence, grandmaster and USB host.
-   The whole sequence then needs 26 to 38 hours and DPLL lock 20 to 24.
+   The whole sequence then needs 26 to 38 hours and DPLL lock 20 to 24. The longest part run,
+   from the first Sync to 5.5 s with the firmware of f742b76, passed in 10,656 s at 540.8 us per
+   second, past the firmware's first `TOD_SET` at 4 s, with every capture, DPLL message and trace
+   record equal to the model (`runs/tb`). The part from 5.5 s through PTP lock (about 31 s), DPLL
+   lock, holdover and recover to track (about 55 s) is not run in RTL and needs about 26 hours at
+   that speed.
    The scaled run of `make tb-ptp-lock` (firmware time constants 1,000 times shorter) reaches
    every step and passes with the firmware of f742b76.
 2. **The bus's list of firmware-owned registers is written by hand.** The register map marks

@@ -144,6 +144,28 @@ The CI set passed 34 of 35 with `t_ptp_lock` the listed miss, the shortened timi
 passed, the host-level tests 14 of 14, the planted faults 13 caught and 3 equivalent, and the
 short form of `t_dpll_lock` in 214.6 s beside synthesis and the planted faults.
 
+## Timing path from the first Sync to 5.5 s on the clock loop
+
+`make tb-lock JOBS=4 LOCK_LIMIT_US=5500000` (`LOCK_STEP=servo_sample`, `LOCK_TO_LIMIT=1`) on a
+`git archive` of commit d216f6b, which holds the clock-loop bench and the firmware of f742b76,
+from 00:49 to 03:50 UTC beside the other runs of the release. 5.5 s was chosen as the part of the
+sequence that fits in the hours left to the session at the clock loop's measured 438 to 526 us
+per second; at 540 us per second four hours would have reached about 7.8 s.
+
+| Quantity | Result |
+|---|---|
+| simulated time | 5.5 s in 10,656 s of wall time (540.8 us per second, Verilator's report) |
+| first Delay_Resp | 0.280 ms after the grandmaster started |
+| entries of `servo_sample` | 5, the first at 876.060 ms, for 44 exchanges |
+| exchange | 44 Sync, 44 Delay_Req, 44 Delay_Resp, each Delay_Req at most 154.1 us after its Follow_Up |
+| DPLL | 5,500 captures, 5,500 messages and 5,500 trace records equal to the model, 137,481,312 slots of the timebase compared, ports still held |
+| 1588 clock | -66,419 ns from the grandmaster at the end, set by the firmware after its 4 s frequency window and still being pulled in |
+| clock loop | 13,253,870,720 clock edges, 11,014,255,189 evaluations |
+
+The run passes beyond the firmware's first `TOD_SET`, which the 2.3 s run did not reach. PTP lock
+comes at about 31 s in the model loop of f742b76 and the sequence reaches track after recover at
+about 55 s, so at 540 us per second the rest needs about 26 hours.
+
 ## DPLL lock from PTP sync at the design's constants
 
 `t_dpll_lock` (`make tb-dpll-lock`, list `tests/cases/dpll_lock.list`, seed 26) runs the timing
