@@ -169,7 +169,7 @@ name.
 | register map | one source for the RTL, firmware, documents and host | `make regmap-check` passes and fails on an edited output; the firmware image and the netlist are those of the hand-written addresses | `make test`, `runs/regmap` |
 | host software against the RTL | register access by name with a refused write, pipelined commands, an unknown command, trace status with the SDRAM not ready, firmware load and run, a trace read out and decoded equal to what the testbench saw | met, 14 of 14 host-level tests through `t_host_link` and 120 of 120 unit tests (ada49ee), each seen failing on a planted input | `make host-test`, `make host-unit`, `doc/host.rst` |
 | review of the host software plan | every finding fixed or its reason given, each with its covering test | 17 findings, 13 fixed and 4 in part (H1, H2, H6, H11), rows H1 to H17 with their tests; the parts that only a bridge chip can show are not tested | `doc/design_review.rst` |
-| full sample area through the host library | read out and decoded, equal to what the testbench saw | not finished: on 13e3ece the 0.315 s capture ran and 8.5 MB of the 31.5 MB readout had been read after 1.5 hours, at about 5.6 MB an hour, when the session that ran it ended | `make host-trace-full` |
+| full sample area through the host library | read out and decoded, equal to what the testbench saw | not met, the run was not finished: on 13e3ece the 0.315 s capture ended with the area full, and the readout had written 12.1 MB of the 31.5 MB after 2.3 hours, at about 5.3 MB an hour, when the session ended (known issue 26) | `make host-trace-full` |
 
 ## Known issues
 
@@ -351,3 +351,8 @@ of release 1.1 unless it names another commit.
     against the interface reference's rule that unused addresses ignore writes. This was found
     while the register map was written from the RTL and was not changed, because it changes no
     access to a register's own address.
+26. **The full host readout was not finished.** `make host-trace-full` captures the whole 30 MB
+    sample area and reads it through the bridge at the pins, which at the CI simulator's 100 us
+    per second takes 4 to 5 hours. Its run on 13e3ece filled the area and had read 12.1 MB when
+    the session ended, so the decoding of a whole capture through the host library is shown only
+    for 4,096 samples (`runs/tb`).

@@ -166,6 +166,20 @@ The run passes beyond the firmware's first `TOD_SET`, which the 2.3 s run did no
 comes at about 31 s in the model loop of f742b76 and the sequence reaches track after recover at
 about 55 s, so at 540 us per second the rest needs about 26 hours.
 
+## Whole sample area through the host library, not finished
+
+`make host-trace-full JOBS=4` on a `git archive` of commit 13e3ece started at 00:29 UTC. It runs
+`host/tests/sim/full_trace.py` against `t_host_link` on the CI simulator: four streams, a
+capture of port 1 until the 30 MB sample area is full, then the readout through the bridge
+chip model at the pins and the decoder, compared with the samples that the testbench saw. The
+capture ended with `FULL` set and `INTERRUPTED` clear at about 01:33, after which the readout
+wrote its trace file at about 5.3 MB an hour of wall time: 8,454,208 bytes at 03:07 and
+12,124,224 bytes at 03:50 of the 31.5 MB. The simulator ran at about 100 us of simulated time
+per second. The rest needs about 3.6 more hours and the session ended before it, so the file
+was never decoded or compared. The short form of the same test (`RPD_TRACE_PAGES=16`, 4,096
+samples and 58 records) passed in 57 s, and `host/tests/sim/test_trace.py` reads out and decodes
+a short capture in `make test`.
+
 ## DPLL lock from PTP sync at the design's constants
 
 `t_dpll_lock` (`make tb-dpll-lock`, list `tests/cases/dpll_lock.list`, seed 26) runs the timing
