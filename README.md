@@ -52,7 +52,9 @@ What is met in 1.1: every target that release 1.0 met, on the runs named below, 
 50 ppm offset 1.090 s after PTP sync in RTL against the bar of 60 s, holdover and recover without
 a ratio step, and the host software's tests against the RTL. What is open: PTP lock through the
 core from the first Sync at the design's constants in RTL (known issue 1), the hardware transport,
-which was never run against a bridge chip (known issue 21), and the other known issues below.
+which was never run against a bridge chip (known issue 21), the readout of a whole capture
+through the host library, whose run did not finish (known issue 26), and the other known issues
+below.
 
 ## Release 1.0
 
@@ -354,5 +356,5 @@ of release 1.1 unless it names another commit.
 26. **The full host readout was not finished.** `make host-trace-full` captures the whole 30 MB
     sample area and reads it through the bridge at the pins, which at the CI simulator's 100 us
     per second takes 4 to 5 hours. Its run on 13e3ece filled the area and had read 12.1 MB when
-    the session ended, so the decoding of a whole capture through the host library is shown only
-    for 4,096 samples (`runs/tb`).
+    the session ended, so readout and decoding through the host library are shown only for
+    captures of a few thousand samples (`runs/tb`).
