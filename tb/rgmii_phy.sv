@@ -30,6 +30,31 @@ module rgmii_phy (
   real edge_ns;
   symbol_t current;
 
+  // the low nibble before a rising edge, the high one before a falling edge
+  function automatic void drive_data();
+    if (rx_clk == 1'b0) begin
+      current = symbols.size() != 0 ? symbols.pop_front() : '0;
+      rxd = current.data[3:0];
+      rx_ctl = current.dv;
+      if (current.mark) begin
+        mark_times.push_back($realtime);
+        ->marked;
+      end
+    end else begin
+      rxd = current.data[7:4];
+      rx_ctl = current.dv ^ current.er;
+    end
+  endfunction
+
+  function automatic void toggle_clock();
+    rx_clk = ~rx_clk;
+    if (rx_clk == 1'b0 && current.last) begin
+      sent_frames++;
+      last_end_ns = $realtime;
+      ->frame_end;
+    end
+  endfunction
+
 `ifdef RPD_CLOCK_LOOP
   import "DPI-C" context function int tb_clock_loop_add(input int kind);
   import "DPI-C" function void tb_clock_loop_after(input int source, input real delay_ns);
@@ -60,28 +85,12 @@ module rgmii_phy (
 
   function automatic real rgmii_phy_step();
     if (!at_edge) begin
-      if (rx_clk == 1'b0) begin
-        current = symbols.size() != 0 ? symbols.pop_front() : '0;
-        rxd = current.data[3:0];
-        rx_ctl = current.dv;
-        if (current.mark) begin
-          mark_times.push_back($realtime);
-          ->marked;
-        end
-      end else begin
-        rxd = current.data[7:4];
-        rx_ctl = current.dv ^ current.er;
-      end
+      drive_data();
       edge_ns = edge_ns + half;
       at_edge = 1'b1;
       return edge_ns - $realtime;
     end
-    rx_clk = ~rx_clk;
-    if (rx_clk == 1'b0 && current.last) begin
-      sent_frames++;
-      last_end_ns = $realtime;
-      ->frame_end;
-    end
+    toggle_clock();
     return data_delay();
   endfunction
 
@@ -118,27 +127,11 @@ module rgmii_phy (
 
       // data for the coming edge, half a bit time ahead of it
       #(edge_ns + 0.5 * half - $realtime);
-      if (rx_clk == 1'b0) begin
-        current = symbols.size() != 0 ? symbols.pop_front() : '0;
-        rxd = current.data[3:0];
-        rx_ctl = current.dv;
-        if (current.mark) begin
-          mark_times.push_back($realtime);
-          ->marked;
-        end
-      end else begin
-        rxd = current.data[7:4];
-        rx_ctl = current.dv ^ current.er;
-      end
+      drive_data();
 
       edge_ns = edge_ns + half;
       #(edge_ns - $realtime);
-      rx_clk = ~rx_clk;
-      if (rx_clk == 1'b0 && current.last) begin
-        sent_frames++;
-        last_end_ns = $realtime;
-        ->frame_end;
-      end
+      toggle_clock();
     end
   end
 `endif

@@ -140,6 +140,14 @@ module rpd_pll #(
   function automatic void rpd_pll_output(input int index, input bit value);
     outputs[index] = value;
   endfunction
+
+  function automatic bit output_idle(input int index);
+    return tb_clock_loop_idle(source, index);
+  endfunction
+`else
+  function automatic bit output_idle(input int index);
+    return 1'b1;
+  endfunction
 `endif
 
   assign unused_feedback = clock_feedback;
@@ -197,57 +205,36 @@ module rpd_pll #(
     localparam longint PHASE = longint'(PHASE_INT);
     localparam bit ENABLE = o == 0 ? 1'b1 : o == 1 ? CLKOS_ENABLE : o == 2 ? CLKOS2_ENABLE : CLKOS3_ENABLE;
 
+    // With RPD_CLOCK_LOOP the clock loop of tb/harness applies each toggle after the delay given
+    // here, rounded and summed as the delays below are. It applies them once the model has settled
+    // on the testbench clocks of the same instant, as the nonblocking assignment would.
+    if (ENABLE) begin : g_enabled
+      always @(ref_count) begin
+        longint start_unit;
+        longint toggle;
+        longint unit;
+        real    step_ns;
+        real    elapsed_ns;
+        if (period_valid && !reset && output_idle(o)) begin
+          start_unit = (ref_count - 1) * UNITS_PER_REF;
+          step_ns = period_ns / UNITS_PER_REF;
+          elapsed_ns = 0.0;
+          toggle = start_unit > PHASE ? (start_unit - PHASE + 4 * DIVIDER - 1) / (4 * DIVIDER) : 0;
+          unit = PHASE + toggle * 4 * DIVIDER;
+          while (unit < start_unit + UNITS_PER_REF) begin
 `ifdef RPD_CLOCK_LOOP
-    // The clock loop of tb/harness applies each toggle after the delay given here, rounded and
-    // summed as the delays of the loop below are. It applies them once the model has settled on
-    // the testbench clocks of the same instant, as the nonblocking assignment below would.
-    if (ENABLE) begin : g_enabled
-      always @(ref_count) begin
-        longint start_unit;
-        longint toggle;
-        longint unit;
-        real    step_ns;
-        real    elapsed_ns;
-        if (period_valid && !reset && tb_clock_loop_idle(source, o)) begin
-          start_unit = (ref_count - 1) * UNITS_PER_REF;
-          step_ns = period_ns / UNITS_PER_REF;
-          elapsed_ns = 0.0;
-          toggle = start_unit > PHASE ? (start_unit - PHASE + 4 * DIVIDER - 1) / (4 * DIVIDER) : 0;
-          unit = PHASE + toggle * 4 * DIVIDER;
-          while (unit < start_unit + UNITS_PER_REF) begin
             tb_clock_loop_toggle(source, o, ((unit - start_unit) * step_ns - elapsed_ns) * 1.0, toggle % 2 == 0);
-            elapsed_ns = (unit - start_unit) * step_ns;
-            toggle = toggle + 1;
-            unit = unit + 4 * DIVIDER;
-          end
-        end
-      end
-    end
 `else
-    if (ENABLE) begin : g_enabled
-      always @(ref_count) begin
-        longint start_unit;
-        longint toggle;
-        longint unit;
-        real    step_ns;
-        real    elapsed_ns;
-        if (period_valid && !reset) begin
-          start_unit = (ref_count - 1) * UNITS_PER_REF;
-          step_ns = period_ns / UNITS_PER_REF;
-          elapsed_ns = 0.0;
-          toggle = start_unit > PHASE ? (start_unit - PHASE + 4 * DIVIDER - 1) / (4 * DIVIDER) : 0;
-          unit = PHASE + toggle * 4 * DIVIDER;
-          while (unit < start_unit + UNITS_PER_REF) begin
             #(((unit - start_unit) * step_ns - elapsed_ns) * 1.0ns);
-            elapsed_ns = (unit - start_unit) * step_ns;
             outputs[o] <= (toggle % 2 == 0);
+`endif
+            elapsed_ns = (unit - start_unit) * step_ns;
             toggle = toggle + 1;
             unit = unit + 4 * DIVIDER;
           end
         end
       end
     end
-`endif
   end
 
   /* verilator lint_on BLKSEQ */
