@@ -11,14 +11,14 @@ RTL_FILES = $(shell scripts/rtl_files.sh)
 .PHONY: test test-main test-beside full coeff-check image-check regmap-check refmodel refmodel-test firmware lint unit-resampler unit-tests \
         tb-ci constraints synth pack faults pnr pnr-seeds model tb-full accuracy loop coverage \
         netlist-smoke icarus unit-trace-full tb-trace-full tb-ptp-lock io-budget io-budget-selftest budgets \
-        route-check-selftest crossings-seeds multipliers-selftest ooc silicon-synth silicon-synth-selftest icarus-silicon clean
+        route-check-selftest summarize-pnr-selftest crossings-seeds multipliers-selftest ooc silicon-synth silicon-synth-selftest icarus-silicon clean
 
 # Synthesis, packing, the silicon synthesis and the planted faults share no file with the other checks
 # (each fault runs in a copy of its own), so they run beside them, their output kept in a log that is
 # printed at the end.
 # make test fails if either side fails.
 TEST_MAIN = coeff-check image-check regmap-check refmodel-test firmware lint constraints unit-tests io-budget-selftest \
-            route-check-selftest multipliers-selftest host-unit tb-ci tb-lock-ci host-test tb-full-notiming-ci
+            route-check-selftest summarize-pnr-selftest multipliers-selftest host-unit tb-ci tb-lock-ci host-test tb-full-notiming-ci
 TEST_BESIDE = pack faults tb-dpll-lock-ci silicon-synth
 
 test:
@@ -164,13 +164,16 @@ full: accuracy loop model tb-full tb-trace-full tb-ptp-lock tb-lock tb-dpll-lock
 pnr: synth
 	flow/pnr.sh $(BUILD)/synth/rpd_top.json $(BUILD)/pnr-$(SEED) $(SEED)
 
+# every seed is summarized and checked even when the release criterion fails
 pnr-seeds: synth
 	for seed in $(SEEDS); do flow/pnr.sh $(BUILD)/synth/rpd_top.json $(BUILD)/pnr-$$seed $$seed & done; wait
-	python3 flow/summarize_pnr.py --netlist $(BUILD)/synth/rpd_top.json $(foreach seed,$(SEEDS),$(BUILD)/pnr-$(seed)) \
-	  > $(BUILD)/pnr-summary.txt
-	cat $(BUILD)/pnr-summary.txt
-	$(MAKE) io-budget
-	$(MAKE) crossings-seeds
+	status=0; \
+	python3 flow/summarize_pnr.py --release --netlist $(BUILD)/synth/rpd_top.json $(foreach seed,$(SEEDS),$(BUILD)/pnr-$(seed)) \
+	  > $(BUILD)/pnr-summary.txt || status=1; \
+	cat $(BUILD)/pnr-summary.txt; \
+	$(MAKE) io-budget || status=1; \
+	$(MAKE) crossings-seeds || status=1; \
+	exit $$status
 
 # every unit out of context on seeds 1 and 2, a third above its clocks
 ooc:
@@ -211,6 +214,10 @@ crossings-seeds:
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for seed in $(SEEDS); do echo "seed $$seed:"; grep 'crossings: [0-9]* paths\|ERROR' $(BUILD)/pnr-$$seed/crossings.log || true; done; \
 	exit $$status
+
+# the release criterion of the seed summary on constructed runs
+summarize-pnr-selftest:
+	python3 tests/cases/summarize_pnr/selftest.py $(BUILD)/summarize-pnr-selftest
 
 # the multiplier register check on a constructed design, with its planted faults
 multipliers-selftest:

@@ -119,8 +119,24 @@ def summarize(run, hold_active, netlist=None):
     return passed
 
 
+# the release criterion: the committed seed, given first, and at least one of the three others
+def verdict(results, release):
+    if release and len(results) < 4:
+        print('release: %d runs given, the committed seed and three others are needed (FAIL)' % len(results))
+        return False
+    if not results or not results[0]:
+        print('release: the committed seed misses (FAIL)' if release else 'the first run misses (FAIL)')
+        return False
+    if len(results) > 1 and not any(results[1:]):
+        print('release: none of the other %d seeds meets every criterion (FAIL)' % (len(results) - 1))
+        return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description='clock, hold and resource summary of nextpnr runs')
+    parser.add_argument('--release', action='store_true',
+                        help='apply the release criterion: the first run and one of at least three others pass')
     parser.add_argument('--hold-case', help='folder for the hold case run, by default beside the first run')
     parser.add_argument('--netlist', help='synthesized JSON, for the register modes of the multipliers')
     parser.add_argument('runs', nargs='+')
@@ -130,7 +146,7 @@ def main():
     results = [summarize(run, hold_active, args.netlist) for run in args.runs]
     print('%d of %d runs meet every clock, hold included, with every net routed and every multiplier as the '
           'netlist asks' % (sum(results), len(results)))
-    return 0 if results and results[0] else 1
+    return 0 if verdict(results, args.release) else 1
 
 
 if __name__ == '__main__':
