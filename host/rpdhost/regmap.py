@@ -333,7 +333,7 @@ REGISTERS = {
         'MONITOR_PERIOD', 'dac', 0x08, 0x0808, 'ro', 0x0, 'host',
         {},
         1, 'unsigned',
-        'sys_clk cycles of the last window of 32 monitor edges (128 nominal)'),
+        'sys_clk cycles of the last window that reached its 32 monitor edges (128 nominal), too fast ones included. A window cut at 142 cycles or by the gap test leaves it unchanged.'),
     'DAC_TX_STATUS': Register(
         'DAC_TX_STATUS', 'dac', 0x80, 0x0880, 'ro', None, 'host',
         {
@@ -346,10 +346,10 @@ REGISTERS = {
         'TX_REALIGNS', 'dac', 0x84, 0x0884, 'rc', 0x0, 'host',
         {
             'COUNT': Field('COUNT', 0, 16, 'rc',
-                'alignments since reset, saturating', 'unsigned'),
+                'write phases seen outside the expected beat while aligned, saturating. The alignment after a dac_clk reset is not counted.', 'unsigned'),
         },
         1, 'hex',
-        'realigns of the transmitter'),
+        'read phase taken again while aligned'),
     'PTP_STATUS': Register(
         'PTP_STATUS', 'ptp_rx', 0x00, 0x0900, 'ro', 0x0, 'either',
         {
