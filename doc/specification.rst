@@ -930,9 +930,11 @@ enters track or holdover. If it enters track, or if no track update has happened
 completes into holdover after a DAC clock return keeps the long-term average, because its own
 64 ms measurement against the free-running 1588 clock can be off by 0.3 ppm. A phase load in track or recover (a step reported by the firmware
 through ``TOD_SET`` or ``TOD_STEP``, or ``|e|`` at a capture above 1 us in track or above 160 ns,
-``2^40``, in recover) holds the ports at once,
-loads the ``e`` of the next capture and releases the ports at the capture after that. The filter
-is not updated at these captures. No phase load happens in holdover, because the 1588
+``2^40``, in recover) holds the ports,
+loads the ``e`` of the next capture and releases the ports at the capture after that. A reported
+step is taken at once, or when the capture in progress has been processed, within 4 us of the
+report. Its hold follows that capture's message, so the ports are held within 4.3 us. The
+filter is not updated at these captures. No phase load happens in holdover, because the 1588
 clock is then undisciplined itself. The error is looked at again in recover, with the lower limit
 because the step limit keeps the filter linear only while ``|e|`` stays below about 200 ns
 (``KP`` asks for 2.5 ppm of ``r`` per sample of error, to be reached within the 64 ms loop time
@@ -1280,8 +1282,9 @@ shows no RXER. A point is good in one pairing when at most one of its four frame
 others pass in that pairing. One failed frame is allowed, because a bad frame from the far end or
 a frame cut by the link says nothing about the eye. A frame that passes in the other pairing
 counts as failed. The delay moves by two taps right after the fourth frame has ended, which takes
-four cycles and falls inside the interframe gap of 12 bytes. A frame that began less than eight
-cycles after the delay moved is not counted.
+four cycles and falls inside the interframe gap of 12 bytes. A frame is counted only when at least
+14 idle ``rx_clk`` cycles separate it from the end of the previous point's fourth frame, so at the
+12-byte minimum gap the frame after every move is skipped and each point takes five frames.
 
 .. list-table::
    :header-rows: 1
@@ -1296,8 +1299,8 @@ cycles after the delay moved is not counted.
      - 256
      - 85 s
    * - shortest frames back to back (84 bytes each on the line)
-     - 256
-     - 0.18 ms
+     - 320
+     - 0.22 ms
 
 With PTP traffic alone no Delay_Resp arrives during the sweep, because the firmware sends no
 Delay_Req while PTP frames are dropped. Frames received during the sweep are passed on as usual.
@@ -1441,7 +1444,8 @@ clock-to-data skew and the insertion of the ``rx_clk`` tree do not appear in it.
    * - RXC duty cycle of 45 to 55 %, swapped pairing only
      - -0.4 to +0.4
      - RGMII version 2.0 limits
-   * - no transition seen, the middle of the 34 taps beyond the range taken
+   * - no transition seen, the middle of the 34 taps beyond the range taken, assuming a bad run at
+       least 20 taps wide as the IDDRX1F setup and hold make it
      - -0.2 to +0.2
      - derived
 
@@ -1451,11 +1455,13 @@ other pairing leaves only the rounding and about 0.05 ns. The crossing to ``sys_
 quantization of -10 to +10 ns.
 
 In simulation the I/O cells and the clock net have no delay, and the data delay is exactly the tap
-count times 25 ps. The top-level PHY changes its data 2 ns before each edge, so the normal pairing
-is good from tap 0 to tap 78 or 80 and the swapped one from tap 82 to 126. The unit chooses tap 39
-or 40 and takes ``M`` from the bad run between the two windows (80 or 81 taps, ``REFERENCE`` 1),
-so the receive latency becomes 49 ns. A receive timestamp then lies between -13 and +7 ns of the
-``rx_clk`` edge at which the input registers take the low nibble of the first byte after the SFD.
+count times 25 ps. The input registers have no setup or hold there, so a bad run can be narrower
+than 20 taps and the last row of the table above can reach -0.43 to +0.43 ns (17 taps). The
+top-level PHY changes its data 2 ns before each edge, so the normal pairing is good from tap 0 to
+tap 78 or 80 and the swapped one from tap 82 to 126. The unit chooses tap 39 or 40 and takes ``M``
+from the bad run between the two windows (80 or 81 taps, ``REFERENCE`` 1), so the receive latency
+becomes 49 ns. A receive timestamp then lies between -13 and +7 ns of the ``rx_clk`` edge at which
+the input registers take the low nibble of the first byte after the SFD.
 
 .. rubric:: Frames before calibration
 
@@ -1489,7 +1495,7 @@ Receive timestamps stay valid. A reset of ``sys_clk`` clears the result on both 
 The unit keeps its result in ``rx_clk`` registers that change only at the end of a sweep, and
 toggles a flag in the same cycle. The flag crosses to ``sys_clk`` through two flops, and the parser
 copies the result in the cycle after the synchronized flag changes. Two sweep ends are at least
-0.18 ms apart, so the result is stable for far longer than the three ``sys_clk`` cycles of the
+0.2 ms apart, so the result is stable for far longer than the three ``sys_clk`` cycles of the
 crossing. The crossing check bounds the routed delay of every result bit to one ``sys_clk``
 period, as for the other held values. The copy holds the stamp correction that the parser uses and
 is read as ``RX_CALIBRATION`` in the MAC and parser window (read only, offset 0x18):
@@ -1601,9 +1607,9 @@ Domain resets
 A domain's reset clears both sides of every crossing that it has with another domain, because a
 toggle or Gray pointer that is reset on one side only would be read as a transfer by the other.
 No interface accepts a transfer while the logic behind it is in reset. The parser drops payload
-frames, without a count, while a port's queue is being cleared or the ``res_clk`` domain is not
-running, and rewinds a frame that was being written when that began. The register bus answers
-every access, so a master never waits on a unit in reset.
+frames and counts them in ``RESET_DROPS`` while a port's queue is being cleared or the ``res_clk``
+domain is not running, and rewinds a frame that was being written when that began. The register
+bus answers every access, so a master never waits on a unit in reset.
 
 DAC clock loss and realign
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1646,7 +1652,9 @@ sequence, and the ports return without host action:
      - the clock returns, passes the rate test and PLL B locks
      - PLL lock time
    * - 3
-     - the clock stays present and PLL B locked for 100 us
+     - the clock stays present and PLL B locked for 100 us, counted from the last loss or unlock, so
+       after ``SOFT_RESET`` bit 1 with the clock present both domains run again a few cycles after
+       its 16 ``sys_clk`` cycles
      - 100 us
    * - 4
      - the edge clock is stopped, CLKDIVF is reset and both restart

@@ -216,6 +216,8 @@ and leaves out the DAC card and the SDRAM model. `WITH_PORTS` 0 removes the queu
 resamplers. Their register windows still acknowledge every access and read zero, and the slot
 strobe of port 0 that the DAC transmitter takes is rebuilt from the slot with the scheduler and
 resampler latency, so the capture toggle flips in the same `dac_clk` cycle as in the full design.
+No queue accepts a frame, so every payload frame that passes the FCS and header checks is counted
+in `RESET_DROPS`.
 The DAC transmitter stays, because it makes the capture toggle. The trace unit stays too, idle,
 because a generate block around one instance would rename its hierarchy, which the floorplan,
 the crossing rules and the lint waivers match by name. The default `rpd_top` synthesizes to the
