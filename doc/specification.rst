@@ -1167,12 +1167,14 @@ high half of ``tx_clk`` and bits 7:4 in the low half. TX_CTL carries TX_EN in bo
 TX_ER is never signalled. TXC leaves through an ODDRX1F on ``tx_clk90`` with constant inputs, so
 its rising edge comes 2 ns after each data change, in the middle of the 4 ns bit.
 
-The start of every frame is delayed by 0 to 4 further ``tx_clk`` cycles, a count that advances by
-one per frame modulo 5. ``tx_clk`` and ``sys_clk`` come from one VCO and their edges repeat every
-40 ns. Without the delay, a frame would start at a fixed distance from the ``sys_clk`` edge that
-completed its copy, which reaches only two of the five phases of ``tx_clk`` against ``sys_clk``,
-and the transmit timestamp would carry a bias of up to 8 ns. With it, the five phases are equally
-frequent over any five frames.
+``tx_clk`` and ``sys_clk`` come from one VCO and their edges repeat every 40 ns, which the
+transmitter divides into five slots with a count of ``tx_clk`` cycles modulo 5, free running from
+the reset of ``tx_clk``. Each frame starts in the cycle after the next slot of its turn, a turn that
+advances by one slot per frame, so the wait adds 0 to 4 ``tx_clk`` cycles. A frame started at a
+fixed distance from the ``sys_clk`` edge that completed its copy would reach only two of the five
+phases of ``tx_clk`` against ``sys_clk``, and the transmit timestamp would carry a bias of up to
+8 ns. With the slots, the five phases are equally frequent over any five frames, whatever the
+``sys_clk`` edge that completed each copy.
 
 Timestamp reference point
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1542,7 +1544,7 @@ once, so a frame in flight is cut without its FCS and the peer discards it. TXC 
 Both sides of the FIFO and both toggles are cleared. Busy and the timestamp valid bit clear,
 ``TX_FRAMES`` is not incremented, and the frame is not sent again. A frame whose end has not
 reached ``sys_clk`` when the reset starts is treated as cut, even if its last byte has left. The
-rotation count restarts at 0. ``TX_STATUS`` bit 2 reads 1 from the start of the reset until two
+slot count and the turn restart at 0. ``TX_STATUS`` bit 2 reads 1 from the start of the reset until two
 ``sys_clk`` cycles after the reset of ``tx_clk`` ends, and a ``TX_START`` in that time is rejected
 and counted. A ``TX_START`` accepted in the first cycle in which bit 2 reads 0 is sent normally.
 ``TX_LENGTH``, ``TX_DATA``, the timestamp registers, the counters, the PHY reset and the MDIO

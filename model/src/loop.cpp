@@ -549,13 +549,15 @@ bool Loop::send_frame(const uint8_t* frame, int length, ptp_ts* timestamp) {
     truth = clock_at(departure);
     *timestamp = latched(clock_at_edge(edge_at_or_before(now_) + 1), 10);
   } else {
-    // The transmitter starts the frame at the first tx_clk edge after the sys_clk edge that
-    // completes its copy, delayed by a count of 0 to 4 cycles that advances by one per frame.
-    // Its toggle at that edge is latched at the second sys_clk edge after it, the later edge
-    // where the two coincide, and the first byte after the SFD reaches the pins one tx_clk cycle
-    // and the output delay later.
+    // The transmitter can start the frame at the first tx_clk edge after the sys_clk edge that
+    // completes its copy, and waits from there for the edge that follows the frame's slot of
+    // the 40 ns period, a count that advances by one per frame. The slots count tx_clk edges
+    // modulo 5 from the reset of tx_clk, here from edge 0. The toggle at the start edge is
+    // latched at the second sys_clk edge after it, the later edge where the two coincide, and
+    // the first byte after the SFD reaches the pins one tx_clk cycle and the output delay later.
     int64_t copy = edge_at_or_before(now_) + 1;
-    int64_t start = (5 * copy + 1) / 2 + transmit_rotation_;
+    int64_t earliest = (5 * copy + 1) / 2;
+    int64_t start = earliest + ((int64_t(transmit_rotation_) - (earliest - 1)) % 5 + 5) % 5;
     transmit_rotation_ = (transmit_rotation_ + 1) % 5;
     departure = oscillator_.time_of(Real(2 * (start + 1)) / 5) + kTxOutputDelay;
     truth = clock_at(departure);

@@ -36,7 +36,7 @@ module rgmii_tx (
   logic [5:0]  fetched;
   logic [7:0]  index;
   logic [2:0]  rotation;
-  logic [2:0]  delay;
+  logic [2:0]  slot;
   logic        load;
   logic [31:0] word;
   logic [31:0] crc;
@@ -64,7 +64,6 @@ module rgmii_tx (
       fetched     <= '0;
       index       <= '0;
       rotation    <= '0;
-      delay       <= '0;
       load        <= 1'b0;
       word        <= '0;
       a_byte      <= '0;
@@ -116,18 +115,16 @@ module rgmii_tx (
 
         // the whole frame is in the FIFO before the preamble starts, so it cannot run dry
         TX_WAIT:
-          if (words_available >= {1'b0, words}) begin
-            delay    <= rotation;
-            rotation <= rotation == 3'd4 ? 3'd0 : rotation + 3'd1;
-            state    <= TX_ROTATE;
-          end
+          if (words_available >= {1'b0, words})
+            state <= TX_ROTATE;
 
+        // Start at the next slot of the 40 ns period in turn. Waiting for a slot rather than a
+        // count keeps the sys_clk edge that completed the copy out of the start phase.
         TX_ROTATE:
-          if (delay == '0) begin
-            index <= '0;
-            state <= TX_PREAMBLE;
-          end else begin
-            delay <= delay - 3'd1;
+          if (slot == rotation) begin
+            rotation <= rotation == 3'd4 ? 3'd0 : rotation + 3'd1;
+            index    <= '0;
+            state    <= TX_PREAMBLE;
           end
 
         TX_PREAMBLE: begin
@@ -172,6 +169,13 @@ module rgmii_tx (
         end
       endcase
     end
+
+  // five tx_clk cycles, one period of tx_clk against sys_clk
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      slot <= '0;
+    else
+      slot <= slot == 3'd4 ? 3'd0 : slot + 3'd1;
 
   // CRC over stage A, FCS inserted in stage B
   logic [7:0] b_byte;
