@@ -91,14 +91,13 @@ end; this is exact unless two such frames of one port end within the commit late
 
 ## Rules taken where the interface reference is silent
 
-- `GOOD_FRAMES` counts every payload frame that passes the FCS and format checks, including a
-  frame that its queue drops as full, so that the five MAC counters add up to the frames received.
 - A frame cut by `RX_ER` or by a drop of `RX_CTL` counts in `CRC_ERRORS`, as the frame builder
   of the model classifies it.
 - At most two PTP frames wait in the PTP receive buffer in any test, because its depth is not
   given.
-- Frames that arrive while the parser waits for the queues to leave reset are lost without a
-  count, so the MAC counters are not compared in tests with a domain reset.
+- The model does not follow the frames that the parser counts in `RESET_DROPS` while the queues
+  are in reset, so `t_reset_res_soft` and `t_reset_res_pllb` compare no counters, and `t_reset_rx`,
+  whose reset cuts a frame, compares only the port counters.
 - The port counters are compared against the model from the last time the testbench cleared them
   by writing.
 
