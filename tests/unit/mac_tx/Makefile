@@ -19,7 +19,7 @@ VERILATOR_JOBS  = 1
 
 define test_runs
 $(SIMULATOR) +verilator+seed+$(SEED) > $(BUILD)/test.log
-grep -h "frames checked\|timestamp error\|failed check\|passed," $(BUILD)/test.log
+grep -h "frames checked\|timestamp error\|phase rotation\|failed check\|passed," $(BUILD)/test.log
 ! grep -q "%Error\|Assertion failed\|time limit" $(BUILD)/test.log
 grep -qE "^[1-9][0-9]* passed, 0 failed$$" $(BUILD)/test.log
 @echo "PASS: transmit MAC unit bench"

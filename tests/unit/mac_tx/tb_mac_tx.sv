@@ -264,6 +264,7 @@ module tb_mac_tx;
   int           stamp_error_count[int];
   real          stamp_error_sum = 0.0;
   int           stamps = 0;
+  int           last_stamp_error = 0;
 
   task automatic fill_buffer(input int length);
     foreach (buffer[i])
@@ -322,6 +323,7 @@ module tb_mac_tx;
     stamp_error_count[error_ns] = stamp_error_count.exists(error_ns) ? stamp_error_count[error_ns] + 1 : 1;
     stamp_error_sum += real'(error_ns);
     stamps++;
+    last_stamp_error = error_ns;
   endtask
 
   task automatic send_frame(input int length, input string what, input bit check_result = 1'b1);
@@ -726,6 +728,89 @@ module tb_mac_tx;
     expect_register(TX_STATUS, 32'd0, "TX_STATUS after a sys_clk reset alone");
   endtask
 
+  // frame starts against the common 40 ns period of sys_clk and tx_clk
+  localparam int ROTATION_FRAMES = 30;
+  localparam int STAMP_PHASES[5] = '{-5, -1, 3, 7, 11};
+
+  realtime copy_end_ns = 0.0;
+
+  always @(negedge sys_clk) begin
+    #1.0;
+    if (dut.fifo_write === 1'b1)
+      copy_end_ns = $realtime;
+  end
+
+  // 1 for the sys_clk rising edge after time t that meets a tx_clk edge, 0 for the other one
+  function automatic int edge_parity(input realtime t);
+    return (int'($floor(t)) / 20) % 2;
+  endfunction
+
+  function automatic string error_list(input int errors[$], input int first);
+    string text;
+    text = $sformatf("%0d", errors[first]);
+    for (int j = first + 1; j < first + 5; j++)
+      text = {text, $sformatf(", %0d", errors[j])};
+    return text;
+  endfunction
+
+  // The rotation restarts at a tx_clk reset and at a clear from sys_clk, so the sequence runs
+  // after the last reset of the bench, and none falls inside it.
+  task automatic phase_rotation();
+    int errors[$];
+    int starts[2] = '{0, 0};
+    int copy_ends[2] = '{0, 0};
+    int counts[int];
+    int balanced = 0;
+    int length = 0;
+
+    for (int i = 0; i < ROTATION_FRAMES; i++) begin
+      bit refill = i < 2 || $urandom_range(3) != 0;
+      int stamps_before = stamps;
+      if (refill) begin
+        length = i == 0 ? 14 : i == 1 ? 192 : $urandom_range(192, 14);
+        fill_buffer(length);
+      end
+      repeat ($urandom_range(refill ? 25 : 3)) @(negedge sys_clk);
+      send_frame(length, $sformatf("rotation frame %0d of %0d bytes", i, length));
+      starts[edge_parity(accept_ns)]++;
+      copy_ends[edge_parity(copy_end_ns)]++;
+      // a frame without a timestamp fails every window that holds it
+      errors.push_back(stamps > stamps_before ? last_stamp_error : 1000);
+    end
+
+    check(starts[0] > 0 && starts[1] > 0, "phase_rotation",
+          $sformatf("starts taken at one sys_clk parity only (%0d and %0d)", starts[0], starts[1]));
+    check(copy_ends[0] > 0 && copy_ends[1] > 0, "phase_rotation",
+          $sformatf("copies ended at one sys_clk parity only (%0d and %0d)", copy_ends[0], copy_ends[1]));
+
+    // every five consecutive frames take each phase once
+    for (int i = 0; i + 5 <= errors.size(); i++) begin
+      bit once = 1'b1;
+      foreach (STAMP_PHASES[p]) begin
+        int hits = 0;
+        for (int j = i; j < i + 5; j++)
+          if (errors[j] == STAMP_PHASES[p])
+            hits++;
+        once &= hits == 1;
+      end
+      if (once)
+        balanced++;
+      check(once, "phase_rotation",
+            $sformatf("rotation frames %0d to %0d stamped %s ns, expected each of -5, -1, 3, 7, 11 once", i, i + 4,
+                      error_list(errors, i)));
+    end
+
+    foreach (errors[i])
+      counts[errors[i]] = counts.exists(errors[i]) ? counts[errors[i]] + 1 : 1;
+    $display("phase rotation: %0d frames checked, %0d of %0d windows of five take each phase once", errors.size(),
+             balanced, errors.size() - 4);
+    $display("phase rotation: starts at the two sys_clk parities %0d and %0d, copy ends %0d and %0d", starts[0],
+             starts[1], copy_ends[0], copy_ends[1]);
+    foreach (STAMP_PHASES[p])
+      $display("phase rotation: timestamp error %0d ns: %0d frames", STAMP_PHASES[p],
+               counts.exists(STAMP_PHASES[p]) ? counts[STAMP_PHASES[p]] : 0);
+  endtask
+
   initial begin
     repeat (4) @(negedge sys_clk);
     rst_sys = 1'b0;
@@ -746,6 +831,7 @@ module tb_mac_tx;
     reset_sys_alone();
     fill_buffer(70);
     send_frame(70, "frame after the sys_clk reset");
+    phase_rotation();
 
     $display("frames checked: %0d, timestamps %0d, mean error %0.2f ns", frames_checked, stamps,
              stamps ? stamp_error_sum / stamps : 0.0);
