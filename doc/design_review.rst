@@ -211,9 +211,11 @@ fixed or left open as each row says.
        ``sys_clk`` parity of the copy, so five frames can give phases 1, 4, 3, 1, 0 and a mean that
        is not zero.
      - low
-     - None. The mean error stays within the transmit bound of -4 to +12 ns; taking ``t3`` with the
-       capture latch's method (T2) would make the rotation unnecessary.
-     - ``t_ptp_timestamps`` (mean +3.75 ns over 12 frames)
+     - Each frame waits for the slot of its turn in a free-running count of five ``tx_clk``
+       cycles, one 40 ns period, so the start phase follows the turn alone and any five
+       consecutive frames take each phase once.
+     - ``phase_rotation`` of the transmit MAC unit bench (30 frames, copies ending at both
+       ``sys_clk`` parities, every window of five), ``t_ptp_timestamps``
    * - T8
      - The launch-error budget still carried the ``sys_clk`` capture latch (5.8 ns rms, 5 ns bias)
        and no ``t3`` bias.
