@@ -32,18 +32,29 @@ def ns(picoseconds):
 
 def read_rules(path):
     rules = {'synchronizer': [], 'reset_synchronizer': [], 'window': [], 'period': [], 'clock': [], 'limit': [],
-             'minimum': []}
+             'minimum': [], 'reset_safe': []}
     if not path:
         return rules
+    comment = []
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
-            text = line.split('#', 1)[0].strip()
+            text, _, remark = line.partition('#')
+            text = text.strip()
             if not text:
+                comment = comment + [remark.strip()] if remark.strip() else []
                 continue
             fields = text.split()
             kind = fields[0]
             try:
-                if kind in ('synchronizer', 'reset_synchronizer'):
+                if kind == 'reset_safe':
+                    # the reason is the comment on the line or the comment block above it
+                    reason = remark.strip() or ' '.join(comment)
+                    if len(fields) != 3:
+                        raise ValueError('reset_safe takes a reset or register pattern and a sampler pattern')
+                    if not reason:
+                        raise ValueError('reset_safe needs its reason in a comment')
+                    rules['reset_safe'].append((re.compile(fields[1]), re.compile(fields[2]), text, reason))
+                elif kind in ('synchronizer', 'reset_synchronizer'):
                     rules[kind].append(re.compile(fields[1]))
                 elif kind == 'window':
                     value = fields[2]
@@ -68,6 +79,7 @@ def read_rules(path):
                     raise ValueError('unknown rule %r' % kind)
             except (IndexError, ValueError, re.error) as error:
                 raise CrossingError('%s line %d: %s' % (path, number, error))
+            comment = []
     return rules
 
 
@@ -80,7 +92,9 @@ class Design:
         self.rules = rules
         self.sdf = sdf_cells
         self.problems = []
-        self.check_sdf(interconnect)
+        self.differ, self.larger, self.compared = [], {}, 0
+        if interconnect is not None:
+            self.check_sdf(interconnect)
         self.build()
 
     def check_sdf(self, interconnect):
@@ -752,7 +766,7 @@ def check_minimum(design, rows, sdf_path):
     return problems
 
 
-def write_tables(design, rows, problems, out):
+def write_tables(design, rows, problems, out, reset_lines=()):
     os.makedirs(out, exist_ok=True)
     table = [table_row(design, row) for row in sorted(rows, key=lambda row: (
         row['source_clock'], row['destination_clock'], row['destination_register'], row['source_register']))]
@@ -831,6 +845,7 @@ def write_tables(design, rows, problems, out):
                 row['note']))
         lines.append('')
 
+    lines += list(reset_lines)
     lines += ['## Not checked', '']
     if design.differ:
         lines.append('Interconnect arcs whose SDF delay differs from the router delay, where the larger is used: '
@@ -914,14 +929,64 @@ def analyze(graph_path, sdf_path, rules_path, out, netlist=None, report=None):
     if report:
         problems += compare_report(design, rows, report)
     problems += check_minimum(design, rows, sdf_path)
-    counts = write_tables(design, rows, problems, out)
-    print('crossings: %d paths, %d pass, %d fail, %d unclassified, %d open; %d delays compared with the SDF, '
-          '%d clock pairs with the nextpnr report; table in %s'
-          % (len(rows), counts['pass'], counts['fail'], counts['unclassified'], counts['open'], design.compared,
-             getattr(design, 'report_pairs', 0), out))
+    findings, reset_lines = check_resets(design, problems, out)
+    counts = write_tables(design, rows, problems, out, reset_lines)
+    open_findings = sum(1 for finding in findings if finding['status'] == 'finding')
+    print('crossings: %d paths, %d pass, %d fail, %d unclassified, %d open; %d reset findings, %d waived; '
+          '%d delays compared with the SDF, %d clock pairs with the nextpnr report; table in %s'
+          % (len(rows), counts['pass'], counts['fail'], counts['unclassified'], counts['open'], open_findings,
+             len(findings) - open_findings, design.compared, getattr(design, 'report_pairs', 0), out))
+    report_resets(design, findings)
     for problem in problems:
         print('crossings: ERROR %s' % problem, file=sys.stderr)
-    return 1 if problems or counts['fail'] or counts['unclassified'] else 0
+    return 1 if problems or counts['fail'] or counts['unclassified'] or open_findings else 0
+
+
+def check_resets(design, problems, out):
+    import crossings_resets
+    check = crossings_resets.ResetCheck(design)
+    findings = check.run()
+    if not check.resets:
+        problems.append('no flip-flop has an asynchronous reset, so the reset rule checked nothing')
+    crossings_resets.describe(design, findings)
+    problems += crossings_resets.apply_waivers(design, findings, design.rules)
+    return findings, crossings_resets.write_reset_tables(design, check, findings, out)
+
+
+def report_resets(design, findings):
+    import crossings_resets
+    for (status, clock, reset, sampler), members in crossings_resets.group_findings(design, findings).items():
+        sources = sorted({name for finding in members for name in finding['source_names']})
+        missing = sorted({name for finding in members for name in finding['missing_names']})
+        print('crossings: reset %s: %s (%s) clears %s, read by %s (%d bits), whose reset %s is not asserted by %s'
+              % (status, reset, clock, ', '.join(sources), sampler, len(members),
+                 ', '.join(sorted({finding['sampler_reset_name'] for finding in members})), ', '.join(missing)))
+
+
+def analyze_netlist(netlist, rules_path, out):
+    # the reset rule alone on a synthesized netlist, which has no delays
+    import crossings_resets
+    if not os.path.exists(netlist):
+        raise CrossingError('%s does not exist, so nothing can be checked' % netlist)
+    try:
+        graph, timing, aliases = crossings_resets.netlist_graph(netlist, AUTONAME)
+    except (ValueError, KeyError) as error:
+        raise CrossingError('%s: %s' % (netlist, error))
+    rules = read_rules(rules_path)
+    design = Design(graph, timing, None, rules, aliases)
+    problems = []
+    findings, reset_lines = check_resets(design, problems, out)
+    with open(os.path.join(out, 'resets.md'), 'w') as stream:
+        stream.write('\n'.join(['# Reset clears of %s' % os.path.basename(netlist), ''] +
+                               ['Error: %s.' % problem for problem in problems] + reset_lines[2:]))
+    open_findings = sum(1 for finding in findings if finding['status'] == 'finding')
+    print('crossings: %d flip-flops with an asynchronous reset; %d reset findings, %d waived; table in %s'
+          % (sum(1 for cell in design.cells.values() if cell['type'] == 'TRELLIS_FF'
+                 and cell['params'].get('SRMODE') == 'ASYNC'), open_findings, len(findings) - open_findings, out))
+    report_resets(design, findings)
+    for problem in problems:
+        print('crossings: ERROR %s' % problem, file=sys.stderr)
+    return 1 if problems or open_findings else 0
 
 
 def run_nextpnr(args, extra):
@@ -977,6 +1042,10 @@ def main():
     reload.add_argument('--rules')
     reload.add_argument('--out', required=True)
     reload.add_argument('--timeout', type=int, default=3600)
+    resets = commands.add_parser('resets', help='the reset clear rule alone, on a synthesized netlist')
+    resets.add_argument('--netlist', required=True)
+    resets.add_argument('--rules')
+    resets.add_argument('--out', required=True)
     args, extra = parser.parse_known_args()
     if extra and args.command != 'run':
         parser.error('unknown arguments %s' % ' '.join(extra))
@@ -991,6 +1060,9 @@ def main():
     def work():
         try:
             report = None
+            if args.command == 'resets':
+                outcome[0] = analyze_netlist(args.netlist, args.rules, args.out)
+                return
             if args.command == 'run':
                 graph, sdf = run_nextpnr(args, extra)
                 netlist, report = args.json, os.path.join(args.out, 'report.json')
