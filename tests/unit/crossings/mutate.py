@@ -9,7 +9,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..', '..')
 FLOW = os.path.join(ROOT, 'flow')
 BUILD = os.path.abspath(os.environ.get('BUILD', os.path.join(ROOT, 'build', 'crossings', 'mutants')))
 SELFTEST = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'selftest.py')
-FILES = ('crossings.py', 'crossings_extract.py', 'crossings_sdf.py')
+FILES = ('crossings.py', 'crossings_extract.py', 'crossings_sdf.py', 'crossings_resets.py')
 
 # each mutant breaks one check of the tool, and the self-test must notice
 MUTANTS = {
@@ -31,6 +31,15 @@ MUTANTS = {
     'minimum_value': ('crossings.py', "        return float(values[0])", "        return float(values[-1])"),
     'unmatched_rule': ('crossings.py', "                problems.append('the rule \"%s\" names no crossing path' % text)",
                        "                pass"),
+    'reset_rule': ('crossings_resets.py', "            if not roots:\n                continue",
+                   "            if True:\n                continue"),
+    'reset_roots': ('crossings_resets.py', "                    if reset:\n                        found |= self.roots(reset, clock, True, active)",
+                    "                    pass"),
+    'reset_state': ('crossings_resets.py', "        self.state[cell] = result\n        return result",
+                    "        self.state[cell] = False\n        return False"),
+    'reset_synchronizer': ('crossings_resets.py', "if not missing or self.synchronizer(cell, clock):", "if not missing:"),
+    'reset_waiver': ('crossings_resets.py', "            problems.append('the rule \"%s\" names no reset finding' % text)",
+                     "            pass"),
 }
 
 

@@ -75,7 +75,7 @@ def compare(variant, rows):
     for row in rows:
         bus = row['bus'] if row['bus'].startswith('@') else row['bus'].rsplit('.', 1)[-1]
         buses.setdefault(bus, []).append(row)
-    expected = expectations(variant)
+    expected = [entry for entry in expectations(variant) if entry[1] != 'reset clear']
     for bus, klass, status in expected:
         members = [row for name, group in buses.items() if re.fullmatch(bus, name) for row in group]
         if not members:
@@ -87,6 +87,31 @@ def compare(variant, rows):
               'found %s and %s' % ('/'.join(classes), worst))
     unexpected = sorted(name for name in buses if not any(re.fullmatch(bus, name) for bus, _, _ in expected))
     check('%s has no unexpected crossing' % variant, not unexpected, ', '.join(unexpected))
+
+
+def reset_findings(folder):
+    table = os.path.join(folder, 'resets.csv')
+    return list(csv.DictReader(open(table))) if os.path.exists(table) else []
+
+
+def compare_resets(variant, findings):
+    # expected samplers by register (or always block), each with its status
+    groups = {}
+    for row in findings:
+        groups.setdefault(re.sub(r'\[\d+\]$', '', row['sampler']), []).append(row)
+    expected = [(sampler, status) for sampler, klass, status in expectations(variant) if klass == 'reset clear']
+    for sampler, status in expected:
+        members = [row for name, group in groups.items() if re.fullmatch(sampler, name) for row in group]
+        check('%s reset clear of %s is a %s' % (variant, sampler, status),
+              bool(members) and all(row['status'] == status for row in members),
+              'found %s' % sorted({row['status'] for row in members}))
+    unexpected = sorted(name for name in groups if not any(re.fullmatch(sampler, name) for sampler, _ in expected))
+    check('%s has no unexpected reset finding' % variant, not unexpected, ', '.join(unexpected))
+
+
+def summary_count(text):
+    match = re.search(r'(\d+) reset findings, (\d+) waived', text)
+    return (int(match.group(1)), int(match.group(2))) if match else None
 
 
 def sdf_name(name):
@@ -202,6 +227,67 @@ def main():
         check('good worst path of each clock pair equals the nextpnr report',
               bool(listed) and all(abs(worst.get(pair, -1.0) - delay) < 0.002 for pair, delay in listed.items()),
               '%s against %s' % (worst, listed))
+
+    if netlist:
+        findings = reset_findings(os.path.join(BUILD, 'good'))
+        check('good has no reset finding', os.path.exists(os.path.join(BUILD, 'good', 'resets.csv')) and not findings,
+              str([row['sampler'] for row in findings]))
+
+    # resets of another clock that clear registers read by logic not cleared with them
+    netlist = synthesize('resets', 'reset_case.sv', 'reset_case')
+    if netlist:
+        code, text, rows = route('resets', netlist, 'reset_case.lpf', 'reset_rules.tsv')
+        check('resets exits with status 1', code == 1, 'status %s: %s' % (code, text[-600:]))
+        compare('resets', rows)
+        findings = reset_findings(os.path.join(BUILD, 'resets'))
+        compare_resets('resets', findings)
+        check('resets counts its findings in the summary line', summary_count(text) == (len(findings), 0),
+              '%s against %d rows' % (summary_count(text), len(findings)))
+        named = {'bridge_count': 'rst_a (clk_a)', 'clear_total': 'rst_a (clk_a)'}
+        check('resets names the reset, its root and the cleared register of each finding',
+              all(any(row['sampler'].startswith(sampler) and row['missing_roots'] == root and
+                      row['cleared_registers'] and row['reset'] for row in findings)
+                  for sampler, root in named.items()), str(findings[:2]))
+        graph = os.path.join(BUILD, 'resets', 'crossings_graph.json')
+        sdf = os.path.join(BUILD, 'resets', 'routed.sdf')
+
+        # the same rule on the synthesized netlist
+        out = os.path.join(BUILD, 'resets_netlist')
+        code, text = run([sys.executable, TOOL, 'resets', '--netlist', netlist,
+                          '--rules', os.path.join(CASES, 'reset_rules.tsv'), '--out', out])
+        check('resets on the synthesized netlist exits with status 1', code == 1, text[-400:])
+        compare_resets('resets', reset_findings(out))
+
+        # waivers: one that covers a finding, one that names nothing, one without a reason
+        base = open(os.path.join(CASES, 'reset_rules.tsv')).read()
+        waived = os.path.join(BUILD, 'reset_waived.tsv')
+        open(waived, 'w').write(base + '\n# reloaded on every edge that the flag is set\n'
+                                       'reset_safe  clear_seen  clear_total\n')
+        code, output = analyze('reset_waived', graph, sdf, waived)
+        rows = reset_findings(os.path.join(BUILD, 'reset_waived'))
+        total = [row for row in rows if row['sampler'].startswith('clear_total')]
+        check('a reset_safe rule waives the findings it names and no others',
+              code == 1 and total and all(row['status'] == 'waived' and 'reloaded' in row['rule'] for row in total)
+              and all(row['status'] == 'finding' for row in rows if row not in total) and
+              summary_count(output) == (len(rows) - len(total), len(total)), output[-400:])
+
+        every = os.path.join(BUILD, 'reset_every.tsv')
+        open(every, 'w').write(base + 'reset_safe  .  .  # every path of the case\n')
+        code, output = analyze('reset_every', graph, sdf, every)
+        check('the case passes once every reset finding is waived', code == 0 and
+              summary_count(output) == (0, len(findings)), output[-400:])
+
+        unmatched = os.path.join(BUILD, 'reset_unmatched.tsv')
+        open(unmatched, 'w').write(base + 'reset_safe  no_such_reset  .  # names nothing\n')
+        code, output = analyze('reset_unmatched', graph, sdf, unmatched)
+        check('a reset_safe rule that names no finding fails',
+              code not in (0, None) and 'names no reset finding' in output, output[-300:])
+
+        silent = os.path.join(BUILD, 'reset_silent.tsv')
+        open(silent, 'w').write(base + '\nreset_safe  clear_seen  clear_total\n')
+        code, output = analyze('reset_silent', graph, sdf, silent)
+        check('a reset_safe rule without a reason fails',
+              code not in (0, None) and 'needs its reason' in output, output[-300:])
 
     # one clock, so nothing crosses
     netlist = synthesize('single', 'single_clock.sv', 'single_clock')
