@@ -327,6 +327,15 @@ the two flops that its request passes through.
      - asynchronous set, two-flop release
      - none, asynchronous
 
+A reset clear has no bound, but what it clears is checked. A reset that can rise between
+edges of the clock of the registers it clears (from another clock, a pin or a PLL lock output)
+must clear every register of that clock that reads them, because a reader that is not cleared
+can take the old value on some bits and the new one on others. The crossing check traces each
+asynchronous set or reset to these causes and fails on every reading register that a cause does
+not also clear, unless a ``reset_safe`` rule in ``flow/crossings_rules.tsv`` records why the path
+is safe (``runs/crossings``, Reset clears). A synchronous clear by a flag that such a reset sets
+counts in the same way.
+
 The ping-pong crossing is the one fixed-phase crossing. ``res_clk`` and ``dac_clk`` come from one
 PLL, so after the read phase is found it does not drift, and an entry that reaches its read
 register within 30 ns (the 40 ns distance less a 10 ns ``dac_clk`` period of allowance) is

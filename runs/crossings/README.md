@@ -41,6 +41,37 @@ Every bus, grouped by register base name, must also have a skew below one source
 
 The script exits with 1 when a bound is broken, a path is unclassified, or a consistency check fails, and with 2 when it cannot run. No crossing at all, a missing or unreadable SDF, a hook that could not read the routed design and an SDF from another run are all failures.
 
+## Reset clears
+
+An asynchronous reset can assert at any instant. The registers that it clears change between two edges of their clock, and each register of that clock that reads them through logic can take the old or the new value at the next edge, independently of the others. That is harmless when the same causes also clear the reading register. When they do not, the reading logic runs on with state that no longer agrees, as in the USB bridge master that waits for an acknowledge that never comes. The check finds every such path on the routed design.
+
+Each asynchronous set or reset net (the LSR of a flip-flop in asynchronous mode) is traced back through logic to its roots, the signals that can make it rise at an instant not tied to the clock of the flops it clears:
+
+| Root | Example |
+|---|---|
+| a register of another clock | `rst_usb` into `u_usb_bridge.u_crossing_reset` |
+| a primary input | the board reset |
+| a cell without a timing arc | the LOCK output of a PLL |
+| a register of the same clock whose change arrives through the asynchronous set or reset of a further register | `res_hold` through `u_resets.u_res_running` |
+
+The trace passes through the set or reset input of every register of the same clock, because its output follows that input without a clock edge. A register of the same clock that reaches the net through logic alone is not a root, because nextpnr times that path up to the LSR pin, and a reset with no root is not checked further.
+
+From the registers that each rooted reset clears, the check then searches forward through logic to every synchronous input of the same clock: DI, M and CE, an LSR in synchronous mode, and the clocked inputs of block RAM. A reading register is a finding unless each root also asserts its own reset, which is the case when the root lies in the cone of that reset traced back through logic and through the asynchronous set or reset of registers of any clock. A register or block RAM without a reset counts as cleared by the main reset of its clock, the one that clears the most registers of that clock, because its value is used only under the control of registers that that reset clears. Two kinds of reading register are passed over:
+
+- the first stage of a synchronizer (named by a `synchronizer` rule, or a flop without enable that feeds exactly one flop of its clock), which exists to take an asynchronous signal,
+- a register that holds no state (no enable, no synchronous clear and no path from its output back to its input). It is reloaded on every edge, so a bad sample lasts one cycle, and the registers that it feeds are checked in its place.
+
+A flag that an asynchronous reset sets and that logic uses as a synchronous clear (`res_rst_seen` in `symbol_queue`) is found in the same way, with the flag as the cleared register.
+
+A path shown safe is recorded in `flow/crossings_rules.tsv` with its reason as a comment on the line or directly above it:
+
+    # reason
+    reset_safe  <reset or cleared register>  <reading register>
+
+The first pattern matches a name of the reset net or of every cleared register of a finding, and the second a name of the reading register. A waiver that matches no finding fails the check, and so does one without a reason. Every finding is a row of `resets.csv`, one per bit, and `crossings.md` groups them by reset and reading register. The summary line counts them (`N reset findings, M waived`), and any finding that no waiver covers makes the script exit with 1. The rule ignores the polarity of the logic between a root and the LSR pin, so a root that can only release a reset is still counted.
+
+`flow/crossings.py resets` runs the rule alone on a synthesized netlist, with the arcs of each cell type in place of the SDF, in about 15 s on the whole design.
+
 ## Commands
 
     # route and check in one step
@@ -54,6 +85,10 @@ The script exits with 1 when a bound is broken, a path is unclassified, or a con
 
     # every seed of make pnr-seeds, each into build/pnr-N/crossings
     make crossings-seeds
+
+    # the reset clear rule alone, on the synthesized netlist
+    python3 flow/crossings.py resets --netlist build/synth/rpd_top.json --rules flow/crossings_rules.tsv \
+      --out build/crossings/resets
 
     # self-test and planted faults
     make -C tests/unit/crossings test
