@@ -342,7 +342,8 @@ class ResetCheck:
                         work.append(((cell, 'Q'), through or cell))
                     continue
                 capture = design.capture.get(target)
-                if capture and not capture['asynchronous'] and capture['clock'] == clock:
+                if capture and not capture['asynchronous'] and capture['clock'] == clock and \
+                        not self.pins_only(cell):
                     reset, missing = self.uncovered(cell, clock, roots)
                     if missing:
                         reached.setdefault(target, (through, reset, missing))
@@ -351,6 +352,14 @@ class ResetCheck:
                         seen.add(output)
                         work.append((output, through))
         return reached
+
+    def pins_only(self, cell):
+        # an I/O register that drives nothing but its pad shows a bad sample for one cycle at the pin
+        for direction, net in self.cells[cell]['ports'].values():
+            if direction == 'out' and net and any(self.cells[user]['type'] not in INPUT_CELLS
+                                                  for user, _, _ in self.design.nets[net]['users']):
+                return False
+        return True
 
     def sources_of(self, cell, pin, sources):
         # the cleared registers behind one sampler pin, back through logic and
