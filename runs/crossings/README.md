@@ -72,6 +72,32 @@ The first pattern matches a name of the reset net or of every cleared register o
 
 `flow/crossings.py resets` runs the rule alone on a synthesized netlist, with the arcs of each cell type in place of the SDF, in about 15 s on the whole design.
 
+## Reset clears on the release 1.2 RTL
+
+The rule was run on the RTL of commit a72526c, synthesized (`build/synth/rpd_top.json`, sha256 24ddae38...) and routed on seed 1 with the flow of `make pnr-seeds`, by `flow/crossings.py reload` as `make crossings-seeds` runs it. The crossing paths are as before, and the check fails on the reset rule alone:
+
+    crossings: 4973 paths, 4971 pass, 0 fail, 0 unclassified, 2 open; 7736 reset findings, 0 waived;
+    247682 delays compared with the SDF, 20 clock pairs with the nextpnr report
+
+The reload took 106 s, and an `analyze` of its graph and SDF 37 s. `flow/crossings.py resets` on the same netlist reports 7,561 bits of the same readers. Every finding, by the reset that clears:
+
+| Clock | Reset | Root that does not clear the reader | Readers | Bits |
+|---|---|---|---|---|
+| `sys_clk` | `u_usb_bridge.crossing_rst` and its set input | `rst_usb` synchronizer (`usb_clk`) | `usb_master` (`command_valid` from `read_valid`, `discard` from `crossing_rst`), its answer, the answer FIFO RAM | 370 |
+| `sys_clk` | `rst_res` into `res_rst_seen` of the queues | `rst_res` (`res_clk`) | `symbol_queue` pointers and block RAM, `queue_crossing`, `payload_parser` | 2,467 |
+| `sys_clk` | `u_resets.u_res_running` set input | PLL B LOCK, `rst_res`, `rst_dac` | `dpll`, `dpll_div`, `payload_parser`, `dac_tx` status, queue RAM, trace records | 1,939 |
+| `sys_clk` | `rst_rx` into `u_rx_bridge.u_read_clear` | `rst_rx` (`rx_clk`) | `rx_bridge` read side, `payload_parser`, `symbol_queue` | 1,303 |
+| `sys_clk` | `rst_tx` into `u_mac_tx.u_bridge.u_write_clear` | `rst_tx` (`tx_clk`) | `mac_tx` copy, `tx_bridge` RAM and pointer, register slave | 210 |
+| `sys_clk` | `u_dpll.u_capture.tx_stopped` and its set input | `rst_tx` (`tx_clk`) | `dpll` | 162 |
+| `sys_clk` | `u_resets.u_pllb_unlocked` set input | PLL B LOCK | `stable_count`, `res_hold` | 26 |
+| `sys_clk` | `u_trace.sys_side_rst`, `u_trace.sys_sample_rst` | `rst_sdram`, `rst_res` | trace unit record path, register slave | 125 |
+| `rx_clk` | `rst_rx` | `phy_clk_present`, `SOFT_RESET` bit 0 (`sys_clk`) | `rgmii_rx_cal`, receive FIFO RAM, receive I/O logic | 315 |
+| `sdram_clk` | `u_trace.readout_rst`, `u_trace.sample_rst` and their set inputs | `usb_clk` reset, `rst_res` | `trace_scheduler`, SDRAM requests and status, FIFO RAMs, SDRAM data I/O logic | 637 |
+| `res_clk` | `u_trace.res_side_rst` | `rst_sdram` | sample FIFO RAM | 47 |
+| `usb_clk` | `u_trace.usb_side_rst` and its set input | `rst_sdram` | `usb_port`, answer FIFO read side, readout count, USB data I/O logic | 135 |
+
+The first row is the hang of the USB bridge. The next two are the `res_rst_seen` and `res_running` paths of PLL B, and the rest have the same structure on the receive and transmit FIFOs, the transmit capture, the trace unit and the calibration. No waiver was added. `u_resets.u_pllb_unlocked` is likely safe, since the flag stays set through the edge after the one at which it can be split and then clears `stable_count` and sets `res_hold` whatever their state, but it is left to the reset mend so that no waiver outlives the path it names.
+
 ## Commands
 
     # route and check in one step
