@@ -203,9 +203,11 @@ power-up before its first command.
      - ``usb_clk`` side
      - ``sys_clk`` side
    * - ``usb_clk`` alone (``SOFT_RESET`` bit 4, PLL C unlock)
-     - reset, then flush
-     - An access already on the bus runs to its ``ack`` and its answer is dropped. Both FIFOs
-       are emptied. Registers keep their values.
+     - reset at once, held until both FIFOs have been emptied, then flush
+     - The reset is seen through two ``sys_clk`` flops, and from the third edge after it
+       begins the master takes no command. An access already on the bus runs to its ``ack`` and
+       its answer is dropped, and the master returns to IDLE. Both ends of both FIFOs are then
+       emptied together. Registers keep their values.
    * - ``sys_clk``
      - held in reset until at least two ``usb_clk`` cycles after the ``sys_clk`` reset ends,
        then flush

@@ -12,6 +12,10 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/trace/trace_unit.sv" -match "*'write_
 lint_off -rule PINCONNECTEMPTY -file "*rtl/trace/trace_unit.sv" -match "*'read_level'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/usb/usb_bridge.sv" -match "*'*_level'"
 
+// the catch flop of a clear_sync, read only where the other side must stay in reset until the
+// clear has been taken
+lint_off -rule PINCONNECTEMPTY -file "*rtl/*.sv" -match "*'pending'"
+
 // register slave strobes of a window that has neither a read side effect nor a slow read
 lint_off -rule PINCONNECTEMPTY -file "*rtl/*.sv" -match "*'read'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/*.sv" -match "*'late_read'"

@@ -34,19 +34,30 @@ module usb_bridge
   output logic        readout_pop
 );
 
-  // either reset clears both ends of both crossings
-  logic usb_rst, crossing_rst;
+  // Either reset clears both ends of both crossings. The sys_clk side sees a usb_clk reset
+  // only through flops of its own clock, and the usb_clk ends of the FIFOs are reset from
+  // that clear, so both ends go down together and neither sees the other's pointer jump.
+  // The port is reset at once and held until the FIFO ends have been released.
+  logic crossing_pending, crossing_rst, fifo_rst, usb_rst;
+
+  clear_sync u_crossing_reset (
+    .clk         (sys_clk),
+    .rst         (rst_sys),
+    .async_clear (rst_usb),
+    .pending     (crossing_pending),
+    .clear       (crossing_rst)
+  );
+
+  reset_sync u_fifo_reset (
+    .clk         (usb_clk),
+    .async_reset (crossing_rst),
+    .rst         (fifo_rst)
+  );
 
   reset_sync u_usb_reset (
     .clk         (usb_clk),
-    .async_reset (rst_usb | rst_sys),
+    .async_reset (rst_usb | crossing_pending | fifo_rst),
     .rst         (usb_rst)
-  );
-
-  reset_sync u_crossing_reset (
-    .clk         (sys_clk),
-    .async_reset (rst_sys | rst_usb),
-    .rst         (crossing_rst)
   );
 
   // usb_clk side
@@ -91,7 +102,7 @@ module usb_bridge
     .DEPTH (DEPTH)
   ) u_command_fifo (
     .write_clk   (usb_clk),
-    .write_rst   (usb_rst),
+    .write_rst   (fifo_rst),
     .write_valid (port_command_valid),
     .write_data  (port_command),
     .write_ready (port_command_ready),
@@ -115,7 +126,7 @@ module usb_bridge
     .write_ready (bus_answer_ready),
     .write_level (),
     .read_clk    (usb_clk),
-    .read_rst    (usb_rst),
+    .read_rst    (fifo_rst),
     .read_valid  (port_answer_valid),
     .read_data   (port_answer),
     .read_pop    (port_answer_pop),

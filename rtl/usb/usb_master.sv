@@ -28,7 +28,12 @@ module usb_master
   kind_t  kind;
   logic   discard;
 
-  assign command_pop  = state == IDLE && command_valid;
+  // The FIFO clears command_valid through its asynchronous reset, so the accept also
+  // looks at crossing_rst, which changes only at edges of this clock.
+  logic accept;
+
+  assign accept       = state == IDLE && command_valid && !crossing_rst;
+  assign command_pop  = accept;
   assign answer_valid = state == ANSWER && !discard;
 
   // An access already on the bus runs to its ack even when the crossings are
@@ -49,7 +54,7 @@ module usb_master
 
       case (state)
         IDLE:
-          if (command_valid) begin
+          if (accept) begin
             kind      <= command.kind;
             discard   <= 1'b0;
             bus_we    <= command.kind == KIND_WRITE;
@@ -74,7 +79,7 @@ module usb_master
           end
 
         default:
-          if (discard || answer_ready)
+          if (discard || crossing_rst || answer_ready)
             state <= IDLE;
       endcase
     end

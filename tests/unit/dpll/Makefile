@@ -9,6 +9,7 @@ SOURCES = $(ROOT)/rtl/rpd_regs_pkg.sv \
           $(ROOT)/rtl/timing/dpll_mul.sv \
           $(ROOT)/rtl/timing/dpll_div.sv \
           $(ROOT)/rtl/sys/reset_sync.sv \
+          $(ROOT)/rtl/sys/clear_sync.sv \
           $(ROOT)/rtl/wrap/rpd_delay_cell.sv $(ROOT)/rtl/timing/capture_latch.sv \
           $(ROOT)/rtl/timing/dpll.sv \
           $(ROOT)/rtl/timing/dac_timebase.sv \

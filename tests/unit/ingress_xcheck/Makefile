@@ -5,6 +5,7 @@ SOURCES = $(ROOT)/rtl/rpd_regs_pkg.sv \
           $(ROOT)/rtl/rpd_pkg.sv \
           $(ROOT)/rtl/sys/gray_pkg.sv \
           $(ROOT)/rtl/sys/reset_sync.sv \
+          $(ROOT)/rtl/sys/clear_sync.sv \
           $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
           $(ROOT)/rtl/mac/rgmii_rx.sv \
           $(ROOT)/rtl/mac/rx_bridge.sv \

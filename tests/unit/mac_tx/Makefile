@@ -4,6 +4,7 @@ TOP    = tb_mac_tx
 SOURCES = $(ROOT)/rtl/rpd_regs_pkg.sv \
           $(ROOT)/rtl/sys/gray_pkg.sv \
           $(ROOT)/rtl/sys/reset_sync.sv \
+          $(ROOT)/rtl/sys/clear_sync.sv \
           $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
           $(ROOT)/rtl/wrap/rpd_oddr.sv \
           $(ROOT)/rtl/mac/tx_bridge.sv \

@@ -10,7 +10,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, '..', '..', '..'))
 BUILD = os.path.abspath(os.environ.get('BUILD', os.path.join(ROOT, 'build', 'mac_tx', 'unit', 'mutants')))
-RTL = ['rtl/rpd_regs_pkg.sv', 'rtl/sys/gray_pkg.sv', 'rtl/sys/reset_sync.sv', 'rtl/wrap/rpd_ram_1r1w.sv',
+RTL = ['rtl/rpd_regs_pkg.sv', 'rtl/sys/gray_pkg.sv', 'rtl/sys/reset_sync.sv', 'rtl/sys/clear_sync.sv', 'rtl/wrap/rpd_ram_1r1w.sv',
        'rtl/wrap/rpd_oddr.sv', 'rtl/mac/tx_bridge.sv', 'rtl/mac/rgmii_tx.sv', 'rtl/mac/mdio_master.sv',
        'rtl/sys/reg_slave.sv', 'rtl/mac/mac_tx.sv']
 

@@ -7,6 +7,7 @@ SOURCES = $(ROOT)/rtl/rpd_regs_pkg.sv \
           $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
           $(ROOT)/rtl/queue/queue_crossing.sv \
           $(ROOT)/rtl/sys/reg_slave.sv \
+          $(ROOT)/rtl/sys/clear_sync.sv \
           $(ROOT)/rtl/queue/symbol_queue.sv \
           $(ROOT)/rtl/sched/launch_scheduler.sv \
           tb_sched.sv

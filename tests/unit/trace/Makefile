@@ -6,6 +6,7 @@ SOURCES = $(ROOT)/rtl/rpd_regs_pkg.sv \
           $(ROOT)/rtl/sys/gray_pkg.sv \
           $(ROOT)/rtl/sys/reg_slave.sv \
           $(ROOT)/rtl/sys/reset_sync.sv \
+          $(ROOT)/rtl/sys/clear_sync.sv \
           $(ROOT)/rtl/sys/async_fifo.sv \
           $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
           $(ROOT)/rtl/wrap/rpd_oddr.sv \

@@ -5,6 +5,7 @@ RTL = $(ROOT)/rtl/rpd_regs_pkg.sv \
       $(ROOT)/rtl/usb/usb_pkg.sv \
       $(ROOT)/rtl/sys/gray_pkg.sv \
       $(ROOT)/rtl/sys/reset_sync.sv \
+      $(ROOT)/rtl/sys/clear_sync.sv \
       $(ROOT)/rtl/wrap/rpd_ram_1r1w.sv \
       $(ROOT)/rtl/sys/async_fifo.sv \
       $(ROOT)/rtl/usb/usb_port.sv \

@@ -10,7 +10,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, '..', '..', '..'))
 BUILD = os.path.abspath(os.environ.get('BUILD', os.path.join(ROOT, 'build', 'usb', 'unit', 'mutants')))
 RTL = os.path.join(ROOT, 'rtl')
-ORDER = ['rpd_regs_pkg.sv', 'usb/usb_pkg.sv', 'sys/gray_pkg.sv', 'sys/reset_sync.sv', 'wrap/rpd_ram_1r1w.sv', 'sys/async_fifo.sv',
+ORDER = ['rpd_regs_pkg.sv', 'usb/usb_pkg.sv', 'sys/gray_pkg.sv', 'sys/reset_sync.sv', 'sys/clear_sync.sv', 'wrap/rpd_ram_1r1w.sv', 'sys/async_fifo.sv',
          'usb/usb_port.sv', 'usb/usb_master.sv', 'usb/usb_bridge.sv']
 
 # name: file, original text, planted bug, the check that must report it

@@ -22,9 +22,12 @@ module tb_usb;
   logic usb_clk = 1'b0;
   logic sys_clk = 1'b0;
 
+  // CLKOUT stops while clock_stopped is set
+  bit clock_stopped = 1'b0;
+
   initial begin
     #1;
-    forever #(usb_period / 2.0) usb_clk = ~usb_clk;
+    forever #(usb_period / 2.0) if (!clock_stopped) usb_clk = ~usb_clk;
   end
 
   always #10.0 sys_clk = ~sys_clk;
@@ -664,6 +667,93 @@ module tb_usb;
     read_back({what, ", read back"});
   endtask
 
+  // PLL C unlock with the host streaming commands, rst_usb asserted at an offset from the
+  // sys_clk edge at which the master accepts a command, CLKOUT stopped for a while in every
+  // other case. Zero-delay simulation cannot show the disagreement of the master's flops that
+  // an unsynchronized clear could cause, so this checks the protocol around it: the accesses
+  // and answers form a prefix, the master is back in IDLE without a request once the access
+  // on the bus has ended, and the bridge answers again after its flush.
+  task automatic unlock_case(input int offset, input bit stop_clock);
+    logic [31:0]  saved [logic [15:0]];
+    access_t      batch_access[$];
+    byte unsigned batch_answer[$];
+    string        what;
+    int           executed;
+    int           prefix;
+    int           accepts;
+
+    what              = $sformatf("PLL C unlock %0d ns from an accept%s", offset, stop_clock ? ", CLKOUT stopped" : "");
+    saved             = reference;
+    toggle_percent    = 0;
+    rx_starve         = 1'b0;
+    tx_full           = 1'b0;
+    slave_latency_max = 3;
+    for (int i = 0; i < 40; i++)
+      if (i % 2 == 0)
+        send_write(pool[$urandom_range(60)], $urandom);
+      else
+        send_read(pool[$urandom_range(63)]);
+    batch_access = expected_access;
+    batch_answer = expected_answer;
+
+    // the accept cycle ends at the next edge, which is offset 0
+    accepts = 3 + $urandom_range(8);
+    while (accepts > 0) begin
+      @(posedge sys_clk);
+      #0.1;
+      if (dut.u_master.accept)
+        accepts--;
+    end
+    #(19.9 + real'(offset));
+    rst_usb = 1'b1;
+
+    if (stop_clock) begin
+      #(50.0 + real'($urandom_range(3000)));
+      clock_stopped = 1'b1;
+      #(2000.0 + real'($urandom_range(2000)));
+      clock_stopped = 1'b0;
+    end
+    repeat (2 + $urandom_range(10)) @(negedge usb_clk);
+    rst_usb = 1'b0;
+
+    // the access already on the bus ends within the slave's latency, then the master waits
+    repeat (20) @(posedge sys_clk);
+    #0.1;
+    check(dut.u_master.state == 2'd0 && !bus_req, "unlock",
+          $sformatf("%s: master in state %0d with bus_req %0d", what, dut.u_master.state, bus_req));
+
+    wait_quiet(20000.0);
+    #(HOST_PAUSE);
+    wait_quiet(20000.0);
+
+    executed = batch_access.size() - expected_access.size();
+    for (int i = 0; i < executed; i++)
+      if (batch_access[i].we && !batch_access[i].refused)
+        saved[batch_access[i].addr] = batch_access[i].data;
+    reference = saved;
+
+    prefix = 0;
+    while (prefix < host_in.size() && prefix < batch_answer.size() && host_in[prefix] == batch_answer[prefix])
+      prefix++;
+    check(prefix == host_in.size(), "unlock",
+          $sformatf("%s: %0d answer bytes, only %0d match the batch", what, host_in.size(), prefix));
+    $display("%s: %0d of %0d accesses ran, %0d of %0d answer bytes arrived", what, executed,
+             batch_access.size(), host_in.size(), batch_answer.size());
+
+    host_in.delete();
+    expected_answer.delete();
+    expected_access.delete();
+    command_bytes.delete();
+    need_address = 1'b1;
+
+    // the bridge answers again
+    send_read(pool[0]);
+    send_write(pool[1], $urandom);
+    send_read(pool[1]);
+    wait_quiet(20000.0);
+    compare_answers({what, ", commands after the flush"});
+  endtask
+
   task automatic finish();
     $display("%0d writes refused by the bus, as the firmware's registers while HOLD was clear", refusals_sent);
     summary();
@@ -672,9 +762,9 @@ module tb_usb;
     $finish;
   endtask
 
-  // a normal run takes about 8 ms
+  // a normal run takes about 35 ms
   initial begin
-    #40ms;
+    #80ms;
     check(1'b0, "watchdog", "the test did not finish");
     finish();
   end
@@ -736,6 +826,9 @@ module tb_usb;
     reset_case(1'b1, 1'b1, "usb_clk reset at a bus access");
     reset_case(1'b0, 1'b0, "sys_clk reset in a command");
     reset_case(1'b0, 1'b1, "sys_clk reset at a bus access");
+
+    for (int offset = -10; offset < 10; offset++)
+      unlock_case(offset, offset % 2 != 0);
 
     toggle_percent = 20;
     run_batch(200, "random commands after the resets");

@@ -38,7 +38,8 @@ The pin ports must reach the pads without logic in between, because the pin regi
 |---|---|---|
 | commands, 51 bits | `usb_clk` to `sys_clk` | 16-entry FIFO, Gray pointers through two flops |
 | answers, 35 bits | `sys_clk` to `usb_clk` | 16-entry FIFO, Gray pointers through two flops |
-| reset of either side | both ways | `reset_sync`, set asynchronously, released in the receiving clock |
+| `usb_clk` reset | to `sys_clk` | `clear_sync`, caught asynchronously and passed through two `sys_clk` flops |
+| `sys_clk` clear | to `usb_clk` | `reset_sync` of the FIFOs' `usb_clk` ends, which also holds the port in reset |
 
 The FIFO RAM is written in one clock and read in the other. An entry is written at least two
 read-clock cycles before its pointer can be seen, so the routed delay from the RAM to the read
