@@ -53,16 +53,19 @@ module symbol_queue
   localparam int BLOCKS = QUEUE_WORDS / 512;
   localparam logic [QUEUE_ADDR_W-1:0] LAST_ADDR = QUEUE_ADDR_W'(QUEUE_WORDS - 1);
 
-  // clear both sides while either side is in reset
-  logic [1:0] res_rst_seen;
+  // Clear both sides while either side is in reset. The sys_clk side sees a res_clk reset
+  // through flops of its own clock, so sys_clear changes only at sys_clk edges. A sys_clk
+  // reset always resets res_clk too, so rd_clear may follow it at once.
   logic [1:0] sys_rst_seen;
   logic       sys_clear;
 
-  always_ff @(posedge sys_clk or posedge res_rst)
-    if (res_rst)
-      res_rst_seen <= 2'b11;
-    else
-      res_rst_seen <= {res_rst_seen[0], 1'b0};
+  clear_sync u_sys_clear (
+    .clk         (sys_clk),
+    .rst         (sys_rst),
+    .async_clear (res_rst),
+    .pending     (),
+    .clear       (sys_clear)
+  );
 
   always_ff @(posedge res_clk or posedge sys_rst)
     if (sys_rst)
@@ -70,8 +73,7 @@ module symbol_queue
     else
       sys_rst_seen <= {sys_rst_seen[0], 1'b0};
 
-  assign sys_clear = res_rst_seen[1];
-  assign rd_clear  = sys_rst_seen[1];
+  assign rd_clear = sys_rst_seen[1];
 
   logic sys_ready;
 

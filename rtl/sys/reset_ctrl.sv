@@ -121,6 +121,8 @@ module reset_ctrl #(
   // res_hold is set by every cause in sys_clk and clears only after the DAC
   // clock has been present and PLL B locked for STABLE_CYCLES. An unlock of
   // PLL B also resets both domains directly, because sys_clk may miss a short one.
+  // sys_clk logic sees the unlock and the state of both domains only through
+  // clear_sync, whose outputs change at sys_clk edges.
   localparam int STABLE_W = $clog2(STABLE_CYCLES + 1);
 
   logic                pllb_unlocked;
@@ -128,10 +130,12 @@ module reset_ctrl #(
   logic                res_hold;
   logic                res_stopped;
 
-  reset_sync u_pllb_unlocked (
+  clear_sync u_pllb_unlocked (
     .clk         (sys_clk),
-    .async_reset (~pllb_locked),
-    .rst         (pllb_unlocked)
+    .rst         (rst_sys),
+    .async_clear (~pllb_locked),
+    .pending     (),
+    .clear       (pllb_unlocked)
   );
 
   always_ff @(posedge sys_clk or posedge rst_sys)
@@ -160,10 +164,12 @@ module reset_ctrl #(
     .rst         (rst_dac)
   );
 
-  reset_sync u_res_running (
+  clear_sync u_res_running (
     .clk         (sys_clk),
-    .async_reset (res_hold | ~pllb_locked | rst_res | rst_dac),
-    .rst         (res_stopped)
+    .rst         (rst_sys),
+    .async_clear (res_hold | ~pllb_locked | rst_res | rst_dac),
+    .pending     (),
+    .clear       (res_stopped)
   );
 
   assign res_running = ~res_stopped;

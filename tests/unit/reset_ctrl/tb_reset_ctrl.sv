@@ -114,12 +114,30 @@ module tb_reset_ctrl;
   always @(negedge rst_dac)   released(6);
   always @(negedge rst_ref)   released(7);
 
-  // res_running only while both domains are out of reset and never during a sys reset
+  // res_running never during a sys reset, low by the third sys_clk edge after either domain
+  // enters reset, high only while both are out of it, and changing only at sys_clk edges
   int running_errors = 0;
+  int edge_errors = 0;
+  int stale_edges = 0;
 
   always @(posedge sys_clk or negedge sys_clk)
-    if (res_running && (rst_res || rst_dac || rst_sys))
+    if (res_running && rst_sys)
       running_errors++;
+
+  always @(posedge sys_clk) begin
+    #0.1;
+    stale_edges = res_running && (rst_res || rst_dac) ? stale_edges + 1 : 0;
+    if (stale_edges > 3)
+      running_errors++;
+  end
+
+  always @(posedge res_running)
+    if (rst_res || rst_dac)
+      running_errors++;
+
+  always @(res_running)
+    if (!rst_sys && $realtime != last_edge[0])
+      edge_errors++;
 
   // length of a reset in cycles of its own clock
   task automatic measure(ref logic reset, ref logic clock, input realtime limit, output int cycles);
@@ -207,6 +225,34 @@ module tb_reset_ctrl;
     wait (res_running);
     check(!rst_res && !rst_dac, "res_running follows the release of both domains");
 
+    // PLL B unlock pulses of 2 ns and 30 ns at every 1 ns of the sys_clk period: both
+    // domains reset at once, and res_running falls at a sys_clk edge and returns after the
+    // stable time
+    for (int width = 2; width <= 30; width += 28)
+      for (int phase = 0; phase < 20; phase++) begin
+        bit seen_stop = 1'b0;
+        @(posedge sys_clk);
+        #(phase);
+        pllb_locked = 0;
+        #0.1;
+        check(rst_res && rst_dac, $sformatf("PLL B unlock of %0d ns at %0d ns resets both domains at once",
+                                            width, phase));
+        #(width - 0.1);
+        pllb_locked = 1;
+        repeat (4) begin
+          @(posedge sys_clk);
+          #0.1;
+          seen_stop |= !res_running;
+        end
+        check(seen_stop, $sformatf("PLL B unlock of %0d ns at %0d ns stops res_running", width, phase));
+        start = $realtime;
+        wait (res_running);
+        elapsed = $realtime - start;
+        check(elapsed >= 10000.0 && elapsed < 10200.0,
+              $sformatf("release %0.0f ns after an unlock of %0d ns at %0d ns", elapsed, width, phase));
+        #500;
+      end
+
     // PHY clock lost and back
     #500;
     rx_running = 0;
@@ -242,14 +288,16 @@ module tb_reset_ctrl;
 
     check(releases > 30 && release_errors == 0,
           $sformatf("every release on the domain's own clock edge (%0d releases)", releases));
-    check(running_errors == 0, "res_running never high during a reset of sys_clk, res_clk or dac_clk");
+    check(running_errors == 0,
+          "res_running never high during a sys_clk reset nor three sys_clk edges into a res_clk or dac_clk reset");
+    check(edge_errors == 0, "res_running changes only at sys_clk edges outside a sys_clk reset");
 
     summary();
     $finish;
   end
 
   initial begin
-    #2ms;
+    #4ms;
     time_out("time-out");
   end
 

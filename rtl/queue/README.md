@@ -70,11 +70,13 @@ held register to the destination flops must stay below one destination period.
 
 ## Resets
 
-A reset of either side clears both sides. Each side sees the other side's reset through a flop
-pair set asynchronously by it and released in its own clock. `wr_accept` is low while the
-`res_clk` side is in reset, for two `sys_clk` cycles after that reset ends, and in the first
-cycle after a `sys_clk` reset. `rd_clear` tells the scheduler that the queue was cleared under
-it. Writes resume only when both sides are out of reset, and a commit made before the read side
+A reset of either side clears both sides. The `sys_clk` side sees a `res_clk` reset through a
+`clear_sync`, so `sys_clear` changes only at `sys_clk` edges. The `res_clk` side sees a `sys_clk`
+reset through a flop pair set asynchronously by it, which is safe because a `sys_clk` reset
+always resets `res_clk` as well. `wr_accept` falls at the second or third `sys_clk` edge after the
+`res_clk` side enters reset, stays low until three `sys_clk` cycles after that reset ends, and is
+low in the first two cycles after a `sys_clk` reset. `rd_clear` tells the scheduler that the
+queue was cleared under it. Writes resume only when both sides are out of reset, and a commit made before the read side
 leaves reset is taken up by the first handshake after it.
 
 ## Port window, 0x0400 + 0x100 p
