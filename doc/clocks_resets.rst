@@ -130,12 +130,23 @@ own clock. A soft reset lasts 16 ``sys_clk`` cycles.
      - after the DAC clock has been present and PLL B locked for 100 us, and the edge clock has
        been restarted
 
-Both sides of a crossing are cleared while either side is in reset. The clear reaches the other
-side through a flop that is set asynchronously by the reset and released through two flops of
-the other side's clock, so the other side takes no step after the reset begins, and the two sides
-start again in any order.
-This holds for the receive FIFO, the four queues, the DPLL messages and the capture. The
-specification gives what a reset of each domain does at the ports and registers.
+Both sides of a crossing are cleared while either side is in reset. A reset of one domain
+reaches logic of another domain through a ``clear_sync``: a flop set asynchronously by the reset,
+which holds even a short pulse until it has been taken, and two plain flops of the receiving
+clock, set by that clock's own reset. Every flop that samples the clear therefore sees it change
+at the same edge, at the second or third edge after the reset begins, and the clear ends three
+edges after the reset does. The two sides start again in any order. This holds for the
+``sys_clk`` side of the receive FIFO, of the four queues and of the capture, for
+``res_running`` and the USB bridge, and ``reset_ctrl`` sees a PLL B unlock the same way.
+
+The direct asynchronous path remains where a reset of the sending domain always resets the
+receiving domain too (a ``sys_clk`` reset seen in ``rx_clk``, ``tx_clk`` and ``res_clk``), in the
+``sys_clk`` side of the transmit FIFO and in the trace crossings. In the USB bridge the ``sys_clk``
+ends of both FIFOs are reset by the synchronized clear, and their ``usb_clk`` ends by a reset
+taken from that clear, so both ends of a FIFO go down together and neither end sees the other
+jump. The bridge's own ``usb_clk`` logic is reset directly by ``rst_usb`` and held until the FIFO
+ends have been released. The specification gives what a reset of each domain does at the ports
+and registers.
 
 Crossings
 ---------

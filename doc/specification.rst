@@ -1598,13 +1598,16 @@ Domain resets
        PTP frames are dropped until it ends (Receive eye calibration).
    * - ``usb_clk``
      - ``SOFT_RESET`` bit 4, PLL C unlock, ``sys_clk`` reset
-     - Both sides of the bridge FIFOs are cleared and a command in progress is lost. A register
+     - Both sides of the bridge FIFOs are cleared and a command in progress is lost. The bridge
+       starts no access from the third ``sys_clk`` edge after the reset begins. A register
        access already on the bus completes and its response is discarded.
    * - ``res_clk`` and ``dac_clk``
      - ``SOFT_RESET`` bit 1, PLL B unlock, DAC clock loss, ``sys_clk`` reset
      - The loss sequence below. Neither domain is ever reset alone, because every source
        resets both, and the transmitter's ping-pong read phase and the capture path must start
-       again from the same instant on both sides.
+       again from the same instant on both sides. The ``sys_clk`` side (``res_running``, the
+       queues' write sides, the parser and the DPLL) sees the reset at the second or third
+       ``sys_clk`` edge after it begins.
 
 A domain's reset clears both sides of every crossing that it has with another domain, because a
 toggle or Gray pointer that is reset on one side only would be read as a transfer by the other.

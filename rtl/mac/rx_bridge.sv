@@ -39,10 +39,13 @@ module rx_bridge
     .rst         (wr_clear)
   );
 
-  reset_sync u_read_clear (
+  // seen in sys_clk through flops of that clock, because the parser samples rd_clear
+  clear_sync u_read_clear (
     .clk         (sys_clk),
-    .async_reset (rx_rst),
-    .rst         (rd_clear)
+    .rst         (sys_rst),
+    .async_clear (rx_rst),
+    .pending     (),
+    .clear       (rd_clear)
   );
 
   logic [ADDR_W:0] read_gray;

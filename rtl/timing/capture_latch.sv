@@ -118,21 +118,28 @@ module capture_latch (
     end
 
   // event in sys_clk
-  // A reset of tx_clk clears this side at once and releases it through two flops.
+  // A reset of tx_clk reaches this side through flops of its own clock, so capture and
+  // tx_running change only at sys_clk edges.
   logic tx_stopped;
 
-  reset_sync u_tx_stopped (
+  clear_sync u_tx_stopped (
     .clk         (clk),
-    .async_reset (rst | rst_tx),
-    .rst         (tx_stopped)
+    .rst         (rst),
+    .async_clear (rst_tx),
+    .pending     (),
+    .clear       (tx_stopped)
   );
 
   (* async_reg = "true" *) logic [1:0] event_sync;
   (* async_reg = "true" *) logic [1:0] known_sync;
   logic event_seen;
 
-  always_ff @(posedge clk or posedge tx_stopped)
-    if (tx_stopped) begin
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      event_sync <= 2'b00;
+      known_sync <= 2'b00;
+      event_seen <= 1'b0;
+    end else if (tx_stopped) begin
       event_sync <= 2'b00;
       known_sync <= 2'b00;
       event_seen <= 1'b0;

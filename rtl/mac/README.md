@@ -94,9 +94,10 @@ are never merged.
 | `word_valid`, `word_ready` | out, in | 1 | word handshake, taken when both are high |
 | `word_kind`, `word_bytes`, `word_data` | out | 2, 2, 32 | the fields of the table above |
 
-A reset of either side clears both. Each side sees the other side's reset through a flop pair
-that is set asynchronously and released in its own clock, so a frame cut by a reset ends as a
-CRC error in the parser and the next frame starts clean.
+A reset of either side clears both. The `sys_clk` side sees an `rx_clk` reset through a
+`clear_sync`, so `rd_clear` changes only at `sys_clk` edges, and the `rx_clk` side sees a
+`sys_clk` reset through a `reset_sync`. A frame cut by a reset ends as a CRC error in the parser
+and the next frame starts clean.
 
 ## Results
 
