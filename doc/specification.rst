@@ -1541,7 +1541,9 @@ Resets of the transmit MAC
 
 A reset of ``tx_clk`` alone (``SOFT_RESET`` bit 2) resets the output registers of TXD and TX_CTL at
 once, so a frame in flight is cut without its FCS and the peer discards it. TXC keeps running.
-Both sides of the FIFO and both toggles are cleared. Busy and the timestamp valid bit clear,
+Both sides of the FIFO and both toggles are cleared. The ``sys_clk`` side clears at the edge that
+sets the bit, because the bit and the ``sys_clk`` reset are the only causes of a ``tx_clk`` reset,
+and stays clear through a synchronizer until that reset has ended. Busy and the timestamp valid bit clear,
 ``TX_FRAMES`` is not incremented, and the frame is not sent again. A frame whose end has not
 reached ``sys_clk`` when the reset starts is treated as cut, even if its last byte has left. The
 slot count and the turn restart at 0. ``TX_STATUS`` bit 2 reads 1 from the start of the reset until two

@@ -60,6 +60,9 @@ lint_off -rule VARHIDDEN -file "*rtl/rpd_top.sv" -match "*'SLOTS_PER_CAPTURE'"
 // port from accepting a transfer while the logic behind it is in reset
 lint_off -rule SYNCASYNCNET -file "*rtl/trace/trace_unit.sv" -match "*'rpd_top.u_trace.*_rst'"
 lint_off -rule SYNCASYNCNET -file "*rtl/usb/usb_bridge.sv" -match "*'rpd_top.u_usb_bridge.*_rst'"
+// the tx_clk reset is also sampled by the transmit FIFO's sys_clk synchronizer, which holds the
+// write side clear until the reset has ended
+lint_off -rule SYNCASYNCNET -file "*rtl/rpd_top.sv" -match "*'rpd_top.rst_tx'"
 
 // sub-word loads read the low half of the shifted word only
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cpu/cpu_core.sv" -match "*'load_shifted'*"

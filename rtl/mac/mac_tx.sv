@@ -10,6 +10,7 @@ module mac_tx
   input  logic        rst_sys,
   input  logic        tx_clk,
   input  logic        rst_tx,
+  input  logic        tx_reset_request,
   input  logic        tx_clk90,
   input  logic [47:0] tod_sec,
   input  logic [29:0] tod_ns,
@@ -65,17 +66,18 @@ module mac_tx
   logic        done_toggle;
 
   tx_bridge u_bridge (
-    .sys_clk         (sys_clk),
-    .sys_rst         (rst_sys),
-    .wr_clear        (tx_clear),
-    .write_enable    (fifo_write),
-    .write_data      (fifo_data),
-    .tx_clk          (tx_clk),
-    .tx_rst          (rst_tx),
-    .rd_clear        (rd_clear),
-    .words_available (words_available),
-    .read_enable     (fifo_read),
-    .read_data       (fifo_read_data)
+    .sys_clk          (sys_clk),
+    .sys_rst          (rst_sys),
+    .tx_reset_request (tx_reset_request),
+    .wr_clear         (tx_clear),
+    .write_enable     (fifo_write),
+    .write_data       (fifo_data),
+    .tx_clk           (tx_clk),
+    .tx_rst           (rst_tx),
+    .rd_clear         (rd_clear),
+    .words_available  (words_available),
+    .read_enable      (fifo_read),
+    .read_data        (fifo_read_data)
   );
 
   rgmii_tx u_rgmii (

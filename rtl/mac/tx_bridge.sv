@@ -3,6 +3,7 @@ module tx_bridge
 (
   input  logic        sys_clk,
   input  logic        sys_rst,
+  input  logic        tx_reset_request,
   output logic        wr_clear,
   input  logic        write_enable,
   input  logic [31:0] write_data,
@@ -19,12 +20,18 @@ module tx_bridge
 
   typedef logic [ADDR_W:0] pointer_t;
 
-  // clear both sides while either side is in reset
-  reset_sync u_write_clear (
-    .clk         (sys_clk),
-    .async_reset (tx_rst),
-    .rst         (wr_clear)
-  );
+  // Clear both sides while either side is in reset. A tx_clk reset is caused by the sys_clk
+  // reset or by a sys_clk request, so the write side clears with the request at a sys_clk edge
+  // and stays clear, through a synchronizer, until the tx_clk reset has ended.
+  (* async_reg = "true" *) logic [1:0] tx_reset_sync;
+
+  always_ff @(posedge sys_clk or posedge sys_rst)
+    if (sys_rst)
+      tx_reset_sync <= 2'b11;
+    else
+      tx_reset_sync <= {tx_reset_sync[0], tx_rst};
+
+  assign wr_clear = tx_reset_request || tx_reset_sync[1];
 
   reset_sync u_read_clear (
     .clk         (tx_clk),

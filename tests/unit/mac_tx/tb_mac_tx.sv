@@ -39,6 +39,26 @@ module tb_mac_tx;
   always @(tx_clk) tx_clk90 <= #2.0 tx_clk;
 
   logic rst_sys = 1'b1, rst_tx = 1'b1;
+  logic tx_reset_request = 1'b0;
+
+  // A tx_clk reset alone is requested by a sys_clk register, SOFT_RESET bit 2, and begins 0.5 to
+  // 7.5 ns after the sys_clk edge that sets the request. The request ends before the reset does.
+  task automatic tx_reset_begin();
+    @(negedge sys_clk);
+    tx_reset_request = 1'b1;
+    @(posedge sys_clk);
+    #(real'($urandom_range(7)) + 0.5);
+    u_monitor.excuse_until = $realtime + 8.0;
+    rst_tx = 1'b1;
+  endtask
+
+  task automatic tx_reset_end();
+    @(negedge sys_clk);
+    tx_reset_request = 1'b0;
+    @(posedge tx_clk);
+    #(TX_SKEW);
+    rst_tx = 1'b0;
+  endtask
 
   // 1588 clock: the value taken at a sys_clk edge at time t is tod_base_ns + t
   longint      tod_base_ns = 64'd1_700_000_000 * 64'd1_000_000_000 + 64'd123_456_789;
@@ -71,6 +91,7 @@ module tb_mac_tx;
     .rst_sys     (rst_sys),
     .tx_clk      (tx_clk),
     .rst_tx      (rst_tx),
+    .tx_reset_request (tx_reset_request),
     .tx_clk90    (tx_clk90),
     .tod_sec     (tod_sec),
     .tod_ns      (tod_ns),
@@ -470,18 +491,15 @@ module tb_mac_tx;
     @(u_monitor.sfd_seen);
     cut_index = u_monitor.frame_count;
     #(8.0 * real'($urandom_range(80, 20)) + real'($urandom_range(7)));
-    u_monitor.excuse_until = $realtime + 8.0;
-    rst_tx = 1'b1;
+    tx_reset_begin();
     #0.01;
     check(tx_ctl === 1'b0, "tx_reset", "TX_CTL still high after the tx_clk reset began");
 
     // the reset lasts as long as a SOFT_RESET, 16 sys_clk cycles, and ends at a tx_clk edge
     fork
       begin
-        repeat (16) @(negedge sys_clk);
-        @(posedge tx_clk);
-        #(TX_SKEW);
-        rst_tx = 1'b0;
+        repeat (15) @(negedge sys_clk);
+        tx_reset_end();
       end
       begin
         repeat (phase) @(negedge sys_clk);
@@ -531,9 +549,12 @@ module tb_mac_tx;
   // TX_FRAMES only if its end was taken while the transmitter was out of reset
   int ends_taken = 0;
 
-  always @(negedge sys_clk)
+  // sampled after the request that the bench sets at the same falling edge
+  always @(negedge sys_clk) begin
+    #1.0;
     if (dut.done_event === 1'b1 && dut.tx_clear === 1'b0)
       ends_taken++;
+  end
 
   task automatic reset_tx_at_frame_end();
     int coincident = 0;
@@ -546,15 +567,16 @@ module tb_mac_tx;
       taken_before = ends_taken;
       @(u_monitor.frame_end);
       repeat (k) @(posedge sys_clk);
-      #1.0;
+      @(negedge sys_clk);
+      tx_reset_request = 1'b1;
       if (dut.done_event === 1'b1)
         coincident++;
+      @(posedge sys_clk);
+      #1.0;
       u_monitor.excuse_until = $realtime + 8.0;
       rst_tx = 1'b1;
-      repeat (16) @(negedge sys_clk);
-      @(posedge tx_clk);
-      #(TX_SKEW);
-      rst_tx = 1'b0;
+      repeat (15) @(negedge sys_clk);
+      tx_reset_end();
       wait (dut.tx_clear === 1'b0);
       repeat (4) @(negedge sys_clk);
       reg_read(TX_FRAMES, frames_after);
@@ -574,13 +596,11 @@ module tb_mac_tx;
     realtime released;
     fill_buffer(100);
     send_frame(100, "frame before the status check");
-    rst_tx = 1'b1;
+    tx_reset_begin();
     repeat (3) @(negedge sys_clk);
     reg_read(TX_STATUS, status);
     check(status == 32'h4, "tx_reset", $sformatf("TX_STATUS %08x in a tx_clk reset, timestamp valid must clear", status));
-    @(posedge tx_clk);
-    #(TX_SKEW);
-    rst_tx = 1'b0;
+    tx_reset_end();
     released = $realtime;
     wait (dut.tx_clear === 1'b0);
     check($realtime - released <= 3.0 * 20.0 + 16.0, "tx_reset",
