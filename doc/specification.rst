@@ -1985,7 +1985,8 @@ unit, and no port of the unit takes a transfer while the logic behind it is in r
    * - ``sdram_clk`` alone (``SOFT_RESET`` bit 3)
      - The controller initializes the SDRAM again (200 us), and its contents are lost. A capture
        ends as interrupted. The ring restarts at its first record, and records are counted lost
-       until ``READY`` sets. The sample FIFO, the readout FIFO
+       until ``READY`` sets. A record that has not reached the SDRAM when the reset begins, or
+       that is given within three ``sys_clk`` cycles after it, is lost without being counted. The sample FIFO, the readout FIFO
        and the readout pointer are cleared. A trace read in progress is finished by the bridge
        with zeros and a final status of 0x02. ``LOST_SAMPLES`` clears. The registers of window
        0x0B00 keep their values, and the window answers every access.

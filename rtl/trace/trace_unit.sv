@@ -48,43 +48,68 @@ module trace_unit
   input  logic [15:0]                sdram_dq_in
 );
 
-  // crossing resets, each cleared only when both of its domains are out of reset
-  logic sys_side_rst, sys_sample_rst, res_side_rst, sample_rst, readout_rst, usb_side_rst;
+  // crossing clears
+  // Each clear that logic of its clock reads, and that the same resets do not clear, changes
+  // only on edges of that clock. A FIFO's pointers are cleared at the read end first, and the
+  // write end follows the read end's clear, so that no running end sees the other's pointers
+  // jump. The registers that feed a write end are cleared with their own domain's reset, so a
+  // write end can take one partial step as that reset begins, which reaches the read end's
+  // logic only through three of its flops, after its clear.
+  logic sys_side_rst, sys_sample_rst, sample_rst, readout_rst, usb_side_rst;
+  logic res_side_rst, res_write_rst;
 
-  reset_sync u_sys_side_reset (
+  clear_sync u_sys_side_clear (
     .clk         (sys_clk),
-    .async_reset (rst_sys | rst_sdram),
-    .rst         (sys_side_rst)
+    .rst         (rst_sys),
+    .async_clear (rst_sdram),
+    .pending     (),
+    .clear       (sys_side_rst)
   );
 
-  reset_sync u_sys_sample_reset (
+  clear_sync u_sys_sample_clear (
     .clk         (sys_clk),
-    .async_reset (rst_sys | rst_sdram | rst_res),
-    .rst         (sys_sample_rst)
+    .rst         (rst_sys),
+    .async_clear (rst_sdram | rst_res),
+    .pending     (),
+    .clear       (sys_sample_rst)
+  );
+
+  clear_sync u_sample_clear (
+    .clk         (sdram_clk),
+    .rst         (rst_sdram),
+    .async_clear (rst_res),
+    .pending     (),
+    .clear       (sample_rst)
   );
 
   reset_sync u_res_side_reset (
     .clk         (res_clk),
-    .async_reset (rst_res | rst_sdram),
+    .async_reset (rst_res | sample_rst),
     .rst         (res_side_rst)
   );
 
-  reset_sync u_sample_reset (
-    .clk         (sdram_clk),
-    .async_reset (rst_sdram | rst_res),
-    .rst         (sample_rst)
+  reset_sync u_res_write_reset (
+    .clk         (res_clk),
+    .async_reset (sample_rst),
+    .rst         (res_write_rst)
   );
 
-  reset_sync u_readout_reset (
-    .clk         (sdram_clk),
-    .async_reset (rst_sdram | rst_usb),
-    .rst         (readout_rst)
-  );
-
-  reset_sync u_usb_side_reset (
+  clear_sync u_usb_side_clear (
     .clk         (usb_clk),
-    .async_reset (rst_usb | rst_sdram),
-    .rst         (usb_side_rst)
+    .rst         (rst_usb),
+    .async_clear (rst_sdram),
+    .pending     (),
+    .clear       (usb_side_rst)
+  );
+
+  // Set by rst_sys rather than rst_sdram, so that the write end waits for the usb_clk end.
+  // usb_side_rst outlasts rst_sys, so the release of rst_sys changes no flop here.
+  clear_sync u_readout_clear (
+    .clk         (sdram_clk),
+    .rst         (rst_sys),
+    .async_clear (usb_side_rst),
+    .pending     (),
+    .clear       (readout_rst)
   );
 
   // register slave
@@ -310,18 +335,22 @@ module trace_unit
       end
     end
 
-  logic [31:0] lost_sync [2];
+  // A reset clears lost_gray at once and lost_sync up to three sys_clk cycles later, so a third
+  // flop keeps the jump of lost_gray from ever reaching LOST_SAMPLES.
+  logic [31:0] lost_sync [3];
 
   always_ff @(posedge sys_clk or posedge sys_sample_rst)
     if (sys_sample_rst) begin
       lost_sync[0] <= '0;
       lost_sync[1] <= '0;
+      lost_sync[2] <= '0;
     end else begin
       lost_sync[0] <= lost_gray;
       lost_sync[1] <= lost_sync[0];
+      lost_sync[2] <= lost_sync[1];
     end
 
-  assign lost_samples = gray_decode(lost_sync[1]);
+  assign lost_samples = gray_decode(lost_sync[2]);
 
   logic        fifo_sample_valid, fifo_sample_pop;
   logic [33:0] fifo_sample_entry;
@@ -334,7 +363,7 @@ module trace_unit
     .OUTPUT_REG (1'b1)
   ) u_sample_fifo (
     .write_clk   (res_clk),
-    .write_rst   (res_side_rst),
+    .write_rst   (res_write_rst),
     .write_valid (sample_write),
     .write_data  ({write_tag, sample_word}),
     .write_ready (sample_ready),

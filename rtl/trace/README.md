@@ -54,15 +54,45 @@ priority in the controller, which takes no request while one is due.
 | `SPLIT`, `READ_ADDRESS` | `sys_clk` to `sdram_clk` | held, taken on a synchronized event |
 | `PORT` | `sys_clk` to `res_clk` | held, taken while the capture tag is 0 |
 | capture tag, 2 bits | `sdram_clk` to `res_clk` | two flops, changes through 0 in one bit at a time, 0 for at least 16 `sdram_clk` cycles at a start |
-| `LOST_SAMPLES`, 32 bits | `res_clk` to `sys_clk` | Gray counter through two flops |
+| `LOST_SAMPLES`, 32 bits | `res_clk` to `sys_clk` | Gray counter through three flops |
 | readout request and count | `usb_clk` to `sdram_clk` | toggle, held count |
 | initialized | `sdram_clk` to `usb_clk` | two flops |
-| every reset | both sides of each crossing | `reset_sync` of the two domains' resets |
+| every reset | both sides of each crossing | see Crossing clears |
 
 A held value is written at least two destination cycles before the event that takes it, so its
 routed delay must stay below two destination periods. The Gray buses must keep their skew below
 one source period. None of these paths is timed by nextpnr, and their routed delays have not been
 read yet.
+
+## Crossing clears
+
+A reset of one domain clears the unit's side of every crossing in the other domain through a
+`clear_sync` (`rtl/sys/clear_sync.sv`): a flop set asynchronously by the reset, so that a short
+one is caught, and two flops of the other clock. The clear therefore changes only on edges of the clock whose logic
+reads it, and that logic (the register slave, the scheduler, the bridge's port) takes it in one
+edge like any other input. A clear from another domain is applied directly only in `res_clk`,
+where every register that reads it is cleared with it.
+
+| Clear | Clock | Set directly by | Set through two flops by | Clears |
+|---|---|---|---|---|
+| `sys_side_rst` | `sys_clk` | `rst_sys` | `rst_sdram` | toggles, record and status copies |
+| `sys_sample_rst` | `sys_clk` | `rst_sys` | `rst_sdram`, `rst_res` | `LOST_SAMPLES` synchronizer |
+| `sample_rst` | `sdram_clk` | `rst_sdram` | `rst_res` | sample FIFO read end, capture state |
+| `res_side_rst` | `res_clk` | `rst_res`, `sample_rst` | | sample input registers, lost count |
+| `res_write_rst` | `res_clk` | `sample_rst` | | sample FIFO write end |
+| `usb_side_rst` | `usb_clk` | `rst_usb` | `rst_sdram` | readout FIFO read end, readout request |
+| `readout_rst` | `sdram_clk` | `rst_sys` | `usb_side_rst` | readout FIFO write end, readout state |
+
+Each FIFO's pointers are cleared at the read end first, and the write end follows the read
+end's clear, so that both are zero while one runs and the other is still in reset. The
+registers that feed a write end (`sample_write`, the controller's `read_valid`) are cleared by
+their own domain's reset, so the write pointer can take a partial step in the edge at which
+that reset begins. The read end uses the pointer only at the fourth edge of its clock, after
+two synchronizer flops and its level register, and its clear is asserted after the third at the
+latest. `readout_rst` is set by `rst_sys` and not by `rst_sdram` for that reason. A reset clears
+the lost count in `res_clk` at once and its `sys_clk` copy up to three cycles later, so the copy
+passes through three flops and the jump never reaches `LOST_SAMPLES`. The crossing check's
+waivers for these paths are in `flow/crossings_rules.tsv`.
 
 ## Results
 
