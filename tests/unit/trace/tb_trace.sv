@@ -210,9 +210,11 @@ module tb_trace;
   end
 
   // records: one trace_valid per record_period sys_clk cycles, the record the unit should form kept
+  // with the time of the edge that takes it
   int           record_period = 500;
   int           record_phase = 0;
   logic [127:0] records_sent [$];
+  realtime      records_taken_at [$];
   bit           records_on = 1'b1;
 
   always @(posedge sys_clk) begin
@@ -229,6 +231,7 @@ module tb_trace;
         queue_level[p] <= levels[14 * p +: 14];
       end
       records_sent.push_back({dpll, levels} ^ (plant == "record_value" && records_sent.size() % 50 == 7 ? 128'h1 : 128'h0));
+      records_taken_at.push_back($realtime + 20.0);
     end
   end
 

@@ -259,11 +259,21 @@
     wait_status(CAPTURE, 1'b0, 100.0, "capture ends after STOP");
   endtask
 
+  // a read held while the controller runs a read burst with many words left, so that it waits
+  // longer than any crossing to sdram_clk
+  task automatic wait_held_read(output longint held_word);
+    @(posedge sdram_clk);
+    while (!(dut.request_valid && dut.u_scheduler.request_source == 2'd3 && dut.u_ctrl.state == 4'd7 &&
+             !dut.u_ctrl.write_burst && dut.u_ctrl.words_left > 10'd64))
+      @(posedge sdram_clk);
+    held_word = longint'(dut.request_address);
+  endtask
+
   // resets of one domain in mid-traffic, each with an access in the first cycle after it
 
   task automatic case_reset_usb();
     int     received;
-    longint dropped;
+    longint dropped, held_word;
     records_start();
     reg_write(CONTROL, 32'h01);
     reg_write(COMMAND, 32'h1);
@@ -272,12 +282,10 @@
     fork
       readout(0, 4096, 200.0, received);
       begin
-        wait (readout_words.size() > 1500);
-
-        // the reset falls on a read held for the controller, which must then run stale
-        @(posedge sdram_clk);
-        while (!(dut.request_valid && dut.u_scheduler.request_source == 2'd3))
-          @(posedge sdram_clk);
+        // The reset falls on a read held behind a read burst with more than 64 words left, so
+        // that the clear reaches sdram_clk while the read still waits, and the read must run
+        // stale. Only the first bursts of a read find room in the FIFO to wait that way.
+        wait_held_read(held_word);
         dropped = reads_dropped;
         rst_usb = plant != "skip_resets";
         repeat (20) @(negedge usb_clk);
@@ -310,16 +318,6 @@
   // Both cases break the bridge's rules on purpose (a start before every word of the last read
   // was taken, a READ_ADDRESS write during a read), because only then can a read wait for the
   // controller while its request or address changes.
-
-  // a read held while the controller runs a read burst with many words left, so that it waits
-  // longer than any crossing to sdram_clk
-  task automatic wait_held_read(output longint held_word);
-    @(posedge sdram_clk);
-    while (!(dut.request_valid && dut.u_scheduler.request_source == 2'd3 && dut.u_ctrl.state == 4'd7 &&
-             !dut.u_ctrl.write_burst && dut.u_ctrl.words_left > 10'd64))
-      @(posedge sdram_clk);
-    held_word = longint'(dut.request_address);
-  endtask
 
   task automatic readout_begin(input int count);
     @(negedge usb_clk);
@@ -593,6 +591,178 @@
     check(efficiency >= 0.70, "efficiency", $sformatf("SDRAM efficiency %0.2f %%", 100.0 * efficiency));
   endtask
 
+  // resets at every phase of the clocks that read the crossing clears, while transfers run
+
+  // the words read out, taken in pairs, as samples of one port, each one more than the last
+  function automatic int sample_breaks(input int port);
+    int          breaks = 0;
+    logic [31:0] value, previous;
+    for (int i = 0; 2 * i + 1 < readout_words.size(); i++) begin
+      value = {readout_words[2 * i], readout_words[2 * i + 1]};
+      if (value[31:30] != 2'(port) || (i > 0 && value[29:0] != previous[29:0] + 1'b1))
+        breaks++;
+      previous = value;
+    end
+    return breaks;
+  endfunction
+
+  task automatic idle_check(input string name, input string what);
+    check(dut.u_scheduler.read_left == '0 && dut.u_scheduler.discard == '0 && dut.u_scheduler.in_flight == '0 &&
+          !(dut.request_valid && dut.u_scheduler.request_source == 2'd3) && dut.readout_level == '0 &&
+          !readout_valid, name,
+          $sformatf("%s: readout not idle, %0d words left, %0d to discard, %0d in flight, %0d in the FIFO", what,
+                    dut.u_scheduler.read_left, dut.u_scheduler.discard, dut.u_scheduler.in_flight,
+                    dut.readout_level));
+    check(!dut.u_scheduler.capturing && !dut.u_scheduler.restart && !dut.u_scheduler.draining &&
+          dut.u_scheduler.capture_tag == '0 && dut.u_scheduler.accept_tag == '0 &&
+          dut.u_scheduler.source != 2'd2 && dut.fifo_sample_level == '0 && !dut.fifo_sample_valid, name,
+          $sformatf("%s: capture not idle, tag %0d, burst source %0d, %0d in the FIFO", what,
+                    dut.u_scheduler.capture_tag, dut.u_scheduler.source, dut.fifo_sample_level));
+  endtask
+
+  // usb_clk resets during a read, at 16 phases of sdram_clk, which reads the readout clear
+  task automatic phases_usb();
+    int words_before = 0;
+    capture(0, 100.0, pointer, started);
+    for (int trial = 0; trial < 16; trial++) begin
+      string what = $sformatf("usb_clk reset %0.3f ns after sdram_clk", 0.625 * trial);
+      int    delivered;
+      readout_words.delete();
+      reg_write(READ_ADDRESS, 32'h0);
+      readout_begin(2048);
+      while (readout_words.size() < 100 + 61 * trial)
+        @(negedge usb_clk);
+      @(posedge sdram_clk);
+      #(0.625 * trial);
+      rst_usb = plant != "skip_resets";
+      repeat (20) @(negedge usb_clk);
+      delivered = readout_words.size();
+      rst_usb = 1'b0;
+      #(5 * 1000);
+      check(readout_words.size() == delivered && delivered < 4096, "phase_usb",
+            $sformatf("%s: %0d words after the reset, %0d in all", what, readout_words.size() - delivered,
+                      readout_words.size()));
+      check(sample_breaks(0) == 0, "phase_usb",
+            $sformatf("%s: %0d breaks in the %0d words read", what, sample_breaks(0), readout_words.size()));
+      idle_check("phase_usb", what);
+      words_before += delivered;
+    end
+    $display("usb_clk resets at 16 phases of sdram_clk: %0d words read before them, in order", words_before);
+    readout_check(32'h400, 64, "readout after the usb_clk resets");
+  endtask
+
+  // res_clk resets in a burst of samples, at 16 phases of sys_clk and sdram_clk, which read the
+  // sample clears
+  task automatic phases_res();
+    longint samples_before = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      string       what = $sformatf("res_clk reset %0.2f ns after sys_clk", 1.25 * trial);
+      int          port = trial % PORTS;
+      logic [29:0] at_reset;
+      reg_write(CONTROL, (32'(port) << 4) | 32'h1);
+      started = sample_next[port];
+      reg_write(COMMAND, 32'h1);
+      @(posedge sdram_clk);
+      while (dut.u_scheduler.source != 2'd2)
+        @(posedge sdram_clk);
+      #(300.0 * trial);
+      @(posedge sys_clk);
+      #(1.25 * trial);
+      at_reset = sample_next[port];
+      rst_res = plant != "skip_resets";
+      repeat (20) @(negedge res_clk);
+      rst_res = 1'b0;
+      #(5 * 1000);
+      reg_read(STATUS, value);
+      check(!value[CAPTURE] && value[INTERRUPTED] && value[READY], "phase_res",
+            $sformatf("%s: STATUS %02x", what, value));
+      reg_read(LOST_SAMPLES, value);
+      check(value == 0, "phase_res", $sformatf("%s: LOST_SAMPLES %0d", what, value));
+      reg_read(SAMPLE_POINTER, pointer);
+      check_samples(port, longint'(pointer) / 4, 0, what, first, last);
+      check(first >= started && last < at_reset, "phase_res",
+            $sformatf("%s: samples %0d to %0d stored, START at %0d, reset at %0d", what, first, last, started,
+                      at_reset));
+      idle_check("phase_res", what);
+      samples_before += longint'(pointer) / 4;
+    end
+    $display("res_clk resets at 16 phases of sys_clk: %0d samples stored before them, in order", samples_before);
+  endtask
+
+  // sdram_clk resets during a capture and a read, at eight phases of sys_clk from 60 ns before
+  // to just after the edge that takes a record, so that the record meets the clear on either
+  // side. usb_clk runs unrelated, so its phase differs in every trial.
+  task automatic phases_sdram();
+    for (int trial = 0; trial < 8; trial++) begin
+      string       what = $sformatf("sdram_clk reset %0.2f ns after sys_clk", 8.75 * trial);
+      int          port = trial % PORTS;
+      int          delivered, given, stored, uncounted;
+      realtime     reset_at, first_after;
+      logic [31:0] lost;
+      reg_write(CONTROL, (32'(port) << 4) | 32'h1);
+      reg_write(LOST_RECORDS, 32'h0);
+      reg_write(COMMAND, 32'h1);
+      do
+        reg_read(SAMPLE_POINTER, pointer);
+      while (pointer < 1024);
+      readout_words.delete();
+      reg_write(READ_ADDRESS, 32'h0);
+      readout_begin(2048);
+      while (readout_words.size() < 200)
+        @(negedge usb_clk);
+
+      @(posedge sys_clk);
+      while (record_phase != record_period - 3)
+        @(posedge sys_clk);
+      #(8.75 * trial);
+      reset_at = $realtime;
+      rst_sdram = plant != "skip_resets";
+      repeat (10) @(negedge sys_clk);
+      delivered = readout_words.size();
+      rst_sdram = 1'b0;
+      wait_status(READY, 1'b1, 400.0, what);
+
+      check(readout_words.size() == delivered, "phase_sdram",
+            $sformatf("%s: %0d words after the reset", what, readout_words.size() - delivered));
+      check(sample_breaks(port) == 0, "phase_sdram",
+            $sformatf("%s: %0d breaks in the %0d words read", what, sample_breaks(port), readout_words.size()));
+      reg_read(STATUS, value);
+      check(!value[CAPTURE] && value[INTERRUPTED], "phase_sdram", $sformatf("%s: STATUS %02x", what, value));
+
+      // The ring holds the newest records, in order, and every record given after the reset
+      // is stored or counted lost, except one taken within three sys_clk cycles of it.
+      #(35 * 1000);
+      wait (record_phase == record_period / 2);
+      reg_read(RECORD_POINTER, pointer);
+      reg_read(LOST_RECORDS, lost);
+      stored = int'((longint'(pointer) - ring_start) / 16);
+      given = 0;
+      first_after = 0.0;
+      for (int i = records_taken_at.size() - 1; i >= 0 && records_taken_at[i] > reset_at; i--) begin
+        given++;
+        first_after = records_taken_at[i];
+      end
+      check(stored > 0 && stored <= given, "phase_sdram",
+            $sformatf("%s: %0d records stored, %0d given after the reset", what, stored, given));
+      if (stored > 0 && stored <= given)
+        check_records(ring_start, records_sent.size() - stored, stored, what);
+      uncounted = given - stored - int'(lost);
+      check(uncounted == 0 || (uncounted == 1 && first_after - reset_at < 60.0), "phase_sdram",
+            $sformatf("%s: %0d records given after it, %0d stored, %0d counted lost, the first %0.1f ns after it",
+                      what, given, stored, lost, first_after - reset_at));
+      idle_check("phase_sdram", what);
+      $display("%s: %0d words read before it, %0d records given after it, %0d stored, %0d counted lost, %0d not",
+               what, delivered, given, stored, lost, uncounted);
+    end
+  endtask
+
+  task automatic case_reset_phases();
+    records_start();
+    phases_usb();
+    phases_res();
+    phases_sdram();
+  endtask
+
   real watchdog_ms = 20.0;
 
   initial begin
@@ -639,6 +809,7 @@
       case_reset_res();
       case_reset_sdram();
       case_reset_sys();
+      case_reset_phases();
     end
     finish();
   end

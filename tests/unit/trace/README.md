@@ -14,7 +14,7 @@ through the readout port, whose words are compared with the model.
 | Command | Runs |
 |---|---|
 | `make -C tests/unit/trace BUILD=dir` | the model check, then the bench |
-| `make -C tests/unit/trace test` | the bench, about 2.4 ms of simulated time |
+| `make -C tests/unit/trace test` | the bench, about 6 ms of simulated time |
 | `make -C tests/unit/trace model-check` | the SDRAM model on legal traffic, then once for each of its 25 rules with one violation, which must stop it with that rule's message |
 | `make -C tests/unit/trace full` | the whole sample area at 25 MS/s (0.315 s) with records every 1 ms and the ring read out beside it |
 
@@ -28,12 +28,13 @@ through the readout port, whose words are compared with the model.
 | restart in a burst | a `START` 1 us into a 256-sample burst of port 1, with about 200 of its samples still to write: every sample up to `SAMPLE_POINTER` is of port 1, in order, and taken after the `START`, checked on the first two pages and again after `STOP` |
 | restart onto another port | 32 restarts of a running capture, each with a new `PORT`, about 18 us apart: the first page of each new capture is of the new port, in order, and taken after its `START` |
 | three `START` writes | three writes within 0.4 us while the FIFO holds 200 samples of the first capture: the first page of the last capture is taken after its `START` |
-| `usb_clk` reset | mid-read, placed on a read held for the controller, which must run stale with its words dropped: `readout_ready` low in reset and in the first cycle after it, a start in that cycle is refused, the cut read delivers no more words, the next read is exact, capture and records go on |
+| `usb_clk` reset | early in a read, placed on a read held behind a read burst with more than 64 words left, so that the clear reaches `sdram_clk` while it waits, and the read must run stale with its words dropped: `readout_ready` low in reset and in the first cycle after it, a start in that cycle is refused, the cut read delivers no more words, the next read is exact, capture and records go on |
 | stale read at a readout request | a start of 4 units while the second 256-word read of a 1,024-unit read waits for the controller: that read is dropped as stale, exactly the 256 words before it and the 8 of the new start arrive, equal to the memory from byte 0 on, and a following read of 64 units goes on from there |
 | stale read at a `READ_ADDRESS` write | a write of 0x1000 while the second read of a 256-unit read from 0x100 waits: that read is dropped as stale, the 256 words before it come from 0x100 on and the other 256 of the start from 0x1000 on, and a following read of 64 units goes on from there |
 | `res_clk` reset | mid-capture, with a valid sample in the first cycle after it: the capture ends interrupted, `LOST_SAMPLES` 0, nothing stored from the reset on, records go on, a new capture works |
 | `sdram_clk` reset | mid-capture and mid-read: the window reads `STATUS` 0 in reset and not ready in the first cycle after it, the SDRAM is initialized again, the capture ends interrupted, records are counted lost until `READY`, the registers keep their values, the ring restarts with the records given since |
 | `sys_clk` reset | with the other three, as the reset controller gives it: a request held through the reset is acknowledged only after it, registers return to their reset values, the SDRAM is initialized a third time |
+| resets at every phase | `usb_clk` resets at 16 phases of `sdram_clk` during a read, `res_clk` resets at 16 phases of `sys_clk` in a burst of samples, and `sdram_clk` resets at 8 phases of `sys_clk` from 60 ns before to just after a record is taken, during a capture and a read: the words read before each reset are samples in order with none lost or repeated and none come after it, the stored samples are in order and taken between the `START` and the reset, `LOST_SAMPLES` 0, `INTERRUPTED`, the ring holds the newest records in order and every record given after the reset is stored or counted lost except one given within 60 ns of it, and the scheduler's capture and readout state and both FIFOs are idle |
 | request handshake | in every case, on every `sdram_clk` cycle out of reset: a raised request keeps its command, address and length until `request_taken`, is dropped in the cycle after it, and every `request_taken` comes with the activate of the held bank and row on the pins; `write_take` is high exactly in the data cycles of a write burst; at the end at least one request was taken and no error was seen |
 
 The restart cases place the `START` by watching the scheduler's burst source and the sample
@@ -58,7 +59,7 @@ Run on the trace RTL with the registered request handshake, Verilator 5.046.
 
 | Run | Result |
 |---|---|
-| `make test` | 163,014 checks passed, 0 failed, 391 requests taken with no handshake error and three stale reads dropped (one at the `usb_clk` reset, one at a readout request, one at a `READ_ADDRESS` write), 3 ms simulated in 1.9 s |
+| `make test` | 350,980 checks passed, 0 failed, 662 requests taken with no handshake error and five stale reads dropped (one at the `usb_clk` reset, one at a readout request, one at a `READ_ADDRESS` write, two in the phase cases), 6 ms simulated in 1.6 s |
 | `make full` | sample area full after 315.1 ms, 7,864,320 samples in order with none lost, `LOST_RECORDS` 0 and every stored record equal to the one given (one per ms), 944 ring readouts beside the capture, 61,243 requests taken with no handshake error, efficiency 97.55 %, 18,988,269 checks passed, 0 failed, 180 s of wall time |
 | `make model-check` | legal traffic read back exactly, 25 of 25 violations stopped the model with their message |
 | efficiency, capture at 25 MS/s | 96.31 % (model's count over the 200 us capture with records) |
