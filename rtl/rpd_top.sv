@@ -369,9 +369,32 @@ module rpd_top
   logic       rx_accept_normal, rx_accept_swapped;
   logic       attempt_start, attempt_end, attempt_good, frame_swapped;
 
+  // The calibration keeps its result through a reset of rx_clk alone and a stop of RXC, because
+  // the eye depends on the PHY and the board only, so it leaves reset with sys_clk. The receiver
+  // shares that reset and sees rst_rx through rx_clk flops, because the calibration samples it.
+  logic        rst_rx_cal;
+  logic        rx_clear;
+  logic [31:0] rx_calibration;
+  logic        rx_calibration_toggle;
+
+  reset_sync u_rx_cal_reset (
+    .clk         (rx_clk),
+    .async_reset (rst_sys),
+    .rst         (rst_rx_cal)
+  );
+
+  clear_sync u_rx_clear (
+    .clk         (rx_clk),
+    .rst         (rst_rx_cal),
+    .async_clear (rst_rx),
+    .pending     (),
+    .clear       (rx_clear)
+  );
+
   rgmii_rx u_mac_rx (
     .clk         (rx_clk),
-    .rst         (rst_rx),
+    .rst         (rst_rx_cal),
+    .clear       (rx_clear),
     .rxd_rise    (rxd_rise),
     .rxd_fall    (rxd_fall),
     .rx_ctl_rise    (rx_ctl_rise),
@@ -389,18 +412,6 @@ module rpd_top
     .attempt_end    (attempt_end),
     .attempt_good   (attempt_good),
     .frame_swapped  (frame_swapped)
-  );
-
-  // The calibration keeps its result through a reset of rx_clk alone and a stop of RXC, because
-  // the eye depends on the PHY and the board only, so it leaves reset with sys_clk.
-  logic        rst_rx_cal;
-  logic [31:0] rx_calibration;
-  logic        rx_calibration_toggle;
-
-  reset_sync u_rx_cal_reset (
-    .clk         (rx_clk),
-    .async_reset (rst_sys),
-    .rst         (rst_rx_cal)
   );
 
   rgmii_rx_cal u_rx_cal (

@@ -68,9 +68,20 @@ module mac_rx
   logic       rx_accept_normal, rx_accept_swapped;
   logic       attempt_start, attempt_end, attempt_good, frame_swapped;
 
+  logic rx_clear;
+
+  clear_sync u_rx_clear (
+    .clk         (rx_clk),
+    .rst         (rx_cal_rst),
+    .async_clear (rx_rst),
+    .pending     (),
+    .clear       (rx_clear)
+  );
+
   rgmii_rx u_mac_rx (
     .clk            (rx_clk),
-    .rst            (rx_rst),
+    .rst            (rx_cal_rst),
+    .clear          (rx_clear),
     .rxd_rise       (rxd_rise),
     .rxd_fall       (rxd_fall),
     .rx_ctl_rise    (rx_ctl_rise),

@@ -1,6 +1,9 @@
 module rgmii_rx (
   input  logic       clk,
+  // rst is shared with the eye calibration, which reads the receiver, so the domain reset comes in
+  // as a clear that changes only at clk edges
   input  logic       rst,
+  input  logic       clear,
 
   input  logic [3:0] rxd_rise,
   input  logic [3:0] rxd_fall,
@@ -79,6 +82,8 @@ module rgmii_rx (
   assign er_in      = frame_er;
   assign select_alt = sfd ? !sfd_normal : state == RX_DATA && frame_dv && use_alt;
 
+  // The clear leaves the pin registers running, because they hold no state and the clear would
+  // lengthen the path through the pairing select.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       in_data       <= '0;
@@ -108,6 +113,23 @@ module rgmii_rx (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      state       <= RX_IDLE;
+      crc         <= '1;
+      delay       <= '0;
+      delay_count <= '0;
+      error_seen  <= 1'b0;
+      frame_start <= 1'b0;
+      byte_valid  <= 1'b0;
+      byte_data   <= '0;
+      frame_end   <= 1'b0;
+      frame_good  <= 1'b0;
+      sfd_toggle  <= 1'b0;
+      sfd_tag     <= '0;
+      use_alt       <= 1'b0;
+      attempt_start <= 1'b0;
+      attempt_end   <= 1'b0;
+      attempt_good  <= 1'b0;
+    end else if (clear) begin
       state       <= RX_IDLE;
       crc         <= '1;
       delay       <= '0;

@@ -58,8 +58,14 @@ module tb_ingress;
   logic        reg_ack, ptp_ack;
   logic [31:0] reg_rdata, ptp_rdata;
 
+  // receiver resets as at the top level
+  logic rx_base_rst, rx_clear;
+
+  reset_sync u_rx_base_reset (.clk (rx_clk), .async_reset (sys_rst), .rst (rx_base_rst));
+  clear_sync u_rx_clear (.clk (rx_clk), .rst (rx_base_rst), .async_clear (rx_rst), .pending (), .clear (rx_clear));
+
   rgmii_rx u_mac_rx (
-    .clk (rx_clk), .rst (rx_rst), .rxd_rise, .rxd_fall, .rx_ctl_rise, .rx_ctl_fall,
+    .clk (rx_clk), .rst (rx_base_rst), .clear (rx_clear), .rxd_rise, .rxd_fall, .rx_ctl_rise, .rx_ctl_fall,
     .frame_start, .byte_valid, .byte_data, .frame_end, .frame_good, .sfd_toggle, .sfd_tag
   );
 

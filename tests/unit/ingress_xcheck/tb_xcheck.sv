@@ -32,8 +32,14 @@ module tb_xcheck;
   wire        bridge_clear, word_valid, word_ready;
   wire [31:0] word_data;
 
+  // receiver resets as at the top level
+  wire rx_base_rst, rx_clear;
+
+  reset_sync u_rx_base_reset (.clk (rx_clk), .async_reset (sys_rst), .rst (rx_base_rst));
+  clear_sync u_rx_clear (.clk (rx_clk), .rst (rx_base_rst), .async_clear (rx_rst), .pending (), .clear (rx_clear));
+
   rgmii_rx u_mac_rx (
-    .clk (rx_clk), .rst (rx_rst), .rxd_rise (rxd), .rxd_fall (rxd), .rx_ctl_rise (rx_ctl),
+    .clk (rx_clk), .rst (rx_base_rst), .clear (rx_clear), .rxd_rise (rxd), .rxd_fall (rxd), .rx_ctl_rise (rx_ctl),
     .rx_ctl_fall (rx_ctl), .frame_start (frame_start), .byte_valid (byte_valid),
     .byte_data (byte_data), .frame_end (frame_end), .frame_good (frame_good),
     .sfd_toggle (sfd_toggle), .sfd_tag (sfd_tag)

@@ -168,9 +168,21 @@ module tb_rx_cal;
   logic [31:0] result;
   logic        result_toggle;
 
+  // the receiver shares the unit's reset and sees its own through rx_clk flops, as at the top level
+  logic rx_clear;
+
+  clear_sync u_rx_clear (
+    .clk         (rx_clk),
+    .rst         (rst),
+    .async_clear (rst_rx),
+    .pending     (),
+    .clear       (rx_clear)
+  );
+
   rgmii_rx u_mac_rx (
     .clk            (rx_clk),
-    .rst            (rst | rst_rx),
+    .rst            (rst),
+    .clear          (rx_clear),
     .rxd_rise       (rxd_rise),
     .rxd_fall       (rxd_fall),
     .rx_ctl_rise    (rx_ctl_rise),

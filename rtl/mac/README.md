@@ -35,7 +35,8 @@ Destination addresses are not filtered, and no minimum length is enforced here.
 
 | Signal | Direction | Width | Meaning |
 |---|---|---|---|
-| `clk`, `rst` | in | 1 | `rx_clk` and its reset |
+| `clk`, `rst` | in | 1 | `rx_clk` and the calibration's reset, a `sys_clk` reset seen in `rx_clk` |
+| `clear` | in | 1 | the `rx_clk` reset, taken at `clk` edges |
 | `rxd_rise`, `rxd_fall` | in | 4 | data nibbles of one byte, registered in `rx_clk` |
 | `rx_ctl_rise`, `rx_ctl_fall` | in | 1 | RX_CTL of both edges |
 | `frame_start` | out | 1 | one cycle at the SFD, before the first byte |
