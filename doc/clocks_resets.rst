@@ -139,6 +139,14 @@ edges after the reset does. The two sides start again in any order. This holds f
 ``sys_clk`` side of the receive FIFO, of the four queues and of the capture, for
 ``res_running`` and the USB bridge, and ``reset_ctrl`` sees a PLL B unlock the same way.
 
+Inside ``rx_clk`` the receive eye calibration is reset with ``sys_clk`` alone and samples the
+receiver, and the block RAM of the receive FIFO, which has no reset, samples the FIFO's write
+side. The receiver is therefore reset with the calibration, and it and the write side see
+``rst_rx`` through a ``clear_sync`` of ``rx_clk`` each. They are cleared at the second or third
+``rx_clk`` edge after ``rst_rx`` rises and run again three edges after it falls. While RXC is
+stopped, they are cleared at the second edge after it returns, about 1 us before ``rst_rx`` ends,
+and the FIFO's ``sys_clk`` side is held cleared from ``rst_rx`` meanwhile.
+
 The direct asynchronous path remains where a reset of the sending domain always resets the
 receiving domain too (a ``sys_clk`` reset seen in ``rx_clk``, ``tx_clk`` and ``res_clk``), in the
 ``sys_clk`` side of the transmit FIFO and in the trace crossings. In the USB bridge the ``sys_clk``

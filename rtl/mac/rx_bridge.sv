@@ -32,11 +32,23 @@ module rx_bridge
 
   // clear both sides while either side is in reset
   logic wr_clear;
+  logic wr_rx_clear;
 
   reset_sync u_write_clear (
     .clk         (rx_clk),
     .async_reset (sys_rst),
     .rst         (wr_clear)
+  );
+
+  // The write side sees rx_rst only at rx_clk edges, because the block RAM samples its write
+  // port and is not reset. A write cut by an asynchronous clear could land at an address with
+  // some bits cleared, among words that the read side takes before its own clear.
+  clear_sync u_write_rx_clear (
+    .clk         (rx_clk),
+    .rst         (wr_clear),
+    .async_clear (rx_rst),
+    .pending     (),
+    .clear       (wr_rx_clear)
   );
 
   // seen in sys_clk through flops of that clock, because the parser samples rd_clear
@@ -70,8 +82,8 @@ module rx_bridge
 
   // One entry is kept for the end word, so a started frame can always be closed. The room
   // flags lag by a cycle and up to two writes, and the thresholds allow for that.
-  always_ff @(posedge rx_clk or posedge rx_rst)
-    if (rx_rst) begin
+  always_ff @(posedge rx_clk or posedge wr_clear)
+    if (wr_clear) begin
       write_ptr      <= '0;
       write_gray     <= '0;
       read_gray_sync[0] <= '0;
@@ -85,7 +97,7 @@ module rx_bridge
       pending_count  <= '0;
       write_enable   <= 1'b0;
       write_data     <= '0;
-    end else if (wr_clear) begin
+    end else if (wr_rx_clear) begin
       write_ptr      <= '0;
       write_gray     <= '0;
       read_gray_sync[0] <= '0;

@@ -97,8 +97,9 @@ are never merged.
 
 A reset of either side clears both. The `sys_clk` side sees an `rx_clk` reset through a
 `clear_sync`, so `rd_clear` changes only at `sys_clk` edges, and the `rx_clk` side sees a
-`sys_clk` reset through a `reset_sync`. A frame cut by a reset ends as a CRC error in the parser
-and the next frame starts clean.
+`sys_clk` reset through a `reset_sync`. The `rx_clk` side also sees its own reset through a
+`clear_sync`, so the block RAM never takes a write whose address or data is partly cleared. A
+frame cut by a reset ends as a CRC error in the parser and the next frame starts clean.
 
 ## Results
 
