@@ -256,6 +256,19 @@ module tb_rx_cal;
     rst_rx = 1'b0;
   endtask
 
+  // A reset of the receiver alone as SOFT_RESET bit 0 makes it, 16 sys_clk cycles long, starting
+  // the given fraction of an rx_clk period after a rising edge.
+  localparam int RESET_PHASES = 16;
+
+  task automatic receiver_reset(input int phase, output bit counted_frame);
+    @(posedge rx_clk);
+    #(8.0 * real'(phase) / real'(RESET_PHASES));
+    counted_frame = u_cal.counting;
+    rst_rx = 1'b1;
+    #320.0;
+    rst_rx = 1'b0;
+  endtask
+
   task automatic wait_result(input real limit_us, output bit seen);
     logic    last = result_toggle;
     realtime start = $realtime;
@@ -419,6 +432,77 @@ module tb_rx_cal;
       check(good_frames - frames_before >= 25 && bad_frames <= 1, "receiver reset",
             $sformatf("%0d frames good and %0d bad after the receiver's reset", good_frames - frames_before,
                       bad_frames));
+    end
+
+    // Receiver resets at every phase of rx_clk, one in every fourth point of a sweep and then
+    // after it. The sweep goes on to the result of a clean sweep, and that result is kept.
+    begin
+      logic [31:0] clean;
+      logic        last_toggle;
+      realtime     start, clean_time, reset_time;
+      int          frames_before, reset_frames, cut_frames;
+      bit          counted_frame;
+
+      traffic = 1'b0;
+      #2000.0;
+      symbols.delete();
+      skew_ns  = 1.0;
+      valid_ns = 3.5;
+      restart();
+      traffic = 1'b1;
+      start = $realtime;
+      wait_calibrated(2000.0, seen);
+      clean = result;
+      clean_time = $realtime - start;
+      check(seen && sweeps == 4'd1, "resets in a sweep", $sformatf("clean sweep calibrated (sweeps %0d)", sweeps));
+
+      traffic = 1'b0;
+      #2000.0;
+      symbols.delete();
+      restart();
+      traffic = 1'b1;
+      start = $realtime;
+      cut_frames = 0;
+      for (int phase = 0; phase < RESET_PHASES; phase++) begin
+        wait (u_cal.tap == 7'(8 * phase));
+        #(real'(800 + phase * 397 % 2400));
+        receiver_reset(phase, counted_frame);
+        cut_frames += int'(counted_frame);
+        repeat (4) @(negedge rx_clk);
+        check(!calibrated && u_cal.tap >= 7'(8 * phase) && u_cal.tap <= 7'(8 * phase + 2), "resets in a sweep",
+              $sformatf("phase %0d of %0d: sweep at tap %0d after the reset at tap %0d", phase, RESET_PHASES,
+                        u_cal.tap, 8 * phase));
+      end
+      check(cut_frames >= RESET_PHASES / 2, "resets in a sweep",
+            $sformatf("%0d of %0d resets cut a frame that the point counts", cut_frames, RESET_PHASES));
+      wait_calibrated(2000.0, seen);
+      reset_time = $realtime - start;
+      check(seen && result == clean, "resets in a sweep",
+            $sformatf("result %08x, %08x from the clean sweep", result, clean));
+      // a reset costs its point at most one more frame of 672 ns
+      check(reset_time < clean_time + 0.7 * real'(RESET_PHASES) * 1000.0, "resets in a sweep",
+            $sformatf("sweep took %0.1f us with the resets, %0.1f us clean", reset_time / 1000.0,
+                      clean_time / 1000.0));
+
+      last_toggle = result_toggle;
+      frames_before = good_frames;
+      bad_frames = 0;
+      for (int phase = 0; phase < RESET_PHASES; phase++) begin
+        #(real'(300 + phase * 131 % 700));
+        receiver_reset(phase, counted_frame);
+        reset_frames = good_frames;
+        #3000.0;
+        check(result == clean && result_toggle == last_toggle && u_rxd_delay.taps == tap
+              && u_rx_ctl_delay.taps == tap && accept_swapped == swapped && accept_normal == !swapped,
+              "resets after a sweep", $sformatf("phase %0d of %0d: result %08x, %08x before", phase,
+                                                 RESET_PHASES, result, clean));
+        check(good_frames - reset_frames >= 2, "resets after a sweep",
+              $sformatf("phase %0d of %0d: %0d frames good in 3 us after the reset", phase, RESET_PHASES,
+                        good_frames - reset_frames));
+      end
+      check(bad_frames <= RESET_PHASES, "resets after a sweep",
+            $sformatf("%0d frames good and %0d bad with %0d resets", good_frames - frames_before, bad_frames,
+                      RESET_PHASES));
     end
 
     // a closed eye ends sweeps without a window until it opens
