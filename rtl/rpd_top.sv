@@ -60,6 +60,7 @@ module rpd_top
   logic sys_clk, tx_clk, tx_clk90, sdram_clk, res_clk, eclk, dac_clk, usb_clk;
   logic sys_locked, dac_locked, usb_locked, eclk_ready;
   logic rst_sys, rst_tx, rst_sdram, rst_rx, rst_usb, rst_res, rst_dac, rst_ref;
+  logic usb_port_rst;
   logic res_running, phy_clk_present;
 
   clock_ctrl #(
@@ -627,7 +628,7 @@ module rpd_top
     .sdram_clk       (sdram_clk),
     .rst_sdram       (rst_sdram),
     .usb_clk         (usb_clk),
-    .rst_usb         (rst_usb),
+    .rst_usb         (usb_port_rst),
     .sample_valid    (out_valid),
     .sample_data     (tx_sample),
     .trace_valid     (trace_valid),
@@ -669,6 +670,7 @@ module rpd_top
     .rst_usb      (rst_usb),
     .sys_clk      (sys_clk),
     .rst_sys      (rst_sys),
+    .port_rst     (usb_port_rst),
     .usb_d_in     (usb_d),
     .usb_rxf_n    (usb_rxf_n),
     .usb_txe_n    (usb_txe_n),

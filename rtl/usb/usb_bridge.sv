@@ -8,6 +8,7 @@ module usb_bridge
   input  logic        rst_usb,
   input  logic        sys_clk,
   input  logic        rst_sys,
+  output logic        port_rst,
 
   input  logic [7:0]  usb_d_in,
   input  logic        usb_rxf_n,
@@ -59,6 +60,9 @@ module usb_bridge
     .async_reset (rst_usb | crossing_pending | fifo_rst),
     .rst         (usb_rst)
   );
+
+  // the readout side of the trace unit is reset with the port that it serves
+  assign port_rst = usb_rst;
 
   // usb_clk side
   logic     port_command_valid, port_command_ready;
