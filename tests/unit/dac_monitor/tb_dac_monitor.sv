@@ -83,14 +83,17 @@ module tb_dac_monitor;
     elapsed = $realtime - start;
   endtask
 
-  // res_clk and dac_clk never leave reset while the clock is lost
-  logic [1:0] lost_before = '0;
+  // res_clk and dac_clk never leave reset while the clock is lost, and res_running, which
+  // changes only at sys_clk edges, is low from the third edge after their reset
+  logic [3:0] lost_before = '0;
   realtime    found_time = 0.0;
 
   always @(posedge sys_clk) begin
-    if (lost_before == 2'b11 && dac_lost && !(rst_res && rst_dac && !res_running))
+    if (lost_before[1:0] == 2'b11 && dac_lost && !(rst_res && rst_dac))
       check(1'b0, "res_clk domain running during a declared loss");
-    lost_before <= {lost_before[0], dac_lost};
+    if (lost_before == 4'b1111 && dac_lost && res_running)
+      check(1'b0, "res_running high during a declared loss");
+    lost_before <= {lost_before[2:0], dac_lost};
   end
 
   always @(negedge dac_lost)
@@ -124,7 +127,10 @@ module tb_dac_monitor;
       if (elapsed > worst) worst = elapsed;
       @(posedge sys_clk);
       @(posedge sys_clk);
-      check(rst_res && rst_dac && !res_running, "a loss holds res_clk and dac_clk in reset");
+      check(rst_res && rst_dac, "a loss holds res_clk and dac_clk in reset");
+      repeat (3) @(posedge sys_clk);
+      #1;
+      check(!res_running, "res_running low by the third sys_clk edge after the reset of res_clk");
       ref_running = 1'b1;
       wait (!dac_lost);
     end
@@ -174,7 +180,10 @@ module tb_dac_monitor;
     #1000;
     pllb_locked = 1'b0;
     #1;
-    check(rst_res && rst_dac && !res_running, "PLL B unlock asserts the resets asynchronously");
+    check(rst_res && rst_dac, "PLL B unlock asserts the resets asynchronously");
+    repeat (3) @(posedge sys_clk);
+    #1;
+    check(!res_running, "res_running low by the third sys_clk edge after a PLL B unlock");
     #300;
     pllb_locked = 1'b1;
     clear_time = $realtime;
