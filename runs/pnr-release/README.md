@@ -8,6 +8,50 @@ one thread) on the committed seed 1 and on seeds 2, 3 and 4 side by side. Tools 
 with `read_slang`, nextpnr-ecp5 0.11.1 and ecppack. Every run used `--85k --package CABGA554
 --speed 8 --lpf constr/rpd_top.lpf` and none used an allow-fail or allow-unconstrained option.
 
+## Release 1.3, commit 8fcc7a7
+
+Release 1.3 brings every reset that asserts asynchronously into logic of another clock through
+flops of that clock (`rtl/sys/clear_sync.sv`), starts each transmit frame in its own slot of the
+40 ns period, and applies the release criterion in the seed summary. `make pnr-seeds` ran on
+commit 8fcc7a7 from 09:08 to 09:50 UTC, beside the unit benches and out-of-context runs, and
+`make crossings-seeds` again at 09:57 after the rules of 10d74b7, which change no RTL. Synthesis
+gives LUT4 29,373 and TRELLIS_FF 29,269 (29,310 and 29,207 on 097fe39).
+
+| Seed | `sys_clk` | `res_clk` | `tx_clk` | `rx_clk` | `sdram_clk` | `usb_clk` | `dac_clk` | Slices | Parity sample, least arrival (ns) |
+|---|---|---|---|---|---|---|---|---|---|
+| 1, committed | 57.83 | 82.85 | 168.07 | 147.43 | 116.65 | 83.63 | 169.32 | 30,488 (72.9 %) | 0.791 |
+| 2 | 55.01 | 79.01 | 176.24 | 158.78 | 121.24 | 86.90 | 188.36 | 30,476 (72.9 %) | 0.646 |
+| 3 | 55.25 | 83.39 | 179.86 | 158.73 | 122.32 | 90.66 | 218.72 | 30,516 (73.0 %) | 0.815 |
+| 4 | 57.43 | 81.45 | 167.90 | 140.59 | 119.23 | 86.70 | 156.89 | 30,703 (73.4 %) | 0.823 |
+
+Targets are those of release 1.0. The summary, now under the release criterion, printed
+
+    4 of 4 runs meet every clock, hold included, with every net routed and every multiplier as the netlist asks
+
+with `hold: 0 violations`, every one of 98,855 driven nets with loads routed and every
+multiplier as the netlist asks on each seed, and `io_budget: 82 pins, 20 checks, 0 findings`
+on each, with the RGMII receive margins of release 1.2 (setup 0.148 ns, hold 0.152 ns). The
+worst `sys_clk` path runs from a queue's commit address into the receive FIFO's buffer head.
+
+The first `make crossings-seeds` failed on every seed:
+
+    crossings: 4969 paths, 4951 pass, 0 fail, 16 unclassified, 2 open; 0 reset findings, 114 waived
+    crossings: ERROR the rule "limit  u_dpll\.u_capture\.event_sync\[0\]  10ns" names no crossing path
+
+The 16 unclassified paths were the catch flops of `clear_sync`, which take another domain's
+reset at LSR, and the capture latch's event synchronizer had lost its register name in
+synthesis. Commit 10d74b7 classes the catch flops as reset synchronizers, whose route to LSR is
+bounded by one period of their clock, and names the synchronizer's source location in its limit.
+The second run passed on every seed:
+
+    crossings: 4969 paths, 4967 pass, 0 fail, 0 unclassified, 2 open; 0 reset findings, 114 waived
+
+The longest catch-flop route is 10.01 ns against 20 ns (seed 3, a queue's `sys_clear`), and
+`rst_usb` reaches the USB bridge's catch flop in 1.33 ns on seed 1. Seed 1 routed in 200.4 s of
+router2 time and its bitstream has 1,364,517 bytes, sha256
+2ff5c6debffe7ed14a2ec67c97fad293936dfc7dd2a799b6cb87d1b299ed465d. `placement-1.3.png` shows
+seed 1. The pins and clocks are those of release 1.1.
+
 ## Release 1.2, commit 097fe39
 
 The receive eye calibration (c8acfba) added 295 LUT4 and 314 flip-flops, mostly in `rx_clk`, and
@@ -56,7 +100,7 @@ of every seed reads
     Neither margin is negative at any phase for a tap step of 23.00 to 30.00 ps (20.00 to 30.00 ps scanned).
 
 which holds for every `rx_clk` tree insertion, because the calibration places the sample in the
-eye (`doc/budgets.rst`, RGMII receive). `placement-1.2.png` shows seed 1. The pins and clocks are
+eye (`doc/budgets.rst`, RGMII receive). The picture of seed 1 was replaced by that of release 1.3. The pins and clocks are
 those of release 1.1. Not checked here: the tap step, which is assumed, and the clock trees, which
 nextpnr does not model.
 
