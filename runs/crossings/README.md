@@ -98,6 +98,40 @@ The reload took 106 s, and an `analyze` of its graph and SDF 37 s. `flow/crossin
 
 The first row is the hang of the USB bridge. The next two are the `res_rst_seen` and `res_running` paths of PLL B, and the rest have the same structure on the receive and transmit FIFOs, the transmit capture, the trace unit and the calibration. No waiver was added. `u_resets.u_pllb_unlocked` is likely safe, since the flag stays set through the edge after the one at which it can be split and then clears `stable_count` and sets `res_hold` whatever their state, but it is left to the reset mend so that no waiver outlives the path it names.
 
+## Reset clears on release 1.3
+
+Each finding above was mended at its cause, so that a clear read by logic of a clock changes only
+at that clock's edges. `rtl/sys/clear_sync.sv` catches the reset in a flop set asynchronously,
+which holds even a short pulse until the clear has risen, and passes it through two plain flops
+of the reading clock. Where a FIFO's ends would otherwise be cleared at different instants, one
+end's clear is derived from the other's.
+
+| Reset | Mend | Commit |
+|---|---|---|
+| USB bridge `crossing_rst` | `clear_sync`; the `usb_clk` FIFO ends reset from it, the port held until they are released, the master's accept gated by it | 10eb714 |
+| `res_running`, `pllb_unlocked`, queue `sys_clear` | `clear_sync` | 3d44190 |
+| capture latch `tx_stopped`, receive FIFO read side | `clear_sync` | e2c733b |
+| transmit FIFO write side | cleared with the `SOFT_RESET` bit 2 request at a `sys_clk` edge, held by a synchronizer of `rst_tx` | 393908c |
+| trace unit, all five clears | `clear_sync`, each FIFO's write end after its read end, the readout side reset with the bridge's port | 04c281e, 8fcc7a7 |
+| `rst_rx` into the calibration, receive FIFO write side | the receiver and the write side see `rst_rx` through `clear_sync` in `rx_clk` | fcb6a5a, cc0659e |
+
+`flow/crossings.py resets` on the synthesized netlist went from 1,548 findings (after the trace
+unit's first mend) to 0 findings and 98 waived, and on the route of 8fcc7a7 every seed gave
+`0 reset findings, 114 waived` (the routed netlist names more bits). The waivers of
+`flow/crossings_rules.tsv` are of three kinds:
+
+| Waiver | Reason | Holds for |
+|---|---|---|
+| catch flops of `clear_sync` (`u_pllb_unlocked`, trace `u_sample_clear`, `u_usb_side_clear`) | read only by their own synchronizer | any routed delay |
+| the sample FIFO's block RAM write port | both pointers are reset, so a word written in that edge is never read before it is written again | any routed delay |
+| the `usb_clk` ends of the bridge FIFOs, the write pointers of the trace FIFOs | a partial step in the edge at which the feeding registers are cleared reaches the reader only after its clear | a reset reaching the catch flop within one period of the reading clock |
+
+The last kind rests on a route that nextpnr does not time as a path to a data pin, but the check
+bounds the route of each reset to its catch flop by one period as a reset synchronizer: the
+longest on 8fcc7a7 is 10.01 ns against 20 ns (seed 3), and `rst_usb` reaches the bridge's catch
+flop in 1.33 ns on seed 1. What is not bounded is the difference between that route and the route
+of the same reset to the registers that it clears directly.
+
 ## Commands
 
     # route and check in one step
