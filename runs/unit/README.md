@@ -5,6 +5,26 @@ The unit benches under `tests/unit/` share one check scaffold, `tests/unit/commo
 Makefile fragment, `tests/unit/common/bench.mk` (the Verilator build and the run recipe). Before
 the merge each bench carried its own copy of both.
 
+## Release 1.3: transmit phases and reset clears
+
+These benches gained tests with release 1.3. Each ran in the CI rehearsal of 10d74b7 with the
+counts below. A zero-delay simulation makes every flop that reads a clear take the same value,
+so the reset tests check the protocol around each reset at every clock phase and cannot show the
+flop disagreement that the reset mends remove; that is shown by the crossing check's reset rule
+(`runs/crossings`).
+
+| Bench | Test | Before the mend | After |
+|---|---|---|---|
+| `mac_tx` | `phase_rotation`: 30 frames of 14 to 192 bytes with starts and copy ends at both `sys_clk` parities, every window of five consecutive frames takes -5, -1, +3, +7 and +11 ns once | 3 of 26 windows on seed 1, 0 of 26 on seeds 2 and 7 (23 and 26 failed checks) | 26 of 26 on seeds 1, 2 and 7; 39,543 checks pass on seed 1 |
+| `mac_tx` | a `tx_clk` reset driven as the design makes it, 0.5 to 7.5 ns after the `sys_clk` edge of the `SOFT_RESET` request | | 9 of 9 mutants caught |
+| `usb` | a PLL C unlock from 10 ns before to 9 ns after the accepting `sys_clk` edge while commands stream, with CLKOUT stopped in every other case: answered commands a prefix, the master in IDLE without a request, answers after the flush | not run on the old RTL | 20 cases at each of three clock offsets, 11,542,275 to 11,553,916 checks |
+| `reset_ctrl` | `res_running` changes only at `sys_clk` edges, PLL B unlock pulses | fails on the old `reset_ctrl.sv` | 144 checks |
+| `dac_monitor` | `res_running` low by the third `sys_clk` edge after the domain reset | failed 4 checks that required it low at once, once built with `clear_sync` | 41 checks |
+| `trace` | `rst_usb` at 16 phases of `sdram_clk`, `rst_res` at 16 phases of `sys_clk`, `rst_sdram` at 8 phases around a record: no word after the reset, `INTERRUPTED` set, no sample of another port, the scheduler idle | failed on copies with a clear's cause tied off | 350,980 checks, 5 stale reads dropped |
+| `rx_cal` | a 320 ns receiver reset at 16 phases of `rx_clk`, in a sweep and after it: the sweep ends with the clean sweep's result, a result once taken is kept | 32 checks fail with the calibration reset by `rst_rx` | 185 checks |
+| `summarize-pnr-selftest` | seven seed combinations and four single faults | 3 of 11 fail against the summary of 097fe39 run without `--release` | 11 of 11 |
+| `crossings` | reset clears of another clock, reported and not, waivers, the netlist mode | five planted faults in the rule, each caught | 69 checks; `mutants` 19 of 19 caught (run beside the rule's commit) |
+
 ## Merge of the scaffold
 
 `make unit-tests JOBS=6` ran before and after the merge, on commit 979e4f9 and on its working
