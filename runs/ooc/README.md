@@ -13,6 +13,33 @@ with Yosys 0.69 and nextpnr-ecp5 0.11.1. The 18 placements ran eight at a time a
 target took 3 min 31 s. A first run of the same target, before the check for timed clocks without
 a row was added to the driver, gave exactly the same figures.
 
+## Release 1.3, commit 8fcc7a7
+
+`python3 flow/ooc/all.py --units mac_tx mac_rx trace usb queue port_sched --jobs 3` on the working
+tree of 8fcc7a7, the six units whose RTL release 1.3 changes, met every clock on both seeds. The
+CPU, resampler and scheduler are unchanged and were not run again.
+
+| Unit | LUT | FF | EBR | MULT | Clock | Target (MHz) | seed 1 (MHz) | seed 2 (MHz) | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| mac_rx | 2,858 | 1,824 | 2 | 0 | rx_clk | 167.00 | 189.90 | 182.38 | met |
+|  |  |  |  |  | sys_clk | 67.00 | 91.36 | 89.32 | met |
+| mac_tx | 1,068 | 652 | 2 | 0 | tx_clk | 167.00 | 197.24 | 196.46 | met |
+|  |  |  |  |  | sys_clk | 67.00 | 149.81 | 150.74 | met |
+| queue | 1,923 | 793 | 15 | 0 | sys_clk | 67.00 | 133.82 | 135.12 | met |
+|  |  |  |  |  | res_clk | 67.00 | 113.19 | 115.62 | met |
+| port_sched | 8,123 | 5,177 | 26 | 22 | sys_clk | 67.00 | 131.08 | 133.90 | met |
+|  |  |  |  |  | res_clk | 67.00 | 120.13 | 114.35 | met |
+| trace | 1,780 | 1,439 | 2 | 0 | sdram_clk | 133.01 | 140.59 | 146.05 | met |
+|  |  |  |  |  | sys_clk | 67.00 | 136.72 | 146.69 | met |
+|  |  |  |  |  | res_clk | 67.00 | 206.48 | 181.26 | met |
+|  |  |  |  |  | usb_clk | 80.00 | 154.37 | 176.06 | met |
+| usb | 702 | 460 | 0 | 0 | usb_clk | 80.00 | 204.88 | 211.77 | met |
+|  |  |  |  |  | sys_clk | 67.00 | 244.02 | 217.20 | met |
+
+The receive MAC's `rx_clk` on seed 2 fell from 192.90 to 182.38 MHz with the receiver's
+`clear_sync` (seed 1 rose from 183.45 to 189.90 MHz). With the pin registers in that clear as
+well, seed 1 had reached only 165.7 MHz, so they are left out of it; they hold no state.
+
 ## Release 1.1, commit 90a0c13
 
 `make ooc JOBS=2` on a `git archive` of 90a0c13, whose decoders take the register package's names
