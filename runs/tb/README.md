@@ -218,6 +218,48 @@ of that session, and their saves were lost with that machine, because they lay i
 folder. The first run, on 7820d00, stopped at its first save because the saves folder did not
 exist (`save: cannot create`), which c7d85dd fixed in the Makefile and c53b952 in the harness.
 
+## CI rehearsal for release 1.3, commit 10d74b7
+
+`.ci/run` in a fresh clone of 10d74b7 under `env -i` with an empty HOME and the system PATH, from
+10:00 to 10:17 UTC, beside the second crossing run of the route and the full-length set on the
+bench without `--timing`.
+
+    KNOWN MISS t_ptp_lock
+    KNOWN MISS t_trace_stale
+    46 passed, 2 failed
+    5 of 5 logs equal
+    make test: every check passed
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 16:29.03
+
+The CI set passed 46 of 48 in 178 s with 15 jobs, with the two listed misses. The host-level tests
+passed 14 of 14, the host unit tests 120 of 120, the short form of `t_dpll_lock` in 119.3 s, the
+five full-length tests at the CI interval with logs equal to the CI set's, the planted faults with
+13 caught and 3 equivalent, the new seed summary self-test 11 of 11, and the silicon synthesis
+(363,685 cells, 38,860 flops, 3 latches in the clock gate). `t_ptp_timestamps` measured receive
+timestamps -1.17 ns and transmit timestamps +3.75 ns from the pins on average over its 12 frames
+(-5.58 and +3.92 ns on 097fe39).
+
+## `t_trace_stale` with the trace unit's clears brought in through flops
+
+The trace unit's crossing clears (04c281e) reach `sdram_clk` two or three cycles after a PLL C
+unlock. The test catches a read burst in the first cycle in which it is held for the controller
+and then cuts the read. The idle controller takes such a burst in the next cycle, before the
+clear arrives, so the burst is taken, its words are discarded by the readout side's clear, and
+none runs stale:
+
+    check failed [ 5512761.352 ns] cut trace read: 1 bursts kept after the usb_clk reset
+    [ 5512761.352 ns] cut trace read: 5 bursts kept (2048 bytes), 0 dropped stale, 509 data bytes received
+    check failed [ 7887244.401 ns] no burst dropped stale in 3 cut trace reads
+    [ 7972192.617 ns] first trace read after the stale burst: 1024 bytes read through the bridge, 0 differ
+
+The host received only bytes of bursts taken before the cut, and the reads after it were exact.
+Two changes of the stimulus were tried on the CI bench. Waiting for a burst held behind a due
+refresh found none in 200 us of reading in three attempts, because a burst is held for one cycle
+and a refresh is due for a few cycles every 7.5 us. Forcing the controller's refresh due in the
+held cycle made it refresh with a bank open, which the SDRAM model rejects. The test therefore
+stays unchanged and is listed in `tests/cases/known_misses.list`. The stale drop itself is
+reached by the trace unit bench, which holds a burst behind a read burst (5 stale reads dropped).
+
 ## CI rehearsal on commit 587efe2
 
 `.ci/run` in a fresh clone of 587efe2 under `env -i` with an empty HOME and the system PATH, from
