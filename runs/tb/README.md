@@ -248,11 +248,16 @@ clear arrives, so the burst is taken, its words are discarded by the readout sid
 none runs stale:
 
     check failed [ 5512761.352 ns] cut trace read: 1 bursts kept after the usb_clk reset
+    check failed [ 5534043.818 ns] trace read after the cut one: 256 of 256 bytes differ from the SDRAM after byte 2048
     [ 5512761.352 ns] cut trace read: 5 bursts kept (2048 bytes), 0 dropped stale, 509 data bytes received
     check failed [ 7887244.401 ns] no burst dropped stale in 3 cut trace reads
     [ 7972192.617 ns] first trace read after the stale burst: 1024 bytes read through the bridge, 0 differ
 
-The host received only bytes of bursts taken before the cut, and the reads after it were exact.
+The host received only bytes of bursts taken before the cut, in order. The read that follows
+without a new `READ_ADDRESS` starts after the discarded burst, where the test expects it after
+the last burst delivered, so all 256 of its bytes differ; the specification (Trace and SDRAM,
+Resets) has the host write `READ_ADDRESS` again before it repeats a read, and the reads from a new
+`READ_ADDRESS` were exact.
 Two changes of the stimulus were tried on the CI bench. Waiting for a burst held behind a due
 refresh found none in 200 us of reading in three attempts, because a burst is held for one cycle
 and a refresh is due for a few cycles every 7.5 us. Forcing the controller's refresh due in the
