@@ -175,6 +175,26 @@ The first 34 faults are: a missing borrow in `TOD_STEP`, a 21 ns increment, a wr
 
 The loop gives the firmware zero processing time and an exact transmit instant. The DAC clock's `CLKDIVF` parity, the transmitter's real gearbox-to-pin delay and the `sys_clk` and `res_clk` resets alone are not modelled. The R3 stream has one port. The servo was tuned for the exponential delay model above and one oscillator ramp, and has not been run against other delay distributions or ramps. The case timings of the loop source still suit the old lock time, which leaves the short lock case failing. The firmware has not run on the core, which does not exist yet.
 
+## Transmit start in slots of the 40 ns period
+
+From b466508 the transmitter starts each frame in the slot of its turn in a free-running count of
+five `tx_clk` cycles, and the loop forms `t3` the same way, counting slots from `tx_clk` edge 0
+(`model/src/loop.cpp`, `send_frame`). `loop --all --full` of that model, run from
+`build/refmodel` on 1a0f34f's tree with the change, passed every case (0 of 8 cases failed) in
+8 min 24 s. `loop_offset_test` gives a standing offset of -1.05 and -0.00 ns at +20 and +20.037 ppm
+against -1.01 and +0.50 ns with the earlier start.
+
+| Case | Check | Figure |
+|---|---|---|
+| lock | launch error after lock, after relock | 11.89 ns, 8.23 ns |
+| r1 | launch error after lock, after relock | 6.98 ns, 9.29 ns |
+| r3 | launch error over the hour of the stream | 21.39 ns |
+| r7-standing, r7-between | launch error after lock | 13.28 ns, 11.77 ns |
+| g4 | launch error from PTP lock, 1588 clock error from 10 s after lock | 7.65 ns, -4.27 ns against 7.75 ns |
+
+The figures of `doc/budgets.rst` and of the sections below are those of f742b76's model, whose
+`t3` followed the sys_clk edge of the copy; the loop was not run at 40 seeds again.
+
 ## Short lock case moved after the first lock
 
 The short lock case now runs for 100 s with its outage from 45 s to 55 s, after the first lock
