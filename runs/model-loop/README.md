@@ -179,8 +179,7 @@ The loop gives the firmware zero processing time and an exact transmit instant. 
 
 From b466508 the transmitter starts each frame in the slot of its turn in a free-running count of
 five `tx_clk` cycles, and the loop forms `t3` the same way, counting slots from `tx_clk` edge 0
-(`model/src/loop.cpp`, `send_frame`). `loop --all --full` of that model, run from
-`build/refmodel` on 1a0f34f's tree with the change, passed every case (0 of 8 cases failed) in
+(`model/src/loop.cpp`, `send_frame`). `loop --all --full` on the model source of b466508 passed every case (0 of 8 cases failed) in
 8 min 24 s. `loop_offset_test` gives a standing offset of -1.05 and -0.00 ns at +20 and +20.037 ppm
 against -1.01 and +0.50 ns with the earlier start.
 
