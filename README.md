@@ -25,6 +25,31 @@ trace readout.
 | `doc/` | specification, interface reference, budgets, clock and reset plan, pins, floorplan, review table, host software guide (`doc/host.rst`) |
 | `runs/` | records of the runs that decided something, with their figures |
 
+## Release 1.3
+
+Release 1.3 brings every reset that can assert between the edges of another clock into that
+clock's logic through flops of that clock, starts every transmit frame in its own slot of the
+40 ns period, and restores the seed criterion of the release check. Its RTL and flow are those of
+commit 8fcc7a7, on which the route of all four seeds was made. The commits after it change
+crossing rules, testbenches, documents and run records, and no RTL. Each figure below and in the
+status table names its commit.
+
+| Change | Where |
+|---|---|
+| a reset from another domain reaches logic that it does not clear only through `clear_sync` (a catch flop and two flops of the reading clock): the USB bridge's crossing clear, with the master's accept gated by it, `res_running`, the PLL B unlock flag, the queues' `sys_clear`, the capture latch, the receive FIFO's two sides, the receiver under the eye calibration and the trace unit's five clears; the transmit FIFO's `sys_clk` side clears with the `SOFT_RESET` request itself | `rtl/sys/clear_sync.sv`, specification (Domain resets), `doc/clocks_resets.rst`, `runs/crossings` |
+| the crossing check reports an asynchronously asserted reset whose clear is read by registers that it does not clear, and fails unless each is mended or waived with its reason; 1,548 findings before the mends, 0 after with 114 waived on every seed | `flow/crossings_resets.py`, `flow/crossings_rules.tsv`, `runs/crossings` |
+| each transmit frame waits for the slot of its turn in a free-running count of five `tx_clk` cycles, so any five consecutive frames take the five timestamp phases once; the loop model forms `t3` the same way | `rtl/mac/rgmii_tx.sv`, specification (Transmit MAC and timestamps), `phase_rotation` of the MAC bench |
+| `make pnr-seeds` fails unless the committed seed and at least one of the three others meet every criterion, with a self-test in `make test` | `flow/summarize_pnr.py --release`, `make summarize-pnr-selftest` |
+| nine document corrections: `TX_REALIGNS`, `MONITOR_PERIOD`, reads of write-only registers, the sweep's frame rule and times, the no-transition row, `RESET_DROPS`, the realign after `SOFT_RESET` bit 1, payload frames without ports, a step during a capture | `doc/interface.rst`, `doc/specification.rst`, `tb/README.md` |
+
+What is met in 1.3: every clock with hold on all four seeds of 8fcc7a7, the I/O budgets with no
+finding and every crossing in bound on each of them with no reset finding left unmended or
+unwaived, the five transmit phases once in every five consecutive frames, and the CI set but for
+its two listed misses. What is open: `t_trace_stale`, whose stimulus no longer reaches a stale
+burst (known issue 17), the margins that three kinds of reset waiver rest on (known issue 14),
+and the issues that release 1.2 left open, with the runs of release 1.2 that were not repeated
+on this RTL named in the status table.
+
 ## Release 1.2
 
 Release 1.2 takes the RGMII receive capture and the receive timestamp off the assumed clock
@@ -132,17 +157,18 @@ through the core at the top level, which needs 48 to 90 hours of simulation and 
 
     make test
 
-This is what CI runs (`.ci/run` installs the packages first). `.ci/run` took 12 minutes 55 seconds, with the
-packages already installed, in a fresh clone of commit 17c0170 with 15 jobs and an empty HOME,
-beside three long runs, and 20 minutes 19 seconds on 097fe39 at a load of 12 to 20 (`runs/tb`). Synthesis,
+This is what CI runs (`.ci/run` installs the packages first). `.ci/run` took 16 minutes 29 seconds
+in a fresh clone of commit 10d74b7 with 15 jobs and an empty HOME, beside the full-length set and
+a crossing run, 12 minutes 55 seconds on 17c0170 and 20 minutes 19 seconds on 097fe39 at a load of
+12 to 20 (`runs/tb`). Synthesis,
 packing, the silicon synthesis, the planted faults and the short form of `t_dpll_lock` run beside
 the other checks, two at a time, and their output is printed at the end. It checks that the ROM images, the firmware
 memory image and the register map's outputs match their generators, builds and tests the model
 (the scaled lock loop and the
 offset test included), cross-compiles the firmware, lints the RTL against the waivers of
 `flow/lint_waivers.vlt`, checks the pin constraints against the pin plan, runs every unit bench,
-the self-tests of the routed I/O budget, route, crossing and multiplier checks on constructed
-designs, the host library's unit tests, the top-level CI tests (capture interval shortened to
+the self-tests of the routed I/O budget, route, crossing, seed summary and multiplier checks on
+constructed designs, the host library's unit tests, the top-level CI tests (capture interval shortened to
 1,000 slots, loop gains scaled with it), the shortened timing path bench at the design's
 constants on the bench without `--timing`, the host library against the RTL through `t_host_link`, synthesizes the whole design and packs it for the
 device, synthesizes it without a device library with the silicon views of the wrappers (`make silicon-synth`), and shows that each planted fault of `tests/faults.tsv` is caught.
@@ -178,7 +204,9 @@ copies the tracked files of a git checkout, or every file but `build/` of an arc
 Every figure below names the commit of its run. Release 1.0 figures are those of f631050 and
 release 1.1 figures those of 90a0c13, ada49ee and f742b76. The release 1.2 runs were made on
 097fe39 (route, the release netlist) and on the commits that their rows name, whose RTL differs
-from 097fe39 at most by the capture latch's buffer, which simulation passes straight through.
+from 097fe39 at most by the capture latch's buffer, which simulation passes straight through. The
+release 1.3 runs were made on 8fcc7a7 (route) and 10d74b7 (CI rehearsal), whose RTL is the same;
+a row that names only earlier commits was not run again on the RTL of release 1.3.
 
 | Target | Bar | Result | Run |
 |---|---|---|---|
@@ -188,31 +216,34 @@ from 097fe39 at most by the capture latch's buffer, which simulation passes stra
 | launch error after lock | under 40 ns | met in the model loop on f742b76, worst 10.28 ns after lock and 11.86 ns after relock, 21.66 ns over the hour of R3, 8.19 ns from PTP lock without delay variation (case G4), 0 of 8 cases failing | `make loop`, `runs/model-loop` |
 | residual capture bias (second-review case S4) | inside the launch budget | +1.48 ns at 40 ppm and +0.52 ns at 30 ppm in the model loop on f742b76 | `runs/model-loop` |
 | standing offset of the 1588 clock without drift | cause isolated, removed or budgeted | the loop forms `t3` as the MAC does (was -4.81 ns) and the firmware averages the exchanges within 20 ns of the shortest round trip: -1.13 ns over 40 seeds, -4.40 ns without delay variation (was -8.65 ns), the rest budgeted, on f742b76 | `runs/model-loop`, `doc/budgets.rst` |
-| PTP lock, DPLL lock, holdover and recover through the core at the top level at the design's constants | reached, every DPLL message equal to the model | PTP lock, DPLL lock and holdover reached through the core by `make tb-lock` on 014c4cb (RTL of 097fe39, firmware of f742b76): PTP lock 22.894 s after the first Sync, DPLL lock 1.091 s after it (bar 60 s), holdover 0.911 s after the grandmaster fell silent; recover and track not reached by 27 s of simulated time, and the run's comparison with the model is printed only at its end. DPLL lock, holdover and recover from PTP sync met by `t_dpll_lock` with the testbench as PTP slave, 2,421 DPLL messages and trace records equal to the model, largest ratio change per message 13,744 LSB (`STEP_LIMIT`) at both transitions. The scaled run (firmware time constants 1,000 times shorter) reaches every step on f742b76 | `make tb-dpll-lock`, `make tb-lock`, `runs/tb`, known issue 1 |
+| PTP lock, DPLL lock, holdover and recover through the core at the top level at the design's constants | reached, every DPLL message equal to the model | PTP lock, DPLL lock and holdover reached through the core by `make tb-lock` on 014c4cb (RTL of 097fe39, firmware of f742b76, not repeated on the RTL of release 1.3): PTP lock 22.894 s after the first Sync, DPLL lock 1.091 s after it (bar 60 s), holdover 0.911 s after the grandmaster fell silent; recover and track not reached by 27 s of simulated time, and the run's comparison with the model is printed only at its end. DPLL lock, holdover and recover from PTP sync met by `t_dpll_lock` with the testbench as PTP slave, 2,421 DPLL messages and trace records equal to the model, largest ratio change per message 13,744 LSB (`STEP_LIMIT`) at both transitions. The scaled run (firmware time constants 1,000 times shorter) reaches every step on f742b76 | `make tb-dpll-lock`, `make tb-lock`, `runs/tb`, known issue 1 |
+| transmit timestamp phases | each of the five once in any five consecutive frames (specification, Transmit MAC and timestamps) | met in the MAC unit bench in the CI rehearsal of 10d74b7 and on 49b5622 at seeds 1, 2 and 7: 26 of 26 windows of five over 30 frames with copies ending at both `sys_clk` parities; 3 of 26 on seed 1 before the slots | `phase_rotation`, `runs/unit` |
+| resets asserted between the edges of another clock | no register read by logic that its reset does not clear, or a written reason | met on all four seeds of 8fcc7a7: 0 reset findings, 114 waived, each waiver with its reason; 1,548 findings before the mends (7,736 reader bits on 097fe39) | `make crossings-seeds`, `flow/crossings.py resets`, `runs/crossings` |
+| release check of the seeds | fails unless the committed seed and one of three others meet every criterion | met: `make summarize-pnr-selftest` passes 11 of 11 and fails 3 of them against the summary of 097fe39 | `make test`, `runs/unit` |
 | launch-to-pin latency at the pins, top level | 4,000 ns within 40 ns, the same after realigns | met, 3,996.756 to 3,999.408 ns over 22,420 launches in `t_trace_full` at the design's interval on 1400f6c (3,997.905 to 4,003.114 ns on f631050 and ada49ee); with a trim, `LATENCY_NS` plus the trim with the same spread | `make tb-full`, `runs/tb` |
-| top-level CI tests | all pass | 47 of 48 with scaled loop gains, `t_ptp_lock` a known miss, in the CI rehearsals of 097fe39, 17c0170, 7d472fe and 587efe2; the short forms of `t_ptp_lock` and `t_dpll_lock` pass on the bench without `--timing`, and on 587efe2 so do the five tests of the full-length set at the CI interval with logs equal to the CI set's | `make test`, `runs/tb` |
+| top-level CI tests | all pass | 46 of 48 with scaled loop gains in the CI rehearsal of 10d74b7, `t_ptp_lock` and `t_trace_stale` known misses (known issues 1 and 17); 47 of 48 in the rehearsals of 097fe39, 17c0170, 7d472fe and 587efe2; the short forms of `t_ptp_lock` and `t_dpll_lock` pass on the bench without `--timing`, and so do the five tests of the full-length set at the CI interval with logs equal to the CI set's (10d74b7) | `make test`, `runs/tb` |
 | full-length top-level tests | all pass | 5 of 6 pass (`t_smoke`, `t_holdover`, `t_r1_holdover_step`, `t_dac_loss`, `t_trace_full`) on the full top level without `--timing` of 5d001ab in 662 s with 3 jobs, every log equal to the `--timing` bench's, and on the `--timing` bench of 1400f6c in 4,623 s with 6 jobs; `t_ptp_lock` reported not run; the same on f631050 and ada49ee | `make tb-full`, `runs/tb` |
 | host writes to the firmware's registers | refused while the CPU runs | met, status 0x03 and a bus error for every write to `CONTROL`, `TOD_CTRL` and `RATE_ADJ` without `HOLD`, carried out with it (`t_owned_registers`) | `make test`, `doc/interface.rst` |
-| timestamps at the RGMII pins, top level | inside the specification's bounds | met, receive -5.58 ns and transmit +3.92 ns from the pins on average in `t_ptp_timestamps` (097fe39, receive bound -14.1 to +14.0 ns since the eye calibration) | `make test`, `runs/tb` |
+| timestamps at the RGMII pins, top level | inside the specification's bounds | met, receive -1.17 ns and transmit +3.75 ns from the pins on average over the 12 frames of `t_ptp_timestamps` in the CI rehearsal of 10d74b7 (-5.58 and +3.92 ns on 097fe39) | `make test`, `runs/tb` |
 | RGMII receive capture and timestamp at any clock tree insertion | every frame received and every stamp in bound from 1.5 to 4.5 ns, release 1.1 shown to fail at the ends | met on ed3089c at 1.5 to 4.5 ns in steps of 0.5 ns with the PHY at the RGMII receive limits, the latency within -0.45 to +0.55 ns of the model's, and through an `rx_clk` reset, an RXC stop and a board reset (`t_rx_cal_restart`); release 1.1 (1cce13e) receives nothing at 1.5, 2.0 and 4.5 ns | `t_rx_eye_1500` to `t_rx_eye_4500`, `runs/tb`, `runs/rxcal` |
 | trace capture at 25 MS/s | 100 MB/s for 0.3 s, no record lost, 70 % efficiency | met at the top level at the design's interval, 315.1 ms, 7,864,320 samples with none differing, 97.05 % on f631050, ada49ee and 1400f6c, and in the unit bench (97.55 % on 8fe4679) | `make tb-full`, `make unit-trace-full` |
 | per-port sub-sample delay trim | under a tenth of the resampler, closed on the same pins and clocks | met, about 258 LUTs per port against about 550 on 316e1aa, and 174 LUT4 less per port since | `doc/design_review.rst` (D1 to D5), `runs/pnr-release` |
 | RTL line coverage by the top-level tests | 90 %, every miss below 90 % named | 94.2 % on 75f4f82 (3,523 of 3,738 lines, partly covered lines counted as misses); every uncovered line of the ten files below 90 % in release 1.1, and of `queue_crossing.sv`, `rpd_iddr.sv` and `rpd_rom.sv`, named with its reason, and those of the new dynamic form of `rpd_io_delay.sv` (89.5 %) | `make coverage`, `tests/cases/coverage_exclusions.tsv` |
 | four-state run after reset | no unknown control output | met on f631050, ada49ee and bd4282a; with the silicon views, every memory unknown at start and the firmware loaded through the bridge by `rpdhost`, no unknown pin or control output in 170,258 cycles after reset, two PTP exchanges through the core and one launch on every port 4,023.5 ns after its tag, on bd4282a in 13 min 43 s | `make icarus`, `make icarus-silicon`, `runs/silicon` |
-| silicon synthesis of the subsystem | no latch outside the clock gate, no initial value, no FPGA cell | met on 097fe39 in the CI rehearsal: 363,592 generic cells, 38,804 flops, 3 latches, all in the clock gate, 149 library cells (SRAMs, mask ROMs, PLLs, pad cells) | `make silicon-synth`, `runs/silicon` |
+| silicon synthesis of the subsystem | no latch outside the clock gate, no initial value, no FPGA cell | met in the CI rehearsal of 10d74b7: 363,685 cells, 38,860 flops, 3 latches, all in the clock gate, 149 library cells (SRAMs, mask ROMs, PLLs, pad cells) | `make silicon-synth`, `runs/silicon` |
 | netlist smoke test | passes | met, `t_smoke` passes and 0 of 4,316,359 pin and bus samples differ from the RTL on the netlist of 0d999de, whose RTL is that of 097fe39 (0 of 4,284,231 on ada49ee); the black-box search of the flow was mended for the silicon views first | `make netlist-smoke`, `runs/netlist` |
-| units out of context, a third above their clocks | resampler 67, CPU 67, MAC 167 and 67, trace 133 MHz | met on seeds 1 and 2 for every clock of nine units on f631050, least margin the trace unit's `sdram_clk` at 139.55 MHz against 133; the receive MAC with the eye calibration at `rx_clk` 194.93 and 188.79 MHz and `sys_clk` 90.33 and 90.26 MHz on c8acfba; the other units were not run again; the 1588 clock, DPLL, timebase and DAC transmitter have no out-of-context script | `make ooc`, `runs/ooc`, `runs/rxcal` |
-| every clock on the committed seed and one of three others | met, hold too | met on all four seeds of 097fe39, hold clean and every one of 98,710 nets routed; seed 1 `sys_clk` 54.55, `res_clk` 86.24, `sdram_clk` 116.24, `tx_clk` 167.22, `rx_clk` 170.65 MHz; least over the seeds `sys_clk` 54.55, `tx_clk` 139.20 MHz. 9e69dec, without the floorplan hold of the `tx_clk` reset, missed `tx_clk` on seeds 2 to 4 | `make pnr-seeds`, `runs/pnr-release` |
-| multiplier register modes | every register as the netlist asks | met on every seed, 1,228 settings of 93 multipliers compared from netlist to routed design, configuration and bits; the mixed-mode warning's effect on the timing figures is in the route record | `flow/multipliers.py`, `runs/pnr-release` |
-| clock crossings bounded in the routed delays | every crossing | 4,971 of 4,973 in bound on every seed of 097fe39, none failing; the capture latch's parity sample arrives no earlier than 0.641 ns against 0.5 ns; the CLKDIVF reset and ECLKSYNCB stop have no bound, and the specification shows why their timing cannot matter | `make pnr-seeds`, `runs/crossings`, `runs/pnr-release` |
-| I/O budgets from the routed delays | every margin positive | met on all four seeds of 097fe39 with the I/O cell figures of the Project Trellis timing database: RGMII receive setup 0.148 and hold 0.152 ns at every eye phase and any tree insertion for tap steps of 23 to 30 ps; the USB interface still rests on the assumed tree insertion (known issue 6) | `make io-budget`, `doc/budgets.rst` |
+| units out of context, a third above their clocks | resampler 67, CPU 67, MAC 167 and 67, trace 133 MHz | met on seeds 1 and 2 for every clock of nine units on f631050, least margin the trace unit's `sdram_clk` at 139.55 MHz against 133; the receive MAC with the eye calibration at `rx_clk` 194.93 and 188.79 MHz and `sys_clk` 90.33 and 90.26 MHz on c8acfba; on 8fcc7a7 every clock of the six changed units (receive and transmit MAC, trace, USB, queue, port and scheduler) on both seeds, the receive MAC's `rx_clk` at 189.90 and 182.38 MHz; the CPU, resampler and scheduler were not run again; the 1588 clock, DPLL, timebase and DAC transmitter have no out-of-context script | `make ooc`, `runs/ooc`, `runs/rxcal` |
+| every clock on the committed seed and one of three others | met, hold too | met on all four seeds of 8fcc7a7, hold clean and every one of 98,855 nets routed; seed 1 `sys_clk` 57.83, `res_clk` 82.85, `sdram_clk` 116.65, `tx_clk` 168.07, `rx_clk` 147.43 MHz; least over the seeds `sys_clk` 55.01, `rx_clk` 140.59 MHz; `make pnr-seeds` now fails unless this criterion holds | `make pnr-seeds`, `runs/pnr-release` |
+| multiplier register modes | every register as the netlist asks | met on every seed of 8fcc7a7, 1,228 settings of 93 multipliers compared from netlist to routed design, configuration and bits; the mixed-mode warning's effect on the timing figures is in the route record | `flow/multipliers.py`, `runs/pnr-release` |
+| clock crossings bounded in the routed delays | every crossing | 4,967 of 4,969 in bound on every seed of 8fcc7a7, none failing; the capture latch's parity sample arrives no earlier than 0.646 ns against 0.5 ns; the CLKDIVF reset and ECLKSYNCB stop have no bound, and the specification shows why their timing cannot matter | `make pnr-seeds`, `runs/crossings`, `runs/pnr-release` |
+| I/O budgets from the routed delays | every margin positive | met on all four seeds of 8fcc7a7 with the I/O cell figures of the Project Trellis timing database: RGMII receive setup 0.148 and hold 0.152 ns at every eye phase and any tree insertion for tap steps of 23 to 30 ps; the USB interface still rests on the assumed tree insertion (known issue 6) | `make io-budget`, `doc/budgets.rst` |
 | queue commit and release protocol | no violation | met, 781,768 states | `make model`, `doc/specification.rst` |
-| planted faults | every fault caught | F01 to F16: 13 caught, F07, F08 and F13 equivalent and listed, on f631050, 90a0c13 and in the CI rehearsal of 097fe39 | `make test`, `runs/faults` |
-| lint | every warning fixed or waived with its reason | met, 0 warnings outside `flow/lint_waivers.vlt` (097fe39) | `make lint` |
+| planted faults | every fault caught | F01 to F16: 13 caught, F07, F08 and F13 equivalent and listed, on f631050, 90a0c13 and in the CI rehearsals of 097fe39 and 10d74b7 | `make test`, `runs/faults` |
+| lint | every warning fixed or waived with its reason | met, 0 warnings outside `flow/lint_waivers.vlt` (10d74b7) | `make lint` |
 | register map | one source for the RTL, firmware, documents, host and testbenches | `make regmap-check` passes and fails on an edited output; the bus refuses host writes through the map's `firmware_owned`, the host library's lists and the testbench include are generated (c398a7f, c7ee370, 17e5370) | `make test`, `runs/regmap` |
 | unused and unaligned register addresses | read as the interface reference says, writes ignored | met on c398a7f and in the CI rehearsal of 097fe39: 3,129 unused and unaligned addresses of 13 windows and 243 above them through the bridge and 633 unused words through the core, none read non-zero and no register, counter or buffer changed; release 1.1 fails it | `t_regmap_unused`, `runs/regmap` |
 | core's wait on the register bus with the bridge pipelining | stated in the specification and shown | at most 5 cycles for the grant and 10 from request to acknowledge, measured 5 and 9 in `t_bus_arbitration` while the firmware runs its exchange (800e670) | `t_bus_arbitration`, specification (Bus waits) |
-| host software against the RTL | register access by name with a refused write, pipelined commands, an unknown command, trace status with the SDRAM not ready, firmware load and run, a trace read out and decoded equal to what the testbench saw | met, 14 of 14 host-level tests through `t_host_link` and 120 of 120 unit tests in the CI rehearsal of 097fe39, each seen failing on a planted input; the 14 give the same logs on the full top level without `--timing` (d1ed8b4) | `make host-test`, `make host-unit`, `doc/host.rst` |
+| host software against the RTL | register access by name with a refused write, pipelined commands, an unknown command, trace status with the SDRAM not ready, firmware load and run, a trace read out and decoded equal to what the testbench saw | met, 14 of 14 host-level tests through `t_host_link` and 120 of 120 unit tests in the CI rehearsals of 097fe39 and 10d74b7, each seen failing on a planted input; the 14 give the same logs on the full top level without `--timing` (d1ed8b4) | `make host-test`, `make host-unit`, `doc/host.rst` |
 | review of the host software plan | every finding fixed or its reason given, each with its covering test | 17 findings, 13 fixed and 4 in part (H1, H2, H6, H11), rows H1 to H17 with their tests; the parts that only a bridge chip can show are not tested | `doc/design_review.rst` |
 | review of the receive eye calibration plan | every finding fixed or its reason given, each with its covering test | 8 findings, K1, K3, K5, K6, K7 and K8 fixed, K2 and K4 in part, rows K1 to K8 with their tests | `doc/design_review.rst` |
 | full sample area through the host library | read out and decoded, equal to what the testbench saw | met on 014c4cb (RTL of 097fe39) in 1 h 26 min on the full top level without `--timing`: the 0.315 s capture filled the area, and 7,864,320 samples and 68,879 records were read through the bridge at the pins, decoded and found equal to what the testbench saw, with 71,021,025 pin samples compared; met before on 1cce13e (release 1.1's RTL) in 5 h 23 min on the CI simulator | `make host-trace-full`, `runs/tb` |
@@ -220,8 +251,9 @@ from 097fe39 at most by the capture latch's buffer, which simulation passes stra
 ## Known issues
 
 Missed targets, failing tests, unbuilt parts and weaknesses, each with its reason. Each is true
-of release 1.2 unless it names another commit. The numbers changed with release 1.2, and run
-records name those of their time. Release 1.1's issues 2 (the hand-written owner compare) and 25
+of release 1.3 unless it names another commit. The numbers changed with release 1.2, and run
+records name those of their time. Release 1.2's issue 14 (unbalanced transmit phases) is fixed,
+and its number now holds the margins of the reset waivers. Release 1.1's issues 2 (the hand-written owner compare) and 25
 (unaligned addresses) are fixed, and issue 23 (bus arbitration) is measured and bounded.
 
 1. **The whole lock sequence through the core has not ended in RTL.** On the bench without
@@ -233,7 +265,8 @@ records name those of their time. Release 1.1's issues 2 (the hand-written owner
    every capture, DPLL message and trace record with the model, the largest ratio change per message at each transition and the launch error
    from PTP lock on, are printed only when it ends, so none of them is known yet for this run.
    It saves every second in its build folder and continues with `make tb-lock LOCK_STEP=track
-   LOCK_LIMIT_US=60000000 LOCK_TO_LIMIT=0 LOCK_RESUME=last` where that folder survives. DPLL lock,
+   LOCK_LIMIT_US=60000000 LOCK_TO_LIMIT=0 LOCK_RESUME=last` where that folder survives; that folder
+   was lost with its machine, and the run was not repeated on the RTL of release 1.3. DPLL lock,
    holdover and recover from PTP sync are shown to their end by `t_dpll_lock`, where the
    testbench plays the PTP slave with the CPU held, every DPLL message and trace record equal to
    the model (1.090 s against 60 s), and the whole sequence by the model loop and the scaled run
@@ -307,7 +340,7 @@ records name those of their time. Release 1.1's issues 2 (the hand-written owner
    points that never count (`runs/tb`). The two uncovered lines of `rpd_io_delay.sv` (89.5 %),
    whose dynamic form is new, are named as well (7ff99cc).
 10. **Size against the estimates.** LUT and EBR counts are estimates and were neither padded nor
-    cut. The design takes 48,705 LUTs on 097fe39 against about 52,000 with the fabric interpolators,
+    cut. The design takes 48,789 LUTs on 8fcc7a7 (48,705 on 097fe39) against about 52,000 with the fabric interpolators,
     126 EBR against 146 (the trace unit uses 2 against 12) and 93 multipliers against 100. The
     receive eye calibration added 295 LUT4 and 314 flip-flops. On 316e1aa the CPU took about 3,000
     LUTs against 2,500, the two sides of the MAC about 3,160 against 2,500 (about 3,680 with the
@@ -326,9 +359,21 @@ records name those of their time. Release 1.1's issues 2 (the hand-written owner
 13. **The Murphi queue model is cut down.** It runs with two descriptors (three take 313 s, past
     the five-minute limit) and leaves out data values, parity, the launch-time rules and the
     head buffer.
-14. **Transmit timestamp phases are not exactly balanced.** The frame-start rotation adds a count
-    to a base phase that depends on the `sys_clk` parity of the buffer copy, so the five phases are
-    not equally frequent over any five frames (review case T7). The mean stays inside the bound.
+14. **Three kinds of reset waiver rest on a route bound.** The crossing check's reset rule waives
+    114 reader bits on 8fcc7a7 (`flow/crossings_rules.tsv`). The catch flops of `clear_sync` and
+    the sample FIFO's block RAM hold for any routed delay. The `usb_clk` ends of the USB bridge's
+    FIFOs and the write pointers of the trace FIFOs can take a partial step in the edge at which a
+    reset clears the registers that feed them, and the reading side stops one edge before such a
+    step can reach it. That holds while the reset reaches the catch flop within one period of the
+    reading clock less the spread of its routes to the registers it clears directly. The check
+    bounds the first route by one period on every seed (the longest 10.01 ns against 20 ns, `rst_usb`
+    to the bridge's catch flop 1.33 ns on seed 1), but no tool times the spread. A toggle driven by
+    the `res_clk` or `dac_clk` reset can be seen one `sys_clk` cycle before `sys_clear` or
+    `res_running` when the catch flop resolves late, which costs one cycle of a wrong queue level
+    and possibly one count of `TX_REALIGNS`; a third flop on those crossings would remove it. The
+    unit and top-level benches exercise every reset at every clock phase, but a zero-delay
+    simulation makes every flop that reads a clear take the same value, so they check only the
+    protocol around each reset.
 15. **Repeated code.** The FIFOs, Gray conversion, bridge resets, register slaves, delay wrappers
     and the launch scheduler's time sum are merged, the out-of-context wrapper
     `flow/ooc/port_sched.sv` instantiates `rpd_port.sv`, and the unit benches share one check
@@ -349,9 +394,15 @@ records name those of their time. Release 1.1's issues 2 (the hand-written owner
     which only the unit benches reach. `LATENCY_NS` must be at least about 3,140 ns for every
     trim to be usable (D3, arithmetic only).
 17. **Stale trace reads at the top level.** The unit bench reaches all three routes to a stale
-    read (a readout reset, the readout request and `READ_ADDRESS`), and `t_trace_stale` reaches
-    the `usb_clk` reset at the top level. The other two cannot be reached there by a host that
-    keeps the interface's rules, which forbid a `READ_ADDRESS` write during a read.
+    read (a readout reset, the readout request and `READ_ADDRESS`). `t_trace_stale`, which reached
+    the `usb_clk` reset at the top level, fails and is listed as a known miss since the trace
+    unit's clears come in through flops (10d74b7): the cut reaches the scheduler two or three
+    `sdram_clk` cycles late, the burst it catches is taken in that time with its words discarded,
+    and a read on without a new `READ_ADDRESS` starts after that burst. The host receives only
+    bytes of bursts taken before the cut, and reads from a new `READ_ADDRESS` are exact. Waiting
+    for a burst held behind a refresh and forcing a refresh due were tried and did not reach a
+    stale burst (`runs/tb`). The other two routes cannot be reached at the top level by a host
+    that keeps the interface's rules, which forbid a `READ_ADDRESS` write during a read.
 18. **Two model faults are missed.** `runs/model-loop/mutate.sh` catches 151 of 153 faults on
     f742b76 (145 of 147 on f631050) and sees each of its 173 unit checks fail. `seam-check`
     narrows the seam window by 3.6e-7 of its width, which only a burst landing there can catch.
