@@ -127,8 +127,9 @@ own clock. A soft reset lasts 16 ``sys_clk`` cycles.
    * - ``res_clk`` and ``dac_clk``
      - ``sys_clk`` reset, ``SOFT_RESET`` bit 1, DAC clock lost, PLL B unlock (directly, so that
        an unlock too short for ``sys_clk`` to see still resets them)
-     - after the DAC clock has been present and PLL B locked for 100 us, and the edge clock has
-       been restarted
+     - after the DAC clock has been present and PLL B locked for 100 us since the last loss or
+       unlock, and the edge clock has been restarted, so after ``SOFT_RESET`` bit 1 alone a few
+       cycles after the bit clears
 
 Both sides of a crossing are cleared while either side is in reset. A reset of one domain
 reaches logic of another domain through a ``clear_sync``: a flop set asynchronously by the reset,
@@ -137,7 +138,9 @@ clock, set by that clock's own reset. Every flop that samples the clear therefor
 at the same edge, at the second or third edge after the reset begins, and the clear ends three
 edges after the reset does. The two sides start again in any order. This holds for the
 ``sys_clk`` side of the receive FIFO, of the four queues and of the capture, for
-``res_running`` and the USB bridge, and ``reset_ctrl`` sees a PLL B unlock the same way.
+``res_running``, the USB bridge and the trace unit, and ``reset_ctrl`` sees a PLL B unlock the same way. The transmit FIFO's
+``sys_clk`` side clears with the ``SOFT_RESET`` bit 2 request itself, because that bit and the
+``sys_clk`` reset are the only causes of a ``tx_clk`` reset.
 
 Inside ``rx_clk`` the receive eye calibration is reset with ``sys_clk`` alone and samples the
 receiver, and the block RAM of the receive FIFO, which has no reset, samples the FIFO's write
@@ -148,8 +151,9 @@ stopped, they are cleared at the second edge after it returns, about 1 us before
 and the FIFO's ``sys_clk`` side is held cleared from ``rst_rx`` meanwhile.
 
 The direct asynchronous path remains where a reset of the sending domain always resets the
-receiving domain too (a ``sys_clk`` reset seen in ``rx_clk``, ``tx_clk`` and ``res_clk``), in the
-``sys_clk`` side of the transmit FIFO and in the trace crossings. In the USB bridge the ``sys_clk``
+receiving domain too (a ``sys_clk`` reset seen in ``rx_clk``, ``tx_clk`` and ``res_clk``). In the
+trace unit each FIFO is cleared at its read end first and its write end follows the read end's
+clear. In the USB bridge the ``sys_clk``
 ends of both FIFOs are reset by the synchronized clear, and their ``usb_clk`` ends by a reset
 taken from that clear, so both ends of a FIFO go down together and neither end sees the other
 jump. The bridge's own ``usb_clk`` logic is reset directly by ``rst_usb`` and held until the FIFO
