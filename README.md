@@ -220,13 +220,13 @@ a row that names only earlier commits was not run again on the RTL of release 1.
 | transmit timestamp phases | each of the five once in any five consecutive frames (specification, Transmit MAC and timestamps) | met in the MAC unit bench in the CI rehearsal of 10d74b7 and on 49b5622 at seeds 1, 2 and 7: 26 of 26 windows of five over 30 frames with copies ending at both `sys_clk` parities; 3 of 26 on seed 1 before the slots | `phase_rotation`, `runs/unit` |
 | resets asserted between the edges of another clock | no register read by logic that its reset does not clear, or a written reason | met on all four seeds of 8fcc7a7: 0 reset findings, 114 waived, each waiver with its reason; 1,548 findings before the mends (7,736 reader bits on 097fe39) | `make crossings-seeds`, `flow/crossings.py resets`, `runs/crossings` |
 | release check of the seeds | fails unless the committed seed and one of three others meet every criterion | met: `make summarize-pnr-selftest` passes 11 of 11 and fails 3 of them against the summary of 097fe39 | `make test`, `runs/unit` |
-| launch-to-pin latency at the pins, top level | 4,000 ns within 40 ns, the same after realigns | met, 3,996.756 to 3,999.408 ns over 22,420 launches in `t_trace_full` at the design's interval on 1400f6c (3,997.905 to 4,003.114 ns on f631050 and ada49ee); with a trim, `LATENCY_NS` plus the trim with the same spread | `make tb-full`, `runs/tb` |
+| launch-to-pin latency at the pins, top level | 4,000 ns within 40 ns, the same after realigns | met, 3,998.005 to 4,003.114 ns over 22,420 launches in `t_trace_full` at the design's interval on the RTL of 8fcc7a7 (3,996.756 to 3,999.408 ns on 1400f6c and 3,997.905 to 4,003.114 ns on f631050 and ada49ee); with a trim, `LATENCY_NS` plus the trim with the same spread | `make tb-full`, `runs/tb` |
 | top-level CI tests | all pass | 46 of 48 with scaled loop gains in the CI rehearsal of 10d74b7, `t_ptp_lock` and `t_trace_stale` known misses (known issues 1 and 17); 47 of 48 in the rehearsals of 097fe39, 17c0170, 7d472fe and 587efe2; the short forms of `t_ptp_lock` and `t_dpll_lock` pass on the bench without `--timing`, and so do the five tests of the full-length set at the CI interval with logs equal to the CI set's (10d74b7) | `make test`, `runs/tb` |
-| full-length top-level tests | all pass | 5 of 6 pass (`t_smoke`, `t_holdover`, `t_r1_holdover_step`, `t_dac_loss`, `t_trace_full`) on the full top level without `--timing` of 5d001ab in 662 s with 3 jobs, every log equal to the `--timing` bench's, and on the `--timing` bench of 1400f6c in 4,623 s with 6 jobs; `t_ptp_lock` reported not run; the same on f631050 and ada49ee | `make tb-full`, `runs/tb` |
+| full-length top-level tests | all pass | 5 of 6 pass (`t_smoke`, `t_holdover`, `t_r1_holdover_step`, `t_dac_loss`, `t_trace_full`) on the full top level without `--timing` with the RTL of 8fcc7a7 in 900 s with 3 jobs beside the CI rehearsal (its logs not compared at this length); on 5d001ab in 662 s with every log equal to the `--timing` bench's, and on the `--timing` bench of 1400f6c in 4,623 s with 6 jobs; `t_ptp_lock` reported not run; the same on f631050 and ada49ee | `make tb-full`, `runs/tb` |
 | host writes to the firmware's registers | refused while the CPU runs | met, status 0x03 and a bus error for every write to `CONTROL`, `TOD_CTRL` and `RATE_ADJ` without `HOLD`, carried out with it (`t_owned_registers`) | `make test`, `doc/interface.rst` |
 | timestamps at the RGMII pins, top level | inside the specification's bounds | met, receive -1.17 ns and transmit +3.75 ns from the pins on average over the 12 frames of `t_ptp_timestamps` in the CI rehearsal of 10d74b7 (-5.58 and +3.92 ns on 097fe39) | `make test`, `runs/tb` |
 | RGMII receive capture and timestamp at any clock tree insertion | every frame received and every stamp in bound from 1.5 to 4.5 ns, release 1.1 shown to fail at the ends | met on ed3089c at 1.5 to 4.5 ns in steps of 0.5 ns with the PHY at the RGMII receive limits, the latency within -0.45 to +0.55 ns of the model's, and through an `rx_clk` reset, an RXC stop and a board reset (`t_rx_cal_restart`); release 1.1 (1cce13e) receives nothing at 1.5, 2.0 and 4.5 ns | `t_rx_eye_1500` to `t_rx_eye_4500`, `runs/tb`, `runs/rxcal` |
-| trace capture at 25 MS/s | 100 MB/s for 0.3 s, no record lost, 70 % efficiency | met at the top level at the design's interval, 315.1 ms, 7,864,320 samples with none differing, 97.05 % on f631050, ada49ee and 1400f6c, and in the unit bench (97.55 % on 8fe4679) | `make tb-full`, `make unit-trace-full` |
+| trace capture at 25 MS/s | 100 MB/s for 0.3 s, no record lost, 70 % efficiency | met at the top level at the design's interval, 315.1 ms, 7,864,320 samples with none differing, 97.05 % on f631050, ada49ee, 1400f6c and the RTL of 8fcc7a7, and in the unit bench (97.55 % on 8fe4679) | `make tb-full`, `make unit-trace-full` |
 | per-port sub-sample delay trim | under a tenth of the resampler, closed on the same pins and clocks | met, about 258 LUTs per port against about 550 on 316e1aa, and 174 LUT4 less per port since | `doc/design_review.rst` (D1 to D5), `runs/pnr-release` |
 | RTL line coverage by the top-level tests | 90 %, every miss below 90 % named | 94.2 % on 75f4f82 (3,523 of 3,738 lines, partly covered lines counted as misses); every uncovered line of the ten files below 90 % in release 1.1, and of `queue_crossing.sv`, `rpd_iddr.sv` and `rpd_rom.sv`, named with its reason, and those of the new dynamic form of `rpd_io_delay.sv` (89.5 %) | `make coverage`, `tests/cases/coverage_exclusions.tsv` |
 | four-state run after reset | no unknown control output | met on f631050, ada49ee and bd4282a; with the silicon views, every memory unknown at start and the firmware loaded through the bridge by `rpdhost`, no unknown pin or control output in 170,258 cycles after reset, two PTP exchanges through the core and one launch on every port 4,023.5 ns after its tag, on bd4282a in 13 min 43 s | `make icarus`, `make icarus-silicon`, `runs/silicon` |

@@ -239,6 +239,24 @@ five full-length tests at the CI interval with logs equal to the CI set's, the p
 timestamps -1.17 ns and transmit timestamps +3.75 ns from the pins on average over its 12 frames
 (-5.58 and +3.92 ns on 097fe39).
 
+## Full-length set on the RTL of release 1.3
+
+`make tb-full JOBS=3` (the full top level without `--timing`, design capture interval) on the
+working tree of 8fcc7a7's RTL, in a build folder of its own, from 10:03 to 10:19 UTC beside the CI
+rehearsal. Its logs were not compared with the `--timing` bench's at this length.
+
+    NOT RUN t_ptp_lock
+    PASS t_r1_holdover_step      229.7 s  passed
+    PASS t_holdover              206.2 s  passed
+    PASS t_dac_loss              457.4 s  passed
+    PASS t_smoke                 135.9 s  passed
+    PASS t_trace_full            900.1 s  passed
+    5 passed, 1 failed, 1 of them not run
+
+`t_trace_full` captured 315,028.2 us at an SDRAM efficiency of 97.05 %, with 7,864,320 samples of
+port 2 stored and none differing, 8,253,303 pin samples compared bit for bit and none differing,
+and 22,420 launch-to-pin latencies of 3,998.005 to 4,003.114 ns.
+
 ## `t_trace_stale` with the trace unit's clears brought in through flops
 
 The trace unit's crossing clears (04c281e) reach `sdram_clk` two or three cycles after a PLL C
