@@ -397,27 +397,16 @@ AUTONAME = re.compile(r'\$|_(TRELLIS_FF|TRELLIS_COMB|LUT4|CCU2C|PFUMX|L6MUX21|DP
 def netlist_names(path):
     # every name that synthesis gave to each net bit, so that a register can
     # be shown by its RTL name rather than the one nextpnr kept
-    design = json.load(open(path))
-    tops = [module for module in design['modules'].values()
-            if module.get('attributes', {}).get('top') not in (None, 0, '0', '00000000000000000000000000000000')]
-    if len(tops) != 1:
-        raise CrossingError('%s has %d top modules' % (path, len(tops)))
-    names_of_bit = defaultdict(list)
-    bit_of_name = {}
-    for name, entry in tops[0]['netnames'].items():
-        bits = entry['bits']
-        offset = int(entry.get('offset', 0))
-        upto = int(entry.get('upto', 0))
-        for index, bit in enumerate(bits):
-            if isinstance(bit, str):
-                continue
-            number = offset + (len(bits) - 1 - index if upto else index)
-            label = name if len(bits) == 1 else '%s[%d]' % (name, number)
-            names_of_bit[bit].append(label)
-            bit_of_name[label] = bit
+    import crossings_resets
+    try:
+        names_of_bit = crossings_resets.bit_labels(crossings_resets.top_module(path))
+    except ValueError as error:
+        raise CrossingError(str(error))
     aliases = {}
-    for label, bit in bit_of_name.items():
-        aliases[label] = sorted(names_of_bit[bit], key=lambda name: (bool(AUTONAME.search(name)), len(name), name))
+    for labels in names_of_bit.values():
+        ordered = sorted(labels, key=lambda name: (bool(AUTONAME.search(name)), len(name), name))
+        for label in labels:
+            aliases[label] = ordered
     return aliases
 
 

@@ -21,18 +21,19 @@ NETLIST_CLOCKS = ('CLK', 'CLK0', 'SCLK', 'WCK')
 NO_TIMING = ('EHXPLLL', 'DCCA', 'ECLKSYNCB', 'CLKDIVF', 'DCSC', 'TRELLIS_ECLKBUF')
 
 
-def netlist_graph(path, autoname):
-    # the synthesized netlist in the form of the routed graph, with the arcs of
-    # each cell type standing in for the SDF
+def top_module(path):
     design = json.load(open(path))
     tops = [module for module in design['modules'].values()
             if module.get('attributes', {}).get('top') not in (None, 0, '0', '00000000000000000000000000000000')]
     if len(tops) != 1:
         raise ValueError('%s has %d top modules' % (path, len(tops)))
-    top = tops[0]
+    return tops[0]
 
+
+def bit_labels(module):
+    # every name that synthesis gave to each net bit
     names = defaultdict(list)
-    for name, entry in top['netnames'].items():
+    for name, entry in module['netnames'].items():
         bits = entry['bits']
         offset = int(entry.get('offset', 0))
         upto = int(entry.get('upto', 0))
@@ -41,6 +42,14 @@ def netlist_graph(path, autoname):
                 continue
             number = offset + (len(bits) - 1 - index if upto else index)
             names[bit].append(name if len(bits) == 1 else '%s[%d]' % (name, number))
+    return names
+
+
+def netlist_graph(path, autoname):
+    # the synthesized netlist in the form of the routed graph, with the arcs of
+    # each cell type standing in for the SDF
+    top = top_module(path)
+    names = bit_labels(top)
     aliases = {}
     net_name = {}
     for bit, labels in names.items():
