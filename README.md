@@ -229,7 +229,7 @@ a row that names only earlier commits was not run again on the RTL of release 1.
 | trace capture at 25 MS/s | 100 MB/s for 0.3 s, no record lost, 70 % efficiency | met at the top level at the design's interval, 315.1 ms, 7,864,320 samples with none differing, 97.05 % on f631050, ada49ee, 1400f6c and the RTL of 8fcc7a7, and in the unit bench (97.55 % on 8fe4679) | `make tb-full`, `make unit-trace-full` |
 | per-port sub-sample delay trim | under a tenth of the resampler, closed on the same pins and clocks | met, about 258 LUTs per port against about 550 on 316e1aa, and 174 LUT4 less per port since | `doc/design_review.rst` (D1 to D5), `runs/pnr-release` |
 | RTL line coverage by the top-level tests | 90 %, every miss below 90 % named | 94.2 % on 75f4f82 (3,523 of 3,738 lines, partly covered lines counted as misses); every uncovered line of the ten files below 90 % in release 1.1, and of `queue_crossing.sv`, `rpd_iddr.sv` and `rpd_rom.sv`, named with its reason, and those of the new dynamic form of `rpd_io_delay.sv` (89.5 %) | `make coverage`, `tests/cases/coverage_exclusions.tsv` |
-| four-state run after reset | no unknown control output | met on f631050, ada49ee and bd4282a; with the silicon views, every memory unknown at start and the firmware loaded through the bridge by `rpdhost`, no unknown pin or control output in 170,258 cycles after reset, two PTP exchanges through the core and one launch on every port 4,023.5 ns after its tag, on bd4282a in 13 min 43 s | `make icarus`, `make icarus-silicon`, `runs/silicon` |
+| four-state run after reset | no unknown control output | met on f631050, ada49ee, bd4282a and the RTL of 8fcc7a7 (`make icarus`, and `make icarus-silicon` in 17 min 47 s with the same checks); with the silicon views, every memory unknown at start and the firmware loaded through the bridge by `rpdhost`, no unknown pin or control output in 170,258 cycles after reset, two PTP exchanges through the core and one launch on every port 4,023.5 ns after its tag, on bd4282a in 13 min 43 s | `make icarus`, `make icarus-silicon`, `runs/silicon` |
 | silicon synthesis of the subsystem | no latch outside the clock gate, no initial value, no FPGA cell | met in the CI rehearsal of 10d74b7: 363,685 cells, 38,860 flops, 3 latches, all in the clock gate, 149 library cells (SRAMs, mask ROMs, PLLs, pad cells) | `make silicon-synth`, `runs/silicon` |
 | netlist smoke test | passes | met, `t_smoke` passes and 0 of 4,316,359 pin and bus samples differ from the RTL on the netlist of 0d999de, whose RTL is that of 097fe39 (0 of 4,284,231 on ada49ee); the black-box search of the flow was mended for the silicon views first | `make netlist-smoke`, `runs/netlist` |
 | units out of context, a third above their clocks | resampler 67, CPU 67, MAC 167 and 67, trace 133 MHz | met on seeds 1 and 2 for every clock of nine units on f631050, least margin the trace unit's `sdram_clk` at 139.55 MHz against 133; the receive MAC with the eye calibration at `rx_clk` 194.93 and 188.79 MHz and `sys_clk` 90.33 and 90.26 MHz on c8acfba; on 8fcc7a7 every clock of the six changed units (receive and transmit MAC, trace, USB, queue, port and scheduler) on both seeds, the receive MAC's `rx_clk` at 189.90 and 182.38 MHz; the CPU, resampler and scheduler were not run again; the 1588 clock, DPLL, timebase and DAC transmitter have no out-of-context script | `make ooc`, `runs/ooc`, `runs/rxcal` |
