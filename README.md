@@ -228,10 +228,10 @@ a row that names only earlier commits was not run again on the RTL of release 1.
 | RGMII receive capture and timestamp at any clock tree insertion | every frame received and every stamp in bound from 1.5 to 4.5 ns, release 1.1 shown to fail at the ends | met on ed3089c at 1.5 to 4.5 ns in steps of 0.5 ns with the PHY at the RGMII receive limits, the latency within -0.45 to +0.55 ns of the model's, and through an `rx_clk` reset, an RXC stop and a board reset (`t_rx_cal_restart`); release 1.1 (1cce13e) receives nothing at 1.5, 2.0 and 4.5 ns | `t_rx_eye_1500` to `t_rx_eye_4500`, `runs/tb`, `runs/rxcal` |
 | trace capture at 25 MS/s | 100 MB/s for 0.3 s, no record lost, 70 % efficiency | met at the top level at the design's interval, 315.1 ms, 7,864,320 samples with none differing, 97.05 % on f631050, ada49ee, 1400f6c and the RTL of 8fcc7a7, and in the unit bench (97.55 % on 8fe4679) | `make tb-full`, `make unit-trace-full` |
 | per-port sub-sample delay trim | under a tenth of the resampler, closed on the same pins and clocks | met, about 258 LUTs per port against about 550 on 316e1aa, and 174 LUT4 less per port since | `doc/design_review.rst` (D1 to D5), `runs/pnr-release` |
-| RTL line coverage by the top-level tests | 90 %, every miss below 90 % named | 94.2 % on 75f4f82 (3,523 of 3,738 lines, partly covered lines counted as misses); every uncovered line of the ten files below 90 % in release 1.1, and of `queue_crossing.sv`, `rpd_iddr.sv` and `rpd_rom.sv`, named with its reason, and those of the new dynamic form of `rpd_io_delay.sv` (89.5 %) | `make coverage`, `tests/cases/coverage_exclusions.tsv` |
+| RTL line coverage by the top-level tests | 90 %, every miss below 90 % named | 94.6 % on the RTL of 8fcc7a7 (3,568 of 3,772 lines, partly covered lines counted as misses, 46 of 48 tests passing with the two listed misses), 94.2 % on 75f4f82; every uncovered line of the ten files below 90 % in release 1.1, and of `queue_crossing.sv`, `rpd_iddr.sv` and `rpd_rom.sv`, named with its reason, and those of the new dynamic form of `rpd_io_delay.sv` (89.5 %) | `make coverage`, `tests/cases/coverage_exclusions.tsv` |
 | four-state run after reset | no unknown control output | met on f631050, ada49ee, bd4282a and the RTL of 8fcc7a7 (`make icarus`, and `make icarus-silicon` in 17 min 47 s with the same checks); with the silicon views, every memory unknown at start and the firmware loaded through the bridge by `rpdhost`, no unknown pin or control output in 170,258 cycles after reset, two PTP exchanges through the core and one launch on every port 4,023.5 ns after its tag, on bd4282a in 13 min 43 s | `make icarus`, `make icarus-silicon`, `runs/silicon` |
 | silicon synthesis of the subsystem | no latch outside the clock gate, no initial value, no FPGA cell | met in the CI rehearsal of 10d74b7: 363,685 cells, 38,860 flops, 3 latches, all in the clock gate, 149 library cells (SRAMs, mask ROMs, PLLs, pad cells) | `make silicon-synth`, `runs/silicon` |
-| netlist smoke test | passes | met, `t_smoke` passes and 0 of 4,316,359 pin and bus samples differ from the RTL on the netlist of 0d999de, whose RTL is that of 097fe39 (0 of 4,284,231 on ada49ee); the black-box search of the flow was mended for the silicon views first | `make netlist-smoke`, `runs/netlist` |
+| netlist smoke test | passes | met, `t_smoke` passes and 0 of 4,282,122 pin and bus samples differ from the RTL on the netlist of the RTL of 8fcc7a7 (0 of 4,316,359 on 0d999de, the RTL of 097fe39, and 0 of 4,284,231 on ada49ee); the black-box search of the flow was mended for the silicon views first | `make netlist-smoke`, `runs/netlist` |
 | units out of context, a third above their clocks | resampler 67, CPU 67, MAC 167 and 67, trace 133 MHz | met on seeds 1 and 2 for every clock of nine units on f631050, least margin the trace unit's `sdram_clk` at 139.55 MHz against 133; the receive MAC with the eye calibration at `rx_clk` 194.93 and 188.79 MHz and `sys_clk` 90.33 and 90.26 MHz on c8acfba; on 8fcc7a7 every clock of the six changed units (receive and transmit MAC, trace, USB, queue, port and scheduler) on both seeds, the receive MAC's `rx_clk` at 189.90 and 182.38 MHz; the CPU, resampler and scheduler were not run again; the 1588 clock, DPLL, timebase and DAC transmitter have no out-of-context script | `make ooc`, `runs/ooc`, `runs/rxcal` |
 | every clock on the committed seed and one of three others | met, hold too | met on all four seeds of 8fcc7a7, hold clean and every one of 98,855 nets routed; seed 1 `sys_clk` 57.83, `res_clk` 82.85, `sdram_clk` 116.65, `tx_clk` 168.07, `rx_clk` 147.43 MHz; least over the seeds `sys_clk` 55.01, `rx_clk` 140.59 MHz; `make pnr-seeds` now fails unless this criterion holds | `make pnr-seeds`, `runs/pnr-release` |
 | multiplier register modes | every register as the netlist asks | met on every seed of 8fcc7a7, 1,228 settings of 93 multipliers compared from netlist to routed design, configuration and bits; the mixed-mode warning's effect on the timing figures is in the route record | `flow/multipliers.py`, `runs/pnr-release` |
@@ -329,16 +329,15 @@ and its number now holds the margins of the reset waivers. Release 1.1's issues 
    residual capture bias at 40 ppm was measured in the model loop, not at the top level. The
    coverage and netlist simulators and the scaled PTP lock run still place their clocks with
    `--timing`.
-9. **Coverage.** The CI set covers 94.2 % of the RTL's lines on 75f4f82 (92.9 % on 1cce13e, before
-   `t_clock_input_loss`, `t_usb_commands` and `t_queue_counters`). Nine files stay below 90 %:
-   `regbus.sv` (89.6 %), `rgmii_tx.sv` (89.8 %), `rpd_pll.sv` (88.9 %), `symbol_queue.sv` (88.5 %),
-   `rpd_eclk_div.sv` (85.7 %), `rx_bridge.sv` (83.3 %), `rpd_mult18.sv` (80.0 %), `tx_bridge.sv`
-   (78.8 %) and `rpd_ram_1rw.sv` (77.8 %). Every uncovered line of these, of `usb_port.sv` (97.9 %)
-   and of `queue_crossing.sv`, `rpd_iddr.sv` and `rpd_rom.sv` is named with its reason, and none
-   can be reached at the top level: clears that the near domain's own reset always covers, tied
-   inputs and parameters, plusargs that no test passes, the receive FIFO's room, and Verilator
-   points that never count (`runs/tb`). The two uncovered lines of `rpd_io_delay.sv` (89.5 %),
-   whose dynamic form is new, are named as well (7ff99cc).
+9. **Coverage.** The CI set covers 94.6 % of the RTL's lines on the RTL of 8fcc7a7 (94.2 % on
+   75f4f82). Eight files stay below 90 %: `regbus.sv` (89.6 %), `rgmii_tx.sv` (89.8 %), `rpd_pll.sv`
+   (88.9 %), `symbol_queue.sv` (88.3 %), `rpd_eclk_div.sv` (85.7 %), `tx_bridge.sv` (81.1 %),
+   `rpd_mult18.sv` (80.0 %) and `rpd_ram_1rw.sv` (77.8 %), with `rpd_io_delay.sv` at 89.5 %. Every
+   uncovered line of these, of `usb_port.sv` (97.3 %), `rx_bridge.sv` (95.8 %) and of
+   `queue_crossing.sv`, `rpd_iddr.sv` and `rpd_rom.sv` is named with its reason, and none can be
+   reached at the top level: clears that the near domain's own reset always covers, tied inputs and
+   parameters, plusargs that no test passes, the full command FIFO of the USB bridge, and Verilator
+   points that never count (`runs/tb`).
 10. **Size against the estimates.** LUT and EBR counts are estimates and were neither padded nor
     cut. The design takes 48,789 LUTs on 8fcc7a7 (48,705 on 097fe39) against about 52,000 with the fabric interpolators,
     126 EBR against 146 (the trace unit uses 2 against 12) and 93 multipliers against 100. The

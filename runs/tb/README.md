@@ -257,6 +257,18 @@ rehearsal. Its logs were not compared with the `--timing` bench's at this length
 port 2 stored and none differing, 8,253,303 pin samples compared bit for bit and none differing,
 and 22,420 launch-to-pin latencies of 3,998.005 to 4,003.114 ns.
 
+## Coverage, netlist smoke test and four-state runs on the RTL of release 1.3
+
+Run with `JOBS=3` on the working tree of 8fcc7a7's RTL from 10:31 UTC, each in a build folder of its
+own, beside the full-length set and the CI rehearsal.
+
+| Target | Result | Wall time |
+|---|---|---|
+| `make coverage` | 94.6 % of RTL lines (3,568 of 3,772), 46 of 48 tests passing with `t_ptp_lock` and `t_trace_stale` listed; the summary failed once on `usb_port.sv` line 306, the branch where `command_ready` is low, which the CI set no longer reaches because the port now leaves reset after the FIFO's write end; with that line named, the summary of the same run passes | 1,815 s |
+| `make netlist-smoke` | `t_smoke` passes, 0 of 4,282,122 netlist pin and bus samples differ from the RTL | 1,753 s |
+| `make icarus` | no unknown output or bidirectional pin in 2,499 cycles after reset | 24 s |
+| `make icarus-silicon` | firmware loaded through the bridge, 2 Delay_Req answered, every port launched 4,023.5 ns after its tag, no unknown pin or control output in 170,258 cycles | 1,067 s |
+
 ## `t_trace_stale` with the trace unit's clears brought in through flops
 
 The trace unit's crossing clears (04c281e) reach `sdram_clk` two or three cycles after a PLL C
