@@ -157,9 +157,9 @@ through the core at the top level, which needs 48 to 90 hours of simulation and 
 
     make test
 
-This is what CI runs (`.ci/run` installs the packages first). `.ci/run` took 16 minutes 29 seconds
-in a fresh clone of commit 10d74b7 with 15 jobs and an empty HOME, beside the full-length set and
-a crossing run, 12 minutes 55 seconds on 17c0170 and 20 minutes 19 seconds on 097fe39 at a load of
+This is what CI runs (`.ci/run` installs the packages first). `.ci/run` took 16 minutes 52 seconds
+in a fresh clone of commit 7b4a42c with 15 jobs and an empty HOME, beside the coverage and netlist
+runs, 16 minutes 29 seconds on 10d74b7, 12 minutes 55 seconds on 17c0170 and 20 minutes 19 seconds on 097fe39 at a load of
 12 to 20 (`runs/tb`). Synthesis,
 packing, the silicon synthesis, the planted faults and the short form of `t_dpll_lock` run beside
 the other checks, two at a time, and their output is printed at the end. It checks that the ROM images, the firmware

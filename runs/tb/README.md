@@ -218,6 +218,20 @@ of that session, and their saves were lost with that machine, because they lay i
 folder. The first run, on 7820d00, stopped at its first save because the saves folder did not
 exist (`save: cannot create`), which c7d85dd fixed in the Makefile and c53b952 in the harness.
 
+## CI rehearsal on commit 7b4a42c
+
+`.ci/run` in a fresh clone of 7b4a42c under `env -i` with an empty HOME and the system PATH, from
+10:54 to 11:11 UTC, beside the coverage and netlist smoke runs. It holds the shared netlist reading
+of the crossing check (cc961e8) and the README and records of release 1.3.
+
+    46 passed, 2 failed
+    5 of 5 logs equal
+    make test: every check passed
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 16:51.73
+
+The CI set gave the two listed misses again, the host-level tests 14 of 14, the host unit tests
+120 of 120 and the planted faults 13 caught and 3 equivalent.
+
 ## CI rehearsal for release 1.3, commit 10d74b7
 
 `.ci/run` in a fresh clone of 10d74b7 under `env -i` with an empty HOME and the system PATH, from
