@@ -256,6 +256,17 @@ module tb_rx_cal;
     rst_rx = 1'b0;
   endtask
 
+  // the line quiet, the PHY's timing set, a reset, then traffic again
+  task automatic restart_traffic(input real skew, input real valid);
+    traffic = 1'b0;
+    #2000.0;
+    symbols.delete();
+    skew_ns  = skew;
+    valid_ns = valid;
+    restart();
+    traffic = 1'b1;
+  endtask
+
   // A reset of the receiver alone as SOFT_RESET bit 0 makes it, 16 sys_clk cycles long, starting
   // the given fraction of an rx_clk period after a rising edge.
   localparam int RESET_PHASES = 16;
@@ -341,14 +352,8 @@ module tb_rx_cal;
 
     $display("%0.3f us: %s, clock-to-data %0.2f ns, valid %0.2f ns", $realtime / 1000.0, name, skew, valid);
     $fflush();
-    traffic = 1'b0;
-    #2000.0;
-    symbols.delete();
-    skew_ns  = skew;
-    valid_ns = valid;
+    restart_traffic(skew, valid);
     expected = expected_window();
-    restart();
-    traffic = 1'b1;
     if (corrupt_at >= 0) begin
       wait (u_cal.tap == 7'(corrupt_at));
       symbols.delete();
@@ -443,24 +448,14 @@ module tb_rx_cal;
       int          frames_before, reset_frames, cut_frames;
       bit          counted_frame;
 
-      traffic = 1'b0;
-      #2000.0;
-      symbols.delete();
-      skew_ns  = 1.0;
-      valid_ns = 3.5;
-      restart();
-      traffic = 1'b1;
+      restart_traffic(1.0, 3.5);
       start = $realtime;
       wait_calibrated(2000.0, seen);
       clean = result;
       clean_time = $realtime - start;
       check(seen && sweeps == 4'd1, "resets in a sweep", $sformatf("clean sweep calibrated (sweeps %0d)", sweeps));
 
-      traffic = 1'b0;
-      #2000.0;
-      symbols.delete();
-      restart();
-      traffic = 1'b1;
+      restart_traffic(skew_ns, valid_ns);
       start = $realtime;
       cut_frames = 0;
       for (int phase = 0; phase < RESET_PHASES; phase++) begin
@@ -506,13 +501,7 @@ module tb_rx_cal;
     end
 
     // a closed eye ends sweeps without a window until it opens
-    traffic = 1'b0;
-    #2000.0;
-    symbols.delete();
-    skew_ns  = 0.0;
-    valid_ns = 0.0;
-    restart();
-    traffic = 1'b1;
+    restart_traffic(0.0, 0.0);
     wait_result(2000.0, seen);
     check(seen && !calibrated && sweeps == 4'd1, "closed eye",
           $sformatf("sweep ended without a window (seen %0d, calibrated %0d, sweeps %0d)", seen, calibrated, sweeps));
@@ -523,12 +512,7 @@ module tb_rx_cal;
     check(seen && sweeps >= 4'd3, "closed eye", $sformatf("calibrated once the eye opened (sweeps %0d)", sweeps));
 
     // no frames for 2^15 cycles in a sweep abandons it, and the next sweep starts at tap 0
-    traffic = 1'b0;
-    #2000.0;
-    symbols.delete();
-    skew_ns = -1.0;
-    restart();
-    traffic = 1'b1;
+    restart_traffic(-1.0, valid_ns);
     #60000.0;
     traffic = 1'b0;
     wait (u_cal.tap != '0);
